@@ -1,0 +1,429 @@
+// In-flight line table with the duplicate filter, entry allocation and the two L1 request ports.
+module pfu_inflight_table
+    import pfu_pkg::*;
+(
+    input  logic                                  clk,
+    input  logic                                  reset,                   // synchronous, from the core reset synchronizer
+
+    // CONFIGURATION
+    input  logic [ADDRESS_BITS-1:0]               index_pool_base,
+    input  logic [ADDRESS_BITS-1:0]               descriptor_pool_base,
+    input  logic                                  flush,
+
+    // LANES
+    input  candidate_t                            candidate [LANES],
+    output candidate_outcome_t                    outcome [LANES],
+
+    // L1 REQUEST PORTS
+    output logic                                  l1_request0_valid,
+    output logic [ADDRESS_BITS-1:0]               l1_request0_line,
+    output logic [7:0]                            l1_request0_tag,
+    input  logic                                  l1_request0_credit,
+    output logic                                  l1_request1_valid,
+    output logic [ADDRESS_BITS-1:0]               l1_request1_line,
+    output logic [7:0]                            l1_request1_tag,
+    input  logic                                  l1_request1_credit,
+
+    // FILL UNIT
+    input  logic [ENTRY_BITS-1:0]                 fill_lookup_entry,
+    output entry_state_t                          fill_lookup_state,
+    output logic [ENTRY_GENERATION_BITS-1:0]      fill_lookup_generation,
+    output logic                                  fill_lookup_kind,
+    output logic [LINE_BITS-1:0]                  fill_lookup_line,
+    output logic [STREAM_BITS-1:0]                fill_lookup_stream,
+    output logic [STREAM_GENERATION_BITS-1:0]     fill_lookup_stream_generation,
+    input  logic [1:0]                            fill_first_write_valid,  // one per skid entry
+    input  logic [1:0][ENTRY_BITS-1:0]            fill_first_write_entry,
+    input  logic [1:0]                            fill_done_valid,
+    input  logic [1:0][ENTRY_BITS-1:0]            fill_done_entry,
+
+    // STATUS
+    output logic                                  busy,
+    output logic [ENTRY_BITS:0]                   occupied_entries,
+    output logic [2:0]                            candidate_increment,     // LANES is at most 5
+    output logic [1:0]                            request_increment
+);
+
+    localparam int PAIRS = ENTRIES * (ENTRIES - 1) / 2;
+    localparam int CREDIT_BITS = 4;
+    localparam logic [CREDIT_BITS-1:0] CREDIT_LIMIT = 4'd15;
+
+    // PAIR ORDER HELPERS
+    function automatic int pair_index(input int first, input int second);
+        pair_index = first * (2 * ENTRIES - first - 1) / 2 + second - first - 1;
+    endfunction
+
+    // SATURATING COUNT AS A THERMOMETER
+    // Bit k is set when at least k + 1 inputs are set.
+    function automatic logic [LANES-1:0] count_merge(input logic [LANES-1:0] left, input logic [LANES-1:0] right);
+        logic [LANES-1:0] total;
+        for (int k = 0; k < LANES; k++) begin
+            total[k] = left[k] | right[k];
+            for (int p = 0; p < k; p++)
+                total[k] = total[k] | (left[p] & right[k-1-p]);
+        end
+        count_merge = total;
+    endfunction
+
+    function automatic logic [LANES-1:0] count_at_least(input logic [ENTRIES-1:0] bits);
+        logic [LANES-1:0] node [1:2*ENTRIES-1];
+        for (int n = 0; n < ENTRIES; n++)
+            node[ENTRIES+n] = LANES'(bits[n]);
+        for (int n = ENTRIES - 1; n >= 1; n--)
+            node[n] = count_merge(node[2*n], node[2*n+1]);
+        count_at_least = node[1];
+    endfunction
+
+    function automatic logic [ENTRY_BITS-1:0] encode(input logic [ENTRIES-1:0] one_hot);
+        logic [ENTRY_BITS-1:0] number;
+        number = '0;
+        for (int e = 0; e < ENTRIES; e++)
+            number = number | (one_hot[e] ? ENTRY_BITS'(e) : '0);
+        encode = number;
+    endfunction
+
+    // ENTRY STORE
+    entry_state_t                      state [ENTRIES];
+    logic [ENTRY_GENERATION_BITS-1:0]  generation [ENTRIES];
+    logic                              kind [ENTRIES];
+    logic [LINE_BITS-1:0]              line [ENTRIES];
+    logic [STREAM_BITS-1:0]            owner [ENTRIES];
+    logic [STREAM_GENERATION_BITS-1:0] owner_generation [ENTRIES];
+    logic [PAIRS-1:0]                  age;                                // pair (i, j), i < j: i allocated first
+
+    logic [ENTRIES-1:0] older [ENTRIES];                                     // older[j][i]: j allocated before i
+    logic [ENTRIES-1:0] is_free;
+    logic [ENTRIES-1:0] is_pending;
+    logic [ENTRIES-1:0] is_requested;
+    logic [ENTRIES-1:0] is_filled;
+
+    always_comb begin
+        for (int e = 0; e < ENTRIES; e++) begin
+            is_free[e] = state[e] == ENTRY_FREE;
+            is_pending[e] = state[e] == ENTRY_PENDING;
+            is_requested[e] = state[e] == ENTRY_REQUESTED;
+            is_filled[e] = state[e] == ENTRY_FILLED;
+        end
+        for (int i = 0; i < ENTRIES; i++) begin
+            older[i][i] = 1'b0;
+            for (int j = i + 1; j < ENTRIES; j++) begin
+                older[i][j] = age[pair_index(i, j)];
+                older[j][i] = !age[pair_index(i, j)];
+            end
+        end
+    end
+
+    // CANDIDATE MATCH
+    logic [LANES-1:0]   candidate_valid;
+    logic [ENTRIES-1:0] entry_match [LANES];
+    logic [LANES-1:0]   lane_match;
+    logic [LANES-1:0]   duplicate;
+    logic [LANES-1:0]   fresh;
+
+    always_comb begin
+        for (int l = 0; l < LANES; l++) begin
+            candidate_valid[l] = candidate[l].valid & !flush;
+            for (int e = 0; e < ENTRIES; e++)
+                entry_match[l][e] = !is_free[e] && kind[e] == candidate[l].kind && line[e] == candidate[l].line;
+        end
+    end
+
+    // A lane whose line equals that of a lower lane is a duplicate even when the lower lane stalls,
+    // because the lower lane keeps its candidate and requests the line later. This keeps the pair
+    // compare off the allocation result.
+    always_comb begin
+        for (int l = 0; l < LANES; l++) begin
+            lane_match[l] = 1'b0;
+            for (int m = 0; m < l; m++)
+                lane_match[l] = lane_match[l] | (candidate_valid[m] && candidate[m].kind == candidate[l].kind && candidate[m].line == candidate[l].line);
+            duplicate[l] = candidate_valid[l] & (|entry_match[l] | lane_match[l]);
+            fresh[l] = candidate_valid[l] & !(|entry_match[l]) & !lane_match[l];
+        end
+    end
+
+    // ALLOCATION ORDER
+    // Every allocatable entry is ranked in the same cycle, FREE entries by number ahead of FILLED
+    // entries by age. Ranks are saturating counts of the entries ahead, so the depth is that of one
+    // count tree rather than LANES chained priority picks.
+    logic [ENTRIES-1:0] allocatable;
+    logic [ENTRIES-1:0] ahead [ENTRIES];
+    logic [LANES-1:0]   rank [ENTRIES];
+    logic [ENTRIES-1:0] slot [LANES];                                       // one-hot entry of each allocation slot
+    logic [LANES-1:0]   slot_valid;
+
+    assign allocatable = is_free | is_filled;
+
+    always_comb begin
+        for (int i = 0; i < ENTRIES; i++) begin
+            for (int j = 0; j < ENTRIES; j++) begin
+                if (j == i)
+                    ahead[i][j] = 1'b0;
+                else if (j < i)
+                    ahead[i][j] = is_free[j] | (is_filled[i] & is_filled[j] & older[j][i]);
+                else
+                    ahead[i][j] = is_filled[i] & (is_free[j] | (is_filled[j] & older[j][i]));
+            end
+            rank[i] = count_at_least(ahead[i]);
+        end
+    end
+
+    always_comb begin
+        slot_valid = count_at_least(allocatable);
+        for (int k = 0; k < LANES; k++) begin
+            for (int e = 0; e < ENTRIES; e++) begin
+                if (k == 0)
+                    slot[k][e] = allocatable[e] & !rank[e][0];
+                else
+                    slot[k][e] = allocatable[e] & rank[e][k-1] & !rank[e][k];
+            end
+        end
+    end
+
+    // LANE GRANTS
+    logic [LANES-1:0]   granted;
+    logic [ENTRIES-1:0] allocate [LANES];
+    logic [ENTRIES-1:0] allocated_entry;
+    logic [LANES-1:0]   taken;
+
+    always_comb begin
+        for (int l = 0; l < LANES; l++) begin
+            int fresh_below;
+            fresh_below = 0;
+            for (int m = 0; m < l; m++)
+                fresh_below = fresh_below + int'(fresh[m]);
+            granted[l] = 1'b0;
+            allocate[l] = '0;
+            for (int k = 0; k <= l; k++) begin
+                if (fresh_below == k) begin
+                    granted[l] = fresh[l] & slot_valid[k];
+                    allocate[l] = fresh[l] ? slot[k] : '0;
+                end
+            end
+            taken[l] = duplicate[l] | granted[l];
+            outcome[l].taken = taken[l];
+            outcome[l].allocated = granted[l];
+        end
+    end
+
+    always_comb begin
+        allocated_entry = '0;
+        for (int l = 0; l < LANES; l++)
+            allocated_entry = allocated_entry | allocate[l];
+    end
+
+    // ISSUE PICK
+    // The two oldest PENDING entries are picked from the registered state and marked REQUESTED at
+    // once. The address add and the output registers follow in the next cycle.
+    logic [CREDIT_BITS-1:0] credit [2];
+    logic [1:0]             credit_available;
+    logic [ENTRIES-1:0]     first_pick;
+    logic [ENTRIES-1:0]     second_candidates;
+    logic [ENTRIES-1:0]     second_pick;
+    logic [1:0]             issue;
+    logic [ENTRIES-1:0]     issue_entry [2];
+    logic [ENTRIES-1:0]     picked_entry;
+
+    always_comb begin
+        for (int i = 0; i < ENTRIES; i++) begin
+            first_pick[i] = is_pending[i];
+            for (int j = 0; j < ENTRIES; j++) begin
+                if (j != i)
+                    first_pick[i] = first_pick[i] & !(is_pending[j] & older[j][i]);
+            end
+        end
+        second_candidates = is_pending & ~first_pick;
+        for (int i = 0; i < ENTRIES; i++) begin
+            second_pick[i] = second_candidates[i];
+            for (int j = 0; j < ENTRIES; j++) begin
+                if (j != i)
+                    second_pick[i] = second_pick[i] & !(second_candidates[j] & older[j][i]);
+            end
+        end
+    end
+
+    always_comb begin
+        for (int p = 0; p < 2; p++)
+            credit_available[p] = credit[p] != '0 && !flush;
+        issue[0] = credit_available[0] & (|is_pending);
+        issue_entry[0] = first_pick;
+        issue[1] = credit_available[1] & (credit_available[0] ? |second_candidates : |is_pending);
+        issue_entry[1] = credit_available[0] ? second_pick : first_pick;
+        picked_entry = (issue[0] ? issue_entry[0] : '0) | (issue[1] ? issue_entry[1] : '0);
+    end
+
+    // FILL EVENTS
+    logic [ENTRIES-1:0] evicted;
+    logic [ENTRIES-1:0] filled;
+
+    always_comb begin
+        evicted = '0;
+        filled = '0;
+        for (int w = 0; w < 2; w++) begin
+            logic                 written_kind;
+            logic [LINE_BITS-1:0] written_line;
+            written_kind = kind[fill_first_write_entry[w]];
+            written_line = line[fill_first_write_entry[w]];
+            for (int e = 0; e < ENTRIES; e++) begin
+                if (fill_first_write_valid[w] && is_filled[e] && kind[e] == written_kind && line_hash(line[e]) == line_hash(written_line))
+                    evicted[e] = 1'b1;
+                if (fill_done_valid[w] && is_requested[e] && fill_done_entry[w] == ENTRY_BITS'(e))
+                    filled[e] = 1'b1;
+            end
+        end
+    end
+
+    // ENTRY UPDATE
+    always_ff @(posedge clk) begin
+        for (int e = 0; e < ENTRIES; e++) begin
+            if (reset || flush)
+                state[e] <= ENTRY_FREE;
+            else if (allocated_entry[e])
+                state[e] <= ENTRY_PENDING;
+            else if (picked_entry[e])
+                state[e] <= ENTRY_REQUESTED;
+            else if (filled[e])
+                state[e] <= ENTRY_FILLED;
+            else if (evicted[e])
+                state[e] <= ENTRY_FREE;
+
+            if (reset)
+                generation[e] <= '0;
+            else if (allocated_entry[e])
+                generation[e] <= generation[e] + 1'b1;
+        end
+    end
+
+    always_ff @(posedge clk) begin
+        for (int e = 0; e < ENTRIES; e++) begin
+            for (int l = 0; l < LANES; l++) begin
+                if (allocate[l][e]) begin
+                    kind[e] <= candidate[l].kind;
+                    line[e] <= candidate[l].line;
+                    owner[e] <= candidate[l].stream;
+                    owner_generation[e] <= candidate[l].generation;
+                end
+            end
+        end
+    end
+
+    // Entries allocated in the same cycle are ordered by number, lowest first.
+    always_ff @(posedge clk) begin
+        for (int i = 0; i < ENTRIES; i++) begin
+            for (int j = i + 1; j < ENTRIES; j++) begin
+                if (allocated_entry[j])
+                    age[pair_index(i, j)] <= 1'b1;
+                else if (allocated_entry[i])
+                    age[pair_index(i, j)] <= 1'b0;
+            end
+        end
+    end
+
+    // CREDITS
+    logic [1:0] credit_return;
+
+    always_ff @(posedge clk) begin
+        if (reset)
+            credit_return <= '0;
+        else
+            credit_return <= {l1_request1_credit, l1_request0_credit};
+    end
+
+    always_ff @(posedge clk) begin
+        for (int p = 0; p < 2; p++) begin
+            if (reset)
+                credit[p] <= CREDIT_BITS'(L1_CREDITS);
+            else if (credit_return[p] && !issue[p] && credit[p] != CREDIT_LIMIT)
+                credit[p] <= credit[p] + 1'b1;
+            else if (!credit_return[p] && issue[p])
+                credit[p] <= credit[p] - 1'b1;
+        end
+    end
+
+    // REQUEST STAGE
+    logic [1:0]            request_pending;
+    logic [ENTRY_BITS-1:0] request_entry [2];
+
+    always_ff @(posedge clk) begin
+        if (reset)
+            request_pending <= '0;
+        else
+            request_pending <= issue;
+    end
+
+    always_ff @(posedge clk) begin
+        for (int p = 0; p < 2; p++) begin
+            if (issue[p])
+                request_entry[p] <= encode(issue_entry[p]);
+        end
+    end
+
+    logic [ADDRESS_BITS-1:0] request_address [2];
+    logic [7:0]              request_tag [2];
+
+    always_comb begin
+        for (int p = 0; p < 2; p++) begin
+            logic [ADDRESS_BITS-1:0] base;
+            base = kind[request_entry[p]] == KIND_DESCRIPTOR ? descriptor_pool_base : index_pool_base;
+            request_address[p] = base + ADDRESS_BITS'(line[request_entry[p]]);
+            request_tag[p] = {generation[request_entry[p]], request_entry[p]};
+        end
+    end
+
+    always_ff @(posedge clk) begin
+        if (reset) begin
+            l1_request0_valid <= 1'b0;
+            l1_request0_line <= '0;
+            l1_request0_tag <= '0;
+            l1_request1_valid <= 1'b0;
+            l1_request1_line <= '0;
+            l1_request1_tag <= '0;
+            request_increment <= '0;
+        end else begin
+            l1_request0_valid <= request_pending[0];
+            l1_request1_valid <= request_pending[1];
+            request_increment <= 2'(request_pending[0]) + 2'(request_pending[1]);
+            if (request_pending[0]) begin
+                l1_request0_line <= request_address[0];
+                l1_request0_tag <= request_tag[0];
+            end
+            if (request_pending[1]) begin
+                l1_request1_line <= request_address[1];
+                l1_request1_tag <= request_tag[1];
+            end
+        end
+    end
+
+    // FILL LOOKUP
+    assign fill_lookup_state = state[fill_lookup_entry];
+    assign fill_lookup_generation = generation[fill_lookup_entry];
+    assign fill_lookup_kind = kind[fill_lookup_entry];
+    assign fill_lookup_line = line[fill_lookup_entry];
+    assign fill_lookup_stream = owner[fill_lookup_entry];
+    assign fill_lookup_stream_generation = owner_generation[fill_lookup_entry];
+
+    // STATUS
+    logic [ENTRY_BITS:0] occupied;
+    logic [2:0]          taken_count;
+
+    assign busy = |(is_pending | is_requested);
+
+    always_comb begin
+        occupied = '0;
+        for (int e = 0; e < ENTRIES; e++)
+            occupied = occupied + (ENTRY_BITS+1)'(!is_free[e]);
+        taken_count = '0;
+        for (int l = 0; l < LANES; l++)
+            taken_count = taken_count + 3'(taken[l]);
+    end
+
+    always_ff @(posedge clk) begin
+        if (reset) begin
+            occupied_entries <= '0;
+            candidate_increment <= '0;
+        end else begin
+            occupied_entries <= occupied;
+            candidate_increment <= taken_count;
+        end
+    end
+
+endmodule
