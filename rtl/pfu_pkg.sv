@@ -72,6 +72,35 @@ package pfu_pkg;
         logic [LINE_TAG_BITS-1:0]          line_tag;
     } tag_word_t;
 
+    // BANK READ AS DELIVERED TO A LOOKUP PORT
+    localparam int EPOCH_BITS = 2;            // first writes of a set, modulo 4
+
+    typedef struct packed {
+        logic [HALF_LINE_BITS-1:0] data;
+        tag_word_t                 tag;
+        logic                      valid;     // set flag at the read
+        logic [EPOCH_BITS-1:0]     epoch;
+    } bank_read_t;
+
+    // FILL WRITE, REGISTERED AT THE BANK
+    typedef struct packed {
+        logic                      valid;
+        logic                      first;     // clears the set flag
+        logic                      second;    // writes the tag word and sets the flag
+        logic [SET_BITS-1:0]       set;
+        logic                      half;
+        logic [HALF_LINE_BITS-1:0] data;
+        tag_word_t                 tag;
+    } bank_write_t;
+
+    // FIRST-USE CLAIM OF A LOOKUP HIT
+    typedef struct packed {
+        logic                      valid;
+        logic [1:0]                bank;
+        logic [SET_BITS-1:0]       set;
+        logic [EPOCH_BITS-1:0]     epoch;     // as seen by the read
+    } use_claim_t;
+
     // LINE PLACEMENT: XOR HASH OF THE POOL LINE NUMBER
     function automatic logic [6:0] line_hash(input logic [LINE_BITS-1:0] line);
         line_hash = line[6:0] ^ line[13:7];
