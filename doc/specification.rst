@@ -1,0 +1,876 @@
+========================
+Fetlar-PFU specification
+========================
+
+Fetlar-PFU prefetches triangle index lines and micromap descriptor lines for one ray-tracing
+core. The BVH traversal unit hands it every leaf it fetches. The block turns each leaf into a
+stream of index and descriptor lines, filters out lines that are already held or on their way,
+requests the rest from the L1 on two credited ports and writes the returning lines into eight
+single-port SRAM banks. Four intersection lookup ports then read vertex indices and a descriptor
+from these banks with a fixed bound on latency. A 576-bit node-return bus from the L1 to the
+traversal unit passes through the block in two pipeline stages. Control and counters sit behind
+a 32-bit APB port on its own clock.
+
+The block is one flat level, ``fetlar_pfu``, built in ASAP7 on a stack cut at M7 and closed at
+870 ps (SS, 0.63 V, 100 C). Behaviour at the ports and registers is fixed in the interface
+specification. This document is the plan of record for everything behind them: the data paths
+and their pipelines, the tables and their states, the floorplan, the clocks and resets, and the
+sizes and margins derived for them. Where it is silent, the architecture plan stays in force.
+
+Units and instances
+===================
+
+Every unit is one module, and the names below are the ones the floorplan and power scripts find
+by query.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 28 26 46
+
+   * - instance
+     - module
+     - job
+   * - ``u_stream_allocator``
+     - ``pfu_stream_allocator``
+     - takes a leaf, opens or replaces a stream, writes the stream-state file
+   * - ``u_stream_scheduler``
+     - ``pfu_stream_scheduler``
+     - ready vector, round-robin pick, lane load, lines ahead, distances, throttle window;
+       holds ``u_usefulness`` (``pfu_regfile_64x64``)
+   * - ``u_stream_state``
+     - ``pfu_regfile_64x64``
+     - first index line, index line count and first descriptor line of each stream
+   * - ``u_lane0`` to ``u_lane3``
+     - ``pfu_prefetch_lane``
+     - one stream each, one candidate line a cycle (a generate loop may name them
+       ``gen_lane[N].u_lane``)
+   * - ``u_inflight_table``
+     - ``pfu_inflight_table``
+     - 32 entries, duplicate filter, allocation, two credited request ports
+   * - ``u_fill_unit``
+     - ``pfu_fill_unit``
+     - two-entry fill skid, tag to entry, half-line and tag writes
+   * - ``u_bank_i0`` to ``u_bank_i3``, ``u_bank_d0`` to ``u_bank_d3``
+     - ``pfu_buffer_bank``
+     - ``u_data`` (``pfu_sram_64x256``) and ``u_tag`` (``pfu_regfile_32x46``), valid and used
+       flags, slot multiplexer; each wrapper's macro is ``u_macro``
+   * - ``u_lookup0`` to ``u_lookup3``
+     - ``pfu_lookup_port``
+     - query register, hash, slot wait, tag compare, extraction, result register
+   * - ``u_index_crossbar``, ``u_descriptor_crossbar``
+     - ``pfu_bank_crossbar``
+     - half-lines, tag words and flags from banks to ports
+   * - ``u_node_return_pipe``
+     - ``pfu_node_return_pipe``
+     - the two node-return stages
+   * - ``u_apb_interface``, ``u_config_crossing``
+     - ``pfu_apb_interface``, ``pfu_config_crossing``
+     - APB decode on ``pclk``, handshake into the core, configuration and counters in the core
+   * - ``u_core_reset_sync``, ``u_apb_reset_sync``
+     - ``pfu_reset_synchronizer``
+     - release of ``rst_n`` on ``clk`` and of ``presetn`` on ``pclk``
+
+The package ``pfu_pkg`` holds the sizes, encodings, records, hash and slot map. LANES is 4 and may
+be set from 1 to 5 after the first synthesis, as the architecture plan describes in section Size.
+
+Address map and hash
+====================
+
+Index data and descriptors live in two pools, each with a 48-bit line base in APB registers.
+Inside the block a line is named by its kind (index 0, descriptor 1) and a 30-bit pool line number
+L. The base is added only when the request leaves for the L1, so the line address is
+``base + L`` modulo 2^48.
+
+A triangle record has a power-of-two stride, so it never straddles a half-line. The fourth slot
+of a record is padding and is never read.
+
+.. list-table::
+   :header-rows: 1
+
+   * - format f
+     - index width
+     - stride
+     - index line of triangle t
+     - half-line
+     - vertex j (0 to 2) at byte
+   * - 0
+     - 8 bits
+     - 4 bytes
+     - ``t >> 4``
+     - ``t[3]``
+     - ``(t & 15) * 4 + j``
+   * - 1
+     - 16 bits
+     - 8 bytes
+     - ``t >> 3``
+     - ``t[2]``
+     - ``(t & 7) * 8 + 2j``
+   * - 2
+     - 32 bits
+     - 16 bytes
+     - ``t >> 2``
+     - ``t[1]``
+     - ``(t & 3) * 16 + 4j``
+   * - 3
+     - reserved
+     -
+     -
+     -
+     -
+
+Byte positions are within the 64-byte line, values are little-endian and a vertex index is
+zero-extended to 32 bits. The index line is taken modulo 2^30. A descriptor d (30 bits) is
+8 bytes at byte ``d * 8`` of its pool, so it lies in line ``d >> 3`` (27 bits, zero-extended),
+half ``d[2]``, at byte ``(d & 7) * 8``.
+
+Both kinds are placed alike, index lines in banks I0 to I3 and descriptor lines in D0 to D3.
+
+- The hash is ``h = L[6:0] ^ L[13:7]``.
+- The bank is ``h[1:0]`` and the set is ``h[6:2]``.
+- The line tag is ``L[29:7]`` (23 bits).
+
+A bank holds 32 lines, one per set, direct-mapped. A line occupies SRAM words ``{set, half}`` of
+its bank. The tag store of the bank holds, per set, the 46-bit word
+``{13'b0, stream_generation[3:0], owner_stream[5:0], line_tag[22:0]}``. Valid and used flags per
+kind, bank and set are flops, so a reset or a flush clears them in one cycle.
+
+Data paths
+==========
+
+Leaf to stream
+--------------
+
+A leaf is registered at the port. The allocator decodes it in the next cycle, discards a bad leaf
+or any leaf while the unit is disabled, and otherwise opens a stream. It takes a free stream
+slot, or replaces the least recently active open stream when none is free, advances the slot's
+generation and writes the stream-state file. The allocator is the only writer of that file, and
+the lane load is its only reader, as the design review's finding O3 requires. Per-stream
+pointers, lines ahead, distance and owner state are flops in the scheduler.
+
+The scheduler keeps a ready vector (open, lines ahead below distance, not held by a lane) and
+loads one stream a cycle into a free lane in round-robin order. The lane reads the stream-state
+file, then emits one candidate a cycle. It alternates index and descriptor lines while both
+remain, index first, and then emits the rest of whichever remains. A lane whose candidate is not
+taken keeps it and tries again in the next cycle.
+
+Lane to filter to request
+-------------------------
+
+Each lane presents its candidate from a register. In one cycle the in-flight table matches every
+candidate against every entry that is not FREE (kind and line, 31 bits) and against the lower
+lanes' candidates, ranks the FREE entries by number ahead of the FILLED entries by age, and
+allocates up to LANES entries. A candidate matching a lower lane is a duplicate even when that
+lower lane stalls, because the lower lane keeps its line and requests it later. The outcome
+(taken, allocated) returns to the lanes in the same cycle. This is the widest single-cycle path
+of the block: 4 x 32 compares, 6 lane pairs and a rank count over 32 entries.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 88
+
+   * - cycle
+     - step
+   * - c
+     - candidate in the lane register, match, rank and allocation; the entry becomes PENDING at
+       the end of c
+   * - c + 1
+     - the two oldest PENDING entries with a credit on their port are picked from the registered
+       state and become REQUESTED at the end of c + 1
+   * - c + 2
+     - base add and tag; the request registers load at the end of c + 2
+   * - c + 3
+     - ``l1_requestN_valid`` is high at the port
+
+Port 0 takes the oldest PENDING entry when it has a credit, and port 1 takes the next. Returned
+credits are registered before they count.
+
+Fill skid to bank writes
+------------------------
+
+A fill is taken into a free skid entry at the port. In the next cycle the skid reads its entry's
+state, generation, kind, line and owner from the in-flight table and decides to keep or drop the
+fill. A kept fill then waits for write cycles at its bank, which follows from the hash of its
+line.
+
+- A bank tells the fill unit each cycle whether its next cycle is free for a write. That is slot 4
+  of the frame, or a lookup slot whose owner port cannot read the bank then.
+- The fill unit loads the bank's write register (valid, word ``{set, half}``, 256 data bits, tag
+  write, first or second write) at the end of the cycle before, and the macro writes at the end
+  of the free cycle. Only write data and write enables are registered at the macros.
+- The first write stores one half, clears the set's valid flag and frees every FILLED entry of the
+  same kind, bank and set. In the same cycle the tag store is read, and if the set was valid with
+  its used flag clear, an eviction-unused event with the old owner and generation goes to the
+  stream engine.
+- The second write, in a later cycle, stores the other half and the tag word, sets the valid flag
+  and clears the used flag. The entry becomes FILLED.
+
+The two skid entries work independently, so a fill to a free bank is not held up by one to a busy
+bank. Two fills to the same kind, bank and set never interleave their writes. Once a fill has made
+its first write, a fill to the same set waits until that fill's second write is done. The fill
+that writes last owns the set.
+
+Bank frame and slot map
+-----------------------
+
+Every bank runs a five-cycle frame. A free-running modulo-5 counter, common to all banks and 0 in
+the first cycle after the core reset, gives the slot. In slots 0 to 3 the bank belongs to one
+lookup port each (``slot_owner`` in the package), and slot 4 belongs to the fill unit. Index and
+descriptor banks use the same map.
+
+Banks 0 and 1 and ports 0 and 1 are west of the middle of each crossbar, banks 2 and 3 and ports 2
+and 3 east of it. The map is a Latin square, so in every slot each port owns exactly one bank of
+each kind, and exactly one half-line crosses the middle in each direction.
+
+.. list-table:: Owner port of each bank by slot, and half-lines crossing the middle of a crossbar
+   :header-rows: 1
+
+   * - slot
+     - bank 0
+     - bank 1
+     - bank 2
+     - bank 3
+     - crossing eastward
+     - crossing westward
+   * - 0
+     - port 0
+     - port 2
+     - port 1
+     - port 3
+     - bank 1 to port 2
+     - bank 2 to port 1
+   * - 1
+     - port 1
+     - port 3
+     - port 2
+     - port 0
+     - bank 1 to port 3
+     - bank 3 to port 0
+   * - 2
+     - port 2
+     - port 0
+     - port 3
+     - port 1
+     - bank 0 to port 2
+     - bank 3 to port 1
+   * - 3
+     - port 3
+     - port 1
+     - port 0
+     - port 2
+     - bank 0 to port 3
+     - bank 2 to port 0
+   * - 4
+     - fill
+     - fill
+     - fill
+     - fill
+     - none
+     - none
+
+Each crossing carries a 256-bit half-line, the 46-bit tag word and the valid and used flags, so at
+most 608 wires cross the middle of each crossbar in any slot.
+
+Lookup pipeline
+---------------
+
+The cycles are counted from the acceptance edge, as in the interface specification.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 88
+
+   * - cycle
+     - step
+   * - 0
+     - the query register loads at acceptance
+   * - 1
+     - index line and descriptor line from the query, hash, bank and set; the address and chip
+       enable of each needed bank go through that bank's slot multiplexer straight to the macro
+       pins if the port owns the bank in this slot; bank, set and half are held for later slots
+   * - 1 to 5
+     - each needed bank is read in the port's first owned slot from cycle 1 on, from the held
+       request; tag store and data are read in the same cycle
+   * - r + 1
+     - for a read in cycle r: SRAM data, tag compare with the valid flag, crossbar and extraction;
+       an earlier read's fields wait in the port's hold register; the result register loads at
+       the end of the cycle after the later read
+   * - r + 2
+     - the result is at the port, so at cycle 3 to 7
+
+The first-use check is made on a hit in the same cycle as the compare. The index and descriptor
+banks of one lookup are different macros, so both reads may fall in one cycle.
+
+Node-return stages
+------------------
+
+Stage 1 sits in the west region next to the input pins and stage 2 in the east region next to the
+output pins. The 577-bit hop between them crosses the macro band on M6, one strong buffer per bit.
+The valid flops are clocked every cycle and only the 576 data flops are gated, with the stage's
+input valid as enable. The fixed latency is two cycles.
+
+APB handshake
+-------------
+
+The ``pclk`` side holds only the APB decode, the handshake flops and a read-data holding register.
+Configuration, status and counters live in the core domain. An access runs through a four-phase
+handshake.
+
+1. The APB side latches address, write flag and write data, then raises its request level.
+2. The core sees the request through a two-flop synchronizer, performs the access in one core
+   cycle (a base write first waits for BUSY to fall), holds read data and the error flag, and
+   raises its acknowledge level.
+3. The APB side sees the acknowledge through a two-flop synchronizer, loads the holding register,
+   drives ``apb_pready`` for one cycle and drops its request.
+4. The core sees the request low and drops the acknowledge. The next access starts only after the
+   APB side has seen the acknowledge low.
+
+With both sides idle an access takes about four to five ``pclk`` cycles from the setup phase. A
+synchronized core-in-reset flag lets the APB side end every access at once with PSLVERR while the
+core is in reset. Because the handshake has four phases, a reset of either side in the middle of
+it cannot perform an access twice.
+
+In-flight table
+===============
+
+An entry holds its state, kind, line, owner stream and its generation, and a 3-bit entry
+generation that advances at each allocation and is 0 after reset. Bank and set follow from the
+line. The L1 tag of a request is ``{entry_generation, entry}``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 16 68
+
+   * - from
+     - to
+     - when
+   * - FREE
+     - PENDING
+     - a new candidate line is allocated to the entry (lowest free entry number first)
+   * - FILLED
+     - PENDING
+     - no entry is FREE and the entry is the oldest FILLED one, by allocation order
+   * - PENDING
+     - REQUESTED
+     - the entry is picked for a request port that has a credit
+   * - REQUESTED
+     - FILLED
+     - the second write of a fill with the entry's tag and generation
+   * - FILLED
+     - FREE
+     - the first write of another fill to the same kind, bank and set, which evicts the line
+   * - any
+     - FREE
+     - core reset, or the flush of a base write (only FREE and FILLED entries exist then)
+
+A REQUESTED entry stays until its fill comes, because the L1 returns exactly one fill for each
+request. A fill that names an entry in another state, or with another generation, is dropped and
+counted, as the design review's finding L1 requires. A FILLED entry is a recent-line filter. It is
+freed as soon as its line is evicted, so an evicted line is requested again when a stream next
+emits it (finding O2).
+
+Streams
+=======
+
+There are 64 stream slots, each with a 4-bit generation that advances whenever the slot opens a
+stream. A stream holds an index line range and a descriptor line range, both ascending and
+wrapping modulo the line space.
+
+Life cycle
+----------
+
+- A good leaf with ENABLE set opens a stream in a free slot. With no free slot the allocator
+  replaces the least recently active open stream. Activity is opening, emitting a line or being
+  credited with a use. A pseudo-LRU is allowed, and the tie order is free.
+- The scheduler loads the stream into a lane whenever it is ready. The lane emits its lines until
+  the stream's lines ahead reach its distance, then returns it to the scheduler.
+- A stream closes when the filter has taken its last line, or at once when it is replaced. A
+  replaced stream's lane drops it, its issued requests complete and its lines stay in the banks.
+- Clearing ENABLE stops new streams and new candidates. Open streams resume when it is set again.
+  A base write closes every stream.
+
+Lines ahead
+-----------
+
+Lines ahead counts the lines that the stream allocated in the in-flight table (new entries, not
+duplicates) and that no lookup has used yet and that were not evicted unused. A stream emits a
+candidate only while its lines ahead are below its distance. The count falls on a first-use event
+or an eviction-unused event whose stream and generation match the open stream. Up to 8 first-use
+events and 2 eviction events can arrive in one cycle, and none is lost for this count. Because
+unused lines that are evicted stop counting, a stream never waits forever (finding L6).
+
+Throttle
+--------
+
+The throttle window is 1,024 cycles, counted from the release of the core reset. For each stream
+the window counts U, the first uses credited to it, and R, the lines it allocated.
+
+.. list-table:: Level from the usefulness counts
+   :header-rows: 1
+
+   * - condition (first that holds)
+     - level
+   * - R = 0
+     - keep the current distance
+   * - 4U >= 3R
+     - 7
+   * - 2U >= R
+     - 5
+   * - 4U >= R
+     - 3
+   * - 8U >= R
+     - 2
+   * - 16U >= R
+     - 1
+   * - otherwise
+     - 0
+
+- At each window end, a stream that was open for the whole window takes the level of its own U and
+  R. Every other stream keeps its distance.
+- A new stream starts at the level of the sums of U and R over all streams in the last complete
+  window. It starts at 4 when that R is 0 or before the first window has ended. While either
+  request port has a credit, the start is at least 1.
+- Every distance is capped by CONTROL.DISTANCE_MAX.
+
+Usefulness events reach the counters through a small queue in ``u_usefulness``, one update a
+cycle. An event lost when the queue overflows affects only U, never lines ahead, and is counted
+in EVENT_OVERFLOW_COUNT.
+
+Clocks, resets and test
+=======================
+
+.. list-table::
+   :header-rows: 1
+
+   * - clock
+     - period
+     - domain
+   * - ``clk``
+     - 870 ps (``func``), 10 ns (``scan_shift``)
+     - everything except the APB side
+   * - ``pclk``
+     - 10 ns in both modes, asynchronous to ``clk``
+     - APB decode, handshake flops, read-data holding register
+
+Every crossing is a two-flop synchronizer (``pfu_synchronizer``) or data held stable behind one.
+
+.. list-table::
+   :header-rows: 1
+
+   * - signal
+     - from
+     - to
+     - scheme
+   * - APB request level
+     - ``pclk``
+     - ``clk``
+     - two flops; address, write flag and write data held stable while it is high
+   * - core acknowledge level
+     - ``clk``
+     - ``pclk``
+     - two flops; read data and error flag held stable while it is high
+   * - core-in-reset flag
+     - ``clk``
+     - ``pclk``
+     - two flops; asserted at once by ``rst_n``
+   * - ``rst_n``, ``presetn``
+     - pin
+     - ``clk``, ``pclk``
+     - ``pfu_reset_synchronizer``, asynchronous assertion, release through two flops
+
+Core flops use a synchronous reset from ``u_core_reset_sync``, because ASAP7's scan flops have no
+asynchronous reset. Each clock gate's enable is ORed with the synchronized core reset, so every
+gated flop sees the reset (finding L5). Valid, active and occupancy bits sit on ungated flops.
+Clock gates sit behind ``pfu_clock_gate`` on the node-return data stages, the lookup result and
+hold registers, the fill skid, the bank write registers and the lane registers. What each reset
+does, and its minimum length, is in the interface specification, section Resets.
+
+Scan insertion stitches 16 chains of at most about 600 flops each. Chain 15 holds the ``pclk``
+flops alone. The reset synchronizers and the first stage of every synchronizer stay off the
+chains. ``scan_en`` opens every clock gate through its test enable.
+
+Floorplan
+=========
+
+Outline
+-------
+
+The requirements ask for a 2:1 rectangle at 60% starting utilization. The architecture plan
+estimates the standard cells at 8,800 um2, and the macros come from the kit's abstracts.
+
+.. list-table::
+   :header-rows: 1
+
+   * - macro
+     - count
+     - size (um)
+     - area (um2)
+   * - ``fakeram7_64x256``
+     - 8
+     - 33.25 x 46.80
+     - 12,448.8
+   * - ``fakeregfile_32x46``
+     - 8
+     - 6.08 x 16.80
+     - 817.2
+   * - ``fakeregfile_64x64``
+     - 2
+     - 8.36 x 28.00
+     - 468.2
+   * - total
+     - 18
+     -
+     - 13,734.2
+
+The core area is (8,800 + 13,734) / 0.60 = 37,557 um2, and a 2:1 rectangle of that area is
+W = sqrt(2 x 37,557) = 274 um by 137 um. This outline is an estimate. It is fixed from the
+synthesized cell area at RTL freeze, with the same two rules, and the bump phase below follows
+from it.
+
+Regions
+-------
+
+The data macros form a band of two rows of four in the middle of the core, 93.6 um high (two
+macro heights, the rows stacked without a gap because neither row has pins on its horizontal
+edges). The strips above and below it are (137 - 93.6) / 2 = 21.7 um high.
+
+.. list-table:: First floorplan (x and y in um from the south-west corner, estimates until the outline is fixed)
+   :header-rows: 1
+   :widths: 22 20 58
+
+   * - region
+     - extent
+     - contents
+   * - west region
+     - x 0 to 93, full height
+     - stream allocator, scheduler, both 64x64 register files, lanes, in-flight table,
+       node-return stage 1
+   * - macro band
+     - x 93 to 254, y 21.7 to 115.3
+     - index row (I0 to I3) above, descriptor row (D0 to D3) below, two channels
+   * - north strip
+     - x 93 to 254, y 115.3 to 137
+     - lookup ports, index crossbar, index tag stores
+   * - south strip
+     - x 93 to 254, y 0 to 21.7
+     - descriptor crossbar, descriptor tag stores, fill skid and fill path
+   * - east region
+     - x 254 to 274, full height
+     - APB interface, configuration crossing and registers, node-return stage 2
+
+The band is 4 x 33.25 + 2 x 12 + 4 = 161 um wide. Each pair of banks faces a 12 um channel, and a
+4 um gap at the middle separates the two pin-free edges of banks 1 and 2.
+
+.. list-table:: Macro orientation
+   :header-rows: 1
+
+   * - macro
+     - orientation
+     - pins face
+     - read pins at
+   * - I0, I2
+     - R180
+     - east (channel)
+     - top, next to the north strip
+   * - I1, I3
+     - MX
+     - west (channel)
+     - top, next to the north strip
+   * - D0, D2
+     - MY
+     - east (channel)
+     - bottom, next to the south strip
+   * - D1, D3
+     - R0
+     - west (channel)
+     - bottom, next to the south strip
+
+The macro pins are all on one vertical edge on M4. Read data occupy the 12.3 um of that edge
+nearest the strip the row faces, write data the middle of the edge, and address and control the
+end toward the middle of the band, so the address pins of both rows meet there. The tag stores
+sit in the strips, each next to its bank's channel.
+
+Channel width
+-------------
+
+A channel holds only the write registers of its four macros and their hold cells.
+
+- Cells. Four banks of 256 data bits, 6 address bits and a write enable need 1,052 flops
+  (0.29 um2 each, 307 um2). One or two hold cells on each of the 1,056 macro inputs add about
+  92 um2. At 60% these 399 um2 take 665 um2, a width of 7.1 um over the 93.6 um of the band. With
+  1 um of halo at each macro edge, 10 um of rows remain.
+- Wires. The read pins of the two facing macros leave into the channel, 512 wires in the 12.3 um
+  span next to the strip. The channel's M3 and M5 give 333 + 250 = 583 vertical tracks, and M7 adds
+  140 after the straps' share, 723 in all, so the escape takes 71%. We keep cells out of the two
+  escape spans. The half-line write data rise over the descriptor macros on M5 and M7 (the macros
+  block only M1 to M4) and drop into the channel at the write pins, so they do not share the
+  descriptor escape.
+
+A 12 um channel therefore holds its cells at 43% of its 936 um2 of rows and its worst wire span at 71%. The first placed
+run's utilization by region and its congestion map measure both (finding B2).
+
+Strip height
+------------
+
+The 21.7 um strips must carry each crossbar across the band's middle. With the slot map above,
+608 wires cross per slot. A strip has 452 M4 tracks and 254 M6 tracks after the straps' 25%, and we
+count M2 at half (301 tracks) because cell pins use the rest, about 1,010 horizontal tracks, so the
+crossing takes 60%. M6 over the index row is a reserve for the index crossbar. The node-return hop
+takes 577 of the 1,097 free M6 tracks over the band. The first placed run's congestion map
+measures the strips (finding B1).
+
+Pins
+----
+
+Pins go on M5 at the north and south edges and on M4 at the west and east edges. Both layers have
+a 48 nm track pitch in the technology LEF, so a 274 um edge has 5,708 M5 tracks and a 137 um edge
+has 2,854 M4 tracks. We place every signal pin on a 0.144 um pitch (three tracks), which leaves
+two free tracks between pins for the escape.
+
+.. list-table::
+   :header-rows: 1
+
+   * - edge
+     - group
+     - pins
+     - span at 0.144 um
+     - place
+   * - north
+     - leaf
+     - 130
+     - 18.7 um
+     - over the west region
+   * - north
+     - lookup 0 to 3
+     - 4 x 228
+     - 4 x 32.8 um
+     - each over its port in the north strip, ports 0 and 1 west of the middle
+   * - south
+     - L1 requests 0 and 1
+     - 2 x 58
+     - 16.7 um
+     - under the west region, below the in-flight table
+   * - south
+     - ``clk``, ``rst_n``, ``scan_en``, ``scan_in``, ``scan_out``
+     - 35
+     - 5.0 um
+     - at the middle of the edge
+   * - south
+     - L1 fill
+     - 522
+     - 75.2 um
+     - east of the middle of the edge, below the skid
+   * - west
+     - node-return in
+     - 577
+     - 83.1 um
+     - centred on the macro band
+   * - east
+     - node-return out
+     - 577
+     - 83.1 um
+     - centred on the macro band
+   * - east
+     - APB, ``pclk``, ``presetn``
+     - 83
+     - 12.0 um
+     - beside the north strip
+
+The edges then hold 1,042 pins in 150 um of 274 (north), 673 in 97 um of 274 (south), 577 in
+83 um of 137 (west) and 660 in 95 um of 137 (east). The node-return pins fill 89% of the band
+height, which is why they use the same three-track pitch as the rest and no wider.
+
+Timing budgets
+==============
+
+A register-to-register path at SS has (870 - 26) / 1.05 = 803 ps, after the setup uncertainty and
+5% late derate on cells and wires. Every port is registered at the block edge, so a port path runs
+between the pin and one register. Its budget inside the block is the same sum with the port delay
+of the limits taken off.
+
+.. list-table::
+   :header-rows: 1
+
+   * - path
+     - delay outside
+     - budget inside
+   * - register to register
+     -
+     - 803 ps
+   * - leaf in, ``leaf_ready`` out
+     - 350 ps
+     - 470 ps
+   * - lookup in and out
+     - 390 ps
+     - 432 ps
+   * - L1 requests, credits, fill and ``l1_fill_ready``
+     - 435 ps
+     - 389 ps
+   * - node-return in
+     - 475 ps
+     - 351 ps
+   * - node-return out
+     - 435 ps
+     - 389 ps
+   * - scan in and out (both modes)
+     - 435 ps
+     - 389 ps
+   * - APB in and out (``pclk``)
+     - 4 ns
+     - 5,689 ps
+
+Hold is checked at SS and FF with 8 ps of uncertainty. Every input has 0 ps minimum delay, so hold
+buffers at the input registers are expected.
+
+SRAM read budget
+----------------
+
+The macros have typical views only, so their timing carries a 10% derate and every figure in this
+section is an estimate. The macro's clock-to-output is 218 ps (240 ps derated) and its setup and
+hold are 50 ps (55 ps derated).
+
+- Cycle 1 of a lookup runs from the query register through the line number, hash, bank decode and
+  slot multiplexer to the macro address and chip-enable pins. It has
+  (870 - 26 - 55) / 1.05 = 751 ps. The architecture plan puts the path at about 400 ps.
+- The read cycle runs from the macro clock through tag compare, crossbar, extraction and the wire
+  across up to half the band into the result register. It has (870 - 26 - 240) / 1.05 = 575 ps,
+  less the result register's setup.
+- The write registers in the channels drive the macro pins over a few micrometres with 751 ps.
+- Hold at the macro inputs needs 55 ps plus 8 ps of uncertainty after the macro clock. A
+  flop's clock-to-output and one or two hold cells cover it at FF.
+
+The in-flight match of the lanes is the longest single-cycle path of the logic and has the full
+803 ps.
+
+Power and IR drop
+=================
+
+Power
+-----
+
+The static IR analysis uses typical power. The macros count at the requirements' figures. The
+standard cells and clock tree count at the architecture plan's estimate, as an upper figure for
+the grid.
+
+.. list-table::
+   :header-rows: 1
+
+   * - part
+     - basis
+     - mW
+   * - 8 x ``fakeram7_64x256``
+     - 2.0 mW each
+     - 16.0
+   * - 2 x ``fakeregfile_64x64``
+     - 0.5 mW each
+     - 1.0
+   * - 8 x ``fakeregfile_32x46``
+     - 0.4 mW each
+     - 3.2
+   * - standard cells and clock tree
+     - estimate
+     - about 50
+   * - total
+     -
+     - about 70
+
+As a check on the cell figure, the Liberty gives a DFFHQNx1 clock pin of 0.49 fF and about 0.9 fJ
+of internal energy per clock cycle at TT. With an equal share for the tree, about 10,000 flops
+(16 chains of at most about 600) take about 26 mW at 1.15 GHz before clock gating. The rest of
+the 50 mW covers logic, the wide buses and leakage.
+
+Power grid
+----------
+
+- M1 and M2 rails, M5 straps, and M6 and M7 straps. Straps of VDD and VSS together take at most
+  25% of the tracks of M6 and of M7.
+- Power bumps sit on a 40 um grid, VDD and VSS alternating as a checkerboard, so each net is fed
+  every 56.6 um along the diagonals.
+- The feed is on M7 at the bumps. Every bump column has a VDD and a VSS strap side by side under
+  the bump's landing area, so each bump lands on a strap of its own net.
+
+IR estimate
+-----------
+
+The limit is 3% of the supply. We use the 0.7 V nominal supply of the typical corner, so the limit
+is 21 mV. The static analysis takes its power at that corner, and at SS both the current and the
+3% shrink by about the supply ratio, so the ratio of drop to limit is nearly the same there.
+
+The 70 mW at 0.7 V draw 100 mA, or 2.66 uA/um2 over the 37,557 um2 core. Each net gets 12.5% of
+the M6 and M7 tracks. At the platform's layer resistance (0.38 ohm per square on M6 and 0.40 on
+M7) that is a mesh of 3.0 ohm per square across and 3.2 up. We solved this sheet on a 1 um mesh,
+with each bump a fixed 2 um contact and uniform current.
+
+.. list-table:: Sheet estimate for a 274 x 137 um outline (mV)
+   :header-rows: 1
+
+   * - bump phase (south-west bump)
+     - interior (40 um or more from the edges)
+     - worst corner
+   * - on the corner, (0, 0)
+     - 14.4
+     - 20.0
+   * - centred, (17, 8.5)
+     - 11.4
+     - 13.0
+   * - (20, 20)
+     - 15.7
+     - 22.8
+
+The rails and M5 straps add under 1 mV (M1 and M2 rails over 5.4 um between M5 straps, M5 straps
+over 8 um between M6 straps). The estimate with the centred phase is therefore about 14 mV against
+21 mV. It assumes uniform current. A region at 1.5 times the mean density, such as the stream
+engine, would reach about 19 mV, so the margin is thin there.
+
+The phase rule follows (finding B3). The bump lattice is centred on the outline, so the first
+column lies (W - 40 floor(W / 40)) / 2 from the west edge and the first row
+(H - 40 floor(H / 40)) / 2 from the south edge, and the south-west bump is VDD. For the estimated
+outline this is (17, 8.5) um. Every edge then has a row or column of bumps of both nets within
+half a pitch, and opposite edges have equal margins. The phase is fixed with the outline at RTL
+freeze, and the integration notes give the placement pitch of the copies that keeps it.
+
+Figures and the runs that measure them
+======================================
+
+Every figure above is derived from the plan, the kit's abstracts and the limits. None has been
+measured yet. The run records will carry each measured value.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 24 46
+
+   * - figure
+     - now
+     - measured by
+   * - cell count
+     - 55,000 to 65,000 as placed (plan estimate), 80,000 planned
+     - the first synthesis, then the first placed run
+   * - standard-cell area
+     - 8,800 um2 (plan estimate)
+     - the first synthesis at RTL freeze
+   * - outline
+     - 274 x 137 um (estimate)
+     - fixed from the synthesized area at RTL freeze, held by the floorplan check in CI
+   * - channel cells and wires
+     - 43% and 71%
+     - the first placed run's utilization by region and congestion map
+   * - strip crossing
+     - 60% of horizontal tracks
+     - the first placed run's congestion map
+   * - pins per edge
+     - as above
+     - the floorplan check in CI on the first placed run
+   * - port budgets
+     - as above
+     - the sign-off run's timing at SS and FF with extracted parasitics
+   * - SRAM read budget
+     - 751 ps and 575 ps (estimate)
+     - the first placed run's timing, then the sign-off run
+   * - power
+     - about 70 mW (estimate)
+     - the sign-off run's power with the workload activity
+   * - static IR drop
+     - about 14 mV (estimate)
+     - the sign-off run's IR figure with sources on the bump grid
+   * - lookup latency, rates, candidate rate
+     - in the interface specification
+     - the bench runs (workload, frame_phases, fill_hammer)
