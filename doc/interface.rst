@@ -1,0 +1,662 @@
+==================================
+Fetlar-PFU interface specification
+==================================
+
+The block has two clock domains. Everything runs on ``clk`` except the APB port, which runs on
+``pclk``. The traversal unit sends leaves and queries from the north, the L1 takes requests and
+returns fills at the south, the node-return bus passes from west to east, and the APB port sits at
+the east edge. This document fixes what is seen at every port and register. The internal
+structure, the address map and hash, the in-flight table and the stream rules are in the
+specification, and this document refers to them by section.
+
+Conventions
+===========
+
+- A transfer on a valid/ready port happens at a rising edge of its clock where both are sampled
+  high. Every output is driven from a register, and every input goes into a register first.
+- Cycles are counted from the acceptance edge E0 of a transfer. A result is at cycle k when its
+  valid is sampled high at edge E0 + k. Cycle k is the clock cycle that ends at E0 + k.
+- Byte k of a 64-byte line is ``data[8k+7:8k]``. Half-line 0 is bytes 0 to 31 (``data[255:0]``)
+  and half-line 1 is bytes 32 to 63 (``data[511:256]``). Multi-byte fields are little-endian.
+- A one-cycle pulse is high for exactly one cycle per event. Pulses of consecutive events may
+  fill consecutive cycles.
+
+Ports
+=====
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 8 8 10 44
+
+   * - port
+     - dir
+     - bits
+     - clock
+     - meaning
+   * - ``clk``
+     - in
+     - 1
+     -
+     - core clock, 870 ps
+   * - ``rst_n``
+     - in
+     - 1
+     - async
+     - core reset, active low
+   * - ``pclk``
+     - in
+     - 1
+     -
+     - APB clock, 10 ns, asynchronous to ``clk``
+   * - ``presetn``
+     - in
+     - 1
+     - async
+     - APB reset, active low
+   * - ``leaf_valid``, ``leaf_ready``
+     - in, out
+     - 1, 1
+     - ``clk``
+     - leaf handshake
+   * - ``leaf_record``
+     - in
+     - 128
+     - ``clk``
+     - leaf record
+   * - ``lookupN_valid``, ``lookupN_ready``
+     - in, out
+     - 1, 1
+     - ``clk``
+     - query handshake, N = 0 to 3
+   * - ``lookupN_query``
+     - in
+     - 64
+     - ``clk``
+     - query
+   * - ``lookupN_result_valid``
+     - out
+     - 1
+     - ``clk``
+     - one-cycle pulse per result
+   * - ``lookupN_result``
+     - out
+     - 161
+     - ``clk``
+     - result
+   * - ``l1_requestN_valid``
+     - out
+     - 1
+     - ``clk``
+     - one-cycle pulse per request, N = 0 or 1
+   * - ``l1_requestN_line``
+     - out
+     - 48
+     - ``clk``
+     - L1 line address
+   * - ``l1_requestN_tag``
+     - out
+     - 8
+     - ``clk``
+     - request tag, echoed by the fill
+   * - ``l1_requestN_credit``
+     - in
+     - 1
+     - ``clk``
+     - one-cycle pulse returns one credit
+   * - ``l1_fill_valid``, ``l1_fill_ready``
+     - in, out
+     - 1, 1
+     - ``clk``
+     - fill handshake
+   * - ``l1_fill_tag``
+     - in
+     - 8
+     - ``clk``
+     - tag of the request being answered
+   * - ``l1_fill_data``
+     - in
+     - 512
+     - ``clk``
+     - line data
+   * - ``node_return_in_valid``, ``node_return_in_data``
+     - in
+     - 1, 576
+     - ``clk``
+     - node-return bus from the L1
+   * - ``node_return_out_valid``, ``node_return_out_data``
+     - out
+     - 1, 576
+     - ``clk``
+     - node-return bus to the traversal unit
+   * - ``apb_psel``, ``apb_penable``, ``apb_pwrite``
+     - in
+     - 1 each
+     - ``pclk``
+     - APB control
+   * - ``apb_paddr``
+     - in
+     - 12
+     - ``pclk``
+     - byte offset
+   * - ``apb_pwdata``, ``apb_prdata``
+     - in, out
+     - 32, 32
+     - ``pclk``
+     - write and read data
+   * - ``apb_pready``, ``apb_pslverr``
+     - out
+     - 1, 1
+     - ``pclk``
+     - end of access and error
+   * - ``scan_en``
+     - in
+     - 1
+     -
+     - scan shift enable, opens every clock gate
+   * - ``scan_in``, ``scan_out``
+     - in, out
+     - 16, 16
+     - ``clk``, ``pclk``
+     - scan chains (chain 15 on ``pclk``); ``scan_out`` is 0 until scan insertion
+
+Leaf port
+=========
+
+``leaf_ready`` is high whenever the core is out of reset, so the port takes one leaf a cycle.
+
+.. list-table::
+   :header-rows: 1
+
+   * - bits
+     - field
+   * - ``[31:0]``
+     - triangle base index t0
+   * - ``[61:32]``
+     - descriptor base d0
+   * - ``[69:62]``
+     - triangle count n
+   * - ``[71:70]``
+     - index format f
+   * - ``[127:72]``
+     - ignored
+
+- A leaf with n = 0 or f = 3 is a bad leaf. It is taken, discarded and counted in BAD_LEAF_COUNT,
+  whatever ENABLE is.
+- With CONTROL.ENABLE clear, a good leaf is taken and discarded without being counted.
+- With ENABLE set, a good leaf opens a stream and is counted in LEAF_COUNT. Its index lines run from
+  the index line of t0 to that of (t0 + n - 1) mod 2^32, and its descriptor lines from ``d0 >> 3``
+  to ``((d0 + n - 1) mod 2^30) >> 3``, each inclusive, ascending and wrapping. The line of a
+  triangle under each format is given in the specification, section Address map and hash.
+- Every line of an open stream is offered to the filter once, unless the stream is replaced
+  first. Lines of one stream reach the filter alternately, index first, while both kinds remain.
+  The order across streams is free. When a stream offers its lines, and so when requests appear,
+  follows the stream and throttle rules of the specification, section Streams.
+
+L1 request ports
+================
+
+A new line becomes a request on one of the two ports. The pulse on ``l1_requestN_valid`` comes
+with ``l1_requestN_line`` = pool base of the line's kind + line number (modulo 2^48) and
+``l1_requestN_tag`` = ``{entry_generation[2:0], entry[4:0]}``. The L1 must treat the tag as opaque
+and return it with the fill.
+
+- Each port has a credit counter, 8 after reset. A request takes a credit, and a pulse on
+  ``l1_requestN_credit`` returns one. On each port, requests issued minus credits returned since
+  the core reset never exceeds 8.
+- The L1 never returns more credits than it took. The counter saturates at 15.
+- At most one request per port per cycle. Which line goes to which port, and the order of
+  requests, are free. Every line that allocates an entry is requested exactly once, and
+  REQUEST_COUNT counts the requests.
+- A credit pulse is registered before it counts, so a returned credit can carry a request from the
+  second cycle after the pulse.
+- The L1 returns exactly one fill for each request, and may return fills in any order.
+
+Fill port
+=========
+
+``l1_fill_ready`` is registered and high when the two-entry fill skid can take a line. It is low
+in reset. A fill carries the tag of its request and the whole 64-byte line.
+
+- A fill whose tag names an entry that is REQUESTED with the same entry generation is taken and
+  counted in FILL_COUNT. Any other fill is accepted, dropped and counted in FILL_DROP_COUNT.
+- A taken fill writes its two half-lines in two different cycles, in either order, into the bank
+  that the hash of its line selects. Between the two writes the set reads as invalid. After the
+  second write the set holds the new line, valid and unused.
+- A fill into a set that holds a valid line evicts that line. If the evicted line had not been
+  used by a lookup, an eviction-unused event goes to its owner stream.
+- The port takes at most one line a cycle. The rates at which the banks absorb fills are under
+  Rates below.
+
+Lookup ports
+============
+
+The four ports are alike. A query asks for the three vertex indices of one triangle and one
+descriptor.
+
+.. list-table:: Query
+   :header-rows: 1
+
+   * - bits
+     - field
+   * - ``[31:0]``
+     - triangle t
+   * - ``[61:32]``
+     - descriptor d
+   * - ``[63:62]``
+     - index format f
+
+.. list-table:: Result
+   :header-rows: 1
+
+   * - bits
+     - field
+   * - ``[31:0]``
+     - vertex index v0
+   * - ``[63:32]``
+     - vertex index v1
+   * - ``[95:64]``
+     - vertex index v2
+   * - ``[159:96]``
+     - descriptor
+   * - ``[160]``
+     - hit
+
+Hit
+---
+
+The result is a hit when the index line of t (under format f) and the descriptor line of d are
+both valid with matching tags when their banks are read. The fields are then taken from the byte
+positions in the specification, section Address map and hash, with each vertex index
+zero-extended to 32 bits. Otherwise hit is 0 and ``[159:0]`` is 0. A query with f = 3 always
+gives hit 0 and reads no bank.
+
+On a hit, each of the two lines whose used flag is clear gets it set, and a first-use event with
+the owner stream and generation from its tag word goes to the stream engine. A line gives exactly
+one first-use event between its fill and its eviction, however many lookups hit it.
+LOOKUP_COUNT counts accepted lookups and LOOKUP_HIT_COUNT those with hit 1.
+
+Timing
+------
+
+The query register loads at acceptance (cycle 0). In cycle 1 the port hashes both lines and can
+read each needed bank from then on, but only in its own slot of that bank's five-cycle frame. The
+slot map is in the specification, section Bank frame and slot map. The frame phase is 0 in the
+first cycle in which the synchronized core reset is low, and the ready outputs rise at the end of
+that cycle.
+
+- Each needed bank is read in the port's first slot of that bank at or after cycle 1, so in cycle
+  1 to 5. The macro takes the address at the end of that cycle.
+- If the later of the two reads is in cycle r, the result is at cycle r + 2, hit or miss. Every
+  result is therefore at cycle 3 to 7.
+- A query with f = 3 has its result at cycle 3 to 7. The exact cycle is free.
+- ``lookupN_result_valid`` is a one-cycle pulse. Results leave in query order, and there is no
+  back-pressure on them.
+
+Ready
+-----
+
+``lookupN_ready`` is registered. It may be high in cycle c only if every read of the port's
+earlier lookups happens in cycle c or earlier, so a new lookup's reads, from cycle c + 1 on, never
+meet an earlier lookup's slot. After an acceptance at edge a, ready is high again at the latest in
+cycle a + 5 while there is no reset. Ready is low in reset.
+
+Reads during a fill
+-------------------
+
+A read of a set sees the set at that cycle, and tag and data always come from the same moment.
+
+- A read before the fill's first write sees the old contents, a hit only for the old line.
+- A read between the two writes sees the set invalid, a miss.
+- A read after the second write sees the new line.
+
+No lookup is replayed. A port never waits for a fill, and a fill never writes a bank in a cycle
+in which a lookup reads it.
+
+Node-return bus
+===============
+
+``node_return_out_valid`` and ``node_return_out_data`` equal ``node_return_in_valid`` and
+``node_return_in_data`` delayed by exactly two ``clk`` cycles. Out data is defined only while out
+valid is high. During the core reset, and in the two cycles after the core leaves it, out valid is
+0, and beats that enter during the reset are dropped. A beat followed by an idle cycle leaves
+exactly once.
+
+APB port
+========
+
+The port is APB with wait states and error response, on ``pclk``, 32-bit registers at byte offsets
+on ``apb_paddr[11:0]``.
+
+- Every access has a setup phase and at least one wait state. ``apb_pready`` stays low until the
+  core has answered through the handshake between the clocks, a few ``pclk`` cycles, then is high
+  for one cycle with ``apb_prdata`` and ``apb_pslverr``.
+- ``apb_prdata`` is 0 on a write and on every access that ends with PSLVERR.
+- A read returns the register as it stood in one core cycle during the access.
+
+Register map
+------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 28 8 14 36
+
+   * - offset
+     - name
+     - access
+     - reset
+     - fields
+   * - 0x000
+     - ID
+     - RO
+     - 0x50460001
+     - constant
+   * - 0x004
+     - CONTROL
+     - RW
+     - 0x00000070
+     - ``[0]`` ENABLE, ``[6:4]`` DISTANCE_MAX
+   * - 0x008
+     - STATUS
+     - RO
+     - 0x00000000
+     - ``[0]`` BUSY, ``[13:8]`` entries not FREE (0 to 32)
+   * - 0x010
+     - INDEX_POOL_BASE_LO
+     - RW
+     - 0x00000000
+     - ``[31:0]`` base bits 31 to 0
+   * - 0x014
+     - INDEX_POOL_BASE_HI
+     - RW
+     - 0x00000000
+     - ``[15:0]`` base bits 47 to 32
+   * - 0x018
+     - DESCRIPTOR_POOL_BASE_LO
+     - RW
+     - 0x00000000
+     - ``[31:0]`` base bits 31 to 0
+   * - 0x01C
+     - DESCRIPTOR_POOL_BASE_HI
+     - RW
+     - 0x00000000
+     - ``[15:0]`` base bits 47 to 32
+   * - 0x040
+     - LEAF_COUNT
+     - RO
+     - 0x00000000
+     - good leaves that opened a stream
+   * - 0x044
+     - BAD_LEAF_COUNT
+     - RO
+     - 0x00000000
+     - bad leaves
+   * - 0x048
+     - CANDIDATE_COUNT
+     - RO
+     - 0x00000000
+     - candidates taken by the filter, duplicates included
+   * - 0x04C
+     - REQUEST_COUNT
+     - RO
+     - 0x00000000
+     - requests on both L1 ports
+   * - 0x050
+     - FILL_COUNT
+     - RO
+     - 0x00000000
+     - fills taken
+   * - 0x054
+     - FILL_DROP_COUNT
+     - RO
+     - 0x00000000
+     - fills dropped
+   * - 0x058
+     - LOOKUP_COUNT
+     - RO
+     - 0x00000000
+     - lookups accepted on all ports
+   * - 0x05C
+     - LOOKUP_HIT_COUNT
+     - RO
+     - 0x00000000
+     - lookups with hit 1
+   * - 0x060
+     - EVENT_OVERFLOW_COUNT
+     - RO
+     - 0x00000000
+     - usefulness events lost on queue overflow
+   * - 0x100 to 0x11C
+     - STREAM_STATUS0 to 7
+     - RO
+     - 0x00000000
+     - for j = 0 to 7, ``[4j+2:4j]`` distance and ``[4j+3]`` open of stream 8k + j, at offset
+       0x100 + 4k
+
+- BUSY is set while any in-flight entry is PENDING or REQUESTED or the fill skid holds a fill.
+- Counters are cleared only by the core reset and wrap at 2^32. A counter counts every event, also
+  when several come in one cycle (up to LANES candidates, 2 requests or 4 lookups).
+- Unused bits read 0 and ignore writes.
+- A write to an RO register, any access to an unmapped offset, and any access with
+  ``apb_paddr[1:0]`` not 0 ends with PSLVERR and has no effect.
+
+CONTROL and base writes
+-----------------------
+
+Clearing ENABLE stops new streams and new candidates. Requests of PENDING entries and fills go
+on. Setting ENABLE resumes the open streams. DISTANCE_MAX caps every distance as it is set, when a
+stream opens and at a window end.
+
+A write to any of the four base registers is allowed only with ENABLE clear.
+
+- With ENABLE set, the write ends with PSLVERR and changes nothing.
+- With ENABLE clear, the write waits until BUSY is 0. In one core cycle it then writes the
+  register, frees every in-flight entry, clears every valid flag and closes every stream, and it
+  ends OKAY. Lines already in the banks are invalid from then on.
+- If BUSY stays 1 for 1,024 ``clk`` cycles, the write ends with PSLVERR and changes nothing.
+
+Where requests meet
+===================
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 66
+
+   * - case
+     - outcome
+   * - two or more lanes offer one new line in one cycle
+     - the lowest-numbered of them allocates an entry, or stalls if none can be had; the others
+       are taken as duplicates even when it stalls; one request leaves
+   * - a candidate meets a PENDING or REQUESTED entry
+     - taken as a duplicate; no entry, no request, no change to lines ahead
+   * - a candidate meets a FILLED entry
+     - taken as a duplicate; the line is in its bank or on its way there
+   * - a candidate meets an entry that a fill frees in the same cycle
+     - taken as a duplicate, because the match uses the table as at the start of the cycle; a
+       later offer of the line requests it again
+   * - a new line finds no FREE entry
+     - it takes the oldest FILLED entry, by allocation order; with none, its lane stalls with the
+       same candidate, which is never dropped
+   * - a lookup reads a line during its fill
+     - as under Reads during a fill above
+   * - a fill for a set that holds another valid line
+     - the old line is evicted at the first write, its FILLED entry is freed, and an
+       eviction-unused event goes to its owner if it was unused
+   * - a fill for a line that is already valid in its set
+     - the line is written again, reads between the writes miss, and it ends unused; if it had
+       not been used, an eviction-unused event goes to its old owner
+   * - two taken fills for one kind, bank and set
+     - their writes never interleave; the fill that made its first write first finishes first,
+       and the set ends with the other fill's line
+   * - a fill with a tag of a FREE, PENDING or FILLED entry, or an old generation
+     - dropped and counted in FILL_DROP_COUNT
+   * - two lookup ports on one bank
+     - never in the same cycle, because each owns its own slots
+   * - two lookup ports on one half-line
+     - each reads in its own slot and sees the set at that cycle; with no fill write between the
+       reads, the results are identical
+   * - two hits on one unused line
+     - one first-use event in all
+   * - a fill and a lookup on one bank
+     - never in the same cycle; a fill writes only in slot 4 or in a lookup slot whose owner
+       cannot read then
+   * - a credit pulse and a request on one port in one cycle
+     - both count
+   * - a leaf when every stream is open
+     - the least recently active open stream is replaced
+   * - an APB access during either reset
+     - as under Resets below
+   * - a base write with requests outstanding
+     - waits for BUSY to fall, at most 1,024 ``clk`` cycles, as above
+
+Rates
+=====
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 30 40
+
+   * - figure
+     - guaranteed or worst
+     - typical
+   * - lookups per port
+     - one per 5 cycles
+     - about one per 4 cycles (3.9 mean with independent, uniformly random banks and ready as
+       early as the rule allows)
+   * - hit latency
+     - 7 cycles
+     - 5.9 cycles mean under the same assumptions
+   * - fills into one bank
+     - one line per 10 cycles, in slot 4 of two frames, when its owners hold every lookup slot
+     - one line per 2 to 4 cycles when lookups leave slots free
+   * - fills at the port
+     - one line a cycle at most
+     -
+   * - new lines
+     - two requests a cycle, one fill a cycle, 32 entries over the L1 round trip
+     -
+
+The bench prints two figures.
+
+- ``FIGURE candidate_lines_per_kcycle N`` is 1000 times the change of CANDIDATE_COUNT, read over
+  APB at both ends of the measurement window of the sustained workload, divided by the window's
+  length in ``clk`` cycles. The goal is at least 3,600, out of at most 4,000 with 4 lanes. The
+  workload is coherent rays revisiting leaves, with every lane busy and lookups flowing.
+- ``FIGURE max_hit_latency_cycles N`` is the largest acceptance-to-result latency of any hit in
+  the run. The goal is at most 7. Every run asserts the 7-cycle bound on every result, hit or
+  not.
+
+Resets
+======
+
+``rst_n`` resets the core and ``presetn`` resets the APB side. Each is asserted asynchronously
+and released through its own ``pfu_reset_synchronizer``, and the flops behind it use a synchronous
+reset from that synchronizer. The core is in reset while ``rst_n`` is low and until the
+synchronizer releases, at most 3 ``clk`` cycles after ``rst_n`` rises. The L1 shares the core
+reset. No port accepts a transfer while the logic behind it is in reset.
+
+.. list-table:: What each reset does alone
+   :header-rows: 1
+   :widths: 34 36 30
+
+   * - register, state or port
+     - ``rst_n`` alone
+     - ``presetn`` alone
+   * - ID
+     - constant
+     - constant
+   * - CONTROL, pool bases
+     - reset values
+     - unchanged
+   * - STATUS, STREAM_STATUS
+     - 0
+     - unchanged
+   * - counters
+     - 0
+     - unchanged
+   * - in-flight entries, entry generations
+     - all FREE, generations 0
+     - unchanged
+   * - credits
+     - 8 on each port
+     - unchanged
+   * - streams, lanes, usefulness queue
+     - all closed and empty; the throttle window restarts at the release
+     - unchanged
+   * - valid and used flags
+     - cleared (SRAM contents stay, unreadable)
+     - unchanged
+   * - fill skid, lookup pipelines, node-return stages
+     - emptied; results and beats in flight are lost
+     - unchanged
+   * - core side of the APB handshake
+     - reset
+     - unchanged; it closes an aborted handshake
+   * - APB side handshake, read-data holding register
+     - unchanged
+     - reset, holding register 0
+   * - ``leaf_ready``, ``lookupN_ready``, ``l1_fill_ready``
+     - 0
+     - unaffected
+   * - ``lookupN_result_valid``, ``l1_requestN_valid``
+     - 0
+     - unaffected
+   * - ``node_return_out_valid``
+     - 0, and for two cycles after the release
+     - unaffected
+   * - ``apb_pready``, ``apb_pslverr``, ``apb_prdata``
+     - every access, also one pending at the reset, ends with PSLVERR and PRDATA 0 and writes
+       nothing
+     - ``apb_pready`` 0 while low; an access in progress is aborted
+   * - ``scan_out``
+     - 0
+     - 0
+
+- An access in progress when ``presetn`` falls is aborted on the APB side. If it was a write, the
+  core performs it once or not at all, and which one is free. After ``presetn`` rises, the next
+  access waits with ``apb_pready`` low until the core has closed the previous handshake.
+- An access that starts near the release of the core reset either ends with PSLVERR and has no
+  effect, or completes normally. Which one depends on the synchronizers and is free, but the
+  response and the register state always agree.
+- The two resets may come in any order and overlap. Each then does what it does alone.
+- Inputs of a port in reset are ignored, credit pulses and node-return beats included.
+
+Minimum lengths
+---------------
+
+Both clocks must run during either reset.
+
+.. list-table::
+   :header-rows: 1
+
+   * - reset
+     - minimum low time
+     - in ``func`` mode
+   * - ``rst_n``
+     - 16 ``clk`` cycles and 3 ``pclk`` cycles
+     - 30 ns
+   * - ``presetn``
+     - 3 ``pclk`` cycles and 3 ``clk`` cycles
+     - 30 ns
+
+For ``rst_n`` the APB side is the longer need. The core-in-reset flag rises at once with ``rst_n``
+and reaches the APB side through two ``pclk`` flops, which can take up to 2 cycles after a first
+edge that may come almost a cycle late. At the third ``pclk`` edge the APB side ends any pending
+access with PSLVERR and drops its request. The request is then low before the core leaves reset,
+so the core cannot perform it afterwards. In the core, every flop resets at the first ``clk``
+edge, and a gated flop at the edge after its gate opens, because each gate's enable is ORed with
+the reset. The core logic therefore needs 2 edges. The 16 cycles add margin for the L1, which
+shares this reset and must drop its requests and fills for the block within it. In ``scan_shift``
+mode, where ``clk`` runs at 10 ns, the 16 ``clk`` cycles (160 ns) are the longer need.
+
+For ``presetn``, 3 ``pclk`` cycles let the APB side's own synchronizer capture the reset and every
+``pclk`` flop see one edge in reset. The 3 ``clk`` cycles let the core see the request that the
+reset drops through its two-flop synchronizer and close the aborted handshake while the APB side is
+still in reset. The wait after the release covers a core that is slower than that.
+
+Test ports
+==========
+
+``scan_en`` high opens every clock gate through its test enable and makes every scan flop shift.
+``scan_in`` and ``scan_out`` are ports of the RTL. ``scan_out`` is tied to 0 until scan insertion
+stitches 16 chains, chain 15 on ``pclk`` and the others on ``clk``. Functional behaviour is defined
+only with ``scan_en`` low. Benches hold ``scan_en`` and ``scan_in`` at 0.
