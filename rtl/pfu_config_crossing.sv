@@ -1,0 +1,241 @@
+// Configuration, status and counters in the core domain, answering the APB side's handshake.
+module pfu_config_crossing
+    import pfu_pkg::*;
+(
+    input  logic                            clk,
+    input  logic                            reset,                 // synchronous, from the core reset synchronizer
+
+    // HANDSHAKE FROM THE APB SIDE
+    input  logic                            request,
+    input  logic                            request_write,
+    input  logic                            request_error,
+    input  logic [6:0]                      request_word,
+    input  logic [31:0]                     request_write_data,
+    output logic                            acknowledge,
+    output logic [31:0]                     response_read_data,
+    output logic                            response_error,
+
+    // CONFIGURATION
+    output logic                            enable,
+    output logic [2:0]                      distance_max,
+    output logic [ADDRESS_BITS-1:0]         index_pool_base,
+    output logic [ADDRESS_BITS-1:0]         descriptor_pool_base,
+    output logic                            flush,
+
+    // STATUS
+    input  logic                            inflight_busy,
+    input  logic                            fill_busy,
+    input  logic [ENTRY_BITS:0]             occupied_entries,
+    input  logic [STREAMS-1:0]              stream_open,
+    input  logic [STREAMS-1:0][2:0]         stream_distance,
+
+    // COUNTER INCREMENTS
+    input  logic                            leaf_increment,
+    input  logic                            bad_leaf_increment,
+    input  logic [2:0]                      candidate_increment,
+    input  logic [1:0]                      request_increment,
+    input  logic                            fill_increment,
+    input  logic                            fill_drop_increment,
+    input  logic [PORTS-1:0]                lookup_accepted,
+    input  logic [PORTS-1:0]                lookup_hit,
+    input  logic [3:0]                      event_overflow_increment
+);
+
+    localparam logic [31:0] IDENTITY = 32'h5046_0001;
+
+    // REQUEST SYNCHRONIZER
+    logic request_seen;
+
+    pfu_synchronizer u_request_sync (
+        .clk(clk),
+        .d(request),
+        .q(request_seen)
+    );
+
+    // COUNTERS
+    localparam int COUNTERS = 9;
+
+    logic [COUNTERS-1:0][3:0]  increment;
+    logic [COUNTERS-1:0][31:0] counter;
+    logic [3:0]                lookups;
+    logic [3:0]                hits;
+
+    always_comb begin
+        lookups = '0;
+        hits = '0;
+        for (int p = 0; p < PORTS; p++) begin
+            lookups = lookups + 4'(lookup_accepted[p]);
+            hits = hits + 4'(lookup_hit[p]);
+        end
+    end
+
+    always_ff @(posedge clk) begin
+        if (reset) begin
+            increment <= '0;
+        end else begin
+            increment[0] <= 4'(leaf_increment);
+            increment[1] <= 4'(bad_leaf_increment);
+            increment[2] <= 4'(candidate_increment);
+            increment[3] <= 4'(request_increment);
+            increment[4] <= 4'(fill_increment);
+            increment[5] <= 4'(fill_drop_increment);
+            increment[6] <= lookups;
+            increment[7] <= hits;
+            increment[8] <= event_overflow_increment;
+        end
+    end
+
+    always_ff @(posedge clk) begin
+        if (reset) begin
+            counter <= '0;
+        end else begin
+            for (int c = 0; c < COUNTERS; c++)
+                counter[c] <= counter[c] + 32'(increment[c]);
+        end
+    end
+
+    // READ MULTIPLEXER
+    logic        busy;
+    logic [2:0]  status_group;
+    logic [31:0] stream_status;
+    logic [31:0] read_data;
+
+    assign status_group = request_word[2:0];
+    assign busy = inflight_busy | fill_busy;
+
+    always_comb begin
+        for (int j = 0; j < 8; j++)
+            stream_status[4*j +: 4] = {stream_open[8*status_group + j], stream_distance[8*status_group + j]};
+    end
+
+    always_comb begin
+        read_data = '0;
+        case (request_word)
+            7'h00: read_data = IDENTITY;
+            7'h01: read_data = {25'h0, distance_max, 3'h0, enable};
+            7'h02: read_data = {18'h0, occupied_entries, 7'h0, busy};
+            7'h04: read_data = index_pool_base[31:0];
+            7'h05: read_data = {16'h0, index_pool_base[47:32]};
+            7'h06: read_data = descriptor_pool_base[31:0];
+            7'h07: read_data = {16'h0, descriptor_pool_base[47:32]};
+            7'h10: read_data = counter[0];
+            7'h11: read_data = counter[1];
+            7'h12: read_data = counter[2];
+            7'h13: read_data = counter[3];
+            7'h14: read_data = counter[4];
+            7'h15: read_data = counter[5];
+            7'h16: read_data = counter[6];
+            7'h17: read_data = counter[7];
+            7'h18: read_data = counter[8];
+            7'h40,
+            7'h41,
+            7'h42,
+            7'h43,
+            7'h44,
+            7'h45,
+            7'h46,
+            7'h47: read_data = stream_status;
+            default: read_data = '0;
+        endcase
+    end
+
+    // ACCESS SEQUENCE
+    typedef enum logic [1:0] {
+        CORE_IDLE,
+        CORE_BASE_WAIT,
+        CORE_ANSWERED
+    } core_state_t;
+
+    core_state_t state;
+    logic [9:0] wait_cycles;             // FLUSH_TIMEOUT_CYCLES
+    logic base_write;
+
+    assign base_write = request_write && request_word[6:2] == 5'h01;
+
+    always_ff @(posedge clk) begin
+        if (reset) begin
+            state <= CORE_IDLE;
+            acknowledge <= 1'b0;
+            response_error <= 1'b0;
+            response_read_data <= '0;
+            enable <= 1'b0;
+            distance_max <= 3'd7;
+            index_pool_base <= '0;
+            descriptor_pool_base <= '0;
+            flush <= 1'b0;
+            wait_cycles <= '0;
+        end else begin
+            flush <= 1'b0;
+            case (state)
+                CORE_IDLE: begin
+                    wait_cycles <= '0;
+                    if (request_seen) begin
+                        if (request_error) begin
+                            state <= CORE_ANSWERED;
+                            acknowledge <= 1'b1;
+                            response_error <= 1'b1;
+                            response_read_data <= '0;
+                        end else if (!request_write) begin
+                            state <= CORE_ANSWERED;
+                            acknowledge <= 1'b1;
+                            response_error <= 1'b0;
+                            response_read_data <= read_data;
+                        end else if (base_write) begin
+                            if (enable) begin
+                                state <= CORE_ANSWERED;
+                                acknowledge <= 1'b1;
+                                response_error <= 1'b1;
+                                response_read_data <= '0;
+                            end else begin
+                                state <= CORE_BASE_WAIT;
+                            end
+                        end else begin
+                            state <= CORE_ANSWERED;
+                            acknowledge <= 1'b1;
+                            response_error <= 1'b0;
+                            response_read_data <= '0;
+                            enable <= request_write_data[0];
+                            distance_max <= request_write_data[6:4];
+                        end
+                    end
+                end
+
+                // The APB side drops its request only when its own reset aborts the access,
+                // and the write is then given up without effect.
+                CORE_BASE_WAIT: begin
+                    wait_cycles <= wait_cycles + 1'b1;
+                    if (!request_seen) begin
+                        state <= CORE_IDLE;
+                    end else if (!busy) begin
+                        state <= CORE_ANSWERED;
+                        acknowledge <= 1'b1;
+                        response_error <= 1'b0;
+                        response_read_data <= '0;
+                        flush <= 1'b1;
+                        case (request_word[1:0])
+                            2'd0: index_pool_base[31:0] <= request_write_data;
+                            2'd1: index_pool_base[47:32] <= request_write_data[15:0];
+                            2'd2: descriptor_pool_base[31:0] <= request_write_data;
+                            default: descriptor_pool_base[47:32] <= request_write_data[15:0];
+                        endcase
+                    end else if (&wait_cycles) begin
+                        state <= CORE_ANSWERED;
+                        acknowledge <= 1'b1;
+                        response_error <= 1'b1;
+                        response_read_data <= '0;
+                    end
+                end
+
+                default: begin
+                    if (!request_seen) begin
+                        state <= CORE_IDLE;
+                        acknowledge <= 1'b0;
+                        response_error <= 1'b0;
+                        response_read_data <= '0;
+                    end
+                end
+            endcase
+        end
+    end
+
+endmodule

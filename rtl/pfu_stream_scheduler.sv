@@ -1,0 +1,693 @@
+// Picks ready streams for the lanes and keeps each stream's pointers, lines ahead and distance.
+module pfu_stream_scheduler
+    import pfu_pkg::*;
+(
+    input  logic                                            clk,
+    input  logic                                            reset,                // synchronous, from the core reset synchronizer
+
+    // CONFIGURATION
+    input  logic                                            enable,
+    input  logic [2:0]                                      distance_max,
+    input  logic                                            flush,
+    input  logic                                            credit_available,     // either request port has a credit
+
+    // STREAM SLOTS
+    input  logic [STREAMS-1:0]                              stream_open,
+    input  logic [STREAMS-1:0][STREAM_GENERATION_BITS-1:0]  stream_generation,
+    input  logic                                            open_valid,
+    input  logic [STREAM_BITS-1:0]                          open_stream,
+    input  logic [5:0]                                      open_descriptor_lines,
+    input  logic [1:0]                                      open_format,
+    output logic [STREAMS-1:0]                              stream_close,
+    output logic [STREAMS-1:0]                              stream_activity,
+    output logic [STREAMS-1:0][2:0]                         stream_distance,      // capped by distance_max
+
+    // STREAM STATE FILE READ
+    output logic                                            state_read_enable,
+    output logic [STREAM_BITS-1:0]                          state_read_address,
+    input  logic [63:0]                                     state_read_data,
+
+    // LANE LOAD
+    input  logic [LANES-1:0]                                lane_want_load,
+    output logic [LANES-1:0]                                lane_load_valid,
+    output logic [STREAM_BITS-1:0]                          load_stream,
+    output logic [STREAM_GENERATION_BITS-1:0]               load_generation,
+    output logic [1:0]                                      load_format,
+    output logic [LINE_BITS-1:0]                            load_index_line,
+    output logic [6:0]                                      load_index_done,
+    output logic [6:0]                                      load_index_left,
+    output logic [26:0]                                     load_descriptor_line,
+    output logic [5:0]                                      load_descriptor_done,
+    output logic [5:0]                                      load_descriptor_left,
+
+    // LANE DISTANCE CHECK
+    input  logic [LANES-1:0][STREAM_BITS-1:0]               lane_current_stream,
+    input  logic [LANES-1:0][STREAM_BITS-1:0]               lane_next_stream,
+    output logic [LANES-1:0]                                lane_current_allowed,
+    output logic [LANES-1:0]                                lane_current_allowed_after,
+    output logic [LANES-1:0]                                lane_next_allowed,
+
+    // LANE RELEASE AND CLOSE
+    input  logic [LANES-1:0]                                lane_release_valid,
+    input  logic [LANES-1:0][STREAM_BITS-1:0]               lane_release_stream,
+    input  logic [LANES-1:0][6:0]                           lane_release_index_done,
+    input  logic [LANES-1:0][5:0]                           lane_release_descriptor_done,
+    input  logic [LANES-1:0]                                lane_close_valid,
+    input  logic [LANES-1:0][STREAM_BITS-1:0]               lane_close_stream,
+
+    // FILTER
+    input  candidate_t                                      candidate [LANES],
+    input  candidate_outcome_t                              outcome [LANES],
+
+    // STREAM EVENTS
+    input  stream_event_t                                   first_use_event [8],
+    input  stream_event_t                                   eviction_event [2],
+
+    // COUNTER INCREMENT
+    output logic [3:0]                                      event_overflow_increment
+);
+
+    localparam int EVENTS = 10;            // eight first uses, then two evictions
+    localparam int FIRST_USES = 8;
+    localparam int QUEUE = 8;
+    localparam int COUNT_BITS = 11;
+
+    function automatic logic [STREAM_BITS-1:0] lowest(input logic [STREAMS-1:0] bits);
+        logic [STREAM_BITS-1:0] number;
+        number = '0;
+        for (int s = STREAMS - 1; s >= 0; s--)
+            if (bits[s])
+                number = STREAM_BITS'(s);
+        lowest = number;
+    endfunction
+
+    // Distance from the share of allocated lines that lookups used.
+    function automatic logic [2:0] level(input logic [15:0] used, input logic [15:0] allocated);
+        logic [18:0] u;
+        logic [18:0] r;
+        u = 19'(used);
+        r = 19'(allocated);
+        if ((u << 2) >= r + (r << 1))
+            level = 3'd7;
+        else if ((u << 1) >= r)
+            level = 3'd5;
+        else if ((u << 2) >= r)
+            level = 3'd3;
+        else if ((u << 3) >= r)
+            level = 3'd2;
+        else if ((u << 4) >= r)
+            level = 3'd1;
+        else
+            level = 3'd0;
+    endfunction
+
+    // PER-STREAM STATE
+    logic [STREAMS-1:0]                  held;              // in a lane or on its way to one
+    logic [STREAMS-1:0][6:0]             index_done;
+    logic [STREAMS-1:0][5:0]             descriptor_done;
+    logic [STREAMS-1:0][5:0]             descriptor_lines;
+    logic [STREAMS-1:0][1:0]             format;
+    logic [STREAMS-1:0][2:0]             lines_ahead;
+    logic [STREAMS-1:0][2:0]             distance;
+    logic [STREAMS-1:0]                  whole_window;      // open since the window began
+    logic [STREAMS-1:0]                  eligible;          // open for the whole window that just ended
+    logic [STREAMS-1:0][COUNT_BITS-1:0]  allocated;         // R of the current window
+    logic [STREAMS-1:0][COUNT_BITS-1:0]  allocated_last;    // R of the window that just ended
+
+    logic [STREAMS-1:0] opened;
+
+    always_comb begin
+        opened = '0;
+        opened[open_stream] = open_valid;
+    end
+
+    // DISTANCE CHECK
+    logic [STREAMS-1:0] allowed;
+    logic [STREAMS-1:0] allowed_after;
+
+    always_comb begin
+        for (int s = 0; s < STREAMS; s++) begin
+            stream_distance[s] = distance[s] < distance_max ? distance[s] : distance_max;
+            allowed[s] = lines_ahead[s] < stream_distance[s];
+            allowed_after[s] = 4'(lines_ahead[s]) + 4'd1 < 4'(stream_distance[s]);
+        end
+        for (int l = 0; l < LANES; l++) begin
+            lane_current_allowed[l] = allowed[lane_current_stream[l]];
+            lane_current_allowed_after[l] = allowed_after[lane_current_stream[l]];
+            lane_next_allowed[l] = allowed[lane_next_stream[l]];
+        end
+    end
+
+    // PICK
+    // Round-robin over ready streams, one load a cycle, to the lowest lane that wants one.
+    logic [STREAMS-1:0]     ready;
+    logic [STREAMS-1:0]     ready_above;
+    logic [STREAM_BITS-1:0] pointer;
+    logic [STREAM_BITS-1:0] pick;
+    logic [LANES-1:0]       load_pending;
+    logic [LANES-1:0]       lane_free;
+    logic [LANES-1:0]       lane_pick;
+    logic                   pick_valid;
+
+    always_comb begin
+        ready = stream_open & ~held & allowed & ~opened;
+        for (int s = 0; s < STREAMS; s++)
+            ready_above[s] = ready[s] && STREAM_BITS'(s) >= pointer;
+        pick = |ready_above ? lowest(ready_above) : lowest(ready);
+        lane_free = lane_want_load & ~load_pending;
+        lane_pick = lane_free & (~lane_free + 1'b1);
+        pick_valid = enable && !flush && |ready && |lane_free;
+    end
+
+    // LOAD PIPELINE
+    // Stage 1 addresses the state file, stage 2 takes its data and the pointers, stage 3
+    // presents the load to the lane. A stream replaced or flushed on the way is dropped.
+    logic                   read_valid;
+    logic [STREAM_BITS-1:0] read_stream;
+    logic [LANES-1:0]       read_lane;
+    logic                   data_valid;
+    logic [STREAM_BITS-1:0] data_stream;
+    logic [LANES-1:0]       data_lane;
+    logic                   read_kill;
+    logic                   data_kill;
+
+    assign read_kill = flush || (open_valid && open_stream == read_stream);
+    assign data_kill = flush || (open_valid && open_stream == data_stream);
+    assign state_read_enable = read_valid;
+    assign state_read_address = read_stream;
+
+    always_ff @(posedge clk) begin
+        if (reset) begin
+            read_valid <= 1'b0;
+            data_valid <= 1'b0;
+            lane_load_valid <= '0;
+            pointer <= '0;
+        end else begin
+            read_valid <= pick_valid;
+            data_valid <= read_valid && !read_kill;
+            lane_load_valid <= data_valid && !data_kill ? data_lane : '0;
+            if (pick_valid)
+                pointer <= pick + 1'b1;
+        end
+    end
+
+    always_ff @(posedge clk) begin
+        if (pick_valid) begin
+            read_stream <= pick;
+            read_lane <= lane_pick;
+        end
+        if (read_valid) begin
+            data_stream <= read_stream;
+            data_lane <= read_lane;
+        end
+    end
+
+    // A lane stays pending until its want_load shows the delivered load.
+    always_ff @(posedge clk) begin
+        if (reset || flush) begin
+            load_pending <= '0;
+        end else begin
+            load_pending <= (load_pending & ~lane_load_valid & ~(read_valid && read_kill ? read_lane : '0)
+                             & ~(data_valid && data_kill ? data_lane : '0))
+                            | (pick_valid ? lane_pick : '0);
+        end
+    end
+
+    // LOAD FIELDS
+    logic [LINE_BITS-1:0] first_index_line;
+    logic [6:0]           index_lines;
+    logic [26:0]          first_descriptor_line;
+    logic [LINE_BITS-1:0] index_line;
+
+    assign first_index_line = state_read_data[63:34];
+    assign index_lines = state_read_data[33:27];
+    assign first_descriptor_line = state_read_data[26:0];
+
+    always_comb begin
+        index_line = first_index_line + LINE_BITS'(index_done[data_stream]);
+        case (format[data_stream])
+            FORMAT_8: index_line[29:28] = 2'b00;
+            FORMAT_16: index_line[29] = 1'b0;
+            default: ;
+        endcase
+    end
+
+    always_ff @(posedge clk) begin
+        if (data_valid) begin
+            load_stream <= data_stream;
+            load_generation <= stream_generation[data_stream];
+            load_format <= format[data_stream];
+            load_index_line <= index_line;
+            load_index_done <= index_done[data_stream];
+            load_index_left <= index_lines - index_done[data_stream];
+            load_descriptor_line <= first_descriptor_line + 27'(descriptor_done[data_stream]);
+            load_descriptor_done <= descriptor_done[data_stream];
+            load_descriptor_left <= descriptor_lines[data_stream] - descriptor_done[data_stream];
+        end
+    end
+
+    // ALLOCATIONS
+    // A candidate of a stream that is being replaced in this cycle still reaches the filter,
+    // so it must not count for the new stream in the same slot.
+    logic [STREAMS-1:0] allocation;
+    logic [STREAMS-1:0] emission;
+    logic [2:0]         allocations;
+
+    always_comb begin
+        allocation = '0;
+        emission = '0;
+        allocations = '0;
+        for (int l = 0; l < LANES; l++) begin
+            if (candidate[l].valid && !flush && !(open_valid && open_stream == candidate[l].stream)) begin
+                if (outcome[l].allocated) begin
+                    allocation[candidate[l].stream] = 1'b1;
+                    allocations = allocations + 1'b1;
+                end
+                if (outcome[l].taken)
+                    emission[candidate[l].stream] = 1'b1;
+            end
+        end
+    end
+
+    // RELEASES AND CLOSES
+    logic [STREAMS-1:0] released;
+    logic [STREAMS-1:0] picked;
+
+    always_comb begin
+        released = '0;
+        stream_close = '0;
+        picked = '0;
+        for (int l = 0; l < LANES; l++) begin
+            if (lane_release_valid[l])
+                released[lane_release_stream[l]] = 1'b1;
+            if (lane_close_valid[l])
+                stream_close[lane_close_stream[l]] = 1'b1;
+        end
+        picked[pick] = pick_valid;
+    end
+
+    always_ff @(posedge clk) begin
+        if (reset || flush) begin
+            held <= '0;
+        end else begin
+            held <= (held & ~released & ~stream_close & ~opened) | picked;
+        end
+    end
+
+    always_ff @(posedge clk) begin
+        for (int s = 0; s < STREAMS; s++) begin
+            if (opened[s]) begin
+                index_done[s] <= '0;
+                descriptor_done[s] <= '0;
+                descriptor_lines[s] <= open_descriptor_lines;
+                format[s] <= open_format;
+            end else begin
+                for (int l = 0; l < LANES; l++) begin
+                    if (lane_release_valid[l] && lane_release_stream[l] == STREAM_BITS'(s)) begin
+                        index_done[s] <= lane_release_index_done[l];
+                        descriptor_done[s] <= lane_release_descriptor_done[l];
+                    end
+                end
+            end
+        end
+    end
+
+    // EVENT REGISTERS
+    stream_event_t event_in [EVENTS];
+
+    always_ff @(posedge clk) begin
+        if (reset) begin
+            for (int e = 0; e < EVENTS; e++)
+                event_in[e] <= '0;
+        end else begin
+            for (int e = 0; e < FIRST_USES; e++)
+                event_in[e] <= first_use_event[e];
+            event_in[FIRST_USES] <= eviction_event[0];
+            event_in[FIRST_USES+1] <= eviction_event[1];
+        end
+    end
+
+    // EVENT MATCH
+    // An event counts only for the open stream of its generation. The decrement is applied a
+    // cycle later, which errs on the side of fewer candidates.
+    logic [EVENTS-1:0]                       event_match;
+    logic [STREAMS-1:0][3:0]                 event_count;
+    logic [STREAMS-1:0][2:0]                 decrement;
+    logic [FIRST_USES-1:0]                   credited;
+    logic [FIRST_USES-1:0][STREAM_BITS-1:0]  credited_stream;
+    logic [STREAMS-1:0]                      use_activity;
+
+    always_comb begin
+        event_count = '0;
+        for (int e = 0; e < EVENTS; e++) begin
+            event_match[e] = event_in[e].valid && stream_open[event_in[e].stream]
+                             && stream_generation[event_in[e].stream] == event_in[e].generation;
+            for (int s = 0; s < STREAMS; s++)
+                if (event_match[e] && event_in[e].stream == STREAM_BITS'(s))
+                    event_count[s] = event_count[s] + 1'b1;
+        end
+    end
+
+    always_ff @(posedge clk) begin
+        if (reset || flush) begin
+            decrement <= '0;
+            credited <= '0;
+            use_activity <= '0;
+        end else begin
+            use_activity <= '0;
+            for (int s = 0; s < STREAMS; s++)
+                decrement[s] <= event_count[s] > 4'd7 ? 3'd7 : event_count[s][2:0];
+            for (int e = 0; e < FIRST_USES; e++) begin
+                credited[e] <= event_match[e];
+                if (event_match[e])
+                    use_activity[event_in[e].stream] <= 1'b1;
+            end
+        end
+    end
+
+    always_ff @(posedge clk) begin
+        for (int e = 0; e < FIRST_USES; e++)
+            credited_stream[e] <= event_in[e].stream;
+    end
+
+    always_ff @(posedge clk) begin
+        if (reset) begin
+            stream_activity <= '0;
+        end else begin
+            stream_activity <= emission | use_activity;
+        end
+    end
+
+    // LINES AHEAD
+    logic [STREAMS-1:0][2:0] ahead_next;
+
+    always_comb begin
+        for (int s = 0; s < STREAMS; s++) begin
+            logic [3:0] total;
+            total = 4'(lines_ahead[s]) + 4'(allocation[s]);
+            if (total <= 4'(decrement[s]))
+                ahead_next[s] = '0;
+            else if (total - 4'(decrement[s]) > 4'd7)
+                ahead_next[s] = 3'd7;
+            else
+                ahead_next[s] = 3'(total - 4'(decrement[s]));
+        end
+    end
+
+    always_ff @(posedge clk) begin
+        if (reset || flush) begin
+            lines_ahead <= '0;
+        end else begin
+            for (int s = 0; s < STREAMS; s++) begin
+                if (opened[s])
+                    lines_ahead[s] <= '0;
+                else
+                    lines_ahead[s] <= ahead_next[s];
+            end
+        end
+    end
+
+    // WINDOW
+    logic [9:0]  window_cycles;
+    logic        window_end;
+    logic        window_parity;
+    logic [13:0] window_used;
+    logic [12:0] window_allocated;
+    logic [2:0]  start_level;
+    logic [3:0]  used_now;
+
+    assign window_end = &window_cycles;
+
+    always_comb begin
+        used_now = '0;
+        for (int e = 0; e < FIRST_USES; e++)
+            used_now = used_now + 4'(credited[e]);
+    end
+
+    always_ff @(posedge clk) begin
+        if (reset) begin
+            window_cycles <= '0;
+            window_parity <= 1'b0;
+            window_used <= '0;
+            window_allocated <= '0;
+            start_level <= 3'd4;
+        end else begin
+            window_cycles <= window_cycles + 1'b1;
+            if (window_end) begin
+                window_parity <= !window_parity;
+                window_used <= '0;
+                window_allocated <= '0;
+                if (window_allocated + 13'(allocations) != '0)
+                    start_level <= level(16'(window_used + 14'(used_now)), 16'(window_allocated + 13'(allocations)));
+                else
+                    start_level <= 3'd4;
+            end else begin
+                window_used <= window_used + 14'(used_now);
+                window_allocated <= window_allocated + 13'(allocations);
+            end
+        end
+    end
+
+    // PER-STREAM ALLOCATION COUNTS
+    always_ff @(posedge clk) begin
+        if (reset) begin
+            allocated <= '0;
+            allocated_last <= '0;
+        end else begin
+            for (int s = 0; s < STREAMS; s++) begin
+                if (window_end) begin
+                    allocated[s] <= '0;
+                    allocated_last[s] <= &allocated[s] ? allocated[s] : allocated[s] + COUNT_BITS'(allocation[s]);
+                end else if (allocation[s] && !(&allocated[s])) begin
+                    allocated[s] <= allocated[s] + 1'b1;
+                end
+            end
+        end
+    end
+
+    always_ff @(posedge clk) begin
+        if (reset || flush) begin
+            whole_window <= '0;
+            eligible <= '0;
+        end else begin
+            for (int s = 0; s < STREAMS; s++) begin
+                if (opened[s] || stream_close[s]) begin
+                    whole_window[s] <= 1'b0;
+                    eligible[s] <= 1'b0;
+                end else if (window_end) begin
+                    whole_window[s] <= stream_open[s];
+                    eligible[s] <= stream_open[s] & whole_window[s];
+                end
+            end
+        end
+    end
+
+    // USE QUEUE
+    // Credited first uses wait here for their turn at the usefulness file. Those that find
+    // the queue full are lost and counted; lines ahead never depend on this queue.
+    logic [QUEUE-1:0][STREAM_BITS-1:0] queue;
+    logic [2:0]                        queue_head;
+    logic [3:0]                        queue_count;
+    logic                              queue_pop;
+    logic [3:0]                        queue_room;
+    logic [3:0]                        queue_push;
+    logic [3:0]                        rank;
+
+    always_comb begin
+        queue_room = 4'(QUEUE) - queue_count + 4'(queue_pop);
+        queue_push = '0;
+        for (int e = 0; e < FIRST_USES; e++)
+            queue_push = queue_push + 4'(credited[e]);
+        if (queue_push > queue_room)
+            queue_push = queue_room;
+    end
+
+    always_ff @(posedge clk) begin
+        if (reset) begin
+            queue_head <= '0;
+            queue_count <= '0;
+            event_overflow_increment <= '0;
+        end else begin
+            queue_head <= queue_head + 3'(queue_pop);
+            queue_count <= queue_count - 4'(queue_pop) + queue_push;
+            event_overflow_increment <= used_now - queue_push;
+        end
+    end
+
+    logic [FIRST_USES-1:0]       queue_accept;
+    logic [FIRST_USES-1:0][2:0]  queue_slot;
+
+    always_comb begin
+        rank = '0;
+        for (int e = 0; e < FIRST_USES; e++) begin
+            queue_accept[e] = credited[e] && rank < queue_room;
+            queue_slot[e] = queue_head + 3'(queue_count) + 3'(rank);
+            rank = rank + 4'(credited[e]);
+        end
+    end
+
+    always_ff @(posedge clk) begin
+        for (int e = 0; e < FIRST_USES; e++)
+            if (queue_accept[e])
+                queue[queue_slot[e]] <= credited_stream[e];
+    end
+
+    // USEFULNESS FILE
+    // Entry: {parity of its window, U of that window, U of the window before}. One read-modify-write
+    // a cycle, for a queued use or for the sweep that follows each window end.
+    localparam int ENTRY_USED = COUNT_BITS;
+
+    logic                   sweep_pending;
+    logic [STREAM_BITS-1:0] sweep_stream;
+    logic                   sweep_turn;
+    logic                   operation_valid;
+    logic                   operation_sweep;
+    logic [STREAM_BITS-1:0] operation_stream;
+
+    always_comb begin
+        queue_pop = queue_count != '0 && (!sweep_pending || sweep_turn);
+        operation_valid = queue_pop || sweep_pending;
+        operation_sweep = !queue_pop;
+        operation_stream = queue_pop ? queue[queue_head] : sweep_stream;
+    end
+
+    always_ff @(posedge clk) begin
+        if (reset) begin
+            sweep_pending <= 1'b0;
+            sweep_stream <= '0;
+            sweep_turn <= 1'b0;
+        end else begin
+            if (window_end) begin
+                sweep_pending <= 1'b1;
+                sweep_stream <= '0;
+            end else if (sweep_pending && operation_sweep) begin
+                sweep_pending <= sweep_stream != STREAM_BITS'(STREAMS - 1);
+                sweep_stream <= sweep_stream + 1'b1;
+            end
+            if (sweep_pending && queue_count != '0)
+                sweep_turn <= !sweep_turn;
+        end
+    end
+
+    logic                   update_valid;
+    logic                   update_sweep;
+    logic [STREAM_BITS-1:0] update_stream;
+    logic                   written_valid;
+    logic [STREAM_BITS-1:0] written_stream;
+    logic [63:0]            written_data;
+    logic [STREAMS-1:0]     entry_valid;
+    logic [63:0]            usefulness_read;
+    logic [63:0]            usefulness_entry;
+    logic [63:0]            usefulness_write;
+    logic                   entry_parity;
+    logic [ENTRY_USED-1:0]  entry_used;
+    logic [ENTRY_USED-1:0]  entry_used_before;
+    logic [ENTRY_USED-1:0]  window_use;
+
+    pfu_regfile_64x64 u_usefulness (
+        .clk          (clk),
+        .read_enable  (operation_valid),
+        .read_address (operation_stream),
+        .read_data    (usefulness_read),
+        .write_enable (update_valid),
+        .write_address(update_stream),
+        .write_data   (usefulness_write),
+        .write_mask   ({64{1'b1}})
+    );
+
+    always_ff @(posedge clk) begin
+        if (reset) begin
+            update_valid <= 1'b0;
+            written_valid <= 1'b0;
+            entry_valid <= '0;
+        end else begin
+            update_valid <= operation_valid;
+            written_valid <= update_valid;
+            if (update_valid)
+                entry_valid[update_stream] <= 1'b1;
+        end
+    end
+
+    always_ff @(posedge clk) begin
+        if (operation_valid) begin
+            update_sweep <= operation_sweep;
+            update_stream <= operation_stream;
+        end
+        if (update_valid) begin
+            written_stream <= update_stream;
+            written_data <= usefulness_write;
+        end
+    end
+
+    // The file has not yet stored the previous cycle's write when it is read again, so that
+    // entry is taken from the write register.
+    always_comb begin
+        if (written_valid && written_stream == update_stream)
+            usefulness_entry = written_data;
+        else if (entry_valid[update_stream])
+            usefulness_entry = usefulness_read;
+        else
+            usefulness_entry = '0;
+        entry_parity = usefulness_entry[2*ENTRY_USED];
+        entry_used = usefulness_entry[2*ENTRY_USED-1:ENTRY_USED];
+        entry_used_before = usefulness_entry[ENTRY_USED-1:0];
+        window_use = entry_parity == window_parity ? entry_used_before : entry_used;
+        usefulness_write = '0;
+        usefulness_write[2*ENTRY_USED] = window_parity;
+        if (update_sweep) begin
+            usefulness_write[2*ENTRY_USED-1:ENTRY_USED] = entry_parity == window_parity ? entry_used : '0;
+            usefulness_write[ENTRY_USED-1:0] = window_use;
+        end else if (entry_parity == window_parity && usefulness_entry != '0) begin
+            usefulness_write[2*ENTRY_USED-1:ENTRY_USED] = &entry_used ? entry_used : entry_used + 1'b1;
+            usefulness_write[ENTRY_USED-1:0] = entry_used_before;
+        end else begin
+            usefulness_write[2*ENTRY_USED-1:ENTRY_USED] = ENTRY_USED'(1);
+            usefulness_write[ENTRY_USED-1:0] = entry_used;
+        end
+    end
+
+    // SWEEP LEVEL
+    logic                   level_valid;
+    logic [STREAM_BITS-1:0] level_stream;
+    logic [ENTRY_USED-1:0]  level_used;
+    logic [COUNT_BITS-1:0]  level_allocated;
+    logic [2:0]             sweep_level;
+
+    always_ff @(posedge clk) begin
+        if (reset) begin
+            level_valid <= 1'b0;
+        end else begin
+            level_valid <= update_valid && update_sweep && eligible[update_stream]
+                           && allocated_last[update_stream] != '0;
+        end
+    end
+
+    always_ff @(posedge clk) begin
+        if (update_valid) begin
+            level_stream <= update_stream;
+            level_used <= window_use;
+            level_allocated <= allocated_last[update_stream];
+        end
+    end
+
+    assign sweep_level = level(16'(level_used), 16'(level_allocated));
+
+    // DISTANCE
+    logic [2:0] open_level;
+
+    assign open_level = credit_available && start_level == 3'd0 ? 3'd1 : start_level;
+
+    always_ff @(posedge clk) begin
+        if (reset) begin
+            distance <= '0;
+        end else begin
+            for (int s = 0; s < STREAMS; s++) begin
+                if (opened[s])
+                    distance[s] <= open_level;
+                else if (level_valid && level_stream == STREAM_BITS'(s) && eligible[s])
+                    distance[s] <= sweep_level;
+            end
+        end
+    end
+
+endmodule
