@@ -1,0 +1,166 @@
+=========================
+Fetlar-PFU design review
+=========================
+
+The architecture plan was reviewed before design work began, and every finding below was fixed in
+the plan before the specification was written. Each finding has a failing case, the fix that
+followed, and the bench run or layout result that covers it. A row stays open until that run
+exists and passes. No bench run and no layout run has been made yet, so every row is open.
+
+Bench runs are named as in the testbench. Layout rows are covered by the first placed run's
+congestion map and utilization by region, and by the sign-off IR figure.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 25 8 30 22 10
+
+   * - id
+     - failing case
+     - severity
+     - fix, or reason for none
+     - covered by
+     - status
+   * - O1
+     - A lookup whose bank slot falls in cycle 1 waited a whole frame behind a registered bank
+       address and returned in cycle 8, about 35% of random lookups.
+     - high
+     - Read address and chip enable go from the cycle-1 hash through the slot multiplexer
+       straight to the macro pins. Only write data and write enables are registered.
+     - frame_phases (every frame phase to every bank, 7-cycle bound asserted); the first placed
+       run's timing of the cycle-1 path
+     - open
+   * - O2
+     - Line B replaced line A in one set, and a lookup of A between the two half-line writes hit
+       on B's first half. A's FILLED entry then kept filtering A after its eviction.
+     - high
+     - The first write clears the set's valid flag and the second sets it with the tag. Entries
+       keep bank and set, and a fill frees every FILLED entry of its kind, bank and set.
+     - collisions (a lookup in every cycle between the writes, and an evicted line offered
+       again)
+     - open
+   * - O3
+     - Allocation, lane write-back, counter updates and the window sweep all needed the single
+       write port of a 64x64 register file in one cycle.
+     - high
+     - The stream-state file has one writer (allocator) and one reader (lane load). Pointers,
+       lines ahead, distance and owner are flops. Usefulness updates go through a queue, one a
+       cycle, and overflow is counted.
+     - collisions (a leaf, a lane load and four hits in one cycle, every counter against the
+       model)
+     - open
+   * - O4
+     - At one leaf a cycle a stream slot saw about 16 leaves per window, a 1-bit generation
+       credited half the hits to the wrong leaf, and a slot at distance 0 never recovered.
+     - medium
+     - A new stream starts from the usefulness of all streams, at least 1 while credits remain.
+       Only streams open for the whole window are set from their own counts. The generation has
+       4 bits.
+     - throttle (useful and useless streams over several windows, each distance against the
+       model)
+     - open
+   * - O5
+     - Four candidate lines a cycle could not be reached as new lines, which two request ports,
+       one fill port and 32 entries bound.
+     - high
+     - The figure counts lines checked by the filter, duplicates included, in a sustained
+       workload of coherent rays. A lane without an entry stalls and never drops its line. The
+       new-line rate is stated apart.
+     - workload (``candidate_lines_per_kcycle``); tables_full (no line lost with the table full)
+     - open
+   * - O6
+     - With the valid bit gated with the data, an idle cycle after a node-return beat repeated
+       the beat.
+     - low
+     - Valid flops are clocked every cycle, and only the data flops are gated.
+     - node_return (single beats with gaps, two-cycle latency, no repeat)
+     - open
+   * - L1
+     - Entry 5 was reused for line B while a late fill for line A still carried tag 5, and A's
+       data were written as B.
+     - high
+     - The tag carries a 3-bit entry generation. A fill is taken only for a REQUESTED entry of
+       that generation, and every other fill is dropped and counted.
+     - collisions (a duplicate fill after reuse, and a fill naming a PENDING entry)
+     - open
+   * - L2
+     - A fill for a request issued under the old pool base arrived after a base change and was
+       written as a line of the new pool.
+     - high
+     - A base write needs ENABLE clear, waits until BUSY is 0, then frees every entry, clears
+       every valid flag and closes every stream in one cycle. After 1,024 cycles it ends with
+       PSLVERR.
+     - apb_map (a base write with requests outstanding, and one that times out)
+     - open
+   * - L3
+     - After ``presetn`` alone the APB side read back defaults while the core ran on the old
+       values, and the core could sample a torn base.
+     - high
+     - Configuration and status registers live in the core domain and are reset by ``rst_n``
+       only. The APB side keeps only the handshake. The interface specification tables what each
+       reset does.
+     - reset_alone (each reset alone in mid-traffic, then a read-back of every register)
+     - open
+   * - L4
+     - An APB write during a long core reset never completed, and a reset controller waiting for
+       it deadlocked.
+     - high
+     - A synchronized core-in-reset flag ends every access at once with PSLVERR, one pending at
+       the reset included. The handshake has four phases.
+     - reset_alone and reset_min (an access in every cycle of a core reset and in the first
+       ``pclk`` cycle after it)
+     - open
+   * - L5
+     - A lane stopped at its distance had its clock gate closed through the core reset, kept its
+       old stream and later wrote it over a new leaf.
+     - medium
+     - Every gate's enable is ORed with the synchronized core reset. Valid and occupancy bits are
+       on ungated flops.
+     - the four-state simulation from unknown state after reset; reset_alone (a reset in
+       mid-traffic)
+     - open
+   * - L6
+     - With 64 streams whose lookups never came, every stream stopped at its distance, no fill
+       evicted its lines and ``leaf_ready`` stayed low.
+     - high
+     - With no free stream the allocator replaces the least recently active one, and a line
+       evicted unused stops counting against its stream.
+     - tables_full (leaves with no lookups until every stream has been replaced)
+     - open
+   * - B1
+     - With the first slot map all four half-lines crossed the middle of the north strip, 1,208
+       wires for about 1,230 tracks, and both crossbars together needed 197%.
+     - high
+     - A slot map with one half-line each way across the middle, the index crossbar in the north
+       strip and the descriptor crossbar in the south strip.
+     - the first placed run's congestion map
+     - open
+   * - B2
+     - The 12 um channels were planned to hold tags, registers, hold cells and read-data wires, at
+       103% of their area and 112% of their vertical tracks.
+     - high
+     - Tag stores move to the strips, the index row is flipped so its read pins face north, and
+       the channels keep only write registers and hold cells.
+     - the first placed run's utilization by region and congestion map
+     - open
+   * - B3
+     - With the outline's corner on a VDD bump, the opposite corner lay 66 um from the nearest VDD
+       bump, and a sheet model gave 25 to 41 mV against 21 mV.
+     - high
+     - The bump lattice is centred on the outline, fixed with it at RTL freeze, and the
+       integration notes give the placement pitch of the copies.
+     - the sign-off IR figure with sources on the bump grid
+     - open
+   * - B4
+     - Registered bank inputs broke the 7-cycle bound (as O1, seen from timing).
+     - medium
+     - as O1
+     - as O1
+     - open
+   * - B5
+     - With every lookup slot of one bank reserved, a line took 10 cycles to write, and the
+       two-entry skid drained only 0.1 to 0.33 lines a cycle.
+     - medium
+     - Fills use every unreserved lookup slot as well as slot 4, either skid entry may write
+       first, and the interface specification states the worst and typical fill rates.
+     - fill_hammer (four ports on the bank the fills target, fill rate measured, no fill lost)
+     - open
