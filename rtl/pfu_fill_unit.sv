@@ -1,0 +1,301 @@
+// Fill unit: two-entry fill skid, entry check and the two half-line writes of each taken fill.
+module pfu_fill_unit
+    import pfu_pkg::*;
+(
+    input  logic                              clk,
+    input  logic                              reset,
+    input  logic                              scan_en,
+
+    // L1 FILL PORT
+    input  logic                              l1_fill_valid,
+    output logic                              l1_fill_ready,
+    input  logic [7:0]                        l1_fill_tag,
+    input  logic [511:0]                      l1_fill_data,
+
+    // IN-FLIGHT TABLE
+    output logic [ENTRY_BITS-1:0]             fill_lookup_entry,
+    input  entry_state_t                      fill_lookup_state,
+    input  logic [ENTRY_GENERATION_BITS-1:0]  fill_lookup_generation,
+    input  logic                              fill_lookup_kind,
+    input  logic [LINE_BITS-1:0]              fill_lookup_line,
+    input  logic [STREAM_BITS-1:0]            fill_lookup_stream,
+    input  logic [STREAM_GENERATION_BITS-1:0] fill_lookup_stream_generation,
+    output logic [1:0]                        fill_first_write_valid,   // one per skid entry
+    output logic [1:0][ENTRY_BITS-1:0]        fill_first_write_entry,
+    output logic [1:0]                        fill_done_valid,
+    output logic [1:0][ENTRY_BITS-1:0]        fill_done_entry,
+
+    // BANKS
+    input  logic [BANKS-1:0]                  index_write_free,
+    input  logic [BANKS-1:0]                  descriptor_write_free,
+    output bank_write_t                       index_write [BANKS],
+    output bank_write_t                       descriptor_write [BANKS],
+    input  stream_event_t                     index_eviction [BANKS],
+    input  stream_event_t                     descriptor_eviction [BANKS],
+    output stream_event_t                     eviction_event [2],       // one per skid entry
+
+    // STATUS
+    output logic                              busy,                     // the skid holds a fill
+    output logic                              count_fill,
+    output logic                              count_drop
+);
+
+    typedef enum logic [1:0] {
+        SKID_EMPTY = 2'd0,
+        SKID_CHECK = 2'd1,                                              // entry lookup in the table
+        SKID_FIRST = 2'd2,                                              // half 0 to write
+        SKID_SECOND = 2'd3                                              // half 1 and the tag to write
+    } skid_state_t;
+
+    // SKID ENTRIES
+    skid_state_t         state [2];
+    skid_state_t         state_next [2];
+    logic [1:0]          load;
+    logic [1:0]          skid_clock;
+    logic [7:0]          tag [2];
+    logic [511:0]        data [2];
+    logic                kind [2];
+    logic [1:0]          bank [2];
+    logic [SET_BITS-1:0] set [2];
+    tag_word_t           tag_word [2];
+    logic                oldest;                                        // the entry that arrived first
+
+    assign load[0] = l1_fill_valid & l1_fill_ready & state[0] == SKID_EMPTY;
+    assign load[1] = l1_fill_valid & l1_fill_ready & state[0] != SKID_EMPTY;
+
+    for (genvar e = 0; e < 2; e++) begin : gen_skid
+        logic [7:0]   entry_tag;
+        logic [511:0] entry_data;
+
+        pfu_clock_gate u_skid_gate (
+            .clk        (clk),
+            .enable     (load[e]),
+            .reset      (reset),
+            .test_enable(scan_en),
+            .gated_clk  (skid_clock[e])
+        );
+
+        always_ff @(posedge skid_clock[e]) begin
+            entry_tag <= l1_fill_tag;
+            entry_data <= l1_fill_data;
+        end
+
+        assign tag[e] = entry_tag;
+        assign data[e] = entry_data;
+    end
+
+    // ENTRY CHECK
+    // Only the entry that arrived last cycle is in the check, so one table lookup serves both.
+    logic                 check_select;
+    logic [1:0]           checking;
+    logic                 duplicate;
+    logic                 taken;
+    logic [LINE_BITS-1:0] checked_line;
+
+    assign checking[0] = state[0] == SKID_CHECK;
+    assign checking[1] = state[1] == SKID_CHECK;
+    assign check_select = checking[1];
+    assign fill_lookup_entry = tag[check_select][ENTRY_BITS-1:0];
+
+    // A second fill of an entry that the other skid entry is already writing is dropped.
+    assign duplicate = state[!check_select] inside {SKID_FIRST, SKID_SECOND}
+                     & tag[!check_select][ENTRY_BITS-1:0] == fill_lookup_entry;
+    assign taken = fill_lookup_state == ENTRY_REQUESTED
+                 & fill_lookup_generation == tag[check_select][7:ENTRY_BITS]
+                 & !duplicate;
+    assign checked_line = fill_lookup_line;
+
+    always_ff @(posedge clk) begin
+        for (int e = 0; e < 2; e++) begin
+            if (checking[e]) begin
+                kind[e] <= fill_lookup_kind;
+                bank[e] <= line_bank(checked_line);
+                set[e] <= line_set(checked_line);
+                tag_word[e] <= '{unused: '0,
+                                 generation: fill_lookup_stream_generation,
+                                 stream: fill_lookup_stream,
+                                 line_tag: line_tag(checked_line)};
+            end
+        end
+    end
+
+    always_ff @(posedge clk) begin
+        if (reset) begin
+            count_fill <= 1'b0;
+            count_drop <= 1'b0;
+        end else begin
+            count_fill <= |checking & taken;
+            count_drop <= |checking & !taken;
+        end
+    end
+
+    // WRITE GRANT
+    // A bank reports one cycle ahead whether it can take a write. Two entries
+    // for the same bank go strictly one after the other, oldest first, so the
+    // halves of two lines never mix in one set.
+    logic [1:0] writing;
+    logic [1:0] bank_free;
+    logic [1:0] blocked;
+    logic [1:0] grant;
+
+    always_comb begin
+        for (int e = 0; e < 2; e++) begin
+            writing[e] = state[e] inside {SKID_FIRST, SKID_SECOND};
+            bank_free[e] = kind[e] ? descriptor_write_free[bank[e]] : index_write_free[bank[e]];
+        end
+
+        for (int e = 0; e < 2; e++) begin
+            blocked[e] = writing[1-e]
+                       & kind[1-e] == kind[e]
+                       & bank[1-e] == bank[e]
+                       & oldest == 1'(1-e);
+            grant[e] = writing[e] & bank_free[e] & !blocked[e];
+        end
+    end
+
+    // SKID STATE
+    always_comb begin
+        for (int e = 0; e < 2; e++) begin
+            state_next[e] = state[e];
+            case (state[e])
+                SKID_EMPTY: begin
+                    if (load[e])
+                        state_next[e] = SKID_CHECK;
+                end
+                SKID_CHECK: begin
+                    state_next[e] = taken ? SKID_FIRST : SKID_EMPTY;
+                end
+                SKID_FIRST: begin
+                    if (grant[e])
+                        state_next[e] = SKID_SECOND;
+                end
+                default: begin
+                    if (grant[e])
+                        state_next[e] = SKID_EMPTY;
+                end
+            endcase
+        end
+    end
+
+    always_ff @(posedge clk) begin
+        if (reset) begin
+            state[0] <= SKID_EMPTY;
+            state[1] <= SKID_EMPTY;
+            oldest <= 1'b0;
+            l1_fill_ready <= 1'b0;
+        end else begin
+            state[0] <= state_next[0];
+            state[1] <= state_next[1];
+            if (load[0])
+                oldest <= state_next[1] != SKID_EMPTY;
+            else if (load[1])
+                oldest <= state_next[0] == SKID_EMPTY;
+            l1_fill_ready <= state_next[0] == SKID_EMPTY || state_next[1] == SKID_EMPTY;
+        end
+    end
+
+    // BANK WRITE REGISTERS
+    logic [HALF_LINE_BITS-1:0] next_half [2];
+
+    assign next_half[0] = state[0] == SKID_SECOND ? data[0][511:256] : data[0][255:0];
+    assign next_half[1] = state[1] == SKID_SECOND ? data[1][511:256] : data[1][255:0];
+
+    for (genvar k = 0; k < 2; k++) begin : gen_kind
+        for (genvar b = 0; b < BANKS; b++) begin : gen_bank
+            logic        [1:0] select;
+            logic              source;
+            logic              write_clock;
+            logic              write_valid;
+            bank_write_t       write;
+
+            assign select[0] = grant[0] & kind[0] == 1'(k) & bank[0] == 2'(b);
+            assign select[1] = grant[1] & kind[1] == 1'(k) & bank[1] == 2'(b);
+            assign source = select[1];
+
+            pfu_clock_gate u_write_gate (
+                .clk        (clk),
+                .enable     (|select),
+                .reset      (reset),
+                .test_enable(scan_en),
+                .gated_clk  (write_clock)
+            );
+
+            always_ff @(posedge clk) begin
+                if (reset)
+                    write_valid <= 1'b0;
+                else
+                    write_valid <= |select;
+            end
+
+            assign write.valid = write_valid;
+
+            always_ff @(posedge write_clock) begin
+                write.first <= state[source] == SKID_FIRST;
+                write.second <= state[source] == SKID_SECOND;
+                write.set <= set[source];
+                write.half <= state[source] == SKID_SECOND;
+                write.data <= next_half[source];
+                write.tag <= tag_word[source];
+            end
+
+            if (k == 0) begin : gen_index
+                assign index_write[b] = write;
+            end else begin : gen_descriptor
+                assign descriptor_write[b] = write;
+            end
+        end
+    end
+
+    // TABLE UPDATES
+    // Both pulses come in the cycle of the macro write.
+    always_ff @(posedge clk) begin
+        for (int e = 0; e < 2; e++) begin
+            if (reset) begin
+                fill_first_write_valid[e] <= 1'b0;
+                fill_done_valid[e] <= 1'b0;
+            end else begin
+                fill_first_write_valid[e] <= grant[e] & state[e] == SKID_FIRST;
+                fill_done_valid[e] <= grant[e] & state[e] == SKID_SECOND;
+            end
+        end
+    end
+
+    assign fill_first_write_entry[0] = tag[0][ENTRY_BITS-1:0];
+    assign fill_first_write_entry[1] = tag[1][ENTRY_BITS-1:0];
+    assign fill_done_entry[0] = tag[0][ENTRY_BITS-1:0];
+    assign fill_done_entry[1] = tag[1][ENTRY_BITS-1:0];
+
+    // EVICTION EVENTS
+    // The bank reads the old tag word with the first write and shows it the cycle after.
+    logic [1:0] eviction_due;
+
+    always_ff @(posedge clk) begin
+        for (int e = 0; e < 2; e++) begin
+            if (reset)
+                eviction_due[e] <= 1'b0;
+            else
+                eviction_due[e] <= fill_first_write_valid[e];
+        end
+    end
+
+    always_ff @(posedge clk) begin
+        for (int e = 0; e < 2; e++) begin
+            stream_event_t source_event;
+            source_event = kind[e] ? descriptor_eviction[bank[e]] : index_eviction[bank[e]];
+            if (reset)
+                eviction_event[e].valid <= 1'b0;
+            else
+                eviction_event[e].valid <= eviction_due[e] & source_event.valid;
+            eviction_event[e].stream <= source_event.stream;
+            eviction_event[e].generation <= source_event.generation;
+        end
+    end
+
+    // STATUS
+    always_comb begin
+        busy = state[0] != SKID_EMPTY || state[1] != SKID_EMPTY;
+        for (int b = 0; b < BANKS; b++)
+            busy = busy | index_write[b].valid | descriptor_write[b].valid;
+    end
+
+endmodule
