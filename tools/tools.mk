@@ -1,0 +1,16 @@
+# SYNTHESIS
+SYNTH ?= gatesyn
+SYNTH_SCRIPT = tools/synth.tcl
+SYNTH_VERSION := $(shell $(SYNTH) --version 2>/dev/null | head -n 1)
+
+# PLACE AND ROUTE
+PNR ?= laypnr
+PNR_VERSION := $(shell $(PNR) -version 2>/dev/null | head -n 1)
+PNR_RUN = $(PNR) -no_splash -exit
+
+# Congestion lines of the router's log, for the placement summary.
+PNR_CONGESTION = grep -E 'GRT-(0115|9012|0096)|Total +[0-9]' 
+
+# PICTURES
+VIEWER ?= openroad
+VIEWER_RUN = QT_QPA_PLATFORM=offscreen $(VIEWER) -no_init -no_splash -exit
