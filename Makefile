@@ -1,0 +1,92 @@
+DESIGN := fetlar_pfu
+BUILD := build/$(DESIGN)
+PLATFORM := build/platform
+SDC_FILE ?= constraints/$(DESIGN)_func.sdc
+
+include tools/tools.mk
+
+RTL_FILES = $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
+
+export FLOW_BUILD := $(CURDIR)/$(BUILD)
+export SDC_FILE
+# Scan enable stays free in the flow, so that shift paths are timed and repaired too.
+export SCAN_EN_FREE := 1
+
+.PHONY: all platform synth floorplan pdn scan place picture clean FORCE
+all: place
+
+# STAGE INPUTS
+# A stage runs again when the hash of its inputs changes: scripts, settings,
+# the previous stage's database, constraints and tool versions. Dates of files
+# do not count.
+COMMON = flow/settings.tcl flow/common.tcl
+PLATFORM_INPUTS = flow/platform.tcl flow/settings.tcl
+SYNTH_INPUTS = $(SYNTH_SCRIPT) flow/settings.tcl $(wildcard design.json) $(RTL_FILES) $(SDC_FILE)
+FLOORPLAN_INPUTS = flow/floorplan.tcl $(COMMON) $(SDC_FILE) $(PLATFORM)/tech.lef $(BUILD)/synth/$(DESIGN).v
+PDN_INPUTS = flow/pdn.tcl $(COMMON) $(BUILD)/floorplan/$(DESIGN).odb
+SCAN_INPUTS = flow/scan.tcl $(COMMON) $(BUILD)/pdn/$(DESIGN).odb
+PLACE_INPUTS = flow/place.tcl flow/stitch.tcl $(COMMON) $(SDC_FILE) $(PLATFORM)/setRC.tcl $(BUILD)/scan/$(DESIGN).odb
+
+# Rewrites the hash file only when its content changes, so that make sees
+# a new date on it only then.
+define hash_inputs
+	@mkdir -p $(@D)
+	@{ sha256sum $(1) || exit 1; echo "$(2)"; echo "FLOW_HOME=$(FLOW_HOME) SDC_FILE=$(SDC_FILE)"; } > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; echo "inputs of $(@D) changed"; fi
+endef
+
+define timed
+	@start=$$(date +%s); $(1) || exit 1; \
+	echo "$(2) $$(( $$(date +%s) - start )) s" >> $(BUILD)/runtime.rpt
+endef
+
+# PLATFORM
+platform: $(PLATFORM)/done
+$(PLATFORM)/inputs.sha: FORCE
+	$(call hash_inputs,$(PLATFORM_INPUTS) $(FLOW_HOME)/platforms/asap7/lef/asap7_tech_1x_201209.lef,)
+$(PLATFORM)/done: $(PLATFORM)/inputs.sha
+	tclsh flow/platform.tcl > $(PLATFORM)/platform.log
+	touch $@
+$(PLATFORM)/tech.lef $(PLATFORM)/setRC.tcl: $(PLATFORM)/done
+
+# SYNTHESIS
+synth: $(BUILD)/synth/done
+$(BUILD)/synth/inputs.sha: FORCE
+	$(call hash_inputs,$(SYNTH_INPUTS),$(SYNTH_VERSION))
+$(BUILD)/synth/done: $(BUILD)/synth/inputs.sha
+	rm -rf $(BUILD)/synth/stages
+	$(call timed,FLOW_SETTINGS=flow/settings.tcl STAGE_DIR=$(BUILD)/synth RTL_FILES="$(RTL_FILES)" \
+	    $(SYNTH) $(SYNTH_SCRIPT) > $(BUILD)/synth/synth.log 2>&1 || { tail -20 $(BUILD)/synth/synth.log; exit 1; },synth)
+	touch $@
+$(BUILD)/synth/$(DESIGN).v: $(BUILD)/synth/done
+
+# LAYOUT STAGES
+# Each stage leaves a database for the router and a DEF for other tools.
+define layout_stage
+$(1): $(BUILD)/$(1)/done
+$(BUILD)/$(1)/inputs.sha: $(3) FORCE
+	$$(call hash_inputs,$(2),$$(PNR_VERSION))
+$(BUILD)/$(1)/done: $(BUILD)/$(1)/inputs.sha
+	$$(call timed,$$(PNR_RUN) -log $(BUILD)/$(1)/$(1).log flow/$(1).tcl > /dev/null 2>&1 \
+	    || { tail -20 $(BUILD)/$(1)/$(1).log; exit 1; },$(1))
+	touch $$@
+$(BUILD)/$(1)/$(DESIGN).odb: $(BUILD)/$(1)/done
+endef
+
+$(eval $(call layout_stage,floorplan,$(FLOORPLAN_INPUTS),$(PLATFORM)/done $(BUILD)/synth/done))
+$(eval $(call layout_stage,pdn,$(PDN_INPUTS),$(BUILD)/floorplan/done))
+$(eval $(call layout_stage,scan,$(SCAN_INPUTS),$(BUILD)/pdn/done))
+$(eval $(call layout_stage,place,$(PLACE_INPUTS),$(BUILD)/scan/done))
+
+# PLACEMENT SUMMARY AND PICTURE
+place: $(BUILD)/place/$(DESIGN).png
+$(BUILD)/place/$(DESIGN).png: $(BUILD)/place/done scripts/flow/picture.tcl
+	$(PNR_CONGESTION) $(BUILD)/place/place.log > $(BUILD)/place/congestion_summary.rpt || true
+	PICTURE_DEF=$(BUILD)/place/$(DESIGN).def PICTURE_FILE=$@ PICTURE_RESOLUTION=0.25 \
+	    $(VIEWER_RUN) scripts/flow/picture.tcl > $(BUILD)/place/picture.log 2>&1 || { tail -5 $(BUILD)/place/picture.log; exit 1; }
+	@cat $(BUILD)/place/summary.rpt $(BUILD)/place/congestion_summary.rpt
+
+clean:
+	rm -rf $(BUILD) $(PLATFORM)
+
+-include mk/*.mk

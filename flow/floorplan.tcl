@@ -1,0 +1,191 @@
+source [file join [file dirname [info script]] common.tcl]
+
+read_libraries SS
+read_verilog $build_dir/synth/$design.v
+link_design $design
+read_sdc $::env(SDC_FILE)
+set block [ord::get_db_block]
+set dbu [$block getDefUnits]
+
+# OUTLINE
+# The core is sized from the synthesized netlist until the outline is frozen.
+set cell_area 0.0
+set macro_area 0.0
+foreach inst [$block getInsts] {
+    set master [$inst getMaster]
+    set area [expr {[$master getWidth] * [$master getHeight] / double($dbu * $dbu)}]
+    if {[$master isBlock]} {
+        set macro_area [expr {$macro_area + $area}]
+    } else {
+        set cell_area [expr {$cell_area + $area}]
+    }
+}
+set row_height 0.270
+set site_width 0.054
+if {[llength $core_size] == 2} {
+    lassign $core_size core_width core_height
+} else {
+    set core_height [expr {sqrt(($cell_area + $macro_area) / $core_utilization / $core_aspect)}]
+    set core_height [expr {ceil($core_height / (2 * $row_height)) * 2 * $row_height}]
+    set core_width [expr {ceil($core_aspect * $core_height / $site_width) * $site_width}]
+}
+set core_x0 $core_margin
+set core_y0 $core_margin
+set core_x1 [expr {$core_x0 + $core_width}]
+set core_y1 [expr {$core_y0 + $core_height}]
+set die_x1 [expr {$core_x1 + $core_margin}]
+set die_y1 [expr {$core_y1 + $core_margin}]
+initialize_floorplan -site $site \
+    -die_area [list 0 0 $die_x1 $die_y1] \
+    -core_area [list $core_x0 $core_y0 $core_x1 $core_y1]
+source $platform_dir/make_tracks.tcl
+
+set outline [open [stage_dir floorplan]/outline.rpt w]
+puts $outline [format "standard cells   %10.1f um2" $cell_area]
+puts $outline [format "macros           %10.1f um2" $macro_area]
+puts $outline [format "core             %6.2f x %6.2f um" $core_width $core_height]
+puts $outline [format "utilization      %10.3f" [expr {($cell_area + $macro_area) / ($core_width * $core_height)}]]
+close $outline
+
+# MACRO BAND
+# Index banks form the upper row and descriptor banks the lower row, two pairs
+# of four, with the pins of each pair facing its channel. The index row is
+# turned so that its read data leave north and its address pins meet those of
+# the descriptor row in the middle of the band.
+proc snap {value pitch {origin 0.0}} {
+    return [expr {$origin + round(($value - $origin) / $pitch) * $pitch}]
+}
+
+set bank_width 33.250
+set bank_height 46.800
+set pair_width [expr {2 * $bank_width + $bank_channel}]
+set band_height [expr {2 * $bank_height + $bank_row_gap}]
+set band_x0 [snap [expr {$core_x1 - $east_region_width - 2 * $pair_width - $pair_gap}] $site_width $core_x0]
+set band_y0 [snap [expr {$core_y0 + ($core_height - $band_height) / 2}] $row_height $core_y0]
+set index_y [expr {$band_y0 + $bank_height + $bank_row_gap}]
+
+foreach pair {0 1} {
+    set left_x [snap [expr {$band_x0 + $pair * ($pair_width + $pair_gap)}] $site_width $core_x0]
+    set right_x [snap [expr {$left_x + $bank_width + $bank_channel}] $site_width $core_x0]
+    set left [expr {2 * $pair}]
+    set right [expr {2 * $pair + 1}]
+    foreach {bank x y orient} [list \
+            i$left $left_x $index_y R180 \
+            i$right $right_x $index_y MX \
+            d$left $left_x $band_y0 MY \
+            d$right $right_x $band_y0 R0] {
+        set inst [find_macro fakeram7_64x256 "*u_bank_$bank?u_data?u_macro"]
+        place_macro -macro_name [$inst getName] -location [list $x $y] -orientation $orient
+    }
+
+    # Tag stores sit against the core edge above and below their banks, each
+    # turned like its bank so that its pins face the same channel.
+    set tag_width 6.080
+    set tag_height 16.800
+    set left_tag_x [expr {$left_x + $bank_width - $tag_width}]
+    set north_y [expr {$core_y1 - $tag_height}]
+    foreach {bank x y orient} [list \
+            i$left $left_tag_x $north_y MY \
+            i$right $right_x $north_y R0 \
+            d$left $left_tag_x $core_y0 MY \
+            d$right $right_x $core_y0 R0] {
+        set inst [find_macro fakeregfile_32x46 "*u_bank_$bank?u_tag?u_macro"]
+        place_macro -macro_name [$inst getName] -location [list $x $y] -orientation $orient
+    }
+
+    # CHANNEL
+    # The channel keeps only the write-data registers and their hold cells,
+    # so the placer may fill it to a third at most. The blockage stops short
+    # of the endcaps at both ends of the channel rows.
+    set channel_x0 [expr {$left_x + $bank_width + $macro_halo + 0.5}]
+    set channel_x1 [expr {$right_x - $macro_halo - 0.5}]
+    create_blockage -region [list $channel_x0 $band_y0 $channel_x1 [expr {$band_y0 + $band_height}]] -max_density $channel_density
+}
+
+# STREAM STATE
+# Both 64x64 files stand in one column in the west region with their pins
+# facing east, towards the lanes and the in-flight table.
+set state_width 8.360
+set state_height 28.000
+set state_x [snap [expr {$core_x0 + $stream_column * ($band_x0 - $core_x0)}] $site_width $core_x0]
+set core_middle [expr {$core_y0 + $core_height / 2}]
+set state_gap 6.48
+foreach {pattern y} [list \
+        *u_stream_state?u_macro [expr {$core_middle + $state_gap / 2}] \
+        *u_stream_scheduler?u_usefulness?u_macro [expr {$core_middle - $state_gap / 2 - $state_height}]] {
+    set inst [find_macro fakeregfile_64x64 $pattern]
+    place_macro -macro_name [$inst getName] -location [list $state_x [snap $y $row_height $core_y0]] -orientation MY
+}
+
+foreach inst [$block getInsts] {
+    if {[[$inst getMaster] isBlock] && ![$inst isFixed]} {
+        error "macro [$inst getName] was not placed by the floorplan"
+    }
+}
+
+# TAPS
+# Endcaps are taps too, so a row that a macro cuts short still has one at each end.
+set tap_master TAPCELL_ASAP7_75t_[lindex $vt_flavors 0]
+tapcell -distance $tap_distance -tapcell_master $tap_master -endcap_master $tap_master \
+    -halo_width_x $macro_halo -halo_width_y $macro_halo
+
+# Rows shorter than a tap pitch are dropped where they hold no tap.
+set taps {}
+foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getName] eq $tap_master} {
+        set tap_box [$inst getBBox]
+        dict lappend taps [$tap_box yMin] [$tap_box xMin]
+    }
+}
+set dropped_rows 0
+foreach row [$block getRows] {
+    set box [$row getBBox]
+    set has_tap 0
+    foreach x [expr {[dict exists $taps [$box yMin]] ? [dict get $taps [$box yMin]] : {}}] {
+        if {$x >= [$box xMin] && $x < [$box xMax]} {
+            set has_tap 1
+            break
+        }
+    }
+    if {!$has_tap} {
+        odb::dbRow_destroy $row
+        incr dropped_rows
+    }
+}
+puts "rows without a tap dropped: $dropped_rows"
+
+# PINS
+# North and south pins are on M5, west and east pins on M4. The node-return
+# bus is spread over the height of the macro band on both sides, in bit order,
+# so that each bit crosses the block at one height.
+proc ports {pattern} {
+    set names {}
+    foreach port [get_ports $pattern] {
+        lappend names [get_full_name $port]
+    }
+    return $names
+}
+
+set band_y1 [expr {$band_y0 + $band_height}]
+set west_end [expr {$band_x0 - $core_x0}]
+set north_step [expr {($die_x1 - $west_end) / 4.0}]
+set_io_pin_constraint -region top:[expr {$core_x0 + 2}]-[expr {$west_end - 2}] -pin_names [ports leaf_*]
+for {set port 0} {$port < 4} {incr port} {
+    set x0 [expr {$west_end + $port * $north_step + 2}]
+    set x1 [expr {$west_end + ($port + 1) * $north_step - 2}]
+    set_io_pin_constraint -region top:$x0-$x1 -pin_names [ports lookup${port}_*]
+}
+
+set south_middle [expr {$die_x1 / 2}]
+set_io_pin_constraint -region bottom:[expr {$core_x0 + 2}]-[expr {$south_middle - 20}] -pin_names [ports l1_request*]
+set_io_pin_constraint -region bottom:[expr {$south_middle - 15}]-[expr {$south_middle + 15}] \
+    -pin_names [ports {clk rst_n scan_*}]
+set_io_pin_constraint -region bottom:[expr {$south_middle + 20}]-[expr {$die_x1 - $core_x0 - 2}] -pin_names [ports l1_fill*]
+
+set_io_pin_constraint -region left:$band_y0-$band_y1 -pin_names [ports node_return_in*] -group -order
+set_io_pin_constraint -region right:$band_y0-$band_y1 -pin_names [ports node_return_out*] -group -order
+set_io_pin_constraint -region right:[expr {$band_y1 + 2}]-[expr {$die_y1 - $core_y0}] -pin_names [ports {apb_* pclk presetn}]
+
+place_pins -hor_layers $pin_layer_ew -ver_layers $pin_layer_ns -min_distance 2 -min_distance_in_tracks
+
+save_stage floorplan

@@ -1,0 +1,132 @@
+source [file join [file dirname [info script]] common.tcl]
+
+read_libraries SS
+read_db $build_dir/floorplan/$design.odb
+set block [ord::get_db_block]
+set dbu [$block getDefUnits]
+set die [$block getDieArea]
+set core [$block getCoreArea]
+set die_width [expr {[$die dx] / double($dbu)}]
+set die_height [expr {[$die dy] / double($dbu)}]
+set core_x0 [expr {[$core xMin] / double($dbu)}]
+set core_y0 [expr {[$core yMin] / double($dbu)}]
+
+# SUPPLIES
+add_global_connection -net VDD -inst_pattern .* -pin_pattern {^VDD$} -power
+add_global_connection -net VSS -inst_pattern .* -pin_pattern {^VSS$} -ground
+global_connect
+set_voltage_domain -name CORE -power VDD -ground VSS
+
+# BUMPS
+# Power bumps sit on a square grid, VDD where column plus row is even and VSS
+# elsewhere. Without a frozen phase the grid is centred on the die, which
+# leaves bumps of both nets within half a pitch of every edge.
+if {[llength $bump_phase] == 2} {
+    lassign $bump_phase bump_x0 bump_y0
+} else {
+    set bump_x0 [expr {($die_width - $bump_pitch * floor($die_width / $bump_pitch)) / 2}]
+    set bump_y0 [expr {($die_height - $bump_pitch * floor($die_height / $bump_pitch)) / 2}]
+}
+set bump_columns [expr {int(floor(($die_width - $bump_x0) / $bump_pitch)) + 1}]
+set bump_rows [expr {int(floor(($die_height - $bump_y0) / $bump_pitch)) + 1}]
+
+# STANDARD CELL GRID
+# M7 straps come in VDD and VSS pairs centred on every bump column and on
+# three lines between, so each bump lands on a strap of its own net.
+set m7_pair_pitch [expr {$bump_pitch / 4}]
+set m7_spacing 0.256
+set m7_half_pair [expr {($strap_width_m7 + $m7_spacing) / 2}]
+set m7_offset [expr {fmod($bump_x0 - $core_x0 - $m7_half_pair + 100 * $m7_pair_pitch, $m7_pair_pitch)}]
+
+define_pdn_grid -name core -voltage_domains CORE -pins M7
+add_pdn_stripe -grid core -layer M1 -width 0.018 -pitch 0.54 -offset 0 -followpins
+add_pdn_stripe -grid core -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpins
+add_pdn_stripe -grid core -layer M5 -width 0.12 -spacing 0.072 -pitch $strap_pitch_m5 -offset 0.300
+add_pdn_stripe -grid core -layer M6 -width $strap_width_m6 -spacing 0.096 -pitch $strap_pitch_m6 -offset 0.513
+add_pdn_stripe -grid core -layer M7 -width $strap_width_m7 -spacing $m7_spacing -pitch $m7_pair_pitch \
+    -offset $m7_offset -starts_with POWER
+add_pdn_connect -grid core -layers {M1 M2}
+add_pdn_connect -grid core -layers {M2 M5}
+add_pdn_connect -grid core -layers {M5 M6}
+# Default V6 arrays stand closer than the deck allows.
+add_pdn_connect -grid core -layers {M6 M7} -cut_pitch {0.08 0.08}
+
+# MACRO GRID
+# The macros bring their supplies as M4 bars across their width, which the
+# core grid's M5 straps cross and join.
+define_pdn_grid -name macros -macro -cells $macro_masters -voltage_domains CORE \
+    -halo [list $macro_halo $macro_halo $macro_halo $macro_halo]
+add_pdn_connect -grid macros -layers {M4 M5}
+
+pdngen
+
+# BUMP SITES
+# A feed point of each bump is written on the centre of the strap of its net
+# under the bump, for the IR-drop analysis.
+set sites [open [stage_dir pdn]/bumps.txt w]
+set sources [open [stage_dir pdn]/power_sources.toml w]
+set points [dict create VDD {} VSS {}]
+for {set column 0} {$column < $bump_columns} {incr column} {
+    for {set row 0} {$row < $bump_rows} {incr row} {
+        set x [expr {$bump_x0 + $column * $bump_pitch}]
+        set y [expr {$bump_y0 + $row * $bump_pitch}]
+        set net [expr {($column + $row) % 2 == 0 ? "VDD" : "VSS"}]
+        set strap_x [expr {$net eq "VDD" ? $x - $m7_half_pair : $x + $m7_half_pair}]
+        if {$strap_x < $core_x0 || $strap_x > $die_width - $core_x0} {
+            continue
+        }
+        puts $sites [format "%s %.3f %.3f" $net $x $y]
+        dict lappend points $net [format {["M7", %.3f, %.3f]} $strap_x [expr {min(max($y, $core_y0), $die_height - $core_y0)}]]
+    }
+}
+foreach net {VDD VSS} {
+    puts $sources "sources.$net = \[[join [dict get $points $net] {, }]\]"
+}
+close $sites
+close $sources
+
+# CHECKS
+foreach net {VDD VSS} {
+    check_power_grid -net $net -error_file [stage_dir pdn]/$net.grid.rpt
+}
+
+# Track share of M6 and M7, both nets together: a track counts as taken when
+# a minimum-width wire on it would come closer to a strap than the layer's
+# minimum spacing.
+set share_report [open [stage_dir pdn]/strap_share.rpt w]
+foreach {layer_name limit} {M6 0.25 M7 0.25} {
+    set layer [[ord::get_db_tech] findLayer $layer_name]
+    set pitch [$layer getPitch]
+    set clearance [expr {[$layer getWidth] / 2 + [$layer getSpacing]}]
+    set vertical [expr {[$layer getDirection] eq "VERTICAL"}]
+    set low [expr {$vertical ? [$core xMin] : [$core yMin]}]
+    set high [expr {$vertical ? [$core xMax] : [$core yMax]}]
+    set taken {}
+    foreach net_name {VDD VSS} {
+        foreach swire [[$block findNet $net_name] getSWires] {
+            foreach wire [$swire getWires] {
+                if {[$wire isVia] || [[$wire getTechLayer] getName] ne $layer_name} {
+                    continue
+                }
+                set from [expr {$vertical ? [$wire xMin] : [$wire yMin]}]
+                set to [expr {$vertical ? [$wire xMax] : [$wire yMax]}]
+                set first [expr {int(ceil(($from - $clearance - $low) / double($pitch)))}]
+                set last [expr {int(floor(($to + $clearance - $low) / double($pitch)))}]
+                for {set track $first} {$track <= $last} {incr track} {
+                    dict set taken $track 1
+                }
+            }
+        }
+    }
+    set tracks [expr {($high - $low) / $pitch}]
+    set share [expr {[dict size $taken] / double($tracks)}]
+    puts $share_report [format "%s %d of %d tracks %.1f%% limit %.0f%%" $layer_name [dict size $taken] $tracks \
+        [expr {100 * $share}] [expr {100 * $limit}]]
+    if {$share > $limit} {
+        close $share_report
+        error "$layer_name straps take [format %.1f [expr {100 * $share}]]% of the tracks"
+    }
+}
+close $share_report
+
+save_stage pdn

@@ -1,0 +1,70 @@
+# PROJECT
+set design fetlar_pfu
+set threads 8
+set kit_dir $::env(FLOW_HOME)/platforms/asap7
+set root_dir [file normalize [file join [file dirname [info script]] ..]]
+set platform_dir $root_dir/build/platform
+set build_dir [expr {[info exists ::env(FLOW_BUILD)] ? $::env(FLOW_BUILD) : "$root_dir/build/$design"}]
+
+# LIBRARIES
+set vt_flavors {L SL R}                      ;# the first gives taps; the RTL names R cells in its wrappers
+set macro_masters {fakeram7_64x256 fakeregfile_32x46 fakeregfile_64x64}
+
+proc corner_libs {corner} {
+    set dir $::kit_dir/lib/NLDM
+    set vt_names {L LVT SL SLVT R RVT}
+    set libs {}
+    foreach flavor $::vt_flavors {
+        set vt [dict get $vt_names $flavor]
+        lappend libs $dir/asap7sc7p5t_AO_${vt}_${corner}_nldm_211120.lib.gz
+        lappend libs $dir/asap7sc7p5t_INVBUF_${vt}_${corner}_nldm_220122.lib.gz
+        lappend libs $dir/asap7sc7p5t_OA_${vt}_${corner}_nldm_211120.lib.gz
+        lappend libs $dir/asap7sc7p5t_SIMPLE_${vt}_${corner}_nldm_211120.lib.gz
+        lappend libs $dir/asap7sc7p5t_SEQ_${vt}_${corner}_nldm_220123.lib
+    }
+    foreach macro $::macro_masters {
+        lappend libs $dir/$macro.lib
+    }
+    return $libs
+}
+
+# SYNTHESIS
+# DFFHQx4 has Q where its scan twin would need QN, so no flop is left without an SDFH twin.
+set dont_use {*x1p*_ASAP7* *xp*_ASAP7* SDF* DFFHQx4_* DFFLQx4_* ICG*}
+set slvt_share_limit 0.35
+
+# FLOORPLAN
+set core_aspect 2.0                          ;# width over height
+set core_utilization 0.60
+set core_size {}                             ;# {width height} in um once frozen at RTL freeze, else from synthesis
+set core_margin 2.16                         ;# die edge to core, two M5 strap pitches
+set site asap7sc7p5t
+set tap_distance 25                          ;# tap to tap, so every cell is within 12.5 um of one
+set macro_halo 2.0
+set bank_channel 12.0                        ;# between the two banks of a pair
+set bank_row_gap 4.32                        ;# between the index row and the descriptor row, inside both halos
+set pair_gap 16.2                            ;# between the two bank pairs
+set east_region_width 24.0                   ;# APB, crossings and node-return stage 2
+set channel_density 33                       ;# percent
+set stream_column 0.45                       ;# stream-state files, as a share of the west region
+set pin_layer_ns M5
+set pin_layer_ew M4
+
+# POWER GRID
+set strap_pitch_m5 5.4
+set strap_pitch_m6 10.8
+set strap_width_m6 0.288
+set strap_width_m7 0.544
+set bump_pitch 40.0
+set bump_phase {}                            ;# first bump from the die origin, {x y} in um once frozen with the outline
+
+# SCAN
+set scan_exclude {*u_*reset_sync?* *u_sync*?stage0*}   ;# instance patterns of flops that stay plain
+set scan_chains 16
+set scan_clock_chains {pclk 1}                         ;# chains of their own for a clock; the rest share clk
+
+# PLACEMENT
+set place_density 0.70
+set routing_layers M2-M7
+set clock_routing_layers M4-M7
+set routing_adjustment 0.25

@@ -1,0 +1,141 @@
+# SCAN STITCHING
+# Scan flops are grouped by clock and cut by location into chains of equal
+# length: clk flops in vertical strips, each strip a chain from south to north.
+set block [ord::get_db_block]
+
+proc net_driver {net} {
+    foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} {
+            return $iterm
+        }
+    }
+    return NULL
+}
+
+# Follows a clock pin back through clock gates, buffers and inverters to a port.
+proc clock_port {net} {
+    while {$net ne "NULL"} {
+        foreach bterm [$net getBTerms] {
+            if {[$bterm getIoType] eq "INPUT"} {
+                return [$bterm getName]
+            }
+        }
+        set driver [net_driver $net]
+        if {$driver eq "NULL"} {
+            return ""
+        }
+        set inst [$driver getInst]
+        set input NULL
+        foreach pin {CLK A} {
+            set iterm [$inst findITerm $pin]
+            if {$iterm ne "NULL"} {
+                set input $iterm
+                break
+            }
+        }
+        if {$input eq "NULL"} {
+            return ""
+        }
+        set net [$input getNet]
+    }
+    return ""
+}
+
+set flops_by_clock [dict create]
+foreach inst [$block getInsts] {
+    if {[string match SDF* [[$inst getMaster] getName]]} {
+        set clock [clock_port [[$inst findITerm CLK] getNet]]
+        if {$clock eq ""} {
+            error "scan flop [$inst getName] has a clock that reaches no port"
+        }
+        dict lappend flops_by_clock $clock $inst
+    }
+}
+
+set chain_count [dict create]
+set shared_chains $scan_chains
+dict for {clock count} $scan_clock_chains {
+    if {[dict exists $flops_by_clock $clock]} {
+        dict set chain_count $clock $count
+        incr shared_chains -$count
+    }
+}
+dict for {clock flops} $flops_by_clock {
+    if {![dict exists $chain_count $clock]} {
+        if {[dict size $flops_by_clock] - [dict size $chain_count] > 1} {
+            error "scan flops on more than one clock share chains: [dict keys $flops_by_clock]"
+        }
+        dict set chain_count $clock $shared_chains
+    }
+}
+
+proc center {inst axis} {
+    set box [$inst getBBox]
+    return [expr {$axis eq "x" ? ([$box xMin] + [$box xMax]) / 2 : ([$box yMin] + [$box yMax]) / 2}]
+}
+
+proc by_x {a b} {
+    return [expr {[center $a x] - [center $b x]}]
+}
+
+proc by_y {a b} {
+    return [expr {[center $a y] - [center $b y]}]
+}
+
+proc port_net {name} {
+    set bterm [[ord::get_db_block] findBTerm $name]
+    if {$bterm eq "NULL"} {
+        error "no port $name"
+    }
+    set net [$bterm getNet]
+    if {$net eq "NULL"} {
+        set net [odb::dbNet_create [ord::get_db_block] $name]
+        $bterm connect $net
+    }
+    return $net
+}
+
+set chain_report [open [stage_dir place]/scan_chains.rpt w]
+set chain 0
+foreach clock [lsort [dict keys $flops_by_clock]] {
+    set flops [lsort -command by_x [dict get $flops_by_clock $clock]]
+    set count [dict get $chain_count $clock]
+    set total [llength $flops]
+    for {set part 0} {$part < $count} {incr part} {
+        set first [expr {$part * $total / $count}]
+        set last [expr {($part + 1) * $total / $count - 1}]
+        set members [lsort -command by_y [lrange $flops $first $last]]
+
+        set previous [port_net "scan_in\[$chain\]"]
+        foreach flop $members {
+            set scan_input [$flop findITerm SI]
+            $scan_input disconnect
+            $scan_input connect $previous
+            set previous [[$flop findITerm QN] getNet]
+        }
+
+        # The RTL ties scan_out low until stitching; the tie cell goes with the old net.
+        set out_port [$block findBTerm "scan_out\[$chain\]"]
+        set old_net [$out_port getNet]
+        $out_port disconnect
+        $out_port connect $previous
+        if {$old_net ne "NULL" && [llength [$old_net getBTerms]] == 0} {
+            foreach iterm [$old_net getITerms] {
+                set inst [$iterm getInst]
+                if {[string match TIE* [[$inst getMaster] getName]]} {
+                    odb::dbInst_destroy $inst
+                }
+            }
+            if {[llength [$old_net getITerms]] == 0} {
+                odb::dbNet_destroy $old_net
+            }
+        }
+        puts $chain_report [format "chain %2d  %-5s %5d flops  %s .. %s" $chain $clock [llength $members] \
+            [[lindex $members 0] getName] [[lindex $members end] getName]]
+        incr chain
+    }
+}
+close $chain_report
+if {$chain != $scan_chains} {
+    error "stitched $chain chains, planned $scan_chains"
+}

@@ -1,0 +1,12 @@
+source [file join [file dirname [info script]] .. .. flow settings.tcl]
+
+read_lef $platform_dir/tech.lef
+foreach flavor $vt_flavors {
+    read_lef $kit_dir/lef/asap7sc7p5t_28_${flavor}_1x_220121a.lef
+}
+foreach macro $macro_masters {
+    read_lef $kit_dir/lef/$macro.lef
+}
+read_def $::env(PICTURE_DEF)
+
+save_image -resolution $::env(PICTURE_RESOLUTION) $::env(PICTURE_FILE)
