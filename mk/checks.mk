@@ -1,0 +1,36 @@
+# OWN CHECKS
+# Run from the project root, alone (make -f mk/checks.mk check-selftest) or included by the top Makefile.
+
+CHECK_PYTHON ?= python3
+CHECK_STAGES ?= build/fetlar_pfu
+CHECK_NETLIST ?= $(CHECK_STAGES)/synth/fetlar_pfu.v
+CHECK_FLOORPLAN_DEF ?= $(CHECK_STAGES)/floorplan/fetlar_pfu.def
+CHECK_PLACED_DEF ?= $(CHECK_STAGES)/place/fetlar_pfu.def
+CHECK_GRID_DEF ?= $(CHECK_PLACED_DEF)
+CHECK_TECH_LEF ?= build/platform/tech.lef
+CHECK_KIT_LEF = $(FLOW_HOME)/platforms/asap7/lef
+CHECK_LEFS = --lef $(CHECK_TECH_LEF) \
+    $(foreach flavor,L SL R,--lef $(CHECK_KIT_LEF)/asap7sc7p5t_28_$(flavor)_1x_220121a.lef) \
+    $(foreach macro,fakeram7_64x256 fakeregfile_32x46 fakeregfile_64x64,--lef $(CHECK_KIT_LEF)/$(macro).lef)
+
+.PHONY: checks check-selftest check-slvt check-grid check-utilization check-floorplan
+
+checks: check-slvt check-grid check-utilization check-floorplan
+
+# Every check must fail on its bad inputs under tests/cases/checks.
+check-selftest:
+	bash scripts/checks/selftest.sh
+
+check-slvt:
+	$(CHECK_PYTHON) scripts/checks/slvt_share.py $(CHECK_NETLIST)
+	$(CHECK_PYTHON) scripts/checks/slvt_share.py $(CHECK_PLACED_DEF)
+
+check-grid:
+	$(CHECK_PYTHON) scripts/checks/grid_share.py $(CHECK_GRID_DEF) --lef $(CHECK_TECH_LEF)
+
+check-utilization:
+	$(CHECK_PYTHON) scripts/checks/utilization.py $(CHECK_FLOORPLAN_DEF) $(CHECK_LEFS)
+
+check-floorplan:
+	$(CHECK_PYTHON) scripts/checks/floorplan_scan.py --placed $(CHECK_PLACED_DEF) --floorplan $(CHECK_FLOORPLAN_DEF) \
+	    $(CHECK_LEFS) --settings flow/settings.tcl

@@ -1,0 +1,65 @@
+#!/usr/bin/env bash
+set -u
+cd "$(dirname "$0")/../.."
+
+cases=tests/cases/checks
+kit_lef=${FLOW_HOME:?FLOW_HOME is not set}/platforms/asap7/lef
+tech_lef=$kit_lef/asap7_tech_1x_201209.lef
+lefs=(--lef "$tech_lef" --lef "$kit_lef/asap7sc7p5t_28_L_1x_220121a.lef" --lef "$kit_lef/asap7sc7p5t_28_SL_1x_220121a.lef")
+for macro in fakeram7_64x256 fakeregfile_32x46 fakeregfile_64x64; do
+    lefs+=(--lef "$kit_lef/$macro.lef")
+done
+passed=0
+failed=0
+
+# expect CASE STATUS TEXT COMMAND...: the command exits with STATUS (0, 1 or 2) and prints TEXT.
+expect() {
+    local name=$1 status=$2 text=$3
+    shift 3
+    local output actual
+    output=$("$@" 2>&1)
+    actual=$?
+    if [[ $actual -eq $status ]] && grep -qF -- "$text" <<<"$output"; then
+        passed=$((passed + 1))
+        echo "ok     $name: exit $actual, '$text'"
+    else
+        failed=$((failed + 1))
+        echo "WRONG  $name: exit $actual, wanted $status and '$text' from $*"
+        sed 's/^/        /' <<<"$output"
+    fi
+}
+
+placed() {
+    python3 scripts/checks/floorplan_scan.py --placed "$cases/$1" --floorplan "$cases/floorplan_good.def" \
+        "${lefs[@]}" --settings "$cases/${2:-settings.tcl}"
+}
+
+# SLVT SHARE
+expect slvt_heavy 1 "FAIL slvt_share: 75.0%" python3 scripts/checks/slvt_share.py $cases/slvt_heavy.v
+expect slvt_missing 2 "cannot read" python3 scripts/checks/slvt_share.py $cases/missing.v
+
+# GRID SHARE
+expect grid_wide_straps 1 "FAIL grid_share M6" python3 scripts/checks/grid_share.py $cases/grid_wide_straps.def --lef "$tech_lef"
+expect grid_good 0 "PASS grid_share M7" python3 scripts/checks/grid_share.py $cases/floorplan_good.def --lef "$tech_lef"
+expect grid_not_def 2 "cannot read" python3 scripts/checks/grid_share.py $cases/slvt_heavy.v --lef "$tech_lef"
+
+# UTILIZATION
+expect utilization_low 1 "FAIL utilization: 35.6%" python3 scripts/checks/utilization.py $cases/utilization_low.def "${lefs[@]}"
+expect utilization_good 0 "PASS utilization: 60.1%" python3 scripts/checks/utilization.py $cases/floorplan_good.def "${lefs[@]}"
+expect utilization_no_cell_lef 2 "no LEF for" python3 scripts/checks/utilization.py $cases/floorplan_good.def --lef "$tech_lef"
+
+# FLOORPLAN AND SCAN
+expect floorplan_good 0 "PASS floorplan_scan: 0 items failed" placed floorplan_good.def
+expect floorplan_pin_edge 1 "FAIL floorplan_scan pins/scan_*" placed floorplan_pin_edge.def
+expect floorplan_orientation 1 "FAIL floorplan_scan macros/orientation/i1: R0" placed floorplan_orientation.def
+expect floorplan_keepout 1 "FAIL floorplan_scan macros/keepout" placed floorplan_keepout.def
+expect floorplan_chains 1 "FAIL floorplan_scan scan/chains: 15 chains" placed floorplan_chains.def
+expect floorplan_above_m7 1 "FAIL floorplan_scan stack/layout_layers: uses M8" placed floorplan_above_m7.def
+expect settings_above_m7 1 "FAIL floorplan_scan settings/routing_layers: M2-M8" placed floorplan_good.def settings_above_m7.tcl
+expect floorplan_utilization_low 1 "FAIL floorplan_scan outline/utilization" \
+    python3 scripts/checks/floorplan_scan.py --placed $cases/floorplan_good.def --floorplan $cases/utilization_low.def \
+    "${lefs[@]}" --settings $cases/settings.tcl
+expect settings_missing 2 "cannot read the inputs" placed floorplan_good.def missing.tcl
+
+echo "check-selftest: $passed passed, $failed failed"
+[[ $failed -eq 0 ]]
