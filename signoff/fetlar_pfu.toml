@@ -77,6 +77,12 @@ output_ns = [0.0, 4.0]
 driver = "BUFx4_ASAP7_75t_L"
 load_ff = 5
 
+# SIZE
+# The locked cell count is twice the planned 80,000, so this goal holds synthesis to 1.5 times the plan.
+[[goal]]
+figure = "logic_cells"
+max = 120000
+
 # MACROS
 [[macro]]
 name = "fakeram7_64x256"
