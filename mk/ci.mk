@@ -1,0 +1,35 @@
+# CONTINUOUS INTEGRATION
+# make ci runs every step, even after a failure, and fails if any step failed.
+
+CI_JOBS ?= 8
+CI_SIGNOFF = signoff/fetlar_pfu.toml
+CI_FUNCTION_CHECKS ?= lock,design,bench
+CI_STEPS = ci-function ci-check-selftest ci-place ci-early ci-floorplan
+
+.PHONY: ci $(CI_STEPS)
+
+ci:
+	@passed=0; failed=0; failures=""; \
+	for step in $(CI_STEPS); do \
+	    echo "== $$step"; \
+	    start=$$(date +%s); \
+	    if $(MAKE) --no-print-directory $$step; then passed=$$((passed + 1)); result=PASS; \
+	    else failed=$$((failed + 1)); failures="$$failures $$step"; result=FAIL; fi; \
+	    echo "== $$step $$result in $$(( $$(date +%s) - start )) s"; \
+	done; \
+	[ $$failed -eq 0 ] || echo "failed steps:$$failures"; \
+	echo "ci: $$passed passed, $$failed failed"; \
+	[ $$failed -eq 0 ]
+
+ci-function:
+	signoff run $(CI_SIGNOFF) -j $(CI_JOBS) --only $(CI_FUNCTION_CHECKS) --out build/signoff/ci-function
+
+ci-check-selftest: check-selftest
+
+ci-place:
+	$(MAKE) --no-print-directory place
+
+ci-early:
+	signoff run $(CI_SIGNOFF) -j $(CI_JOBS) --early $(CHECK_PLACED_DEF) --out build/signoff/ci-early
+
+ci-floorplan: check-floorplan
