@@ -137,7 +137,10 @@ module pfu_prefetch_lane
     assign candidate_free = !candidate_valid || outcome.taken;
     assign current_live = current_valid && !current_dead;
     assign next_live = next_valid && !next_dead;
-    assign current_go = current_live && enable && (candidate_current ? current_allowed_after : current_allowed);
+    // A candidate of the current stream that allocates now counts one more line ahead from the
+    // next edge on, so the following line must still fit below the distance.
+    assign current_go = current_live && enable
+                        && (candidate_valid && candidate_current && outcome.allocated ? current_allowed_after : current_allowed);
     assign next_go = next_live && enable && next_allowed;
     assign emit_current = candidate_free && current_go;
 

@@ -24,6 +24,7 @@ module pfu_stream_allocator
     output logic [STREAMS-1:0][STREAM_GENERATION_BITS-1:0] stream_generation,
     input  logic [STREAMS-1:0]                            stream_close,         // last line taken by the filter
     input  logic [STREAMS-1:0]                            stream_activity,      // line emitted or use credited
+    input  logic [STREAMS-1:0]                            stream_held,          // in a lane or on its way to one
 
     // OPENED STREAM
     output logic                                          open_valid,
@@ -117,18 +118,27 @@ module pfu_stream_allocator
     // SLOT CHOICE
     // With every slot open, the victim is an open stream whose recent bit is clear. The recent
     // bits are cleared together once every open stream has one, so they approximate LRU.
+    // Streams that no lane holds go first, because dropping a loaded stream wastes its lane.
     logic [STREAMS-1:0]     recent;
     logic [STREAMS-1:0]     free_slots;
     logic [STREAMS-1:0]     stale_slots;
+    logic [STREAMS-1:0]     idle_slots;
+    logic [STREAMS-1:0]     stale_idle_slots;
     logic [STREAM_BITS-1:0] slot;
     logic [STREAMS-1:0]     slot_mask;
 
     assign free_slots = ~stream_open;
     assign stale_slots = stream_open & ~recent;
+    assign idle_slots = stream_open & ~stream_held;
+    assign stale_idle_slots = stale_slots & ~stream_held;
 
     always_comb begin
         if (|free_slots)
             slot = lowest(free_slots);
+        else if (|stale_idle_slots)
+            slot = lowest(stale_idle_slots);
+        else if (|idle_slots)
+            slot = lowest(idle_slots);
         else
             slot = lowest(stale_slots);
         slot_mask = '0;

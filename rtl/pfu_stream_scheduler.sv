@@ -21,6 +21,7 @@ module pfu_stream_scheduler
     output logic [STREAMS-1:0]                              stream_close,
     output logic [STREAMS-1:0]                              stream_activity,
     output logic [STREAMS-1:0][2:0]                         stream_distance,      // capped by distance_max
+    output logic [STREAMS-1:0]                              stream_held,
 
     // STREAM STATE FILE READ
     output logic                                            state_read_enable,
@@ -115,6 +116,8 @@ module pfu_stream_scheduler
     logic [STREAMS-1:0][COUNT_BITS-1:0]  allocated_last;    // R of the window that just ended
 
     logic [STREAMS-1:0] opened;
+
+    assign stream_held = held;
 
     always_comb begin
         opened = '0;
