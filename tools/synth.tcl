@@ -30,3 +30,30 @@ report_results > $out/results.rpt
 report_cell_usage -flat > $out/cells.rpt
 report_checks -path_count 20 > $out/timing.rpt
 write_netlist $out/$design.v
+
+# SUMMARY
+set cells 0
+set macros 0
+set flops 0
+set slvt 0
+foreach cell [get_cells *] {
+    set master [get_property $cell ref_name]
+    if {[lsearch -exact $macro_masters $master] >= 0} {
+        incr macros
+        continue
+    }
+    incr cells
+    if {[string match DFF* $master]} {
+        incr flops
+    }
+    if {[string match *_SL $master]} {
+        incr slvt
+    }
+}
+set summary [open $out/summary.rpt w]
+puts $summary "standard cells $cells"
+puts $summary "flops $flops"
+puts $summary "macros $macros"
+puts $summary [format "SLVT share %.1f%% (limit %.0f%%)" [expr {100.0 * $slvt / $cells}] [expr {100 * $slvt_share_limit}]]
+close $summary
+report_design_area >> $out/summary.rpt
