@@ -267,8 +267,9 @@ each kind, and exactly one half-line crosses the middle in each direction.
      - none
      - none
 
-Each crossing carries a 256-bit half-line, the 46-bit tag word and the valid and used flags, so at
-most 608 wires cross the middle of each crossbar in any slot.
+Each crossing carries a 256-bit half-line, the 46-bit tag word, the valid flag and the set's
+2-bit epoch (first writes of the set, modulo 4), so at most 610 wires cross the middle of each
+crossbar in any slot.
 
 Lookup pipeline
 ---------------
@@ -297,8 +298,12 @@ The cycles are counted from the acceptance edge, as in the interface specificati
    * - r + 2
      - the result is at the port, so at cycle 3 to 7
 
-The first-use check is made on a hit in the same cycle as the compare. The index and descriptor
-banks of one lookup are different macros, so both reads may fall in one cycle.
+On a hit the port sends a first-use claim (bank, set and the epoch it read) to each of the two
+banks. A bank accepts a claim only if the set is still valid and unused, has had no first write
+since the read (same epoch) and gets none in that cycle. It then sets the used flag and sends the
+first-use event with the owner and generation of the tag word. Among claims for one set in one
+cycle the lowest port wins, so a line gives one event however many ports hit it. The index and
+descriptor banks of one lookup are different macros, so both reads may fall in one cycle.
 
 Node-return stages
 ------------------
@@ -425,11 +430,14 @@ the window counts U, the first uses credited to it, and R, the lines it allocate
      - 0
 
 - At each window end, a stream that was open for the whole window takes the level of its own U and
-  R. Every other stream keeps its distance.
+  R. Every other stream keeps its distance. A sweep of the usefulness file applies the new levels
+  one stream a cycle, in stream order, alternating with queued updates, so it ends within 128
+  cycles of the window end.
 - A new stream starts at the level of the sums of U and R over all streams in the last complete
   window. It starts at 4 when that R is 0 or before the first window has ended. While either
   request port has a credit, the start is at least 1.
-- Every distance is capped by CONTROL.DISTANCE_MAX.
+- Every distance in effect is the smaller of the stream's stored distance and
+  CONTROL.DISTANCE_MAX, so a new cap applies at once.
 
 Usefulness events reach the counters through a small queue in ``u_usefulness``, one update a
 cycle. An event lost when the queue overflows affects only U, never lines ahead, and is counted
@@ -481,7 +489,7 @@ Core flops use a synchronous reset from ``u_core_reset_sync``, because ASAP7's s
 asynchronous reset. Each clock gate's enable is ORed with the synchronized core reset, so every
 gated flop sees the reset (finding L5). Valid, active and occupancy bits sit on ungated flops.
 Clock gates sit behind ``pfu_clock_gate`` on the node-return data stages, the lookup result and
-hold registers, the fill skid, the bank write registers and the lane registers. What each reset
+hold registers, the fill skid and the lane registers. What each reset
 does, and its minimum length, is in the interface specification, section Resets.
 
 Scan insertion stitches 16 chains of at most about 600 flops each. Chain 15 holds the ``pclk``
@@ -522,43 +530,44 @@ estimates the standard cells at 8,800 um2, and the macros come from the kit's ab
      - 13,734.2
 
 The core area is (8,800 + 13,734) / 0.60 = 37,557 um2, and a 2:1 rectangle of that area is
-W = sqrt(2 x 37,557) = 274 um by 137 um. This outline is an estimate. It is fixed from the
-synthesized cell area at RTL freeze, with the same two rules, and the bump phase below follows
-from it.
+137.0 um high. Rounded up to a whole number of row pairs (0.54 um) the core is 274.32 x 137.16 um.
+A margin of 2.16 um (two M5 strap pitches) on each side gives a die of 278.64 x 141.48 um. These
+are estimates. The outline is fixed from the synthesized cell area at RTL freeze by the same
+rules, and the bump phase below follows from it. Coordinates below are from the die's
+south-west corner.
 
 Regions
 -------
 
-The data macros form a band of two rows of four in the middle of the core, 93.6 um high (two
-macro heights, the rows stacked without a gap because neither row has pins on its horizontal
-edges). The strips above and below it are (137 - 93.6) / 2 = 21.7 um high.
+The data macros form a band of two rows of four in the middle of the core. The rows are 4.32 um
+apart, inside both macro halos, so the band is 2 x 46.8 + 4.32 = 97.92 um high, and the strips
+above and below it are (137.16 - 97.92) / 2 = 19.6 um high. Each pair of banks faces a 12 um
+channel, and the two pairs are 16.2 um apart, so the band is 2 x (2 x 33.25 + 12) + 16.2 =
+173.2 um wide.
 
-.. list-table:: First floorplan (x and y in um from the south-west corner, estimates until the outline is fixed)
+.. list-table:: First floorplan (estimates until the outline is fixed)
    :header-rows: 1
-   :widths: 22 20 58
+   :widths: 20 26 54
 
    * - region
-     - extent
+     - extent (um)
      - contents
    * - west region
-     - x 0 to 93, full height
-     - stream allocator, scheduler, both 64x64 register files, lanes, in-flight table,
-       node-return stage 1
+     - x 2.2 to 79.3, full core height
+     - stream allocator, scheduler, both 64x64 register files (one column facing east),
+       lanes, in-flight table, node-return stage 1
    * - macro band
-     - x 93 to 254, y 21.7 to 115.3
+     - x 79.3 to 252.5, y 21.8 to 119.7
      - index row (I0 to I3) above, descriptor row (D0 to D3) below, two channels
    * - north strip
-     - x 93 to 254, y 115.3 to 137
-     - lookup ports, index crossbar, index tag stores
+     - over the band, y 119.7 to 139.3
+     - lookup ports, index crossbar, index tag stores against the core edge
    * - south strip
-     - x 93 to 254, y 0 to 21.7
-     - descriptor crossbar, descriptor tag stores, fill skid and fill path
+     - under the band, y 2.2 to 21.8
+     - descriptor crossbar, descriptor tag stores against the core edge, fill skid and fill path
    * - east region
-     - x 254 to 274, full height
+     - x 252.5 to 276.5, full core height
      - APB interface, configuration crossing and registers, node-return stage 2
-
-The band is 4 x 33.25 + 2 x 12 + 4 = 161 um wide. Each pair of banks faces a 12 um channel, and a
-4 um gap at the middle separates the two pin-free edges of banks 1 and 2.
 
 .. list-table:: Macro orientation
    :header-rows: 1
@@ -586,8 +595,9 @@ The band is 4 x 33.25 + 2 x 12 + 4 = 161 um wide. Each pair of banks faces a 12 
 
 The macro pins are all on one vertical edge on M4. Read data occupy the 12.3 um of that edge
 nearest the strip the row faces, write data the middle of the edge, and address and control the
-end toward the middle of the band, so the address pins of both rows meet there. The tag stores
-sit in the strips, each next to its bank's channel.
+end toward the middle of the band, so the address pins of both rows meet there. Each tag store
+stands against the core edge beside its bank's channel, turned like its bank so that its pins face
+the same channel.
 
 Channel width
 -------------
@@ -596,88 +606,100 @@ A channel holds only the write registers of its four macros and their hold cells
 
 - Cells. Four banks of 256 data bits, 6 address bits and a write enable need 1,052 flops
   (0.29 um2 each, 307 um2). One or two hold cells on each of the 1,056 macro inputs add about
-  92 um2. At 60% these 399 um2 take 665 um2, a width of 7.1 um over the 93.6 um of the band. With
-  1 um of halo at each macro edge, 10 um of rows remain.
+  92 um2, 399 um2 in all.
+- Rows. Between the 2 um macro halos the channel has 8 um of rows over the 97.92 um band, 783 um2.
+  The floorplan caps the channel at 33% density to keep its tracks free, which takes 258 um2. About
+  a third of the write registers therefore sit at the channel ends in the strips. The write path
+  has 751 ps (see SRAM read budget), so this costs no timing.
 - Wires. The read pins of the two facing macros leave into the channel, 512 wires in the 12.3 um
-  span next to the strip. The channel's M3 and M5 give 333 + 250 = 583 vertical tracks, and M7 adds
-  140 after the straps' share, 723 in all, so the escape takes 71%. We keep cells out of the two
-  escape spans. The half-line write data rise over the descriptor macros on M5 and M7 (the macros
-  block only M1 to M4) and drop into the channel at the write pins, so they do not share the
-  descriptor escape.
+  span next to the strip. Over the full 12 um the channel has 333 M3, 250 M5 and about 147 M7
+  tracks left by the straps, 730 vertical tracks in all, so the escape takes 70%. The half-line
+  write data rise over the descriptor macros on M5 and M7 (the macros block only M1 to M4) and drop
+  into the channel at the write pins, so they do not share the descriptor escape.
 
-A 12 um channel therefore holds its cells at 43% of its 936 um2 of rows and its worst wire span at 71%. The first placed
-run's utilization by region and its congestion map measure both (finding B2).
+The first placed run's utilization by region and its congestion map measure both (finding B2).
 
 Strip height
 ------------
 
-The 21.7 um strips must carry each crossbar across the band's middle. With the slot map above,
-608 wires cross per slot. A strip has 452 M4 tracks and 254 M6 tracks after the straps' 25%, and we
-count M2 at half (301 tracks) because cell pins use the rest, about 1,010 horizontal tracks, so the
-crossing takes 60%. M6 over the index row is a reserve for the index crossbar. The node-return hop
-takes 577 of the 1,097 free M6 tracks over the band. The first placed run's congestion map
-measures the strips (finding B1).
+The 19.6 um strips must carry each crossbar across the band's middle. With the slot map above,
+610 wires cross per slot. A strip has 408 M4 tracks and about 233 M6 tracks after the straps, and
+we count M2 at half (272 tracks) because cell pins use the rest, about 910 horizontal tracks, so the
+crossing takes 67%. The tag stores are 16.8 um tall and block M4 where they stand, so a wire that
+passes one uses M6 there. M6 over the index row is the reserve for the index crossbar. The
+node-return hop takes 577 of the about 1,160 M6 tracks that the straps leave over the band. The
+first placed run's congestion map measures the strips (finding B1).
 
 Pins
 ----
 
 Pins go on M5 at the north and south edges and on M4 at the west and east edges. Both layers have
-a 48 nm track pitch in the technology LEF, so a 274 um edge has 5,708 M5 tracks and a 137 um edge
-has 2,854 M4 tracks. We place every signal pin on a 0.144 um pitch (three tracks), which leaves
-two free tracks between pins for the escape.
+a 48 nm track pitch in the technology LEF, so the 278.64 um edges have 5,805 M5 tracks and the
+141.48 um edges 2,947 M4 tracks. Each group is placed in a window of its edge, at least two tracks
+(0.096 um) apart, so a window of length l offers l / 0.096 pin slots.
 
 .. list-table::
    :header-rows: 1
+   :widths: 10 28 10 22 14 16
 
    * - edge
      - group
      - pins
-     - span at 0.144 um
-     - place
+     - window (um)
+     - mean pitch
+     - slots used
    * - north
      - leaf
      - 130
-     - 18.7 um
-     - over the west region
+     - x 4.2 to 75.1
+     - 0.55 um
+     - 18%
    * - north
-     - lookup 0 to 3
-     - 4 x 228
-     - 4 x 32.8 um
-     - each over its port in the north strip, ports 0 and 1 west of the middle
+     - lookup N, each
+     - 228
+     - 46.4, one quarter of x 77.1 to 278.6 each
+     - 0.20 um
+     - 47%
    * - south
      - L1 requests 0 and 1
-     - 2 x 58
-     - 16.7 um
-     - under the west region, below the in-flight table
+     - 116
+     - x 4.2 to 119.3
+     - 0.99 um
+     - 10%
    * - south
      - ``clk``, ``rst_n``, ``scan_en``, ``scan_in``, ``scan_out``
      - 35
-     - 5.0 um
-     - at the middle of the edge
+     - x 124.3 to 154.3
+     - 0.86 um
+     - 11%
    * - south
      - L1 fill
      - 522
-     - 75.2 um
-     - east of the middle of the edge, below the skid
+     - x 159.3 to 274.3
+     - 0.22 um
+     - 44%
    * - west
-     - node-return in
+     - node-return in, bit order
      - 577
-     - 83.1 um
-     - centred on the macro band
+     - the band's height, 97.9
+     - 0.17 um
+     - 57%
    * - east
-     - node-return out
+     - node-return out, bit order
      - 577
-     - 83.1 um
-     - centred on the macro band
+     - the band's height, 97.9
+     - 0.17 um
+     - 57%
    * - east
      - APB, ``pclk``, ``presetn``
      - 83
-     - 12.0 um
-     - beside the north strip
+     - y 121.8 to 139.3
+     - 0.21 um
+     - 46%
 
-The edges then hold 1,042 pins in 150 um of 274 (north), 673 in 97 um of 274 (south), 577 in
-83 um of 137 (west) and 660 in 95 um of 137 (east). The node-return pins fill 89% of the band
-height, which is why they use the same three-track pitch as the rest and no wider.
+The edges hold 1,042 pins (north), 673 (south), 577 (west) and 660 (east), 18%, 12%, 20% and 22% of
+their tracks. The fullest window is the node-return bus, which is placed in bit order on both
+sides so that each bit crosses the block at one height.
 
 Timing budgets
 ==============
@@ -734,7 +756,8 @@ hold are 50 ps (55 ps derated).
 - The read cycle runs from the macro clock through tag compare, crossbar, extraction and the wire
   across up to half the band into the result register. It has (870 - 26 - 240) / 1.05 = 575 ps,
   less the result register's setup.
-- The write registers in the channels drive the macro pins over a few micrometres with 751 ps.
+- The write registers drive the macro pins from the channel, or from its ends at most about 50 um
+  away, with 751 ps.
 - Hold at the macro inputs needs 55 ps plus 8 ps of uncertainty after the macro clock. A
   flop's clock-to-output and one or two hold cells cover it at FF.
 
@@ -781,12 +804,14 @@ the 50 mW covers logic, the wide buses and leakage.
 Power grid
 ----------
 
-- M1 and M2 rails, M5 straps, and M6 and M7 straps. Straps of VDD and VSS together take at most
-  25% of the tracks of M6 and of M7.
+- M1 and M2 rails on every row, and M5 straps of 0.12 um in VDD and VSS pairs every 5.4 um.
+- M6 straps of 0.544 um, the widest width that the technology LEF allows on M6, in pairs every
+  5.4 um. Each strap blocks 10 tracks, so the straps take 20 of every 84 tracks, 24%.
+- M7 straps of 0.544 um in pairs centred on every bump column and on six lines between, a pair
+  every 40 / 7 = 5.71 um. They take 20 of every 89 tracks, 22%.
 - Power bumps sit on a 40 um grid, VDD and VSS alternating as a checkerboard, so each net is fed
-  every 56.6 um along the diagonals.
-- The feed is on M7 at the bumps. Every bump column has a VDD and a VSS strap side by side under
-  the bump's landing area, so each bump lands on a strap of its own net.
+  every 56.6 um along the diagonals. The feed is on M7. The pair under a bump column puts a strap of
+  each net under every bump, so each bump lands on a strap of its own net.
 
 IR estimate
 -----------
@@ -795,38 +820,45 @@ The limit is 3% of the supply. We use the 0.7 V nominal supply of the typical co
 is 21 mV. The static analysis takes its power at that corner, and at SS both the current and the
 3% shrink by about the supply ratio, so the ratio of drop to limit is nearly the same there.
 
-The 70 mW at 0.7 V draw 100 mA, or 2.66 uA/um2 over the 37,557 um2 core. Each net gets 12.5% of
-the M6 and M7 tracks. At the platform's layer resistance (0.38 ohm per square on M6 and 0.40 on
-M7) that is a mesh of 3.0 ohm per square across and 3.2 up. We solved this sheet on a 1 um mesh,
-with each bump a fixed 2 um contact and uniform current.
+The 70 mW at 0.7 V draw 100 mA, or 2.66 uA/um2 over the 37,600 um2 core. With the straps above,
+each net has 10.1% of M6 and 9.5% of M7 as metal. At the platform's layer resistance (0.38 ohm per
+square on M6 and 0.40 on M7 at minimum width) that is a mesh of 3.8 ohm per square across and 4.2
+up. The M5 straps and the rails in parallel bring it to 3.0 and 3.5, but the rails stop at the
+macros, so the truth lies between the two. We solved this sheet on a 1 um mesh over the core, with
+each bump a fixed 2 um contact and uniform current.
 
-.. list-table:: Sheet estimate for a 274 x 137 um outline (mV)
+.. list-table:: Sheet estimate over the 274 x 137 um core (mV)
    :header-rows: 1
+   :widths: 50 25 25
 
-   * - bump phase (south-west bump)
+   * - grid and bump phase
      - interior (40 um or more from the edges)
      - worst corner
-   * - on the corner, (0, 0)
-     - 14.4
-     - 20.0
-   * - centred, (17, 8.5)
-     - 11.4
-     - 13.0
-   * - (20, 20)
-     - 15.7
-     - 22.8
+   * - M6 and M7 only, centred phase
+     - 14.6
+     - 16.8
+   * - with M5 and rails, centred phase
+     - 11.9
+     - 13.7
+   * - with M5 and rails, a bump on the core corner
+     - 15.0
+     - 20.7
+   * - with M5 and rails, half the strap metal (about 7% of M6 and 13% of M7 tracks), centred
+     - 22.9
+     - 26.5
 
-The rails and M5 straps add under 1 mV (M1 and M2 rails over 5.4 um between M5 straps, M5 straps
-over 8 um between M6 straps). The estimate with the centred phase is therefore about 14 mV against
-21 mV. It assumes uniform current. A region at 1.5 times the mean density, such as the stream
-engine, would reach about 19 mV, so the margin is thin there.
+The estimate is therefore 12 to 17 mV against 21 mV with the centred phase and straps near the 25%
+share. The margin is thin, and it rests on two things. A grid with half the strap metal misses the
+limit, so the straps must use close to their full share. A region at 1.5 times the mean density,
+such as the stream engine, reaches 18 to 22 mV, so the west region must not be packed tighter than
+the rest.
 
-The phase rule follows (finding B3). The bump lattice is centred on the outline, so the first
-column lies (W - 40 floor(W / 40)) / 2 from the west edge and the first row
-(H - 40 floor(H / 40)) / 2 from the south edge, and the south-west bump is VDD. For the estimated
-outline this is (17, 8.5) um. Every edge then has a row or column of bumps of both nets within
-half a pitch, and opposite edges have equal margins. The phase is fixed with the outline at RTL
-freeze, and the integration notes give the placement pitch of the copies that keeps it.
+The phase rule follows (finding B3). The bump lattice is centred on the die, so the first column
+lies (W - 40 floor(W / 40)) / 2 from the west edge and the first row (H - 40 floor(H / 40)) / 2
+from the south edge, W and H being the die's width and height. The south-west bump is VDD. For the
+estimated die this is (19.32, 10.74) um. Every edge then has a row or column of bumps of both nets
+within half a pitch, and opposite edges have equal margins. The phase is fixed with the outline at
+RTL freeze, and the integration notes give the placement pitch of the copies that keeps it.
 
 Figures and the runs that measure them
 ======================================
@@ -848,13 +880,13 @@ measured yet. The run records will carry each measured value.
      - 8,800 um2 (plan estimate)
      - the first synthesis at RTL freeze
    * - outline
-     - 274 x 137 um (estimate)
+     - core 274.32 x 137.16 um, die 278.64 x 141.48 um (estimate)
      - fixed from the synthesized area at RTL freeze, held by the floorplan check in CI
    * - channel cells and wires
-     - 43% and 71%
+     - 33% cap with a third at the ends, 70% of tracks
      - the first placed run's utilization by region and congestion map
    * - strip crossing
-     - 60% of horizontal tracks
+     - 67% of horizontal tracks
      - the first placed run's congestion map
    * - pins per edge
      - as above
@@ -869,7 +901,7 @@ measured yet. The run records will carry each measured value.
      - about 70 mW (estimate)
      - the sign-off run's power with the workload activity
    * - static IR drop
-     - about 14 mV (estimate)
+     - 12 to 17 mV (estimate)
      - the sign-off run's IR figure with sources on the bump grid
    * - lookup latency, rates, candidate rate
      - in the interface specification
