@@ -167,12 +167,11 @@ proc ports {pattern} {
 }
 
 set band_y1 [expr {$band_y0 + $band_height}]
-set west_end [expr {$band_x0 - $core_x0}]
-set north_step [expr {($die_x1 - $west_end) / 4.0}]
-set_io_pin_constraint -region top:[expr {$core_x0 + 2}]-[expr {$west_end - 2}] -pin_names [ports leaf_*]
+set north_step [expr {($core_x1 - $band_x0) / 4.0}]
+set_io_pin_constraint -region top:[expr {$core_x0 + 2}]-[expr {$band_x0 - 2}] -pin_names [ports leaf_*]
 for {set port 0} {$port < 4} {incr port} {
-    set x0 [expr {$west_end + $port * $north_step + 2}]
-    set x1 [expr {$west_end + ($port + 1) * $north_step - 2}]
+    set x0 [expr {$band_x0 + $port * $north_step + 2}]
+    set x1 [expr {$band_x0 + ($port + 1) * $north_step - 2}]
     set_io_pin_constraint -region top:$x0-$x1 -pin_names [ports lookup${port}_*]
 }
 
@@ -180,11 +179,11 @@ set south_middle [expr {$die_x1 / 2}]
 set_io_pin_constraint -region bottom:[expr {$core_x0 + 2}]-[expr {$south_middle - 20}] -pin_names [ports l1_request*]
 set_io_pin_constraint -region bottom:[expr {$south_middle - 15}]-[expr {$south_middle + 15}] \
     -pin_names [ports {clk rst_n scan_*}]
-set_io_pin_constraint -region bottom:[expr {$south_middle + 20}]-[expr {$die_x1 - $core_x0 - 2}] -pin_names [ports l1_fill*]
+set_io_pin_constraint -region bottom:[expr {$south_middle + 20}]-[expr {$core_x1 - 2}] -pin_names [ports l1_fill*]
 
 set_io_pin_constraint -region left:$band_y0-$band_y1 -pin_names [ports node_return_in*] -group -order
 set_io_pin_constraint -region right:$band_y0-$band_y1 -pin_names [ports node_return_out*] -group -order
-set_io_pin_constraint -region right:[expr {$band_y1 + 2}]-[expr {$die_y1 - $core_y0}] -pin_names [ports {apb_* pclk presetn}]
+set_io_pin_constraint -region right:[expr {$band_y1 + 2}]-[expr {$core_y1 - 2}] -pin_names [ports {apb_* pclk presetn}]
 
 place_pins -hor_layers $pin_layer_ew -ver_layers $pin_layer_ns -min_distance 2 -min_distance_in_tracks
 

@@ -9,4 +9,6 @@ foreach macro $macro_masters {
 }
 read_def $::env(PICTURE_DEF)
 
-save_image -resolution $::env(PICTURE_RESOLUTION) $::env(PICTURE_FILE)
+# Supply nets would cover the cells.
+save_image -resolution $::env(PICTURE_RESOLUTION) -display_option {Nets/Power false} \
+    -display_option {Nets/Ground false} $::env(PICTURE_FILE)
