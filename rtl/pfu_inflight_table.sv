@@ -33,7 +33,9 @@ module pfu_inflight_table
     output logic [STREAM_BITS-1:0]                fill_lookup_stream,
     output logic [STREAM_GENERATION_BITS-1:0]     fill_lookup_stream_generation,
     input  logic [1:0]                            fill_first_write_valid,  // one per skid entry
-    input  logic [1:0][ENTRY_BITS-1:0]            fill_first_write_entry,
+    input  logic [1:0]                            fill_first_write_kind,
+    input  logic [1:0][1:0]                       fill_first_write_bank,
+    input  logic [1:0][SET_BITS-1:0]              fill_first_write_set,
     input  logic [1:0]                            fill_done_valid,
     input  logic [1:0][ENTRY_BITS-1:0]            fill_done_entry,
 
@@ -180,35 +182,58 @@ module pfu_inflight_table
     end
 
     // LANE GRANTS
+    // Slot k goes to the k-th fresh lane. The entry side selects its data by its own slot, which is
+    // known early, so only the four slot buses and the write enables wait for the match.
+    logic [LANES-1:0]   slot_lane [LANES];                                  // slot_lane[k][l]: lane l takes slot k
+    logic [LANES-1:0]   slot_used;
+    candidate_t         slot_candidate [LANES];
     logic [LANES-1:0]   granted;
-    logic [ENTRIES-1:0] allocate [LANES];
-    logic [ENTRIES-1:0] allocated_entry;
     logic [LANES-1:0]   taken;
+    logic [ENTRIES-1:0] allocated_entry;
 
     always_comb begin
+        for (int k = 0; k < LANES; k++)
+            slot_lane[k] = '0;
         for (int l = 0; l < LANES; l++) begin
             int fresh_below;
             fresh_below = 0;
             for (int m = 0; m < l; m++)
                 fresh_below = fresh_below + int'(fresh[m]);
-            granted[l] = 1'b0;
-            allocate[l] = '0;
-            for (int k = 0; k <= l; k++) begin
-                if (fresh_below == k) begin
-                    granted[l] = fresh[l] & slot_valid[k];
-                    allocate[l] = fresh[l] ? slot[k] : '0;
-                end
-            end
-            taken[l] = duplicate[l] | granted[l];
-            outcome[l].taken = taken[l];
-            outcome[l].allocated = granted[l];
+            for (int k = 0; k <= l; k++)
+                slot_lane[k][l] = fresh[l] && fresh_below == k;
         end
     end
 
     always_comb begin
-        allocated_entry = '0;
-        for (int l = 0; l < LANES; l++)
-            allocated_entry = allocated_entry | allocate[l];
+        for (int k = 0; k < LANES; k++) begin
+            slot_used[k] = |slot_lane[k];
+            slot_candidate[k] = '0;
+            for (int l = 0; l < LANES; l++)
+                slot_candidate[k] = slot_candidate[k] | (slot_lane[k][l] ? candidate[l] : '0);
+        end
+        for (int l = 0; l < LANES; l++) begin
+            granted[l] = 1'b0;
+            for (int k = 0; k < LANES; k++)
+                granted[l] = granted[l] | (slot_lane[k][l] & slot_valid[k]);
+            taken[l] = duplicate[l] | granted[l];
+            outcome[l].taken = taken[l];
+            outcome[l].allocated = granted[l];
+        end
+        for (int e = 0; e < ENTRIES; e++) begin
+            allocated_entry[e] = 1'b0;
+            for (int k = 0; k < LANES; k++)
+                allocated_entry[e] = allocated_entry[e] | (slot[k][e] & slot_used[k]);
+        end
+    end
+
+    candidate_t entry_candidate [ENTRIES];
+
+    always_comb begin
+        for (int e = 0; e < ENTRIES; e++) begin
+            entry_candidate[e] = '0;
+            for (int k = 0; k < LANES; k++)
+                entry_candidate[e] = entry_candidate[e] | (slot[k][e] ? slot_candidate[k] : '0);
+        end
     end
 
     // ISSUE PICK
@@ -252,6 +277,8 @@ module pfu_inflight_table
     end
 
     // FILL EVENTS
+    // The first write names its kind, bank and set rather than its entry, because a lookup of the
+    // entry ahead of the compare against every entry would not fit the cycle.
     logic [ENTRIES-1:0] evicted;
     logic [ENTRIES-1:0] filled;
 
@@ -259,12 +286,8 @@ module pfu_inflight_table
         evicted = '0;
         filled = '0;
         for (int w = 0; w < 2; w++) begin
-            logic                 written_kind;
-            logic [LINE_BITS-1:0] written_line;
-            written_kind = kind[fill_first_write_entry[w]];
-            written_line = line[fill_first_write_entry[w]];
             for (int e = 0; e < ENTRIES; e++) begin
-                if (fill_first_write_valid[w] && is_filled[e] && kind[e] == written_kind && line_hash(line[e]) == line_hash(written_line))
+                if (fill_first_write_valid[w] && is_filled[e] && kind[e] == fill_first_write_kind[w] && line_hash(line[e]) == {fill_first_write_set[w], fill_first_write_bank[w]})
                     evicted[e] = 1'b1;
                 if (fill_done_valid[w] && is_requested[e] && fill_done_entry[w] == ENTRY_BITS'(e))
                     filled[e] = 1'b1;
@@ -295,13 +318,11 @@ module pfu_inflight_table
 
     always_ff @(posedge clk) begin
         for (int e = 0; e < ENTRIES; e++) begin
-            for (int l = 0; l < LANES; l++) begin
-                if (allocate[l][e]) begin
-                    kind[e] <= candidate[l].kind;
-                    line[e] <= candidate[l].line;
-                    owner[e] <= candidate[l].stream;
-                    owner_generation[e] <= candidate[l].generation;
-                end
+            if (allocated_entry[e]) begin
+                kind[e] <= entry_candidate[e].kind;
+                line[e] <= entry_candidate[e].line;
+                owner[e] <= entry_candidate[e].stream;
+                owner_generation[e] <= entry_candidate[e].generation;
             end
         end
     end
@@ -340,8 +361,9 @@ module pfu_inflight_table
     end
 
     // REQUEST STAGE
-    logic [1:0]            request_pending;
-    logic [ENTRY_BITS-1:0] request_entry [2];
+    // The pick is held one-hot, so the entry read ahead of the base add is a plain AND-OR.
+    logic [1:0]         request_pending;
+    logic [ENTRIES-1:0] request_entry [2];
 
     always_ff @(posedge clk) begin
         if (reset)
@@ -353,7 +375,7 @@ module pfu_inflight_table
     always_ff @(posedge clk) begin
         for (int p = 0; p < 2; p++) begin
             if (issue[p])
-                request_entry[p] <= encode(issue_entry[p]);
+                request_entry[p] <= issue_entry[p];
         end
     end
 
@@ -362,10 +384,19 @@ module pfu_inflight_table
 
     always_comb begin
         for (int p = 0; p < 2; p++) begin
-            logic [ADDRESS_BITS-1:0] base;
-            base = kind[request_entry[p]] == KIND_DESCRIPTOR ? descriptor_pool_base : index_pool_base;
-            request_address[p] = base + ADDRESS_BITS'(line[request_entry[p]]);
-            request_tag[p] = {generation[request_entry[p]], request_entry[p]};
+            logic                             request_kind;
+            logic [LINE_BITS-1:0]             request_line;
+            logic [ENTRY_GENERATION_BITS-1:0] request_generation;
+            request_kind = 1'b0;
+            request_line = '0;
+            request_generation = '0;
+            for (int e = 0; e < ENTRIES; e++) begin
+                request_kind = request_kind | (request_entry[p][e] & kind[e]);
+                request_line = request_line | (request_entry[p][e] ? line[e] : '0);
+                request_generation = request_generation | (request_entry[p][e] ? generation[e] : '0);
+            end
+            request_address[p] = (request_kind == KIND_DESCRIPTOR ? descriptor_pool_base : index_pool_base) + ADDRESS_BITS'(request_line);
+            request_tag[p] = {request_generation, encode(request_entry[p])};
         end
     end
 
