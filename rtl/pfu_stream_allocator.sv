@@ -29,7 +29,6 @@ module pfu_stream_allocator
     // OPENED STREAM
     output logic                                          open_valid,
     output logic [STREAM_BITS-1:0]                        open_stream,
-    output logic [STREAM_GENERATION_BITS-1:0]             open_generation,
     output logic [5:0]                                    open_descriptor_lines,
     output logic [1:0]                                    open_format,
 
@@ -189,7 +188,6 @@ module pfu_stream_allocator
             state_write_address <= slot;
             state_write_data <= {first_index_line, index_lines, first_descriptor[29:3]};
             open_stream <= slot;
-            open_generation <= stream_generation[slot] + 1'b1;
             open_descriptor_lines <= descriptor_lines;
             open_format <= format;
         end
