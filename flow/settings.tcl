@@ -59,7 +59,7 @@ set bump_pitch 40.0
 set bump_phase {}                            ;# first bump from the die origin, {x y} in um once frozen with the outline
 
 # SCAN
-set scan_exclude {*u_*reset_sync?* *u_sync*?stage0*}   ;# instance patterns of flops that stay plain
+set scan_exclude {*u_*reset_sync?u_* *gen_bit?*?u_first}  ;# reset synchronizers and first synchronizer stages stay plain
 set scan_chains 16
 set scan_clock_chains {pclk 1}                         ;# chains of their own for a clock; the rest share clk
 
