@@ -7,7 +7,7 @@ the plan before the specification was written. Each finding has a failing case, 
 followed, and the bench run or layout result that covers it. A row stays open until that run
 exists and passes. No bench run and no layout run has been made yet, so every row is open.
 
-Bench runs are named as in the testbench. Layout rows are covered by the first placed run's
+Bench runs are named as in the testbench's run list. Layout rows are covered by the first placed run's
 congestion map and utilization by region, and by the sign-off IR figure.
 
 .. list-table::
@@ -26,7 +26,7 @@ congestion map and utilization by region, and by the sign-off IR figure.
      - high
      - Read address and chip enable go from the cycle-1 hash through the slot multiplexer
        straight to the macro pins. Only write data and write enables are registered.
-     - frame_phases (every frame phase to every bank, 7-cycle bound asserted); the first placed
+     - phases (every port, bank pair and frame phase, 7-cycle bound asserted on every result); the first placed
        run's timing of the cycle-1 path
      - open
    * - O2
@@ -45,8 +45,7 @@ congestion map and utilization by region, and by the sign-off IR figure.
      - The stream-state file has one writer (allocator) and one reader (lane load). Pointers,
        lines ahead, distance and owner are flops. Usefulness updates go through a queue, one a
        cycle, and overflow is counted.
-     - collisions (a leaf, a lane load and four hits in one cycle, every counter against the
-       model)
+     - throttle (a leaf and four first-use lookups accepted together, counters checked)
      - open
    * - O4
      - At one leaf a cycle a stream slot saw about 16 leaves per window, a 1-bit generation
@@ -65,7 +64,7 @@ congestion map and utilization by region, and by the sign-off IR figure.
      - The figure counts lines checked by the filter, duplicates included, in a sustained
        workload of coherent rays. A lane without an entry stalls and never drops its line. The
        new-line rate is stated apart.
-     - workload (``candidate_lines_per_kcycle``); tables_full (no line lost with the table full)
+     - workload (``candidate_lines_per_kcycle``); full (no line lost with the table full)
      - open
    * - O6
      - With the valid bit gated with the data, an idle cycle after a node-return beat repeated
@@ -89,7 +88,7 @@ congestion map and utilization by region, and by the sign-off IR figure.
      - A base write needs ENABLE clear, waits until BUSY is 0, then frees every entry, clears
        every valid flag and closes every stream in one cycle. After 1,024 cycles it ends with
        PSLVERR.
-     - apb_map (a base write with requests outstanding, and one that times out)
+     - apb (a base write with requests outstanding, and one that times out)
      - open
    * - L3
      - After ``presetn`` alone the APB side read back defaults while the core ran on the old
@@ -98,7 +97,7 @@ congestion map and utilization by region, and by the sign-off IR figure.
      - Configuration and status registers live in the core domain and are reset by ``rst_n``
        only. The APB side keeps only the handshake. The interface specification tables what each
        reset does.
-     - reset_alone (each reset alone in mid-traffic, then a read-back of every register)
+     - reset_mid (each reset alone in mid-traffic, then a read-back of every register)
      - open
    * - L4
      - An APB write during a long core reset never completed, and a reset controller waiting for
@@ -106,8 +105,8 @@ congestion map and utilization by region, and by the sign-off IR figure.
      - high
      - A synchronized core-in-reset flag ends every access at once with PSLVERR, one pending at
        the reset included. The handshake has four phases.
-     - reset_alone and reset_min (an access in every cycle of a core reset and in the first
-       ``pclk`` cycle after it)
+     - reset_mid and reset_min (accesses across each reset and in the first ``pclk`` cycle
+       after it, resets falling in each cycle of an APB write)
      - open
    * - L5
      - A lane stopped at its distance had its clock gate closed through the core reset, kept its
@@ -115,7 +114,7 @@ congestion map and utilization by region, and by the sign-off IR figure.
      - medium
      - Every gate's enable is ORed with the synchronized core reset. Valid and occupancy bits are
        on ungated flops.
-     - the four-state simulation from unknown state after reset; reset_alone (a reset in
+     - the four-state simulation from unknown state after reset; reset_mid (a reset in
        mid-traffic)
      - open
    * - L6
@@ -124,7 +123,7 @@ congestion map and utilization by region, and by the sign-off IR figure.
      - high
      - With no free stream the allocator replaces the least recently active one, and a line
        evicted unused stops counting against its stream.
-     - tables_full (leaves with no lookups until every stream has been replaced)
+     - full (leaves with no lookups until every stream has been replaced)
      - open
    * - B1
      - With the first slot map all four half-lines crossed the middle of the north strip, 1,208
@@ -162,5 +161,6 @@ congestion map and utilization by region, and by the sign-off IR figure.
      - medium
      - Fills use every unreserved lookup slot as well as slot 4, either skid entry may write
        first, and the interface specification states the worst and typical fill rates.
-     - fill_hammer (four ports on the bank the fills target, fill rate measured, no fill lost)
+     - fill_hammer (four ports on the banks the fills target, fill rate printed, every line
+       checked)
      - open

@@ -443,8 +443,9 @@ CONTROL and base writes
 -----------------------
 
 Clearing ENABLE stops new streams and new candidates. Requests of PENDING entries and fills go
-on. Setting ENABLE resumes the open streams. DISTANCE_MAX caps every distance as it is set, when a
-stream opens and at a window end.
+on. Setting ENABLE resumes the open streams. DISTANCE_MAX caps every distance at once. The
+distance in effect, and the one that STREAM_STATUS shows, is the smaller of the stream's stored
+distance and DISTANCE_MAX.
 
 A write to any of the four base registers is allowed only with ENABLE clear.
 
@@ -502,7 +503,8 @@ Where requests meet
    * - a credit pulse and a request on one port in one cycle
      - both count
    * - a leaf when every stream is open
-     - the least recently active open stream is replaced
+     - an open stream is replaced, one that no lane holds and that has been least recently
+       active, as the specification, section Streams, describes
    * - an APB access during either reset
      - as under Resets below
    * - a base write with requests outstanding
@@ -544,6 +546,10 @@ The bench prints two figures.
 - ``FIGURE max_hit_latency_cycles N`` is the largest acceptance-to-result latency of any hit in
   the run. The goal is at most 7. Every run asserts the 7-cycle bound on every result, hit or
   not.
+
+The phases run also prints the lookup interval of back-to-back queries, and the fill_hammer run
+prints ``FIGURE hammered_bank_fill_lines_per_kcycle``. Neither has a goal in the limits. They
+measure the typical lookup rate and the worst fill rate above.
 
 Resets
 ======

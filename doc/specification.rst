@@ -385,7 +385,9 @@ Life cycle
 
 - A good leaf with ENABLE set opens a stream in a free slot. With no free slot the allocator
   replaces the least recently active open stream. Activity is opening, emitting a line or being
-  credited with a use. A pseudo-LRU is allowed, and the tie order is free.
+  credited with a use. A pseudo-LRU is allowed, and the tie order is free. We use one recent bit
+  per stream, cleared for all once every open stream has it, and prefer streams that no lane
+  holds, because dropping a loaded stream wastes its lane.
 - The scheduler loads the stream into a lane whenever it is ready. The lane emits its lines until
   the stream's lines ahead reach its distance, then returns it to the scheduler.
 - A stream closes when the filter has taken its last line, or at once when it is replaced. A
@@ -905,4 +907,4 @@ measured yet. The run records will carry each measured value.
      - the sign-off run's IR figure with sources on the bump grid
    * - lookup latency, rates, candidate rate
      - in the interface specification
-     - the bench runs (workload, frame_phases, fill_hammer)
+     - the bench runs (workload, phases, fill_hammer)
