@@ -1,0 +1,225 @@
+============================
+Fetlar-PFU integration notes
+============================
+
+Fetlar-PFU is delivered as one hard block, ``fetlar_pfu``, and the chip carries 96 copies of it,
+one per ray-tracing core. Each copy sits between the traversal unit to its north, the L1 to its
+south and the neighbours of the node-return bus to its west and east. It is built in ASAP7 on the
+kit's stack with M8, M9, V7 and V8 removed, so it uses M1 to M7 and leaves nothing above M7. Power
+comes in on M7 straps directly under the chip's bumps.
+
+The estimated die is 278.64 x 141.48 um (core 274.32 x 137.16 um with a 2.16 um margin). It is
+fixed from the synthesized area at RTL freeze, so every dimension below that depends on it is an
+estimate until then. Port behaviour is in the interface specification, and the floorplan and its
+derivations are in the specification, section Floorplan.
+
+Ports, edges and layers
+=======================
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 10 8 52
+
+   * - interface
+     - edge
+     - layer
+     - place on the edge
+   * - leaf
+     - north
+     - M5
+     - west part, over the block's west region
+   * - lookup 0 to 3
+     - north
+     - M5
+     - four equal windows east of the leaf port, port 0 westmost
+   * - L1 requests 0 and 1
+     - south
+     - M5
+     - west part
+   * - ``clk``, ``rst_n``, ``scan_en``, ``scan_in``, ``scan_out``
+     - south
+     - M5
+     - a 30 um window at the middle of the edge
+   * - L1 fill
+     - south
+     - M5
+     - east part
+   * - node-return in
+     - west
+     - M4
+     - over the height of the macro band, in bit order
+   * - node-return out
+     - east
+     - M4
+     - over the height of the macro band, in bit order, at the same heights as the inputs
+   * - APB, ``pclk``, ``presetn``
+     - east
+     - M4
+     - above the macro band
+
+Because each node-return bit leaves at the height at which it enters, copies that abut west to
+east can pass the bus straight through. The chip may also route it around the block.
+
+Clocks and resets
+=================
+
+.. list-table::
+   :header-rows: 1
+
+   * - pin
+     - ``func``
+     - ``scan_shift``
+     - notes
+   * - ``clk``
+     - 870 ps
+     - 10 ns
+     - core clock, shared with the L1 and traversal unit ports
+   * - ``pclk``
+     - 10 ns
+     - 10 ns
+     - asynchronous to ``clk``, no phase relation assumed
+   * - ``rst_n``
+     - low at least 16 ``clk`` and 3 ``pclk`` cycles (30 ns)
+     - low at least 160 ns
+     - asynchronous assertion, released through a synchronizer inside; the L1 must share it
+   * - ``presetn``
+     - low at least 3 ``pclk`` and 3 ``clk`` cycles (30 ns)
+     - low at least 30 ns
+     - APB side only
+   * - ``scan_en``
+     - held at 0
+     - held at 1
+     - static in each mode
+
+Both clocks must run during either reset. The minimum lengths are derived in the interface
+specification, section Resets. The raw resets drive only the block's reset synchronizers, and the
+block constrains their path from the pin to one core period.
+
+Timing budgets of the neighbours
+================================
+
+Every port is registered inside the block, so a neighbour has the rest of the cycle. The figures
+are the port delays that the block is closed against, measured from the mean arrival of the clock
+at the block's port registers. The Liberty views carry the block's clock insertion delay, so the
+chip's timing sees the true latency.
+
+.. list-table::
+   :header-rows: 1
+
+   * - interface
+     - neighbour's input path (to our pin)
+     - neighbour's output path (from our pin)
+     - load on our outputs
+   * - leaf
+     - 350 ps
+     - 350 ps (``leaf_ready``)
+     - 5 fF
+   * - lookup 0 to 3
+     - 390 ps
+     - 390 ps
+     - 5 fF
+   * - L1 requests, credits and fill
+     - 435 ps
+     - 435 ps
+     - 10 fF
+   * - node-return in
+     - 475 ps
+     -
+     -
+   * - node-return out
+     -
+     - 435 ps
+     - 5 fF
+   * - scan in and out
+     - 435 ps
+     - 435 ps
+     - 10 fF
+   * - APB (``pclk``)
+     - 4 ns
+     - 4 ns
+     - 5 fF
+
+- Every input is assumed to be driven by a cell at least as strong as ``BUFx4_ASAP7_75t_L``.
+- Every minimum delay is 0 ps. The block meets hold at its inputs with that, so a neighbour's
+  data may change right after the clock edge.
+- The clock uncertainty is 26 ps for setup and 8 ps for hold on both clocks. Any skew between the
+  chip's clock at the neighbour and at the block beyond that must come out of the neighbour's share.
+- The APB port waits for the core through a handshake, so an access takes a few ``pclk`` cycles.
+  The APB master must allow wait states.
+
+Power feed
+==========
+
+The block has no power ring and no supply pins at its edges. It is fed only by the chip's power
+bumps, which land on its M7 straps.
+
+- Bumps sit on a 40 um grid with VDD and VSS alternating as a checkerboard.
+- The block's bump sites are fixed by its phase. The lattice is centred on the die, with a VDD bump
+  at the south-west site. For the estimated die the first site is (19.32, 10.74) um from the die's
+  south-west corner, which gives 7 columns and 4 rows of sites, 14 of each net. The phase is fixed
+  with the outline at RTL freeze.
+- Under every bump column the block has a VDD strap and a VSS strap side by side on M7, so each bump
+  lands on a strap of its own net.
+- The static IR drop is held to 3% of 0.7 V, 21 mV, from the bump's landing point on M7 to the
+  cells. The block takes the whole 3% because the bumps land on its own straps. If the chip puts
+  any grid or routing between a bump and the block, that drop adds to the block's, and the limit
+  must be shared out and the block's part lowered.
+
+Placement of the copies
+-----------------------
+
+Every copy must see the same net on each of its sites. Two copies in the same orientation (R0) may
+therefore have origins that differ by (40m, 40n) um only with m + n even. A step of 40 um across
+or up alone swaps VDD and VSS.
+
+- A regular array that holds the estimated die steps by 320 um across (m = 8) and 160 um up
+  (n = 4), which leaves 41 um and 18.5 um between copies. The 96 copies can stand, for example, as
+  12 by 8 copies in 3.84 x 1.28 mm.
+- A diagonal step also works, for example 280 um across with 40 um up (m = 7, n = 1).
+- A copy mirrored about its vertical axis (MY) keeps its sites on the same nets, because the
+  lattice is centred and has an odd number of columns. MX and R180 copies swap the nets and must
+  not be used. Both statements depend on the frozen outline's column and row counts and must be
+  checked again at RTL freeze.
+
+Hand-off views
+==============
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 78
+
+   * - view
+     - content
+   * - GDS
+     - the routed block, M1 to M7, with the macros' layouts merged; no shape above M7
+   * - LEF
+     - abstract on the seven-layer stack: outline, signal pins on M4 and M5 at the edges, VDD
+       and VSS on the M7 straps, obstructions on M1 to M7
+   * - Liberty
+     - one timing model per corner, SS (0.63 V, 100 C) for setup and FF for hold, with the port
+       timing and clock insertion of the routed block, and a typical one for power
+   * - netlist
+     - the final routed Verilog netlist, with the 18 macros as instances
+   * - SPEF
+     - parasitics of the routed block per corner
+   * - SDC
+     - the block's constraints for the ``func`` and ``scan_shift`` modes
+
+The Makefile builds these views from the routed database. They are not built yet, because the flow
+reaches placement so far. The SRAM and register-file macros have typical views only, so every
+timing figure in the Liberty views that involves a macro is an estimate.
+
+What is not yet measured
+========================
+
+Nothing below has been measured. Each item gets its figure from the run named with it, and the run
+records carry the results.
+
+- Die and core size, and with them the bump phase and copy pitch. They are fixed from the
+  synthesized area at RTL freeze.
+- Cell count and area, from the first synthesis of the complete RTL.
+- Timing at the ports and inside, including the SRAM read cycle, from the routed runs and sign-off.
+- Power (estimated at about 70 mW at TT, 20.2 mW of it in the macros) and static IR drop
+  (estimated at 12 to 17 mV), from the sign-off run with the bench's workload activity.
+- Clock insertion delay and the port timing in the Liberty views, from the routed run.
+- Lookup and fill rates and the candidate rate, from the bench runs.
