@@ -5,7 +5,13 @@ SDC_FILE ?= constraints/$(DESIGN)_func.sdc
 
 include tools/tools.mk
 
+# The RTL file list comes from design.json. Until that file exists the package
+# is read first and then every other file under rtl/.
+ifneq ($(wildcard design.json),)
 RTL_FILES = $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
+else
+RTL_FILES = rtl/pfu_pkg.sv $(filter-out rtl/pfu_pkg.sv,$(sort $(wildcard rtl/*.sv)))
+endif
 
 export FLOW_BUILD := $(CURDIR)/$(BUILD)
 export SDC_FILE
