@@ -288,7 +288,7 @@ that cycle.
   1 to 5. The macro takes the address at the end of that cycle.
 - If the later of the two reads is in cycle r, the result is at cycle r + 2, hit or miss. Every
   result is therefore at cycle 3 to 7.
-- A query with f = 3 has its result at cycle 3 to 7. The exact cycle is free.
+- A query with f = 3 reads no bank and has its result at cycle 3.
 - ``lookupN_result_valid`` is a one-cycle pulse. Results leave in query order, and there is no
   back-pressure on them.
 
@@ -298,7 +298,8 @@ Ready
 ``lookupN_ready`` is registered. It may be high in cycle c only if every read of the port's
 earlier lookups happens in cycle c or earlier, so a new lookup's reads, from cycle c + 1 on, never
 meet an earlier lookup's slot. After an acceptance at edge a, ready is high again at the latest in
-cycle a + 5 while there is no reset. Ready is low in reset.
+cycle a + 5 while there is no reset. Ready is low in cycle 1 of every lookup, so a port takes at
+most one query every two cycles. Ready is low in reset.
 
 Reads during a fill
 -------------------
@@ -485,9 +486,11 @@ Where requests meet
    * - a fill for a line that is already valid in its set
      - the line is written again, reads between the writes miss, and it ends unused; if it had
        not been used, an eviction-unused event goes to its old owner
-   * - two taken fills for one kind, bank and set
-     - their writes never interleave; the fill that made its first write first finishes first,
-       and the set ends with the other fill's line
+   * - two taken fills for one bank
+     - their writes never interleave; the fill that arrived first writes both halves first, and
+       if both name one set, the set ends with the later fill's line
+   * - a second fill for an entry while the skid still writes the first
+     - the second is dropped and counted in FILL_DROP_COUNT
    * - a fill with a tag of a FREE, PENDING or FILLED entry, or an old generation
      - dropped and counted in FILL_DROP_COUNT
    * - two lookup ports on one bank
@@ -498,8 +501,8 @@ Where requests meet
    * - two hits on one unused line
      - one first-use event in all
    * - a fill and a lookup on one bank
-     - never in the same cycle; a fill writes only in slot 4 or in a lookup slot whose owner
-       cannot read then
+     - never in the same cycle; a fill writes only in slot 4 or in a lookup slot that its owner
+       does not reserve (the specification, section Fill skid to bank writes)
    * - a credit pulse and a request on one port in one cycle
      - both count
    * - a leaf when every stream is open
@@ -522,14 +525,15 @@ Rates
      - typical
    * - lookups per port
      - one per 5 cycles
-     - about one per 4 cycles (3.9 mean with independent, uniformly random banks and ready as
-       early as the rule allows)
+     - about one per 4 cycles (3.9 mean with independent, uniformly random banks, back-to-back
+       queries and ready as early as the rules allow)
    * - hit latency
      - 7 cycles
      - 5.9 cycles mean under the same assumptions
    * - fills into one bank
-     - one line per 10 cycles, in slot 4 of two frames, when its owners hold every lookup slot
-     - one line per 2 to 4 cycles when lookups leave slots free
+     - one line per 10 cycles, in slot 4 of two frames, when its owners reserve every lookup
+       slot, as idle ports do
+     - one line per 2 to 4 cycles when the owners are busy reading other banks
    * - fills at the port
      - one line a cycle at most
      -

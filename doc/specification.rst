@@ -193,21 +193,30 @@ fill. A kept fill then waits for write cycles at its bank, which follows from th
 line.
 
 - A bank tells the fill unit each cycle whether its next cycle is free for a write. That is slot 4
-  of the frame, or a lookup slot whose owner port cannot read the bank then.
+  of the frame, or a lookup slot whose owner port does not reserve the bank. A port reserves every
+  bank while its ready is high and in cycle 1 of a lookup, because a query that it may accept
+  could need any bank in its next slot. After cycle 1 it reserves only the banks it still has to
+  read.
 - The fill unit loads the bank's write register (valid, word ``{set, half}``, 256 data bits, tag
   write, first or second write) at the end of the cycle before, and the macro writes at the end
   of the free cycle. Only write data and write enables are registered at the macros.
-- The first write stores one half, clears the set's valid flag and frees every FILLED entry of the
+- The first write stores half 0, clears the set's valid flag and frees every FILLED entry of the
   same kind, bank and set. In the same cycle the tag store is read, and if the set was valid with
   its used flag clear, an eviction-unused event with the old owner and generation goes to the
   stream engine.
-- The second write, in a later cycle, stores the other half and the tag word, sets the valid flag
+- The second write, in a later cycle, stores half 1 and the tag word, sets the valid flag
   and clears the used flag. The entry becomes FILLED.
 
 The two skid entries work independently, so a fill to a free bank is not held up by one to a busy
-bank. Two fills to the same kind, bank and set never interleave their writes. Once a fill has made
-its first write, a fill to the same set waits until that fill's second write is done. The fill
-that writes last owns the set.
+bank. Two fills to the same bank go strictly one after the other, the older first, so the halves
+of two lines never mix in one set, and the later fill owns the set if both name it. A second fill
+for an entry that the other skid entry is already writing is dropped.
+
+An idle lookup port keeps its slots reserved, so a bank whose four owners are idle takes fill
+writes only in slot 4, one line per 10 cycles. Fills get more slots when the ports are busy
+reading other banks. With both skid entries waiting on such banks the fill path moves 0.2 lines a
+cycle, against two requests a cycle. The fill_hammer run measures this rate, and the workload run
+shows whether it limits the candidate figure.
 
 Bank frame and slot map
 -----------------------
