@@ -37,13 +37,26 @@ module pfu_stream_allocator
     output logic                                          bad_leaf_increment
 );
 
-    function automatic logic [STREAM_BITS-1:0] lowest(input logic [STREAMS-1:0] bits);
-        logic [STREAM_BITS-1:0] number;
+    // LOWEST SET BIT
+    // Two levels of eight keep the 64-bit search shallow.
+    function automatic logic [2:0] first_of_eight(input logic [7:0] bits);
+        logic [2:0] number;
         number = '0;
-        for (int s = STREAMS - 1; s >= 0; s--)
-            if (bits[s])
-                number = STREAM_BITS'(s);
-        lowest = number;
+        for (int b = 7; b >= 0; b--)
+            if (bits[b])
+                number = 3'(b);
+        first_of_eight = number;
+    endfunction
+
+    function automatic logic [STREAM_BITS-1:0] lowest(input logic [STREAMS-1:0] bits);
+        logic [7:0] group_any;
+        logic [2:0] group;
+        logic [7:0] members;
+        for (int g = 0; g < 8; g++)
+            group_any[g] = |bits[8*g +: 8];
+        group = first_of_eight(group_any);
+        members = bits[8*group +: 8];
+        lowest = {group, first_of_eight(members)};
     endfunction
 
     // LEAF REGISTER
@@ -146,8 +159,10 @@ module pfu_stream_allocator
 
     // SLOT STATE
     logic [STREAMS-1:0] recent_next;
+    logic               all_recent;
 
     assign recent_next = recent | stream_activity | slot_mask;
+    assign all_recent = ((recent | stream_activity) & stream_open) == stream_open;
 
     always_ff @(posedge clk) begin
         if (reset) begin
@@ -161,7 +176,7 @@ module pfu_stream_allocator
                 stream_open <= (stream_open & ~stream_close) | slot_mask;
             if (good_leaf)
                 stream_generation[slot] <= stream_generation[slot] + 1'b1;
-            if ((recent_next & stream_open) == stream_open)
+            if (all_recent)
                 recent <= slot_mask;
             else
                 recent <= recent_next;

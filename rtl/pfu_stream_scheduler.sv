@@ -73,13 +73,26 @@ module pfu_stream_scheduler
     localparam int QUEUE = 8;
     localparam int COUNT_BITS = 11;
 
-    function automatic logic [STREAM_BITS-1:0] lowest(input logic [STREAMS-1:0] bits);
-        logic [STREAM_BITS-1:0] number;
+    // LOWEST SET BIT
+    // Two levels of eight keep the 64-bit search shallow.
+    function automatic logic [2:0] first_of_eight(input logic [7:0] bits);
+        logic [2:0] number;
         number = '0;
-        for (int s = STREAMS - 1; s >= 0; s--)
-            if (bits[s])
-                number = STREAM_BITS'(s);
-        lowest = number;
+        for (int b = 7; b >= 0; b--)
+            if (bits[b])
+                number = 3'(b);
+        first_of_eight = number;
+    endfunction
+
+    function automatic logic [STREAM_BITS-1:0] lowest(input logic [STREAMS-1:0] bits);
+        logic [7:0] group_any;
+        logic [2:0] group;
+        logic [7:0] members;
+        for (int g = 0; g < 8; g++)
+            group_any[g] = |bits[8*g +: 8];
+        group = first_of_eight(group_any);
+        members = bits[8*group +: 8];
+        lowest = {group, first_of_eight(members)};
     endfunction
 
     // Distance from the share of allocated lines that lookups used.
@@ -131,8 +144,8 @@ module pfu_stream_scheduler
     always_comb begin
         for (int s = 0; s < STREAMS; s++) begin
             stream_distance[s] = distance[s] < distance_max ? distance[s] : distance_max;
-            allowed[s] = lines_ahead[s] < stream_distance[s];
-            allowed_after[s] = 4'(lines_ahead[s]) + 4'd1 < 4'(stream_distance[s]);
+            allowed[s] = 4'(lines_ahead[s]) + 4'(allocation[s]) < 4'(stream_distance[s]);
+            allowed_after[s] = 4'(lines_ahead[s]) + 4'(allocation[s]) + 4'd1 < 4'(stream_distance[s]);
         end
         for (int l = 0; l < LANES; l++) begin
             lane_current_allowed[l] = allowed[lane_current_stream[l]];
@@ -152,8 +165,20 @@ module pfu_stream_scheduler
     logic [LANES-1:0]       lane_pick;
     logic                   pick_valid;
 
+    // The distance part of ready is registered to keep the distance check out of the pick. A stream
+    // that no lane holds gains no lines ahead, so the register is stale only after a window sweep,
+    // and the lane checks the distance again before it emits.
+    logic [STREAMS-1:0] allowed_open;
+
+    always_ff @(posedge clk) begin
+        if (reset)
+            allowed_open <= '0;
+        else
+            allowed_open <= stream_open & allowed;
+    end
+
     always_comb begin
-        ready = stream_open & ~held & allowed & ~opened;
+        ready = stream_open & allowed_open & ~held & ~opened;
         for (int s = 0; s < STREAMS; s++)
             ready_above[s] = ready[s] && STREAM_BITS'(s) >= pointer;
         pick = |ready_above ? lowest(ready_above) : lowest(ready);
@@ -250,25 +275,46 @@ module pfu_stream_scheduler
     end
 
     // ALLOCATIONS
-    // A candidate of a stream that is being replaced in this cycle still reaches the filter,
-    // so it must not count for the new stream in the same slot.
-    logic [STREAMS-1:0] allocation;
-    logic [STREAMS-1:0] emission;
-    logic [2:0]         allocations;
+    // The filter's outcome comes late in the cycle, so it is registered here and counted a cycle
+    // later. The distance check adds the registered allocations to lines ahead meanwhile. A
+    // candidate of a stream that is being replaced still reaches the filter and must not count
+    // for the new stream in the same slot.
+    logic [LANES-1:0]                  outcome_allocated;
+    logic [LANES-1:0]                  outcome_taken;
+    logic [LANES-1:0][STREAM_BITS-1:0] outcome_stream;
+    logic [STREAMS-1:0]                allocation;
+    logic [STREAMS-1:0]                emission;
+    logic [2:0]                        allocations;
+
+    always_ff @(posedge clk) begin
+        if (reset) begin
+            outcome_allocated <= '0;
+            outcome_taken <= '0;
+        end else begin
+            for (int l = 0; l < LANES; l++) begin
+                outcome_allocated[l] <= candidate[l].valid && outcome[l].allocated && !flush
+                                        && !(open_valid && open_stream == candidate[l].stream);
+                outcome_taken[l] <= candidate[l].valid && outcome[l].taken;
+            end
+        end
+    end
+
+    always_ff @(posedge clk) begin
+        for (int l = 0; l < LANES; l++)
+            outcome_stream[l] <= candidate[l].stream;
+    end
 
     always_comb begin
         allocation = '0;
         emission = '0;
         allocations = '0;
         for (int l = 0; l < LANES; l++) begin
-            if (candidate[l].valid && !flush && !(open_valid && open_stream == candidate[l].stream)) begin
-                if (outcome[l].allocated) begin
-                    allocation[candidate[l].stream] = 1'b1;
-                    allocations = allocations + 1'b1;
-                end
-                if (outcome[l].taken)
-                    emission[candidate[l].stream] = 1'b1;
+            if (outcome_allocated[l] && !flush && !(open_valid && open_stream == outcome_stream[l])) begin
+                allocation[outcome_stream[l]] = 1'b1;
+                allocations = allocations + 1'b1;
             end
+            if (outcome_taken[l])
+                emission[outcome_stream[l]] = 1'b1;
         end
     end
 
