@@ -50,7 +50,7 @@ module pfu_inflight_table
     localparam int CREDIT_BITS = 4;
     localparam logic [CREDIT_BITS-1:0] CREDIT_LIMIT = 4'd15;
 
-    // PAIR ORDER HELPERS
+    // PAIR INDEX
     function automatic int pair_index(input int first, input int second);
         pair_index = first * (2 * ENTRIES - first - 1) / 2 + second - first - 1;
     endfunction
@@ -93,7 +93,7 @@ module pfu_inflight_table
     logic [STREAM_GENERATION_BITS-1:0] owner_generation [ENTRIES];
     logic [PAIRS-1:0]                  age;                                // pair (i, j), i < j: i allocated first
 
-    logic [ENTRIES-1:0] older [ENTRIES];                                     // older[j][i]: j allocated before i
+    logic [ENTRIES-1:0] older [ENTRIES];                                    // older[i][j]: i allocated before j
     logic [ENTRIES-1:0] is_free;
     logic [ENTRIES-1:0] is_pending;
     logic [ENTRIES-1:0] is_requested;
