@@ -96,6 +96,33 @@ set_input_delay {*}$apb_edge -min 0 $scan_pclk_input
 set_output_delay {*}$apb_edge -max 435 $scan_pclk_output
 set_output_delay {*}$apb_edge -min 0 $scan_pclk_output
 
+# CLOCK CROSSINGS
+# The APB request, the core acknowledge and the core-in-reset flag cross in two-flop synchronizers. Each
+# first stage gets one core period (870 ps), so that the rest of the capturing period is left to resolve.
+set request_first_stage [get_pins {u_config_crossing.u_request_sync.gen_bit*.u_first/D}]
+set core_first_stages [get_pins {u_apb_interface.u_acknowledge_sync.gen_bit*.u_first/D
+    u_apb_interface.u_core_reset_flag.gen_bit*.u_first/D}]
+set_max_delay 870 -ignore_clock_latency -from [get_clocks pclk] -to $request_first_stage
+set_max_delay 870 -ignore_clock_latency -from [get_clocks clk] -to $core_first_stages
+
+# A synchronizer input may change at any time, so its first stage has no hold check.
+set_false_path -hold -from [get_clocks pclk] -to $request_first_stage
+set_false_path -hold -from [get_clocks clk] -to $core_first_stages
+
+# The APB side loads the request word, flags and write data a pclk cycle before it raises the request, and
+# holds them until the acknowledge returns. The core reads them only after the request synchronizer, so they
+# share its 870 ps bound and have no hold check.
+set request_data [get_cells {u_apb_interface.request_*}]
+set_max_delay 870 -ignore_clock_latency -from $request_data -to [get_clocks clk]
+set_false_path -hold -from $request_data -to [get_clocks clk]
+
+# The core loads the read data and error flag with the acknowledge and holds them until the request falls.
+# The APB side reads them only after the acknowledge synchronizer, so they share its bound and have no hold
+# check.
+set response_data [get_cells {u_config_crossing.response_*}]
+set_max_delay 870 -ignore_clock_latency -from $response_data -to [get_clocks pclk]
+set_false_path -hold -from $response_data -to [get_clocks pclk]
+
 # RESETS
 # Raw resets go only to their reset synchronizers and may switch at any time. A bound of one core period
 # (870 ps) keeps their wires and buffering short.
