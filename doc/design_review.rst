@@ -26,7 +26,7 @@ congestion map and utilization by region, and by the sign-off IR figure.
      - high
      - Read address and chip enable go from the cycle-1 hash through the slot multiplexer
        straight to the macro pins. Only write data and write enables are registered.
-     - phases (every port, bank pair and frame phase, 7-cycle bound asserted on every result); the first placed
+     - phases (every port, bank pair and frame phase, 7-cycle bound asserted on every result), and the first placed
        run's timing of the cycle-1 path
      - open
    * - O2
@@ -64,7 +64,7 @@ congestion map and utilization by region, and by the sign-off IR figure.
      - The figure counts lines checked by the filter, duplicates included, in a sustained
        workload of coherent rays. A lane without an entry stalls and never drops its line. The
        new-line rate is stated apart.
-     - workload (``candidate_lines_per_kcycle``); full (no line lost with the table full)
+     - workload (``candidate_lines_per_kcycle``), and full (no line lost with the table full)
      - open
    * - O6
      - With the valid bit gated with the data, an idle cycle after a node-return beat repeated
@@ -114,7 +114,7 @@ congestion map and utilization by region, and by the sign-off IR figure.
      - medium
      - Every gate's enable is ORed with the synchronized core reset. Valid and occupancy bits are
        on ungated flops.
-     - the four-state simulation from unknown state after reset; reset_mid (a reset in
+     - the four-state simulation from unknown state after reset, and reset_mid (a reset in
        mid-traffic)
      - open
    * - L6

@@ -81,7 +81,7 @@ Clocks and resets
    * - ``rst_n``
      - low at least 16 ``clk`` and 3 ``pclk`` cycles (30 ns)
      - low at least 160 ns
-     - asynchronous assertion, released through a synchronizer inside; the L1 must share it
+     - asynchronous assertion, released through a synchronizer inside. The L1 must share it
    * - ``presetn``
      - low at least 3 ``pclk`` and 3 ``clk`` cycles (30 ns)
      - low at least 30 ns
@@ -191,7 +191,7 @@ Hand-off views
    * - view
      - content
    * - GDS
-     - the routed block, M1 to M7, with the macros' layouts merged; no shape above M7
+     - the routed block, M1 to M7, with the macros' layouts merged. No shape above M7
    * - LEF
      - abstract on the seven-layer stack: outline, signal pins on M4 and M5 at the edges, VDD
        and VSS on the M7 straps, obstructions on M1 to M7

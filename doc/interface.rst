@@ -157,7 +157,7 @@ Ports
      - in, out
      - 16, 16
      - ``clk``, ``pclk``
-     - scan chains (chain 15 on ``pclk``); ``scan_out`` is 0 until scan insertion
+     - scan chains (chain 15 on ``pclk``). ``scan_out`` is 0 until scan insertion
 
 Leaf port
 =========
@@ -466,17 +466,17 @@ Where requests meet
    * - case
      - outcome
    * - two or more lanes offer one new line in one cycle
-     - the lowest-numbered of them allocates an entry, or stalls if none can be had; the others
-       are taken as duplicates even when it stalls; one request leaves
+     - the lowest-numbered of them allocates an entry, or stalls if none can be had. The others
+       are taken as duplicates even when it stalls. One request leaves
    * - a candidate meets a PENDING or REQUESTED entry
-     - taken as a duplicate; no entry, no request, no change to lines ahead
+     - taken as a duplicate. No entry, no request, no change to lines ahead
    * - a candidate meets a FILLED entry
-     - taken as a duplicate; the line is in its bank or on its way there
+     - taken as a duplicate. The line is in its bank or on its way there
    * - a candidate meets an entry that a fill frees in the same cycle
-     - taken as a duplicate, because the match uses the table as at the start of the cycle; a
+     - taken as a duplicate, because the match uses the table as at the start of the cycle. A
        later offer of the line requests it again
    * - a new line finds no FREE entry
-     - it takes the oldest FILLED entry, by allocation order; with none, its lane stalls with the
+     - it takes the oldest FILLED entry, by allocation order. With none, its lane stalls with the
        same candidate, which is never dropped
    * - a lookup reads a line during its fill
      - as under Reads during a fill above
@@ -484,10 +484,10 @@ Where requests meet
      - the old line is evicted at the first write, its FILLED entry is freed, and an
        eviction-unused event goes to its owner if it was unused
    * - a fill for a line that is already valid in its set
-     - the line is written again, reads between the writes miss, and it ends unused; if it had
+     - the line is written again, reads between the writes miss, and it ends unused. If it had
        not been used, an eviction-unused event goes to its old owner
    * - two taken fills for one bank
-     - their writes never interleave; the fill that arrived first writes both halves first, and
+     - their writes never interleave. The fill that arrived first writes both halves first, and
        if both name one set, the set ends with the later fill's line
    * - a second fill for an entry while the skid still writes the first
      - the second is dropped and counted in FILL_DROP_COUNT
@@ -496,12 +496,12 @@ Where requests meet
    * - two lookup ports on one bank
      - never in the same cycle, because each owns its own slots
    * - two lookup ports on one half-line
-     - each reads in its own slot and sees the set at that cycle; with no fill write between the
+     - each reads in its own slot and sees the set at that cycle. With no fill write between the
        reads, the results are identical
    * - two hits on one unused line
      - one first-use event in all
    * - a fill and a lookup on one bank
-     - never in the same cycle; a fill writes only in slot 4 or in a lookup slot that its owner
+     - never in the same cycle. A fill writes only in slot 4 or in a lookup slot that its owner
        does not reserve (the specification, section Fill skid to bank writes)
    * - a credit pulse and a request on one port in one cycle
      - both count
@@ -590,17 +590,17 @@ reset. No port accepts a transfer while the logic behind it is in reset.
      - 8 on each port
      - unchanged
    * - streams, lanes, usefulness queue
-     - all closed and empty; the throttle window restarts at the release
+     - all closed and empty. The throttle window restarts at the release
      - unchanged
    * - valid and used flags
      - cleared (SRAM contents stay, unreadable)
      - unchanged
    * - fill skid, lookup pipelines, node-return stages
-     - emptied; results and beats in flight are lost
+     - emptied. Results and beats in flight are lost
      - unchanged
    * - core side of the APB handshake
      - reset
-     - unchanged; it closes an aborted handshake
+     - unchanged. It closes an aborted handshake
    * - APB side handshake, read-data holding register
      - unchanged
      - reset, holding register 0
@@ -616,7 +616,7 @@ reset. No port accepts a transfer while the logic behind it is in reset.
    * - ``apb_pready``, ``apb_pslverr``, ``apb_prdata``
      - every access, also one pending at the reset, ends with PSLVERR and PRDATA 0 and writes
        nothing
-     - ``apb_pready`` 0 while low; an access in progress is aborted
+     - ``apb_pready`` 0 while low. An access in progress is aborted
    * - ``scan_out``
      - 0
      - 0

@@ -53,7 +53,7 @@ by query.
    * - ``u_bank_i0`` to ``u_bank_i3``, ``u_bank_d0`` to ``u_bank_d3``
      - ``pfu_buffer_bank``
      - ``u_data`` (``pfu_sram_64x256``) and ``u_tag`` (``pfu_regfile_32x46``), valid and used
-       flags, slot multiplexer; each wrapper's macro is ``u_macro``
+       flags, slot multiplexer. Each wrapper's macro is ``u_macro``
    * - ``u_lookup0`` to ``u_lookup3``
      - ``pfu_lookup_port``
      - query register, hash, slot wait, tag compare, extraction, result register
@@ -171,13 +171,13 @@ of the block: 4 x 32 compares, 6 lane pairs and a rank count over 32 entries.
    * - cycle
      - step
    * - c
-     - candidate in the lane register, match, rank and allocation; the entry becomes PENDING at
+     - candidate in the lane register, match, rank and allocation. The entry becomes PENDING at
        the end of c
    * - c + 1
      - the two oldest PENDING entries with a credit on their port are picked from the registered
        state and become REQUESTED at the end of c + 1
    * - c + 2
-     - base add and tag; the request registers load at the end of c + 2
+     - base add and tag. The request registers load at the end of c + 2
    * - c + 3
      - ``l1_requestN_valid`` is high at the port
 
@@ -294,15 +294,15 @@ The cycles are counted from the acceptance edge, as in the interface specificati
    * - 0
      - the query register loads at acceptance
    * - 1
-     - index line and descriptor line from the query, hash, bank and set; the address and chip
+     - index line and descriptor line from the query, hash, bank and set. The address and chip
        enable of each needed bank go through that bank's slot multiplexer straight to the macro
-       pins if the port owns the bank in this slot; bank, set and half are held for later slots
+       pins if the port owns the bank in this slot. Bank, set and half are held for later slots
    * - 1 to 5
      - each needed bank is read in the port's first owned slot from cycle 1 on, from the held
-       request; tag store and data are read in the same cycle
+       request. Tag store and data are read in the same cycle
    * - r + 1
      - for a read in cycle r: SRAM data, tag compare with the valid flag, crossbar and extraction;
-       an earlier read's fields wait in the port's hold register; the result register loads at
+       an earlier read's fields wait in the port's hold register. The result register loads at
        the end of the cycle after the later read
    * - r + 2
      - the result is at the port, so at cycle 3 to 7
@@ -482,15 +482,15 @@ Every crossing is a two-flop synchronizer (``pfu_synchronizer``) or data held st
    * - APB request level
      - ``pclk``
      - ``clk``
-     - two flops; address, write flag and write data held stable while it is high
+     - two flops. Address, write flag and write data held stable while it is high
    * - core acknowledge level
      - ``clk``
      - ``pclk``
-     - two flops; read data and error flag held stable while it is high
+     - two flops. Read data and error flag held stable while it is high
    * - core-in-reset flag
      - ``clk``
      - ``pclk``
-     - two flops; asserted at once by ``rst_n``
+     - two flops. Asserted at once by ``rst_n``
    * - ``rst_n``, ``presetn``
      - pin
      - ``clk``, ``pclk``
