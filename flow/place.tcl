@@ -11,13 +11,14 @@ set_dont_use $dont_use
 set block [ord::get_db_block]
 set out [stage_dir place]
 
-# PORT BUFFERS
-buffer_ports -inputs -outputs
-
 # GLOBAL PLACEMENT
 global_placement -timing_driven -density $place_density
 
 source [file join [file dirname [info script]] stitch.tcl]
+
+# PORT BUFFERS
+# Ports are buffered after stitching, so that the scan ports get theirs too.
+buffer_ports -inputs -outputs
 
 # REPAIR AND LEGALIZATION
 estimate_parasitics -placement

@@ -13,9 +13,13 @@ set db [ord::get_db]
 set scan_enable [[$block findBTerm scan_en] getNet]
 set swapped 0
 set kept {}
+set without_twin 0
 foreach inst [$block getInsts] {
     set master_name [[$inst getMaster] getName]
     if {![regexp {^DFF([HL])QNx([0-9])_ASAP7_75t_(\w+)$} $master_name -> edge drive flavor]} {
+        if {[string match DFF* $master_name]} {
+            incr without_twin
+        }
         continue
     }
     set name [$inst getName]
@@ -56,6 +60,7 @@ global_connect
 
 set report [open [stage_dir scan]/swap.rpt w]
 puts $report "scan flops: $swapped"
+puts $report "flops without a scan twin (asynchronous set or reset): $without_twin"
 puts $report "plain flops kept: [llength $kept]"
 foreach name [lsort $kept] {
     puts $report "  $name"
