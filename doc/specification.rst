@@ -35,7 +35,7 @@ by query.
      - takes a leaf, opens or replaces a stream, writes the stream-state file
    * - ``u_stream_scheduler``
      - ``pfu_stream_scheduler``
-     - ready vector, round-robin pick, lane load, lines ahead, distances, throttle window;
+     - ready vector, round-robin pick, lane load, lines ahead, distances, throttle window. It
        holds ``u_usefulness`` (``pfu_regfile_64x64``)
    * - ``u_stream_state``
      - ``pfu_regfile_64x64``
