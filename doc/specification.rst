@@ -181,8 +181,11 @@ of the block: 4 x 32 compares, 6 lane pairs and a rank count over 32 entries.
    * - c + 3
      - ``l1_requestN_valid`` is high at the port
 
-Port 0 takes the oldest PENDING entry when it has a credit, and port 1 takes the next. Returned
-credits are registered before they count.
+Port 0 takes the oldest PENDING entry when it has a credit, and port 1 takes the next, or the
+oldest when port 0 has none. Entries allocated in one cycle count as older by entry number, lowest
+first. Returned credits are registered before they count. A flush frees every entry, takes no
+candidate and picks nothing in its cycle, but a request already in its last stage still leaves,
+which is why a base write waits for BUSY.
 
 Fill skid to bank writes
 ------------------------
@@ -347,7 +350,9 @@ In-flight table
 ===============
 
 An entry holds its state, kind, line, owner stream and its generation, and a 3-bit entry
-generation that advances at each allocation and is 0 after reset. Bank and set follow from the
+generation that advances at each allocation. It is 0 after reset, so an entry's first request
+carries generation 1, and a flush leaves it as it is, so a fill that names an entry from before
+the flush is still dropped. Bank and set follow from the
 line. The L1 tag of a request is ``{entry_generation, entry}``.
 
 .. list-table::
