@@ -22,7 +22,7 @@ module pfu_buffer_bank
 
     // FIRST USE
     input  use_claim_t          use_claim [PORTS],
-    output logic [PORTS-1:0]    use_first
+    output logic [PORTS-1:0]    use_first              // registered, a cycle after the claim
 );
 
     function automatic logic [PORTS-1:0] slot_decode(input logic [2:0] phase);
@@ -114,32 +114,40 @@ module pfu_buffer_bank
     // FIRST-USE CLAIMS
     // A claim counts only if the set still holds the line that the port read:
     // valid, unused, no first write since the read (same epoch) and none now.
-    logic [PORTS-1:0] claim_ok;
+    // Each set checks every claim against its own flags, so the flag update
+    // needs no multiplexer on the claim's set.
+    logic [PORTS-1:0] claim_hit [SETS];
+    logic [PORTS-1:0] claim_first;
     logic [SETS-1:0]  claimed;
 
     always_comb begin
-        for (int p = 0; p < PORTS; p++) begin
-            claim_ok[p] = use_claim[p].valid
-                        & use_claim[p].bank == BANK
-                        & valid[use_claim[p].set]
-                        & !used[use_claim[p].set]
-                        & epoch[use_claim[p].set] == use_claim[p].epoch
-                        & !(write.valid & write.first & write.set == use_claim[p].set);
-        end
+        claim_first = '0;
+        for (int s = 0; s < SETS; s++) begin
+            for (int p = 0; p < PORTS; p++) begin
+                claim_hit[s][p] = use_claim[p].valid
+                                & use_claim[p].bank == BANK
+                                & use_claim[p].set == SET_BITS'(s)
+                                & valid[s]
+                                & !used[s]
+                                & epoch[s] == use_claim[p].epoch
+                                & !(write.valid & write.first & write.set == SET_BITS'(s));
+            end
 
-        for (int p = 0; p < PORTS; p++) begin
-            use_first[p] = claim_ok[p];
-            for (int q = 0; q < p; q++) begin
-                if (claim_ok[q] && use_claim[q].set == use_claim[p].set)
-                    use_first[p] = 1'b0;
+            claimed[s] = |claim_hit[s];
+
+            // lowest port first when two claim one set
+            for (int p = 0; p < PORTS; p++) begin
+                if (claim_hit[s][p] && (claim_hit[s] & PORTS'((1 << p) - 1)) == '0)
+                    claim_first[p] = 1'b1;
             end
         end
+    end
 
-        claimed = '0;
-        for (int p = 0; p < PORTS; p++) begin
-            if (claim_ok[p])
-                claimed[use_claim[p].set] = 1'b1;
-        end
+    always_ff @(posedge clk) begin
+        if (reset)
+            use_first <= '0;
+        else
+            use_first <= claim_first;
     end
 
     // FLAG UPDATE

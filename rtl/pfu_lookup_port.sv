@@ -28,7 +28,7 @@ module pfu_lookup_port
     // FIRST USE
     output use_claim_t          index_use_claim,
     output use_claim_t          descriptor_use_claim,
-    input  logic [BANKS-1:0]    index_use_first,          // each index bank's answer to this port
+    input  logic [BANKS-1:0]    index_use_first,          // each index bank's registered answer to this port
     input  logic [BANKS-1:0]    descriptor_use_first,
     output stream_event_t       first_use_event [2],      // index line, descriptor line
 
@@ -54,22 +54,37 @@ module pfu_lookup_port
         bank_decode = one_hot;
     endfunction
 
+    // Records of 8-bit, 16-bit and 32-bit indices, picked by one-hot selects
+    // that are decoded in cycle 1. The fourth slot of a record is padding.
     function automatic logic [95:0] extract_vertices(input logic [HALF_LINE_BITS-1:0] half,
-                                                     input logic [1:0] format,
-                                                     input logic [2:0] position);
-        logic [23:0] record8;                             // the fourth slot of a record is padding
-        logic [47:0] record16;
-        logic [95:0] record32;
+                                                     input logic [13:0] select);
         logic [95:0] vertices;
-        record8 = half[32 * position +: 24];
-        record16 = half[64 * position[1:0] +: 48];
-        record32 = half[128 * position[0] +: 96];
-        case (format)
-            FORMAT_8: vertices = {24'b0, record8[23:16], 24'b0, record8[15:8], 24'b0, record8[7:0]};
-            FORMAT_16: vertices = {16'b0, record16[47:32], 16'b0, record16[31:16], 16'b0, record16[15:0]};
-            default: vertices = record32;
-        endcase
+        vertices = '0;
+        for (int i = 0; i < 8; i++) begin
+            if (select[i])
+                vertices = vertices | {24'b0, half[32*i+16 +: 8], 24'b0, half[32*i+8 +: 8], 24'b0, half[32*i +: 8]};
+        end
+        for (int i = 0; i < 4; i++) begin
+            if (select[8+i])
+                vertices = vertices | {16'b0, half[64*i+32 +: 16], 16'b0, half[64*i+16 +: 16], 16'b0, half[64*i +: 16]};
+        end
+        for (int i = 0; i < 2; i++) begin
+            if (select[12+i])
+                vertices = vertices | half[128*i +: 96];
+        end
         extract_vertices = vertices;
+    endfunction
+
+    function automatic logic [13:0] record_select(input logic [1:0] format, input logic [2:0] position);
+        logic [13:0] select;
+        select = '0;
+        case (format)
+            FORMAT_8: select[4'(position)] = 1'b1;
+            FORMAT_16: select[4'd8 + 4'(position[1:0])] = 1'b1;
+            FORMAT_32: select[4'd12 + 4'(position[0])] = 1'b1;
+            default: select = '0;
+        endcase
+        record_select = select;
     endfunction
 
     // FRAME PHASE
@@ -92,8 +107,10 @@ module pfu_lookup_port
 
     assign accept = lookup_valid & lookup_ready;
 
+    // The register loads in every ready cycle, so that lookup_valid does not
+    // fan out to its enables. A query that is not accepted starts no read.
     always_ff @(posedge clk) begin
-        if (accept)
+        if (lookup_ready)
             query <= lookup_query;
     end
 
@@ -198,9 +215,8 @@ module pfu_lookup_port
     logic                     context_clock;
     logic [LINE_TAG_BITS-1:0] index_tag;
     logic [LINE_TAG_BITS-1:0] descriptor_tag;
-    logic [1:0]               context_format;
-    logic [2:0]               triangle_position;
-    logic [1:0]               descriptor_position;
+    logic [13:0]              triangle_select;
+    logic [3:0]               descriptor_select;
     logic                     context_bad;
     logic [1:0]               context_index_bank;
     logic [SET_BITS-1:0]      context_index_set;
@@ -218,9 +234,8 @@ module pfu_lookup_port
     always_ff @(posedge context_clock) begin
         index_tag <= line_tag(index_line);
         descriptor_tag <= line_tag(descriptor_line);
-        context_format <= format;
-        triangle_position <= triangle[2:0];
-        descriptor_position <= descriptor[1:0];
+        triangle_select <= record_select(format, triangle[2:0]);
+        descriptor_select <= bank_decode(descriptor[1:0]);
         context_bad <= bad;
         context_index_bank <= index_bank;
         context_index_set <= line_set(index_line);
@@ -280,9 +295,15 @@ module pfu_lookup_port
     logic [63:0] descriptor_value_live;
 
     assign index_match_live = index_read.valid & index_read.tag.line_tag == index_tag;
-    assign vertices_live = extract_vertices(index_read.data, context_format, triangle_position);
+    assign vertices_live = extract_vertices(index_read.data, triangle_select);
     assign descriptor_match_live = descriptor_read.valid & descriptor_read.tag.line_tag == descriptor_tag;
-    assign descriptor_value_live = descriptor_read.data[64 * descriptor_position +: 64];
+    always_comb begin
+        descriptor_value_live = '0;
+        for (int i = 0; i < 4; i++) begin
+            if (descriptor_select[i])
+                descriptor_value_live = descriptor_value_live | descriptor_read.data[64*i +: 64];
+        end
+    end
 
     // HOLD REGISTERS FOR THE EARLIER LINE
     logic                              index_hold_clock;
@@ -413,23 +434,34 @@ module pfu_lookup_port
     assign descriptor_use_claim = descriptor_claim;
 
     // FIRST-USE EVENTS
-    // The bank of each line answers the claim in the cycle after the result.
+    // The bank of each line decides on the claim in the cycle after the result
+    // and registers its answer, so the event follows one cycle later.
+    logic                              event_due;
+    logic [STREAM_BITS-1:0]            index_event_stream;
+    logic [STREAM_GENERATION_BITS-1:0] index_event_generation;
+    logic [STREAM_BITS-1:0]            descriptor_event_stream;
+    logic [STREAM_GENERATION_BITS-1:0] descriptor_event_generation;
+
     always_ff @(posedge clk) begin
-        if (reset) begin
-            first_use_event[0].valid <= 1'b0;
-            first_use_event[1].valid <= 1'b0;
-        end else begin
-            first_use_event[0].valid <= claim_valid & |index_use_first;
-            first_use_event[1].valid <= claim_valid & |descriptor_use_first;
-        end
+        if (reset)
+            event_due <= 1'b0;
+        else
+            event_due <= claim_valid;
     end
 
     always_ff @(posedge clk) begin
-        first_use_event[0].stream <= index_claim_stream;
-        first_use_event[0].generation <= index_claim_generation;
-        first_use_event[1].stream <= descriptor_claim_stream;
-        first_use_event[1].generation <= descriptor_claim_generation;
+        index_event_stream <= index_claim_stream;
+        index_event_generation <= index_claim_generation;
+        descriptor_event_stream <= descriptor_claim_stream;
+        descriptor_event_generation <= descriptor_claim_generation;
     end
+
+    assign first_use_event[0].valid = event_due & |index_use_first;
+    assign first_use_event[0].stream = index_event_stream;
+    assign first_use_event[0].generation = index_event_generation;
+    assign first_use_event[1].valid = event_due & |descriptor_use_first;
+    assign first_use_event[1].stream = descriptor_event_stream;
+    assign first_use_event[1].generation = descriptor_event_generation;
 
     // CHECKS
     // A new lookup enters the data stage only after the previous one has finished.
