@@ -22,6 +22,9 @@ module pfu_fill_unit
     input  logic [STREAM_GENERATION_BITS-1:0] fill_lookup_stream_generation,
     output logic [1:0]                        fill_first_write_valid,   // one per skid entry
     output logic [1:0][ENTRY_BITS-1:0]        fill_first_write_entry,
+    output logic [1:0]                        fill_first_write_kind,
+    output logic [1:0][1:0]                   fill_first_write_bank,
+    output logic [1:0][SET_BITS-1:0]          fill_first_write_set,
     output logic [1:0]                        fill_done_valid,
     output logic [1:0][ENTRY_BITS-1:0]        fill_done_entry,
 
@@ -247,7 +250,8 @@ module pfu_fill_unit
     end
 
     // TABLE UPDATES
-    // Both pulses come in the cycle of the macro write.
+    // Both pulses come in the cycle of the macro write. The skid entry still
+    // holds its entry, kind, bank and set in that cycle.
     always_ff @(posedge clk) begin
         for (int e = 0; e < 2; e++) begin
             if (reset) begin
@@ -264,6 +268,12 @@ module pfu_fill_unit
     assign fill_first_write_entry[1] = tag[1][ENTRY_BITS-1:0];
     assign fill_done_entry[0] = tag[0][ENTRY_BITS-1:0];
     assign fill_done_entry[1] = tag[1][ENTRY_BITS-1:0];
+    assign fill_first_write_kind[0] = kind[0];
+    assign fill_first_write_kind[1] = kind[1];
+    assign fill_first_write_bank[0] = bank[0];
+    assign fill_first_write_bank[1] = bank[1];
+    assign fill_first_write_set[0] = set[0];
+    assign fill_first_write_set[1] = set[1];
 
     // EVICTION EVENTS
     // The bank reads the old tag word with the first write and shows it the cycle after.
