@@ -117,9 +117,14 @@ foreach {pattern y} [list \
     place_macro -macro_name [$inst getName] -location [list $state_x [snap $y $row_height $core_y0]] -orientation MY
 }
 
+# Every macro carries its halo, which the placer and the DEF keep.
+set halo [expr {round($macro_halo * $dbu)}]
 foreach inst [$block getInsts] {
-    if {[[$inst getMaster] isBlock] && ![$inst isFixed]} {
-        error "macro [$inst getName] was not placed by the floorplan"
+    if {[[$inst getMaster] isBlock]} {
+        if {![$inst isFixed]} {
+            error "macro [$inst getName] was not placed by the floorplan"
+        }
+        odb::dbBox_create $inst $halo $halo $halo $halo
     }
 }
 
