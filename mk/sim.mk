@@ -8,6 +8,8 @@ SIM_THREADS ?= 2
 SIM_PERIOD_NS ?= 0.87
 SIM_RTL ?= rtl/pfu_pkg.sv $(filter-out rtl/pfu_pkg.sv,$(sort $(wildcard rtl/*.sv))) $(sort $(wildcard models/*.sv))
 SIM_BENCH = tb/pfu_reference_model.sv tb/fetlar_pfu_tb.sv
+FLOW_HOME ?= /opt/orfs/flow
+SIM_CELLS ?= $(FLOW_HOME)/platforms/asap7/verilog/stdcell/asap7sc7p5t_SEQ_RVT_TT_220101.v
 SIM_BENCH_INCLUDES = tb/fetlar_pfu_tests.svh
 SIM_BINARY = $(SIM_DIR)/verilator/Vfetlar_pfu_tb
 
@@ -24,7 +26,7 @@ $(SIM_BINARY): $(SIM_RTL) $(SIM_BENCH) $(SIM_BENCH_INCLUDES)
 	mkdir -p $(SIM_DIR)/verilator
 	verilator --binary --timing -j $(SIM_THREADS) -Wno-fatal -Wno-lint -Wno-style \
 	    --top-module fetlar_pfu_tb -Itb --Mdir $(SIM_DIR)/verilator -o Vfetlar_pfu_tb \
-	    $(SIM_RTL) $(SIM_BENCH) > $(SIM_DIR)/verilator_build.log 2>&1 \
+	    $(SIM_RTL) $(SIM_BENCH) $(addprefix -v ,$(SIM_CELLS)) > $(SIM_DIR)/verilator_build.log 2>&1 \
 	    || { tail -30 $(SIM_DIR)/verilator_build.log; exit 1; }
 
 # ALL RUNS, WITH A PASS OR FAIL LINE AND THE WALL TIME OF EACH
@@ -36,7 +38,7 @@ sim: $(SIM_BINARY)
 	    start=$$(date +%s.%N); \
 	    timeout 120 $(SIM_BINARY) +test=$$test +seed=$$seed +period_ns=$(SIM_PERIOD_NS) > $$log 2>&1; \
 	    status=$$?; seconds=$$(echo "$$(date +%s.%N) - $$start" | bc); \
-	    if [ $$status -eq 0 ] && [ "$$(tail -n 1 $$log)" = "BENCH PASS" ] && ! grep -q "BENCH FAIL\|%Error" $$log; then \
+	    if [ $$status -eq 0 ] && [ "$$(grep -v "^- " $$log | tail -n 1)" = "BENCH PASS" ] && ! grep -q "BENCH FAIL\|%Error" $$log; then \
 	        printf "PASS  %-12s seed %-3s %6.2f s\n" $$test $$seed $$seconds; \
 	    else \
 	        printf "FAIL  %-12s seed %-3s %6.2f s  (%s)\n" $$test $$seed $$seconds "$$(grep -m1 'BENCH FAIL\|%Error' $$log)"; \
@@ -53,14 +55,14 @@ SEED ?= 1
 sim-run: $(SIM_BINARY)
 	mkdir -p $(SIM_DIR)/logs
 	$(SIM_BINARY) +test=$(TEST) +seed=$(SEED) +period_ns=$(SIM_PERIOD_NS) | tee $(SIM_DIR)/logs/$(TEST).log
-	@[ "$$(tail -n 1 $(SIM_DIR)/logs/$(TEST).log)" = "BENCH PASS" ]
+	@[ "$$(grep -v "^- " $(SIM_DIR)/logs/$(TEST).log | tail -n 1)" = "BENCH PASS" ]
 
 # FOUR-STATE RUN FROM X: NO CONTROL OUTPUT UNKNOWN ONCE THE RESETS HAVE ACTED
 SIM_FOUR_STATE_DIR = $(SIM_DIR)/four_state
 
 sim-four-state:
 	mkdir -p $(SIM_FOUR_STATE_DIR)
-	printf "%s\n" $(SIM_RTL) tb/fetlar_pfu_xcheck_tb.sv > $(SIM_FOUR_STATE_DIR)/files.f
+	printf "%s\n" $(SIM_RTL) $(addprefix -v ,$(SIM_CELLS)) tb/fetlar_pfu_xcheck_tb.sv > $(SIM_FOUR_STATE_DIR)/files.f
 	$(FOUR_STATE_SIM) -f $(SIM_FOUR_STATE_DIR)/files.f --top fetlar_pfu_xcheck_tb +period_ns=$(SIM_PERIOD_NS) \
 	    > $(SIM_FOUR_STATE_DIR)/run.log 2>&1; status=$$?; tail -n 5 $(SIM_FOUR_STATE_DIR)/run.log; \
 	    [ $$status -eq 0 ] && [ "$$(tail -n 1 $(SIM_FOUR_STATE_DIR)/run.log)" = "BENCH PASS" ]
@@ -79,7 +81,7 @@ sim-four-state-selftest:
 # ONE RUN IN THE FOUR-STATE SIMULATOR: make -f mk/sim.mk sim-four-state-run TEST=apb
 sim-four-state-run:
 	mkdir -p $(SIM_FOUR_STATE_DIR)
-	printf "%s\n" -Itb $(SIM_RTL) $(SIM_BENCH) > $(SIM_FOUR_STATE_DIR)/bench.f
+	printf "%s\n" -Itb $(SIM_RTL) $(addprefix -v ,$(SIM_CELLS)) $(SIM_BENCH) > $(SIM_FOUR_STATE_DIR)/bench.f
 	$(FOUR_STATE_SIM) -f $(SIM_FOUR_STATE_DIR)/bench.f --top fetlar_pfu_tb +test=$(TEST) +seed=$(SEED) \
 	    +period_ns=$(SIM_PERIOD_NS) | tee $(SIM_FOUR_STATE_DIR)/$(TEST).log
 	@[ "$$(tail -n 1 $(SIM_FOUR_STATE_DIR)/$(TEST).log)" = "BENCH PASS" ]
