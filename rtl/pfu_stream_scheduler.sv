@@ -129,6 +129,7 @@ module pfu_stream_scheduler
     logic [STREAMS-1:0][COUNT_BITS-1:0]  allocated_last;    // R of the window that just ended
 
     logic [STREAMS-1:0] opened;
+    logic [STREAMS-1:0] allocation;                         // registered filter outcome, per stream
 
     assign stream_held = held;
 
@@ -282,7 +283,6 @@ module pfu_stream_scheduler
     logic [LANES-1:0]                  outcome_allocated;
     logic [LANES-1:0]                  outcome_taken;
     logic [LANES-1:0][STREAM_BITS-1:0] outcome_stream;
-    logic [STREAMS-1:0]                allocation;
     logic [STREAMS-1:0]                emission;
     logic [2:0]                        allocations;
 
