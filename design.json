@@ -59,7 +59,7 @@
       "tb"
     ],
     "data": [],
-    "seconds": null,
+    "seconds": 7,
     "plusargs": [
       "+test=workload +seed=1",
       "+test=random +seed=3",
