@@ -83,6 +83,52 @@ load_ff = 5
 figure = "logic_cells"
 max = 120000
 
+# STRUCTURE
+[[allow]]
+what = "unread_input"
+names = ["leaf_record[72]", "leaf_record[73]", "leaf_record[74]", "leaf_record[75]", "leaf_record[76]",
+         "leaf_record[77]", "leaf_record[78]", "leaf_record[79]", "leaf_record[80]", "leaf_record[81]",
+         "leaf_record[82]", "leaf_record[83]", "leaf_record[84]", "leaf_record[85]", "leaf_record[86]",
+         "leaf_record[87]", "leaf_record[88]", "leaf_record[89]", "leaf_record[90]", "leaf_record[91]",
+         "leaf_record[92]", "leaf_record[93]", "leaf_record[94]", "leaf_record[95]", "leaf_record[96]",
+         "leaf_record[97]", "leaf_record[98]", "leaf_record[99]", "leaf_record[100]", "leaf_record[101]",
+         "leaf_record[102]", "leaf_record[103]", "leaf_record[104]", "leaf_record[105]", "leaf_record[106]",
+         "leaf_record[107]", "leaf_record[108]", "leaf_record[109]", "leaf_record[110]", "leaf_record[111]",
+         "leaf_record[112]", "leaf_record[113]", "leaf_record[114]", "leaf_record[115]", "leaf_record[116]",
+         "leaf_record[117]", "leaf_record[118]", "leaf_record[119]", "leaf_record[120]", "leaf_record[121]",
+         "leaf_record[122]", "leaf_record[123]", "leaf_record[124]", "leaf_record[125]", "leaf_record[126]",
+         "leaf_record[127]"]
+reason = "bits 127 to 72 of the leaf record are the traversal unit's own fields, which this block does not read"
+
+# CROSSINGS
+[[crossing]]
+scheme = "reset"
+from = ["rst_n"]
+to = ["u_core_reset_sync.u_first", "u_core_reset_sync.u_second"]
+reason = "core reset pin, asserted at once and released through pfu_reset_synchronizer on clk"
+
+[[crossing]]
+scheme = "reset"
+from = ["presetn"]
+to = ["u_apb_reset_sync.u_first", "u_apb_reset_sync.u_second"]
+reason = "APB reset pin, asserted at once and released through pfu_reset_synchronizer on pclk"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_apb_interface.request", "u_config_crossing.acknowledge", "u_core_reset_sync.u_second"]
+reason = "four-phase request and acknowledge levels, and the core-in-reset flag that lets the APB side answer with PSLVERR"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_apb_interface.request_write", "u_apb_interface.request_error", "u_apb_interface.request_word",
+        "u_apb_interface.request_write_data"]
+reason = "loaded a pclk cycle before the request rises and held until the acknowledge returns; the core reads them only once the request synchronizer shows the request"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_config_crossing.response_read_data", "u_config_crossing.response_error"]
+reason = "loaded with the acknowledge and held until the request falls; the APB side reads them only once the acknowledge synchronizer shows the acknowledge"
+
 # MACROS
 [[macro]]
 name = "fakeram7_64x256"
