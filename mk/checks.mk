@@ -33,4 +33,4 @@ check-utilization:
 
 check-floorplan:
 	$(CHECK_PYTHON) scripts/checks/floorplan_scan.py --placed $(CHECK_PLACED_DEF) --floorplan $(CHECK_FLOORPLAN_DEF) \
-	    $(CHECK_LEFS) --settings flow/settings.tcl
+	    $(CHECK_LEFS) --settings flow/settings.tcl --pending signoff/pending

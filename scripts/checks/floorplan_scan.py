@@ -36,15 +36,44 @@ SETTINGS = ["core_aspect", "core_utilization", "macro_halo", "routing_layers", "
 
 
 class Report:
-    def __init__(self):
+    def __init__(self, pending):
         self.failed = 0
+        self.open = 0
+        self.pending = pending
+        self.judged = {}
 
     def item(self, passed, name, text):
-        self.failed += not passed
-        print(f"{'PASS' if passed else 'FAIL'} floorplan_scan {name}: {text}")
+        self.judged[name] = passed
+        verdict = "PASS" if passed else "FAIL"
+        if not passed and f"floorplan_scan/{name}" in self.pending:
+            verdict = "OPEN"
+            text += f" (pending: {self.pending[f'floorplan_scan/{name}']})"
+            self.open += 1
+        else:
+            self.failed += not passed
+        print(f"{verdict} floorplan_scan {name}: {text}")
+
+    def stale_rows(self):
+        for key in sorted(self.pending):
+            name = key.split("/", 1)[1]
+            if self.judged.get(name, True):
+                self.item(False, "pending/" + name, f"signoff/pending lists {key}, which "
+                          + ("passed" if name in self.judged else "is no item of this check"))
 
     def note(self, name, text):
         print(f"NOTE floorplan_scan {name}: {text}")
+
+
+def read_pending(path):
+    """Own rows of the pending list: 'floorplan_scan/ITEM reason'."""
+    rows = {}
+    if path:
+        text = Path(path).read_text()
+        for line in text.splitlines():
+            fields = line.split(None, 1)
+            if fields and fields[0].startswith("floorplan_scan/"):
+                rows[fields[0]] = fields[1].strip() if len(fields) > 1 else ""
+    return rows
 
 
 def read_settings(path):
@@ -364,10 +393,11 @@ def main():
     parser.add_argument("--exempt", action="append",
                         default=["*u_first", "*reset_sync*"],
                         help="instance patterns of flops that stay off the chains")
+    parser.add_argument("--pending", help="pending list whose floorplan_scan/ITEM rows make those items open")
     arguments = parser.parse_args()
 
-    report = Report()
     try:
+        report = Report(read_pending(arguments.pending))
         settings = read_settings(arguments.settings)
         library = read_lef(arguments.lef)
         design = read_def(arguments.placed)
@@ -388,11 +418,13 @@ def main():
         check_orientation(report, design, boxes)
         check_pins(report, design)
         check_scan(report, design, library, arguments.exempt)
+        report.stale_rows()
     except (InputError, ValueError, KeyError, IndexError) as error:
         print(f"FAIL floorplan_scan: stopped on the inputs: {error!r}")
         return 2
 
-    print(f"{'FAIL' if report.failed else 'PASS'} floorplan_scan: {report.failed} items failed")
+    print(f"{'FAIL' if report.failed else 'PASS'} floorplan_scan: {report.failed} items failed, "
+          f"{report.open} open on the pending list")
     return 1 if report.failed else 0
 
 

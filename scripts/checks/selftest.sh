@@ -31,7 +31,7 @@ expect() {
 
 placed() {
     python3 scripts/checks/floorplan_scan.py --placed "$cases/$1" --floorplan "$cases/floorplan_good.def" \
-        "${lefs[@]}" --settings "$cases/${2:-settings.tcl}"
+        "${lefs[@]}" --settings "$cases/${2:-settings.tcl}" "${@:3}"
 }
 
 # SLVT SHARE
@@ -60,6 +60,10 @@ expect floorplan_utilization_low 1 "FAIL floorplan_scan outline/utilization" \
     python3 scripts/checks/floorplan_scan.py --placed $cases/floorplan_good.def --floorplan $cases/utilization_low.def \
     "${lefs[@]}" --settings $cases/settings.tcl
 expect settings_missing 2 "cannot read the inputs" placed floorplan_good.def missing.tcl
+expect pending_open 0 "OPEN floorplan_scan macros/orientation/i1" \
+    placed floorplan_orientation.def settings.tcl --pending $cases/pending_orientation
+expect pending_stale 1 "FAIL floorplan_scan pending/macros/keepout" \
+    placed floorplan_good.def settings.tcl --pending $cases/pending_stale
 
 echo "check-selftest: $passed passed, $failed failed"
 [[ $failed -eq 0 ]]
