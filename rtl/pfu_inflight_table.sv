@@ -23,6 +23,7 @@ module pfu_inflight_table
     output logic [ADDRESS_BITS-1:0]               l1_request1_line,
     output logic [7:0]                            l1_request1_tag,
     input  logic                                  l1_request1_credit,
+    output logic                                  credit_available,        // either request port has a credit
 
     // FILL UNIT
     input  logic [ENTRY_BITS-1:0]                 fill_lookup_entry,
@@ -240,7 +241,7 @@ module pfu_inflight_table
     // The two oldest PENDING entries are picked from the registered state and marked REQUESTED at
     // once. The address add and the output registers follow in the next cycle.
     logic [CREDIT_BITS-1:0] credit [2];
-    logic [1:0]             credit_available;
+    logic [1:0]             port_credit;
     logic [ENTRIES-1:0]     first_pick;
     logic [ENTRIES-1:0]     second_candidates;
     logic [ENTRIES-1:0]     second_pick;
@@ -268,11 +269,11 @@ module pfu_inflight_table
 
     always_comb begin
         for (int p = 0; p < 2; p++)
-            credit_available[p] = credit[p] != '0 && !flush;
-        issue[0] = credit_available[0] & (|is_pending);
+            port_credit[p] = credit[p] != '0 && !flush;
+        issue[0] = port_credit[0] & (|is_pending);
         issue_entry[0] = first_pick;
-        issue[1] = credit_available[1] & (credit_available[0] ? |second_candidates : |is_pending);
-        issue_entry[1] = credit_available[0] ? second_pick : first_pick;
+        issue[1] = port_credit[1] & (port_credit[0] ? |second_candidates : |is_pending);
+        issue_entry[1] = port_credit[0] ? second_pick : first_pick;
         picked_entry = (issue[0] ? issue_entry[0] : '0) | (issue[1] ? issue_entry[1] : '0);
     end
 
@@ -349,14 +350,27 @@ module pfu_inflight_table
             credit_return <= {l1_request1_credit, l1_request0_credit};
     end
 
-    always_ff @(posedge clk) begin
+    logic [CREDIT_BITS-1:0] credit_next [2];
+
+    always_comb begin
         for (int p = 0; p < 2; p++) begin
-            if (reset)
-                credit[p] <= CREDIT_BITS'(L1_CREDITS);
-            else if (credit_return[p] && !issue[p] && credit[p] != CREDIT_LIMIT)
-                credit[p] <= credit[p] + 1'b1;
+            credit_next[p] = credit[p];
+            if (credit_return[p] && !issue[p] && credit[p] != CREDIT_LIMIT)
+                credit_next[p] = credit[p] + 1'b1;
             else if (!credit_return[p] && issue[p])
-                credit[p] <= credit[p] - 1'b1;
+                credit_next[p] = credit[p] - 1'b1;
+        end
+    end
+
+    always_ff @(posedge clk) begin
+        if (reset) begin
+            credit[0] <= CREDIT_BITS'(L1_CREDITS);
+            credit[1] <= CREDIT_BITS'(L1_CREDITS);
+            credit_available <= 1'b1;
+        end else begin
+            credit[0] <= credit_next[0];
+            credit[1] <= credit_next[1];
+            credit_available <= credit_next[0] != '0 || credit_next[1] != '0;
         end
     end
 
