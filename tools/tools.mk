@@ -9,7 +9,10 @@ PNR_VERSION := $(shell $(PNR) -version 2>/dev/null | head -n 1)
 PNR_RUN = $(PNR) -no_splash -exit
 
 # Congestion lines of the router's log, for the placement summary.
-PNR_CONGESTION = grep -E 'GRT-(0115|9012|0096)|Total +[0-9]' 
+PNR_CONGESTION = sed -n -e '/GRT-0096/,/^Total/p' -e '/GRT-\(0115\|9012\|9011\)/p'
+
+# Late paths of the placed design by unit, from the tool's own path report.
+export PLACE_PATH_REPORT := $(CURDIR)/tools/place_paths.tcl
 
 # PICTURES
 VIEWER ?= openroad
