@@ -85,8 +85,35 @@ module pfu_inflight_table
         encode = number;
     endfunction
 
+    // PREFIX ADDER
+    // Written out as a Kogge-Stone tree, because synthesis made the low address add of the request
+    // stage a ripple chain that missed the cycle.
+    function automatic logic [LINE_BITS:0] add_lines(input logic [LINE_BITS-1:0] left, input logic [LINE_BITS-1:0] right);
+        logic [LINE_BITS-1:0] generate_bits;
+        logic [LINE_BITS-1:0] propagate_bits;
+        logic [LINE_BITS-1:0] generate_next;
+        logic [LINE_BITS-1:0] propagate_next;
+        logic [LINE_BITS:0]   sum;
+        generate_bits = left & right;
+        propagate_bits = left ^ right;
+        for (int span = 1; span < LINE_BITS; span = span * 2) begin
+            generate_next = generate_bits;
+            propagate_next = propagate_bits;
+            for (int b = span; b < LINE_BITS; b++) begin
+                generate_next[b] = generate_bits[b] | (propagate_bits[b] & generate_bits[b-span]);
+                propagate_next[b] = propagate_bits[b] & propagate_bits[b-span];
+            end
+            generate_bits = generate_next;
+            propagate_bits = propagate_next;
+        end
+        sum[0] = left[0] ^ right[0];
+        for (int b = 1; b < LINE_BITS; b++)
+            sum[b] = left[b] ^ right[b] ^ generate_bits[b-1];
+        sum[LINE_BITS] = generate_bits[LINE_BITS-1];
+        add_lines = sum;
+    endfunction
+
     // ENTRY STORE
-    entry_state_t                      state [ENTRIES];
     logic [ENTRY_GENERATION_BITS-1:0]  generation [ENTRIES];
     logic                              kind [ENTRIES];
     logic [LINE_BITS-1:0]              line [ENTRIES];
@@ -94,19 +121,15 @@ module pfu_inflight_table
     logic [STREAM_GENERATION_BITS-1:0] owner_generation [ENTRIES];
     logic [PAIRS-1:0]                  age;                                // pair (i, j), i < j: i allocated first
 
-    logic [ENTRIES-1:0] older [ENTRIES];                                    // older[i][j]: i allocated before j
+    // The entry state is held one-hot, which takes the state decode out of the allocation loop.
     logic [ENTRIES-1:0] is_free;
     logic [ENTRIES-1:0] is_pending;
     logic [ENTRIES-1:0] is_requested;
     logic [ENTRIES-1:0] is_filled;
 
+    logic [ENTRIES-1:0] older [ENTRIES];                                    // older[i][j]: i allocated before j
+
     always_comb begin
-        for (int e = 0; e < ENTRIES; e++) begin
-            is_free[e] = state[e] == ENTRY_FREE;
-            is_pending[e] = state[e] == ENTRY_PENDING;
-            is_requested[e] = state[e] == ENTRY_REQUESTED;
-            is_filled[e] = state[e] == ENTRY_FILLED;
-        end
         for (int i = 0; i < ENTRIES; i++) begin
             older[i][i] = 1'b0;
             for (int j = i + 1; j < ENTRIES; j++) begin
@@ -300,15 +323,15 @@ module pfu_inflight_table
     always_ff @(posedge clk) begin
         for (int e = 0; e < ENTRIES; e++) begin
             if (reset || flush)
-                state[e] <= ENTRY_FREE;
+                {is_free[e], is_pending[e], is_requested[e], is_filled[e]} <= 4'b1000;
             else if (allocated_entry[e])
-                state[e] <= ENTRY_PENDING;
+                {is_free[e], is_pending[e], is_requested[e], is_filled[e]} <= 4'b0100;
             else if (picked_entry[e])
-                state[e] <= ENTRY_REQUESTED;
+                {is_free[e], is_pending[e], is_requested[e], is_filled[e]} <= 4'b0010;
             else if (filled[e])
-                state[e] <= ENTRY_FILLED;
+                {is_free[e], is_pending[e], is_requested[e], is_filled[e]} <= 4'b0001;
             else if (evicted[e])
-                state[e] <= ENTRY_FREE;
+                {is_free[e], is_pending[e], is_requested[e], is_filled[e]} <= 4'b1000;
 
             if (reset)
                 generation[e] <= '0;
@@ -393,6 +416,19 @@ module pfu_inflight_table
         end
     end
 
+    // POOL BASES
+    // Only the low LINE_BITS of the address are added after the entry read. The upper base bits
+    // and their increment do not depend on the entry, so the carry of the low sum picks one.
+    localparam int HIGH_BITS = ADDRESS_BITS - LINE_BITS;
+
+    logic [HIGH_BITS-1:0] base_high [2];
+    logic [HIGH_BITS-1:0] base_high_carry [2];
+
+    assign base_high[KIND_INDEX] = index_pool_base[ADDRESS_BITS-1:LINE_BITS];
+    assign base_high[KIND_DESCRIPTOR] = descriptor_pool_base[ADDRESS_BITS-1:LINE_BITS];
+    assign base_high_carry[KIND_INDEX] = base_high[KIND_INDEX] + 1'b1;
+    assign base_high_carry[KIND_DESCRIPTOR] = base_high[KIND_DESCRIPTOR] + 1'b1;
+
     logic [ADDRESS_BITS-1:0] request_address [2];
     logic [7:0]              request_tag [2];
 
@@ -401,6 +437,8 @@ module pfu_inflight_table
             logic                             request_kind;
             logic [LINE_BITS-1:0]             request_line;
             logic [ENTRY_GENERATION_BITS-1:0] request_generation;
+            logic [LINE_BITS-1:0]             base_low;
+            logic [LINE_BITS:0]               low_sum;
             request_kind = 1'b0;
             request_line = '0;
             request_generation = '0;
@@ -409,7 +447,10 @@ module pfu_inflight_table
                 request_line = request_line | (request_entry[p][e] ? line[e] : '0);
                 request_generation = request_generation | (request_entry[p][e] ? generation[e] : '0);
             end
-            request_address[p] = (request_kind == KIND_DESCRIPTOR ? descriptor_pool_base : index_pool_base) + ADDRESS_BITS'(request_line);
+            base_low = request_kind == KIND_DESCRIPTOR ? descriptor_pool_base[LINE_BITS-1:0] : index_pool_base[LINE_BITS-1:0];
+            low_sum = add_lines(base_low, request_line);
+            request_address[p][LINE_BITS-1:0] = low_sum[LINE_BITS-1:0];
+            request_address[p][ADDRESS_BITS-1:LINE_BITS] = low_sum[LINE_BITS] ? base_high_carry[request_kind] : base_high[request_kind];
             request_tag[p] = {request_generation, encode(request_entry[p])};
         end
     end
@@ -439,6 +480,13 @@ module pfu_inflight_table
     end
 
     // FILL LOOKUP
+    entry_state_t state [ENTRIES];
+
+    always_comb begin
+        for (int e = 0; e < ENTRIES; e++)
+            state[e] = entry_state_t'({is_requested[e] | is_filled[e], is_pending[e] | is_filled[e]});
+    end
+
     assign fill_lookup_state = state[fill_lookup_entry];
     assign fill_lookup_generation = generation[fill_lookup_entry];
     assign fill_lookup_kind = kind[fill_lookup_entry];
