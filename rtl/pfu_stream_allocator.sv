@@ -131,28 +131,41 @@ module pfu_stream_allocator
     // With every slot open, the victim is an open stream whose recent bit is clear. The recent
     // bits are cleared together once every open stream has one, so they approximate LRU.
     // Streams that no lane holds go first, because dropping a loaded stream wastes its lane.
+    // The victim is chosen a cycle ahead from the slot state of that cycle, leaving out the
+    // victim offered to a loaded leaf, so only the search for a free slot is in the leaf's cycle.
     logic [STREAMS-1:0]     recent;
     logic [STREAMS-1:0]     free_slots;
+    logic [STREAMS-1:0]     offered;
     logic [STREAMS-1:0]     stale_slots;
     logic [STREAMS-1:0]     idle_slots;
     logic [STREAMS-1:0]     stale_idle_slots;
+    logic [STREAM_BITS-1:0] victim;
     logic [STREAM_BITS-1:0] slot;
     logic [STREAMS-1:0]     slot_mask;
 
+    always_comb begin
+        offered = '0;
+        offered[victim] = leaf_loaded;
+    end
+
     assign free_slots = ~stream_open;
-    assign stale_slots = stream_open & ~recent;
-    assign idle_slots = stream_open & ~stream_held;
+    assign stale_slots = stream_open & ~recent & ~offered;
+    assign idle_slots = stream_open & ~stream_held & ~offered;
     assign stale_idle_slots = stale_slots & ~stream_held;
 
-    always_comb begin
-        if (|free_slots)
-            slot = lowest(free_slots);
+    always_ff @(posedge clk) begin
+        if (reset)
+            victim <= '0;
         else if (|stale_idle_slots)
-            slot = lowest(stale_idle_slots);
+            victim <= lowest(stale_idle_slots);
         else if (|idle_slots)
-            slot = lowest(idle_slots);
+            victim <= lowest(idle_slots);
         else
-            slot = lowest(stale_slots);
+            victim <= lowest(stale_slots);
+    end
+
+    always_comb begin
+        slot = |free_slots ? lowest(free_slots) : victim;
         slot_mask = '0;
         slot_mask[slot] = good_leaf;
     end
