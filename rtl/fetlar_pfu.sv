@@ -171,9 +171,9 @@ module fetlar_pfu
     logic [5:0]                               load_descriptor_left;
     logic [LANES-1:0][STREAM_BITS-1:0]        lane_current_stream;
     logic [LANES-1:0][STREAM_BITS-1:0]        lane_next_stream;
-    logic [LANES-1:0]                         lane_current_allowed;
-    logic [LANES-1:0]                         lane_current_allowed_after;
-    logic [LANES-1:0]                         lane_next_allowed;
+    logic [LANES-1:0][2:0]                    lane_current_below;
+    logic [LANES-1:0][2:0]                    lane_next_below;
+    logic [2:0]                               load_below;
     logic [LANES-1:0]                         lane_release_valid;
     logic [LANES-1:0][STREAM_BITS-1:0]        lane_release_stream;
     logic [LANES-1:0][6:0]                    lane_release_index_done;
@@ -185,10 +185,6 @@ module fetlar_pfu
     stream_event_t                            first_use_event [2*PORTS];
     stream_event_t                            eviction_event [2];
     logic [3:0]                               event_overflow_increment;
-
-    // The in-flight table does not export its credit counters yet, so a new stream is always
-    // raised to a distance of at least 1.
-    assign credit_available = 1'b1;
 
     pfu_stream_scheduler u_stream_scheduler (
         .clk                         (clk),
@@ -223,9 +219,9 @@ module fetlar_pfu
         .load_descriptor_left        (load_descriptor_left),
         .lane_current_stream         (lane_current_stream),
         .lane_next_stream            (lane_next_stream),
-        .lane_current_allowed        (lane_current_allowed),
-        .lane_current_allowed_after  (lane_current_allowed_after),
-        .lane_next_allowed           (lane_next_allowed),
+        .lane_current_below          (lane_current_below),
+        .lane_next_below             (lane_next_below),
+        .load_below                  (load_below),
         .lane_release_valid          (lane_release_valid),
         .lane_release_stream         (lane_release_stream),
         .lane_release_index_done     (lane_release_index_done),
@@ -260,9 +256,9 @@ module fetlar_pfu
             .load_descriptor_left   (load_descriptor_left),
             .current_stream         (lane_current_stream[l]),
             .next_stream            (lane_next_stream[l]),
-            .current_allowed        (lane_current_allowed[l]),
-            .current_allowed_after  (lane_current_allowed_after[l]),
-            .next_allowed           (lane_next_allowed[l]),
+            .current_below          (lane_current_below[l]),
+            .next_below             (lane_next_below[l]),
+            .load_below             (load_below),
             .drop_valid             (open_valid),
             .drop_stream            (open_stream),
             .release_valid          (lane_release_valid[l]),
@@ -326,6 +322,7 @@ module fetlar_pfu
         .fill_first_write_set         (first_write_set),
         .fill_done_valid              (fill_done_valid),
         .fill_done_entry              (fill_done_entry),
+        .credit_available             (credit_available),
         .busy                         (inflight_busy),
         .occupied_entries             (occupied_entries),
         .candidate_increment          (candidate_increment),

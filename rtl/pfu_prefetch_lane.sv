@@ -26,9 +26,9 @@ module pfu_prefetch_lane
     // DISTANCE CHECK
     output logic [STREAM_BITS-1:0]            current_stream,
     output logic [STREAM_BITS-1:0]            next_stream,
-    input  logic                              current_allowed,         // lines ahead below the distance
-    input  logic                              current_allowed_after,   // the same with one more line ahead
-    input  logic                              next_allowed,
+    input  logic [2:0]                        current_below,           // bit k: lines ahead + k below the distance at the next edge
+    input  logic [2:0]                        next_below,
+    input  logic [2:0]                        load_below,
 
     // REPLACED STREAM
     input  logic                              drop_valid,
@@ -122,6 +122,21 @@ module pfu_prefetch_lane
     assign next_dead = flush || (drop_valid && drop_stream == next.stream);
     assign candidate_dead = flush || (drop_valid && drop_stream == candidate_line.stream);
 
+    // DISTANCE CHECK
+    // The checks of the streams held at the next edge are registered here. Only this lane can
+    // allocate lines of its current stream, so its own allocation of the last cycle is the only
+    // one that the registered lines ahead do not hold yet.
+    logic [2:0] current_room;
+    logic       next_room;
+    logic       current_allocated;             // this lane allocated a line of the current stream last cycle
+    logic       current_allowed;
+    logic       current_allowed_after;
+    logic       next_allowed;
+
+    assign current_allowed = current_allocated ? current_room[1] : current_room[0];
+    assign current_allowed_after = current_allocated ? current_room[2] : current_room[1];
+    assign next_allowed = next_room;
+
     // EMISSION AND SWAP
     logic  candidate_free;
     logic  current_live;
@@ -167,6 +182,27 @@ module pfu_prefetch_lane
     assign want_load = !next_valid;
     assign load_live = load_valid && !(flush || (drop_valid && drop_stream == load_stream));
     assign load_to_current = !current_valid && !next_valid;
+
+    // DISTANCE CHECK OF THE NEXT EDGE
+    always_ff @(posedge clk) begin
+        if (swap)
+            current_room <= next_below;
+        else if (load_valid && load_to_current)
+            current_room <= load_below;
+        else
+            current_room <= current_below;
+        if (load_valid && !load_to_current)
+            next_room <= load_below[0];
+        else
+            next_room <= next_below[0];
+    end
+
+    always_ff @(posedge clk) begin
+        if (reset)
+            current_allocated <= 1'b0;
+        else
+            current_allocated <= candidate_valid && candidate_current && outcome.allocated && !swap;
+    end
 
     // VALID BITS
     always_ff @(posedge clk) begin

@@ -44,9 +44,9 @@ module pfu_stream_scheduler
     // LANE DISTANCE CHECK
     input  logic [LANES-1:0][STREAM_BITS-1:0]               lane_current_stream,
     input  logic [LANES-1:0][STREAM_BITS-1:0]               lane_next_stream,
-    output logic [LANES-1:0]                                lane_current_allowed,
-    output logic [LANES-1:0]                                lane_current_allowed_after,
-    output logic [LANES-1:0]                                lane_next_allowed,
+    output logic [LANES-1:0][2:0]                           lane_current_below,   // bit k: lines ahead + k below the distance at the next edge
+    output logic [LANES-1:0][2:0]                           lane_next_below,
+    output logic [2:0]                                      load_below,
 
     // LANE RELEASE AND CLOSE
     input  logic [LANES-1:0]                                lane_release_valid,
@@ -71,7 +71,8 @@ module pfu_stream_scheduler
     localparam int EVENTS = 10;            // eight first uses, then two evictions
     localparam int FIRST_USES = 8;
     localparam int QUEUE = 8;
-    localparam int COUNT_BITS = 11;
+    localparam int USE_BITS = 11;
+    localparam int COUNT_BITS = 10;        // R saturates at 1023; a window holds at most 1,024 allocations of a stream, and both give the same level
 
     // LOWEST SET BIT
     // Two levels of eight keep the 64-bit search shallow.
@@ -117,8 +118,7 @@ module pfu_stream_scheduler
 
     // PER-STREAM STATE
     logic [STREAMS-1:0]                  held;              // in a lane or on its way to one
-    logic [STREAMS-1:0][6:0]             index_done;
-    logic [STREAMS-1:0][5:0]             descriptor_done;
+    logic [STREAMS-1:0][6:0]             done;              // lines emitted, index and descriptor
     logic [STREAMS-1:0][5:0]             descriptor_lines;
     logic [STREAMS-1:0][1:0]             format;
     logic [STREAMS-1:0][2:0]             lines_ahead;
@@ -128,8 +128,11 @@ module pfu_stream_scheduler
     logic [STREAMS-1:0][COUNT_BITS-1:0]  allocated;         // R of the current window
     logic [STREAMS-1:0][COUNT_BITS-1:0]  allocated_last;    // R of the window that just ended
 
-    logic [STREAMS-1:0] opened;
-    logic [STREAMS-1:0] allocation;                         // registered filter outcome, per stream
+    logic [STREAMS-1:0]                opened;
+    logic [STREAMS-1:0]                allocation;          // registered filter outcome, per stream
+    logic [LANES-1:0]                  outcome_allocated;
+    logic [LANES-1:0]                  outcome_taken;
+    logic [LANES-1:0][STREAM_BITS-1:0] outcome_stream;
 
     assign stream_held = held;
 
@@ -138,20 +141,13 @@ module pfu_stream_scheduler
         opened[open_stream] = open_valid;
     end
 
-    // DISTANCE CHECK
+    // DISTANCE CHECK FOR READY
     logic [STREAMS-1:0] allowed;
-    logic [STREAMS-1:0] allowed_after;
 
     always_comb begin
         for (int s = 0; s < STREAMS; s++) begin
             stream_distance[s] = distance[s] < distance_max ? distance[s] : distance_max;
             allowed[s] = 4'(lines_ahead[s]) + 4'(allocation[s]) < 4'(stream_distance[s]);
-            allowed_after[s] = 4'(lines_ahead[s]) + 4'(allocation[s]) + 4'd1 < 4'(stream_distance[s]);
-        end
-        for (int l = 0; l < LANES; l++) begin
-            lane_current_allowed[l] = allowed[lane_current_stream[l]];
-            lane_current_allowed_after[l] = allowed_after[lane_current_stream[l]];
-            lane_next_allowed[l] = allowed[lane_next_stream[l]];
         end
     end
 
@@ -220,6 +216,13 @@ module pfu_stream_scheduler
         end
     end
 
+    // A picked stream is held, so its pointers cannot change before its load and are taken a
+    // stage early, away from the state file's data.
+    logic [STREAM_GENERATION_BITS-1:0] data_generation;
+    logic [1:0]                        data_format;
+    logic [6:0]                        data_done;
+    logic [5:0]                        data_descriptor_lines;
+
     always_ff @(posedge clk) begin
         if (pick_valid) begin
             read_stream <= pick;
@@ -228,6 +231,10 @@ module pfu_stream_scheduler
         if (read_valid) begin
             data_stream <= read_stream;
             data_lane <= read_lane;
+            data_generation <= stream_generation[read_stream];
+            data_format <= format[read_stream];
+            data_done <= done[read_stream];
+            data_descriptor_lines <= descriptor_lines[read_stream];
         end
     end
 
@@ -243,18 +250,52 @@ module pfu_stream_scheduler
     end
 
     // LOAD FIELDS
+    // A stream keeps one count of emitted lines. The lane alternates index and descriptor lines,
+    // index first, while both remain, so after n lines with I index and D descriptor lines it
+    // has emitted ceil(n/2) index lines while n <= 2 min(I, D), and the rest of n from the longer
+    // range after that. I comes late from the state file, so the parts that need only n and D
+    // are formed first.
     logic [LINE_BITS-1:0] first_index_line;
     logic [6:0]           index_lines;
     logic [26:0]          first_descriptor_line;
     logic [LINE_BITS-1:0] index_line;
+    logic [6:0]           index_done;
+    logic [5:0]           descriptor_done;
+    logic [6:0]           index_half;
+    logic [5:0]           descriptor_half;
+    logic                 alternating;          // n <= 2I
+    logic [6:0]           index_if_longer;      // with I > D
+    logic [5:0]           descriptor_if_longer;
 
     assign first_index_line = state_read_data[63:34];
     assign index_lines = state_read_data[33:27];
     assign first_descriptor_line = state_read_data[26:0];
 
     always_comb begin
-        index_line = first_index_line + LINE_BITS'(index_done[data_stream]);
-        case (format[data_stream])
+        logic [5:0] beyond_index;
+        index_half = (data_done + 7'd1) >> 1;
+        descriptor_half = 6'(data_done >> 1);
+        if (data_done <= {data_descriptor_lines, 1'b0}) begin
+            index_if_longer = index_half;
+            descriptor_if_longer = descriptor_half;
+        end else begin
+            index_if_longer = data_done - 7'(data_descriptor_lines);
+            descriptor_if_longer = data_descriptor_lines;
+        end
+        alternating = 8'(data_done) <= {index_lines, 1'b0};
+        beyond_index = 6'(data_done - index_lines);
+        if (index_lines > 7'(data_descriptor_lines)) begin
+            index_done = index_if_longer;
+            descriptor_done = descriptor_if_longer;
+        end else if (alternating) begin
+            index_done = index_half;
+            descriptor_done = descriptor_half;
+        end else begin
+            index_done = index_lines;
+            descriptor_done = beyond_index;
+        end
+        index_line = first_index_line + LINE_BITS'(index_done);
+        case (data_format)
             FORMAT_8: index_line[29:28] = 2'b00;
             FORMAT_16: index_line[29] = 1'b0;
             default: ;
@@ -264,14 +305,14 @@ module pfu_stream_scheduler
     always_ff @(posedge clk) begin
         if (data_valid) begin
             load_stream <= data_stream;
-            load_generation <= stream_generation[data_stream];
-            load_format <= format[data_stream];
+            load_generation <= data_generation;
+            load_format <= data_format;
             load_index_line <= index_line;
-            load_index_done <= index_done[data_stream];
-            load_index_left <= index_lines - index_done[data_stream];
-            load_descriptor_line <= first_descriptor_line + 27'(descriptor_done[data_stream]);
-            load_descriptor_done <= descriptor_done[data_stream];
-            load_descriptor_left <= descriptor_lines[data_stream] - descriptor_done[data_stream];
+            load_index_done <= index_done;
+            load_index_left <= index_lines - index_done;
+            load_descriptor_line <= first_descriptor_line + 27'(descriptor_done);
+            load_descriptor_done <= descriptor_done;
+            load_descriptor_left <= data_descriptor_lines - descriptor_done;
         end
     end
 
@@ -280,9 +321,6 @@ module pfu_stream_scheduler
     // later. The distance check adds the registered allocations to lines ahead meanwhile. A
     // candidate of a stream that is being replaced still reaches the filter and must not count
     // for the new stream in the same slot.
-    logic [LANES-1:0]                  outcome_allocated;
-    logic [LANES-1:0]                  outcome_taken;
-    logic [LANES-1:0][STREAM_BITS-1:0] outcome_stream;
     logic [STREAMS-1:0]                emission;
     logic [2:0]                        allocations;
 
@@ -304,21 +342,46 @@ module pfu_stream_scheduler
             outcome_stream[l] <= candidate[l].stream;
     end
 
+    // A flush or a replacement in this cycle clears the lines ahead of the stream anyway, so the
+    // per-stream allocation leaves them out and only the window's sum takes them into account.
     always_comb begin
         allocation = '0;
         emission = '0;
         allocations = '0;
         for (int l = 0; l < LANES; l++) begin
-            if (outcome_allocated[l] && !flush && !(open_valid && open_stream == outcome_stream[l])) begin
+            if (outcome_allocated[l])
                 allocation[outcome_stream[l]] = 1'b1;
+            if (outcome_allocated[l] && !flush && !(open_valid && open_stream == outcome_stream[l]))
                 allocations = allocations + 1'b1;
-            end
             if (outcome_taken[l])
                 emission[outcome_stream[l]] = 1'b1;
         end
     end
 
     // RELEASES AND CLOSES
+    // A lane decides its release late in the cycle, so the release is registered and returns the
+    // stream a cycle later. A release in the cycle of the stream's open event is dropped, as the
+    // open wins.
+    logic [LANES-1:0]                  returned;
+    logic [LANES-1:0][STREAM_BITS-1:0] returned_stream;
+    logic [LANES-1:0][6:0]             returned_done;
+
+    always_ff @(posedge clk) begin
+        if (reset || flush) begin
+            returned <= '0;
+        end else begin
+            for (int l = 0; l < LANES; l++)
+                returned[l] <= lane_release_valid[l] && !(open_valid && open_stream == lane_release_stream[l]);
+        end
+    end
+
+    always_ff @(posedge clk) begin
+        for (int l = 0; l < LANES; l++) begin
+            returned_stream[l] <= lane_release_stream[l];
+            returned_done[l] <= lane_release_index_done[l] + 7'(lane_release_descriptor_done[l]);
+        end
+    end
+
     logic [STREAMS-1:0] released;
     logic [STREAMS-1:0] picked;
 
@@ -327,8 +390,8 @@ module pfu_stream_scheduler
         stream_close = '0;
         picked = '0;
         for (int l = 0; l < LANES; l++) begin
-            if (lane_release_valid[l])
-                released[lane_release_stream[l]] = 1'b1;
+            if (returned[l])
+                released[returned_stream[l]] = 1'b1;
             if (lane_close_valid[l])
                 stream_close[lane_close_stream[l]] = 1'b1;
         end
@@ -346,17 +409,13 @@ module pfu_stream_scheduler
     always_ff @(posedge clk) begin
         for (int s = 0; s < STREAMS; s++) begin
             if (opened[s]) begin
-                index_done[s] <= '0;
-                descriptor_done[s] <= '0;
+                done[s] <= '0;
                 descriptor_lines[s] <= open_descriptor_lines;
                 format[s] <= open_format;
             end else begin
-                for (int l = 0; l < LANES; l++) begin
-                    if (lane_release_valid[l] && lane_release_stream[l] == STREAM_BITS'(s)) begin
-                        index_done[s] <= lane_release_index_done[l];
-                        descriptor_done[s] <= lane_release_descriptor_done[l];
-                    end
-                end
+                for (int l = 0; l < LANES; l++)
+                    if (returned[l] && returned_stream[l] == STREAM_BITS'(s))
+                        done[s] <= returned_done[l];
             end
         end
     end
@@ -384,6 +443,8 @@ module pfu_stream_scheduler
     logic [STREAMS-1:0][2:0]                 decrement;
     logic [FIRST_USES-1:0]                   credited;
     logic [FIRST_USES-1:0][STREAM_BITS-1:0]  credited_stream;
+    logic [FIRST_USES-1:0][2:0]              credited_rank;     // credited uses of lower number
+    logic [3:0]                              credited_count;
     logic [STREAMS-1:0]                      use_activity;
 
     always_comb begin
@@ -397,10 +458,24 @@ module pfu_stream_scheduler
         end
     end
 
+    // Each credited use learns its place in the use queue a cycle ahead.
+    logic [FIRST_USES:0][3:0] match_rank;
+
+    always_comb begin
+        logic [3:0] count;
+        count = '0;
+        for (int e = 0; e < FIRST_USES; e++) begin
+            match_rank[e] = count;
+            count = count + 4'(event_match[e]);
+        end
+        match_rank[FIRST_USES] = count;
+    end
+
     always_ff @(posedge clk) begin
         if (reset || flush) begin
             decrement <= '0;
             credited <= '0;
+            credited_count <= '0;
             use_activity <= '0;
         end else begin
             use_activity <= '0;
@@ -411,12 +486,15 @@ module pfu_stream_scheduler
                 if (event_match[e])
                     use_activity[event_in[e].stream] <= 1'b1;
             end
+            credited_count <= match_rank[FIRST_USES];
         end
     end
 
     always_ff @(posedge clk) begin
-        for (int e = 0; e < FIRST_USES; e++)
+        for (int e = 0; e < FIRST_USES; e++) begin
             credited_stream[e] <= event_in[e].stream;
+            credited_rank[e] <= match_rank[e][2:0];
+        end
     end
 
     always_ff @(posedge clk) begin
@@ -464,14 +542,13 @@ module pfu_stream_scheduler
     logic [12:0] window_allocated;
     logic [2:0]  start_level;
     logic [3:0]  used_now;
+    logic        window_closed;
+    logic [13:0] closed_used;
+    logic [12:0] closed_allocated;
 
     assign window_end = &window_cycles;
 
-    always_comb begin
-        used_now = '0;
-        for (int e = 0; e < FIRST_USES; e++)
-            used_now = used_now + 4'(credited[e]);
-    end
+    assign used_now = credited_count;
 
     always_ff @(posedge clk) begin
         if (reset) begin
@@ -479,21 +556,34 @@ module pfu_stream_scheduler
             window_parity <= 1'b0;
             window_used <= '0;
             window_allocated <= '0;
+            window_closed <= 1'b0;
             start_level <= 3'd4;
         end else begin
             window_cycles <= window_cycles + 1'b1;
+            window_closed <= window_end;
+            // The start level follows a cycle after the window end, to keep the level out of
+            // the cycle that adds the last counts.
+            if (window_closed) begin
+                if (closed_allocated != '0)
+                    start_level <= level(16'(closed_used), 16'(closed_allocated));
+                else
+                    start_level <= 3'd4;
+            end
             if (window_end) begin
                 window_parity <= !window_parity;
                 window_used <= '0;
                 window_allocated <= '0;
-                if (window_allocated + 13'(allocations) != '0)
-                    start_level <= level(16'(window_used + 14'(used_now)), 16'(window_allocated + 13'(allocations)));
-                else
-                    start_level <= 3'd4;
             end else begin
                 window_used <= window_used + 14'(used_now);
                 window_allocated <= window_allocated + 13'(allocations);
             end
+        end
+    end
+
+    always_ff @(posedge clk) begin
+        if (window_end) begin
+            closed_used <= window_used + 14'(used_now);
+            closed_allocated <= window_allocated + 13'(allocations);
         end
     end
 
@@ -536,28 +626,26 @@ module pfu_stream_scheduler
     // the queue full are lost and counted; lines ahead never depend on this queue.
     logic [QUEUE-1:0][STREAM_BITS-1:0] queue;
     logic [2:0]                        queue_head;
+    logic [2:0]                        queue_tail;
     logic [3:0]                        queue_count;
     logic                              queue_pop;
     logic [3:0]                        queue_room;
     logic [3:0]                        queue_push;
-    logic [3:0]                        rank;
 
     always_comb begin
         queue_room = 4'(QUEUE) - queue_count + 4'(queue_pop);
-        queue_push = '0;
-        for (int e = 0; e < FIRST_USES; e++)
-            queue_push = queue_push + 4'(credited[e]);
-        if (queue_push > queue_room)
-            queue_push = queue_room;
+        queue_push = used_now > queue_room ? queue_room : used_now;
     end
 
     always_ff @(posedge clk) begin
         if (reset) begin
             queue_head <= '0;
+            queue_tail <= '0;
             queue_count <= '0;
             event_overflow_increment <= '0;
         end else begin
             queue_head <= queue_head + 3'(queue_pop);
+            queue_tail <= queue_tail + 3'(queue_push);
             queue_count <= queue_count - 4'(queue_pop) + queue_push;
             event_overflow_increment <= used_now - queue_push;
         end
@@ -567,11 +655,9 @@ module pfu_stream_scheduler
     logic [FIRST_USES-1:0][2:0]  queue_slot;
 
     always_comb begin
-        rank = '0;
         for (int e = 0; e < FIRST_USES; e++) begin
-            queue_accept[e] = credited[e] && rank < queue_room;
-            queue_slot[e] = queue_head + 3'(queue_count) + 3'(rank);
-            rank = rank + 4'(credited[e]);
+            queue_accept[e] = credited[e] && 4'(credited_rank[e]) < queue_room;
+            queue_slot[e] = queue_tail + credited_rank[e];
         end
     end
 
@@ -584,7 +670,8 @@ module pfu_stream_scheduler
     // USEFULNESS FILE
     // Entry: {parity of its window, U of that window, U of the window before}. One read-modify-write
     // a cycle, for a queued use or for the sweep that follows each window end.
-    localparam int ENTRY_USED = COUNT_BITS;
+    localparam int ENTRY_USED = USE_BITS;
+    localparam int USEFULNESS_BITS = 2 * ENTRY_USED + 1;
 
     logic                   sweep_pending;
     logic [STREAM_BITS-1:0] sweep_stream;
@@ -623,7 +710,7 @@ module pfu_stream_scheduler
     logic [STREAM_BITS-1:0] update_stream;
     logic                   written_valid;
     logic [STREAM_BITS-1:0] written_stream;
-    logic [63:0]            written_data;
+    logic [USEFULNESS_BITS-1:0] written_data;
     logic [STREAMS-1:0]     entry_valid;
     logic [63:0]            usefulness_read;
     logic [63:0]            usefulness_entry;
@@ -664,7 +751,7 @@ module pfu_stream_scheduler
         end
         if (update_valid) begin
             written_stream <= update_stream;
-            written_data <= usefulness_write;
+            written_data <= usefulness_write[USEFULNESS_BITS-1:0];
         end
     end
 
@@ -672,7 +759,7 @@ module pfu_stream_scheduler
     // entry is taken from the write register.
     always_comb begin
         if (written_valid && written_stream == update_stream)
-            usefulness_entry = written_data;
+            usefulness_entry = 64'(written_data);
         else if (entry_valid[update_stream])
             usefulness_entry = usefulness_read;
         else
@@ -726,17 +813,48 @@ module pfu_stream_scheduler
 
     assign open_level = credit_available && start_level == 3'd0 ? 3'd1 : start_level;
 
-    always_ff @(posedge clk) begin
-        if (reset) begin
-            distance <= '0;
-        end else begin
-            for (int s = 0; s < STREAMS; s++) begin
-                if (opened[s])
-                    distance[s] <= open_level;
-                else if (level_valid && level_stream == STREAM_BITS'(s) && eligible[s])
-                    distance[s] <= sweep_level;
-            end
+    logic [STREAMS-1:0][2:0] distance_next;
+
+    always_comb begin
+        for (int s = 0; s < STREAMS; s++) begin
+            if (opened[s])
+                distance_next[s] = open_level;
+            else if (level_valid && level_stream == STREAM_BITS'(s) && eligible[s])
+                distance_next[s] = sweep_level;
+            else
+                distance_next[s] = distance[s];
         end
+    end
+
+    always_ff @(posedge clk) begin
+        if (reset)
+            distance <= '0;
+        else
+            distance <= distance_next;
+    end
+
+    // DISTANCE CHECK FOR THE LANES
+    // The lanes register the check of each stream they may hold at the next edge, made from the
+    // next lines ahead and distance, so no per-stream lookup is left in their cycle. The lane adds
+    // its own allocation of that edge. The cap therefore takes effect a cycle after DISTANCE_MAX
+    // is written, and a flushed or replaced stream is dropped by its lane anyway.
+    // The distance of a stream opened in this cycle is left out for the same reason.
+    logic [STREAMS-1:0][2:0] below_next;
+
+    always_comb begin
+        for (int s = 0; s < STREAMS; s++) begin
+            logic [2:0] stored;
+            logic [2:0] cap;
+            stored = level_valid && level_stream == STREAM_BITS'(s) && eligible[s] ? sweep_level : distance[s];
+            cap = stored < distance_max ? stored : distance_max;
+            for (int k = 0; k < 3; k++)
+                below_next[s][k] = 4'(ahead_next[s]) + 4'(k) < 4'(cap);
+        end
+        for (int l = 0; l < LANES; l++) begin
+            lane_current_below[l] = below_next[lane_current_stream[l]];
+            lane_next_below[l] = below_next[lane_next_stream[l]];
+        end
+        load_below = below_next[load_stream];
     end
 
 endmodule
