@@ -20,9 +20,16 @@ source [file join [file dirname [info script]] stitch.tcl]
 # Ports are buffered after stitching, so that the scan ports get theirs too.
 buffer_ports -inputs -outputs
 
-# REPAIR AND LEGALIZATION
+# DESIGN REPAIR
 estimate_parasitics -placement
 repair_design
+detailed_placement
+
+# TIMING REPAIR
+# Setup only, at SS with the SDC's derates and uncertainty and ideal clocks.
+# Hold is repaired once the clock tree is built.
+estimate_parasitics -placement
+repair_timing -setup
 detailed_placement
 improve_placement
 check_placement -verbose
@@ -40,9 +47,17 @@ puts $summary [format "setup TNS  %8.1f ps" [total_negative_slack -max]]
 puts $summary [format "hold WNS   %8.1f ps" [worst_slack -min]]
 puts $summary [format "hold TNS   %8.1f ps" [total_negative_slack -min]]
 
+# Late paths grouped by unit for the RTL owners; the tool's own report is read
+# by a script that the make include names.
+if {![info exists ::env(PLACE_PATH_REPORT)] || ![file exists $::env(PLACE_PATH_REPORT)]} {
+    error "no late-path report script in PLACE_PATH_REPORT"
+}
+source $::env(PLACE_PATH_REPORT)
+
 # UTILIZATION BY REGION
-# Regions follow the macros: west and east of the band, the strips above and
-# below it, the channels inside each pair and the gap between the pairs.
+# Regions follow the data banks: west and east of them, the logic above,
+# between or below the bank rows, the channels inside each pair and the gap
+# between the pairs.
 set dbu [$block getDefUnits]
 set core [$block getCoreArea]
 set banks {}
@@ -53,16 +68,26 @@ foreach inst [$block getInsts] {
 }
 set band_x0 [tcl::mathfunc::min {*}[lmap box $banks {$box xMin}]]
 set band_x1 [tcl::mathfunc::max {*}[lmap box $banks {$box xMax}]]
-set band_y0 [tcl::mathfunc::min {*}[lmap box $banks {$box yMin}]]
-set band_y1 [tcl::mathfunc::max {*}[lmap box $banks {$box yMax}]]
+set bank_rows [lsort -integer -unique [lmap box $banks {$box yMin}]]
+set row_spans {}
+foreach y $bank_rows {
+    set top [tcl::mathfunc::max {*}[lmap box $banks {expr {[$box yMin] == $y ? [$box yMax] : $y}}]]
+    lappend row_spans $y $top
+}
+lassign $row_spans lower_y0 lower_y1 upper_y0 upper_y1
+set regions [dict create]
+dict set regions west [list [list [$core xMin] [$core yMin] $band_x0 [$core yMax]]]
+dict set regions east [list [list $band_x1 [$core yMin] [$core xMax] [$core yMax]]]
+foreach {name y0 y1} [list south [$core yMin] $lower_y0 middle $lower_y1 $upper_y0 north $upper_y1 [$core yMax]] {
+    if {$y1 - $y0 > $dbu} {
+        dict set regions $name [list [list $band_x0 $y0 $band_x1 $y1]]
+    }
+}
 set columns [lsort -integer -unique [concat {*}[lmap box $banks {list [$box xMin] [$box xMax]}]]]
-set regions [list \
-    west [list [$core xMin] [$core yMin] $band_x0 [$core yMax]] \
-    east [list $band_x1 [$core yMin] [$core xMax] [$core yMax]] \
-    north [list $band_x0 $band_y1 $band_x1 [$core yMax]] \
-    south [list $band_x0 [$core yMin] $band_x1 $band_y0]]
 foreach {name index} {channel_0 1 pair_gap 3 channel_1 5} {
-    lappend regions $name [list [lindex $columns $index] $band_y0 [lindex $columns [expr {$index + 1}]] $band_y1]
+    set x0 [lindex $columns $index]
+    set x1 [lindex $columns [expr {$index + 1}]]
+    dict set regions $name [list [list $x0 $lower_y0 $x1 $lower_y1] [list $x0 $upper_y0 $x1 $upper_y1]]
 }
 
 proc overlap {box x0 y0 x1 y1} {
@@ -79,15 +104,17 @@ foreach inst [$block getInsts] {
     }
 }
 puts $summary "region       rows um2   cells um2   use"
-foreach {name box} $regions {
-    lassign $box x0 y0 x1 y1
+dict for {name boxes} $regions {
     set free 0.0
-    foreach row $row_boxes {
-        set free [expr {$free + [overlap $row $x0 $y0 $x1 $y1]}]
-    }
     set used 0.0
-    foreach cell $cell_boxes {
-        set used [expr {$used + [overlap $cell $x0 $y0 $x1 $y1]}]
+    foreach box $boxes {
+        lassign $box x0 y0 x1 y1
+        foreach row $row_boxes {
+            set free [expr {$free + [overlap $row $x0 $y0 $x1 $y1]}]
+        }
+        foreach cell $cell_boxes {
+            set used [expr {$used + [overlap $cell $x0 $y0 $x1 $y1]}]
+        }
     }
     set scale [expr {double($dbu) * $dbu}]
     puts $summary [format "%-10s %10.1f %11.1f %6.1f%%" $name [expr {$free / $scale}] [expr {$used / $scale}] \
@@ -112,6 +139,6 @@ puts $summary [format "utilization %6.1f%%" [expr {100 * $all_area / (double([$c
 puts $summary [format "cells %d, SLVT %.1f%% (limit %.0f%%)" $cells [expr {100.0 * $slvt / $cells}] [expr {100 * $slvt_share_limit}]]
 
 # CONGESTION
-global_route -allow_congestion -congestion_report_file $out/congestion.rpt
+global_route -allow_congestion -verbose -congestion_report_file $out/congestion.rpt
 puts $summary "congestion: global route table in the log, markers in congestion.rpt"
 close $summary
