@@ -31,20 +31,39 @@ set bump_columns [expr {int(floor(($die_width - $bump_x0) / $bump_pitch)) + 1}]
 set bump_rows [expr {int(floor(($die_height - $bump_y0) / $bump_pitch)) + 1}]
 
 # STANDARD CELL GRID
-# M7 straps come in VDD and VSS pairs centred on every bump column and on
-# three lines between, so each bump lands on a strap of its own net.
-set m7_pair_pitch [expr {$bump_pitch / 4}]
-set m7_spacing 0.256
-set m7_half_pair [expr {($strap_width_m7 + $m7_spacing) / 2}]
-set m7_offset [expr {fmod($bump_x0 - $core_x0 - $m7_half_pair + 100 * $m7_pair_pitch, $m7_pair_pitch)}]
+# M6 and M7 straps are 0.544 um wide in VDD and VSS pairs, each strap centred
+# on a routing track, so a pair blocks 21 tracks. M6 pairs repeat every 85
+# tracks. M7 has seven pairs in each bump pitch, one centred on the bump
+# column and six between, snapped to the 625 tracks of the pitch, so that
+# each bump lands on a strap of its own net.
+set track_pitch 0.064
+set track_offset 0.016
+set strap_spacing 0.096
+set half_pair [expr {($strap_width + $strap_spacing) / 2}]
+
+proc on_track {value} {
+    return [expr {$::track_offset + round(($value - $::track_offset) / $::track_pitch) * $::track_pitch}]
+}
+
+set m6_offset [expr {[on_track [expr {$core_y0 + 0.8}]] - $strap_width / 2 - $core_y0}]
+set bump_pair_x0 [on_track $bump_x0]
+set m7_offsets {}
+for {set pair 0} {$pair < $m7_pairs_per_bump} {incr pair} {
+    set center [on_track [expr {$bump_x0 + $pair * $bump_pitch / $m7_pairs_per_bump}]]
+    set offset [expr {$center - $half_pair - $strap_width / 2 - $core_x0}]
+    lappend m7_offsets [expr {fmod($offset + 100 * $bump_pitch, $bump_pitch)}]
+}
 
 define_pdn_grid -name core -voltage_domains CORE -pins M7
 add_pdn_stripe -grid core -layer M1 -width 0.018 -pitch 0.54 -offset 0 -followpins
 add_pdn_stripe -grid core -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpins
 add_pdn_stripe -grid core -layer M5 -width 0.12 -spacing 0.072 -pitch $strap_pitch_m5 -offset 0.300
-add_pdn_stripe -grid core -layer M6 -width $strap_width_m6 -spacing 0.096 -pitch $strap_pitch_m6 -offset 0.513
-add_pdn_stripe -grid core -layer M7 -width $strap_width_m7 -spacing $m7_spacing -pitch $m7_pair_pitch \
-    -offset $m7_offset -starts_with POWER
+add_pdn_stripe -grid core -layer M6 -width $strap_width -spacing $strap_spacing -pitch $strap_pitch_m6 \
+    -offset $m6_offset -starts_with POWER
+foreach offset $m7_offsets {
+    add_pdn_stripe -grid core -layer M7 -width $strap_width -spacing $strap_spacing -pitch $bump_pitch \
+        -offset $offset -starts_with POWER
+}
 add_pdn_connect -grid core -layers {M1 M2}
 add_pdn_connect -grid core -layers {M2 M5}
 add_pdn_connect -grid core -layers {M5 M6}
@@ -71,7 +90,8 @@ for {set column 0} {$column < $bump_columns} {incr column} {
         set x [expr {$bump_x0 + $column * $bump_pitch}]
         set y [expr {$bump_y0 + $row * $bump_pitch}]
         set net [expr {($column + $row) % 2 == 0 ? "VDD" : "VSS"}]
-        set strap_x [expr {$net eq "VDD" ? $x - $m7_half_pair : $x + $m7_half_pair}]
+        set pair_x [expr {$bump_pair_x0 + $column * $bump_pitch}]
+        set strap_x [expr {$net eq "VDD" ? $pair_x - $half_pair : $pair_x + $half_pair}]
         if {$strap_x < $core_x0 || $strap_x > $die_width - $core_x0} {
             continue
         }
@@ -91,13 +111,12 @@ foreach net {VDD VSS} {
 }
 
 # Track share of M6 and M7, both nets together: a track counts as taken when
-# a minimum-width wire on it would come closer to a strap than the layer's
-# minimum spacing.
+# a minimum-width wire on it would come closer to a strap than the spacing
+# that the strap's width asks for.
 set share_report [open [stage_dir pdn]/strap_share.rpt w]
 foreach {layer_name limit} {M6 0.25 M7 0.25} {
     set layer [[ord::get_db_tech] findLayer $layer_name]
     set pitch [$layer getPitch]
-    set clearance [expr {[$layer getWidth] / 2 + [$layer getSpacing]}]
     set vertical [expr {[$layer getDirection] eq "VERTICAL"}]
     set low [expr {$vertical ? [$core xMin] : [$core yMin]}]
     set high [expr {$vertical ? [$core xMax] : [$core yMax]}]
@@ -110,6 +129,7 @@ foreach {layer_name limit} {M6 0.25 M7 0.25} {
                 }
                 set from [expr {$vertical ? [$wire xMin] : [$wire yMin]}]
                 set to [expr {$vertical ? [$wire xMax] : [$wire yMax]}]
+                set clearance [expr {[$layer getWidth] / 2 + [$layer getSpacing [expr {$to - $from}]]}]
                 set first [expr {int(ceil(($from - $clearance - $low) / double($pitch)))}]
                 set last [expr {int(floor(($to + $clearance - $low) / double($pitch)))}]
                 for {set track $first} {$track <= $last} {incr track} {

@@ -52,9 +52,9 @@ set pin_layer_ew M4
 
 # POWER GRID
 set strap_pitch_m5 5.4
-set strap_pitch_m6 10.8
-set strap_width_m6 0.288
-set strap_width_m7 0.544
+set strap_pitch_m6 5.44                      ;# 85 M6 tracks
+set strap_width 0.544                        ;# M6 and M7, the widest in the technology LEF
+set m7_pairs_per_bump 7
 set bump_pitch 40.0
 set bump_phase {}                            ;# first bump from the die origin, {x y} in um once frozen with the outline
 
