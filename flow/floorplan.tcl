@@ -58,37 +58,70 @@ proc snap {value pitch {origin 0.0}} {
 
 set bank_width 33.250
 set bank_height 46.800
+set tag_width 6.080
+set tag_height 16.800
 set pair_width [expr {2 * $bank_width + $bank_channel}]
+set band_width [expr {2 * $pair_width + $pair_gap + ($macro_rows eq "edges" ? 2 * $tag_width : 0)}]
 set band_height [expr {2 * $bank_height + $bank_row_gap}]
-set band_x0 [snap [expr {$core_x1 - $east_region_width - 2 * $pair_width - $pair_gap}] $site_width $core_x0]
-set band_y0 [snap [expr {$core_y0 + ($core_height - $band_height) / 2}] $row_height $core_y0]
-set index_y [expr {$band_y0 + $bank_height + $bank_row_gap}]
+set band_x0 [snap [expr {$core_x1 - $east_region_width - $band_width}] $site_width $core_x0]
+set strip_height [expr {($core_height - $band_height) / 2}]
+
+# Band: index row above the descriptor row in the middle of the core, read
+# pins facing the strips. Edges: index row against the north edge and
+# descriptor row against the south edge, read pins facing the logic between.
+if {$macro_rows eq "band"} {
+    set descriptor_y [snap [expr {$core_y0 + $strip_height}] $row_height $core_y0]
+    set index_y [expr {$descriptor_y + $bank_height + $bank_row_gap}]
+    set orientations {R180 MX MY R0}
+} elseif {$macro_rows eq "edges"} {
+    set descriptor_y $core_y0
+    set index_y [expr {$core_y0 + floor(($core_height - $bank_height) / $row_height) * $row_height}]
+    set orientations {MY R0 R180 MX}
+} else {
+    error "macro_rows is $macro_rows, not band or edges"
+}
+lassign $orientations index_left index_right descriptor_left descriptor_right
 
 foreach pair {0 1} {
-    set left_x [snap [expr {$band_x0 + $pair * ($pair_width + $pair_gap)}] $site_width $core_x0]
+    set left_x [snap [expr {$band_x0 + ($macro_rows eq "edges" ? $tag_width : 0) + $pair * ($pair_width + $pair_gap)}] \
+        $site_width $core_x0]
     set right_x [snap [expr {$left_x + $bank_width + $bank_channel}] $site_width $core_x0]
     set left [expr {2 * $pair}]
     set right [expr {2 * $pair + 1}]
     foreach {bank x y orient} [list \
-            i$left $left_x $index_y R180 \
-            i$right $right_x $index_y MX \
-            d$left $left_x $band_y0 MY \
-            d$right $right_x $band_y0 R0] {
+            i$left $left_x $index_y $index_left \
+            i$right $right_x $index_y $index_right \
+            d$left $left_x $descriptor_y $descriptor_left \
+            d$right $right_x $descriptor_y $descriptor_right] {
         set inst [find_macro fakeram7_64x256 "*u_bank_$bank?u_data?u_macro"]
         place_macro -macro_name [$inst getName] -location [list $x $y] -orientation $orient
     }
 
-    # Tag stores sit against the core edge above and below their banks, each
-    # turned like its bank so that its pins face the same channel.
-    set tag_width 6.080
-    set tag_height 16.800
-    set left_tag_x [expr {$left_x + $bank_width - $tag_width}]
-    set north_y [expr {$core_y1 - $tag_height}]
-    foreach {bank x y orient} [list \
-            i$left $left_tag_x $north_y MY \
-            i$right $right_x $north_y R0 \
+    # TAG STORES
+    # In the band the tag stores stand against the core edge beside the
+    # channel mouth, turned like their banks so that their pins face the
+    # channel. With the rows at the edges they stand against the back of
+    # their banks at the end that faces the logic, pins facing away from the
+    # bank, the two in the pair gap facing each other across the 4 um left
+    # between them.
+    if {$macro_rows eq "band"} {
+        set left_tag_x [expr {$left_x + $bank_width - $tag_width}]
+        set right_tag_x $right_x
+        set tag_places [list \
+            i$left $left_tag_x [expr {$core_y1 - $tag_height}] MY \
+            i$right $right_tag_x [expr {$core_y1 - $tag_height}] R0 \
             d$left $left_tag_x $core_y0 MY \
-            d$right $right_x $core_y0 R0] {
+            d$right $right_tag_x $core_y0 R0]
+    } else {
+        set left_tag_x [expr {$left_x - ceil($tag_width / $site_width) * $site_width}]
+        set right_tag_x [expr {$right_x + ceil($bank_width / $site_width) * $site_width}]
+        set tag_places [list \
+            i$left $left_tag_x $index_y R0 \
+            i$right $right_tag_x $index_y MY \
+            d$left $left_tag_x [expr {$descriptor_y + $bank_height - $tag_height}] R0 \
+            d$right $right_tag_x [expr {$descriptor_y + $bank_height - $tag_height}] MY]
+    }
+    foreach {bank x y orient} $tag_places {
         set inst [find_macro fakeregfile_32x46 "*u_bank_$bank?u_tag?u_macro"]
         place_macro -macro_name [$inst getName] -location [list $x $y] -orientation $orient
     }
@@ -99,7 +132,14 @@ foreach pair {0 1} {
     # of the endcaps at both ends of the channel rows.
     set channel_x0 [expr {$left_x + $bank_width + $macro_halo + 0.5}]
     set channel_x1 [expr {$right_x - $macro_halo - 0.5}]
-    create_blockage -region [list $channel_x0 $band_y0 $channel_x1 [expr {$band_y0 + $band_height}]] -max_density $channel_density
+    if {$macro_rows eq "band"} {
+        set channel_spans [list $descriptor_y [expr {$descriptor_y + $band_height}]]
+    } else {
+        set channel_spans [list $descriptor_y [expr {$descriptor_y + $bank_height}] $index_y [expr {$index_y + $bank_height}]]
+    }
+    foreach {y0 y1} $channel_spans {
+        create_blockage -region [list $channel_x0 $y0 $channel_x1 $y1] -max_density $channel_density
+    }
 }
 
 # STREAM STATE
@@ -171,7 +211,16 @@ proc ports {pattern} {
     return $names
 }
 
-set band_y1 [expr {$band_y0 + $band_height}]
+# The node-return bus crosses over the band on M6. With the rows at the
+# edges it is spread over the full height, so that it crosses the rows on M6
+# and does not take the tracks of the logic between them.
+if {$macro_rows eq "band"} {
+    set bus_y0 $descriptor_y
+    set bus_y1 [expr {$descriptor_y + $band_height}]
+} else {
+    set bus_y0 [expr {$core_y0 + 2}]
+    set bus_y1 [expr {$core_y1 - 2}]
+}
 set north_step [expr {($core_x1 - $band_x0) / 4.0}]
 set_io_pin_constraint -region top:[expr {$core_x0 + 2}]-[expr {$band_x0 - 2}] -pin_names [ports leaf_*]
 for {set port 0} {$port < 4} {incr port} {
@@ -186,9 +235,10 @@ set_io_pin_constraint -region bottom:[expr {$south_middle - 15}]-[expr {$south_m
     -pin_names [ports {clk rst_n scan_*}]
 set_io_pin_constraint -region bottom:[expr {$south_middle + 20}]-[expr {$core_x1 - 2}] -pin_names [ports l1_fill*]
 
-set_io_pin_constraint -region left:$band_y0-$band_y1 -pin_names [ports node_return_in*] -group -order
-set_io_pin_constraint -region right:$band_y0-$band_y1 -pin_names [ports node_return_out*] -group -order
-set_io_pin_constraint -region right:[expr {$band_y1 + 2}]-[expr {$core_y1 - 2}] -pin_names [ports {apb_* pclk presetn}]
+set_io_pin_constraint -region left:$bus_y0-$bus_y1 -pin_names [ports node_return_in*] -group -order
+set_io_pin_constraint -region right:$bus_y0-$bus_y1 -pin_names [ports node_return_out*] -group -order
+set_io_pin_constraint -region right:[expr {$core_y1 - $strip_height + 2}]-[expr {$core_y1 - 2}] \
+    -pin_names [ports {apb_* pclk presetn}]
 
 place_pins -hor_layers $pin_layer_ew -ver_layers $pin_layer_ns -min_distance 2 -min_distance_in_tracks
 

@@ -34,6 +34,7 @@ set dont_use {*x1p*_ASAP7* *xp*_ASAP7* SDF* DFFHQx4_* DFFLQx4_* ICG*}
 set slvt_share_limit 0.35
 
 # FLOORPLAN
+set macro_rows band                          ;# band: both rows in the middle; edges: index row north, descriptor row south
 set core_aspect 2.0                          ;# width over height
 set core_utilization 0.60
 set core_size {}                             ;# {width height} in um once frozen at RTL freeze, else from synthesis
