@@ -3,11 +3,11 @@
 # with its logic, buffer and wire delay. Registers are grouped here by the
 # unit that captures them, so that each RTL owner sees the paths to mend.
 set path_margin [expr {0.05 * 870.0}]
-report_failing_paths -format tsv -slack_max $path_margin -file $out/late_paths.tsv
+report_failing_paths -format tsv -bits -slack_max $path_margin -file $out/late_paths.tsv
 
 set channel [open $out/late_paths.tsv]
 set header [split [gets $channel] \t]
-foreach column {register start_register slack total_slack logic buffer wire best_wire gates buffers distance ends} {
+foreach column {register start_register slack logic buffer wire best_wire gates buffers distance} {
     if {[lsearch -exact $header $column] < 0} {
         error "late_paths.tsv has no column $column"
     }
@@ -37,13 +37,12 @@ set order [lsort -real -index 0 [lmap unit [dict keys $units] {list [unit_slack 
 foreach item $order {
     lassign $item slack unit
     set rows [dict get $units $unit]
-    set ends 0
+    set registers [lsort -unique [lmap row $rows {dict get $row register}]]
     set negative 0.0
     foreach row $rows {
-        incr ends [dict get $row ends]
-        set negative [expr {$negative + min(0.0, [dict get $row total_slack])}]
+        set negative [expr {$negative + min(0.0, [dict get $row slack])}]
     }
-    puts $report [format "%-34s %5d %6d %9.1f %10.1f" $unit [llength $rows] $ends $slack $negative]
+    puts $report [format "%-34s %5d %6d %9.1f %10.1f" $unit [llength $registers] [llength $rows] $slack $negative]
 }
 
 puts $report ""
