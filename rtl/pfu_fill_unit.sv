@@ -50,6 +50,13 @@ module pfu_fill_unit
         SKID_SECOND = 2'd3                                              // half 1 and the tag to write
     } skid_state_t;
 
+    // The tag word's unused bits are constant, so they are not stored.
+    typedef struct packed {
+        logic [STREAM_GENERATION_BITS-1:0] generation;
+        logic [STREAM_BITS-1:0]            stream;
+        logic [LINE_TAG_BITS-1:0]          line_tag;
+    } stored_tag_t;
+
     // SKID ENTRIES
     skid_state_t         state [2];
     skid_state_t         state_next [2];
@@ -60,7 +67,7 @@ module pfu_fill_unit
     logic                kind [2];
     logic [1:0]          bank [2];
     logic [SET_BITS-1:0] set [2];
-    tag_word_t           tag_word [2];
+    stored_tag_t         tag_word [2];
     logic                oldest;                                        // the entry that arrived first
 
     assign load[0] = l1_fill_valid & l1_fill_ready & state[0] == SKID_EMPTY;
@@ -88,23 +95,26 @@ module pfu_fill_unit
     end
 
     // ENTRY CHECK
-    // Only the entry that arrived last cycle is in the check, so one table lookup serves both.
-    logic                 check_select;
+    // Only the fill accepted in the last cycle is in the check, so a copy of the port's tag taken
+    // at every edge selects the table lookup without a skid mux ahead of it.
+    logic [7:0]           check_tag;
     logic [1:0]           checking;
     logic                 duplicate;
     logic                 taken;
     logic [LINE_BITS-1:0] checked_line;
 
+    always_ff @(posedge clk)
+        check_tag <= l1_fill_tag;
+
     assign checking[0] = state[0] == SKID_CHECK;
     assign checking[1] = state[1] == SKID_CHECK;
-    assign check_select = checking[1];
-    assign fill_lookup_entry = tag[check_select][ENTRY_BITS-1:0];
+    assign fill_lookup_entry = check_tag[ENTRY_BITS-1:0];
 
     // A second fill of an entry that the other skid entry is already writing is dropped.
-    assign duplicate = state[!check_select] inside {SKID_FIRST, SKID_SECOND}
-                     & tag[!check_select][ENTRY_BITS-1:0] == fill_lookup_entry;
+    assign duplicate = (state[0] inside {SKID_FIRST, SKID_SECOND} && tag[0][ENTRY_BITS-1:0] == check_tag[ENTRY_BITS-1:0])
+                     | (state[1] inside {SKID_FIRST, SKID_SECOND} && tag[1][ENTRY_BITS-1:0] == check_tag[ENTRY_BITS-1:0]);
     assign taken = fill_lookup_state == ENTRY_REQUESTED
-                 & fill_lookup_generation == tag[check_select][7:ENTRY_BITS]
+                 & fill_lookup_generation == check_tag[7:ENTRY_BITS]
                  & !duplicate;
     assign checked_line = fill_lookup_line;
 
@@ -114,8 +124,7 @@ module pfu_fill_unit
                 kind[e] <= fill_lookup_kind;
                 bank[e] <= line_bank(checked_line);
                 set[e] <= line_set(checked_line);
-                tag_word[e] <= '{unused: '0,
-                                 generation: fill_lookup_stream_generation,
+                tag_word[e] <= '{generation: fill_lookup_stream_generation,
                                  stream: fill_lookup_stream,
                                  line_tag: line_tag(checked_line)};
             end
@@ -190,9 +199,9 @@ module pfu_fill_unit
             state[0] <= state_next[0];
             state[1] <= state_next[1];
             if (load[0])
-                oldest <= state_next[1] != SKID_EMPTY;
+                oldest <= state[1] != SKID_EMPTY;
             else if (load[1])
-                oldest <= state_next[0] == SKID_EMPTY;
+                oldest <= 1'b0;
             l1_fill_ready <= state_next[0] == SKID_EMPTY || state_next[1] == SKID_EMPTY;
         end
     end
@@ -209,6 +218,11 @@ module pfu_fill_unit
             logic              source;
             logic              write_clock;
             logic              write_valid;
+            logic              write_first;
+            logic              write_second;
+            logic [SET_BITS-1:0] write_set;
+            logic [HALF_LINE_BITS-1:0] write_data;
+            stored_tag_t       write_tag;
             bank_write_t       write;
 
             assign select[0] = grant[0] & kind[0] == 1'(k) & bank[0] == 2'(b);
@@ -230,16 +244,25 @@ module pfu_fill_unit
                     write_valid <= |select;
             end
 
-            assign write.valid = write_valid;
-
             always_ff @(posedge write_clock) begin
-                write.first <= state[source] == SKID_FIRST;
-                write.second <= state[source] == SKID_SECOND;
-                write.set <= set[source];
-                write.half <= state[source] == SKID_SECOND;
-                write.data <= next_half[source];
-                write.tag <= tag_word[source];
+                write_first <= state[source] == SKID_FIRST;
+                write_second <= state[source] == SKID_SECOND;
+                write_set <= set[source];
+                write_data <= next_half[source];
+                write_tag <= tag_word[source];
             end
+
+            // The second write always carries half 1.
+            assign write = '{valid: write_valid,
+                             first: write_first,
+                             second: write_second,
+                             set: write_set,
+                             half: write_second,
+                             data: write_data,
+                             tag: '{unused: '0,
+                                    generation: write_tag.generation,
+                                    stream: write_tag.stream,
+                                    line_tag: write_tag.line_tag}};
 
             if (k == 0) begin : gen_index
                 assign index_write[b] = write;
