@@ -7,9 +7,11 @@ def = "build/fetlar_pfu/route/fetlar_pfu.def"
 gds = "build/fetlar_pfu/final/fetlar_pfu.gds"
 
 # MODES
+# The flow exports SCAN_EN_FREE=1 to repair shift paths, and sign-off must still hold scan_en low in func.
 [[mode]]
 name = "func"
 sdc = ["constraints/fetlar_pfu_func.sdc"]
+vars = { SCAN_EN_FREE = "0" }
 
 [[mode]]
 name = "scan_shift"
