@@ -7,15 +7,16 @@ CHECK_NETLIST ?= $(CHECK_STAGES)/synth/fetlar_pfu.v
 CHECK_FLOORPLAN_DEF ?= $(CHECK_STAGES)/floorplan/fetlar_pfu.def
 CHECK_PLACED_DEF ?= $(CHECK_STAGES)/place/fetlar_pfu.def
 CHECK_GRID_DEF ?= $(CHECK_PLACED_DEF)
+CHECK_GRID_SOURCES ?= $(CHECK_STAGES)/pdn/power_sources.toml
 CHECK_TECH_LEF ?= build/platform/tech.lef
 CHECK_KIT_LEF = $(FLOW_HOME)/platforms/asap7/lef
 CHECK_LEFS = --lef $(CHECK_TECH_LEF) \
     $(foreach flavor,L SL R,--lef $(CHECK_KIT_LEF)/asap7sc7p5t_28_$(flavor)_1x_220121a.lef) \
     $(foreach macro,fakeram7_64x256 fakeregfile_32x46 fakeregfile_64x64,--lef $(CHECK_KIT_LEF)/$(macro).lef)
 
-.PHONY: checks check-selftest check-slvt check-grid check-utilization check-floorplan
+.PHONY: checks check-selftest check-slvt check-grid check-power-sources check-utilization check-floorplan
 
-checks: check-slvt check-grid check-utilization check-floorplan
+checks: check-slvt check-grid check-power-sources check-utilization check-floorplan
 
 # Every check must fail on its bad inputs under tests/cases/checks.
 check-selftest:
@@ -27,6 +28,9 @@ check-slvt:
 
 check-grid:
 	$(CHECK_PYTHON) scripts/checks/grid_share.py $(CHECK_GRID_DEF) --lef $(CHECK_TECH_LEF)
+
+check-power-sources:
+	$(CHECK_PYTHON) scripts/checks/power_sources.py signoff/fetlar_pfu.toml $(CHECK_GRID_SOURCES)
 
 check-utilization:
 	$(CHECK_PYTHON) scripts/checks/utilization.py $(CHECK_FLOORPLAN_DEF) $(CHECK_LEFS)

@@ -158,18 +158,18 @@ stage = "layout"
 reason = "scan chains are stitched after the first global placement, and the RTL ties scan_out low"
 
 # POWER
-# Feed points are the M7 bumps of the current outline, on a 40 um grid with VDD and VSS alternating. They move
-# with the outline until it is frozen.
+# Feed points are the M7 bumps of the current outline and grid, on a 40 um grid with VDD and VSS alternating.
+# They move with the outline and the straps, so check-power-sources compares them with the grid stage's list.
 [power]
 sources.VDD = [
-    ["M7", 14.607, 18.570], ["M7", 14.607, 98.570], ["M7", 54.607, 58.570], ["M7", 54.607, 138.570],
-    ["M7", 94.607, 18.570], ["M7", 94.607, 98.570], ["M7", 134.607, 58.570], ["M7", 134.607, 138.570],
-    ["M7", 174.607, 18.570], ["M7", 174.607, 98.570], ["M7", 214.607, 58.570], ["M7", 214.607, 138.570],
-    ["M7", 254.607, 18.570], ["M7", 254.607, 98.570], ["M7", 294.607, 58.570], ["M7", 294.607, 138.570],
+    ["M7", 14.672, 18.570], ["M7", 14.672, 98.570], ["M7", 54.672, 58.570], ["M7", 54.672, 138.570],
+    ["M7", 94.672, 18.570], ["M7", 94.672, 98.570], ["M7", 134.672, 58.570], ["M7", 134.672, 138.570],
+    ["M7", 174.672, 18.570], ["M7", 174.672, 98.570], ["M7", 214.672, 58.570], ["M7", 214.672, 138.570],
+    ["M7", 254.672, 18.570], ["M7", 254.672, 98.570], ["M7", 294.672, 58.570], ["M7", 294.672, 138.570],
 ]
 sources.VSS = [
-    ["M7", 15.407, 58.570], ["M7", 15.407, 138.570], ["M7", 55.407, 18.570], ["M7", 55.407, 98.570],
-    ["M7", 95.407, 58.570], ["M7", 95.407, 138.570], ["M7", 135.407, 18.570], ["M7", 135.407, 98.570],
-    ["M7", 175.407, 58.570], ["M7", 175.407, 138.570], ["M7", 215.407, 18.570], ["M7", 215.407, 98.570],
-    ["M7", 255.407, 58.570], ["M7", 255.407, 138.570], ["M7", 295.407, 18.570], ["M7", 295.407, 98.570],
+    ["M7", 15.312, 58.570], ["M7", 15.312, 138.570], ["M7", 55.312, 18.570], ["M7", 55.312, 98.570],
+    ["M7", 95.312, 58.570], ["M7", 95.312, 138.570], ["M7", 135.312, 18.570], ["M7", 135.312, 98.570],
+    ["M7", 175.312, 58.570], ["M7", 175.312, 138.570], ["M7", 215.312, 18.570], ["M7", 215.312, 98.570],
+    ["M7", 255.312, 58.570], ["M7", 255.312, 138.570], ["M7", 295.312, 18.570], ["M7", 295.312, 98.570],
 ]

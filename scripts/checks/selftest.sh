@@ -48,6 +48,14 @@ expect utilization_low 1 "FAIL utilization: 35.6%" python3 scripts/checks/utiliz
 expect utilization_good 0 "PASS utilization: 60.1%" python3 scripts/checks/utilization.py $cases/floorplan_good.def "${lefs[@]}"
 expect utilization_no_cell_lef 2 "no LEF for" python3 scripts/checks/utilization.py $cases/floorplan_good.def --lef "$tech_lef"
 
+# POWER SOURCES
+expect power_sources_moved 1 "FAIL power_sources VSS" \
+    python3 scripts/checks/power_sources.py $cases/power_config.toml $cases/power_grid_moved.toml
+expect power_sources_good 0 "PASS power_sources VDD" \
+    python3 scripts/checks/power_sources.py $cases/power_config.toml $cases/power_grid.toml
+expect power_sources_missing 2 "cannot read" \
+    python3 scripts/checks/power_sources.py $cases/power_config.toml $cases/missing.toml
+
 # FLOORPLAN AND SCAN
 expect floorplan_good 0 "PASS floorplan_scan: 0 items failed" placed floorplan_good.def
 expect floorplan_pin_edge 1 "FAIL floorplan_scan pins/scan_*" placed floorplan_pin_edge.def
