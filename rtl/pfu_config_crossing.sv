@@ -108,35 +108,36 @@ module pfu_config_crossing
             stream_status[4*j +: 4] = {stream_open[8*status_group + j], stream_distance[8*status_group + j]};
     end
 
+    // The word address comes from the APB side over the crossing, so the choice is a shallow tree
+    // on its bits rather than one wide case.
+    logic [31:0] config_word;
+    logic [31:0] counter_word;
+
     always_comb begin
-        read_data = '0;
-        case (request_word)
-            7'h00: read_data = IDENTITY;
-            7'h01: read_data = {25'h0, distance_max, 3'h0, enable};
-            7'h02: read_data = {18'h0, occupied_entries, 7'h0, busy};
-            7'h04: read_data = index_pool_base[31:0];
-            7'h05: read_data = {16'h0, index_pool_base[47:32]};
-            7'h06: read_data = descriptor_pool_base[31:0];
-            7'h07: read_data = {16'h0, descriptor_pool_base[47:32]};
-            7'h10: read_data = counter[0];
-            7'h11: read_data = counter[1];
-            7'h12: read_data = counter[2];
-            7'h13: read_data = counter[3];
-            7'h14: read_data = counter[4];
-            7'h15: read_data = counter[5];
-            7'h16: read_data = counter[6];
-            7'h17: read_data = counter[7];
-            7'h18: read_data = counter[8];
-            7'h40,
-            7'h41,
-            7'h42,
-            7'h43,
-            7'h44,
-            7'h45,
-            7'h46,
-            7'h47: read_data = stream_status;
-            default: read_data = '0;
+        case (request_word[2:0])
+            3'd0: config_word = IDENTITY;
+            3'd1: config_word = {25'h0, distance_max, 3'h0, enable};
+            3'd2: config_word = {18'h0, occupied_entries, 7'h0, busy};
+            3'd4: config_word = index_pool_base[31:0];
+            3'd5: config_word = {16'h0, index_pool_base[47:32]};
+            3'd6: config_word = descriptor_pool_base[31:0];
+            3'd7: config_word = {16'h0, descriptor_pool_base[47:32]};
+            default: config_word = '0;
         endcase
+        if (!request_word[3])
+            counter_word = counter[request_word[2:0]];
+        else if (request_word[2:0] == 3'd0)
+            counter_word = counter[8];
+        else
+            counter_word = '0;
+        if (request_word[6:3] == 4'b0000)
+            read_data = config_word;
+        else if (request_word[6:4] == 3'b001)
+            read_data = counter_word;
+        else if (request_word[6:3] == 4'b1000)
+            read_data = stream_status;
+        else
+            read_data = '0;
     end
 
     // ACCESS SEQUENCE
