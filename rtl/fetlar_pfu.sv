@@ -111,6 +111,7 @@ module fetlar_pfu
     logic [STREAMS-1:0][2:0]                       stream_distance;
     logic                                          open_valid;
     logic [STREAM_BITS-1:0]                        open_stream;
+    logic [STREAMS-1:0]                            open_slots;
     logic [5:0]                                    open_descriptor_lines;
     logic [1:0]                                    open_format;
     logic                                          leaf_increment;
@@ -134,6 +135,7 @@ module fetlar_pfu
         .stream_held          (stream_held),
         .open_valid           (open_valid),
         .open_stream          (open_stream),
+        .open_slots           (open_slots),
         .open_descriptor_lines(open_descriptor_lines),
         .open_format          (open_format),
         .leaf_increment       (leaf_increment),
@@ -197,6 +199,7 @@ module fetlar_pfu
         .stream_generation           (stream_generation),
         .open_valid                  (open_valid),
         .open_stream                 (open_stream),
+        .open_slots                  (open_slots),
         .open_descriptor_lines       (open_descriptor_lines),
         .open_format                 (open_format),
         .stream_close                (stream_close),
@@ -280,8 +283,6 @@ module fetlar_pfu
     logic [LINE_BITS-1:0]              fill_lookup_line;
     logic [STREAM_BITS-1:0]            fill_lookup_stream;
     logic [STREAM_GENERATION_BITS-1:0] fill_lookup_stream_generation;
-    logic [1:0]                        fill_first_write_valid;
-    logic [1:0][ENTRY_BITS-1:0]        fill_first_write_entry;
     logic [1:0]                        first_write_valid;
     logic [1:0]                        first_write_kind;
     logic [1:0][1:0]                   first_write_bank;
@@ -355,8 +356,10 @@ module fetlar_pfu
         .fill_lookup_line             (fill_lookup_line),
         .fill_lookup_stream           (fill_lookup_stream),
         .fill_lookup_stream_generation(fill_lookup_stream_generation),
-        .fill_first_write_valid       (fill_first_write_valid),
-        .fill_first_write_entry       (fill_first_write_entry),
+        .fill_first_write_valid       (first_write_valid),
+        .fill_first_write_kind        (first_write_kind),
+        .fill_first_write_bank        (first_write_bank),
+        .fill_first_write_set         (first_write_set),
         .fill_done_valid              (fill_done_valid),
         .fill_done_entry              (fill_done_entry),
         .index_write_free             (index_write_free),
@@ -370,35 +373,6 @@ module fetlar_pfu
         .count_fill                   (fill_increment),
         .count_drop                   (fill_drop_increment)
     );
-
-    // FIRST WRITES TO THE TABLE
-    // The table frees FILLED entries by kind, bank and set, which the fill unit shows only on its
-    // bank write registers. At most two of them carry a first write in a cycle, one per skid entry.
-    always_comb begin
-        first_write_valid = '0;
-        first_write_kind = '0;
-        first_write_bank = '0;
-        first_write_set = '0;
-        for (int k = 0; k < 2; k++) begin
-            for (int b = 0; b < BANKS; b++) begin
-                bank_write_t write;
-                write = k == 0 ? index_write[b] : descriptor_write[b];
-                if (write.valid && write.first) begin
-                    if (first_write_valid[0]) begin
-                        first_write_valid[1] = 1'b1;
-                        first_write_kind[1] = 1'(k);
-                        first_write_bank[1] = 2'(b);
-                        first_write_set[1] = write.set;
-                    end else begin
-                        first_write_valid[0] = 1'b1;
-                        first_write_kind[0] = 1'(k);
-                        first_write_bank[0] = 2'(b);
-                        first_write_set[0] = write.set;
-                    end
-                end
-            end
-        end
-    end
 
     // LOOKUP SIDE WIRING
     // Each lookup port drives both kinds of bank, and each bank answers every port.

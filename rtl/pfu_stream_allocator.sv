@@ -29,6 +29,7 @@ module pfu_stream_allocator
     // OPENED STREAM
     output logic                                          open_valid,
     output logic [STREAM_BITS-1:0]                        open_stream,
+    output logic [STREAMS-1:0]                            open_slots,           // open_stream as one bit per slot
     output logic [5:0]                                    open_descriptor_lines,
     output logic [1:0]                                    open_format,
 
@@ -201,11 +202,13 @@ module pfu_stream_allocator
         if (reset) begin
             state_write_enable <= 1'b0;
             open_valid <= 1'b0;
+            open_slots <= '0;
             leaf_increment <= 1'b0;
             bad_leaf_increment <= 1'b0;
         end else begin
             state_write_enable <= good_leaf;
             open_valid <= good_leaf;
+            open_slots <= slot_mask;
             leaf_increment <= good_leaf;
             bad_leaf_increment <= leaf_loaded & bad_leaf;
         end

@@ -16,6 +16,7 @@ module pfu_stream_scheduler
     input  logic [STREAMS-1:0][STREAM_GENERATION_BITS-1:0]  stream_generation,
     input  logic                                            open_valid,
     input  logic [STREAM_BITS-1:0]                          open_stream,
+    input  logic [STREAMS-1:0]                              open_slots,           // open_stream as one bit per slot
     input  logic [5:0]                                      open_descriptor_lines,
     input  logic [1:0]                                      open_format,
     output logic [STREAMS-1:0]                              stream_close,
@@ -136,10 +137,7 @@ module pfu_stream_scheduler
 
     assign stream_held = held;
 
-    always_comb begin
-        opened = '0;
-        opened[open_stream] = open_valid;
-    end
+    assign opened = open_slots;
 
     // DISTANCE CHECK FOR READY
     logic [STREAMS-1:0] allowed;
@@ -476,16 +474,11 @@ module pfu_stream_scheduler
             decrement <= '0;
             credited <= '0;
             credited_count <= '0;
-            use_activity <= '0;
         end else begin
-            use_activity <= '0;
             for (int s = 0; s < STREAMS; s++)
                 decrement[s] <= event_count[s] > 4'd7 ? 3'd7 : event_count[s][2:0];
-            for (int e = 0; e < FIRST_USES; e++) begin
+            for (int e = 0; e < FIRST_USES; e++)
                 credited[e] <= event_match[e];
-                if (event_match[e])
-                    use_activity[event_in[e].stream] <= 1'b1;
-            end
             credited_count <= match_rank[FIRST_USES];
         end
     end
@@ -495,6 +488,13 @@ module pfu_stream_scheduler
             credited_stream[e] <= event_in[e].stream;
             credited_rank[e] <= match_rank[e][2:0];
         end
+    end
+
+    always_comb begin
+        use_activity = '0;
+        for (int e = 0; e < FIRST_USES; e++)
+            if (credited[e])
+                use_activity[credited_stream[e]] = 1'b1;
     end
 
     always_ff @(posedge clk) begin
@@ -608,16 +608,12 @@ module pfu_stream_scheduler
         if (reset || flush) begin
             whole_window <= '0;
             eligible <= '0;
+        end else if (window_end) begin
+            whole_window <= stream_open & ~opened & ~stream_close;
+            eligible <= stream_open & whole_window & ~opened & ~stream_close;
         end else begin
-            for (int s = 0; s < STREAMS; s++) begin
-                if (opened[s] || stream_close[s]) begin
-                    whole_window[s] <= 1'b0;
-                    eligible[s] <= 1'b0;
-                end else if (window_end) begin
-                    whole_window[s] <= stream_open[s];
-                    eligible[s] <= stream_open[s] & whole_window[s];
-                end
-            end
+            whole_window <= whole_window & ~opened & ~stream_close;
+            eligible <= eligible & ~opened & ~stream_close;
         end
     end
 
