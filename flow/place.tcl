@@ -31,6 +31,18 @@ detailed_placement
 estimate_parasitics -placement
 repair_timing -setup
 detailed_placement
+
+# SCAN OUTPUTS
+# Each scan_out joins its chain's last flop only now. Timing repair would
+# otherwise hang the port behind the ladder of inverters that the flop's
+# functional loads get, deeper than a chain trace follows. Design repair then
+# buffers the wire to the port.
+dict for {port net} $scan_outputs {
+    $port connect $net
+}
+estimate_parasitics -placement
+repair_design
+detailed_placement
 improve_placement
 check_placement -verbose
 

@@ -97,6 +97,7 @@ proc port_net {name} {
 
 set chain_report [open [stage_dir place]/scan_chains.rpt w]
 set chain 0
+set scan_outputs {}
 foreach clock [lsort [dict keys $flops_by_clock]] {
     set flops [lsort -command by_x [dict get $flops_by_clock $clock]]
     set count [dict get $chain_count $clock]
@@ -115,10 +116,11 @@ foreach clock [lsort [dict keys $flops_by_clock]] {
         }
 
         # The RTL ties scan_out low until stitching; the tie cell goes with the old net.
+        # The port joins the last flop only after timing repair (see the place stage).
         set out_port [$block findBTerm "scan_out\[$chain\]"]
+        dict set scan_outputs $out_port $previous
         set old_net [$out_port getNet]
         $out_port disconnect
-        $out_port connect $previous
         if {$old_net ne "NULL" && [llength [$old_net getBTerms]] == 0} {
             foreach iterm [$old_net getITerms] {
                 set inst [$iterm getInst]
