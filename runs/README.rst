@@ -1,0 +1,186 @@
+====
+Runs
+====
+
+Every run below is the full design through placement and a global route at SS in the func mode,
+with ideal clocks, scan flops, clock gates, the SDC's 5% derates and 26 ps of setup uncertainty.
+No run has reached clock tree, detailed routing or sign-off yet, so no DRC count exists. Overflow
+is the share of the die above the router's capacity and the total overflow of its congestion
+table in tracks. Area is the placed standard-cell area, cells counts every placed instance with
+taps. A run with its own record decided something, and the record says what.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 9 8 14 7 8 6 14 5 7 8
+
+   * - run
+     - date
+     - commit
+     - stage reached
+     - WNS (ps)
+     - TNS (ps)
+     - hold (ps)
+     - overflow
+     - DRC
+     - area (um2)
+     - cells
+   * - `place1 <place1.rst>`_
+     - 2026-12-22
+     - fda38d0
+     - global route
+     - -475.5
+     - -677,150
+     - +18.4
+     - 27%, 119,004
+     - not run
+     - 16,620
+     - 132,409
+   * - `place2 <place2.rst>`_
+     - 2026-12-22
+     - 505c131
+     - global route
+     - -11.5
+     - -11.5
+     - +26.5
+     - 26%, 119,223
+     - not run
+     - 16,912
+     - 134,698
+   * - `place3 <place3.rst>`_
+     - 2026-12-22
+     - 505c131
+     - global route
+     - -47.9
+     - -35,396
+     - +24.1
+     - 32%, 179,281
+     - not run
+     - 16,796
+     - 133,407
+   * - place4-wide (`place4 <place4.rst>`_)
+     - 2026-12-22
+     - 505c131
+     - global route
+     - -18.7
+     - -1,114
+     - +30.5
+     - 29%, 139,842
+     - not run
+     - 16,804
+     - 133,792
+   * - place4-wide-grid
+     - 2026-12-22
+     - 505c131
+     - global route
+     - -106.0
+     - -140,968
+     - +27.1
+     - 34%, 179,676
+     - not run
+     - 16,675
+     - 132,722
+   * - place4-tags-beside
+     - 2026-12-22
+     - 9066bf2
+     - global route
+     - -134.2
+     - -134,470
+     - +30.4
+     - 40%, 246,882
+     - not run
+     - 16,702
+     - 132,180
+   * - place4-edges
+     - 2026-12-22
+     - d75c8c0
+     - global route
+     - -30.5
+     - -12,627
+     - +30.4
+     - 42%, 161,912
+     - not run
+     - 16,882
+     - 134,181
+   * - place4-band
+     - 2026-12-22
+     - c0908cb
+     - global route
+     - +1.3
+     - 0
+     - +29.5
+     - 33%, 178,676
+     - not run
+     - 17,178
+     - 137,969
+   * - place4-band-wide
+     - 2026-12-22
+     - 2f2d5d6
+     - global route
+     - -17.8
+     - -84
+     - +27.4
+     - 35%, 222,900
+     - not run
+     - 17,154
+     - 137,987
+   * - place4-edges-2
+     - 2026-12-22
+     - 2f2d5d6
+     - global route
+     - -129.7
+     - -132,594
+     - +30.3
+     - 45%, 199,934
+     - not run
+     - 16,999
+     - 135,910
+   * - place4-edges-routability
+     - 2026-12-22
+     - 2f2d5d6
+     - global route
+     - -91.3
+     - -40,106
+     - +30.7
+     - 41%, 186,510
+     - not run
+     - 17,013
+     - 136,370
+   * - place4-band-wide-routability
+     - 2026-12-22
+     - 2f2d5d6
+     - global route
+     - -54.8
+     - -35,852
+     - +27.5
+     - 34%, 220,061
+     - not run
+     - 16,901
+     - 134,957
+   * - place5-9117003 (`place5 <place5.rst>`_)
+     - 2026-12-22
+     - 9117003
+     - global route
+     - -39.4
+     - -823
+     - +28.4
+     - 39%, 182,497
+     - not run
+     - 16,595
+     - 133,525
+   * - `place5 <place5.rst>`_
+     - 2026-12-22
+     - 3cc17d8
+     - global route
+     - -164.6
+     - -73,270
+     - +28.3
+     - 44%, 204,058
+     - not run
+     - 16,316
+     - 131,166
+
+The overflow totals of place1, place2, place3 and place4-wide come from a second global route of
+the saved database with the same layers and adjustment, because those runs did not yet print the
+router's table. Every run before place5 was made on a clean export of its commit with the flow
+files of the day, at 4 threads where two ran side by side and 8 otherwise. place5 on 3cc17d8 ran
+with the scan-output change of commit 3115864.
