@@ -63,5 +63,5 @@ The repair does not change the congestion, which place3 and place4 take up.
 Not checked
 -----------
 
-The run is deterministic only as far as one thread count goes. A run at 4 threads and one at 8
-were not compared. No detailed route, clock tree or sign-off run was made.
+Results hold for one thread count. Runs at 4 and 8 threads were not compared, and a second
+global route of the same database at 4 threads moved the peak and the total a little. No detailed route, clock tree or sign-off run was made.

@@ -70,6 +70,9 @@ strip, 239 um of wire with 13 buffers. The others are 16 to 25 gates of logic in
 .. image:: img/place5-congestion.png
    :width: 600
 
+A second run of 3cc17d8 at 8 threads wrote the same floorplan, grid, scan and placed DEFs, byte
+for byte apart from their headers, and the same summary.
+
 Not checked
 -----------
 
