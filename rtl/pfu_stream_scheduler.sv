@@ -434,26 +434,25 @@ module pfu_stream_scheduler
     end
 
     // EVENT MATCH
-    // An event counts only for the open stream of its generation. The decrement is applied a
-    // cycle later, which errs on the side of fewer candidates.
+    // An event counts only for the open stream of its generation. The matched events are
+    // registered before they are counted per stream, and the count is registered again, so the
+    // decrement is applied two cycles later, which errs on the side of fewer candidates. A stream
+    // opened meanwhile has no lines ahead yet, so a late decrement cannot reach one of its lines.
     logic [EVENTS-1:0]                       event_match;
     logic [STREAMS-1:0][3:0]                 event_count;
     logic [STREAMS-1:0][2:0]                 decrement;
     logic [FIRST_USES-1:0]                   credited;
     logic [FIRST_USES-1:0][STREAM_BITS-1:0]  credited_stream;
+    logic [EVENTS-FIRST_USES-1:0]            evicted;
+    logic [EVENTS-FIRST_USES-1:0][STREAM_BITS-1:0] evicted_stream;
     logic [FIRST_USES-1:0][2:0]              credited_rank;     // credited uses of lower number
     logic [3:0]                              credited_count;
     logic [STREAMS-1:0]                      use_activity;
 
     always_comb begin
-        event_count = '0;
-        for (int e = 0; e < EVENTS; e++) begin
+        for (int e = 0; e < EVENTS; e++)
             event_match[e] = event_in[e].valid && stream_open[event_in[e].stream]
                              && stream_generation[event_in[e].stream] == event_in[e].generation;
-            for (int s = 0; s < STREAMS; s++)
-                if (event_match[e] && event_in[e].stream == STREAM_BITS'(s))
-                    event_count[s] = event_count[s] + 1'b1;
-        end
     end
 
     // Each credited use learns its place in the use queue a cycle ahead.
@@ -471,14 +470,14 @@ module pfu_stream_scheduler
 
     always_ff @(posedge clk) begin
         if (reset || flush) begin
-            decrement <= '0;
             credited <= '0;
+            evicted <= '0;
             credited_count <= '0;
         end else begin
-            for (int s = 0; s < STREAMS; s++)
-                decrement[s] <= event_count[s] > 4'd7 ? 3'd7 : event_count[s][2:0];
             for (int e = 0; e < FIRST_USES; e++)
                 credited[e] <= event_match[e];
+            for (int e = FIRST_USES; e < EVENTS; e++)
+                evicted[e-FIRST_USES] <= event_match[e];
             credited_count <= match_rank[FIRST_USES];
         end
     end
@@ -487,6 +486,30 @@ module pfu_stream_scheduler
         for (int e = 0; e < FIRST_USES; e++) begin
             credited_stream[e] <= event_in[e].stream;
             credited_rank[e] <= match_rank[e][2:0];
+        end
+        for (int e = FIRST_USES; e < EVENTS; e++)
+            evicted_stream[e-FIRST_USES] <= event_in[e].stream;
+    end
+
+    // PER-STREAM DECREMENT
+    always_comb begin
+        event_count = '0;
+        for (int s = 0; s < STREAMS; s++) begin
+            for (int e = 0; e < FIRST_USES; e++)
+                if (credited[e] && credited_stream[e] == STREAM_BITS'(s))
+                    event_count[s] = event_count[s] + 1'b1;
+            for (int e = 0; e < EVENTS - FIRST_USES; e++)
+                if (evicted[e] && evicted_stream[e] == STREAM_BITS'(s))
+                    event_count[s] = event_count[s] + 1'b1;
+        end
+    end
+
+    always_ff @(posedge clk) begin
+        if (reset || flush) begin
+            decrement <= '0;
+        end else begin
+            for (int s = 0; s < STREAMS; s++)
+                decrement[s] <= event_count[s] > 4'd7 ? 3'd7 : event_count[s][2:0];
         end
     end
 
