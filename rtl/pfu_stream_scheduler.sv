@@ -650,10 +650,13 @@ module pfu_stream_scheduler
     logic                              queue_pop;
     logic [3:0]                        queue_room;
     logic [3:0]                        queue_push;
+    logic [4:0]                        queue_total;         // before uses are lost
 
+    // The count is formed without the clipped push, which waits for the room.
     always_comb begin
         queue_room = 4'(QUEUE) - queue_count + 4'(queue_pop);
         queue_push = used_now > queue_room ? queue_room : used_now;
+        queue_total = 5'(queue_count) + 5'(used_now) - 5'(queue_pop);
     end
 
     always_ff @(posedge clk) begin
@@ -665,7 +668,7 @@ module pfu_stream_scheduler
         end else begin
             queue_head <= queue_head + 3'(queue_pop);
             queue_tail <= queue_tail + 3'(queue_push);
-            queue_count <= queue_count - 4'(queue_pop) + queue_push;
+            queue_count <= queue_total > 5'(QUEUE) ? 4'(QUEUE) : 4'(queue_total);
             event_overflow_increment <= used_now - queue_push;
         end
     end
