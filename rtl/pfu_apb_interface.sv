@@ -121,6 +121,19 @@ module pfu_apb_interface (
     } access_state_t;
 
     access_state_t state;
+    logic          responded;   // the registered phase is still the access just answered
+    logic          start;
+
+    // An access phase with no setup phase seen starts an access too: its setup phase can fall in
+    // the last cycle of the APB reset, and the master would otherwise wait for pready forever.
+    assign start = state == ACCESS_IDLE && select && (!enable || !responded);
+
+    always_ff @(posedge pclk) begin
+        if (reset)
+            responded <= 1'b0;
+        else
+            responded <= state == ACCESS_RESPOND;
+    end
 
     always_ff @(posedge pclk) begin
         if (reset) begin
@@ -135,7 +148,7 @@ module pfu_apb_interface (
             apb_prdata <= '0;
             case (state)
                 ACCESS_IDLE: begin
-                    if (select && !enable)
+                    if (start)
                         state <= ACCESS_START;
                 end
                 ACCESS_START: begin
@@ -172,7 +185,7 @@ module pfu_apb_interface (
     // HELD REQUEST
     // Loaded at the setup phase and held while the request is up.
     always_ff @(posedge pclk) begin
-        if (state == ACCESS_IDLE && select && !enable) begin
+        if (start) begin
             request_write <= write;
             request_error <= access_error;
             request_word <= address[8:2];
