@@ -14,9 +14,9 @@ CHECK_LEFS = --lef $(CHECK_TECH_LEF) \
     $(foreach flavor,L SL R,--lef $(CHECK_KIT_LEF)/asap7sc7p5t_28_$(flavor)_1x_220121a.lef) \
     $(foreach macro,fakeram7_64x256 fakeregfile_32x46 fakeregfile_64x64,--lef $(CHECK_KIT_LEF)/$(macro).lef)
 
-.PHONY: checks check-selftest check-slvt check-grid check-power-sources check-utilization check-floorplan
+.PHONY: checks check-selftest check-slvt check-grid check-power-sources check-utilization check-floorplan check-placed-slack
 
-checks: check-slvt check-grid check-power-sources check-utilization check-floorplan
+checks: check-slvt check-grid check-power-sources check-utilization check-floorplan check-placed-slack
 
 # Every check must fail on its bad inputs under tests/cases/checks.
 check-selftest:
@@ -38,3 +38,6 @@ check-utilization:
 check-floorplan:
 	$(CHECK_PYTHON) scripts/checks/floorplan_scan.py --placed $(CHECK_PLACED_DEF) --floorplan $(CHECK_FLOORPLAN_DEF) \
 	    $(CHECK_LEFS) --settings flow/settings.tcl --pending signoff/pending
+
+check-placed-slack:
+	$(CHECK_PYTHON) scripts/checks/placed_slack.py $(CHECK_STAGES)/place/summary.rpt --pending signoff/pending

@@ -4,7 +4,7 @@
 CI_JOBS ?= 8
 CI_SIGNOFF = signoff/fetlar_pfu.toml
 CI_FUNCTION_CHECKS ?= lock,design,bench
-CI_STEPS = ci-function ci-check-selftest ci-place ci-early ci-floorplan ci-power-sources
+CI_STEPS = ci-function ci-check-selftest ci-place ci-early ci-floorplan ci-placed-slack ci-power-sources
 
 .PHONY: ci $(CI_STEPS)
 
@@ -33,5 +33,7 @@ ci-early:
 	signoff run $(CI_SIGNOFF) -j $(CI_JOBS) --early $(CHECK_PLACED_DEF) --out build/signoff/ci-early
 
 ci-floorplan: check-floorplan
+
+ci-placed-slack: check-placed-slack
 
 ci-power-sources: check-power-sources

@@ -56,6 +56,16 @@ expect power_sources_good 0 "PASS power_sources VDD" \
 expect power_sources_missing 2 "cannot read" \
     python3 scripts/checks/power_sources.py $cases/power_config.toml $cases/missing.toml
 
+# PLACED SLACK
+expect placed_setup_unlisted 1 "FAIL placed_slack setup" \
+    python3 scripts/checks/placed_slack.py $cases/placed_summary_setup.rpt --pending $cases/pending_stale
+expect placed_setup_listed 0 "OPEN placed_slack setup" \
+    python3 scripts/checks/placed_slack.py $cases/placed_summary_setup.rpt --pending $cases/pending_placed_setup
+expect placed_stale_row 1 "FAIL placed_slack pending/hold" \
+    python3 scripts/checks/placed_slack.py $cases/placed_summary_setup.rpt --pending $cases/pending_placed_stale
+expect placed_cut_summary 2 "no line for hold" \
+    python3 scripts/checks/placed_slack.py $cases/placed_summary_cut.rpt --pending $cases/pending_placed_setup
+
 # FLOORPLAN AND SCAN
 expect floorplan_good 0 "PASS floorplan_scan: 0 items failed" placed floorplan_good.def
 expect floorplan_pin_edge 1 "FAIL floorplan_scan pins/scan_*" placed floorplan_pin_edge.def
