@@ -14,6 +14,9 @@ PNR_CONGESTION = sed -n -e '/GRT-0096/,/^Total/p' -e '/GRT-\(0115\|9012\|9011\)/
 # Late paths of the placed design by unit, from the tool's own path report.
 export PLACE_PATH_REPORT := $(CURDIR)/tools/place_paths.tcl
 
+# Routing layers of chosen nets, which OpenROAD's commands cannot set.
+export PLACE_NET_LAYERS := $(CURDIR)/tools/net_layers.tcl
+
 # PICTURES
 VIEWER ?= openroad
 VIEWER_RUN = QT_QPA_PLATFORM=offscreen $(VIEWER) -no_init -no_splash -exit
