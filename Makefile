@@ -31,7 +31,7 @@ SYNTH_INPUTS = $(SYNTH_SCRIPT) flow/settings.tcl $(wildcard design.json) $(RTL_F
 FLOORPLAN_INPUTS = flow/floorplan.tcl $(COMMON) $(SDC_FILE) $(PLATFORM)/tech.lef $(BUILD)/synth/$(DESIGN).v
 PDN_INPUTS = flow/pdn.tcl $(COMMON) $(BUILD)/floorplan/$(DESIGN).odb
 SCAN_INPUTS = flow/scan.tcl $(COMMON) $(BUILD)/pdn/$(DESIGN).odb
-PLACE_INPUTS = flow/place.tcl flow/stitch.tcl $(PLACE_PATH_REPORT) $(COMMON) $(SDC_FILE) $(PLATFORM)/setRC.tcl $(BUILD)/scan/$(DESIGN).odb
+PLACE_INPUTS = flow/place.tcl flow/stitch.tcl $(PLACE_PATH_REPORT) $(PLACE_NET_LAYERS) $(COMMON) $(SDC_FILE) $(PLATFORM)/setRC.tcl $(BUILD)/scan/$(DESIGN).odb
 
 # Rewrites the hash file only when its content changes, so that make sees
 # a new date on it only then.
@@ -86,13 +86,17 @@ $(eval $(call layout_stage,place,$(PLACE_INPUTS),$(BUILD)/scan/done))
 
 # PLACEMENT SUMMARY AND PICTURES
 # The congestion map bins the router's overflow markers and draws them over
-# the macros.
+# the macros. The node-return map shows stage 1 in red and stage 2 in blue.
 MACRO_LEFS = $(foreach macro,fakeram7_64x256 fakeregfile_32x46 fakeregfile_64x64,--lef $(FLOW_HOME)/platforms/asap7/lef/$(macro).lef)
 place: $(BUILD)/place/$(DESIGN).png
-$(BUILD)/place/$(DESIGN).png: $(BUILD)/place/done scripts/flow/picture.tcl scripts/flow/congestion_map.py
+$(BUILD)/place/$(DESIGN).png: $(BUILD)/place/done scripts/flow/picture.tcl scripts/flow/congestion_map.py \
+	    scripts/flow/cell_map.py
 	$(PNR_CONGESTION) $(BUILD)/place/place.log > $(BUILD)/place/congestion_summary.rpt
 	python3 scripts/flow/congestion_map.py $(BUILD)/place/congestion.rpt --def $(BUILD)/place/$(DESIGN).def \
 	    $(MACRO_LEFS) --png $(BUILD)/place/congestion.png > $(BUILD)/place/congestion_map.rpt
+	python3 scripts/flow/cell_map.py $(BUILD)/place/$(DESIGN).def $(MACRO_LEFS) \
+	    --cells 'u_node_return_pipe.first_data*' --cells 'u_node_return_pipe.out_data*' \
+	    --png $(BUILD)/place/node_return.png > $(BUILD)/place/node_return_map.rpt
 	PICTURE_DEF=$(BUILD)/place/$(DESIGN).def PICTURE_FILE=$@ PICTURE_RESOLUTION=0.25 \
 	    $(VIEWER_RUN) scripts/flow/picture.tcl > $(BUILD)/place/picture.log 2>&1 || { tail -5 $(BUILD)/place/picture.log; exit 1; }
 	@cat $(BUILD)/place/summary.rpt $(BUILD)/place/congestion_summary.rpt

@@ -235,8 +235,23 @@ set_io_pin_constraint -region bottom:[expr {$south_middle - 15}]-[expr {$south_m
     -pin_names [ports {clk rst_n scan_*}]
 set_io_pin_constraint -region bottom:[expr {$south_middle + 20}]-[expr {$core_x1 - 2}] -pin_names [ports l1_fill*]
 
-set_io_pin_constraint -region left:$bus_y0-$bus_y1 -pin_names [ports node_return_in*] -group -order
-set_io_pin_constraint -region right:$bus_y0-$bus_y1 -pin_names [ports node_return_out*] -group -order
+# Bit i has the same height on both sides, bits in even steps from the
+# bottom of the span and the valid on top. Packed at the least pin distance
+# the bus took only 56 of the band's 98 um, and its hop would need nearly
+# every free M6 track of that height.
+foreach {side edge_x} [list in 0 out $die_x1] {
+    set names {}
+    for {set bit 0} {$bit < [llength [ports node_return_${side}_data*]]} {incr bit} {
+        lappend names "node_return_${side}_data\[$bit\]"
+    }
+    lappend names node_return_${side}_valid
+    set step [expr {($bus_y1 - $bus_y0) / [llength $names]}]
+    set y [expr {$bus_y0 + $step / 2}]
+    foreach name $names {
+        place_pin -pin_name $name -layer $pin_layer_ew -location [list $edge_x $y] -force_to_die_boundary
+        set y [expr {$y + $step}]
+    }
+}
 set_io_pin_constraint -region right:[expr {$core_y1 - $strip_height + 2}]-[expr {$core_y1 - 2}] \
     -pin_names [ports {apb_* pclk presetn}]
 

@@ -11,6 +11,148 @@ set_dont_use $dont_use
 set block [ord::get_db_block]
 set out [stage_dir place]
 
+# NODE-RETURN STAGES
+# Stage 1 is what the node_return_in ports reach and stage 2 what drives
+# node_return_out, each with the clock gate of its registers. Each stage is
+# held in a strip at its own edge over the height of its pins, so that the
+# port paths stay short and only the register-to-register hop crosses the
+# band, on M6 over the macros. Left alone, the placer pulled stage 1 some
+# 350 um east, and the input path missed its 369 ps.
+proc pipe_cells {bterms direction} {
+    set cells [dict create]
+    set nets [lmap bterm $bterms {$bterm getNet}]
+    for {set depth 0} {$depth < 3 && [llength $nets] > 0} {incr depth} {
+        set next {}
+        foreach net $nets {
+            foreach iterm [$net getITerms] {
+                set inst [$iterm getInst]
+                set wanted [expr {$direction eq "forward" ? [$iterm isInputSignal] : [$iterm isOutputSignal]}]
+                if {!$wanted || [dict exists $cells $inst]} {
+                    continue
+                }
+                dict set cells $inst 1
+                if {[[$inst getMaster] isSequential]} {
+                    continue
+                }
+                foreach other [$inst getITerms] {
+                    set onward [expr {$direction eq "forward" ? [$other isOutputSignal] : [$other isInputSignal]}]
+                    if {$onward && [$other getNet] ne "NULL"} {
+                        lappend next [$other getNet]
+                    }
+                }
+            }
+        }
+        set nets $next
+    }
+    foreach inst [dict keys $cells] {
+        set clock [$inst findITerm CLK]
+        if {$clock eq "NULL" || [$clock getNet] eq "NULL"} {
+            continue
+        }
+        foreach iterm [[$clock getNet] getITerms] {
+            if {[$iterm isOutputSignal]} {
+                dict set cells [$iterm getInst] 1
+            }
+        }
+    }
+    return [dict keys $cells]
+}
+
+proc hold_at_edge {name cells bterms side} {
+    set block [ord::get_db_block]
+    set core [$block getCoreArea]
+    set ys [concat {*}[lmap bterm $bterms {list [[$bterm getBBox] yMin] [[$bterm getBBox] yMax]}]]
+    set y0 [expr {max([$core yMin], [tcl::mathfunc::min {*}$ys] - 2 * $::row_dbu)}]
+    set y1 [expr {min([$core yMax], [tcl::mathfunc::max {*}$ys] + 2 * $::row_dbu)}]
+    set area 0.0
+    foreach inst $cells {
+        set area [expr {$area + double([[$inst getMaster] getWidth]) * [[$inst getMaster] getHeight]}]
+    }
+    set width [expr {round($area / ($y1 - $y0) / $::node_return_fill)}]
+    if {$side eq "west"} {
+        set x0 [$core xMin]
+        set x1 [expr {$x0 + $width}]
+    } else {
+        set x1 [$core xMax]
+        set x0 [expr {$x1 - $width}]
+    }
+    set region [odb::dbRegion_create $block $name]
+    odb::dbBox_create $region $x0 $y0 $x1 $y1
+    set group [odb::dbGroup_create $region $name]
+    foreach inst $cells {
+        $group addInst $inst
+    }
+    set dbu [$block getDefUnits]
+    puts $::pipe_report [format "%-8s %4d cells  x %7.2f .. %7.2f  y %7.2f .. %7.2f um" $name [llength $cells] \
+        [expr {double($x0) / $dbu}] [expr {double($x1) / $dbu}] [expr {double($y0) / $dbu}] [expr {double($y1) / $dbu}]]
+    return [list $region $group]
+}
+
+set row_dbu [[[lindex [$block getRows] 0] getSite] getHeight]
+set in_ports {}
+set out_ports {}
+foreach bterm [$block getBTerms] {
+    switch -glob [$bterm getName] {
+        node_return_in* {lappend in_ports $bterm}
+        node_return_out* {lappend out_ports $bterm}
+    }
+}
+set pipe_report [open $out/node_return.rpt w]
+set first_stage [pipe_cells $in_ports forward]
+set second_stage [pipe_cells $out_ports backward]
+set first_registers [lmap inst $first_stage {expr {[[$inst getMaster] isSequential] ? $inst : [continue]}}]
+set second_registers [lmap inst $second_stage {expr {[[$inst getMaster] isSequential] ? $inst : [continue]}}]
+set pipe_fences [concat [hold_at_edge stage_1 $first_stage $in_ports west] [hold_at_edge stage_2 $second_stage $out_ports east]]
+
+# The hop nets run from the stage 1 registers to stage 2, through an
+# inverter where synthesis put one.
+set second_set [dict create]
+foreach inst $second_stage {
+    dict set second_set $inst 1
+}
+
+proc reaches_second {net} {
+    foreach iterm [$net getITerms] {
+        if {[$iterm isInputSignal] && [dict exists $::second_set [$iterm getInst]]} {
+            return 1
+        }
+    }
+    return 0
+}
+
+set hop_nets [dict create]
+foreach inst $first_stage {
+    foreach iterm [$inst getITerms] {
+        set net [$iterm getNet]
+        if {![$iterm isOutputSignal] || $net eq "NULL"} {
+            continue
+        }
+        if {[reaches_second $net]} {
+            dict set hop_nets $net 1
+        }
+        foreach load [$net getITerms] {
+            if {![$load isInputSignal] || [[[$load getInst] getMaster] isSequential]} {
+                continue
+            }
+            foreach onward [[$load getInst] getITerms] {
+                if {[$onward isOutputSignal] && [$onward getNet] ne "NULL" && [reaches_second [$onward getNet]]} {
+                    dict set hop_nets $net 1
+                    dict set hop_nets [$onward getNet] 1
+                }
+            }
+        }
+    }
+}
+
+# Layers of single nets are set by a script that the make include names.
+if {![info exists ::env(PLACE_NET_LAYERS)] || ![file exists $::env(PLACE_NET_LAYERS)]} {
+    error "no net layer script in PLACE_NET_LAYERS"
+}
+set layer_nets [dict keys $hop_nets]
+set net_layers $node_return_layers
+source $::env(PLACE_NET_LAYERS)
+puts $pipe_report "hop nets on $node_return_layers: [dict size $hop_nets]"
+
 # GLOBAL PLACEMENT
 global_placement -timing_driven -density $place_density
 
@@ -46,6 +188,16 @@ detailed_placement
 improve_placement
 check_placement -verbose
 
+# The strips have done their work once the cells are legal, and the DEF
+# readers of the checks need no regions.
+foreach {region group} $pipe_fences {
+    foreach inst [$group getInsts] {
+        $group removeInst $inst
+    }
+    odb::dbGroup_destroy $group
+    odb::dbRegion_destroy $region
+}
+
 save_stage place
 
 # TIMING
@@ -58,6 +210,28 @@ puts $summary [format "setup WNS  %8.1f ps" [worst_slack -max]]
 puts $summary [format "setup TNS  %8.1f ps" [total_negative_slack -max]]
 puts $summary [format "hold WNS   %8.1f ps" [worst_slack -min]]
 puts $summary [format "hold TNS   %8.1f ps" [total_negative_slack -min]]
+
+# NODE-RETURN SLACK
+proc worst_path {args} {
+    set path [lindex [find_timing_paths -path_delay max {*}$args] 0]
+    if {$path eq ""} {
+        error "no node-return path for $args"
+    }
+    return [list [get_property $path slack] [get_full_name [get_property $path startpoint]] \
+        [get_full_name [get_property $path endpoint]]]
+}
+
+set first_registers [lmap inst $first_registers {sta::db_inst_to_sta $inst}]
+set second_registers [lmap inst $second_registers {sta::db_inst_to_sta $inst}]
+foreach {label from_to} [list \
+        "input to stage 1" [list -from [get_ports node_return_in*]] \
+        "stage 1 to stage 2" [list -from $first_registers -to $second_registers] \
+        "stage 2 to output" [list -to [get_ports node_return_out*]]] {
+    lassign [worst_path {*}$from_to] slack start end
+    puts $pipe_report [format "%-20s %8.1f ps  %s -> %s" $label $slack $start $end]
+    puts $summary [format "node-return %-20s %8.1f ps" $label $slack]
+}
+close $pipe_report
 
 # Late paths grouped by unit for the RTL owners; the tool's own report is read
 # by a script that the make include names.
