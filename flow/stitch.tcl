@@ -1,6 +1,9 @@
 # SCAN STITCHING
 # Scan flops are grouped by clock and cut by location into chains of equal
-# length: clk flops in vertical strips, each strip a chain from south to north.
+# length: clk flops in vertical strips, each strip a chain that runs north
+# through the west half of its strip and back south through the east half.
+# Both ends are then near the scan ports on the south edge. A chain that
+# ended at the north edge left up to 255 um of wire to its scan_out.
 set block [ord::get_db_block]
 
 proc net_driver {net} {
@@ -105,7 +108,10 @@ foreach clock [lsort [dict keys $flops_by_clock]] {
     for {set part 0} {$part < $count} {incr part} {
         set first [expr {$part * $total / $count}]
         set last [expr {($part + 1) * $total / $count - 1}]
-        set members [lsort -command by_y [lrange $flops $first $last]]
+        set strip [lrange $flops $first $last]
+        set half [expr {[llength $strip] / 2}]
+        set members [concat [lsort -command by_y [lrange $strip 0 [expr {$half - 1}]]] \
+            [lsort -decreasing -command by_y [lrange $strip $half end]]]
 
         set previous [port_net "scan_in\[$chain\]"]
         foreach flop $members {
