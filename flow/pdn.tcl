@@ -99,11 +99,19 @@ for {set column 0} {$column < $bump_columns} {incr column} {
         dict lappend points $net [format {["M7", %.3f, %.3f]} $strap_x [expr {min(max($y, $core_y0), $die_height - $core_y0)}]]
     }
 }
+
+# power.toml holds the same points as a [power] table, which the sign-off
+# configuration can include, so that its feed points follow the outline.
+set power_table [open [stage_dir pdn]/power.toml w]
+puts $power_table "\[power\]"
 foreach net {VDD VSS} {
-    puts $sources "sources.$net = \[[join [dict get $points $net] {, }]\]"
+    set line "sources.$net = \[[join [dict get $points $net] {, }]\]"
+    puts $sources $line
+    puts $power_table $line
 }
 close $sites
 close $sources
+close $power_table
 
 # CHECKS
 foreach net {VDD VSS} {
