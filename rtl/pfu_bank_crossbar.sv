@@ -13,27 +13,102 @@ module pfu_bank_crossbar
     output bank_read_t       port_read [PORTS]
 );
 
-    // SELECT
-    // A bank's data appears one cycle after its read, so each select is the slot owner a cycle late.
-    logic [PORTS-1:0] select [BANKS];
+    // Banks 0 and 1 and ports 0 and 1 are west of the middle, the others east.
+    function automatic int side(input int number);
+        side = number / 2;
+    endfunction
 
-    always_ff @(posedge clk) begin
-        for (int b = 0; b < BANKS; b++) begin
-            if (reset)
-                select[b] <= '0;
-            else
-                select[b] <= bank_owner[b];
+    // The unused bits of the tag word stay on their side.
+    function automatic bank_read_t needed(input bank_read_t word);
+        bank_read_t kept;
+        kept = word;
+        kept.tag.unused = '0;
+        needed = kept;
+    endfunction
+
+    // SELECTS
+    // A bank's data appear one cycle after its read, so every select is taken
+    // from the slot owners a cycle late. Each group of 64 bits has its own
+    // copy of the selects, to keep the fan-out of a select flop near 64.
+    localparam int READ_BITS = $bits(bank_read_t);
+    localparam int GROUP_BITS = 64;
+    localparam int GROUPS = (READ_BITS + GROUP_BITS - 1) / GROUP_BITS;
+
+    logic [BANKS-1:0] crosses_next;
+    logic [1:0]       near_next [PORTS];
+    logic [PORTS-1:0] far_next;
+    logic [BANKS-1:0] crosses [GROUPS];           // the bank's word crosses the middle
+    logic [1:0]       near [GROUPS][PORTS];       // the port takes a bank of its own side
+    logic [PORTS-1:0] far [GROUPS];               // the port takes the word crossing toward it
+
+    always_comb begin
+        crosses_next = '0;
+        far_next = '0;
+        for (int p = 0; p < PORTS; p++) begin
+            near_next[p] = '0;
+            for (int b = 0; b < BANKS; b++) begin
+                if (side(b) == side(p)) begin
+                    near_next[p][b % 2] = bank_owner[b][p];
+                end else begin
+                    far_next[p] = far_next[p] | bank_owner[b][p];
+                    crosses_next[b] = crosses_next[b] | bank_owner[b][p];
+                end
+            end
         end
     end
 
-    // AND-OR MULTIPLEXER
+    always_ff @(posedge clk) begin
+        for (int g = 0; g < GROUPS; g++) begin
+            if (reset) begin
+                crosses[g] <= '0;
+                far[g] <= '0;
+                for (int p = 0; p < PORTS; p++)
+                    near[g][p] <= '0;
+            end else begin
+                crosses[g] <= crosses_next;
+                far[g] <= far_next;
+                for (int p = 0; p < PORTS; p++)
+                    near[g][p] <= near_next[p];
+            end
+        end
+    end
+
+    // CROSSING WORDS
+    // The slot map lets at most one word cross the middle each way in a slot,
+    // so each side picks it before it leaves. Only these two words cross.
+    logic [READ_BITS-1:0] bank_bits [BANKS];
+    logic [READ_BITS-1:0] crossing [2];           // toward the west, toward the east
+
+    always_comb begin
+        for (int b = 0; b < BANKS; b++)
+            bank_bits[b] = needed(bank_read[b]);
+    end
+
+    always_comb begin
+        crossing[0] = '0;
+        crossing[1] = '0;
+        for (int i = 0; i < READ_BITS; i++) begin
+            for (int b = 0; b < BANKS; b++) begin
+                if (crosses[i / GROUP_BITS][b])
+                    crossing[1 - side(b)][i] = crossing[1 - side(b)][i] | bank_bits[b][i];
+            end
+        end
+    end
+
+    // PORT MULTIPLEXERS
+    logic [READ_BITS-1:0] port_bits [PORTS];
+
     always_comb begin
         for (int p = 0; p < PORTS; p++) begin
-            port_read[p] = '0;
-            for (int b = 0; b < BANKS; b++) begin
-                if (select[b][p])
-                    port_read[p] = port_read[p] | bank_read[b];
+            port_bits[p] = '0;
+            for (int i = 0; i < READ_BITS; i++) begin
+                port_bits[p][i] = far[i / GROUP_BITS][p] & crossing[side(p)][i];
+                for (int b = 0; b < BANKS; b++) begin
+                    if (side(b) == side(p) && near[i / GROUP_BITS][p][b % 2])
+                        port_bits[p][i] = port_bits[p][i] | bank_bits[b][i];
+                end
             end
+            port_read[p] = port_bits[p];
         end
     end
 
