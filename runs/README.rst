@@ -178,9 +178,59 @@ taps. A run with its own record decided something, and the record says what.
      - not run
      - 16,316
      - 131,166
+   * - place6-before (`place6 <place6.rst>`_)
+     - 2026-12-22
+     - 5d58234
+     - global route
+     - -105.3
+     - -19,944
+     - +27.8
+     - 31%, 151,826
+     - not run
+     - 16,302
+     - 130,293
+   * - `place6 <place6.rst>`_
+     - 2026-12-22
+     - 5d58234
+     - global route
+     - -66.8
+     - -236
+     - +28.3
+     - 44%, 206,147
+     - not run
+     - 16,399
+     - 131,370
+   * - place7-before (`place7 <place7.rst>`_)
+     - 2026-12-22
+     - 9d78a97
+     - global route
+     - -52.9
+     - -189
+     - +30.5
+     - 41%, 187,648
+     - not run
+     - 16,384
+     - 131,782
+   * - `place7 <place7.rst>`_
+     - 2026-12-22
+     - de11cba
+     - global route
+     - +14.8
+     - 0
+     - +31.1
+     - 40%, 166,860
+     - not run
+     - 16,401
+     - 131,872
 
 The overflow totals of place1, place2, place3 and place4-wide come from a second global route of
 the saved database with the same layers and adjustment, because those runs did not yet print the
 router's table. Every run before place5 was made on a clean export of its commit with the flow
 files of the day, at 4 threads where two ran side by side and 8 otherwise. place5 on 3cc17d8 ran
 with the scan-output change of commit 3115864.
+
+place6 compares the flow of place5 with the node-return stages held at the block edges on the same
+RTL, and its after column ran with the flow files that c34fbee committed (the per-net layer command
+then stood in the place script). place7-before ran the
+flow of c34fbee on the RTL of 057a145, and place7 is a clean export of de11cba, whose RTL is the
+same.
