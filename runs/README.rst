@@ -230,7 +230,6 @@ files of the day, at 4 threads where two ran side by side and 8 otherwise. place
 with the scan-output change of commit 3115864.
 
 place6 compares the flow of place5 with the node-return stages held at the block edges on the same
-RTL, and its after column ran with the flow files that c34fbee committed (the per-net layer command
-then stood in the place script). place7-before ran the
-flow of c34fbee on the RTL of 057a145, and place7 is a clean export of de11cba, whose RTL is the
-same.
+RTL, and its after column ran with the flow files that c34fbee committed (the per-net layer
+command then stood in the place script). place7-before ran the flow of c34fbee on the RTL of
+057a145, and place7 is a clean export of de11cba, whose RTL is the same.
