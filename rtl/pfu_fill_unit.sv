@@ -21,7 +21,6 @@ module pfu_fill_unit
     input  logic [STREAM_BITS-1:0]            fill_lookup_stream,
     input  logic [STREAM_GENERATION_BITS-1:0] fill_lookup_stream_generation,
     output logic [1:0]                        fill_first_write_valid,   // one per skid entry
-    output logic [1:0][ENTRY_BITS-1:0]        fill_first_write_entry,
     output logic [1:0]                        fill_first_write_kind,
     output logic [1:0][1:0]                   fill_first_write_bank,
     output logic [1:0][SET_BITS-1:0]          fill_first_write_set,
@@ -287,8 +286,6 @@ module pfu_fill_unit
         end
     end
 
-    assign fill_first_write_entry[0] = tag[0][ENTRY_BITS-1:0];
-    assign fill_first_write_entry[1] = tag[1][ENTRY_BITS-1:0];
     assign fill_done_entry[0] = tag[0][ENTRY_BITS-1:0];
     assign fill_done_entry[1] = tag[1][ENTRY_BITS-1:0];
     assign fill_first_write_kind[0] = kind[0];
