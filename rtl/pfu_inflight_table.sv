@@ -77,6 +77,17 @@ module pfu_inflight_table
         count_at_least = node[1];
     endfunction
 
+    // NONE, ONE OR MORE
+    // Bit 0 is set when any input is set and bit 1 when two or more are.
+    function automatic logic [1:0] count_to_two(input logic [ENTRIES-1:0] bits);
+        logic [1:0] node [1:2*ENTRIES-1];
+        for (int n = 0; n < ENTRIES; n++)
+            node[ENTRIES+n] = {1'b0, bits[n]};
+        for (int n = ENTRIES - 1; n >= 1; n--)
+            node[n] = {node[2*n][1] | node[2*n+1][1] | (node[2*n][0] & node[2*n+1][0]), node[2*n][0] | node[2*n+1][0]};
+        count_to_two = node[1];
+    endfunction
+
     function automatic logic [ENTRY_BITS-1:0] encode(input logic [ENTRIES-1:0] one_hot);
         logic [ENTRY_BITS-1:0] number;
         number = '0;
@@ -113,6 +124,13 @@ module pfu_inflight_table
         add_lines = sum;
     endfunction
 
+    typedef struct packed {
+        logic                              kind;
+        logic [LINE_BITS-1:0]              line;
+        logic [STREAM_BITS-1:0]            stream;
+        logic [STREAM_GENERATION_BITS-1:0] generation;
+    } entry_data_t;
+
     // ENTRY STORE
     logic [ENTRY_GENERATION_BITS-1:0]  generation [ENTRIES];
     logic                              kind [ENTRIES];
@@ -126,6 +144,13 @@ module pfu_inflight_table
     logic [ENTRIES-1:0] is_pending;
     logic [ENTRIES-1:0] is_requested;
     logic [ENTRIES-1:0] is_filled;
+    logic [ENTRIES-1:0] match_enable;                                       // not FREE, line written
+
+    // Copies of the PENDING bits for the pick, one for each group of eight entries, because a
+    // single bit would drive all 32 pick trees.
+    localparam int PICK_GROUPS = 4;
+    localparam int PICK_GROUP_SIZE = ENTRIES / PICK_GROUPS;
+    logic [ENTRIES-1:0] pick_pending [PICK_GROUPS];
 
     logic [ENTRIES-1:0] older [ENTRIES];                                    // older[i][j]: i allocated before j
 
@@ -140,8 +165,14 @@ module pfu_inflight_table
     end
 
     // CANDIDATE MATCH
+    // A new entry takes its line one cycle after its allocation, so in that cycle the candidates
+    // match against the write registers instead of the entry.
+    logic [LANES-1:0]   write_valid;
+    entry_data_t        write_data [LANES];
+
     logic [LANES-1:0]   candidate_valid;
     logic [ENTRIES-1:0] entry_match [LANES];
+    logic [LANES-1:0]   write_match;
     logic [LANES-1:0]   lane_match;
     logic [LANES-1:0]   duplicate;
     logic [LANES-1:0]   fresh;
@@ -150,7 +181,10 @@ module pfu_inflight_table
         for (int l = 0; l < LANES; l++) begin
             candidate_valid[l] = candidate[l].valid & !flush;
             for (int e = 0; e < ENTRIES; e++)
-                entry_match[l][e] = !is_free[e] && kind[e] == candidate[l].kind && line[e] == candidate[l].line;
+                entry_match[l][e] = match_enable[e] && kind[e] == candidate[l].kind && line[e] == candidate[l].line;
+            write_match[l] = 1'b0;
+            for (int k = 0; k < LANES; k++)
+                write_match[l] = write_match[l] | (write_valid[k] && write_data[k].kind == candidate[l].kind && write_data[k].line == candidate[l].line);
         end
     end
 
@@ -162,8 +196,8 @@ module pfu_inflight_table
             lane_match[l] = 1'b0;
             for (int m = 0; m < l; m++)
                 lane_match[l] = lane_match[l] | (candidate_valid[m] && candidate[m].kind == candidate[l].kind && candidate[m].line == candidate[l].line);
-            duplicate[l] = candidate_valid[l] & (|entry_match[l] | lane_match[l]);
-            fresh[l] = candidate_valid[l] & !(|entry_match[l]) & !lane_match[l];
+            duplicate[l] = candidate_valid[l] & (|entry_match[l] | write_match[l] | lane_match[l]);
+            fresh[l] = candidate_valid[l] & !(|entry_match[l]) & !write_match[l] & !lane_match[l];
         end
     end
 
@@ -206,8 +240,7 @@ module pfu_inflight_table
     end
 
     // LANE GRANTS
-    // Slot k goes to the k-th fresh lane. The entry side selects its data by its own slot, which is
-    // known early, so only the four slot buses and the write enables wait for the match.
+    // Slot k goes to the k-th fresh lane.
     logic [LANES-1:0]   slot_lane [LANES];                                  // slot_lane[k][l]: lane l takes slot k
     logic [LANES-1:0]   slot_used;
     candidate_t         slot_candidate [LANES];
@@ -250,52 +283,39 @@ module pfu_inflight_table
         end
     end
 
-    candidate_t entry_candidate [ENTRIES];
-
-    always_comb begin
-        for (int e = 0; e < ENTRIES; e++) begin
-            entry_candidate[e] = '0;
-            for (int k = 0; k < LANES; k++)
-                entry_candidate[e] = entry_candidate[e] | (slot[k][e] ? slot_candidate[k] : '0);
-        end
-    end
-
     // ISSUE PICK
     // The two oldest PENDING entries are picked from the registered state and marked REQUESTED at
-    // once. The address add and the output registers follow in the next cycle.
+    // once. Every entry counts its older PENDING entries to two in one tree, so the second pick
+    // does not wait for the first. The address add and the output registers follow in the next
+    // cycle.
     logic [CREDIT_BITS-1:0] credit [2];
     logic [1:0]             port_credit;
+    logic [1:0]             older_pending [ENTRIES];
     logic [ENTRIES-1:0]     first_pick;
-    logic [ENTRIES-1:0]     second_candidates;
     logic [ENTRIES-1:0]     second_pick;
+    logic [1:0]             pending_count;
     logic [1:0]             issue;
     logic [ENTRIES-1:0]     issue_entry [2];
     logic [ENTRIES-1:0]     picked_entry;
 
     always_comb begin
         for (int i = 0; i < ENTRIES; i++) begin
-            first_pick[i] = is_pending[i];
-            for (int j = 0; j < ENTRIES; j++) begin
-                if (j != i)
-                    first_pick[i] = first_pick[i] & !(is_pending[j] & older[j][i]);
-            end
+            logic [ENTRIES-1:0] older_bits;
+            for (int j = 0; j < ENTRIES; j++)
+                older_bits[j] = pick_pending[i / PICK_GROUP_SIZE][j] & older[j][i];
+            older_pending[i] = count_to_two(older_bits);
+            first_pick[i] = is_pending[i] & !older_pending[i][0];
+            second_pick[i] = is_pending[i] & older_pending[i][0] & !older_pending[i][1];
         end
-        second_candidates = is_pending & ~first_pick;
-        for (int i = 0; i < ENTRIES; i++) begin
-            second_pick[i] = second_candidates[i];
-            for (int j = 0; j < ENTRIES; j++) begin
-                if (j != i)
-                    second_pick[i] = second_pick[i] & !(second_candidates[j] & older[j][i]);
-            end
-        end
+        pending_count = count_to_two(is_pending);
     end
 
     always_comb begin
         for (int p = 0; p < 2; p++)
             port_credit[p] = credit[p] != '0 && !flush;
-        issue[0] = port_credit[0] & (|is_pending);
+        issue[0] = port_credit[0] & pending_count[0];
         issue_entry[0] = first_pick;
-        issue[1] = port_credit[1] & (port_credit[0] ? |second_candidates : |is_pending);
+        issue[1] = port_credit[1] & (port_credit[0] ? pending_count[1] : pending_count[0]);
         issue_entry[1] = port_credit[0] ? second_pick : first_pick;
         picked_entry = (issue[0] ? issue_entry[0] : '0) | (issue[1] ? issue_entry[1] : '0);
     end
@@ -320,18 +340,28 @@ module pfu_inflight_table
     end
 
     // ENTRY UPDATE
+    // Each state bit is set from its own events only, which relies on the state being one-hot: an
+    // allocation hits only FREE or FILLED entries, a pick only PENDING, a fill only REQUESTED and an
+    // eviction only FILLED ones. The priority chain of all four events is then off the pick path.
     always_ff @(posedge clk) begin
         for (int e = 0; e < ENTRIES; e++) begin
-            if (reset || flush)
-                {is_free[e], is_pending[e], is_requested[e], is_filled[e]} <= 4'b1000;
-            else if (allocated_entry[e])
-                {is_free[e], is_pending[e], is_requested[e], is_filled[e]} <= 4'b0100;
-            else if (picked_entry[e])
-                {is_free[e], is_pending[e], is_requested[e], is_filled[e]} <= 4'b0010;
-            else if (filled[e])
-                {is_free[e], is_pending[e], is_requested[e], is_filled[e]} <= 4'b0001;
-            else if (evicted[e])
-                {is_free[e], is_pending[e], is_requested[e], is_filled[e]} <= 4'b1000;
+            if (reset || flush) begin
+                is_free[e] <= 1'b1;
+                is_pending[e] <= 1'b0;
+                is_requested[e] <= 1'b0;
+                is_filled[e] <= 1'b0;
+                match_enable[e] <= 1'b0;
+                for (int g = 0; g < PICK_GROUPS; g++)
+                    pick_pending[g][e] <= 1'b0;
+            end else begin
+                is_free[e] <= (is_free[e] | evicted[e]) & !allocated_entry[e];
+                is_pending[e] <= allocated_entry[e] | (is_pending[e] & !picked_entry[e]);
+                is_requested[e] <= picked_entry[e] | (is_requested[e] & !filled[e]);
+                is_filled[e] <= filled[e] | (is_filled[e] & !evicted[e] & !allocated_entry[e]);
+                match_enable[e] <= !allocated_entry[e] & (is_pending[e] | is_requested[e] | (is_filled[e] & !evicted[e]));
+                for (int g = 0; g < PICK_GROUPS; g++)
+                    pick_pending[g][e] <= allocated_entry[e] | (pick_pending[g][e] & !picked_entry[e]);
+            end
 
             if (reset)
                 generation[e] <= '0;
@@ -340,13 +370,44 @@ module pfu_inflight_table
         end
     end
 
+    // ENTRY WRITE
+    logic [ENTRY_BITS-1:0] write_entry [LANES];
+
+    always_ff @(posedge clk) begin
+        if (reset)
+            write_valid <= '0;
+        else
+            for (int k = 0; k < LANES; k++)
+                write_valid[k] <= slot_used[k] & slot_valid[k] & !flush;
+    end
+
+    always_ff @(posedge clk) begin
+        for (int k = 0; k < LANES; k++) begin
+            write_entry[k] <= encode(slot[k]);
+            write_data[k] <= '{kind: slot_candidate[k].kind,
+                               line: slot_candidate[k].line,
+                               stream: slot_candidate[k].stream,
+                               generation: slot_candidate[k].generation};
+        end
+    end
+
     always_ff @(posedge clk) begin
         for (int e = 0; e < ENTRIES; e++) begin
-            if (allocated_entry[e]) begin
-                kind[e] <= entry_candidate[e].kind;
-                line[e] <= entry_candidate[e].line;
-                owner[e] <= entry_candidate[e].stream;
-                owner_generation[e] <= entry_candidate[e].generation;
+            logic        entry_write;
+            entry_data_t entry_data;
+            entry_write = 1'b0;
+            entry_data = '0;
+            for (int k = 0; k < LANES; k++) begin
+                if (write_valid[k] && write_entry[k] == ENTRY_BITS'(e)) begin
+                    entry_write = 1'b1;
+                    entry_data = entry_data | write_data[k];
+                end
+            end
+            if (entry_write) begin
+                kind[e] <= entry_data.kind;
+                line[e] <= entry_data.line;
+                owner[e] <= entry_data.stream;
+                owner_generation[e] <= entry_data.generation;
             end
         end
     end
