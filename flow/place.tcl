@@ -13,11 +13,11 @@ set out [stage_dir place]
 
 # NODE-RETURN STAGES
 # Stage 1 is what the node_return_in ports reach and stage 2 what drives
-# node_return_out, each with the clock gate of its registers. Each stage is
-# held in a strip at its own edge over the height of its pins, so that the
-# port paths stay short and only the register-to-register hop crosses the
-# band, on M6 over the macros. Left alone, the placer pulled stage 1 some
-# 350 um east, and the input path missed its 369 ps.
+# node_return_out. Each register is put against its own edge at the height of
+# its pin, so that the port paths stay short and only the register-to-register
+# hop crosses the band, on M6 over the macros. Left alone, the placer pulled
+# stage 1 some 350 um east, and the input path missed its 369 ps. Regions
+# around the stages, tried first, cost about 100,000 tracks of overflow.
 proc pipe_cells {bterms direction} {
     set cells [dict create]
     set nets [lmap bterm $bterms {$bterm getNet}]
@@ -58,37 +58,73 @@ proc pipe_cells {bterms direction} {
     return [dict keys $cells]
 }
 
-proc hold_at_edge {name cells bterms side} {
-    set block [ord::get_db_block]
-    set core [$block getCoreArea]
-    set ys [concat {*}[lmap bterm $bterms {list [[$bterm getBBox] yMin] [[$bterm getBBox] yMax]}]]
-    set y0 [expr {max([$core yMin], [tcl::mathfunc::min {*}$ys] - 2 * $::row_dbu)}]
-    set y1 [expr {min([$core yMax], [tcl::mathfunc::max {*}$ys] + 2 * $::row_dbu)}]
-    set area 0.0
-    foreach inst $cells {
-        set area [expr {$area + double([[$inst getMaster] getWidth]) * [[$inst getMaster] getHeight]}]
+# Registers that share a row stand side by side from the endcap inward, and
+# stay fixed through global placement.
+proc stage_register {bterm direction} {
+    set nets [list [$bterm getNet]]
+    for {set depth 0} {$depth < 3} {incr depth} {
+        set next {}
+        foreach net $nets {
+            foreach iterm [$net getITerms] {
+                set wanted [expr {$direction eq "forward" ? [$iterm isInputSignal] : [$iterm isOutputSignal]}]
+                if {!$wanted} {
+                    continue
+                }
+                set inst [$iterm getInst]
+                if {[[$inst getMaster] isSequential]} {
+                    if {[$inst findITerm QN] ne "NULL" || [$inst findITerm Q] ne "NULL"} {
+                        return $inst
+                    }
+                    continue
+                }
+                foreach other [$inst getITerms] {
+                    set onward [expr {$direction eq "forward" ? [$other isOutputSignal] : [$other isInputSignal]}]
+                    if {$onward && [$other getNet] ne "NULL"} {
+                        lappend next [$other getNet]
+                    }
+                }
+            }
+        }
+        set nets $next
     }
-    set width [expr {round($area / ($y1 - $y0) / $::node_return_fill)}]
-    if {$side eq "west"} {
-        set x0 [$core xMin]
-        set x1 [expr {$x0 + $width}]
-    } else {
-        set x1 [$core xMax]
-        set x0 [expr {$x1 - $width}]
-    }
-    set region [odb::dbRegion_create $block $name]
-    odb::dbBox_create $region $x0 $y0 $x1 $y1
-    set group [odb::dbGroup_create $region $name]
-    foreach inst $cells {
-        $group addInst $inst
-    }
-    set dbu [$block getDefUnits]
-    puts $::pipe_report [format "%-8s %4d cells  x %7.2f .. %7.2f  y %7.2f .. %7.2f um" $name [llength $cells] \
-        [expr {double($x0) / $dbu}] [expr {double($x1) / $dbu}] [expr {double($y0) / $dbu}] [expr {double($y1) / $dbu}]]
-    return [list $region $group]
+    error "no register behind port [$bterm getName]"
 }
 
-set row_dbu [[[lindex [$block getRows] 0] getSite] getHeight]
+proc line_up {bterms direction side} {
+    set block [ord::get_db_block]
+    set rows [dict create]
+    foreach row [$block getRows] {
+        set box [$row getBBox]
+        set y [$box yMin]
+        set outer [expr {$side eq "west" ? [$box xMin] : -[$box xMax]}]
+        if {![dict exists $rows $y] || $outer < [dict get $rows $y outer]} {
+            dict set rows $y [dict create outer $outer span [list [$box xMin] [$box xMax] [$row getOrient]]]
+        }
+    }
+    set row_height [[[lindex [$block getRows] 0] getSite] getHeight]
+    set core [$block getCoreArea]
+    set used [dict create]
+    set placed {}
+    foreach bterm $bterms {
+        set inst [stage_register $bterm $direction]
+        set box [$bterm getBBox]
+        set y [expr {[$core yMin] + (([$box yMin] + [$box yMax]) / 2 - [$core yMin]) / $row_height * $row_height}]
+        if {![dict exists $rows $y]} {
+            error "no row at the height of port [$bterm getName]"
+        }
+        lassign [dict get $rows $y span] row_x0 row_x1 orient
+        set taken [expr {[dict exists $used $y] ? [dict get $used $y] : $::endcap_dbu}]
+        set width [[$inst getMaster] getWidth]
+        set x [expr {$side eq "west" ? $row_x0 + $taken : $row_x1 - $taken - $width}]
+        dict set used $y [expr {$taken + $width}]
+        $inst setOrient $orient
+        $inst setLocation $x $y
+        $inst setPlacementStatus FIRM
+        lappend placed $inst
+    }
+    return $placed
+}
+
 set in_ports {}
 set out_ports {}
 foreach bterm [$block getBTerms] {
@@ -102,7 +138,9 @@ set first_stage [pipe_cells $in_ports forward]
 set second_stage [pipe_cells $out_ports backward]
 set first_registers [lmap inst $first_stage {expr {[[$inst getMaster] isSequential] ? $inst : [continue]}}]
 set second_registers [lmap inst $second_stage {expr {[[$inst getMaster] isSequential] ? $inst : [continue]}}]
-set pipe_fences [concat [hold_at_edge stage_1 $first_stage $in_ports west] [hold_at_edge stage_2 $second_stage $out_ports east]]
+set endcap_dbu [[[ord::get_db] findMaster TAPCELL_ASAP7_75t_[lindex $vt_flavors 0]] getWidth]
+set lined_up [concat [line_up $in_ports forward west] [line_up $out_ports backward east]]
+puts $pipe_report "registers at the edges: [llength $lined_up]"
 
 # The hop nets run from the stage 1 registers to stage 2, through an
 # inverter where synthesis put one.
@@ -155,6 +193,9 @@ puts $pipe_report "hop nets on $node_return_layers: [dict size $hop_nets]"
 
 # GLOBAL PLACEMENT
 global_placement -timing_driven -density $place_density
+foreach inst $lined_up {
+    $inst setPlacementStatus PLACED
+}
 
 source [file join [file dirname [info script]] stitch.tcl]
 
@@ -187,16 +228,6 @@ repair_design
 detailed_placement
 improve_placement
 check_placement -verbose
-
-# The strips have done their work once the cells are legal, and the DEF
-# readers of the checks need no regions.
-foreach {region group} $pipe_fences {
-    foreach inst [$group getInsts] {
-        $group removeInst $inst
-    }
-    odb::dbGroup_destroy $group
-    odb::dbRegion_destroy $region
-}
 
 save_stage place
 

@@ -69,5 +69,4 @@ set place_density 0.70
 set routing_layers M2-M7
 set clock_routing_layers M4-M7
 set routing_adjustment 0.25
-set node_return_fill 0.4                     ;# share of each stage's edge strip taken by the stage
 set node_return_layers M5-M6                 ;# the hop, with M5 for the short vertical runs
