@@ -8,7 +8,6 @@
     "rtl/pfu_buffer_bank.sv",
     "rtl/pfu_clock_gate.sv",
     "rtl/pfu_config_crossing.sv",
-    "rtl/pfu_descriptor_compare.sv",
     "rtl/pfu_fill_unit.sv",
     "rtl/pfu_inflight_table.sv",
     "rtl/pfu_lookup_port.sv",

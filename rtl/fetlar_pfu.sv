@@ -384,8 +384,6 @@ module fetlar_pfu
     logic [BANKS-1:0]        descriptor_reserve [PORTS];
     bank_read_t              index_port_read [PORTS];
     bank_read_t              descriptor_port_read [PORTS];
-    descriptor_query_t       descriptor_query [PORTS];
-    descriptor_answer_t      descriptor_answer [PORTS];
     use_claim_t              index_use_claim [PORTS];
     use_claim_t              descriptor_use_claim [PORTS];
     logic [BANKS-1:0]        index_use_first [PORTS];
@@ -579,15 +577,6 @@ module fetlar_pfu
         .port_read (descriptor_port_read)
     );
 
-    pfu_descriptor_compare u_descriptor_compare (
-        .clk      (clk),
-        .reset    (reset),
-        .scan_en  (scan_en),
-        .query    (descriptor_query),
-        .port_read(descriptor_port_read),
-        .answer   (descriptor_answer)
-    );
-
     // LOOKUP PORTS
     pfu_lookup_port #(
         .PORT(2'd0)
@@ -607,8 +596,7 @@ module fetlar_pfu
         .index_reserve          (index_reserve[0]),
         .descriptor_reserve     (descriptor_reserve[0]),
         .index_read             (index_port_read[0]),
-        .descriptor_query       (descriptor_query[0]),
-        .descriptor_answer      (descriptor_answer[0]),
+        .descriptor_read        (descriptor_port_read[0]),
         .index_use_claim        (index_use_claim[0]),
         .descriptor_use_claim   (descriptor_use_claim[0]),
         .index_use_first        (index_use_first[0]),
@@ -636,8 +624,7 @@ module fetlar_pfu
         .index_reserve          (index_reserve[1]),
         .descriptor_reserve     (descriptor_reserve[1]),
         .index_read             (index_port_read[1]),
-        .descriptor_query       (descriptor_query[1]),
-        .descriptor_answer      (descriptor_answer[1]),
+        .descriptor_read        (descriptor_port_read[1]),
         .index_use_claim        (index_use_claim[1]),
         .descriptor_use_claim   (descriptor_use_claim[1]),
         .index_use_first        (index_use_first[1]),
@@ -665,8 +652,7 @@ module fetlar_pfu
         .index_reserve          (index_reserve[2]),
         .descriptor_reserve     (descriptor_reserve[2]),
         .index_read             (index_port_read[2]),
-        .descriptor_query       (descriptor_query[2]),
-        .descriptor_answer      (descriptor_answer[2]),
+        .descriptor_read        (descriptor_port_read[2]),
         .index_use_claim        (index_use_claim[2]),
         .descriptor_use_claim   (descriptor_use_claim[2]),
         .index_use_first        (index_use_first[2]),
@@ -694,8 +680,7 @@ module fetlar_pfu
         .index_reserve          (index_reserve[3]),
         .descriptor_reserve     (descriptor_reserve[3]),
         .index_read             (index_port_read[3]),
-        .descriptor_query       (descriptor_query[3]),
-        .descriptor_answer      (descriptor_answer[3]),
+        .descriptor_read        (descriptor_port_read[3]),
         .index_use_claim        (index_use_claim[3]),
         .descriptor_use_claim   (descriptor_use_claim[3]),
         .index_use_first        (index_use_first[3]),

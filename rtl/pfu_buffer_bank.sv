@@ -100,48 +100,45 @@ module pfu_buffer_bank
     logic [SETS-1:0]       valid;
     logic [SETS-1:0]       used;
     logic [EPOCH_BITS-1:0] epoch [SETS];
-    logic                  read_valid;
-    logic [EPOCH_BITS-1:0] read_epoch;
+    logic [SET_BITS-1:0]   read_set;
 
-    // The flags of the read set are taken at the read edge, beside the macro
-    // read, so the data cycle starts from a flop and not from a 32-way
-    // multiplexer. At that edge only a flush can change them, since a bank
-    // never reads and writes in one cycle.
     always_ff @(posedge clk) begin
-        read_valid <= !(reset | flush) & valid[read_word[SET_BITS:1]];
-        read_epoch <= epoch[read_word[SET_BITS:1]];
+        read_set <= read_word[SET_BITS:1];
     end
 
     assign read_result.data = read_data;
     assign read_result.tag = tag_read;
-    assign read_result.valid = read_valid;
-    assign read_result.epoch = read_epoch;
+    assign read_result.valid = valid[read_set];
+    assign read_result.epoch = epoch[read_set];
 
     // FIRST-USE CLAIMS
     // A claim counts only if the set still holds the line that the port read:
     // valid, unused, no first write since the read (same epoch) and none now.
-    // The answer to each port looks up the flags of its own set, so the fill
-    // write's set meets the claim only in one compare near the end.
-    logic [PORTS-1:0] claim_live;                      // before the write check and the port order
-    logic [PORTS-1:0] claim_written;                   // the claimed set takes a first write now
+    // Each set checks every claim against its own flags, so the flag update
+    // needs no multiplexer on the claim's set.
+    logic [PORTS-1:0] claim_hit [SETS];
     logic [PORTS-1:0] claim_first;
+    logic [SETS-1:0]  claimed;
 
     always_comb begin
-        for (int p = 0; p < PORTS; p++) begin
-            claim_live[p] = use_claim[p].valid
-                          & use_claim[p].bank == BANK
-                          & valid[use_claim[p].set]
-                          & !used[use_claim[p].set]
-                          & epoch[use_claim[p].set] == use_claim[p].epoch;
-            claim_written[p] = write.valid & write.first & write.set == use_claim[p].set;
-        end
+        claim_first = '0;
+        for (int s = 0; s < SETS; s++) begin
+            for (int p = 0; p < PORTS; p++) begin
+                claim_hit[s][p] = use_claim[p].valid
+                                & use_claim[p].bank == BANK
+                                & use_claim[p].set == SET_BITS'(s)
+                                & valid[s]
+                                & !used[s]
+                                & epoch[s] == use_claim[p].epoch
+                                & !(write.valid & write.first & write.set == SET_BITS'(s));
+            end
 
-        // lowest port first when two claim one set; both then see the same write
-        for (int p = 0; p < PORTS; p++) begin
-            claim_first[p] = claim_live[p] & !claim_written[p];
-            for (int q = 0; q < p; q++) begin
-                if (claim_live[q] && use_claim[q].set == use_claim[p].set)
-                    claim_first[p] = 1'b0;
+            claimed[s] = |claim_hit[s];
+
+            // lowest port first when two claim one set
+            for (int p = 0; p < PORTS; p++) begin
+                if (claim_hit[s][p] && (claim_hit[s] & PORTS'((1 << p) - 1)) == '0)
+                    claim_first[p] = 1'b1;
             end
         end
     end
@@ -151,24 +148,6 @@ module pfu_buffer_bank
             use_first <= '0;
         else
             use_first <= claim_first;
-    end
-
-    // Each set checks every claim against its own flags, so the flag update
-    // needs no multiplexer on the claim's set. A write in the same cycle wins
-    // in the update below.
-    logic [SETS-1:0] claimed;
-
-    always_comb begin
-        for (int s = 0; s < SETS; s++) begin
-            claimed[s] = 1'b0;
-            for (int p = 0; p < PORTS; p++) begin
-                if (use_claim[p].valid
-                        && use_claim[p].bank == BANK
-                        && use_claim[p].set == SET_BITS'(s)
-                        && epoch[s] == use_claim[p].epoch)
-                    claimed[s] = valid[s] & !used[s];
-            end
-        end
     end
 
     // FLAG UPDATE

@@ -23,8 +23,7 @@ module pfu_lookup_port
     output logic [BANKS-1:0]    index_reserve,            // this port may read the bank in its next slot
     output logic [BANKS-1:0]    descriptor_reserve,
     input  bank_read_t          index_read,               // from the index crossbar
-    output descriptor_query_t   descriptor_query,         // to the descriptor compare
-    input  descriptor_answer_t  descriptor_answer,
+    input  bank_read_t          descriptor_read,          // from the descriptor crossbar
 
     // FIRST USE
     output use_claim_t          index_use_claim,
@@ -215,7 +214,9 @@ module pfu_lookup_port
     // Loaded at the end of cycle 1, when the previous lookup has taken its last data.
     logic                     context_clock;
     logic [LINE_TAG_BITS-1:0] index_tag;
+    logic [LINE_TAG_BITS-1:0] descriptor_tag;
     logic [13:0]              triangle_select;
+    logic [3:0]               descriptor_select;
     logic                     context_bad;
     logic [1:0]               context_index_bank;
     logic [SET_BITS-1:0]      context_index_set;
@@ -232,7 +233,9 @@ module pfu_lookup_port
 
     always_ff @(posedge context_clock) begin
         index_tag <= line_tag(index_line);
+        descriptor_tag <= line_tag(descriptor_line);
         triangle_select <= record_select(format, triangle[2:0]);
+        descriptor_select <= bank_decode(descriptor[1:0]);
         context_bad <= bad;
         context_index_bank <= index_bank;
         context_index_set <= line_set(index_line);
@@ -285,28 +288,36 @@ module pfu_lookup_port
         end
     end
 
-    // DESCRIPTOR COMPARE
-    // The descriptor tag is compared and the descriptor picked beside the
-    // descriptor banks, so only the descriptor and its match come north.
-    assign descriptor_query.load = first_cycle;
-    assign descriptor_query.line_tag = line_tag(descriptor_line);
-    assign descriptor_query.word = descriptor[1:0];
-    assign descriptor_query.arrived = descriptor_arrived;
-
-    // INDEX TAG COMPARE AND EXTRACTION
+    // TAG COMPARE AND EXTRACTION
     logic        index_match_live;
     logic [95:0] vertices_live;
+    logic        descriptor_match_live;
+    logic [63:0] descriptor_value_live;
 
     assign index_match_live = index_read.valid & index_read.tag.line_tag == index_tag;
     assign vertices_live = extract_vertices(index_read.data, triangle_select);
+    assign descriptor_match_live = descriptor_read.valid & descriptor_read.tag.line_tag == descriptor_tag;
+    always_comb begin
+        descriptor_value_live = '0;
+        for (int i = 0; i < 4; i++) begin
+            if (descriptor_select[i])
+                descriptor_value_live = descriptor_value_live | descriptor_read.data[64*i +: 64];
+        end
+    end
 
-    // HOLD REGISTER FOR THE EARLIER INDEX LINE
+    // HOLD REGISTERS FOR THE EARLIER LINE
     logic                              index_hold_clock;
+    logic                              descriptor_hold_clock;
     logic                              index_match_held;
     logic [95:0]                       vertices_held;
     logic [STREAM_BITS-1:0]            index_stream_held;
     logic [STREAM_GENERATION_BITS-1:0] index_generation_held;
     logic [EPOCH_BITS-1:0]             index_epoch_held;
+    logic                              descriptor_match_held;
+    logic [63:0]                       descriptor_value_held;
+    logic [STREAM_BITS-1:0]            descriptor_stream_held;
+    logic [STREAM_GENERATION_BITS-1:0] descriptor_generation_held;
+    logic [EPOCH_BITS-1:0]             descriptor_epoch_held;
 
     pfu_clock_gate u_index_hold_gate (
         .clk        (clk),
@@ -314,6 +325,14 @@ module pfu_lookup_port
         .reset      (reset),
         .test_enable(scan_en),
         .gated_clk  (index_hold_clock)
+    );
+
+    pfu_clock_gate u_descriptor_hold_gate (
+        .clk        (clk),
+        .enable     (descriptor_arrived),
+        .reset      (reset),
+        .test_enable(scan_en),
+        .gated_clk  (descriptor_hold_clock)
     );
 
     always_ff @(posedge index_hold_clock) begin
@@ -324,12 +343,25 @@ module pfu_lookup_port
         index_epoch_held <= index_read.epoch;
     end
 
+    always_ff @(posedge descriptor_hold_clock) begin
+        descriptor_match_held <= !reset & descriptor_match_live;
+        descriptor_value_held <= descriptor_value_live;
+        descriptor_stream_held <= descriptor_read.tag.stream;
+        descriptor_generation_held <= descriptor_read.tag.generation;
+        descriptor_epoch_held <= descriptor_read.epoch;
+    end
+
     // HIT
     logic                              index_match;
     logic [95:0]                       vertices;
     logic [STREAM_BITS-1:0]            index_stream;
     logic [STREAM_GENERATION_BITS-1:0] index_generation;
     logic [EPOCH_BITS-1:0]             index_epoch;
+    logic                              descriptor_match;
+    logic [63:0]                       descriptor_value;
+    logic [STREAM_BITS-1:0]            descriptor_stream;
+    logic [STREAM_GENERATION_BITS-1:0] descriptor_generation;
+    logic [EPOCH_BITS-1:0]             descriptor_epoch;
     logic                              hit;
 
     assign index_match = index_arrived ? index_match_live : index_match_held;
@@ -337,7 +369,12 @@ module pfu_lookup_port
     assign index_stream = index_arrived ? index_read.tag.stream : index_stream_held;
     assign index_generation = index_arrived ? index_read.tag.generation : index_generation_held;
     assign index_epoch = index_arrived ? index_read.epoch : index_epoch_held;
-    assign hit = index_match & descriptor_answer.match & !context_bad;
+    assign descriptor_match = descriptor_arrived ? descriptor_match_live : descriptor_match_held;
+    assign descriptor_value = descriptor_arrived ? descriptor_value_live : descriptor_value_held;
+    assign descriptor_stream = descriptor_arrived ? descriptor_read.tag.stream : descriptor_stream_held;
+    assign descriptor_generation = descriptor_arrived ? descriptor_read.tag.generation : descriptor_generation_held;
+    assign descriptor_epoch = descriptor_arrived ? descriptor_read.epoch : descriptor_epoch_held;
+    assign hit = index_match & descriptor_match & !context_bad;
 
     // RESULT REGISTER
     logic                              result_clock;
@@ -361,7 +398,7 @@ module pfu_lookup_port
         if (reset || !hit)
             lookup_result <= '0;
         else
-            lookup_result <= {1'b1, descriptor_answer.value, vertices};
+            lookup_result <= {1'b1, descriptor_value, vertices};
     end
 
     always_ff @(posedge result_clock) begin
@@ -372,9 +409,9 @@ module pfu_lookup_port
         index_claim_generation <= index_generation;
         descriptor_claim.bank <= context_descriptor_bank;
         descriptor_claim.set <= context_descriptor_set;
-        descriptor_claim.epoch <= descriptor_answer.epoch;
-        descriptor_claim_stream <= descriptor_answer.stream;
-        descriptor_claim_generation <= descriptor_answer.generation;
+        descriptor_claim.epoch <= descriptor_epoch;
+        descriptor_claim_stream <= descriptor_stream;
+        descriptor_claim_generation <= descriptor_generation;
     end
 
     always_ff @(posedge clk) begin

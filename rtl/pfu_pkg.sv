@@ -101,22 +101,6 @@ package pfu_pkg;
         logic [EPOCH_BITS-1:0]     epoch;     // as seen by the read
     } use_claim_t;
 
-    // DESCRIPTOR COMPARE OF A LOOKUP PORT, BESIDE THE DESCRIPTOR BANKS
-    typedef struct packed {
-        logic                      load;      // new lookup, end of its cycle 1
-        logic [LINE_TAG_BITS-1:0]  line_tag;
-        logic [1:0]                word;      // descriptor within the half-line
-        logic                      arrived;   // crossbar holds this port's read
-    } descriptor_query_t;
-
-    typedef struct packed {
-        logic                              match;
-        logic [63:0]                       value;
-        logic [STREAM_BITS-1:0]            stream;
-        logic [STREAM_GENERATION_BITS-1:0] generation;
-        logic [EPOCH_BITS-1:0]             epoch;
-    } descriptor_answer_t;
-
     // LINE PLACEMENT: XOR HASH OF THE POOL LINE NUMBER
     function automatic logic [6:0] line_hash(input logic [LINE_BITS-1:0] line);
         line_hash = line[6:0] ^ line[13:7];
