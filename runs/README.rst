@@ -222,6 +222,39 @@ taps. A run with its own record decided something, and the record says what.
      - not run
      - 16,401
      - 131,872
+   * - place8-place5-flow (`place8 <place8.rst>`_)
+     - 2026-12-22
+     - 09eb40e
+     - global route
+     - -56.3
+     - -171
+     - +28.8
+     - 41%, 191,657
+     - not run
+     - 17,073
+     - 136,550
+   * - place8-regions
+     - 2026-12-22
+     - 09eb40e
+     - global route
+     - +10.4
+     - 0
+     - +28.0
+     - 46%, 292,235
+     - not run
+     - 17,107
+     - 137,742
+   * - `place8 <place8.rst>`_
+     - 2026-12-22
+     - 67c6978
+     - global route
+     - -51.9
+     - -1,123
+     - +27.5
+     - 38%, 190,006
+     - not run
+     - 17,026
+     - 136,822
 
 The overflow totals of place1, place2, place3 and place4-wide come from a second global route of
 the saved database with the same layers and adjustment, because those runs did not yet print the
@@ -232,4 +265,6 @@ with the scan-output change of commit 3115864.
 place6 compares the flow of place5 with the node-return stages held at the block edges on the same
 RTL, and its after column ran with the flow files that c34fbee committed (the per-net layer
 command then stood in the place script). place7-before ran the flow of c34fbee on the RTL of
-057a145, and place7 is a clean export of de11cba, whose RTL is the same.
+057a145, and place7 is a clean export of de11cba, whose RTL is the same. place8-place5-flow ran
+the flow files of 9d78a97 on the RTL of 09eb40e, place8-regions is a clean export of 09eb40e, and
+place8 one of 67c6978, whose RTL is the same.

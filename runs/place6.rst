@@ -132,3 +132,6 @@ Not checked
 No clock tree, detailed route or sign-off run was made. Whether the detailed router keeps the hop
 on M6 was not seen. Each stage's clock gate drives 577 registers over 99 um with ideal clocks, and
 hold at FF was not run.
+
+place8 replaces the regions, which cost about 100,000 tracks of overflow there, by registers fixed
+at the edges during global placement.
