@@ -32,7 +32,8 @@ by query.
      - job
    * - ``u_stream_allocator``
      - ``pfu_stream_allocator``
-     - takes a leaf, opens or replaces a stream, writes the stream-state file
+     - takes a leaf, opens a stream in a free slot or replaces the registered victim, writes the
+       stream-state file
    * - ``u_stream_scheduler``
      - ``pfu_stream_scheduler``
      - ready vector, round-robin pick, lane load, lines ahead, distances, throttle window. It
@@ -46,7 +47,8 @@ by query.
        ``gen_lane[N].u_lane``)
    * - ``u_inflight_table``
      - ``pfu_inflight_table``
-     - 32 entries, duplicate filter, allocation, two credited request ports
+     - 32 entries, duplicate filter, allocation, two credited request ports, ``credit_available``
+       for the scheduler
    * - ``u_fill_unit``
      - ``pfu_fill_unit``
      - two-entry fill skid, tag to entry, half-line and tag writes
@@ -59,7 +61,8 @@ by query.
      - query register, hash, slot wait, tag compare, extraction, result register
    * - ``u_index_crossbar``, ``u_descriptor_crossbar``
      - ``pfu_bank_crossbar``
-     - half-lines, tag words and flags from banks to ports
+     - half-lines, tag words and flags from banks to ports, in two levels (see Bank frame and
+       slot map)
    * - ``u_node_return_pipe``
      - ``pfu_node_return_pipe``
      - the two node-return stages
@@ -70,8 +73,14 @@ by query.
      - ``pfu_reset_synchronizer``
      - release of ``rst_n`` on ``clk`` and of ``presetn`` on ``pclk``
 
-The package ``pfu_pkg`` holds the sizes, encodings, records, hash and slot map. LANES is 4 and may
-be set from 1 to 5 after the first synthesis, as the architecture plan describes in section Size.
+The package ``pfu_pkg`` holds the sizes, encodings, records, hash and slot map. LANES is 4.
+
+The architecture plan, section Size, plans the block at about 80,000 cells and lets LANES drop
+after the first synthesis if the block is too large. Synthesis of the committed RTL gives about
+106,600 cells, and the placed runs hold about 131,000 to 134,000 cells with taps (runs/README.rst,
+place1 to place7). LANES stays 4 all the same. Each lane offers at most one candidate a cycle, and
+the sustained goal of 3,600 candidates per 1,000 cycles cannot be met with three. The planned size
+is therefore replaced by the measured one throughout this document.
 
 Address map and hash
 ====================
@@ -140,18 +149,28 @@ Data paths
 Leaf to stream
 --------------
 
-A leaf is registered at the port. The allocator decodes it in the next cycle, discards a bad leaf
-or any leaf while the unit is disabled, and otherwise opens a stream. It takes a free stream
-slot, or replaces the least recently active open stream when none is free, advances the slot's
-generation and writes the stream-state file. The allocator is the only writer of that file, and
-the lane load is its only reader, as the design review's finding O3 requires. Per-stream
-pointers, lines ahead, distance and owner state are flops in the scheduler.
+A leaf is registered at the port. The allocator decodes it in the next cycle, discards a bad leaf or
+any leaf while the unit is disabled, and otherwise opens a stream. It takes a free stream slot, or
+replaces the victim when none is free, advances the slot's generation and writes the stream-state
+file. The free-slot search runs in the leaf's cycle, so a free slot is always taken when one exists.
+The victim is chosen one cycle ahead into a register (see Streams), which keeps the least-recent
+search off the leaf's cycle. The opened slot is given to the scheduler as one bit per slot. The
+allocator is the only writer of the stream-state file, and the lane load is its only reader, as the
+design review's finding O3 requires. Per-stream pointers, lines ahead, distance and owner state are
+flops in the scheduler.
 
 The scheduler keeps a ready vector (open, lines ahead below distance, not held by a lane) and
 loads one stream a cycle into a free lane in round-robin order. The lane reads the stream-state
 file, then emits one candidate a cycle. It alternates index and descriptor lines while both
 remain, index first, and then emits the rest of whichever remains. A lane whose candidate is not
 taken keeps it and tries again in the next cycle.
+
+Each stream keeps one 7-bit count of its emitted lines. The lane load derives both positions from
+it. With I index lines and D descriptor lines, the first n emitted lines hold ceil(n / 2) index
+lines while n <= 2 min(I, D), and after that the rest of n comes from the longer range. A lane
+registers its release before the stream's held bit clears and its count is written back, so a
+released stream can be picked again one cycle after the release. A release in the cycle of the
+same slot's open event is dropped, because the open wins.
 
 Lane to filter to request
 -------------------------
@@ -162,7 +181,13 @@ lanes' candidates, ranks the FREE entries by number ahead of the FILLED entries 
 allocates up to LANES entries. A candidate matching a lower lane is a duplicate even when that
 lower lane stalls, because the lower lane keeps its line and requests it later. The outcome
 (taken, allocated) returns to the lanes in the same cycle. This is the widest single-cycle path
-of the block: 4 x 32 compares, 6 lane pairs and a rank count over 32 entries.
+of the block. It holds 4 x 32 compares, 6 lane pairs and a rank count over 32 entries, and each
+rank is a saturating count of the entries ahead, so the depth is one count tree and not four
+chained picks.
+
+A new entry takes its state at the end of c but its kind, line and owner one cycle later, from a
+write register per allocation slot. In that cycle the candidates are matched against these
+registers instead of the entry, so the filter sees the new line at once.
 
 .. list-table::
    :header-rows: 1
@@ -181,51 +206,60 @@ of the block: 4 x 32 compares, 6 lane pairs and a rank count over 32 entries.
    * - c + 3
      - ``l1_requestN_valid`` is high at the port
 
-Port 0 takes the oldest PENDING entry when it has a credit, and port 1 takes the next, or the
-oldest when port 0 has none. Entries allocated in one cycle count as older by entry number, lowest
-first. Returned credits are registered before they count. A flush frees every entry, takes no
-candidate and picks nothing in its cycle, but a request already in its last stage still leaves,
-which is why a base write waits for BUSY.
+Port 0 takes the oldest PENDING entry when it has a credit, and port 1 takes the next, or the oldest
+when port 0 has none. Entries allocated in one cycle count as older by entry number, lowest first.
+Every entry counts its older PENDING entries up to two, so both picks come from one tree and the
+second does not wait for the first. The request stage adds only the low 30 bits of the base to the
+line in a prefix adder and chooses the upper 18 base bits or their increment by the carry. Returned
+credits are registered before they count. A flush frees every entry, takes no candidate and picks
+nothing in its cycle, but a request already in its last stage still leaves, which is why a base
+write waits for BUSY.
 
 Fill skid to bank writes
 ------------------------
 
 A fill is taken into a free skid entry at the port. In the next cycle the skid reads its entry's
 state, generation, kind, line and owner from the in-flight table and decides to keep or drop the
-fill. A kept fill then waits for write cycles at its bank, which follows from the hash of its
-line.
+fill. The lookup is addressed from a copy of the fill tag taken at every edge, not through the skid
+multiplexer. A fill is dropped when the entry is not REQUESTED with the tag's generation, and also
+when the other skid entry already holds a fill for the same entry (model finding F1 below). A kept
+fill then waits for write cycles at its bank, which follows from the hash of its line.
 
 - A bank tells the fill unit each cycle whether its next cycle is free for a write. That is slot 4
   of the frame, or a lookup slot whose owner port does not reserve the bank. A port reserves every
-  bank while its ready is high and in cycle 1 of a lookup, because a query that it may accept
-  could need any bank in its next slot. After cycle 1 it reserves only the banks it still has to
-  read.
+  bank while its ready is high and in cycle 1 of a lookup, because a query that it may accept could
+  need any bank in its next slot. After cycle 1 it reserves only the banks it still has to read.
 - The fill unit loads the bank's write register (valid, word ``{set, half}``, 256 data bits, tag
-  write, first or second write) at the end of the cycle before, and the macro writes at the end
-  of the free cycle. Only write data and write enables are registered at the macros.
-- The first write stores half 0, clears the set's valid flag and frees every FILLED entry of the
-  same kind, bank and set. In the same cycle the tag store is read, and if the set was valid with
-  its used flag clear, an eviction-unused event with the old owner and generation goes to the
-  stream engine.
-- The second write, in a later cycle, stores half 1 and the tag word, sets the valid flag
-  and clears the used flag. The entry becomes FILLED.
+  write, first or second write) at the end of the cycle before, and the macro writes at the end of
+  the free cycle. Only write data and write enables are registered at the macros.
+- The first write always stores half 0, clears the set's valid flag and frees every FILLED entry of
+  the same kind, bank and set. The fill unit gives the table the kind, bank and set of that write,
+  not its entry. In the same cycle the tag store is read, and if the set was valid with its used
+  flag clear, an eviction-unused event with the old owner and generation goes to the stream engine.
+- The second write, in a later cycle, stores half 1 and the tag word, sets the valid flag and clears
+  the used flag. The entry becomes FILLED.
 
 The two skid entries work independently, so a fill to a free bank is not held up by one to a busy
 bank. Two fills to the same bank go strictly one after the other, the older first, so the halves
-of two lines never mix in one set, and the later fill owns the set if both name it. A second fill
-for an entry that the other skid entry is already writing is dropped.
+of two lines never mix in one set (finding F2 below), and the later fill owns the set if both name
+it. Which entry is older is kept from the skid states alone, so it does not wait for the table
+lookup.
 
 An idle lookup port keeps its slots reserved, so a bank whose four owners are idle takes fill
 writes only in slot 4, one line per 10 cycles. Fills get more slots when the ports are busy
 reading other banks. With both skid entries waiting on such banks the fill path moves 0.2 lines a
-cycle, against two requests a cycle. The fill_hammer run measures this rate, and the workload run
-shows whether it limits the candidate figure.
+cycle, against two requests a cycle. The settle bound of a taken fill is in the interface
+specification, section Fill port. The fill_hammer run measured 146 to 158 lines per
+1,000 cycles into banks I0 and D0 together, and the workload run reaches the full candidate
+figure, so the fill path does not limit it.
 
 Bank frame and slot map
 -----------------------
 
-Every bank runs a five-cycle frame. A free-running modulo-5 counter, common to all banks and 0 in
-the first cycle after the core reset, gives the slot. In slots 0 to 3 the bank belongs to one
+Every bank runs a five-cycle frame. The slot comes from a modulo-5 counter that is held at 0 by
+the core reset, so it reads 0 in the first cycle after the reset. Each bank and each lookup port
+has its own copy of the counter. The copies are equal by construction, so no phase net crosses the
+core. In slots 0 to 3 the bank belongs to one
 lookup port each (``slot_owner`` in the package), and slot 4 belongs to the fill unit. Index and
 descriptor banks use the same map.
 
@@ -279,9 +313,20 @@ each kind, and exactly one half-line crosses the middle in each direction.
      - none
      - none
 
-Each crossing carries a 256-bit half-line, the 46-bit tag word, the valid flag and the set's
-2-bit epoch (first writes of the set, modulo 4), so at most 610 wires cross the middle of each
-crossbar in any slot.
+The crossbar works in two levels to use this. Each side first picks the one word that crosses
+the middle in the slot, banks 0 and 1 toward ports 2 and 3 and banks 2 and 3 toward ports 0 and 1.
+Each port then chooses between the two banks of its own side and the word crossing toward it. The
+selects are registered from the slot owners, one cycle after the bank's own owner register,
+because a bank's data appear one cycle after its read. They are copied for every group of 64 bits,
+so each crossbar has 80 select flops and no select drives much more than 64 gates. A bank's word
+then fans out to three places, its two near ports and the crossing word.
+
+A crossing word carries the 256-bit half-line, the 33 used bits of the tag word (the 13 constant
+bits stay on their side), the valid flag and the set's 2-bit epoch (first writes of the set,
+modulo 4). Two words of 292 bits cross, so 584 wires cross the middle of each crossbar in every
+slot. The flat crossbar that every port ORed from all four banks carried four words, about 1,200
+wires, and the routed strips took most of the horizontal overflow of the placed runs
+(runs/place4.rst).
 
 Lookup pipeline
 ---------------
@@ -313,17 +358,24 @@ The cycles are counted from the acceptance edge, as in the interface specificati
 On a hit the port sends a first-use claim (bank, set and the epoch it read) to each of the two
 banks. A bank accepts a claim only if the set is still valid and unused, has had no first write
 since the read (same epoch) and gets none in that cycle. It then sets the used flag and sends the
-first-use event with the owner and generation of the tag word. Among claims for one set in one
-cycle the lowest port wins, so a line gives one event however many ports hit it. The index and
-descriptor banks of one lookup are different macros, so both reads may fall in one cycle.
+first-use event with the owner and generation of the tag word. Among claims for one set in one cycle
+the lowest port wins, so a line gives one event however many ports hit it. The index and descriptor
+banks of one lookup are different macros, so both reads may fall in one cycle. The claims are valid
+with the result (cycle r + 2), the bank registers its answer at the end of that cycle, and the event
+leaves in cycle r + 3. The claim comes at most 6 cycles after the read, and fills to one set are at
+least 2 cycles apart, so at most 3 first writes fall between and a 2-bit epoch is enough. A register
+more on the claim path would need a 3-bit epoch.
 
 Node-return stages
 ------------------
 
-Stage 1 sits in the west region next to the input pins and stage 2 in the east region next to the
-output pins. The 577-bit hop between them crosses the macro band on M6, one strong buffer per bit.
-The valid flops are clocked every cycle and only the 576 data flops are gated, with the stage's
-input valid as enable. The fixed latency is two cycles.
+Every stage-1 register stands against the west edge at the height of its input pin, and every
+stage-2 register against the east edge at the height of its output pin. The place stage holds them
+there through global placement, and the 577-bit hop between them crosses the macro band on M5 and
+M6, buffered by timing repair. In place7 (057a145, with the stages still held in edge regions) the
+input had +201.6 ps, the hop +130.8 ps and the output +116.4 ps at placement. The valid flops are
+clocked every cycle and only the 576 data flops are gated, with the stage's input valid as enable.
+The fixed latency is two cycles.
 
 APB handshake
 -------------
@@ -341,6 +393,11 @@ handshake.
 4. The core sees the request low and drops the acknowledge. The next access starts only after the
    APB side has seen the acknowledge low.
 
+The APB side starts an access on a setup phase, and also on an access phase whose setup phase it
+did not see, except in the cycle after it answered, when the phase on the bus is still the access
+just completed. The second case covers a master released by the same reset. Its setup phase can
+fall in the last ``pclk`` cycle of the APB reset, and without it the access would never end.
+
 With both sides idle an access takes about four to five ``pclk`` cycles from the setup phase. A
 synchronized core-in-reset flag lets the APB side end every access at once with PSLVERR while the
 core is in reset. Because the handshake has four phases, a reset of either side in the middle of
@@ -349,8 +406,8 @@ it cannot perform an access twice.
 In-flight table
 ===============
 
-An entry holds its state, kind, line, owner stream and its generation, and a 3-bit entry
-generation that advances at each allocation. It is 0 after reset, so an entry's first request
+An entry holds its state (one-hot), kind, line, owner stream and its generation, and a 3-bit
+entry generation that advances at each allocation. It is 0 after reset, so an entry's first request
 carries generation 1, and a flush leaves it as it is, so a fill that names an entry from before
 the flush is still dropped. Bank and set follow from the
 line. The L1 tag of a request is ``{entry_generation, entry}``.
@@ -385,7 +442,69 @@ A REQUESTED entry stays until its fill comes, because the L1 returns exactly one
 request. A fill that names an entry in another state, or with another generation, is dropped and
 counted, as the design review's finding L1 requires. A FILLED entry is a recent-line filter. It is
 freed as soon as its line is evicted, so an evicted line is requested again when a stream next
-emits it (finding O2).
+emits it (finding O2). An allocation to a FILLED entry wins over an eviction of that entry in the
+same cycle, so the entry becomes PENDING for the new line and is not freed.
+
+The table also gives the scheduler ``credit_available``, registered from the next credit counts
+of both request ports and 1 after reset. It is high while either port has a credit.
+
+Model findings and decisions
+----------------------------
+
+Two Murphi models check the table with its L1 protocol and fill pipeline at the smallest sizes at
+which requests collide (``make model``, outside CI). The model's README gives their sizes, the
+properties checked, the state counts and the faults planted in copies of them. They found two
+cases that the first specification allowed, and both models pass with the fixes in place.
+
+- F1. A fill repeated by the L1 while the first copy waited in the skid passed the tag check too,
+  because the entry stays REQUESTED until the second write. Its first write then freed a FILLED
+  entry, and its second write could mark a FREE or reallocated entry FILLED.
+- F2. Two fills to one bank and set could interleave their writes, so the first fill's second write
+  set the valid flag over the other fill's half 0. This is finding O2 between two fills.
+
+.. list-table:: Decisions taken in the models and held by the RTL
+   :header-rows: 1
+   :widths: 8 92
+
+   * - id
+     - decision
+   * - D1
+     - A fill whose entry matches the fill in the other skid entry is dropped at the check (F1).
+   * - D2
+     - Within a bank the two writes of a fill are never interleaved with another fill's writes,
+       and a pending second write goes first (F2). A fill to another bank is not held up.
+   * - D3
+     - An entry reused for a new line in the cycle of a first write that evicts its old line
+       becomes PENDING and is not freed.
+   * - D4
+     - The filter matches the table as registered at the start of the cycle. A candidate that
+       meets a FILLED entry evicted in the same cycle is a duplicate, and only the prefetch is lost.
+   * - D5
+     - The tag check is in the cycle after the fill enters the skid, and a dropped fill leaves the
+       skid in that cycle without taking a write slot.
+   * - D6
+     - The oldest FILLED entry is the oldest by allocation. The message model picks any FILLED
+       entry, so its results hold for either order.
+   * - D7
+     - A flush leaves the entry generations alone and the core reset clears them, so a late fill
+       from before a flush is dropped.
+   * - D8
+     - The L1 discards every outstanding request, credit and late fill of the block in the shared
+       core reset. A model in which the L1 kept them failed at once with a credit the block never
+       spent.
+   * - D9
+     - A repeated fill is dropped only until its entry has been allocated 8 more times, when the
+       generation comes round. The L1 returns exactly one fill for each request, as the
+       interface specification requires, and the block relies on that.
+   * - D10
+     - With ENABLE clear the filter takes no candidate. A lane keeps its stalled candidate, and the
+       flush of a base write drops it with its stream.
+
+The models leave out streams, lines ahead, the throttle, the used flags with their events, the
+slot schedule, the APB side and ``presetn``. They use one set per bank, one bank per kind and a
+base of two values. The pipeline model leaves repeated fills, the core reset, the base write and
+ENABLE to the message model, because with repeated fills it ran past five minutes. These parts are
+covered only by the bench.
 
 Streams
 =======
@@ -401,7 +520,9 @@ Life cycle
   replaces the least recently active open stream. Activity is opening, emitting a line or being
   credited with a use. A pseudo-LRU is allowed, and the tie order is free. We use one recent bit
   per stream, cleared for all once every open stream has it, and prefer streams that no lane
-  holds, because dropping a loaded stream wastes its lane.
+  holds, because dropping a loaded stream wastes its lane. The victim is registered one cycle
+  ahead, so the recent and held bits it uses are one cycle old, and the victim just offered to a
+  leaf is left out of the next choice.
 - The scheduler loads the stream into a lane whenever it is ready. The lane emits its lines until
   the stream's lines ahead reach its distance, then returns it to the scheduler.
 - A stream closes when the filter has taken its last line, or at once when it is replaced. A
@@ -414,16 +535,22 @@ Lines ahead
 
 Lines ahead counts the lines that the stream allocated in the in-flight table (new entries, not
 duplicates) and that no lookup has used yet and that were not evicted unused. A stream emits a
-candidate only while its lines ahead are below its distance. The count falls on a first-use event
-or an eviction-unused event whose stream and generation match the open stream. Up to 8 first-use
-events and 2 eviction events can arrive in one cycle, and none is lost for this count. Because
-unused lines that are evicted stop counting, a stream never waits forever (finding L6).
+candidate only while its lines ahead are below its distance. The count falls on a first-use event or
+an eviction-unused event whose stream and generation match the open stream. The matched events are
+registered before they are counted per stream, so the count falls three cycles after the event
+enters the scheduler. The delay errs toward fewer candidates, and a stream opened meanwhile has no
+lines ahead for the late decrement to reach. Each lane registers, for the streams it will hold at
+the next edge, whether lines ahead plus 0, 1 or 2 are below the capped distance, and adds its own
+allocation of the last cycle. Up to 8 first-use events and 2 eviction events can arrive in one
+cycle, and none is lost for this count. Because unused lines that are evicted stop counting, a
+stream never waits forever (finding L6).
 
 Throttle
 --------
 
 The throttle window is 1,024 cycles, counted from the release of the core reset. For each stream
-the window counts U, the first uses credited to it, and R, the lines it allocated.
+the window counts U, the first uses credited to it, and R, the lines it allocated. R saturates at
+1,023, which gives the same level as any larger count.
 
 .. list-table:: Level from the usefulness counts
    :header-rows: 1
@@ -451,9 +578,12 @@ the window counts U, the first uses credited to it, and R, the lines it allocate
   cycles of the window end.
 - A new stream starts at the level of the sums of U and R over all streams in the last complete
   window. It starts at 4 when that R is 0 or before the first window has ended. While either
-  request port has a credit, the start is at least 1.
+  request port has a credit (``credit_available`` from the in-flight table), the start is at
+  least 1. The start level is formed one cycle after the window end from sums registered at the
+  end, so a stream opened in that cycle still starts at the previous level.
 - Every distance in effect is the smaller of the stream's stored distance and
-  CONTROL.DISTANCE_MAX, so a new cap applies at once.
+  CONTROL.DISTANCE_MAX. The distance check is registered, so a new cap acts on candidates one
+  cycle after the register changes. STREAM_STATUS shows it at once.
 
 Usefulness events reach the counters through a small queue in ``u_usefulness``, one update a
 cycle. An event lost when the queue overflows affects only U, never lines ahead, and is counted
@@ -508,8 +638,11 @@ Clock gates sit behind ``pfu_clock_gate`` on the node-return data stages, the lo
 hold registers, the fill skid and the lane registers. What each reset
 does, and its minimum length, is in the interface specification, section Resets.
 
-Scan insertion stitches 16 chains of at most about 600 flops each. Chain 15 holds the ``pclk``
-flops alone. The reset synchronizers and the first stage of every synchronizer stay off the
+Scan insertion stitches 16 chains. The plan asked for at most about 600 flops a chain, but the
+measured design has about 16,400 flops, so the 15 ``clk`` chains hold 1,085 or 1,086 flops each
+(place7) and chain 15 holds the 128 ``pclk`` flops alone. Each chain runs north through the west
+half of its strip and back south through the east half, so both ends sit near the scan ports on
+the south edge. The reset synchronizers and the first stage of every synchronizer stay off the
 chains. ``scan_en`` opens every clock gate through its test enable.
 
 Floorplan
@@ -518,8 +651,9 @@ Floorplan
 Outline
 -------
 
-The requirements ask for a 2:1 rectangle at 60% starting utilization. The architecture plan
-estimates the standard cells at 8,800 um2, and the macros come from the kit's abstracts.
+The requirements ask for a 2:1 rectangle at 60% starting utilization. The flow sizes the core
+from the synthesized standard-cell area at every run until the outline is frozen, and the macros
+come from the kit's abstracts.
 
 .. list-table::
    :header-rows: 1
@@ -545,23 +679,25 @@ estimates the standard cells at 8,800 um2, and the macros come from the kit's ab
      -
      - 13,734.2
 
-The core area is (8,800 + 13,734) / 0.60 = 37,557 um2, and a 2:1 rectangle of that area is
-137.0 um high. Rounded up to a whole number of row pairs (0.54 um) the core is 274.32 x 137.16 um.
-A margin of 2.16 um (two M5 strap pitches) on each side gives a die of 278.64 x 141.48 um. These
-are estimates. The outline is fixed from the synthesized cell area at RTL freeze by the same
-rules, and the bump phase below follows from it. Coordinates below are from the die's
-south-west corner.
+The plan estimated the standard cells at 8,800 um2, which gave a core of 274.32 x 137.16 um.
+Synthesis gives about 14,000 um2 instead. The core height is rounded up to a whole number of row
+pairs (0.54 um) and the width to the site, and place1 measured a core of 305.7 x 152.8 um at
+59.7% (runs/place1.rst). A margin of 2.16 um (two M5 strap pitches) on each side gives a die of
+about 310 x 157 um. The outline moves by a few um with every netlist until it is frozen at RTL
+freeze, and the bump phase below follows from it. Coordinates below are from the die's south-west
+corner.
 
 Regions
 -------
 
 The data macros form a band of two rows of four in the middle of the core. The rows are 4.32 um
 apart, inside both macro halos, so the band is 2 x 46.8 + 4.32 = 97.92 um high, and the strips
-above and below it are (137.16 - 97.92) / 2 = 19.6 um high. Each pair of banks faces a 12 um
-channel, and the two pairs are 16.2 um apart, so the band is 2 x (2 x 33.25 + 12) + 16.2 =
-173.2 um wide.
+above and below it are (152.8 - 97.92) / 2 = 27.4 um high at the place1 outline. Each pair of
+banks faces a 12 um channel, and the two pairs are 16.2 um apart, so the band is
+2 x (2 x 33.25 + 12) + 16.2 = 173.2 um wide. The band stands 24 um from the east core edge, and the
+west region takes the rest of the width.
 
-.. list-table:: First floorplan (estimates until the outline is fixed)
+.. list-table:: Floorplan at the place1 outline (rounded)
    :header-rows: 1
    :widths: 20 26 54
 
@@ -569,21 +705,22 @@ channel, and the two pairs are 16.2 um apart, so the band is 2 x (2 x 33.25 + 12
      - extent (um)
      - contents
    * - west region
-     - x 2.2 to 79.3, full core height
+     - x 2.2 to 110.7, full core height
      - stream allocator, scheduler, both 64x64 register files (one column facing east),
-       lanes, in-flight table, node-return stage 1
+       lanes, in-flight table, node-return stage 1 against the west edge
    * - macro band
-     - x 79.3 to 252.5, y 21.8 to 119.7
+     - x 110.7 to 283.9, y 29.7 to 127.6
      - index row (I0 to I3) above, descriptor row (D0 to D3) below, two channels
    * - north strip
-     - over the band, y 119.7 to 139.3
+     - over the band, y 127.6 to 155.0
      - lookup ports, index crossbar, index tag stores against the core edge
    * - south strip
-     - under the band, y 2.2 to 21.8
+     - under the band, y 2.2 to 29.7
      - descriptor crossbar, descriptor tag stores against the core edge, fill skid and fill path
    * - east region
-     - x 252.5 to 276.5, full core height
-     - APB interface, configuration crossing and registers, node-return stage 2
+     - x 283.9 to 307.9, full core height
+     - APB interface, configuration crossing and registers, node-return stage 2 against the east
+       edge
 
 .. list-table:: Macro orientation
    :header-rows: 1
@@ -633,18 +770,30 @@ A channel holds only the write registers of its four macros and their hold cells
   write data rise over the descriptor macros on M5 and M7 (the macros block only M1 to M4) and drop
   into the channel at the write pins, so they do not share the descriptor escape.
 
-The first placed run's utilization by region and its congestion map measure both (finding B2).
+The placed runs measure both (finding B2). In place1 the channel columns overflowed horizontally
+over their whole height, where the M4 pins of two facing banks meet. place4 tried 16.2 um
+channels, which were clean on the map, but the wider band took 8.4 um from the west region and
+the total overflow rose by a quarter, so the channels stay at 12 um. Tag stores at the banks'
+outer ends or in the bank rows were worse, so they stay beside the channel mouths.
 
 Strip height
 ------------
 
-The 19.6 um strips must carry each crossbar across the band's middle. With the slot map above,
-610 wires cross per slot. A strip has 408 M4 tracks and about 233 M6 tracks after the straps, and
-we count M2 at half (272 tracks) because cell pins use the rest, about 910 horizontal tracks, so the
-crossing takes 67%. The tag stores are 16.8 um tall and block M4 where they stand, so a wire that
-passes one uses M6 there. M6 over the index row is the reserve for the index crossbar. The
-node-return hop takes 577 of the about 1,160 M6 tracks that the straps leave over the band. The
-first placed run's congestion map measures the strips (finding B1).
+The strips must carry each crossbar across the band's middle, 584 wires per slot with the
+two-level crossbar. A 27.4 um strip has 571 M4 tracks and about 430 M6 tracks after the straps,
+and we count M2 at half (285 tracks) because cell pins use the rest, about 1,290 horizontal tracks,
+so the crossing takes 45%. The tag stores are 16.8 um tall and block M1 to M4 where they stand, so a
+wire that passes one uses M6 there. M6 over the index row is the reserve for the index crossbar.
+
+The node-return hop takes 577 M6 tracks over the band. Each node-return register is held against
+its own edge at its pin's height through global placement, and the hop nets are kept on M5 and M6,
+so every bit crosses the block at one height (runs/place6.rst and commit 67c6978).
+
+The strips still overflow at global route. M2, M4 and M6 carry most of the overflow, and the
+heaviest bins are at the channel mouths and beside the tag stores. place7 (057a145, flat
+crossbar) left 40% of the die over capacity, with M6 at 92.6%. A placement of the committed RTL
+with the two-level crossbar, reported in commit 9ff93d4 but without a run record yet, left 28%.
+Neither routes, so finding B1 stays open.
 
 Pins
 ----
@@ -715,7 +864,12 @@ a 48 nm track pitch in the technology LEF, so the 278.64 um edges have 5,805 M5 
 
 The edges hold 1,042 pins (north), 673 (south), 577 (west) and 660 (east), 18%, 12%, 20% and 22% of
 their tracks. The fullest window is the node-return bus, which is placed in bit order on both
-sides so that each bit crosses the block at one height.
+sides, bit i at the same height on both edges in steps of 0.17 um with the valid on top, so that
+each bit crosses the block at one height.
+
+The windows and track counts above were derived for the plan's die of 278.64 x 141.48 um. The
+measured die is about 11% wider and taller, so each edge has more tracks than counted here and
+every share is lower.
 
 Timing budgets
 ==============
@@ -813,18 +967,28 @@ the grid.
      - about 70
 
 As a check on the cell figure, the Liberty gives a DFFHQNx1 clock pin of 0.49 fF and about 0.9 fJ
-of internal energy per clock cycle at TT. With an equal share for the tree, about 10,000 flops
-(16 chains of at most about 600) take about 26 mW at 1.15 GHz before clock gating. The rest of
-the 50 mW covers logic, the wide buses and leakage.
+of internal energy per clock cycle at TT. With an equal share for the tree, the planned 10,000
+flops take about 26 mW at 1.15 GHz before clock gating, and the rest of the 50 mW covers logic,
+the wide buses and leakage.
+
+The synthesized design has about 16,400 flops. Scaled by the flop count, the clock part rises to
+about 43 mW, and with the same 24 mW for the rest the cells take about 67 mW and the block about
+87 mW. Over the measured core of about 46,700 um2 that draws 2.66 uA/um2 at 0.7 V, the same current
+density as the plan's 70 mW over its smaller core, so the IR estimate below still applies. Both
+figures are estimates until the sign-off run measures power with the workload activity.
 
 Power grid
 ----------
 
 - M1 and M2 rails on every row, and M5 straps of 0.12 um in VDD and VSS pairs every 5.4 um.
 - M6 straps of 0.544 um, the widest width that the technology LEF allows on M6, in pairs every
-  5.4 um. Each strap blocks 10 tracks, so the straps take 20 of every 84 tracks, 24%.
-- M7 straps of 0.544 um in pairs centred on every bump column and on six lines between, a pair
-  every 40 / 7 = 5.71 um. They take 20 of every 89 tracks, 22%.
+  5.44 um (85 tracks).
+- M7 straps of 0.544 um in pairs centred on every bump column and on six lines between, seven
+  pairs in each 40 um bump pitch. The spacing is snapped to the track grid, so the pairs stand 89
+  or 90 tracks apart.
+- Every strap is centred on a track with 0.096 um inside a pair, and a pair blocks 21 tracks. The
+  flow's share report reads 24.8% of the M6 tracks and 23.5% of the M7 tracks on the current
+  outline, against the 25% limit.
 - Power bumps sit on a 40 um grid, VDD and VSS alternating as a checkerboard, so each net is fed
   every 56.6 um along the diagonals. The feed is on M7. The pair under a bump column puts a strap of
   each net under every bump, so each bump lands on a strap of its own net.
@@ -836,8 +1000,9 @@ The limit is 3% of the supply. We use the 0.7 V nominal supply of the typical co
 is 21 mV. The static analysis takes its power at that corner, and at SS both the current and the
 3% shrink by about the supply ratio, so the ratio of drop to limit is nearly the same there.
 
-The 70 mW at 0.7 V draw 100 mA, or 2.66 uA/um2 over the 37,600 um2 core. With the straps above,
-each net has 10.1% of M6 and 9.5% of M7 as metal. At the platform's layer resistance (0.38 ohm per
+The estimate was made for the plan's 70 mW over its 37,600 um2 core, 100 mA or 2.66 uA/um2, and
+the measured core draws the same density (see Power). With the straps above, each net has 10.1%
+of M6 and 9.5% of M7 as metal. At the platform's layer resistance (0.38 ohm per
 square on M6 and 0.40 on M7 at minimum width) that is a mesh of 3.8 ohm per square across and 4.2
 up. The M5 straps and the rails in parallel bring it to 3.0 and 3.5, but the rails stop at the
 macros, so the truth lies between the two. We solved this sheet on a 1 um mesh over the core, with
@@ -872,53 +1037,64 @@ the rest.
 The phase rule follows (finding B3). The bump lattice is centred on the die, so the first column
 lies (W - 40 floor(W / 40)) / 2 from the west edge and the first row (H - 40 floor(H / 40)) / 2
 from the south edge, W and H being the die's width and height. The south-west bump is VDD. For the
-estimated die this is (19.32, 10.74) um. Every edge then has a row or column of bumps of both nets
-within half a pitch, and opposite edges have equal margins. The phase is fixed with the outline at
+place1 die (about 310.0 x 157.1 um) this is about (15.0, 18.6) um, with 8 columns and 4 rows of
+sites. Every edge then has a row or column of bumps of both nets within half a pitch, and opposite
+edges have equal margins. The sheet estimate above was solved for the plan's core and phase, and
+the sign-off IR figure replaces it. The phase is fixed with the outline at
 RTL freeze, and the integration notes give the placement pitch of the copies that keeps it.
 
 Figures and the runs that measure them
 ======================================
 
-Every figure above is derived from the plan, the kit's abstracts and the limits. None has been
-measured yet. The run records will carry each measured value.
+Every figure not named as measured below is derived from the plan, the kit's abstracts and the
+limits. The run records in runs/ carry the measured values. No run has reached clock tree,
+detailed routing or sign-off yet.
 
 .. list-table::
    :header-rows: 1
-   :widths: 30 24 46
+   :widths: 26 38 36
 
    * - figure
      - now
-     - measured by
+     - measured by, or still to come from
    * - cell count
-     - 55,000 to 65,000 as placed (plan estimate), 80,000 planned
-     - the first synthesis, then the first placed run
+     - about 106,600 synthesized, 131,000 to 134,000 placed with taps (measured), against 80,000
+       planned
+     - synthesis and the placed runs, place1 to place7
    * - standard-cell area
-     - 8,800 um2 (plan estimate)
-     - the first synthesis at RTL freeze
+     - about 14,000 um2 synthesized, 16,300 to 17,200 um2 placed (measured)
+     - the same runs
    * - outline
-     - core 274.32 x 137.16 um, die 278.64 x 141.48 um (estimate)
-     - fixed from the synthesized area at RTL freeze, held by the floorplan check in CI
+     - core 305.7 x 152.8 um in place1 (measured), moves with each netlist until frozen
+     - frozen at RTL freeze, then held by the floorplan check in CI
+   * - scan chains
+     - 1,085 or 1,086 flops on each ``clk`` chain, 128 on ``pclk`` (measured)
+     - place7
    * - channel cells and wires
-     - 33% cap with a third at the ends, 70% of tracks
-     - the first placed run's utilization by region and congestion map
+     - 33% cap, channels overflow at global route (measured)
+     - place1 and place4, then the first routed run
    * - strip crossing
-     - 67% of horizontal tracks
-     - the first placed run's congestion map
+     - 584 wires a slot, 45% of horizontal tracks (estimate), strips overflow at global route
+       (measured)
+     - place4 and place7, then the first placed run of the two-level crossbar with a record
+   * - power grid share
+     - 24.8% of M6 and 23.5% of M7 tracks (measured)
+     - the flow's share report and the grid-share check
    * - pins per edge
-     - as above
-     - the floorplan check in CI on the first placed run
-   * - port budgets
-     - as above
-     - the sign-off run's timing at SS and FF with extracted parasitics
+     - as above, for the plan's die
+     - the floorplan check in CI
+   * - placed setup timing
+     - +14.8 ps at SS in place7 (057a145), at placement with ideal clocks (measured)
+     - the routed runs, then sign-off at SS and FF with extracted parasitics
    * - SRAM read budget
      - 751 ps and 575 ps (estimate)
-     - the first placed run's timing, then the sign-off run
+     - the sign-off run
    * - power
-     - about 70 mW (estimate)
+     - about 87 mW (estimate)
      - the sign-off run's power with the workload activity
    * - static IR drop
      - 12 to 17 mV (estimate)
      - the sign-off run's IR figure with sources on the bump grid
    * - lookup latency, rates, candidate rate
-     - in the interface specification
+     - measured by the bench, in the interface specification, section Rates
      - the bench runs (workload, phases, fill_hammer)
