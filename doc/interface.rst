@@ -209,7 +209,13 @@ and return it with the fill.
   REQUEST_COUNT counts the requests.
 - A credit pulse is registered before it counts, so a returned credit can carry a request from the
   second cycle after the pulse.
-- The L1 returns exactly one fill for each request, and may return fills in any order.
+- The L1 returns exactly one fill for each request, and may return fills in any order. The block
+  relies on this. A fill repeated while the first copy is still in the fill skid is dropped, but
+  a repeat that comes after the entry has been allocated 8 more times meets the same entry
+  generation again and is taken.
+- The L1 shares the core reset and discards in it every outstanding request, credit and late fill
+  of the block. A credit returned after the reset for a request from before it would take the
+  counter above 8.
 
 Fill port
 =========
@@ -219,9 +225,13 @@ in reset. A fill carries the tag of its request and the whole 64-byte line.
 
 - A fill whose tag names an entry that is REQUESTED with the same entry generation is taken and
   counted in FILL_COUNT. Any other fill is accepted, dropped and counted in FILL_DROP_COUNT.
-- A taken fill writes its two half-lines in two different cycles, in either order, into the bank
-  that the hash of its line selects. Between the two writes the set reads as invalid. After the
-  second write the set holds the new line, valid and unused.
+- A taken fill writes its two half-lines in two different cycles into the bank that the hash of
+  its line selects, half 0 first and then half 1 with the tag. Between the two writes the set
+  reads as invalid. After the second write the set holds the new line, valid and unused.
+- A taken fill has written both halves at the latest 40 cycles after the port accepted it. The
+  worst case is four writes in the fill slot of one bank (two skid entries, 20 cycles), and the
+  rest leaves room for the entry check and the write registers. A lookup accepted after that,
+  with no later fill to either of its sets, must hit if both its lines were taken this way.
 - A fill into a set that holds a valid line evicts that line. If the evicted line had not been
   used by a lookup, an eviction-unused event goes to its owner stream.
 - The port takes at most one line a cycle. The rates at which the banks absorb fills are under
@@ -331,6 +341,9 @@ on ``apb_paddr[11:0]``.
 - Every access has a setup phase and at least one wait state. ``apb_pready`` stays low until the
   core has answered through the handshake between the clocks, a few ``pclk`` cycles, then is high
   for one cycle with ``apb_prdata`` and ``apb_pslverr``.
+- An access phase whose setup phase the port did not see also starts an access, except in the
+  cycle after the port answered. An access whose setup phase falls in the last ``pclk`` cycle of
+  the APB reset therefore still ends.
 - ``apb_prdata`` is 0 on a write and on every access that ends with PSLVERR.
 - A read returns the register as it stood in one core cycle during the access.
 
@@ -444,9 +457,10 @@ CONTROL and base writes
 -----------------------
 
 Clearing ENABLE stops new streams and new candidates. Requests of PENDING entries and fills go
-on. Setting ENABLE resumes the open streams. DISTANCE_MAX caps every distance at once. The
-distance in effect, and the one that STREAM_STATUS shows, is the smaller of the stream's stored
-distance and DISTANCE_MAX.
+on. Setting ENABLE resumes the open streams. The distance in effect, and the one that
+STREAM_STATUS shows, is the smaller of the stream's stored distance and DISTANCE_MAX.
+STREAM_STATUS shows a new DISTANCE_MAX at once, and candidates follow it from one cycle after the
+register changes.
 
 A write to any of the four base registers is allowed only with ENABLE clear.
 
@@ -525,11 +539,11 @@ Rates
      - typical
    * - lookups per port
      - one per 5 cycles
-     - about one per 4 cycles (3.9 mean with independent, uniformly random banks, back-to-back
-       queries and ready as early as the rules allow)
+     - one per 3.96 cycles in the phases run (back-to-back queries on every port). The estimate
+       with independent, uniformly random banks was 3.9
    * - hit latency
      - 7 cycles
-     - 5.9 cycles mean under the same assumptions
+     - 5.9 cycles mean with random banks (estimate)
    * - fills into one bank
      - one line per 10 cycles, in slot 4 of two frames, when its owners reserve every lookup
        slot, as idle ports do
@@ -541,19 +555,23 @@ Rates
      - two requests a cycle, one fill a cycle, 32 entries over the L1 round trip
      -
 
-The bench prints two figures.
+The bench prints two figures that the limits give goals for.
 
 - ``FIGURE candidate_lines_per_kcycle N`` is 1000 times the change of CANDIDATE_COUNT, read over
   APB at both ends of the measurement window of the sustained workload, divided by the window's
   length in ``clk`` cycles. The goal is at least 3,600, out of at most 4,000 with 4 lanes. The
-  workload is coherent rays revisiting leaves, with every lane busy and lookups flowing.
+  workload is coherent rays revisiting leaves, with every lane busy and lookups flowing. The
+  workload run gives 4,000.
 - ``FIGURE max_hit_latency_cycles N`` is the largest acceptance-to-result latency of any hit in
   the run. The goal is at most 7. Every run asserts the 7-cycle bound on every result, hit or
-  not.
+  not. The workload run gives 7.
 
-The phases run also prints the lookup interval of back-to-back queries, and the fill_hammer run
-prints ``FIGURE hammered_bank_fill_lines_per_kcycle``. Neither has a goal in the limits. They
-measure the typical lookup rate and the worst fill rate above.
+The phases run also prints ``FIGURE lookup_interval_hundredths_of_cycle`` for back-to-back
+queries, and the fill_hammer run prints ``FIGURE hammered_bank_fill_lines_per_kcycle``, the fills
+taken into banks I0 and D0 together while all four ports read those banks back to back. Neither
+has a goal in the limits. The runs gave 3.96 cycles and 146 to 158 lines per 1,000 cycles. The
+hammer window includes the 800 cycles after the last leaf, so the figure is lower than the rate
+while fills are waiting.
 
 Resets
 ======
