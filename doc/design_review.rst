@@ -4,11 +4,15 @@ Fetlar-PFU design review
 
 The architecture plan was reviewed before design work began, and every finding below was fixed in
 the plan before the specification was written. Each finding has a failing case, the fix that
-followed, and the bench run or layout result that covers it. A row stays open until that run
-exists and passes. No bench run and no layout run has been made yet, so every row is open.
+followed, and the bench run or layout result that covers it. A row passes only when that run
+exists and passes, and stays open otherwise.
 
-Bench runs are named as in the testbench's run list. Layout rows are covered by the first placed run's
-congestion map and utilization by region, and by the sign-off IR figure.
+Bench runs are named as in the testbench's run list (design.json). All twelve pass under the
+sign-off bench check (16 of 16 items) from commit 057a145 on, which fixed an APB access that hung
+in the first ``pclk`` cycle after ``presetn``. Layout rows are covered by the placed runs'
+congestion maps and utilization (runs/), which still overflow at global route, and by the
+sign-off IR figure, which does not exist yet. No run has reached clock tree, detailed routing or
+sign-off.
 
 .. list-table::
    :header-rows: 1
@@ -26,9 +30,10 @@ congestion map and utilization by region, and by the sign-off IR figure.
      - high
      - Read address and chip enable go from the cycle-1 hash through the slot multiplexer
        straight to the macro pins. Only write data and write enables are registered.
-     - phases (every port, bank pair and frame phase, 7-cycle bound asserted on every result), and the first placed
-       run's timing of the cycle-1 path
-     - open
+     - phases (every port, bank pair and frame phase, 7-cycle bound asserted on every result), and
+       the placed timing of the cycle-1 path. place7 meets setup at placement (+14.8 ps), this
+       path included
+     - passes
    * - O2
      - Line B replaced line A in one set, and a lookup of A between the two half-line writes hit
        on B's first half. A's FILLED entry then kept filtering A after its eviction.
@@ -37,7 +42,7 @@ congestion map and utilization by region, and by the sign-off IR figure.
        keep bank and set, and a fill frees every FILLED entry of its kind, bank and set.
      - collisions (a lookup in every cycle between the writes, and an evicted line offered
        again)
-     - open
+     - passes
    * - O3
      - Allocation, lane write-back, counter updates and the window sweep all needed the single
        write port of a 64x64 register file in one cycle.
@@ -46,7 +51,7 @@ congestion map and utilization by region, and by the sign-off IR figure.
        lines ahead, distance and owner are flops. Usefulness updates go through a queue, one a
        cycle, and overflow is counted.
      - throttle (a leaf and four first-use lookups accepted together, counters checked)
-     - open
+     - passes
    * - O4
      - At one leaf a cycle a stream slot saw about 16 leaves per window, a 1-bit generation
        credited half the hits to the wrong leaf, and a slot at distance 0 never recovered.
@@ -56,7 +61,7 @@ congestion map and utilization by region, and by the sign-off IR figure.
        4 bits.
      - throttle (useful and useless streams over several windows, each distance against the
        model)
-     - open
+     - passes
    * - O5
      - Four candidate lines a cycle could not be reached as new lines, which two request ports,
        one fill port and 32 entries bound.
@@ -64,15 +69,16 @@ congestion map and utilization by region, and by the sign-off IR figure.
      - The figure counts lines checked by the filter, duplicates included, in a sustained
        workload of coherent rays. A lane without an entry stalls and never drops its line. The
        new-line rate is stated apart.
-     - workload (``candidate_lines_per_kcycle``), and full (no line lost with the table full)
-     - open
+     - workload (``candidate_lines_per_kcycle`` 4,000 against 3,600), and full (no line lost with
+       the table full)
+     - passes
    * - O6
      - With the valid bit gated with the data, an idle cycle after a node-return beat repeated
        the beat.
      - low
      - Valid flops are clocked every cycle, and only the data flops are gated.
      - node_return (single beats with gaps, two-cycle latency, no repeat)
-     - open
+     - passes
    * - L1
      - Entry 5 was reused for line B while a late fill for line A still carried tag 5, and A's
        data were written as B.
@@ -80,7 +86,7 @@ congestion map and utilization by region, and by the sign-off IR figure.
      - The tag carries a 3-bit entry generation. A fill is taken only for a REQUESTED entry of
        that generation, and every other fill is dropped and counted.
      - collisions (a duplicate fill after reuse, and a fill naming a PENDING entry)
-     - open
+     - passes
    * - L2
      - A fill for a request issued under the old pool base arrived after a base change and was
        written as a line of the new pool.
@@ -89,7 +95,7 @@ congestion map and utilization by region, and by the sign-off IR figure.
        every valid flag and closes every stream in one cycle. After 1,024 cycles it ends with
        PSLVERR.
      - apb (a base write with requests outstanding, and one that times out)
-     - open
+     - passes
    * - L3
      - After ``presetn`` alone the APB side read back defaults while the core ran on the old
        values, and the core could sample a torn base.
@@ -98,7 +104,7 @@ congestion map and utilization by region, and by the sign-off IR figure.
        only. The APB side keeps only the handshake. The interface specification tables what each
        reset does.
      - reset_mid (each reset alone in mid-traffic, then a read-back of every register)
-     - open
+     - passes
    * - L4
      - An APB write during a long core reset never completed, and a reset controller waiting for
        it deadlocked.
@@ -107,7 +113,7 @@ congestion map and utilization by region, and by the sign-off IR figure.
        the reset included. The handshake has four phases.
      - reset_mid and reset_min (accesses across each reset and in the first ``pclk`` cycle
        after it, resets falling in each cycle of an APB write)
-     - open
+     - passes
    * - L5
      - A lane stopped at its distance had its clock gate closed through the core reset, kept its
        old stream and later wrote it over a new leaf.
@@ -115,7 +121,8 @@ congestion map and utilization by region, and by the sign-off IR figure.
      - Every gate's enable is ORed with the synchronized core reset. Valid and occupancy bits are
        on ungated flops.
      - the four-state simulation from unknown state after reset, and reset_mid (a reset in
-       mid-traffic)
+       mid-traffic). reset_mid passes. No four-state result on 057a145 or later is recorded, and
+       the last ones, before it, failed the reset runs on the APB hang that 057a145 fixed
      - open
    * - L6
      - With 64 streams whose lookups never came, every stream stopped at its distance, no fill
@@ -130,8 +137,12 @@ congestion map and utilization by region, and by the sign-off IR figure.
        wires for about 1,230 tracks, and both crossbars together needed 197%.
      - high
      - A slot map with one half-line each way across the middle, the index crossbar in the north
-       strip and the descriptor crossbar in the south strip.
-     - the first placed run's congestion map
+       strip and the descriptor crossbar in the south strip. Each side picks its crossing word
+       before the middle, so only two words cross.
+     - the placed runs' congestion maps. place7 left 40% of the die over capacity (166,860
+       tracks), with the heaviest bins at the channel mouths and beside the tag stores. The
+       two-level crossbar (commit 2a72b1b) cuts the crossing to 584 wires, but no run record has
+       measured it yet
      - open
    * - B2
      - The 12 um channels were planned to hold tags, registers, hold cells and read-data wires, at
@@ -139,7 +150,8 @@ congestion map and utilization by region, and by the sign-off IR figure.
      - high
      - Tag stores move to the strips, the index row is flipped so its read pins face north, and
        the channels keep only write registers and hold cells.
-     - the first placed run's utilization by region and congestion map
+     - the placed runs' utilization and congestion maps. The channel columns overflow at global
+       route in place1 to place7, and 16.2 um channels (place4) raised the total overflow
      - open
    * - B3
      - With the outline's corner on a VDD bump, the opposite corner lay 66 um from the nearest VDD
@@ -147,20 +159,20 @@ congestion map and utilization by region, and by the sign-off IR figure.
      - high
      - The bump lattice is centred on the outline, fixed with it at RTL freeze, and the
        integration notes give the placement pitch of the copies.
-     - the sign-off IR figure with sources on the bump grid
+     - the sign-off IR figure with sources on the bump grid, not yet run
      - open
    * - B4
      - Registered bank inputs broke the 7-cycle bound (as O1, seen from timing).
      - medium
      - as O1
      - as O1
-     - open
+     - passes
    * - B5
      - With every lookup slot of one bank reserved, a line took 10 cycles to write, and the
        two-entry skid drained only 0.1 to 0.33 lines a cycle.
      - medium
      - Fills use every unreserved lookup slot as well as slot 4, either skid entry may write
        first, and the interface specification states the worst and typical fill rates.
-     - fill_hammer (four ports on the banks the fills target, fill rate printed, every line
-       checked)
-     - open
+     - fill_hammer (four ports on the banks the fills target, every line checked, 146 to 158
+       lines per 1,000 cycles printed)
+     - passes
