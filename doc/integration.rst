@@ -8,10 +8,13 @@ south and the neighbours of the node-return bus to its west and east. It is buil
 kit's stack with M8, M9, V7 and V8 removed, so it uses M1 to M7 and leaves nothing above M7. Power
 comes in on M7 straps directly under the chip's bumps.
 
-The estimated die is 278.64 x 141.48 um (core 274.32 x 137.16 um with a 2.16 um margin). It is
-fixed from the synthesized area at RTL freeze, so every dimension below that depends on it is an
-estimate until then. Port behaviour is in the interface specification, and the floorplan and its
-derivations are in the specification, section Floorplan.
+The block holds about 106,600 cells after synthesis and about 131,000 to 134,000 with taps after
+placement, well above the 80,000 of the architecture plan, because the four prefetch lanes that the
+candidate rate needs stay in. The first placed run (place1 in runs/) measured a core of 305.7 x
+152.8 um, which with the 2.16 um margin gives a die of about 310.0 x 157.1 um. The outline follows
+each synthesis by a few um until it is frozen at RTL freeze, so every dimension below that depends
+on it is given for the place1 die. Port behaviour is in the interface specification, and the
+floorplan and its derivations are in the specification, section Floorplan.
 
 Ports, edges and layers
 =======================
@@ -57,8 +60,9 @@ Ports, edges and layers
      - M4
      - above the macro band
 
-Because each node-return bit leaves at the height at which it enters, copies that abut west to
-east can pass the bus straight through. The chip may also route it around the block.
+Because each node-return bit leaves at the height at which it enters (bit i at the same height on
+both edges, in steps of 0.17 um with the valid on top), copies that abut west to east can pass the
+bus straight through. The chip may also route it around the block.
 
 Clocks and resets
 =================
@@ -81,7 +85,8 @@ Clocks and resets
    * - ``rst_n``
      - low at least 16 ``clk`` and 3 ``pclk`` cycles (30 ns)
      - low at least 160 ns
-     - asynchronous assertion, released through a synchronizer inside. The L1 must share it
+     - asynchronous assertion, released through a synchronizer inside. The L1 must share it and
+       drop in it every request, credit and fill it holds for the block
    * - ``presetn``
      - low at least 3 ``pclk`` and 3 ``clk`` cycles (30 ns)
      - low at least 30 ns
@@ -145,7 +150,10 @@ chip's timing sees the true latency.
 - The clock uncertainty is 26 ps for setup and 8 ps for hold on both clocks. Any skew between the
   chip's clock at the neighbour and at the block beyond that must come out of the neighbour's share.
 - The APB port waits for the core through a handshake, so an access takes a few ``pclk`` cycles.
-  The APB master must allow wait states.
+  The APB master must allow wait states. It may start an access in the first ``pclk`` cycle after
+  ``presetn`` rises.
+- The L1 must return exactly one fill for each request. The block drops a repeated fill only
+  while the first copy is still in its fill skid.
 
 Power feed
 ==========
@@ -155,9 +163,10 @@ bumps, which land on its M7 straps.
 
 - Bumps sit on a 40 um grid with VDD and VSS alternating as a checkerboard.
 - The block's bump sites are fixed by its phase. The lattice is centred on the die, with a VDD bump
-  at the south-west site. For the estimated die the first site is (19.32, 10.74) um from the die's
-  south-west corner, which gives 7 columns and 4 rows of sites, 14 of each net. The phase is fixed
-  with the outline at RTL freeze.
+  at the south-west site. For the place1 die the first site is about (15.0, 18.6) um from the
+  die's south-west corner, which gives 8 columns and 4 rows of sites, 16 of each net. Any die from
+  280 to 320 um wide and 120 to 160 um high has the same counts. The phase is fixed with the
+  outline at RTL freeze.
 - Under every bump column the block has a VDD strap and a VSS strap side by side on M7, so each bump
   lands on a strap of its own net.
 - The static IR drop is held to 3% of 0.7 V, 21 mV, from the bump's landing point on M7 to the
@@ -172,14 +181,14 @@ Every copy must see the same net on each of its sites. Two copies in the same or
 therefore have origins that differ by (40m, 40n) um only with m + n even. A step of 40 um across
 or up alone swaps VDD and VSS.
 
-- A regular array that holds the estimated die steps by 320 um across (m = 8) and 160 um up
-  (n = 4), which leaves 41 um and 18.5 um between copies. The 96 copies can stand, for example, as
-  12 by 8 copies in 3.84 x 1.28 mm.
-- A diagonal step also works, for example 280 um across with 40 um up (m = 7, n = 1).
-- A copy mirrored about its vertical axis (MY) keeps its sites on the same nets, because the
-  lattice is centred and has an odd number of columns. MX and R180 copies swap the nets and must
-  not be used. Both statements depend on the frozen outline's column and row counts and must be
-  checked again at RTL freeze.
+- A regular array that holds the place1 die steps by 320 um across (m = 8) and 160 um up
+  (n = 4), which leaves about 10 um and 3 um between copies. The 96 copies can stand, for example,
+  as 12 by 8 copies in 3.84 x 1.28 mm. A chip that needs wider gaps can step by 360 um across
+  (m = 9) and 200 um up (n = 5).
+- With 8 columns and 4 rows, a copy turned by 180 degrees (R180) keeps its sites on the same nets,
+  because the lattice is centred and both counts are even. Copies mirrored about either axis (MY,
+  MX) swap the nets and must not be used. Both statements depend on the frozen outline's column
+  and row counts and must be checked again at RTL freeze.
 
 Hand-off views
 ==============
@@ -206,20 +215,30 @@ Hand-off views
      - the block's constraints for the ``func`` and ``scan_shift`` modes
 
 The Makefile builds these views from the routed database. They are not built yet, because the flow
-reaches placement so far. The SRAM and register-file macros have typical views only, so every
-timing figure in the Liberty views that involves a macro is an estimate.
+reaches placement and global route so far, and the global route still overflows. The SRAM and
+register-file macros have typical views only, so every timing figure in the Liberty views that
+involves a macro is an estimate.
 
-What is not yet measured
-========================
+What is measured and what is not
+================================
 
-Nothing below has been measured. Each item gets its figure from the run named with it, and the run
-records carry the results.
+The placed runs and the bench measured the following, and the run records in runs/ carry them.
 
-- Die and core size, and with them the bump phase and copy pitch. They are fixed from the
-  synthesized area at RTL freeze.
-- Cell count and area, from the first synthesis of the complete RTL.
-- Timing at the ports and inside, including the SRAM read cycle, from the routed runs and sign-off.
-- Power (estimated at about 70 mW at TT, 20.2 mW of it in the macros) and static IR drop
+- Cell count and area, about 106,600 cells synthesized and 16,300 to 17,200 um2 of placed cell
+  area, and the place1 outline above.
+- Setup timing at placement, at SS with ideal clocks. place7 meets setup at +14.8 ps, and hold at
+  placement is +31.1 ps.
+- Lookup latency and rates and the candidate rate, from the bench (interface specification,
+  section Rates).
+
+Nothing below has been measured yet.
+
+- The frozen die and core size, and with them the bump phase and copy pitch. They are fixed at RTL
+  freeze.
+- A routed layout. Every placed run still overflows at global route, and no clock tree or
+  detailed route has been made.
+- Timing at the ports and inside after routing, including the SRAM read cycle, from the routed
+  runs and sign-off.
+- Power (estimated at about 87 mW at TT, 20.2 mW of it in the macros) and static IR drop
   (estimated at 12 to 17 mV), from the sign-off run with the bench's workload activity.
 - Clock insertion delay and the port timing in the Liberty views, from the routed run.
-- Lookup and fill rates and the candidate rate, from the bench runs.
