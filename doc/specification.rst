@@ -941,8 +941,8 @@ Power
 -----
 
 The static IR analysis uses typical power. The macros count at the requirements' figures. The
-standard cells and clock tree count at the architecture plan's estimate, as an upper figure for
-the grid.
+standard cells and clock tree count at the architecture plan's estimate, scaled to the measured
+flop count below, as an upper figure for the grid.
 
 .. list-table::
    :header-rows: 1
@@ -960,22 +960,22 @@ the grid.
      - 0.4 mW each
      - 3.2
    * - standard cells and clock tree
-     - estimate
-     - about 50
+     - estimate, 16,400 flops
+     - about 67
    * - total
      -
-     - about 70
+     - about 87
 
-As a check on the cell figure, the Liberty gives a DFFHQNx1 clock pin of 0.49 fF and about 0.9 fJ
-of internal energy per clock cycle at TT. With an equal share for the tree, the planned 10,000
-flops take about 26 mW at 1.15 GHz before clock gating, and the rest of the 50 mW covers logic,
-the wide buses and leakage.
+The plan put the cells at 50 mW for about 10,000 flops. The Liberty gives a DFFHQNx1 clock pin of
+0.49 fF and about 0.9 fJ of internal energy per clock cycle at TT, so with an equal share for the
+tree those flops take about 26 mW at 1.15 GHz before clock gating, and the other 24 mW cover
+logic, the wide buses and leakage. The synthesized design has about 16,400 flops, which raises
+the clock part to about 43 mW. With the same 24 mW for the rest the cells take about 67 mW.
 
-The synthesized design has about 16,400 flops. Scaled by the flop count, the clock part rises to
-about 43 mW, and with the same 24 mW for the rest the cells take about 67 mW and the block about
-87 mW. Over the measured core of about 46,700 um2 that draws 2.66 uA/um2 at 0.7 V, the same current
-density as the plan's 70 mW over its smaller core, so the IR estimate below still applies. Both
-figures are estimates until the sign-off run measures power with the workload activity.
+The block's 87 mW at 0.7 V over the measured core of about 46,700 um2 draw 2.66 uA/um2, the same
+current density as the plan's 70 mW over its smaller core, so the IR estimate below still
+applies. Both figures are estimates until the sign-off run measures power with the workload
+activity.
 
 Power grid
 ----------
