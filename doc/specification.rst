@@ -185,10 +185,6 @@ of the block. It holds 4 x 32 compares, 6 lane pairs and a rank count over 32 en
 rank is a saturating count of the entries ahead, so the depth is one count tree and not four
 chained picks.
 
-A new entry takes its state at the end of c but its kind, line and owner one cycle later, from a
-write register per allocation slot. In that cycle the candidates are matched against these
-registers instead of the entry, so the filter sees the new line at once.
-
 .. list-table::
    :header-rows: 1
    :widths: 12 88
@@ -205,6 +201,10 @@ registers instead of the entry, so the filter sees the new line at once.
      - base add and tag. The request registers load at the end of c + 2
    * - c + 3
      - ``l1_requestN_valid`` is high at the port
+
+A new entry takes its state at the end of c but its kind, line and owner one cycle later, from a
+write register per allocation slot. In that cycle the candidates are matched against these
+registers instead of the entry, so the filter sees the new line at once.
 
 Port 0 takes the oldest PENDING entry when it has a credit, and port 1 takes the next, or the oldest
 when port 0 has none. Entries allocated in one cycle count as older by entry number, lowest first.
