@@ -3,7 +3,7 @@
 
 CI_JOBS ?= 8
 CI_SIGNOFF = signoff/fetlar_pfu.toml
-CI_FUNCTION_CHECKS ?= lock,design,bench
+CI_FUNCTION_CHECKS ?= lock,design,bench,mutants
 CI_STEPS = ci-function ci-check-selftest ci-place ci-early ci-floorplan ci-placed-slack ci-power-sources
 
 .PHONY: ci $(CI_STEPS)
