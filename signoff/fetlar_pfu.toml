@@ -162,14 +162,14 @@ reason = "scan chains are stitched after the first global placement, and the RTL
 # They move with the outline and the straps, so check-power-sources compares them with the grid stage's list.
 [power]
 sources.VDD = [
-    ["M7", 14.672, 18.570], ["M7", 14.672, 98.570], ["M7", 54.672, 58.570], ["M7", 54.672, 138.570],
-    ["M7", 94.672, 18.570], ["M7", 94.672, 98.570], ["M7", 134.672, 58.570], ["M7", 134.672, 138.570],
-    ["M7", 174.672, 18.570], ["M7", 174.672, 98.570], ["M7", 214.672, 58.570], ["M7", 214.672, 138.570],
-    ["M7", 254.672, 18.570], ["M7", 254.672, 98.570], ["M7", 294.672, 58.570], ["M7", 294.672, 138.570],
+    ["M7", 14.096, 18.300], ["M7", 14.096, 98.300], ["M7", 54.096, 58.300], ["M7", 54.096, 138.300],
+    ["M7", 94.096, 18.300], ["M7", 94.096, 98.300], ["M7", 134.096, 58.300], ["M7", 134.096, 138.300],
+    ["M7", 174.096, 18.300], ["M7", 174.096, 98.300], ["M7", 214.096, 58.300], ["M7", 214.096, 138.300],
+    ["M7", 254.096, 18.300], ["M7", 254.096, 98.300], ["M7", 294.096, 58.300], ["M7", 294.096, 138.300],
 ]
 sources.VSS = [
-    ["M7", 15.312, 58.570], ["M7", 15.312, 138.570], ["M7", 55.312, 18.570], ["M7", 55.312, 98.570],
-    ["M7", 95.312, 58.570], ["M7", 95.312, 138.570], ["M7", 135.312, 18.570], ["M7", 135.312, 98.570],
-    ["M7", 175.312, 58.570], ["M7", 175.312, 138.570], ["M7", 215.312, 18.570], ["M7", 215.312, 98.570],
-    ["M7", 255.312, 58.570], ["M7", 255.312, 138.570], ["M7", 295.312, 18.570], ["M7", 295.312, 98.570],
+    ["M7", 14.736, 58.300], ["M7", 14.736, 138.300], ["M7", 54.736, 18.300], ["M7", 54.736, 98.300],
+    ["M7", 94.736, 58.300], ["M7", 94.736, 138.300], ["M7", 134.736, 18.300], ["M7", 134.736, 98.300],
+    ["M7", 174.736, 58.300], ["M7", 174.736, 138.300], ["M7", 214.736, 18.300], ["M7", 214.736, 98.300],
+    ["M7", 254.736, 58.300], ["M7", 254.736, 138.300], ["M7", 294.736, 18.300], ["M7", 294.736, 98.300],
 ]
