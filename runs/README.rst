@@ -255,6 +255,28 @@ taps. A run with its own record decided something, and the record says what.
      - not run
      - 17,026
      - 136,822
+   * - `place9 <place9.rst>`_
+     - 2026-12-22
+     - d0e2158
+     - global route
+     - +3.1
+     - 0
+     - +29.7
+     - 38%, 201,212
+     - not run
+     - 16,724
+     - 134,447
+   * - place9-regions
+     - 2026-12-22
+     - d0e2158
+     - global route
+     - -30.7
+     - -62
+     - +30.0
+     - 28%, 113,952
+     - not run
+     - 16,694
+     - 134,220
 
 The overflow totals of place1, place2, place3 and place4-wide come from a second global route of
 the saved database with the same layers and adjustment, because those runs did not yet print the
@@ -268,3 +290,6 @@ command then stood in the place script). place7-before ran the flow of c34fbee o
 057a145, and place7 is a clean export of de11cba, whose RTL is the same. place8-place5-flow ran
 the flow files of 9d78a97 on the RTL of 09eb40e, place8-regions is a clean export of 09eb40e, and
 place8 one of 67c6978, whose RTL is the same.
+
+place9 is a clean export of d0e2158 (RTL of 9ff93d4), and place9-regions the same export with the
+place script and settings of 9a7896e.
