@@ -37,9 +37,11 @@ module pfu_bank_crossbar
     logic [BANKS-1:0] crosses_next;
     logic [1:0]       near_next [PORTS];
     logic [PORTS-1:0] far_next;
-    logic [BANKS-1:0] crosses [GROUPS];           // the bank's word crosses the middle
-    logic [1:0]       near [GROUPS][PORTS];       // the port takes a bank of its own side
-    logic [PORTS-1:0] far [GROUPS];               // the port takes the word crossing toward it
+
+    // Packed, so that synthesis reads the copies as plain flops and not as a memory
+    logic [GROUPS-1:0][BANKS-1:0]      crosses;   // the bank's word crosses the middle
+    logic [GROUPS-1:0][PORTS-1:0][1:0] near;      // the port takes a bank of its own side
+    logic [GROUPS-1:0][PORTS-1:0]      far;       // the port takes the word crossing toward it
 
     always_comb begin
         crosses_next = '0;
