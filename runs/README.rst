@@ -277,6 +277,17 @@ taps. A run with its own record decided something, and the record says what.
      - not run
      - 16,694
      - 134,220
+   * - `place10 <place10.rst>`_
+     - 2026-12-22
+     - d1087e0
+     - global route
+     - -133.8
+     - -44,705
+     - +25.3
+     - 34.7%
+     - not run
+     - not read
+     - 133,760
 
 The overflow totals of place1, place2, place3 and place4-wide come from a second global route of
 the saved database with the same layers and adjustment, because those runs did not yet print the

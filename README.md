@@ -9,32 +9,32 @@ node-return bus from the L1 to the traversal unit passes through the block in tw
 control sits behind an APB port on its own clock. The block is one flat level, `fetlar_pfu`, in
 ASAP7 on a stack cut at M7, at 870 ps (SS, 0.63 V, 100 C).
 
-![Placed layout](runs/img/place9.png)
+![Placed layout](runs/img/place10.png)
 
-The picture is the placed design of run place9 (macro band in the middle, index row above
+The picture is the placed design of run place10 (macro band in the middle, index row above
 the descriptor row, stream engine in the west region).
 
 ## Targets and results
 
-Figures come from the RTL and flow of commit db7ebb4, which the README's commit keeps (later commits changed only the bench, documents and sign-off lists). Run place9 in `runs/` and a clean CI trial of db7ebb4 gave the same layout. The flow ends at placement
+Figures come from run place10, the CI trial of commit d1087e0, whose RTL and flow the README's commit keeps (later commits changed only the sign-off lists, run records and this file), unless a row names another run. The flow ends at placement
 and a global route, so every timing figure is the placement estimate with ideal clocks, and every
 figure that rests on the typical-only SRAM views is an estimate.
 
 | target | specification | measured | run |
 |---|---|---|---|
-| core clock, setup at SS | 870 ps | WNS +3.1 ps, TNS 0 (placement estimate, ideal clocks, 5% OCV, 26 ps uncertainty) | place9 (RTL of db7ebb4) |
-| hold at SS and FF | met at both | SS +29.7 ps at placement; FF not run | place9 (RTL of db7ebb4) |
-| sustained candidate rate | at least 3,600 lines per 1,000 cycles | 4,000 (bench run `workload`) | sign-off bench check, db7ebb4 |
-| lookup hit latency | at most 7 cycles | 7, asserted on every result of every run | sign-off bench check, db7ebb4 |
-| lookup rate per port | one per 5 cycles guaranteed | one per 3.93 cycles on average | sign-off bench check, db7ebb4 |
-| size | about 80,000 cells (the plan) | 106,619 synthesized, 134,447 placed with taps; LANES = 4 | place9 (RTL of db7ebb4) |
-| Vt mix | SLVT at most 35% of instances | 4.4% synthesized, 10.9% placed | place9 (RTL of db7ebb4) |
-| outline | 2:1 at 60% starting utilization | core 304.56 x 152.01 um, 60.0% at the floorplan, 65.8% placed | place9 (RTL of db7ebb4) |
-| power straps | at most 25% of M6 and of M7 tracks | M6 24.7%, M7 23.8% | place9 (RTL of db7ebb4) |
-| routing layers | signals on M2 to M7, nothing above M7 | settings and placed DEF hold M2 to M7; no GDS yet | place9 (RTL of db7ebb4) |
-| global-route overflow | none before detailed routing | 38% of the die over capacity, worst 597% in the north-east strip | place9 (RTL of db7ebb4) |
+| core clock, setup at SS | 870 ps | WNS -133.8 ps, TNS -44.7 ns (placement estimate, ideal clocks, 5% OCV, 26 ps uncertainty); +3.1 ps on the netlist of db7ebb4 (place9) | place10 |
+| hold at SS and FF | met at both | SS +25.3 ps at placement; FF not run | place10 |
+| sustained candidate rate | at least 3,600 lines per 1,000 cycles | 4,000 (bench run `workload`) | sign-off bench check, d1087e0 |
+| lookup hit latency | at most 7 cycles | 7, asserted on every result of every run | sign-off bench check, d1087e0 |
+| lookup rate per port | one per 5 cycles guaranteed | one per 3.93 cycles on average | sign-off bench check, d1087e0 |
+| size | about 80,000 cells (the plan) | 107,285 synthesized, 133,760 placed with taps; LANES = 4 | place10 |
+| Vt mix | SLVT at most 35% of instances | 6.7% synthesized, 10.6% placed | place10 |
+| outline | 2:1 at 60% starting utilization | core 304.56 x 152.01 um, 60.1% at the floorplan, 65.7% placed | place10 |
+| power straps | at most 25% of M6 and of M7 tracks | M6 24.7%, M7 23.8% | place10 |
+| routing layers | signals on M2 to M7, nothing above M7 | settings and placed DEF hold M2 to M7; no GDS yet | place10 |
+| global-route overflow | none before detailed routing | 34.7% of the die over capacity, worst 601% at a channel mouth in the north-east | place10 |
 | static IR drop | at most 3% per rail | not measured (estimate 12 to 17 mV of 21 mV in the specification) | none |
-| mutants | 26 of 30, 14 of 20 in control | 22 of 30 and 14 of 20 at 057a145; the check now stops at its no-mutant run (see Status) | sign-off mutants |
+| mutants | 26 of 30, 14 of 20 in control | 22 of 30 and 16 of 20 | sign-off mutants, d1087e0 |
 | coverage | 90% of lines and branches | 99.4% lines, 98.6% branches at 057a145 | sign-off coverage |
 
 ## Status
@@ -47,13 +47,14 @@ Closed:
 - The specification, interface specification, design review table and integration notes (`doc/`).
 - The Murphi models of the L1 protocol and the in-flight pipeline, with two findings folded into the RTL (`make model`).
 - The full RTL at LANES = 4, and the bench: all twelve runs pass under sign-off's bench check, with both figures.
-- The flow through placement on the designed floorplan, with setup met at placement at SS in `func`.
+- The flow through placement on the designed floorplan, with timing repair (setup was met at placement, +3.1 ps, on the netlist of db7ebb4, but not on the final one; see Open).
 - CI: function checks, own-check self-test, flow through placement, early sign-off checks, floorplan and scan, placed slack and feed points.
 
 Open:
-- Global route overflows (38% of the die): the strips beside the channels are over capacity. Detailed routing has not been tried.
-- The mutant check stops at its no-mutant run: the workload run fails on the RTL as Yosys reads it, while it passes on the RTL as written. The cause is not yet found.
-- The size is 106,619 synthesized cells against the plan's 80,000. LANES stays 4 because the candidate goal needs four lanes, and the documents carry the measured size.
+- Global route overflows (34.7% of the die in place10): the channel columns between the macro pairs and their mouths in the strips are over capacity. Detailed routing has not been tried.
+- Setup at placement misses by 133.8 ps on the final netlist: the in-flight table's outcome path into the lanes, which a small netlist change moves by over 100 ps. An RTL change is the next step.
+- Mutants: 22 of 30 over all modules against 26. The survivors and their causes are in `signoff/pending`.
+- The size is 107,285 synthesized cells against the plan's 80,000. LANES stays 4 because the candidate goal needs four lanes, and the documents carry the measured size.
 - Scan chains hold about 1,086 flops against the plan's 600.
 - Clock tree, routing, GDS, sign-off in both modes, power, IR and equivalence are the next milestone.
 
