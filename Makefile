@@ -14,6 +14,8 @@ RTL_FILES = rtl/pfu_pkg.sv $(filter-out rtl/pfu_pkg.sv,$(sort $(wildcard rtl/*.s
 endif
 
 export FLOW_BUILD := $(CURDIR)/$(BUILD)
+FLOW_THREADS ?= 8
+export FLOW_THREADS
 export SDC_FILE
 # Scan enable stays free in the flow, so that shift paths are timed and repaired too.
 export SCAN_EN_FREE := 1
@@ -37,7 +39,7 @@ PLACE_INPUTS = flow/place.tcl flow/stitch.tcl $(PLACE_PATH_REPORT) $(PLACE_NET_L
 # a new date on it only then.
 define hash_inputs
 	@mkdir -p $(@D)
-	@{ sha256sum $(1) || exit 1; echo "$(2)"; echo "FLOW_HOME=$(FLOW_HOME) SDC_FILE=$(SDC_FILE)"; } > $@.new
+	@{ sha256sum $(1) || exit 1; echo "$(2)"; echo "FLOW_HOME=$(FLOW_HOME) SDC_FILE=$(SDC_FILE) FLOW_THREADS=$(FLOW_THREADS)"; } > $@.new
 	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; echo "inputs of $(@D) changed"; fi
 endef
 

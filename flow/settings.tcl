@@ -1,6 +1,6 @@
 # PROJECT
 set design fetlar_pfu
-set threads 8
+set threads [expr {[info exists ::env(FLOW_THREADS)] ? $::env(FLOW_THREADS) : 8}]  ;# results repeat only at one count
 set kit_dir $::env(FLOW_HOME)/platforms/asap7
 set root_dir [file normalize [file join [file dirname [info script]] ..]]
 set platform_dir $root_dir/build/platform
