@@ -9,14 +9,18 @@ CHECK_PLACED_DEF ?= $(CHECK_STAGES)/place/fetlar_pfu.def
 CHECK_GRID_DEF ?= $(CHECK_PLACED_DEF)
 CHECK_GRID_SOURCES ?= $(CHECK_STAGES)/pdn/power_sources.toml
 CHECK_TECH_LEF ?= build/platform/tech.lef
+CHECK_GDS ?= $(CHECK_STAGES)/final/fetlar_pfu.gds
+CHECK_GDS_PYTHON ?= $(or $(PYTHON_EXE),python3)
 CHECK_KIT_LEF = $(FLOW_HOME)/platforms/asap7/lef
 CHECK_LEFS = --lef $(CHECK_TECH_LEF) \
     $(foreach flavor,L SL R,--lef $(CHECK_KIT_LEF)/asap7sc7p5t_28_$(flavor)_1x_220121a.lef) \
     $(foreach macro,fakeram7_64x256 fakeregfile_32x46 fakeregfile_64x64,--lef $(CHECK_KIT_LEF)/$(macro).lef)
 
-.PHONY: checks check-selftest check-slvt check-grid check-power-sources check-utilization check-floorplan check-placed-slack
+.PHONY: checks check-selftest check-slvt check-grid check-power-sources check-utilization check-floorplan check-placed-slack \
+    check-gds-layers
 
-checks: check-slvt check-grid check-power-sources check-utilization check-floorplan check-placed-slack
+checks: check-slvt check-grid check-power-sources check-utilization check-floorplan check-placed-slack \
+    check-gds-layers
 
 # Every check must fail on its bad inputs under tests/cases/checks.
 check-selftest:
@@ -41,3 +45,7 @@ check-floorplan:
 
 check-placed-slack:
 	$(CHECK_PYTHON) scripts/checks/placed_slack.py $(CHECK_STAGES)/place/summary.rpt --pending signoff/pending
+
+# The layer numbers come from the kit's own layer map, not from the derived platform.
+check-gds-layers:
+	$(CHECK_GDS_PYTHON) scripts/checks/gds_layers.py $(CHECK_GDS) --layer-map $(FLOW_HOME)/platforms/asap7/KLayout/asap7.lyt

@@ -83,5 +83,27 @@ expect pending_open 0 "OPEN floorplan_scan macros/orientation/i1" \
 expect pending_stale 1 "FAIL floorplan_scan pending/macros/keepout" \
     placed floorplan_good.def settings.tcl --pending $cases/pending_stale
 
+# GDS LAYERS
+# The self-test draws its own small GDS files, since no GDS is kept in the repository.
+gds_dir=$(mktemp -d)
+trap 'rm -rf "$gds_dir"' EXIT
+gds_python=${PYTHON_EXE:-python3}
+gds_case() {
+    "$gds_python" $cases/gds_layers_case.py "$1" "$gds_dir/$1.gds" || echo "cannot draw case $1"
+    "$gds_python" scripts/checks/gds_layers.py "$gds_dir/$1.gds" --layer-map "$FLOW_HOME/platforms/asap7/KLayout/asap7.lyt"
+}
+expect gds_good 0 "PASS gds_layers layers: M1 3, M2 3, M3 3" gds_case good
+expect gds_m8 1 "FAIL gds_layers above_m7: M8 (80) 2 shapes" gds_case m8
+expect gds_v7_pin 1 "FAIL gds_layers above_m7: V7 (75) 1 shapes" gds_case v7_pin
+expect gds_no_top 1 "FAIL gds_layers top: fetlar_pfu missing" gds_case no_top
+expect gds_extra_top 1 "other top cells: stray" gds_case extra_top
+expect gds_empty_m3 1 "FAIL gds_layers empty: M3 hold no shape" gds_case empty_m3
+expect gds_missing 2 "cannot read the inputs" \
+    "$gds_python" scripts/checks/gds_layers.py $cases/missing.gds --layer-map "$FLOW_HOME/platforms/asap7/KLayout/asap7.lyt"
+expect gds_cut_layer_map 2 "names no layer above M7" \
+    "$gds_python" scripts/checks/gds_layers.py "$gds_dir/good.gds" --layer-map $cases/layer_map_cut.lyt
+expect gds_no_layer_map 2 "no metal layer in the layer map" \
+    "$gds_python" scripts/checks/gds_layers.py $cases/missing.gds --layer-map $cases/settings.tcl
+
 echo "check-selftest: $passed passed, $failed failed"
 [[ $failed -eq 0 ]]
