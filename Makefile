@@ -103,6 +103,15 @@ $(BUILD)/place/$(DESIGN).png: $(BUILD)/place/done scripts/flow/picture.tcl scrip
 	    $(VIEWER_RUN) scripts/flow/picture.tcl > $(BUILD)/place/picture.log 2>&1 || { tail -5 $(BUILD)/place/picture.log; exit 1; }
 	@cat $(BUILD)/place/summary.rpt $(BUILD)/place/congestion_summary.rpt
 
+# FINAL STAGE
+# The final stage fills the rows of the routed database of FINAL_FROM (eco,
+# or route where no ECO ran) and writes the DEF, netlists, SPEF and abstract.
+FINAL_FROM ?= eco
+export FINAL_FROM
+FINAL = $(BUILD)/final
+FINAL_INPUTS = flow/final.tcl $(COMMON) $(PLATFORM)/setRC.tcl $(BUILD)/$(FINAL_FROM)/$(DESIGN).odb
+$(eval $(call layout_stage,final,$(FINAL_INPUTS),$(PLATFORM)/done $(BUILD)/$(FINAL_FROM)/$(DESIGN).odb))
+
 clean:
 	rm -rf $(BUILD) $(PLATFORM)
 
