@@ -103,14 +103,54 @@ $(BUILD)/place/$(DESIGN).png: $(BUILD)/place/done scripts/flow/picture.tcl scrip
 	    $(VIEWER_RUN) scripts/flow/picture.tcl > $(BUILD)/place/picture.log 2>&1 || { tail -5 $(BUILD)/place/picture.log; exit 1; }
 	@cat $(BUILD)/place/summary.rpt $(BUILD)/place/congestion_summary.rpt
 
-# FINAL STAGE
+# FINAL STAGE AND HAND-OFF VIEWS
 # The final stage fills the rows of the routed database of FINAL_FROM (eco,
 # or route where no ECO ran) and writes the DEF, netlists, SPEF and abstract.
+# Each corner's timing view comes from a session of its own, since with
+# several corners loaded the fast view took the slow clock-to-output.
 FINAL_FROM ?= eco
 export FINAL_FROM
 FINAL = $(BUILD)/final
 FINAL_INPUTS = flow/final.tcl $(COMMON) $(PLATFORM)/setRC.tcl $(BUILD)/$(FINAL_FROM)/$(DESIGN).odb
 $(eval $(call layout_stage,final,$(FINAL_INPUTS),$(PLATFORM)/done $(BUILD)/$(FINAL_FROM)/$(DESIGN).odb))
+
+KIT = $(FLOW_HOME)/platforms/asap7
+GDS_PYTHON ?= $(or $(PYTHON_EXE),python3)
+VIEW_CORNERS = SS TT FF
+VIEW_CLOCKS ?= propagated                   # ideal for a layout without a clock tree
+VIEW_SDC = $(FINAL)/views/no_driver.sdc
+
+.PHONY: views
+views: $(FINAL)/$(DESIGN).gds $(FINAL)/$(DESIGN).png $(foreach corner,$(VIEW_CORNERS),$(FINAL)/$(DESIGN)_$(corner).lib) \
+	    $(FINAL)/$(DESIGN)_func.sdc $(FINAL)/$(DESIGN)_scan_shift.sdc
+	@cat $(FINAL)/summary.rpt
+
+# Macros have no layout in the kit and stay empty cells, which sign-off
+# reads as black boxes.
+$(FINAL)/$(DESIGN).gds: $(FINAL)/done scripts/flow/merge_gds.py
+	$(call timed,$(GDS_PYTHON) scripts/flow/merge_gds.py $(FINAL)/$(DESIGN).def --tech $(PLATFORM)/asap7.lyt \
+	    --lef $(PLATFORM)/tech.lef $(foreach flavor,L SL R,--lef $(KIT)/lef/asap7sc7p5t_28_$(flavor)_1x_220121a.lef \
+	    --gds $(KIT)/gds/asap7sc7p5t_28_$(flavor)_220121a.gds) $(MACRO_LEFS) --top $(DESIGN) \
+	    --allow-empty 'fake(ram|regfile).*' --output $@.new > $(FINAL)/gds.log 2>&1 \
+	    || { tail -20 $(FINAL)/gds.log; exit 1; },gds)
+	mv $@.new $@
+
+$(FINAL)/$(DESIGN).png: $(FINAL)/done scripts/flow/picture.tcl
+	PICTURE_DEF=$(FINAL)/$(DESIGN).def PICTURE_FILE=$@ PICTURE_RESOLUTION=0.25 \
+	    $(VIEWER_RUN) scripts/flow/picture.tcl > $(FINAL)/picture.log 2>&1 || { tail -5 $(FINAL)/picture.log; exit 1; }
+
+$(VIEW_SDC): $(SDC_FILE)
+	mkdir -p $(@D)
+	grep -v '^[[:space:]]*set_driving_cell' $< > $@
+
+# Scan enable is held low in the views, as in the functional mode of sign-off.
+$(FINAL)/$(DESIGN)_%.lib: $(FINAL)/done $(VIEW_SDC) scripts/flow/timing_view.tcl
+	$(call timed,VIEW_CORNER=$* VIEW_CLOCKS=$(VIEW_CLOCKS) VIEW_SDC=$(VIEW_SDC) SCAN_EN_FREE=0 \
+	    $(PNR_RUN) -log $(FINAL)/views/$*.log scripts/flow/timing_view.tcl > /dev/null 2>&1 \
+	    || { tail -20 $(FINAL)/views/$*.log; exit 1; },view_$*)
+
+$(FINAL)/$(DESIGN)_%.sdc: constraints/$(DESIGN)_%.sdc $(FINAL)/done
+	cp $< $@
 
 clean:
 	rm -rf $(BUILD) $(PLATFORM)
