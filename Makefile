@@ -117,7 +117,8 @@ $(eval $(call layout_stage,final,$(FINAL_INPUTS),$(PLATFORM)/done $(BUILD)/$(FIN
 KIT = $(FLOW_HOME)/platforms/asap7
 GDS_PYTHON ?= $(or $(PYTHON_EXE),python3)
 VIEW_CORNERS = SS TT FF
-VIEW_CLOCKS ?= propagated                   # ideal for a layout without a clock tree
+# VIEW_CLOCKS=ideal serves a layout without a clock tree.
+VIEW_CLOCKS ?= propagated
 VIEW_SDC = $(FINAL)/views/no_driver.sdc
 
 .PHONY: views
