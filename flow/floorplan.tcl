@@ -80,7 +80,20 @@ if {$macro_rows eq "band"} {
 } else {
     error "macro_rows is $macro_rows, not band or edges"
 }
-lassign $orientations index_left index_right descriptor_left descriptor_right
+
+# With channels of their own the banks of the west pair face west and those
+# of the east pair face east, so the two pairs stand back to back across the
+# pair gap, and the outer banks face the west and east regions.
+if {$bank_pins eq "own"} {
+    if {$macro_rows ne "band"} {
+        error "bank_pins own needs macro_rows band"
+    }
+    set pair_orientations {{MX MX R0 R0} {R180 R180 MY MY}}
+} elseif {$bank_pins eq "shared"} {
+    set pair_orientations [list $orientations $orientations]
+} else {
+    error "bank_pins is $bank_pins, not own or shared"
+}
 
 foreach pair {0 1} {
     set left_x [snap [expr {$band_x0 + ($macro_rows eq "edges" ? $tag_width : 0) + $pair * ($pair_width + $pair_gap)}] \
@@ -88,6 +101,7 @@ foreach pair {0 1} {
     set right_x [snap [expr {$left_x + $bank_width + $bank_channel}] $site_width $core_x0]
     set left [expr {2 * $pair}]
     set right [expr {2 * $pair + 1}]
+    lassign [lindex $pair_orientations $pair] index_left index_right descriptor_left descriptor_right
     foreach {bank x y orient} [list \
             i$left $left_x $index_y $index_left \
             i$right $right_x $index_y $index_right \
@@ -105,13 +119,17 @@ foreach pair {0 1} {
     # bank, the two in the pair gap facing each other across the 4 um left
     # between them.
     if {$macro_rows eq "band"} {
-        set left_tag_x [expr {$left_x + $bank_width - $tag_width}]
-        set right_tag_x $right_x
-        set tag_places [list \
-            i$left $left_tag_x [expr {$core_y1 - $tag_height}] MY \
-            i$right $right_tag_x [expr {$core_y1 - $tag_height}] R0 \
-            d$left $left_tag_x $core_y0 MY \
-            d$right $right_tag_x $core_y0 R0]
+        set tag_places {}
+        foreach {bank x orient} [list \
+                $left $left_x $index_left \
+                $right $right_x $index_right] {
+            if {$orient in {R0 MX}} {
+                lappend tag_places i$bank $x [expr {$core_y1 - $tag_height}] R0 d$bank $x $core_y0 R0
+            } else {
+                set tag_x [expr {$x + $bank_width - $tag_width}]
+                lappend tag_places i$bank $tag_x [expr {$core_y1 - $tag_height}] MY d$bank $tag_x $core_y0 MY
+            }
+        }
     } else {
         set left_tag_x [expr {$left_x - ceil($tag_width / $site_width) * $site_width}]
         set right_tag_x [expr {$right_x + ceil($bank_width / $site_width) * $site_width}]
@@ -137,8 +155,10 @@ foreach pair {0 1} {
     } else {
         set channel_spans [list $descriptor_y [expr {$descriptor_y + $bank_height}] $index_y [expr {$index_y + $bank_height}]]
     }
-    foreach {y0 y1} $channel_spans {
-        create_blockage -region [list $channel_x0 $y0 $channel_x1 $y1] -max_density $channel_density
+    if {$channel_density < 100} {
+        foreach {y0 y1} $channel_spans {
+            create_blockage -region [list $channel_x0 $y0 $channel_x1 $y1] -max_density $channel_density
+        }
     }
 }
 

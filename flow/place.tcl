@@ -191,6 +191,75 @@ set net_layers $node_return_layers
 source $::env(PLACE_NET_LAYERS)
 puts $pipe_report "hop nets on $node_return_layers: [dict size $hop_nets]"
 
+# BANK WRITE REGISTERS
+# Each bank's write registers, with the multiplexer in front of each and the
+# inverter behind, are held in a box beside the bank's write-data pins, in
+# the channel or region that the pins face. Left free, the placer put them in
+# the strips and the pair gap, and their 256 wires a bank ran over the macros
+# on M6 to the pins.
+set write_fences {}
+if {$write_region_fill > 0} {
+    set dbu [$block getDefUnits]
+    set halo_dbu [expr {round($macro_halo * $dbu)}]
+    set write_cells [dict create]
+    foreach inst [$block getInsts] {
+        if {[regexp {^u_fill_unit\.gen_kind\\?\[(\d)\\?\]\.gen_bank\\?\[(\d)\\?\]\.(write_|u_write_gate)} \
+                [$inst getName] -> kind bank]} {
+            dict lappend write_cells [expr {$kind == 0 ? "i" : "d"}]$bank $inst
+        }
+    }
+    dict for {name flops} $write_cells {
+        set cells [dict create]
+        foreach inst $flops {
+            dict set cells $inst 1
+            foreach iterm [$inst getITerms] {
+                set net [$iterm getNet]
+                if {$net eq "NULL" || [$net getSigType] ne "SIGNAL" || [llength [$net getITerms]] != 2} {
+                    continue
+                }
+                foreach other [$net getITerms] {
+                    set neighbour [$other getInst]
+                    if {$neighbour ne $inst && ![[$neighbour getMaster] isSequential]
+                            && ![[$neighbour getMaster] isBlock]} {
+                        dict set cells $neighbour 1
+                    }
+                }
+            }
+        }
+        set area 0.0
+        foreach inst [dict keys $cells] {
+            set area [expr {$area + double([[$inst getMaster] getWidth]) * [[$inst getMaster] getHeight]}]
+        }
+        set macro [find_macro fakeram7_64x256 "*u_bank_$name?u_data?u_macro"]
+        set box [$macro getBBox]
+        set orient [$macro getOrient]
+        set width [expr {round(($bank_channel - 2 * $macro_halo) * $dbu) - 2 * $::endcap_dbu}]
+        set height [expr {round($area / $width / $write_region_fill)}]
+        if {$orient in {R0 MX}} {
+            set x1 [expr {[$box xMin] - $halo_dbu - $::endcap_dbu}]
+            set x0 [expr {$x1 - $width}]
+        } else {
+            set x0 [expr {[$box xMax] + $halo_dbu + $::endcap_dbu}]
+            set x1 [expr {$x0 + $width}]
+        }
+        # write data sit 19.5 to 31.8 um from the read end of the edge
+        set middle [expr {round(25.7 * $dbu)}]
+        set y [expr {$orient in {R0 MY} ? [$box yMin] + $middle : [$box yMax] - $middle}]
+        set y0 [expr {$y - $height / 2}]
+        set y1 [expr {$y0 + $height}]
+        set region [odb::dbRegion_create $block write_$name]
+        odb::dbBox_create $region $x0 $y0 $x1 $y1
+        set group [odb::dbGroup_create $region write_$name]
+        foreach inst [dict keys $cells] {
+            $group addInst $inst
+        }
+        lappend write_fences $region $group
+        puts $pipe_report [format "write_%s %4d cells %6.1f um2  x %7.2f .. %7.2f  y %7.2f .. %7.2f um" $name \
+            [dict size $cells] [expr {$area / $dbu / $dbu}] [expr {double($x0) / $dbu}] [expr {double($x1) / $dbu}] \
+            [expr {double($y0) / $dbu}] [expr {double($y1) / $dbu}]]
+    }
+}
+
 # GLOBAL PLACEMENT
 global_placement -timing_driven -density $place_density
 foreach inst $lined_up {
@@ -228,6 +297,15 @@ repair_design
 detailed_placement
 improve_placement
 check_placement -verbose
+
+# The DEF readers of the checks need no regions once the cells are legal.
+foreach {region group} $write_fences {
+    foreach inst [$group getInsts] {
+        $group removeInst $inst
+    }
+    odb::dbGroup_destroy $group
+    odb::dbRegion_destroy $region
+}
 
 save_stage place
 

@@ -42,11 +42,12 @@ set core_margin 2.16                         ;# die edge to core, two M5 strap p
 set site asap7sc7p5t
 set tap_distance 25                          ;# tap to tap, so every cell is within 12.5 um of one
 set macro_halo 2.0
-set bank_channel 12.0                        ;# between the two banks of a pair
+set bank_pins own                            ;# own: a channel for each bank; shared: the two banks of a pair face one
+set bank_channel 18.0                        ;# between the two banks of a pair
 set bank_row_gap 4.32                        ;# between the index row and the descriptor row, inside both halos
-set pair_gap 16.2                            ;# between the two bank pairs
+set pair_gap 4.32                            ;# between the two bank pairs
 set east_region_width 24.0                   ;# APB, crossings and node-return stage 2
-set channel_density 33                       ;# percent
+set channel_density 100                      ;# percent, 100 for no cap
 set stream_column 0.45                       ;# stream-state files, as a share of the west region
 set pin_layer_ns M5
 set pin_layer_ew M4
@@ -66,6 +67,7 @@ set scan_clock_chains {pclk 1}                         ;# chains of their own fo
 
 # PLACEMENT
 set place_density 0.70
+set write_region_fill 0.5                    ;# cell area over the box that holds a bank's write registers, 0 for none
 set routing_layers M2-M7
 set clock_routing_layers M4-M7
 set routing_adjustment 0.25
