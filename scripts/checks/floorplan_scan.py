@@ -27,9 +27,10 @@ PORT_PLAN = [
     ("node_return_out*", "east", "M4"), ("apb_*", "east", "M4"), ("pclk", "east", "M4"), ("presetn", "east", "M4"),
 ]
 
-# Data banks by the flow's instance names: index row R180 then MX, descriptor row MY then R0, in each pair.
+# Data banks by the flow's instance names, each facing a channel of its own: the west pair with its
+# pins west (index MX, descriptor R0), the east pair with its pins east (index R180, descriptor MY).
 BANK_PATTERN = re.compile(r"u_bank_([id])(\d)\W+u_data\W+u_macro$")
-BANK_ORIENTATION = {("i", 0): "R180", ("i", 1): "MX", ("d", 0): "MY", ("d", 1): "R0"}
+BANK_ORIENTATION = {("i", 0): "MX", ("i", 1): "R180", ("d", 0): "R0", ("d", 1): "MY"}
 
 SETTINGS = ["core_aspect", "core_utilization", "macro_halo", "routing_layers", "clock_routing_layers",
             "pin_layer_ns", "pin_layer_ew"]
@@ -197,7 +198,7 @@ def check_orientation(report, design, boxes):
         report.item(False, "macros/orientation", f"no data bank found for {', '.join(missing)}")
         return
     for (row, number), name in sorted(banks.items()):
-        wanted = BANK_ORIENTATION[(row, number % 2)]
+        wanted = BANK_ORIENTATION[(row, number // 2)]
         actual = ORIENTATIONS.get(design.components[name].orientation, design.components[name].orientation)
         report.item(actual == wanted, f"macros/orientation/{row}{number}", f"{actual} (planned {wanted})")
     index_low = min(boxes[banks[("i", number)]][1] for number in range(4))

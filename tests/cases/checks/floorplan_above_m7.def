@@ -6,18 +6,18 @@ UNITS DISTANCE MICRONS 1000 ;
 DIEAREA ( 0 0 ) ( 218160 111240 ) ;
 ROW ROW_0 asap7sc7p5t 2160 2160 N DO 3960 BY 396 STEP 54 270 ;
 COMPONENTS 37 ;
-    - u_pfu/u_bank_i0/u_data/u_macro fakeram7_64x256 + FIXED ( 62160 56520 ) S ;
+    - u_pfu/u_bank_i0/u_data/u_macro fakeram7_64x256 + FIXED ( 62160 56520 ) FS ;
     - u_pfu/u_bank_i1/u_data/u_macro fakeram7_64x256 + FIXED ( 107410 56520 ) FS ;
-    - u_pfu/u_bank_d0/u_data/u_macro fakeram7_64x256 + FIXED ( 62160 7560 ) FN ;
+    - u_pfu/u_bank_d0/u_data/u_macro fakeram7_64x256 + FIXED ( 62160 7560 ) N ;
     - u_pfu/u_bank_d1/u_data/u_macro fakeram7_64x256 + FIXED ( 107410 7560 ) N ;
     - u_pfu/u_bank_i0/u_tag/u_macro fakeregfile_32x46 + FIXED ( 72160 92280 ) N ;
     - u_pfu/u_bank_i1/u_tag/u_macro fakeregfile_32x46 + FIXED ( 117410 92280 ) N ;
     - u_pfu/u_bank_d0/u_tag/u_macro fakeregfile_32x46 + FIXED ( 72160 2160 ) N ;
     - u_pfu/u_bank_d1/u_tag/u_macro fakeregfile_32x46 + FIXED ( 117410 2160 ) N ;
     - u_pfu/u_bank_i2/u_data/u_macro fakeram7_64x256 + FIXED ( 151460 56520 ) S ;
-    - u_pfu/u_bank_i3/u_data/u_macro fakeram7_64x256 + FIXED ( 196710 56520 ) FS ;
+    - u_pfu/u_bank_i3/u_data/u_macro fakeram7_64x256 + FIXED ( 196710 56520 ) S ;
     - u_pfu/u_bank_d2/u_data/u_macro fakeram7_64x256 + FIXED ( 151460 7560 ) FN ;
-    - u_pfu/u_bank_d3/u_data/u_macro fakeram7_64x256 + FIXED ( 196710 7560 ) N ;
+    - u_pfu/u_bank_d3/u_data/u_macro fakeram7_64x256 + FIXED ( 196710 7560 ) FN ;
     - u_pfu/u_bank_i2/u_tag/u_macro fakeregfile_32x46 + FIXED ( 161460 92280 ) N ;
     - u_pfu/u_bank_i3/u_tag/u_macro fakeregfile_32x46 + FIXED ( 206710 92280 ) N ;
     - u_pfu/u_bank_d2/u_tag/u_macro fakeregfile_32x46 + FIXED ( 161460 2160 ) N ;
