@@ -155,6 +155,15 @@ foreach pair {0 1} {
     } else {
         set channel_spans [list $descriptor_y [expr {$descriptor_y + $bank_height}] $index_y [expr {$index_y + $bank_height}]]
     }
+    # Write registers are held beside their pins at placement, so the cap
+    # leaves those rows free.
+    if {$macro_rows eq "band" && $write_region_fill > 0} {
+        set descriptor_write [expr {$descriptor_y + $write_pin_offset}]
+        set index_write [expr {$index_y + $bank_height - $write_pin_offset}]
+        set channel_spans [list $descriptor_y [expr {$descriptor_write - $write_window}] \
+            [expr {$descriptor_write + $write_window}] [expr {$index_write - $write_window}] \
+            [expr {$index_write + $write_window}] [expr {$descriptor_y + $band_height}]]
+    }
     if {$channel_density < 100} {
         foreach {y0 y1} $channel_spans {
             create_blockage -region [list $channel_x0 $y0 $channel_x1 $y1] -max_density $channel_density
@@ -231,10 +240,10 @@ proc ports {pattern} {
     return $names
 }
 
-# The node-return bus crosses over the band on M6. With the rows at the
-# edges it is spread over the full height, so that it crosses the rows on M6
-# and does not take the tracks of the logic between them.
-if {$macro_rows eq "band"} {
+# The node-return bus crosses on M6. Spread over the band alone it took two
+# thirds of the M6 tracks over the macros, where M6 is the only horizontal
+# layer, so it is spread over the core height unless node_return_span is band.
+if {$macro_rows eq "band" && $node_return_span eq "band"} {
     set bus_y0 $descriptor_y
     set bus_y1 [expr {$descriptor_y + $band_height}]
 } else {

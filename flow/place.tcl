@@ -242,8 +242,7 @@ if {$write_region_fill > 0} {
             set x0 [expr {[$box xMax] + $halo_dbu + $::endcap_dbu}]
             set x1 [expr {$x0 + $width}]
         }
-        # write data sit 19.5 to 31.8 um from the read end of the edge
-        set middle [expr {round(25.7 * $dbu)}]
+        set middle [expr {round($write_pin_offset * $dbu)}]
         set y [expr {$orient in {R0 MY} ? [$box yMin] + $middle : [$box yMax] - $middle}]
         set y0 [expr {$y - $height / 2}]
         set y1 [expr {$y0 + $height}]

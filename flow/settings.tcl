@@ -46,8 +46,9 @@ set bank_pins own                            ;# own: a channel for each bank; sh
 set bank_channel 18.0                        ;# between the two banks of a pair
 set bank_row_gap 4.32                        ;# between the index row and the descriptor row, inside both halos
 set pair_gap 4.32                            ;# between the two bank pairs
+set node_return_span core                     ;# node-return pins over the band or the core height
 set east_region_width 24.0                   ;# APB, crossings and node-return stage 2
-set channel_density 100                      ;# percent, 100 for no cap
+set channel_density 33                       ;# percent, 100 for no cap
 set stream_column 0.45                       ;# stream-state files, as a share of the west region
 set pin_layer_ns M5
 set pin_layer_ew M4
@@ -67,6 +68,8 @@ set scan_clock_chains {pclk 1}                         ;# chains of their own fo
 
 # PLACEMENT
 set place_density 0.70
+set write_pin_offset 25.7                    ;# middle of the write-data pins from the read end of the bank
+set write_window 14.0                        ;# half height of the uncapped channel rows around them
 set write_region_fill 0.5                    ;# cell area over the box that holds a bank's write registers, 0 for none
 set routing_layers M2-M7
 set clock_routing_layers M4-M7
