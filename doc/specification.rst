@@ -692,10 +692,12 @@ Regions
 
 The data macros form a band of two rows of four in the middle of the core. The rows are 4.32 um
 apart, inside both macro halos, so the band is 2 x 46.8 + 4.32 = 97.92 um high, and the strips
-above and below it are (152.8 - 97.92) / 2 = 27.4 um high at the place1 outline. Each pair of
-banks faces a 12 um channel, and the two pairs are 16.2 um apart, so the band is
-2 x (2 x 33.25 + 12) + 16.2 = 173.2 um wide. The band stands 24 um from the east core edge, and the
-west region takes the rest of the width.
+above and below it are (152.8 - 97.92) / 2 = 27.4 um high at the place1 outline. Every bank faces a
+channel of its own. The west pair turns its pins west and the east pair turns them east, so the two
+pairs stand back to back 4.32 um apart, and the outer banks face the west and east regions. The
+two inner channels are 18 um wide, so the band is 4 x 33.25 + 2 x 18 + 4.32 = 173.3 um wide, as wide
+as the plan's two pairs around 12 um channels with a 16.2 um gap between them. The band stands 24 um
+from the east core edge, and the west region takes the rest of the width.
 
 .. list-table:: Floorplan at the place1 outline (rounded)
    :header-rows: 1
@@ -729,21 +731,21 @@ west region takes the rest of the width.
      - orientation
      - pins face
      - read pins at
-   * - I0, I2
-     - R180
-     - east (channel)
-     - top, next to the north strip
-   * - I1, I3
+   * - I0, I1
      - MX
-     - west (channel)
+     - west (west region, channel 0)
      - top, next to the north strip
-   * - D0, D2
-     - MY
-     - east (channel)
-     - bottom, next to the south strip
-   * - D1, D3
+   * - I2, I3
+     - R180
+     - east (channel 1, east region)
+     - top, next to the north strip
+   * - D0, D1
      - R0
-     - west (channel)
+     - west (west region, channel 0)
+     - bottom, next to the south strip
+   * - D2, D3
+     - MY
+     - east (channel 1, east region)
      - bottom, next to the south strip
 
 The macro pins are all on one vertical edge on M4. Read data occupy the 12.3 um of that edge
@@ -755,26 +757,86 @@ the same channel.
 Channel width
 -------------
 
-A channel holds only the write registers of its four macros and their hold cells.
+Every data macro has all 523 pins on one vertical edge on M4 at the 48 nm track pitch, so each
+M4 track of the edge holds a pin. From bottom to top of an unturned macro they are the read data
+(256 pins over 12.3 um), the write data (256 pins, 19.5 to 31.8 um), the address, and the chip
+enable, write enable and clock at the far end. The read data leave the band toward the strip that
+the row faces, so every wire of an edge must turn vertical in the channel in front of it.
 
-- Cells. Four banks of 256 data bits, 6 address bits and a write enable need 1,052 flops
-  (0.29 um2 each, 307 um2). One or two hold cells on each of the 1,056 macro inputs add about
-  92 um2, 399 um2 in all.
-- Rows. Between the 2 um macro halos the channel has 8 um of rows over the 97.92 um band, 783 um2.
-  The floorplan caps the channel at 33% density to keep its tracks free, which takes 258 um2. About
-  a third of the write registers therefore sit at the channel ends in the strips. The write path
-  has 751 ps (see SRAM read budget), so this costs no timing.
-- Wires. The read pins of the two facing macros leave into the channel, 512 wires in the 12.3 um
-  span next to the strip. Over the full 12 um the channel has 333 M3, 250 M5 and about 147 M7
-  tracks left by the straps, 730 vertical tracks in all, so the escape takes 70%. The half-line
-  write data rise over the descriptor macros on M5 and M7 (the macros block only M1 to M4) and drop
-  into the channel at the write pins, so they do not share the descriptor escape.
+- Capacity. A channel w um wide has 27.8 M3 tracks per um, 19.5 M5 tracks per um after the
+  M5 strap pairs every 5.4 um (about 6%) and 11.9 M7 tracks per um after the M7 pairs (147 of every
+  625 tracks), 59 vertical tracks per um. The router keeps 25% of them back, which leaves about
+  44 tracks per um.
+- Demand. The busiest cut is the mouth of a channel toward the south strip. There the 256 read
+  wires of the descriptor bank leave, and the fill unit's two skid halves (512 wires) enter to
+  reach the write registers of both banks of the column, with about 30 control wires, about 800
+  wires in all. At the north mouth only the index read data and the lookup addresses pass, about
+  300 wires.
+- Width. 800 / 44 = 18 um. Two facing banks would double the demand, which a 12 um channel (about
+  530 tracks) carries only at 300%. This is why every bank faces a channel of its own. The outer
+  banks face the west and east regions, which are wider than a channel.
 
-The placed runs measure both (finding B2). In place1 the channel columns overflowed horizontally
-over their whole height, where the M4 pins of two facing banks meet. place4 tried 16.2 um
-channels, which were clean on the map, but the wider band took 8.4 um from the west region and
-the total overflow rose by a quarter, so the channels stay at 12 um. Tag stores at the banks'
-outer ends or in the bank rows were worse, so they stay beside the channel mouths.
+A bank's write registers (256 data bits, the set, the half flags and the tag word), the
+multiplexer in front of each and the inverter behind it, about 595 cells and 144 um2, are held
+during placement in a box beside the bank's write-data pins, 13.7 um wide and filled to one half.
+Left free, the placer put them in the strips, the pair gap and the east region, and their 256
+wires a bank ran over the macros on M6 to the pins. Outside these boxes the channel rows are
+capped at 33% density so that other logic leaves the channel tracks to the pins.
+
+We measured each step at global route on one netlist (107,285 cells), one placer seed each.
+Overflow is the router's total overflow in tracks and the share of the die above capacity.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 46 12 14 14 14
+
+   * - floorplan
+     - WNS (ps)
+     - TNS (ns)
+     - overflow
+     - share
+   * - plan, pairs around 12 um channels, pair gap 16.2 um
+     - -133.8
+     - -44.70
+     - 163,464
+     - 34.7%
+   * - a channel for each bank, 18 um, capped at 33%
+     - -35.4
+     - -0.53
+     - 156,983
+     - 44.4%
+   * - the same with the write registers at their pins, no cap
+     - +10.7
+     - 0
+     - 127,300
+     - 39.9%
+   * - the same with the node-return pins over the core height
+     - -42.8
+     - -0.33
+     - 114,021
+     - 38.1%
+   * - the same as the third with the cap outside the write boxes
+     - -51.4
+     - -0.57
+     - 120,702
+     - 38.9%
+   * - both of the last two (the committed floorplan)
+     - -36.1
+     - -0.37
+     - 103,126
+     - 35.4%
+   * - the committed floorplan at placement density 0.62 in place of 0.70
+     - -44.9
+     - -0.31
+     - 110,614
+     - 37.0%
+
+With a channel for each bank the channel columns no longer overflow over their whole height as
+they did in place1. What is left is horizontal: M6 carries over half of the overflow at about
+90% use, because over the band it is the only horizontal layer, and the vertical demand at the
+channels spills onto the macros' edge columns, where only M6 can reach. Tag stores at the banks'
+outer ends or in the bank rows were worse in place4, so they stay at the core edge beside each
+bank's pin edge. None of these floorplans routes yet, so finding B2 stays open.
 
 Strip height
 ------------
@@ -785,9 +847,12 @@ and we count M2 at half (285 tracks) because cell pins use the rest, about 1,290
 so the crossing takes 45%. The tag stores are 16.8 um tall and block M1 to M4 where they stand, so a
 wire that passes one uses M6 there. M6 over the index row is the reserve for the index crossbar.
 
-The node-return hop takes 577 M6 tracks over the band. Each node-return register is held against
-its own edge at its pin's height through global placement, and the hop nets are kept on M5 and M6,
-so every bit crosses the block at one height (runs/place6.rst and commit 67c6978).
+The node-return hop takes 577 M6 tracks. Over the band M6 has about 860 tracks after the straps
+and the router's reserve, so a hop spread over the band alone took two thirds of them. The pins
+are therefore spread over the core height, which moves about a third of the hop into the strips,
+where M2 and M4 run as well. Each node-return register is held against its own edge at its pin's
+height through global placement, and the hop nets are kept on M5 and M6, so every bit crosses the
+block at one height (runs/place6.rst and commit 67c6978).
 
 The strips still overflow at global route. M2, M4 and M6 carry most of the overflow, and the
 heaviest bins are at the channel mouths and beside the tag stores. place7 (057a145, flat
@@ -846,15 +911,15 @@ a 48 nm track pitch in the technology LEF, so the 278.64 um edges have 5,805 M5 
    * - west
      - node-return in, bit order
      - 577
-     - the band's height, 97.9
-     - 0.17 um
-     - 57%
+     - the core height less 2 um at each end, 148.3
+     - 0.26 um
+     - 37%
    * - east
      - node-return out, bit order
      - 577
-     - the band's height, 97.9
-     - 0.17 um
-     - 57%
+     - the core height less 2 um at each end, 148.3
+     - 0.26 um
+     - 37%
    * - east
      - APB, ``pclk``, ``presetn``
      - 83
@@ -864,8 +929,9 @@ a 48 nm track pitch in the technology LEF, so the 278.64 um edges have 5,805 M5 
 
 The edges hold 1,042 pins (north), 673 (south), 577 (west) and 660 (east), 18%, 12%, 20% and 22% of
 their tracks. The fullest window is the node-return bus, which is placed in bit order on both
-sides, bit i at the same height on both edges in steps of 0.17 um with the valid on top, so that
-each bit crosses the block at one height.
+sides, bit i at the same height on both edges in steps of 0.26 um with the valid on top, so that
+each bit crosses the block at one height. The APB pins take free tracks between the bus pins in
+their window.
 
 The windows and track counts above were derived for the plan's die of 278.64 x 141.48 um. The
 measured die is about 11% wider and taller, so each edge has more tracks than counted here and
