@@ -23,8 +23,12 @@ checks: check-slvt check-grid check-power-sources check-utilization check-floorp
     check-gds-layers
 
 # Every check must fail on its bad inputs under tests/cases/checks.
-check-selftest:
+check-selftest: check-netlist-selftest
 	bash scripts/checks/selftest.sh
+
+# The netlist checks test themselves on faulty copies of the build's netlists,
+# so the self-test needs synthesis and placement.
+include mk/verify.mk
 
 check-slvt:
 	$(CHECK_PYTHON) scripts/checks/slvt_share.py $(CHECK_NETLIST)
