@@ -17,9 +17,11 @@ MACRO_MODELS = $(sort $(wildcard models/*.sv))
 
 # The final netlist without fillers once the flow writes one, else one written from the placed database.
 NETLIST ?= $(firstword $(wildcard $(BUILD)/final/fetlar_pfu_logic.v) $(VERIFY_DIR)/placed.v)
+SYNTH_NETLIST ?= $(BUILD)/synth/fetlar_pfu.v
 SCAN_CHAIN_REPORT ?= $(BUILD)/place/scan_chains.rpt
+RESET_NETLIST ?= $(NETLIST)
 
-.PHONY: check-scan-shift check-netlist-selftest check-scan-shift-selftest
+.PHONY: check-scan-shift check-reset-xprop check-netlist-selftest check-scan-shift-selftest check-reset-xprop-selftest
 
 $(VERIFY_DIR)/placed.v: $(BUILD)/place/fetlar_pfu.odb scripts/checks/write_netlist.tcl
 	mkdir -p $(@D)
@@ -33,6 +35,27 @@ check-scan-shift: $(NETLIST)
 	    --models $(MACRO_MODELS) --simulator '$(NETLIST_SIM)' --work $(VERIFY_DIR)/scan_shift \
 	    --hold rst_n=1 --hold presetn=1
 
+# RESET FROM X
+# Minimum reset lengths and port classes follow the interface specification.
+# A data bus is judged only while its valid is high, and an input bus is held
+# unknown while its valid is low.
+RESET_ARGS = --clock clk=0.87 --clock pclk=10 \
+    --reset rst_n=clk:16,pclk:3 --reset presetn=pclk:3,clk:3 \
+    $(foreach port,0 1 2 3,--data-output lookup$(port)_result=lookup$(port)_result_valid) \
+    $(foreach port,0 1,--data-output l1_request$(port)_line=l1_request$(port)_valid \
+        --data-output l1_request$(port)_tag=l1_request$(port)_valid) \
+    --data-output node_return_out_data=node_return_out_valid --data-output apb_prdata=apb_pready \
+    --data-input leaf_record=leaf_valid \
+    $(foreach port,0 1 2 3,--data-input lookup$(port)_query=lookup$(port)_valid) \
+    --data-input l1_fill_tag=l1_fill_valid --data-input l1_fill_data=l1_fill_valid \
+    --data-input node_return_in_data=node_return_in_valid \
+    --data-input apb_pwrite=apb_psel --data-input apb_paddr=apb_psel --data-input apb_pwdata=apb_psel \
+    --data-input scan_in=scan_en \
+    --settle 8 --window 64 --models $(MACRO_MODELS) --simulator '$(NETLIST_SIM)'
+
+check-reset-xprop: $(RESET_NETLIST)
+	$(CHECK_PYTHON) scripts/checks/reset_xprop.py $(RESET_NETLIST) $(RESET_ARGS) --work $(VERIFY_DIR)/reset_xprop
+
 # SELF-TESTS
 # Each check must fail on a copy of the build's own netlist with one fault.
 define expect_failure
@@ -43,7 +66,7 @@ endef
 
 SELFTEST_DIR = $(VERIFY_DIR)/selftest
 
-check-netlist-selftest: check-scan-shift-selftest
+check-netlist-selftest: check-scan-shift-selftest check-reset-xprop-selftest
 
 check-scan-shift-selftest: $(NETLIST)
 	mkdir -p $(SELFTEST_DIR)
@@ -55,5 +78,12 @@ check-scan-shift-selftest: $(NETLIST)
 	$(call expect_failure,$(CHECK_PYTHON) scripts/checks/scan_shift.py $(SELFTEST_DIR)/scan_swap.v \
 	    --chain-report $(SCAN_CHAIN_REPORT) --models $(MACRO_MODELS) --simulator '$(NETLIST_SIM)' \
 	    --work $(SELFTEST_DIR)/scan_swap --hold rst_n=1 --hold presetn=1,chain 3 ends at scan_out[4],scan_shift swapped links)
+
+check-reset-xprop-selftest: $(SYNTH_NETLIST)
+	mkdir -p $(SELFTEST_DIR)
+	$(CHECK_PYTHON) scripts/checks/netlist_fault.py $(SYNTH_NETLIST) $(SELFTEST_DIR)/reset_cut.v \
+	    --cut-pin '\u_core_reset_sync.u_second' QN
+	$(call expect_failure,$(CHECK_PYTHON) scripts/checks/reset_xprop.py $(SELFTEST_DIR)/reset_cut.v $(RESET_ARGS) \
+	    --work $(SELFTEST_DIR)/reset_cut,FAIL reset_xprop: unknown after reset: l1_fill_ready,reset_xprop cut core reset)
 
 endif
