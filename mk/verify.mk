@@ -20,8 +20,12 @@ NETLIST ?= $(firstword $(wildcard $(BUILD)/final/fetlar_pfu_logic.v) $(VERIFY_DI
 SYNTH_NETLIST ?= $(BUILD)/synth/fetlar_pfu.v
 SCAN_CHAIN_REPORT ?= $(BUILD)/place/scan_chains.rpt
 RESET_NETLIST ?= $(NETLIST)
+EQUIV_NETLIST ?= $(SYNTH_NETLIST)
+EQUIV_STAGES ?= $(BUILD)/synth/stages
+EQUIV_BUDGET_S ?= 1800
 
-.PHONY: check-scan-shift check-reset-xprop check-netlist-selftest check-scan-shift-selftest check-reset-xprop-selftest
+.PHONY: check-scan-shift check-reset-xprop equiv check-netlist-selftest \
+    check-scan-shift-selftest check-reset-xprop-selftest check-equiv-selftest
 
 $(VERIFY_DIR)/placed.v: $(BUILD)/place/fetlar_pfu.odb scripts/checks/write_netlist.tcl
 	mkdir -p $(@D)
@@ -56,6 +60,10 @@ RESET_ARGS = --clock clk=0.87 --clock pclk=10 \
 check-reset-xprop: $(RESET_NETLIST)
 	$(CHECK_PYTHON) scripts/checks/reset_xprop.py $(RESET_NETLIST) $(RESET_ARGS) --work $(VERIFY_DIR)/reset_xprop
 
+# EQUIVALENCE
+equiv: $(EQUIV_NETLIST)
+	$(EQUIV) $(EQUIV_NETLIST) $(EQUIV_STAGES) $(VERIFY_DIR)/equiv $(EQUIV_BUDGET_S) $(VERIFY_THREADS)
+
 # SELF-TESTS
 # Each check must fail on a copy of the build's own netlist with one fault.
 define expect_failure
@@ -66,7 +74,7 @@ endef
 
 SELFTEST_DIR = $(VERIFY_DIR)/selftest
 
-check-netlist-selftest: check-scan-shift-selftest check-reset-xprop-selftest
+check-netlist-selftest: check-scan-shift-selftest check-reset-xprop-selftest check-equiv-selftest
 
 check-scan-shift-selftest: $(NETLIST)
 	mkdir -p $(SELFTEST_DIR)
@@ -85,5 +93,11 @@ check-reset-xprop-selftest: $(SYNTH_NETLIST)
 	    --cut-pin '\u_core_reset_sync.u_second' QN
 	$(call expect_failure,$(CHECK_PYTHON) scripts/checks/reset_xprop.py $(SELFTEST_DIR)/reset_cut.v $(RESET_ARGS) \
 	    --work $(SELFTEST_DIR)/reset_cut,FAIL reset_xprop: unknown after reset: l1_fill_ready,reset_xprop cut core reset)
+
+check-equiv-selftest: $(SYNTH_NETLIST)
+	mkdir -p $(SELFTEST_DIR)
+	$(CHECK_PYTHON) scripts/checks/netlist_fault.py $(SYNTH_NETLIST) $(SELFTEST_DIR)/equiv_inverted.v --invert-port leaf_ready
+	$(call expect_failure,$(EQUIV) $(SELFTEST_DIR)/equiv_inverted.v $(EQUIV_STAGES) $(SELFTEST_DIR)/equiv \
+	    $(EQUIV_BUDGET_S) $(VERIFY_THREADS),FAIL equiv: not equivalent,equiv inverted leaf_ready)
 
 endif
