@@ -14,7 +14,8 @@ CHECK_LEFS = --lef $(CHECK_TECH_LEF) \
     $(foreach flavor,L SL R,--lef $(CHECK_KIT_LEF)/asap7sc7p5t_28_$(flavor)_1x_220121a.lef) \
     $(foreach macro,fakeram7_64x256 fakeregfile_32x46 fakeregfile_64x64,--lef $(CHECK_KIT_LEF)/$(macro).lef)
 
-.PHONY: checks check-selftest check-slvt check-grid check-power-sources check-utilization check-floorplan check-placed-slack
+.PHONY: checks check-selftest check-slvt check-grid check-power-sources check-utilization check-floorplan check-placed-slack \
+    check-clock-tree
 
 checks: check-slvt check-grid check-power-sources check-utilization check-floorplan check-placed-slack
 
@@ -41,3 +42,9 @@ check-floorplan:
 
 check-placed-slack:
 	$(CHECK_PYTHON) scripts/checks/placed_slack.py $(CHECK_STAGES)/place/summary.rpt --pending signoff/pending
+
+# Skew and insertion delay of each clock after the tree, from the stage's arrival report.
+CHECK_CLOCK_STAGE ?= cts
+
+check-clock-tree:
+	$(CHECK_PYTHON) scripts/checks/clock_tree.py $(CHECK_STAGES)/$(CHECK_CLOCK_STAGE)/clock_tree.rpt --clocks clk pclk

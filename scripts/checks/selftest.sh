@@ -66,6 +66,16 @@ expect placed_stale_row 1 "FAIL placed_slack pending/hold" \
 expect placed_cut_summary 2 "no line for hold" \
     python3 scripts/checks/placed_slack.py $cases/placed_summary_cut.rpt --pending $cases/pending_placed_setup
 
+# CLOCK TREE
+clock_tree() {
+    python3 scripts/checks/clock_tree.py "$cases/$1" --clocks clk pclk
+}
+expect clock_tree_good 0 "PASS clock_tree clk: skew 19.2 ps" clock_tree clock_tree_good.rpt
+expect clock_tree_skew 1 "FAIL clock_tree clk: skew 124.0 ps" clock_tree clock_tree_skew.rpt
+expect clock_tree_no_pclk 2 "has no section for pclk" clock_tree clock_tree_no_pclk.rpt
+expect clock_tree_cut 2 "section clk has no END line" clock_tree clock_tree_cut.rpt
+expect clock_tree_garbled 2 "line not understood" clock_tree clock_tree_garbled.rpt
+
 # FLOORPLAN AND SCAN
 expect floorplan_good 0 "PASS floorplan_scan: 0 items failed" placed floorplan_good.def
 expect floorplan_pin_edge 1 "FAIL floorplan_scan pins/scan_*" placed floorplan_pin_edge.def
