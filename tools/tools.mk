@@ -17,6 +17,9 @@ export PLACE_PATH_REPORT := $(CURDIR)/tools/place_paths.tcl
 # Routing layers of chosen nets, which OpenROAD's commands cannot set.
 export PLACE_NET_LAYERS := $(CURDIR)/tools/net_layers.tcl
 
+# Clock trees with the tool's bound on skew.
+export CLOCK_TREE_SCRIPT := $(CURDIR)/tools/clock_tree.tcl
+
 # PICTURES
 VIEWER ?= openroad
 VIEWER_RUN = QT_QPA_PLATFORM=offscreen $(VIEWER) -no_init -no_splash -exit
