@@ -20,7 +20,7 @@ export SDC_FILE
 # Scan enable stays free in the flow, so that shift paths are timed and repaired too.
 export SCAN_EN_FREE := 1
 
-.PHONY: all platform synth floorplan pdn scan place picture clean FORCE
+.PHONY: all platform synth floorplan pdn scan place cts picture clean FORCE
 all: place
 
 # STAGE INPUTS
@@ -34,6 +34,7 @@ FLOORPLAN_INPUTS = flow/floorplan.tcl $(COMMON) $(SDC_FILE) $(PLATFORM)/tech.lef
 PDN_INPUTS = flow/pdn.tcl $(COMMON) $(BUILD)/floorplan/$(DESIGN).odb
 SCAN_INPUTS = flow/scan.tcl $(COMMON) $(BUILD)/pdn/$(DESIGN).odb
 PLACE_INPUTS = flow/place.tcl flow/stitch.tcl $(PLACE_PATH_REPORT) $(PLACE_NET_LAYERS) $(COMMON) $(SDC_FILE) $(PLATFORM)/setRC.tcl $(BUILD)/scan/$(DESIGN).odb
+CTS_INPUTS = flow/cts.tcl flow/stages.tcl $(CLOCK_TREE_SCRIPT) $(COMMON) $(SDC_FILE) $(PLATFORM)/setRC.tcl $(BUILD)/place/$(DESIGN).odb
 
 # Rewrites the hash file only when its content changes, so that make sees
 # a new date on it only then.
@@ -85,6 +86,7 @@ $(eval $(call layout_stage,floorplan,$(FLOORPLAN_INPUTS),$(PLATFORM)/done $(BUIL
 $(eval $(call layout_stage,pdn,$(PDN_INPUTS),$(BUILD)/floorplan/done))
 $(eval $(call layout_stage,scan,$(SCAN_INPUTS),$(BUILD)/pdn/done))
 $(eval $(call layout_stage,place,$(PLACE_INPUTS),$(BUILD)/scan/done))
+$(eval $(call layout_stage,cts,$(CTS_INPUTS),$(BUILD)/place/done))
 
 # PLACEMENT SUMMARY AND PICTURES
 # The congestion map bins the router's overflow markers and draws them over
@@ -102,6 +104,22 @@ $(BUILD)/place/$(DESIGN).png: $(BUILD)/place/done scripts/flow/picture.tcl scrip
 	PICTURE_DEF=$(BUILD)/place/$(DESIGN).def PICTURE_FILE=$@ PICTURE_RESOLUTION=0.25 \
 	    $(VIEWER_RUN) scripts/flow/picture.tcl > $(BUILD)/place/picture.log 2>&1 || { tail -5 $(BUILD)/place/picture.log; exit 1; }
 	@cat $(BUILD)/place/summary.rpt $(BUILD)/place/congestion_summary.rpt
+
+# CLOCK TREE SUMMARY
+# Skew and insertion delay come from the stage's clock arrival report. A
+# clock over its limit is printed as FAIL here and fails make check-clock-tree;
+# a report that cannot be read fails the target.
+CLOCK_TREE = python3 scripts/checks/clock_tree.py
+define stage_summary
+$(1): $(BUILD)/$(1)/clock_tree.txt
+$(BUILD)/$(1)/clock_tree.txt: $(BUILD)/$(1)/done scripts/checks/clock_tree.py
+	@status=0; $(CLOCK_TREE) $(BUILD)/$(1)/clock_tree.rpt --clocks clk pclk > $$@.new || status=$$$$?; \
+	    [ $$$$status -le 1 ] || { cat $$@.new; exit 1; }
+	@mv $$@.new $$@
+	@cat $(2) $$@
+endef
+
+$(eval $(call stage_summary,cts,$(BUILD)/cts/summary.rpt))
 
 clean:
 	rm -rf $(BUILD) $(PLATFORM)

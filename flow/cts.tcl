@@ -1,0 +1,196 @@
+source [file join [file dirname [info script]] stages.tcl]
+
+set_thread_count $threads
+read_corners
+read_db $build_dir/place/$design.odb
+read_sdc $::env(SDC_FILE)
+set_layout_rc
+set_routing_layers -signal $routing_layers -clock $clock_routing_layers
+set_global_routing_layer_adjustment $routing_layers $routing_adjustment
+set_dont_use $dont_use
+set block [ord::get_db_block]
+set out [stage_dir cts]
+
+# MACRO CLOCK PINS
+# The tree builder puts the SRAMs on a macro tree of their own, clocked well
+# ahead of the registers. Their clock pins are taken off before the tree and
+# hung on a leaf of the register tree below the same net after it.
+set macro_clocks {}
+foreach inst [$block getInsts] {
+    if {![[$inst getMaster] isBlock]} {
+        continue
+    }
+    foreach name $macro_clock_pins {
+        set iterm [$inst findITerm $name]
+        if {$iterm eq "NULL" || [$iterm getNet] eq "NULL"} {
+            continue
+        }
+        lappend macro_clocks $iterm [$iterm getNet]
+        $iterm disconnect
+    }
+}
+
+# CLOCK TREES
+# The tree is built by a script that the make include names, since its options
+# are the tool's own.
+if {![info exists ::env(CLOCK_TREE_SCRIPT)] || ![file exists $::env(CLOCK_TREE_SCRIPT)]} {
+    error "no clock tree script in CLOCK_TREE_SCRIPT"
+}
+source $::env(CLOCK_TREE_SCRIPT)
+
+# Nets below a clock net through buffers alone carry the same edges.
+proc buffered_nets {net} {
+    set nets [list $net]
+    for {set index 0} {$index < [llength $nets]} {incr index} {
+        foreach iterm [[lindex $nets $index] getITerms] {
+            if {[$iterm getIoType] ne "INPUT"} {
+                continue
+            }
+            set inst [$iterm getInst]
+            set cell [lindex [get_lib_cells -quiet */[[$inst getMaster] getName]] 0]
+            if {$cell eq "" || ![get_property $cell is_buffer]} {
+                continue
+            }
+            foreach output [$inst getITerms] {
+                if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
+                    lappend nets [$output getNet]
+                }
+            }
+        }
+    }
+    return $nets
+}
+
+proc drives_registers {net} {
+    foreach iterm [$net getITerms] {
+        set master [[$iterm getInst] getMaster]
+        if {[$iterm getIoType] eq "INPUT" && [$master isSequential] && ![$master isBlock]} {
+            return 1
+        }
+    }
+    return 0
+}
+
+proc driver_location {net} {
+    foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} {
+            return [$iterm getAvgXY]
+        }
+    }
+    return {}
+}
+
+# A macro's clock pin loads a leaf as much as a dozen registers do, so each
+# macro gets a buffer of its own, a copy of the nearest leaf buffer on the same
+# parent net, and stays level with that leaf's registers.
+proc signal_mterm {master direction} {
+    foreach mterm [$master getMTerms] {
+        if {[$mterm getSigType] eq "SIGNAL" && [$mterm getIoType] eq $direction} {
+            return [$mterm getName]
+        }
+    }
+    error "[$master getName] has no $direction pin"
+}
+
+set groups [dict create]
+foreach {iterm net} $macro_clocks {
+    dict lappend groups [list [[$iterm getInst] getName] [$net getName]] $iterm
+}
+set hung [open $out/macro_clocks.rpt w]
+set index 0
+dict for {key iterms} $groups {
+    set net [$block findNet [lindex $key 1]]
+    lassign [[lindex $iterms 0] getAvgXY] found pin_x pin_y
+    set best $net
+    set best_distance inf
+    foreach leaf [buffered_nets $net] {
+        lassign [driver_location $leaf] found x y
+        if {$found ne "1" || $leaf eq $net || ![drives_registers $leaf]} {
+            continue
+        }
+        set distance [expr {abs($x - $pin_x) + abs($y - $pin_y)}]
+        if {$distance < $best_distance} {
+            set best $leaf
+            set best_distance $distance
+        }
+    }
+    if {$best eq $net} {
+        foreach iterm $iterms {
+            $iterm connect $net
+        }
+        puts $hung [format "%-40s %-8s -> %s" [lindex $key 0] [$net getName] [$net getName]]
+        continue
+    }
+    set leaf_buffer [[$best getFirstOutput] getInst]
+    set master [$leaf_buffer getMaster]
+    set parent [[$leaf_buffer findITerm [signal_mterm $master INPUT]] getNet]
+    set buffer [odb::dbInst_create $block $master macro_clock_buffer_$index]
+    set clock_net [odb::dbNet_create $block macro_clock_$index]
+    $clock_net setSigType CLOCK
+    [$buffer findITerm [signal_mterm $master INPUT]] connect $parent
+    [$buffer findITerm [signal_mterm $master OUTPUT]] connect $clock_net
+    $buffer setLocation $pin_x $pin_y
+    $buffer setPlacementStatus PLACED
+    foreach iterm $iterms {
+        $iterm connect $clock_net
+    }
+    puts $hung [format "%-40s %-8s -> %s, beside %s" [lindex $key 0] [$net getName] [$parent getName] [$leaf_buffer getName]]
+    incr index
+}
+close $hung
+
+# SMALL CLOCKS
+# A clock of ten registers or fewer can be left without a tree, which
+# sign-off fails, so its port net gets one buffer.
+foreach clock [all_clocks] {
+    foreach source [get_property $clock sources] {
+        set bterm [$block findBTerm [get_full_name $source]]
+        if {$bterm eq "NULL"} {
+            continue
+        }
+        set net [$bterm getNet]
+        set buffered 0
+        foreach iterm [$net getITerms] {
+            set cell [lindex [get_lib_cells -quiet */[[[$iterm getInst] getMaster] getName]] 0]
+            if {$cell ne "" && [get_property $cell is_buffer]} {
+                set buffered 1
+            }
+        }
+        if {!$buffered} {
+            set name [get_name $clock]
+            insert_buffer -net [sta::db_net_to_sta $net] -buffer_cell $small_clock_buffer \
+                -buffer_name ${name}_tree_buffer -net_name ${name}_tree
+            puts "clock $name had no tree: one $small_clock_buffer put on its port net"
+        }
+    }
+}
+detailed_placement
+
+# PORT BUDGETS
+# Sourced again with the tree built, the SDC propagates the clocks and counts
+# port delays from the registers' mean arrival.
+read_constraints
+estimate_parasitics -placement
+write_clock_arrivals $out/clock_tree_before_repair.rpt
+
+# TIMING REPAIR
+# Setup at both corners together, then hold at both with a margin.
+repair_timing -setup
+detailed_placement
+estimate_parasitics -placement
+repair_timing -hold -hold_margin $hold_margin
+detailed_placement
+check_placement -verbose
+
+global_connect
+save_stage cts
+
+# REPORTS
+estimate_parasitics -placement
+report_checks -path_delay max -group_path_count 10 -format full_clock_expanded -fields {slew cap fanout} > $out/setup.rpt
+report_checks -path_delay min -group_path_count 10 -format full_clock_expanded > $out/hold.rpt
+report_check_types -max_slew -max_capacitance -max_fanout -violators > $out/electrical.rpt
+report_clock_skew > $out/clock_skew.rpt
+report_clock_latency > $out/clock_latency.rpt
+write_clock_arrivals $out/clock_tree.rpt
+write_summary $out/summary.rpt
