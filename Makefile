@@ -20,7 +20,7 @@ export SDC_FILE
 # Scan enable stays free in the flow, so that shift paths are timed and repaired too.
 export SCAN_EN_FREE := 1
 
-.PHONY: all platform synth floorplan pdn scan place cts picture clean FORCE
+.PHONY: all platform synth floorplan pdn scan place cts route picture clean FORCE
 all: place
 
 # STAGE INPUTS
@@ -35,6 +35,9 @@ PDN_INPUTS = flow/pdn.tcl $(COMMON) $(BUILD)/floorplan/$(DESIGN).odb
 SCAN_INPUTS = flow/scan.tcl $(COMMON) $(BUILD)/pdn/$(DESIGN).odb
 PLACE_INPUTS = flow/place.tcl flow/stitch.tcl $(PLACE_PATH_REPORT) $(PLACE_NET_LAYERS) $(COMMON) $(SDC_FILE) $(PLATFORM)/setRC.tcl $(BUILD)/scan/$(DESIGN).odb
 CTS_INPUTS = flow/cts.tcl flow/stages.tcl $(CLOCK_TREE_SCRIPT) $(COMMON) $(SDC_FILE) $(PLATFORM)/setRC.tcl $(BUILD)/place/$(DESIGN).odb
+EXTRACTION_RULES = $(FLOW_HOME)/platforms/asap7/rcx_patterns.rules
+ROUTE_INPUTS = flow/route.tcl flow/stages.tcl $(COMMON) $(SDC_FILE) $(PLATFORM)/setRC.tcl $(EXTRACTION_RULES) \
+    $(BUILD)/cts/$(DESIGN).odb
 
 # Rewrites the hash file only when its content changes, so that make sees
 # a new date on it only then.
@@ -87,6 +90,7 @@ $(eval $(call layout_stage,pdn,$(PDN_INPUTS),$(BUILD)/floorplan/done))
 $(eval $(call layout_stage,scan,$(SCAN_INPUTS),$(BUILD)/pdn/done))
 $(eval $(call layout_stage,place,$(PLACE_INPUTS),$(BUILD)/scan/done))
 $(eval $(call layout_stage,cts,$(CTS_INPUTS),$(BUILD)/place/done))
+$(eval $(call layout_stage,route,$(ROUTE_INPUTS),$(BUILD)/cts/done))
 
 # PLACEMENT SUMMARY AND PICTURES
 # The congestion map bins the router's overflow markers and draws them over
@@ -105,7 +109,7 @@ $(BUILD)/place/$(DESIGN).png: $(BUILD)/place/done scripts/flow/picture.tcl scrip
 	    $(VIEWER_RUN) scripts/flow/picture.tcl > $(BUILD)/place/picture.log 2>&1 || { tail -5 $(BUILD)/place/picture.log; exit 1; }
 	@cat $(BUILD)/place/summary.rpt $(BUILD)/place/congestion_summary.rpt
 
-# CLOCK TREE SUMMARY
+# CLOCK TREE AND ROUTING SUMMARIES
 # Skew and insertion delay come from the stage's clock arrival report. A
 # clock over its limit is printed as FAIL here and fails make check-clock-tree;
 # a report that cannot be read fails the target.
@@ -120,6 +124,7 @@ $(BUILD)/$(1)/clock_tree.txt: $(BUILD)/$(1)/done scripts/checks/clock_tree.py
 endef
 
 $(eval $(call stage_summary,cts,$(BUILD)/cts/summary.rpt))
+$(eval $(call stage_summary,route,$(BUILD)/grt/summary.rpt $(BUILD)/route/summary.rpt))
 
 clean:
 	rm -rf $(BUILD) $(PLATFORM)

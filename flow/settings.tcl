@@ -79,3 +79,9 @@ set clock_wire_layer M5                      ;# the platform's clock RC is about
 set macro_clock_pins {clk wclk rclk}
 set small_clock_buffer BUFx4_ASAP7_75t_L     ;# for a clock that the tree builder leaves without a buffer
 set hold_margin 5                            ;# ps
+
+# ROUTING
+set route_allow_congestion 1                 ;# until the floorplan clears the bank channels
+set route_max_congested_edges 500            ;# gcell edges over capacity above which detailed routing is not started
+set detail_route_iterations 64
+set detail_route_threads 6
