@@ -20,7 +20,7 @@ export SDC_FILE
 # Scan enable stays free in the flow, so that shift paths are timed and repaired too.
 export SCAN_EN_FREE := 1
 
-.PHONY: all platform synth floorplan pdn scan place cts route picture clean FORCE
+.PHONY: all platform synth floorplan pdn scan place cts route eco picture clean FORCE
 all: place
 
 # STAGE INPUTS
@@ -38,6 +38,8 @@ CTS_INPUTS = flow/cts.tcl flow/stages.tcl $(CLOCK_TREE_SCRIPT) $(COMMON) $(SDC_F
 EXTRACTION_RULES = $(FLOW_HOME)/platforms/asap7/rcx_patterns.rules
 ROUTE_INPUTS = flow/route.tcl flow/stages.tcl $(COMMON) $(SDC_FILE) $(PLATFORM)/setRC.tcl $(EXTRACTION_RULES) \
     $(BUILD)/cts/$(DESIGN).odb
+ECO_INPUTS = flow/eco.tcl flow/stages.tcl $(COMMON) $(SDC_FILE) $(PLATFORM)/setRC.tcl $(EXTRACTION_RULES) \
+    $(BUILD)/route/$(DESIGN).odb
 
 # Rewrites the hash file only when its content changes, so that make sees
 # a new date on it only then.
@@ -91,6 +93,7 @@ $(eval $(call layout_stage,scan,$(SCAN_INPUTS),$(BUILD)/pdn/done))
 $(eval $(call layout_stage,place,$(PLACE_INPUTS),$(BUILD)/scan/done))
 $(eval $(call layout_stage,cts,$(CTS_INPUTS),$(BUILD)/place/done))
 $(eval $(call layout_stage,route,$(ROUTE_INPUTS),$(BUILD)/cts/done))
+$(eval $(call layout_stage,eco,$(ECO_INPUTS),$(BUILD)/route/done))
 
 # PLACEMENT SUMMARY AND PICTURES
 # The congestion map bins the router's overflow markers and draws them over
@@ -125,6 +128,7 @@ endef
 
 $(eval $(call stage_summary,cts,$(BUILD)/cts/summary.rpt))
 $(eval $(call stage_summary,route,$(BUILD)/grt/summary.rpt $(BUILD)/route/summary.rpt))
+$(eval $(call stage_summary,eco,$(BUILD)/eco/summary.rpt))
 
 clean:
 	rm -rf $(BUILD) $(PLATFORM)

@@ -70,9 +70,10 @@ global_connect
 save_stage route
 
 # ROUTED REPORTS
-read_routed_parasitics $out/$design.spef
+set parasitics [read_routed_parasitics $out/$design.spef]
 report_checks -path_delay max -group_path_count 10 -format full_clock_expanded -fields {slew cap fanout} > $out/setup.rpt
 report_checks -path_delay min -group_path_count 10 -format full_clock_expanded > $out/hold.rpt
 report_check_types -max_slew -max_capacitance -max_fanout -violators > $out/electrical.rpt
 write_clock_arrivals $out/clock_tree.rpt
-write_summary $out/summary.rpt [concat [list "router DRC [drc_count $out/drc.rpt]" "unrouted nets [unrouted_nets]"] $runtime]
+write_summary $out/summary.rpt [concat [list $parasitics "router DRC [drc_count $out/drc.rpt]" "unrouted nets [unrouted_nets]"] \
+    $runtime]

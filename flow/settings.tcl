@@ -85,3 +85,6 @@ set route_allow_congestion 1                 ;# until the floorplan clears the b
 set route_max_congested_edges 500            ;# gcell edges over capacity above which detailed routing is not started
 set detail_route_iterations 64
 set detail_route_threads 6
+
+# ECO
+set eco_max_buffer_percent 1

@@ -106,10 +106,17 @@ proc drc_count {file} {
 }
 
 # ASAP7 has one set of extraction rules, so both corners read the same SPEF.
+# Extraction refuses a layout with shorts, and the timing then comes from the
+# global routes, which the summary says.
 proc read_routed_parasitics {spef} {
-    extract_parasitics -ext_model_file $::kit_dir/rcx_patterns.rules
+    if {[catch {extract_parasitics -ext_model_file $::kit_dir/rcx_patterns.rules} message]} {
+        puts "extraction refused the layout, so parasitics are estimated from global routes: $message"
+        estimate_parasitics -global_routing -spef_file $spef
+        return "parasitics from global routes (extraction refused: [string range $message 0 80])"
+    }
     write_spef $spef
     foreach corner $::timing_corners {
         read_spef -corner $corner $spef
     }
+    return "parasitics extracted"
 }
