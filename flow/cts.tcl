@@ -61,28 +61,17 @@ proc buffered_nets {net} {
     return $nets
 }
 
-proc drives_registers {net} {
+proc register_loads {net} {
+    set count 0
     foreach iterm [$net getITerms] {
         set master [[$iterm getInst] getMaster]
         if {[$iterm getIoType] eq "INPUT" && [$master isSequential] && ![$master isBlock]} {
-            return 1
+            incr count
         }
     }
-    return 0
+    return $count
 }
 
-proc driver_location {net} {
-    foreach iterm [$net getITerms] {
-        if {[$iterm isOutputSignal]} {
-            return [$iterm getAvgXY]
-        }
-    }
-    return {}
-}
-
-# A macro's clock pin loads a leaf as much as a dozen registers do, so each
-# macro gets a buffer of its own, a copy of the nearest leaf buffer on the same
-# parent net, and stays level with that leaf's registers.
 proc signal_mterm {master direction} {
     foreach mterm [$master getMTerms] {
         if {[$mterm getSigType] eq "SIGNAL" && [$mterm getIoType] eq $direction} {
@@ -92,36 +81,75 @@ proc signal_mterm {master direction} {
     error "[$master getName] has no $direction pin"
 }
 
+# Leaves below a net: each leaf buffer with its place, its late arrival and
+# the registers that it drives.
+proc leaves_below {net} {
+    set leaves {}
+    foreach leaf [buffered_nets $net] {
+        set registers [register_loads $leaf]
+        if {$leaf eq $net || $registers == 0} {
+            continue
+        }
+        set buffer [[$leaf getFirstOutput] getInst]
+        set output [get_pins [$buffer getName]/[signal_mterm [$buffer getMaster] OUTPUT]]
+        lassign [[$leaf getFirstOutput] getAvgXY] found x y
+        lappend leaves [list $buffer $x $y [get_property $output arrival_max_rise] $registers]
+    }
+    return $leaves
+}
+
+# A macro's clock pin loads a leaf as much as a dozen registers do, so each
+# macro gets a buffer of its own, a copy of a leaf buffer on the same parent
+# net. The nearest leaf whose arrival lies within a window of the mean arrival
+# of the registers below the macro's net is taken, since leaves of shallow
+# branches arrive up to 100 ps early; the nearest of all where none does.
+estimate_parasitics -placement
 set groups [dict create]
 foreach {iterm net} $macro_clocks {
     dict lappend groups [list [[$iterm getInst] getName] [$net getName]] $iterm
 }
+set leaves [dict create]
 set hung [open $out/macro_clocks.rpt w]
 set index 0
 dict for {key iterms} $groups {
-    set net [$block findNet [lindex $key 1]]
-    lassign [[lindex $iterms 0] getAvgXY] found pin_x pin_y
-    set best $net
-    set best_distance inf
-    foreach leaf [buffered_nets $net] {
-        lassign [driver_location $leaf] found x y
-        if {$found ne "1" || $leaf eq $net || ![drives_registers $leaf]} {
-            continue
-        }
-        set distance [expr {abs($x - $pin_x) + abs($y - $pin_y)}]
-        if {$distance < $best_distance} {
-            set best $leaf
-            set best_distance $distance
-        }
+    lassign $key macro net_name
+    set net [$block findNet $net_name]
+    if {![dict exists $leaves $net_name]} {
+        dict set leaves $net_name [leaves_below $net]
     }
-    if {$best eq $net} {
+    set below [dict get $leaves $net_name]
+    if {[llength $below] == 0} {
         foreach iterm $iterms {
             $iterm connect $net
         }
-        puts $hung [format "%-40s %-8s -> %s" [lindex $key 0] [$net getName] [$net getName]]
+        puts $hung [format "%-40s %-8s no tree below, hung on the net itself" $macro $net_name]
         continue
     }
-    set leaf_buffer [[$best getFirstOutput] getInst]
+
+    set weighted 0.0
+    set registers 0
+    foreach leaf $below {
+        lassign $leaf buffer x y arrival count
+        set weighted [expr {$weighted + $arrival * $count}]
+        incr registers $count
+    }
+    set target [expr {$weighted / $registers}]
+    lassign [[lindex $iterms 0] getAvgXY] found pin_x pin_y
+    set best {}
+    set best_cost inf
+    foreach leaf $below {
+        lassign $leaf buffer x y arrival count
+        set cost [expr {abs($x - $pin_x) + abs($y - $pin_y)}]
+        if {abs($arrival - $target) > $macro_clock_window} {
+            set cost [expr {$cost + 1e12}]
+        }
+        if {$cost < $best_cost} {
+            set best $leaf
+            set best_cost $cost
+        }
+    }
+
+    lassign $best leaf_buffer x y arrival
     set master [$leaf_buffer getMaster]
     set parent [[$leaf_buffer findITerm [signal_mterm $master INPUT]] getNet]
     set buffer [odb::dbInst_create $block $master macro_clock_buffer_$index]
@@ -134,7 +162,8 @@ dict for {key iterms} $groups {
     foreach iterm $iterms {
         $iterm connect $clock_net
     }
-    puts $hung [format "%-40s %-8s -> %s, beside %s" [lindex $key 0] [$net getName] [$parent getName] [$leaf_buffer getName]]
+    puts $hung [format "%-40s %-8s -> %-20s beside %-22s leaf %6.1f ps, registers %6.1f ps" \
+        $macro $net_name [$parent getName] [$leaf_buffer getName] $arrival $target]
     incr index
 }
 close $hung

@@ -57,6 +57,7 @@ proc write_summary {file {lines {}}} {
     puts $summary [format "setup WNS %-3s %9.1f ps" $slow [worst_slack -max -scene $slow]]
     puts $summary [format "setup TNS %-3s %9.1f ps" $slow [total_negative_slack -max -scene $slow]]
     puts $summary [format "setup WNS %-3s %9.1f ps" $fast [worst_slack -max -scene $fast]]
+    puts $summary [format "setup TNS %-3s %9.1f ps" $fast [total_negative_slack -max -scene $fast]]
     foreach corner $::timing_corners {
         puts $summary [format "hold WNS %-3s  %9.1f ps" $corner [worst_slack -min -scene $corner]]
         puts $summary [format "hold TNS %-3s  %9.1f ps" $corner [total_negative_slack -min -scene $corner]]
