@@ -196,10 +196,10 @@ foreach clock [all_clocks] {
 detailed_placement
 
 # PORT BUDGETS
-# Sourced again with the tree built, the SDC propagates the clocks and counts
-# port delays from the registers' mean arrival.
-read_constraints
+# Read again with the tree built and its wires estimated, the SDC propagates
+# the clocks and counts port delays from the registers' mean arrival.
 estimate_parasitics -placement
+read_constraints
 write_clock_arrivals $out/clock_tree_before_repair.rpt
 
 # TIMING REPAIR
@@ -216,6 +216,7 @@ save_stage cts
 
 # REPORTS
 estimate_parasitics -placement
+read_constraints
 report_checks -path_delay max -group_path_count 10 -format full_clock_expanded -fields {slew cap fanout} > $out/setup.rpt
 report_checks -path_delay min -group_path_count 10 -format full_clock_expanded > $out/hold.rpt
 report_check_types -max_slew -max_capacitance -max_fanout -violators > $out/electrical.rpt

@@ -3,7 +3,6 @@ source [file join [file dirname [info script]] stages.tcl]
 set_thread_count $threads
 read_corners
 read_db $build_dir/route/$design.odb
-read_constraints
 set_layout_rc
 set_routing_layers -signal $routing_layers -clock $clock_routing_layers
 set_global_routing_layer_adjustment $routing_layers $routing_adjustment
@@ -14,6 +13,7 @@ set congestion [expr {$route_allow_congestion ? "-allow_congestion" : ""}]
 set runtime {}
 
 set parasitics [read_routed_parasitics $out/routed.spef]
+read_constraints
 set before [list "before: setup WNS [format %.1f [worst_slack -max]] ps, hold WNS [format %.1f [worst_slack -min]] ps, $parasitics"]
 
 # Each cell's master and place, and each net's pins, as they stand before the repair.
@@ -128,6 +128,7 @@ save_stage eco
 
 # REPORTS
 set parasitics [read_routed_parasitics $out/$design.spef]
+read_constraints
 report_checks -path_delay max -group_path_count 10 -format full_clock_expanded -fields {slew cap fanout} > $out/setup.rpt
 report_checks -path_delay min -group_path_count 10 -format full_clock_expanded > $out/hold.rpt
 report_check_types -max_slew -max_capacitance -max_fanout -violators > $out/electrical.rpt

@@ -3,11 +3,12 @@ source [file join [file dirname [info script]] stages.tcl]
 set_thread_count $threads
 read_corners
 read_db $build_dir/cts/$design.odb
-read_constraints
 set_layout_rc
 set_routing_layers -signal $routing_layers -clock $clock_routing_layers
 set_global_routing_layer_adjustment $routing_layers $routing_adjustment
 set_dont_use $dont_use
+estimate_parasitics -placement
+read_constraints
 set block [ord::get_db_block]
 set out [stage_dir grt]
 set congestion [expr {$route_allow_congestion ? "-allow_congestion" : ""}]
@@ -22,6 +23,7 @@ set runtime [list "global route [expr {[clock seconds] - $started}] s"]
 # parasitics. Only the nets that the repairs touch are routed again.
 set started [clock seconds]
 estimate_parasitics -global_routing
+read_constraints
 global_route -start_incremental {*}$congestion
 repair_design
 repair_timing -setup
@@ -49,6 +51,7 @@ proc congested_edges {file} {
 set overflow [congested_edges $out/congestion.rpt]
 
 estimate_parasitics -global_routing
+read_constraints
 report_checks -path_delay max -group_path_count 10 -format full_clock_expanded -fields {slew cap fanout} > $out/setup.rpt
 report_checks -path_delay min -group_path_count 10 -format full_clock_expanded > $out/hold.rpt
 report_check_types -max_slew -max_capacitance -max_fanout -violators > $out/electrical.rpt
@@ -71,6 +74,7 @@ save_stage route
 
 # ROUTED REPORTS
 set parasitics [read_routed_parasitics $out/$design.spef]
+read_constraints
 report_checks -path_delay max -group_path_count 10 -format full_clock_expanded -fields {slew cap fanout} > $out/setup.rpt
 report_checks -path_delay min -group_path_count 10 -format full_clock_expanded > $out/hold.rpt
 report_check_types -max_slew -max_capacitance -max_fanout -violators > $out/electrical.rpt

@@ -17,6 +17,9 @@ proc read_corners {} {
     }
 }
 
+# Port delays count from a register near the mean clock arrival, which the
+# SDC picks as it is read. It is read again whenever the parasitics change,
+# so that the pick follows the tree as wired.
 proc read_constraints {} {
     set ::clock_tree_built 1
     read_sdc $::env(SDC_FILE)
