@@ -20,7 +20,7 @@ export SDC_FILE
 # Scan enable stays free in the flow, so that shift paths are timed and repaired too.
 export SCAN_EN_FREE := 1
 
-.PHONY: all platform synth floorplan pdn scan place picture clean FORCE
+.PHONY: all platform synth floorplan pdn scan place cts route eco picture clean FORCE
 all: place
 
 # STAGE INPUTS
@@ -34,6 +34,12 @@ FLOORPLAN_INPUTS = flow/floorplan.tcl $(COMMON) $(SDC_FILE) $(PLATFORM)/tech.lef
 PDN_INPUTS = flow/pdn.tcl $(COMMON) $(BUILD)/floorplan/$(DESIGN).odb
 SCAN_INPUTS = flow/scan.tcl $(COMMON) $(BUILD)/pdn/$(DESIGN).odb
 PLACE_INPUTS = flow/place.tcl flow/stitch.tcl $(PLACE_PATH_REPORT) $(PLACE_NET_LAYERS) $(COMMON) $(SDC_FILE) $(PLATFORM)/setRC.tcl $(BUILD)/scan/$(DESIGN).odb
+CTS_INPUTS = flow/cts.tcl flow/stages.tcl $(CLOCK_TREE_SCRIPT) $(COMMON) $(SDC_FILE) $(PLATFORM)/setRC.tcl $(BUILD)/place/$(DESIGN).odb
+EXTRACTION_RULES = $(FLOW_HOME)/platforms/asap7/rcx_patterns.rules
+ROUTE_INPUTS = flow/route.tcl flow/stages.tcl $(COMMON) $(SDC_FILE) $(PLATFORM)/setRC.tcl $(EXTRACTION_RULES) \
+    $(BUILD)/cts/$(DESIGN).odb
+ECO_INPUTS = flow/eco.tcl flow/stages.tcl $(COMMON) $(SDC_FILE) $(PLATFORM)/setRC.tcl $(EXTRACTION_RULES) \
+    $(BUILD)/route/$(DESIGN).odb
 
 # Rewrites the hash file only when its content changes, so that make sees
 # a new date on it only then.
@@ -85,6 +91,9 @@ $(eval $(call layout_stage,floorplan,$(FLOORPLAN_INPUTS),$(PLATFORM)/done $(BUIL
 $(eval $(call layout_stage,pdn,$(PDN_INPUTS),$(BUILD)/floorplan/done))
 $(eval $(call layout_stage,scan,$(SCAN_INPUTS),$(BUILD)/pdn/done))
 $(eval $(call layout_stage,place,$(PLACE_INPUTS),$(BUILD)/scan/done))
+$(eval $(call layout_stage,cts,$(CTS_INPUTS),$(BUILD)/place/done))
+$(eval $(call layout_stage,route,$(ROUTE_INPUTS),$(BUILD)/cts/done))
+$(eval $(call layout_stage,eco,$(ECO_INPUTS),$(BUILD)/route/done))
 
 # PLACEMENT SUMMARY AND PICTURES
 # The congestion map bins the router's overflow markers and draws them over
@@ -152,6 +161,24 @@ $(FINAL)/$(DESIGN)_%.lib: $(FINAL)/done $(VIEW_SDC) scripts/flow/timing_view.tcl
 
 $(FINAL)/$(DESIGN)_%.sdc: constraints/$(DESIGN)_%.sdc $(FINAL)/done
 	cp $< $@
+
+# CLOCK TREE AND ROUTING SUMMARIES
+# Skew and insertion delay come from the stage's clock arrival report. A
+# clock over its limit is printed as FAIL here and fails make check-clock-tree;
+# a report that cannot be read fails the target.
+CLOCK_TREE = python3 scripts/checks/clock_tree.py
+define stage_summary
+$(1): $(BUILD)/$(1)/clock_tree.txt
+$(BUILD)/$(1)/clock_tree.txt: $(BUILD)/$(1)/done scripts/checks/clock_tree.py
+	@status=0; $(CLOCK_TREE) $(BUILD)/$(1)/clock_tree.rpt --clocks clk pclk > $$@.new || status=$$$$?; \
+	    [ $$$$status -le 1 ] || { cat $$@.new; exit 1; }
+	@mv $$@.new $$@
+	@cat $(2) $$@
+endef
+
+$(eval $(call stage_summary,cts,$(BUILD)/cts/summary.rpt))
+$(eval $(call stage_summary,route,$(BUILD)/grt/summary.rpt $(BUILD)/route/summary.rpt))
+$(eval $(call stage_summary,eco,$(BUILD)/eco/summary.rpt))
 
 clean:
 	rm -rf $(BUILD) $(PLATFORM)

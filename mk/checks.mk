@@ -17,7 +17,7 @@ CHECK_LEFS = --lef $(CHECK_TECH_LEF) \
     $(foreach macro,fakeram7_64x256 fakeregfile_32x46 fakeregfile_64x64,--lef $(CHECK_KIT_LEF)/$(macro).lef)
 
 .PHONY: checks check-selftest check-slvt check-grid check-power-sources check-utilization check-floorplan check-placed-slack \
-    check-gds-layers
+    check-gds-layers check-clock-tree
 
 checks: check-slvt check-grid check-power-sources check-utilization check-floorplan check-placed-slack \
     check-gds-layers
@@ -53,3 +53,9 @@ check-placed-slack:
 # The layer numbers come from the kit's own layer map, not from the derived platform.
 check-gds-layers:
 	$(CHECK_GDS_PYTHON) scripts/checks/gds_layers.py $(CHECK_GDS) --layer-map $(FLOW_HOME)/platforms/asap7/KLayout/asap7.lyt
+
+# Skew and insertion delay of each clock after the tree, from the stage's arrival report.
+CHECK_CLOCK_STAGE ?= cts
+
+check-clock-tree:
+	$(CHECK_PYTHON) scripts/checks/clock_tree.py $(CHECK_STAGES)/$(CHECK_CLOCK_STAGE)/clock_tree.rpt --clocks clk pclk
