@@ -283,13 +283,56 @@ estimate_parasitics -placement
 repair_timing -setup
 detailed_placement
 
+# SCAN LINKS
+# Timing repair buffers the flops' functional nets and can leave a scan input
+# deep in the tree it builds, beyond the six buffers that the chain trace of
+# the floorplan check follows. A scan input more than four buffers or
+# inverters from its predecessor's QN goes back onto the QN net, and buffers
+# left without loads are removed. Shallower links stay as repair left them,
+# because moving all of them loaded the QN nets of late paths.
+proc link_depth {net target} {
+    for {set depth 0} {$depth < 64} {incr depth} {
+        if {$net eq $target} {
+            return $depth
+        }
+        set driver NULL
+        foreach iterm [$net getITerms] {
+            if {[$iterm isOutputSignal]} {
+                set driver $iterm
+            }
+        }
+        if {$driver eq "NULL" || ![regexp {^(BUF|HB|INV|CKINV)} [[[$driver getInst] getMaster] getName]]} {
+            return -1
+        }
+        set net [[[$driver getInst] findITerm A] getNet]
+        if {$net eq "NULL"} {
+            return -1
+        }
+    }
+    return -1
+}
+
+set relinked 0
+foreach {flop_name previous_name} $scan_links {
+    set scan_input [[$block findInst $flop_name] findITerm SI]
+    set wanted [[[$block findInst $previous_name] findITerm QN] getNet]
+    set current [$scan_input getNet]
+    set depth [link_depth $current $wanted]
+    if {$depth < 0 || $depth > 4} {
+        $scan_input disconnect
+        $scan_input connect $wanted
+        remove_dead_drivers $current
+        incr relinked
+    }
+}
+puts "scan links moved back onto their QN nets: $relinked"
+
 # SCAN OUTPUTS
-# Each scan_out joins its chain's last flop only now. Timing repair would
-# otherwise hang the port behind the ladder of inverters that the flop's
-# functional loads get, deeper than a chain trace follows. Design repair then
-# buffers the wire to the port.
-dict for {port net} $scan_outputs {
-    $port connect $net
+# Each chain's last flop joins its scan_out gate only now, for the same reason.
+dict for {gate_name last_name} $scan_outputs {
+    set gate [$block findInst $gate_name]
+    unset_dont_touch [sta::db_inst_to_sta $gate]
+    [$gate findITerm A] connect [[[$block findInst $last_name] findITerm QN] getNet]
 }
 estimate_parasitics -placement
 repair_design

@@ -98,9 +98,66 @@ proc port_net {name} {
     return $net
 }
 
+# Removes the cells that drove a net which nothing reads any more, and the
+# cells behind them that are left the same way.
+proc remove_dead_drivers {net} {
+    if {$net eq "NULL" || [llength [$net getBTerms]] > 0} {
+        return
+    }
+    set driver NULL
+    foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} {
+            set driver $iterm
+        } elseif {[$iterm isInputSignal]} {
+            return
+        }
+    }
+    set inputs {}
+    if {$driver ne "NULL"} {
+        set inst [$driver getInst]
+        set master [$inst getMaster]
+        if {[$master isSequential] || [$master isBlock]} {
+            return
+        }
+        foreach iterm [$inst getITerms] {
+            if {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL" && [$iterm getNet] ne $net} {
+                return
+            }
+            if {[$iterm isInputSignal] && [$iterm getNet] ne "NULL"} {
+                lappend inputs [$iterm getNet]
+            }
+        }
+        odb::dbInst_destroy $inst
+    }
+    odb::dbNet_destroy $net
+    foreach input [lsort -unique $inputs] {
+        remove_dead_drivers $input
+    }
+}
+
+# SCAN OUTPUT GATES
+# Each scan_out is the AND of its chain's last QN and scan_en, so that it
+# reads 0 whenever scan_en is low, also in reset, where the last flop may have
+# no reset. The gates stand at their ports and are left untouched until the
+# chain ends join them after timing repair.
+set gate_master [[ord::get_db] findMaster AND2x2_ASAP7_75t_R]
+set scan_enable [[$block findBTerm scan_en] getNet]
+
+proc place_at_port {inst bterm} {
+    set box [$bterm getBBox]
+    set core [[ord::get_db_block] getCoreArea]
+    set height [[[lindex [[ord::get_db_block] getRows] 0] getSite] getHeight]
+    set x [expr {min(max(([$box xMin] + [$box xMax]) / 2, [$core xMin]), [$core xMax] - [[$inst getMaster] getWidth])}]
+    set y [expr {min(max(([$box yMin] + [$box yMax]) / 2, [$core yMin]), [$core yMax] - $height)}]
+    set y [expr {[$core yMin] + ($y - [$core yMin]) / $height * $height}]
+    $inst setLocation $x $y
+    $inst setPlacementStatus PLACED
+}
+
 set chain_report [open [stage_dir place]/scan_chains.rpt w]
 set chain 0
 set scan_outputs {}
+set scan_links {}
 foreach clock [lsort [dict keys $flops_by_clock]] {
     set flops [lsort -command by_x [dict get $flops_by_clock $clock]]
     set count [dict get $chain_count $clock]
@@ -114,30 +171,30 @@ foreach clock [lsort [dict keys $flops_by_clock]] {
             [lsort -decreasing -command by_y [lrange $strip $half end]]]
 
         set previous [port_net "scan_in\[$chain\]"]
+        set previous_flop ""
         foreach flop $members {
             set scan_input [$flop findITerm SI]
             $scan_input disconnect
             $scan_input connect $previous
+            if {$previous_flop ne ""} {
+                lappend scan_links [$flop getName] $previous_flop
+            }
             set previous [[$flop findITerm QN] getNet]
+            set previous_flop [$flop getName]
         }
 
-        # The RTL ties scan_out low until stitching; the tie cell goes with the old net.
-        # The port joins the last flop only after timing repair (see the place stage).
+        # The RTL ties each scan_out low through a buffer, which goes with the old net.
         set out_port [$block findBTerm "scan_out\[$chain\]"]
-        dict set scan_outputs $out_port $previous
         set old_net [$out_port getNet]
         $out_port disconnect
-        if {$old_net ne "NULL" && [llength [$old_net getBTerms]] == 0} {
-            foreach iterm [$old_net getITerms] {
-                set inst [$iterm getInst]
-                if {[string match TIE* [[$inst getMaster] getName]]} {
-                    odb::dbInst_destroy $inst
-                }
-            }
-            if {[llength [$old_net getITerms]] == 0} {
-                odb::dbNet_destroy $old_net
-            }
-        }
+        remove_dead_drivers $old_net
+        set gate [odb::dbInst_create $block $gate_master "scan_out_gate_$chain"]
+        [$gate findITerm B] connect $scan_enable
+        [$gate findITerm Y] connect [odb::dbNet_create $block "scan_out_$chain"]
+        $out_port connect [[$gate findITerm Y] getNet]
+        place_at_port $gate $out_port
+        set_dont_touch [sta::db_inst_to_sta $gate]
+        dict set scan_outputs [$gate getName] $previous_flop
         puts $chain_report [format "chain %2d  %-5s %5d flops  %s .. %s" $chain $clock [llength $members] \
             [[lindex $members 0] getName] [[lindex $members end] getName]]
         incr chain

@@ -255,6 +255,7 @@ class Connectivity:
         self.design = design
         self.library = library
         self.net_of = {}                      # (instance, pin) -> net
+        self._enable_nets = None
         for net, connections in design.nets.items():
             for connection in connections:
                 self.net_of[connection] = net
@@ -262,9 +263,35 @@ class Connectivity:
     def master(self, instance):
         return self.library.masters[self.design.components[instance].master]
 
+    def enable_nets(self):
+        """Nets that carry scan_en, through buffers alone."""
+        if self._enable_nets is None:
+            self._enable_nets = set()
+            start = self.net_of.get(("PIN", "scan_en"))
+            queue = deque([start] if start else [])
+            while queue:
+                net = queue.popleft()
+                if net in self._enable_nets:
+                    continue
+                self._enable_nets.add(net)
+                for instance, pin in self.design.nets.get(net, []):
+                    component = self.design.components.get(instance)
+                    if component and re.match(r"(BUF|HB)", component.master) and pin == "A":
+                        outputs = self.master(instance).outputs
+                        if len(outputs) == 1 and (instance, next(iter(outputs))) in self.net_of:
+                            queue.append(self.net_of[(instance, next(iter(outputs)))])
+        return self._enable_nets
+
     def passes(self, instance, pin):
-        """The output net of a buffer, inverter, clock gate or lockup latch entered at this pin, else None."""
+        """The output net of a buffer, inverter, clock gate or lockup latch entered at this pin, or of an
+        AND gate whose other inputs carry scan_en, else None."""
         cell = self.design.components[instance].master
+        if re.match(r"AND\d", cell):
+            others = [self.net_of.get((instance, name)) for name in self.master(instance).inputs if name != pin]
+            outputs = self.master(instance).outputs
+            if others and all(net in self.enable_nets() for net in others) and len(outputs) == 1:
+                return self.net_of.get((instance, next(iter(outputs))))
+            return None
         entries = {"BUF": "A", "INV": "A", "CKINV": "A", "HB": "A", "ICG": "CLK", "DLL": "D", "DHL": "D"}
         kind = next((prefix for prefix in entries if cell.startswith(prefix)), None)
         if kind is None or entries[kind] != pin:
