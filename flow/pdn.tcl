@@ -79,6 +79,86 @@ add_pdn_connect -grid macros -layers {M4 M5}
 
 pdngen
 
+# M6 OVER THE MACRO BAND
+# The banks draw their supply through their own M4 bars and the M5 macro
+# grid, and over the band M6 is the only horizontal routing layer, so only
+# every n-th M6 pair is kept there. The others are cut from the west halo edge
+# to the east halo edge of the band, with their vias to M5 and M7.
+set band_step [expr {round($strap_pitch_m6_band / $strap_pitch_m6)}]
+set band_cut {}
+if {$band_step > 1} {
+    set dbu [$block getDefUnits]
+    set banks {}
+    foreach inst [$block getInsts] {
+        if {[[$inst getMaster] getName] eq "fakeram7_64x256"} {
+            lappend banks [$inst getBBox]
+        }
+    }
+    set halo_dbu [expr {round($macro_halo * $dbu)}]
+    set cut_x0 [expr {[tcl::mathfunc::min {*}[lmap box $banks {$box xMin}]] - $halo_dbu}]
+    set cut_x1 [expr {[tcl::mathfunc::max {*}[lmap box $banks {$box xMax}]] + $halo_dbu}]
+    set band_y0 [tcl::mathfunc::min {*}[lmap box $banks {$box yMin}]]
+    set band_y1 [tcl::mathfunc::max {*}[lmap box $banks {$box yMax}]]
+    set band_cut [list $cut_x0 $band_y0 $cut_x1 $band_y1]
+
+    set straps {}
+    foreach net_name {VDD VSS} {
+        foreach swire [[$block findNet $net_name] getSWires] {
+            foreach wire [$swire getWires] {
+                if {![$wire isVia] && [[$wire getTechLayer] getName] eq "M6"} {
+                    lappend straps [list [expr {([$wire yMin] + [$wire yMax]) / 2}] $swire $wire]
+                }
+            }
+        }
+    }
+    set straps [lsort -integer -index 0 $straps]
+    set m6 [[ord::get_db_tech] findLayer M6]
+    set removed {}
+    for {set index 0} {$index < [llength $straps]} {incr index} {
+        lassign [lindex $straps $index] y swire wire
+        set pair [expr {$index / 2}]
+        if {$pair % $band_step == 0 || [$wire yMin] < $band_y0 || [$wire yMax] > $band_y1} {
+            continue
+        }
+        set x0 [$wire xMin]
+        set x1 [$wire xMax]
+        set y0 [$wire yMin]
+        set y1 [$wire yMax]
+        odb::dbSBox_destroy $wire
+        odb::dbSBox_create $swire $m6 $x0 $y0 $cut_x0 $y1 STRIPE
+        odb::dbSBox_create $swire $m6 $cut_x1 $y0 $x1 $y1 STRIPE
+        lappend removed [list $y0 $y1]
+    }
+    set cut_straps [llength $removed]
+    set cut_vias 0
+    foreach net_name {VDD VSS} {
+        foreach swire [[$block findNet $net_name] getSWires] {
+            foreach via [$swire getWires] {
+                if {![$via isVia]} {
+                    continue
+                }
+                set via_master [$via getBlockVia]
+                if {$via_master eq "NULL"} {
+                    set via_master [$via getTechVia]
+                }
+                lassign [$via getViaXY] via_x via_y
+                if {"M6" ni [list [[$via_master getBottomLayer] getName] [[$via_master getTopLayer] getName]]
+                        || $via_x <= $cut_x0 || $via_x >= $cut_x1} {
+                    continue
+                }
+                foreach span $removed {
+                    if {$via_y >= [lindex $span 0] && $via_y <= [lindex $span 1]} {
+                        odb::dbSBox_destroy $via
+                        incr cut_vias
+                        break
+                    }
+                }
+            }
+        }
+    }
+    puts "M6 over the band: $cut_straps straps cut, $cut_vias vias removed"
+}
+
 # BUMP SITES
 # A feed point of each bump is written on the centre of the strap of its net
 # under the bump, for the IR-drop analysis.
@@ -154,6 +234,34 @@ foreach {layer_name limit} {M6 0.25 M7 0.25} {
         close $share_report
         error "$layer_name straps take [format %.1f [expr {100 * $share}]]% of the tracks"
     }
+}
+
+# Over the band only the straps that cross its middle count.
+if {[llength $band_cut] == 4} {
+    lassign $band_cut cut_x0 band_y0 cut_x1 band_y1
+    set layer [[ord::get_db_tech] findLayer M6]
+    set pitch [$layer getPitch]
+    set middle [expr {($cut_x0 + $cut_x1) / 2}]
+    set taken {}
+    foreach net_name {VDD VSS} {
+        foreach swire [[$block findNet $net_name] getSWires] {
+            foreach wire [$swire getWires] {
+                if {[$wire isVia] || [[$wire getTechLayer] getName] ne "M6"
+                        || [$wire xMin] > $middle || [$wire xMax] < $middle} {
+                    continue
+                }
+                set clearance [expr {[$layer getWidth] / 2 + [$layer getSpacing [expr {[$wire yMax] - [$wire yMin]}]]}]
+                set first [expr {int(ceil(([$wire yMin] - $clearance - $band_y0) / double($pitch)))}]
+                set last [expr {int(floor(([$wire yMax] + $clearance - $band_y0) / double($pitch)))}]
+                for {set track [expr {max($first, 0)}]} {$track <= $last && $track * $pitch <= $band_y1 - $band_y0} {incr track} {
+                    dict set taken $track 1
+                }
+            }
+        }
+    }
+    set tracks [expr {($band_y1 - $band_y0) / $pitch}]
+    puts $share_report [format "M6 over the macro band %d of %d tracks %.1f%%" [dict size $taken] $tracks \
+        [expr {100.0 * [dict size $taken] / $tracks}]]
 }
 close $share_report
 

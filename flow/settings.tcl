@@ -56,6 +56,7 @@ set pin_layer_ew M4
 # POWER GRID
 set strap_pitch_m5 5.4
 set strap_pitch_m6 5.44                      ;# 85 M6 tracks
+set strap_pitch_m6_band 10.88                ;# over the macro band, a multiple of the M6 pitch
 set strap_width 0.544                        ;# M6 and M7, the widest in the technology LEF
 set m7_pairs_per_bump 7
 set bump_pitch 40.0
