@@ -52,7 +52,23 @@ class Tracer:
                 onward = self.net(instance, "Y")
                 if onward is not None:
                     ends += self.scan_ends(onward, inverted ^ bool(INVERTER.match(cell)), seen)
+            elif cell.startswith("AND2") and self.enable_net(self.net(instance, "B" if pin == "A" else "A")):
+                onward = self.net(instance, "Y")
+                if onward is not None:
+                    ends += self.scan_ends(onward, inverted, seen)
         return ends
+
+    def enable_net(self, net):
+        for _ in range(64):
+            if net is None:
+                return False
+            if "scan_en" in self.port_of_net.get(net, []):
+                return True
+            driver = self.drivers.get(net)
+            if driver is None or not BUFFER.match(self.netlist.instances[driver[0]][0]):
+                return False
+            net = self.net(driver[0], "A")
+        return False
 
     def clock_port(self, instance):
         net = self.net(instance, "CLK")
