@@ -20,7 +20,7 @@ CHECK_LEFS = --lef $(CHECK_TECH_LEF) \
     check-gds-layers check-clock-tree
 
 checks: check-slvt check-grid check-power-sources check-utilization check-floorplan check-placed-slack \
-    check-gds-layers
+    check-clock-tree check-gds-layers
 
 # Every check must fail on its bad inputs under tests/cases/checks.
 check-selftest: check-netlist-selftest

@@ -4,7 +4,8 @@
 CI_JOBS ?= 8
 CI_SIGNOFF = signoff/fetlar_pfu.toml
 CI_FUNCTION_CHECKS ?= lock,design,bench,mutants
-CI_STEPS = ci-function ci-check-selftest ci-place ci-early ci-floorplan ci-placed-slack ci-power-sources
+CI_STEPS = ci-function ci-check-selftest ci-place ci-early ci-floorplan ci-placed-slack ci-power-sources \
+    ci-netlist ci-equiv ci-cts ci-clock-tree
 
 .PHONY: ci $(CI_STEPS)
 
@@ -37,3 +38,17 @@ ci-floorplan: check-floorplan
 ci-placed-slack: check-placed-slack
 
 ci-power-sources: check-power-sources
+
+# Scan shift through every chain and the four-state reset run, on the placed netlist.
+ci-netlist:
+	$(MAKE) --no-print-directory check-scan-shift check-reset-xprop
+
+# The synthesized and the placed netlist against the RTL.
+ci-equiv:
+	$(MAKE) --no-print-directory equiv
+	$(MAKE) --no-print-directory equiv EQUIV_NETLIST=$(VERIFY_DIR)/placed.v
+
+ci-cts:
+	$(MAKE) --no-print-directory cts
+
+ci-clock-tree: check-clock-tree
