@@ -1,9 +1,13 @@
 include = "signoff/fetlar_pfu.limits.toml"
 design = "design.json"
 
+# The layout stage that sign-off reads; -D layout=cts judges an earlier stage while routing is open.
+[vars]
+layout = "final"
+
 [files]
 synth = "build/fetlar_pfu/synth/fetlar_pfu.v"
-def = "build/fetlar_pfu/route/fetlar_pfu.def"
+def = "build/fetlar_pfu/$layout/fetlar_pfu.def"
 gds = "build/fetlar_pfu/final/fetlar_pfu.gds"
 
 # MODES
