@@ -70,7 +70,7 @@
       "+test=reset_mid +seed=4",
       "+test=reset_min +seed=5",
       "+test=apb +seed=1",
-      "+test=node_return +seed=1",
+      "+test=node_return,review +seed=1",
       "+test=bad_leaf +seed=6",
       "+test=fill_hammer +seed=1"
     ]

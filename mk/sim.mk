@@ -10,12 +10,13 @@ SIM_RTL ?= rtl/pfu_pkg.sv $(filter-out rtl/pfu_pkg.sv,$(sort $(wildcard rtl/*.sv
 SIM_BENCH = tb/pfu_reference_model.sv tb/fetlar_pfu_tb.sv
 FLOW_HOME ?= /opt/orfs/flow
 SIM_CELLS ?= $(FLOW_HOME)/platforms/asap7/verilog/stdcell/asap7sc7p5t_SEQ_RVT_TT_220101.v
-SIM_BENCH_INCLUDES = tb/fetlar_pfu_tests.svh
+SIM_BENCH_INCLUDES = tb/fetlar_pfu_tests.svh tb/fetlar_pfu_review_tests.svh
 SIM_BINARY = $(SIM_DIR)/verilator/Vfetlar_pfu_tb
 
-# RUNS: test name and seed, the same list as the bench entry of design.json
+# RUNS: test name and seed, the same list as the bench entry of design.json. A run may chain
+# tests with commas, because the sign-off bench takes twelve runs at most.
 SIM_RUNS = workload:1 random:3 phases:1 collisions:2 full:1 throttle:1 \
-           reset_mid:4 reset_min:5 apb:1 node_return:1 bad_leaf:6 fill_hammer:1
+           reset_mid:4 reset_min:5 apb:1 node_return,review:1 bad_leaf:6 fill_hammer:1
 
 .PHONY: sim sim-build sim-run sim-four-state sim-four-state-selftest sim-four-state-run
 
