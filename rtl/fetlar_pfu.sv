@@ -765,4 +765,15 @@ module fetlar_pfu
         .event_overflow_increment(event_overflow_increment)
     );
 
+    // CHECKS
+    // Every candidate belongs to an open stream of its own generation. Only in the cycle in which
+    // a replaced stream's open event reaches the lanes may its old candidate still be offered.
+    for (genvar l = 0; l < LANES; l++) begin : gen_candidate_check
+        assert property (@(posedge clk) disable iff (reset)
+                         candidate[l].valid
+                         |-> stream_open[candidate[l].stream]
+                             && (stream_generation[candidate[l].stream] == candidate[l].generation
+                                 || (open_valid && open_stream == candidate[l].stream)));
+    end
+
 endmodule

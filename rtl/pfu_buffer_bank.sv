@@ -184,4 +184,8 @@ module pfu_buffer_bank
     assign eviction.stream = tag_read.stream;
     assign eviction.generation = tag_read.generation;
 
+    // CHECKS
+    // A fill write and a lookup read never meet, since a port reserves every slot it may read in.
+    assert property (@(posedge clk) disable iff (reset) !(write.valid && read_now));
+
 endmodule

@@ -239,4 +239,11 @@ module pfu_config_crossing
         end
     end
 
+    // CHECKS
+    // The APB side holds the request fields while the request can still be seen here, also
+    // when presetn cuts the request.
+    assert property (@(posedge clk) disable iff (reset)
+                     request_seen && $past(request_seen)
+                     |-> $stable({request_write, request_error, request_word, request_write_data}));
+
 endmodule

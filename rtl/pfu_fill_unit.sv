@@ -328,4 +328,12 @@ module pfu_fill_unit
             busy = busy | index_write[b].valid | descriptor_write[b].valid;
     end
 
+    // CHECKS
+    // No fill writes a bank between the two writes of another fill to that bank.
+    for (genvar e = 0; e < 2; e++) begin : gen_check
+        assert property (@(posedge clk) disable iff (reset)
+                         grant[1-e] && kind[1-e] == kind[e] && bank[1-e] == bank[e]
+                         |-> !(grant[e] || state[e] == SKID_SECOND));
+    end
+
 endmodule
