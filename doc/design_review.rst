@@ -176,3 +176,92 @@ sign-off.
      - fill_hammer (four ports on the banks the fills target, every line checked, 146 to 158
        lines per 1,000 cycles printed)
      - passes
+
+Second review
+=============
+
+A second review of the plan raised five more cases, each with a concrete failing sequence. Every
+one holds for the plan as written, which leaves the rule open or allows the failure. We ran each as
+a directed test on the design at 638da5c, and none failed, so no RTL changed. Where a unit can state
+the rule itself, an assertion was added (commit 031e7db), so that every bench run checks it. Each
+test and each assertion was seen to fail on a fault planted by hand in a copy of the RTL (commit
+daba0a9 lists them). The five tests run one after the other in the bench run
+``node_return,review``, because the sign-off bench takes twelve runs at most, and each can also be
+run alone by its name.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 25 8 30 22 10
+
+   * - id
+     - failing case
+     - severity
+     - fix, or reason for none
+     - covered by
+     - status
+   * - R2-1
+     - Port 0 is idle and owns bank I0 in cycle 1. It accepts a query in cycle 0, the cycle in
+       which a waiting fill's write to I0 is decided, and only its cycle-1 hash shows that it needs
+       I0. The write would either overwrite another valid line or push the read to cycle 6 and the
+       result to cycle 8.
+     - high
+     - None needed. A port reserves every bank whenever its ready is high and in cycle 1, so a fill
+       gets a lookup slot only once the port's banks are known. The reservation comes from
+       registers, so ``lookupN_valid`` has no path to a write enable and needs no budget of its
+       own. Each bank asserts that a write and a read never meet.
+     - slot_race (every port takes queries from idle at every frame phase while fills for the same
+       bank wait in the skid, all 160 results within 7 cycles and hits, then every resident line
+       read back whole), and the bank assertion in every run
+     - passes
+   * - R2-2
+     - Lines A and B of one bank and set are together in the fill skid. If either entry may write
+       first and each half takes its own slot, the set can end with B's half 0 and A's half 1
+       under A's valid tag.
+     - high
+     - None needed. This is model finding F2. Two fills to one bank write strictly one after the
+       other, the older first (decision D2). The fill unit asserts that no fill writes a bank
+       between another fill's two writes.
+     - fill_pair (18 rounds, two fills of one set arriving back to back at every frame phase, with
+       and without lookups on other banks, and in half the rounds with the older fill in skid
+       entry 1: the later line hits in both halves and the earlier misses in both), and the fill
+       unit assertion in every run
+     - passes
+   * - R2-3
+     - ``presetn`` falls while a write's request crosses to the core. If the core sampled the
+       address and data from the bus, which the master clears in the same reset, it could write a
+       wrong value, possibly to another register, and the value would outlive ``presetn``.
+     - high
+     - None needed. The APB side holds address, flags and write data in flops that load only when
+       an idle side starts an access and that ``presetn`` does not clear, so the core performs the
+       write whole or not at all. The interface's reset table now lists these flops, and the core
+       asserts that they are stable while it can see the request.
+     - apb_abort (``presetn`` in each ``pclk`` cycle of a write and in each core cycle from just
+       before the request rises until the APB side has seen the answer, bus cleared with it, then
+       every writable register read back: the target old or written, the others unchanged)
+     - passes
+   * - R2-4
+     - With all 64 streams open, the allocator replaces the stream that the scheduler picks in the
+       same cycle, or one that a lane holds while the L1 stalls. The lane could load the old range
+       with the new stream's pointers, or close the new stream with the old stream's last line.
+     - high
+     - None needed. Held streams are passed over for the victim. Only a stream picked in the cycle
+       before the leaf's or in its cycle can still be chosen, and its load is then dropped in the
+       read or data stage, which the open event reaches. A lane drops a replaced stream, its
+       candidate and its close in that event's cycle. The top asserts that every candidate belongs
+       to an open stream of its generation.
+     - replace_held (leaves while the 64 open streams are picked one by one, and while the L1 holds
+       every credit: every address requested once, each leaf's requests a prefix of its lines,
+       every replacing leaf requested in full), and the candidate assertion in every run
+     - passes
+   * - R2-5
+     - A leaf with triangle base 400, count 4 and micromap array base 1000 has descriptors 1000 to
+       1003 if the array belongs to the leaf, or 1400 to 1403 if it belongs to the mesh. The plan
+       gives no rule, and a lookup brings a descriptor index formed outside the block.
+     - medium
+     - The interface specification, section Leaf port, states the rule that the RTL and the
+       reference model already follow: triangle t0 + k uses descriptor d0 + k. The integration
+       notes give it to the intersection side. It is stated there for the owners of the traversal
+       and intersection units to confirm, and has not been confirmed yet.
+     - descriptor_map (the example leaf and one whose descriptors cross a line: lookups by the rule
+       hit, by the mesh reading miss, and the example requests line 125 and not line 175)
+     - passes

@@ -64,6 +64,16 @@ Because each node-return bit leaves at the height at which it enters (bit i at t
 both edges, in steps of 0.17 um with the valid on top), copies that abut west to east can pass the
 bus straight through. The chip may also route it around the block.
 
+Descriptor index of a lookup
+============================
+
+The intersection unit forms the descriptor index of each lookup outside the block. It must use the
+rule of the interface specification, section Leaf port: triangle t0 + k of a leaf uses descriptor
+d0 + k, where t0 is the leaf's triangle base and d0 its micromap array base. A lookup that indexes
+the array by triangle instead (d0 + t) names lines that the leaf never requests, and it misses.
+The rule is stated here for the owners of the traversal and intersection units to confirm at
+integration. It has not been confirmed with them yet.
+
 Clocks and resets
 =================
 

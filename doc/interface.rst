@@ -180,6 +180,13 @@ Leaf port
    * - ``[127:72]``
      - ignored
 
+The micromap array at d0 belongs to the leaf. Triangle t0 + k of the leaf, for k = 0 to n - 1, has
+the descriptor ``(d0 + k) mod 2^30``, and a lookup of that triangle carries this index in
+``[61:32]`` of its query. A leaf with t0 = 400, n = 4 and d0 = 1000, for example, gives triangles
+400 to 403 the descriptors 1000 to 1003, all in descriptor line 125. Read as a mesh array indexed
+by triangle, the same leaf would give 1400 to 1403 in line 175, which it never requests, so such
+lookups miss.
+
 - A leaf with n = 0 or f = 3 is a bad leaf. It is taken, discarded and counted in BAD_LEAF_COUNT,
   whatever ENABLE is.
 - With CONTROL.ENABLE clear, a good leaf is taken and discarded without being counted.
@@ -622,6 +629,10 @@ reset. No port accepts a transfer while the logic behind it is in reset.
    * - APB side handshake, read-data holding register
      - unchanged
      - reset, holding register 0
+   * - APB side request fields (address, write and error flags, write data)
+     - unchanged
+     - unchanged. They load only when an idle APB side starts an access, so a request cut by the
+       reset keeps its own fields until the core has seen it fall
    * - ``leaf_ready``, ``lookupN_ready``, ``l1_fill_ready``
      - 0
      - unaffected

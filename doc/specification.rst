@@ -229,6 +229,9 @@ fill then waits for write cycles at its bank, which follows from the hash of its
   of the frame, or a lookup slot whose owner port does not reserve the bank. A port reserves every
   bank while its ready is high and in cycle 1 of a lookup, because a query that it may accept could
   need any bank in its next slot. After cycle 1 it reserves only the banks it still has to read.
+  The reservation is formed from the port's registers alone (ready, the cycle-1 flag and the
+  pending reads), so ``lookupN_valid`` has no path to a write enable, and the write decision is an
+  ordinary register-to-register path.
 - The fill unit loads the bank's write register (valid, word ``{set, half}``, 256 data bits, tag
   write, first or second write) at the end of the cycle before, and the macro writes at the end of
   the free cycle. Only write data and write enables are registered at the macros.
@@ -384,7 +387,10 @@ The ``pclk`` side holds only the APB decode, the handshake flops and a read-data
 Configuration, status and counters live in the core domain. An access runs through a four-phase
 handshake.
 
-1. The APB side latches address, write flag and write data, then raises its request level.
+1. The APB side loads address, write flag, error flag and write data into holding flops when it
+   starts an access, then raises its request level, a cycle later at the earliest. The holding
+   flops load only while the side is idle, and ``presetn`` does not clear them, so a request that
+   the reset cuts keeps its own fields until the core has seen it fall.
 2. The core sees the request through a two-flop synchronizer, performs the access in one core
    cycle (a base write first waits for BUSY to fall), holds read data and the error flag, and
    raises its acknowledge level.
@@ -522,7 +528,12 @@ Life cycle
   per stream, cleared for all once every open stream has it, and prefer streams that no lane
   holds, because dropping a loaded stream wastes its lane. The victim is registered one cycle
   ahead, so the recent and held bits it uses are one cycle old, and the victim just offered to a
-  leaf is left out of the next choice.
+  leaf is left out of the next choice. A stream that the scheduler picks in the cycle before the
+  leaf's, or in the leaf's own cycle, can therefore still be replaced. Its load is then dropped in
+  the read or data stage, which the open event reaches, so a read of the stream-state file in the
+  cycle in which the allocator writes the same slot never reaches a lane. Otherwise a held stream is
+  never the victim, because only two streams per lane and the few on their way to or from a lane
+  are held, and an idle one always remains among the 64.
 - The scheduler loads the stream into a lane whenever it is ready. The lane emits its lines until
   the stream's lines ahead reach its distance, then returns it to the scheduler.
 - A stream closes when the filter has taken its last line, or at once when it is replaced. A
@@ -617,7 +628,8 @@ Every crossing is a two-flop synchronizer (``pfu_synchronizer``) or data held st
    * - APB request level
      - ``pclk``
      - ``clk``
-     - two flops. Address, write flag and write data held stable while it is high
+     - two flops. Address, write flag and write data held stable from before it rises until the
+       core has seen it fall
    * - core acknowledge level
      - ``clk``
      - ``pclk``
