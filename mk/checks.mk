@@ -17,7 +17,7 @@ CHECK_LEFS = --lef $(CHECK_TECH_LEF) \
     $(foreach macro,fakeram7_64x256 fakeregfile_32x46 fakeregfile_64x64,--lef $(CHECK_KIT_LEF)/$(macro).lef)
 
 .PHONY: checks check-selftest check-slvt check-grid check-power-sources check-utilization check-floorplan check-placed-slack \
-    check-gds-layers check-clock-tree
+    check-gds-layers check-clock-tree check-routed-result
 
 checks: check-slvt check-grid check-power-sources check-utilization check-floorplan check-placed-slack \
     check-clock-tree check-gds-layers
@@ -59,3 +59,9 @@ CHECK_CLOCK_STAGE ?= cts
 
 check-clock-tree:
 	$(CHECK_PYTHON) scripts/checks/clock_tree.py $(CHECK_STAGES)/$(CHECK_CLOCK_STAGE)/clock_tree.rpt --clocks clk pclk
+
+# Slack at both corners, router DRC and unrouted nets of the last routed stage.
+CHECK_ROUTED_STAGE ?= eco
+
+check-routed-result:
+	$(CHECK_PYTHON) scripts/checks/routed_result.py $(CHECK_STAGES)/$(CHECK_ROUTED_STAGE)/summary.rpt --pending signoff/pending

@@ -63,6 +63,14 @@ expect placed_setup_listed 0 "OPEN placed_slack setup" \
     python3 scripts/checks/placed_slack.py $cases/placed_summary_setup.rpt --pending $cases/pending_placed_setup
 expect placed_stale_row 1 "FAIL placed_slack pending/hold" \
     python3 scripts/checks/placed_slack.py $cases/placed_summary_setup.rpt --pending $cases/pending_placed_stale
+expect routed_clean_stale_row 1 "FAIL routed_result pending/drc" \
+    python3 scripts/checks/routed_result.py $cases/routed_summary_clean.rpt --pending $cases/pending_routed_drc_only
+expect routed_dirty_listed 0 "OPEN routed_result drc" \
+    python3 scripts/checks/routed_result.py $cases/routed_summary_dirty.rpt --pending $cases/pending_routed_dirty
+expect routed_dirty_unlisted 1 "FAIL routed_result setup_ss" \
+    python3 scripts/checks/routed_result.py $cases/routed_summary_dirty.rpt --pending $cases/pending_routed_drc_only
+expect routed_cut 2 "has no line for hold_ff" \
+    python3 scripts/checks/routed_result.py $cases/routed_summary_cut.rpt --pending $cases/pending_routed_dirty
 expect placed_cut_summary 2 "no line for hold" \
     python3 scripts/checks/placed_slack.py $cases/placed_summary_cut.rpt --pending $cases/pending_placed_setup
 
