@@ -11,6 +11,26 @@ estimate_parasitics -placement
 read_constraints
 set block [ord::get_db_block]
 set out [stage_dir grt]
+
+# UNBUFFERED NETS
+# A database whose clocks have no trees is not routed. On a placed database,
+# the bare clk and pclk nets (9,484 and 132 sinks) raised the router's first
+# count from 285,085 to 3,640,673 violations, spread over the whole die.
+set widest ""
+set widest_pins 0
+foreach net [$block getNets] {
+    if {[$net isSpecial] || [$net getSigType] in {POWER GROUND}} {
+        continue
+    }
+    set pins [expr {[$net getITermCount] + [$net getBTermCount]}]
+    if {$pins > $widest_pins} {
+        set widest [$net getName]
+        set widest_pins $pins
+    }
+}
+if {$widest_pins > $route_max_net_pins} {
+    error "net $widest has $widest_pins pins (limit $route_max_net_pins), so it has no tree and the database is not routed"
+}
 set congestion [expr {$route_allow_congestion ? "-allow_congestion" : ""}]
 set started [clock seconds]
 
@@ -56,7 +76,7 @@ report_checks -path_delay max -group_path_count 10 -format full_clock_expanded -
 report_checks -path_delay min -group_path_count 10 -format full_clock_expanded > $out/hold.rpt
 report_check_types -max_slew -max_capacitance -max_fanout -violators > $out/electrical.rpt
 write_clock_arrivals $out/clock_tree.rpt
-write_summary $out/summary.rpt [concat [list "congested gcell edges $overflow"] $runtime]
+write_summary $out/summary.rpt [concat [list "congested gcell edges $overflow" "widest net $widest_pins pins"] $runtime]
 
 if {$overflow > $route_max_congested_edges} {
     error "global route leaves $overflow congested gcell edges (limit $route_max_congested_edges), so detailed routing is not started"
