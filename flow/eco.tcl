@@ -48,7 +48,15 @@ dict for {name state} $old_cells {
 set started [clock seconds]
 global_route -start_incremental {*}$congestion
 repair_timing -setup -skip_buffering -skip_gate_cloning
-repair_timing -hold -hold_margin $hold_margin -max_buffer_percent $eco_max_buffer_percent
+# Hold repair ends with RSZ-0060 once it reaches the cap, and keeps the
+# buffers it has put in, so the stage goes on and the summary says so.
+set hold_capped {}
+if {[catch {repair_timing -hold -hold_margin $hold_margin -max_buffer_percent $eco_max_buffer_percent} message]} {
+    if {![string match *RSZ-0060* $message]} {
+        error $message
+    }
+    set hold_capped [list "hold repair stopped at its cap of $eco_max_buffer_percent% new buffers"]
+}
 detailed_placement
 
 # Nets of new, resized, moved and removed cells lose their wires, and are
@@ -133,5 +141,5 @@ report_checks -path_delay max -group_path_count 10 -format full_clock_expanded -
 report_checks -path_delay min -group_path_count 10 -format full_clock_expanded > $out/hold.rpt
 report_check_types -max_slew -max_capacitance -max_fanout -violators > $out/electrical.rpt
 write_clock_arrivals $out/clock_tree.rpt
-write_summary $out/summary.rpt [concat $before [list $parasitics "nets touched [dict size $touched]" \
+write_summary $out/summary.rpt [concat $before $hold_capped [list $parasitics "nets touched [dict size $touched]" \
     "router DRC [drc_count $out/drc.rpt]" "unrouted nets [unrouted_nets]"] $runtime]
