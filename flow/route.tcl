@@ -15,7 +15,7 @@ set out [stage_dir grt]
 # UNBUFFERED NETS
 # A database whose clocks have no trees is not routed. On a placed database,
 # the bare clk and pclk nets (9,484 and 132 sinks) raised the router's first
-# count from 285,085 to 3,640,673 violations, spread over the whole die.
+# count from 320,500 to 3,685,270 violations, spread over the whole die.
 set widest ""
 set widest_pins 0
 foreach net [$block getNets] {
