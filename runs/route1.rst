@@ -115,7 +115,26 @@ write registers of bank D2 (-316.1 ps), whose box lies beside the bank's write-d
 ECO
 ---
 
-make eco was still running when this record was written.
+make eco on the routed database sized for setup, repaired hold until its cap of 1% new buffers
+(1,513), destroyed the wires of the 19,768 nets it touched and routed again. The router rested at
+77,233 violations after 11 rounds, again all in the macro columns. No net is unrouted, and the
+timing is again on global-route parasitics (RCX-0577).
+
+==========================  =================  =================
+figure                      route              eco
+==========================  =================  =================
+cells                       151,344            152,857
+router DRC                  71,424             77,233
+setup WNS / TNS at SS (ps)  -316.1 / -186,026  -141.8 / -36,310
+setup WNS at FF (ps)        +96.0              +148.3
+hold WNS / TNS at SS (ps)   -40.2 / -307       +2.6 / 0
+hold WNS / TNS at FF (ps)   -58.2 / -7,545     -24.2 / -280
+clk skew at SS (ps)         187.2              183.7 (limit 87)
+run time                    21 min 19 s        13 min 44 s
+==========================  =================  =================
+
+The run times are those of the whole make call, the route's including the stages before it, which
+ran again because the settings changed and gave the same placement (setup WNS -22.0 ps).
 
 Not run
 -------
