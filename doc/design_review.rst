@@ -120,10 +120,10 @@ sign-off.
      - medium
      - Every gate's enable is ORed with the synchronized core reset. Valid and occupancy bits are
        on ungated flops.
-     - the four-state simulation from unknown state after reset, and reset_mid (a reset in
-       mid-traffic). reset_mid passes. No four-state result on 057a145 or later is recorded, and
-       the last ones, before it, failed the reset runs on the APB hang that 057a145 fixed
-     - open
+     - the four-state simulation from unknown state after reset (``sim-four-state``), and
+       reset_mid (a reset in mid-traffic). On 08b5a95 both pass in the four-state simulator, as
+       do apb and every run in Verilator
+     - passes
    * - L6
      - With 64 streams whose lookups never came, every stream stopped at its distance, no fill
        evicted its lines and ``leaf_ready`` stayed low.
