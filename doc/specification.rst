@@ -180,10 +180,17 @@ candidate against every entry that is not FREE (kind and line, 31 bits) and agai
 lanes' candidates, ranks the FREE entries by number ahead of the FILLED entries by age, and
 allocates up to LANES entries. A candidate matching a lower lane is a duplicate even when that
 lower lane stalls, because the lower lane keeps its line and requests it later. The outcome
-(taken, allocated) returns to the lanes in the same cycle. This is the widest single-cycle path
-of the block. It holds 4 x 32 compares, 6 lane pairs and a rank count over 32 entries, and each
-rank is a saturating count of the entries ahead, so the depth is one count tree and not four
-chained picks.
+(taken, allocated) returns to the lanes in the same cycle. Each rank is a saturating count of the
+entries ahead, so the depth is one count tree and not four chained picks.
+
+The line compares are made a cycle ahead, so the match cycle holds only registered compare bits,
+the entry enables, the rank count and the grants. Each lane also shows the line it will present
+next if its candidate leaves in this cycle (``following``). The table compares that line with every
+entry as it will stand after the edge, with this cycle's candidates and with the other lanes'
+following lines, and registers the bits. An entry written at the edge takes the bit of its write
+register. A candidate that stays keeps its bits, updated in the same way for the entries written
+at the edge. The taken bit only chooses between the two sets. The match is therefore the same as
+a compare with the table registered at the start of the cycle.
 
 .. list-table::
    :header-rows: 1
@@ -413,7 +420,8 @@ In-flight table
 ===============
 
 An entry holds its state (one-hot), kind, line, owner stream and its generation, and a 3-bit
-entry generation that advances at each allocation. It is 0 after reset, so an entry's first request
+entry generation that advances in the cycle after each allocation. The entry is PENDING then, so
+a fill is dropped on its state, and a request takes the new generation. It is 0 after reset, so an entry's first request
 carries generation 1, and a flush leaves it as it is, so a fill that names an entry from before
 the flush is still dropped. Bank and set follow from the
 line. The L1 tag of a request is ``{entry_generation, entry}``.
@@ -537,7 +545,8 @@ Life cycle
 - The scheduler loads the stream into a lane whenever it is ready. The lane emits its lines until
   the stream's lines ahead reach its distance, then returns it to the scheduler.
 - A stream closes when the filter has taken its last line, or at once when it is replaced. A
-  replaced stream's lane drops it, its issued requests complete and its lines stay in the banks.
+  replaced stream's lane drops it and presents no line in that cycle, its issued requests complete
+  and its lines stay in the banks.
 - Clearing ENABLE stops new streams and new candidates. Open streams resume when it is set again.
   A base write closes every stream.
 
@@ -552,7 +561,10 @@ registered before they are counted per stream, so the count falls three cycles a
 enters the scheduler. The delay errs toward fewer candidates, and a stream opened meanwhile has no
 lines ahead for the late decrement to reach. Each lane registers, for the streams it will hold at
 the next edge, whether lines ahead plus 0, 1 or 2 are below the capped distance, and adds its own
-allocation of the last cycle. Up to 8 first-use events and 2 eviction events can arrive in one
+allocation of the last cycle. When it decides whether to present the next line of its stream, a
+lane counts a candidate of that stream taken in the same cycle as allocated, because the outcome
+comes too late for the decision. A duplicate at the distance therefore holds the stream back for
+a cycle or returns it to the scheduler. Up to 8 first-use events and 2 eviction events can arrive in one
 cycle, and none is lost for this count. Because unused lines that are evicted stop counting, a
 stream never waits forever (finding L6).
 
@@ -585,8 +597,8 @@ the window counts U, the first uses credited to it, and R, the lines it allocate
 
 - At each window end, a stream that was open for the whole window takes the level of its own U and
   R. Every other stream keeps its distance. A sweep of the usefulness file applies the new levels
-  one stream a cycle, in stream order, alternating with queued updates, so it ends within 128
-  cycles of the window end.
+  one stream a cycle, in stream order, alternating with queued updates, so its reads end within 128
+  cycles of the window end. A new level takes effect four cycles after its stream's read.
 - A new stream starts at the level of the sums of U and R over all streams in the last complete
   window. It starts at 4 when that R is 0 or before the first window has ended. While either
   request port has a credit (``credit_available`` from the in-flight table), the start is at
@@ -1009,8 +1021,8 @@ hold are 50 ps (55 ps derated).
 - Hold at the macro inputs needs 55 ps plus 8 ps of uncertainty after the macro clock. A
   flop's clock-to-output and one or two hold cells cover it at FF.
 
-The in-flight match of the lanes is the longest single-cycle path of the logic and has the full
-803 ps.
+The in-flight match of the lanes, from the registered compare bits to the lane registers, and the
+compare of the following lines a cycle ahead have the full 803 ps.
 
 Power and IR drop
 =================

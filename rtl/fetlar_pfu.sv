@@ -183,6 +183,7 @@ module fetlar_pfu
     logic [LANES-1:0]                         lane_close_valid;
     logic [LANES-1:0][STREAM_BITS-1:0]        lane_close_stream;
     candidate_t                               candidate [LANES];
+    candidate_t                               following [LANES];
     candidate_outcome_t                       outcome [LANES];
     stream_event_t                            first_use_event [2*PORTS];
     stream_event_t                            eviction_event [2];
@@ -271,6 +272,7 @@ module fetlar_pfu
             .close_valid            (lane_close_valid[l]),
             .close_stream           (lane_close_stream[l]),
             .candidate              (candidate[l]),
+            .following              (following[l]),
             .outcome                (outcome[l])
         );
     end
@@ -301,6 +303,7 @@ module fetlar_pfu
         .descriptor_pool_base         (descriptor_pool_base),
         .flush                        (flush),
         .candidate                    (candidate),
+        .following                    (following),
         .outcome                      (outcome),
         .l1_request0_valid            (l1_request0_valid),
         .l1_request0_line             (l1_request0_line),

@@ -12,6 +12,7 @@ module pfu_inflight_table
 
     // LANES
     input  candidate_t                            candidate [LANES],
+    input  candidate_t                            following [LANES],       // each lane's next candidate if this one leaves
     output candidate_outcome_t                    outcome [LANES],
 
     // L1 REQUEST PORTS
@@ -54,6 +55,12 @@ module pfu_inflight_table
     // PAIR INDEX
     function automatic int pair_index(input int first, input int second);
         pair_index = first * (2 * ENTRIES - first - 1) / 2 + second - first - 1;
+    endfunction
+
+    localparam int LANE_PAIRS = LANES * (LANES - 1) / 2;
+
+    function automatic int lane_pair(input int lower, input int upper);
+        lane_pair = upper * (upper - 1) / 2 + lower;
     endfunction
 
     // SATURATING COUNT AS A THERMOMETER
@@ -165,10 +172,17 @@ module pfu_inflight_table
     end
 
     // CANDIDATE MATCH
-    // A new entry takes its line one cycle after its allocation, so in that cycle the candidates
-    // match against the write registers instead of the entry.
+    // The line compares are registered (see LINE COMPARES), so the match takes only the entry
+    // enables. A new entry takes its line one cycle after its allocation, so in that cycle the
+    // candidates match against the write registers instead of the entry.
     logic [LANES-1:0]   write_valid;
     entry_data_t        write_data [LANES];
+    logic [LANES-1:0]   write_lane [LANES];                                 // one-hot lane of each write register
+    logic [LANES-1:0]   lane_written;                                       // the lane's last candidate is in a write register
+
+    logic [ENTRIES-1:0] line_equal [LANES];                                 // candidate against each entry's line
+    logic [LANE_PAIRS-1:0] lane_equal;                                      // pair (m, l), m < l: equal candidates
+    logic [LANES-1:0]   written_equal [LANES];                              // against each lane's candidate of the last cycle
 
     logic [LANES-1:0]   candidate_valid;
     logic [ENTRIES-1:0] entry_match [LANES];
@@ -178,13 +192,15 @@ module pfu_inflight_table
     logic [LANES-1:0]   fresh;
 
     always_comb begin
+        for (int m = 0; m < LANES; m++) begin
+            lane_written[m] = 1'b0;
+            for (int k = 0; k < LANES; k++)
+                lane_written[m] = lane_written[m] | (write_valid[k] & write_lane[k][m]);
+        end
         for (int l = 0; l < LANES; l++) begin
             candidate_valid[l] = candidate[l].valid & !flush;
-            for (int e = 0; e < ENTRIES; e++)
-                entry_match[l][e] = match_enable[e] && kind[e] == candidate[l].kind && line[e] == candidate[l].line;
-            write_match[l] = 1'b0;
-            for (int k = 0; k < LANES; k++)
-                write_match[l] = write_match[l] | (write_valid[k] && write_data[k].kind == candidate[l].kind && write_data[k].line == candidate[l].line);
+            entry_match[l] = match_enable & line_equal[l];
+            write_match[l] = |(lane_written & written_equal[l]);
         end
     end
 
@@ -195,7 +211,7 @@ module pfu_inflight_table
         for (int l = 0; l < LANES; l++) begin
             lane_match[l] = 1'b0;
             for (int m = 0; m < l; m++)
-                lane_match[l] = lane_match[l] | (candidate_valid[m] && candidate[m].kind == candidate[l].kind && candidate[m].line == candidate[l].line);
+                lane_match[l] = lane_match[l] | (candidate_valid[m] & lane_equal[lane_pair(m, l)]);
             duplicate[l] = candidate_valid[l] & (|entry_match[l] | write_match[l] | lane_match[l]);
             fresh[l] = candidate_valid[l] & !(|entry_match[l]) & !write_match[l] & !lane_match[l];
         end
@@ -340,6 +356,8 @@ module pfu_inflight_table
     end
 
     // ENTRY UPDATE
+    logic [ENTRIES-1:0] advance;                                            // allocated in the last cycle
+
     // Each state bit is set from its own events only, which relies on the state being one-hot: an
     // allocation hits only FREE or FILLED entries, a pick only PENDING, a fill only REQUESTED and an
     // eviction only FILLED ones. The priority chain of all four events is then off the pick path.
@@ -365,9 +383,19 @@ module pfu_inflight_table
 
             if (reset)
                 generation[e] <= '0;
-            else if (allocated_entry[e])
+            else if (advance[e])
                 generation[e] <= generation[e] + 1'b1;
         end
+    end
+
+    // The generation advances a cycle after the allocation, to keep the increment off the
+    // allocation path. The entry is PENDING in that cycle, so a fill is dropped on its state,
+    // and a request takes its tag two cycles after the allocation at the earliest.
+    always_ff @(posedge clk) begin
+        if (reset)
+            advance <= '0;
+        else
+            advance <= allocated_entry;
     end
 
     // ENTRY WRITE
@@ -384,6 +412,7 @@ module pfu_inflight_table
     always_ff @(posedge clk) begin
         for (int k = 0; k < LANES; k++) begin
             write_entry[k] <= encode(slot[k]);
+            write_lane[k] <= slot_lane[k];
             write_data[k] <= '{kind: slot_candidate[k].kind,
                                line: slot_candidate[k].line,
                                stream: slot_candidate[k].stream,
@@ -391,23 +420,87 @@ module pfu_inflight_table
         end
     end
 
+    logic [LANES-1:0]   write_hit [ENTRIES];                                // write register k goes to the entry
+    logic [ENTRIES-1:0] entry_write;
+    entry_data_t        entry_data [ENTRIES];
+
+    always_comb begin
+        for (int e = 0; e < ENTRIES; e++) begin
+            entry_data[e] = '0;
+            for (int k = 0; k < LANES; k++) begin
+                write_hit[e][k] = write_valid[k] && write_entry[k] == ENTRY_BITS'(e);
+                entry_data[e] = entry_data[e] | (write_hit[e][k] ? write_data[k] : '0);
+            end
+            entry_write[e] = |write_hit[e];
+        end
+    end
+
     always_ff @(posedge clk) begin
         for (int e = 0; e < ENTRIES; e++) begin
-            logic        entry_write;
-            entry_data_t entry_data;
-            entry_write = 1'b0;
-            entry_data = '0;
-            for (int k = 0; k < LANES; k++) begin
-                if (write_valid[k] && write_entry[k] == ENTRY_BITS'(e)) begin
-                    entry_write = 1'b1;
-                    entry_data = entry_data | write_data[k];
-                end
+            if (entry_write[e]) begin
+                kind[e] <= entry_data[e].kind;
+                line[e] <= entry_data[e].line;
+                owner[e] <= entry_data[e].stream;
+                owner_generation[e] <= entry_data[e].generation;
             end
-            if (entry_write) begin
-                kind[e] <= entry_data.kind;
-                line[e] <= entry_data.line;
-                owner[e] <= entry_data.stream;
-                owner_generation[e] <= entry_data.generation;
+        end
+    end
+
+    // LINE COMPARES
+    // Each lane names the line it presents next if its candidate leaves in this cycle. That line
+    // is compared here with every entry as it stands after this edge, with the other lanes' next
+    // lines and with this cycle's candidates, which the write registers take. An entry written
+    // at this edge takes the compare with its write register, so the write select acts on one
+    // bit and not on the line. A candidate that stays keeps its compares in the same way. Only
+    // the taken bit picks between the two, so no line compare is left in the cycle of the match.
+    // The compare bits are kept as wires, so that synthesis does not fold the late taken bit into
+    // the compare trees.
+    logic [LANES-1:0]                 leaving;
+    (* keep *) logic [ENTRIES-1:0]    following_entry [LANES];
+    logic [LANES-1:0]                 following_written [LANES];        // against each write register
+    (* keep *) logic [LANES-1:0]      following_candidate [LANES];      // against this cycle's candidates
+    (* keep *) logic [LANES-1:0]      following_lane [LANES];           // against the other lanes' next lines
+    logic [LANES-1:0]                 staying_written [LANES];          // a staying candidate against each write register
+    (* keep *) logic [ENTRIES-1:0]    staying_entry [LANES];
+
+    always_comb begin
+        for (int l = 0; l < LANES; l++) begin
+            leaving[l] = !candidate[l].valid || taken[l];
+            for (int k = 0; k < LANES; k++)
+                following_written[l][k] = following[l].kind == write_data[k].kind && following[l].line == write_data[k].line;
+            for (int e = 0; e < ENTRIES; e++) begin
+                if (entry_write[e])
+                    following_entry[l][e] = |(write_hit[e] & following_written[l]);
+                else
+                    following_entry[l][e] = following[l].kind == kind[e] && following[l].line == line[e];
+            end
+            for (int m = 0; m < LANES; m++) begin
+                following_candidate[l][m] = following[l].kind == candidate[m].kind && following[l].line == candidate[m].line;
+                following_lane[l][m] = following[l].kind == following[m].kind && following[l].line == following[m].line;
+            end
+            for (int k = 0; k < LANES; k++)
+                staying_written[l][k] = |(write_lane[k] & written_equal[l]);
+            for (int e = 0; e < ENTRIES; e++)
+                staying_entry[l][e] = entry_write[e] ? |(write_hit[e] & staying_written[l]) : line_equal[l][e];
+        end
+    end
+
+    always_ff @(posedge clk) begin
+        for (int l = 0; l < LANES; l++) begin
+            line_equal[l] <= leaving[l] ? following_entry[l] : staying_entry[l];
+            for (int m = 0; m < l; m++) begin
+                if (leaving[l])
+                    lane_equal[lane_pair(m, l)] <= leaving[m] ? following_lane[l][m] : following_candidate[l][m];
+                else if (leaving[m])
+                    lane_equal[lane_pair(m, l)] <= following_candidate[m][l];
+            end
+            for (int m = 0; m < LANES; m++) begin
+                if (leaving[l])
+                    written_equal[l][m] <= following_candidate[l][m];
+                else if (m == l)
+                    written_equal[l][m] <= 1'b1;
+                else
+                    written_equal[l][m] <= lane_equal[m < l ? lane_pair(m, l) : lane_pair(l, m)];
             end
         end
     end
@@ -519,24 +612,25 @@ module pfu_inflight_table
     always_ff @(posedge clk) begin
         if (reset) begin
             l1_request0_valid <= 1'b0;
-            l1_request0_line <= '0;
-            l1_request0_tag <= '0;
             l1_request1_valid <= 1'b0;
-            l1_request1_line <= '0;
-            l1_request1_tag <= '0;
             request_increment <= '0;
         end else begin
             l1_request0_valid <= request_pending[0];
             l1_request1_valid <= request_pending[1];
             request_increment <= 2'(request_pending[0]) + 2'(request_pending[1]);
-            if (request_pending[0]) begin
-                l1_request0_line <= request_address[0];
-                l1_request0_tag <= request_tag[0];
-            end
-            if (request_pending[1]) begin
-                l1_request1_line <= request_address[1];
-                l1_request1_tag <= request_tag[1];
-            end
+        end
+    end
+
+    // Line and tag have no reset, which keeps the reset term off the end of the address add.
+    // They mean nothing while the valid is low.
+    always_ff @(posedge clk) begin
+        if (request_pending[0]) begin
+            l1_request0_line <= request_address[0];
+            l1_request0_tag <= request_tag[0];
+        end
+        if (request_pending[1]) begin
+            l1_request1_line <= request_address[1];
+            l1_request1_tag <= request_tag[1];
         end
     end
 

@@ -44,6 +44,7 @@ module pfu_prefetch_lane
 
     // FILTER
     output candidate_t                        candidate,
+    output candidate_t                        following,               // next candidate if this one leaves now
     input  candidate_outcome_t                outcome
 );
 
@@ -132,42 +133,58 @@ module pfu_prefetch_lane
     logic       current_allowed;
     logic       current_allowed_after;
     logic       next_allowed;
+    logic       current_room_ok;                // room for the line after a pending candidate of the stream
 
     assign current_allowed = current_allocated ? current_room[1] : current_room[0];
     assign current_allowed_after = current_allocated ? current_room[2] : current_room[1];
+    assign current_room_ok = candidate_valid && candidate_current ? current_allowed_after : current_allowed;
     assign next_allowed = next_room;
 
     // EMISSION AND SWAP
+    // Every decision is formed twice, for a candidate that leaves in this cycle and for one that
+    // stays, and the filter's taken bit only picks one at the registers. A candidate of the
+    // current stream counts as allocated even when it proves a duplicate, so the following line
+    // is known before the outcome and the filter compares it a cycle ahead. A duplicate at the
+    // distance then costs its stream a cycle or a return to the scheduler. The following line is
+    // chosen from the valid bit and the room alone, without the drop compare, so a dropped
+    // current stream hands over to the next one without a line in that cycle.
     logic  candidate_free;
     logic  current_live;
     logic  next_live;
     logic  current_go;
     logic  next_go;
-    logic  emit_current;
+    logic  swap_free;
+    logic  swap_held;
+    logic  emit_next_free;
     logic  swap;
-    logic  emit_next;
     step_t current_step;
     step_t next_step;
+    logic  following_last;
 
     assign candidate_free = !candidate_valid || outcome.taken;
     assign current_live = current_valid && !current_dead;
     assign next_live = next_valid && !next_dead;
-    // A candidate of the current stream that allocates now counts one more line ahead from the
-    // next edge on, so the following line must still fit below the distance.
-    assign current_go = current_live && enable
-                        && (candidate_valid && candidate_current && outcome.allocated ? current_allowed_after : current_allowed);
+    assign current_go = current_live && enable && current_room_ok;
     assign next_go = next_live && enable && next_allowed;
-    assign emit_current = candidate_free && current_go;
 
     // A stalled stream is handed back only when its candidate has left the lane, so a stream
     // never has lines in two lanes at once.
-    assign swap = next_live && (!current_live || (candidate_free && !current_go && next_go));
-    assign emit_next = swap && candidate_free && next_go;
+    assign swap_free = next_live && (!current_live || (!current_go && next_go));
+    assign swap_held = next_live && !current_live;
+    assign emit_next_free = swap_free && next_go && !(current_valid && current_room_ok);
+
+    assign swap = candidate_free ? swap_free : swap_held;
 
     assign current_step = step(current);
     assign next_step = step(next);
 
-    assign release_valid = swap && current_live;
+    always_comb begin
+        following = current_valid && current_room_ok ? current_step.line : next_step.line;
+        following.valid = current_go || emit_next_free;
+        following_last = current_valid && current_room_ok ? current_step.last : next_step.last;
+    end
+
+    assign release_valid = candidate_free && swap_free && current_live;
     assign release_stream = current.stream;
     assign release_index_done = current.index_done;
     assign release_descriptor_done = current.descriptor_done;
@@ -184,13 +201,18 @@ module pfu_prefetch_lane
     assign load_to_current = !current_valid && !next_valid;
 
     // DISTANCE CHECK OF THE NEXT EDGE
+    // Both rooms are kept as wires, so that the taken bit chooses after the stream lookups and not
+    // inside them.
+    logic [2:0]            room_loaded;
+    (* keep *) logic [2:0] room_free;
+    (* keep *) logic [2:0] room_held;
+
+    assign room_loaded = load_valid && load_to_current ? load_below : current_below;
+    assign room_free = swap_free ? next_below : room_loaded;
+    assign room_held = swap_held ? next_below : room_loaded;
+
     always_ff @(posedge clk) begin
-        if (swap)
-            current_room <= next_below;
-        else if (load_valid && load_to_current)
-            current_room <= load_below;
-        else
-            current_room <= current_below;
+        current_room <= candidate_free ? room_free : room_held;
         if (load_valid && !load_to_current)
             next_room <= load_below[0];
         else
@@ -201,10 +223,34 @@ module pfu_prefetch_lane
         if (reset)
             current_allocated <= 1'b0;
         else
-            current_allocated <= candidate_valid && candidate_current && outcome.allocated && !swap;
+            current_allocated <= candidate_valid && candidate_current && outcome.allocated && !swap_free;
     end
 
     // VALID BITS
+    logic current_valid_free;
+    logic current_valid_held;
+    logic candidate_current_held;
+
+    always_comb begin
+        if (swap_held || (load_live && load_to_current))
+            current_valid_held = 1'b1;
+        else if (current_dead)
+            current_valid_held = 1'b0;
+        else
+            current_valid_held = current_valid;
+
+        if (current_go)
+            current_valid_free = !current_step.last;
+        else if (emit_next_free)
+            current_valid_free = !next_step.last;
+        else if (swap_free)
+            current_valid_free = 1'b1;
+        else
+            current_valid_free = current_valid_held;
+
+        candidate_current_held = candidate_current && !candidate_dead && !swap_held;
+    end
+
     always_ff @(posedge clk) begin
         if (reset) begin
             current_valid <= 1'b0;
@@ -213,16 +259,7 @@ module pfu_prefetch_lane
             candidate_last <= 1'b0;
             candidate_current <= 1'b0;
         end else begin
-            if (emit_current)
-                current_valid <= !current_step.last;
-            else if (emit_next)
-                current_valid <= !next_step.last;
-            else if (swap)
-                current_valid <= 1'b1;
-            else if (load_live && load_to_current)
-                current_valid <= 1'b1;
-            else if (current_dead)
-                current_valid <= 1'b0;
+            current_valid <= candidate_free ? current_valid_free : current_valid_held;
 
             if (swap)
                 next_valid <= 1'b0;
@@ -231,15 +268,14 @@ module pfu_prefetch_lane
             else if (next_dead)
                 next_valid <= 1'b0;
 
-            if (emit_current || emit_next) begin
-                candidate_valid <= 1'b1;
-                candidate_last <= emit_current ? current_step.last : next_step.last;
-                candidate_current <= emit_current ? !current_step.last : !next_step.last;
-            end else if (candidate_free || candidate_dead) begin
-                candidate_valid <= 1'b0;
-                candidate_current <= 1'b0;
-            end else if (swap) begin
-                candidate_current <= 1'b0;
+            if (candidate_free) begin
+                candidate_valid <= following.valid;
+                candidate_current <= following.valid && !following_last;
+                if (following.valid)
+                    candidate_last <= following_last;
+            end else begin
+                candidate_valid <= !candidate_dead;
+                candidate_current <= candidate_current_held;
             end
         end
     end
@@ -269,23 +305,25 @@ module pfu_prefetch_lane
         loaded.descriptor_left = load_descriptor_left;
     end
 
+    walk_t stepped;
+    walk_t unstepped;
+
+    assign stepped = current_valid && current_room_ok ? current_step.walk : next_step.walk;
+    assign unstepped = load_valid && load_to_current ? loaded : current;
+
     always_ff @(posedge lane_clock) begin
-        if (emit_current)
-            current <= current_step.walk;
-        else if (emit_next)
-            current <= next_step.walk;
+        if (candidate_free && following.valid)
+            current <= stepped;
         else if (swap)
             current <= next;
-        else if (load_valid && load_to_current)
-            current <= loaded;
+        else
+            current <= unstepped;
 
         if (load_valid && !load_to_current)
             next <= loaded;
 
-        if (emit_current)
-            candidate_line <= current_step.line;
-        else if (emit_next)
-            candidate_line <= next_step.line;
+        if (candidate_free && following.valid)
+            candidate_line <= following;
     end
 
     always_comb begin

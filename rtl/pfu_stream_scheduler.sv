@@ -830,6 +830,26 @@ module pfu_stream_scheduler
 
     assign sweep_level = level(16'(level_used), 16'(level_allocated));
 
+    // The level is registered once more before it is stored, to keep the level compares out of
+    // the lanes' distance check, which reads the distance of the next edge.
+    logic                   new_level_valid;
+    logic [STREAM_BITS-1:0] new_level_stream;
+    logic [2:0]             new_level;
+
+    always_ff @(posedge clk) begin
+        if (reset)
+            new_level_valid <= 1'b0;
+        else
+            new_level_valid <= level_valid;
+    end
+
+    always_ff @(posedge clk) begin
+        if (level_valid) begin
+            new_level_stream <= level_stream;
+            new_level <= sweep_level;
+        end
+    end
+
     // DISTANCE
     logic [2:0] open_level;
 
@@ -841,8 +861,8 @@ module pfu_stream_scheduler
         for (int s = 0; s < STREAMS; s++) begin
             if (opened[s])
                 distance_next[s] = open_level;
-            else if (level_valid && level_stream == STREAM_BITS'(s) && eligible[s])
-                distance_next[s] = sweep_level;
+            else if (new_level_valid && new_level_stream == STREAM_BITS'(s) && eligible[s])
+                distance_next[s] = new_level;
             else
                 distance_next[s] = distance[s];
         end
@@ -867,7 +887,7 @@ module pfu_stream_scheduler
         for (int s = 0; s < STREAMS; s++) begin
             logic [2:0] stored;
             logic [2:0] cap;
-            stored = level_valid && level_stream == STREAM_BITS'(s) && eligible[s] ? sweep_level : distance[s];
+            stored = new_level_valid && new_level_stream == STREAM_BITS'(s) && eligible[s] ? new_level : distance[s];
             cap = stored < distance_max ? stored : distance_max;
             for (int k = 0; k < 3; k++)
                 below_next[s][k] = 4'(ahead_next[s]) + 4'(k) < 4'(cap);
