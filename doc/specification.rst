@@ -854,13 +854,46 @@ Overflow is the router's total overflow in tracks and the share of the die above
      - -0.31
      - 110,614
      - 37.0%
+   * - both of the last two with the scan_out gates of the stitching (81a84df)
+     - -24.3
+     - -0.85
+     - 108,492
+     - 37.0%
+   * - the same with every second M6 pair cut over the band (2f67138)
+     - -22.0
+     - -0.05
+     - 82,927
+     - 29.5%
+   * - the same with the tag stores in the middle of their banks' width
+     - -0.9
+     - -0.001
+     - 98,954
+     - 34.5%
+   * - the same as 2f67138 with routability-driven global placement
+     - -22.0
+     - -0.05
+     - 82,927
+     - 29.5%
+   * - the same as 2f67138 with only every third M6 pair over the band
+     - -19.5
+     - -0.12
+     - 78,047
+     - 27.7%
 
 With a channel for each bank the channel columns no longer overflow over their whole height as
 they did in place1. What is left is horizontal: M6 carries over half of the overflow at about
 90% use, because over the band it is the only horizontal layer, and the vertical demand at the
-channels spills onto the macros' edge columns, where only M6 can reach. Tag stores at the banks'
-outer ends or in the bank rows were worse in place4, so they stay at the core edge beside each
-bank's pin edge. None of these floorplans routes yet, so finding B2 stays open.
+channels spills onto the macros' edge columns, where only M6 can reach. Cutting every second M6
+pair over the band (see Power grid) gave back about 180 M6 tracks there and took the overflow
+down by a quarter, M2 and M4 included.
+
+The worst columns are now those of the west pair's tag stores and pin edges, over the full
+height. Sampled nets there join cells in the write-register box west of D0 with cells in
+channel 0, so they cross D0 on M6. The east pair shows far less. Tag stores at the banks' outer
+ends or in the bank rows were worse in place4, and tag stores in the middle of their banks' width
+moved the hot columns with them and raised the overflow again, so they stay at the core edge
+beside each bank's pin edge. Routability-driven global placement gave the same placement as
+without it. None of these floorplans routes yet, so finding B2 stays open.
 
 Strip height
 ------------
@@ -871,8 +904,9 @@ and we count M2 at half (285 tracks) because cell pins use the rest, about 1,290
 so the crossing takes 45%. The tag stores are 16.8 um tall and block M1 to M4 where they stand, so a
 wire that passes one uses M6 there. M6 over the index row is the reserve for the index crossbar.
 
-The node-return hop takes 577 M6 tracks. Over the band M6 has about 860 tracks after the straps
-and the router's reserve, so a hop spread over the band alone took two thirds of them. The pins
+The node-return hop takes 577 M6 tracks. Over the band M6 had about 860 tracks after the straps
+and the router's reserve, so a hop spread over the band alone took two thirds of them. With every
+second M6 pair cut over the band it has about 1,000. The pins
 are therefore spread over the core height, which moves about a third of the hop into the strips,
 where M2 and M4 run as well. Each node-return register is held against its own edge at its pin's
 height through global placement, and the hop nets are kept on M5 and M6, so every bit crosses the
@@ -1077,8 +1111,12 @@ Power grid
   pairs in each 40 um bump pitch. The spacing is snapped to the track grid, so the pairs stand 89
   or 90 tracks apart.
 - Every strap is centred on a track with 0.096 um inside a pair, and a pair blocks 21 tracks. The
-  flow's share report reads 24.8% of the M6 tracks and 23.5% of the M7 tracks on the current
+  flow's share report reads 24.7% of the M6 tracks and 23.8% of the M7 tracks on the current
   outline, against the 25% limit.
+- Over the macro band only every second M6 pair is kept (10.88 um). The others are cut from the
+  west to the east halo edge of the band, with their vias to M5 and M7, so the straps take 12.9%
+  of the M6 tracks over the band. The banks draw their supply through their own M4 bars and the
+  M5 straps that cross them, and over the band M6 is the only horizontal routing layer.
 - Power bumps sit on a 40 um grid, VDD and VSS alternating as a checkerboard, so each net is fed
   every 56.6 um along the diagonals. The feed is on M7. The pair under a bump column puts a strap of
   each net under every bump, so each bump lands on a strap of its own net.
@@ -1124,6 +1162,56 @@ limit, so the straps must use close to their full share. A region at 1.5 times t
 such as the stream engine, reaches 18 to 22 mV, so the west region must not be packed tighter than
 the rest.
 
+We then estimated the static drop of the placed design with the router's own power-grid analysis
+(scripts/flow/ir_drop.tcl). Each net is fed on M7 at the bump points that the grid stage writes
+(pdn/power_sources.toml), through sources of 2 um, VDD at 0.7 V. The macros draw their figures
+from the requirements, 20.2 mW in all. The standard cells share the rest of a total by their
+area, so the current density is uniform over the cells, with no activity behind it. For
+comparison the cells were also given the router's own power at its default activity, with ideal
+clocks and no tree, which comes to 120 mW of cells. All figures in this table are estimates on
+one placement each.
+
+.. list-table:: Static drop from the router's analysis at TT (mV, limit 21)
+   :header-rows: 1
+   :widths: 44 24 16 16
+
+   * - grid
+     - power
+     - VDD
+     - VSS
+   * - M6 pairs every 5.44 um over the whole core
+     - 70 mW, uniform
+     - 15.3
+     - 14.3
+   * - M6 pairs every 10.88 um over the band (committed)
+     - 70 mW, uniform
+     - 15.3
+     - 14.6
+   * - the same
+     - 87 mW, uniform
+     - 20.2
+     - 18.6
+   * - M6 pairs every 5.44 um over the whole core
+     - 140 mW, default activity
+     - 40.2
+     - 36.7
+   * - M6 pairs every 10.88 um over the band (committed)
+     - 141 mW, default activity
+     - 42.6
+     - 42.7
+
+With uniform current the worst VDD drop lies at the north-west corner of the west region, about
+50 um from the nearest VDD bump, where the cut straps do not reach, so halving M6 over the band
+left it unchanged. Over the band itself the drop rose from about 10 to 12 mV, because the banks
+draw less current per area than the cells (1.8 against 2.1 uA/um2 at 70 mW). The plan's 70 mW
+leaves 5.7 mV of margin. The upper figure of the power table, 87 mW, leaves 0.8 mV. Keeping only
+every third pair over the band moved the worst drop into channel 0 (16.2 mV at 70 mW, 52.6 mV at
+the default activity) for 6% less overflow, which is within the spread of one placer seed, so
+every second pair stays. At the router's default activity both grids
+miss the limit by a factor of two, with the worst drop in the write-register box of channel 0.
+That activity gives the cells nearly twice the plan's power, and the sign-off run with the workload
+activity decides which of these figures holds.
+
 The phase rule follows (finding B3). The bump lattice is centred on the die, so the first column
 lies (W - 40 floor(W / 40)) / 2 from the west edge and the first row (H - 40 floor(H / 40)) / 2
 from the south edge, W and H being the die's width and height. The south-west bump is VDD. For the
@@ -1168,7 +1256,7 @@ detailed routing or sign-off yet.
        (measured)
      - place4 and place7, then the first placed run of the two-level crossbar with a record
    * - power grid share
-     - 24.8% of M6 and 23.5% of M7 tracks (measured)
+     - 24.7% of M6 (12.9% over the band) and 23.8% of M7 tracks (measured)
      - the flow's share report and the grid-share check
    * - pins per edge
      - as above, for the plan's die
@@ -1183,7 +1271,7 @@ detailed routing or sign-off yet.
      - about 87 mW (estimate)
      - the sign-off run's power with the workload activity
    * - static IR drop
-     - 12 to 17 mV (estimate)
+     - 12 to 17 mV from the sheet, 15.3 mV from the router's analysis at 70 mW (estimate)
      - the sign-off run's IR figure with sources on the bump grid
    * - lookup latency, rates, candidate rate
      - measured by the bench, in the interface specification, section Rates
