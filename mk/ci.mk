@@ -5,7 +5,7 @@ CI_JOBS ?= 8
 CI_SIGNOFF = signoff/fetlar_pfu.toml
 CI_FUNCTION_CHECKS ?= lock,design,bench,mutants
 CI_STEPS = ci-function ci-check-selftest ci-place ci-early ci-floorplan ci-placed-slack ci-power-sources \
-    ci-netlist ci-equiv ci-cts ci-clock-tree
+    ci-netlist ci-equiv ci-cts ci-clock-tree ci-route ci-routed-result ci-gds
 
 .PHONY: ci $(CI_STEPS)
 
@@ -52,3 +52,14 @@ ci-cts:
 	$(MAKE) --no-print-directory cts
 
 ci-clock-tree: check-clock-tree
+
+# Detailed routing and the ECO stage, then their slack, router DRC and unrouted nets against the pending list.
+ci-route:
+	$(MAKE) --no-print-directory route eco
+
+ci-routed-result: check-routed-result
+
+# The final stage, the GDS merge and the hand-off views, then the GDS layers.
+ci-gds:
+	$(MAKE) --no-print-directory views
+	$(MAKE) --no-print-directory check-gds-layers
