@@ -78,10 +78,15 @@ foreach net [$block getNets] {
     }
 }
 file delete $out/$design.spef
+# A route with shorts is refused by the extractor (RCX-0577). The stage then
+# writes no SPEF and says so, so that the GDS and the other views still exist.
 if {$wired_nets > 0} {
-    extract_parasitics -ext_model_file $kit_dir/rcx_patterns.rules
-    write_spef $out/$design.spef
-    puts $summary "parasitics: $wired_nets wired nets extracted into $design.spef"
+    if {[catch {extract_parasitics -ext_model_file $kit_dir/rcx_patterns.rules} message]} {
+        puts $summary "parasitics: extraction refused the layout ($message), no SPEF written"
+    } else {
+        write_spef $out/$design.spef
+        puts $summary "parasitics: $wired_nets wired nets extracted into $design.spef"
+    }
 } else {
     puts $summary "parasitics: no wired signal net, no SPEF written"
 }
