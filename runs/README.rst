@@ -2,12 +2,15 @@
 Runs
 ====
 
-Every run below is the full design through placement and a global route at SS in the func mode,
-with ideal clocks, scan flops, clock gates, the SDC's 5% derates and 26 ps of setup uncertainty.
-No run has reached clock tree, detailed routing or sign-off yet, so no DRC count exists. Overflow
-is the share of the die above the router's capacity and the total overflow of its congestion
-table in tracks. Area is the placed standard-cell area, cells counts every placed instance with
-taps. A run with its own record decided something, and the record says what.
+Runs up to place10 take the full design through placement and a global route at SS in the func
+mode, with ideal clocks, scan flops, clock gates, the SDC's 5% derates and 26 ps of setup
+uncertainty. From route1 on, runs go through the clock tree, detailed routing and the ECO stage,
+and their WNS, TNS and hold are those of the last stage reached, at SS, on global-route
+parasitics, because extraction refuses a route with shorts. Overflow is the share of the die
+above the router's capacity and the total overflow of its congestion table in tracks. DRC is the
+router's count at the end of the last stage. Area is the placed standard-cell area, cells counts
+every placed instance with taps. A run with its own record decided something, and the record
+says what.
 
 .. list-table::
    :header-rows: 1
@@ -288,6 +291,28 @@ taps. A run with its own record decided something, and the record says what.
      - not run
      - not read
      - 133,760
+   * - `route1 <route1.rst>`_
+     - 2026-12-23
+     - 22b2d70
+     - ECO after detailed route
+     - -141.8
+     - -36,310
+     - +2.6
+     - 30%, 82,927 at placement
+     - 77,233
+     - not read
+     - 152,857
+   * - `route2 <route2.rst>`_
+     - 2026-12-23
+     - 08b5a95
+     - final stage and GDS
+     - -139.7
+     - -65,278
+     - +14.1
+     - 29.5%, 82,927 at placement
+     - 96,242
+     - not read
+     - 156,484
 
 The overflow totals of place1, place2, place3 and place4-wide come from a second global route of
 the saved database with the same layers and adjustment, because those runs did not yet print the
