@@ -163,17 +163,18 @@ reason = "scan chains are stitched after the first global placement, and the RTL
 
 # POWER
 # Feed points are the M7 bumps of the current outline and grid, on a 40 um grid with VDD and VSS alternating.
-# They move with the outline and the straps, so check-power-sources compares them with the grid stage's list.
+# They move with the outline and the straps, so check-power-sources compares them with the grid stage's list,
+# and scripts/flow/update_power_sources.py copies that list here.
 [power]
 sources.VDD = [
-    ["M7", 14.096, 18.300], ["M7", 14.096, 98.300], ["M7", 54.096, 58.300], ["M7", 54.096, 138.300],
-    ["M7", 94.096, 18.300], ["M7", 94.096, 98.300], ["M7", 134.096, 58.300], ["M7", 134.096, 138.300],
-    ["M7", 174.096, 18.300], ["M7", 174.096, 98.300], ["M7", 214.096, 58.300], ["M7", 214.096, 138.300],
-    ["M7", 254.096, 18.300], ["M7", 254.096, 98.300], ["M7", 294.096, 58.300], ["M7", 294.096, 138.300],
+    ["M7", 15.248, 18.840], ["M7", 15.248, 98.840], ["M7", 55.248, 58.840], ["M7", 55.248, 138.840],
+    ["M7", 95.248, 18.840], ["M7", 95.248, 98.840], ["M7", 135.248, 58.840], ["M7", 135.248, 138.840],
+    ["M7", 175.248, 18.840], ["M7", 175.248, 98.840], ["M7", 215.248, 58.840], ["M7", 215.248, 138.840],
+    ["M7", 255.248, 18.840], ["M7", 255.248, 98.840], ["M7", 295.248, 58.840], ["M7", 295.248, 138.840],
 ]
 sources.VSS = [
-    ["M7", 14.736, 58.300], ["M7", 14.736, 138.300], ["M7", 54.736, 18.300], ["M7", 54.736, 98.300],
-    ["M7", 94.736, 58.300], ["M7", 94.736, 138.300], ["M7", 134.736, 18.300], ["M7", 134.736, 98.300],
-    ["M7", 174.736, 58.300], ["M7", 174.736, 138.300], ["M7", 214.736, 18.300], ["M7", 214.736, 98.300],
-    ["M7", 254.736, 58.300], ["M7", 254.736, 138.300], ["M7", 294.736, 18.300], ["M7", 294.736, 98.300],
+    ["M7", 15.888, 58.840], ["M7", 15.888, 138.840], ["M7", 55.888, 18.840], ["M7", 55.888, 98.840],
+    ["M7", 95.888, 58.840], ["M7", 95.888, 138.840], ["M7", 135.888, 18.840], ["M7", 135.888, 98.840],
+    ["M7", 175.888, 58.840], ["M7", 175.888, 138.840], ["M7", 215.888, 18.840], ["M7", 215.888, 98.840],
+    ["M7", 255.888, 58.840], ["M7", 255.888, 138.840], ["M7", 295.888, 18.840], ["M7", 295.888, 98.840],
 ]
