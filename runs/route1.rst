@@ -45,7 +45,7 @@ global route had 13,922 congested edges in place of 13,855, and without every M6
    :width: 600
 
 The picture gives the violations in 2 um squares, white for none and full red for 1,000 or more,
-with macros in grey, as ``scripts/flow/drc_map.py`` draws them. From top to bottom: the dense placed database with its clocks after pass 0, the
+with macros in grey, as ``scripts/flow/drc_panels.py`` draws them. From top to bottom: the dense placed database with its clocks after pass 0, the
 same without clk and pclk, and the routed database of make route (71,424).
 
 Experiments

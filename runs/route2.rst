@@ -42,7 +42,7 @@ run time                    74 s       62 s        1,703 s            965 s
 
 The final stage took 9 s, the GDS merge 26 s and each corner's timing view about 8 s. The GDS has
 shapes on M1 to M7 and none above (check-gds-layers). The picture was drawn by
-``scripts/flow/drc_map.py`` from the router's reports of the route and ECO stages.
+``scripts/flow/drc_panels.py`` from the router's reports of the route and ECO stages.
 
 Sign-off on the clock-tree database
 -----------------------------------

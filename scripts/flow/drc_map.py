@@ -1,63 +1,85 @@
 #!/usr/bin/env python3
 import argparse
+import collections
 import re
+import sys
 
 import numpy
 
 from congestion_map import macro_sizes, read_def, write_png
 
-BOX = re.compile(r"bbox = \(\s*([\d.]+),\s*([\d.]+)\)\s*-\s*\(\s*([\d.]+),\s*([\d.]+)\)")
+VIOLATION = re.compile(r"violation type: ([^\n]+)\n.*?bbox = \(\s*([\d.]+),\s*([\d.]+)\s*\) - "
+                       r"\(\s*([\d.]+),\s*([\d.]+)\s*\) on Layer (\S+)", re.S)
 
 
-def panel(report, def_file, sizes, scale, cell):
-    die, macros = read_def(def_file)
-    width, height = die[2], die[3]
-    counts = numpy.zeros((int(height / cell) + 1, int(width / cell) + 1))
-    with open(report) as lines:
-        for line in lines:
-            match = BOX.search(line)
-            if match:
-                x = (float(match.group(1)) + float(match.group(3))) / 2
-                y = (float(match.group(2)) + float(match.group(4))) / 2
-                counts[min(int(y / cell), counts.shape[0] - 1), min(int(x / cell), counts.shape[1] - 1)] += 1
-    rows, columns = int(height * scale), int(width * scale)
-    image = numpy.full((rows, columns, 3), 255, numpy.uint8)
-    for _, master, x, y, _ in macros:
-        macro_width, macro_height = sizes[master]
-        image[int(y * scale):int((y + macro_height) * scale), int(x * scale):int((x + macro_width) * scale)] = 190
-
-    # Red on a log scale, from one to 1,000 violations a square
-    level = numpy.clip(numpy.log10(numpy.maximum(counts, 1)) / 3.0, 0, 1)
-    big = numpy.kron(level, numpy.ones((int(cell * scale), int(cell * scale))))[:rows, :columns]
-    marked = big > 0
-    image[marked, 0] = 255
-    image[marked, 1] = (220 * (1 - big[marked])).astype(numpy.uint8)
-    image[marked, 2] = (220 * (1 - big[marked])).astype(numpy.uint8)
-    image[0, :] = image[-1, :] = image[:, 0] = image[:, -1] = 0
-    return image[::-1], int(counts.sum())
+def read_violations(path):
+    text = open(path).read()
+    violations = []
+    for match in VIOLATION.finditer(text):
+        kind, x0, y0, x1, y1, layer = match.groups()
+        violations.append((kind.strip(), layer, (float(x0) + float(x1)) / 2, (float(y0) + float(y1)) / 2))
+    if text.count("violation type") != len(violations):
+        sys.exit(f"{path}: {text.count('violation type')} violations, {len(violations)} parsed")
+    return violations
 
 
 def main():
-    parser = argparse.ArgumentParser(description="router violations by area, one panel for each report and DEF")
-    parser.add_argument("--png", required=True)
-    parser.add_argument("--lef", action="append", required=True, help="macro LEF")
-    parser.add_argument("--cell", type=float, default=2.0, help="square size in um")
-    parser.add_argument("--scale", type=float, default=2.0, help="pixels per um")
-    parser.add_argument("pairs", nargs="+", help="REPORT DEF ...")
+    parser = argparse.ArgumentParser(description="Bins the router's DRC report by area, layer and type.")
+    parser.add_argument("report")
+    parser.add_argument("--def", dest="def_file", required=True)
+    parser.add_argument("--lef", action="append", default=[])
+    parser.add_argument("--bin", type=float, default=10.0, help="bin size of the tables in um")
+    parser.add_argument("--png", help="picture of the violations in squares of --square um")
+    parser.add_argument("--square", type=float, default=2.0)
+    parser.add_argument("--full", type=int, default=1000, help="count of a square drawn in full red")
+    parser.add_argument("--scale", type=int, default=2, help="pixels per um in the picture")
     args = parser.parse_args()
-    if len(args.pairs) % 2:
-        parser.error("give a DEF for every report")
+
+    violations = read_violations(args.report)
+    die, macros = read_def(args.def_file)
     sizes = macro_sizes(args.lef)
-    panels = []
-    for report, def_file in zip(args.pairs[::2], args.pairs[1::2]):
-        image, total = panel(report, def_file, sizes, args.scale, args.cell)
-        print(f"{report}: {total} violations")
-        if panels:
-            panels.append(numpy.full((6, image.shape[1], 3), 255, numpy.uint8))
-        panels.append(image)
-    width = max(image.shape[1] for image in panels)
-    padded = [numpy.pad(image, ((0, 0), (0, width - image.shape[1]), (0, 0)), constant_values=255) for image in panels]
-    write_png(args.png, numpy.concatenate(padded).copy())
+    width, height = die[2] - die[0], die[3] - die[1]
+
+    # TABLES
+    print(f"violations: {len(violations)}")
+    for title, key in (("by layer", 1), ("by type", 0)):
+        print(title)
+        for name, count in collections.Counter(violation[key] for violation in violations).most_common(8):
+            print(f"  {name:24s} {count:8d}")
+    columns = int(numpy.ceil(width / args.bin))
+    by_column = numpy.zeros(columns, int)
+    for _, _, x, _ in violations:
+        by_column[min(int(x / args.bin), columns - 1)] += 1
+    print(f"by {args.bin:g} um column, west to east")
+    for column in range(columns):
+        print(f"  x {column * args.bin:6.1f} {by_column[column]:8d}")
+
+    if not args.png:
+        return
+
+    # PICTURE
+    # Macros are grey, and each square goes from white to full red as its
+    # count reaches --full.
+    scale = args.scale
+    image = numpy.full((int(height * scale) + 1, int(width * scale) + 1, 3), 255, numpy.uint8)
+    for name, master, x, y, orient in macros:
+        if master not in sizes:
+            sys.exit(f"no LEF size for {master}")
+        macro_width, macro_height = sizes[master]
+        if orient in ("E", "W", "FE", "FW"):
+            macro_width, macro_height = macro_height, macro_width
+        image[int(y * scale):int((y + macro_height) * scale), int(x * scale):int((x + macro_width) * scale)] = 190
+    squares = numpy.zeros((int(height / args.square) + 1, int(width / args.square) + 1))
+    for _, _, x, y in violations:
+        squares[int(y / args.square), int(x / args.square)] += 1
+    pixels = int(args.square * scale)
+    for row, column in zip(*numpy.nonzero(squares)):
+        level = min(squares[row, column] / args.full, 1.0) ** 0.5
+        block = image[row * pixels:(row + 1) * pixels, column * pixels:(column + 1) * pixels]
+        block[:, :, 0] = 255
+        block[:, :, 1] = block[:, :, 2] = int(255 * (1 - level) * 0.85)
+    image[0, :] = image[-1, :] = image[:, 0] = image[:, -1] = 0
+    write_png(args.png, image[::-1].copy())
 
 
 if __name__ == "__main__":
