@@ -159,7 +159,8 @@ sign-off.
      - high
      - The bump lattice is centred on the outline, fixed with it at RTL freeze, and the
        integration notes give the placement pitch of the copies.
-     - the sign-off IR figure with sources on the bump grid, not yet run
+     - the sign-off IR figure with sources on the bump grid. On the routed layout of route3 it
+       gives 9.1% on VDD and 10.3% on VSS against 3%, worst at the east tag stores
      - open
    * - B4
      - Registered bank inputs broke the 7-cycle bound (as O1, seen from timing).

@@ -313,6 +313,17 @@ says what.
      - 96,242
      - not read
      - 156,484
+   * - `route3 <route3.rst>`_
+     - 2026-12-23
+     - 6d62e5d
+     - final stage, GDS, sign-off (unfinished)
+     - -269.6
+     - -81,486
+     - +16.2
+     - not read
+     - 53,565
+     - not read
+     - 161,606
 
 The overflow totals of place1, place2, place3 and place4-wide come from a second global route of
 the saved database with the same layers and adjustment, because those runs did not yet print the

@@ -9,54 +9,60 @@ node-return bus from the L1 to the traversal unit passes through the block in tw
 control sits behind an APB port on its own clock. The block is one flat level, `fetlar_pfu`, in
 ASAP7 on a stack cut at M7, at 870 ps (SS, 0.63 V, 100 C).
 
-![Placed layout](runs/img/place10.png)
+![Routed layout](runs/img/route3.png)
 
-The picture is the placed design of run place10 (macro band in the middle, index row above
-the descriptor row, stream engine in the west region).
+The picture is the routed design of run route3 after the ECO stage (macro band in the middle,
+stream engine in the west region, M7 straps over the whole die).
 
 ## Targets and results
 
-Figures come from run place10, the CI trial of commit d1087e0, whose RTL and flow the README's commit keeps (later commits changed only the sign-off lists, run records and this file), unless a row names another run. The flow ends at placement
-and a global route, so every timing figure is the placement estimate with ideal clocks, and every
-figure that rests on the typical-only SRAM views is an estimate.
+Figures come from run route3, the CI trial of commit 6d62e5d (RTL of ed3f19f), unless a row names
+another run; later commits changed only the pending list, run records, documents and this file.
+Detailed routing does not close, so every routed timing figure is on global-route parasitics,
+because extraction refuses a route with shorts, and every figure that rests on the typical-only
+SRAM views is an estimate.
 
 | target | specification | measured | run |
 |---|---|---|---|
-| core clock, setup at SS | 870 ps | WNS -133.8 ps, TNS -44.7 ns (placement estimate, ideal clocks, 5% OCV, 26 ps uncertainty); +3.1 ps on the netlist of db7ebb4 (place9) | place10 |
-| hold at SS and FF | met at both | SS +25.3 ps at placement; FF not run | place10 |
-| sustained candidate rate | at least 3,600 lines per 1,000 cycles | 4,000 (bench run `workload`) | sign-off bench check, d1087e0 |
-| lookup hit latency | at most 7 cycles | 7, asserted on every result of every run | sign-off bench check, d1087e0 |
-| lookup rate per port | one per 5 cycles guaranteed | one per 3.93 cycles on average | sign-off bench check, d1087e0 |
-| size | about 80,000 cells (the plan) | 107,285 synthesized, 133,760 placed with taps; LANES = 4 | place10 |
-| Vt mix | SLVT at most 35% of instances | 6.7% synthesized, 10.6% placed | place10 |
-| outline | 2:1 at 60% starting utilization | core 304.56 x 152.01 um, 60.1% at the floorplan, 65.7% placed | place10 |
-| power straps | at most 25% of M6 and of M7 tracks | M6 24.7%, M7 23.8% | place10 |
-| routing layers | signals on M2 to M7, nothing above M7 | settings and placed DEF hold M2 to M7; no GDS yet | place10 |
-| global-route overflow | none before detailed routing | 34.7% of the die over capacity, worst 601% at a channel mouth in the north-east | place10 |
-| static IR drop | at most 3% per rail | not measured (estimate 12 to 17 mV of 21 mV in the specification) | none |
-| mutants | 26 of 30, 14 of 20 in control | 22 of 30 and 16 of 20 | sign-off mutants, d1087e0 |
-| coverage | 90% of lines and branches | 99.4% lines, 98.6% branches at 057a145 | sign-off coverage |
+| core clock, setup at SS | 870 ps | placement +11.7 ps, clock tree +21.6 ps, after routing and ECO -269.6 ps, TNS -81.5 ns (global-route parasitics) | route3 |
+| hold at SS and FF | met at both | clock tree +20.5 ps at SS, +5.2 ps at FF; after ECO +16.2 ps at SS and -1.7 ps at FF | route3 |
+| sustained candidate rate | at least 3,600 lines per 1,000 cycles | 4,000 (bench run `workload`) | sign-off bench check, 6d62e5d |
+| lookup hit latency | at most 7 cycles | 7, asserted on every result of every run | sign-off bench check, 6d62e5d |
+| lookup rate per port | one per 5 cycles guaranteed | one per 3.93 cycles on average | sign-off bench check, 6d62e5d |
+| size | about 80,000 cells (the plan) | 110,124 synthesized, 134,891 placed with taps, 161,606 after ECO; LANES = 4 | route3 |
+| Vt mix | SLVT at most 35% of instances | 10.0% placed | route3 |
+| outline | 2:1 at 60% starting utilization | core 306.77 x 153.36 um, 59.8% at the floorplan, 65.5% placed (not frozen) | route3 |
+| power straps | at most 25% of M6 and of M7 tracks | M6 25.0% outside the macro band and 13.1% over it, M7 23.7% (grid stage count) | route3 |
+| routing layers | signals on M2 to M7, nothing above M7 | M2 to M7; the GDS has no shape above M7 (check-gds-layers) | route3 |
+| routing | no DRC violation | the router rests at 53,565 after the ECO stage violations, nearly all in the macro columns and inner channels | route3 |
+| clock tree | bounded skew | clk 38.0 ps after the tree (own check, limit 87 ps), pclk 4.4 ps | route3 |
+| static IR drop | at most 3% per rail | 9.1% on VDD, 10.3% on VSS, worst at the east tag stores (sign-off, at the figures of the requirements for the macros) | route3 |
+| mutants | 26 of 30, 14 of 20 in control | 28 of 30 and 14 of 20 | sign-off mutants, 6d62e5d |
+| coverage | 90% of lines and branches | sign-off's coverage check passes (figures not read) | route3 |
+| equivalence | netlist equal to the RTL | synthesized and placed netlists proved equal by the equivalence tool in CI | route3 |
 
 ## Status
 
-RTL freeze has not been declared. The design is not signed off: only the function checks
-(lock, design, bench, mutants) and the early constraint checks have run under `signoff`. The
-open items, each with its figure and cause, are listed in `signoff/pending`.
+RTL freeze has not been declared, and the outline still follows the synthesized area. The design
+is not signed off. The open items, each with its figure and cause, are listed in `signoff/pending`.
 
 Closed:
-- The specification, interface specification, design review table and integration notes (`doc/`).
-- The Murphi models of the L1 protocol and the in-flight pipeline, with two findings folded into the RTL (`make model`).
-- The full RTL at LANES = 4, and the bench: all twelve runs pass under sign-off's bench check, with both figures.
-- The flow through placement on the designed floorplan, with timing repair (setup was met at placement, +3.1 ps, on the netlist of db7ebb4, but not on the final one; see Open).
-- CI: function checks, own-check self-test, flow through placement, early sign-off checks, floorplan and scan, placed slack and feed points.
+- The specification, interface specification, design review table and integration notes (`doc/`), with the cases of a second review of the plan (rows R2-1 to R2-5), each covered by a directed test and, for four of them, an RTL assertion.
+- The Murphi models of the L1 protocol and the in-flight pipeline (`make model`).
+- The full RTL at LANES = 4 and the bench: all twelve runs pass under sign-off's bench check, and the mutant bars are met.
+- Placement meets setup at SS (+11.7 ps): the in-flight filter's line compares run a cycle ahead (ed3f19f), which gave the match path +75 ps.
+- The flow through clock tree, detailed routing, the ECO stage, the final stage with GDS, LEF abstract, Liberty views for SS, TT and FF, netlists and SDC (`make views`).
+- The project's own checks: scan shift through all 16 chains and the four-state reset run on the placed netlist, equivalence of the synthesized and placed netlists, clock skew, routed result, GDS layers, SLVT share, grid share, utilization, floorplan and scan, feed points.
+- Sign-off on the routed layout of route3 passes size, design, bench, coverage, structure, equivalence, crossings, RTL, placement, grid, antenna, macros, parasitics, corners and power; the rest is listed in `signoff/pending`.
+- CI runs the function checks, the self-tests, the flow at full size through detailed routing and the ECO stage, the early sign-off checks, the netlist checks and equivalence, and fails on a router violation or negative slack that `signoff/pending` does not list.
 
 Open:
-- Global route overflows (34.7% of the die in place10): the channel columns between the macro pairs and their mouths in the strips are over capacity. Detailed routing has not been tried.
-- Setup at placement misses by 133.8 ps on the final netlist: the in-flight table's outcome path into the lanes, which a small netlist change moves by over 100 ps. An RTL change is the next step.
-- Mutants: 22 of 30 over all modules against 26. The survivors and their causes are in `signoff/pending`.
-- The size is 107,285 synthesized cells against the plan's 80,000. LANES stays 4 because the candidate goal needs four lanes, and the documents carry the measured size.
-- Scan chains hold about 1,086 flops against the plan's 600.
-- Clock tree, routing, GDS, sign-off in both modes, power, IR and equivalence are the next milestone.
+- Detailed routing does not close. The macro columns leave M2 and M4 free over about 13 um of the core height, so the traffic between the west region and the band crosses on M6, and the router rests with violations left there (runs/route1.rst, route2.rst, route3.rst). The floorplan must open the columns.
+- Because of that, extraction refuses the layout, routed timing is read on global-route parasitics, and sign-off on the routed layout finds setup at SS -243.5 ps on its own extraction, hold within 10 ps, slew over the limit on 36 pins, 712 shorts in LVS and an IR drop of about 10% (runs/route3.rst). Its DRC, routing, clock and SDC checks had not finished when the session ended.
+- Gate-level simulation from a random start state fails at cycle 0 on a bench check added in this session (a lookup result must hold without a result pulse), which fires before the core has left reset there.
+- Scan chains hold about 1,100 flops against the plan's 600.
+- The size is 110,124 synthesized cells against the plan's 80,000. LANES stays 4 because the candidate goal needs four lanes.
+- RTL freeze, the frozen outline and bump phase, and the whole sign-off on a closed layout.
 
 ## Layout of the repository
 
@@ -67,9 +73,10 @@ Open:
 | `tb/` | the self-checking testbench and its reference model |
 | `model/` | Murphi models of the in-flight table's L1 protocol and fill pipeline (`make model`) |
 | `constraints/` | SDC for the modes `func` and `scan_shift` |
-| `flow/` | one Tcl script per stage (platform, floorplan, grid, scan, placement) and the settings |
+| `flow/` | one Tcl script per stage (platform, floorplan, grid, scan, placement, clock tree, routing, ECO, final) and the settings |
 | `tools/` | everything that names the synthesis, layout, simulation and equivalence tools; see `tools/README.rst` |
-| `scripts/checks/` | the project's own checks (SLVT share, grid share, utilization, floorplan and scan, placed slack, feed points) |
+| `scripts/checks/` | the project's own checks (SLVT share, grid share, utilization, floorplan and scan, placed slack, routed result, clock tree, GDS layers, scan shift, reset from X, feed points) |
+| `scripts/flow/` | pictures, maps of congestion and router violations, the GDS merge, timing views, the IR estimate and the feed-point copy |
 | `signoff/` | the sign-off configuration, the locked limits and the pending list |
 | `doc/` | specification, interface specification, design review table, integration notes |
 | `runs/` | the table of runs and a record of each run that decided something |
@@ -80,9 +87,12 @@ The tools are those of the machine image: the four tools named in `tools/README.
 for pictures, Verilator, Python 3 and the ASAP7 platform under `$FLOW_HOME`. The project also
 needs the `signoff` command, which is its sign-off.
 
-    make ci            # the test command: function checks, own-check self-test, flow through
-                       # placement, early sign-off checks, floorplan, scan and placed-slack checks
+    make ci            # the test command: function checks, self-tests, the flow through detailed
+                       # routing and ECO, early sign-off checks, netlist and routed-result checks
     make place         # synthesis, floorplan, grid, scan, placement (build/fetlar_pfu/)
+    make cts route eco # clock tree, global and detailed routing, ECO on the routed database
+    make views         # final stage, GDS, LEF, Liberty for SS, TT and FF, netlists and SDC
+    make equiv         # the equivalence tool on the synthesized netlist (mk/verify.mk)
     make -f mk/sim.mk sim   # the twelve bench runs in Verilator
     make model         # the Murphi models (outside CI; needs Debian's rumur)
     make checks        # the own checks on the last layout
