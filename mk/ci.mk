@@ -22,7 +22,7 @@ ci:
 	echo "ci: $$passed passed, $$failed failed"; \
 	[ $$failed -eq 0 ]
 
-ci-function:
+ci-function: macro-views
 	signoff run $(CI_SIGNOFF) -j $(CI_JOBS) --only $(CI_FUNCTION_CHECKS) --out build/signoff/ci-function
 
 ci-check-selftest: check-selftest
@@ -30,7 +30,7 @@ ci-check-selftest: check-selftest
 ci-place:
 	$(MAKE) --no-print-directory place
 
-ci-early:
+ci-early: macro-views
 	signoff run $(CI_SIGNOFF) -j $(CI_JOBS) --early $(CHECK_PLACED_DEF) --out build/signoff/ci-early
 
 ci-floorplan: check-floorplan

@@ -136,22 +136,24 @@ from = ["u_config_crossing.response_read_data", "u_config_crossing.response_erro
 reason = "loaded with the acknowledge and held until the request falls; the APB side reads them only once the acknowledge synchronizer shows the acknowledge"
 
 # MACROS
+# Liberty views are the kit's without their power groups (make macro-views), since the limits
+# give each macro's power from the requirements.
 [[macro]]
 name = "fakeram7_64x256"
 lef = "$FLOW_HOME/platforms/asap7/lef/fakeram7_64x256.lef"
-lib = { typical = "$FLOW_HOME/platforms/asap7/lib/NLDM/fakeram7_64x256.lib" }
+lib = { typical = "build/views/macros/fakeram7_64x256.lib" }
 model = ["models/fakeram7_64x256.sv"]
 
 [[macro]]
 name = "fakeregfile_32x46"
 lef = "$FLOW_HOME/platforms/asap7/lef/fakeregfile_32x46.lef"
-lib = { typical = "$FLOW_HOME/platforms/asap7/lib/NLDM/fakeregfile_32x46.lib" }
+lib = { typical = "build/views/macros/fakeregfile_32x46.lib" }
 model = ["models/fakeregfile_32x46.sv"]
 
 [[macro]]
 name = "fakeregfile_64x64"
 lef = "$FLOW_HOME/platforms/asap7/lef/fakeregfile_64x64.lef"
-lib = { typical = "$FLOW_HOME/platforms/asap7/lib/NLDM/fakeregfile_64x64.lib" }
+lib = { typical = "build/views/macros/fakeregfile_64x64.lib" }
 model = ["models/fakeregfile_64x64.sv"]
 
 # SCAN
