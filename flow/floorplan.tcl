@@ -61,7 +61,14 @@ set bank_height 46.800
 set tag_width 6.080
 set tag_height 16.800
 set pair_width [expr {2 * $bank_width + $bank_channel}]
-set band_width [expr {2 * $pair_width + $pair_gap + ($macro_rows eq "edges" ? 2 * $tag_width : 0)}]
+set tag_column [expr {ceil($tag_width / $site_width) * $site_width}]
+if {$tag_stores eq "pair_gap" && $macro_rows ne "band"} {
+    error "tag_stores pair_gap needs macro_rows band"
+} elseif {$tag_stores ni {strips pair_gap}} {
+    error "tag_stores is $tag_stores, not strips or pair_gap"
+}
+set pair_space [expr {$pair_gap + ($tag_stores eq "pair_gap" ? 2 * $tag_column : 0)}]
+set band_width [expr {2 * $pair_width + $pair_space + ($macro_rows eq "edges" ? 2 * $tag_width : 0)}]
 set band_height [expr {2 * $bank_height + $bank_row_gap}]
 set band_x0 [snap [expr {$core_x1 - $east_region_width - $band_width}] $site_width $core_x0]
 set strip_height [expr {($core_height - $band_height) / 2}]
@@ -96,7 +103,7 @@ if {$bank_pins eq "own"} {
 }
 
 foreach pair {0 1} {
-    set left_x [snap [expr {$band_x0 + ($macro_rows eq "edges" ? $tag_width : 0) + $pair * ($pair_width + $pair_gap)}] \
+    set left_x [snap [expr {$band_x0 + ($macro_rows eq "edges" ? $tag_width : 0) + $pair * ($pair_width + $pair_space)}] \
         $site_width $core_x0]
     set right_x [snap [expr {$left_x + $bank_width + $bank_channel}] $site_width $core_x0]
     set left [expr {2 * $pair}]
@@ -112,13 +119,36 @@ foreach pair {0 1} {
     }
 
     # TAG STORES
-    # In the band the tag stores stand against the core edge beside the
+    # In the pair gap each pair's four tag stores stand in two stacks against
+    # the back of its inner bank, index tags at the top of the index row and
+    # descriptor tags at the bottom of the descriptor row, pins facing the
+    # other pair's stacks across the gap. The strips then stay free for the
+    # wires that cross the bank columns on M2 and M4, which tag stores at the
+    # core edge had narrowed to about 6 um in each strip.
+    # In the strips the tag stores stand against the core edge beside the
     # channel mouth, turned like their banks so that their pins face the
     # channel. With the rows at the edges they stand against the back of
     # their banks at the end that faces the logic, pins facing away from the
     # bank, the two in the pair gap facing each other across the 4 um left
     # between them.
-    if {$macro_rows eq "band"} {
+    if {$tag_stores eq "pair_gap"} {
+        if {$pair == 0} {
+            set tag_x [expr {$right_x + ceil($bank_width / $site_width) * $site_width}]
+            set tag_orient MY
+            set stacks [list $right $left]
+        } else {
+            set tag_x [expr {$left_x - $tag_column}]
+            set tag_orient R0
+            set stacks [list $left $right]
+        }
+        set tag_places {}
+        set tag_step [expr {$tag_height + $tag_stack_gap}]
+        foreach bank $stacks level {0 1} {
+            set index_tag_y [snap [expr {$index_y + $bank_height - $tag_height - $level * $tag_step}] $row_height $core_y0]
+            set descriptor_tag_y [snap [expr {$descriptor_y + $level * $tag_step}] $row_height $core_y0]
+            lappend tag_places i$bank $tag_x $index_tag_y $tag_orient d$bank $tag_x $descriptor_tag_y $tag_orient
+        }
+    } elseif {$macro_rows eq "band"} {
         set tag_places {}
         foreach {bank x orient} [list \
                 $left $left_x $index_left \
@@ -258,11 +288,25 @@ for {set port 0} {$port < 4} {incr port} {
     set_io_pin_constraint -region top:$x0-$x1 -pin_names [ports lookup${port}_*]
 }
 
-set south_middle [expr {$die_x1 / 2}]
-set_io_pin_constraint -region bottom:[expr {$core_x0 + 2}]-[expr {$south_middle - 20}] -pin_names [ports l1_request*]
-set_io_pin_constraint -region bottom:[expr {$south_middle - 15}]-[expr {$south_middle + 15}] \
-    -pin_names [ports {clk rst_n scan_*}]
-set_io_pin_constraint -region bottom:[expr {$south_middle + 20}]-[expr {$core_x1 - 2}] -pin_names [ports l1_fill*]
+# With clock_pins west the clock, reset and scan ports sit under the west
+# pair's outer descriptor bank, between the request ports and the mouth of
+# channel 0. At the middle of the south edge they fell beside the inner bank's
+# pin edge, where the fills to the west pair and the descriptor read data
+# already crowd the strip.
+if {$clock_pins eq "west"} {
+    set clock_x0 [expr {$band_x0 + 2}]
+    set clock_x1 [expr {$band_x0 + $bank_width - 2}]
+    set request_x1 [expr {$band_x0 - 2}]
+} elseif {$clock_pins eq "middle"} {
+    set clock_x0 [expr {$die_x1 / 2 - 15}]
+    set clock_x1 [expr {$die_x1 / 2 + 15}]
+    set request_x1 [expr {$die_x1 / 2 - 20}]
+} else {
+    error "clock_pins is $clock_pins, not west or middle"
+}
+set_io_pin_constraint -region bottom:[expr {$core_x0 + 2}]-$request_x1 -pin_names [ports l1_request*]
+set_io_pin_constraint -region bottom:$clock_x0-$clock_x1 -pin_names [ports {clk rst_n scan_*}]
+set_io_pin_constraint -region bottom:[expr {$die_x1 / 2 + 20}]-[expr {$core_x1 - 2}] -pin_names [ports l1_fill*]
 
 # Bit i has the same height on both sides, bits in even steps from the
 # bottom of the span and the valid on top. Packed at the least pin distance

@@ -196,15 +196,17 @@ puts $pipe_report "hop nets on $node_return_layers: [dict size $hop_nets]"
 # inverter behind, are held in a box beside the bank's write-data pins, in
 # the channel or region that the pins face. Left free, the placer put them in
 # the strips and the pair gap, and their 256 wires a bank ran over the macros
-# on M6 to the pins.
+# on M6 to the pins. With the tag stores in the pair gap the tag word
+# registers stay free, because from the box their wires crossed one or two
+# banks on M6 to reach the tag store.
 set write_fences {}
 if {$write_region_fill > 0} {
     set dbu [$block getDefUnits]
     set halo_dbu [expr {round($macro_halo * $dbu)}]
     set write_cells [dict create]
     foreach inst [$block getInsts] {
-        if {[regexp {^u_fill_unit\.gen_kind\\?\[(\d)\\?\]\.gen_bank\\?\[(\d)\\?\]\.(write_|u_write_gate)} \
-                [$inst getName] -> kind bank]} {
+        if {[regexp {^u_fill_unit\.gen_kind\\?\[(\d)\\?\]\.gen_bank\\?\[(\d)\\?\]\.(write_\w+|u_write_gate)} \
+                [$inst getName] -> kind bank group] && !($group eq "write_tag" && $tag_stores eq "pair_gap")} {
             dict lappend write_cells [expr {$kind == 0 ? "i" : "d"}]$bank $inst
         }
     }

@@ -45,11 +45,14 @@ set macro_halo 2.0
 set bank_pins own                            ;# own: a channel for each bank; shared: the two banks of a pair face one
 set bank_channel 18.0                        ;# between the two banks of a pair
 set bank_row_gap 4.32                        ;# between the index row and the descriptor row, inside both halos
-set pair_gap 4.32                            ;# between the two bank pairs
+set pair_gap 4.32                            ;# between the two bank pairs, or their tag stacks
+set tag_stores pair_gap                      ;# strips: against the core edge at each pin edge; pair_gap: stacked in the gap
+set tag_stack_gap 1.08                       ;# between two tag stores of one stack
 set node_return_span core                     ;# node-return pins over the band or the core height
 set east_region_width 24.0                   ;# APB, crossings and node-return stage 2
 set channel_density 33                       ;# percent, 100 for no cap
 set stream_column 0.45                       ;# stream-state files, as a share of the west region
+set clock_pins west                          ;# clock, reset and scan ports: middle of the south edge, or west under bank D0
 set pin_layer_ns M5
 set pin_layer_ew M4
 
