@@ -78,11 +78,15 @@ foreach net [$block getNets] {
     }
 }
 file delete $out/$design.spef
-# A route with shorts is refused by the extractor (RCX-0577). The stage then
-# writes no SPEF and says so, so that the GDS and the other views still exist.
+# A route with shorts is refused by the extractor (RCX-0577). The SPEF is
+# then extracted with the faults allowed, and the summary says so, since its
+# shorted nets are not those of a clean route.
 if {$wired_nets > 0} {
-    if {[catch {extract_parasitics -ext_model_file $kit_dir/rcx_patterns.rules} message]} {
-        puts $summary "parasitics: extraction refused the layout ($message), no SPEF written"
+    set rules $kit_dir/rcx_patterns.rules
+    if {[catch {extract_parasitics -ext_model_file $rules} message]} {
+        extract_parasitics -ext_model_file $rules -allow_connection_faults
+        write_spef $out/$design.spef
+        puts $summary "parasitics: extraction refused the layout ($message), $wired_nets wired nets extracted into $design.spef with connection faults allowed"
     } else {
         write_spef $out/$design.spef
         puts $summary "parasitics: $wired_nets wired nets extracted into $design.spef"

@@ -110,17 +110,20 @@ proc drc_count {file} {
 }
 
 # ASAP7 has one set of extraction rules, so both corners read the same SPEF.
-# Extraction refuses a layout with shorts, and the timing then comes from the
-# global routes, which the summary says.
+# Extraction refuses a layout with shorts (RCX-0577). It is then run again
+# with the faults allowed, so that the timing still rests on the routed metal,
+# and the summary says how the parasitics were made.
 proc read_routed_parasitics {spef} {
-    if {[catch {extract_parasitics -ext_model_file $::kit_dir/rcx_patterns.rules} message]} {
-        puts "extraction refused the layout, so parasitics are estimated from global routes: $message"
-        estimate_parasitics -global_routing -spef_file $spef
-        return "parasitics from global routes (extraction refused: [string range $message 0 80])"
+    set rules $::kit_dir/rcx_patterns.rules
+    set how "parasitics extracted"
+    if {[catch {extract_parasitics -ext_model_file $rules} message]} {
+        puts "extraction refused the layout, so it runs again with connection faults allowed: $message"
+        extract_parasitics -ext_model_file $rules -allow_connection_faults
+        set how "parasitics extracted with connection faults allowed (refused first: [string range $message 0 60])"
     }
     write_spef $spef
     foreach corner $::timing_corners {
         read_spef -corner $corner $spef
     }
-    return "parasitics extracted"
+    return $how
 }
