@@ -718,12 +718,20 @@ The data macros form a band of two rows of four in the middle of the core. The r
 apart, inside both macro halos, so the band is 2 x 46.8 + 4.32 = 97.92 um high, and the strips
 above and below it are (152.8 - 97.92) / 2 = 27.4 um high at the place1 outline. Every bank faces a
 channel of its own. The west pair turns its pins west and the east pair turns them east, so the two
-pairs stand back to back 4.32 um apart, and the outer banks face the west and east regions. The
-two inner channels are 18 um wide, so the band is 4 x 33.25 + 2 x 18 + 4.32 = 173.3 um wide, as wide
-as the plan's two pairs around 12 um channels with a 16.2 um gap between them. The band stands 24 um
-from the east core edge, and the west region takes the rest of the width.
+pairs stand back to back, and the outer banks face the west and east regions. The eight tag stores
+stand in the gap between the pairs, in four stacks of two against the backs of the inner banks
+(6.1 um each), with the pins of both sides facing each other across 4.32 um. The two inner
+channels are 18 um wide, so the band is 4 x 33.25 + 2 x 18 + 2 x 6.1 + 4.32 = 185.5 um wide. The
+band stands 24 um from the east core edge, and the west region takes the rest of the width.
 
-.. list-table:: Floorplan at the place1 outline (rounded)
+We moved the tag stores out of the strips because each one stood against the core edge at its
+bank's pin edge and blocked M1 to M4 over 16.8 um of the strip's 27 um. With the bank below it,
+the columns at the west pair's pin edges left M2 and M4 free over only about 13 um of the core
+height, so the traffic between the west region and the band crossed them on M6, and the router
+rested at 71,424 violations there (runs/route1.rst). In the pair gap the tag stores stand where the
+banks already block M2 and M4, and both strips are open over the full width of the band.
+
+.. list-table:: Floorplan at the current outline, core 304.56 x 152.01 um (rounded)
    :header-rows: 1
    :widths: 20 26 54
 
@@ -731,20 +739,21 @@ from the east core edge, and the west region takes the rest of the width.
      - extent (um)
      - contents
    * - west region
-     - x 2.2 to 110.7, full core height
+     - x 2.2 to 97.2, full core height
      - stream allocator, scheduler, both 64x64 register files (one column facing east),
        lanes, in-flight table, node-return stage 1 against the west edge
    * - macro band
-     - x 110.7 to 283.9, y 29.7 to 127.6
-     - index row (I0 to I3) above, descriptor row (D0 to D3) below, two channels
+     - x 97.2 to 282.7, y 29.5 to 127.4
+     - index row (I0 to I3) above, descriptor row (D0 to D3) below, two channels, the tag stores
+       in the pair gap (x 181.7 to 198.2)
    * - north strip
-     - over the band, y 127.6 to 155.0
-     - lookup ports, index crossbar, index tag stores against the core edge
+     - over the band, y 127.4 to 154.2
+     - lookup ports, index crossbar
    * - south strip
-     - under the band, y 2.2 to 29.7
-     - descriptor crossbar, descriptor tag stores against the core edge, fill skid and fill path
+     - under the band, y 2.2 to 29.5
+     - descriptor crossbar, fill skid and fill path
    * - east region
-     - x 283.9 to 307.9, full core height
+     - x 282.7 to 306.7, full core height
      - APB interface, configuration crossing and registers, node-return stage 2 against the east
        edge
 
@@ -771,12 +780,21 @@ from the east core edge, and the west region takes the rest of the width.
      - MY
      - east (channel 1, east region)
      - bottom, next to the south strip
+   * - tag stores of I0, I1, D0, D1
+     - MY
+     - east (pair gap)
+     - on the pin edge, in the gap
+   * - tag stores of I2, I3, D2, D3
+     - R0
+     - west (pair gap)
+     - on the pin edge, in the gap
 
 The macro pins are all on one vertical edge on M4. Read data occupy the 12.3 um of that edge
 nearest the strip the row faces, write data the middle of the edge, and address and control the
-end toward the middle of the band, so the address pins of both rows meet there. Each tag store
-stands against the core edge beside its bank's channel, turned like its bank so that its pins face
-the same channel.
+end toward the middle of the band, so the address pins of both rows meet there. In each stack the
+tag store of the inner bank stands nearer the strip. The index stacks stand at the top of the index
+row and the descriptor stacks at the bottom of the descriptor row, so that the tags read out
+next to the strip that compares them.
 
 Channel width
 -------------
@@ -800,11 +818,12 @@ the row faces, so every wire of an edge must turn vertical in the channel in fro
   530 tracks) carries only at 300%. This is why every bank faces a channel of its own. The outer
   banks face the west and east regions, which are wider than a channel.
 
-A bank's write registers (256 data bits, the set, the half flags and the tag word), the
-multiplexer in front of each and the inverter behind it, about 595 cells and 144 um2, are held
-during placement in a box beside the bank's write-data pins, 13.7 um wide and filled to one half.
-Left free, the placer put them in the strips, the pair gap and the east region, and their 256
-wires a bank ran over the macros on M6 to the pins. Outside these boxes the channel rows are
+A bank's write registers (256 data bits, the set and the half flags), the multiplexer in front of
+each and the inverter behind it, about 530 cells and 128 um2, are held during placement in a box beside the
+bank's write-data pins, 13.7 um wide and filled to one half. Left free, the placer put them in the
+strips, the pair gap and the east region, and their 256 wires a bank ran over the macros on M6 to
+the pins. The tag word registers (33 bits a bank) stay free, because they load the tag store in
+the pair gap, and from the box their wires crossed one or two banks on M6. Outside these boxes the channel rows are
 capped at 33% density so that other logic leaves the channel tracks to the pins.
 
 We measured each step at global route on one netlist (107,285 cells), one placer seed each.
@@ -879,6 +898,36 @@ Overflow is the router's total overflow in tracks and the share of the die above
      - -0.12
      - 78,047
      - 27.7%
+   * - 2f67138 with the tag stores in the pair gap
+     - -42.8
+     - -0.86
+     - 51,838
+     - 33.5%
+   * - the same with the clock, reset and scan ports under D0
+     - -73.0
+     - -14.75
+     - 53,796
+     - 34.3%
+   * - the same with the tag word registers free (the committed floorplan)
+     - -55.4
+     - -6.90
+     - 34,717
+     - 25.1%
+   * - the same with the tag stacks at the middle of the band
+     - -42.7
+     - -7.41
+     - 43,435
+     - 29.1%
+   * - 2f67138 with the tag stores in the pair gap and the band 4.32 um north of the middle
+     - -71.5
+     - -25.79
+     - 65,438
+     - 36.3%
+   * - 2f67138 with the clock, reset and scan ports under D0 and the fill window from channel 0
+     - -68.4
+     - -12.71
+     - 88,429
+     - 30.7%
 
 With a channel for each bank the channel columns no longer overflow over their whole height as
 they did in place1. What is left is horizontal: M6 carries over half of the overflow at about
@@ -887,13 +936,18 @@ channels spills onto the macros' edge columns, where only M6 can reach. Cutting 
 pair over the band (see Power grid) gave back about 180 M6 tracks there and took the overflow
 down by a quarter, M2 and M4 included.
 
-The worst columns are now those of the west pair's tag stores and pin edges, over the full
-height. Sampled nets there join cells in the write-register box west of D0 with cells in
-channel 0, so they cross D0 on M6. The east pair shows far less. Tag stores at the banks' outer
-ends or in the bank rows were worse in place4, and tag stores in the middle of their banks' width
-moved the hot columns with them and raised the overflow again, so they stay at the core edge
-beside each bank's pin edge. Routability-driven global placement gave the same placement as
-without it. None of these floorplans routes yet, so finding B2 stays open.
+With the tag stores at the core edge the worst columns were those of the west pair's tag stores
+and pin edges, over the full height, and tag stores in the middle of their banks' width moved the
+hot columns with them. In the pair gap they stand where the banks already block M2 and M4, and
+the overflow fell by 37%. Freeing the tag word registers from the write boxes took off a third of
+what was left, because from the boxes beside D0 and I0 their wires crossed two banks on M6. What
+remains lies in the south strip under D1, where the fills to the west pair meet the descriptor read
+data. Moving the band north or opening the fill window to channel 0 made it worse.
+Routability-driven global placement gave the same placement as without it.
+
+The detailed route of the committed floorplan rests at 1,175 router violations, against 71,424 with
+the tag stores at the core edge, with none unrouted (runs/place12.rst). They sit at the mouths of
+channel 1 and of channel 0. The layout is not clean yet, so finding B2 stays open.
 
 Strip height
 ------------
@@ -901,8 +955,8 @@ Strip height
 The strips must carry each crossbar across the band's middle, 584 wires per slot with the
 two-level crossbar. A 27.4 um strip has 571 M4 tracks and about 430 M6 tracks after the straps,
 and we count M2 at half (285 tracks) because cell pins use the rest, about 1,290 horizontal tracks,
-so the crossing takes 45%. The tag stores are 16.8 um tall and block M1 to M4 where they stand, so a
-wire that passes one uses M6 there. M6 over the index row is the reserve for the index crossbar.
+so the crossing takes 45%. No macro stands in the strips, so M2 and M4 run along their full
+length. M6 over the index row is the reserve for the index crossbar.
 
 The node-return hop takes 577 M6 tracks. Over the band M6 had about 860 tracks after the straps
 and the router's reserve, so a hop spread over the band alone took two thirds of them. With every
@@ -913,7 +967,7 @@ height through global placement, and the hop nets are kept on M5 and M6, so ever
 block at one height (runs/place6.rst and commit 67c6978).
 
 The strips still overflow at global route. M2, M4 and M6 carry most of the overflow, and the
-heaviest bins are at the channel mouths and beside the tag stores. place7 (057a145, flat
+heaviest bins are at the channel mouths. place7 (057a145, flat
 crossbar) left 40% of the die over capacity, with M6 at 92.6%. A placement of the committed RTL
 with the two-level crossbar, reported in commit 9ff93d4 but without a run record yet, left 28%.
 Neither routes, so finding B1 stays open.
@@ -951,14 +1005,14 @@ a 48 nm track pitch in the technology LEF, so the 278.64 um edges have 5,805 M5 
    * - south
      - L1 requests 0 and 1
      - 116
-     - x 4.2 to 119.3
-     - 0.99 um
-     - 10%
+     - x 4.2 to 95.2, the west region
+     - 0.78 um
+     - 12%
    * - south
      - ``clk``, ``rst_n``, ``scan_en``, ``scan_in``, ``scan_out``
      - 35
-     - x 124.3 to 154.3
-     - 0.86 um
+     - x 99.2 to 128.5, under D0
+     - 0.84 um
      - 11%
    * - south
      - L1 fill
@@ -991,9 +1045,16 @@ sides, bit i at the same height on both edges in steps of 0.26 um with the valid
 each bit crosses the block at one height. The APB pins take free tracks between the bus pins in
 their window.
 
-The windows and track counts above were derived for the plan's die of 278.64 x 141.48 um. The
+The windows and track counts above were derived for the plan's die of 278.64 x 141.48 um, except
+the request and clock windows, which follow the band and are given at the current outline. The
 measured die is about 11% wider and taller, so each edge has more tracks than counted here and
 every share is lower.
+
+The clock, reset and scan ports stand under D0, not at the middle of the south edge as in the
+architecture plan. At the middle they fell beside D1's pin edge, where the fills to the west pair
+and the descriptor read data already crowd the south strip, and with the tag stores at the core
+edge the router's worst places lay under them (runs/route1.rst). At global route the move was
+within the spread of one placer seed (51,838 against 53,796 tracks of overflow).
 
 Timing budgets
 ==============
