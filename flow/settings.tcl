@@ -37,7 +37,7 @@ set slvt_share_limit 0.35
 set macro_rows band                          ;# band: both rows in the middle; edges: index row north, descriptor row south
 set core_aspect 2.0                          ;# width over height
 set core_utilization 0.60
-set core_size {}                             ;# {width height} in um once frozen at RTL freeze, else from synthesis
+set core_size {306.774 153.36}               ;# frozen at RTL freeze (ed3f19f): 60% of its synthesized area, 2:1
 set core_margin 2.16                         ;# die edge to core, two M5 strap pitches
 set site asap7sc7p5t
 set tap_distance 25                          ;# tap to tap, so every cell is within 12.5 um of one
@@ -63,7 +63,7 @@ set strap_pitch_m6_band 10.88                ;# over the macro band, a multiple 
 set strap_width 0.544                        ;# M6 and M7, the widest in the technology LEF
 set m7_pairs_per_bump 7
 set bump_pitch 40.0
-set bump_phase {}                            ;# first bump from the die origin, {x y} in um once frozen with the outline
+set bump_phase {15.547 18.84}                ;# first bump from the die origin, frozen with the outline
 
 # SCAN
 set scan_exclude {*u_*reset_sync?u_* *gen_bit?*?u_first}  ;# reset synchronizers and first synchronizer stages stay plain

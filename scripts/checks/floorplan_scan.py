@@ -34,6 +34,7 @@ BANK_ORIENTATION = {("i", 0): "MX", ("i", 1): "R180", ("d", 0): "R0", ("d", 1): 
 
 SETTINGS = ["core_aspect", "core_utilization", "macro_halo", "routing_layers", "clock_routing_layers",
             "pin_layer_ns", "pin_layer_ew"]
+OPTIONAL_SETTINGS = ["core_size", "core_margin"]
 
 
 class Report:
@@ -79,7 +80,7 @@ def read_pending(path):
 
 def read_settings(path):
     script = f"source {{{Path(path).resolve()}}}\n" + "".join(
-        f"if {{[info exists {name}]}} {{ puts \"{name}\\t[set {name}]\" }}\n" for name in SETTINGS)
+        f"if {{[info exists {name}]}} {{ puts \"{name}\\t[set {name}]\" }}\n" for name in SETTINGS + OPTIONAL_SETTINGS)
     result = subprocess.run(["tclsh"], input=script, capture_output=True, text=True, timeout=60)
     if result.returncode:
         raise InputError(f"{path} does not source: {result.stderr.strip()}")
@@ -133,8 +134,20 @@ def check_layers(report, design):
 
 # OUTLINE
 
-def check_outline(report, design, floorplan, library):
+def check_outline(report, design, floorplan, library, settings):
     x0, y0, x1, y1 = design.core()
+    # The rows may end a row short of the core, so the die is compared: core plus the margin on each side.
+    frozen = settings.get("core_size", "").split()
+    if len(frozen) != 2 or "core_margin" not in settings:
+        report.item(False, "outline/frozen", "the settings give no core_size and core_margin, so the outline is not frozen")
+    else:
+        margin = float(settings["core_margin"])
+        width, height = (float(value) + 2 * margin for value in frozen)
+        die_x0, die_y0, die_x1, die_y1 = design.die
+        moved = max(abs(die_x1 - die_x0 - width), abs(die_y1 - die_y0 - height))
+        report.item(moved < 0.0005, "outline/frozen",
+                    f"die {die_x1 - die_x0:.3f} x {die_y1 - die_y0:.3f} um, frozen at {width:.3f} x {height:.3f} um "
+                    f"(core {frozen[0]} x {frozen[1]} um and {margin:g} um margins)")
     aspect = (x1 - x0) / (y1 - y0)
     report.item(abs(aspect / CORE_ASPECT - 1) <= ASPECT_TOLERANCE, "outline/aspect",
                 f"core {x1 - x0:.2f} x {y1 - y0:.2f} um, {aspect:.3f}:1 (planned {CORE_ASPECT:g}:1 within "
@@ -440,7 +453,7 @@ def main():
     try:
         halo = check_settings(report, settings)
         check_layers(report, design)
-        check_outline(report, design, floorplan, library)
+        check_outline(report, design, floorplan, library, settings)
         boxes = macro_boxes(design, library)
         check_keepouts(report, design, library, boxes, halo)
         check_orientation(report, design, boxes)

@@ -94,6 +94,8 @@ expect floorplan_scan_gate 0 "PASS floorplan_scan scan/ends" placed floorplan_sc
 expect floorplan_scan_gate_other 1 "FAIL floorplan_scan scan/ends: chains 0 do not" placed floorplan_scan_gate_other.def
 expect floorplan_above_m7 1 "FAIL floorplan_scan stack/layout_layers: uses M8" placed floorplan_above_m7.def
 expect settings_above_m7 1 "FAIL floorplan_scan settings/routing_layers: M2-M8" placed floorplan_good.def settings_above_m7.tcl
+expect settings_outline_moved 1 "FAIL floorplan_scan outline/frozen: die 218.160 x 111.240 um, frozen at 218.160 x 111.780 um" \
+    placed floorplan_good.def settings_outline_moved.tcl
 expect floorplan_utilization_low 1 "FAIL floorplan_scan outline/utilization" \
     python3 scripts/checks/floorplan_scan.py --placed $cases/floorplan_good.def --floorplan $cases/utilization_low.def \
     "${lefs[@]}" --settings $cases/settings.tcl
