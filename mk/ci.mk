@@ -1,9 +1,10 @@
 # CONTINUOUS INTEGRATION
 # make ci runs every step, even after a failure, and fails if any step failed.
+# Coverage joins the function checks from RTL freeze (ed3f19f) on.
 
 CI_JOBS ?= 8
 CI_SIGNOFF = signoff/fetlar_pfu.toml
-CI_FUNCTION_CHECKS ?= lock,design,bench,mutants
+CI_FUNCTION_CHECKS ?= lock,design,bench,mutants,coverage
 CI_STEPS = ci-function ci-check-selftest ci-place ci-early ci-floorplan ci-placed-slack ci-power-sources \
     ci-netlist ci-equiv ci-cts ci-clock-tree ci-route ci-routed-result ci-gds
 
