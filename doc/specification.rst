@@ -76,9 +76,9 @@ by query.
 The package ``pfu_pkg`` holds the sizes, encodings, records, hash and slot map. LANES is 4.
 
 The architecture plan, section Size, plans the block at about 80,000 cells and lets LANES drop
-after the first synthesis if the block is too large. Synthesis of the committed RTL gives about
-106,600 cells, and the placed runs hold about 131,000 to 134,000 cells with taps (runs/README.rst,
-place1 to place7). LANES stays 4 all the same. Each lane offers at most one candidate a cycle, and
+after the first synthesis if the block is too large. Synthesis of the RTL frozen at ed3f19f gives
+110,124 cells, and placement holds about 135,000 cells with taps (134,891 in route3 and 135,048
+in route4). LANES stays 4 all the same. Each lane offers at most one candidate a cycle, and
 the sustained goal of 3,600 candidates per 1,000 cycles cannot be met with three. The planned size
 is therefore replaced by the measured one throughout this document.
 
@@ -663,8 +663,8 @@ hold registers, the fill skid and the lane registers. What each reset
 does, and its minimum length, is in the interface specification, section Resets.
 
 Scan insertion stitches 16 chains. The plan asked for at most about 600 flops a chain, but the
-measured design has about 16,400 flops, so the 15 ``clk`` chains hold 1,085 or 1,086 flops each
-(place7) and chain 15 holds the 128 ``pclk`` flops alone. Each chain runs north through the west
+frozen netlist has 17,098 flops, so the 15 ``clk`` chains hold 1,130 or 1,131 flops each (route3
+and route4) and chain 15 holds the 128 ``pclk`` flops alone. Each chain runs north through the west
 half of its strip and back south through the east half, so both ends sit near the scan ports on
 the south edge. The reset synchronizers and the first stage of every synchronizer stay off the
 chains. ``scan_en`` opens every clock gate through its test enable.
@@ -675,9 +675,9 @@ Floorplan
 Outline
 -------
 
-The requirements ask for a 2:1 rectangle at 60% starting utilization. The flow sizes the core
-from the synthesized standard-cell area at every run until the outline is frozen, and the macros
-come from the kit's abstracts.
+The requirements ask for a 2:1 rectangle at 60% starting utilization. The outline was sized from
+the synthesized area of the RTL frozen at ed3f19f and is now fixed in the flow settings, so later
+netlists no longer move it. The macro sizes come from the kit's abstracts.
 
 .. list-table::
    :header-rows: 1
@@ -701,28 +701,51 @@ come from the kit's abstracts.
    * - total
      - 18
      -
-     - 13,734.2
+     - 13,734.1
 
-The plan estimated the standard cells at 8,800 um2, which gave a core of 274.32 x 137.16 um.
-Synthesis gives about 14,000 um2 instead. The core height is rounded up to a whole number of row
-pairs (0.54 um) and the width to the site, and place1 measured a core of 305.7 x 152.8 um at
-59.7% (runs/place1.rst). A margin of 2.16 um (two M5 strap pitches) on each side gives a die of
-about 310 x 157 um. The outline moves by a few um with every netlist until it is frozen at RTL
-freeze, and the bump phase below follows from it. Coordinates below are from the die's south-west
-corner.
+The plan estimated the standard cells at 8,800 um2, which gave a core of 274.32 x 137.16 um. The
+frozen netlist has 14,414.6 um2 of standard cells, so cells and macros take 28,148.7 um2, and at
+60% the core needs 46,914.5 um2. A 2:1 core of that area is sqrt(46,914.5 / 2) = 153.16 um high,
+which is rounded up to 284 row pairs of 0.54 um, or 153.36 um. Twice that is 306.72 um, and the
+width is rounded up to the 0.054 um site. The floating-point ceiling of the floorplan stage took
+the next site, so the core is 5,681 sites or 306.774 um wide, an aspect of 2.0004. A margin of
+2.16 um (two M5 strap pitches) on each side gives the die, and the bump phase below follows from
+it. Coordinates below are from the die's south-west corner.
+
+.. list-table:: Frozen outline
+   :header-rows: 1
+
+   * - item
+     - value
+   * - standard cells, synthesized
+     - 110,124 cells (17,098 flops), 14,414.6 um2
+   * - macros
+     - 18, 13,734.1 um2
+   * - cells and macros
+     - 28,148.7 um2
+   * - core
+     - 306.774 x 153.36 um (5,681 sites, 284 row pairs)
+   * - die
+     - 311.094 x 157.68 um
+   * - utilization at the floorplan
+     - 59.8%
 
 Regions
 -------
 
 The data macros form a band of two rows of four in the middle of the core. The rows are 4.32 um
 apart, inside both macro halos, so the band is 2 x 46.8 + 4.32 = 97.92 um high, and the strips
-above and below it are (152.8 - 97.92) / 2 = 27.4 um high at the place1 outline. Every bank faces a
-channel of its own. The west pair turns its pins west and the east pair turns them east, so the two
-pairs stand back to back, and the outer banks face the west and east regions. The eight tag stores
-stand in the gap between the pairs, in four stacks of two against the backs of the inner banks
-(6.1 um each), with the pins of both sides facing each other across 4.32 um. The two inner
-channels are 18 um wide, so the band is 4 x 33.25 + 2 x 18 + 2 x 6.1 + 4.32 = 185.5 um wide. The
-band stands 24 um from the east core edge, and the west region takes the rest of the width.
+above and below it are (153.36 - 97.92) / 2 = 27.72 um high. Snapped to the placement grid, the
+band stands 0.12 um north of the middle, so the south strip is 27.84 um and the north strip
+27.62 um high.
+
+Every bank faces a channel of its own. The west pair turns its pins west and the east pair turns
+them east, so the two pairs stand back to back, and the outer banks face the west and east regions.
+The eight tag stores stand in the gap between the pairs, in four stacks of two against the backs of
+the inner banks (6.1 um each), with the pins of both sides facing each other across 4.32 um. The
+two inner channels are 18 um wide, so the band is 4 x 33.25 + 2 x 18 + 2 x 6.1 + 4.32 = 185.5 um
+wide. The band stands 24 um from the east core edge, and the west region takes the rest of the
+width.
 
 We moved the tag stores out of the strips because each one stood against the core edge at its
 bank's pin edge and blocked M1 to M4 over 16.8 um of the strip's 27 um. With the bank below it,
@@ -731,7 +754,7 @@ height, so the traffic between the west region and the band crossed them on M6, 
 rested at 71,424 violations there (runs/route1.rst). In the pair gap the tag stores stand where the
 banks already block M2 and M4, and both strips are open over the full width of the band.
 
-.. list-table:: Floorplan at the current outline, core 304.56 x 152.01 um (rounded)
+.. list-table:: Floorplan of the frozen outline (rounded)
    :header-rows: 1
    :widths: 20 26 54
 
@@ -739,21 +762,21 @@ banks already block M2 and M4, and both strips are open over the full width of t
      - extent (um)
      - contents
    * - west region
-     - x 2.2 to 97.2, full core height
+     - x 2.2 to 99.4, full core height
      - stream allocator, scheduler, both 64x64 register files (one column facing east),
        lanes, in-flight table, node-return stage 1 against the west edge
    * - macro band
-     - x 97.2 to 282.7, y 29.5 to 127.4
+     - x 99.4 to 284.9, y 30.0 to 127.9
      - index row (I0 to I3) above, descriptor row (D0 to D3) below, two channels, the tag stores
-       in the pair gap (x 181.7 to 198.2)
+       in the pair gap (x 183.9 to 200.4)
    * - north strip
-     - over the band, y 127.4 to 154.2
+     - over the band, y 127.9 to 155.5
      - lookup ports, index crossbar
    * - south strip
-     - under the band, y 2.2 to 29.5
+     - under the band, y 2.2 to 30.0
      - descriptor crossbar, fill skid and fill path
    * - east region
-     - x 282.7 to 306.7, full core height
+     - x 284.9 to 308.9, full core height
      - APB interface, configuration crossing and registers, node-return stage 2 against the east
        edge
 
@@ -945,18 +968,48 @@ remains lies in the south strip under D1, where the fills to the west pair meet 
 data. Moving the band north or opening the fill window to channel 0 made it worse.
 Routability-driven global placement gave the same placement as without it.
 
-The detailed route of the committed floorplan rests at 1,175 router violations, against 71,424 with
-the tag stores at the core edge, with none unrouted (runs/place12.rst). They sit at the mouths of
-channel 1 and of channel 0. The layout is not clean yet, so finding B2 stays open.
+On that netlist the detailed route of the committed floorplan rests at 1,175 router violations,
+against 71,424 with the tag stores at the core edge, with none unrouted (runs/place12.rst). They
+sit at the mouths of channel 1 and of channel 0. The layout is not clean yet, so finding B2 stays
+open.
+
+On the frozen netlist (route4, at 8 threads) the committed floorplan places with setup WNS
++31.2 ps at SS and hold +28.5 ps, 135,048 cells with taps at 65.8% utilization, and global route
+after placement overflows by 43,104 tracks. The previous floorplan, with the tag stores in the
+strips, gave +11.7 ps and 80,918 tracks on the same netlist (route3). Placement fills the regions
+as follows.
+
+.. list-table:: Region use after placement in route4 (cell area over row area)
+   :header-rows: 1
+
+   * - region
+     - use
+   * - west region
+     - 64.5%
+   * - east region
+     - 60.9%
+   * - south strip
+     - 51.0%
+   * - north strip
+     - 50.8%
+   * - between the two macro rows
+     - 22.0%
+   * - channel 0
+     - 39.3%
+   * - channel 1
+     - 41.9%
+   * - pair gap, between the tag stacks
+     - 72.2%
 
 Strip height
 ------------
 
 The strips must carry each crossbar across the band's middle, 584 wires per slot with the
-two-level crossbar. A 27.4 um strip has 571 M4 tracks and about 430 M6 tracks after the straps,
-and we count M2 at half (285 tracks) because cell pins use the rest, about 1,290 horizontal tracks,
-so the crossing takes 45%. No macro stands in the strips, so M2 and M4 run along their full
-length. M6 over the index row is the reserve for the index crossbar.
+two-level crossbar. A 27.72 um strip has 577 M4 tracks and 433 M6 tracks, of which the straps
+leave about 326. Between the rails it has 616 M2 tracks, and we count them at half (308) because
+cell pins use the rest. That is about 1,210 horizontal tracks, so the crossing takes 48%. No macro
+stands in the strips, so M2 and M4 run along their full length. M6 over the index row is the
+reserve for the index crossbar.
 
 The node-return hop takes 577 M6 tracks. Over the band M6 had about 860 tracks after the straps
 and the router's reserve, so a hop spread over the band alone took two thirds of them. With every
@@ -976,9 +1029,9 @@ Pins
 ----
 
 Pins go on M5 at the north and south edges and on M4 at the west and east edges. Both layers have
-a 48 nm track pitch in the technology LEF, so the 278.64 um edges have 5,805 M5 tracks and the
-141.48 um edges 2,947 M4 tracks. Each group is placed in a window of its edge, at least two tracks
-(0.096 um) apart, so a window of length l offers l / 0.096 pin slots.
+a 48 nm track pitch in the technology LEF, so the 311.094 um edges of the die have 6,481 M5
+tracks and the 157.68 um edges 3,285 M4 tracks. Each group is placed in a window of its edge, at
+least two tracks (0.096 um) apart, so a window of length l offers l / 0.096 pin slots.
 
 .. list-table::
    :header-rows: 1
@@ -993,62 +1046,57 @@ a 48 nm track pitch in the technology LEF, so the 278.64 um edges have 5,805 M5 
    * - north
      - leaf
      - 130
-     - x 4.2 to 75.1
-     - 0.55 um
-     - 18%
+     - x 4.2 to 97.4
+     - 0.72 um
+     - 13%
    * - north
      - lookup N, each
      - 228
-     - 46.4, one quarter of x 77.1 to 278.6 each
-     - 0.20 um
-     - 47%
+     - 48.4, one quarter of x 99.4 to 308.9 each
+     - 0.21 um
+     - 45%
    * - south
      - L1 requests 0 and 1
      - 116
-     - x 4.2 to 95.2, the west region
-     - 0.78 um
+     - x 4.2 to 97.4, the west region
+     - 0.80 um
      - 12%
    * - south
      - ``clk``, ``rst_n``, ``scan_en``, ``scan_in``, ``scan_out``
      - 35
-     - x 99.2 to 128.5, under D0
+     - x 101.4 to 130.7, under D0
      - 0.84 um
      - 11%
    * - south
      - L1 fill
      - 522
-     - x 159.3 to 274.3
-     - 0.22 um
-     - 44%
+     - x 175.5 to 306.9
+     - 0.25 um
+     - 38%
    * - west
      - node-return in, bit order
      - 577
-     - the core height less 2 um at each end, 148.3
+     - the core height less 2 um at each end, 149.4
      - 0.26 um
      - 37%
    * - east
      - node-return out, bit order
      - 577
-     - the core height less 2 um at each end, 148.3
+     - the core height less 2 um at each end, 149.4
      - 0.26 um
      - 37%
    * - east
      - APB, ``pclk``, ``presetn``
      - 83
-     - y 121.8 to 139.3
-     - 0.21 um
-     - 46%
+     - y 129.8 to 153.5
+     - 0.29 um
+     - 34%
 
-The edges hold 1,042 pins (north), 673 (south), 577 (west) and 660 (east), 18%, 12%, 20% and 22% of
-their tracks. The fullest window is the node-return bus, which is placed in bit order on both
+The edges hold 1,042 pins (north), 673 (south), 577 (west) and 660 (east), 16%, 10%, 18% and 20% of
+their tracks. The largest group is the node-return bus, which is placed in bit order on both
 sides, bit i at the same height on both edges in steps of 0.26 um with the valid on top, so that
 each bit crosses the block at one height. The APB pins take free tracks between the bus pins in
 their window.
-
-The windows and track counts above were derived for the plan's die of 278.64 x 141.48 um, except
-the request and clock windows, which follow the band and are given at the current outline. The
-measured die is about 11% wider and taller, so each edge has more tracks than counted here and
-every share is lower.
 
 The clock, reset and scan ports stand under D0, not at the middle of the south edge as in the
 architecture plan. At the middle they fell beside D1's pin edge, where the fills to the west pair
@@ -1154,12 +1202,13 @@ flop count below, as an upper figure for the grid.
 The plan put the cells at 50 mW for about 10,000 flops. The Liberty gives a DFFHQNx1 clock pin of
 0.49 fF and about 0.9 fJ of internal energy per clock cycle at TT, so with an equal share for the
 tree those flops take about 26 mW at 1.15 GHz before clock gating, and the other 24 mW cover
-logic, the wide buses and leakage. The synthesized design has about 16,400 flops, which raises
-the clock part to about 43 mW. With the same 24 mW for the rest the cells take about 67 mW.
+logic, the wide buses and leakage. The design had about 16,400 flops when this estimate was made,
+which raises the clock part to about 43 mW. With the same 24 mW for the rest the cells take about
+67 mW. The frozen netlist's 17,098 flops add about 2 mW to that.
 
-The block's 87 mW at 0.7 V over the measured core of about 46,700 um2 draw 2.66 uA/um2, the same
-current density as the plan's 70 mW over its smaller core, so the IR estimate below still
-applies. Both figures are estimates until the sign-off run measures power with the workload
+The block's 87 mW at 0.7 V over the frozen core of 47,047 um2 draw 2.64 uA/um2, about the same
+current density as the plan's 70 mW over its smaller core (2.66 uA/um2), so the IR estimate below
+still applies. Both figures are estimates until the sign-off run measures power with the workload
 activity.
 
 Power grid
@@ -1171,13 +1220,14 @@ Power grid
 - M7 straps of 0.544 um in pairs centred on every bump column and on six lines between, seven
   pairs in each 40 um bump pitch. The spacing is snapped to the track grid, so the pairs stand 89
   or 90 tracks apart.
-- Every strap is centred on a track with 0.096 um inside a pair, and a pair blocks 21 tracks. The
-  flow's share report reads 24.7% of the M6 tracks and 23.8% of the M7 tracks on the current
-  outline, against the 25% limit.
+- Every strap is centred on a track with 0.096 um inside a pair, and a pair blocks 21 tracks. On
+  the frozen outline the flow's share report read 25.0% of the M6 tracks outside the macro band
+  and 23.7% of the M7 tracks in route3, against the 25% limit.
 - Over the macro band only every second M6 pair is kept (10.88 um). The others are cut from the
   west to the east halo edge of the band, with their vias to M5 and M7, so the straps take 12.9%
-  of the M6 tracks over the band. The banks draw their supply through their own M4 bars and the
-  M5 straps that cross them, and over the band M6 is the only horizontal routing layer.
+  of the M6 tracks over the band (13.1% in route3). The banks draw their supply through their own
+  M4 bars and the M5 straps that cross them, and over the band M6 is the only horizontal routing
+  layer.
 - Power bumps sit on a 40 um grid, VDD and VSS alternating as a checkerboard, so each net is fed
   every 56.6 um along the diagonals. The feed is on M7. The pair under a bump column puts a strap of
   each net under every bump, so each bump lands on a strap of its own net.
@@ -1276,18 +1326,20 @@ activity decides which of these figures holds.
 The phase rule follows (finding B3). The bump lattice is centred on the die, so the first column
 lies (W - 40 floor(W / 40)) / 2 from the west edge and the first row (H - 40 floor(H / 40)) / 2
 from the south edge, W and H being the die's width and height. The south-west bump is VDD. For the
-place1 die (about 310.0 x 157.1 um) this is about (15.0, 18.6) um, with 8 columns and 4 rows of
-sites. Every edge then has a row or column of bumps of both nets within half a pitch, and opposite
-edges have equal margins. The sheet estimate above was solved for the plan's core and phase, and
-the sign-off IR figure replaces it. The phase is fixed with the outline at
-RTL freeze, and the integration notes give the placement pitch of the copies that keeps it.
+frozen die (311.094 x 157.68 um) the phase is (15.547, 18.84) um, with 8 columns and 4 rows of
+sites, 16 of each net, and the flow settings hold it with the outline. Every edge then has a row
+or column of bumps of both nets within half a pitch, and opposite edges have equal margins. The
+sheet estimate above was solved for the plan's core and phase, and the sign-off IR figure
+replaces it. The integration notes give the placement pitch of the copies that keeps the phase.
 
 Figures and the runs that measure them
 ======================================
 
 Every figure not named as measured below is derived from the plan, the kit's abstracts and the
-limits. The run records in runs/ carry the measured values. No run has reached clock tree,
-detailed routing or sign-off yet.
+limits. The run records in runs/ carry the measured values. route1 to route3 reached detailed
+routing and the ECO stage, and route3 also ran part of the sign-off, but no detailed route closes
+yet. route4 is the committed floorplan on the frozen netlist, and only its placed figures are
+given here.
 
 .. list-table::
    :header-rows: 1
@@ -1297,43 +1349,65 @@ detailed routing or sign-off yet.
      - now
      - measured by, or still to come from
    * - cell count
-     - about 106,600 synthesized, 131,000 to 134,000 placed with taps (measured), against 80,000
-       planned
-     - synthesis and the placed runs, place1 to place7
+     - 110,124 synthesized (17,098 flops), 134,891 placed with taps in route3 and 135,048 in
+       route4, 161,606 after route3's ECO stage (measured), against 80,000 planned
+     - synthesis of ed3f19f, route3 and route4
    * - standard-cell area
-     - about 14,000 um2 synthesized, 16,300 to 17,200 um2 placed (measured)
+     - 14,414.6 um2 synthesized, 65.5% placed utilization in route3 and 65.8% in route4 (measured)
      - the same runs
    * - outline
-     - core 305.7 x 152.8 um in place1 (measured), moves with each netlist until frozen
-     - frozen at RTL freeze, then held by the floorplan check in CI
+     - core 306.774 x 153.36 um, die 311.094 x 157.68 um, 59.8% at the floorplan, frozen at
+       ed3f19f
+     - the floorplan stage, then held by the frozen core size in the settings and the floorplan
+       check in CI
    * - scan chains
-     - 1,085 or 1,086 flops on each ``clk`` chain, 128 on ``pclk`` (measured)
-     - place7
+     - 1,130 or 1,131 flops on each ``clk`` chain, 128 on ``pclk`` (measured)
+     - route3 and route4
    * - channel cells and wires
-     - 33% cap, channels overflow at global route (measured)
-     - place1 and place4, then the first routed run
+     - 33% cap. The committed floorplan rests at 1,175 router violations at the channel mouths
+       without the ECO stage (measured)
+     - place12 on d8b1c86's netlist, then a closed route on the frozen netlist
    * - strip crossing
-     - 584 wires a slot, 45% of horizontal tracks (estimate), strips overflow at global route
-       (measured)
-     - place4 and place7, then the first placed run of the two-level crossbar with a record
+     - 584 wires a slot, 48% of the horizontal tracks (estimate). Global route after placement
+       overflows by 43,104 tracks in route4 and 80,918 in route3 (measured)
+     - route3 and route4 at placement, then a closed route
    * - power grid share
-     - 24.7% of M6 (12.9% over the band) and 23.8% of M7 tracks (measured)
-     - the flow's share report and the grid-share check
+     - 25.0% of M6 outside the band (13.1% over it) and 23.7% of M7 tracks (measured)
+     - the flow's share report in route3
    * - pins per edge
-     - as above, for the plan's die
+     - as above, for the frozen die
      - the floorplan check in CI
-   * - placed setup timing
-     - +14.8 ps at SS in place7 (057a145), at placement with ideal clocks (measured)
-     - the routed runs, then sign-off at SS and FF with extracted parasitics
+   * - placed setup and hold
+     - setup +31.2 ps at SS in route4 and +11.7 ps in route3 (tag stores in the strips), hold
+       +28.5 and +26.6 ps, at placement with ideal clocks (measured)
+     - route3 and route4
+   * - clock tree
+     - setup +21.6 ps at SS, hold +5.2 ps at FF, ``clk`` skew 38.0 ps (measured)
+     - route3
+   * - routed setup and hold
+     - after the ECO stage setup -269.6 ps at SS and hold -1.7 ps at FF on global-route
+       parasitics, and setup -243.5 ps at SS on sign-off's own extraction (measured)
+     - route3, then sign-off at SS and FF on a closed route
+   * - router DRC
+     - 53,565 violations after route3's ECO stage, 1,175 in place12 (measured)
+     - a closed route, still to come
    * - SRAM read budget
      - 751 ps and 575 ps (estimate)
-     - the sign-off run
+     - the sign-off run on a closed route
    * - power
      - about 87 mW (estimate)
      - the sign-off run's power with the workload activity
    * - static IR drop
-     - 12 to 17 mV from the sheet, 15.3 mV from the router's analysis at 70 mW (estimate)
-     - the sign-off run's IR figure with sources on the bump grid
+     - 12 to 17 mV from the sheet, 15.3 mV from the router's analysis at 70 mW (estimate).
+       Sign-off read 9.1% on VDD and 10.3% on VSS in route3 (measured), with 108 of its 154 mW
+       from the power groups of the macros' Liberty views, which sign-off no longer reads
+     - the sign-off IR run on the frozen layout with the macros at the requirements' figures,
+       not run yet
+   * - sign-off checks
+     - route3's run ended after 39 minutes. LVS found 712 shorts, 36 pins are over the slew limit,
+       12 of 24 gate-level items pass, and the DRC, routing, clock, SDC, constraint, exception and
+       mutant checks gave no result (measured)
+     - a whole sign-off run on a closed route
    * - lookup latency, rates, candidate rate
      - measured by the bench, in the interface specification, section Rates
      - the bench runs (workload, phases, fill_hammer)
