@@ -8,13 +8,13 @@ south and the neighbours of the node-return bus to its west and east. It is buil
 kit's stack with M8, M9, V7 and V8 removed, so it uses M1 to M7 and leaves nothing above M7. Power
 comes in on M7 straps directly under the chip's bumps.
 
-The block holds about 106,600 cells after synthesis and about 131,000 to 134,000 with taps after
-placement, well above the 80,000 of the architecture plan, because the four prefetch lanes that the
-candidate rate needs stay in. The first placed run (place1 in runs/) measured a core of 305.7 x
-152.8 um, which with the 2.16 um margin gives a die of about 310.0 x 157.1 um. The outline follows
-each synthesis by a few um until it is frozen at RTL freeze, so every dimension below that depends
-on it is given for the place1 die. Port behaviour is in the interface specification, and the
-floorplan and its derivations are in the specification, section Floorplan.
+The RTL is frozen at commit ed3f19f. Its netlist holds 110,124 cells after synthesis, 17,098 of
+them flops, and about 135,000 with taps after placement, well above the 80,000 of the architecture
+plan, because the four prefetch lanes that the candidate rate needs stay in. The outline is frozen
+with that netlist. The core is 306.774 x 153.36 um, and with a margin of 2.16 um on every side the
+die is 311.094 x 157.68 um. Every dimension below is given for that die, from its south-west
+corner. Port behaviour is in the interface specification, and the floorplan and its derivations
+are in the specification, section Floorplan.
 
 Ports, edges and layers
 =======================
@@ -26,43 +26,44 @@ Ports, edges and layers
    * - interface
      - edge
      - layer
-     - place on the edge
+     - window on the edge (um)
    * - leaf
      - north
      - M5
-     - west part, over the block's west region
+     - x 4.2 to 97.4, over the block's west region
    * - lookup 0 to 3
      - north
      - M5
-     - four equal windows east of the leaf port, port 0 westmost
+     - four windows of 48.4 east of the leaf port, from x 101.4 to 306.9, port 0 westmost
    * - L1 requests 0 and 1
      - south
      - M5
-     - west part
+     - x 4.2 to 97.4
    * - ``clk``, ``rst_n``, ``scan_en``, ``scan_in``, ``scan_out``
      - south
      - M5
-     - a 30 um window at the middle of the edge
+     - x 101.4 to 130.7, under the westmost descriptor bank
    * - L1 fill
      - south
      - M5
-     - east part
+     - x 175.5 to 306.9
    * - node-return in
      - west
      - M4
-     - over the height of the macro band, in bit order
+     - y 4.2 to 153.5, the core height less 2 um at each end, in bit order
    * - node-return out
      - east
      - M4
-     - over the height of the macro band, in bit order, at the same heights as the inputs
+     - y 4.2 to 153.5, in bit order, at the same heights as the inputs
    * - APB, ``pclk``, ``presetn``
      - east
      - M4
-     - above the macro band
+     - y 129.8 to 153.5, above the macro band
 
 Because each node-return bit leaves at the height at which it enters (bit i at the same height on
-both edges, in steps of 0.17 um with the valid on top), copies that abut west to east can pass the
-bus straight through. The chip may also route it around the block.
+both edges, in steps of 0.26 um with the valid on top), copies that abut west to east can pass the
+bus straight through. The chip may also route it around the block. The exact pin positions are
+those of the LEF view.
 
 Descriptor index of a lookup
 ============================
@@ -173,10 +174,9 @@ bumps, which land on its M7 straps.
 
 - Bumps sit on a 40 um grid with VDD and VSS alternating as a checkerboard.
 - The block's bump sites are fixed by its phase. The lattice is centred on the die, with a VDD bump
-  at the south-west site. For the place1 die the first site is about (15.0, 18.6) um from the
-  die's south-west corner, which gives 8 columns and 4 rows of sites, 16 of each net. Any die from
-  280 to 320 um wide and 120 to 160 um high has the same counts. The phase is fixed with the
-  outline at RTL freeze.
+  at the south-west site. For the frozen die the first site is at (15.547, 18.84) um from the die's
+  south-west corner, which gives 8 columns and 4 rows of sites, 16 of each net. The phase is frozen
+  with the outline.
 - Under every bump column the block has a VDD strap and a VSS strap side by side on M7, so each bump
   lands on a strap of its own net.
 - The static IR drop is held to 3% of 0.7 V, 21 mV, from the bump's landing point on M7 to the
@@ -191,14 +191,13 @@ Every copy must see the same net on each of its sites. Two copies in the same or
 therefore have origins that differ by (40m, 40n) um only with m + n even. A step of 40 um across
 or up alone swaps VDD and VSS.
 
-- A regular array that holds the place1 die steps by 320 um across (m = 8) and 160 um up
-  (n = 4), which leaves about 10 um and 3 um between copies. The 96 copies can stand, for example,
-  as 12 by 8 copies in 3.84 x 1.28 mm. A chip that needs wider gaps can step by 360 um across
-  (m = 9) and 200 um up (n = 5).
+- A regular array steps by 320 um across (m = 8) and 160 um up (n = 4), which leaves 8.906 um and
+  2.32 um between copies. The 96 copies can stand, for example, as 12 by 8 copies in
+  3.84 x 1.28 mm. A chip that needs wider gaps can step by 360 um across (m = 9) and 200 um up
+  (n = 5), which leaves 48.906 um and 42.32 um.
 - With 8 columns and 4 rows, a copy turned by 180 degrees (R180) keeps its sites on the same nets,
   because the lattice is centred and both counts are even. Copies mirrored about either axis (MY,
-  MX) swap the nets and must not be used. Both statements depend on the frozen outline's column
-  and row counts and must be checked again at RTL freeze.
+  MX) swap the nets and must not be used.
 
 Hand-off views
 ==============
@@ -224,31 +223,49 @@ Hand-off views
    * - SDC
      - the block's constraints for the ``func`` and ``scan_shift`` modes
 
-The Makefile builds these views from the routed database. They are not built yet, because the flow
-reaches placement and global route so far, and the global route still overflows. The SRAM and
-register-file macros have typical views only, so every timing figure in the Liberty views that
-involves a macro is an estimate.
+``make views`` builds these views from the routed database, and route2 and route3 built them. The
+detailed route does not close yet (route3 rests at 53,565 router violations after the ECO stage),
+so the GDS, the LEF and the netlist are those of a layout with shorts. Extraction refuses such a
+layout, so route2 and route3 wrote no SPEF. The flow now takes the SPEF of a route that does not
+close from an extraction with connection faults allowed. Its shorted nets carry wrong parasitics,
+so every timing view built on it is an estimate. The SRAM and register-file macros have typical
+views only, so every timing figure in the Liberty views that involves a macro is an estimate as
+well.
 
 What is measured and what is not
 ================================
 
-The placed runs and the bench measured the following, and the run records in runs/ carry them.
+The runs and the bench measured the following, and the run records in runs/ carry them. Run route3
+has the previous floorplan (tag stores in the strips) on the frozen netlist, and route4 the
+committed one (tag stores in the pair gap), of which only the placed figures are given here.
 
-- Cell count and area, about 106,600 cells synthesized and 16,300 to 17,200 um2 of placed cell
-  area, and the place1 outline above.
-- Setup timing at placement, at SS with ideal clocks. place7 meets setup at +14.8 ps, and hold at
-  placement is +31.1 ps.
+- The frozen netlist and outline above, with 14,414.6 um2 of standard cells and 59.8% utilization
+  at the floorplan.
+- Timing at placement with ideal clocks. Setup at SS is +31.2 ps in route4 and +11.7 ps in route3,
+  and hold +28.5 and +26.6 ps.
+- The clock tree of route3, with setup +21.6 ps at SS, hold +5.2 ps at FF and 38.0 ps of skew on
+  ``clk``.
+- Detailed routing and the ECO stage in route1 to route3. None closes, and route3 rests at
+  53,565 router violations after the ECO stage. The committed floorplan routed to 1,175 on an
+  earlier netlist (place12), without the ECO stage.
+- Timing of route3 after the ECO stage on global-route parasitics, with setup -269.6 ps at SS and
+  hold -1.7 ps at FF. Sign-off's own extraction of that layout read -243.5 ps at SS.
+- Part of a sign-off run on route3's layout, which ended after 39 minutes. LVS found 712 shorts, 36
+  pins are over the slew limit and the static IR drop was 9.1% on VDD and 10.3% on VSS. Of the
+  154 mW that this run counted, 108 mW came from the power groups of the macros' Liberty views,
+  which sign-off no longer reads. The DRC, routing, clock, SDC, constraint, exception and mutant
+  checks gave no result.
 - Lookup latency and rates and the candidate rate, from the bench (interface specification,
   section Rates).
 
 Nothing below has been measured yet.
 
-- The frozen die and core size, and with them the bump phase and copy pitch. They are fixed at RTL
-  freeze.
-- A routed layout. Every placed run still overflows at global route, and no clock tree or
-  detailed route has been made.
-- Timing at the ports and inside after routing, including the SRAM read cycle, from the routed
-  runs and sign-off.
-- Power (estimated at about 87 mW at TT, 20.2 mW of it in the macros) and static IR drop
-  (estimated at 12 to 17 mV), from the sign-off run with the bench's workload activity.
-- Clock insertion delay and the port timing in the Liberty views, from the routed run.
+- A detailed route that closes, and with it a SPEF without shorted nets.
+- Setup and hold after routing on extracted parasitics of a clean layout, including the SRAM read
+  cycle and the port paths.
+- Static IR drop on the frozen layout with the macros at the requirements' figures, estimated in
+  the specification at 12 to 17 mV.
+- Power with the bench's workload activity, estimated at about 87 mW at TT, 20.2 mW of it in the
+  macros.
+- A whole sign-off run.
+- Clock insertion delay and the port timing in the Liberty views of a closed route.

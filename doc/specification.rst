@@ -1336,10 +1336,10 @@ Figures and the runs that measure them
 ======================================
 
 Every figure not named as measured below is derived from the plan, the kit's abstracts and the
-limits. The run records in runs/ carry the measured values. route1 to route3 reached detailed
-routing and the ECO stage, and route3 also ran part of the sign-off, but no detailed route closes
-yet. route4 is the committed floorplan on the frozen netlist, and only its placed figures are
-given here.
+limits. The run records in runs/ carry the measured values. Runs route1 to route3 reached
+detailed routing and the ECO stage, and route3 also ran part of the sign-off, but no detailed
+route closes yet. Run route4 is the committed floorplan on the frozen netlist, and only its placed
+figures are given here.
 
 .. list-table::
    :header-rows: 1
