@@ -34,7 +34,7 @@ FLOORPLAN_INPUTS = flow/floorplan.tcl $(COMMON) $(SDC_FILE) $(PLATFORM)/tech.lef
 PDN_INPUTS = flow/pdn.tcl $(COMMON) $(BUILD)/floorplan/$(DESIGN).odb
 SCAN_INPUTS = flow/scan.tcl $(COMMON) $(BUILD)/pdn/$(DESIGN).odb
 PLACE_INPUTS = flow/place.tcl flow/stitch.tcl $(PLACE_PATH_REPORT) $(PLACE_NET_LAYERS) $(COMMON) $(SDC_FILE) $(PLATFORM)/setRC.tcl $(BUILD)/scan/$(DESIGN).odb
-CTS_INPUTS = flow/cts.tcl flow/stages.tcl $(CLOCK_TREE_SCRIPT) $(COMMON) $(SDC_FILE) $(PLATFORM)/setRC.tcl $(BUILD)/place/$(DESIGN).odb
+CTS_INPUTS = flow/cts.tcl flow/stages.tcl $(CLOCK_TREE_SCRIPT) $(PLACE_NET_LAYERS) $(COMMON) $(SDC_FILE) $(PLATFORM)/setRC.tcl $(BUILD)/place/$(DESIGN).odb
 EXTRACTION_RULES = $(FLOW_HOME)/platforms/asap7/rcx_patterns.rules
 ROUTE_INPUTS = flow/route.tcl flow/stages.tcl $(COMMON) $(SDC_FILE) $(PLATFORM)/setRC.tcl $(EXTRACTION_RULES) \
     $(BUILD)/cts/$(DESIGN).odb

@@ -99,8 +99,10 @@ proc leaves_below {net} {
 }
 
 # A macro's clock pin loads a leaf as much as a dozen registers do, so each
-# macro gets a buffer of its own, a copy of a leaf buffer on the same parent
-# net. The nearest leaf whose arrival lies within a window of the mean arrival
+# macro gets a buffer of its own beside a leaf buffer, on the same parent net.
+# It is the strongest clock buffer, since a copy of a BUFx4 leaf took 122 ps
+# to drive a register file's two clock pins and left the macro 130 ps behind
+# the registers after routing, which the paths out of the macros paid for. The nearest leaf whose arrival lies within a window of the mean arrival
 # of the registers below the macro's net is taken, since leaves of shallow
 # branches arrive up to 100 ps early; the nearest of all where none does.
 estimate_parasitics -placement
@@ -150,8 +152,8 @@ dict for {key iterms} $groups {
     }
 
     lassign $best leaf_buffer x y arrival
-    set master [$leaf_buffer getMaster]
-    set parent [[$leaf_buffer findITerm [signal_mterm $master INPUT]] getNet]
+    set parent [[$leaf_buffer findITerm [signal_mterm [$leaf_buffer getMaster] INPUT]] getNet]
+    set master [[ord::get_db] findMaster [lindex $clock_buffers end]]
     set buffer [odb::dbInst_create $block $master macro_clock_buffer_$index]
     set clock_net [odb::dbNet_create $block macro_clock_$index]
     $clock_net setSigType CLOCK
@@ -194,6 +196,21 @@ foreach clock [all_clocks] {
     }
 }
 detailed_placement
+
+# CLOCK NET LAYERS
+# Left to the global router, clock nets ran partly on M2 and M3, at twice the
+# resistance of M5 that the tree is built for. After global routing the tree
+# then had 126 ps of skew in place of 34, and hold failed by 69 ps at FF.
+# Held to M5 to M7, the same route gave 89 ps and -14 ps.
+set layer_nets {}
+foreach net [$block getNets] {
+    if {[$net getSigType] eq "CLOCK"} {
+        lappend layer_nets $net
+    }
+}
+set net_layers $clock_net_layers
+source $::env(PLACE_NET_LAYERS)
+puts "clock nets on $clock_net_layers: [llength $layer_nets]"
 
 # PORT BUDGETS
 # Read again with the tree built and its wires estimated, the SDC propagates

@@ -85,6 +85,7 @@ set timing_corners {SS FF}                   ;# slow first
 set clock_buffers {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L}
 set clock_max_skew 40                        ;# ps, under 5% of the 870 ps period
 set clock_wire_layer M5                      ;# the platform's clock RC is about 2.7 times M5's resistance
+set clock_net_layers M5-M7                   ;# held from the tree on, as the wire estimate above assumes
 set macro_clock_pins {clk wclk rclk}
 set macro_clock_window 20                    ;# ps from the mean register arrival, for the leaf that a macro joins
 set small_clock_buffer BUFx4_ASAP7_75t_L     ;# for a clock that the tree builder leaves without a buffer
