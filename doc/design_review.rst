@@ -130,8 +130,12 @@ sign-off.
      - high
      - With no free stream the allocator replaces the least recently active one, and a line
        evicted unused stops counting against its stream.
-     - full (leaves with no lookups until every stream has been replaced)
-     - open
+     - full (64 streams with no lookups, held at distance 1, then 64 leaves that must replace
+       them) and throttle (an evicting source takes a stream's lines unused, and that stream must
+       fall to distance 0). In every run the reference model also fails a stream with more lines
+       ahead than its distance, counting neither used nor evicted lines. Both runs pass under the
+       sign-off bench check on ed3f19f
+     - passes
    * - B1
      - With the first slot map all four half-lines crossed the middle of the north strip, 1,208
        wires for about 1,230 tracks, and both crossbars together needed 197%.
