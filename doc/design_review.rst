@@ -163,9 +163,12 @@ sign-off.
      - high
      - The bump lattice is centred on the outline, fixed with it at RTL freeze, and the
        integration notes give the placement pitch of the copies.
-     - the sign-off IR figure with sources on the bump grid. On the routed layout of route3 it
-       gives 9.1% on VDD and 10.3% on VSS against 3%, worst at the east tag stores
-     - open
+     - the sign-off IR figure with sources on the bump grid, the frozen phase and the macros at
+       the requirements' figures. On the routed layout of route4 (pair-gap floorplan) it gives
+       2.64% on VDD and 2.61% on VSS (18.5 and 18.2 mV, worst in channel 1) at 65.3 mW of
+       workload power. route3 had read 9.1% and 10.3% while the kit's macro views added 5 to 7 mW
+       of their own to each macro
+     - passes
    * - B4
      - Registered bank inputs broke the 7-cycle bound (as O1, seen from timing).
      - medium
