@@ -5,8 +5,9 @@ Runs
 Runs up to place10 take the full design through placement and a global route at SS in the func
 mode, with ideal clocks, scan flops, clock gates, the SDC's 5% derates and 26 ps of setup
 uncertainty. From route1 on, runs go through the clock tree, detailed routing and the ECO stage,
-and their WNS, TNS and hold are those of the last stage reached, at SS, on global-route
-parasitics, because extraction refuses a route with shorts. Overflow is the share of the die
+and their WNS, TNS and hold are those of the last stage reached, at SS. Up to route3 they are on
+global-route parasitics, because extraction refused a route with shorts; from route4 on they are on
+an extraction with the connection faults allowed. Overflow is the share of the die
 above the router's capacity and the total overflow of its congestion table in tracks. DRC is the
 router's count at the end of the last stage. Area is the placed standard-cell area, cells counts
 every placed instance with taps. A run with its own record decided something, and the record
@@ -324,6 +325,17 @@ says what.
      - 53,565
      - not read
      - 161,606
+   * - `route4 <route4.rst>`_
+     - 2026-12-23
+     - 33a1365
+     - final stage, GDS, sign-off power and IR
+     - -142.3
+     - -48,427
+     - -39.2 (FF)
+     - not read, 43,104
+     - 11,429
+     - not read
+     - 155,659
 
 The overflow totals of place1, place2, place3 and place4-wide come from a second global route of
 the saved database with the same layers and adjustment, because those runs did not yet print the
