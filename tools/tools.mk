@@ -20,6 +20,9 @@ export PLACE_NET_LAYERS := $(CURDIR)/tools/net_layers.tcl
 # Clock trees with the tool's bound on skew.
 export CLOCK_TREE_SCRIPT := $(CURDIR)/tools/clock_tree.tcl
 
+# The price of area against period for the repair on global routes.
+export REPAIR_PRICES_SCRIPT := $(CURDIR)/tools/repair_prices.tcl
+
 # PICTURES
 VIEWER ?= openroad
 VIEWER_RUN = QT_QPA_PLATFORM=offscreen $(VIEWER) -no_init -no_splash -exit
