@@ -36,7 +36,7 @@ SCAN_INPUTS = flow/scan.tcl $(COMMON) $(BUILD)/pdn/$(DESIGN).odb
 PLACE_INPUTS = flow/place.tcl flow/stitch.tcl $(PLACE_PATH_REPORT) $(PLACE_NET_LAYERS) $(COMMON) $(SDC_FILE) $(PLATFORM)/setRC.tcl $(BUILD)/scan/$(DESIGN).odb
 CTS_INPUTS = flow/cts.tcl flow/stages.tcl $(CLOCK_TREE_SCRIPT) $(PLACE_NET_LAYERS) $(COMMON) $(SDC_FILE) $(PLATFORM)/setRC.tcl $(BUILD)/place/$(DESIGN).odb
 EXTRACTION_RULES = $(FLOW_HOME)/platforms/asap7/rcx_patterns.rules
-ROUTE_INPUTS = flow/route.tcl flow/stages.tcl $(COMMON) $(SDC_FILE) $(PLATFORM)/setRC.tcl $(EXTRACTION_RULES) \
+ROUTE_INPUTS = flow/route.tcl flow/stages.tcl $(REPAIR_PRICES_SCRIPT) $(COMMON) $(SDC_FILE) $(PLATFORM)/setRC.tcl $(EXTRACTION_RULES) \
     $(BUILD)/cts/$(DESIGN).odb
 ECO_INPUTS = flow/eco.tcl flow/stages.tcl $(COMMON) $(SDC_FILE) $(PLATFORM)/setRC.tcl $(EXTRACTION_RULES) \
     $(BUILD)/route/$(DESIGN).odb

@@ -41,6 +41,13 @@ set runtime [list "global route [expr {[clock seconds] - $started}] s"]
 # REPAIR ON GLOBAL ROUTES
 # Slew and load, setup at both corners, then hold at both, on the routes' own
 # parasitics. Only the nets that the repairs touch are routed again.
+# The repair's price of area against period is set by a script that the make
+# include names, since its option is the tool's own. At the default price it
+# stopped at -225.6 ps on route5's tree; at 10 it reached -159.1 ps.
+if {![info exists ::env(REPAIR_PRICES_SCRIPT)] || ![file exists $::env(REPAIR_PRICES_SCRIPT)]} {
+    error "no repair price script in REPAIR_PRICES_SCRIPT"
+}
+source $::env(REPAIR_PRICES_SCRIPT)
 set started [clock seconds]
 estimate_parasitics -global_routing
 read_constraints

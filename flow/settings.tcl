@@ -95,6 +95,7 @@ set hold_margin 5                            ;# ps
 set route_allow_congestion 1                 ;# until the floorplan clears the bank channels
 set route_max_congested_edges 20000          ;# the report's cap: detailed routing starts until the macro columns let traffic past
 set route_max_net_pins 200                   ;# more only on a clock or enable net that has no tree
+set repair_area_per_period 10                ;# percent of area that 1% of the period is worth, in the repair on global routes
 set detail_route_iterations 64
 set detail_route_threads 6
 
