@@ -117,7 +117,7 @@ proc named_nets {message} {
 
 set started [clock seconds]
 set_thread_count $detail_route_threads
-if {[catch {detailed_route -output_drc $out/drc.rpt -droute_end_iter $detail_route_iterations -verbose 1} message]} {
+if {[catch {detailed_route -output_drc $out/drc.rpt -droute_end_iter $eco_detail_route_iterations -verbose 1} message]} {
     set names [named_nets $message]
     if {[llength $names] == 0} {
         error "detailed route stopped and named no net: $message"
@@ -126,7 +126,7 @@ if {[catch {detailed_route -output_drc $out/drc.rpt -droute_end_iter $detail_rou
     global_route -start_incremental {*}$congestion
     destroy_wires $names
     global_route -end_incremental {*}$congestion
-    detailed_route -output_drc $out/drc.rpt -droute_end_iter $detail_route_iterations -verbose 1
+    detailed_route -output_drc $out/drc.rpt -droute_end_iter $eco_detail_route_iterations -verbose 1
 }
 lappend runtime "detailed route [expr {[clock seconds] - $started}] s"
 set_thread_count $threads

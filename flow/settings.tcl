@@ -96,8 +96,9 @@ set route_allow_congestion 1                 ;# until the floorplan clears the b
 set route_max_congested_edges 20000          ;# the report's cap: detailed routing starts until the macro columns let traffic past
 set route_max_net_pins 200                   ;# more only on a clock or enable net that has no tree
 set repair_area_per_period 10                ;# percent of area that 1% of the period is worth, in the repair on global routes
-set detail_route_iterations 64
+set detail_route_iterations 6                ;# ends the route at about 35 minutes on 6 threads, with violations left
 set detail_route_threads 6
 
 # ECO
 set eco_max_buffer_percent 1
+set eco_detail_route_iterations 4
