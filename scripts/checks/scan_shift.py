@@ -58,14 +58,22 @@ class Tracer:
                     ends += self.scan_ends(onward, inverted, seen)
         return ends
 
+    # Repair may buffer scan_en with a pair of inverters, so the enable is followed through
+    # buffers and inverters and must arrive true.
     def enable_net(self, net):
+        inverted = False
         for _ in range(64):
             if net is None:
                 return False
             if "scan_en" in self.port_of_net.get(net, []):
-                return True
+                return not inverted
             driver = self.drivers.get(net)
-            if driver is None or not BUFFER.match(self.netlist.instances[driver[0]][0]):
+            if driver is None:
+                return False
+            cell = self.netlist.instances[driver[0]][0]
+            if INVERTER.match(cell):
+                inverted = not inverted
+            elif not BUFFER.match(cell):
                 return False
             net = self.net(driver[0], "A")
         return False
