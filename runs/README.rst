@@ -336,6 +336,17 @@ says what.
      - 11,429
      - not read
      - 155,659
+   * - `route6 <route6.rst>`_
+     - 2026-12-23
+     - a0469ac
+     - final stage, whole sign-off
+     - -103.6
+     - -6,735
+     - -15.1 (FF)
+     - 52,419 (after the tree)
+     - 22,810
+     - not read
+     - 155,684
 
 The overflow totals of place1, place2, place3 and place4-wide come from a second global route of
 the saved database with the same layers and adjustment, because those runs did not yet print the
@@ -352,3 +363,7 @@ place8 one of 67c6978, whose RTL is the same.
 
 place9 is a clean export of d0e2158 (RTL of 9ff93d4), and place9-regions the same export with the
 place script and settings of 9a7896e.
+
+route6 was started again from its own clock tree after the first try of 9f90d3a, which had let
+the router run past 47 minutes, was stopped (run record route6). route6-m4, the same flow with the
+clock nets on M4 to M7, ran beside it to its route stage and has no row of its own.

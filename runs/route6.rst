@@ -1,0 +1,85 @@
+======
+route6
+======
+
+Commit a0469ac on the frozen netlist of ed3f19f, 2026-12-23: ``make eco`` and ``make views`` at
+FLOW_THREADS=8, with the route stage started from the clock tree of the same flow. It is the
+layout of the first whole sign-off run, and the flow that CI runs.
+
+Cause
+-----
+
+route4 had shown the pair-gap floorplan routing to 7,619 violations, but the clock tree's skew grew
+from 34 to 132 ps after routing and the tag stores' clock arrived 130 ps late. Commit b88a245 holds
+the clock nets to M5 to M7 and gives each macro the strongest clock buffer, and 9f90d3a repairs on
+global routes at an area price of 10 (route5, whose figures stand in those commits' messages).
+
+A first run of 9f90d3a let the router go to its default of 64 iterations. It had 20,484
+violations after iteration 5, at 35 minutes, and then stalled near 15,000 in iteration 6 after 47
+minutes, 8,375 of them shorts on M6. A route of that length does not fit CI's three hours, so
+a0469ac ends detailed routing after 6 iterations and the ECO stage's after 4, and the run was
+stopped and started again from its clock tree.
+
+Result
+------
+
+==========================  ===============  ==================  ==================
+figure                      route4, route    route6, route       route6, ECO
+==========================  ===============  ==================  ==================
+placed setup / hold (ps)    +31.2 / +28.5    +31.2 / +28.5
+clock tree setup SS (ps)    +5.9             +9.3
+clock tree hold FF (ps)     +4.3             +4.4
+clk skew after tree (ps)    33.8             37.1
+global-route repair SS      -172.2           -159.1
+global-route hold FF        -109             -49.8
+cells                       154,118          154,143             155,684
+setup WNS at SS (ps)        -131.2           -124.7              -103.6
+setup TNS at SS (ns)        -39.5            -8.8                -6.7
+hold WNS at SS (ps)                          -16.1               -4.4
+hold WNS at FF (ps)         -63.2            -28.3               -15.1
+router DRC                  7,619            17,755              22,810
+clk skew after route (ps)   131.8            138.9               140.0
+detailed route              1,592 s          3,558 s             157 s
+==========================  ===============  ==================  ==================
+
+Routed figures are on the extraction with connection faults allowed (RCX-0577 refuses the
+layout). Setup and hold improved over route4, and the ECO stage gained a further 21 ps of setup and
+13 ps of hold at FF, but the router ends with more than twice route4's violations, and the ECO's
+new route of 3,241 nets added 5,055. Of the 22,810, 17,342 lie between x 230 and 260 um (channel 1
+and the tag stores beside it) and 2,634 in the pair gap at x 200 to 220 um, mostly end-of-line
+keep-outs (8,573) and shorts (6,470, of which 3,126 on M6). The picture gives them in 2 um
+squares, white for none and full red at 1,000 or more, drawn by scripts/flow/drc_map.py from the
+ECO stage's report.
+
+.. image:: img/route6-drc.png
+   :width: 600
+
+.. image:: img/route6.png
+   :width: 600
+
+Holding the clock nets to M5 to M7 did not keep the tree's skew: it grew from 37.1 to 138.9 ps after
+routing, as in route4, and the macros' mean arrival ended 74 ps after the registers'. Since every
+horizontal clock segment must then use M6, which also carries the band's crossing traffic, the same
+flow with the clock nets on M4 to M7 was run beside it (route6-m4). Judged at global route it was
+worse, and it was stopped in its ECO stage:
+
+==========================  ==================  ==================
+figure                      route6              route6-m4
+==========================  ==================  ==================
+global-route repair SS      -159.1              -263.4
+global-route hold FF        -49.8               -46.9
+setup WNS at SS, routed     -124.7              -227.6
+hold WNS at FF, routed      -28.3               -24.7
+router DRC, routed          17,755              8,788
+clk skew after route (ps)   138.9               137.3
+==========================  ==================  ==================
+
+The M4 layer halves the router's violations but costs 100 ps of setup, and leaves the skew where it
+was. The skew growth therefore does not come from the clock's layers, and its cause is still open.
+
+What was not checked
+--------------------
+
+The routed timing rests on an extraction that allows connection faults, and the clock tree check
+after the ECO stage fails (140.0 ps against 87 ps). The whole sign-off run on this layout is given
+below.
