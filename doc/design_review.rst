@@ -143,10 +143,12 @@ sign-off.
      - A slot map with one half-line each way across the middle, the index crossbar in the north
        strip and the descriptor crossbar in the south strip. Each side picks its crossing word
        before the middle, so only two words cross.
-     - the placed runs' congestion maps. place7 left 40% of the die over capacity (166,860
-       tracks), with the heaviest bins at the channel mouths and beside the tag stores. The
-       two-level crossbar (commit 2a72b1b) cuts the crossing to 584 wires, but no run record has
-       measured it yet
+     - the placed runs' congestion maps and the routed runs. place7 left 40% of the die over
+       capacity (166,860 tracks). With the two-level crossbar (commit 2a72b1b, 584 crossing
+       wires) and the pair-gap floorplan, global route after the clock tree still overflows by
+       52,419 tracks in route6, and the detailed route ends at 22,810 violations after the ECO
+       stage, 3,126 of them shorts on M6, the layer that carries the crossing over the band.
+       The strips do not route yet
      - open
    * - B2
      - The 12 um channels were planned to hold tags, registers, hold cells and read-data wires, at
@@ -154,8 +156,10 @@ sign-off.
      - high
      - Tag stores move to the strips, the index row is flipped so its read pins face north, and
        the channels keep only write registers and hold cells.
-     - the placed runs' utilization and congestion maps. The channel columns overflow at global
-       route in place1 to place7, and 16.2 um channels (place4) raised the total overflow
+     - the placed runs' utilization and congestion maps and the routed runs. The channel columns
+       overflow at global route in place1 to place7, and 16.2 um channels (place4) raised the
+       total overflow. In route6, 17,342 of the 22,810 router violations lie between x 230 and
+       260 um, at channel 1 and the tag stores beside it, so channel 1 does not route yet
      - open
    * - B3
      - With the outline's corner on a VDD bump, the opposite corner lay 66 um from the nearest VDD

@@ -1336,10 +1336,10 @@ Figures and the runs that measure them
 ======================================
 
 Every figure not named as measured below is derived from the plan, the kit's abstracts and the
-limits. The run records in runs/ carry the measured values. Runs route1 to route3 reached
-detailed routing and the ECO stage, and route3 also ran part of the sign-off, but no detailed
-route closes yet. Run route4 is the committed floorplan on the frozen netlist, and only its placed
-figures are given here.
+limits. The run records in runs/ carry the measured values. Runs route1 to route4 reached
+detailed routing and the ECO stage on earlier flows. Run route6 is the committed flow on the
+frozen netlist, and the first whole sign-off run was made on its layout. No detailed route closes
+yet.
 
 .. list-table::
    :header-rows: 1
@@ -1349,64 +1349,65 @@ figures are given here.
      - now
      - measured by, or still to come from
    * - cell count
-     - 110,124 synthesized (17,098 flops), 134,891 placed with taps in route3 and 135,048 in
-       route4, 161,606 after route3's ECO stage (measured), against 80,000 planned
-     - synthesis of ed3f19f, route3 and route4
+     - 110,124 synthesized (17,098 flops), 135,048 placed with taps, 155,684 after the ECO stage
+       (measured), against 80,000 planned
+     - synthesis of ed3f19f and route6
    * - standard-cell area
-     - 14,414.6 um2 synthesized, 65.5% placed utilization in route3 and 65.8% in route4 (measured)
-     - the same runs
+     - 14,414.6 um2 synthesized, 65.8% placed utilization, 69.8% after the ECO stage (measured)
+     - route6
    * - outline
-     - core 306.774 x 153.36 um, die 311.094 x 157.68 um, 59.8% at the floorplan, frozen at
+     - core 306.774 x 153.36 um, die 311.094 x 157.68 um, 59.9% at the floorplan, frozen at
        ed3f19f
      - the floorplan stage, then held by the frozen core size in the settings and the floorplan
        check in CI
    * - scan chains
      - 1,130 or 1,131 flops on each ``clk`` chain, 128 on ``pclk`` (measured)
-     - route3 and route4
+     - route6
    * - channel cells and wires
-     - 33% cap. The committed floorplan rests at 1,175 router violations at the channel mouths
-       without the ECO stage (measured)
-     - place12 on d8b1c86's netlist, then a closed route on the frozen netlist
+     - 33% cap. The committed floorplan rested at 1,175 router violations at the channel mouths
+       in place12, and at 22,810 after route6's ECO stage, 17,342 of them at channel 1 (measured)
+     - place12 on d8b1c86's netlist and route6, then a closed route
    * - strip crossing
-     - 584 wires a slot, 48% of the horizontal tracks (estimate). Global route after placement
-       overflows by 43,104 tracks in route4 and 80,918 in route3 (measured)
-     - route3 and route4 at placement, then a closed route
+     - 584 wires a slot, 48% of the horizontal tracks (estimate). Global route after the clock
+       tree overflows by 52,419 tracks in route6 (measured)
+     - route6, then a closed route
    * - power grid share
-     - 25.0% of M6 outside the band (13.1% over it) and 23.7% of M7 tracks (measured)
-     - the flow's share report in route3
+     - 19.4% of the M6 tracks and 22.8% of the M7 tracks on the routed layout (measured)
+     - the grid share check on route6
    * - pins per edge
      - as above, for the frozen die
      - the floorplan check in CI
    * - placed setup and hold
-     - setup +31.2 ps at SS in route4 and +11.7 ps in route3 (tag stores in the strips), hold
-       +28.5 and +26.6 ps, at placement with ideal clocks (measured)
-     - route3 and route4
+     - setup +31.2 ps at SS, hold +28.5 ps, at placement with ideal clocks (measured)
+     - route6
    * - clock tree
-     - setup +21.6 ps at SS, hold +5.2 ps at FF, ``clk`` skew 38.0 ps (measured)
-     - route3
+     - setup +9.3 ps at SS, hold +4.4 ps at FF, ``clk`` skew 37.1 ps after the tree and 140.0 ps
+       after routing (measured)
+     - route6
    * - routed setup and hold
-     - after the ECO stage setup -269.6 ps at SS and hold -1.7 ps at FF on global-route
-       parasitics, and setup -243.5 ps at SS on sign-off's own extraction (measured)
-     - route3, then sign-off at SS and FF on a closed route
+     - after the ECO stage setup -103.6 ps at SS and hold -15.1 ps at FF on the flow's extraction
+       with connection faults allowed. Sign-off's own extraction reads setup -94.1 ps at SS (181
+       endpoints) and hold -17.2 ps at FF (193 endpoints) in both modes (measured)
+     - route6, then sign-off at SS and FF on a closed route
    * - router DRC
-     - 53,565 violations after route3's ECO stage, 1,175 in place12 (measured)
+     - 17,755 violations after 6 iterations of the router, 22,810 after the ECO stage (measured)
      - a closed route, still to come
    * - SRAM read budget
-     - 751 ps and 575 ps (estimate)
+     - 751 ps and 575 ps (estimate). The worst routed path at SS runs from a tag store's read
+       data to a lookup result register (measured)
      - the sign-off run on a closed route
    * - power
-     - about 87 mW (estimate)
+     - sign-off's power check passes on route6's layout with the workload activity; route4's
+       run read 65.3 mW at TT, 21.5 mW of it in the macros (measured)
      - the sign-off run's power with the workload activity
    * - static IR drop
-     - 12 to 17 mV from the sheet, 15.3 mV from the router's analysis at 70 mW (estimate).
-       Sign-off read 9.1% on VDD and 10.3% on VSS in route3 (measured), with 108 of its 154 mW
-       from the power groups of the macros' Liberty views, which sign-off no longer reads
-     - the sign-off IR run on the frozen layout with the macros at the requirements' figures,
-       not run yet
+     - 2.56% on VDD and 2.77% on VSS (17.9 and 19.4 mV) on route6's layout, with the macros at
+       the requirements' figures and the workload activity (measured)
+     - the sign-off IR run on the frozen layout with the macros at the requirements' figures
    * - sign-off checks
-     - route3's run ended after 39 minutes. LVS found 712 shorts, 36 pins are over the slew limit,
-       12 of 24 gate-level items pass, and the DRC, routing, clock, SDC, constraint, exception and
-       mutant checks gave no result (measured)
+     - the first whole run, on route6's layout, passes 18 checks, among them IR drop, power,
+       gate-level simulation, equivalence and coverage. LVS finds 952 shorts, slack and slew miss,
+       DRC finds spacing faults at channel 1, and the timing audit did not finish (measured)
      - a whole sign-off run on a closed route
    * - lookup latency, rates, candidate rate
      - measured by the bench, in the interface specification, section Rates

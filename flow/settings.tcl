@@ -96,7 +96,7 @@ set route_allow_congestion 1                 ;# until the floorplan clears the b
 set route_max_congested_edges 20000          ;# the report's cap: detailed routing starts until the macro columns let traffic past
 set route_max_net_pins 200                   ;# more only on a clock or enable net that has no tree
 set repair_area_per_period 10                ;# percent of area that 1% of the period is worth, in the repair on global routes
-set detail_route_iterations 6                ;# ends the route at about 35 minutes on 6 threads, with violations left
+set detail_route_iterations 6                ;# ends the route with violations left, after 59 minutes on 6 threads in route6
 set detail_route_threads 6
 
 # ECO

@@ -9,60 +9,84 @@ node-return bus from the L1 to the traversal unit passes through the block in tw
 control sits behind an APB port on its own clock. The block is one flat level, `fetlar_pfu`, in
 ASAP7 on a stack cut at M7, at 870 ps (SS, 0.63 V, 100 C).
 
-![Routed layout](runs/img/route3.png)
+![Routed layout](runs/img/route6.png)
 
-The picture is the routed design of run route3 after the ECO stage (macro band in the middle,
+The picture is the routed design of run route6 after the ECO stage (macro band in the middle,
 stream engine in the west region, M7 straps over the whole die).
 
 ## Targets and results
 
-Figures come from run route3, the CI trial of commit 6d62e5d (RTL of ed3f19f), unless a row names
-another run; later commits changed only the pending list, run records, documents and this file.
-Detailed routing does not close, so every routed timing figure is on global-route parasitics,
-because extraction refuses a route with shorts, and every figure that rests on the typical-only
-SRAM views is an estimate.
+Figures come from run route6, made on commit a0469ac (RTL frozen at ed3f19f), and from the
+whole sign-off run on its layout, unless a row names another run. Later commits changed the scan
+shift check, the pending list, run records, documents and this file, and no stage of the flow.
+Detailed routing does not close, so every routed timing figure rests on an extraction with
+connection faults allowed, and every figure that rests on the typical-only SRAM views is an
+estimate.
 
 | target | specification | measured | run |
 |---|---|---|---|
-| core clock, setup at SS | 870 ps | placement +11.7 ps, clock tree +21.6 ps, after routing and ECO -269.6 ps, TNS -81.5 ns (global-route parasitics) | route3 |
-| hold at SS and FF | met at both | clock tree +20.5 ps at SS, +5.2 ps at FF; after ECO +16.2 ps at SS and -1.7 ps at FF | route3 |
-| sustained candidate rate | at least 3,600 lines per 1,000 cycles | 4,000 (bench run `workload`) | sign-off bench check, 6d62e5d |
-| lookup hit latency | at most 7 cycles | 7, asserted on every result of every run | sign-off bench check, 6d62e5d |
-| lookup rate per port | one per 5 cycles guaranteed | one per 3.93 cycles on average | sign-off bench check, 6d62e5d |
-| size | about 80,000 cells (the plan) | 110,124 synthesized, 134,891 placed with taps, 161,606 after ECO; LANES = 4 | route3 |
-| Vt mix | SLVT at most 35% of instances | 10.0% placed | route3 |
-| outline | 2:1 at 60% starting utilization | core 306.77 x 153.36 um, 59.8% at the floorplan, 65.5% placed (not frozen) | route3 |
-| power straps | at most 25% of M6 and of M7 tracks | M6 25.0% outside the macro band and 13.1% over it, M7 23.7% (grid stage count) | route3 |
-| routing layers | signals on M2 to M7, nothing above M7 | M2 to M7; the GDS has no shape above M7 (check-gds-layers) | route3 |
-| routing | no DRC violation | the router rests at 53,565 after the ECO stage violations, nearly all in the macro columns and inner channels | route3 |
-| clock tree | bounded skew | clk 38.0 ps after the tree (own check, limit 87 ps), pclk 4.4 ps | route3 |
-| static IR drop | at most 3% per rail | 9.1% on VDD, 10.3% on VSS, worst at the east tag stores (sign-off, at the figures of the requirements for the macros) | route3 |
-| mutants | 26 of 30, 14 of 20 in control | 28 of 30 and 14 of 20 | sign-off mutants, 6d62e5d |
-| coverage | 90% of lines and branches | sign-off's coverage check passes (figures not read) | route3 |
-| equivalence | netlist equal to the RTL | synthesized and placed netlists proved equal by the equivalence tool in CI | route3 |
+| core clock, setup at SS | 870 ps | placement +31.2 ps, clock tree +9.3 ps, global-route repair -159.1 ps, routed -124.7 ps, after ECO -103.6 ps (TNS -6.7 ns); sign-off -94.1 ps (181 endpoints) | route6 |
+| hold at SS and FF | met at both | clock tree +17.4 ps at SS, +4.4 ps at FF; after ECO -4.4 ps at SS and -15.1 ps at FF; sign-off -2.8 ps at SS and -17.2 ps at FF (193 endpoints), in both modes | route6 |
+| sustained candidate rate | at least 3,600 lines per 1,000 cycles | 4,000 (bench run `workload`) | sign-off bench check on route6 |
+| lookup hit latency | at most 7 cycles | 7, asserted on every result of every run | sign-off bench check on route6 |
+| lookup rate per port | one per 5 cycles guaranteed | one per 3.93 cycles on average | sign-off bench check on route6 |
+| size | about 80,000 cells (the plan) | 110,124 synthesized, 135,048 placed with taps, 155,684 after ECO; LANES = 4 | route6 |
+| Vt mix | SLVT at most 35% of instances | 11.6% placed | route6 |
+| outline | 2:1 at 60% starting utilization | core 306.774 x 153.36 um, 59.9% at the floorplan, 65.8% placed, frozen at ed3f19f | route6 |
+| power straps | at most 25% of M6 and of M7 tracks | M6 19.4%, M7 22.8% (own check on the routed layout) | route6 |
+| routing layers | signals on M2 to M7, nothing above M7 | M2 to M7; the GDS has no shape above M7 (own GDS layer check) | route6 |
+| routing | no DRC violation | the router ends at 17,755 violations after 6 iterations and 22,810 after the ECO stage, 17,342 of them at channel 1 | route6 |
+| clock tree | bounded skew | clk 37.1 ps after the tree (own check, limit 87 ps), 140.0 ps after routing and ECO; pclk 4.8 ps | route6 |
+| static IR drop | at most 3% per rail | 2.56% on VDD and 2.77% on VSS (17.9 and 19.4 mV), sign-off at the figures of the requirements for the macros | route6 |
+| mutants | 26 of 30, 14 of 20 in control | 28 of 30 and 14 of 20, eight survivors (see Verification) | sign-off mutants in the CI trial of a0469ac |
+| coverage | 90% of lines and branches | sign-off's coverage check passes | route6 |
+| equivalence | netlist equal to the RTL | synthesized and placed netlists proved equal by the equivalence tool in CI; sign-off's own equivalence and RTL checks pass | route6 |
 
 ## Status
 
-RTL freeze has not been declared, and the outline still follows the synthesized area. The design
-is not signed off. The open items, each with its figure and cause, are listed in `signoff/pending`.
+RTL freeze is declared at commit ed3f19f. Later RTL changes need a reason from a report, a review
+or a failing test. The outline that 60% utilization gives as a 2:1 rectangle from the frozen
+synthesized area is core 306.774 x 153.36 um with a die of 311.094 x 157.68 um, and the bump-grid
+phase chosen with it is (15.547, 18.84) um (specification, sections Outline and IR estimate). The floorplan
+check in CI fails if the die moves.
+
+The design is not signed off. The whole sign-off run on route6's layout, in both modes, ends
+OPEN. Every open item, with its figure and cause, is listed in `signoff/pending`.
 
 Closed:
-- The specification, interface specification, design review table and integration notes (`doc/`), with the cases of a second review of the plan (rows R2-1 to R2-5), each covered by a directed test and, for four of them, an RTL assertion.
+- The specification, interface specification, design review table and integration notes (`doc/`).
 - The Murphi models of the L1 protocol and the in-flight pipeline (`make model`).
-- The full RTL at LANES = 4 and the bench: all twelve runs pass under sign-off's bench check, and the mutant bars are met.
-- Placement meets setup at SS (+11.7 ps): the in-flight filter's line compares run a cycle ahead (ed3f19f), which gave the match path +75 ps.
-- The flow through clock tree, detailed routing, the ECO stage, the final stage with GDS, LEF abstract, Liberty views for SS, TT and FF, netlists and SDC (`make views`).
-- The project's own checks: scan shift through all 16 chains and the four-state reset run on the placed netlist, equivalence of the synthesized and placed netlists, clock skew, routed result, GDS layers, SLVT share, grid share, utilization, floorplan and scan, feed points.
-- Sign-off on the routed layout of route3 passes size, design, bench, coverage, structure, equivalence, crossings, RTL, placement, grid, antenna, macros, parasitics, corners and power; the rest is listed in `signoff/pending`.
-- CI runs the function checks, the self-tests, the flow at full size through detailed routing and the ECO stage, the early sign-off checks, the netlist checks and equivalence, and fails on a router violation or negative slack that `signoff/pending` does not list.
+- The full RTL at LANES = 4 and the bench: all twelve runs pass under sign-off's bench check, coverage passes and the mutant bars are met.
+- The flow through synthesis, scan, clock tree, repair on global routes, detailed routing, the ECO stage and the final stage, with GDS, LEF abstract, Liberty views for SS, TT and FF, netlists, SPEF and SDC (`make views`).
+- The project's own checks on route6's layout: scan shift through all 16 chains on the final netlist, the four-state reset run, equivalence of the synthesized netlist, clock skew after the tree, routed result against the pending list, GDS layers, SLVT share, grid share, utilization, floorplan and scan, feed points.
+- Sign-off on route6's layout passes size, design, structure, placement, grid, crossings, equivalence, RTL, coverage, bench, power, parasitics, corners, IR drop, gate-level simulation and macros.
+- CI runs the function checks with coverage, the self-tests, the flow at full size through detailed routing and the ECO stage, the early sign-off checks, the netlist checks and equivalence, and fails on a router violation or negative slack that `signoff/pending` does not list. A CI trial on a clean clone of a0469ac took 125 minutes, 87 of them in routing and the ECO stage, and failed only on a hold miss at SS that the pending list of that commit did not yet name; the pending list now does.
 
 Open:
-- Detailed routing does not close. The macro columns leave M2 and M4 free over about 13 um of the core height, so the traffic between the west region and the band crosses on M6, and the router rests with violations left there (runs/route1.rst, route2.rst, route3.rst). The floorplan must open the columns.
-- Because of that, extraction refuses the layout, routed timing is read on global-route parasitics, and sign-off on the routed layout finds setup at SS -243.5 ps on its own extraction, hold within 10 ps, slew over the limit on 36 pins, 712 shorts in LVS and an IR drop of about 10% (runs/route3.rst). Its DRC, routing, clock and SDC checks had not finished when the session ended.
-- Gate-level simulation from a random start state fails at cycle 0 on a bench check added in this session (a lookup result must hold without a result pulse), which fires before the core has left reset there.
-- Scan chains hold about 1,100 flops against the plan's 600.
-- The size is 110,124 synthesized cells against the plan's 80,000. LANES stays 4 because the candidate goal needs four lanes.
-- RTL freeze, the frozen outline and bump phase, and the whole sign-off on a closed layout.
+- Detailed routing does not close. The router ends at 17,755 violations after the 6 iterations that fit CI's time, and the ECO stage's new route adds 5,055; most lie at channel 1 and the tag stores beside it, as M6 shorts and end-of-line keep-outs (run record route6). Holding the clock nets to M4 to M7 in place of M5 to M7 halved them but cost 100 ps of setup.
+- Because of that, extraction refuses the layout without connection faults, LVS finds shorts, and timing rests on a faulty extraction. Sign-off finds 952 shorts in LVS, setup and hold misses, slew over the limit on 48 pins at SS, 15 scan outputs without a port buffer, and DRC spacing faults at channel 1. Its timing audit (SDC, exceptions, constraints, clocks) did not finish within the command's 60 minutes.
+- The clock tree's skew grows from 37 to 140 ps after routing, whatever the clock layers, and its cause is not found.
+- Scan chains hold 1,131 flops against the plan's 600.
+- The size is 110,124 synthesized cells against the plan's 80,000. LANES stays 4 because the candidate goal needs four lanes. The locked cell limit of 160,000 is twice the plan's figure, which the pending list records.
+- Eight surviving mutants (see Verification).
+
+## Verification
+
+The bench has twelve runs, which sign-off's bench check runs in Verilator. Sign-off's mutant check
+in the CI trial of a0469ac caught 28 of 30 mutants drawn over all modules and 14 of 20 in control
+logic. The survivors, with what a reading of the RTL found about each (no new test was written
+yet):
+
+| mutant | change | finding |
+|---|---|---|
+| 2 | fill unit: one index bank's write valid stuck at 0 in `busy` | the in-flight entry stays REQUESTED in that cycle, so the status and the base-write wait see no change; likely equivalent, not proved |
+| 25 | in-flight table: line bit 17 of a written entry stuck at 1 in `following_written` | shows only as a false duplicate of two lines that differ in bit 17 alone; the collisions run uses lines with bit 17 at 0. A test with line pairs one bit apart is still to be written |
+| 90 | scheduler: `queue_head[0]` inverted | shows only with two useful streams of different use; throttle uses one. Still to be tested |
+| 91 | APB: `enable` stuck at 1 | changes behaviour only under a master that breaks the APB protocol |
+| 92 | bank D2: the epoch never advances | shows only when both writes of a fill land between a lookup's read and its claim; still to be tested |
+| 97 | scheduler: the stream compare in `distance_next` inverted | swaps two streams' levels; the throttle run checks only that one stream is at 7 and one at 0. A check of each stream's own slot is still to be written |
+| 100 | APB: `start` stuck at 1 on the held request fields | changes behaviour only under a master that breaks the APB protocol |
+| 108 | scheduler: bit 6 of a stream's allocation count stuck at 0 | shows only with 64 or more lines allocated by one stream in one window |
 
 ## Layout of the repository
 
