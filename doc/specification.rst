@@ -1397,8 +1397,8 @@ yet.
        data to a lookup result register (measured)
      - the sign-off run on a closed route
    * - power
-     - sign-off's power check passes on route6's layout with the workload activity; route4's
-       run read 65.3 mW at TT, 21.5 mW of it in the macros (measured)
+     - 65.7 mW at TT with the workload activity on route6's layout, the macros at the
+       requirements' figures (measured)
      - the sign-off run's power with the workload activity
    * - static IR drop
      - 2.56% on VDD and 2.77% on VSS (17.9 and 19.4 mV) on route6's layout, with the macros at

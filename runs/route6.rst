@@ -77,9 +77,42 @@ clk skew after route (ps)   138.9               137.3
 The M4 layer halves the router's violations but costs 100 ps of setup, and leaves the skew where it
 was. The skew growth therefore does not come from the clock's layers, and its cause is still open.
 
+Sign-off
+--------
+
+``signoff run signoff/fetlar_pfu.toml -j 4 --record`` on this layout, in both modes, took 156
+minutes beside the CI trial of the same commit. Excerpts:
+
+::
+
+    OPEN  lvs          6 of 7 items passed, 2227 s
+            fail shorts: 952 shorts: l1_fill_data[102] to net20375 to net80319 to net80399, ...
+    PASS  power        4 of 4 items passed, 3158 s
+    OPEN  electrical   6 of 13 items passed, 3355 s
+            fail slew/func/SS: 48 pins over; worst rebuffer4167/A 0.4962 ns (at most 0.32), ...
+            fail port_buffers: 15 ports meet logic with no buffer or pad between: scan_out[0], ...
+    OPEN  slack        35 of 42 items passed, 3366 s
+            fail setup/func/SS: -0.094149 ns (at least 0), u_bank_d2.u_tag.u_macro/rdata_out[2] to
+                 u_lookup1.lookup_result[117]$_SDFF_PP0_/D; 181 of 36764 endpoints miss, by 3.942 ns in all
+            fail hold/func/FF: -0.017228 ns (at least 0), ... 193 of 36761 endpoints miss, by 1.096 ns in all
+    PASS  ir           2 of 2 items passed, 4114 s
+    OPEN  drc          3 of 12 items passed, 6895 s
+    OPEN  sdc          0 of 1 items passed, 7291 s
+            error run: openroad had not finished after 60 minutes (patience = 3 triples every time-out)
+    OPEN  routing      4 of 44 items passed, 9090 s
+    PASS  mutants      2 of 2 items passed, 9366 s
+    SIGNOFF FAIL fetlar_pfu (not signed off): 18 passed; failed: gatesim, record; open: routing, drc,
+        lvs, slack, clocks, electrical, sdc, constrained, exceptions
+
+The static drop is 2.56% on VDD and 2.77% on VSS (17.9 and 19.4 mV) at 65.7 mW. The gate-level
+and record checks failed only on pending rows that had nothing left to cover, and those rows are
+removed. The exceptions, constraint, clock and SDC checks share one timing audit, which did not
+finish within the command's time-out while the machine also ran the CI trial, so they have no
+result.
+
 What was not checked
 --------------------
 
 The routed timing rests on an extraction that allows connection faults, and the clock tree check
-after the ECO stage fails (140.0 ps against 87 ps). The whole sign-off run on this layout is given
-below.
+after the ECO stage fails (140.0 ps against 87 ps). The timing audit has no result, and the DRC
+deck ran on 103 of the die's 512 windows.

@@ -18,7 +18,8 @@ stream engine in the west region, M7 straps over the whole die).
 
 Figures come from run route6, made on commit a0469ac (RTL frozen at ed3f19f), and from the
 whole sign-off run on its layout, unless a row names another run. Later commits changed the scan
-shift check, the pending list, run records, documents and this file, and no stage of the flow.
+shift check, the pending list, run records, documents, a comment in the settings and this file,
+and no stage of the flow.
 Detailed routing does not close, so every routed timing figure rests on an extraction with
 connection faults allowed, and every figure that rests on the typical-only SRAM views is an
 estimate.
@@ -33,6 +34,7 @@ estimate.
 | size | about 80,000 cells (the plan) | 110,124 synthesized, 135,048 placed with taps, 155,684 after ECO; LANES = 4 | route6 |
 | Vt mix | SLVT at most 35% of instances | 11.6% placed | route6 |
 | outline | 2:1 at 60% starting utilization | core 306.774 x 153.36 um, 59.9% at the floorplan, 65.8% placed, frozen at ed3f19f | route6 |
+| power | from the workload | 65.7 mW at TT with the macros at the requirements' figures (sign-off power) | route6 |
 | power straps | at most 25% of M6 and of M7 tracks | M6 19.4%, M7 22.8% (own check on the routed layout) | route6 |
 | routing layers | signals on M2 to M7, nothing above M7 | M2 to M7; the GDS has no shape above M7 (own GDS layer check) | route6 |
 | routing | no DRC violation | the router ends at 17,755 violations after 6 iterations and 22,810 after the ECO stage, 17,342 of them at channel 1 | route6 |
@@ -50,8 +52,11 @@ synthesized area is core 306.774 x 153.36 um with a die of 311.094 x 157.68 um, 
 phase chosen with it is (15.547, 18.84) um (specification, sections Outline and IR estimate). The floorplan
 check in CI fails if the die moves.
 
-The design is not signed off. The whole sign-off run on route6's layout, in both modes, ends
-OPEN. Every open item, with its figure and cause, is listed in `signoff/pending`.
+The design is not signed off. The whole sign-off run on route6's layout, in both modes, ended
+SIGNOFF FAIL with 18 checks passed. Two checks failed only because their pending rows had
+nothing left to cover (gate-level simulation, whose 24 items all pass, and the record, which this
+run wrote to `runs/signoff.csv` with `--record`); both rows are removed, so the run now stands
+OPEN on nine checks. Every open item, with its figure and cause, is listed in `signoff/pending`.
 
 Closed:
 - The specification, interface specification, design review table and integration notes (`doc/`).
@@ -59,7 +64,7 @@ Closed:
 - The full RTL at LANES = 4 and the bench: all twelve runs pass under sign-off's bench check, coverage passes and the mutant bars are met.
 - The flow through synthesis, scan, clock tree, repair on global routes, detailed routing, the ECO stage and the final stage, with GDS, LEF abstract, Liberty views for SS, TT and FF, netlists, SPEF and SDC (`make views`).
 - The project's own checks on route6's layout: scan shift through all 16 chains on the final netlist, the four-state reset run, equivalence of the synthesized netlist, clock skew after the tree, routed result against the pending list, GDS layers, SLVT share, grid share, utilization, floorplan and scan, feed points.
-- Sign-off on route6's layout passes size, design, structure, placement, grid, crossings, equivalence, RTL, coverage, bench, power, parasitics, corners, IR drop, gate-level simulation and macros.
+- Sign-off on route6's layout passes size, design, structure, placement, grid, crossings, equivalence, RTL, coverage, bench, power, parasitics, corners, IR drop, gate-level simulation, macros and mutants.
 - CI runs the function checks with coverage, the self-tests, the flow at full size through detailed routing and the ECO stage, the early sign-off checks, the netlist checks and equivalence, and fails on a router violation or negative slack that `signoff/pending` does not list. A CI trial on a clean clone of a0469ac took 125 minutes, 87 of them in routing and the ECO stage, and failed only on a hold miss at SS that the pending list of that commit did not yet name; the pending list now does.
 
 Open:
