@@ -55,8 +55,8 @@ check in CI fails if the die moves.
 The design is not signed off. The whole sign-off run on route6's layout, in both modes, ended
 SIGNOFF FAIL with 18 checks passed. Two checks failed only because their pending rows had
 nothing left to cover (gate-level simulation, whose 24 items all pass, and the record, which this
-run wrote to `runs/signoff.csv` with `--record`); both rows are removed, so the run now stands
-OPEN on nine checks. Every open item, with its figure and cause, is listed in `signoff/pending`.
+run wrote to `runs/signoff.csv` with `--record`); both rows are removed. The nine other checks
+are open. Every open item, with its figure and cause, is listed in `signoff/pending`.
 
 Closed:
 - The specification, interface specification, design review table and integration notes (`doc/`).
