@@ -112,6 +112,24 @@ $(BUILD)/place/$(DESIGN).png: $(BUILD)/place/done scripts/flow/picture.tcl scrip
 	    $(VIEWER_RUN) scripts/flow/picture.tcl > $(BUILD)/place/picture.log 2>&1 || { tail -5 $(BUILD)/place/picture.log; exit 1; }
 	@cat $(BUILD)/place/summary.rpt $(BUILD)/place/congestion_summary.rpt
 
+# ROUTING DEMAND
+# The clock tree's database routed globally as the route stage first does,
+# with demand against capacity by region and layer and the nets of the
+# overflowing edges by group (make demand; DEMAND_STAGE=place for earlier).
+DEMAND_STAGE ?= cts
+DEMAND = $(BUILD)/demand
+.PHONY: demand
+demand: $(BUILD)/$(DEMAND_STAGE)/done scripts/flow/route_demand.tcl scripts/flow/route_demand.py
+	mkdir -p $(DEMAND)
+	DEMAND_ODB=$(BUILD)/$(DEMAND_STAGE)/$(DESIGN).odb DEMAND_DIR=$(DEMAND) \
+	    $(PNR_RUN) -log $(DEMAND)/demand.log scripts/flow/route_demand.tcl > /dev/null 2>&1 \
+	    || { tail -20 $(DEMAND)/demand.log; exit 1; }
+	python3 scripts/flow/route_demand.py --def $(BUILD)/$(DEMAND_STAGE)/$(DESIGN).def $(MACRO_LEFS) \
+	    --guides $(DEMAND)/guides.txt --nets $(DEMAND)/nets.tsv --congestion $(DEMAND)/congestion.rpt \
+	    --adjustment $(shell sed -n 's/^set routing_adjustment \([0-9.]*\).*/\1/p' flow/settings.tcl) \
+	    > $(DEMAND)/demand.rpt
+	@sed -n '1,40p' $(DEMAND)/demand.rpt
+
 # FINAL STAGE AND HAND-OFF VIEWS
 # The final stage fills the rows of the routed database of FINAL_FROM (eco,
 # or route where no ECO ran) and writes the DEF, netlists, SPEF and abstract.
