@@ -1,5 +1,8 @@
 include = "signoff/fetlar_pfu.limits.toml"
 design = "design.json"
+# Every tool's time-out times four: the timing audit of this flat level (156,000 cells, two modes)
+# did not finish within the default 60 minutes in the sign-off run on route6.
+patience = 4
 
 # The layout stage that sign-off reads; -D layout=cts judges an earlier stage while routing is open.
 [vars]
