@@ -17,7 +17,7 @@ CHECK_LEFS = --lef $(CHECK_TECH_LEF) \
     $(foreach macro,fakeram7_64x256 fakeregfile_32x46 fakeregfile_64x64,--lef $(CHECK_KIT_LEF)/$(macro).lef)
 
 .PHONY: checks check-selftest check-slvt check-grid check-power-sources check-utilization check-floorplan check-placed-slack \
-    check-gds-layers check-clock-tree check-routed-result
+    check-gds-layers check-clock-tree check-routed-result check-lef-abstract
 
 checks: check-slvt check-grid check-power-sources check-utilization check-floorplan check-placed-slack \
     check-clock-tree check-gds-layers
@@ -65,3 +65,11 @@ CHECK_ROUTED_STAGE ?= eco
 
 check-routed-result:
 	$(CHECK_PYTHON) scripts/checks/routed_result.py $(CHECK_STAGES)/$(CHECK_ROUTED_STAGE)/summary.rpt --pending signoff/pending
+
+# HAND-OFF VIEWS
+# The final stage's abstract against the floorplan's pins and the seven-layer stack.
+CHECK_FINAL ?= $(CHECK_STAGES)/final
+
+check-lef-abstract:
+	$(CHECK_PYTHON) scripts/checks/lef_abstract.py $(CHECK_FINAL)/fetlar_pfu.lef --floorplan $(CHECK_FLOORPLAN_DEF) \
+	    --lef $(CHECK_TECH_LEF)

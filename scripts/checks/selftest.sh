@@ -106,13 +106,13 @@ expect pending_stale 1 "FAIL floorplan_scan pending/macros/keepout" \
     placed floorplan_good.def settings.tcl --pending $cases/pending_stale
 
 # GDS LAYERS
-# The self-test draws its own small GDS files, since no GDS is kept in the repository.
-gds_dir=$(mktemp -d)
-trap 'rm -rf "$gds_dir"' EXIT
+# The self-test draws its own small GDS and LEF files, since neither is kept in the repository.
+case_dir=$(mktemp -d)
+trap 'rm -rf "$case_dir"' EXIT
 gds_python=${PYTHON_EXE:-python3}
 gds_case() {
-    "$gds_python" $cases/gds_layers_case.py "$1" "$gds_dir/$1.gds" || echo "cannot draw case $1"
-    "$gds_python" scripts/checks/gds_layers.py "$gds_dir/$1.gds" --layer-map "$FLOW_HOME/platforms/asap7/KLayout/asap7.lyt"
+    "$gds_python" $cases/gds_layers_case.py "$1" "$case_dir/$1.gds" || echo "cannot draw case $1"
+    "$gds_python" scripts/checks/gds_layers.py "$case_dir/$1.gds" --layer-map "$FLOW_HOME/platforms/asap7/KLayout/asap7.lyt"
 }
 expect gds_good 0 "PASS gds_layers layers: M1 3, M2 3, M3 3" gds_case good
 expect gds_m8 1 "FAIL gds_layers above_m7: M8 (80) 2 shapes" gds_case m8
@@ -123,9 +123,28 @@ expect gds_empty_m3 1 "FAIL gds_layers empty: M3 hold no shape" gds_case empty_m
 expect gds_missing 2 "cannot read the inputs" \
     "$gds_python" scripts/checks/gds_layers.py $cases/missing.gds --layer-map "$FLOW_HOME/platforms/asap7/KLayout/asap7.lyt"
 expect gds_cut_layer_map 2 "names no layer above M7" \
-    "$gds_python" scripts/checks/gds_layers.py "$gds_dir/good.gds" --layer-map $cases/layer_map_cut.lyt
+    "$gds_python" scripts/checks/gds_layers.py "$case_dir/good.gds" --layer-map $cases/layer_map_cut.lyt
 expect gds_no_layer_map 2 "no metal layer in the layer map" \
     "$gds_python" scripts/checks/gds_layers.py $cases/missing.gds --layer-map $cases/settings.tcl
+
+# LEF ABSTRACT
+# Each abstract is written from the small floorplan with one fault.
+lef_case() {
+    python3 $cases/lef_abstract_case.py "$1" $cases/floorplan_good.def "$case_dir/$1.lef" || echo "cannot write case $1"
+    python3 scripts/checks/lef_abstract.py "$case_dir/$1.lef" --floorplan $cases/floorplan_good.def --lef "$tech_lef"
+}
+expect lef_good 0 "PASS lef_abstract: 0 items failed" lef_case good
+expect lef_pin_layer 1 "FAIL lef_abstract pins/east: 1 of 4 off plan, such as apb_psel on M5" lef_case pin_layer
+expect lef_pin_edge 1 "FAIL lef_abstract pins/north: 1 of 2 off plan, such as leaf_valid off the north edge" lef_case pin_edge
+expect lef_m8 1 "FAIL lef_abstract stack: shapes on M8" lef_case m8
+expect lef_v7_supply 1 "FAIL lef_abstract supply/power: VDD on V7" lef_case v7_supply
+expect lef_no_m6_obs 1 "FAIL lef_abstract obstructions: no OBS on M6" lef_case no_m6_obs
+expect lef_size 1 "FAIL lef_abstract size: SIZE 218.700 BY 111.240 um" lef_case size
+expect lef_missing_pin 1 "FAIL lef_abstract pins/names: 1 floorplan pins missing" lef_case missing_pin
+expect lef_garbled 2 "not understood: RECTANGLE" lef_case garbled
+expect lef_cut 2 "MACRO of fetlar_pfu has no END" lef_case cut
+expect lef_missing 2 "cannot read the inputs" \
+    python3 scripts/checks/lef_abstract.py $cases/missing.lef --floorplan $cases/floorplan_good.def --lef "$tech_lef"
 
 echo "check-selftest: $passed passed, $failed failed"
 [[ $failed -eq 0 ]]
