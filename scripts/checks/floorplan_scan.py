@@ -1,5 +1,6 @@
 #!/usr/bin/env python3
 import argparse
+import math
 import re
 import subprocess
 import sys
@@ -17,7 +18,6 @@ UTILIZATION_TOLERANCE = 0.03
 LOWEST_LAYER, HIGHEST_LAYER = 2, 7
 SCAN_CHAINS = 16
 PCLK_CHAIN = 15                                    # scan_in[15] and scan_out[15] are timed on pclk
-LONGEST_CHAIN = 600
 
 # Planned edge and layer of every port, first match wins.
 PORT_PLAN = [
@@ -407,11 +407,17 @@ def check_scan(report, design, library, exempt):
     unended = [index for index, (_, ends) in chains.items() if f"scan_out[{index}]" not in ends]
     report.item(not unended, "scan/ends", "every chain ends at its own scan_out" if not unended
                 else f"chains {', '.join(map(str, unended))} do not reach their scan_out")
+    domains = clock_domains(connectivity, ["clk", "pclk"], flops)
+
+    # The clk flops share every chain but the pclk one. The stitching balances the chains by count, so
+    # no chain may hold more than its even share.
+    clk_scan_flops = sum(1 for name in scan_flops if domains.get(name) == {"clk"})
+    limit = math.ceil(clk_scan_flops / (SCAN_CHAINS - 1))
     longest = max(len(chain) for chain, _ in chains.values())
     lengths = " ".join(str(len(chains[index][0])) for index in sorted(chains))
-    report.item(longest <= LONGEST_CHAIN, "scan/length", f"longest {longest} (planned at most {LONGEST_CHAIN}); {lengths}")
-
-    domains = clock_domains(connectivity, ["clk", "pclk"], flops)
+    report.item(0 < longest <= limit, "scan/length",
+                f"longest {longest}, at most {limit}: {clk_scan_flops} clk scan flops over {SCAN_CHAINS - 1} chains; "
+                f"{lengths}")
     mixed, pclk_chains = [], []
     for index, (chain, _) in chains.items():
         clocks = set().union(*(domains.get(flop, {"none"}) for flop in chain))

@@ -90,6 +90,8 @@ expect floorplan_pin_edge 1 "FAIL floorplan_scan pins/scan_*" placed floorplan_p
 expect floorplan_orientation 1 "FAIL floorplan_scan macros/orientation/i1: R0" placed floorplan_orientation.def
 expect floorplan_keepout 1 "FAIL floorplan_scan macros/keepout" placed floorplan_keepout.def
 expect floorplan_chains 1 "FAIL floorplan_scan scan/chains: 15 chains" placed floorplan_chains.def
+expect floorplan_chain_long 1 "FAIL floorplan_scan scan/length: longest 3, at most 2: 17 clk scan flops" \
+    placed floorplan_chain_long.def
 expect floorplan_scan_gate 0 "PASS floorplan_scan scan/ends" placed floorplan_scan_gate.def
 expect floorplan_scan_gate_other 1 "FAIL floorplan_scan scan/ends: chains 0 do not" placed floorplan_scan_gate_other.def
 expect floorplan_above_m7 1 "FAIL floorplan_scan stack/layout_layers: uses M8" placed floorplan_above_m7.def
