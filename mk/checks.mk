@@ -17,7 +17,7 @@ CHECK_LEFS = --lef $(CHECK_TECH_LEF) \
     $(foreach macro,fakeram7_64x256 fakeregfile_32x46 fakeregfile_64x64,--lef $(CHECK_KIT_LEF)/$(macro).lef)
 
 .PHONY: checks check-selftest check-slvt check-grid check-power-sources check-utilization check-floorplan check-placed-slack \
-    check-gds-layers check-clock-tree check-routed-result check-lef-abstract
+    check-gds-layers check-clock-tree check-routed-result check-lef-abstract check-liberty-model
 
 checks: check-slvt check-grid check-power-sources check-utilization check-floorplan check-placed-slack \
     check-clock-tree check-gds-layers
@@ -67,9 +67,28 @@ check-routed-result:
 	$(CHECK_PYTHON) scripts/checks/routed_result.py $(CHECK_STAGES)/$(CHECK_ROUTED_STAGE)/summary.rpt --pending signoff/pending
 
 # HAND-OFF VIEWS
-# The final stage's abstract against the floorplan's pins and the seven-layer stack.
+# The abstract and the timing views of the final stage, against the floorplan's pins and the block's own timing.
 CHECK_FINAL ?= $(CHECK_STAGES)/final
+CHECK_OUT ?= build/fetlar_pfu/checks
+CHECK_STA ?= sta
+CHECK_VIEW_CORNERS ?= SS TT FF
 
 check-lef-abstract:
 	$(CHECK_PYTHON) scripts/checks/lef_abstract.py $(CHECK_FINAL)/fetlar_pfu.lef --floorplan $(CHECK_FLOORPLAN_DEF) \
 	    --lef $(CHECK_TECH_LEF)
+
+# One corner per session, timed on the final netlist and SPEF with the views' own SDC.
+$(CHECK_OUT)/port_timing_%.rpt: $(CHECK_FINAL)/fetlar_pfu_logic.v $(CHECK_FINAL)/fetlar_pfu.spef \
+	    $(CHECK_FINAL)/views/no_driver.sdc scripts/checks/port_timing.tcl
+	mkdir -p $(@D)
+	PORT_TIMING_CORNER=$* PORT_TIMING_REPORT=$@ PORT_TIMING_NETLIST=$(CHECK_FINAL)/fetlar_pfu_logic.v \
+	    PORT_TIMING_SPEF=$(CHECK_FINAL)/fetlar_pfu.spef PORT_TIMING_SDC=$(CHECK_FINAL)/views/no_driver.sdc \
+	    $(CHECK_STA) -no_splash -exit scripts/checks/port_timing.tcl > $(CHECK_OUT)/port_timing_$*.log 2>&1 \
+	    || { grep -v '^Warning' $(CHECK_OUT)/port_timing_$*.log | tail -5; exit 1; }
+	test -s $@
+
+check-liberty-model: $(foreach corner,$(CHECK_VIEW_CORNERS),$(CHECK_OUT)/port_timing_$(corner).rpt)
+	@status=0; for corner in $(CHECK_VIEW_CORNERS); do \
+	    $(CHECK_PYTHON) scripts/checks/liberty_model.py $(CHECK_FINAL)/fetlar_pfu_$$corner.lib \
+	        --timing $(CHECK_OUT)/port_timing_$$corner.rpt --corner $$corner || status=1; \
+	done; exit $$status

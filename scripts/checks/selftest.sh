@@ -148,5 +148,22 @@ expect lef_cut 2 "MACRO of fetlar_pfu has no END" lef_case cut
 expect lef_missing 2 "cannot read the inputs" \
     python3 scripts/checks/lef_abstract.py $cases/missing.lef --floorplan $cases/floorplan_good.def --lef "$tech_lef"
 
+# LIBERTY MODEL
+liberty() {
+    python3 scripts/checks/liberty_model.py "$cases/$1" --timing "$cases/$2" --corner "${3:-SS}"
+}
+expect liberty_good 0 "PASS liberty_model SS: 0 items failed" liberty liberty_good.lib port_timing_good.rpt
+expect liberty_data_late 1 "FAIL liberty_model SS setup/data (clk): model 110.0 ps (data[1]), block 139.5 ps" \
+    liberty liberty_good.lib port_timing_data_late.rpt
+expect liberty_ready_derated 1 "FAIL liberty_model SS late/ready (clk)" liberty liberty_good.lib port_timing_ready_derated.rpt
+expect liberty_extra_port 1 "FAIL liberty_model SS arcs: 2 timed figures that the model has no arc for" \
+    liberty liberty_good.lib port_timing_extra_port.rpt
+expect liberty_report_cut 2 "the report has no end line" liberty liberty_good.lib port_timing_cut.rpt
+expect liberty_report_garbled 2 "line 5 not understood" liberty liberty_good.lib port_timing_garbled.rpt
+expect liberty_slew_axis 2 "not at an ideal slew" liberty liberty_slew_axis.lib port_timing_good.rpt
+expect liberty_view_cut 2 "has no closing brace" liberty liberty_cut.lib port_timing_good.rpt
+expect liberty_other_corner 2 "is not a view of corner FF" liberty liberty_good.lib port_timing_good.rpt FF
+expect liberty_missing 2 "cannot read the inputs" liberty missing.lib port_timing_good.rpt
+
 echo "check-selftest: $passed passed, $failed failed"
 [[ $failed -eq 0 ]]
