@@ -1220,17 +1220,50 @@ Power grid
 - M7 straps of 0.544 um in pairs centred on every bump column and on six lines between, seven
   pairs in each 40 um bump pitch. The spacing is snapped to the track grid, so the pairs stand 89
   or 90 tracks apart.
-- Every strap is centred on a track with 0.096 um inside a pair, and a pair blocks 21 tracks. On
-  the frozen outline the flow's share report read 25.0% of the M6 tracks outside the macro band
-  and 23.7% of the M7 tracks in route3, against the 25% limit.
+- Every strap is centred on a track with 0.096 um inside a pair, and a pair blocks 21 tracks. A
+  pair every 85 tracks therefore takes 24.7% of M6, and seven pairs in the 625 tracks of a bump
+  pitch take 23.5% of M7.
 - Over the macro band only every second M6 pair is kept (10.88 um). The others are cut from the
-  west to the east halo edge of the band, with their vias to M5 and M7, so the straps take 12.9%
-  of the M6 tracks over the band (13.1% in route3). The banks draw their supply through their own
-  M4 bars and the M5 straps that cross them, and over the band M6 is the only horizontal routing
-  layer.
+  west to the east halo edge of the band, with their vias to M5 and M7, which halves the M6 share
+  over the band. The banks draw their supply through their own M4 bars and the M5 straps that
+  cross them, and over the band M6 is the only horizontal routing layer.
 - Power bumps sit on a 40 um grid, VDD and VSS alternating as a checkerboard, so each net is fed
   every 56.6 um along the diagonals. The feed is on M7. The pair under a bump column puts a strap of
   each net under every bump, so each bump lands on a strap of its own net.
+
+Strap share
+-----------
+
+We measure the share of a layer that the straps take in one way. A point of a routing track is
+taken where a minimum-width wire on that track would come closer to a VDD or VSS strap than the
+spacing that the strap's width asks for. The share is the taken length of the layer's tracks inside
+the core over their whole length there, so a track that is free over the band counts as free for
+that length. Vias are not counted, because their metal lies on the straps. The grid share check
+computes this from the special nets of a DEF and holds M6 and M7 to the 25% limit. On route6's
+final layout it reads:
+
+.. list-table:: Strap share on route6's final layout (measured)
+   :header-rows: 1
+   :widths: 20 30 25 25
+
+   * - layer
+     - tracks in the core
+     - share
+     - limit
+   * - M5
+     - 6,391
+     - 8.7%
+     - none
+   * - M6
+     - 2,392
+     - 20.2%
+     - 25%
+   * - M7
+     - 4,793
+     - 23.7%
+     - 25%
+
+The grid stage's layout of route6 gives the same figures, since no later stage adds a strap.
 
 IR estimate
 -----------
@@ -1372,7 +1405,8 @@ yet.
        tree overflows by 52,419 tracks in route6 (measured)
      - route6, then a closed route
    * - power grid share
-     - 19.4% of the M6 tracks and 22.8% of the M7 tracks on the routed layout (measured)
+     - 20.2% of the M6 and 23.7% of the M7 track length in the core on route6's final layout
+       (measured)
      - the grid share check on route6
    * - pins per edge
      - as above, for the frozen die

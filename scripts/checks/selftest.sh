@@ -40,7 +40,10 @@ expect slvt_missing 2 "cannot read" python3 scripts/checks/slvt_share.py $cases/
 
 # GRID SHARE
 expect grid_wide_straps 1 "FAIL grid_share M6" python3 scripts/checks/grid_share.py $cases/grid_wide_straps.def --lef "$tech_lef"
-expect grid_good 0 "PASS grid_share M7" python3 scripts/checks/grid_share.py $cases/floorplan_good.def --lef "$tech_lef"
+expect grid_good 0 "PASS grid_share M7" python3 scripts/checks/grid_share.py $cases/floorplan_good.def --lef "$tech_lef" \
+    --layers M6,M7
+expect grid_no_m5_straps 1 "FAIL grid_share M5: straps take 0.0%" \
+    python3 scripts/checks/grid_share.py $cases/floorplan_good.def --lef "$tech_lef"
 expect grid_not_def 2 "cannot read" python3 scripts/checks/grid_share.py $cases/slvt_heavy.v --lef "$tech_lef"
 
 # UTILIZATION
