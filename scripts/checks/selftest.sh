@@ -40,7 +40,10 @@ expect slvt_missing 2 "cannot read" python3 scripts/checks/slvt_share.py $cases/
 
 # GRID SHARE
 expect grid_wide_straps 1 "FAIL grid_share M6" python3 scripts/checks/grid_share.py $cases/grid_wide_straps.def --lef "$tech_lef"
-expect grid_good 0 "PASS grid_share M7" python3 scripts/checks/grid_share.py $cases/floorplan_good.def --lef "$tech_lef"
+expect grid_good 0 "PASS grid_share M7" python3 scripts/checks/grid_share.py $cases/floorplan_good.def --lef "$tech_lef" \
+    --layers M6,M7
+expect grid_no_m5_straps 1 "FAIL grid_share M5: straps take 0.0%" \
+    python3 scripts/checks/grid_share.py $cases/floorplan_good.def --lef "$tech_lef"
 expect grid_not_def 2 "cannot read" python3 scripts/checks/grid_share.py $cases/slvt_heavy.v --lef "$tech_lef"
 
 # UTILIZATION
@@ -90,6 +93,8 @@ expect floorplan_pin_edge 1 "FAIL floorplan_scan pins/scan_*" placed floorplan_p
 expect floorplan_orientation 1 "FAIL floorplan_scan macros/orientation/i1: R0" placed floorplan_orientation.def
 expect floorplan_keepout 1 "FAIL floorplan_scan macros/keepout" placed floorplan_keepout.def
 expect floorplan_chains 1 "FAIL floorplan_scan scan/chains: 15 chains" placed floorplan_chains.def
+expect floorplan_chain_long 1 "FAIL floorplan_scan scan/length: longest 3, at most 2: 17 clk scan flops" \
+    placed floorplan_chain_long.def
 expect floorplan_scan_gate 0 "PASS floorplan_scan scan/ends" placed floorplan_scan_gate.def
 expect floorplan_scan_gate_other 1 "FAIL floorplan_scan scan/ends: chains 0 do not" placed floorplan_scan_gate_other.def
 expect floorplan_above_m7 1 "FAIL floorplan_scan stack/layout_layers: uses M8" placed floorplan_above_m7.def
@@ -106,13 +111,13 @@ expect pending_stale 1 "FAIL floorplan_scan pending/macros/keepout" \
     placed floorplan_good.def settings.tcl --pending $cases/pending_stale
 
 # GDS LAYERS
-# The self-test draws its own small GDS files, since no GDS is kept in the repository.
-gds_dir=$(mktemp -d)
-trap 'rm -rf "$gds_dir"' EXIT
+# The self-test draws its own small GDS and LEF files, since neither is kept in the repository.
+case_dir=$(mktemp -d)
+trap 'rm -rf "$case_dir"' EXIT
 gds_python=${PYTHON_EXE:-python3}
 gds_case() {
-    "$gds_python" $cases/gds_layers_case.py "$1" "$gds_dir/$1.gds" || echo "cannot draw case $1"
-    "$gds_python" scripts/checks/gds_layers.py "$gds_dir/$1.gds" --layer-map "$FLOW_HOME/platforms/asap7/KLayout/asap7.lyt"
+    "$gds_python" $cases/gds_layers_case.py "$1" "$case_dir/$1.gds" || echo "cannot draw case $1"
+    "$gds_python" scripts/checks/gds_layers.py "$case_dir/$1.gds" --layer-map "$FLOW_HOME/platforms/asap7/KLayout/asap7.lyt"
 }
 expect gds_good 0 "PASS gds_layers layers: M1 3, M2 3, M3 3" gds_case good
 expect gds_m8 1 "FAIL gds_layers above_m7: M8 (80) 2 shapes" gds_case m8
@@ -123,9 +128,45 @@ expect gds_empty_m3 1 "FAIL gds_layers empty: M3 hold no shape" gds_case empty_m
 expect gds_missing 2 "cannot read the inputs" \
     "$gds_python" scripts/checks/gds_layers.py $cases/missing.gds --layer-map "$FLOW_HOME/platforms/asap7/KLayout/asap7.lyt"
 expect gds_cut_layer_map 2 "names no layer above M7" \
-    "$gds_python" scripts/checks/gds_layers.py "$gds_dir/good.gds" --layer-map $cases/layer_map_cut.lyt
+    "$gds_python" scripts/checks/gds_layers.py "$case_dir/good.gds" --layer-map $cases/layer_map_cut.lyt
 expect gds_no_layer_map 2 "no metal layer in the layer map" \
     "$gds_python" scripts/checks/gds_layers.py $cases/missing.gds --layer-map $cases/settings.tcl
+
+# LEF ABSTRACT
+# Each abstract is written from the small floorplan with one fault.
+lef_case() {
+    python3 $cases/lef_abstract_case.py "$1" $cases/floorplan_good.def "$case_dir/$1.lef" || echo "cannot write case $1"
+    python3 scripts/checks/lef_abstract.py "$case_dir/$1.lef" --floorplan $cases/floorplan_good.def --lef "$tech_lef"
+}
+expect lef_good 0 "PASS lef_abstract: 0 items failed" lef_case good
+expect lef_pin_layer 1 "FAIL lef_abstract pins/east: 1 of 4 off plan, such as apb_psel on M5" lef_case pin_layer
+expect lef_pin_edge 1 "FAIL lef_abstract pins/north: 1 of 2 off plan, such as leaf_valid off the north edge" lef_case pin_edge
+expect lef_m8 1 "FAIL lef_abstract stack: shapes on M8" lef_case m8
+expect lef_v7_supply 1 "FAIL lef_abstract supply/power: VDD on V7" lef_case v7_supply
+expect lef_no_m6_obs 1 "FAIL lef_abstract obstructions: no OBS on M6" lef_case no_m6_obs
+expect lef_size 1 "FAIL lef_abstract size: SIZE 218.700 BY 111.240 um" lef_case size
+expect lef_missing_pin 1 "FAIL lef_abstract pins/names: 1 floorplan pins missing" lef_case missing_pin
+expect lef_garbled 2 "not understood: RECTANGLE" lef_case garbled
+expect lef_cut 2 "MACRO of fetlar_pfu has no END" lef_case cut
+expect lef_missing 2 "cannot read the inputs" \
+    python3 scripts/checks/lef_abstract.py $cases/missing.lef --floorplan $cases/floorplan_good.def --lef "$tech_lef"
+
+# LIBERTY MODEL
+liberty() {
+    python3 scripts/checks/liberty_model.py "$cases/$1" --timing "$cases/$2" --corner "${3:-SS}"
+}
+expect liberty_good 0 "PASS liberty_model SS: 0 items failed" liberty liberty_good.lib port_timing_good.rpt
+expect liberty_data_late 1 "FAIL liberty_model SS setup/data (clk): model 110.0 ps (data[1]), block 139.5 ps" \
+    liberty liberty_good.lib port_timing_data_late.rpt
+expect liberty_ready_derated 1 "FAIL liberty_model SS late/ready (clk)" liberty liberty_good.lib port_timing_ready_derated.rpt
+expect liberty_extra_port 1 "FAIL liberty_model SS arcs: 2 timed figures that the model has no arc for" \
+    liberty liberty_good.lib port_timing_extra_port.rpt
+expect liberty_report_cut 2 "the report has no end line" liberty liberty_good.lib port_timing_cut.rpt
+expect liberty_report_garbled 2 "line 5 not understood" liberty liberty_good.lib port_timing_garbled.rpt
+expect liberty_slew_axis 2 "not at an ideal slew" liberty liberty_slew_axis.lib port_timing_good.rpt
+expect liberty_view_cut 2 "has no closing brace" liberty liberty_cut.lib port_timing_good.rpt
+expect liberty_other_corner 2 "is not a view of corner FF" liberty liberty_good.lib port_timing_good.rpt FF
+expect liberty_missing 2 "cannot read the inputs" liberty missing.lib port_timing_good.rpt
 
 echo "check-selftest: $passed passed, $failed failed"
 [[ $failed -eq 0 ]]
