@@ -15,7 +15,59 @@ The block is one flat level, ``fetlar_pfu``, built in ASAP7 on a stack cut at M7
 870 ps (SS, 0.63 V, 100 C). Behaviour at the ports and registers is fixed in the interface
 specification. This document is the plan of record for everything behind them: the data paths
 and their pipelines, the tables and their states, the floorplan, the clocks and resets, and the
-sizes and margins derived for them. Where it is silent, the architecture plan stays in force.
+sizes and margins derived for them.
+
+Targets
+=======
+
+The block is closed against the limits below, which sign-off and the project's own checks hold it
+to. The sections named in the table derive the sizes and margins that follow from them.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 24 52 24
+
+   * - target
+     - limit
+     - derived in
+   * - core clock ``clk``
+     - 870 ps at SS (0.63 V, 100 C). Setup is met at SS, and hold at SS and FF, with 5% OCV on
+       cells and wires
+     - Timing budgets
+   * - APB clock ``pclk``
+     - 10 ns, asynchronous to ``clk``
+     - Clocks, resets and test
+   * - modes
+     - ``func``, and ``scan_shift`` with both clocks at 10 ns (100 MHz)
+     - Clocks, resets and test
+   * - clock uncertainty
+     - 26 ps for setup and 8 ps for hold, on both clocks
+     - Timing budgets
+   * - port delays
+     - by interface, measured from the mean clock arrival at the block's registers. Every input
+       is driven by a ``BUFx4_ASAP7_75t_L``, and every output is loaded with 5 fF at the north,
+       west and east edges and 10 fF at the south edge
+     - Timing budgets
+   * - candidate rate
+     - at least 3,600 candidate lines per 1,000 cycles in the sustained workload
+     - interface specification, section Rates
+   * - lookup hit latency
+     - at most 7 cycles from acceptance
+     - Lookup pipeline
+   * - threshold voltage mix
+     - SLVT cells at most 35% of the instances, LVT unrestricted
+     -
+   * - outline
+     - a 2:1 rectangle at 60% starting utilization, fixed at RTL freeze
+     - Outline
+   * - metal stack
+     - the kit's stack without M8, M9, V7 and V8. Signals route on M2 to M7, power straps take at
+       most 25% of the M6 tracks and of the M7 tracks, and the GDS holds no shape above M7
+     - Power grid
+   * - static IR drop
+     - at most 3% of the supply on each rail, with each ``fakeram7_64x256`` counted at 2.0 mW,
+       each ``fakeregfile_64x64`` at 0.5 mW and each ``fakeregfile_32x46`` at 0.4 mW
+     - IR estimate
 
 Units and instances
 ===================
@@ -75,12 +127,17 @@ by query.
 
 The package ``pfu_pkg`` holds the sizes, encodings, records, hash and slot map. LANES is 4.
 
-The architecture plan, section Size, plans the block at about 80,000 cells and lets LANES drop
-after the first synthesis if the block is too large. Synthesis of the RTL frozen at ed3f19f gives
-110,124 cells, and placement holds about 135,000 cells with taps (134,891 in route3 and 135,048
-in route4). LANES stays 4 all the same. Each lane offers at most one candidate a cycle, and
-the sustained goal of 3,600 candidates per 1,000 cycles cannot be met with three. The planned size
-is therefore replaced by the measured one throughout this document.
+Size
+----
+
+The block was planned at about 80,000 cells as placed, with 18 macros. Before synthesis we
+estimated it at about 37,000 cells before buffering and 55,000 to 65,000 as placed with four
+lanes, and LANES could be set from 1 to 5 after the first synthesis to come nearest the planned
+size. Synthesis of the RTL frozen at ed3f19f gives 110,124 cells, and placement holds about 135,000
+cells with taps (134,891 in route3 and 135,048 in route4). LANES stays 4 all the same. Each lane
+offers at most one candidate a cycle, and the sustained goal of 3,600 candidates per 1,000 cycles
+cannot be met with three. The measured size therefore replaces the planned one throughout this
+document, and no logic is added or removed to reach a size.
 
 Address map and hash
 ====================
@@ -615,6 +672,9 @@ in EVENT_OVERFLOW_COUNT.
 Clocks, resets and test
 =======================
 
+The block is timed in two modes. In ``func`` the core clock runs at 870 ps and ``scan_en`` is held
+at 0. In ``scan_shift`` both clocks run at 10 ns and ``scan_en`` is held at 1.
+
 .. list-table::
    :header-rows: 1
 
@@ -662,12 +722,63 @@ Clock gates sit behind ``pfu_clock_gate`` on the node-return data stages, the lo
 hold registers, the fill skid and the lane registers. What each reset
 does, and its minimum length, is in the interface specification, section Resets.
 
-Scan insertion stitches 16 chains. The plan asked for at most about 600 flops a chain, but the
-frozen netlist has 17,098 flops, so the 15 ``clk`` chains hold 1,130 or 1,131 flops each (route3
-and route4) and chain 15 holds the 128 ``pclk`` flops alone. Each chain runs north through the west
-half of its strip and back south through the east half, so both ends sit near the scan ports on
-the south edge. The reset synchronizers and the first stage of every synchronizer stay off the
-chains. ``scan_en`` opens every clock gate through its test enable.
+Scan chains
+-----------
+
+Scan insertion stitches 16 chains, one for each pair of ``scan_in`` and ``scan_out`` pins. Chain 15
+holds the ``pclk`` flops alone, and the ``clk`` flops share chains 0 to 14. The reset synchronizers
+and the first stage of every synchronizer stay off the chains. ``scan_en`` opens every clock gate
+through its test enable.
+
+The chain length follows from the flop count of the netlist frozen at ed3f19f. The scan stage of
+route6 swaps 17,091 flops for scan flops and keeps 7 plain, the four flops of the two reset
+synchronizers, which have an asynchronous reset and no scan twin, and the three synchronizer first
+stages.
+
+.. list-table:: Scan flops and chain length of the frozen netlist
+   :header-rows: 1
+
+   * - item
+     - ``clk``
+     - ``pclk``
+     - total
+   * - flops
+     - 16,966
+     - 132
+     - 17,098
+   * - reset synchronizer flops, off the chains
+     - 2
+     - 2
+     - 4
+   * - synchronizer first stages, off the chains
+     - 1
+     - 2
+     - 3
+   * - scan flops
+     - 16,963
+     - 128
+     - 17,091
+   * - chains
+     - 15
+     - 1
+     - 16
+   * - longest chain
+     - ceil(16,963 / 15) = 1,131
+     - 128
+     -
+   * - shift of the longest chain at 100 MHz
+     - 11.31 us
+     - 1.28 us
+     -
+
+The longest chain is therefore 1,131 flops, and a full load or unload takes 1,131 shift cycles, or
+11.31 us at 100 MHz. Thirteen ``clk`` chains hold 1,131 flops and two hold 1,130, as the stitching
+of route6 reports. An earlier estimate of about 600 flops a chain rested on about 10,000 flops,
+well under the frozen count. Keeping chains that short would take 30 chains and 14 more pin pairs on the south
+edge, so the 16 scan ports stay, and the chain length is set by them.
+
+Each chain runs north through the west half of its strip and back south through the east half, so
+both ends sit near the scan ports on the south edge.
 
 Floorplan
 =========
@@ -675,7 +786,7 @@ Floorplan
 Outline
 -------
 
-The requirements ask for a 2:1 rectangle at 60% starting utilization. The outline was sized from
+The targets ask for a 2:1 rectangle at 60% starting utilization. The outline was sized from
 the synthesized area of the RTL frozen at ed3f19f and is now fixed in the flow settings, so later
 netlists no longer move it. The macro sizes come from the kit's abstracts.
 
@@ -703,7 +814,8 @@ netlists no longer move it. The macro sizes come from the kit's abstracts.
      -
      - 13,734.1
 
-The plan estimated the standard cells at 8,800 um2, which gave a core of 274.32 x 137.16 um. The
+Before synthesis we estimated the standard cells at 8,800 um2, which gave a first core of
+274.32 x 137.16 um. The
 frozen netlist has 14,414.6 um2 of standard cells, so cells and macros take 28,148.7 um2, and at
 60% the core needs 46,914.5 um2. A 2:1 core of that area is sqrt(46,914.5 / 2) = 153.16 um high,
 which is rounded up to 284 row pairs of 0.54 um, or 153.36 um. Twice that is 306.72 um, and the
@@ -861,7 +973,7 @@ Overflow is the router's total overflow in tracks and the share of the die above
      - TNS (ns)
      - overflow
      - share
-   * - plan, pairs around 12 um channels, pair gap 16.2 um
+   * - first floorplan, pairs around 12 um channels, pair gap 16.2 um
      - -133.8
      - -44.70
      - 163,464
@@ -1098,8 +1210,8 @@ sides, bit i at the same height on both edges in steps of 0.26 um with the valid
 each bit crosses the block at one height. The APB pins take free tracks between the bus pins in
 their window.
 
-The clock, reset and scan ports stand under D0, not at the middle of the south edge as in the
-architecture plan. At the middle they fell beside D1's pin edge, where the fills to the west pair
+The clock, reset and scan ports stand under D0, not at the middle of the south edge, where the
+first floorplan put them. At the middle they fell beside D1's pin edge, where the fills to the west pair
 and the descriptor read data already crowd the south strip, and with the tag stores at the core
 edge the router's worst places lay under them (runs/route1.rst). At global route the move was
 within the spread of one placer seed (51,838 against 53,796 tracks of overflow).
@@ -1155,7 +1267,8 @@ hold are 50 ps (55 ps derated).
 
 - Cycle 1 of a lookup runs from the query register through the line number, hash, bank decode and
   slot multiplexer to the macro address and chip-enable pins. It has
-  (870 - 26 - 55) / 1.05 = 751 ps. The architecture plan puts the path at about 400 ps.
+  (870 - 26 - 55) / 1.05 = 751 ps, against about 400 ps estimated for its logic and the macro's
+  setup before synthesis.
 - The read cycle runs from the macro clock through tag compare, crossbar, extraction and the wire
   across up to half the band into the result register. It has (870 - 26 - 240) / 1.05 = 575 ps,
   less the result register's setup.
@@ -1173,9 +1286,10 @@ Power and IR drop
 Power
 -----
 
-The static IR analysis uses typical power. The macros count at the requirements' figures. The
-standard cells and clock tree count at the architecture plan's estimate, scaled to the measured
-flop count below, as an upper figure for the grid.
+The static IR analysis uses typical power, with the macros at the figures of the targets. Before
+synthesis we put the block at about 70 mW at TT, 20.2 mW of macros and about 50 mW of standard
+cells and clock tree for about 10,000 flops. For the grid that cell figure was scaled to the flop
+count of the design, as an upper figure.
 
 .. list-table::
    :header-rows: 1
@@ -1199,17 +1313,21 @@ flop count below, as an upper figure for the grid.
      -
      - about 87
 
-The plan put the cells at 50 mW for about 10,000 flops. The Liberty gives a DFFHQNx1 clock pin of
+The Liberty gives a DFFHQNx1 clock pin of
 0.49 fF and about 0.9 fJ of internal energy per clock cycle at TT, so with an equal share for the
-tree those flops take about 26 mW at 1.15 GHz before clock gating, and the other 24 mW cover
-logic, the wide buses and leakage. The design had about 16,400 flops when this estimate was made,
+tree 10,000 flops take about 26 mW at 1.15 GHz before clock gating, and the other 24 mW of the
+first estimate cover logic, the wide buses and leakage. The design had about 16,400 flops when this estimate was made,
 which raises the clock part to about 43 mW. With the same 24 mW for the rest the cells take about
 67 mW. The frozen netlist's 17,098 flops add about 2 mW to that.
 
 The block's 87 mW at 0.7 V over the frozen core of 47,047 um2 draw 2.64 uA/um2, about the same
-current density as the plan's 70 mW over its smaller core (2.66 uA/um2), so the IR estimate below
-still applies. Both figures are estimates until the sign-off run measures power with the workload
-activity.
+current density as the first estimate's 70 mW over the first floorplan's smaller core
+(2.66 uA/um2), so the IR estimate below still applies to it.
+
+Sign-off's power run on route6's layout, with the activity of the bench's workload run, measures
+65.7 mW at TT. The macros take 21.5 mW of it (20.2 mW at the figures of the targets and 1.3 mW
+that their views give for their pins), the clock network 8.5 mW, and the standard cells the rest.
+The measured power is below the 70 mW of the first estimate and well below the 87 mW upper figure.
 
 Power grid
 ----------
@@ -1239,8 +1357,8 @@ The limit is 3% of the supply. We use the 0.7 V nominal supply of the typical co
 is 21 mV. The static analysis takes its power at that corner, and at SS both the current and the
 3% shrink by about the supply ratio, so the ratio of drop to limit is nearly the same there.
 
-The estimate was made for the plan's 70 mW over its 37,600 um2 core, 100 mA or 2.66 uA/um2, and
-the measured core draws the same density (see Power). With the straps above, each net has 10.1%
+The sheet was solved for 70 mW over the first core of 37,600 um2, 100 mA or 2.66 uA/um2, and the
+frozen core draws the same density at 87 mW (see Power). With the straps above, each net has 10.1%
 of M6 and 9.5% of M7 as metal. At the platform's layer resistance (0.38 ohm per
 square on M6 and 0.40 on M7 at minimum width) that is a mesh of 3.8 ohm per square across and 4.2
 up. The M5 straps and the rails in parallel bring it to 3.0 and 3.5, but the rails stop at the
@@ -1276,7 +1394,7 @@ the rest.
 We then estimated the static drop of the placed design with the router's own power-grid analysis
 (scripts/flow/ir_drop.tcl). Each net is fed on M7 at the bump points that the grid stage writes
 (pdn/power_sources.toml), through sources of 2 um, VDD at 0.7 V. The macros draw their figures
-from the requirements, 20.2 mW in all. The standard cells share the rest of a total by their
+from the targets, 20.2 mW in all. The standard cells share the rest of a total by their
 area, so the current density is uniform over the cells, with no activity behind it. For
 comparison the cells were also given the router's own power at its default activity, with ideal
 clocks and no tree, which comes to 120 mW of cells. All figures in this table are estimates on
@@ -1314,14 +1432,21 @@ one placement each.
 With uniform current the worst VDD drop lies at the north-west corner of the west region, about
 50 um from the nearest VDD bump, where the cut straps do not reach, so halving M6 over the band
 left it unchanged. Over the band itself the drop rose from about 10 to 12 mV, because the banks
-draw less current per area than the cells (1.8 against 2.1 uA/um2 at 70 mW). The plan's 70 mW
-leaves 5.7 mV of margin. The upper figure of the power table, 87 mW, leaves 0.8 mV. Keeping only
+draw less current per area than the cells (1.8 against 2.1 uA/um2 at 70 mW). The first
+estimate's 70 mW leaves 5.7 mV of margin. The upper figure of the power table, 87 mW, leaves 0.8 mV. Keeping only
 every third pair over the band moved the worst drop into channel 0 (16.2 mV at 70 mW, 52.6 mV at
 the default activity) for 6% less overflow, which is within the spread of one placer seed, so
 every second pair stays. At the router's default activity both grids
 miss the limit by a factor of two, with the worst drop in the write-register box of channel 0.
-That activity gives the cells nearly twice the plan's power, and the sign-off run with the workload
-activity decides which of these figures holds.
+That activity gives the cells nearly twice the power of the first estimate.
+
+Sign-off's static IR run decides between these figures. On route6's layout, with the bump sources
+of the frozen phase, the macros at the figures of the targets and the activity of the workload run
+(65.7 mW in all), it measures 17.9 mV on VDD and 19.4 mV on VSS, 2.56% and 2.77% of 0.7 V. This
+is of the size of the uniform cases above and within the limit, so the grid stays as it is. The
+block's own grid thus takes 2.56% and 2.77% of the 3%, and a chip grid between the bumps and the
+block's M7 straps may drop at most 0.44% on VDD (3.1 mV) and 0.23% on VSS (1.6 mV) before the sum
+exceeds 3%.
 
 The phase rule follows (finding B3). The bump lattice is centred on the die, so the first column
 lies (W - 40 floor(W / 40)) / 2 from the west edge and the first row (H - 40 floor(H / 40)) / 2
@@ -1329,14 +1454,14 @@ from the south edge, W and H being the die's width and height. The south-west bu
 frozen die (311.094 x 157.68 um) the phase is (15.547, 18.84) um, with 8 columns and 4 rows of
 sites, 16 of each net, and the flow settings hold it with the outline. Every edge then has a row
 or column of bumps of both nets within half a pitch, and opposite edges have equal margins. The
-sheet estimate above was solved for the plan's core and phase, and the sign-off IR figure
+sheet estimate above was solved for the first core and phase, and the sign-off IR figure
 replaces it. The integration notes give the placement pitch of the copies that keeps the phase.
 
 Figures and the runs that measure them
 ======================================
 
-Every figure not named as measured below is derived from the plan, the kit's abstracts and the
-limits. The run records in runs/ carry the measured values. Runs route1 to route4 reached
+Every figure not named as measured below is derived in this document from the kit's abstracts
+and the targets. The run records in runs/ carry the measured values. Runs route1 to route4 reached
 detailed routing and the ECO stage on earlier flows. Run route6 is the committed flow on the
 frozen netlist, and the first whole sign-off run was made on its layout. No detailed route closes
 yet.
@@ -1398,12 +1523,12 @@ yet.
      - the sign-off run on a closed route
    * - power
      - 65.7 mW at TT with the workload activity on route6's layout, the macros at the
-       requirements' figures (measured)
+       targets' figures (measured)
      - the sign-off run's power with the workload activity
    * - static IR drop
      - 2.56% on VDD and 2.77% on VSS (17.9 and 19.4 mV) on route6's layout, with the macros at
-       the requirements' figures and the workload activity (measured)
-     - the sign-off IR run on the frozen layout with the macros at the requirements' figures
+       the targets' figures and the workload activity (measured)
+     - the sign-off IR run on the frozen layout with the macros at the targets' figures
    * - sign-off checks
      - the first whole run, on route6's layout, passes 18 checks, among them IR drop, power,
        gate-level simulation, equivalence and coverage. LVS finds 952 shorts, slack and slew miss,
