@@ -2,17 +2,22 @@
 Fetlar-PFU design review
 =========================
 
-The architecture plan was reviewed before design work began, and every finding below was fixed in
-the plan before the specification was written. Each finding has a failing case, the fix that
-followed, and the bench run or layout result that covers it. A row passes only when that run
-exists and passes, and stays open otherwise.
+The first design of the block was reviewed before design work began, and every finding below was
+fixed in it before the specification was written, which carries the fixes. Each finding has a
+failing case, the fix that followed, and the bench run or layout result that covers it. A row
+passes only when that run exists and passes, and stays open otherwise.
 
 Bench runs are named as in the testbench's run list (design.json). All twelve pass under the
 sign-off bench check (16 of 16 items) from commit 057a145 on, which fixed an APB access that hung
-in the first ``pclk`` cycle after ``presetn``. Layout rows are covered by the placed runs'
-congestion maps and utilization (runs/), which still overflow at global route, and by the
-sign-off IR figure, which does not exist yet. No run has reached clock tree, detailed routing or
-sign-off.
+in the first ``pclk`` cycle after ``presetn``, and they passed again in the whole sign-off run on
+route6's layout. Layout rows are covered by the placed and routed runs (runs/) and by that
+sign-off run. Run route6, the committed flow on the frozen netlist, went through the clock tree,
+detailed routing, the ECO stage and the final stage, and sign-off ran on its layout in both modes.
+It passed 18 checks, among them static IR drop (2.56% on VDD and 2.77% on VSS), power, the bench,
+gate-level simulation, equivalence and coverage, and ended SIGNOFF FAIL with routing, DRC, LVS,
+slack, electrical and the timing audit (clocks, SDC, constraints and exceptions) open. The
+detailed route does not close (22,810 router violations after the ECO stage), so findings B1 and
+B2 stay open until a route closes.
 
 .. list-table::
    :header-rows: 1
@@ -168,10 +173,10 @@ sign-off.
      - The bump lattice is centred on the outline, fixed with it at RTL freeze, and the
        integration notes give the placement pitch of the copies.
      - the sign-off IR figure with sources on the bump grid, the frozen phase and the macros at
-       the requirements' figures. On the routed layout of route4 (pair-gap floorplan) it gives
-       2.64% on VDD and 2.61% on VSS (18.5 and 18.2 mV, worst in channel 1) at 65.3 mW of
-       workload power. route3 had read 9.1% and 10.3% while the kit's macro views added 5 to 7 mW
-       of their own to each macro
+       the targets' figures. On the routed layout of route6 it gives 2.56% on VDD and 2.77% on
+       VSS (17.9 and 19.4 mV) at 65.7 mW of workload power, and on route4's 2.64% and 2.61%
+       (18.5 and 18.2 mV, worst in channel 1) at 65.3 mW. route3 had read 9.1% and 10.3% while
+       the kit's macro views added 5 to 7 mW of their own to each macro
      - passes
    * - B4
      - Registered bank inputs broke the 7-cycle bound (as O1, seen from timing).
@@ -192,8 +197,8 @@ sign-off.
 Second review
 =============
 
-A second review of the plan raised five more cases, each with a concrete failing sequence. Every
-one holds for the plan as written, which leaves the rule open or allows the failure. We ran each as
+A second review of the first design raised five more cases, each with a concrete failing sequence.
+Every one holds for that design as written, which leaves the rule open or allows the failure. We ran each as
 a directed test on the design at 638da5c, and none failed, so no RTL changed. Where a unit can state
 the rule itself, an assertion was added (commit 031e7db), so that every bench run checks it. Each
 test and each assertion was seen to fail on a fault planted by hand in a copy of the RTL (commit
@@ -267,13 +272,14 @@ run alone by its name.
      - passes
    * - R2-5
      - A leaf with triangle base 400, count 4 and micromap array base 1000 has descriptors 1000 to
-       1003 if the array belongs to the leaf, or 1400 to 1403 if it belongs to the mesh. The plan
-       gives no rule, and a lookup brings a descriptor index formed outside the block.
+       1003 if the array belongs to the leaf, or 1400 to 1403 if it belongs to the mesh. The first
+       design gave no rule, and a lookup brings a descriptor index formed outside the block.
      - medium
      - The interface specification, section Leaf port, states the rule that the RTL and the
        reference model already follow: triangle t0 + k uses descriptor d0 + k. The integration
-       notes give it to the intersection side. It is stated there for the owners of the traversal
-       and intersection units to confirm, and has not been confirmed yet.
+       notes give it to the traversal and intersection units, which form the leaf record and the
+       lookup query. Neither unit has confirmed it, so the row stays open until both do.
      - descriptor_map (the example leaf and one whose descriptors cross a line: lookups by the rule
-       hit, by the mesh reading miss, and the example requests line 125 and not line 175)
-     - passes
+       hit, by the mesh reading miss, and the example requests line 125 and not line 175) passes
+       on the block's side. The confirmation of the traversal and intersection units is missing
+     - open
