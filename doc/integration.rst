@@ -8,72 +8,399 @@ south and the neighbours of the node-return bus to its west and east. It is buil
 kit's stack with M8, M9, V7 and V8 removed, so it uses M1 to M7 and leaves nothing above M7. Power
 comes in on M7 straps directly under the chip's bumps.
 
-The RTL is frozen at commit ed3f19f. Its netlist holds 110,124 cells after synthesis, 17,098 of
-them flops, and about 135,000 with taps after placement, well above the 80,000 of the architecture
-plan, because the four prefetch lanes that the candidate rate needs stay in. The outline is frozen
-with that netlist. The core is 306.774 x 153.36 um, and with a margin of 2.16 um on every side the
-die is 311.094 x 157.68 um. Every dimension below is given for that die, from its south-west
-corner. Port behaviour is in the interface specification, and the floorplan and its derivations
-are in the specification, section Floorplan.
+The RTL is frozen at commit ed3f19f, and its outline with it. The core is 306.774 x 153.36 um,
+and with a margin of 2.16 um on every side the die is 311.094 x 157.68 um. Every position below is
+given for that die, from its south-west corner. Port behaviour is in the interface specification,
+and the floorplan and its derivations are in the specification, section Floorplan.
 
-Ports, edges and layers
-=======================
+The views and every figure in these notes come from run route6 (commit a0469ac), the last routed
+layout, and from the whole sign-off run on it, unless a figure names another run. Route6 is not
+signed off. Its detailed route does not close: the router ends at 17,755 violations after the 6
+iterations that fit CI's time, and at 22,810 after the ECO stage, most of them at channel 1 and
+the tag stores beside it. The sign-off run on its layout passed 18 checks, among them static IR
+drop, power, the bench, gate-level simulation, equivalence and coverage, and ended SIGNOFF FAIL
+with routing, DRC, LVS, slack, electrical and the timing audit open. Extraction refuses the
+shorted layout, so every timing figure below rests on an extraction with the connection faults
+allowed, and every figure that involves the typical-only SRAM views is an estimate as well. The
+last section lists what is not signed off.
+
+Pins by edge and layer
+======================
+
+The positions are the pin centres along the edge in the LEF view of route6. The windows from
+which the floorplan stage chose them are in the specification, section Pins.
 
 .. list-table::
    :header-rows: 1
-   :widths: 30 10 8 52
+   :widths: 40 8 8 8 36
 
-   * - interface
+   * - ports
      - edge
      - layer
-     - window on the edge (um)
-   * - leaf
+     - pins
+     - position along the edge (um)
+   * - ``leaf_valid``, ``leaf_ready``, ``leaf_record[127:0]``
      - north
      - M5
-     - x 4.2 to 97.4, over the block's west region
-   * - lookup 0 to 3
-     - north
-     - M5
-     - four windows of 48.4 east of the leaf port, from x 101.4 to 306.9, port 0 westmost
-   * - L1 requests 0 and 1
-     - south
-     - M5
+     - 130
      - x 4.2 to 97.4
-   * - ``clk``, ``rst_n``, ``scan_en``, ``scan_in``, ``scan_out``
+   * - lookup port 0
+     - north
+     - M5
+     - 228
+     - x 127.9 to 149.7
+   * - lookup port 1
+     - north
+     - M5
+     - 228
+     - x 180.3 to 202.1
+   * - lookup port 2
+     - north
+     - M5
+     - 228
+     - x 206.3 to 250.1
+   * - lookup port 3
+     - north
+     - M5
+     - 228
+     - x 258.6 to 280.4
+   * - L1 requests 0 and 1, with their credits
      - south
      - M5
-     - x 101.4 to 130.7, under the westmost descriptor bank
-   * - L1 fill
+     - 116
+     - x 50.6 to 97.4
+   * - ``clk``
      - south
      - M5
-     - x 175.5 to 306.9
-   * - node-return in
+     - 1
+     - x 106.6
+   * - ``scan_in[15:0]``, ``scan_en``, ``scan_out[15:0]``
+     - south
+     - M5
+     - 33
+     - x 101.4 to 130.5 (``scan_en`` at 115.8)
+   * - ``rst_n``
+     - south
+     - M5
+     - 1
+     - x 130.6
+   * - ``l1_fill_valid``, ``l1_fill_ready``, ``l1_fill_tag``, ``l1_fill_data``
+     - south
+     - M5
+     - 522
+     - x 175.5 to 259.5
+   * - ``node_return_in_valid``, ``node_return_in_data[575:0]``
      - west
      - M4
-     - y 4.2 to 153.5, the core height less 2 um at each end, in bit order
+     - 577
+     - y 4.3 to 153.4, in bit order, valid on top
+   * - ``node_return_out_valid``, ``node_return_out_data[575:0]``
+     - east
+     - M4
+     - 577
+     - y 4.3 to 153.4, at the heights of the inputs
+   * - APB, ``pclk`` (y 139.5), ``presetn`` (y 139.6)
+     - east
+     - M4
+     - 83
+     - y 129.9 to 139.6, between the node-return pins
+
+Every node-return bit leaves at the height at which it enters (bit i at the same height on both
+edges, in steps of about 0.26 um), so copies that abut west to east can pass the bus straight
+through. The chip may also route it around the block. The VDD and VSS pins are the block's M7
+straps, 55 of each net, and the LEF gives no supply pin at an edge.
+
+Port budgets and registers
+==========================
+
+Every port is registered at the block edge, so a neighbour has the rest of the cycle. The
+budgets are the port delays that the block is closed against, in both modes. They are measured
+from the mean clock arrival at the block's registers: the SDC refers every port delay to the
+register nearest that mean. Every minimum delay is 0 ps.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 10 10 8 54
+
+   * - interface
+     - outside, in
+     - outside, out
+     - load
+     - port registers (unit, region)
+   * - leaf
+     - 350 ps
+     - 350 ps
+     - 5 fF
+     - 73 registers of ``u_stream_allocator``, west region. Bits ``[127:72]`` of the record are
+       not read
+   * - lookup 0 to 3
+     - 390 ps
+     - 390 ps
+     - 5 fF
+     - 69 query and 163 result registers in each ``u_lookupN``, north strip
+   * - L1 requests and credits
+     - 435 ps
+     - 435 ps
+     - 10 fF
+     - 2 credit and 114 request registers of ``u_inflight_table``, west region
+   * - L1 fill
+     - 435 ps
+     - 435 ps
+     - 10 fF
+     - 1,046 registers of ``u_fill_unit``, most of them the fill skid, south strip.
+       ``l1_fill_valid`` also reaches the enables of the two skid clock gates
+   * - node-return in
+     - 475 ps
+     -
+     - 5 fF
+     - 577 stage-1 registers of ``u_node_return_pipe``, each against the west edge at its pin's
+       height
    * - node-return out
-     - east
-     - M4
-     - y 4.2 to 153.5, in bit order, at the same heights as the inputs
-   * - APB, ``pclk``, ``presetn``
-     - east
-     - M4
-     - y 129.8 to 153.5, above the macro band
+     -
+     - 435 ps
+     - 5 fF
+     - 577 stage-2 registers, each against the east edge at its pin's height
+   * - APB on ``pclk``
+     - 4 ns
+     - 4 ns
+     - 5 fF
+     - 47 input and 34 output registers of ``u_apb_interface``, east region
+   * - scan in and out
+     - 435 ps
+     - 435 ps
+     - 10 fF
+     - the first and last flop of each chain. Chain 15 is on ``pclk``
 
-Because each node-return bit leaves at the height at which it enters (bit i at the same height on
-both edges, in steps of 0.26 um with the valid on top), copies that abut west to east can pass the
-bus straight through. The chip may also route it around the block. The exact pin positions are
-those of the LEF view.
+- Every input is assumed to be driven by a cell at least as strong as ``BUFx4_ASAP7_75t_L``. The
+  clock, reset and ``scan_en`` pins get the same driver and no delay.
+- The clock uncertainty is 26 ps for setup and 8 ps for hold on both clocks. Skew between the
+  chip's clock at a neighbour and the block's mean arrival beyond that must come out of the
+  neighbour's share.
+- The raw resets go only to the block's reset synchronizers, and the block bounds their path from
+  the pin to 870 ps.
+- The APB port waits for the core through a handshake, so an access takes a few ``pclk`` cycles.
+  The APB master must allow wait states. It may start an access in the first ``pclk`` cycle after
+  ``presetn`` rises.
+- The L1 must return exactly one fill for each request. The block starts with 8 credits on each
+  request port after the core reset, so the L1 must take 8 requests on each port before it returns
+  a credit. The block drops a repeated fill only while the first copy is still in its fill skid.
 
-Descriptor index of a lookup
-============================
+Clock arrival and hold margin
+=============================
 
-The intersection unit forms the descriptor index of each lookup outside the block. It must use the
-rule of the interface specification, section Leaf port: triangle t0 + k of a leaf uses descriptor
-d0 + k, where t0 is the leaf's triangle base and d0 its micromap array base. A lookup that indexes
-the array by triangle instead (d0 + t) names lines that the leaf never requests, and it misses.
-The rule is stated here for the owners of the traversal and intersection units to confirm at
-integration. It has not been confirmed with them yet.
+We measured the clock tree of route6 in sta with scripts/flow/port_clocks.tcl, on the final
+netlist and its SPEF with one corner's libraries loaded per session, under the functional SDC with
+propagated clocks. An arrival is the mean of the early and late arrival under the 5% OCV, from
+the edge at the clock pin. Clock gates are not counted as sinks, and the 18 macros, which have
+clock buffers of their own, are given apart.
+
+.. list-table:: Clock insertion delay of route6 (ps)
+   :header-rows: 1
+
+   * - corner
+     - ``clk`` registers, min
+     - mean
+     - max
+     - ``clk`` macros, mean
+     - ``pclk`` registers, mean
+   * - SS
+     - 340.4
+     - 387.7
+     - 474.6
+     - 426.1
+     - 296.8
+   * - TT
+     - 250.7
+     - 289.3
+     - 364.5
+     - 322.0
+     - 222.4
+   * - FF
+     - 200.3
+     - 232.9
+     - 301.2
+     - 262.6
+     - 180.5
+
+The chip's clock tree should treat each copy's ``clk`` pin as a sink with the mean insertion
+above, because the port budgets are taken from that mean. The Liberty views of route6 carry the
+insertion as clock tree path arcs on ``clk``, and their minimum period for ``clk`` is 973.6 ps at
+SS, 801.4 ps at TT and 731.2 ps at FF, which shows the routed setup miss at SS. The registers
+behind each interface sit at their own mean, up to about 45 ps from the mean of the block, and the
+slacks below include that.
+
+.. list-table:: Mean clock arrival at the port registers of route6 (ps)
+   :header-rows: 1
+
+   * - port registers
+     - SS
+     - TT
+     - FF
+   * - leaf in
+     - 372.4
+     - 277.5
+     - 223.1
+   * - ``leaf_ready``
+     - 397.1
+     - 294.7
+     - 236.2
+   * - lookup in
+     - 403.6
+     - 303.3
+     - 245.9
+   * - lookup out
+     - 423.8
+     - 320.7
+     - 261.1
+   * - L1 credits
+     - 378.2
+     - 276.8
+     - 219.2
+   * - L1 requests out
+     - 370.5
+     - 271.7
+     - 215.6
+   * - L1 fill in
+     - 430.7
+     - 326.2
+     - 265.2
+   * - ``l1_fill_ready``
+     - 391.5
+     - 287.4
+     - 228.3
+   * - node-return in
+     - 344.4
+     - 254.9
+     - 204.5
+   * - node-return out
+     - 415.2
+     - 315.8
+     - 258.7
+   * - APB in (``pclk``)
+     - 292.5
+     - 219.0
+     - 177.6
+   * - APB out (``pclk``)
+     - 304.5
+     - 228.4
+     - 185.9
+   * - scan in, ``clk`` chains
+     - 385.8
+     - 287.1
+     - 230.5
+   * - scan in, ``pclk`` chain
+     - 287.6
+     - 214.1
+     - 172.7
+
+.. list-table:: Worst port slack of route6 against the budgets, on the flow's extraction (ps)
+   :header-rows: 1
+
+   * - ports
+     - setup at SS
+     - hold at SS
+     - hold at TT
+     - hold at FF
+   * - leaf in
+     - 134.6
+     - 22.8
+     - 8.1
+     - 0.1
+   * - ``leaf_ready``
+     - 261.0
+     - 176.8
+     - 115.5
+     - 79.3
+   * - lookup in
+     - 64.6
+     - 33.5
+     - 6.6
+     - -7.6
+   * - lookup out
+     - -0.6
+     - 152.0
+     - 104.8
+     - 75.9
+   * - L1 credits
+     - 131.7
+     - 53.3
+     - 35.7
+     - 24.9
+   * - L1 requests out
+     - 128.9
+     - 88.0
+     - 54.7
+     - 34.8
+   * - L1 fill in
+     - -11.9
+     - 46.7
+     - 21.4
+     - 2.2
+   * - ``l1_fill_ready``
+     - 206.8
+     - 160.9
+     - 106.7
+     - 73.5
+   * - node-return in
+     - 23.4
+     - 79.0
+     - 50.2
+     - 35.2
+   * - node-return out
+     - 128.1
+     - 116.6
+     - 84.3
+     - 63.2
+   * - APB in
+     - 5,374.1
+     - 18.7
+     - 4.4
+     - -2.3
+   * - APB out
+     - 5,097.0
+     - 374.6
+     - 262.0
+     - 196.5
+   * - scan in, ``clk`` chains
+     - 116.4
+     - 27.4
+     - 17.9
+     - 13.0
+   * - scan in, ``pclk`` chain
+     - 9,344.3
+     - 63.6
+     - 45.3
+     - 32.3
+
+Sign-off's own extraction of the same layout reads the output paths at +10.7 ps of setup at SS
+(``lookup0_result[156]``) and +35.0 ps of hold at FF (``l1_request0_tag[3]``), where the flow's
+extraction reads -0.6 and +34.8 ps. The input misses above (lookup and APB hold at FF, the fill
+and lookup setup at SS) are on the flow's extraction and are open with the slack row of the
+pending list. The scan outputs are held at 0 in the functional mode, and their paths were not
+measured here. Sign-off times them in the ``scan_shift`` mode.
+
+The hold margin that the top must leave follows from the FF column.
+
+- Inputs. With a minimum input delay of 0, the lookup queries miss hold by 7.6 ps and the APB
+  inputs by 2.3 ps at FF. Until a closed route mends this, every input of a copy must stay stable
+  for at least 8 ps after the block's mean clock arrival at FF, a minimum input delay of 8 ps in
+  place of 0. The 8 ps of hold uncertainty is already counted in this, and any further skew by
+  which a neighbour's clock leads the block's mean arrival adds to it.
+- Outputs. An output changes at the earliest 261.9 ps after the edge at the ``clk`` pin at FF
+  (the L1 request ports), 29 ps after the block's mean arrival, and the output hold slack is at
+  least 34.8 ps at FF. A neighbour's hold time plus the skew by which its clock lags the block's
+  mean arrival must stay below 34.8 ps at the L1 request ports and below 63.2 ps at every other
+  ``clk`` output.
+
+Node-return bus
+===============
+
+The node-return outputs equal the inputs delayed by exactly two ``clk`` cycles. A beat sampled at
+the input pins at edge k is at the output pins after edge k + 2, between 290.3 ps (FF, early) and
+692.1 ps (SS, late) after that edge at the ``clk`` pin. A chain of copies therefore adds two
+cycles per copy. During the core reset, and in the two cycles after the core leaves it, the out
+valid is 0, and beats that enter during the reset are dropped. A beat followed by an idle cycle
+leaves exactly once.
 
 Clocks and resets
 =================
@@ -93,78 +420,80 @@ Clocks and resets
      - 10 ns
      - 10 ns
      - asynchronous to ``clk``, no phase relation assumed
-   * - ``rst_n``
-     - low at least 16 ``clk`` and 3 ``pclk`` cycles (30 ns)
-     - low at least 160 ns
-     - asynchronous assertion, released through a synchronizer inside. The L1 must share it and
-       drop in it every request, credit and fill it holds for the block
-   * - ``presetn``
-     - low at least 3 ``pclk`` and 3 ``clk`` cycles (30 ns)
-     - low at least 30 ns
-     - APB side only
    * - ``scan_en``
      - held at 0
      - held at 1
      - static in each mode
 
-Both clocks must run during either reset. The minimum lengths are derived in the interface
-specification, section Resets. The raw resets drive only the block's reset synchronizers, and the
-block constrains their path from the pin to one core period.
-
-Timing budgets of the neighbours
-================================
-
-Every port is registered inside the block, so a neighbour has the rest of the cycle. The figures
-are the port delays that the block is closed against, measured from the mean arrival of the clock
-at the block's port registers. The Liberty views carry the block's clock insertion delay, so the
-chip's timing sees the true latency.
+Both resets are active low, asserted asynchronously and released inside the block through its
+own reset synchronizers. The core leaves reset at most 3 ``clk`` cycles after ``rst_n`` rises.
+Both clocks must run during either reset. No port accepts a transfer while the logic behind it is
+in reset. The derivation of the lengths is in the interface specification, section Resets.
 
 .. list-table::
    :header-rows: 1
+   :widths: 12 58 30
 
-   * - interface
-     - neighbour's input path (to our pin)
-     - neighbour's output path (from our pin)
-     - load on our outputs
-   * - leaf
-     - 350 ps
-     - 350 ps (``leaf_ready``)
-     - 5 fF
-   * - lookup 0 to 3
-     - 390 ps
-     - 390 ps
-     - 5 fF
-   * - L1 requests, credits and fill
-     - 435 ps
-     - 435 ps
-     - 10 fF
-   * - node-return in
-     - 475 ps
-     -
-     -
-   * - node-return out
-     -
-     - 435 ps
-     - 5 fF
-   * - scan in and out
-     - 435 ps
-     - 435 ps
-     - 10 fF
-   * - APB (``pclk``)
-     - 4 ns
-     - 4 ns
-     - 5 fF
+   * - reset
+     - what it does alone
+     - minimum low time
+   * - ``rst_n``
+     - Resets the core domain: configuration, status and counters, the in-flight entries (all
+       free, 8 credits on each request port), the streams, the valid flags, the fill skid, the
+       lookup pipelines and the node-return stages. The ready outputs and the result and request
+       valids are low. Every APB access, also one pending at the reset, ends at once with
+       PSLVERR and PRDATA 0 and writes nothing. The APB side is not reset. The L1 shares this
+       reset and must drop in it every request, credit and late fill that it holds for the block
+     - 16 ``clk`` cycles and 3 ``pclk`` cycles: 30 ns in ``func``, 160 ns in ``scan_shift``
+   * - ``presetn``
+     - Resets the APB side only, its handshake and read-data holding register. An access in
+       progress is aborted, and a write in it is performed once or not at all. ``apb_pready``
+       is 0 while the reset is low, and the next access waits until the core has closed the
+       aborted handshake. Configuration and core state are unchanged
+     - 3 ``pclk`` cycles and 3 ``clk`` cycles: 30 ns in both modes
 
-- Every input is assumed to be driven by a cell at least as strong as ``BUFx4_ASAP7_75t_L``.
-- Every minimum delay is 0 ps. The block meets hold at its inputs with that, so a neighbour's
-  data may change right after the clock edge.
-- The clock uncertainty is 26 ps for setup and 8 ps for hold on both clocks. Any skew between the
-  chip's clock at the neighbour and at the block beyond that must come out of the neighbour's share.
-- The APB port waits for the core through a handshake, so an access takes a few ``pclk`` cycles.
-  The APB master must allow wait states. It may start an access in the first ``pclk`` cycle after
-  ``presetn`` rises.
-- The L1 must return exactly one fill for each request. The block drops a repeated fill only
-  while the first copy is still in its fill skid.
+The two resets may come in any order and overlap, and each then does what it does alone.
+
+Scan chains
+===========
+
+The block has 16 scan chains, and ``scan_in[i]`` and ``scan_out[i]`` belong to chain i. In the
+``scan_shift`` mode both clocks run at 10 ns with ``scan_en`` high, which also opens every clock
+gate. The reset synchronizers and the first stages of the synchronizers are not on the chains.
+
+.. list-table:: Scan chains of route6
+   :header-rows: 1
+
+   * - chains
+     - clock
+     - flops each
+     - shift at 100 MHz
+   * - 0 and 7
+     - ``clk``
+     - 1,130
+     - 11.30 us
+   * - 1 to 6 and 8 to 14
+     - ``clk``
+     - 1,131
+     - 11.31 us
+   * - 15
+     - ``pclk``
+     - 128
+     - 1.28 us
+
+A full load or unload takes 1,131 shift cycles, 11.31 us at 100 MHz, set by the longest chain.
+The scan shift check shifted all 16 chains on route6's final netlist. The 15 ``scan_out`` pins of
+the ``clk`` chains are driven straight by the chains' scan-out gates, with no output buffer.
+
+Descriptor index of a lookup
+============================
+
+The intersection unit forms the descriptor index of each lookup outside the block. It must use the
+rule of the interface specification, section Leaf port: triangle t0 + k of a leaf uses descriptor
+d0 + k, where t0 is the leaf's triangle base and d0 its micromap array base, both set by the
+traversal unit in the leaf record. A lookup that indexes the array by triangle instead (d0 + t)
+names lines that the leaf never requests, and it misses. The traversal and intersection units
+have not confirmed this rule, so it stays open, as the design review's finding R2-5 records.
 
 Power feed
 ==========
@@ -172,17 +501,54 @@ Power feed
 The block has no power ring and no supply pins at its edges. It is fed only by the chip's power
 bumps, which land on its M7 straps.
 
-- Bumps sit on a 40 um grid with VDD and VSS alternating as a checkerboard.
-- The block's bump sites are fixed by its phase. The lattice is centred on the die, with a VDD bump
-  at the south-west site. For the frozen die the first site is at (15.547, 18.84) um from the die's
-  south-west corner, which gives 8 columns and 4 rows of sites, 16 of each net. The phase is frozen
-  with the outline.
-- Under every bump column the block has a VDD strap and a VSS strap side by side on M7, so each bump
-  lands on a strap of its own net.
-- The static IR drop is held to 3% of 0.7 V, 21 mV, from the bump's landing point on M7 to the
-  cells. The block takes the whole 3% because the bumps land on its own straps. If the chip puts
-  any grid or routing between a bump and the block, that drop adds to the block's, and the limit
-  must be shared out and the block's part lowered.
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - value
+   * - workload power at TT
+     - 65.7 mW, with the activity of the bench's workload run, of which 21.5 mW in the macros
+       (20.2 mW at the figures of the targets) and 8.5 mW in the clock network. 96 copies take
+       about 6.3 W
+   * - block's own static IR drop
+     - 2.56% on VDD (17.9 mV) and 2.77% on VSS (19.4 mV) of 0.7 V, from the bump landing points
+       on M7 to the cells
+   * - left to the chip's grid
+     - 0.44% on VDD (3.1 mV) and 0.23% on VSS (1.6 mV) of the 3% limit
+   * - bump pitch and pattern
+     - 40 um, VDD and VSS alternating as a checkerboard
+   * - bump phase
+     - (15.547, 18.84) um, the south-west site, a VDD bump, frozen with the outline
+
+The 3% limit holds from the bump to the cell, and the drops of the levels add. The block's grid
+takes the figures above, so any grid, via stack or routing that the chip puts between a bump and
+the block's M7 straps may drop no more than what is left.
+
+The bump lattice is centred on the die and has 8 columns and 4 rows of sites, 16 of each net.
+Site (i, j) lies at x = 15.547 + 40i and y = 18.84 + 40j um, for i = 0 to 7 and j = 0 to 3, and
+carries VDD where i + j is even and VSS where it is odd. Under every bump column the block has a
+VDD strap and a VSS strap side by side on M7, so each bump lands on a strap of its own net. The
+feed points, which sign-off's IR analysis takes as sources, are the centres of those straps at the
+bump rows.
+
+.. list-table:: Feed points on M7 (um)
+   :header-rows: 1
+
+   * - net
+     - x
+     - y
+   * - VDD
+     - 15.248, 95.248, 175.248, 255.248
+     - 18.84, 98.84
+   * - VDD
+     - 55.248, 135.248, 215.248, 295.248
+     - 58.84, 138.84
+   * - VSS
+     - 15.888, 95.888, 175.888, 255.888
+     - 58.84, 138.84
+   * - VSS
+     - 55.888, 135.888, 215.888, 295.888
+     - 18.84, 98.84
 
 Placement of the copies
 -----------------------
@@ -214,49 +580,52 @@ Hand-off views
      - abstract on the seven-layer stack: outline, signal pins on M4 and M5 at the edges, VDD
        and VSS on the M7 straps, obstructions on M1 to M7
    * - Liberty
-     - one timing model per corner, SS (0.63 V, 100 C) for setup and FF for hold, with the port
-       timing and clock insertion of the routed block, and a typical one for power
+     - one timing model per corner, SS (0.63 V, 100 C) for setup, FF for hold and TT, with the
+       port timing and clock insertion of the routed block, written one corner per session
    * - netlist
      - the final routed Verilog netlist, with the 18 macros as instances
    * - SPEF
-     - parasitics of the routed block per corner
+     - parasitics of the routed block
    * - SDC
      - the block's constraints for the ``func`` and ``scan_shift`` modes
 
 ``make views`` builds these views from the routed database of the ECO stage, and route6 built
-them. The detailed route does not close yet (route6 rests at 22,810 router violations after the
-ECO stage), so the GDS, the LEF and the netlist are those of a layout with shorts. Extraction
-refuses such a layout, so the flow takes the SPEF from an extraction with connection faults
-allowed. Its shorted nets carry wrong parasitics, so every timing view built on it is an estimate.
-The SRAM and register-file macros have typical views only, so every timing figure in the Liberty
-views that involves a macro is an estimate as well.
+them. Because the detailed route does not close, the GDS, the LEF and the netlist are those of a
+layout with shorts, and the SPEF comes from an extraction with connection faults allowed. Its
+shorted nets carry wrong parasitics, so every timing view built on it is an estimate, and the
+macros' typical-only views make every timing figure that involves a macro an estimate too.
 
-What is measured and what is not
-================================
+What is not signed off
+======================
 
-The runs and the bench measured the following, and the run records in runs/ carry them. Run route6
-is the committed flow on the frozen netlist and the committed floorplan (tag stores in the pair
-gap).
+The pending list names every sign-off miss of route6 with its figure and cause. All of them come
+back to the detailed route that does not close, to the clock skew that grows after routing, or to
+a check that gave no result.
 
-- The frozen netlist and outline above, with 14,414.6 um2 of standard cells and 59.9% utilization
-  at the floorplan.
-- Timing at placement with ideal clocks, with setup +31.2 ps at SS and hold +28.5 ps.
-- The clock tree, with setup +9.3 ps at SS, hold +4.4 ps at FF and 37.1 ps of skew on ``clk``,
-  which grows to 140.0 ps after routing.
-- Detailed routing and the ECO stage. The router ends at 17,755 violations after 6 iterations and
-  the ECO stage at 22,810, most of them at channel 1.
-- Timing after the ECO stage, on the flow's extraction with connection faults allowed, with setup
-  -103.6 ps at SS and hold -15.1 ps at FF.
-- The first whole sign-off run, on route6's layout. It reads setup -94.1 ps at SS and hold
-  -17.2 ps at FF on its own extraction, finds 952 shorts in LVS
-  and slew over the limit on 48 pins at SS, and passes static IR drop with 2.56% on VDD and 2.77%
-  on VSS. Its timing audit did not finish within the command's 60 minutes.
-- Lookup latency and rates and the candidate rate, from the bench (interface specification,
-  section Rates).
+- Routing. 40 of 44 rule items fail on the router's own violations, 22,810 after the ECO stage,
+  most between x 218 and 260 um at the pair gap and channel 1.
+- DRC. On 103 of the die's 512 windows, spacing faults on M2 to M7 and on V4 to V6, nearly all at
+  channel 1. The other windows were not checked.
+- LVS. 952 shorts traced in the GDS, the router's shorts at channel 1, the tag stores beside it
+  and the pair gap.
+- Slack. Setup -94.1 ps at SS in ``func`` (181 of 36,764 endpoints, worst from the tag store of
+  D2 to a result register of lookup port 1). Hold -2.8 ps at SS, -7.7 ps at TT and -17.2 ps at FF
+  (193 endpoints) on scan inputs of the lookup ports' registers, in both modes.
+- Routed result of the flow. After the ECO stage, setup -103.6 ps (TNS -6.7 ns) at SS, hold
+  -4.4 ps at SS and -15.1 ps at FF, on the flow's extraction.
+- Clock tree. The ``clk`` skew is 37.1 ps after the tree and 140.0 ps after routing and the ECO
+  stage, against the 87 ps of the project's check. Its cause is not found.
+- Electrical. Slew over 0.32 ns on 48 pins at SS and 18 at TT and FF, in both modes, and the 15
+  ``scan_out`` pins without an output buffer.
+- Timing audit. Sign-off's clock, SDC, constraint and exception checks share one audit, which had
+  not finished after the command's 60 minutes, so they have no result.
+- Size. The locked cell count of 160,000 is twice the planned 80,000. The block has 110,124
+  synthesized cells, 135,048 placed with taps and 155,684 after the ECO stage.
 
-Nothing below has been measured yet.
+These figures were not measured at all:
 
-- A detailed route that closes, and with it a SPEF without shorted nets.
-- Setup and hold after routing on extracted parasitics of a clean layout, including the SRAM read
-  cycle and the port paths.
-- Clock insertion delay and the port timing in the Liberty views of a closed route.
+- a detailed route that closes, and with it a SPEF without shorted nets;
+- setup and hold on extracted parasitics of a clean layout, the SRAM read cycle and the port paths
+  included;
+- the clock insertion and port timing of the Liberty views of a closed route;
+- the scan output paths in the ``scan_shift`` mode, outside sign-off's slack check.
