@@ -731,7 +731,7 @@ and the first stage of every synchronizer stay off the chains. ``scan_en`` opens
 through its test enable.
 
 The chain length follows from the flop count of the netlist frozen at ed3f19f. The scan stage of
-route6 swaps 17,091 flops for scan flops and keeps 7 plain, the four flops of the two reset
+route6 swaps 17,091 flops for scan flops and keeps 7 plain: the four flops of the two reset
 synchronizers, which have an asynchronous reset and no scan twin, and the three synchronizer first
 stages.
 
@@ -774,8 +774,8 @@ stages.
 The longest chain is therefore 1,131 flops, and a full load or unload takes 1,131 shift cycles, or
 11.31 us at 100 MHz. Thirteen ``clk`` chains hold 1,131 flops and two hold 1,130, as the stitching
 of route6 reports. An earlier estimate of about 600 flops a chain rested on about 10,000 flops,
-well under the frozen count. Keeping chains that short would take 30 chains and 14 more pin pairs on the south
-edge, so the 16 scan ports stay, and the chain length is set by them.
+well under the frozen count. Chains that short would take 30 chains and 14 more pin pairs on the
+south edge, so the 16 scan ports stay, and the chain length is set by them.
 
 Each chain runs north through the west half of its strip and back south through the east half, so
 both ends sit near the scan ports on the south edge.
