@@ -859,6 +859,12 @@ two inner channels are 18 um wide, so the band is 4 x 33.25 + 2 x 18 + 2 x 6.1 +
 wide. The band stands 24 um from the east core edge, and the west region takes the rest of the
 width.
 
+The flow keeps one alternative for strips that overflow at placement (``macro_rows edges``): the
+index row along the north edge and the descriptor row along the south edge, with all the logic in
+one middle band. In place4 it cut the worst bins from over 500% to about 200%, but more of the die
+overflowed and the west region's paths lost 70 to 110 ps, so the band stays (runs/place4.rst). The
+floorplan check holds the band's orientations and fails the alternative as it stands.
+
 We moved the tag stores out of the strips because each one stood against the core edge at its
 bank's pin edge and blocked M1 to M4 over 16.8 um of the strip's 27 um. With the bank below it,
 the columns at the west pair's pin edges left M2 and M4 free over only about 13 um of the core
