@@ -81,94 +81,190 @@ proc signal_mterm {master direction} {
     error "[$master getName] has no $direction pin"
 }
 
-# Leaves below a net: each leaf buffer with its place, its late arrival and
-# the registers that it drives.
-proc leaves_below {net} {
-    set leaves {}
-    foreach leaf [buffered_nets $net] {
-        set registers [register_loads $leaf]
-        if {$leaf eq $net || $registers == 0} {
+# Tree nets below a clock net: each with its driving buffer's output
+# arrival and the places of its pins, where a macro's buffer could tap it.
+proc tree_nets {net} {
+    set found {}
+    foreach tree_net [buffered_nets $net] {
+        if {$tree_net eq $net} {
             continue
         }
-        set buffer [[$leaf getFirstOutput] getInst]
+        set buffer [[$tree_net getFirstOutput] getInst]
         set output [get_pins [$buffer getName]/[signal_mterm [$buffer getMaster] OUTPUT]]
-        lassign [[$leaf getFirstOutput] getAvgXY] found x y
-        lappend leaves [list $buffer $x $y [get_property $output arrival_max_rise] $registers]
+        set places {}
+        foreach iterm [$tree_net getITerms] {
+            lassign [$iterm getAvgXY] ok x y
+            lappend places $x $y
+        }
+        lappend found [list $tree_net [get_property $output arrival_max_rise] $places [register_loads $tree_net]]
     }
-    return $leaves
+    return $found
 }
 
-# A macro's clock pin loads a leaf as much as a dozen registers do, so each
-# macro gets a buffer of its own beside a leaf buffer, on the same parent net.
-# It is the strongest clock buffer, since a copy of a BUFx4 leaf took 122 ps
-# to drive a register file's two clock pins and left the macro 130 ps behind
-# the registers after routing, which the paths out of the macros paid for. The nearest leaf whose arrival lies within a window of the mean arrival
-# of the registers below the macro's net is taken, since leaves of shallow
-# branches arrive up to 100 ps early; the nearest of all where none does.
+proc latest_arrival {iterms} {
+    set latest -inf
+    foreach iterm $iterms {
+        set pin [get_pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]]
+        set latest [expr {max($latest, [get_property $pin arrival_max_rise])}]
+    }
+    return $latest
+}
+
+# A macro's clock pin loads a tree as much as a dozen registers do, so each
+# macro clock pin gets the strongest clock buffer of its own, placed at the
+# pin, on a tree net that is picked for the arrival it gives. In route6 the
+# macros hung beside a leaf of the register mean came 49 ps late after the
+# tree and 74 ps late after routing, which the reads out of the tag stores,
+# the worst paths of the block, paid for, while the write data into the
+# macros took about 7,000 hold buffers in the channels. Each pin now aims at
+# the register mean plus its own offset (settings): the nets nearest the pin
+# are tried in the order of the arrival they foretell, and the one whose
+# timed arrival lies nearest the aim is kept.
 estimate_parasitics -placement
 set groups [dict create]
 foreach {iterm net} $macro_clocks {
-    dict lappend groups [list [[$iterm getInst] getName] [$net getName]] $iterm
+    set master [[[$iterm getInst] getMaster] getName]
+    set pin [[$iterm getMTerm] getName]
+    set offset 0.0
+    foreach {offset_master offset_pin value} $macro_clock_offsets {
+        if {[string match $offset_master $master] && $offset_pin eq $pin} {
+            set offset $value
+        }
+    }
+    dict lappend groups [list [[$iterm getInst] getName] [$net getName] $offset] $iterm
 }
-set leaves [dict create]
+set below_nets [dict create]
 set hung [open $out/macro_clocks.rpt w]
+puts $hung "# macro, clock net, tree net tapped, its arrival, register mean, aim and timed arrival at the macro (ps, SS)"
+set buffer_master [[ord::get_db] findMaster [lindex $clock_buffers end]]
 set index 0
 dict for {key iterms} $groups {
-    lassign $key macro net_name
+    lassign $key macro net_name offset
     set net [$block findNet $net_name]
-    if {![dict exists $leaves $net_name]} {
-        dict set leaves $net_name [leaves_below $net]
+    if {![dict exists $below_nets $net_name]} {
+        dict set below_nets $net_name [tree_nets $net]
     }
-    set below [dict get $leaves $net_name]
-    if {[llength $below] == 0} {
+    set candidates [dict get $below_nets $net_name]
+    if {[llength $candidates] == 0} {
         foreach iterm $iterms {
             $iterm connect $net
         }
         puts $hung [format "%-40s %-8s no tree below, hung on the net itself" $macro $net_name]
         continue
     }
-
     set weighted 0.0
     set registers 0
-    foreach leaf $below {
-        lassign $leaf buffer x y arrival count
-        set weighted [expr {$weighted + $arrival * $count}]
-        incr registers $count
-    }
-    set target [expr {$weighted / $registers}]
-    lassign [[lindex $iterms 0] getAvgXY] found pin_x pin_y
-    set best {}
-    set best_cost inf
-    foreach leaf $below {
-        lassign $leaf buffer x y arrival count
-        set cost [expr {abs($x - $pin_x) + abs($y - $pin_y)}]
-        if {abs($arrival - $target) > $macro_clock_window} {
-            set cost [expr {$cost + 1e12}]
-        }
-        if {$cost < $best_cost} {
-            set best $leaf
-            set best_cost $cost
+    foreach candidate $candidates {
+        lassign $candidate tree_net arrival places count
+        if {$count > 0} {
+            set weighted [expr {$weighted + $arrival * $count}]
+            incr registers $count
         }
     }
+    set mean [expr {$weighted / $registers}]
+    set aim [expr {$mean + $offset}]
 
-    lassign $best leaf_buffer x y arrival
-    set parent [[$leaf_buffer findITerm [signal_mterm [$leaf_buffer getMaster] INPUT]] getNet]
-    set master [[ord::get_db] findMaster [lindex $clock_buffers end]]
-    set buffer [odb::dbInst_create $block $master macro_clock_buffer_$index]
+    set buffer [odb::dbInst_create $block $buffer_master macro_clock_buffer_$index]
     set clock_net [odb::dbNet_create $block macro_clock_$index]
     $clock_net setSigType CLOCK
-    [$buffer findITerm [signal_mterm $master INPUT]] connect $parent
-    [$buffer findITerm [signal_mterm $master OUTPUT]] connect $clock_net
+    set buffer_input [$buffer findITerm [signal_mterm $buffer_master INPUT]]
+    [$buffer findITerm [signal_mterm $buffer_master OUTPUT]] connect $clock_net
+    lassign [[lindex $iterms 0] getAvgXY] found pin_x pin_y
     $buffer setLocation $pin_x $pin_y
     $buffer setPlacementStatus PLACED
     foreach iterm $iterms {
         $iterm connect $clock_net
     }
-    puts $hung [format "%-40s %-8s -> %-20s beside %-22s leaf %6.1f ps, registers %6.1f ps" \
-        $macro $net_name [$parent getName] [$leaf_buffer getName] $arrival $target]
+
+    # Nets within reach of the pin, by distance; the buffer's own delay and
+    # wire are learned from the first trial and foretell the others.
+    set near {}
+    foreach candidate $candidates {
+        lassign $candidate tree_net arrival places count
+        set distance inf
+        foreach {x y} $places {
+            set distance [expr {min($distance, abs($x - $pin_x) + abs($y - $pin_y))}]
+        }
+        lappend near [list $distance $tree_net $arrival]
+    }
+    set near [lrange [lsort -real -index 0 $near] 0 [expr {$macro_clock_candidates - 1}]]
+    set added ""
+    set tried {}
+    set best {}
+    for {set trial 0} {$trial < $macro_clock_trials && [llength $near] > 0} {incr trial} {
+        if {$added eq ""} {
+            set pick [lindex $near 0]
+        } else {
+            set pick {}
+            set pick_error inf
+            foreach candidate $near {
+                lassign $candidate distance tree_net arrival
+                set error [expr {abs($arrival + $added - $aim)}]
+                if {$error < $pick_error} {
+                    set pick $candidate
+                    set pick_error $error
+                }
+            }
+        }
+        set near [lsearch -all -inline -not -exact $near $pick]
+        lassign $pick distance tree_net arrival
+        $buffer_input connect $tree_net
+        estimate_parasitics -placement
+        set timed [latest_arrival $iterms]
+        if {$added eq ""} {
+            set added [expr {$timed - $arrival}]
+        }
+        if {$best eq "" || abs($timed - $aim) < abs([lindex $best 2] - $aim)} {
+            set best [list $tree_net $arrival $timed]
+        }
+    }
+    lassign $best tree_net arrival timed
+    $buffer_input connect $tree_net
+    puts $hung [format "%-40s %-8s -> %-22s %6.1f, registers %6.1f, aim %6.1f, macro %6.1f" \
+        $macro $net_name [$tree_net getName] $arrival $mean $aim $timed]
     incr index
 }
+estimate_parasitics -placement
 close $hung
+
+# WRITE REGISTER CLOCKS
+# The bank write registers run on clock gates of their own, which the tree
+# balanced to the register mean. In the run that aimed the macros (route7)
+# the worst setup paths ran from the fill unit's state registers across the
+# die to the write registers of the west banks, whose clock came 59 ps before
+# the state registers', while the write registers' paths into the macros had
+# over 400 ps to spare and their hold needed about 5,300 buffers. A chain of
+# buffers ahead of each gate's clock pin makes its registers that much later.
+set delay_master [get_lib_cells */$write_clock_buffer]
+set delayed 0
+foreach inst [$block getInsts] {
+    if {![string match "*u_write_gate*" [$inst getName]] || ![string match ICG* [[$inst getMaster] getName]]} {
+        continue
+    }
+    set clock_pin [get_pins [$inst getName]/CLK]
+    set start [get_property $clock_pin arrival_max_rise]
+    set early_start [get_property $clock_pin arrival_min_rise]
+    for {set step 0} {$step < $write_clock_steps} {incr step} {
+        insert_buffer -buffer_cell $delay_master -load_pins $clock_pin \
+            -buffer_name write_clock_delay_${delayed}_$step -net_name write_clock_delay_${delayed}_$step
+        estimate_parasitics -placement
+        if {[get_property $clock_pin arrival_max_rise] - $start >= $write_clock_delay} {
+            break
+        }
+    }
+    puts [format "write clock gate %s: %.1f ps later at SS, %.1f ps at FF" [$inst getName] \
+        [expr {[get_property $clock_pin arrival_max_rise] - $start}] \
+        [expr {[get_property $clock_pin arrival_min_rise] - $early_start}]]
+    incr delayed
+}
+if {$delayed != 8} {
+    error "$delayed write clock gates found, not 8"
+}
+foreach net [$block getNets] {
+    if {[string match write_clock_delay_* [$net getName]]} {
+        $net setSigType CLOCK
+    }
+}
 
 # SMALL CLOCKS
 # A clock of ten registers or fewer can be left without a tree, which

@@ -87,8 +87,14 @@ set clock_max_skew 40                        ;# ps, under 5% of the 870 ps perio
 set clock_wire_layer M5                      ;# the platform's clock RC is about 2.7 times M5's resistance
 set clock_net_layers M5-M7                   ;# held from the tree on, as the wire estimate above assumes
 set macro_clock_pins {clk wclk rclk}
-set macro_clock_window 20                    ;# ps from the mean register arrival, for the leaf that a macro joins
+set macro_clock_offsets {fakeram7_64x256 clk -30 fakeregfile_32x46 rclk -30 fakeregfile_32x46 wclk -60}  ;# {master pin ps}: aim from the register mean, 0 where not named
+set macro_clock_candidates 12                ;# tree nets nearest a macro clock pin that may be tapped
+set macro_clock_trials 4                     ;# timed taps a pin
 set small_clock_buffer BUFx4_ASAP7_75t_L     ;# for a clock that the tree builder leaves without a buffer
+set write_clock_delay 60                      ;# ps added ahead of each bank write register clock gate
+set write_clock_delay_ff 40                   ;# what that chain gives at FF, for the clock tree check
+set write_clock_buffer BUFx4_ASAP7_75t_L
+set write_clock_steps 6                      ;# buffers at most a gate
 set hold_margin 5                            ;# ps
 
 # ROUTING
