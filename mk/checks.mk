@@ -57,8 +57,13 @@ check-gds-layers:
 # Skew and insertion delay of each clock after the tree, from the stage's arrival report.
 CHECK_CLOCK_STAGE ?= cts
 
+# The bank write registers are late on purpose by the delay ahead of their clock gates.
+WRITE_CLOCK_DELAY := $(shell sed -n 's/^set write_clock_delay \([0-9.]*\).*/\1/p' flow/settings.tcl)
+WRITE_CLOCK_DELAY_FF := $(shell sed -n 's/^set write_clock_delay_ff \([0-9.]*\).*/\1/p' flow/settings.tcl)
+
 check-clock-tree:
-	$(CHECK_PYTHON) scripts/checks/clock_tree.py $(CHECK_STAGES)/$(CHECK_CLOCK_STAGE)/clock_tree.rpt --clocks clk pclk
+	$(CHECK_PYTHON) scripts/checks/clock_tree.py $(CHECK_STAGES)/$(CHECK_CLOCK_STAGE)/clock_tree.rpt --clocks clk pclk \
+	    --offset 'u_fill_unit.gen_kind*.gen_bank*.write_[fstd]*=$(WRITE_CLOCK_DELAY)/$(WRITE_CLOCK_DELAY_FF)'
 
 # Slack at both corners, router DRC and unrouted nets of the last routed stage.
 CHECK_ROUTED_STAGE ?= eco

@@ -1,5 +1,6 @@
 #!/usr/bin/env python3
 import argparse
+import fnmatch
 import re
 import sys
 from pathlib import Path
@@ -73,7 +74,21 @@ def main():
     parser.add_argument("--skew-share", type=float, default=0.10,
                         help="largest spread of register arrivals, and largest distance of a macro from their mean, "
                              "as a share of the clock's period")
+    parser.add_argument("--offset", action="append", default=[], metavar="PATTERN=SS[/FF]",
+                        help="intended lateness in ps of the register sinks whose pin fits PATTERN, at SS and FF, "
+                             "taken off their arrivals before the spread is measured")
     arguments = parser.parse_args()
+    offsets = []
+    for text in arguments.offset:
+        pattern, _, value = text.rpartition("=")
+        try:
+            late, _, early = value.partition("/")
+            offsets.append((pattern, float(late), float(early or late)))
+        except ValueError:
+            pattern = ""
+        if not pattern:
+            print(f"ERROR clock_tree: --offset {text} is not PATTERN=SS[/FF]", file=sys.stderr)
+            return 2
 
     try:
         clocks = read_report(arguments.report)
@@ -86,6 +101,20 @@ def main():
     except ReportError as error:
         print(f"ERROR clock_tree: {error}", file=sys.stderr)
         return 2
+
+    for pattern, late_offset, early_offset in offsets:
+        matched = 0
+        for name in arguments.clocks:
+            registers = clocks[name]["register"]
+            for index, (pin, late, early) in enumerate(registers):
+                if fnmatch.fnmatchcase(pin, pattern):
+                    registers[index] = (pin, late - late_offset, early - early_offset)
+                    matched += 1
+        if matched == 0:
+            print(f"ERROR clock_tree: no register sink fits --offset pattern {pattern}", file=sys.stderr)
+            return 2
+        print(f"offset {late_offset:+.1f} ps at SS and {early_offset:+.1f} ps at FF taken off {matched} sinks "
+              f"fitting {pattern}")
 
     failed = 0
     print(f"{'clock':8} {'sinks':>6} {'macros':>6} {'late min':>9} {'mean':>7} {'max':>7} {'skew SS':>8} "

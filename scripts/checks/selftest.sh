@@ -79,13 +79,17 @@ expect placed_cut_summary 2 "no line for hold" \
 
 # CLOCK TREE
 clock_tree() {
-    python3 scripts/checks/clock_tree.py "$cases/$1" --clocks clk pclk
+    python3 scripts/checks/clock_tree.py "$cases/$1" --clocks clk pclk "${@:2}"
 }
 expect clock_tree_good 0 "PASS clock_tree clk: skew 19.2 ps" clock_tree clock_tree_good.rpt
 expect clock_tree_skew 1 "FAIL clock_tree clk: skew 124.0 ps" clock_tree clock_tree_skew.rpt
 expect clock_tree_no_pclk 2 "has no section for pclk" clock_tree clock_tree_no_pclk.rpt
 expect clock_tree_cut 2 "section clk has no END line" clock_tree clock_tree_cut.rpt
 expect clock_tree_garbled 2 "line not understood" clock_tree clock_tree_garbled.rpt
+expect clock_tree_offset 0 "PASS clock_tree clk: skew 14.7 ps" clock_tree clock_tree_skew.rpt \
+    --offset 'u_lookup0.descriptor_stream_held*=110/50'
+expect clock_tree_offset_unmatched 2 "no register sink fits" clock_tree clock_tree_skew.rpt --offset 'u_none*=60/40'
+expect clock_tree_offset_garbled 2 "is not PATTERN=SS[/FF]" clock_tree clock_tree_skew.rpt --offset 'u_lookup0*=late'
 
 # FLOORPLAN AND SCAN
 expect floorplan_good 0 "PASS floorplan_scan: 0 items failed" placed floorplan_good.def
