@@ -336,6 +336,22 @@ dict for {gate_name last_name} $scan_outputs {
     unset_dont_touch [sta::db_inst_to_sta $gate]
     [$gate findITerm A] connect [[[$block findInst $last_name] findITerm QN] getNet]
 }
+
+# The scan_out gates were untouchable when the ports got their buffers, so
+# each gate's port net gets one now. Sign-off found the gates driving the
+# ports straight in route6.
+set scan_out_buffers 0
+foreach gate_name [dict keys $scan_outputs] {
+    set net [[[$block findInst $gate_name] findITerm Y] getNet]
+    if {[llength [$net getBTerms]] == 0} {
+        continue
+    }
+    set port [[lindex [$net getBTerms] 0] getName]
+    insert_buffer -net [sta::db_net_to_sta $net] -buffer_cell $port_buffer \
+        -buffer_name ${port}_buffer -net_name ${port}_gated
+    incr scan_out_buffers
+}
+puts "scan_out ports given a buffer: $scan_out_buffers"
 estimate_parasitics -placement
 repair_design
 detailed_placement
