@@ -44,9 +44,12 @@ dict for {name state} $old_cells {
 }
 
 # REPAIR
-# Setup by sizing and pin swaps alone, hold with a cap on new buffers.
+# Slew and load first, since route8's routed layout still had 59 pins over the
+# slew limit; then setup by sizing and pin swaps alone, and hold with a cap
+# on new buffers.
 set started [clock seconds]
 global_route -start_incremental {*}$congestion
+repair_design
 repair_timing -setup -skip_buffering -skip_gate_cloning
 # Hold repair ends with RSZ-0060 once it reaches the cap, and keeps the
 # buffers it has put in, so the stage goes on and the summary says so.
