@@ -64,15 +64,15 @@
       "+test=workload +seed=1",
       "+test=random +seed=3",
       "+test=phases +seed=1",
-      "+test=collisions +seed=2",
+      "+test=collisions,line_pairs +seed=2",
       "+test=full +seed=1",
-      "+test=throttle +seed=1",
+      "+test=throttle,levels +seed=1",
       "+test=reset_mid +seed=4",
       "+test=reset_min +seed=5",
       "+test=apb +seed=1",
       "+test=node_return,review +seed=1",
       "+test=bad_leaf +seed=6",
-      "+test=fill_hammer +seed=1"
+      "+test=fill_hammer,claim_race +seed=1"
     ]
   },
   "spec": "doc/specification.rst",
