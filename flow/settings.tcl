@@ -108,4 +108,4 @@ set detail_route_threads 6
 
 # ECO
 set eco_max_buffer_percent 1
-set eco_detail_route_iterations 4
+set eco_detail_route_iterations 10                ;# the ECO stage reroutes about 40,000 nets; 4 left 1,901 violations in route10

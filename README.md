@@ -120,9 +120,6 @@ and 17 of 20 in control logic, with four survivors.
 | 100 | APB: `start` stuck at 1 on the held request fields | survives. The fields then load the registered bus in every pclk cycle. By the same APB rule a legal master keeps the transfer's address, write flag and data from its setup phase until PREADY, and PREADY follows the core's acknowledge. After PREADY, or after presetn cuts an access, the fields can change no earlier than the second pclk edge after the request falls, 10 ns later, while the core sees the request fall within three clk cycles (2.6 ns). No legal stimulus tells it apart |
 | 108 | scheduler: bit 6 of stream 50's allocation count stuck at 0 | caught by `levels` in run `throttle,levels` (the partly used stream in slot 50, at 15 uses of 68 lines, shows 7 in place of 2) |
 
-`mk/sim.mk` still lists the twelve runs under their old names, so its `sim` target does not run
-the three chained tests. Sign-off's bench check runs the list in `design.json`.
-
 ## Layout of the repository
 
 | path | contents |
