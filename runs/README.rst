@@ -300,7 +300,7 @@ says what.
      - -36,310
      - +2.6
      - 30%, 82,927 at placement
-     - 77,233
+     - 71,424 routed, 77,233 after ECO
      - not read
      - 152,857
    * - `route2 <route2.rst>`_
@@ -333,7 +333,7 @@ says what.
      - -48,427
      - -39.2 (FF)
      - not read, 43,104
-     - 11,429
+     - 7,619 routed, 11,429 after ECO
      - not read
      - 155,659
    * - `route6 <route6.rst>`_
@@ -344,9 +344,75 @@ says what.
      - -6,735
      - -15.1 (FF)
      - 52,419 (after the tree)
-     - 22,810
+     - 17,755 routed (capped), 22,810 after ECO
      - not read
      - 155,684
+   * - `route7 <route7.rst>`_
+     - 2026-12-23
+     - 2d656c9 and tree change
+     - detailed route
+     - -178.0
+     - -34,181
+     - -9.0 (FF)
+     - 50,937 (after the tree)
+     - 2,319 routed (capped)
+     - not read
+     - 148,337
+   * - `place13 <route7.rst>`_
+     - 2026-12-23
+     - 2d656c9 and lookup regions
+     - placement
+     - -409.7
+     - -344,639
+     - +28.5
+     - 379,516 at placement
+     - not run
+     - not read
+     - not read
+   * - `place14 <route7.rst>`_
+     - 2026-12-23
+     - route7 and channel 1 at 22.32 um
+     - global route after the tree
+     - +10.6 (tree)
+     - 0
+     - +6.2 (FF, tree)
+     - 52,427 (after the tree)
+     - not run
+     - not read
+     - 147,027
+   * - `route8 <route8.rst>`_
+     - 2026-12-23
+     - route7 and aims of 341e895
+     - final stage and GDS
+     - -32.1
+     - -1,276
+     - +5.6 (FF)
+     - not kept
+     - 486 routed (capped), 525 after ECO
+     - not read
+     - 149,962
+   * - `route9 <route8.rst>`_
+     - 2026-12-23
+     - 341e895
+     - detailed route
+     - -137.4
+     - -2,319
+     - -3.5 (FF)
+     - 48,499 (after the tree)
+     - 685 routed (capped)
+     - not read
+     - 149,466
+   * - `route10 <route10.rst>`_
+     - 2026-12-23
+     - 4979df0, ECO of d84c8ef
+     - final stage, GDS and views
+     - -88.6
+     - -495
+     - +8.0 (FF)
+     - 49,913 (after the tree)
+     - 413 routed (capped), 351 after ECO
+     - not read
+     - 145,673
 
 The overflow totals of place1, place2, place3 and place4-wide come from a second global route of
 the saved database with the same layers and adjustment, because those runs did not yet print the
@@ -363,6 +429,18 @@ place8 one of 67c6978, whose RTL is the same.
 
 place9 is a clean export of d0e2158 (RTL of 9ff93d4), and place9-regions the same export with the
 place script and settings of 9a7896e.
+
+The DRC column gives the router's count at the end of detailed routing and, where the ECO stage
+ran, at its end. Up to route4 the router ran to its own limit of 64 iterations and stopped where it
+rested. From route6 on the route stage is capped at 6 iterations and the ECO stage at 4 (route10's
+ECO stage at 10), so those counts are capped ones. No routed run has reached zero; route8's routed
+database given 30 more iterations stopped after 16 at 139 (run record route8).
+
+Runs from route7 to route10 ran at FLOW_THREADS=8 from synthesis. route7, place13, place14 and
+route8 ran the committed flow of 2d656c9 with the working-tree change that their records name;
+route9 is a clean run of the flow files of 341e895, and route10 one of 4979df0 with its ECO stage
+run again at d84c8ef. Where a run stopped before the ECO stage, its WNS, TNS and hold are those of
+the stage reached.
 
 route6 was started again from its own clock tree after the first try of 9f90d3a, which had let
 the router run past 47 minutes, was stopped (run record route6). route6-m4, the same flow with the
