@@ -13,22 +13,32 @@ and with a margin of 2.16 um on every side the die is 311.094 x 157.68 um. Every
 given for that die, from its south-west corner. Port behaviour is in the interface specification,
 and the floorplan and its derivations are in the specification, section Floorplan.
 
-The views and every figure in these notes come from run route6 (commit a0469ac), the last routed
-layout, and from the whole sign-off run on it, unless a figure names another run. Route6 is not
-signed off. Its detailed route does not close: the router ends at 17,755 violations after the 6
-iterations that fit CI's time, and at 22,810 after the ECO stage, most of them at channel 1 and
-the tag stores beside it. The sign-off run on its layout passed 18 checks, among them static IR
-drop, power, the bench, gate-level simulation, equivalence and coverage, and ended SIGNOFF FAIL
-with routing, DRC, LVS, slack, electrical and the timing audit open. Extraction refuses the
-shorted layout, so every timing figure below rests on an extraction with the connection faults
-allowed, and every figure that involves the typical-only SRAM views is an estimate as well. The
-last section lists what is not signed off.
+The views and the figures in these notes come from run route10, the newest routed layout (the
+flow of commit 4979df0, with its ECO stage run again at commit d84c8ef), unless a figure names
+another run. After the ECO stage route10 meets hold (+23.1 ps at SS and +8.0 ps at FF) and misses
+setup by 88.6 ps at SS (TNS -0.50 ns).
+
+Route10 is not signed off, for three reasons:
+
+- Its detailed route does not close. The router ends the ECO stage at 351 violations, 158 of
+  them M6 shorts at the sides of channels 0 and 1.
+- Extraction refuses the shorted layout, so every timing figure below rests on an extraction with
+  the connection faults allowed. Every figure that involves the typical-only SRAM views is an
+  estimate as well.
+- The whole sign-off has not been run on it. The last whole sign-off ran on route6's layout
+  (commit a0469ac), passed 18 checks, among them static IR drop, power, the bench, gate-level
+  simulation, equivalence and coverage, and ended SIGNOFF FAIL with routing, DRC, LVS, slack,
+  electrical and the timing audit open. The power and IR drop figures below are route6's sign-off
+  figures.
+
+The last section lists what is not signed off.
 
 Pins by edge and layer
 ======================
 
-The positions are the pin centres along the edge in the LEF view of route6. The windows from
-which the floorplan stage chose them are in the specification, section Pins.
+The positions are the pin centres along the edge in the LEF view of route10, which places every
+pin where route6's did. The windows from which the floorplan stage chose them are in the
+specification, section Pins.
 
 .. list-table::
    :header-rows: 1
@@ -108,7 +118,7 @@ which the floorplan stage chose them are in the specification, section Pins.
 Every node-return bit leaves at the height at which it enters (bit i at the same height on both
 edges, in steps of about 0.26 um), so copies that abut west to east can pass the bus straight
 through. The chip may also route it around the block. The VDD and VSS pins are the block's M7
-straps, 55 of each net, and the LEF gives no supply pin at an edge.
+straps, 54 of each net, and the LEF gives no supply pin at an edge.
 
 Port budgets and registers
 ==========================
@@ -169,7 +179,8 @@ register nearest that mean. Every minimum delay is 0 ps.
      - 435 ps
      - 435 ps
      - 10 fF
-     - the first and last flop of each chain. Chain 15 is on ``pclk``
+     - the first flop of each chain, and the last behind its scan-out gate and port buffer.
+       Chain 15 is on ``pclk``
 
 - Every input is assumed to be driven by a cell at least as strong as ``BUFx4_ASAP7_75t_L``. The
   clock, reset and ``scan_en`` pins get the same driver and no delay.
@@ -188,13 +199,13 @@ register nearest that mean. Every minimum delay is 0 ps.
 Clock arrival and hold margin
 =============================
 
-We measured the clock tree of route6 in sta with scripts/flow/port_clocks.tcl, on the final
+We measured the clock tree of route10 in sta with scripts/flow/port_clocks.tcl, on the final
 netlist and its SPEF with one corner's libraries loaded per session, under the functional SDC with
 propagated clocks. An arrival is the mean of the early and late arrival under the 5% OCV, from
 the edge at the clock pin. Clock gates are not counted as sinks, and the 18 macros, which have
 clock buffers of their own, are given apart.
 
-.. list-table:: Clock insertion delay of route6 (ps)
+.. list-table:: Clock insertion delay of route10 (ps)
    :header-rows: 1
 
    * - corner
@@ -204,32 +215,38 @@ clock buffers of their own, are given apart.
      - ``clk`` macros, mean
      - ``pclk`` registers, mean
    * - SS
-     - 340.4
-     - 387.7
-     - 474.6
-     - 426.1
-     - 296.8
+     - 361.0
+     - 398.1
+     - 508.6
+     - 364.7
+     - 283.3
    * - TT
-     - 250.7
-     - 289.3
-     - 364.5
-     - 322.0
-     - 222.4
+     - 265.9
+     - 295.8
+     - 378.4
+     - 273.2
+     - 202.7
    * - FF
-     - 200.3
-     - 232.9
-     - 301.2
-     - 262.6
-     - 180.5
+     - 212.0
+     - 237.7
+     - 304.5
+     - 221.2
+     - 158.6
+
+The register figures include the bank write registers, whose clock a chain of buffers ahead of
+their clock gates makes at least 60 ps late at SS on purpose. The macros are clocked ahead of the
+register mean on purpose (data banks and tag-store reads aimed 30 ps early, tag-store writes 60 ps
+early). In this measure the macro mean lies 33.4 ps ahead of the register mean at SS and 16.5 ps
+ahead at FF.
 
 The chip's clock tree should treat each copy's ``clk`` pin as a sink with the mean insertion
-above, because the port budgets are taken from that mean. The Liberty views of route6 carry the
-insertion as clock tree path arcs on ``clk``, and their minimum period for ``clk`` is 973.6 ps at
-SS, 801.4 ps at TT and 731.2 ps at FF, which shows the routed setup miss at SS. The registers
-behind each interface sit at their own mean, up to about 45 ps from the mean of the block, and the
-slacks below include that.
+above, because the port budgets are taken from that mean. The Liberty views of route10 carry the
+insertion as clock tree path arcs on ``clk``, and their minimum period for ``clk`` is 958.7 ps at
+SS, 850.5 ps at TT and 818.8 ps at FF, which shows the routed setup miss at SS. The registers
+behind each interface sit at their own mean, up to about 30 ps from the mean of the block (the
+node-return inputs at SS), and the slacks below include that.
 
-.. list-table:: Mean clock arrival at the port registers of route6 (ps)
+.. list-table:: Mean clock arrival at the port registers of route10 (ps)
    :header-rows: 1
 
    * - port registers
@@ -237,63 +254,63 @@ slacks below include that.
      - TT
      - FF
    * - leaf in
-     - 372.4
-     - 277.5
-     - 223.1
+     - 375.5
+     - 279.0
+     - 224.7
    * - ``leaf_ready``
-     - 397.1
-     - 294.7
-     - 236.2
+     - 374.7
+     - 277.6
+     - 222.8
    * - lookup in
-     - 403.6
-     - 303.3
-     - 245.9
+     - 404.8
+     - 301.4
+     - 242.6
    * - lookup out
-     - 423.8
-     - 320.7
-     - 261.1
+     - 398.6
+     - 298.4
+     - 240.8
    * - L1 credits
-     - 378.2
-     - 276.8
-     - 219.2
+     - 393.9
+     - 293.8
+     - 236.9
    * - L1 requests out
-     - 370.5
-     - 271.7
-     - 215.6
+     - 390.9
+     - 286.6
+     - 228.1
    * - L1 fill in
-     - 430.7
-     - 326.2
-     - 265.2
+     - 389.0
+     - 290.2
+     - 233.5
    * - ``l1_fill_ready``
-     - 391.5
-     - 287.4
-     - 228.3
+     - 398.2
+     - 301.1
+     - 244.9
    * - node-return in
-     - 344.4
-     - 254.9
-     - 204.5
+     - 368.6
+     - 273.9
+     - 220.8
    * - node-return out
-     - 415.2
-     - 315.8
-     - 258.7
+     - 392.7
+     - 297.2
+     - 242.0
    * - APB in (``pclk``)
-     - 292.5
-     - 219.0
-     - 177.6
+     - 284.8
+     - 203.6
+     - 159.1
    * - APB out (``pclk``)
-     - 304.5
-     - 228.4
-     - 185.9
+     - 283.7
+     - 203.6
+     - 159.9
    * - scan in, ``clk`` chains
-     - 385.8
-     - 287.1
-     - 230.5
+     - 388.7
+     - 288.5
+     - 231.7
    * - scan in, ``pclk`` chain
-     - 287.6
-     - 214.1
-     - 172.7
+     - 284.0
+     - 203.7
+     - 159.9
 
-.. list-table:: Worst port slack of route6 against the budgets, on the flow's extraction (ps)
+.. list-table:: Worst port slack of route10 against the budgets, on the flow's extraction (ps)
    :header-rows: 1
 
    * - ports
@@ -302,102 +319,101 @@ slacks below include that.
      - hold at TT
      - hold at FF
    * - leaf in
-     - 134.6
-     - 22.8
-     - 8.1
-     - 0.1
+     - 76.9
+     - 58.8
+     - 32.7
+     - 19.5
    * - ``leaf_ready``
-     - 261.0
-     - 176.8
-     - 115.5
-     - 79.3
+     - 284.6
+     - 153.4
+     - 99.4
+     - 66.2
    * - lookup in
-     - 64.6
-     - 33.5
-     - 6.6
-     - -7.6
+     - 82.0
+     - 65.9
+     - 39.2
+     - 24.3
    * - lookup out
-     - -0.6
-     - 152.0
-     - 104.8
-     - 75.9
+     - 42.6
+     - 121.3
+     - 80.5
+     - 55.0
    * - L1 credits
-     - 131.7
-     - 53.3
-     - 35.7
-     - 24.9
+     - 52.4
+     - 53.7
+     - 30.4
+     - 18.2
    * - L1 requests out
-     - 128.9
-     - 88.0
-     - 54.7
-     - 34.8
+     - 95.4
+     - 110.6
+     - 72.5
+     - 49.3
    * - L1 fill in
-     - -11.9
-     - 46.7
-     - 21.4
-     - 2.2
+     - 15.9
+     - 43.4
+     - 21.9
+     - 10.4
    * - ``l1_fill_ready``
-     - 206.8
-     - 160.9
-     - 106.7
-     - 73.5
+     - 171.0
+     - 196.0
+     - 138.2
+     - 100.3
    * - node-return in
-     - 23.4
-     - 79.0
-     - 50.2
-     - 35.2
+     - 38.9
+     - 57.2
+     - 32.2
+     - 18.9
    * - node-return out
-     - 128.1
-     - 116.6
-     - 84.3
-     - 63.2
+     - 110.8
+     - 94.3
+     - 67.8
+     - 48.8
    * - APB in
-     - 5,374.1
-     - 18.7
-     - 4.4
-     - -2.3
+     - 5,374.4
+     - 62.7
+     - 33.2
+     - 18.3
    * - APB out
-     - 5,097.0
-     - 374.6
-     - 262.0
-     - 196.5
+     - 4,986.5
+     - 438.5
+     - 295.4
+     - 209.1
    * - scan in, ``clk`` chains
-     - 116.4
-     - 27.4
-     - 17.9
-     - 13.0
+     - 43.9
+     - 51.5
+     - 32.5
+     - 19.4
    * - scan in, ``pclk`` chain
-     - 9,344.3
-     - 63.6
-     - 45.3
-     - 32.3
+     - 9,331.1
+     - 72.1
+     - 54.4
+     - 42.8
 
-Sign-off's own extraction of the same layout reads the output paths at +10.7 ps of setup at SS
-(``lookup0_result[156]``) and +35.0 ps of hold at FF (``l1_request0_tag[3]``), where the flow's
-extraction reads -0.6 and +34.8 ps. The input misses above (lookup and APB hold at FF, the fill
-and lookup setup at SS) are on the flow's extraction and are open with the slack row of the
-pending list. The scan outputs are held at 0 in the functional mode, and their paths were not
-measured here. Sign-off times them in the ``scan_shift`` mode.
+Every port path meets setup at SS and hold at every corner on the flow's extraction, so the
+routed setup miss of route10 lies inside the block (bank D0 to the result registers of lookup
+port 2). Sign-off's own extraction was not run on route10. On route6 it read the output paths
+within 11.3 ps of the flow's extraction at SS and within 0.2 ps at FF. The scan outputs are held
+at 0 in the functional mode, and their paths were not measured here. Sign-off times them in the
+``scan_shift`` mode, and it has not run on route10.
 
 The hold margin that the top must leave follows from the FF column.
 
-- Inputs. With a minimum input delay of 0, the lookup queries miss hold by 7.6 ps and the APB
-  inputs by 2.3 ps at FF. Until a closed route mends this, every input of a copy must stay stable
-  for at least 8 ps after the block's mean clock arrival at FF, a minimum input delay of 8 ps in
-  place of 0. The 8 ps of hold uncertainty is already counted in this, and any further skew by
-  which a neighbour's clock leads the block's mean arrival adds to it.
-- Outputs. An output changes at the earliest 261.9 ps after the edge at the ``clk`` pin at FF
-  (the L1 request ports), 29 ps after the block's mean arrival, and the output hold slack is at
-  least 34.8 ps at FF. A neighbour's hold time plus the skew by which its clock lags the block's
-  mean arrival must stay below 34.8 ps at the L1 request ports and below 63.2 ps at every other
-  ``clk`` output.
+- Inputs. Every input meets hold at FF with the minimum input delay of 0 and the 8 ps of hold
+  uncertainty, so a copy needs no input held past the block's mean clock arrival. Any further
+  skew by which a neighbour's clock leads the block's mean arrival must stay below 10.4 ps at the
+  L1 fill inputs and below 18.2 ps at every other input.
+- Outputs. An output changes at the earliest 279.8 ps after the edge at the ``clk`` pin at FF
+  (the node-return outputs), 42 ps after the block's mean arrival, and the output hold slack is
+  at least 48.8 ps at FF. A neighbour's hold time plus the skew by which its clock lags the
+  block's mean arrival must stay below 48.8 ps at the node-return outputs, below 49.3 ps at the
+  L1 request ports and below 55.0 ps at every other ``clk`` output.
 
 Node-return bus
 ===============
 
 The node-return outputs equal the inputs delayed by exactly two ``clk`` cycles. A beat sampled at
-the input pins at edge k is at the output pins after edge k + 2, between 290.3 ps (FF, early) and
-692.1 ps (SS, late) after that edge at the ``clk`` pin. A chain of copies therefore adds two
+the input pins at edge k is at the output pins after edge k + 2, between 279.8 ps (FF, early) and
+720.8 ps (SS, late) after that edge at the ``clk`` pin. A chain of copies therefore adds two
 cycles per copy. During the core reset, and in the two cycles after the core leaves it, the out
 valid is 0, and beats that enter during the reset are dropped. A beat followed by an idle cycle
 leaves exactly once.
@@ -461,7 +477,7 @@ The block has 16 scan chains, and ``scan_in[i]`` and ``scan_out[i]`` belong to c
 ``scan_shift`` mode both clocks run at 10 ns with ``scan_en`` high, which also opens every clock
 gate. The reset synchronizers and the first stages of the synchronizers are not on the chains.
 
-.. list-table:: Scan chains of route6
+.. list-table:: Scan chains of route10
    :header-rows: 1
 
    * - chains
@@ -482,8 +498,9 @@ gate. The reset synchronizers and the first stages of the synchronizers are not 
      - 1.28 us
 
 A full load or unload takes 1,131 shift cycles, 11.31 us at 100 MHz, set by the longest chain.
-The scan shift check shifted all 16 chains on route6's final netlist. The 15 ``scan_out`` pins of
-the ``clk`` chains are driven straight by the chains' scan-out gates, with no output buffer.
+Every ``scan_out`` pin of route10 is driven by a port buffer behind its chain's scan-out gate.
+Sign-off's scan shift check shifted all 16 chains on route6's final netlist, where 15 of those
+pins had no buffer, and has not run on route10.
 
 Descriptor index of a lookup
 ============================
@@ -499,7 +516,9 @@ Power feed
 ==========
 
 The block has no power ring and no supply pins at its edges. It is fed only by the chip's power
-bumps, which land on its M7 straps.
+bumps, which land on its M7 straps. The power and IR drop figures are those of the whole sign-off
+run on route6's layout. They were not measured on route10, whose grid the flow draws from the
+same settings.
 
 .. list-table::
    :header-rows: 1
@@ -527,9 +546,9 @@ the block's M7 straps may drop no more than what is left.
 The bump lattice is centred on the die and has 8 columns and 4 rows of sites, 16 of each net.
 Site (i, j) lies at x = 15.547 + 40i and y = 18.84 + 40j um, for i = 0 to 7 and j = 0 to 3, and
 carries VDD where i + j is even and VSS where it is odd. Under every bump column the block has a
-VDD strap and a VSS strap side by side on M7, so each bump lands on a strap of its own net. The
-feed points, which sign-off's IR analysis takes as sources, are the centres of those straps at the
-bump rows.
+VDD strap and a VSS strap side by side on M7, centred at x = 14.976 + 40i and 15.616 + 40i um in
+route10's LEF, so each bump lands on a strap of its own net. The feed points, which sign-off's IR
+analysis takes as sources, lie on the east edge of those straps at the bump rows.
 
 .. list-table:: Feed points on M7 (um)
    :header-rows: 1
@@ -589,7 +608,7 @@ Hand-off views
    * - SDC
      - the block's constraints for the ``func`` and ``scan_shift`` modes
 
-``make views`` builds these views from the routed database of the ECO stage, and route6 built
+``make views`` builds these views from the routed database of the ECO stage, and route10 built
 them. Because the detailed route does not close, the GDS, the LEF and the netlist are those of a
 layout with shorts, and the SPEF comes from an extraction with connection faults allowed. Its
 shorted nets carry wrong parasitics, so every timing view built on it is an estimate, and the
@@ -598,32 +617,34 @@ macros' typical-only views make every timing figure that involves a macro an est
 What is not signed off
 ======================
 
-The pending list names every sign-off miss of route6 with its figure and cause. All of them come
-back to the detailed route that does not close, to the clock skew that grows after routing, or to
-a check that gave no result.
+Route10 has not been through sign-off. Its own misses, from the flow's reports after the ECO stage
+and on the flow's extraction, are these:
 
-- Routing. 40 of 44 rule items fail on the router's own violations, 22,810 after the ECO stage,
-  most between x 218 and 260 um at the pair gap and channel 1.
-- DRC. On 103 of the die's 512 windows, spacing faults on M2 to M7 and on V4 to V6, nearly all at
-  channel 1. The other windows were not checked.
-- LVS. 952 shorts traced in the GDS, the router's shorts at channel 1, the tag stores beside it
-  and the pair gap.
-- Slack. Setup -94.1 ps at SS in ``func`` (181 of 36,764 endpoints, worst from the tag store of
-  D2 to a result register of lookup port 1). Hold -2.8 ps at SS, -7.7 ps at TT and -17.2 ps at FF
-  (193 endpoints) on scan inputs of the lookup ports' registers, in both modes.
-- Routed result of the flow. After the ECO stage, setup -103.6 ps (TNS -6.7 ns) at SS, hold
-  -4.4 ps at SS and -15.1 ps at FF, on the flow's extraction.
-- Clock tree. The ``clk`` skew is 37.1 ps after the tree and 140.0 ps after routing and the ECO
-  stage, against the 87 ps of the project's check. Its cause is not found.
-- Electrical. Slew over 0.32 ns on 48 pins at SS and 18 at TT and FF, in both modes, and the 15
-  ``scan_out`` pins without an output buffer.
-- Timing audit. Sign-off's clock, SDC, constraint and exception checks share one audit, which had
-  not finished after the command's 60 minutes, so they have no result.
+- Routing. 351 router violations, none unrouted. 198 lie between x 230 and 260 um at channel 1
+  and the tag stores beside it, and 87 near x 150 um at the side of channel 0. 158 are M6 shorts,
+  where M6, the only horizontal layer over the band, meets the channels' vertical traffic and the
+  banks' pin escape.
+- Setup. -88.6 ps (TNS -0.50 ns) at SS, worst from bank D0 to the result registers of lookup
+  port 2. Hold is met, +23.1 ps at SS and +8.0 ps at FF.
+- Clock tree. The ``clk`` skew is 57.1 ps after the tree and 94.7 ps after the ECO stage, with the
+  planned lateness of the bank write registers taken off, against the 87 ps of the project's
+  check. The tree's wire model underrates the clock wires over the strips and the band, and this
+  is not mended.
+- Electrical. Slew over 0.32 ns on 9 pins in the flow's report over its SS and FF corners,
+  worst 0.570 ns.
 - Size. The locked cell count of 160,000 is twice the planned 80,000. The block has 110,124
-  synthesized cells, 135,048 placed with taps and 155,684 after the ECO stage.
+  synthesized cells, 135,064 placed with taps and 145,673 after the ECO stage.
+
+The pending list also keeps the misses that the whole sign-off found on route6's layout: routing
+(22,810 router violations after the ECO stage), DRC on 103 of the die's 512 windows, 952 shorts
+in LVS, slack (setup -94.1 ps at SS, hold -17.2 ps at FF), slew on 48 pins at SS with the 15
+unbuffered ``scan_out`` pins, and the timing audit, which had not finished after the command's
+60 minutes. Which of them still hold on route10 is not known until sign-off runs on it.
 
 These figures were not measured at all:
 
+- sign-off of route10, among it DRC, LVS, sign-off's own extraction and timing, power and IR
+  drop;
 - a detailed route that closes, and with it a SPEF without shorted nets;
 - setup and hold on extracted parasitics of a clean layout, the SRAM read cycle and the port paths
   included;
