@@ -15,9 +15,12 @@ sign-off run. Run route6, the committed flow on the frozen netlist, went through
 detailed routing, the ECO stage and the final stage, and sign-off ran on its layout in both modes.
 It passed 18 checks, among them static IR drop (2.56% on VDD and 2.77% on VSS), power, the bench,
 gate-level simulation, equivalence and coverage, and ended SIGNOFF FAIL with routing, DRC, LVS,
-slack, electrical and the timing audit (clocks, SDC, constraints and exceptions) open. The
-detailed route does not close (22,810 router violations after the ECO stage), so findings B1 and
-B2 stay open until a route closes.
+slack, electrical and the timing audit (clocks, SDC, constraints and exceptions) open. Its
+detailed route does not close (22,810 router violations after the ECO stage). The newest routed
+run, route10 (the flow of commit 4979df0, its ECO stage run again at d84c8ef), meets hold after
+the ECO stage (+23.1 ps at SS, +8.0 ps at FF) and misses setup by 88.6 ps at SS on the flow's
+extraction, but its router still ends the ECO stage at 351 violations, and the whole sign-off has
+not been run on it. Findings B1 and B2 therefore stay open until a route closes.
 
 .. list-table::
    :header-rows: 1
@@ -153,7 +156,9 @@ B2 stay open until a route closes.
        wires) and the pair-gap floorplan, global route after the clock tree still overflows by
        52,419 tracks in route6, and the detailed route ends at 22,810 violations after the ECO
        stage, 3,126 of them shorts on M6, the layer that carries the crossing over the band.
-       The strips do not route yet
+       route10 overflows by 49,913 tracks at global route and ends the ECO stage at 351
+       violations, 158 of them M6 shorts at the sides of channels 0 and 1. No route is clean
+       yet
      - open
    * - B2
      - The 12 um channels were planned to hold tags, registers, hold cells and read-data wires, at
@@ -164,7 +169,9 @@ B2 stay open until a route closes.
      - the placed runs' utilization and congestion maps and the routed runs. The channel columns
        overflow at global route in place1 to place7, and 16.2 um channels (place4) raised the
        total overflow. In route6, 17,342 of the 22,810 router violations lie between x 230 and
-       260 um, at channel 1 and the tag stores beside it, so channel 1 does not route yet
+       260 um, at channel 1 and the tag stores beside it. In route10, 198 of the 351 after the
+       ECO stage lie there and 87 near x 150 um at the side of channel 0, so neither channel
+       routes clean yet
      - open
    * - B3
      - With the outline's corner on a VDD bump, the opposite corner lay 66 um from the nearest VDD
