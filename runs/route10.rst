@@ -64,8 +64,26 @@ cross the crowded strips and the band, and more so the farther east. The layout 
 balancing of a routed tree, run on route9's routed database with a bound of 40 ps, kept the skew
 where it was (249 s) and changed setup by 2 ps. The cause is named but not mended.
 
+Sign-off slack and electrical
+-----------------------------
+
+``signoff run signoff/fetlar_pfu.toml --only slack,electrical -j 2`` on route10's layout took 41
+minutes, beside the CI trial. Excerpts:
+
+::
+
+    OPEN  slack        41 of 42 items passed, 2440 s
+            fail setup/func/SS: -0.044502 ns (at least 0), u_bank_d0.u_data.u_macro/rd_out[214] to
+                 u_lookup2.lookup_result[118]$_SDFF_PP0_/D; 8 of 36764 endpoints miss, by 0.08715 ns in all
+    figures: period_ns=0.87 setup_slack_ns=-0.044502 hold_slack_ns=0.007887
+            fail slew/func/SS: 6 pins over; worst load_slew56216/A 0.5237 ns (at most 0.32), ...
+
+Against route6's whole run (setup -94.1 ps on 181 endpoints, hold -17.2 ps at FF on 193, slew on
+48 pins, 15 scan_out ports without a buffer), hold now passes at every corner in both modes, setup
+misses on 8 endpoints by 44.5 ps, slew is over on 6 pins at SS, and the port buffer item passes.
+
 What was not checked
 --------------------
 
 The routed timing rests on the extraction with connection faults allowed. The whole sign-off was
-not run on route10.
+not run on route10: routing, DRC, LVS, IR drop, power and the timing audit have no result on it.

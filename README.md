@@ -26,8 +26,9 @@ typical-only SRAM views is an estimate.
 
 | target | specification | measured | run |
 |---|---|---|---|
-| core clock, setup at SS | 870 ps | placement -12.3 ps (one scan_out path), clock tree +19.0 ps, global-route repair -269.9 ps, routed -170.4 ps, after ECO -88.6 ps (TNS -0.50 ns) | route10 |
-| hold at SS and FF | met at both | after ECO +23.1 ps at SS and +8.0 ps at FF | route10 |
+| core clock, setup at SS | 870 ps | placement -12.3 ps (one scan_out path), clock tree +19.0 ps, global-route repair -269.9 ps, routed -170.4 ps, after ECO -88.6 ps (TNS -0.50 ns); sign-off's slack check -44.5 ps (8 endpoints) | route10 |
+| hold at SS and FF | met at both | after ECO +23.1 ps at SS and +8.0 ps at FF; sign-off's slack check met at every corner in both modes (+7.9 ps) | route10 |
+| slew | at most 0.32 ns | sign-off's electrical check: 6 pins over at SS, 2 at TT, 1 at FF (worst 0.524 ns); every port buffered | route10 |
 | sustained candidate rate | at least 3,600 lines per 1,000 cycles | 4,000 (bench run `workload`) | sign-off bench check on 4367fbb |
 | lookup hit latency | at most 7 cycles | 7, asserted on every result of every run | sign-off bench check on 4367fbb |
 | lookup rate per port | one per 5 cycles guaranteed | one per 3.93 cycles on average | sign-off bench check on route6 |
@@ -54,8 +55,10 @@ core and die areas are locked goals, and the floorplan check in CI fails if the 
 
 The design is not signed off. The whole sign-off run on route6's layout, in both modes, ended
 SIGNOFF FAIL with 18 checks passed, and the gate-level and record checks failed only on pending
-rows that had nothing left to cover, which are removed. Its nine open checks stand in
-`signoff/pending` with route6's figures. route10 has not had a whole sign-off run.
+rows that had nothing left to cover, which are removed. route10 has not had a whole sign-off
+run. Sign-off's slack and electrical checks alone on route10's layout found setup 44.5 ps short on
+8 endpoints, hold met everywhere and slew over on 6 pins; `signoff/pending` gives those two rows
+route10's figures and the other open checks route6's.
 
 Closed:
 - The specification, interface specification, design review table and integration notes (`doc/`).
@@ -69,7 +72,7 @@ Closed:
 
 Open:
 - Detailed routing does not close: 351 violations after the ECO stage, mostly M6 shorts at the sides of channels 0 and 1, where M6 is the only horizontal layer over the band. Given 30 more iterations, route8's route stopped at 139. The demand table of run record route7 shows the strips full in the horizontal direction and M6 at 90 to 100% over the bank columns, and two floorplan attempts (place13, place14) did not relieve them.
-- Because of that, extraction refuses the layout without connection faults, and timing rests on a faulty extraction. Setup misses by 88.6 ps at SS after the ECO stage, on the reads of the west banks into the east lookup ports' result registers.
+- Because of that, extraction refuses the layout without connection faults, and timing rests on a faulty extraction. Setup misses by 88.6 ps at SS after the ECO stage in the flow, and by 44.5 ps on 8 endpoints in sign-off's slack check, on the reads of the west banks into the east lookup ports' result registers. Slew is over the limit on 6 pins at SS.
 - The clock tree's skew grows from 57 to 95 ps after routing: the tree's wire model underrates the clock wires over the band and the strips (run record route10).
 - The timing audit of sign-off (SDC, exceptions, constraints, clocks) had not finished on route6's layout within 60 minutes; it was run again alone with a patience of 4.
 - The size is 110,124 synthesized cells against the plan's 80,000. LANES stays 4 because the candidate goal needs four lanes. The locked cell limit of 160,000 is twice the plan's figure, which the pending list records.
