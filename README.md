@@ -74,7 +74,7 @@ Open:
 - Detailed routing does not close: 351 violations after the ECO stage, mostly M6 shorts at the sides of channels 0 and 1, where M6 is the only horizontal layer over the band. Given 30 more iterations, route8's route stopped at 139. The demand table of run record route7 shows the strips full in the horizontal direction and M6 at 90 to 100% over the bank columns, and two floorplan attempts (place13, place14) did not relieve them.
 - Because of that, extraction refuses the layout without connection faults, and timing rests on a faulty extraction. Setup misses by 88.6 ps at SS after the ECO stage in the flow, and by 44.5 ps on 8 endpoints in sign-off's slack check, on the reads of the west banks into the east lookup ports' result registers. Slew is over the limit on 6 pins at SS.
 - The clock tree's skew grows from 57 to 95 ps after routing: the tree's wire model underrates the clock wires over the band and the strips (run record route10).
-- The timing audit of sign-off (SDC, exceptions, constraints, clocks) had not finished on route6's layout within 60 minutes; it was run again alone with a patience of 4.
+- Sign-off's timing audit, run again on route6's layout with a patience of 4 (288 minutes), passes every item of the SDC, exception and constraint checks; the clock check stays open on the skew at the port registers (70.6 ps at SS against 43.5 ps) and the clock slew of 2 pins at TT. It has not been run on route10.
 - The size is 110,124 synthesized cells against the plan's 80,000. LANES stays 4 because the candidate goal needs four lanes. The locked cell limit of 160,000 is twice the plan's figure, which the pending list records.
 - The Liberty view check fails on route10's views: the models have no arcs for the 16 scan_out ports, which the check's own timing of the block gives (32 figures at each corner). The port buffers are new in route10, and why the model leaves those arcs out was not read. It passed on route6's views.
 - Four surviving mutants (see Verification).
