@@ -68,7 +68,7 @@ Closed:
 - Hold at SS and FF after the ECO stage (route10), since the macro clocks are aimed against the register mean and the bank write registers are clocked late on purpose (run records route7 and route8). Hold buffers after the tree fell from 11,120 to 4,280, and the router's count from 22,810 to 351.
 - The project's own checks on route10's layout: floorplan and scan (chains held to the 1,131 flops that the frozen netlist gives), clock skew after the tree, routed result and placed slack against the pending list, GDS layers, LEF abstract, grid share, utilization, feed points. The Liberty view check passed on route6's views.
 - Sign-off on route6's layout passes size, design, structure, placement, grid, crossings, equivalence, RTL, coverage, bench, power, parasitics, corners, IR drop, gate-level simulation, macros and mutants.
-- CI runs the function checks with coverage, the self-tests, the flow at full size through detailed routing and the ECO stage, the early sign-off checks, the netlist checks and equivalence, and fails on a router violation or negative slack that `signoff/pending` does not list.
+- CI runs the function checks with coverage, the self-tests, the flow at full size through detailed routing and the ECO stage, the early sign-off checks, the netlist checks and equivalence, and fails on a router violation or negative slack that `signoff/pending` does not list. A CI trial on a clean clone of 4ea92b5 with an empty HOME passed all 14 steps in 72 minutes, with the same figures as route10; later commits change documents, run records, the tools README and pending rows that CI does not read.
 
 Open:
 - Detailed routing does not close: 351 violations after the ECO stage, mostly M6 shorts at the sides of channels 0 and 1, where M6 is the only horizontal layer over the band. Given 30 more iterations, route8's route stopped at 139. The demand table of run record route7 shows the strips full in the horizontal direction and M6 at 90 to 100% over the bank columns, and two floorplan attempts (place13, place14) did not relieve them.
