@@ -32,7 +32,7 @@ typical-only SRAM views is an estimate.
 | sustained candidate rate | at least 3,600 lines per 1,000 cycles | 4,000 (bench run `workload`) | sign-off bench check on 4367fbb |
 | lookup hit latency | at most 7 cycles | 7, asserted on every result of every run | sign-off bench check on 4367fbb |
 | lookup rate per port | one per 5 cycles guaranteed | one per 3.93 cycles on average | sign-off bench check on route6 |
-| size | about 80,000 cells (the plan) | 110,124 synthesized, 135,082 placed with taps, 145,673 after ECO; LANES = 4 | route10 |
+| size | about 80,000 cells (specification, section Size) | 110,124 synthesized, 135,082 placed with taps, 145,673 after ECO; LANES = 4 | route10 |
 | Vt mix | SLVT at most 35% of instances | 11.1% placed | route10 |
 | outline | 2:1 at 60% starting utilization | core 306.774 x 153.36 um, 59.9% at the floorplan, 65.8% placed, 68.4% after ECO, frozen at ed3f19f and locked | route10 |
 | power | from the workload | 65.7 mW at TT with the macros at the requirements' figures (sign-off power) | route6 |
@@ -75,7 +75,7 @@ Open:
 - Because of that, extraction refuses the layout without connection faults, and timing rests on a faulty extraction. Setup misses by 88.6 ps at SS after the ECO stage in the flow, and by 44.5 ps on 8 endpoints in sign-off's slack check, on the reads of the west banks into the east lookup ports' result registers. Slew is over the limit on 6 pins at SS.
 - The clock tree's skew grows from 57 to 95 ps after routing: the tree's wire model underrates the clock wires over the band and the strips (run record route10).
 - Sign-off's timing audit, run again on route6's layout with a patience of 4 (288 minutes), passes every item of the SDC, exception and constraint checks; the clock check stays open on the skew at the port registers (70.6 ps at SS against 43.5 ps) and the clock slew of 2 pins at TT. It has not been run on route10.
-- The size is 110,124 synthesized cells against the plan's 80,000. LANES stays 4 because the candidate goal needs four lanes. The locked cell limit of 160,000 is twice the plan's figure, which the pending list records.
+- The size is 110,124 synthesized cells against the planned 80,000 (specification, section Size). LANES stays 4 because the candidate goal needs four lanes. The locked cell limit of 160,000 is twice the planned figure, which the pending list records.
 - The Liberty view check fails on route10's views: the models have no arcs for the 16 scan_out ports, which the check's own timing of the block gives (32 figures at each corner). The port buffers are new in route10, and why the model leaves those arcs out was not read. It passed on route6's views.
 - Four surviving mutants (see Verification).
 
