@@ -130,6 +130,22 @@ demand: $(BUILD)/$(DEMAND_STAGE)/done scripts/flow/route_demand.tcl scripts/flow
 	    > $(DEMAND)/demand.rpt
 	@sed -n '1,40p' $(DEMAND)/demand.rpt
 
+# ROUTER VIOLATIONS BY NET GROUP
+# The violations of a routed stage (make violations; VIOLATION_STAGE=route for
+# the route stage) by the groups of their nets, their layers and regions.
+VIOLATION_STAGE ?= eco
+VIOLATIONS = $(BUILD)/violations/$(VIOLATION_STAGE)
+.PHONY: violations
+violations: $(BUILD)/$(VIOLATION_STAGE)/done scripts/flow/route_demand.tcl scripts/flow/violation_nets.py
+	mkdir -p $(VIOLATIONS)
+	DEMAND_NETS_ONLY=1 DEMAND_ODB=$(BUILD)/$(VIOLATION_STAGE)/$(DESIGN).odb DEMAND_DIR=$(VIOLATIONS) \
+	    $(PNR_RUN) -log $(VIOLATIONS)/nets.log scripts/flow/route_demand.tcl > /dev/null 2>&1 \
+	    || { tail -20 $(VIOLATIONS)/nets.log; exit 1; }
+	python3 scripts/flow/violation_nets.py --drc $(BUILD)/$(VIOLATION_STAGE)/drc.rpt \
+	    --def $(BUILD)/$(VIOLATION_STAGE)/$(DESIGN).def $(MACRO_LEFS) --nets $(VIOLATIONS)/nets.tsv \
+	    > $(VIOLATIONS)/violations.rpt
+	@cat $(VIOLATIONS)/violations.rpt
+
 # FINAL STAGE AND HAND-OFF VIEWS
 # The final stage fills the rows of the routed database of FINAL_FROM (eco,
 # or route where no ECO ran) and writes the DEF, netlists, SPEF and abstract.

@@ -12,7 +12,7 @@ LAYERS = {"M2": ("H", 0.039), "M3": ("V", 0.036), "M4": ("H", 0.048),
 MACRO_LAYERS = {"M2", "M3", "M4"}
 CLOCK_PINS = {"CLK", "clk", "wclk", "rclk"}
 REPAIR = re.compile(r"^(rebuffer|split|hold|wire|max_cap|max_length|load_slew|gain|place|repair|input|output|clone)\d")
-GROUPS = ["clock", "scan", "node-return", "fill write data", "bank read data", "bank address",
+GROUPS = ["clock", "scan", "node-return", "fill write data", "fill skid", "bank read data", "bank address",
           "tag store", "stream state", "lookup ports", "L1 ports", "leaf ports", "APB",
           "crossbar", "repair buffers"]
 
@@ -167,9 +167,19 @@ def classify(fields):
         return "APB"
     if driver != "-" and "crossbar" in driver.split("/")[0]:
         return "crossbar"
+    if driver.startswith("u_fill_unit.") and any(part[0].startswith("u_fill_unit.gen_kind") for part in parts[1:]):
+        return "fill skid"
     if driver != "-" and REPAIR.match(driver.split("/")[0]):
         return "repair buffers"
+    # Gates that synthesis or repair named without their unit take the unit
+    # of most of their loads.
     unit = driver.split("/")[0].split(".")[0] if driver != "-" else "undriven"
+    if not unit.startswith("u_"):
+        units = Counter(part[0].split(".")[0] for part in parts[1:] if part[0].startswith("u_"))
+        if units:
+            unit = units.most_common(1)[0][0]
+        else:
+            unit = "unnamed"
     return "logic " + re.sub(r"\d+$", "", unit)
 
 
@@ -193,6 +203,97 @@ def read_nets(path):
                 inputs[inst] = fields[0]
     if not groups:
         stop(f"no nets in {path}")
+    # Nets between gates that have no unit in their names take the group of
+    # the named pins that their cone reaches: backward first (a macro's read
+    # data or a named register), then forward.
+    driven_by = {}
+    inputs_of = defaultdict(list)
+    loads_of = {}
+    for line in Path(path).read_text().splitlines():
+        fields = line.split("\t")
+        driver = fields[2].split("/")
+        if len(driver) == 3:
+            driven_by[fields[0]] = driver
+        loads_of[fields[0]] = [load.split("/") for load in (fields[3].split() if len(fields) > 3 else [])]
+        for load in loads_of[fields[0]]:
+            inputs_of[load[0]].append(fields[0])
+    outputs_of = defaultdict(list)
+    for net, driver in driven_by.items():
+        outputs_of[driver[0]].append(net)
+
+    def named(inst):
+        return inst.startswith("u_") and not REPAIR.match(inst)
+
+    def backward(net):
+        seen = {net}
+        frontier = [net]
+        for _ in range(24):
+            reached = Counter()
+            following = []
+            for item in frontier:
+                driver = driven_by.get(item)
+                if driver is None:
+                    continue
+                if driver[2].startswith("fakeram") and driver[1].startswith("rd_out"):
+                    return "bank read data"
+                if driver[2] == "fakeregfile_32x46":
+                    return "tag store"
+                if named(driver[0]):
+                    reached[driver[0].split(".")[0]] += 1
+                    continue
+                for source in inputs_of.get(driver[0], []):
+                    if source not in seen:
+                        seen.add(source)
+                        following.append(source)
+            if reached:
+                return reached.most_common(1)[0][0]
+            if not following:
+                break
+            frontier = following
+        return None
+
+    def forward(net):
+        seen = {net}
+        frontier = [net]
+        reached = set()
+        for _ in range(24):
+            following = []
+            for item in frontier:
+                for inst, pin, master in (load for load in loads_of.get(item, []) if len(load) == 3):
+                    if master.startswith("fakeram") and pin.startswith("wd_in"):
+                        reached.add("wd_in")
+                    elif named(inst):
+                        reached.add(inst)
+                    else:
+                        for output in outputs_of.get(inst, []):
+                            if output not in seen:
+                                seen.add(output)
+                                following.append(output)
+            if reached or not following:
+                break
+            frontier = following
+        return reached
+
+    def cone_group(net):
+        source = backward(net)
+        if source in ("bank read data", "tag store"):
+            return source
+        sinks = forward(net)
+        if source == "u_fill_unit" and any(sink.startswith("u_fill_unit.gen_kind") for sink in sinks):
+            return "fill skid"
+        if "wd_in" in sinks:
+            return "fill write data"
+        if source:
+            return "logic " + re.sub(r"\d+$", "", source)
+        units = Counter(sink.split(".")[0] for sink in sinks if sink != "wd_in")
+        if units:
+            return "logic " + re.sub(r"\d+$", "", units.most_common(1)[0][0])
+        return "logic unnamed"
+
+    for net, group in list(groups.items()):
+        if group == "logic unnamed":
+            groups[net] = cone_group(net)
+
     traced = {}
     for net in groups:
         root = net

@@ -15,7 +15,10 @@ read_constraints
 set out $::env(DEMAND_DIR)
 file mkdir $out
 
-global_route -allow_congestion -verbose -guide_file $out/guides.txt -congestion_report_file $out/congestion.rpt
+# A routed database needs only the net groups (DEMAND_NETS_ONLY=1).
+if {![info exists ::env(DEMAND_NETS_ONLY)]} {
+    global_route -allow_congestion -verbose -guide_file $out/guides.txt -congestion_report_file $out/congestion.rpt
+}
 
 # NET GROUPS
 # One line a net: name, signal type, driver instance, driver master and pin,
