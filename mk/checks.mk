@@ -83,10 +83,13 @@ check-lef-abstract:
 	    --lef $(CHECK_TECH_LEF)
 
 # One corner per session, timed on the final netlist and SPEF with the views' own SDC.
+# The views are written with scan_en held low, as in sign-off's functional mode, while the top
+# Makefile exports SCAN_EN_FREE=1 for the flow. The timing holds it low too, since with scan_en
+# free it gave the scan_out ports paths that the views rightly leave out.
 $(CHECK_OUT)/port_timing_%.rpt: $(CHECK_FINAL)/fetlar_pfu_logic.v $(CHECK_FINAL)/fetlar_pfu.spef \
 	    $(CHECK_FINAL)/views/no_driver.sdc scripts/checks/port_timing.tcl
 	mkdir -p $(@D)
-	PORT_TIMING_CORNER=$* PORT_TIMING_REPORT=$@ PORT_TIMING_NETLIST=$(CHECK_FINAL)/fetlar_pfu_logic.v \
+	SCAN_EN_FREE=0 PORT_TIMING_CORNER=$* PORT_TIMING_REPORT=$@ PORT_TIMING_NETLIST=$(CHECK_FINAL)/fetlar_pfu_logic.v \
 	    PORT_TIMING_SPEF=$(CHECK_FINAL)/fetlar_pfu.spef PORT_TIMING_SDC=$(CHECK_FINAL)/views/no_driver.sdc \
 	    $(CHECK_STA) -no_splash -exit scripts/checks/port_timing.tcl > $(CHECK_OUT)/port_timing_$*.log 2>&1 \
 	    || { grep -v '^Warning' $(CHECK_OUT)/port_timing_$*.log | tail -5; exit 1; }

@@ -161,6 +161,8 @@ def block_figures(path, corner):
     figures = {}
     unclocked = []
     unconnected = []
+    constants = {}
+    untimed = []
     lines = read_text(path).splitlines()
     if not lines or lines[0].split() != ["corner", corner]:
         raise InputError(f"{path}: not a report of corner {corner}")
@@ -171,14 +173,19 @@ def block_figures(path, corner):
         if len(words) == 3 and words[0] in ("unclocked", "unconnected"):
             (unclocked if words[0] == "unclocked" else unconnected).append(words[1])
             continue
+        if len(words) == 3 and words[0] == "constant" and words[2] in ("0", "1"):
+            constants[words[1]] = words[2]
+            continue
         if len(words) != 5 or words[0] not in ("input", "output"):
             raise InputError(f"{path}: line {number} not understood: {line}")
         direction, port, clock, first, second = words
         kinds = ("setup", "hold") if direction == "input" else ("late", "early")
+        if first == second == "-":
+            untimed.append(port)
         for kind, text in zip(kinds, (first, second)):
             if text != "-":
                 figures[(port, clock, kind)] = float(text)
-    return figures, unclocked, unconnected
+    return figures, unclocked, unconnected, constants, untimed
 
 
 # COMPARISON
@@ -187,17 +194,24 @@ def bus_of(port):
     return re.sub(r"\[\d+\]$", "", port)
 
 
-def compare(corner, model, block, unclocked, unconnected, margin):
+def compare(corner, model, block, unclocked, unconnected, constants, untimed, margin):
     failed = 0
     ports = {key[0] for key in model} | {key[0] for key in block}
-    only_model = sorted(key for key in model if key not in block and key[0] not in unclocked)
+    only_model = sorted(key for key in model if key not in block and key[0] not in unclocked and key[0] not in constants)
     only_block = sorted(key for key in block if key not in model)
+    held = sorted(key for key in model if key[0] in constants)
     for keys, text in ((only_model, "arcs of the model that the block does not time"),
-                       (only_block, "timed figures that the model has no arc for")):
+                       (only_block, "timed figures that the model has no arc for"),
+                       (held, "arcs of the model on ports that the block holds constant")):
         if keys:
             failed += 1
             sample = ", ".join(f"{port} {kind} on {clock}" for port, clock, kind in keys[:3])
             print(f"FAIL liberty_model {corner} arcs: {len(keys)} {text}, such as {sample}")
+    # A port with a port delay that is neither timed nor constant has lost its path or its constraint.
+    if untimed:
+        failed += 1
+        print(f"FAIL liberty_model {corner} paths: {len(untimed)} ports with a port delay have no timed path and are "
+              f"not constant, such as {', '.join(untimed[:3])}")
 
     groups = defaultdict(list)
     for key in model:
@@ -222,6 +236,12 @@ def compare(corner, model, block, unclocked, unconnected, margin):
         print(f"{'PASS' if passed else 'FAIL'} liberty_model {corner} {kind}/{bus} ({clock}): model {model_worst:.1f} ps "
               f"({model_port}), block {block_worst:.1f} ps ({block_port}), {size}difference {difference:+.1f} ps "
               f"(margin {margin:g} ps)")
+    buses = defaultdict(list)
+    for port, value in constants.items():
+        buses[(bus_of(port), value)].append(port)
+    held_ports = ", ".join(f"{bus} at {value}" + (f" ({len(members)} ports)" if len(members) > 1 else "")
+                           for (bus, value), members in sorted(buses.items()))
+    print(f"NOTE liberty_model {corner}: ports constant in this mode, which need no arc: {held_ports or 'none'}")
     resets = ", ".join(f"{port} {kind} on {clock}" for port, clock, kind in sorted(model) if port in unclocked)
     print(f"NOTE liberty_model {corner}: arcs of ports without a port delay, not compared: {resets or 'none'}")
     print(f"NOTE liberty_model {corner}: largest difference of a single port {widest[0]:+.1f} ps ({widest[1]}); "
@@ -245,14 +265,14 @@ def main():
         if library.attributes.get("time_unit") != "1ps":
             raise InputError(f"{arguments.view}: time unit {library.attributes.get('time_unit')}, not 1ps")
         model, skipped = model_figures(library, arguments.corner)
-        block, unclocked, unconnected = block_figures(arguments.timing, arguments.corner)
+        block, unclocked, unconnected, constants, untimed = block_figures(arguments.timing, arguments.corner)
         if not model or not block:
             raise InputError("no port arc in the view" if not model else "no port figure in the timing report")
     except (InputError, OSError, ValueError, IndexError, StopIteration) as error:
         print(f"FAIL liberty_model {arguments.corner}: cannot read the inputs: {error!r}")
         return 2
 
-    failed = compare(arguments.corner, model, block, unclocked, unconnected, arguments.margin)
+    failed = compare(arguments.corner, model, block, unclocked, unconnected, constants, untimed, arguments.margin)
     left = ", ".join(f"{count} {kind}" for kind, count in sorted(skipped.items()))
     print(f"NOTE liberty_model {arguments.corner}: arcs not compared: {left or 'none'}")
     print(f"{'FAIL' if failed else 'PASS'} liberty_model {arguments.corner}: {failed} items failed")

@@ -78,6 +78,13 @@ proc clock_of {port} {
         puts $::report "unconnected $name [get_property $port direction]"
         return ""
     }
+    # A port held by case analysis has no path, and the views give it no arc.
+    # With scan_en low every scan_out reads 0 behind its scan-out gate.
+    set value [sta::pin_sim_logic_value [sta::get_port_pin $port]]
+    if {$value in {0 1}} {
+        puts $::report "constant $name $value"
+        return ""
+    }
     if {![dict exists $::port_clock $name]} {
         puts $::report "unclocked $name [get_property $port direction]"
         return ""

@@ -165,6 +165,12 @@ expect liberty_data_late 1 "FAIL liberty_model SS setup/data (clk): model 110.0 
 expect liberty_ready_derated 1 "FAIL liberty_model SS late/ready (clk)" liberty liberty_good.lib port_timing_ready_derated.rpt
 expect liberty_extra_port 1 "FAIL liberty_model SS arcs: 2 timed figures that the model has no arc for" \
     liberty liberty_good.lib port_timing_extra_port.rpt
+expect liberty_constant 0 "ports constant in this mode, which need no arc: scan_out at 0 (2 ports)" \
+    liberty liberty_good.lib port_timing_constant.rpt
+expect liberty_constant_arcs 1 "FAIL liberty_model SS arcs: 2 arcs of the model on ports that the block holds constant" \
+    liberty liberty_good.lib port_timing_constant_ready.rpt
+expect liberty_untimed 1 "FAIL liberty_model SS paths: 1 ports with a port delay have no timed path" \
+    liberty liberty_good.lib port_timing_untimed.rpt
 expect liberty_report_cut 2 "the report has no end line" liberty liberty_good.lib port_timing_cut.rpt
 expect liberty_report_garbled 2 "line 5 not understood" liberty liberty_good.lib port_timing_garbled.rpt
 expect liberty_slew_axis 2 "not at an ideal slew" liberty liberty_slew_axis.lib port_timing_good.rpt
