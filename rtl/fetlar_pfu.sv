@@ -385,8 +385,10 @@ module fetlar_pfu
     logic [SET_BITS:0]       descriptor_read_address [PORTS];
     logic [BANKS-1:0]        index_reserve [PORTS];
     logic [BANKS-1:0]        descriptor_reserve [PORTS];
-    bank_read_t              index_port_read [PORTS];
-    bank_read_t              descriptor_port_read [PORTS];
+    port_word_t              index_port_read [PORTS];
+    port_word_t              descriptor_port_read [PORTS];
+    logic [INDEX_SELECT_BITS-1:0]      index_select_next [PORTS];
+    logic [DESCRIPTOR_SELECT_BITS-1:0] descriptor_select_next [PORTS];
     use_claim_t              index_use_claim [PORTS];
     use_claim_t              descriptor_use_claim [PORTS];
     logic [BANKS-1:0]        index_use_first [PORTS];
@@ -491,12 +493,15 @@ module fetlar_pfu
         .use_first     (index_bank_use_first[3])
     );
 
-    pfu_bank_crossbar u_index_crossbar (
-        .clk       (clk),
-        .reset     (reset),
-        .bank_owner(index_bank_owner),
-        .bank_read (index_bank_read),
-        .port_read (index_port_read)
+    pfu_bank_crossbar #(
+        .KIND(KIND_INDEX)
+    ) u_index_crossbar (
+        .clk        (clk),
+        .reset      (reset),
+        .bank_owner (index_bank_owner),
+        .bank_read  (index_bank_read),
+        .select_next(index_select_next),
+        .port_read  (index_port_read)
     );
 
     // DESCRIPTOR BANKS
@@ -572,12 +577,15 @@ module fetlar_pfu
         .use_first     (descriptor_bank_use_first[3])
     );
 
-    pfu_bank_crossbar u_descriptor_crossbar (
-        .clk       (clk),
-        .reset     (reset),
-        .bank_owner(descriptor_bank_owner),
-        .bank_read (descriptor_bank_read),
-        .port_read (descriptor_port_read)
+    pfu_bank_crossbar #(
+        .KIND(KIND_DESCRIPTOR)
+    ) u_descriptor_crossbar (
+        .clk        (clk),
+        .reset      (reset),
+        .bank_owner (descriptor_bank_owner),
+        .bank_read  (descriptor_bank_read),
+        .select_next(descriptor_select_next),
+        .port_read  (descriptor_port_read)
     );
 
     // LOOKUP PORTS
@@ -598,6 +606,8 @@ module fetlar_pfu
         .descriptor_read_address(descriptor_read_address[0]),
         .index_reserve          (index_reserve[0]),
         .descriptor_reserve     (descriptor_reserve[0]),
+        .index_select_next      (index_select_next[0]),
+        .descriptor_select_next (descriptor_select_next[0]),
         .index_read             (index_port_read[0]),
         .descriptor_read        (descriptor_port_read[0]),
         .index_use_claim        (index_use_claim[0]),
@@ -626,6 +636,8 @@ module fetlar_pfu
         .descriptor_read_address(descriptor_read_address[1]),
         .index_reserve          (index_reserve[1]),
         .descriptor_reserve     (descriptor_reserve[1]),
+        .index_select_next      (index_select_next[1]),
+        .descriptor_select_next (descriptor_select_next[1]),
         .index_read             (index_port_read[1]),
         .descriptor_read        (descriptor_port_read[1]),
         .index_use_claim        (index_use_claim[1]),
@@ -654,6 +666,8 @@ module fetlar_pfu
         .descriptor_read_address(descriptor_read_address[2]),
         .index_reserve          (index_reserve[2]),
         .descriptor_reserve     (descriptor_reserve[2]),
+        .index_select_next      (index_select_next[2]),
+        .descriptor_select_next (descriptor_select_next[2]),
         .index_read             (index_port_read[2]),
         .descriptor_read        (descriptor_port_read[2]),
         .index_use_claim        (index_use_claim[2]),
@@ -682,6 +696,8 @@ module fetlar_pfu
         .descriptor_read_address(descriptor_read_address[3]),
         .index_reserve          (index_reserve[3]),
         .descriptor_reserve     (descriptor_reserve[3]),
+        .index_select_next      (index_select_next[3]),
+        .descriptor_select_next (descriptor_select_next[3]),
         .index_read             (index_port_read[3]),
         .descriptor_read        (descriptor_port_read[3]),
         .index_use_claim        (index_use_claim[3]),

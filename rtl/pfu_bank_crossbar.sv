@@ -1,16 +1,22 @@
-// Crossbar of half-lines and tag words from the four banks of one kind to the four lookup ports.
+// Crossbar of read words from the four banks of one kind to the four lookup ports. Each
+// bank's half-line is cut down, at the bank, to the fields that the owner of the read asked
+// for, so only those fields travel to the ports.
 module pfu_bank_crossbar
     import pfu_pkg::*;
-(
-    input  logic             clk,
-    input  logic             reset,
+#(
+    parameter logic KIND = KIND_INDEX,
+    parameter int   SELECT_BITS = KIND == KIND_INDEX ? INDEX_SELECT_BITS : DESCRIPTOR_SELECT_BITS
+) (
+    input  logic                   clk,
+    input  logic                   reset,
 
     // BANKS
-    input  logic [PORTS-1:0] bank_owner [BANKS],  // owner of the current slot, one-hot
-    input  bank_read_t       bank_read [BANKS],   // data of the previous cycle's read
+    input  logic [PORTS-1:0]       bank_owner [BANKS],  // owner of the current slot, one-hot
+    input  bank_read_t             bank_read [BANKS],   // data of the previous cycle's read
 
     // LOOKUP PORTS
-    output bank_read_t       port_read [PORTS]
+    input  logic [SELECT_BITS-1:0] select_next [PORTS], // each port's field select for the next cycle
+    output port_word_t             port_read [PORTS]
 );
 
     // Banks 0 and 1 and ports 0 and 1 are west of the middle, the others east.
@@ -18,11 +24,35 @@ module pfu_bank_crossbar
         side = number / 2;
     endfunction
 
-    // The unused bits of the tag word stay on their side.
-    function automatic bank_read_t needed(input bank_read_t word);
-        bank_read_t kept;
-        kept = word;
-        kept.tag.unused = '0;
+    // FIELD SELECT OF THE READ
+    // A port's select for the data of its read in this cycle is the value that
+    // its context register holds in the next cycle, so the bank registers the
+    // owner's copy at the end of the read cycle. The data cycle then needs no
+    // wire from the port ahead of the extraction.
+    logic [SELECT_BITS-1:0] read_select [BANKS];
+
+    always_ff @(posedge clk) begin
+        for (int b = 0; b < BANKS; b++) begin
+            read_select[b] <= '0;
+            for (int p = 0; p < PORTS; p++) begin
+                if (bank_owner[b][p])
+                    read_select[b] <= select_next[p];
+            end
+        end
+    end
+
+    // Only the fields that the owner asked for leave the bank.
+    function automatic port_word_t needed(input bank_read_t word, input logic [SELECT_BITS-1:0] select);
+        port_word_t kept;
+        if (KIND == KIND_INDEX)
+            kept.data = extract_vertices(word.data, INDEX_SELECT_BITS'(select));
+        else
+            kept.data = WORD_DATA_BITS'(extract_descriptor(word.data, DESCRIPTOR_SELECT_BITS'(select)));
+        kept.generation = word.tag.generation;
+        kept.stream = word.tag.stream;
+        kept.line_tag = word.tag.line_tag;
+        kept.valid = word.valid;
+        kept.epoch = word.epoch;
         needed = kept;
     endfunction
 
@@ -30,7 +60,7 @@ module pfu_bank_crossbar
     // A bank's data appear one cycle after its read, so every select is taken
     // from the slot owners a cycle late. Each group of 64 bits has its own
     // copy of the selects, to keep the fan-out of a select flop near 64.
-    localparam int READ_BITS = $bits(bank_read_t);
+    localparam int READ_BITS = $bits(port_word_t);
     localparam int GROUP_BITS = 64;
     localparam int GROUPS = (READ_BITS + GROUP_BITS - 1) / GROUP_BITS;
 
@@ -83,7 +113,7 @@ module pfu_bank_crossbar
 
     always_comb begin
         for (int b = 0; b < BANKS; b++)
-            bank_bits[b] = needed(bank_read[b]);
+            bank_bits[b] = needed(bank_read[b], read_select[b]);
     end
 
     always_comb begin

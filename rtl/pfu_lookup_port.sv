@@ -22,8 +22,10 @@ module pfu_lookup_port
     output logic [SET_BITS:0]   descriptor_read_address,
     output logic [BANKS-1:0]    index_reserve,            // this port may read the bank in its next slot
     output logic [BANKS-1:0]    descriptor_reserve,
-    input  bank_read_t          index_read,               // from the index crossbar
-    input  bank_read_t          descriptor_read,          // from the descriptor crossbar
+    output logic [INDEX_SELECT_BITS-1:0]      index_select_next,      // field selects of the next cycle's data
+    output logic [DESCRIPTOR_SELECT_BITS-1:0] descriptor_select_next, // to the crossbars
+    input  port_word_t          index_read,               // from the index crossbar
+    input  port_word_t          descriptor_read,          // from the descriptor crossbar
 
     // FIRST USE
     output use_claim_t          index_use_claim,
@@ -54,27 +56,7 @@ module pfu_lookup_port
         bank_decode = one_hot;
     endfunction
 
-    // Records of 8-bit, 16-bit and 32-bit indices, picked by one-hot selects
-    // that are decoded in cycle 1. The fourth slot of a record is padding.
-    function automatic logic [95:0] extract_vertices(input logic [HALF_LINE_BITS-1:0] half,
-                                                     input logic [13:0] select);
-        logic [95:0] vertices;
-        vertices = '0;
-        for (int i = 0; i < 8; i++) begin
-            if (select[i])
-                vertices = vertices | {24'b0, half[32*i+16 +: 8], 24'b0, half[32*i+8 +: 8], 24'b0, half[32*i +: 8]};
-        end
-        for (int i = 0; i < 4; i++) begin
-            if (select[8+i])
-                vertices = vertices | {16'b0, half[64*i+32 +: 16], 16'b0, half[64*i+16 +: 16], 16'b0, half[64*i +: 16]};
-        end
-        for (int i = 0; i < 2; i++) begin
-            if (select[12+i])
-                vertices = vertices | half[128*i +: 96];
-        end
-        extract_vertices = vertices;
-    endfunction
-
+    // Record select of a triangle's indices (see extract_vertices in the package).
     function automatic logic [13:0] record_select(input logic [1:0] format, input logic [2:0] position);
         logic [13:0] select;
         select = '0;
@@ -215,8 +197,8 @@ module pfu_lookup_port
     logic                     context_clock;
     logic [LINE_TAG_BITS-1:0] index_tag;
     logic [LINE_TAG_BITS-1:0] descriptor_tag;
-    logic [13:0]              triangle_select;
-    logic [3:0]               descriptor_select;
+    logic [INDEX_SELECT_BITS-1:0]      triangle_select;
+    logic [DESCRIPTOR_SELECT_BITS-1:0] descriptor_select;
     logic                     context_bad;
     logic [1:0]               context_index_bank;
     logic [SET_BITS-1:0]      context_index_set;
@@ -242,6 +224,11 @@ module pfu_lookup_port
         context_descriptor_bank <= descriptor_bank;
         context_descriptor_set <= line_set(descriptor_line);
     end
+
+    // The crossbars extract the fields at the banks, with the selects that
+    // these registers hold in the cycle after each read.
+    assign index_select_next = first_cycle ? record_select(format, triangle[2:0]) : triangle_select;
+    assign descriptor_select_next = first_cycle ? bank_decode(descriptor[1:0]) : descriptor_select;
 
     // RESERVATIONS FOR FILL WRITES
     // In cycle 1 the banks are known only after the hash, so every bank is reserved.
@@ -288,22 +275,16 @@ module pfu_lookup_port
         end
     end
 
-    // TAG COMPARE AND EXTRACTION
+    // TAG COMPARE (THE CROSSBAR HAS EXTRACTED THE FIELDS)
     logic        index_match_live;
     logic [95:0] vertices_live;
     logic        descriptor_match_live;
     logic [63:0] descriptor_value_live;
 
-    assign index_match_live = index_read.valid & index_read.tag.line_tag == index_tag;
-    assign vertices_live = extract_vertices(index_read.data, triangle_select);
-    assign descriptor_match_live = descriptor_read.valid & descriptor_read.tag.line_tag == descriptor_tag;
-    always_comb begin
-        descriptor_value_live = '0;
-        for (int i = 0; i < 4; i++) begin
-            if (descriptor_select[i])
-                descriptor_value_live = descriptor_value_live | descriptor_read.data[64*i +: 64];
-        end
-    end
+    assign index_match_live = index_read.valid & index_read.line_tag == index_tag;
+    assign vertices_live = index_read.data;
+    assign descriptor_match_live = descriptor_read.valid & descriptor_read.line_tag == descriptor_tag;
+    assign descriptor_value_live = descriptor_read.data[63:0];
 
     // HOLD REGISTERS FOR THE EARLIER LINE
     logic                              index_hold_clock;
@@ -338,16 +319,16 @@ module pfu_lookup_port
     always_ff @(posedge index_hold_clock) begin
         index_match_held <= !reset & index_match_live;
         vertices_held <= vertices_live;
-        index_stream_held <= index_read.tag.stream;
-        index_generation_held <= index_read.tag.generation;
+        index_stream_held <= index_read.stream;
+        index_generation_held <= index_read.generation;
         index_epoch_held <= index_read.epoch;
     end
 
     always_ff @(posedge descriptor_hold_clock) begin
         descriptor_match_held <= !reset & descriptor_match_live;
         descriptor_value_held <= descriptor_value_live;
-        descriptor_stream_held <= descriptor_read.tag.stream;
-        descriptor_generation_held <= descriptor_read.tag.generation;
+        descriptor_stream_held <= descriptor_read.stream;
+        descriptor_generation_held <= descriptor_read.generation;
         descriptor_epoch_held <= descriptor_read.epoch;
     end
 
@@ -366,13 +347,13 @@ module pfu_lookup_port
 
     assign index_match = index_arrived ? index_match_live : index_match_held;
     assign vertices = index_arrived ? vertices_live : vertices_held;
-    assign index_stream = index_arrived ? index_read.tag.stream : index_stream_held;
-    assign index_generation = index_arrived ? index_read.tag.generation : index_generation_held;
+    assign index_stream = index_arrived ? index_read.stream : index_stream_held;
+    assign index_generation = index_arrived ? index_read.generation : index_generation_held;
     assign index_epoch = index_arrived ? index_read.epoch : index_epoch_held;
     assign descriptor_match = descriptor_arrived ? descriptor_match_live : descriptor_match_held;
     assign descriptor_value = descriptor_arrived ? descriptor_value_live : descriptor_value_held;
-    assign descriptor_stream = descriptor_arrived ? descriptor_read.tag.stream : descriptor_stream_held;
-    assign descriptor_generation = descriptor_arrived ? descriptor_read.tag.generation : descriptor_generation_held;
+    assign descriptor_stream = descriptor_arrived ? descriptor_read.stream : descriptor_stream_held;
+    assign descriptor_generation = descriptor_arrived ? descriptor_read.generation : descriptor_generation_held;
     assign descriptor_epoch = descriptor_arrived ? descriptor_read.epoch : descriptor_epoch_held;
     assign hit = index_match & descriptor_match & !context_bad;
 

@@ -82,6 +82,23 @@ package pfu_pkg;
         logic [EPOCH_BITS-1:0]     epoch;
     } bank_read_t;
 
+    // BANK READ AS IT CROSSES TO A LOOKUP PORT
+    // The crossbar extracts, at the bank, the fields that the owner of the
+    // read asked for: the three vertex indices of an index line, or the
+    // 64-bit descriptor (in bits 63:0) of a descriptor line.
+    localparam int WORD_DATA_BITS = 96;
+    localparam int INDEX_SELECT_BITS = 14;    // one-hot record of 8, 16 or 32-bit indices
+    localparam int DESCRIPTOR_SELECT_BITS = 4; // one-hot descriptor of the half-line
+
+    typedef struct packed {
+        logic [WORD_DATA_BITS-1:0]         data;
+        logic [STREAM_GENERATION_BITS-1:0] generation;
+        logic [STREAM_BITS-1:0]            stream;
+        logic [LINE_TAG_BITS-1:0]          line_tag;
+        logic                              valid;
+        logic [EPOCH_BITS-1:0]             epoch;
+    } port_word_t;
+
     // FILL WRITE, REGISTERED AT THE BANK
     typedef struct packed {
         logic                      valid;
@@ -146,6 +163,39 @@ package pfu_pkg;
             default: owner = 2'd2;
         endcase
         slot_owner = owner;
+    endfunction
+
+    // FIELD EXTRACTION
+    // Records of 8-bit, 16-bit and 32-bit indices, picked by one-hot selects
+    // that the lookup port decodes in cycle 1. The fourth slot of a record is padding.
+    function automatic logic [95:0] extract_vertices(input logic [HALF_LINE_BITS-1:0] half,
+                                                     input logic [INDEX_SELECT_BITS-1:0] select);
+        logic [95:0] vertices;
+        vertices = '0;
+        for (int i = 0; i < 8; i++) begin
+            if (select[i])
+                vertices = vertices | {24'b0, half[32*i+16 +: 8], 24'b0, half[32*i+8 +: 8], 24'b0, half[32*i +: 8]};
+        end
+        for (int i = 0; i < 4; i++) begin
+            if (select[8+i])
+                vertices = vertices | {16'b0, half[64*i+32 +: 16], 16'b0, half[64*i+16 +: 16], 16'b0, half[64*i +: 16]};
+        end
+        for (int i = 0; i < 2; i++) begin
+            if (select[12+i])
+                vertices = vertices | half[128*i +: 96];
+        end
+        extract_vertices = vertices;
+    endfunction
+
+    function automatic logic [63:0] extract_descriptor(input logic [HALF_LINE_BITS-1:0] half,
+                                                       input logic [DESCRIPTOR_SELECT_BITS-1:0] select);
+        logic [63:0] value;
+        value = '0;
+        for (int i = 0; i < 4; i++) begin
+            if (select[i])
+                value = value | half[64*i +: 64];
+        end
+        extract_descriptor = value;
     endfunction
 
 endpackage
