@@ -133,11 +133,11 @@ foreach pair {0 1} {
     # between them.
     if {$tag_stores eq "pair_gap"} {
         if {$pair == 0} {
-            set tag_x [expr {$right_x + ceil($bank_width / $site_width) * $site_width}]
+            set tag_x [expr {$right_x + ceil(($bank_width + $tag_bank_space) / $site_width) * $site_width}]
             set tag_orient MY
             set stacks [list $right $left]
         } else {
-            set tag_x [expr {$left_x - $tag_column}]
+            set tag_x [expr {$left_x - ceil(($tag_width + $tag_bank_space) / $site_width) * $site_width}]
             set tag_orient R0
             set stacks [list $left $right]
         }

@@ -48,6 +48,7 @@ set bank_row_gap 4.32                        ;# between the index row and the de
 set pair_gap 4.32                            ;# between the two bank pairs, or their tag stacks
 set tag_stores pair_gap                      ;# strips: against the core edge at each pin edge; pair_gap: stacked in the gap
 set tag_stack_gap 1.08                       ;# between two tag stores of one stack
+set tag_bank_space 0.108                     ;# between a tag stack and its bank; 0.014 um broke M1-M3 spacing of their blockages
 set node_return_span core                     ;# node-return pins over the band or the core height
 set east_region_width 24.0                   ;# APB, crossings and node-return stage 2
 set channel_density 33                       ;# percent, 100 for no cap
