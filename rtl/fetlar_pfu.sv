@@ -577,8 +577,10 @@ module fetlar_pfu
         .use_first     (descriptor_bank_use_first[3])
     );
 
+    // Descriptor banks 2 and 3 stand under index banks 0 and 1 (floorplan).
     pfu_bank_crossbar #(
-        .KIND(KIND_DESCRIPTOR)
+        .KIND      (KIND_DESCRIPTOR),
+        .EAST_BANKS(4'b0011)
     ) u_descriptor_crossbar (
         .clk        (clk),
         .reset      (reset),

@@ -5,6 +5,7 @@ module pfu_bank_crossbar
     import pfu_pkg::*;
 #(
     parameter logic KIND = KIND_INDEX,
+    parameter logic [BANKS-1:0] EAST_BANKS = 4'b1100,  // banks east of the middle, as the floorplan places them
     parameter int   SELECT_BITS = KIND == KIND_INDEX ? INDEX_SELECT_BITS : DESCRIPTOR_SELECT_BITS
 ) (
     input  logic                   clk,
@@ -19,9 +20,15 @@ module pfu_bank_crossbar
     output port_word_t             port_read [PORTS]
 );
 
-    // Banks 0 and 1 and ports 0 and 1 are west of the middle, the others east.
+    // Ports 0 and 1 are west of the middle, ports 2 and 3 east. The slot map
+    // sends one word across the middle each way in a slot with either half of
+    // the banks on the west.
     function automatic int side(input int number);
         side = number / 2;
+    endfunction
+
+    function automatic int bank_side(input int number);
+        bank_side = int'(EAST_BANKS[number]);
     endfunction
 
     // FIELD SELECT OF THE READ
@@ -79,7 +86,7 @@ module pfu_bank_crossbar
         for (int p = 0; p < PORTS; p++) begin
             near_next[p] = '0;
             for (int b = 0; b < BANKS; b++) begin
-                if (side(b) == side(p)) begin
+                if (bank_side(b) == side(p)) begin
                     near_next[p][b % 2] = bank_owner[b][p];
                 end else begin
                     far_next[p] = far_next[p] | bank_owner[b][p];
@@ -122,7 +129,7 @@ module pfu_bank_crossbar
         for (int i = 0; i < READ_BITS; i++) begin
             for (int b = 0; b < BANKS; b++) begin
                 if (crosses[i / GROUP_BITS][b])
-                    crossing[1 - side(b)][i] = crossing[1 - side(b)][i] | bank_bits[b][i];
+                    crossing[1 - bank_side(b)][i] = crossing[1 - bank_side(b)][i] | bank_bits[b][i];
             end
         end
     end
@@ -136,7 +143,7 @@ module pfu_bank_crossbar
             for (int i = 0; i < READ_BITS; i++) begin
                 port_bits[p][i] = far[i / GROUP_BITS][p] & crossing[side(p)][i];
                 for (int b = 0; b < BANKS; b++) begin
-                    if (side(b) == side(p) && near[i / GROUP_BITS][p][b % 2])
+                    if (bank_side(b) == side(p) && near[i / GROUP_BITS][p][b % 2])
                         port_bits[p][i] = port_bits[p][i] | bank_bits[b][i];
                 end
             end

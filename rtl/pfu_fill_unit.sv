@@ -49,9 +49,12 @@ module pfu_fill_unit
         SKID_SECOND = 2'd3                                              // half 1 and the tag to write
     } skid_state_t;
 
-    // Banks 0 and 1 face the west channel, banks 2 and 3 the east one.
-    function automatic logic pair(input logic [1:0] bank_number);
-        pair = bank_number[1];
+    // One write data bus for each half of the band: bus 0 feeds index banks 0
+    // and 1 and descriptor banks 2 and 3, which stand under them, bus 1 the
+    // rest. The index and descriptor lines of one bank number, which a leaf's
+    // lines often share, then never wait for each other.
+    function automatic logic write_bus(input logic line_kind, input logic [1:0] bank_number);
+        write_bus = line_kind ^ bank_number[1];
     endfunction
 
     // The tag word's unused bits are constant, so they are not stored.
@@ -148,9 +151,9 @@ module pfu_fill_unit
     // WRITE GRANT
     // A bank reports one cycle ahead whether it can take a write. Two entries
     // for the same bank go strictly one after the other, oldest first, so the
-    // halves of two lines never mix in one set. The banks of a pair share one
-    // write data bus in their channel, so in a cycle where both entries could
-    // write into one pair the older one goes first.
+    // halves of two lines never mix in one set. Four banks share each write
+    // data bus, so in a cycle where both entries could write over one bus the
+    // older one goes first.
     logic [1:0] writing;
     logic [1:0] bank_free;
     logic [1:0] blocked;
@@ -172,7 +175,8 @@ module pfu_fill_unit
         end
 
         for (int e = 0; e < 2; e++)
-            grant[e] = ready[e] & !(ready[1-e] & pair(bank[1-e]) == pair(bank[e]) & oldest == 1'(1-e));
+            grant[e] = ready[e] & !(ready[1-e] & write_bus(kind[1-e], bank[1-e]) == write_bus(kind[e], bank[e])
+                                    & oldest == 1'(1-e));
     end
 
     // SKID STATE
@@ -216,18 +220,16 @@ module pfu_fill_unit
         end
     end
 
-    // PAIR WRITE DATA
-    // One bus of 256 bits goes to each pair's channel and feeds the write
-    // registers of its four banks, index and descriptor.
+    // WRITE DATA BUSES
     logic [HALF_LINE_BITS-1:0] next_half [2];
-    logic [HALF_LINE_BITS-1:0] pair_data [2];
+    logic [HALF_LINE_BITS-1:0] bus_data [2];
 
     assign next_half[0] = state[0] == SKID_SECOND ? data[0][511:256] : data[0][255:0];
     assign next_half[1] = state[1] == SKID_SECOND ? data[1][511:256] : data[1][255:0];
 
     always_comb begin
         for (int c = 0; c < 2; c++)
-            pair_data[c] = grant[1] && pair(bank[1]) == 1'(c) ? next_half[1] : next_half[0];
+            bus_data[c] = grant[1] && write_bus(kind[1], bank[1]) == 1'(c) ? next_half[1] : next_half[0];
     end
 
     // BANK WRITE REGISTERS
@@ -268,7 +270,7 @@ module pfu_fill_unit
                 write_first <= state[source] == SKID_FIRST;
                 write_second <= state[source] == SKID_SECOND;
                 write_set <= set[source];
-                write_data <= pair_data[b / 2];
+                write_data <= bus_data[k ^ (b / 2)];
                 write_tag <= tag_word[source];
             end
 
@@ -357,7 +359,8 @@ module pfu_fill_unit
                          |-> !(grant[e] || state[e] == SKID_SECOND));
     end
 
-    // A pair's write data bus carries one half-line a cycle.
-    assert property (@(posedge clk) disable iff (reset) !(grant[0] && grant[1] && pair(bank[0]) == pair(bank[1])));
+    // A write data bus carries one half-line a cycle.
+    assert property (@(posedge clk) disable iff (reset)
+                     !(grant[0] && grant[1] && write_bus(kind[0], bank[0]) == write_bus(kind[1], bank[1])));
 
 endmodule
