@@ -102,6 +102,14 @@ if {$bank_pins eq "own"} {
     error "bank_pins is $bank_pins, not own or shared"
 }
 
+# The descriptor banks of the east pair stand under the index banks of the
+# west pair and the other way round, so that the index and descriptor banks
+# of one number, which a leaf's lines often share, write over different
+# write data buses.
+foreach bank {0 1 2 3} {
+    set descriptor_bank($bank) [expr {$descriptor_pairs_swapped ? $bank ^ 2 : $bank}]
+}
+
 foreach pair {0 1} {
     set left_x [snap [expr {$band_x0 + ($macro_rows eq "edges" ? $tag_width : 0) + $pair * ($pair_width + $pair_space)}] \
         $site_width $core_x0]
@@ -112,8 +120,8 @@ foreach pair {0 1} {
     foreach {bank x y orient} [list \
             i$left $left_x $index_y $index_left \
             i$right $right_x $index_y $index_right \
-            d$left $left_x $descriptor_y $descriptor_left \
-            d$right $right_x $descriptor_y $descriptor_right] {
+            d$descriptor_bank($left) $left_x $descriptor_y $descriptor_left \
+            d$descriptor_bank($right) $right_x $descriptor_y $descriptor_right] {
         set inst [find_macro fakeram7_64x256 "*u_bank_$bank?u_data?u_macro"]
         place_macro -macro_name [$inst getName] -location [list $x $y] -orientation $orient
     }
@@ -146,7 +154,7 @@ foreach pair {0 1} {
         foreach bank $stacks level {0 1} {
             set index_tag_y [snap [expr {$index_y + $bank_height - $tag_height - $level * $tag_step}] $row_height $core_y0]
             set descriptor_tag_y [snap [expr {$descriptor_y + $level * $tag_step}] $row_height $core_y0]
-            lappend tag_places i$bank $tag_x $index_tag_y $tag_orient d$bank $tag_x $descriptor_tag_y $tag_orient
+            lappend tag_places i$bank $tag_x $index_tag_y $tag_orient d$descriptor_bank($bank) $tag_x $descriptor_tag_y $tag_orient
         }
     } elseif {$macro_rows eq "band"} {
         set tag_places {}
@@ -154,10 +162,10 @@ foreach pair {0 1} {
                 $left $left_x $index_left \
                 $right $right_x $index_right] {
             if {$orient in {R0 MX}} {
-                lappend tag_places i$bank $x [expr {$core_y1 - $tag_height}] R0 d$bank $x $core_y0 R0
+                lappend tag_places i$bank $x [expr {$core_y1 - $tag_height}] R0 d$descriptor_bank($bank) $x $core_y0 R0
             } else {
                 set tag_x [expr {$x + $bank_width - $tag_width}]
-                lappend tag_places i$bank $tag_x [expr {$core_y1 - $tag_height}] MY d$bank $tag_x $core_y0 MY
+                lappend tag_places i$bank $tag_x [expr {$core_y1 - $tag_height}] MY d$descriptor_bank($bank) $tag_x $core_y0 MY
             }
         }
     } else {
@@ -166,8 +174,8 @@ foreach pair {0 1} {
         set tag_places [list \
             i$left $left_tag_x $index_y R0 \
             i$right $right_tag_x $index_y MY \
-            d$left $left_tag_x [expr {$descriptor_y + $bank_height - $tag_height}] R0 \
-            d$right $right_tag_x [expr {$descriptor_y + $bank_height - $tag_height}] MY]
+            d$descriptor_bank($left) $left_tag_x [expr {$descriptor_y + $bank_height - $tag_height}] R0 \
+            d$descriptor_bank($right) $right_tag_x [expr {$descriptor_y + $bank_height - $tag_height}] MY]
     }
     foreach {bank x y orient} $tag_places {
         set inst [find_macro fakeregfile_32x46 "*u_bank_$bank?u_tag?u_macro"]

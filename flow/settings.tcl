@@ -43,6 +43,7 @@ set site asap7sc7p5t
 set tap_distance 25                          ;# tap to tap, so every cell is within 12.5 um of one
 set macro_halo 2.0
 set bank_pins own                            ;# own: a channel for each bank; shared: the two banks of a pair face one
+set descriptor_pairs_swapped 1               ;# descriptor banks 2 and 3 under index banks 0 and 1, 0 and 1 under 2 and 3
 set bank_channel 18.0                        ;# between the two banks of a pair
 set bank_row_gap 4.32                        ;# between the index row and the descriptor row, inside both halos
 set pair_gap 4.32                            ;# between the two bank pairs, or their tag stacks
