@@ -43,11 +43,13 @@ set site asap7sc7p5t
 set tap_distance 25                          ;# tap to tap, so every cell is within 12.5 um of one
 set macro_halo 2.0
 set bank_pins own                            ;# own: a channel for each bank; shared: the two banks of a pair face one
+set descriptor_pairs_swapped 1               ;# descriptor banks 2 and 3 under index banks 0 and 1, 0 and 1 under 2 and 3
 set bank_channel 18.0                        ;# between the two banks of a pair
 set bank_row_gap 4.32                        ;# between the index row and the descriptor row, inside both halos
 set pair_gap 4.32                            ;# between the two bank pairs, or their tag stacks
 set tag_stores pair_gap                      ;# strips: against the core edge at each pin edge; pair_gap: stacked in the gap
 set tag_stack_gap 1.08                       ;# between two tag stores of one stack
+set tag_bank_space 0.108                     ;# between a tag stack and its bank; 0.014 um broke M1-M3 spacing of their blockages
 set node_return_span core                     ;# node-return pins over the band or the core height
 set east_region_width 24.0                   ;# APB, crossings and node-return stage 2
 set channel_density 33                       ;# percent, 100 for no cap
