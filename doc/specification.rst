@@ -133,8 +133,10 @@ Size
 The block was planned at about 80,000 cells as placed, with 18 macros. Before synthesis we
 estimated it at about 37,000 cells before buffering and 55,000 to 65,000 as placed with four
 lanes, and LANES could be set from 1 to 5 after the first synthesis to come nearest the planned
-size. Synthesis of the RTL frozen at ed3f19f gives 110,124 cells, and placement holds about 135,000
-cells with taps (134,891 in route3 and 135,048 in route4). LANES stays 4 all the same. Each lane
+size. Synthesis of the RTL first frozen at ed3f19f gave 110,124 cells, and placement held about 135,000
+cells with taps. The second freeze, which narrows the crossbar words and shares the write data
+buses, gives 106,253 cells, 130,157 placed with taps and 138,414 after the ECO stage (run
+route11). LANES stays 4 all the same. Each lane
 offers at most one candidate a cycle, and the sustained goal of 3,600 candidates per 1,000 cycles
 cannot be met with three. The measured size therefore replaces the planned one throughout this
 document, and no logic is added or removed to reach a size.
@@ -299,6 +301,10 @@ fill then waits for write cycles at its bank, which follows from the hash of its
 - The fill unit loads the bank's write register (valid, word ``{set, half}``, 256 data bits, tag
   write, first or second write) at the end of the cycle before, and the macro writes at the end of
   the free cycle. Only write data and write enables are registered at the macros.
+- The data reach the write registers over two buses of 256 bits, one for each half of the band.
+  Bus 0 feeds index banks 0 and 1 and the descriptor banks 2 and 3 below them, bus 1 the other
+  four. In a cycle where both skid entries could write over one bus, the older goes first and
+  the other waits for a later free cycle of its bank.
 - The first write always stores half 0, clears the set's valid flag and frees every FILLED entry of
   the same kind, bank and set. The fill unit gives the table the kind, bank and set of that write,
   not its entry. In the same cycle the tag store is read, and if the set was valid with its used
@@ -307,10 +313,18 @@ fill then waits for write cycles at its bank, which follows from the hash of its
   the used flag. The entry becomes FILLED.
 
 The two skid entries work independently, so a fill to a free bank is not held up by one to a busy
-bank. Two fills to the same bank go strictly one after the other, the older first, so the halves
+bank, except that they take turns on a shared write data bus. Two fills to the same bank go strictly one after the other, the older first, so the halves
 of two lines never mix in one set (finding F2 below), and the later fill owns the set if both name
 it. Which entry is older is kept from the skid states alone, so it does not wait for the table
 lookup.
+
+Each write register location once took both skid halves, 512 wires into every channel, and
+those wires made the largest group of router violations (164 of 351 in run route10). With one
+bus for each half of the band, 256 wires reach each location. Descriptor bank b stands under
+index bank b XOR 2, so a leaf whose index and descriptor lines share a bank number, as leaves
+with equal line offsets do, never waits for the bus. With the descriptor banks under their own
+index banks, such leaves halved the fill rate of a hammered bank and broke the stimulus of two
+bench runs (run record route11).
 
 An idle lookup port keeps its slots reserved, so a bank whose four owners are idle takes fill
 writes only in slot 4, one line per 10 cycles. Fills get more slots when the ports are busy
@@ -330,9 +344,12 @@ core. In slots 0 to 3 the bank belongs to one
 lookup port each (``slot_owner`` in the package), and slot 4 belongs to the fill unit. Index and
 descriptor banks use the same map.
 
-Banks 0 and 1 and ports 0 and 1 are west of the middle of each crossbar, banks 2 and 3 and ports 2
-and 3 east of it. The map is a Latin square, so in every slot each port owns exactly one bank of
-each kind, and exactly one half-line crosses the middle in each direction.
+Ports 0 and 1 are west of the middle of each crossbar and ports 2 and 3 east of it. Index banks 0
+and 1 are west and 2 and 3 east, while the descriptor row stands the other way round (D2 and D3
+under I0 and I1, see Fill skid to bank writes). The map is a Latin square, so in every slot each
+port owns exactly one bank of each kind, and exactly one word crosses the middle in each
+direction with either half of the banks on the west. The crossing columns below are those of
+the index crossbar. In the descriptor crossbar the other two banks of each slot cross.
 
 .. list-table:: Owner port of each bank by slot, and half-lines crossing the middle of a crossbar
    :header-rows: 1
@@ -385,15 +402,24 @@ the middle in the slot, banks 0 and 1 toward ports 2 and 3 and banks 2 and 3 tow
 Each port then chooses between the two banks of its own side and the word crossing toward it. The
 selects are registered from the slot owners, one cycle after the bank's own owner register,
 because a bank's data appear one cycle after its read. They are copied for every group of 64 bits,
-so each crossbar has 80 select flops and no select drives much more than 64 gates. A bank's word
-then fans out to three places, its two near ports and the crossing word.
+so that no select drives much more than 64 gates. A bank's word then fans out to three places, its
+two near ports and the crossing word.
 
-A crossing word carries the 256-bit half-line, the 33 used bits of the tag word (the 13 constant
-bits stay on their side), the valid flag and the set's 2-bit epoch (first writes of the set,
-modulo 4). Two words of 292 bits cross, so 584 wires cross the middle of each crossbar in every
-slot. The flat crossbar that every port ORed from all four banks carried four words, about 1,200
-wires, and the routed strips took most of the horizontal overflow of the placed runs
-(runs/place4.rst).
+A word leaves its bank already cut down to what its owner port asked for. Each port sends each
+crossbar the field select that its context register will hold in the next cycle (14 one-hot bits
+for the record of three 8, 16 or 32-bit vertex indices, 4 for the descriptor of the half-line), and
+each bank registers the select of the current slot's owner at the end of the read cycle. In the
+data cycle the bank's extraction takes the 96 vertex bits or the 64 descriptor bits from the
+half-line with that local register, so no wire from the port lies ahead of it. A word carries the
+extracted field, the 33 used bits of the tag word, the valid flag and the set's 2-bit epoch (first
+writes of the set, modulo 4), 132 bits from an index bank and 100 from a descriptor bank, against
+292 when the whole half-line crossed. The lookup result is the same bit for bit, since a port
+takes a bank's word only in the slots that it owns. The tag compare stays at the port, because
+at the bank it would need every port's 23-bit tag there, about as many wires as it saves.
+
+Before the second RTL freeze the crossbars carried the whole half-line. Bank read data were then the
+largest group in the strips, 427 of the 1,176 horizontal tracks over column 1 in the south strip,
+and the global route overflowed by 49,913 tracks (run record route11).
 
 Lookup pipeline
 ---------------
@@ -416,8 +442,9 @@ The cycles are counted from the acceptance edge, as in the interface specificati
      - each needed bank is read in the port's first owned slot from cycle 1 on, from the held
        request. Tag store and data are read in the same cycle
    * - r + 1
-     - for a read in cycle r: SRAM data, tag compare with the valid flag, crossbar and extraction;
-       an earlier read's fields wait in the port's hold register. The result register loads at
+     - for a read in cycle r: SRAM data, extraction at the bank with the registered select,
+       crossbar, tag compare with the valid flag; an earlier read's fields wait in the port's hold
+       register. The result register loads at
        the end of the cycle after the later read
    * - r + 2
      - the result is at the port, so at cycle 3 to 7
@@ -885,7 +912,8 @@ banks already block M2 and M4, and both strips are open over the full width of t
        lanes, in-flight table, node-return stage 1 against the west edge
    * - macro band
      - x 99.4 to 284.9, y 30.0 to 127.9
-     - index row (I0 to I3) above, descriptor row (D0 to D3) below, two channels, the tag stores
+     - index row (I0 to I3) above, descriptor row (D2, D3, D0, D1 from the west) below, two
+       channels, the tag stores
        in the pair gap (x 183.9 to 200.4)
    * - north strip
      - over the band, y 127.9 to 155.5
@@ -951,17 +979,18 @@ the row faces, so every wire of an edge must turn vertical in the channel in fro
   625 tracks), 59 vertical tracks per um. The router keeps 25% of them back, which leaves about
   44 tracks per um.
 - Demand. The busiest cut is the mouth of a channel toward the south strip. There the 256 read
-  wires of the descriptor bank leave, and the fill unit's two skid halves (512 wires) enter to
-  reach the write registers of both banks of the column, with about 30 control wires, about 800
-  wires in all. At the north mouth only the index read data and the lookup addresses pass, about
-  300 wires.
-- Width. 800 / 44 = 18 um. Two facing banks would double the demand, which a 12 um channel (about
+  wires of the descriptor bank reach the crossbar's extraction at the mouth, and the write data
+  bus of that half of the band (256 wires) enters to reach the write registers of both banks of
+  the column, with about 30 control wires, about 540 wires in all. At the north mouth only the
+  index read data and the lookup addresses pass, about 300 wires. Before the second RTL freeze
+  both skid halves (512 wires) entered every channel, about 800 wires in all.
+- Width. 800 / 44 = 18 um was the width for the first demand, and the outline was frozen with it.
+  The 540 wires now need 12.3 um, so the 18 um channels keep about a third of their tracks free. Two facing banks would double the demand, which a 12 um channel (about
   530 tracks) carries only at 300%. This is why every bank faces a channel of its own. The outer
   banks face the west and east regions, which are wider than a channel.
 
-A bank's write registers (256 data bits, the set and the half flags), the multiplexer in front of
-each and the inverter behind it, about 530 cells and 128 um2, are held during placement in a box beside the
-bank's write-data pins, 13.7 um wide and filled to one half. Left free, the placer put them in the
+A bank's write registers (256 data bits, the set and the half flags) and the inverter behind
+each are held during placement in a box beside the bank's write-data pins, 13.7 um wide and filled to one half. Left free, the placer put them in the
 strips, the pair gap and the east region, and their 256 wires a bank ran over the macros on M6 to
 the pins. The tag word registers (33 bits a bank) stay free, because they load the tag store in
 the pair gap, and from the box their wires crossed one or two banks on M6. Outside these boxes the channel rows are

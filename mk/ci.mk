@@ -58,7 +58,10 @@ ci-clock-tree: check-clock-tree
 ci-route:
 	$(MAKE) --no-print-directory route eco
 
-ci-routed-result: check-routed-result
+# The clock skew again after the ECO stage, with the routed clock nets.
+ci-routed-result:
+	$(MAKE) --no-print-directory check-routed-result
+	$(MAKE) --no-print-directory check-clock-tree CHECK_CLOCK_STAGE=eco
 
 # The final stage, the GDS merge and the hand-off views, then the GDS layers.
 ci-gds:
