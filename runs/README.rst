@@ -413,6 +413,17 @@ says what.
      - 413 routed (capped), 351 after ECO
      - not read
      - 145,673
+   * - `route11 <route11.rst>`_
+     - 2026-12-24
+     - 4878d7e
+     - final stage, GDS and views
+     - +18.4
+     - 0
+     - +7.1 (FF)
+     - 772 (after the tree)
+     - 7 routed (capped), 0 after ECO
+     - not read
+     - 138,414
 
 The overflow totals of place1, place2, place3 and place4-wide come from a second global route of
 the saved database with the same layers and adjustment, because those runs did not yet print the
@@ -433,10 +444,12 @@ place script and settings of 9a7896e.
 The DRC column gives the router's count at the end of detailed routing and, where the ECO stage
 ran, at its end. Up to route4 the router ran to its own limit of 64 iterations and stopped where it
 rested. From route6 on the route stage is capped at 6 iterations and the ECO stage at 4 (route10's
-ECO stage at 10), so those counts are capped ones. No routed run has reached zero; route8's routed
-database given 30 more iterations stopped after 16 at 139 (run record route8).
+ECO stage at 10), so those counts are capped ones. Up to route10 no routed run reached zero;
+route8's routed database given 30 more iterations stopped after 16 at 139 (run record route8).
+route11, on the RTL of the second freeze, ends its ECO stage with none.
 
-Runs from route7 to route10 ran at FLOW_THREADS=8 from synthesis. route7, place13, place14 and
+Runs from route7 to route11 ran at FLOW_THREADS=8 from synthesis. route11 is a clean run of
+4878d7e; the runs of its record's middle rows ran its branches before the merge. route7, place13, place14 and
 route8 ran the committed flow of 2d656c9 with the working-tree change that their records name;
 route9 is a clean run of the flow files of 341e895, and route10 one of 4979df0 with its ECO stage
 run again at d84c8ef. Where a run stopped before the ECO stage, its WNS, TNS and hold are those of
