@@ -448,8 +448,9 @@ ECO stage at 10), so those counts are capped ones. Up to route10 no routed run r
 route8's routed database given 30 more iterations stopped after 16 at 139 (run record route8).
 route11, on the RTL of the second freeze, ends its ECO stage with none.
 
-Runs from route7 to route11 ran at FLOW_THREADS=8 from synthesis. route11 is a clean run of
-4878d7e; the runs of its record's middle rows ran its branches before the merge. route7, place13, place14 and
+Runs from route7 to route11 ran at FLOW_THREADS=8 from synthesis. route11 ran the RTL and flow files
+of c6554d6, which the merge 4878d7e brought to main unchanged; the runs of its record's middle
+rows ran that branch's earlier commits. route7, place13, place14 and
 route8 ran the committed flow of 2d656c9 with the working-tree change that their records name;
 route9 is a clean run of the flow files of 341e895, and route10 one of 4979df0 with its ECO stage
 run again at d84c8ef. Where a run stopped before the ECO stage, its WNS, TNS and hold are those of

@@ -2,9 +2,9 @@
 route11
 =======
 
-route11 is the first layout whose detailed route closes. It runs the RTL and flow of commit
-4878d7e (the second RTL freeze) through every stage to the hand-off views, on 2026-12-24 at
-FLOW_THREADS=8 from synthesis. Against route10 it changes what the RTL sends across the strips and
+route11 is the first layout whose detailed route closes. It ran the RTL and flow files of commit
+c6554d6, which the merge 4878d7e brought to main unchanged (the second RTL freeze), through every
+stage to the hand-off views, on 2026-12-24 at FLOW_THREADS=8 from synthesis. Against route10 it changes what the RTL sends across the strips and
 into the channels, not where the cells sit: the crossbars cut each bank's half-line down to the
 fields that the reading port asked for before the long wires, and the fill unit feeds the write
 registers over two buses of 256 bits, one for each half of the band, in place of both skid halves
