@@ -290,3 +290,54 @@ run alone by its name.
        hit, by the mesh reading miss, and the example requests line 125 and not line 175) passes
        on the block's side. The confirmation of the traversal and intersection units is missing
      - open
+
+Routing findings after the first freeze
+=======================================
+
+The detailed route of the first frozen RTL did not close in any run up to route10. Tracing the
+router's violations by the groups of their nets (run record route11, section Where route10's
+violations were) gave three causes, which the second RTL freeze and the floorplan fixed. Each
+change was judged at global route before a detailed route.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 25 8 30 22 10
+
+   * - id
+     - failing case
+     - severity
+     - fix, or reason for none
+     - covered by
+     - status
+   * - C1
+     - Every crossing word carried the 256-bit half-line although a lookup needs three vertex
+       indices or one descriptor. Bank read data took 427 of the 1,176 horizontal tracks of the
+       south strip over column 1, and were in 113 of route10's 351 router violations.
+     - high
+     - Each bank cuts the half-line down to the 96 vertex bits or the 64 descriptor bits that its
+       read owner asked for, with the owner's field select registered at the bank at the end of
+       the read cycle. Words fall from 292 to 132 and 100 bits, and the lookup result is the same
+       bit for bit.
+     - every bench run (lookup results against the reference model, 7-cycle bound asserted), the
+       hit figures unchanged (``max_hit_latency_cycles`` 7, lookup interval 3.93 cycles), and
+       route11's global route (overflow after the tree 772 tracks against 49,913)
+     - passes
+   * - C2
+     - Both skid halves, 512 wires, reached every location of write registers, and the fill skid's
+       nets over the bank columns on M6 were in 164 of route10's 351 violations.
+     - high
+     - Two write data buses of 256 bits, one for each half of the band, with the descriptor row
+       swapped (D2 D3 D0 D1 under I0 to I3) so that I_b and D_b never share a bus. When both skid
+       entries could write over one bus in a cycle, the older goes first.
+     - fill_pair, fill_hammer (158 lines per 1,000 cycles, as before), the fill-unit assertions
+       (no write between a fill's two writes to its bank, one half-line a bus a cycle), and
+       route11's detailed route (no violation after the ECO stage)
+     - passes
+   * - C3
+     - The tag stacks of the west pair stood 0.014 um from bank 1, and the two macros' blockages
+       broke M1 to M3 spacing (12 violations in route10, 12 in the first routed run on the new
+       RTL).
+     - low
+     - The tag stacks stand 0.108 um clear of their banks.
+     - route11's detailed route
+     - passes
