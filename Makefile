@@ -197,14 +197,16 @@ $(FINAL)/$(DESIGN)_%.sdc: constraints/$(DESIGN)_%.sdc $(FINAL)/done
 	cp $< $@
 
 # CLOCK TREE AND ROUTING SUMMARIES
-# Skew and insertion delay come from the stage's clock arrival report. A
+# Skew and insertion delay come from the stage's clock arrival report, with the
+# bank write registers' intended delay taken off as in make check-clock-tree. A
 # clock over its limit is printed as FAIL here and fails make check-clock-tree;
 # a report that cannot be read fails the target.
 CLOCK_TREE = python3 scripts/checks/clock_tree.py
 define stage_summary
 $(1): $(BUILD)/$(1)/clock_tree.txt
 $(BUILD)/$(1)/clock_tree.txt: $(BUILD)/$(1)/done scripts/checks/clock_tree.py
-	@status=0; $(CLOCK_TREE) $(BUILD)/$(1)/clock_tree.rpt --clocks clk pclk > $$@.new || status=$$$$?; \
+	@status=0; $(CLOCK_TREE) $(BUILD)/$(1)/clock_tree.rpt --clocks clk pclk \
+	    --offset 'u_fill_unit.gen_kind*.gen_bank*.write_[fstd]*=$$(WRITE_CLOCK_DELAY)/$$(WRITE_CLOCK_DELAY_FF)' > $$@.new || status=$$$$?; \
 	    [ $$$$status -le 1 ] || { cat $$@.new; exit 1; }
 	@mv $$@.new $$@
 	@cat $(2) $$@

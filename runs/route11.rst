@@ -145,6 +145,12 @@ of 20 in control, survivors 2, 6, 30, 91 and 100), and the bench (16 of 16 items
     figures: bench_candidate_lines_per_kcycle=4000 bench_max_hit_latency_cycles=7 bench_cycles=11862
              bench_lookup_interval_hundredths_of_cycle=393 bench_hammered_bank_fill_lines_per_kcycle=158
 
+The route stage stays capped at 6 iterations and the ECO stage at 10, as in CI. A copy of the flow
+with the route stage at the router's default limit of 64 iterations (settings changed outside the
+repository, same thread count) ended the route stage itself with no violation after 75 s of
+detailed routing, at setup +18.5 ps at SS, hold +5.7 ps at FF and a clk skew of 63.9 ps; its ECO
+stage was not run.
+
 Router violation map of the route stage (7 markers; none after the ECO stage):
 
 .. image:: img/route11-route-drc.png
@@ -153,8 +159,7 @@ What was not checked
 --------------------
 
 The runs of the table's middle rows stopped at the global route or the route stage; only the
-pair-bus run went through the ECO stage. The router was not run to its own iteration limit on
-route11: the route stage stays capped at 6 iterations and the ECO stage at 10, as in CI. The
+pair-bus run went through the ECO stage. The
 project's own Verilator build (mk/sim.mk) fails throttle,levels on main as on this RTL, while
 sign-off's build passes it; the two builds differ in their options and cell models, and the cause
 was not found.
