@@ -101,13 +101,13 @@ set write_clock_steps 6                      ;# buffers at most a gate
 set hold_margin 5                            ;# ps
 
 # ROUTING
-set route_allow_congestion 1                 ;# until the floorplan clears the bank channels
-set route_max_congested_edges 20000          ;# the report's cap: detailed routing starts until the macro columns let traffic past
+set route_allow_congestion 1                 ;# route11's global route after the tree still overflows by 772 tracks
+set route_max_congested_edges 20000          ;# the report's cap; route11 has 934 congested edges at the repair
 set route_max_net_pins 200                   ;# more only on a clock or enable net that has no tree
 set repair_area_per_period 10                ;# percent of area that 1% of the period is worth, in the repair on global routes
-set detail_route_iterations 6                ;# ends the route with violations left, after 59 minutes on 6 threads in route6
+set detail_route_iterations 6                ;# CI's cap: route11 ends it at 7 violations, the router's own limit at none
 set detail_route_threads 6
 
 # ECO
 set eco_max_buffer_percent 1
-set eco_detail_route_iterations 10                ;# the ECO stage reroutes about 40,000 nets; 4 left 1,901 violations in route10
+set eco_detail_route_iterations 10           ;# route11's ECO stage ends clean; 4 left 1,901 violations in route10
