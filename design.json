@@ -71,7 +71,7 @@
       "+test=reset_min +seed=5",
       "+test=apb +seed=1",
       "+test=node_return,review +seed=1",
-      "+test=bad_leaf +seed=6",
+      "+test=bad_leaf,level_steps +seed=6",
       "+test=fill_hammer,claim_race +seed=1"
     ]
   },
