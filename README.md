@@ -81,9 +81,9 @@ Open:
 
 ## Verification
 
-The bench has twelve runs, which sign-off's bench check runs in Verilator. Three runs chain a
-second test after their first (`collisions,line_pairs`, `throttle,levels` and
-`fill_hammer,claim_race`), because the check takes twelve runs at most. Every test checks the
+The bench has twelve runs, which sign-off's bench check runs in Verilator. Four runs chain a
+second test after their first (`collisions,line_pairs`, `throttle,levels`, `bad_leaf,level_steps`
+and `fill_hammer,claim_race`), because the check takes twelve runs at most. Every test checks the
 rules of the specification and the interface specification against the bench's own record of
 leaves, requests, fills and uses, and not against the RTL.
 
@@ -95,6 +95,13 @@ leaves, requests, fills and uses, and not against the RTL.
   unused stay open for the whole third window, in slots 6 and 50 behind short streams opened
   under DISTANCE_MAX 0. The partly used stream allocates more than 64 lines in that window. Each
   must show in its own STREAM_STATUS slot the level of its own U and R.
+- `level_steps`: two streams in adjacent slots are held exactly on a level step for three
+  windows, one at 4U = 3R (level 7) and one at 2U = R (level 5). Their lines are used or evicted
+  unused one at a time, with no request or use in the 60 cycles before a window end, so the
+  bench's U and R are exact. The last uses of each window come from one stream, the two taking
+  turns. After every window each stream must show the level of its own U and R in its own
+  STREAM_STATUS slot, and one use credited to the other stream or to the next window moves it a
+  level.
 - `claim_race`: a lookup reads the old line of a set in bank D2 while the fill of a new line to
   that set waits for its write slots, with the other ports reading other banks. The new line's
   stream is held at DISTANCE_MAX 1 and must emit its next line after that line's own first use.
@@ -108,6 +115,15 @@ sign-off run each of the five mutations was applied by hand to a copy of the RTL
 repository, and the new test was seen to fail on it in the four-state simulator
 (`make -f mk/sim.mk sim-four-state-run`) and to pass on the unchanged copy.
 
+Mutant 90 was made by hand in the same way, with bit 0 of `queue_head` inverted where the
+scheduler reads the use queue (`queue[{queue_head[2:1], ~queue_head[0]}]`). On that copy run
+`bad_leaf,level_steps` fails in the four-state simulator for seeds 1 to 12, and in a Verilator
+build for seed 6, with `level_steps: the stream on the level 7 step in slot 0 shows distance 5
+after window 1, expected 7 from 9 uses of 12 lines`. It passes on the unchanged RTL in both. With
+the bit also inverted where the head advances, the same check fails on the level 5 stream, which
+shows 3. `signoff --only bench` on the branch with this test passed all 16 items, and the twelve
+runs took 20.9 s of the 40 s budget.
+
 `signoff --only bench,coverage,mutants` on commit 4367fbb passed all three checks. All twelve
 runs pass in 39.5 s of the 40 s budget, against about 32.5 s before the three chained tests.
 The mutant check caught 29 of the 30 mutants over all modules that are not proved equivalent
@@ -117,7 +133,7 @@ and 17 of 20 in control logic, with four survivors.
 |---|---|---|
 | 2 | fill unit: index bank 0's write valid stuck at 0 in `busy` | survives. In the cycle after the grant of a fill's second write to bank I0 the skid entry is already empty, so the fill unit's `busy` falls a cycle early. A bounded check of the fill unit against its mutated copy with Yosys (`sat`, 12 cycles from reset, clock gates taken as open) finds that difference at the seventh cycle, so the modules differ at their ports. STATUS.BUSY and the base-write wait use it ORed with the in-flight table's busy, and the fill's entry is still REQUESTED in that cycle, because the done pulse of the second write moves it to FILLED only at the end of the cycle. The entry cannot leave REQUESTED earlier, since only that write, a core reset or a flush (which waits for BUSY) moves it. We expect no stimulus to tell the mutant apart, but this is not proved: no induction over the fill unit and the in-flight table together was run |
 | 25 | in-flight table: line bit 17 of write register 2 stuck at 1 in lane 0's `following_written` | caught by `line_pairs` in run `collisions,line_pairs` (four-lane trial 0: the bit-17 leaf has none of its 9 lines requested) |
-| 90 | scheduler: `queue_head[0]` inverted | survives. The mutant pops a neighbouring slot of the use queue, so uses are credited to a neighbour's stream, and the totals per stream are kept on average. `levels` caught it in a sign-off run on commit 6e9ec09, where the partly used stream stood at 17 uses of 69 to 70 lines, one use under the level 3 step, and the mutant gave it level 3. After the streams moved to slots 6 and 50 it stands at 15 uses of 68 lines, and the mutant's credits no longer cross a step. A test that holds a stream on a level step for several windows is still to be written |
+| 90 | scheduler: `queue_head[0]` inverted | survived sign-off on 4367fbb. The mutant pops the neighbouring slot of the use queue, so a use is credited to the stream of a use queued just before or after it, and the totals per stream are kept on average. `level_steps` (run `bad_leaf,level_steps`) fails on the mutation made by hand: the stream on the level 7 step in slot 0 shows 5 after the first window, where its own 9 uses of 12 lines give 7. Sign-off's mutant check has not been run on it |
 | 91 | APB: `enable` stuck at 1 | survives. `enable` is read only in the start condition, which then differs only when, in the cycle after the block drove PREADY, the registered bus shows PSEL high with PENABLE low. The bus it registered is that of the PREADY cycle, and the AMBA APB protocol specification requires the master to hold PSEL and PENABLE high, with PADDR, PWRITE and PWDATA unchanged, through the access phase until PREADY is high. No legal stimulus tells it apart |
 | 92 | bank D2: the epoch of set 17 never advances | caught by `claim_race` in run `fill_hammer,claim_race` (trials 1, 3, 5 and 7: the new line's stream does not emit its next line after that line's first use) |
 | 97 | scheduler: the stream-6 compare in `distance_next` inverted | caught by `levels` in run `throttle,levels` (the fully used stream in slot 6 shows 2, the other stream's level, in place of 7) |
