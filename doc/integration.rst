@@ -8,37 +8,46 @@ south and the neighbours of the node-return bus to its west and east. It is buil
 kit's stack with M8, M9, V7 and V8 removed, so it uses M1 to M7 and leaves nothing above M7. Power
 comes in on M7 straps directly under the chip's bumps.
 
-The RTL is frozen at commit ed3f19f, and its outline with it. The core is 306.774 x 153.36 um,
-and with a margin of 2.16 um on every side the die is 311.094 x 157.68 um. Every position below is
-given for that die, from its south-west corner. Port behaviour is in the interface specification,
-and the floorplan and its derivations are in the specification, section Floorplan.
+The RTL was first frozen at commit ed3f19f, and its outline with it. The second RTL freeze, at
+commit c6554d6, cuts each crossbar word down to the owner port's fields at the bank, feeds the bank
+write registers over two write data buses, one for each half of the band, and stands the
+descriptor row as D2 D3 D0 D1 from the west under I0 to I3 (specification, sections Bank frame and
+slot map, Fill skid to bank writes and Size). The ports and the outline did not change. The core
+is 306.774 x 153.36 um, and with a margin of 2.16 um on every side the die is 311.094 x 157.68 um.
+Every position below is given for that die, from its south-west corner. Port behaviour is in the
+interface specification, and the floorplan and its derivations are in the specification, section
+Floorplan.
 
-The views and the figures in these notes come from run route10, the newest routed layout (the
-flow of commit 4979df0, with its ECO stage run again at commit d84c8ef), unless a figure names
-another run. After the ECO stage route10 meets hold (+23.1 ps at SS and +8.0 ps at FF) and misses
-setup by 88.6 ps at SS (TNS -0.50 ns).
+The views and the figures in these notes come from run route11, the first layout whose detailed
+route closes (the RTL and flow files of commit c6554d6, which the merge 4878d7e brought to main
+unchanged), unless a figure names another run. After the ECO stage route11 has no router
+violation, its extraction needs no connection faults allowed, and it meets setup by 18.4 ps at SS
+and hold by 15.1 ps at SS and 7.1 ps at FF.
 
-Route10 is not signed off, for three reasons:
+Route11 is not signed off:
 
-- Its detailed route does not close. The router ends the ECO stage at 351 violations, 158 of
-  them M6 shorts at the sides of channels 0 and 1.
-- Extraction refuses the shorted layout, so every timing figure below rests on an extraction with
-  the connection faults allowed. Every figure that involves the typical-only SRAM views is an
-  estimate as well.
-- The whole sign-off has not been run on it. The last whole sign-off ran on route6's layout
-  (commit a0469ac), passed 18 checks, among them static IR drop, power, the bench, gate-level
-  simulation, equivalence and coverage, and ended SIGNOFF FAIL with routing, DRC, LVS, slack,
-  electrical and the timing audit open. The power and IR drop figures below are route6's sign-off
-  figures.
+- The whole sign-off has not been run on it. Of sign-off's checks only slack and electrical have
+  run on route11's layout, and they pass every item. DRC, LVS, power, IR drop and the other checks
+  have no result on route11.
+- The last whole sign-off ran on route6's layout (commit a0469ac), passed 18 checks, among them
+  static IR drop, power, the bench, gate-level simulation, equivalence and coverage, and ended
+  SIGNOFF FAIL with routing, DRC, LVS, slack, electrical and the timing audit open. The power and
+  IR drop figures below are route6's sign-off figures. Route11's come from the whole sign-off run
+  on the release layout, which has not ended.
+- The macros have typical timing views only, so every timing figure that involves a macro is an
+  estimate.
 
 The last section lists what is not signed off.
 
 Pins by edge and layer
 ======================
 
-The positions are the pin centres along the edge in the LEF view of route10, which places every
-pin where route6's did. The windows from which the floorplan stage chose them are in the
-specification, section Pins.
+The positions are the pin centres along the edge in the LEF view of route11, grouped by
+scripts/flow/pin_groups.py. The project's LEF abstract check (``make check-lef-abstract``) finds
+every pin of that view at its floorplan place.
+Against route10, the pins of lookup ports 1 and 2, of the L1 request ports and of the fill port
+stand at other places in their windows, and every other group is where it was. The windows are in
+the specification, section Pins.
 
 .. list-table::
    :header-rows: 1
@@ -63,12 +72,12 @@ specification, section Pins.
      - north
      - M5
      - 228
-     - x 180.3 to 202.1
+     - x 161.6 to 202.1
    * - lookup port 2
      - north
      - M5
      - 228
-     - x 206.3 to 250.1
+     - x 206.3 to 246.6
    * - lookup port 3
      - north
      - M5
@@ -78,7 +87,7 @@ specification, section Pins.
      - south
      - M5
      - 116
-     - x 50.6 to 97.4
+     - x 49.9 to 91.8
    * - ``clk``
      - south
      - M5
@@ -98,7 +107,7 @@ specification, section Pins.
      - south
      - M5
      - 522
-     - x 175.5 to 259.5
+     - x 175.5 to 252.3
    * - ``node_return_in_valid``, ``node_return_in_data[575:0]``
      - west
      - M4
@@ -126,7 +135,8 @@ Port budgets and registers
 Every port is registered at the block edge, so a neighbour has the rest of the cycle. The
 budgets are the port delays that the block is closed against, in both modes. They are measured
 from the mean clock arrival at the block's registers: the SDC refers every port delay to the
-register nearest that mean. Every minimum delay is 0 ps.
+register nearest that mean. Every minimum delay is 0 ps. The port registers are those that the
+port clock script (below) finds at the ends of the port paths of route11.
 
 .. list-table::
    :header-rows: 1
@@ -164,7 +174,7 @@ register nearest that mean. Every minimum delay is 0 ps.
      -
      - 5 fF
      - 577 stage-1 registers of ``u_node_return_pipe``, each against the west edge at its pin's
-       height
+       height. ``node_return_in_valid`` also reaches the enable of the stage-1 clock gate
    * - node-return out
      -
      - 435 ps
@@ -199,13 +209,14 @@ register nearest that mean. Every minimum delay is 0 ps.
 Clock arrival and hold margin
 =============================
 
-We measured the clock tree of route10 in sta with scripts/flow/port_clocks.tcl, on the final
+We measured the clock tree of route11 in sta with scripts/flow/port_clocks.tcl, on the final
 netlist and its SPEF with one corner's libraries loaded per session, under the functional SDC with
-propagated clocks. An arrival is the mean of the early and late arrival under the 5% OCV, from
-the edge at the clock pin. Clock gates are not counted as sinks, and the 18 macros, which have
-clock buffers of their own, are given apart.
+propagated clocks. The three tables of this section come from those sessions at SS, TT and FF. An
+arrival is the mean of the early and late arrival under the 5% OCV, from the edge at the clock
+pin. Clock gates are not counted as sinks, and the 18 macros, which have clock buffers of their
+own, are given apart.
 
-.. list-table:: Clock insertion delay of route10 (ps)
+.. list-table:: Clock insertion delay of route11 (ps)
    :header-rows: 1
 
    * - corner
@@ -215,38 +226,41 @@ clock buffers of their own, are given apart.
      - ``clk`` macros, mean
      - ``pclk`` registers, mean
    * - SS
-     - 361.0
-     - 398.1
-     - 508.6
-     - 364.7
-     - 283.3
+     - 318.1
+     - 346.5
+     - 432.8
+     - 310.5
+     - 208.1
    * - TT
-     - 265.9
-     - 295.8
-     - 378.4
-     - 273.2
-     - 202.7
+     - 230.1
+     - 252.6
+     - 319.2
+     - 228.0
+     - 159.4
    * - FF
-     - 212.0
-     - 237.7
-     - 304.5
-     - 221.2
-     - 158.6
+     - 180.6
+     - 199.6
+     - 255.4
+     - 181.9
+     - 130.9
 
 The register figures include the bank write registers, whose clock a chain of buffers ahead of
 their clock gates makes at least 60 ps late at SS on purpose. The macros are clocked ahead of the
 register mean on purpose (data banks and tag-store reads aimed 30 ps early, tag-store writes 60 ps
-early). In this measure the macro mean lies 33.4 ps ahead of the register mean at SS and 16.5 ps
+early). In this measure the macro mean lies 36.0 ps ahead of the register mean at SS and 17.7 ps
 ahead at FF.
 
 The chip's clock tree should treat each copy's ``clk`` pin as a sink with the mean insertion
-above, because the port budgets are taken from that mean. The Liberty views of route10 carry the
-insertion as clock tree path arcs on ``clk``, and their minimum period for ``clk`` is 958.7 ps at
-SS, 850.5 ps at TT and 818.8 ps at FF, which shows the routed setup miss at SS. The registers
-behind each interface sit at their own mean, up to about 30 ps from the mean of the block (the
+above, because the port budgets are taken from that mean. The Liberty views of route11 carry the
+insertion as clock tree path arcs on ``clk``, and their minimum period for ``clk`` is 851.8 ps at
+SS, 674.4 ps at TT and 593.9 ps at FF, under the 870 ps period at every corner. The project's
+Liberty view check (``make check-liberty-model``) passes on these views at all three corners. Their
+port arcs lie within 5.7 ps of the block's own port timing (hold of ``leaf_valid`` at SS), and the
+``scan_out`` ports, which are constant while ``scan_en`` is held at 0, have no arc. The registers
+behind each interface sit at their own mean, up to about 24 ps from the mean of the block (the
 node-return inputs at SS), and the slacks below include that.
 
-.. list-table:: Mean clock arrival at the port registers of route10 (ps)
+.. list-table:: Mean clock arrival at the port registers of route11 (ps)
    :header-rows: 1
 
    * - port registers
@@ -254,63 +268,63 @@ node-return inputs at SS), and the slacks below include that.
      - TT
      - FF
    * - leaf in
-     - 375.5
-     - 279.0
-     - 224.7
+     - 324.0
+     - 235.4
+     - 185.2
    * - ``leaf_ready``
-     - 374.7
-     - 277.6
-     - 222.8
+     - 323.4
+     - 235.0
+     - 185.0
    * - lookup in
-     - 404.8
-     - 301.4
-     - 242.6
+     - 351.0
+     - 257.6
+     - 205.1
    * - lookup out
-     - 398.6
-     - 298.4
-     - 240.8
+     - 350.8
+     - 256.1
+     - 202.7
    * - L1 credits
-     - 393.9
-     - 293.8
-     - 236.9
+     - 341.5
+     - 248.5
+     - 196.7
    * - L1 requests out
-     - 390.9
-     - 286.6
-     - 228.1
+     - 329.3
+     - 240.6
+     - 190.5
    * - L1 fill in
-     - 389.0
-     - 290.2
-     - 233.5
+     - 342.1
+     - 248.2
+     - 196.0
    * - ``l1_fill_ready``
-     - 398.2
-     - 301.1
-     - 244.9
+     - 354.1
+     - 259.2
+     - 206.4
    * - node-return in
-     - 368.6
-     - 273.9
-     - 220.8
+     - 322.4
+     - 234.4
+     - 185.0
    * - node-return out
-     - 392.7
-     - 297.2
-     - 242.0
+     - 323.4
+     - 237.4
+     - 189.0
    * - APB in (``pclk``)
-     - 284.8
-     - 203.6
-     - 159.1
+     - 210.1
+     - 161.1
+     - 132.4
    * - APB out (``pclk``)
-     - 283.7
-     - 203.6
-     - 159.9
+     - 207.0
+     - 159.0
+     - 131.0
    * - scan in, ``clk`` chains
-     - 388.7
-     - 288.5
-     - 231.7
+     - 336.9
+     - 245.8
+     - 194.8
    * - scan in, ``pclk`` chain
-     - 284.0
-     - 203.7
-     - 159.9
+     - 203.8
+     - 155.6
+     - 127.7
 
-.. list-table:: Worst port slack of route10 against the budgets, on the flow's extraction (ps)
+.. list-table:: Worst port slack of route11 against the budgets, on the flow's extraction (ps)
    :header-rows: 1
 
    * - ports
@@ -319,101 +333,109 @@ node-return inputs at SS), and the slacks below include that.
      - hold at TT
      - hold at FF
    * - leaf in
-     - 76.9
-     - 58.8
-     - 32.7
-     - 19.5
+     - 119.6
+     - 54.3
+     - 34.0
+     - 21.1
    * - ``leaf_ready``
-     - 284.6
-     - 153.4
-     - 99.4
-     - 66.2
+     - 315.0
+     - 133.4
+     - 83.8
+     - 56.4
    * - lookup in
-     - 82.0
-     - 65.9
-     - 39.2
-     - 24.3
+     - 96.7
+     - 69.7
+     - 37.2
+     - 17.5
    * - lookup out
-     - 42.6
-     - 121.3
-     - 80.5
-     - 55.0
+     - 93.5
+     - 134.9
+     - 85.0
+     - 57.3
    * - L1 credits
-     - 52.4
-     - 53.7
-     - 30.4
-     - 18.2
+     - 156.4
+     - 81.4
+     - 53.5
+     - 34.2
    * - L1 requests out
-     - 95.4
-     - 110.6
-     - 72.5
-     - 49.3
+     - 140.2
+     - 105.3
+     - 68.0
+     - 47.5
    * - L1 fill in
-     - 15.9
-     - 43.4
-     - 21.9
-     - 10.4
+     - 41.6
+     - 23.5
+     - 17.0
+     - 7.0
    * - ``l1_fill_ready``
-     - 171.0
-     - 196.0
-     - 138.2
-     - 100.3
+     - 140.3
+     - 206.3
+     - 142.7
+     - 104.9
    * - node-return in
-     - 38.9
-     - 57.2
-     - 32.2
-     - 18.9
+     - 50.1
+     - 45.1
+     - 25.7
+     - 14.4
    * - node-return out
-     - 110.8
-     - 94.3
-     - 67.8
-     - 48.8
+     - 154.7
+     - 89.7
+     - 59.4
+     - 42.3
    * - APB in
-     - 5,374.4
-     - 62.7
-     - 33.2
-     - 18.3
+     - 5,533.8
+     - 46.4
+     - 25.5
+     - 13.9
    * - APB out
-     - 4,986.5
-     - 438.5
-     - 295.4
-     - 209.1
+     - 5,345.9
+     - 253.6
+     - 166.2
+     - 114.6
    * - scan in, ``clk`` chains
-     - 43.9
-     - 51.5
-     - 32.5
-     - 19.4
+     - 97.3
+     - 63.8
+     - 40.8
+     - 25.2
    * - scan in, ``pclk`` chain
-     - 9,331.1
-     - 72.1
-     - 54.4
-     - 42.8
+     - 9,386.5
+     - 42.7
+     - 30.6
+     - 22.8
 
-Every port path meets setup at SS and hold at every corner on the flow's extraction, so the
-routed setup miss of route10 lies inside the block (bank D0 to the result registers of lookup
-port 2). Sign-off's own extraction was not run on route10. On route6 it read the output paths
-within 11.3 ps of the flow's extraction at SS and within 0.2 ps at FF. The scan outputs are held
-at 0 in the functional mode, and their paths were not measured here. Sign-off times them in the
-``scan_shift`` mode, and it has not run on route10.
+Every port path meets setup at SS and hold at every corner, and the worst setup path of the block
+lies inside it, from stage 1 to stage 2 of the node-return pipe (+18.4 ps at SS after the ECO
+stage). The same script under the layout tool's timer gives the same clock arrivals within 0.1 ps
+and the input slacks within 1.2 ps, but reads the ``clk`` output slacks 13 to 37 ps lower. The
+tables keep the sta figures. Sign-off's slack check, on its own extraction of route11's layout,
+reads the worst port paths within 9 ps of them:
 
-The hold margin that the top must leave follows from the FF column.
+- input hold at FF +5.4 ps (``l1_fill_data[364]``), against +7.0 ps in the table;
+- output setup at SS +102.0 ps (``lookup3_ready``), against +93.5 ps;
+- output hold at FF +41.8 ps (``node_return_out_data[337]``), against +42.3 ps.
+
+The scan outputs are held at 0 in the functional mode, and their paths were not measured here.
+Sign-off times them in the ``scan_shift`` mode, where its slack check gives every output at least
+5.38 ns of setup slack at SS and 41.8 ps of hold slack at FF.
+
+The hold margin that the top must leave follows from the FF column and sign-off's figures.
 
 - Inputs. Every input meets hold at FF with the minimum input delay of 0 and the 8 ps of hold
   uncertainty, so a copy needs no input held past the block's mean clock arrival. Any further
-  skew by which a neighbour's clock leads the block's mean arrival must stay below 10.4 ps at the
-  L1 fill inputs and below 18.2 ps at every other input.
-- Outputs. An output changes at the earliest 279.8 ps after the edge at the ``clk`` pin at FF
-  (the node-return outputs), 42 ps after the block's mean arrival, and the output hold slack is
-  at least 48.8 ps at FF. A neighbour's hold time plus the skew by which its clock lags the
-  block's mean arrival must stay below 48.8 ps at the node-return outputs, below 49.3 ps at the
-  L1 request ports and below 55.0 ps at every other ``clk`` output.
+  skew by which a neighbour's clock leads the block's mean arrival must stay below 5.4 ps at the
+  L1 fill inputs and below 13.9 ps at every other input.
+- Outputs. An output changes at the earliest 237.4 ps after the edge at the ``clk`` pin at FF
+  (the node-return outputs), 38 ps after the block's mean arrival, and the output hold slack is
+  at least 41.8 ps at FF. A neighbour's hold time plus the skew by which its clock lags the
+  block's mean arrival must stay below 41.8 ps at the node-return outputs, below 47.5 ps at the
+  L1 request ports and below 56.4 ps at every other ``clk`` output.
 
 Node-return bus
 ===============
 
 The node-return outputs equal the inputs delayed by exactly two ``clk`` cycles. A beat sampled at
-the input pins at edge k is at the output pins after edge k + 2, between 279.8 ps (FF, early) and
-720.8 ps (SS, late) after that edge at the ``clk`` pin. A chain of copies therefore adds two
+the input pins at edge k is at the output pins after edge k + 2, between 237.4 ps (FF, early) and
+624.1 ps (SS, late) after that edge at the ``clk`` pin. A chain of copies therefore adds two
 cycles per copy. During the core reset, and in the two cycles after the core leaves it, the out
 valid is 0, and beats that enter during the reset are dropped. A beat followed by an idle cycle
 leaves exactly once.
@@ -477,18 +499,18 @@ The block has 16 scan chains, and ``scan_in[i]`` and ``scan_out[i]`` belong to c
 ``scan_shift`` mode both clocks run at 10 ns with ``scan_en`` high, which also opens every clock
 gate. The reset synchronizers and the first stages of the synchronizers are not on the chains.
 
-.. list-table:: Scan chains of route10
+.. list-table:: Scan chains of route11
    :header-rows: 1
 
    * - chains
      - clock
      - flops each
      - shift at 100 MHz
-   * - 0 and 7
+   * - 0, 1, 3, 4, 6, 7, 9, 10, 12 and 13
      - ``clk``
      - 1,130
      - 11.30 us
-   * - 1 to 6 and 8 to 14
+   * - 2, 5, 8, 11 and 14
      - ``clk``
      - 1,131
      - 11.31 us
@@ -498,9 +520,11 @@ gate. The reset synchronizers and the first stages of the synchronizers are not 
      - 1.28 us
 
 A full load or unload takes 1,131 shift cycles, 11.31 us at 100 MHz, set by the longest chain.
-Every ``scan_out`` pin of route10 is driven by a port buffer behind its chain's scan-out gate.
-Sign-off's scan shift check shifted all 16 chains on route6's final netlist, where 15 of those
-pins had no buffer, and has not run on route10.
+The lengths are those that the project's scan shift check (``make check-scan-shift``) traced in
+route11's final netlist, and they match the stitching report of its place stage. The check then
+shifted 256 bits through each of the 16 chains with the resets released, and every chain passed.
+Every ``scan_out`` pin of route11 is driven by a port buffer behind its chain's scan-out gate.
+Sign-off's scan shift check last ran on route6's final netlist and has not run on route11's.
 
 Descriptor index of a lookup
 ============================
@@ -516,11 +540,12 @@ Power feed
 ==========
 
 The block has no power ring and no supply pins at its edges. It is fed only by the chip's power
-bumps, which land on its M7 straps. The power and IR drop figures are those of the whole sign-off
-run on route6's layout. They were not measured on route10, whose grid the flow draws from the
-same settings.
+bumps, which land on its M7 straps. The power and IR drop figures in the table below are route6's
+sign-off figures, from the whole sign-off run on route6's layout. They were not measured on
+route11, whose grid the flow draws from the same settings. Route11's power and IR drop figures
+come from the whole sign-off run on the release layout, which has not ended.
 
-.. list-table::
+.. list-table:: Power and IR drop, route6's sign-off figures
    :header-rows: 1
 
    * - figure
@@ -547,7 +572,7 @@ The bump lattice is centred on the die and has 8 columns and 4 rows of sites, 16
 Site (i, j) lies at x = 15.547 + 40i and y = 18.84 + 40j um, for i = 0 to 7 and j = 0 to 3, and
 carries VDD where i + j is even and VSS where it is odd. Under every bump column the block has a
 VDD strap and a VSS strap side by side on M7, centred at x = 14.976 + 40i and 15.616 + 40i um in
-route10's LEF, so each bump lands on a strap of its own net. The feed points, which sign-off's IR
+route11's LEF, so each bump lands on a strap of its own net. The feed points, which sign-off's IR
 analysis takes as sources, lie on the east edge of those straps at the bump rows.
 
 .. list-table:: Feed points on M7 (um)
@@ -608,45 +633,47 @@ Hand-off views
    * - SDC
      - the block's constraints for the ``func`` and ``scan_shift`` modes
 
-``make views`` builds these views from the routed database of the ECO stage, and route10 built
-them. Because the detailed route does not close, the GDS, the LEF and the netlist are those of a
-layout with shorts, and the SPEF comes from an extraction with connection faults allowed. Its
-shorted nets carry wrong parasitics, so every timing view built on it is an estimate, and the
-macros' typical-only views make every timing figure that involves a macro an estimate too.
+``make views`` builds these views from the routed database of the ECO stage, and route11 built
+them. Its detailed route ends the ECO stage with no router violation, so the GDS, the LEF and the
+netlist are those of a layout without shorts, and the SPEF comes from an extraction that needed
+no connection faults allowed. The macros' typical-only views still make every timing figure that
+involves a macro an estimate.
 
 What is not signed off
 ======================
 
-Route10 has not been through sign-off. Its own misses, from the flow's reports after the ECO stage
-and on the flow's extraction, are these:
+Route11 has not been through the whole sign-off. Sign-off's slack and electrical checks, run
+alone on its layout, pass every item in both modes and at every corner: setup +29.5 ps (stage 1
+to stage 2 of the node-return pipe at SS) and hold +5.4 ps on sign-off's own extraction, slew and
+capacitance within their limits, and a buffer at every port. From the flow's reports after the
+ECO stage and the project's own checks on route11:
 
-- Routing. 351 router violations, none unrouted. 198 lie between x 230 and 260 um at channel 1
-  and the tag stores beside it, and 87 near x 150 um at the side of channel 0. 158 are M6 shorts,
-  where M6, the only horizontal layer over the band, meets the channels' vertical traffic and the
-  banks' pin escape.
-- Setup. -88.6 ps (TNS -0.50 ns) at SS, worst from bank D0 to the result registers of lookup
-  port 2. Hold is met, +23.1 ps at SS and +8.0 ps at FF.
-- Clock tree. The ``clk`` skew is 57.1 ps after the tree and 94.7 ps after the ECO stage, with the
-  planned lateness of the bank write registers taken off, against the 87 ps of the project's
-  check. The tree's wire model underrates the clock wires over the strips and the band, and this
-  is not mended.
-- Electrical. Slew over 0.32 ns on 9 pins in the flow's report over its SS and FF corners,
-  worst 0.570 ns.
-- Size. The locked cell count of 160,000 is twice the planned 80,000. The block has 110,124
-  synthesized cells, 135,064 placed with taps and 145,673 after the ECO stage.
+- Routing. No router violation and no unrouted net. The ECO stage repairs the 7 violations with
+  which the route stage ends (run record route11).
+- Setup and hold. Setup +18.4 ps at SS, worst from stage 1 to stage 2 of the node-return pipe.
+  Hold +15.1 ps at SS and +7.1 ps at FF.
+- Clock tree. With the planned lateness of the bank write registers taken off, the ``clk`` skew is
+  57.0 ps after the tree, 64.5 ps after routing and 65.0 ps after the ECO stage, inside the 87 ps
+  of the project's check (``make check-clock-tree`` on each stage's clock report). The macros
+  stand at most 72.2 ps ahead of the register mean, inside the same limit, and the ``pclk`` skew
+  is 13.3 ps.
+- Electrical. The flow's report after the ECO stage lists no pin over its limits. Sign-off's worst
+  slew is 0.310 ns at SS against 0.32 ns.
+- Size. The locked cell count of 160,000 is twice the planned 80,000, and this is the one row left
+  in sign-off's pending list. The block has 106,253 synthesized cells, 130,157 placed with taps
+  and 138,414 after the ECO stage.
 
-The pending list also keeps the misses that the whole sign-off found on route6's layout: routing
-(22,810 router violations after the ECO stage), DRC on 103 of the die's 512 windows, 952 shorts
-in LVS, slack (setup -94.1 ps at SS, hold -17.2 ps at FF), slew on 48 pins at SS with the 15
-unbuffered ``scan_out`` pins, and the timing audit, which had not finished after the command's
-60 minutes. Which of them still hold on route10 is not known until sign-off runs on it.
+The pending rows for routing, DRC, LVS, slack and electrical went on route11's router result and
+on sign-off's slack and electrical checks. Of the misses that the whole sign-off found on route6's
+layout, the router violations (22,810) are gone by the router's own count, and the slack (setup
+-94.1 ps, hold -17.2 ps) and slew (48 pins) misses by sign-off's checks on route11. DRC (faults on
+103 of 512 windows) and LVS (952 shorts) have not run on route11's layout.
 
 These figures were not measured at all:
 
-- sign-off of route10, among it DRC, LVS, sign-off's own extraction and timing, power and IR
-  drop;
-- a detailed route that closes, and with it a SPEF without shorted nets;
-- setup and hold on extracted parasitics of a clean layout, the SRAM read cycle and the port paths
-  included;
-- the clock insertion and port timing of the Liberty views of a closed route;
-- the scan output paths in the ``scan_shift`` mode, outside sign-off's slack check.
+- the whole sign-off of route11, among it DRC, LVS, sign-off's parasitics and corners checks, the
+  gate-level simulation and scan shift on its netlist, equivalence, power and IR drop;
+- setup and hold of the paths through the macros with views of the SS and FF corners, since the
+  macros have typical views only;
+- the scan output paths one by one in the ``scan_shift`` mode, since sign-off's slack check gives
+  only the worst output of that mode.
