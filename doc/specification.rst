@@ -1245,7 +1245,8 @@ sides, bit i at the same height on both edges in steps of 0.26 um with the valid
 each bit crosses the block at one height. The APB pins take free tracks between the bus pins in
 their window.
 
-The clock, reset and scan ports stand under D0, not at the middle of the south edge, where the
+The clock, reset and scan ports stand under the west bank of the descriptor row (D0 until the
+second RTL freeze, D2 since the row was swapped), not at the middle of the south edge, where the
 first floorplan put them. At the middle they fell beside D1's pin edge, where the fills to the west pair
 and the descriptor read data already crowd the south strip, and with the tag stores at the core
 edge the router's worst places lay under them (runs/route1.rst). At global route the move was
