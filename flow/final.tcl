@@ -61,6 +61,33 @@ foreach net [$block getNets] {
 }
 puts $summary "nets renamed away from port names: $renamed"
 
+# A port's own net takes the port's name, and a port buffer named after a bus
+# port loses the brackets. Sign-off's extraction of route11 left the 16
+# scan_out nets and the 16 nets ahead of their buffers without parasitics,
+# because the port nets were named scan_out_N and the buffers scan_out[N]_buffer.
+set port_nets 0
+foreach bterm [$block getBTerms] {
+    set net [$bterm getNet]
+    if {$net eq "NULL" || [$net getName] eq [$bterm getName]} {
+        continue
+    }
+    if {![$net rename [$bterm getName]]} {
+        error "net [$net getName] cannot take the name of its port [$bterm getName]"
+    }
+    incr port_nets
+}
+set port_buffers 0
+foreach inst [$block getInsts] {
+    if {![regexp {^[^.]*\[[0-9]+\]_buffer} [$inst getName]]} {
+        continue
+    }
+    if {![$inst rename [regsub -all {[][]} [$inst getName] _]]} {
+        error "port buffer [$inst getName] cannot be renamed"
+    }
+    incr port_buffers
+}
+puts $summary "port nets named as their ports: $port_nets, port buffers renamed: $port_buffers"
+
 save_stage final
 
 # NETLISTS

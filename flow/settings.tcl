@@ -54,7 +54,7 @@ set node_return_span core                     ;# node-return pins over the band 
 set east_region_width 24.0                   ;# APB, crossings and node-return stage 2
 set channel_density 33                       ;# percent, 100 for no cap
 set stream_column 0.45                       ;# stream-state files, as a share of the west region
-set clock_pins west                          ;# clock, reset and scan ports: middle of the south edge, or west under bank D0
+set clock_pins west                          ;# clock, reset and scan ports: middle of the south edge, or west under the west descriptor bank (D2)
 set pin_layer_ns M5
 set pin_layer_ew M4
 
