@@ -34,7 +34,7 @@ BANK_ORIENTATION = {("i", 0): "MX", ("i", 1): "R180", ("d", 0): "R0", ("d", 1): 
 
 SETTINGS = ["core_aspect", "core_utilization", "macro_halo", "routing_layers", "clock_routing_layers",
             "pin_layer_ns", "pin_layer_ew"]
-OPTIONAL_SETTINGS = ["core_size", "core_margin"]
+OPTIONAL_SETTINGS = ["core_size", "core_margin", "descriptor_pairs_swapped"]
 
 
 class Report:
@@ -199,7 +199,7 @@ def check_keepouts(report, design, library, boxes, halo):
     report.note("macros/halo", f"{with_halo} of {len(boxes)} macros carry a HALO in the DEF")
 
 
-def check_orientation(report, design, boxes):
+def check_orientation(report, design, boxes, swapped):
     banks = {}
     for name in boxes:
         match = BANK_PATTERN.search(name)
@@ -210,8 +210,12 @@ def check_orientation(report, design, boxes):
     if missing:
         report.item(False, "macros/orientation", f"no data bank found for {', '.join(missing)}")
         return
+    # With the descriptor pairs swapped, descriptor bank b stands under index bank b XOR 2.
+    def pair_of(row, number):
+        return number // 2 ^ (1 if swapped and row == "d" else 0)
+
     for (row, number), name in sorted(banks.items()):
-        wanted = BANK_ORIENTATION[(row, number // 2)]
+        wanted = BANK_ORIENTATION[(row, pair_of(row, number))]
         actual = ORIENTATIONS.get(design.components[name].orientation, design.components[name].orientation)
         report.item(actual == wanted, f"macros/orientation/{row}{number}", f"{actual} (planned {wanted})")
     index_low = min(boxes[banks[("i", number)]][1] for number in range(4))
@@ -221,6 +225,12 @@ def check_orientation(report, design, boxes):
     report.item(index_low >= descriptor_high and left_of, "macros/rows",
                 "index row above the descriptor row, even banks on the left of each pair"
                 if index_low >= descriptor_high and left_of else "the banks are not in the planned rows and pairs")
+    under = {number: banks[("i", (number ^ 2) if swapped else number)] for number in range(4)}
+    stacked = [number for number in range(4)
+               if abs(boxes[banks[("d", number)]][0] - boxes[under[number]][0]) < 0.001]
+    report.item(len(stacked) == 4, "macros/columns",
+                ("each descriptor bank b under index bank b XOR 2" if swapped else "each descriptor bank under its index bank")
+                if len(stacked) == 4 else f"descriptor banks {sorted(set(range(4)) - set(stacked))} not under their planned index banks")
 
 
 # PINS
@@ -462,7 +472,7 @@ def main():
         check_outline(report, design, floorplan, library, settings)
         boxes = macro_boxes(design, library)
         check_keepouts(report, design, library, boxes, halo)
-        check_orientation(report, design, boxes)
+        check_orientation(report, design, boxes, settings.get("descriptor_pairs_swapped", "0") == "1")
         check_pins(report, design)
         check_scan(report, design, library, arguments.exempt)
         report.stale_rows()
