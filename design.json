@@ -63,7 +63,7 @@
     "plusargs": [
       "+test=workload +seed=1",
       "+test=random +seed=3",
-      "+test=phases +seed=1",
+      "+test=phases,tag_bits +seed=1",
       "+test=collisions,line_pairs +seed=2",
       "+test=full +seed=1",
       "+test=throttle,levels +seed=1",
@@ -72,7 +72,7 @@
       "+test=apb +seed=1",
       "+test=node_return,review +seed=1",
       "+test=bad_leaf +seed=6",
-      "+test=fill_hammer,claim_race +seed=1"
+      "+test=fill_hammer,claim_race,claim_write +seed=1"
     ]
   },
   "spec": "doc/specification.rst",
