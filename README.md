@@ -41,7 +41,7 @@ typical-only SRAM views is an estimate.
 | routing | no DRC violation | 413 router violations at the route stage's cap of 6 iterations, 351 after the ECO stage; 158 of them M6 shorts at the sides of the channels | route10 |
 | clock tree | bounded skew | clk 57.1 ps after the tree and 94.7 ps after the ECO stage (own check, limit 87 ps, bank write registers 60 ps late on purpose); macros 59 ps ahead of the register mean on purpose; pclk 6.9 ps | route10 |
 | static IR drop | at most 3% per rail | 2.56% on VDD and 2.77% on VSS (17.9 and 19.4 mV), sign-off at the figures of the requirements for the macros | route6 |
-| mutants | 26 of 30, 14 of 20 in control | 29 of 30 and 17 of 20, four survivors (see Verification) | sign-off mutants on 4367fbb |
+| mutants | 26 of 30, 14 of 20 in control | 29 of 30 and 18 of 20, three survivors (see Verification) | sign-off mutants on fa7b227 |
 | coverage | 90% of lines and branches | sign-off's coverage check passes | sign-off on 4367fbb |
 | equivalence | netlist equal to the RTL | synthesized and placed netlists proved equal by the equivalence tool in CI; sign-off's own equivalence and RTL checks pass | route6 |
 
@@ -76,15 +76,15 @@ Open:
 - The clock tree's skew grows from 57 to 95 ps after routing: the tree's wire model underrates the clock wires over the band and the strips (run record route10).
 - Sign-off's timing audit, run again on route6's layout with a patience of 4 (288 minutes), passes every item of the SDC, exception and constraint checks; the clock check stays open on the skew at the port registers (70.6 ps at SS against 43.5 ps) and the clock slew of 2 pins at TT. It has not been run on route10.
 - The size is 110,124 synthesized cells against the planned 80,000 (specification, section Size). LANES stays 4 because the candidate goal needs four lanes. The locked cell limit of 160,000 is twice the planned figure, which the pending list records.
-- Four surviving mutants (see Verification).
+- Three surviving mutants (see Verification).
 
 ## Verification
 
-The bench has twelve runs, which sign-off's bench check runs in Verilator. Three runs chain a
-second test after their first (`collisions,line_pairs`, `throttle,levels` and
-`fill_hammer,claim_race`), because the check takes twelve runs at most. Every test checks the
-rules of the specification and the interface specification against the bench's own record of
-leaves, requests, fills and uses, and not against the RTL.
+The bench has twelve runs, which sign-off's bench check runs in Verilator. Four runs chain
+tests (`phases,tag_bits`, `collisions,line_pairs`, `throttle,levels` and
+`fill_hammer,claim_race,claim_write`), because the check takes twelve runs at most. Every test
+checks the rules of the specification and the interface specification against the bench's own
+record of leaves, requests, fills and uses, and not against the RTL.
 
 - `line_pairs`: leaves whose lines differ from another leaf's in one line bit (bits 14, 17, 22
   and 29) are timed so that a lane presents such a line just as the other line enters its entry.
@@ -98,6 +98,16 @@ leaves, requests, fills and uses, and not against the RTL.
   that set waits for its write slots, with the other ports reading other banks. The new line's
   stream is held at DISTANCE_MAX 1 and must emit its next line after that line's own first use.
   Odd trials use set 17.
+- `tag_bits`: one index line and one descriptor line for each tag bit, with that bit alone set
+  and each in a set of its own, are filled. Every port looks up each pair, which must hit, and
+  the pair with the bit of one line cleared, which was never filled and must miss. From line bit
+  14 up the cleared line names the resident line's set.
+- `claim_write`: in 128 trials, one for each set of bank I1 and each port, a lookup hit on a line
+  in I1 sends its first-use claim in slot 4, in the cycle in which the next trial's fill writes
+  its first half to another set of I1. The line's stream is held at DISTANCE_MAX 1 and must then
+  request its descriptor line. Each descriptor line is the lookup partner two trials later, so
+  that no unused line is evicted. An eviction-unused event of a closed stream would match a
+  stream that has reopened the slot 16 times since, and free a line ahead.
 - `throttle` now also checks the useful stream's own slot after the second window.
 
 Sign-off's mutant check changes one cell of the elaborated design, so a mutant inside a loop acts
@@ -112,10 +122,24 @@ runs pass in 39.5 s of the 40 s budget, against about 32.5 s before the three ch
 The mutant check caught 29 of the 30 mutants over all modules that are not proved equivalent
 and 17 of 20 in control logic, with four survivors.
 
+Once the crossbars cut each word down at the bank, the mutant check drew two more survivors, 6
+and 30, which `tag_bits` and `claim_write` were written for. Each mutation was applied by hand to
+a copy of the project outside the repository, and sign-off's bench check on the copy, with only
+the run that holds the new test, failed. Mutant 6 acts on port 2: in the design as the mutant
+check reads it, port 0 stands at the top of the flattened `port_bits`, so bit 153 is bit 21 of
+port 2's word, line tag bit 18. Mutant 30 is the set compare of port 3's claim for set 29. Such
+a compare belongs to one port and one set, so `claim_write` takes every pair. On commit fa7b227 sign-off's bench check passed all twelve
+runs with 20.4 s of RTL simulation (`phases,tag_bits` 0.82 s and
+`fill_hammer,claim_race,claim_write` 1.61 s, against 0.50 s and 0.93 s before). Its mutant check
+caught 29 of the 30 mutants over all modules that are not proved equivalent and 18 of 20 in
+control logic. The survivors are 2, 91 and 100, and `levels` caught mutant 90 in that run.
+
 | mutant | change | result |
 |---|---|---|
 | 2 | fill unit: index bank 0's write valid stuck at 0 in `busy` | survives. In the cycle after the grant of a fill's second write to bank I0 the skid entry is already empty, so the fill unit's `busy` falls a cycle early. A bounded check of the fill unit against its mutated copy with Yosys (`sat`, 12 cycles from reset, clock gates taken as open) finds that difference at the seventh cycle, so the modules differ at their ports. STATUS.BUSY and the base-write wait use it ORed with the in-flight table's busy, and the fill's entry is still REQUESTED in that cycle, because the done pulse of the second write moves it to FILLED only at the end of the cycle. The entry cannot leave REQUESTED earlier, since only that write, a core reset or a flush (which waits for BUSY) moves it. We expect no stimulus to tell the mutant apart, but this is not proved: no induction over the fill unit and the in-flight table together was run |
+| 6 | descriptor crossbar: `port_bits[153]` stuck at 0, line tag bit 18 of port 2's word | caught by `tag_bits` in run `phases,tag_bits` on fa7b227. On the mutated copy the pair with descriptor line bit 25 set missed on port 2 and the pair with it cleared hit: `BENCH FAIL: cycle 6951: lookup port 2 query 9000036b08000048 accepted at 6944 missed, but index line 02000012 and descriptor line 0200006d were filled by 6904 and never evicted` |
 | 25 | in-flight table: line bit 17 of write register 2 stuck at 1 in lane 0's `following_written` | caught by `line_pairs` in run `collisions,line_pairs` (four-lane trial 0: the bit-17 leaf has none of its 9 lines requested) |
+| 30 | bank I1: the set compare stuck at 1 in the first-write guard of port 3's claim for set 29 | caught by `claim_write` in run `fill_hammer,claim_race,claim_write` on fa7b227. On the mutated copy: `BENCH FAIL: cycle 18311: claim write trial 125: the stream of index line 0002c075 (bank I1 set 29) did not request its descriptor line after its lookup on port 3` |
 | 90 | scheduler: `queue_head[0]` inverted | survives. The mutant pops a neighbouring slot of the use queue, so uses are credited to a neighbour's stream, and the totals per stream are kept on average. `levels` caught it in a sign-off run on commit 6e9ec09, where the partly used stream stood at 17 uses of 69 to 70 lines, one use under the level 3 step, and the mutant gave it level 3. After the streams moved to slots 6 and 50 it stands at 15 uses of 68 lines, and the mutant's credits no longer cross a step. A test that holds a stream on a level step for several windows is still to be written |
 | 91 | APB: `enable` stuck at 1 | survives. `enable` is read only in the start condition, which then differs only when, in the cycle after the block drove PREADY, the registered bus shows PSEL high with PENABLE low. The bus it registered is that of the PREADY cycle, and the AMBA APB protocol specification requires the master to hold PSEL and PENABLE high, with PADDR, PWRITE and PWDATA unchanged, through the access phase until PREADY is high. No legal stimulus tells it apart |
 | 92 | bank D2: the epoch of set 17 never advances | caught by `claim_race` in run `fill_hammer,claim_race` (trials 1, 3, 5 and 7: the new line's stream does not emit its next line after that line's first use) |
