@@ -975,7 +975,7 @@ enable, write enable and clock at the far end. The read data leave the band towa
 the row faces, so every wire of an edge must turn vertical in the channel in front of it.
 
 - Capacity. A channel w um wide has 27.8 M3 tracks per um, 19.5 M5 tracks per um after the
-  M5 strap pairs every 5.4 um (about 6%) and 11.9 M7 tracks per um after the M7 pairs (147 of every
+  M5 strap pairs every 2.7 um (about 12%) and 11.9 M7 tracks per um after the M7 pairs (147 of every
   625 tracks), 59 vertical tracks per um. The router keeps 25% of them back, which leaves about
   44 tracks per um.
 - Demand. The busiest cut is the mouth of a channel toward the south strip. There the 256 read
@@ -1368,7 +1368,8 @@ The measured power is below the 70 mW of the first estimate and well below the 8
 Power grid
 ----------
 
-- M1 and M2 rails on every row, and M5 straps of 0.12 um in VDD and VSS pairs every 5.4 um.
+- M1 and M2 rails on every row, and M5 straps of 0.12 um in VDD and VSS pairs every 2.7 um
+  (every 5.4 um up to the release run; see IR estimate).
 - M6 straps of 0.544 um, the widest width that the technology LEF allows on M6, in pairs every
   5.44 um (85 tracks).
 - M7 straps of 0.544 um in pairs centred on every bump column and on six lines between, seven
@@ -1393,10 +1394,10 @@ taken where a minimum-width wire on that track would come closer to a VDD or VSS
 spacing that the strap's width asks for. The share is the taken length of the layer's tracks inside
 the core over their whole length there, so a track that is free over the band counts as free for
 that length. Vias are not counted, because their metal lies on the straps. The grid share check
-computes this from the special nets of a DEF and holds M6 and M7 to the 25% limit. On route6's
-final layout it reads:
+computes this from the special nets of a DEF and holds M6 and M7 to the 25% limit. On route12's
+final layout it reads (route6 and route11, with M5 pairs every 5.4 um: M5 8.7%, M6 20.2%):
 
-.. list-table:: Strap share on route6's final layout (measured)
+.. list-table:: Strap share on route12's final layout (measured)
    :header-rows: 1
    :widths: 20 30 25 25
 
@@ -1406,18 +1407,18 @@ final layout it reads:
      - limit
    * - M5
      - 6,391
-     - 8.7%
+     - 17.6%
      - none
    * - M6
      - 2,392
-     - 20.2%
+     - 20.3%
      - 25%
    * - M7
      - 4,793
      - 23.7%
      - 25%
 
-The grid stage's layout of route6 gives the same figures, since no later stage adds a strap.
+The grid check in the flow reads the placed layout, which gives the same figures.
 
 IR estimate
 -----------
@@ -1512,10 +1513,22 @@ That activity gives the cells nearly twice the power of the first estimate.
 Sign-off's static IR run decides between these figures. On route6's layout, with the bump sources
 of the frozen phase, the macros at the figures of the targets and the activity of the workload run
 (65.7 mW in all), it measures 17.9 mV on VDD and 19.4 mV on VSS, 2.56% and 2.77% of 0.7 V. This
-is of the size of the uniform cases above and within the limit, so the grid stays as it is. The
-block's own grid thus takes 2.56% and 2.77% of the 3%, and a chip grid between the bumps and the
-block's M7 straps may drop at most 0.44% on VDD (3.1 mV) and 0.23% on VSS (1.6 mV) before the sum
-exceeds 3%.
+is of the size of the uniform cases above and within the limit, so the grid stayed as it was.
+
+The release run (route11's flow, commit d87303f, 61.0 mW) measured 21.9 mV on VDD and 22.2 mV on
+VSS, 3.13% and 3.17%, over the limit. The worst points lay in channel 2 at (236, 88.8) um, 6 to
+7 mV above the drop around them: four BUFx12 clock buffers and two inverters, about 70 uW, stood
+in one row between two M5 straps, so their current ran along the rails of one 5.4 um segment.
+The drop elsewhere in the band was 14 to 16 mV. With M5 pairs every 2.7 um each rail segment is
+half as long, and run route12 measures 14.3 mV on VDD and 14.7 mV on VSS (2.05% and 2.10%, at
+61.0 mW), with the worst points again in channels 2 and 1. Keeping the strong clock buffers apart
+in their rows also met the limit (2.39% and 2.69%), but moved the port registers' clock arrivals
+apart by about 20 ps (run record route12), so the grid was changed instead. M5 straps now take
+17.6% of the M5 track length in the core; the targets set no limit on M5.
+
+The block's own grid thus takes 2.05% and 2.10% of the 3% on route12, and a chip grid between the
+bumps and the block's M7 straps may drop at most 0.95% on VDD (6.7 mV) and 0.90% on VSS (6.3 mV)
+before the sum exceeds 3%.
 
 The phase rule follows (finding B3). The bump lattice is centred on the die, so the first column
 lies (W - 40 floor(W / 40)) / 2 from the west edge and the first row (H - 40 floor(H / 40)) / 2

@@ -59,7 +59,7 @@ set pin_layer_ns M5
 set pin_layer_ew M4
 
 # POWER GRID
-set strap_pitch_m5 5.4
+set strap_pitch_m5 2.7                       ;# at 5.4 the rails under a row of strong clock buffers dropped 3.13% (run route12)
 set strap_pitch_m6 5.44                      ;# 85 M6 tracks
 set strap_pitch_m6_band 10.88                ;# over the macro band, a multiple of the M6 pitch
 set strap_width 0.544                        ;# M6 and M7, the widest in the technology LEF
