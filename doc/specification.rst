@@ -1516,14 +1516,14 @@ of the frozen phase, the macros at the figures of the targets and the activity o
 is of the size of the uniform cases above and within the limit, so the grid stayed as it was.
 
 The release run (route11's flow, commit d87303f, 61.0 mW) measured 21.9 mV on VDD and 22.2 mV on
-VSS, 3.13% and 3.17%, over the limit. The worst points lay in channel 2 at (236, 88.8) um, 6 to
+VSS, 3.13% and 3.17%, over the limit. The worst points lay in channel 1 at (236, 88.8) um, 6 to
 7 mV above the drop around them: four BUFx12 clock buffers and two inverters, about 70 uW, stood
 in one row between two M5 straps, so their current ran along the rails of one 5.4 um segment.
 The drop elsewhere in the band was 14 to 16 mV. With M5 pairs every 2.7 um each rail segment is
 half as long, and run route12 measures 14.3 mV on VDD and 14.7 mV on VSS (2.05% and 2.10%, at
-61.0 mW), with the worst points again in channels 2 and 1. Keeping the strong clock buffers apart
-in their rows also met the limit (2.39% and 2.69%), but moved the port registers' clock arrivals
-apart by about 20 ps (run record route12), so the grid was changed instead. M5 straps now take
+61.0 mW), with the worst points in channel 1 (VDD) and the pair gap (VSS). Keeping the strong clock buffers apart
+in their rows also met the limit (2.39% and 2.69%), but spread the port registers' clock arrivals
+by about 25 ps more (run record route12), so the grid was changed instead. M5 straps now take
 17.6% of the M5 track length in the core; the targets set no limit on M5.
 
 The block's own grid thus takes 2.05% and 2.10% of the 3% on route12, and a chip grid between the
