@@ -10,6 +10,8 @@ SIM_RTL ?= rtl/pfu_pkg.sv $(filter-out rtl/pfu_pkg.sv,$(sort $(wildcard rtl/*.sv
 SIM_BENCH = tb/pfu_reference_model.sv tb/fetlar_pfu_tb.sv
 FLOW_HOME ?= /opt/orfs/flow
 SIM_CELLS ?= $(FLOW_HOME)/platforms/asap7/verilog/stdcell/asap7sc7p5t_SEQ_RVT_TT_220101.v
+# The Verilator build takes models of the cells' Liberty functions (see the file's header).
+SIM_VERILATOR_CELLS ?= tb/cell_models.sv
 SIM_BENCH_INCLUDES = tb/fetlar_pfu_tests.svh tb/fetlar_pfu_review_tests.svh
 SIM_BINARY = $(SIM_DIR)/verilator/Vfetlar_pfu_tb
 
@@ -23,11 +25,11 @@ SIM_RUNS = workload:1 random:3 phases,tag_bits:1 collisions,line_pairs:2 full:1 
 # VERILATOR BUILD
 sim-build: $(SIM_BINARY)
 
-$(SIM_BINARY): $(SIM_RTL) $(SIM_BENCH) $(SIM_BENCH_INCLUDES)
+$(SIM_BINARY): $(SIM_RTL) $(SIM_BENCH) $(SIM_BENCH_INCLUDES) $(SIM_VERILATOR_CELLS)
 	mkdir -p $(SIM_DIR)/verilator
 	verilator --binary --timing -j $(SIM_THREADS) -Wno-fatal -Wno-lint -Wno-style \
 	    --top-module fetlar_pfu_tb -Itb --Mdir $(SIM_DIR)/verilator -o Vfetlar_pfu_tb \
-	    $(SIM_RTL) $(SIM_BENCH) $(addprefix -v ,$(SIM_CELLS)) > $(SIM_DIR)/verilator_build.log 2>&1 \
+	    $(SIM_RTL) $(SIM_BENCH) $(addprefix -v ,$(SIM_VERILATOR_CELLS)) > $(SIM_DIR)/verilator_build.log 2>&1 \
 	    || { tail -30 $(SIM_DIR)/verilator_build.log; exit 1; }
 
 # ALL RUNS, WITH A PASS OR FAIL LINE AND THE WALL TIME OF EACH
