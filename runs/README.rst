@@ -424,6 +424,17 @@ says what.
      - 7 routed (capped), 0 after ECO
      - not read
      - 138,414
+   * - `route12 <route12.rst>`_
+     - 2026-12-24
+     - b1588e1
+     - final stage, GDS and views
+     - +37.9
+     - 0
+     - +8.4 (FF)
+     - 1,412 (after the tree)
+     - 0 routed (capped), 0 after ECO
+     - not read
+     - 137,015
 
 The overflow totals of place1, place2, place3 and place4-wide come from a second global route of
 the saved database with the same layers and adjustment, because those runs did not yet print the
@@ -446,9 +457,13 @@ ran, at its end. Up to route4 the router ran to its own limit of 64 iterations a
 rested. From route6 on the route stage is capped at 6 iterations and the ECO stage at 4 (route10's
 ECO stage at 10), so those counts are capped ones. Up to route10 no routed run reached zero;
 route8's routed database given 30 more iterations stopped after 16 at 139 (run record route8).
-route11, on the RTL of the second freeze, ends its ECO stage with none.
+route11, on the RTL of the second freeze, ends its ECO stage with none, and route12 ends its route
+stage with none.
 
-Runs from route7 to route11 ran at FLOW_THREADS=8 from synthesis. route11 ran the RTL and flow files
+Runs from route7 to route12 ran at FLOW_THREADS=8 from synthesis. route12 is a clean clone of
+6bda601, whose flow files are those of b1588e1; the attempts in its record ran on copies of the
+working tree. The release runs release1 (d87303f, route11's flow rebuilt with the same figures) and
+release2 have records of their own and no rows here. route11 ran the RTL and flow files
 of c6554d6, which the merge 4878d7e brought to main unchanged; the runs of its record's middle
 rows ran that branch's earlier commits. route7, place13, place14 and
 route8 ran the committed flow of 2d656c9 with the working-tree change that their records name;
