@@ -9,18 +9,13 @@ passes only when that run exists and passes, and stays open otherwise.
 
 Bench runs are named as in the testbench's run list (design.json). All twelve pass under the
 sign-off bench check (16 of 16 items) from commit 057a145 on, which fixed an APB access that hung
-in the first ``pclk`` cycle after ``presetn``, and they passed again in the whole sign-off run on
-route6's layout. Layout rows are covered by the placed and routed runs (runs/) and by that
-sign-off run. Run route6, the committed flow on the frozen netlist, went through the clock tree,
-detailed routing, the ECO stage and the final stage, and sign-off ran on its layout in both modes.
-It passed 18 checks, among them static IR drop (2.56% on VDD and 2.77% on VSS), power, the bench,
-gate-level simulation, equivalence and coverage, and ended SIGNOFF FAIL with routing, DRC, LVS,
-slack, electrical and the timing audit (clocks, SDC, constraints and exceptions) open. Its
-detailed route does not close (22,810 router violations after the ECO stage). The newest routed
-run, route10 (the flow of commit 4979df0, its ECO stage run again at d84c8ef), meets hold after
-the ECO stage (+23.1 ps at SS, +8.0 ps at FF) and misses setup by 88.6 ps at SS on the flow's
-extraction, but its router still ends the ECO stage at 351 violations, and the whole sign-off has
-not been run on it. Findings B1 and B2 therefore stay open until a route closes.
+in the first ``pclk`` cycle after ``presetn``, and they passed again in the release run of
+d87303f (run record release1). Layout rows are covered by the placed and routed runs (runs/) and
+by the whole sign-off runs. The release run of d87303f rebuilt route11, the first layout whose
+detailed route closes, and sign-off passed 27 checks on it in both modes, among them routing,
+DRC, LVS, slack, electrical, clocks and the rest of the timing audit. It failed static IR drop
+(3.13% on VDD, 3.17% on VSS) and the record of figures. Run route12 changes only the grid (M5
+straps every 2.7 um) and reads 2.05% and 2.10% in sign-off's IR check.
 
 .. list-table::
    :header-rows: 1
@@ -153,13 +148,13 @@ not been run on it. Findings B1 and B2 therefore stay open until a route closes.
        before the middle, so only two words cross.
      - the placed runs' congestion maps and the routed runs. place7 left 40% of the die over
        capacity (166,860 tracks). With the two-level crossbar (commit 2a72b1b, 584 crossing
-       wires) and the pair-gap floorplan, global route after the clock tree still overflows by
-       52,419 tracks in route6, and the detailed route ends at 22,810 violations after the ECO
-       stage, 3,126 of them shorts on M6, the layer that carries the crossing over the band.
-       route10 overflows by 49,913 tracks at global route and ends the ECO stage at 351
-       violations, 158 of them M6 shorts at the sides of channels 0 and 1. No route is clean
-       yet
-     - open
+       wires) and the pair-gap floorplan, route6 and route10 still overflowed by about 50,000
+       tracks at global route and ended the ECO stage at 22,810 and 351 violations, most of them
+       M6 shorts over the band. Once each crossing word was cut down at the bank (finding C1),
+       route11 overflows by 772 tracks after the tree and ends the ECO stage with no violation,
+       and sign-off's routing, DRC and LVS checks pass on its layout in the release run of
+       d87303f. route12 ends its route stage with none
+     - passes
    * - B2
      - The 12 um channels were planned to hold tags, registers, hold cells and read-data wires, at
        103% of their area and 112% of their vertical tracks.
@@ -168,11 +163,12 @@ not been run on it. Findings B1 and B2 therefore stay open until a route closes.
        the channels keep only write registers and hold cells.
      - the placed runs' utilization and congestion maps and the routed runs. The channel columns
        overflow at global route in place1 to place7, and 16.2 um channels (place4) raised the
-       total overflow. In route6, 17,342 of the 22,810 router violations lie between x 230 and
-       260 um, at channel 1 and the tag stores beside it. In route10, 198 of the 351 after the
-       ECO stage lie there and 87 near x 150 um at the side of channel 0, so neither channel
-       routes clean yet
-     - open
+       total overflow. In route6, 17,342 of the 22,810 router violations lay between x 230 and
+       260 um, at channel 1 and the tag stores beside it, and in route10 285 of 351 lay at the
+       sides of the two channels. With the write data on one bus for each half of the band
+       (finding C2) and the tag stacks clear of bank 1 (C3), route11's channels route clean, and
+       sign-off's routing, DRC and LVS checks pass on its layout in the release run of d87303f
+     - passes
    * - B3
      - With the outline's corner on a VDD bump, the opposite corner lay 66 um from the nearest VDD
        bump, and a sheet model gave 25 to 41 mV against 21 mV.
@@ -181,9 +177,10 @@ not been run on it. Findings B1 and B2 therefore stay open until a route closes.
        integration notes give the placement pitch of the copies.
      - the sign-off IR figure with sources on the bump grid, the frozen phase and the macros at
        the targets' figures. On the routed layout of route6 it gives 2.56% on VDD and 2.77% on
-       VSS (17.9 and 19.4 mV) at 65.7 mW of workload power, and on route4's 2.64% and 2.61%
-       (18.5 and 18.2 mV, worst in channel 1) at 65.3 mW. route3 had read 9.1% and 10.3% while
-       the kit's macro views added 5 to 7 mW of their own to each macro
+       VSS (17.9 and 19.4 mV) at 65.7 mW of workload power. On route11's layout in the release
+       run of d87303f it failed at 3.13% and 3.17%, at a row of strong clock buffers in channel 1
+       that shared one rail segment between two M5 straps, away from any bump-phase effect. With
+       M5 straps every 2.7 um, route12 reads 2.05% and 2.10% (14.3 and 14.7 mV) at 61.0 mW
      - passes
    * - B4
      - Registered bank inputs broke the 7-cycle bound (as O1, seen from timing).
