@@ -161,5 +161,7 @@ What was not checked
 The runs of the table's middle rows stopped at the global route or the route stage; only the
 pair-bus run went through the ECO stage. The
 project's own Verilator build (mk/sim.mk) fails throttle,levels on main as on this RTL, while
-sign-off's build passes it; the two builds differ in their options and cell models, and the cause
-was not found.
+sign-off's build passes it; the two builds differ in their options and cell models. The cause
+was found later: with the kit's Verilog model of the clock gate the run allocated 61 lines in its
+checked window, and with models of the cells' Liberty functions 66, as in sign-off's build (commit
+ea3d452).
