@@ -474,3 +474,11 @@ the stage reached.
 route6 was started again from its own clock tree after the first try of 9f90d3a, which had let
 the router run past 47 minutes, was stopped (run record route6). route6-m4, the same flow with the
 clock nets on M4 to M7, ran beside it to its route stage and has no row of its own.
+
+signoff.csv holds the main figures that sign-off's record check compares a run with, within 2%.
+``signoff run --record`` writes the figures of the checks that it ran. The present figures were
+written by a run of the size, placement, routing, power and slack checks on route12's layout. The
+bench figures stand from route6's record, and the release run of d87303f measured them again
+unchanged. The four figures of the timing audit (timed endpoints, exceptions, excepted endpoints
+and the largest max delay) were copied from the report of that release run, since they follow the
+netlist's registers and the SDC, which route12 keeps, and the audit takes 75 minutes.
