@@ -86,8 +86,8 @@ Causes and what followed
   rails between two M5 straps. Run record route12 gives the map, three attempts and the fix kept
   on main (M5 pairs every 2.7 um: 2.05% and 2.10%).
 - record: runs/signoff.csv had not been written since route6 (``signoff run --record``), so it
-  held route6's figures and lacked the four figures of the timing audit. It is written again by
-  the whole run on route12's layout.
+  held route6's figures and lacked the four figures of the timing audit. It now holds route12's
+  figures (runs table notes).
 - The timing audit (clocks, exceptions, constrained and sdc) ran from about 04:57 to 06:12, 75
   minutes beside the other checks, against 288 minutes on route6's layout, whose route was not
   clean. The whole run fits a session with room for a rebuild.

@@ -105,8 +105,8 @@ power at TT (sign-off)                      61.0 mW               61.0 mW
 The route11 column gives the release run's rebuild of route11's flow, which repeated route11's
 stage figures; its routing times, like route12's, were taken beside other runs. The route stage
 ends with no router violation at its cap of 6 iterations, so route12 has no
-violation map. The worst drop now lies at rebuffer16892 in channel 1 (235.9, 69.4) um on VDD,
-14.3 mV, and at a tag store's pin in the pair gap (189.8, 90.7) um on VSS, 14.7 mV. The port
+violation map. The worst drop now lies at rebuffer16891 in channel 1 (235.9, 69.4) um on VDD,
+14.3 mV, and at macro_clock_buffer_13 in the pair gap (189.8, 90.7) um on VSS, 14.7 mV. The port
 clock script puts the clk port registers at SS between 319.0 ps (node-return inputs) and 365.3 ps
 (lookup results), 30.8 ps before and 15.5 ps after the register mean of 349.8 ps.
 
@@ -114,11 +114,21 @@ clock script puts the clk port registers at SS between 319.0 ps (node-return inp
 
     PASS  power        4 of 4 items passed, 808 s
     PASS  ir           2 of 2 items passed, 1114 s
+            drop/VDD: 2.0461 % (at most 3), 14.3 mV at rebuffer16891 (235.926, 69.39)
+            drop/VSS: 2.0994 % (at most 3), 14.7 mV at macro_clock_buffer_13 (189.756, 90.72)
     figures: power_mw=61
 
-What was not checked
---------------------
+Sign-off on route12
+-------------------
 
-The whole sign-off was not run on route12: the release run's timing audit was still running on
-the release run's layout, and a second whole run could not end within the session. The checks
-that sign-off ran on route12's layout are listed in the README's status.
+Before the release run, sign-off's size, placement, routing, power and slack checks ran together
+on route12's layout (clean clone of 6bda601) and wrote their figures to runs/signoff.csv::
+
+    PASS  slack        42 of 42 items passed, 940 s
+    PASS  power        4 of 4 items passed, 1180 s
+    PASS  routing      6 of 6 items passed, 1395 s
+    figures: synth_cells=1.0625e+05 die_area_um2=49053 core_area_um2=47047 cell_area_um2=17155
+             wire_length_um=1.45e+06 power_mw=61 period_ns=0.87 setup_slack_ns=0.042236
+             hold_slack_ns=0.007843
+
+The whole sign-off on route12 is the release run of 1.0 (run record release2).
