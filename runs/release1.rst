@@ -2,7 +2,7 @@
 release1
 ========
 
-The release run of 1.0: ``make signoff`` from a clean clone of commit d87303f, on 2026-12-24 from
+The first release run of 1.0: ``make signoff`` from a clean clone of commit d87303f, on 2026-12-24 from
 04:14 to 06:19 UTC, with an empty build folder. It rebuilt every stage at FLOW_THREADS=8 from
 synthesis to the hand-off views (route11's RTL and flow; every stage figure equalled route11's),
 then ran the whole sign-off in both modes with 4 jobs and patience 4, then the project's own
@@ -16,7 +16,8 @@ Verdict
 
     SIGNOFF FAIL fetlar_pfu (not signed off): 27 passed; failed: ir, record; not applicable: frozen, antenna, rebuilt, levels, faults
 
-Release 1.0 is therefore not signed off. The project's own checks after it all passed (floorplan
+d87303f is therefore not signed off, and release 1.0 moved to 7d97d7b (run record release2),
+which carries both fixes below. The project's own checks after it all passed (floorplan
 and scan, grid share, feed points, utilization, SLVT share, clock tree, GDS layers, routed result,
 scan shift through all 16 chains, reset from X, equivalence of the synthesized netlist).
 
