@@ -18,36 +18,44 @@ Every position below is given for that die, from its south-west corner. Port beh
 interface specification, and the floorplan and its derivations are in the specification, section
 Floorplan.
 
-The views and the figures in these notes come from run route11, the first layout whose detailed
-route closes (the RTL and flow files of commit c6554d6, which the merge 4878d7e brought to main
-unchanged), unless a figure names another run. After the ECO stage route11 has no router
-violation, its extraction needs no connection faults allowed, and it meets setup by 18.4 ps at SS
-and hold by 15.1 ps at SS and 7.1 ps at FF.
+The views and the figures in these notes come from run route12, unless a figure names another
+run. Route12 is route11's flow, the first layout whose detailed route closes, with the core grid's
+M5 straps every 2.7 um in place of 5.4 um (commit b1588e1). The RTL (that of commit c6554d6, which
+the merge 4878d7e brought to main unchanged), the floorplan, the pins and the other flow settings
+are route11's, so the clock tree, the repair buffers and the parasitics are what differ. Route12's
+views were built in a clean clone of commit 6bda601. After the ECO stage route12 has no router
+violation, its extraction needs no connection faults allowed, and it meets setup by 37.9 ps at SS
+and hold by 23.9 ps at SS and 8.4 ps at FF.
 
-Route11 is not signed off:
+Sign-off's checks on route12's layout give these figures:
 
-- The whole sign-off has not been run on it. Of sign-off's checks only slack and electrical have
-  run on route11's layout, and they pass every item. DRC, LVS, power, IR drop and the other checks
-  have no result on route11.
-- The last whole sign-off ran on route6's layout (commit a0469ac), passed 18 checks, among them
-  static IR drop, power, the bench, gate-level simulation, equivalence and coverage, and ended
-  SIGNOFF FAIL with routing, DRC, LVS, slack, electrical and the timing audit open. The power and
-  IR drop figures below are route6's sign-off figures. Route11's come from the whole sign-off run
-  on the release layout, which has not ended.
-- The macros have typical timing views only, so every timing figure that involves a macro is an
-  estimate.
+- Static IR drop and power. 2.05% on VDD (14.3 mV) and 2.10% on VSS (14.7 mV) against the 3%
+  limit, at 61.0 mW at TT.
+- Slack. Setup +42.2 ps at SS and hold +7.8 ps at FF on sign-off's own extraction, in both modes
+  and at every corner. The worst setup path starts at the read data of the stream state macro.
+- Size, placement and routing. Every item passes: the placement is legal with taps within
+  12.42 um, and the routing has no open, no short, no rule violation and nothing above M7.
+
+The macros have typical timing views only, so every timing figure that involves a macro is an
+estimate.
+
+The release run of 1.0 (commit 7d97d7b, run record release2) rebuilt route12 from a clean clone
+and ran the whole sign-off in both modes on it. It ended SIGNOFF PASS with 29 checks passed,
+among them DRC, LVS, electrical (worst slew 0.2756 ns at SS), clocks (port registers within
+29.1 ps of their mean at SS, worst clock pin slew 30.5 ps at TT) and the rest of the timing
+audit.
 
 The last section lists what is not signed off.
 
 Pins by edge and layer
 ======================
 
-The positions are the pin centres along the edge in the LEF view of route11, grouped by
+The positions are the pin centres along the edge in the LEF view of route12, grouped by
 scripts/flow/pin_groups.py. The project's LEF abstract check (``make check-lef-abstract``) finds
 every pin of that view at its floorplan place.
-Against route10, the pins of lookup ports 1 and 2, of the L1 request ports and of the fill port
-stand at other places in their windows, and every other group is where it was. The windows are in
-the specification, section Pins.
+Route12 keeps route11's floorplan and pins: every group stands where it stood in route11, and every
+signal pin and supply strap of route12's LEF has the shape it has in the LEF of the release run's
+rebuild of route11 (run record release1). The windows are in the specification, section Pins.
 
 .. list-table::
    :header-rows: 1
@@ -136,7 +144,7 @@ Every port is registered at the block edge, so a neighbour has the rest of the c
 budgets are the port delays that the block is closed against, in both modes. They are measured
 from the mean clock arrival at the block's registers: the SDC refers every port delay to the
 register nearest that mean. Every minimum delay is 0 ps. The port registers are those that the
-port clock script (below) finds at the ends of the port paths of route11.
+port clock script (below) finds at the ends of the port paths of route12.
 
 .. list-table::
    :header-rows: 1
@@ -209,14 +217,14 @@ port clock script (below) finds at the ends of the port paths of route11.
 Clock arrival and hold margin
 =============================
 
-We measured the clock tree of route11 in sta with scripts/flow/port_clocks.tcl, on the final
+We measured the clock tree of route12 in sta with scripts/flow/port_clocks.tcl, on the final
 netlist and its SPEF with one corner's libraries loaded per session, under the functional SDC with
 propagated clocks. The three tables of this section come from those sessions at SS, TT and FF. An
 arrival is the mean of the early and late arrival under the 5% OCV, from the edge at the clock
 pin. Clock gates are not counted as sinks, and the 18 macros, which have clock buffers of their
 own, are given apart.
 
-.. list-table:: Clock insertion delay of route11 (ps)
+.. list-table:: Clock insertion delay of route12 (ps)
    :header-rows: 1
 
    * - corner
@@ -226,41 +234,43 @@ own, are given apart.
      - ``clk`` macros, mean
      - ``pclk`` registers, mean
    * - SS
-     - 318.1
-     - 346.5
-     - 432.8
-     - 310.5
-     - 208.1
+     - 316.7
+     - 349.8
+     - 440.2
+     - 311.8
+     - 196.5
    * - TT
-     - 230.1
-     - 252.6
-     - 319.2
-     - 228.0
-     - 159.4
+     - 231.2
+     - 257.9
+     - 323.9
+     - 230.6
+     - 150.0
    * - FF
-     - 180.6
-     - 199.6
-     - 255.4
-     - 181.9
-     - 130.9
+     - 182.7
+     - 206.4
+     - 258.9
+     - 185.7
+     - 122.6
 
 The register figures include the bank write registers, whose clock a chain of buffers ahead of
 their clock gates makes at least 60 ps late at SS on purpose. The macros are clocked ahead of the
 register mean on purpose (data banks and tag-store reads aimed 30 ps early, tag-store writes 60 ps
-early). In this measure the macro mean lies 36.0 ps ahead of the register mean at SS and 17.7 ps
-ahead at FF.
+early). In this measure the macro mean lies 38.0 ps ahead of the register mean at SS and 20.7 ps
+ahead at FF. Against route11 the ``clk`` register mean is 3.3 ps later at SS, 5.3 ps at TT and
+6.8 ps at FF, and the ``pclk`` register mean 11.6 ps earlier at SS.
 
 The chip's clock tree should treat each copy's ``clk`` pin as a sink with the mean insertion
-above, because the port budgets are taken from that mean. The Liberty views of route11 carry the
-insertion as clock tree path arcs on ``clk``, and their minimum period for ``clk`` is 851.8 ps at
-SS, 674.4 ps at TT and 593.9 ps at FF, under the 870 ps period at every corner. The project's
-Liberty view check (``make check-liberty-model``) passes on these views at all three corners. Their
-port arcs lie within 5.7 ps of the block's own port timing (hold of ``leaf_valid`` at SS), and the
-``scan_out`` ports, which are constant while ``scan_en`` is held at 0, have no arc. The registers
-behind each interface sit at their own mean, up to about 24 ps from the mean of the block (the
-node-return inputs at SS), and the slacks below include that.
+above, because the port budgets are taken from that mean. The Liberty views of route12 carry the
+insertion as clock tree path arcs on ``clk``, and their minimum period for ``clk`` is 832.1 ps at
+SS, 677.1 ps at TT and 598.7 ps at FF, under the 870 ps period at every corner. The project's
+Liberty view check (``make check-liberty-model``) passes on these views at all three corners. The
+worst arc of each port bus lies within 5.7 ps of the block's own port timing (hold of
+``leaf_valid`` at SS), and a single port's arc within 19.2 ps (hold of ``lookup0_query[17]`` at
+SS). The ``scan_out`` ports, which are constant while ``scan_en`` is held at 0, have no arc. The
+registers behind each interface sit at their own mean, up to about 26 ps from the mean of the
+block (the node-return inputs at SS), and the slacks below include that.
 
-.. list-table:: Mean clock arrival at the port registers of route11 (ps)
+.. list-table:: Mean clock arrival at the port registers of route12 (ps)
    :header-rows: 1
 
    * - port registers
@@ -268,63 +278,68 @@ node-return inputs at SS), and the slacks below include that.
      - TT
      - FF
    * - leaf in
-     - 324.0
-     - 235.4
-     - 185.2
+     - 325.7
+     - 241.3
+     - 193.8
    * - ``leaf_ready``
-     - 323.4
-     - 235.0
-     - 185.0
+     - 333.3
+     - 248.4
+     - 200.3
    * - lookup in
-     - 351.0
-     - 257.6
-     - 205.1
+     - 352.4
+     - 257.3
+     - 204.9
    * - lookup out
-     - 350.8
-     - 256.1
-     - 202.7
+     - 351.7
+     - 259.3
+     - 207.6
    * - L1 credits
-     - 341.5
-     - 248.5
-     - 196.7
+     - 334.3
+     - 245.5
+     - 196.1
    * - L1 requests out
-     - 329.3
-     - 240.6
-     - 190.5
+     - 331.7
+     - 242.1
+     - 192.5
    * - L1 fill in
-     - 342.1
-     - 248.2
-     - 196.0
+     - 338.6
+     - 248.5
+     - 198.3
    * - ``l1_fill_ready``
-     - 354.1
-     - 259.2
-     - 206.4
+     - 348.2
+     - 258.6
+     - 209.5
    * - node-return in
-     - 322.4
-     - 234.4
-     - 185.0
+     - 324.1
+     - 238.6
+     - 190.9
    * - node-return out
-     - 323.4
-     - 237.4
-     - 189.0
+     - 340.2
+     - 251.8
+     - 201.7
    * - APB in (``pclk``)
-     - 210.1
-     - 161.1
-     - 132.4
+     - 197.6
+     - 150.5
+     - 123.0
    * - APB out (``pclk``)
-     - 207.0
-     - 159.0
-     - 131.0
+     - 195.3
+     - 149.8
+     - 122.9
    * - scan in, ``clk`` chains
-     - 336.9
-     - 245.8
-     - 194.8
+     - 336.2
+     - 248.3
+     - 199.3
    * - scan in, ``pclk`` chain
-     - 203.8
-     - 155.6
-     - 127.7
+     - 195.5
+     - 149.8
+     - 122.6
 
-.. list-table:: Worst port slack of route11 against the budgets, on the flow's extraction (ps)
+Against route11, the registers of the node-return outputs are 16.8 ps later at SS (14.4 ps at TT
+and 12.7 ps at FF) and that of ``leaf_ready`` 9.9 to 15.3 ps later, and the APB registers are 8.1
+to 12.5 ps earlier, with the whole ``pclk`` tree. Every other group lies within 9 ps of its mean in
+route11.
+
+.. list-table:: Worst port slack of route12 against the budgets, on the flow's extraction (ps)
    :header-rows: 1
 
    * - ports
@@ -333,109 +348,113 @@ node-return inputs at SS), and the slacks below include that.
      - hold at TT
      - hold at FF
    * - leaf in
-     - 119.6
-     - 54.3
-     - 34.0
-     - 21.1
+     - 69.9
+     - 65.5
+     - 37.6
+     - 21.7
    * - ``leaf_ready``
-     - 315.0
-     - 133.4
-     - 83.8
-     - 56.4
+     - 325.4
+     - 125.3
+     - 84.3
+     - 58.2
    * - lookup in
-     - 96.7
-     - 69.7
-     - 37.2
-     - 17.5
+     - 106.3
+     - 54.2
+     - 32.2
+     - 18.4
    * - lookup out
-     - 93.5
-     - 134.9
-     - 85.0
-     - 57.3
+     - 84.6
+     - 128.2
+     - 83.4
+     - 55.4
    * - L1 credits
-     - 156.4
-     - 81.4
-     - 53.5
-     - 34.2
+     - 141.0
+     - 96.4
+     - 63.2
+     - 43.3
    * - L1 requests out
-     - 140.2
-     - 105.3
-     - 68.0
-     - 47.5
+     - 140.6
+     - 96.0
+     - 65.9
+     - 46.2
    * - L1 fill in
-     - 41.6
-     - 23.5
-     - 17.0
-     - 7.0
+     - 48.6
+     - 37.5
+     - 19.7
+     - 10.3
    * - ``l1_fill_ready``
-     - 140.3
-     - 206.3
-     - 142.7
-     - 104.9
+     - 170.1
+     - 180.5
+     - 127.7
+     - 94.3
    * - node-return in
-     - 50.1
-     - 45.1
-     - 25.7
-     - 14.4
+     - 57.5
+     - 53.3
+     - 29.7
+     - 18.7
    * - node-return out
-     - 154.7
-     - 89.7
-     - 59.4
-     - 42.3
+     - 238.7
+     - 90.5
+     - 61.9
+     - 41.5
    * - APB in
      - 5,533.8
-     - 46.4
+     - 43.1
      - 25.5
-     - 13.9
+     - 15.8
    * - APB out
-     - 5,345.9
-     - 253.6
-     - 166.2
-     - 114.6
+     - 5,335.1
+     - 316.4
+     - 204.2
+     - 140.4
    * - scan in, ``clk`` chains
-     - 97.3
-     - 63.8
-     - 40.8
-     - 25.2
+     - 90.5
+     - 69.3
+     - 39.0
+     - 21.7
    * - scan in, ``pclk`` chain
-     - 9,386.5
-     - 42.7
-     - 30.6
-     - 22.8
+     - 9,397.0
+     - 35.2
+     - 22.1
+     - 15.1
 
 Every port path meets setup at SS and hold at every corner, and the worst setup path of the block
-lies inside it, from stage 1 to stage 2 of the node-return pipe (+18.4 ps at SS after the ECO
-stage). The same script under the layout tool's timer gives the same clock arrivals within 0.1 ps
-and the input slacks within 1.2 ps, but reads the ``clk`` output slacks 13 to 37 ps lower. The
-tables keep the sta figures. Sign-off's slack check, on its own extraction of route11's layout,
-reads the worst port paths within 9 ps of them:
+lies inside it, from ``gen_lane[0].u_lane.next[49]`` to ``u_inflight_table.line_equal[0][15]``
+(+37.9 ps at SS after the ECO stage). The same script under the layout tool's timer (openroad,
+with the LEFs read ahead of the script) gives route12's clock arrivals at SS unchanged and every
+slack of the SS columns within 0.8 ps. Read this way, the release run's rebuild of route11 also
+agrees within 1.3 ps, so the ``clk`` output slacks 13 to 37 ps lower that these notes gave for
+route11 under that timer do not recur. The tables keep the sta figures. Sign-off's slack check, on
+its own extraction of route12's layout, reads the worst port paths within 13 ps of them:
 
-- input hold at FF +5.4 ps (``l1_fill_data[364]``), against +7.0 ps in the table;
-- output setup at SS +102.0 ps (``lookup3_ready``), against +93.5 ps;
-- output hold at FF +41.8 ps (``node_return_out_data[337]``), against +42.3 ps.
+- input hold at FF +11.8 ps (``l1_fill_data[164]``), against +10.3 ps in the table;
+- output setup at SS +97.2 ps (``lookup3_ready``), against +84.6 ps;
+- output hold at FF +40.6 ps (``node_return_out_data[230]``), against +41.5 ps.
 
 The scan outputs are held at 0 in the functional mode, and their paths were not measured here.
 Sign-off times them in the ``scan_shift`` mode, where its slack check gives every output at least
-5.38 ns of setup slack at SS and 41.8 ps of hold slack at FF.
+5.37 ns of setup slack at SS and 40.6 ps of hold slack at FF.
 
-The hold margin that the top must leave follows from the FF column and sign-off's figures.
+The hold margin that the top must leave follows from the FF column and sign-off's figures, the
+lower of the two at each interface.
 
 - Inputs. Every input meets hold at FF with the minimum input delay of 0 and the 8 ps of hold
   uncertainty, so a copy needs no input held past the block's mean clock arrival. Any further
-  skew by which a neighbour's clock leads the block's mean arrival must stay below 5.4 ps at the
-  L1 fill inputs and below 13.9 ps at every other input.
-- Outputs. An output changes at the earliest 237.4 ps after the edge at the ``clk`` pin at FF
-  (the node-return outputs), 38 ps after the block's mean arrival, and the output hold slack is
-  at least 41.8 ps at FF. A neighbour's hold time plus the skew by which its clock lags the
-  block's mean arrival must stay below 41.8 ps at the node-return outputs, below 47.5 ps at the
-  L1 request ports and below 56.4 ps at every other ``clk`` output.
+  skew by which a neighbour's clock leads the block's mean arrival must stay below 10.3 ps at the
+  L1 fill inputs and below 14.0 ps at every other input (sign-off's ``apb_pwdata[3]``).
+- Outputs. An output changes at the earliest 242.8 ps after the edge at the ``clk`` pin at FF
+  (the node-return outputs), 36 ps after the block's mean arrival, and the output hold slack is
+  at least 40.6 ps at FF. A neighbour's hold time plus the skew by which its clock lags the
+  block's mean arrival must stay below 40.6 ps at the node-return outputs, below 46.2 ps at the
+  L1 request ports and below 51.6 ps at every other ``clk`` output (sign-off's
+  ``lookup1_result[160]``).
 
 Node-return bus
 ===============
 
 The node-return outputs equal the inputs delayed by exactly two ``clk`` cycles. A beat sampled at
-the input pins at edge k is at the output pins after edge k + 2, between 237.4 ps (FF, early) and
-624.1 ps (SS, late) after that edge at the ``clk`` pin. A chain of copies therefore adds two
+the input pins at edge k is at the output pins after edge k + 2, between 242.8 ps (FF, early) and
+542.6 ps (SS, late) after that edge at the ``clk`` pin. A chain of copies therefore adds two
 cycles per copy. During the core reset, and in the two cycles after the core leaves it, the out
 valid is 0, and beats that enter during the reset are dropped. A beat followed by an idle cycle
 leaves exactly once.
@@ -499,7 +518,7 @@ The block has 16 scan chains, and ``scan_in[i]`` and ``scan_out[i]`` belong to c
 ``scan_shift`` mode both clocks run at 10 ns with ``scan_en`` high, which also opens every clock
 gate. The reset synchronizers and the first stages of the synchronizers are not on the chains.
 
-.. list-table:: Scan chains of route11
+.. list-table:: Scan chains, as traced in route11 and stitched alike in route12
    :header-rows: 1
 
    * - chains
@@ -523,8 +542,9 @@ A full load or unload takes 1,131 shift cycles, 11.31 us at 100 MHz, set by the 
 The lengths are those that the project's scan shift check (``make check-scan-shift``) traced in
 route11's final netlist, and they match the stitching report of its place stage. The check then
 shifted 256 bits through each of the 16 chains with the resets released, and every chain passed.
-Every ``scan_out`` pin of route11 is driven by a port buffer behind its chain's scan-out gate.
-Sign-off's scan shift check last ran on route6's final netlist and has not run on route11's.
+Route12 stitches the same netlist in the same way: the stitching report of its place stage gives
+the same lengths, chain by chain. Every ``scan_out`` pin of route12 is driven by a port buffer
+behind its chain's scan-out gate.
 
 Descriptor index of a lookup
 ============================
@@ -540,25 +560,24 @@ Power feed
 ==========
 
 The block has no power ring and no supply pins at its edges. It is fed only by the chip's power
-bumps, which land on its M7 straps. The power and IR drop figures in the table below are route6's
-sign-off figures, from the whole sign-off run on route6's layout. They were not measured on
-route11, whose grid the flow draws from the same settings. Route11's power and IR drop figures
-come from the whole sign-off run on the release layout, which has not ended.
+bumps, which land on its M7 straps. The power and IR drop figures in the table below are route12's,
+from sign-off's power and static IR drop checks on its layout.
 
-.. list-table:: Power and IR drop, route6's sign-off figures
+.. list-table:: Power and IR drop of route12, sign-off's figures
    :header-rows: 1
 
    * - figure
      - value
    * - workload power at TT
-     - 65.7 mW, with the activity of the bench's workload run, of which 21.5 mW in the macros
-       (20.2 mW at the figures of the targets) and 8.5 mW in the clock network. 96 copies take
-       about 6.3 W
+     - 61.0 mW, with the activity of the bench's workload run, of which 20.4 mW in the macros
+       and 8.6 mW in the clock network. 96 copies take about 5.9 W
    * - block's own static IR drop
-     - 2.56% on VDD (17.9 mV) and 2.77% on VSS (19.4 mV) of 0.7 V, from the bump landing points
-       on M7 to the cells
+     - 2.05% on VDD (14.3 mV) and 2.10% on VSS (14.7 mV) of 0.7 V, from the bump landing points
+       on M7 to the cells. The worst VDD point is the rail of ``rebuffer16891`` and
+       ``rebuffer16892`` in channel 1, at (235.9, 69.4) um, and the worst VSS point the rail of
+       ``macro_clock_buffer_13`` below I0's tag store in the pair gap, at (189.8, 90.7) um
    * - left to the chip's grid
-     - 0.44% on VDD (3.1 mV) and 0.23% on VSS (1.6 mV) of the 3% limit
+     - 0.95% on VDD (6.7 mV) and 0.90% on VSS (6.3 mV) of the 3% limit
    * - bump pitch and pattern
      - 40 um, VDD and VSS alternating as a checkerboard
    * - bump phase
@@ -572,7 +591,7 @@ The bump lattice is centred on the die and has 8 columns and 4 rows of sites, 16
 Site (i, j) lies at x = 15.547 + 40i and y = 18.84 + 40j um, for i = 0 to 7 and j = 0 to 3, and
 carries VDD where i + j is even and VSS where it is odd. Under every bump column the block has a
 VDD strap and a VSS strap side by side on M7, centred at x = 14.976 + 40i and 15.616 + 40i um in
-route11's LEF, so each bump lands on a strap of its own net. The feed points, which sign-off's IR
+route12's LEF, so each bump lands on a strap of its own net. The feed points, which sign-off's IR
 analysis takes as sources, lie on the east edge of those straps at the bump rows.
 
 .. list-table:: Feed points on M7 (um)
@@ -633,46 +652,45 @@ Hand-off views
    * - SDC
      - the block's constraints for the ``func`` and ``scan_shift`` modes
 
-``make views`` builds these views from the routed database of the ECO stage, and route11 built
-them. Its detailed route ends the ECO stage with no router violation, so the GDS, the LEF and the
-netlist are those of a layout without shorts, and the SPEF comes from an extraction that needed
-no connection faults allowed. The macros' typical-only views still make every timing figure that
-involves a macro an estimate.
+``make views`` builds these views from the routed database of the ECO stage, and route12 built
+them. Its detailed route ends the route stage and the ECO stage with no router violation, so the
+GDS, the LEF and the netlist are those of a layout without shorts, and the SPEF comes from an
+extraction that needed no connection faults allowed. The macros' typical-only views still make
+every timing figure that involves a macro an estimate.
 
 What is not signed off
 ======================
 
-Route11 has not been through the whole sign-off. Sign-off's slack and electrical checks, run
-alone on its layout, pass every item in both modes and at every corner: setup +29.5 ps (stage 1
-to stage 2 of the node-return pipe at SS) and hold +5.4 ps on sign-off's own extraction, slew and
-capacitance within their limits, and a buffer at every port. From the flow's reports after the
-ECO stage and the project's own checks on route11:
+Sign-off's size, placement, routing, slack, power and IR drop checks pass every item on route12's
+layout. The slack check passes in both modes and at every corner: setup +42.2 ps at SS (from the
+read data of the stream state macro to ``u_stream_scheduler.load_descriptor_line[19]``, an
+estimate) and hold +7.8 ps at FF (from a fill skid register to the scan input of another) on
+sign-off's own extraction. The power is 61.0 mW at TT, and the static drop 2.05% on VDD and 2.10%
+on VSS against 3%. From the flow's reports after the ECO stage and the project's own
+checks on route12:
 
-- Routing. No router violation and no unrouted net. The ECO stage repairs the 7 violations with
-  which the route stage ends (run record route11).
-- Setup and hold. Setup +18.4 ps at SS, worst from stage 1 to stage 2 of the node-return pipe.
-  Hold +15.1 ps at SS and +7.1 ps at FF.
+- Routing. No router violation and no unrouted net. The route stage already ends with none, and
+  the ECO stage keeps it so.
+- Setup and hold. Setup +37.9 ps at SS, worst from ``gen_lane[0].u_lane.next[49]`` to
+  ``u_inflight_table.line_equal[0][15]``. Hold +23.9 ps at SS and +8.4 ps at FF.
 - Clock tree. With the planned lateness of the bank write registers taken off, the ``clk`` skew is
-  57.0 ps after the tree, 64.5 ps after routing and 65.0 ps after the ECO stage, inside the 87 ps
+  53.0 ps after the tree, 70.8 ps after routing and 70.5 ps after the ECO stage, inside the 87 ps
   of the project's check (``make check-clock-tree`` on each stage's clock report). The macros
-  stand at most 72.2 ps ahead of the register mean, inside the same limit, and the ``pclk`` skew
-  is 13.3 ps.
-- Electrical. The flow's report after the ECO stage lists no pin over its limits. Sign-off's worst
-  slew is 0.310 ns at SS against 0.32 ns.
+  stand at most 83.9 ps ahead of the register mean, inside the same limit by 3.1 ps, and the
+  ``pclk`` skew is 4.7 ps.
+- Electrical. The flow's report after the ECO stage lists no pin over its limits, and sign-off's
+  worst slew in the release run is 0.2756 ns at SS against 0.32 ns.
 - Size. The locked cell count of 160,000 is twice the planned 80,000, and this is the one row left
-  in sign-off's pending list. The block has 106,253 synthesized cells, 130,157 placed with taps
-  and 138,414 after the ECO stage.
+  in sign-off's pending list. The block has 106,253 synthesized cells (106,030 with buffers and
+  ties aside, as sign-off's size check counts them), 129,483 placed with taps and 137,015 after the
+  ECO stage.
 
-The pending rows for routing, DRC, LVS, slack and electrical went on route11's router result and
-on sign-off's slack and electrical checks. Of the misses that the whole sign-off found on route6's
-layout, the router violations (22,810) are gone by the router's own count, and the slack (setup
--94.1 ps, hold -17.2 ps) and slew (48 pins) misses by sign-off's checks on route11. DRC (faults on
-103 of 512 windows) and LVS (952 shorts) have not run on route11's layout.
+The release run of 1.0 (run record release2) ran every sign-off check on route12's layout and
+passed all of them, so the figures above are signed off, within the limits of the estimates
+below.
 
 These figures were not measured at all:
 
-- the whole sign-off of route11, among it DRC, LVS, sign-off's parasitics and corners checks, the
-  gate-level simulation and scan shift on its netlist, equivalence, power and IR drop;
 - setup and hold of the paths through the macros with views of the SS and FF corners, since the
   macros have typical views only;
 - the scan output paths one by one in the ``scan_shift`` mode, since sign-off's slack check gives

@@ -1369,7 +1369,7 @@ Power grid
 ----------
 
 - M1 and M2 rails on every row, and M5 straps of 0.12 um in VDD and VSS pairs every 2.7 um
-  (every 5.4 um up to the release run; see IR estimate).
+  (every 5.4 um up to the first release run; see IR estimate).
 - M6 straps of 0.544 um, the widest width that the technology LEF allows on M6, in pairs every
   5.44 um (85 tracks).
 - M7 straps of 0.544 um in pairs centred on every bump column and on six lines between, seven
@@ -1515,8 +1515,8 @@ of the frozen phase, the macros at the figures of the targets and the activity o
 (65.7 mW in all), it measures 17.9 mV on VDD and 19.4 mV on VSS, 2.56% and 2.77% of 0.7 V. This
 is of the size of the uniform cases above and within the limit, so the grid stayed as it was.
 
-The release run (route11's flow, commit d87303f, 61.0 mW) measured 21.9 mV on VDD and 22.2 mV on
-VSS, 3.13% and 3.17%, over the limit. The worst points lay in channel 1 at (236, 88.8) um, 6 to
+The first release run (route11's flow, commit d87303f, 61.0 mW) measured 21.9 mV on VDD and
+22.2 mV on VSS, 3.13% and 3.17%, over the limit. The worst points lay in channel 1 at (236, 88.8) um, 6 to
 7 mV above the drop around them: four BUFx12 clock buffers and two inverters, about 70 uW, stood
 in one row between two M5 straps, so their current ran along the rails of one 5.4 um segment.
 The drop elsewhere in the band was 14 to 16 mV. With M5 pairs every 2.7 um each rail segment is
