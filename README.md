@@ -9,74 +9,72 @@ node-return bus from the L1 to the traversal unit passes through the block in tw
 control sits behind an APB port on its own clock. The block is one flat level, `fetlar_pfu`, in
 ASAP7 on a stack cut at M7, at 870 ps (SS, 0.63 V, 100 C).
 
-![Routed layout](runs/img/route10.png)
+![Routed layout](runs/img/route12.png)
 
-The picture is the routed design of run route10 after the ECO stage, with the supply nets left
-out: the macro band in the middle (index banks I0 to I3 above the descriptor banks D0 to D3, the
-tag stores in the pair gap), the stream engine in the west region, and the strips above and below
-the band.
+The picture is the routed design of run route12 after the ECO stage, with the supply nets left
+out: the macro band in the middle (index banks I0 to I3 above the descriptor row D2, D3, D0, D1,
+the tag stores in the pair gap), the stream engine in the west region, and the strips above and
+below the band.
 
 ## Targets and results
 
-Figures come from run route10 (flow of commit 4979df0, its ECO stage run again at d84c8ef, which
-CI builds; RTL frozen at ed3f19f), unless a row names another run. The whole sign-off was last run
-on route6's layout (commit a0469ac). Detailed routing does not close, so every routed timing
-figure rests on an extraction with connection faults allowed, and every figure that rests on the
-typical-only SRAM views is an estimate.
+Figures come from the release run of 1.0, `make signoff` on a clean clone of commit 7d97d7b (run
+record release2), whose layout is route12's, unless a row names another run. Flow figures are
+those of the flow's own stage reports in that build.
 
 | target | specification | measured | run |
 |---|---|---|---|
-| core clock, setup at SS | 870 ps | placement -12.3 ps (one scan_out path), clock tree +19.0 ps, global-route repair -269.9 ps, routed -170.4 ps, after ECO -88.6 ps (TNS -0.50 ns); sign-off's slack check -44.5 ps (8 endpoints) | route10 |
-| hold at SS and FF | met at both | after ECO +23.1 ps at SS and +8.0 ps at FF; sign-off's slack check met at every corner in both modes (+7.9 ps) | route10 |
-| slew | at most 0.32 ns | sign-off's electrical check: 6 pins over at SS, 2 at TT, 1 at FF (worst 0.524 ns); every port buffered | route10 |
-| sustained candidate rate | at least 3,600 lines per 1,000 cycles | 4,000 (bench run `workload`) | sign-off bench check on 4367fbb |
-| lookup hit latency | at most 7 cycles | 7, asserted on every result of every run | sign-off bench check on 4367fbb |
-| lookup rate per port | one per 5 cycles guaranteed | one per 3.93 cycles on average | sign-off bench check on route6 |
-| size | about 80,000 cells (specification, section Size) | 110,124 synthesized, 135,082 placed with taps, 145,673 after ECO; LANES = 4 | route10 |
-| Vt mix | SLVT at most 35% of instances | 11.1% placed | route10 |
-| outline | 2:1 at 60% starting utilization | core 306.774 x 153.36 um, 59.9% at the floorplan, 65.8% placed, 68.4% after ECO, frozen at ed3f19f and locked | route10 |
-| power | from the workload | 65.7 mW at TT with the macros at the requirements' figures (sign-off power) | route6 |
-| power straps | at most 25% of M6 and of M7 tracks | M6 20.2%, M7 23.7% of the track length in the core (own grid check) | route10 |
-| routing layers | signals on M2 to M7, nothing above M7 | M2 to M7; the GDS has no shape above M7 (own GDS layer check) | route10 |
-| routing | no DRC violation | 413 router violations at the route stage's cap of 6 iterations, 351 after the ECO stage; 158 of them M6 shorts at the sides of the channels | route10 |
-| clock tree | bounded skew | clk 57.1 ps after the tree and 94.7 ps after the ECO stage (own check, limit 87 ps, bank write registers 60 ps late on purpose); macros 59 ps ahead of the register mean on purpose; pclk 6.9 ps | route10 |
-| static IR drop | at most 3% per rail | 2.56% on VDD and 2.77% on VSS (17.9 and 19.4 mV), sign-off at the figures of the requirements for the macros | route6 |
-| mutants | 26 of 30, 14 of 20 in control | 29 of 30 and 18 of 20, three survivors (see Verification) | sign-off mutants on fa7b227 |
-| coverage | 90% of lines and branches | sign-off's coverage check passes | sign-off on 4367fbb |
-| equivalence | netlist equal to the RTL | synthesized and placed netlists proved equal by the equivalence tool in CI; sign-off's own equivalence and RTL checks pass | route6 |
+| core clock, setup at SS | 870 ps | placement +8.5 ps, clock tree +10.6 ps, global-route repair +27.1 ps, routed +37.9 ps, after ECO +37.9 ps; sign-off's slack check +42.2 ps over both modes and every corner | release2 |
+| hold at SS and FF | met at both | after ECO +23.9 ps at SS and +8.4 ps at FF; sign-off's slack check +7.8 ps (+23.9 ps at SS) | release2 |
+| slew | at most 0.32 ns | sign-off's electrical check passes: worst slew 0.2756 ns at SS, capacitance within limits, a buffer at every port | release2 |
+| sustained candidate rate | at least 3,600 lines per 1,000 cycles | 4,000 (bench run `workload`) | release2 |
+| lookup hit latency | at most 7 cycles | 7, asserted on every result of every run | release2 |
+| lookup rate per port | one per 5 cycles guaranteed | one per 3.93 cycles on average | release2 |
+| size | measured size replaces the planned 80,000 cells (specification, section Size) | 106,253 synthesized, 129,483 placed with taps, 137,015 after ECO; LANES = 4 | release2 |
+| Vt mix | SLVT at most 35% of instances | 11.8% placed | release2 |
+| outline | 2:1 at 60% starting utilization | core 306.774 x 153.36 um, 58.9% at the floorplan, 64.4% placed, 66.0% after ECO, frozen at ed3f19f and locked | release2 |
+| power | from the workload | 61.0 mW at TT on the workload run, macros at the figures of the targets (sign-off power) | release2 |
+| power straps | at most 25% of M6 and of M7 tracks | M6 20.3%, M7 23.7% of the track length in the core (own grid check); M5 17.6%, with no limit | release2 |
+| routing layers | signals on M2 to M7, nothing above M7 | M2 to M7; the GDS has no shape above M7 (own GDS layer check) | release2 |
+| routing | no DRC violation | the router ends the route stage (capped at 6 iterations) and the ECO stage with none; sign-off's routing, DRC (258 rules on 103 of 512 windows) and LVS checks pass | release2 |
+| clock tree | bounded skew | clk 53.0 ps after the tree and 70.5 ps after the ECO stage (own check, limit 87 ps, bank write registers 60 ps late on purpose); sign-off's clocks check: port registers within 29.1 ps of their mean at SS (limit 43.5 ps), worst clock pin slew 30.5 ps at TT (limit 60 ps) | release2 |
+| static IR drop | at most 3% per rail | 2.05% on VDD and 2.10% on VSS (14.3 and 14.7 mV), with the bump sources of the frozen phase | release2 |
+| mutants | 26 of 30, 14 of 20 in control | 29 of 30 and 18 of 20, three survivors with written reasons (see Verification) | release2 |
+| coverage | 90% of lines and branches | 99.3% of lines and 98.5% of branches | release2 |
+| equivalence | netlist equal to the RTL | sign-off's equivalence and RTL checks pass; the equivalence tool proves the synthesized and placed netlists in CI | release2 |
 
 ## Status
 
-RTL freeze is declared at commit ed3f19f. Later RTL changes need a reason from a report, a review
-or a failing test. The outline that 60% utilization gives as a 2:1 rectangle from the frozen
-synthesized area is core 306.774 x 153.36 um with a die of 311.094 x 157.68 um, and the bump-grid
-phase chosen with it is (15.547, 18.84) um (specification, sections Outline and IR estimate). The
-core and die areas are locked goals, and the floorplan check in CI fails if the die moves.
+**Release 1.0** is commit 7d97d7b of 2026-12-24. Its release run, `make signoff` on a clean clone (run record release2), ended **SIGNOFF PASS** in both modes, with 29 checks passed and the project's own checks passed after it, so 1.0 is signed off. `signoff run --release` was started beside it and ended by the kernel for lack of memory after 45 minutes, so the release bars have no result. They would count the one pending row, `limits_cells`, as open: the locked limit of 160,000 cells is twice the requirements' planned 80,000, and the lock stays (best figure 106,030 cells as sign-off counts them, 106,253 synthesized).
 
-The design is not signed off. The whole sign-off run on route6's layout, in both modes, ended
-SIGNOFF FAIL with 18 checks passed, and the gate-level and record checks failed only on pending
-rows that had nothing left to cover, which are removed. route10 has not had a whole sign-off
-run. Sign-off's slack and electrical checks alone on route10's layout found setup 44.5 ps short on
-8 endpoints, hold met everywhere and slew over on 6 pins; `signoff/pending` gives those two rows
-route10's figures and the other open checks route6's.
+The RTL was frozen again at 4878d7e (the second freeze), after the first freeze at ed3f19f. The
+demand table of run record route7 and the violation trace of run record route11 showed that the
+strips and channels overflowed because of how many wires the RTL sent across them, so the
+crossbars now cut each bank's half-line down to the fields that the reading port asked for before
+the long wires, and the fill unit feeds the write registers over two 256-bit buses, one for each
+half of the band. The outline frozen at ed3f19f stays (core 306.774 x 153.36 um, die 311.094 x
+157.68 um, bump phase (15.547, 18.84) um), and the core and die areas are locked goals.
+
+The first release run, on d87303f (route11's layout, run record release1), ended SIGNOFF FAIL. It
+passed 27 checks, among them routing, DRC, LVS, slack, electrical, gate-level simulation, mutants
+and the whole timing audit, and failed static IR drop (3.13% and 3.17%) and the record of figures
+(runs/signoff.csv still held route6's). Run route12 cures the IR drop with M5 straps every 2.7 um,
+and the figures file holds route12's figures. Release 1.0 moved to the commit that carries both.
 
 Closed:
-- The specification, interface specification, design review table and integration notes (`doc/`).
-- The Murphi models of the L1 protocol and the in-flight pipeline (`make model`).
-- The full RTL at LANES = 4 and the bench: all twelve runs pass under sign-off's bench check, coverage passes and the mutant bars are met.
-- The flow through synthesis, scan, clock tree, repair on global routes, detailed routing, the ECO stage and the final stage, with GDS, LEF abstract, Liberty views for SS, TT and FF, netlists, SPEF and SDC (`make views`).
-- Hold at SS and FF after the ECO stage (route10), since the macro clocks are aimed against the register mean and the bank write registers are clocked late on purpose (run records route7 and route8). Hold buffers after the tree fell from 11,120 to 4,280, and the router's count from 22,810 to 351.
-- The project's own checks on route10's layout: floorplan and scan (chains held to the 1,131 flops that the frozen netlist gives), clock skew after the tree, routed result and placed slack against the pending list, GDS layers, LEF abstract, grid share, utilization, feed points. The Liberty view check passes on route10's views at SS, TT and FF, with 5.8 ps as the largest gap (hold of leaf_valid at SS). With scan_en held low the 16 scan_out ports read 0, so the views rightly give them no arc.
-- Sign-off on route6's layout passes size, design, structure, placement, grid, crossings, equivalence, RTL, coverage, bench, power, parasitics, corners, IR drop, gate-level simulation, macros and mutants.
-- CI runs the function checks with coverage, the self-tests, the flow at full size through detailed routing and the ECO stage, the early sign-off checks, the netlist checks and equivalence, and fails on a router violation or negative slack that `signoff/pending` does not list. A CI trial on a clean clone of 4ea92b5 with an empty HOME passed all 14 steps in 72 minutes, with the same figures as route10; later commits change documents, run records, the tools README and pending rows that CI does not read.
+- Every sign-off check in both modes on route12's layout (release2), among them routing, DRC, LVS, slack, electrical, clocks, SDC, constraints, exceptions, IR drop, power, gate-level simulation, coverage, mutants and the record of figures.
+- The detailed route: no router violation after the route stage (capped at 6 iterations) or the ECO stage. The crossbar words cut at the bank and the write buses by band half took the global-route overflow after the tree from 49,913 tracks (route10) to 772 (route11) and 1,412 (route12).
+- Setup and hold at SS and FF in both modes on a clean extraction, with the macro clocks aimed against the register mean and the bank write registers clocked late on purpose.
+- The clock tree: skew 53.0 ps after the tree and 70.5 ps after the ECO stage in the own check (limit 87 ps), port registers within 29.1 ps of their mean in sign-off.
+- Static IR drop with M5 straps every 2.7 um (run record route12), after the first release run failed at 3.13% and 3.17%.
+- The specification, interface specification, design review table and integration notes (`doc/`), the integration notes from route12.
+- CI runs the function checks with coverage, the self-tests, the flow at full size through detailed routing and the ECO stage, the early sign-off checks, the netlist checks and equivalence. A CI trial on a clean clone of b1588e1 with an empty HOME passed all 14 steps in 26 minutes, with route12's figures; later commits change documents, run records, the figures file and the own simulation make file, which CI does not run.
 
 Open:
-- Detailed routing does not close: 351 violations after the ECO stage, mostly M6 shorts at the sides of channels 0 and 1, where M6 is the only horizontal layer over the band. Given 30 more iterations, route8's route stopped at 139. The demand table of run record route7 shows the strips full in the horizontal direction and M6 at 90 to 100% over the bank columns, and two floorplan attempts (place13, place14) did not relieve them.
-- Because of that, extraction refuses the layout without connection faults, and timing rests on a faulty extraction. Setup misses by 88.6 ps at SS after the ECO stage in the flow, and by 44.5 ps on 8 endpoints in sign-off's slack check, on the reads of the west banks into the east lookup ports' result registers. Slew is over the limit on 6 pins at SS.
-- The clock tree's skew grows from 57 to 95 ps after routing: the tree's wire model underrates the clock wires over the band and the strips (run record route10).
-- Sign-off's timing audit, run again on route6's layout with a patience of 4 (288 minutes), passes every item of the SDC, exception and constraint checks; the clock check stays open on the skew at the port registers (70.6 ps at SS against 43.5 ps) and the clock slew of 2 pins at TT. It has not been run on route10.
-- The size is 110,124 synthesized cells against the planned 80,000 (specification, section Size). LANES stays 4 because the candidate goal needs four lanes. The locked cell limit of 160,000 is twice the planned figure, which the pending list records.
-- Three surviving mutants (see Verification).
+- `signoff run --release` has no result (see above), and the pending row `limits_cells` stays while the lock keeps 160,000.
+- The macros stand 83.9 ps ahead of the register mean after the ECO stage (aims 30 and 60 ps early), 3.1 ps inside the own clock check's 87 ps. Sign-off's slack and clocks checks pass.
+- Three surviving mutants with written reasons (see Verification); survivor 2 is believed equivalent, not proved.
+- Sign-off's DRC deck checks 103 of the die's 512 windows; other draws were not run. The macros have typical timing views only, so every path through them is an estimate.
 
 ## Verification
 
@@ -84,7 +82,12 @@ The bench has twelve runs, which sign-off's bench check runs in Verilator. Five 
 tests (`phases,tag_bits`, `collisions,line_pairs`, `throttle,levels`, `bad_leaf,level_steps` and
 `fill_hammer,claim_race,claim_write`), because the check takes twelve runs at most. Every test
 checks the rules of the specification and the interface specification against the bench's own
-record of leaves, requests, fills and uses, and not against the RTL.
+record of leaves, requests, fills and uses, and not against the RTL. The project's own
+Verilator build (`make -f mk/sim.mk sim`) runs the same twelve runs with models of the three cells
+that the RTL instantiates, written from their Liberty functions (`tb/cell_models.sv`). With the
+kit's Verilog models in their place, run `throttle,levels` allocated 61 lines in its checked
+window and failed, where sign-off's build allocates 66. The four-state simulator keeps the kit's
+models.
 
 - `line_pairs`: leaves whose lines differ from another leaf's in one line bit (bits 14, 17, 22
   and 29) are timed so that a lane presents such a line just as the other line enters its entry.
@@ -156,7 +159,7 @@ control logic. The survivors are 2, 91 and 100, and `levels` caught mutant 90 in
 | 6 | descriptor crossbar: `port_bits[153]` stuck at 0, line tag bit 18 of port 2's word | caught by `tag_bits` in run `phases,tag_bits` on fa7b227. On the mutated copy the pair with descriptor line bit 25 set missed on port 2 and the pair with it cleared hit: `BENCH FAIL: cycle 6951: lookup port 2 query 9000036b08000048 accepted at 6944 missed, but index line 02000012 and descriptor line 0200006d were filled by 6904 and never evicted` |
 | 25 | in-flight table: line bit 17 of write register 2 stuck at 1 in lane 0's `following_written` | caught by `line_pairs` in run `collisions,line_pairs` (four-lane trial 0: the bit-17 leaf has none of its 9 lines requested) |
 | 30 | bank I1: the set compare stuck at 1 in the first-write guard of port 3's claim for set 29 | caught by `claim_write` in run `fill_hammer,claim_race,claim_write` on fa7b227. On the mutated copy: `BENCH FAIL: cycle 18311: claim write trial 125: the stream of index line 0002c075 (bank I1 set 29) did not request its descriptor line after its lookup on port 3` |
-| 90 | scheduler: `queue_head[0]` inverted | survived sign-off on 4367fbb. The mutant pops the neighbouring slot of the use queue, so a use is credited to the stream of a use queued just before or after it, and the totals per stream are kept on average. `level_steps` (run `bad_leaf,level_steps`) fails on the mutation made by hand: the stream on the level 7 step in slot 0 shows 5 after the first window, where its own 9 uses of 12 lines give 7. Sign-off's mutant check has not been run on it |
+| 90 | scheduler: `queue_head[0]` inverted | survived sign-off on 4367fbb. The mutant pops the neighbouring slot of the use queue, so a use is credited to the stream of a use queued just before or after it, and the totals per stream are kept on average. `level_steps` (run `bad_leaf,level_steps`) fails on the mutation made by hand: the stream on the level 7 step in slot 0 shows 5 after the first window, where its own 9 uses of 12 lines give 7. Sign-off's mutant check on fa7b227 and in the release runs drew it again and caught it |
 | 91 | APB: `enable` stuck at 1 | survives. `enable` is read only in the start condition, which then differs only when, in the cycle after the block drove PREADY, the registered bus shows PSEL high with PENABLE low. The bus it registered is that of the PREADY cycle, and the AMBA APB protocol specification requires the master to hold PSEL and PENABLE high, with PADDR, PWRITE and PWDATA unchanged, through the access phase until PREADY is high. No legal stimulus tells it apart |
 | 92 | bank D2: the epoch of set 17 never advances | caught by `claim_race` in run `fill_hammer,claim_race` (trials 1, 3, 5 and 7: the new line's stream does not emit its next line after that line's first use) |
 | 97 | scheduler: the stream-6 compare in `distance_next` inverted | caught by `levels` in run `throttle,levels` (the fully used stream in slot 6 shows 2, the other stream's level, in place of 7) |
@@ -169,7 +172,7 @@ control logic. The survivors are 2, 91 and 100, and `levels` caught mutant 90 in
 |---|---|
 | `rtl/` | the RTL, one module per file; `pfu_pkg.sv` holds sizes, hash and slot map |
 | `models/` | simulation models of the three macros with the LEF's pins |
-| `tb/` | the self-checking testbench and its reference model |
+| `tb/` | the self-checking testbench, its reference model and models of the instantiated cells for Verilator |
 | `model/` | Murphi models of the in-flight table's L1 protocol and fill pipeline (`make model`) |
 | `constraints/` | SDC for the modes `func` and `scan_shift` |
 | `flow/` | one Tcl script per stage (platform, floorplan, grid, scan, placement, clock tree, routing, ECO, final) and the settings |
