@@ -68,12 +68,13 @@ Closed:
 - The clock tree: skew 53.0 ps after the tree and 70.5 ps after the ECO stage in the own check (limit 87 ps), port registers within 29.1 ps of their mean in sign-off.
 - Static IR drop with M5 straps every 2.7 um (run record route12), after the first release run failed at 3.13% and 3.17%.
 - The specification, interface specification, design review table and integration notes (`doc/`), the integration notes from route12.
-- CI runs the function checks with coverage, the self-tests, the flow at full size through detailed routing and the ECO stage, the early sign-off checks, the netlist checks and equivalence. A CI trial on a clean clone of b1588e1 with an empty HOME passed all 14 steps in 26 minutes, with route12's figures; later commits change documents, run records, the figures file and the own simulation make file, which CI does not run.
+- CI runs the function checks with coverage, the self-tests, the flow at full size through detailed routing and the ECO stage, the early sign-off checks, the netlist checks and equivalence. A CI trial on a clean clone of 4ed5803 with an empty HOME passed all 14 steps in 27 minutes, with route12's figures; the later commits change only this README.
 
 Open:
 - `signoff run --release` has no result (see above), and the pending row `limits_cells` stays while the lock keeps 160,000.
 - The macros stand 83.9 ps ahead of the register mean after the ECO stage (aims 30 and 60 ps early), 3.1 ps inside the own clock check's 87 ps. Sign-off's slack and clocks checks pass.
-- Three surviving mutants with written reasons (see Verification); survivor 2 is believed equivalent, not proved.
+- The four timing-audit figures of `runs/signoff.csv` were copied from release1's report rather than written by a recorded audit of route12 (runs README); release2's record check found route12's audit figures equal to them.
+- Three surviving mutants with written reasons (see Verification). Survivor 2 is believed equivalent, which is not proved.
 - Sign-off's DRC deck checks 103 of the die's 512 windows; other draws were not run. The macros have typical timing views only, so every path through them is an estimate.
 
 ## Verification
