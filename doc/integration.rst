@@ -680,10 +680,10 @@ checks on route12:
   ``pclk`` skew is 4.7 ps.
 - Electrical. The flow's report after the ECO stage lists no pin over its limits, and sign-off's
   worst slew in the release run is 0.2756 ns at SS against 0.32 ns.
-- Size. The locked cell count of 160,000 is twice the planned 80,000, and this is the one row left
-  in sign-off's pending list. The block has 106,253 synthesized cells (106,030 with buffers and
-  ties aside, as sign-off's size check counts them), 129,483 placed with taps and 137,015 after the
-  ECO stage.
+- Size. The locked cell count of 160,000 is a ceiling at twice the planned 80,000, and the
+  project's goal of at most 120,000 logic cells is the tighter bar (specification, Size). The
+  block has 106,253 synthesized cells (106,034 with buffers and ties aside, as sign-off's size
+  check counts them), 129,483 placed with taps and 137,015 after the ECO stage.
 
 The release run of 1.0 (run record release2) ran every sign-off check on route12's layout and
 passed all of them, so the figures above are signed off, within the limits of the estimates

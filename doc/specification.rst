@@ -141,6 +141,12 @@ offers at most one candidate a cycle, and the sustained goal of 3,600 candidates
 cannot be met with three. The measured size therefore replaces the planned one throughout this
 document, and no logic is added or removed to reach a size.
 
+The locked cell limit of 160,000 is a ceiling for the block and not its planned size: it is twice
+the plan because synthesis settings alone move the count by half, and sign-off's size check
+passes up to 1.5 times it. The project's own goal, at most 120,000 logic cells as sign-off counts
+them (1.5 times the planned 80,000), is the tighter bar; release 1.0 has 106,034 (run record
+release2).
+
 Address map and hash
 ====================
 

@@ -87,7 +87,7 @@ driver = "BUFx4_ASAP7_75t_L"
 load_ff = 5
 
 # SIZE
-# The locked cell count is twice the planned 80,000, so this goal holds synthesis to 1.5 times the plan.
+# The locked cell count is a ceiling at twice the planned 80,000; this goal holds synthesis to 1.5 times the plan.
 [[goal]]
 figure = "logic_cells"
 max = 120000

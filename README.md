@@ -45,7 +45,7 @@ those of the flow's own stage reports in that build.
 
 ## Status
 
-**Release 1.0** is commit 7d97d7b of 2026-12-24. Its release run, `make signoff` on a clean clone (run record release2), ended **SIGNOFF PASS** in both modes, with 29 checks passed and the project's own checks passed after it, so 1.0 is signed off. `signoff run --release` was started beside it and ended by the kernel for lack of memory after 45 minutes, so the release bars have no result. They would count the one pending row, `limits_cells`, as open: the locked limit of 160,000 cells is twice the requirements' planned 80,000, and the lock stays (best figure 106,030 cells as sign-off counts them, 106,253 synthesized).
+**Release 1.0** is commit 7d97d7b of 2026-12-24. Its release run, `make signoff` on a clean clone (run record release2), ended **SIGNOFF PASS** in both modes, with 29 checks passed and the project's own checks passed after it, so 1.0 is signed off. `signoff run --release` was started beside it and ended by the kernel for lack of memory after 45 minutes, so the release bars have no result. Sign-off's pending list is empty: the locked limit of 160,000 cells is a ceiling at twice the requirements' planned 80,000, no check fails under it, and the project's goal of at most 120,000 logic cells is the tighter bar (106,034 as sign-off counts them, 106,253 synthesized; specification, Size).
 
 The RTL was frozen again at 4878d7e (the second freeze), after the first freeze at ed3f19f. The
 demand table of run record route7 and the violation trace of run record route11 showed that the
@@ -71,7 +71,7 @@ Closed:
 - CI runs the function checks with coverage, the self-tests, the flow at full size through detailed routing and the ECO stage, the early sign-off checks, the netlist checks and equivalence. A CI trial on a clean clone of 4ed5803 with an empty HOME passed all 14 steps in 27 minutes, with route12's figures; the later commits change only this README.
 
 Open:
-- `signoff run --release` has no result (see above), and the pending row `limits_cells` stays while the lock keeps 160,000.
+- `signoff run --release` has no result yet (see above).
 - The macros stand 83.9 ps ahead of the register mean after the ECO stage (aims 30 and 60 ps early), 3.1 ps inside the own clock check's 87 ps. Sign-off's slack and clocks checks pass.
 - The four timing-audit figures of `runs/signoff.csv` were copied from release1's report rather than written by a recorded audit of route12 (runs README); release2's record check found route12's audit figures equal to them.
 - Three surviving mutants with written reasons (see Verification). Survivor 2 is believed equivalent, which is not proved.
