@@ -464,7 +464,8 @@ Runs from route7 to route12 ran at FLOW_THREADS=8 from synthesis. route12 is a c
 6bda601, whose flow files are those of b1588e1; the attempts in its record ran on copies of the
 working tree. The release runs release1 (d87303f, route11's flow rebuilt with the same figures, SIGNOFF FAIL)
 and release2 (7d97d7b, route12's layout, SIGNOFF PASS, release 1.0) have records of their own
-and no rows here. route11 ran the RTL and flow files
+and no rows here, and so has power1, the power table of release 1.0 by unit, kind and register
+group with the groups' load rates in the bench run workload. route11 ran the RTL and flow files
 of c6554d6, which the merge 4878d7e brought to main unchanged; the runs of its record's middle
 rows ran that branch's earlier commits. route7, place13, place14 and
 route8 ran the committed flow of 2d656c9 with the working-tree change that their records name;

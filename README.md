@@ -199,5 +199,8 @@ needs the `signoff` command, which is its sign-off.
     make -f mk/sim.mk sim   # the twelve bench runs in Verilator
     make model         # the Murphi models (outside CI; needs Debian's rumur)
     make checks        # the own checks on the last layout
+    make power-table POWER_DIR=build/signoff/full/power
+                       # sign-off's power by unit, kind and register group, with the
+                       # groups' load rates in the bench run workload (build/power/)
 
 `build/` may be a link to a cache folder; every result rebuilds from committed files.
