@@ -464,7 +464,8 @@ Runs from route7 to route12 ran at FLOW_THREADS=8 from synthesis. route12 is a c
 6bda601, whose flow files are those of b1588e1; the attempts in its record ran on copies of the
 working tree. The release runs release1 (d87303f, route11's flow rebuilt with the same figures, SIGNOFF FAIL)
 and release2 (7d97d7b, route12's layout, SIGNOFF PASS, release 1.0) have records of their own
-and no rows here, and so has power1, the power table of release 1.0 by unit, kind and register
+and no rows here, and so have release3 (997d72f, the same layout, ``signoff run --release`` with
+SIGNOFF PASS, the release bars of 1.0, with the audit record and two more DRC draws) and power1, the power table of release 1.0 by unit, kind and register
 group with the groups' load rates in the bench run workload. route11 ran the RTL and flow files
 of c6554d6, which the merge 4878d7e brought to main unchanged; the runs of its record's middle
 rows ran that branch's earlier commits. route7, place13, place14 and
@@ -478,9 +479,13 @@ the router run past 47 minutes, was stopped (run record route6). route6-m4, the 
 clock nets on M4 to M7, ran beside it to its route stage and has no row of its own.
 
 signoff.csv holds the main figures that sign-off's record check compares a run with, within 2%.
-``signoff run --record`` writes the figures of the checks that it ran. The present figures were
-written by a run of the size, placement, routing, power and slack checks on route12's layout. The
-bench figures stand from route6's record, and the release run of d87303f measured them again
-unchanged. The four figures of the timing audit (timed endpoints, exceptions, excepted endpoints
-and the largest max delay) were copied from the report of that release run, since they follow the
-netlist's registers and the SDC, which route12 keeps, and the audit takes 75 minutes.
+``signoff run --record`` writes the figures of the checks that it ran. Each figure comes from a
+recorded run on route12's layout, the layout of release 1.0:
+
+- cell area, wire length, power, setup and hold slack, synthesized cells, core and die area and
+  period: a recorded run of the size, placement, routing, power and slack checks (run record
+  route12);
+- timed endpoints, exceptions, excepted endpoints and the largest max delay: a recorded run of the
+  sdc, constrained and exceptions checks on a clean clone of 7d97d7b (run record release3), which
+  wrote the values that the file held before, copied from release1's report;
+- the bench figures: route6's record, measured again unchanged by every release run since.

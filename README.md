@@ -45,7 +45,7 @@ those of the flow's own stage reports in that build.
 
 ## Status
 
-**Release 1.0** is commit 7d97d7b of 2026-12-24. Its release run, `make signoff` on a clean clone (run record release2), ended **SIGNOFF PASS** in both modes, with 29 checks passed and the project's own checks passed after it, so 1.0 is signed off. `signoff run --release` was started beside it and ended by the kernel for lack of memory after 45 minutes, so the release bars have no result. Sign-off's pending list is empty: the locked limit of 160,000 cells is a ceiling at twice the requirements' planned 80,000, no check fails under it, and the project's goal of at most 120,000 logic cells is the tighter bar (106,034 as sign-off counts them, 106,253 synthesized; specification, Size).
+**Release 1.0** is commit 997d72f of 2026-12-24, whose design and layout are those of 7d97d7b. `make signoff` on a clean clone of 7d97d7b (run record release2) ended **SIGNOFF PASS** in both modes, with 29 checks passed and the project's own checks passed after it. `signoff run --release` on a clean clone of 997d72f (run record release3), with no other sign-off run beside it, ended **SIGNOFF PASS** as a release run: the release bars are met, with every figure equal to release2's and the layout files equal to release2's by their checksums. 997d72f empties sign-off's pending list: the locked limit of 160,000 cells is a ceiling at twice the requirements' planned 80,000, no check fails under it, and the project's goal of at most 120,000 logic cells is the tighter bar (106,034 as sign-off counts them, 106,253 synthesized; specification, Size). 1.0 builds and signs off from its commit: `git checkout 997d72f && make signoff`.
 
 The RTL was frozen again at 4878d7e (the second freeze), after the first freeze at ed3f19f. The
 demand table of run record route7 and the violation trace of run record route11 showed that the
@@ -62,20 +62,21 @@ and the whole timing audit, and failed static IR drop (3.13% and 3.17%) and the 
 and the figures file holds route12's figures. Release 1.0 moved to the commit that carries both.
 
 Closed:
+- The release bars of 1.0: `signoff run --release` on 997d72f (release3), SIGNOFF PASS.
+- Every figure of `runs/signoff.csv` written by a recorded run on the release layout, the four timing-audit figures by a recorded audit in release3 (runs README).
 - Every sign-off check in both modes on route12's layout (release2), among them routing, DRC, LVS, slack, electrical, clocks, SDC, constraints, exceptions, IR drop, power, gate-level simulation, coverage, mutants and the record of figures.
 - The detailed route: no router violation after the route stage (capped at 6 iterations) or the ECO stage. The crossbar words cut at the bank and the write buses by band half took the global-route overflow after the tree from 49,913 tracks (route10) to 772 (route11) and 1,412 (route12).
 - Setup and hold at SS and FF in both modes on a clean extraction, with the macro clocks aimed against the register mean and the bank write registers clocked late on purpose.
 - The clock tree: skew 53.0 ps after the tree and 70.5 ps after the ECO stage in the own check (limit 87 ps), port registers within 29.1 ps of their mean in sign-off.
 - Static IR drop with M5 straps every 2.7 um (run record route12), after the first release run failed at 3.13% and 3.17%.
 - The specification, interface specification, design review table and integration notes (`doc/`), the integration notes from route12.
-- CI runs the function checks with coverage, the self-tests, the flow at full size through detailed routing and the ECO stage, the early sign-off checks, the netlist checks and equivalence. A CI trial on a clean clone of 4ed5803 with an empty HOME passed all 14 steps in 27 minutes, with route12's figures; the later commits change only this README.
+- CI runs the function checks with coverage, the self-tests, the flow at full size through detailed routing and the ECO stage, the early sign-off checks, the netlist checks and equivalence. A CI trial on a clean clone of 997d72f with an empty HOME passed all 14 steps in 27 minutes, with route12's figures.
 
 Open:
-- `signoff run --release` has no result yet (see above).
 - The macros stand 83.9 ps ahead of the register mean after the ECO stage (aims 30 and 60 ps early), 3.1 ps inside the own clock check's 87 ps. Sign-off's slack and clocks checks pass.
-- The four timing-audit figures of `runs/signoff.csv` were copied from release1's report rather than written by a recorded audit of route12 (runs README); release2's record check found route12's audit figures equal to them.
 - Three surviving mutants with written reasons (see Verification). Survivor 2 is believed equivalent, which is not proved.
-- Sign-off's DRC deck checks 103 of the die's 512 windows; other draws were not run. The macros have typical timing views only, so every path through them is an estimate.
+- Sign-off's DRC deck checks 103 of the die's 512 windows in a draw. Three draws on the release layout (seeds 0, 1 and 2, run record release3) cover 222 windows and pass, with no judged marker; their stock markers (148,488 to 149,238 in 13 to 15 rules) are listed by rule and not read one by one, and 290 windows have not been checked.
+- The macros have typical timing views only, so every path through them is an estimate.
 
 ## Verification
 
