@@ -19,6 +19,18 @@ mkdir -p "$work/in"
 [[ -f $stages/hints.lec ]] || { echo "ERROR equiv: no synthesis stages in $2"; exit 2; }
 cp -r "$stages" "$work/in/stages"
 
+# KEYS THAT THE HINTS NEED
+# The hints name the job keys that their synthesis run needs. Clock gates made
+# from register enables need clock_gates: as_enables. Any other key stops the
+# job, since it would widen what a pass claims.
+extra_keys=""
+while read -r key value; do
+    case "$key $value" in
+        "clock_gates: as_enables") extra_keys+="$key $value"$'\n' ;;
+        *) echo "ERROR equiv: the hints ask for '$key $value', which this job does not take"; exit 2 ;;
+    esac
+done < <(sed -n 's/^# the job needs //p' "$stages/hints.lec")
+
 # LIBRARIES
 libs=$(FLOW_HOME=${FLOW_HOME:?FLOW_HOME is not set} tclsh <<< "source $root/flow/settings.tcl; puts [corner_libs SS]") \
     || { echo "ERROR equiv: cannot list the libraries"; exit 2; }
@@ -65,7 +77,7 @@ clock: ['clk', 'pclk']
 control_rule: off
 constants: {scan_en: 0}
 hints: ['in/stages']
-threads: $threads
+${extra_keys}threads: $threads
 budget_wall_s: $budget
 report_json: 'report.json'
 log_file: 'eqcheck.log'
