@@ -56,11 +56,43 @@ foreach inst [$block getInsts] {
     [$scan_flop findITerm SI] connect [dict get $connections QN]
     incr swapped
 }
+
+# CLOCK GATE TEST ENABLES
+# Synthesis ties the SE pin of every gate that it adds low. In shift such a
+# gate would follow its enable logic, which is unknown, and its flops would
+# not shift, so every gate's SE goes to scan_en.
+set gates 0
+set rewired 0
+set gated_flops 0
+foreach inst [$block getInsts] {
+    if {![string match ICG* [[$inst getMaster] getName]]} {
+        continue
+    }
+    incr gates
+    set test_enable [$inst findITerm SE]
+    if {[$test_enable getNet] ne $scan_enable} {
+        $test_enable disconnect
+        $test_enable connect $scan_enable
+        incr rewired
+    }
+    set gated_clock [[$inst findITerm GCLK] getNet]
+    if {$gated_clock ne "NULL"} {
+        foreach iterm [$gated_clock getITerms] {
+            set master [[$iterm getInst] getMaster]
+            if {[$iterm getIoType] eq "INPUT" && [$master isSequential] && ![$master isBlock]
+                    && ![string match ICG* [$master getName]]} {
+                incr gated_flops
+            }
+        }
+    }
+}
 global_connect
 
 set report [open [stage_dir scan]/swap.rpt w]
 puts $report "scan flops: $swapped"
 puts $report "flops without a scan twin (asynchronous set or reset): $without_twin"
+puts $report "clock gates: $gates, SE moved to scan_en: $rewired"
+puts $report "flops behind a clock gate: $gated_flops"
 puts $report "plain flops kept: [llength $kept]"
 foreach name [lsort $kept] {
     puts $report "  $name"

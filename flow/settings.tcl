@@ -32,6 +32,9 @@ proc corner_libs {corner} {
 # DFFHQx4 has Q where its scan twin would need QN, so no flop is left without an SDFH twin.
 set dont_use {*x1p*_ASAP7* *xp*_ASAP7* SDF* DFFHQx4_* DFFLQx4_* ICG*}
 set slvt_share_limit 0.35
+set clock_gate ICGx2_ASAP7_75t_R              ;# the RTL's own gate; synthesis alone may use it
+set clock_gate_min_bits 4
+set clock_gate_max_bits 0                    ;# 0 leaves the split to synthesis
 
 # FLOORPLAN
 set macro_rows band                          ;# band: both rows in the middle; edges: index row north, descriptor row south

@@ -86,6 +86,10 @@ check-scan-shift-selftest: $(NETLIST)
 	$(call expect_failure,$(CHECK_PYTHON) scripts/checks/scan_shift.py $(SELFTEST_DIR)/scan_swap.v \
 	    --chain-report $(SCAN_CHAIN_REPORT) --models $(MACRO_MODELS) --simulator '$(NETLIST_SIM)' \
 	    --work $(SELFTEST_DIR)/scan_swap --hold rst_n=1 --hold presetn=1,chain 3 ends at scan_out[4],scan_shift swapped links)
+	$(CHECK_PYTHON) scripts/checks/netlist_fault.py $(NETLIST) $(SELFTEST_DIR)/gate_se_tied.v --tie-low ICG SE
+	$(call expect_failure,$(CHECK_PYTHON) scripts/checks/scan_shift.py $(SELFTEST_DIR)/gate_se_tied.v \
+	    --chain-report $(SCAN_CHAIN_REPORT) --models $(MACRO_MODELS) --simulator '$(NETLIST_SIM)' \
+	    --work $(SELFTEST_DIR)/gate_se_tied --hold rst_n=1 --hold presetn=1,chain 0: 256 unknown,scan_shift clock gates shut in shift)
 
 check-reset-xprop-selftest: $(SYNTH_NETLIST)
 	mkdir -p $(SELFTEST_DIR)

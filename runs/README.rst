@@ -435,6 +435,17 @@ says what.
      - 0 routed (capped), 0 after ECO
      - not read
      - 137,015
+   * - `gate1 <gate1.rst>`_
+     - 2026-12-24
+     - 997d72f and working tree
+     - clock tree
+     - +28.3
+     - 0
+     - +5.8 (FF)
+     - not run
+     - not run
+     - not read
+     - 128,291
 
 The overflow totals of place1, place2, place3 and place4-wide come from a second global route of
 the saved database with the same layers and adjustment, because those runs did not yet print the
@@ -473,6 +484,9 @@ route8 ran the committed flow of 2d656c9 with the working-tree change that their
 route9 is a clean run of the flow files of 341e895, and route10 one of 4979df0 with its ECO stage
 run again at d84c8ef. Where a run stopped before the ECO stage, its WNS, TNS and hold are those of
 the stage reached.
+
+gate1 ran 997d72f's flow with the clock gating of its record in the working tree, from synthesis
+through the clock tree at FLOW_THREADS=8, and stopped there.
 
 route6 was started again from its own clock tree after the first try of 9f90d3a, which had let
 the router run past 47 minutes, was stopped (run record route6). route6-m4, the same flow with the

@@ -14,6 +14,10 @@ KIT_MODEL_FILES = [
 FLAVORS = ("R", "L", "SL")
 
 
+# A simple name may hold $, as those of the clock gates that synthesis adds do.
+NAME = r"(\\\S+|[A-Za-z_][\w$]*)"
+
+
 class NetlistError(Exception):
     pass
 
@@ -145,7 +149,7 @@ class Netlist:
                 for left, right in zip(split_bits(match.group(1)), split_bits(match.group(2))):
                     self.aliases[left] = right
             else:
-                match = re.match(r"(\\\S+|\w+)\s+(\\\S+|\w+)\s*\((.*)\)$", statement, flags=re.S)
+                match = re.match(rf"{NAME}\s+{NAME}\s*\((.*)\)$", statement, flags=re.S)
                 if not match:
                     raise NetlistError(f"cannot read statement: {statement[:120]}")
                 connections = {}

@@ -45,6 +45,8 @@ def main():
                        help="one pin of one instance is taken off its net")
     group.add_argument("--invert-port", metavar="PORT",
                        help="the inverter or buffer that drives an output port becomes the other")
+    group.add_argument("--tie-low", nargs=2, metavar=("CELL", "PIN"),
+                       help="one pin of every cell whose name starts with CELL is tied low")
     args = parser.parse_args()
 
     try:
@@ -54,6 +56,22 @@ def main():
             text = add_wire(text, "fault_cut")
             text, old = set_pin(text, instance, pin, "fault_cut")
             print(f"{instance} {pin} taken off {old}")
+        elif args.tie_low:
+            prefix, pin = args.tie_low
+            statement = re.compile(r"^\s*" + re.escape(prefix) + r"\S*\s+(?:\\\S+\s|[\w$]+)\s*\(.*?\);", re.S | re.M)
+            connection = re.compile(r"\.(" + pin + r")\s*\(((?:\\\S+\s|[^()])*)\)")
+            tied = 0
+
+            def tie(match):
+                nonlocal tied
+                changed, count = connection.subn(f".{pin}(1'b0)", match.group(0), count=1)
+                tied += count
+                return changed
+
+            text = statement.sub(tie, text)
+            if tied == 0:
+                raise NetlistError(f"no {prefix} cell with a pin {pin}")
+            print(f"{pin} of {tied} {prefix} cells tied low")
         elif args.invert_port:
             netlist = Netlist(args.netlist)
             drivers, _ = netlist.connectivity(cell_pins())
