@@ -161,8 +161,46 @@ Checks
   17,085 of them, as in the release run. The other five (``u_inflight_table.occupied_entries``)
   rest on 20,000 random cycles.
 
-Not run or not judged: routing, the ECO stage and everything after them, sign-off's power check
-on a routed gate1 layout, and the rest of sign-off. The estimate leaves 7,173 of 508,795 pins in
+Routed
+------
+
+The same working tree then ran through routing, the ECO stage and the hand-off views (``make
+views``, FLOW_THREADS=8), in 171 s of routing and 68 s of ECO. The router ends clean, and the
+project's routed-result and clock tree checks pass on the ECO stage.
+
+=========================================  ==================  ==================
+figure after the ECO stage                 release 1.0         gate1
+=========================================  ==================  ==================
+setup WNS at SS and FF                     +37.9 ps, +198.1   +11.9 ps, +187.9
+hold WNS at SS and FF                      +23.9 ps, +8.4 ps  +27.9 ps, +4.9 ps
+router violations, unrouted nets           0, 0               0, 0
+cells, utilization                         137,015, 66.0%     132,094, 65.3%
+clk skew at SS and FF (own check)          70.5 ps, 45.5 ps   63.9 ps, 45.5 ps
+macros from the register mean              -83.9 ps           -83.2 ps
+=========================================  ==================  ==================
+
+The same estimate as above on the ECO stage's DEF, with each layout's activity file (release
+1.0's from its release run, gate1's from its tree stage, which lacks the nets that the ECO stage
+added), gives::
+
+    kind                    mW    cells        mW    cells
+    flops                17.83    17090     12.98    17090
+    clock gates           0.03       32      0.30      463
+    clock tree            8.44      895      7.30     1070
+    repair buffers        6.17    17710      6.24    16670
+    hold buffers          0.87     6854      0.82     7806
+    other logic           5.49    88750      5.35    83311
+    standard cells       38.83   131331     32.98   126410
+
+The estimate reads 1.8 mW below sign-off's routed figure for release 1.0 (40.65 mW). Taken at
+the same offset, gate1 would draw about 55.2 mW with its macros. Sign-off's power check has not
+run on gate1's routed layout. Setup at SS has 11.9 ps left, against 37.9 ps in release 1.0.
+
+Not run or not judged: sign-off's power check on the routed gate1 layout, and the rest of
+sign-off. The estimate leaves 7,173 of 508,795 pins in
 gate1 and 7,078 of 533,172 in release 1.0 without workload activity, nearly all pins of the
 macros and loads of their read data. The tree stage has no picture, since the flow draws only the
-placed and the final layouts.
+placed and the final layouts. The final layout of the routed run, with the supply nets left out:
+
+.. image:: img/gate1.png
+   :width: 100%
