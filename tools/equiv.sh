@@ -1,5 +1,5 @@
 #!/usr/bin/env bash
-# usage: tools/equiv.sh NETLIST STAGES WORK BUDGET_S THREADS
+# usage: tools/equiv.sh NETLIST STAGES WORK BUDGET_S THREADS [REFERENCE_TREE]
 set -u
 cd "$(dirname "$0")/.."
 root=$PWD
@@ -8,6 +8,14 @@ stages=$(realpath "$2")
 budget=$4
 threads=$5
 design=fetlar_pfu
+
+# The reference RTL is that of the working tree, or of a tree with its own
+# design.json, such as an earlier commit taken from git.
+reference=$root
+if [[ $# -ge 6 ]]; then
+    [[ -f $6/design.json ]] || { echo "ERROR equiv: no design.json in the reference tree $6"; exit 2; }
+    reference=$(realpath "$6")
+fi
 
 # eqcheck refuses paths through symbolic links and inputs in its working folder,
 # so the job runs in the real folder with every input one folder below.
@@ -38,7 +46,8 @@ lib_args=()
 for lib in $libs; do
     lib_args+=(--lib "$lib")
 done
-rtl=$(python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
+rtl=$(cd "$reference" && python3 -c 'import json, os; print(" ".join(os.path.abspath(f) for f in json.load(open("design.json"))["files"]))') \
+    || { echo "ERROR equiv: cannot list the RTL files of $reference"; exit 2; }
 
 # REFERENCE
 # scan_out is tied low in the RTL and driven by the chains after stitching, so it
@@ -90,9 +99,9 @@ status=$?
 seconds=$(( $(date +%s) - start ))
 tail -n 15 run.log
 case $status in
-    0) echo "PASS equiv: $netlist equals the RTL ($seconds s)" ;;
+    0) echo "PASS equiv: $netlist equals the RTL of $reference ($seconds s)" ;;
     1) echo "FAIL equiv: not equivalent ($seconds s, report.json)" ;;
-    2) echo "FAIL equiv: no answer within the budget of $budget s ($seconds s)" ;;
+    2) echo "FAIL equiv: no answer (exit 2) after $seconds s, budget $budget s" ;;
     *) echo "FAIL equiv: eqcheck exit $status ($seconds s, run.log)" ;;
 esac
 [[ $status -eq 0 ]]
