@@ -750,10 +750,78 @@ Every crossing is a two-flop synchronizer (``pfu_synchronizer``) or data held st
 
 Core flops use a synchronous reset from ``u_core_reset_sync``, because ASAP7's scan flops have no
 asynchronous reset. Each clock gate's enable is ORed with the synchronized core reset, so every
-gated flop sees the reset (finding L5). Valid, active and occupancy bits sit on ungated flops.
-Clock gates sit behind ``pfu_clock_gate`` on the node-return data stages, the lookup result and
-hold registers, the fill skid and the lane registers. What each reset
-does, and its minimum length, is in the interface specification, section Resets.
+gated flop sees the reset (finding L5). What each reset does, and its minimum length, is in the
+interface specification, section Resets.
+
+Clock gating
+------------
+
+The RTL instantiates ``pfu_clock_gate`` where a register group changes rarely, and synthesis turns
+the enables of the other registers into gates of the same cell for sets of at least 4 bits. The
+RTL's own gates sit on the node-return data stages, the lookup result and hold registers, the fill
+skid and bank writes, the lane registers, and the groups below. Every gate's test enable is
+``scan_en``.
+
+A gate's enable must be true in every cycle in which a register behind it can change, reset and
+flush included, so that the block behaves as if the registers took the clock every cycle. The
+enables of the groups below also hold in any state, not only in reachable ones, so that the
+equivalence check can prove them against the RTL without gates. They take registered signals or
+short logic on them, because the gate's setup check at its clock pin comes earlier than a flop's.
+
+.. list-table:: Clock gates of rarely changing register groups
+   :header-rows: 1
+   :widths: 20 34 8 38
+
+   * - gate
+     - registers
+     - flops
+     - opens on
+   * - ``u_stream_scheduler.u_count_gate``
+     - ``allocated``, ``allocated_last``
+     - 1,280
+     - window end, a registered allocation outcome
+   * - ``u_stream_scheduler.u_ahead_gate``
+     - ``decrement``, ``lines_ahead``
+     - 384
+     - flush, an allocation outcome, a credited use or eviction, a decrement not yet cleared, an
+       open of a stream with lines ahead
+   * - ``u_stream_scheduler.u_distance_gate``
+     - ``distance``
+     - 192
+     - an open, a new level of an eligible stream
+   * - ``u_stream_scheduler.u_window_gate``
+     - ``whole_window``, ``eligible``
+     - 128
+     - flush, window end, an open or a lane's last candidate (``closing``) of a stream with either
+       flag set
+   * - ``u_stream_scheduler.u_entry_gate``
+     - ``entry_valid``
+     - 64
+     - a usefulness write to an entry not yet valid
+   * - ``u_inflight_table.u_age_gate``
+     - ``age``
+     - 496
+     - a fresh candidate
+   * - ``u_inflight_table.u_entry_gate``
+     - ``is_free``, ``is_pending``, ``is_requested``, ``is_filled``, ``match_enable``,
+       ``pick_pending``, ``generation``, ``advance``
+     - 416
+     - flush, a fresh candidate, an issue, a fill's first write or done, an advance, a
+       ``match_enable`` that differs from the state
+   * - ``u_inflight_table.u_slot_gate``
+     - ``write_lane``, ``write_data``
+     - 180
+     - a fresh candidate, a write register not yet zero
+   * - ``u_bank_*.u_flag_gate`` (eight)
+     - ``valid``, ``used``, ``epoch``
+     - 128 each
+     - flush, a fill write, a claim that hits
+   * - ``u_config_crossing.u_access_gate``
+     - access state, response, configuration and pool bases, ``flush``, ``wait_cycles``
+     - 147
+     - a request seen, a state other than idle, ``flush``, a wait count not zero
+
+With these gates 14,868 of the 17,090 flops sit behind a clock gate.
 
 Scan chains
 -----------

@@ -24,7 +24,7 @@ EQUIV_NETLIST ?= $(SYNTH_NETLIST)
 EQUIV_STAGES ?= $(BUILD)/synth/stages
 EQUIV_BUDGET_S ?= 1800
 
-.PHONY: check-scan-shift check-reset-xprop equiv check-netlist-selftest \
+.PHONY: check-scan-shift check-reset-xprop equiv equiv-release check-netlist-selftest \
     check-scan-shift-selftest check-reset-xprop-selftest check-equiv-selftest
 
 $(VERIFY_DIR)/placed.v: $(BUILD)/place/fetlar_pfu.odb scripts/checks/write_netlist.tcl
@@ -63,6 +63,39 @@ check-reset-xprop: $(RESET_NETLIST)
 # EQUIVALENCE
 equiv: $(EQUIV_NETLIST)
 	$(EQUIV) $(EQUIV_NETLIST) $(EQUIV_STAGES) $(VERIFY_DIR)/equiv $(EQUIV_BUDGET_S) $(VERIFY_THREADS)
+
+# The same netlist against the RTL of an earlier commit (make equiv-release RELEASE=997d72f),
+# whose design.json and rtl/ are taken from git into the work folder.
+RELEASE ?=
+EQUIV_RELEASE_DIR = $(VERIFY_DIR)/equiv-release
+
+equiv-release: $(EQUIV_NETLIST)
+	@[ -n "$(RELEASE)" ] || { echo "ERROR equiv-release: no commit given (RELEASE=...)"; exit 2; }
+	rm -rf $(EQUIV_RELEASE_DIR)/rtl-$(RELEASE)
+	mkdir -p $(EQUIV_RELEASE_DIR)/rtl-$(RELEASE)
+	git archive $(RELEASE) design.json rtl | tar -x -C $(EQUIV_RELEASE_DIR)/rtl-$(RELEASE)
+	$(EQUIV) $(EQUIV_NETLIST) $(EQUIV_STAGES) $(EQUIV_RELEASE_DIR) $(EQUIV_BUDGET_S) $(VERIFY_THREADS) \
+	    $(EQUIV_RELEASE_DIR)/rtl-$(RELEASE)
+
+# WORKLOAD ACTIVITY
+# The bench's workload run on the netlist of a layout stage gives the toggles of every net to
+# the power estimate (POWER_ACTIVITY of scripts/flow/stage_power.tcl). ACTIVITY_BUILD may name
+# the build of another layout.
+ACTIVITY_STAGE ?= cts
+ACTIVITY_BUILD ?= $(BUILD)
+ACTIVITY_DIR ?= $(VERIFY_DIR)/activity_$(ACTIVITY_STAGE)
+ACTIVITY_RUN ?= +test=workload +seed=1 +period_ns=0.87
+BENCH_FILES = $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["bench"]["files"]))')
+
+.PHONY: workload-activity
+workload-activity:
+	mkdir -p $(ACTIVITY_DIR)
+	NETLIST_DB=$(ACTIVITY_BUILD)/$(ACTIVITY_STAGE)/fetlar_pfu.odb NETLIST_FILE=$(ACTIVITY_DIR)/netlist.v \
+	    $(PNR_RUN) scripts/checks/write_netlist.tcl > $(ACTIVITY_DIR)/netlist.log 2>&1 \
+	    || { tail -5 $(ACTIVITY_DIR)/netlist.log; exit 1; }
+	$(CHECK_PYTHON) scripts/flow/workload_activity.py $(ACTIVITY_DIR)/netlist.v --bench $(BENCH_FILES) --include tb \
+	    --top fetlar_pfu_tb --scope fetlar_pfu_tb/dut --plusargs '$(ACTIVITY_RUN)' \
+	    --simulator '$(NETLIST_ACTIVITY_SIM)' --work $(ACTIVITY_DIR) --output $(ACTIVITY_DIR)/activity.tcl
 
 # SELF-TESTS
 # Each check must fail on a copy of the build's own netlist with one fault.

@@ -182,6 +182,7 @@ module fetlar_pfu
     logic [LANES-1:0][5:0]                    lane_release_descriptor_done;
     logic [LANES-1:0]                         lane_close_valid;
     logic [LANES-1:0][STREAM_BITS-1:0]        lane_close_stream;
+    logic [LANES-1:0]                         lane_closing;
     candidate_t                               candidate [LANES];
     candidate_t                               following [LANES];
     candidate_outcome_t                       outcome [LANES];
@@ -192,6 +193,7 @@ module fetlar_pfu
     pfu_stream_scheduler u_stream_scheduler (
         .clk                         (clk),
         .reset                       (reset),
+        .scan_en                     (scan_en),
         .enable                      (enable),
         .distance_max                (distance_max),
         .flush                       (flush),
@@ -232,6 +234,7 @@ module fetlar_pfu
         .lane_release_descriptor_done(lane_release_descriptor_done),
         .lane_close_valid            (lane_close_valid),
         .lane_close_stream           (lane_close_stream),
+        .lane_closing                (lane_closing),
         .candidate                   (candidate),
         .outcome                     (outcome),
         .first_use_event             (first_use_event),
@@ -271,6 +274,7 @@ module fetlar_pfu
             .release_descriptor_done(lane_release_descriptor_done[l]),
             .close_valid            (lane_close_valid[l]),
             .close_stream           (lane_close_stream[l]),
+            .closing                (lane_closing[l]),
             .candidate              (candidate[l]),
             .following              (following[l]),
             .outcome                (outcome[l])
@@ -299,6 +303,7 @@ module fetlar_pfu
     pfu_inflight_table u_inflight_table (
         .clk                          (clk),
         .reset                        (reset),
+        .scan_en                      (scan_en),
         .index_pool_base              (index_pool_base),
         .descriptor_pool_base         (descriptor_pool_base),
         .flush                        (flush),
@@ -426,6 +431,7 @@ module fetlar_pfu
     ) u_bank_i0 (
         .clk           (clk),
         .reset         (reset),
+        .scan_en       (scan_en),
         .flush         (flush),
         .read_enable   (index_bank_read_enable[0]),
         .read_address  (index_read_address),
@@ -444,6 +450,7 @@ module fetlar_pfu
     ) u_bank_i1 (
         .clk           (clk),
         .reset         (reset),
+        .scan_en       (scan_en),
         .flush         (flush),
         .read_enable   (index_bank_read_enable[1]),
         .read_address  (index_read_address),
@@ -462,6 +469,7 @@ module fetlar_pfu
     ) u_bank_i2 (
         .clk           (clk),
         .reset         (reset),
+        .scan_en       (scan_en),
         .flush         (flush),
         .read_enable   (index_bank_read_enable[2]),
         .read_address  (index_read_address),
@@ -480,6 +488,7 @@ module fetlar_pfu
     ) u_bank_i3 (
         .clk           (clk),
         .reset         (reset),
+        .scan_en       (scan_en),
         .flush         (flush),
         .read_enable   (index_bank_read_enable[3]),
         .read_address  (index_read_address),
@@ -510,6 +519,7 @@ module fetlar_pfu
     ) u_bank_d0 (
         .clk           (clk),
         .reset         (reset),
+        .scan_en       (scan_en),
         .flush         (flush),
         .read_enable   (descriptor_bank_read_enable[0]),
         .read_address  (descriptor_read_address),
@@ -528,6 +538,7 @@ module fetlar_pfu
     ) u_bank_d1 (
         .clk           (clk),
         .reset         (reset),
+        .scan_en       (scan_en),
         .flush         (flush),
         .read_enable   (descriptor_bank_read_enable[1]),
         .read_address  (descriptor_read_address),
@@ -546,6 +557,7 @@ module fetlar_pfu
     ) u_bank_d2 (
         .clk           (clk),
         .reset         (reset),
+        .scan_en       (scan_en),
         .flush         (flush),
         .read_enable   (descriptor_bank_read_enable[2]),
         .read_address  (descriptor_read_address),
@@ -564,6 +576,7 @@ module fetlar_pfu
     ) u_bank_d3 (
         .clk           (clk),
         .reset         (reset),
+        .scan_en       (scan_en),
         .flush         (flush),
         .read_enable   (descriptor_bank_read_enable[3]),
         .read_address  (descriptor_read_address),
@@ -757,6 +770,7 @@ module fetlar_pfu
     pfu_config_crossing u_config_crossing (
         .clk                     (clk),
         .reset                   (reset),
+        .scan_en                 (scan_en),
         .request                 (request),
         .request_write           (request_write),
         .request_error           (request_error),

@@ -6,6 +6,7 @@ module pfu_buffer_bank
 ) (
     input  logic                clk,
     input  logic                reset,
+    input  logic                scan_en,
     input  logic                flush,
 
     // LOOKUP READS
@@ -151,7 +152,17 @@ module pfu_buffer_bank
     end
 
     // FLAG UPDATE
-    always_ff @(posedge clk) begin
+    logic flag_clock;
+
+    pfu_clock_gate u_flag_gate (
+        .clk        (clk),
+        .enable     (flush | write.valid | (|claimed)),
+        .reset      (reset),
+        .test_enable(scan_en),
+        .gated_clk  (flag_clock)
+    );
+
+    always_ff @(posedge flag_clock) begin
         for (int s = 0; s < SETS; s++) begin
             if (reset || flush) begin
                 valid[s] <= 1'b0;

@@ -4,6 +4,7 @@ module pfu_config_crossing
 (
     input  logic                            clk,
     input  logic                            reset,                 // synchronous, from the core reset synchronizer
+    input  logic                            scan_en,
 
     // HANDSHAKE FROM THE APB SIDE
     input  logic                            request,
@@ -153,7 +154,19 @@ module pfu_config_crossing
 
     assign base_write = request_write && request_word[6:2] == 5'h01;
 
-    always_ff @(posedge clk) begin
+    // Idle with no request, only the flush pulse and the wait count can change, and only back to
+    // zero.
+    logic access_clock;
+
+    pfu_clock_gate u_access_gate (
+        .clk        (clk),
+        .enable     (request_seen || state != CORE_IDLE || flush || wait_cycles != '0),
+        .reset      (reset),
+        .test_enable(scan_en),
+        .gated_clk  (access_clock)
+    );
+
+    always_ff @(posedge access_clock) begin
         if (reset) begin
             state <= CORE_IDLE;
             acknowledge <= 1'b0;

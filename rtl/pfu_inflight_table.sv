@@ -4,6 +4,7 @@ module pfu_inflight_table
 (
     input  logic                                  clk,
     input  logic                                  reset,                   // synchronous, from the core reset synchronizer
+    input  logic                                  scan_en,
 
     // CONFIGURATION
     input  logic [ADDRESS_BITS-1:0]               index_pool_base,
@@ -357,11 +358,32 @@ module pfu_inflight_table
 
     // ENTRY UPDATE
     logic [ENTRIES-1:0] advance;                                            // allocated in the last cycle
+    logic               any_fresh;
+    logic               entry_change;
+    logic               entry_clock;
+
+    // The gate takes the early causes of each event in place of the late allocation, pick, fill
+    // and eviction: a fresh lane, an issue and the fill unit's registered valids. match_enable
+    // follows the state a cycle after an allocation, which the compare term covers.
+    assign any_fresh = |fresh;
+
+    always_comb begin
+        entry_change = flush || any_fresh || |issue || |fill_done_valid || |fill_first_write_valid || |advance
+                       || |(match_enable ^ (is_pending | is_requested | is_filled));
+    end
+
+    pfu_clock_gate u_entry_gate (
+        .clk        (clk),
+        .enable     (entry_change),
+        .reset      (reset),
+        .test_enable(scan_en),
+        .gated_clk  (entry_clock)
+    );
 
     // Each state bit is set from its own events only, which relies on the state being one-hot: an
     // allocation hits only FREE or FILLED entries, a pick only PENDING, a fill only REQUESTED and an
     // eviction only FILLED ones. The priority chain of all four events is then off the pick path.
-    always_ff @(posedge clk) begin
+    always_ff @(posedge entry_clock) begin
         for (int e = 0; e < ENTRIES; e++) begin
             if (reset || flush) begin
                 is_free[e] <= 1'b1;
@@ -391,7 +413,7 @@ module pfu_inflight_table
     // The generation advances a cycle after the allocation, to keep the increment off the
     // allocation path. The entry is PENDING in that cycle, so a fill is dropped on its state,
     // and a request takes its tag two cycles after the allocation at the earliest.
-    always_ff @(posedge clk) begin
+    always_ff @(posedge entry_clock) begin
         if (reset)
             advance <= '0;
         else
@@ -410,8 +432,31 @@ module pfu_inflight_table
     end
 
     always_ff @(posedge clk) begin
-        for (int k = 0; k < LANES; k++) begin
+        for (int k = 0; k < LANES; k++)
             write_entry[k] <= encode(slot[k]);
+    end
+
+    // An unused slot loads zeros, so the lane and data registers change only when a lane is fresh
+    // or while they still hold a write.
+    logic slot_held;
+    logic slot_clock;
+
+    always_comb begin
+        slot_held = 1'b0;
+        for (int k = 0; k < LANES; k++)
+            slot_held = slot_held || write_lane[k] != '0 || write_data[k] != '0;
+    end
+
+    pfu_clock_gate u_slot_gate (
+        .clk        (clk),
+        .enable     (any_fresh || slot_held),
+        .reset      (reset),
+        .test_enable(scan_en),
+        .gated_clk  (slot_clock)
+    );
+
+    always_ff @(posedge slot_clock) begin
+        for (int k = 0; k < LANES; k++) begin
             write_lane[k] <= slot_lane[k];
             write_data[k] <= '{kind: slot_candidate[k].kind,
                                line: slot_candidate[k].line,
@@ -506,7 +551,17 @@ module pfu_inflight_table
     end
 
     // Entries allocated in the same cycle are ordered by number, lowest first.
-    always_ff @(posedge clk) begin
+    logic age_clock;
+
+    pfu_clock_gate u_age_gate (
+        .clk        (clk),
+        .enable     (any_fresh),
+        .reset      (reset),
+        .test_enable(scan_en),
+        .gated_clk  (age_clock)
+    );
+
+    always_ff @(posedge age_clock) begin
         for (int i = 0; i < ENTRIES; i++) begin
             for (int j = i + 1; j < ENTRIES; j++) begin
                 if (allocated_entry[j])

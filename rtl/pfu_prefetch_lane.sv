@@ -41,6 +41,7 @@ module pfu_prefetch_lane
     output logic [5:0]                        release_descriptor_done,
     output logic                              close_valid,
     output logic [STREAM_BITS-1:0]            close_stream,
+    output logic                              closing,                 // the candidate is its stream's last line
 
     // FILTER
     output candidate_t                        candidate,
@@ -191,6 +192,7 @@ module pfu_prefetch_lane
 
     assign close_valid = candidate_valid && outcome.taken && candidate_last && !candidate_dead;
     assign close_stream = candidate_line.stream;
+    assign closing = candidate_valid && candidate_last;
 
     // LOAD
     logic load_live;

@@ -4,6 +4,7 @@ module pfu_stream_scheduler
 (
     input  logic                                            clk,
     input  logic                                            reset,                // synchronous, from the core reset synchronizer
+    input  logic                                            scan_en,
 
     // CONFIGURATION
     input  logic                                            enable,
@@ -56,6 +57,7 @@ module pfu_stream_scheduler
     input  logic [LANES-1:0][5:0]                           lane_release_descriptor_done,
     input  logic [LANES-1:0]                                lane_close_valid,
     input  logic [LANES-1:0][STREAM_BITS-1:0]               lane_close_stream,
+    input  logic [LANES-1:0]                                lane_closing,         // a close needs it, early in the cycle
 
     // FILTER
     input  candidate_t                                      candidate [LANES],
@@ -504,7 +506,29 @@ module pfu_stream_scheduler
         end
     end
 
-    always_ff @(posedge clk) begin
+    // LINES AHEAD GATE
+    // Opens for an allocation, a use or eviction, a decrement still to clear, a flush, or an open
+    // of a stream with lines ahead. Allocations are taken from the registered outcomes.
+    logic [STREAMS-1:0] ahead_set;
+    logic               ahead_change;
+    logic               ahead_clock;
+
+    always_comb begin
+        for (int s = 0; s < STREAMS; s++)
+            ahead_set[s] = lines_ahead[s] != '0;
+        ahead_change = flush || |outcome_allocated || |credited || |evicted || |decrement
+                       || |(opened & ahead_set);
+    end
+
+    pfu_clock_gate u_ahead_gate (
+        .clk        (clk),
+        .enable     (ahead_change),
+        .reset      (reset),
+        .test_enable(scan_en),
+        .gated_clk  (ahead_clock)
+    );
+
+    always_ff @(posedge ahead_clock) begin
         if (reset || flush) begin
             decrement <= '0;
         end else begin
@@ -544,7 +568,7 @@ module pfu_stream_scheduler
         end
     end
 
-    always_ff @(posedge clk) begin
+    always_ff @(posedge ahead_clock) begin
         if (reset || flush) begin
             lines_ahead <= '0;
         end else begin
@@ -611,7 +635,17 @@ module pfu_stream_scheduler
     end
 
     // PER-STREAM ALLOCATION COUNTS
-    always_ff @(posedge clk) begin
+    logic count_clock;
+
+    pfu_clock_gate u_count_gate (
+        .clk        (clk),
+        .enable     (window_end || |outcome_allocated),
+        .reset      (reset),
+        .test_enable(scan_en),
+        .gated_clk  (count_clock)
+    );
+
+    always_ff @(posedge count_clock) begin
         if (reset) begin
             allocated <= '0;
             allocated_last <= '0;
@@ -627,7 +661,28 @@ module pfu_stream_scheduler
         end
     end
 
-    always_ff @(posedge clk) begin
+    // An open or a close clears only the flags of its own stream. The close is taken from the
+    // lanes' registered last candidates, since the close itself waits for the filter.
+    logic [STREAMS-1:0] window_flagged;
+    logic               window_change;
+    logic               window_clock;
+
+    always_comb begin
+        window_flagged = whole_window | eligible;
+        window_change = flush || window_end || |(opened & window_flagged);
+        for (int l = 0; l < LANES; l++)
+            window_change = window_change || (lane_closing[l] && window_flagged[lane_close_stream[l]]);
+    end
+
+    pfu_clock_gate u_window_gate (
+        .clk        (clk),
+        .enable     (window_change),
+        .reset      (reset),
+        .test_enable(scan_en),
+        .gated_clk  (window_clock)
+    );
+
+    always_ff @(posedge window_clock) begin
         if (reset || flush) begin
             whole_window <= '0;
             eligible <= '0;
@@ -757,13 +812,28 @@ module pfu_stream_scheduler
         if (reset) begin
             update_valid <= 1'b0;
             written_valid <= 1'b0;
-            entry_valid <= '0;
         end else begin
             update_valid <= operation_valid;
             written_valid <= update_valid;
-            if (update_valid)
-                entry_valid[update_stream] <= 1'b1;
         end
+    end
+
+    // An entry is set once after reset, so the gate opens only for its first write.
+    logic entry_clock;
+
+    pfu_clock_gate u_entry_gate (
+        .clk        (clk),
+        .enable     (update_valid && !entry_valid[update_stream]),
+        .reset      (reset),
+        .test_enable(scan_en),
+        .gated_clk  (entry_clock)
+    );
+
+    always_ff @(posedge entry_clock) begin
+        if (reset)
+            entry_valid <= '0;
+        else if (update_valid)
+            entry_valid[update_stream] <= 1'b1;
     end
 
     always_ff @(posedge clk) begin
@@ -868,7 +938,17 @@ module pfu_stream_scheduler
         end
     end
 
-    always_ff @(posedge clk) begin
+    logic distance_clock;
+
+    pfu_clock_gate u_distance_gate (
+        .clk        (clk),
+        .enable     (|opened || (new_level_valid && eligible[new_level_stream])),
+        .reset      (reset),
+        .test_enable(scan_en),
+        .gated_clk  (distance_clock)
+    );
+
+    always_ff @(posedge distance_clock) begin
         if (reset)
             distance <= '0;
         else

@@ -446,6 +446,17 @@ says what.
      - not run
      - not read
      - 128,291
+   * - `gate2 <gate2.rst>`_
+     - 2026-12-24
+     - 37b10b1 and working tree
+     - clock tree
+     - +26.9
+     - 0
+     - +5.7 (FF)
+     - not run
+     - not run
+     - not read
+     - 128,439
 
 The overflow totals of place1, place2, place3 and place4-wide come from a second global route of
 the saved database with the same layers and adjustment, because those runs did not yet print the
@@ -487,6 +498,8 @@ the stage reached.
 
 gate1 ran 997d72f's flow with the clock gating of its record in the working tree, from synthesis
 through the clock tree at FLOW_THREADS=8, and stopped there.
+gate2 ran 37b10b1's flow with the RTL clock gates of its record in the working tree, from
+synthesis through the clock tree at FLOW_THREADS=4, and stopped there.
 
 route6 was started again from its own clock tree after the first try of 9f90d3a, which had let
 the router run past 47 minutes, was stopped (run record route6). route6-m4, the same flow with the

@@ -197,6 +197,8 @@ needs the `signoff` command, which is its sign-off.
     make cts route eco # clock tree, global and detailed routing, ECO on the routed database
     make views         # final stage, GDS, LEF, Liberty for SS, TT and FF, netlists and SDC
     make equiv         # the equivalence tool on the synthesized netlist (mk/verify.mk)
+    make equiv-release RELEASE=997d72f   # the same netlist against an earlier commit's RTL
+    make -f mk/verify.mk workload-activity   # workload activity of the tree stage, for the power estimate
     make -f mk/sim.mk sim   # the twelve bench runs in Verilator
     make model         # the Murphi models (outside CI; needs Debian's rumur)
     make checks        # the own checks on the last layout
