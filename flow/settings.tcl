@@ -88,7 +88,9 @@ set node_return_layers M5-M6                 ;# the hop, with M5 for the short v
 
 # CLOCK TREE
 set timing_corners {SS FF}                   ;# slow first
-set clock_buffers {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L}
+# BUFx4 is left out: behind the RTL's clock gates it drove whole subtrees at
+# 60 to 70 ps of slew, and routing made those subtrees up to 40 ps later.
+set clock_buffers {BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L}
 set clock_max_skew 40                        ;# ps, under 5% of the 870 ps period
 set clock_wire_layer M5                      ;# the platform's clock RC is about 2.7 times M5's resistance
 set clock_net_layers M5-M7                   ;# held from the tree on, as the wire estimate above assumes
