@@ -30,7 +30,7 @@ all: place
 COMMON = flow/settings.tcl flow/common.tcl
 PLATFORM_INPUTS = flow/platform.tcl flow/settings.tcl
 SYNTH_INPUTS = $(SYNTH_SCRIPT) flow/settings.tcl $(wildcard design.json) $(RTL_FILES) $(SDC_FILE)
-FLOORPLAN_INPUTS = flow/floorplan.tcl $(COMMON) $(SDC_FILE) $(PLATFORM)/tech.lef $(BUILD)/synth/$(DESIGN).v
+FLOORPLAN_INPUTS = flow/floorplan.tcl flow/pin_places.txt $(COMMON) $(SDC_FILE) $(PLATFORM)/tech.lef $(BUILD)/synth/$(DESIGN).v
 PDN_INPUTS = flow/pdn.tcl $(COMMON) $(BUILD)/floorplan/$(DESIGN).odb
 SCAN_INPUTS = flow/scan.tcl $(COMMON) $(BUILD)/pdn/$(DESIGN).odb
 PLACE_INPUTS = flow/place.tcl flow/stitch.tcl $(PLACE_PATH_REPORT) $(PLACE_NET_LAYERS) $(COMMON) $(SDC_FILE) $(PLATFORM)/setRC.tcl $(BUILD)/scan/$(DESIGN).odb

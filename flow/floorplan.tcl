@@ -278,64 +278,89 @@ proc ports {pattern} {
     return $names
 }
 
-# The node-return bus crosses on M6. Spread over the band alone it took two
-# thirds of the M6 tracks over the macros, where M6 is the only horizontal
-# layer, so it is spread over the core height unless node_return_span is band.
-if {$macro_rows eq "band" && $node_return_span eq "band"} {
-    set bus_y0 $descriptor_y
-    set bus_y1 [expr {$descriptor_y + $band_height}]
-} else {
-    set bus_y0 [expr {$core_y0 + 2}]
-    set bus_y1 [expr {$core_y1 - 2}]
-}
-set north_step [expr {($core_x1 - $band_x0) / 4.0}]
-set_io_pin_constraint -region top:[expr {$core_x0 + 2}]-[expr {$band_x0 - 2}] -pin_names [ports leaf_*]
-for {set port 0} {$port < 4} {incr port} {
-    set x0 [expr {$band_x0 + $port * $north_step + 2}]
-    set x1 [expr {$band_x0 + ($port + 1) * $north_step - 2}]
-    set_io_pin_constraint -region top:$x0-$x1 -pin_names [ports lookup${port}_*]
-}
-
-# With clock_pins west the clock, reset and scan ports sit under the west
-# pair's outer descriptor bank, between the request ports and the mouth of
-# channel 0. At the middle of the south edge they fell beside the inner bank's
-# pin edge, where the fills to the west pair and the descriptor read data
-# already crowd the strip.
-if {$clock_pins eq "west"} {
-    set clock_x0 [expr {$band_x0 + 2}]
-    set clock_x1 [expr {$band_x0 + $bank_width - 2}]
-    set request_x1 [expr {$band_x0 - 2}]
-} elseif {$clock_pins eq "middle"} {
-    set clock_x0 [expr {$die_x1 / 2 - 15}]
-    set clock_x1 [expr {$die_x1 / 2 + 15}]
-    set request_x1 [expr {$die_x1 / 2 - 20}]
-} else {
-    error "clock_pins is $clock_pins, not west or middle"
-}
-set_io_pin_constraint -region bottom:[expr {$core_x0 + 2}]-$request_x1 -pin_names [ports l1_request*]
-set_io_pin_constraint -region bottom:$clock_x0-$clock_x1 -pin_names [ports {clk rst_n scan_*}]
-set_io_pin_constraint -region bottom:[expr {$die_x1 / 2 + 20}]-[expr {$core_x1 - 2}] -pin_names [ports l1_fill*]
-
-# Bit i has the same height on both sides, bits in even steps from the
-# bottom of the span and the valid on top. Packed at the least pin distance
-# the bus took only 56 of the band's 98 um, and its hop would need nearly
-# every free M6 track of that height.
-foreach {side edge_x} [list in 0 out $die_x1] {
-    set names {}
-    for {set bit 0} {$bit < [llength [ports node_return_${side}_data*]]} {incr bit} {
-        lappend names "node_return_${side}_data\[$bit\]"
+# A drop-in release keeps the pins of the release before it: every signal
+# pin is fixed where the file puts it, and a port that the file misses, or a
+# name that is no port, stops the stage.
+if {$pin_places ne ""} {
+    set placed 0
+    set file [open $pin_places]
+    foreach line [split [read $file] "\n"] {
+        if {$line eq "" || [string index $line 0] eq "#"} {
+            continue
+        }
+        lassign $line name layer x y width height
+        if {[llength [get_ports -quiet $name]] != 1} {
+            error "pin_places names $name, which is no port"
+        }
+        place_pin -pin_name $name -layer $layer -location [list $x $y] -pin_size [list $width $height]
+        incr placed
     }
-    lappend names node_return_${side}_valid
-    set step [expr {($bus_y1 - $bus_y0) / [llength $names]}]
-    set y [expr {$bus_y0 + $step / 2}]
-    foreach name $names {
-        place_pin -pin_name $name -layer $pin_layer_ew -location [list $edge_x $y] -force_to_die_boundary
-        set y [expr {$y + $step}]
+    close $file
+    set ports [llength [get_ports *]]
+    if {$placed != $ports} {
+        error "pin_places places $placed pins of $ports ports"
     }
-}
-set_io_pin_constraint -region right:[expr {$core_y1 - $strip_height + 2}]-[expr {$core_y1 - 2}] \
-    -pin_names [ports {apb_* pclk presetn}]
+    puts "pins placed from $pin_places: $placed"
+} else {
+    # The node-return bus crosses on M6. Spread over the band alone it took two
+    # thirds of the M6 tracks over the macros, where M6 is the only horizontal
+    # layer, so it is spread over the core height unless node_return_span is band.
+    if {$macro_rows eq "band" && $node_return_span eq "band"} {
+        set bus_y0 $descriptor_y
+        set bus_y1 [expr {$descriptor_y + $band_height}]
+    } else {
+        set bus_y0 [expr {$core_y0 + 2}]
+        set bus_y1 [expr {$core_y1 - 2}]
+    }
+    set north_step [expr {($core_x1 - $band_x0) / 4.0}]
+    set_io_pin_constraint -region top:[expr {$core_x0 + 2}]-[expr {$band_x0 - 2}] -pin_names [ports leaf_*]
+    for {set port 0} {$port < 4} {incr port} {
+        set x0 [expr {$band_x0 + $port * $north_step + 2}]
+        set x1 [expr {$band_x0 + ($port + 1) * $north_step - 2}]
+        set_io_pin_constraint -region top:$x0-$x1 -pin_names [ports lookup${port}_*]
+    }
 
-place_pins -hor_layers $pin_layer_ew -ver_layers $pin_layer_ns -min_distance 2 -min_distance_in_tracks
+    # With clock_pins west the clock, reset and scan ports sit under the west
+    # pair's outer descriptor bank, between the request ports and the mouth of
+    # channel 0. At the middle of the south edge they fell beside the inner bank's
+    # pin edge, where the fills to the west pair and the descriptor read data
+    # already crowd the strip.
+    if {$clock_pins eq "west"} {
+        set clock_x0 [expr {$band_x0 + 2}]
+        set clock_x1 [expr {$band_x0 + $bank_width - 2}]
+        set request_x1 [expr {$band_x0 - 2}]
+    } elseif {$clock_pins eq "middle"} {
+        set clock_x0 [expr {$die_x1 / 2 - 15}]
+        set clock_x1 [expr {$die_x1 / 2 + 15}]
+        set request_x1 [expr {$die_x1 / 2 - 20}]
+    } else {
+        error "clock_pins is $clock_pins, not west or middle"
+    }
+    set_io_pin_constraint -region bottom:[expr {$core_x0 + 2}]-$request_x1 -pin_names [ports l1_request*]
+    set_io_pin_constraint -region bottom:$clock_x0-$clock_x1 -pin_names [ports {clk rst_n scan_*}]
+    set_io_pin_constraint -region bottom:[expr {$die_x1 / 2 + 20}]-[expr {$core_x1 - 2}] -pin_names [ports l1_fill*]
+
+    # Bit i has the same height on both sides, bits in even steps from the
+    # bottom of the span and the valid on top. Packed at the least pin distance
+    # the bus took only 56 of the band's 98 um, and its hop would need nearly
+    # every free M6 track of that height.
+    foreach {side edge_x} [list in 0 out $die_x1] {
+        set names {}
+        for {set bit 0} {$bit < [llength [ports node_return_${side}_data*]]} {incr bit} {
+            lappend names "node_return_${side}_data\[$bit\]"
+        }
+        lappend names node_return_${side}_valid
+        set step [expr {($bus_y1 - $bus_y0) / [llength $names]}]
+        set y [expr {$bus_y0 + $step / 2}]
+        foreach name $names {
+            place_pin -pin_name $name -layer $pin_layer_ew -location [list $edge_x $y] -force_to_die_boundary
+            set y [expr {$y + $step}]
+        }
+    }
+    set_io_pin_constraint -region right:[expr {$core_y1 - $strip_height + 2}]-[expr {$core_y1 - 2}] \
+        -pin_names [ports {apb_* pclk presetn}]
+
+    place_pins -hor_layers $pin_layer_ew -ver_layers $pin_layer_ns -min_distance 2 -min_distance_in_tracks
+}
 
 save_stage floorplan

@@ -60,6 +60,7 @@ set stream_column 0.45                       ;# stream-state files, as a share o
 set clock_pins west                          ;# clock, reset and scan ports: middle of the south edge, or west under the west descriptor bank (D2)
 set pin_layer_ns M5
 set pin_layer_ew M4
+set pin_places flow/pin_places.txt             ;# pins of release 1.0, or empty for pins placed by region
 
 # POWER GRID
 set strap_pitch_m5 2.7                       ;# at 5.4 the rails under a row of strong clock buffers dropped 3.13% (run route12)
