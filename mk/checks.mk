@@ -17,7 +17,7 @@ CHECK_LEFS = --lef $(CHECK_TECH_LEF) \
     $(foreach macro,fakeram7_64x256 fakeregfile_32x46 fakeregfile_64x64,--lef $(CHECK_KIT_LEF)/$(macro).lef)
 
 .PHONY: checks check-selftest check-slvt check-grid check-power-sources check-utilization check-floorplan check-placed-slack \
-    check-gds-layers check-clock-tree check-routed-result check-lef-abstract check-liberty-model
+    check-gds-layers check-clock-tree check-routed-result check-lef-abstract check-liberty-model check-liberty-release
 
 checks: check-slvt check-grid check-power-sources check-utilization check-floorplan check-placed-slack \
     check-clock-tree check-gds-layers
@@ -99,4 +99,15 @@ check-liberty-model: $(foreach corner,$(CHECK_VIEW_CORNERS),$(CHECK_OUT)/port_ti
 	@status=0; for corner in $(CHECK_VIEW_CORNERS); do \
 	    $(CHECK_PYTHON) scripts/checks/liberty_model.py $(CHECK_FINAL)/fetlar_pfu_$$corner.lib \
 	        --timing $(CHECK_OUT)/port_timing_$$corner.rpt --corner $$corner || status=1; \
+	done; exit $$status
+
+# The views against those of the release that this one must drop in for (make check-liberty-release
+# RELEASE_VIEWS=DIR, a final folder of that release's build).
+RELEASE_VIEWS ?=
+
+check-liberty-release:
+	@[ -n "$(RELEASE_VIEWS)" ] || { echo "FAIL liberty_release: no RELEASE_VIEWS given"; exit 2; }
+	@status=0; for corner in $(CHECK_VIEW_CORNERS); do \
+	    $(CHECK_PYTHON) scripts/checks/liberty_release.py $(CHECK_FINAL)/fetlar_pfu_$$corner.lib \
+	        --release $(RELEASE_VIEWS)/fetlar_pfu_$$corner.lib --corner $$corner || status=1; \
 	done; exit $$status
