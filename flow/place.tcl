@@ -354,6 +354,11 @@ foreach gate_name [dict keys $scan_outputs] {
 puts "scan_out ports given a buffer: $scan_out_buffers"
 estimate_parasitics -placement
 repair_design
+
+# A chain's last flop can stand far from its scan_out pin, and that path is
+# timed in the functional mode too, so the paths that still fail after the
+# buffers are repaired here, and only those.
+repair_timing -setup -few_cells
 detailed_placement
 improve_placement
 check_placement -verbose
