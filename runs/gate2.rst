@@ -194,3 +194,56 @@ Checks
 Not run or not judged: routing, the ECO stage and all that follows, sign-off's power check, the
 rest of sign-off, and the own check self-tests. The bank gates' +26.9 ps after the tree is the
 margin that routing will take from. The estimate's wires are those of the placement.
+
+Routed
+------
+
+The committed change (d44c35d on its branch, 04f27f4 on main's line) then ran from synthesis
+through the hand-off views at FLOW_THREADS=8 (``make views macro-views``), in 113 s of routing
+and 42 s of ECO. The router ends clean.
+
+=========================================  ==================  ==================
+figure after the ECO stage                 gate1               gate2
+=========================================  ==================  ==================
+setup WNS at SS and FF                     +11.9 ps, +187.9    +24.7 ps, +197.3
+hold WNS at SS and FF                      +27.9 ps, +4.9 ps   +29.5 ps, +9.3 ps
+router violations, unrouted nets           0, 0                0, 0
+cells, utilization                         132,094, 65.3%      133,118, 65.6%
+clk skew at SS and FF (own check)          63.9 ps, 45.5 ps    92.2 ps, 75.5 ps
+macros from the register mean              -83.2 ps            -75.3 ps
+=========================================  ==================  ==================
+
+The own clock tree check fails after routing: 92.2 ps against its 87 ps (70.0 ps after the
+tree). The latest sinks are the hold registers of lookup port 1 (428.8 ps at SS against a mean of
+389.7 ps), behind their RTL gate, a BUFx8 with 13 loads and a BUFx4 leaf at 60 to 70 ps of slew.
+CI's routed-result step fails on it (CI trial of 04f27f4, 13 of 14 steps passed). Run record
+gate3 mends it in the clock tree settings.
+
+Sign-off on the routed layout ran in the worktree (``signoff run --record -j 4``) and was stopped
+after 39 minutes, once the skew miss was known, so no figure of it was recorded. Every check that
+had reported passed::
+
+    PASS  electrical   13 of 13 items passed, 1694 s
+    PASS  slack        42 of 42 items passed, 1697 s
+    PASS  power        4 of 4 items passed, 1877 s
+    PASS  ir           2 of 2 items passed, 2247 s
+    PASS  macros       15 of 15 items passed, 2340 s
+
+with lock, size, structure, design, placement, crossings, equiv, lvs, grid, bench, coverage, rtl,
+parasitics and corners passed before them. Its power table (power/instances.tsv) sums to
+27.04 mW for the standard cells and the macros' Liberty power, against 40.80 mW in release 1.0
+(release2), so the block draws about 47.2 mW with the macros' 20.2 mW of the targets. By kind
+(scripts/flow/power_by_kind.py on the two tables)::
+
+    kind                    mW    cells        mW    cells
+    flops                17.82    17090      7.18    17090
+    clock gates           0.03       32      0.31      480
+    clock tree            8.61      895      5.43     1393
+    repair buffers        7.26    17710      7.23    17071
+    hold buffers          0.86     6854      0.95     7835
+    other logic           6.05    88750      5.80    83565
+    standard cells       40.65   131331     26.89   127434
+    macros                0.15       18      0.15       18
+
+On the ECO stage the estimate with the workload activity of that stage reads 25.15 mW for the
+standard cells, 1.74 mW under sign-off's figure.
