@@ -121,8 +121,10 @@ straps every 2.7 um) and reads 2.05% and 2.10% in sign-off's IR check.
      - A lane stopped at its distance had its clock gate closed through the core reset, kept its
        old stream and later wrote it over a new leaf.
      - medium
-     - Every gate's enable is ORed with the synchronized core reset. Valid and occupancy bits are
-       on ungated flops.
+     - Every gate's enable is ORed with the synchronized core reset. Valid and occupancy bits were
+       on ungated flops up to release 1.0; from 1.1 on the bank flags and the in-flight and
+       scheduler state sit behind gates that also open in reset (specification, Clock gating),
+       and both four-state runs pass on the RTL of d44c35d.
      - the four-state simulation from unknown state after reset (``sim-four-state``), and
        reset_mid (a reset in mid-traffic). On 08b5a95 both pass in the four-state simulator, as
        do apb and every run in Verilator

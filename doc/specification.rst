@@ -823,6 +823,10 @@ short logic on them, because the gate's setup check at its clock pin comes earli
 
 With these gates 14,868 of the 17,090 flops sit behind a clock gate.
 
+The clock tree is built of BUFx8 and BUFx12 alone. With BUFx4 in the list the builder put weak
+stages into the subtrees behind the RTL's gates, at 60 to 70 ps of slew, and routing made those
+subtrees up to 40 ps later than the register mean (run record gate3).
+
 Scan chains
 -----------
 
@@ -1254,6 +1258,11 @@ a 48 nm track pitch in the technology LEF, so the 311.094 um edges of the die ha
 tracks and the 157.68 um edges 3,285 M4 tracks. Each group is placed in a window of its edge, at
 least two tracks (0.096 um) apart, so a window of length l offers l / 0.096 pin slots.
 
+From release 1.1 on, every signal pin stands where release 1.0 placed it, so that the block drops
+in for 1.0. The floorplan fixes each pin at the place, layer and size that ``flow/pin_places.txt``
+gives, a list generated from 1.0's floorplan. The windows below are those in which 1.0's pins were
+placed.
+
 .. list-table::
    :header-rows: 1
    :widths: 10 28 10 22 14 16
@@ -1438,6 +1447,11 @@ Sign-off's power run on route6's layout, with the activity of the bench's worklo
 65.7 mW at TT. The macros take 21.5 mW of it (20.2 mW at the figures of the targets and 1.3 mW
 that their views give for their pins), the clock network 8.5 mW, and the standard cells the rest.
 The measured power is below the 70 mW of the first estimate and well below the 87 mW upper figure.
+
+Release 1.0 draws 61.0 mW in sign-off's power check (run record release2), 40.8 mW of it in the
+standard cells, and 17.8 mW of that in flops whose clock ran every cycle. The clock gates of
+release 1.1 (section Clock gating) take sign-off's figure to 47.2 mW on gate2's routed layout
+(run record gate2), with the flops at 7.2 mW and the clock tree at 5.4 mW.
 
 Power grid
 ----------

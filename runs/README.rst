@@ -448,15 +448,26 @@ says what.
      - 128,291
    * - `gate2 <gate2.rst>`_
      - 2026-12-24
-     - 37b10b1 and working tree
-     - clock tree
-     - +26.9
+     - d44c35d
+     - ECO
+     - +24.7
      - 0
-     - +5.7 (FF)
-     - not run
-     - not run
+     - +9.3 (FF)
      - not read
-     - 128,439
+     - 0
+     - not read
+     - 133,118
+   * - `gate3 <gate3.rst>`_ (pins2)
+     - 2026-12-24
+     - 476c78f
+     - ECO
+     - +2.3
+     - 0
+     - +8.2 (FF)
+     - not read
+     - 0
+     - not read
+     - 131,965
 
 The overflow totals of place1, place2, place3 and place4-wide come from a second global route of
 the saved database with the same layers and adjustment, because those runs did not yet print the
@@ -498,8 +509,10 @@ the stage reached.
 
 gate1 ran 997d72f's flow with the clock gating of its record in the working tree, from synthesis
 through the clock tree at FLOW_THREADS=8, and stopped there.
-gate2 ran 37b10b1's flow with the RTL clock gates of its record in the working tree, from
-synthesis through the clock tree at FLOW_THREADS=4, and stopped there.
+gate2's row is its committed run through the hand-off views at FLOW_THREADS=8 (d44c35d, 04f27f4 on
+main's line); its tree-stage run at FLOW_THREADS=4 on the working tree is in its record. gate3's
+row is its last layout, pins2 (476c78f, 511ad90 on main's line), and its record compares gate3a
+and pins1 as well, each a committed run at FLOW_THREADS=8.
 
 route6 was started again from its own clock tree after the first try of 9f90d3a, which had let
 the router run past 47 minutes, was stopped (run record route6). route6-m4, the same flow with the
