@@ -51,7 +51,7 @@ those of the flow's own stage reports in that build.
 
 - Synthesis turns register enables into clock gates (431 gates), and the RTL puts 17 gates of its own on the register groups that seldom load, so 14,868 of the 17,090 flops sit behind a gate (specification, Clock gating). The equivalence tool proves the synthesized netlist equal to the RTL of 997d72f (`make equiv-release RELEASE=997d72f`).
 - The clock tree takes BUFx8 and BUFx12 alone, the floorplan fixes every pin at 1.0's place (`flow/pin_places.txt`), so the pin groups equal 1.0's, and placement repairs the scan_out paths that the fixed pins lengthened.
-- Sign-off on layout pins1 (the same gates, clock tree and pins, without the last placement repair) passed every check that reported before this commit, among them slack, electrical, power, IR drop (1.91% and 2.05%), routing, DRC, LVS, gate-level simulation and mutants; its timing audit had not ended. Its power check reads 47.0 mW (61.0 mW in 1.0, goal 52.0 mW). By the own estimate pins2 draws about 46.9 mW.
+- Sign-off on layout pins1 (the same gates, clock tree and pins, without the last placement repair) ended **SIGNOFF PASS** with 28 checks (setup +37.5 ps, hold +3.1 ps, IR drop 1.91% and 2.05%, port registers within 29.0 ps), run in the worktree, not a release run. Its power check reads 47.0 mW (61.0 mW in 1.0, goal 52.0 mW). By the own estimate pins2 draws about 46.9 mW.
 - After the ECO stage pins2 has setup +2.3 ps at SS, hold +28.0 ps at SS and +8.2 ps at FF, no router violation, clk skew 83.8 ps against 87 ps, and every own check passes. A CI trial on a clean clone of 511ad90 with an empty HOME passed all 14 steps in 23 minutes with these figures.
 
 Until 1.1 is released, `runs/signoff.csv` and the targets table above hold 1.0's figures, so `make signoff` on main fails its record check on the new figures. 1.0 builds and signs off from its commit (`git checkout 997d72f && make signoff`).
