@@ -17,6 +17,12 @@ export FLOW_BUILD := $(CURDIR)/$(BUILD)
 FLOW_THREADS ?= 8
 export FLOW_THREADS
 export SDC_FILE
+# Drop-in budgets against release 1.0's views (constraints/fetlar_pfu_dropin.sdc),
+# read by the ECO stage when named here. Off: in their trial (run record dropin1)
+# the ports still missed the drop-in rule and setup at SS failed by 2.3 ps.
+DROPIN_SDC ?=
+DROPIN_INPUTS = $(if $(DROPIN_SDC),$(DROPIN_SDC) $(dir $(DROPIN_SDC))$(DESIGN)_dropin.txt)
+export DROPIN_SDC
 # Scan enable stays free in the flow, so that shift paths are timed and repaired too.
 export SCAN_EN_FREE := 1
 
@@ -38,7 +44,7 @@ CTS_INPUTS = flow/cts.tcl flow/stages.tcl $(CLOCK_TREE_SCRIPT) $(PLACE_NET_LAYER
 EXTRACTION_RULES = $(FLOW_HOME)/platforms/asap7/rcx_patterns.rules
 ROUTE_INPUTS = flow/route.tcl flow/stages.tcl $(REPAIR_PRICES_SCRIPT) $(COMMON) $(SDC_FILE) $(PLATFORM)/setRC.tcl $(EXTRACTION_RULES) \
     $(BUILD)/cts/$(DESIGN).odb
-ECO_INPUTS = flow/eco.tcl flow/stages.tcl $(COMMON) $(SDC_FILE) $(PLATFORM)/setRC.tcl $(EXTRACTION_RULES) \
+ECO_INPUTS = flow/eco.tcl flow/stages.tcl $(COMMON) $(SDC_FILE) $(DROPIN_INPUTS) $(PLATFORM)/setRC.tcl $(EXTRACTION_RULES) \
     $(BUILD)/route/$(DESIGN).odb
 
 # Rewrites the hash file only when its content changes, so that make sees
@@ -95,6 +101,27 @@ $(eval $(call layout_stage,cts,$(CTS_INPUTS),$(BUILD)/place/done))
 $(eval $(call layout_stage,route,$(ROUTE_INPUTS),$(BUILD)/cts/done))
 $(eval $(call layout_stage,eco,$(ECO_INPUTS),$(BUILD)/route/done))
 
+# DROP-IN ECO
+# On the ECO stage's routed database, each port's own cells are changed
+# towards release 1.0's port arcs (constraints/release_1.0_arcs.txt, written
+# by scripts/flow/dropin_table.py --release-arcs from 1.0's views): buffers
+# in front of outputs that come too early and behind inputs that hold too
+# long, then Vt flavors on extracted wires (flow/dropin.tcl). The stage's
+# reports come from a session of their own (flow/dropin_report.tcl).
+export DROPIN_RELEASE_ARCS := constraints/release_1.0_arcs.txt
+DROPIN_STAGE_INPUTS = flow/dropin.tcl flow/dropin_report.tcl flow/stages.tcl $(COMMON) $(SDC_FILE) $(DROPIN_RELEASE_ARCS) \
+    $(PLATFORM)/setRC.tcl $(BUILD)/eco/$(DESIGN).odb
+dropin: $(BUILD)/dropin/done
+$(BUILD)/dropin/inputs.sha: $(BUILD)/eco/done FORCE
+	$(call hash_inputs,$(DROPIN_STAGE_INPUTS),$(PNR_VERSION))
+$(BUILD)/dropin/done: $(BUILD)/dropin/inputs.sha
+	$(call timed,$(PNR_RUN) -log $(BUILD)/dropin/dropin.log flow/dropin.tcl > /dev/null 2>&1 \
+	    || { tail -20 $(BUILD)/dropin/dropin.log; exit 1; },dropin)
+	$(call timed,$(PNR_RUN) -log $(BUILD)/dropin/report.log flow/dropin_report.tcl > /dev/null 2>&1 \
+	    || { tail -20 $(BUILD)/dropin/report.log; exit 1; },dropin_report)
+	touch $@
+$(BUILD)/dropin/$(DESIGN).odb: $(BUILD)/dropin/done
+
 # PLACEMENT SUMMARY AND PICTURES
 # The congestion map bins the router's overflow markers and draws them over
 # the macros. The node-return map shows stage 1 in red and stage 2 in blue.
@@ -147,11 +174,11 @@ violations: $(BUILD)/$(VIOLATION_STAGE)/done scripts/flow/route_demand.tcl scrip
 	@cat $(VIOLATIONS)/violations.rpt
 
 # FINAL STAGE AND HAND-OFF VIEWS
-# The final stage fills the rows of the routed database of FINAL_FROM (eco,
-# or route where no ECO ran) and writes the DEF, netlists, SPEF and abstract.
+# The final stage fills the rows of the routed database of FINAL_FROM (dropin,
+# or eco or route for an earlier stage) and writes the DEF, netlists, SPEF and abstract.
 # Each corner's timing view comes from a session of its own, since with
 # several corners loaded the fast view took the slow clock-to-output.
-FINAL_FROM ?= eco
+FINAL_FROM ?= dropin
 export FINAL_FROM
 FINAL = $(BUILD)/final
 FINAL_INPUTS = flow/final.tcl $(COMMON) $(PLATFORM)/setRC.tcl $(BUILD)/$(FINAL_FROM)/$(DESIGN).odb
@@ -215,6 +242,7 @@ endef
 $(eval $(call stage_summary,cts,$(BUILD)/cts/summary.rpt))
 $(eval $(call stage_summary,route,$(BUILD)/grt/summary.rpt $(BUILD)/route/summary.rpt))
 $(eval $(call stage_summary,eco,$(BUILD)/eco/summary.rpt))
+$(eval $(call stage_summary,dropin,$(BUILD)/dropin/summary.rpt))
 
 clean:
 	rm -rf $(BUILD) $(PLATFORM)

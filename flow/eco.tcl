@@ -13,7 +13,7 @@ set congestion [expr {$route_allow_congestion ? "-allow_congestion" : ""}]
 set runtime {}
 
 set parasitics [read_routed_parasitics $out/routed.spef]
-read_constraints
+read_constraints 1
 set before [list "before: setup WNS [format %.1f [worst_slack -max]] ps, hold WNS [format %.1f [worst_slack -min]] ps, $parasitics"]
 
 # Each cell's master and place, and each net's pins, as they stand before the repair.
@@ -45,20 +45,25 @@ dict for {name state} $old_cells {
 
 # REPAIR
 # Slew and load first, since route8's routed layout still had 59 pins over the
-# slew limit; then setup by sizing and pin swaps alone, and hold with a cap
-# on new buffers.
+# slew limit; then setup by sizing and pin swaps, and hold with a cap on new
+# buffers. With drop-in budgets, setup repair may also buffer: sizing alone
+# left the ports' budgets up to 59 ps short in a trial.
 set started [clock seconds]
 global_route -start_incremental {*}$congestion
 repair_design
 repair_timing -setup -skip_buffering -skip_gate_cloning
+if {[dropin_budgets]} {
+    repair_timing -setup -skip_gate_cloning
+}
 # Hold repair ends with RSZ-0060 once it reaches the cap, and keeps the
 # buffers it has put in, so the stage goes on and the summary says so.
 set hold_capped {}
-if {[catch {repair_timing -hold -hold_margin $hold_margin -max_buffer_percent $eco_max_buffer_percent} message]} {
+set buffer_cap [expr {[dropin_budgets] ? $eco_dropin_buffer_percent : $eco_max_buffer_percent}]
+if {[catch {repair_timing -hold -hold_margin $hold_margin -max_buffer_percent $buffer_cap} message]} {
     if {![string match *RSZ-0060* $message]} {
         error $message
     }
-    set hold_capped [list "hold repair stopped at its cap of $eco_max_buffer_percent% new buffers"]
+    set hold_capped [list "hold repair stopped at its cap of $buffer_cap% new buffers"]
 }
 detailed_placement
 
@@ -139,7 +144,7 @@ save_stage eco
 
 # REPORTS
 set parasitics [read_routed_parasitics $out/$design.spef]
-read_constraints
+read_constraints 1
 report_checks -path_delay max -group_path_count 10 -format full_clock_expanded -fields {slew cap fanout} > $out/setup.rpt
 report_checks -path_delay min -group_path_count 10 -format full_clock_expanded > $out/hold.rpt
 report_check_types -max_slew -max_capacitance -max_fanout -violators > $out/electrical.rpt

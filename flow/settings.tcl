@@ -116,4 +116,5 @@ set detail_route_threads 6
 
 # ECO
 set eco_max_buffer_percent 1
+set eco_dropin_buffer_percent 4              ;# with drop-in budgets, which took 1,108 buffers at a cap of 1% and wanted more
 set eco_detail_route_iterations 10           ;# route11's ECO stage ends clean; 4 left 1,901 violations in route10

@@ -20,9 +20,26 @@ proc read_corners {} {
 # Port delays count from a register near the mean clock arrival, which the
 # SDC picks as it is read. It is read again whenever the parasitics change,
 # so that the pick follows the tree as wired.
-proc read_constraints {} {
+#
+# The drop-in budgets (DROPIN_SDC) follow in the ECO stage alone. They are
+# thresholds on the ports' figures, each set against the clock arrivals and
+# extracted parasitics of the layout that calibrated them, so they must not
+# move the tree and are judged on extracted wires. Read from the tree stage's
+# repair on, in a first trial, they changed that stage's cells, and after
+# routing the clk registers' mean arrival was 8.5 ps earlier, which moved
+# every port's figure by as much. Read from the route stage's repair on, in a
+# third, they were judged on estimated wires and missed by up to 38 ps once
+# the wires were extracted.
+proc dropin_budgets {} {
+    expr {[info exists ::env(DROPIN_SDC)] && $::env(DROPIN_SDC) ne ""}
+}
+
+proc read_constraints {{dropin 0}} {
     set ::clock_tree_built 1
     read_sdc $::env(SDC_FILE)
+    if {$dropin && [dropin_budgets]} {
+        read_sdc $::env(DROPIN_SDC)
+    }
 }
 
 proc set_layout_rc {} {

@@ -65,8 +65,8 @@ check-clock-tree:
 	$(CHECK_PYTHON) scripts/checks/clock_tree.py $(CHECK_STAGES)/$(CHECK_CLOCK_STAGE)/clock_tree.rpt --clocks clk pclk \
 	    --offset 'u_fill_unit.gen_kind*.gen_bank*.write_[fstd]*=$(WRITE_CLOCK_DELAY)/$(WRITE_CLOCK_DELAY_FF)'
 
-# Slack at both corners, router DRC and unrouted nets of the last routed stage.
-CHECK_ROUTED_STAGE ?= eco
+# Slack at both corners, router DRC and unrouted nets of the last routed stage (the drop-in ECO).
+CHECK_ROUTED_STAGE ?= dropin
 
 check-routed-result:
 	$(CHECK_PYTHON) scripts/checks/routed_result.py $(CHECK_STAGES)/$(CHECK_ROUTED_STAGE)/summary.rpt --pending signoff/pending

@@ -54,14 +54,15 @@ ci-cts:
 
 ci-clock-tree: check-clock-tree
 
-# Detailed routing and the ECO stage, then their slack, router DRC and unrouted nets against the pending list.
+# Detailed routing, the ECO stage and the drop-in ECO, then the last one's slack, router DRC and unrouted nets
+# against the pending list.
 ci-route:
-	$(MAKE) --no-print-directory route eco
+	$(MAKE) --no-print-directory route eco dropin
 
-# The clock skew again after the ECO stage, with the routed clock nets.
+# The clock skew again after the drop-in ECO, with the routed clock nets.
 ci-routed-result:
 	$(MAKE) --no-print-directory check-routed-result
-	$(MAKE) --no-print-directory check-clock-tree CHECK_CLOCK_STAGE=eco
+	$(MAKE) --no-print-directory check-clock-tree CHECK_CLOCK_STAGE=dropin
 
 # The final stage, the GDS merge and the hand-off views, then the GDS layers.
 ci-gds:
