@@ -1,0 +1,264 @@
+=======
+dropin1
+=======
+
+Release 1.1 must drop in for release 1.0: each bus's worst port arc in the Liberty views at SS, TT
+and FF may lose at most 5 ps against the same bus in 1.0's views (specification, section Release
+1.1; ``make check-liberty-release``). pins2, the layout of gate3 (run record gate3), lost more
+than that on 39, 40 and 38 of the 101 buses. This record gives the two attempts after the fixed
+pins of gate3: budgets for the flow's own repair (attempt 2), and a drop-in ECO stage on each
+port's own cells (attempt 3), which main now builds. All runs started from pins2's databases
+(511ad90's flow, FLOW_THREADS=8) on 2026-12-24 and 2026-12-25, on branch dropin1 of the
+working tree; the last one is commit 882c00c, and main's 1c1242d builds the same layout.
+
+.. image:: img/dropin1.png
+   :width: 640
+
+What the rule compares
+----------------------
+
+A port arc holds the clock's insertion delay to the port register and the port path's own
+delay. The causes, read from sta paths on 1.0's and pins2's final netlists and SPEF at SS:
+
+- Early outputs. 1.0 drives ``lookup3_ready`` through six repair cells after its register
+  (INVx1, INVx2, BUFx3, BUFx4f, INVx1, BUFx5), pins2 through one inverter and the port buffer,
+  so its earliest arrival comes 95 ps sooner at SS (83 ps at FF). The ready, result and valid
+  outputs of the lookup ports, the L1 requests, the node-return outputs, ``leaf_ready`` and two
+  APB outputs were early in the same way.
+- Inputs. Both releases have the same clock gates, but their paths differ cell by cell: into the
+  fill skid's clock gate 1.0 has BUFx3, AND3, OR2 and the gate's clock at 1,062.7 ps, pins2
+  BUFx12f, two INVx8, AO21 and two inverters and the clock at 1,048.9 ps, a setup arc 65 ps
+  larger. The APB inputs carry hold-repair inverter pairs (INVx1) that differ between the two.
+- Clock arrival. Moving each interface's port registers to 1.0's mean arrival (an estimate on
+  pins2's SS view with the port clock script's means) left 38 of the 39 failing buses failing.
+  The clock is not the cause; the port paths are.
+- Windows. Where a port's own early-to-late (or setup-plus-hold) spread is wider than its bus's
+  in 1.0 plus 10 ps, no delay added or removed can meet both bounds: at SS ``apb_penable``,
+  ``apb_psel``, ``lookup0_valid``, ``lookup3_valid`` and ``scan_in`` (pclk) were 1 to 12 ps over.
+
+Attempt 2: budgets for the repair
+---------------------------------
+
+constraints/fetlar_pfu_dropin.sdc gives each port a threshold against a virtual clock of its
+clock's period with no latency, in the flow's timing conditions. Its table
+(constraints/fetlar_pfu_dropin.txt, scripts/flow/dropin_table.py) takes each bus's worst figure
+in 1.0's views plus the rule's allowance, moved by the port's flow figure less its view figure on
+pins2 (scripts/flow/dropin_figures.tcl); the SDC was seen to stop on a table cut short. Read at
+different stages:
+
+.. list-table:: Buses over the rule (SS/TT/FF), and the flow's figures
+   :header-rows: 1
+
+   * - trial
+     - budgets read by
+     - buses over
+     - remark
+   * - pins2
+     - none
+     - 39/40/38
+     - setup +2.3 ps at SS, hold +28.0/+8.2 ps
+   * - budgets1
+     - tree, route and ECO stages
+     - 29/25/27
+     - the tree stage's repair changed other cells, and after routing the clk registers' mean
+       arrival was 8.5 ps earlier (stage clock report), which moved every port
+   * - budgets2
+     - ECO stage (sizing only, hold capped at 1% new buffers)
+     - 37/38/34
+     - hold repair stopped at its cap with 1,108 buffers; 726 hold endpoints
+   * - budgets3
+     - route and ECO stages
+     - 39/33/37
+     - judged on estimated wires at the route stage; up to 38 ps off once extracted
+   * - budgets4
+     - ECO stage (buffering, cap 4%)
+     - 32/26/21
+     - functional setup -2.3 ps at SS; one threshold must serve both corners, and hold repair
+       at FF overshot the late bound at SS by up to 55 ps (``lookup2_ready``)
+
+The table's thresholds stayed within 0.2 ps on average when made again from budgets4's layout,
+so the calibration was not the limit; the repair was. The budgets stay in the flow, off
+(``DROPIN_SDC`` empty), and ``make dropin-table RELEASE_VIEWS=DIR`` remakes the table.
+
+Attempt 3: the drop-in ECO stage
+--------------------------------
+
+flow/dropin.tcl works on the ECO stage's routed database with SS, TT and FF loaded and times
+every port as the views are written (uncertainty 0, ideal input slews, no outside load, no
+driving cell, outputs without derates), against each bus's worst arc in 1.0's views
+(constraints/release_1.0_arcs.txt, written by ``scripts/flow/dropin_table.py --release-arcs``
+from 1.0's views). For each port outside its bounds less 1 ps:
+
+1. An output gets BUFx2 buffers in front of its port buffer, at that buffer's place, one at a
+   time of the Vt flavor (SLVT, LVT, RVT) that leaves the smallest miss, and chains of one flavor
+   alone are tried too, since one SLVT buffer took about 1.6 times as long at SS as at FF and one RVT buffer 1.9 to 2.0
+   times.
+   An input whose hold figure is over gets buffers after its port buffer the same way.
+2. The new buffers are placed with every other cell held, and their nets routed again.
+3. On extracted wires, the Vt flavors of each port's own buffers and inverters (those that
+   drive nothing else) are swapped while the miss falls. Flavors share footprint and pins, so
+   no wire moves.
+
+Two rounds run. Trials, in order:
+
+.. list-table:: Buses over the rule (SS/TT/FF) after the drop-in ECO
+   :header-rows: 1
+
+   * - trial
+     - change
+     - buses over
+   * - eco1
+     - a fixed list of chains, first that fits on estimated wires
+     - 29/28/26
+   * - eco2
+     - chains ranked by one buffer's measured delay, shortest inside the window first
+     - 26/26/23
+   * - eco3
+     - flavor swaps on extracted wires
+     - 19/21/20
+   * - eco4
+     - buffers one at a time, inputs too
+     - 17/14/18
+   * - eco5
+     - two rounds
+     - 16/14/17
+   * - eco6
+     - chains of one flavor tried too
+     - 16/13/13
+
+eco2's first try put 1,986 buffers in and the final stage's placement check refused it (a name
+pattern held the new buffers in place with the rest); the shortest-first ranking then put in
+1,218. On estimated wires the buffers came out up to 53 ps slower at SS once routed
+(``lookup2_result``), which is why the flavors are swapped on extracted wires.
+
+eco6 (commit 882c00c) puts in 768 buffers and swaps 328 flavors. After the stage, on the flow's
+own timing: setup +2.3 ps at SS and +177.7 ps at FF, hold +28.0 and +8.2 ps, 132,733 cells, 65.5%
+utilization, router DRC 0, no unrouted net, clk skew 83.8 ps in the own clock check. The pin
+groups of its abstract equal 1.0's. The own checks passed on it: slvt, grid, power sources,
+utilization, floorplan, placed slack, clock tree, GDS layers, routed result, scan shift (16
+chains of 256 bits), reset four-state run, equivalence of the synthesized netlist (28 s), the LEF
+abstract and the Liberty views against the block's own timing (largest difference of a port
+7.2 ps at SS, within 10 ps).
+
+What is left
+------------
+
+``make check-liberty-release`` against 1.0's views (build of 997d72f), loss over 5 ps by bus:
+
+.. list-table::
+   :header-rows: 1
+
+   * - bus and arc
+     - SS
+     - TT
+     - FF
+     - cause read
+   * - ``l1_fill_valid`` setup
+     - 69.3
+     - 57.0
+     - 49.0
+     - fill skid clock gate's enable, no own cell left to speed up
+   * - ``apb_penable`` setup
+     - 48.1
+     - 44.3
+     - 39.2
+     - APB input logic; window wider than 1.0's
+   * - ``presetn`` setup
+     - 39.4
+     - 25.2
+     - 17.7
+     - six slew buffers to the reset synchronizer
+   * - ``lookup3_valid`` setup
+     - 37.0
+     - 23.3
+     - 17.6
+     - logic into the port's ready register; window wider than 1.0's
+   * - ``lookup0_valid`` hold and setup
+     - 24.0 (hold)
+     - 13.7 (hold)
+     - 13.0 (setup)
+     - window wider than 1.0's
+   * - ``node_return_in_valid`` setup
+     - 17.3
+     - 11.0
+     - 6.5
+     - first stage's clock gate enable
+   * - ``lookup1_result_valid`` early and late
+     - 9.9
+     - 8.3
+     - 15.2
+     - SS wants more delay than FF allows
+   * - ``apb_psel`` setup
+     - 10.1
+     - 13.5
+     - 13.6
+     - APB input logic; window wider than 1.0's
+   * - ``apb_pslverr`` early
+     - 12.5
+     - 9.0
+     -
+     - a chain of six RVT buffers; SS short when FF is full
+   * - ``lookup1_valid`` setup
+     - 10.5
+     -
+     -
+     - logic into the port's ready register
+   * - ``l1_request1_credit`` setup
+     - 8.7
+     - 9.3
+     - 7.6
+     - path to the credit register
+   * - ``lookup2_result_valid`` early and late
+     - 9.1
+     -
+     - 8.0
+     - as ``lookup1_result_valid``
+   * - ``scan_in`` (pclk) hold
+     - 7.8
+     -
+     -
+     - chain 15's first flop
+   * - ``lookup2_ready`` late
+     - 7.2
+     -
+     -
+     - its chain, after routing
+   * - ``l1_request0_valid`` early
+     - 7.1
+     -
+     -
+     - window of 0.5 ps at SS
+   * - ``l1_fill_data`` setup
+     -
+     - 6.6
+     - 7.6
+     - two ports of 512
+   * - ``apb_pwrite`` setup
+     -
+     - 6.1
+     -
+     - its hold fix
+   * - ``l1_fill_ready`` early
+     -
+     -
+     - 6.0
+     - after the flavor swap for its late bound
+   * - ``l1_request1_valid`` early
+     - 5.2
+     -
+     -
+     -
+   * - ``rst_n`` setup
+     -
+     -
+     - 5.4
+     - reset buffering
+
+16, 13 and 13 of the 101 buses fail at SS, TT and FF (largest loss 69.3 ps). The largest loss
+of a single port is +219.2 ps (``apb_pwdata[21]`` setup at SS), within a bus whose worst port
+is within the rule. The input setup misses need shorter paths than their own cells give; that
+means the logic between the port and its first register or clock gate, which neither attempt
+changed. The drop-in rule stays unmet, on the pending list with this figure.
+
+Not done here: sign-off on this layout, the power check's figure for the 768 buffers, and any
+change to the port logic itself.
