@@ -1627,6 +1627,33 @@ or column of bumps of both nets within half a pitch, and opposite edges have equ
 sheet estimate above was solved for the first core and phase, and the sign-off IR figure
 replaces it. The integration notes give the placement pitch of the copies that keeps the phase.
 
+Release 1.1
+===========
+
+Release 1.1 is release 1.0 with less power at the same clock, outline and pins: at most 52.0 mW at
+TT on the workload run by sign-off's power check, against 61.0 mW in 1.0 (section Power, section
+Clock gating). The chip places it where 1.0 stood, so it must drop in:
+
+- The outline, the supply straps and feed points, and the port budgets of the functional SDC stay
+  1.0's.
+- Every signal pin stands at 1.0's place (section Pins), so the abstract's pin groups by edge,
+  layer, count and span equal 1.0's (``scripts/flow/pin_groups.py``).
+- Each bus's worst port arc in the Liberty views at SS, TT and FF asks no more of the top than the
+  same bus in 1.0's views, within 5 ps: no larger setup or hold constraint on an input, no later
+  latest and no earlier earliest clock-to-output delay on an output (``make check-liberty-release
+  RELEASE_VIEWS=DIR``).
+
+A port's arc holds the clock's insertion delay to its port register and its own path's delay,
+and 1.0's port paths carry the buffer chains that 1.0's repair chose, so a block laid out again
+misses the last rule on many buses. The drop-in ECO stage (``flow/dropin.tcl``) follows the ECO
+stage: it times each port as the views are written, at SS, TT and FF together, against each bus's
+worst arc in 1.0's views (``constraints/release_1.0_arcs.txt``), and changes only cells that
+serve one port. Outputs whose earliest arrival comes too early get BUFx2 buffers in front of
+their port buffer, inputs whose hold constraint is too large get them after theirs, each buffer
+of the Vt flavor that leaves the smallest miss; after routing, the flavors of each port's own
+buffers and inverters are swapped on extracted wires. Shortening an input's path into its
+register or clock gate would mean changing the logic between them, which the stage does not do.
+
 Figures and the runs that measure them
 ======================================
 
