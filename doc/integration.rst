@@ -10,22 +10,28 @@ comes in on M7 straps directly under the chip's bumps.
 
 The RTL was first frozen at commit ed3f19f, and its outline with it. The second RTL freeze, at
 commit c6554d6, cuts each crossbar word down to the owner port's fields at the bank, feeds the bank
-write registers over two write data buses, one for each half of the band, and stands the
-descriptor row as D2 D3 D0 D1 from the west under I0 to I3 (specification, sections Bank frame and
-slot map, Fill skid to bank writes and Size). The ports and the outline did not change. The core
-is 306.774 x 153.36 um, and with a margin of 2.16 um on every side the die is 311.094 x 157.68 um.
-Every position below is given for that die, from its south-west corner. Port behaviour is in the
-interface specification, and the floorplan and its derivations are in the specification, section
-Floorplan.
+write registers over two write data buses, one for each half of the band, and stands the descriptor
+row as D2 D3 D0 D1 from the west under I0 to I3 (specification, sections Bank frame and slot map,
+Fill skid to bank writes and Size). Release 1.1 adds clock gates to that RTL. The equivalence tool
+proves 1.1's synthesized netlist equal to the RTL of release 1.0 (commit 997d72f) with ``scan_en``
+held at 0 (run record gate3), and the ports and the outline did not change. The core is 306.774 x
+153.36 um, and with a margin of 2.16 um on every side the die is 311.094 x 157.68 um. Every position
+below is given for that die, from its south-west corner. Port behaviour is in the interface
+specification, and the floorplan and its derivations are in the specification, section Floorplan.
 
-The views and the figures in these notes come from run route12, unless a figure names another
-run. Route12 is route11's flow, the first layout whose detailed route closes, with the core grid's
-M5 straps every 2.7 um in place of 5.4 um (commit b1588e1). The RTL (that of commit c6554d6, which
-the merge 4878d7e brought to main unchanged), the floorplan, the pins and the other flow settings
-are route11's, so the clock tree, the repair buffers and the parasitics are what differ. Route12's
-views were built in a clean clone of commit 6bda601. After the ECO stage route12 has no router
-violation, its extraction needs no connection faults allowed, and it meets setup by 37.9 ps at SS
-and hold by 23.9 ps at SS and 8.4 ps at FF.
+The views and the figures in these notes come from the layout of run dropin1, commit 3d6963d,
+the candidate for release 1.1, unless a figure names another run. That layout is pins2 of run
+record gate3 (clock gates from the RTL and from synthesis, a clock tree of BUFx8 and BUFx12
+alone, every signal pin fixed at 1.0's place) followed by the drop-in ECO stage of run record dropin1, which
+changes only cells that serve a single port, towards the port arcs of 1.0's views. After the
+drop-in ECO stage dropin1 has no router violation and no unrouted net, and it meets setup by
+2.3 ps at SS and 177.7 ps at FF and hold by 28.0 ps at SS and 8.2 ps at FF. Figures of release
+1.0 are kept where a comparison helps and are named as route12's, the layout of 1.0 (run records
+route12 and release2). The section Drop-in for release 1.0 lists the port arcs in which 1.1 asks more of the
+top than 1.0.
+
+Sign-off's figures for the layout of dropin1 are not yet recorded, so the sign-off figures in
+these notes are still route12's.
 
 Sign-off's checks on route12's layout give these figures:
 
@@ -50,12 +56,13 @@ The last section lists what is not signed off.
 Pins by edge and layer
 ======================
 
-The positions are the pin centres along the edge in the LEF view of route12, grouped by
-scripts/flow/pin_groups.py. The project's LEF abstract check (``make check-lef-abstract``) finds
-every pin of that view at its floorplan place.
-Route12 keeps route11's floorplan and pins: every group stands where it stood in route11, and every
-signal pin and supply strap of route12's LEF has the shape it has in the LEF of the release run's
-rebuild of route11 (run record release1). The windows are in the specification, section Pins.
+The positions are the pin centres along the edge in the LEF view of dropin1, grouped by
+scripts/flow/pin_groups.py. From release 1.1 on the floorplan fixes every signal pin at the place
+that 1.0's floorplan gave it (specification, section Pins). Every pin of dropin1's LEF, the 2,952
+signal pins and the VDD and VSS straps, has the direction, layer and shapes that it has in
+route12's LEF, and both abstracts have the same size, so the groups below are route12's. The
+project's LEF abstract check (``make check-lef-abstract``) found every pin of dropin1's view at its
+floorplan place (run record dropin1). The windows are in the specification, section Pins.
 
 .. list-table::
    :header-rows: 1
@@ -143,8 +150,9 @@ Port budgets and registers
 Every port is registered at the block edge, so a neighbour has the rest of the cycle. The
 budgets are the port delays that the block is closed against, in both modes. They are measured
 from the mean clock arrival at the block's registers: the SDC refers every port delay to the
-register nearest that mean. Every minimum delay is 0 ps. The port registers are those that the
-port clock script (below) finds at the ends of the port paths of route12.
+register nearest that mean. Every minimum delay is 0 ps. The budgets and the SDC are 1.0's. The
+port registers are those that the port clock script (below) finds at the ends of the port paths of
+dropin1, and their counts are route12's.
 
 .. list-table::
    :header-rows: 1
@@ -160,7 +168,7 @@ port clock script (below) finds at the ends of the port paths of route12.
      - 350 ps
      - 5 fF
      - 73 registers of ``u_stream_allocator``, west region. Bits ``[127:72]`` of the record are
-       not read
+       not read. The leaf inputs also reach the enables of six clock gates
    * - lookup 0 to 3
      - 390 ps
      - 390 ps
@@ -217,14 +225,14 @@ port clock script (below) finds at the ends of the port paths of route12.
 Clock arrival and hold margin
 =============================
 
-We measured the clock tree of route12 in sta with scripts/flow/port_clocks.tcl, on the final
+We measured the clock tree of dropin1 in sta with scripts/flow/port_clocks.tcl, on the final
 netlist and its SPEF with one corner's libraries loaded per session, under the functional SDC with
-propagated clocks. The three tables of this section come from those sessions at SS, TT and FF. An
-arrival is the mean of the early and late arrival under the 5% OCV, from the edge at the clock
-pin. Clock gates are not counted as sinks, and the 18 macros, which have clock buffers of their
-own, are given apart.
+propagated clocks. The three tables of this section come from those sessions at SS, TT and FF,
+with the same script and timer that gave route12's tables. An arrival is the mean of the early and
+late arrival under the 5% OCV, from the edge at the clock pin. Clock gates are not counted as
+sinks, and the 18 macros, which have clock buffers of their own, are given apart.
 
-.. list-table:: Clock insertion delay of route12 (ps)
+.. list-table:: Clock insertion delay of dropin1 (ps)
    :header-rows: 1
 
    * - corner
@@ -234,43 +242,55 @@ own, are given apart.
      - ``clk`` macros, mean
      - ``pclk`` registers, mean
    * - SS
-     - 316.7
-     - 349.8
-     - 440.2
-     - 311.8
-     - 196.5
+     - 309.3
+     - 346.9
+     - 430.5
+     - 301.4
+     - 220.5
    * - TT
-     - 231.2
-     - 257.9
-     - 323.9
-     - 230.6
-     - 150.0
+     - 226.1
+     - 254.2
+     - 319.1
+     - 222.0
+     - 165.9
    * - FF
-     - 182.7
-     - 206.4
-     - 258.9
-     - 185.7
-     - 122.6
+     - 179.4
+     - 201.6
+     - 256.1
+     - 176.8
+     - 134.3
 
 The register figures include the bank write registers, whose clock a chain of buffers ahead of
 their clock gates makes at least 60 ps late at SS on purpose. The macros are clocked ahead of the
 register mean on purpose (data banks and tag-store reads aimed 30 ps early, tag-store writes 60 ps
-early). In this measure the macro mean lies 38.0 ps ahead of the register mean at SS and 20.7 ps
-ahead at FF. Against route11 the ``clk`` register mean is 3.3 ps later at SS, 5.3 ps at TT and
-6.8 ps at FF, and the ``pclk`` register mean 11.6 ps earlier at SS.
+early). In this measure the macro mean lies 45.5 ps ahead of the register mean at SS and 24.8 ps
+ahead at FF (38.0 ps and 20.7 ps in route12). Against route12 the ``clk`` register mean is 2.9 ps
+earlier at SS, 3.7 ps at TT and 4.8 ps at FF, and the ``pclk`` register mean 24.0 ps later at SS,
+15.9 ps at TT and 11.7 ps at FF.
+
+Most registers now take their clock through a clock gate. The block has 480 gates, all of them
+``ICGx2_ASAP7_75t_R``: 49 written in the RTL (17 of them new in 1.1) and 431 that synthesis made
+from register enables of at least 4 bits. 14,868 of the 17,090 flops sit behind a gate, against
+7,334 behind 32 gates in route12 (specification, section Clock gating). The insertion delays above
+run through the gates. Every gate's test enable is ``scan_en``, so every gate is open in the
+``scan_shift`` mode. A gate checks its enable at its own clock pin, which the clock reaches
+earlier than the flops behind it, and three groups of inputs end at gate enables:
+``l1_fill_valid`` at the two fill skid gates, ``node_return_in_valid`` at the node-return stage-1
+gate and the leaf inputs at six gates. The path from ``l1_fill_valid`` has the least setup slack
+of any port (below).
 
 The chip's clock tree should treat each copy's ``clk`` pin as a sink with the mean insertion
-above, because the port budgets are taken from that mean. The Liberty views of route12 carry the
-insertion as clock tree path arcs on ``clk``, and their minimum period for ``clk`` is 832.1 ps at
-SS, 677.1 ps at TT and 598.7 ps at FF, under the 870 ps period at every corner. The project's
-Liberty view check (``make check-liberty-model``) passes on these views at all three corners. The
-worst arc of each port bus lies within 5.7 ps of the block's own port timing (hold of
-``leaf_valid`` at SS), and a single port's arc within 19.2 ps (hold of ``lookup0_query[17]`` at
-SS). The ``scan_out`` ports, which are constant while ``scan_en`` is held at 0, have no arc. The
-registers behind each interface sit at their own mean, up to about 26 ps from the mean of the
-block (the node-return inputs at SS), and the slacks below include that.
+above, because the port budgets are taken from that mean. The Liberty views of dropin1 carry the
+insertion as clock tree path arcs on ``clk``, and their minimum period for ``clk`` is 867.7 ps at
+SS, 674.1 ps at TT and 594.5 ps at FF, under the 870 ps period at every corner. At SS that leaves
+2.3 ps, where route12's views gave 832.1 ps. The project's Liberty view check (``make
+check-liberty-model``) passes on these views at all three corners. The worst arc of each port
+bus, and the arc of every single port, lies within 7.2 ps of the block's own port timing (setup of
+``lookup0_valid`` at SS). The ``scan_out`` ports, which are constant while ``scan_en`` is held at
+0, have no arc. The registers behind each interface sit at their own mean, up to about 26 ps from
+the mean of the block (the L1 credit registers at SS), and the slacks below include that.
 
-.. list-table:: Mean clock arrival at the port registers of route12 (ps)
+.. list-table:: Mean clock arrival at the port registers of dropin1 (ps)
    :header-rows: 1
 
    * - port registers
@@ -278,68 +298,69 @@ block (the node-return inputs at SS), and the slacks below include that.
      - TT
      - FF
    * - leaf in
-     - 325.7
-     - 241.3
-     - 193.8
+     - 322.6
+     - 237.4
+     - 189.1
    * - ``leaf_ready``
-     - 333.3
-     - 248.4
-     - 200.3
-   * - lookup in
-     - 352.4
-     - 257.3
-     - 204.9
-   * - lookup out
-     - 351.7
-     - 259.3
-     - 207.6
-   * - L1 credits
-     - 334.3
-     - 245.5
-     - 196.1
-   * - L1 requests out
-     - 331.7
-     - 242.1
+     - 326.7
+     - 240.9
      - 192.5
+   * - lookup in
+     - 341.6
+     - 252.8
+     - 202.2
+   * - lookup out
+     - 344.9
+     - 254.7
+     - 202.9
+   * - L1 credits
+     - 321.2
+     - 234.9
+     - 186.2
+   * - L1 requests out
+     - 336.0
+     - 245.7
+     - 194.7
    * - L1 fill in
-     - 338.6
-     - 248.5
-     - 198.3
+     - 337.0
+     - 247.6
+     - 196.4
    * - ``l1_fill_ready``
-     - 348.2
-     - 258.6
-     - 209.5
+     - 334.0
+     - 241.9
+     - 189.0
    * - node-return in
-     - 324.1
-     - 238.6
-     - 190.9
+     - 329.9
+     - 241.6
+     - 192.2
    * - node-return out
-     - 340.2
-     - 251.8
-     - 201.7
+     - 331.3
+     - 244.7
+     - 195.0
    * - APB in (``pclk``)
-     - 197.6
-     - 150.5
-     - 123.0
+     - 221.0
+     - 165.8
+     - 134.0
    * - APB out (``pclk``)
-     - 195.3
-     - 149.8
-     - 122.9
+     - 220.7
+     - 166.3
+     - 134.6
    * - scan in, ``clk`` chains
-     - 336.2
-     - 248.3
-     - 199.3
+     - 334.1
+     - 245.2
+     - 194.9
    * - scan in, ``pclk`` chain
-     - 195.5
-     - 149.8
-     - 122.6
+     - 220.4
+     - 166.6
+     - 135.8
 
-Against route11, the registers of the node-return outputs are 16.8 ps later at SS (14.4 ps at TT
-and 12.7 ps at FF) and that of ``leaf_ready`` 9.9 to 15.3 ps later, and the APB registers are 8.1
-to 12.5 ps earlier, with the whole ``pclk`` tree. Every other group lies within 9 ps of its mean in
-route11.
+Against route12, the APB registers are 11.0 to 25.4 ps later, with the whole ``pclk`` tree. The
+register of ``l1_fill_ready`` is 14.2 ps earlier at SS (16.7 ps at TT and 20.5 ps at FF), the L1
+credit registers 9.9 to 13.1 ps earlier, the lookup input registers 10.8 ps earlier at SS and the
+node-return output registers 6.7 to 8.9 ps earlier. Every other group lies within 8 ps of its
+mean in route12.
 
-.. list-table:: Worst port slack of route12 against the budgets, on the flow's extraction (ps)
+.. list-table:: Worst port slack of dropin1 against the budgets, on the flow's extraction (ps)
    :header-rows: 1
 
    * - ports
@@ -348,113 +369,278 @@ route11.
      - hold at TT
      - hold at FF
    * - leaf in
-     - 69.9
-     - 65.5
-     - 37.6
-     - 21.7
+     - 209.5
+     - 51.9
+     - 26.8
+     - 16.0
    * - ``leaf_ready``
-     - 325.4
-     - 125.3
-     - 84.3
-     - 58.2
+     - 301.1
+     - 153.4
+     - 99.7
+     - 69.2
    * - lookup in
-     - 106.3
-     - 54.2
-     - 32.2
-     - 18.4
+     - 130.1
+     - 48.0
+     - 21.6
+     - 10.6
    * - lookup out
-     - 84.6
-     - 128.2
-     - 83.4
-     - 55.4
-   * - L1 credits
-     - 141.0
-     - 96.4
-     - 63.2
-     - 43.3
-   * - L1 requests out
-     - 140.6
-     - 96.0
-     - 65.9
-     - 46.2
-   * - L1 fill in
-     - 48.6
-     - 37.5
-     - 19.7
-     - 10.3
-   * - ``l1_fill_ready``
-     - 170.1
-     - 180.5
-     - 127.7
-     - 94.3
-   * - node-return in
-     - 57.5
-     - 53.3
-     - 29.7
-     - 18.7
-   * - node-return out
-     - 238.7
-     - 90.5
      - 61.9
-     - 41.5
+     - 144.6
+     - 95.0
+     - 65.7
+   * - L1 credits
+     - 154.1
+     - 81.8
+     - 56.0
+     - 40.7
+   * - L1 requests out
+     - 128.4
+     - 120.0
+     - 77.9
+     - 53.8
+   * - L1 fill in
+     - 3.8
+     - 34.4
+     - 17.4
+     - 8.4
+   * - ``l1_fill_ready``
+     - 158.4
+     - 215.7
+     - 142.9
+     - 99.1
+   * - node-return in
+     - 60.2
+     - 61.5
+     - 34.6
+     - 20.2
+   * - node-return out
+     - 232.6
+     - 107.8
+     - 71.2
+     - 48.7
    * - APB in
-     - 5,533.8
-     - 43.1
-     - 25.5
-     - 15.8
+     - 5,529.5
+     - 70.8
+     - 39.5
+     - 24.0
    * - APB out
-     - 5,335.1
-     - 316.4
-     - 204.2
-     - 140.4
+     - 5,359.4
+     - 284.8
+     - 188.6
+     - 133.2
    * - scan in, ``clk`` chains
-     - 90.5
-     - 69.3
-     - 39.0
-     - 21.7
+     - 106.8
+     - 63.2
+     - 36.0
+     - 20.4
    * - scan in, ``pclk`` chain
-     - 9,397.0
-     - 35.2
-     - 22.1
-     - 15.1
+     - 9,367.0
+     - 52.9
+     - 36.1
+     - 23.1
 
-Every port path meets setup at SS and hold at every corner, and the worst setup path of the block
-lies inside it, from ``gen_lane[0].u_lane.next[49]`` to ``u_inflight_table.line_equal[0][15]``
-(+37.9 ps at SS after the ECO stage). The same script under the layout tool's timer (openroad,
-with the LEFs read ahead of the script) gives route12's clock arrivals at SS unchanged and every
-slack of the SS columns within 0.8 ps. Read this way, the release run's rebuild of route11 also
-agrees within 1.3 ps, so the ``clk`` output slacks 13 to 37 ps lower that these notes gave for
-route11 under that timer do not recur. The tables keep the sta figures. Sign-off's slack check, on
-its own extraction of route12's layout, reads the worst port paths within 13 ps of them:
+Every port path meets setup at SS and hold at every corner. The L1 fill inputs have 3.8 ps of setup
+in hand at SS, on the path from ``l1_fill_valid`` to the enable of the first fill skid gate, where
+route12 had 48.6 ps, so the top has no room beyond the 435 ps budget at that pin. The worst setup
+path of the block lies inside it, from ``u_stream_scheduler.outcome_stream[10]`` to
+``gen_lane[2].u_lane.current_room[2]`` (+2.3 ps at SS after the drop-in ECO stage). The same script
+in OpenROAD, with the LEFs read ahead of it, gives every figure of the SS tables within 0.1 ps. The
+layout tool's own timer gives the clock arrivals and output pin times within 0.4 ps, but reads every
+output slack 7 to 38 ps lower at SS, and route12's up to 37 ps lower, so the tables keep the sta
+figures.
 
-- input hold at FF +11.8 ps (``l1_fill_data[164]``), against +10.3 ps in the table;
+Sign-off's slack check, on its own extraction of route12's layout, read route12's worst port paths
+within 13 ps of route12's tables:
+
+- input hold at FF +11.8 ps (``l1_fill_data[164]``), against +10.3 ps in route12's table;
 - output setup at SS +97.2 ps (``lookup3_ready``), against +84.6 ps;
 - output hold at FF +40.6 ps (``node_return_out_data[230]``), against +41.5 ps.
 
 The scan outputs are held at 0 in the functional mode, and their paths were not measured here.
-Sign-off times them in the ``scan_shift`` mode, where its slack check gives every output at least
-5.37 ns of setup slack at SS and 40.6 ps of hold slack at FF.
+Sign-off times them in the ``scan_shift`` mode, where its slack check on route12's layout gives
+every output at least 5.37 ns of setup slack at SS and 40.6 ps of hold slack at FF.
 
-The hold margin that the top must leave follows from the FF column and sign-off's figures, the
-lower of the two at each interface.
+The hold margin that the top must leave follows from the FF column, on the flow's extraction of
+dropin1.
 
 - Inputs. Every input meets hold at FF with the minimum input delay of 0 and the 8 ps of hold
   uncertainty, so a copy needs no input held past the block's mean clock arrival. Any further
-  skew by which a neighbour's clock leads the block's mean arrival must stay below 10.3 ps at the
-  L1 fill inputs and below 14.0 ps at every other input (sign-off's ``apb_pwdata[3]``).
-- Outputs. An output changes at the earliest 242.8 ps after the edge at the ``clk`` pin at FF
-  (the node-return outputs), 36 ps after the block's mean arrival, and the output hold slack is
-  at least 40.6 ps at FF. A neighbour's hold time plus the skew by which its clock lags the
-  block's mean arrival must stay below 40.6 ps at the node-return outputs, below 46.2 ps at the
-  L1 request ports and below 51.6 ps at every other ``clk`` output (sign-off's
-  ``lookup1_result[160]``).
+  skew by which a neighbour's clock leads the block's mean arrival must stay below 8.4 ps at the
+  L1 fill inputs (``l1_fill_data[210]``), below 10.6 ps at the lookup inputs
+  (``lookup1_query[29]``) and below 16.0 ps at every other input (``leaf_record[31]``). Route12's
+  limits were 10.3 ps at the L1 fill inputs and 14.0 ps at every other input, so a top built for
+  1.0 must check its input hold again.
+- Outputs. An output changes at the earliest 245.2 ps after the edge at the ``clk`` pin at FF
+  (the node-return outputs), 43.6 ps after the block's mean arrival, and the output hold slack is
+  at least 48.7 ps at FF. A neighbour's hold time plus the skew by which its clock lags the
+  block's mean arrival must stay below 48.7 ps at the node-return outputs, below 53.8 ps at the
+  L1 request ports and below 65.7 ps at every other ``clk`` output (``lookup1_result[21]``).
+  These limits are wider than route12's.
+
+Drop-in for release 1.0
+=======================
+
+Release 1.1 is placed where 1.0 stood. Its outline, pins, supply straps, feed points, port
+budgets and scan chain lengths are 1.0's, and its ports behave as 1.0's do. What changes for the
+top is the timing behind the ports: the clock insertion and hold limits of the previous section,
+the minimum period at SS (867.7 ps against route12's 832.1 ps) and the port arcs of the Liberty
+views.
+
+The project's Liberty release check (``make check-liberty-release RELEASE_VIEWS=DIR``) compares the
+worst port arc of each bus in dropin1's views with the worst port of the same bus in 1.0's views
+(the build of commit 997d72f) at SS, TT and FF. A loss is what the arc asks of the top beyond 1.0's:
+a larger setup or hold constraint on an input, an earlier earliest clock-to-output delay (early)
+or a later latest one (late) on an output. An early loss takes from the top's hold margin, and a
+late or setup loss from its setup margin. The check allows 5 ps, and of the 100 bus arcs that it
+compares at each corner 16 lose more at SS, 13 at TT and 13 at FF. The drop-in rule of the
+specification (section Release 1.1) is therefore not met, and a top closed with 1.0's views must
+re-time the paths to these buses with 1.1's views.
+
+.. list-table:: Bus arcs of dropin1 that lose more than 5 ps against 1.0's views at one corner or more (ps)
+   :header-rows: 1
+   :widths: 34 10 12 12 12
+
+   * - bus (clock)
+     - arc
+     - loss at SS
+     - loss at TT
+     - loss at FF
+   * - ``l1_fill_valid`` (``clk``)
+     - setup
+     - 69.3
+     - 57.0
+     - 49.0
+   * - ``apb_penable`` (``pclk``)
+     - setup
+     - 48.1
+     - 44.3
+     - 39.2
+   * - ``presetn`` (``pclk``)
+     - setup
+     - 39.4
+     - 25.2
+     - 17.7
+   * - ``lookup3_valid`` (``clk``)
+     - setup
+     - 37.0
+     - 23.3
+     - 17.6
+   * - ``lookup0_valid`` (``clk``)
+     - hold
+     - 24.0
+     - 13.7
+     - 4.2
+   * - ``lookup0_valid`` (``clk``)
+     - setup
+     - -3.4
+     - 5.7
+     - 13.0
+   * - ``node_return_in_valid`` (``clk``)
+     - setup
+     - 17.3
+     - 11.0
+     - 6.5
+   * - ``apb_pslverr`` (``pclk``)
+     - early
+     - 12.5
+     - 9.0
+     - 4.6
+   * - ``lookup1_valid`` (``clk``)
+     - setup
+     - 10.5
+     - 3.9
+     - 3.2
+   * - ``apb_psel`` (``pclk``)
+     - setup
+     - 10.1
+     - 13.5
+     - 13.6
+   * - ``lookup1_result_valid`` (``clk``)
+     - early
+     - 9.9
+     - -6.0
+     - -12.7
+   * - ``lookup1_result_valid`` (``clk``)
+     - late
+     - -6.3
+     - 8.3
+     - 15.2
+   * - ``lookup2_result_valid`` (``clk``)
+     - early
+     - 9.1
+     - -1.7
+     - -5.9
+   * - ``lookup2_result_valid`` (``clk``)
+     - late
+     - -3.6
+     - 4.6
+     - 8.0
+   * - ``l1_request1_credit`` (``clk``)
+     - setup
+     - 8.7
+     - 9.3
+     - 7.6
+   * - ``scan_in[15]`` (``pclk``)
+     - hold
+     - 7.8
+     - 3.3
+     - 3.9
+   * - ``lookup2_ready`` (``clk``)
+     - late
+     - 7.2
+     - -3.4
+     - -8.0
+   * - ``l1_request0_valid`` (``clk``)
+     - early
+     - 7.1
+     - 4.6
+     - 3.3
+   * - ``l1_request1_valid`` (``clk``)
+     - early
+     - 5.2
+     - 0.7
+     - -2.0
+   * - ``l1_fill_data`` (``clk``)
+     - setup
+     - 3.9
+     - 6.6
+     - 7.6
+   * - ``apb_pwrite`` (``pclk``)
+     - setup
+     - 3.2
+     - 6.1
+     - 4.9
+   * - ``l1_fill_ready`` (``clk``)
+     - early
+     - -17.6
+     - -3.9
+     - 6.0
+   * - ``rst_n`` (``clk``)
+     - setup
+     - 2.9
+     - 4.5
+     - 5.4
+
+A negative loss asks less of the top than 1.0 did. Most of the losses are on inputs whose paths
+run into a clock gate's enable (``l1_fill_valid``, ``node_return_in_valid``), a reset
+synchronizer (``presetn``, ``rst_n``) or the APB and lookup controls. The drop-in ECO stage changes
+only each port's own cells, and a shorter path would need a change of the logic between the port
+and its first register or gate (run record dropin1). ``presetn`` and ``rst_n`` have no port delay
+in the SDC. Their arcs are the recovery checks of the reset synchronizers, so the release of
+``presetn`` must come up to 39.4 ps earlier than 1.0 asked (at SS).
+
+The check judges each bus by its worst port. A single port can lose more
+inside a bus whose worst port is within the rule: ``apb_pwdata[21]`` asks 219.2 ps more setup at
+SS than in 1.0 (157.5 ps at TT and 120.1 ps at FF), while the worst port of ``apb_pwdata`` asks
+13.1 ps less at SS. A top that timed 1.0's ports one by one against their own arcs must therefore
+re-time every port with 1.1's views, and not only the buses of the table.
 
 Node-return bus
 ===============
 
 The node-return outputs equal the inputs delayed by exactly two ``clk`` cycles. A beat sampled at
-the input pins at edge k is at the output pins after edge k + 2, between 242.8 ps (FF, early) and
-542.6 ps (SS, late) after that edge at the ``clk`` pin. A chain of copies therefore adds two
+the input pins at edge k is at the output pins after edge k + 2, between 245.2 ps (FF, early) and
+546.3 ps (SS, late) after that edge at the ``clk`` pin. A chain of copies therefore adds two
 cycles per copy. During the core reset, and in the two cycles after the core leaves it, the out
 valid is 0, and beats that enter during the reset are dropped. A beat followed by an idle cycle
 leaves exactly once.
@@ -518,7 +704,7 @@ The block has 16 scan chains, and ``scan_in[i]`` and ``scan_out[i]`` belong to c
 ``scan_shift`` mode both clocks run at 10 ns with ``scan_en`` high, which also opens every clock
 gate. The reset synchronizers and the first stages of the synchronizers are not on the chains.
 
-.. list-table:: Scan chains, as traced in route11 and stitched alike in route12
+.. list-table:: Scan chains of dropin1, as its place stage stitched them
    :header-rows: 1
 
    * - chains
@@ -539,12 +725,13 @@ gate. The reset synchronizers and the first stages of the synchronizers are not 
      - 1.28 us
 
 A full load or unload takes 1,131 shift cycles, 11.31 us at 100 MHz, set by the longest chain.
-The lengths are those that the project's scan shift check (``make check-scan-shift``) traced in
-route11's final netlist, and they match the stitching report of its place stage. The check then
-shifted 256 bits through each of the 16 chains with the resets released, and every chain passed.
-Route12 stitches the same netlist in the same way: the stitching report of its place stage gives
-the same lengths, chain by chain. Every ``scan_out`` pin of route12 is driven by a port buffer
-behind its chain's scan-out gate.
+The lengths are those of the stitching report of dropin1's place stage, and they equal route12's
+chain by chain. The scan stage swaps 17,083 flops for scan flops, as in route12, and leaves the
+four reset synchronizer flops and the three synchronizer first stages off the chains. The
+project's scan shift check (``make check-scan-shift``) shifted 256 bits through each of the 16
+chains of dropin1's final netlist with the resets released, and every chain passed (run record
+dropin1). Every ``scan_out`` pin of dropin1 is driven by a port buffer behind its chain's scan-out
+gate.
 
 Descriptor index of a lookup
 ============================
@@ -561,7 +748,9 @@ Power feed
 
 The block has no power ring and no supply pins at its edges. It is fed only by the chip's power
 bumps, which land on its M7 straps. The power and IR drop figures in the table below are route12's,
-from sign-off's power and static IR drop checks on its layout.
+from sign-off's power and static IR drop checks on its layout. Release 1.1 must draw at most
+52.0 mW at TT on the same workload (specification, section Release 1.1), and its straps and feed
+points are 1.0's.
 
 .. list-table:: Power and IR drop of route12, sign-off's figures
    :header-rows: 1
@@ -587,11 +776,11 @@ The 3% limit holds from the bump to the cell, and the drops of the levels add. T
 takes the figures above, so any grid, via stack or routing that the chip puts between a bump and
 the block's M7 straps may drop no more than what is left.
 
-The bump lattice is centred on the die and has 8 columns and 4 rows of sites, 16 of each net.
-Site (i, j) lies at x = 15.547 + 40i and y = 18.84 + 40j um, for i = 0 to 7 and j = 0 to 3, and
-carries VDD where i + j is even and VSS where it is odd. Under every bump column the block has a
-VDD strap and a VSS strap side by side on M7, centred at x = 14.976 + 40i and 15.616 + 40i um in
-route12's LEF, so each bump lands on a strap of its own net. The feed points, which sign-off's IR
+The bump lattice is centred on the die and has 8 columns and 4 rows of sites, 16 of each net. Site
+(i, j) lies at x = 15.547 + 40i and y = 18.84 + 40j um, for i = 0 to 7 and j = 0 to 3, and carries
+VDD where i + j is even and VSS where it is odd. Under every bump column the block has a VDD strap
+and a VSS strap side by side on M7, centred at x = 14.976 + 40i and 15.616 + 40i um in dropin1's LEF
+as in route12's, so each bump lands on a strap of its own net. The feed points, which sign-off's IR
 analysis takes as sources, lie on the east edge of those straps at the bump rows.
 
 .. list-table:: Feed points on M7 (um)
@@ -652,11 +841,11 @@ Hand-off views
    * - SDC
      - the block's constraints for the ``func`` and ``scan_shift`` modes
 
-``make views`` builds these views from the routed database of the ECO stage, and route12 built
-them. Its detailed route ends the route stage and the ECO stage with no router violation, so the
-GDS, the LEF and the netlist are those of a layout without shorts, and the SPEF comes from an
-extraction that needed no connection faults allowed. The macros' typical-only views still make
-every timing figure that involves a macro an estimate.
+``make views`` builds these views from the routed database of the drop-in ECO stage, which follows
+the ECO stage, and dropin1's build made them. The route stage, the ECO stage and the drop-in ECO
+stage each end with no router violation, so the GDS, the LEF and the netlist are those of a layout
+without shorts, and the SPEF comes from an extraction that needed no connection faults allowed. The
+macros' typical-only views still make every timing figure that involves a macro an estimate.
 
 What is not signed off
 ======================
@@ -666,28 +855,33 @@ layout. The slack check passes in both modes and at every corner: setup +42.2 ps
 read data of the stream state macro to ``u_stream_scheduler.load_descriptor_line[19]``, an
 estimate) and hold +7.8 ps at FF (from a fill skid register to the scan input of another) on
 sign-off's own extraction. The power is 61.0 mW at TT, and the static drop 2.05% on VDD and 2.10%
-on VSS against 3%. From the flow's reports after the ECO stage and the project's own
-checks on route12:
+on VSS against 3%. The release run of 1.0 (run record release2) ran every sign-off check on
+route12's layout and passed all of them.
+
+Sign-off's figures for dropin1's layout are not yet recorded, so none of the figures below is
+signed off. They come from the flow's reports after the drop-in ECO stage and the project's own
+checks on dropin1:
 
 - Routing. No router violation and no unrouted net. The route stage already ends with none, and
-  the ECO stage keeps it so.
-- Setup and hold. Setup +37.9 ps at SS, worst from ``gen_lane[0].u_lane.next[49]`` to
-  ``u_inflight_table.line_equal[0][15]``. Hold +23.9 ps at SS and +8.4 ps at FF.
+  the ECO stage and the drop-in ECO stage keep it so.
+- Setup and hold. Setup +2.3 ps at SS, worst from ``u_stream_scheduler.outcome_stream[10]`` to
+  ``gen_lane[2].u_lane.current_room[2]``, and +177.7 ps at FF. Hold +28.0 ps at SS and +8.2 ps
+  at FF. Route12 had setup +37.9 ps at SS.
 - Clock tree. With the planned lateness of the bank write registers taken off, the ``clk`` skew is
-  53.0 ps after the tree, 70.8 ps after routing and 70.5 ps after the ECO stage, inside the 87 ps
-  of the project's check (``make check-clock-tree`` on each stage's clock report). The macros
-  stand at most 83.9 ps ahead of the register mean, inside the same limit by 3.1 ps, and the
-  ``pclk`` skew is 4.7 ps.
-- Electrical. The flow's report after the ECO stage lists no pin over its limits, and sign-off's
-  worst slew in the release run is 0.2756 ns at SS against 0.32 ns.
+  64.4 ps after the tree and 83.8 ps after routing, the ECO stage and the drop-in ECO stage, inside
+  the 87 ps of the project's check (``make check-clock-tree`` on each stage's clock report) by
+  3.2 ps. The macros stand at most 75.8 ps ahead of the register mean, and the ``pclk`` skew is
+  7.0 ps.
+- Electrical. The flow's report after the drop-in ECO stage lists no pin over its limits. In the
+  release run of 1.0 sign-off's worst slew was 0.2756 ns at SS against 0.32 ns.
 - Size. The locked cell count of 160,000 is a ceiling at twice the planned 80,000, and the
   project's goal of at most 120,000 logic cells is the tighter bar (specification, Size). The
-  block has 106,253 synthesized cells (106,034 with buffers and ties aside, as sign-off's size
-  check counts them), 129,483 placed with taps and 137,015 after the ECO stage.
-
-The release run of 1.0 (run record release2) ran every sign-off check on route12's layout and
-passed all of them, so the figures above are signed off, within the limits of the estimates
-below.
+  block has 101,315 synthesized cells, among them 480 clock gates, 122,625 placed with taps,
+  131,965 after the ECO stage and 132,733 after the drop-in ECO stage, which puts in 768 buffers
+  and swaps the Vt flavor of 328 cells. Route12 had 106,253 synthesized cells (106,034 with
+  buffers and ties aside, as sign-off's size check counts them) and 137,015 after the ECO stage.
+- Drop-in. 16, 13 and 13 of the 100 bus arcs lose more than 5 ps against 1.0's views at SS, TT
+  and FF (section Drop-in for release 1.0).
 
 These figures were not measured at all:
 

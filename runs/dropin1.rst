@@ -5,7 +5,7 @@ dropin1
 Release 1.1 must drop in for release 1.0: each bus's worst port arc in the Liberty views at SS, TT
 and FF may lose at most 5 ps against the same bus in 1.0's views (specification, section Release
 1.1; ``make check-liberty-release``). pins2, the layout of gate3 (run record gate3), lost more
-than that on 39, 40 and 38 of the 101 buses. This record gives the two attempts after the fixed
+than that on 39, 40 and 38 of the 100 bus arcs. This record gives the two attempts after the fixed
 pins of gate3: budgets for the flow's own repair (attempt 2), and a drop-in ECO stage on each
 port's own cells (attempt 3), which main now builds. All runs started from pins2's databases
 (511ad90's flow, FLOW_THREADS=8) on 2026-12-24 and 2026-12-25, on branch dropin1 of the
@@ -254,7 +254,7 @@ What is left
      - 5.4
      - reset buffering
 
-16, 13 and 13 of the 101 buses fail at SS, TT and FF (largest loss 69.3 ps). The largest loss
+16, 13 and 13 of the 100 bus arcs fail at SS, TT and FF (largest loss 69.3 ps). The largest loss
 of a single port is +219.2 ps (``apb_pwdata[21]`` setup at SS), within a bus whose worst port
 is within the rule. The input setup misses need shorter paths than their own cells give; that
 means the logic between the port and its first register or clock gate, which neither attempt

@@ -83,7 +83,7 @@ Closed:
 - CI runs the function checks with coverage, the self-tests, the flow at full size through detailed routing and the ECO stage, the early sign-off checks, the netlist checks and equivalence. A CI trial on a clean clone of 997d72f with an empty HOME passed all 14 steps in 27 minutes, with route12's figures, and one of 511ad90 (main's 1.1 candidate) all 14 in 23 minutes, with pins2's figures.
 
 Open:
-- Release 1.1 (see above): its release runs, `make signoff` and `signoff run --release` on a clean clone, have not been made. The Liberty views of the candidate miss the drop-in rule after three attempts (fixed pins, run record gate3; budgets for the repair and the drop-in ECO, run record dropin1): 16, 13 and 13 of 101 buses at SS, TT and FF ask more of the top than 1.0's by over 5 ps (`make check-liberty-release`, worst `l1_fill_valid` setup +69.3 ps at SS). Most are inputs whose paths into a clock gate's enable, a reset synchronizer or the APB controls are longer than 1.0's, which only a change of the port logic would shorten; the row `liberty_release` of `signoff/pending` gives the figure. The integration notes are still 1.0's. Setup after the ECO stage has 2.3 ps in hand and the skew 3.2 ps.
+- Release 1.1 (see above): its release runs, `make signoff` and `signoff run --release` on a clean clone, have not been made. The Liberty views of the candidate miss the drop-in rule after three attempts (fixed pins, run record gate3; budgets for the repair and the drop-in ECO, run record dropin1): 16, 13 and 13 of 100 bus arcs at SS, TT and FF ask more of the top than 1.0's by over 5 ps (`make check-liberty-release`, worst `l1_fill_valid` setup +69.3 ps at SS). Most are inputs whose paths into a clock gate's enable, a reset synchronizer or the APB controls are longer than 1.0's, which only a change of the port logic would shorten; the row `liberty_release` of `signoff/pending` gives the figure. The integration notes are renewed from dropin1's layout (commit 3d6963d), but their sign-off figures are still route12's until 1.1's sign-off is recorded. Setup after the ECO stage has 2.3 ps in hand and the skew 3.2 ps.
 - The macros stand 83.9 ps ahead of the register mean after the ECO stage (aims 30 and 60 ps early), 3.1 ps inside the own clock check's 87 ps. Sign-off's slack and clocks checks pass.
 - Three surviving mutants with written reasons (see Verification). Survivor 2 is believed equivalent, which is not proved.
 - Sign-off's DRC deck checks 103 of the die's 512 windows in a draw. Three draws on the release layout (seeds 0, 1 and 2, run record release3) cover 222 windows and pass, with no judged marker; their stock markers (148,488 to 149,238 in 13 to 15 rules) are listed by rule and not read one by one, and 290 windows have not been checked.
