@@ -102,6 +102,19 @@ proc view_constraints {derates} {
     set_clock_uncertainty 0 [all_clocks]
     set_input_transition 0 [all_inputs]
     set_load 0 [concat [all_inputs] [all_outputs]]
+
+    # The raw resets have no port delay in the SDC, but the views give them a
+    # setup arc against their clock, so they are timed on it too. Their SDC
+    # bound (a max delay without clock latency) stays, so their figure here is
+    # not the view's; it only falls as their path gets faster, and the flavor
+    # swaps then make their own buffers as fast as the flavors allow.
+    foreach key [dict keys $::release] {
+        lassign $key bus clock kind
+        set port [get_ports -quiet $bus]
+        if {[llength $port] == 1 && ![dict exists $::port_clock $bus] && [get_property $port direction] eq "input"} {
+            dict set ::port_clock $bus [list input $clock]
+        }
+    }
     dict for {name entry} $::port_clock {
         lassign $entry kind clock
         if {$kind eq "input"} {
