@@ -383,17 +383,61 @@ proc flavors_of {master} {
     return $found
 }
 
+# Cells of an input's worst setup path that serve other paths too. They may
+# only get a faster flavor, and the stage's own report then shows whether
+# hold still holds in the functional mode.
+proc shared_cells {port clock direction own} {
+    if {$direction ne "input"} {
+        return {}
+    }
+    set ends [find_timing_paths -from $port -to [get_clocks $clock] -path_delay max -group_path_count 1]
+    if {![llength $ends]} {
+        return {}
+    }
+    set cells {}
+    foreach point [get_property [lindex $ends 0] points] {
+        set pin [get_property $point pin]
+        if {[get_property $pin is_port] || [get_property $pin direction] ne "output"} {
+            continue
+        }
+        set inst [[ord::get_db_block] findInst [get_full_name [get_property $pin instance]]]
+        if {$inst ne "NULL" && ![[$inst getMaster] isSequential] && [lsearch -exact $own $inst] < 0} {
+            lappend cells $inst
+        }
+    }
+    return [lsort -unique $cells]
+}
+
+proc faster_flavors {master} {
+    if {![regexp {^(.*)_ASAP7_75t_(R|L|SL)$} $master -> base flavor]} {
+        return {}
+    }
+    set order {R L SL}
+    set found {}
+    foreach other [lrange $order [expr {[lsearch $order $flavor] + 1}] end] {
+        if {[get_lib_cells -quiet */${base}_ASAP7_75t_$other] ne ""} {
+            lappend found ${base}_ASAP7_75t_$other
+        }
+    }
+    return $found
+}
+
 proc tune_port {port bus clock direction} {
     set miss [port_miss $port $bus $clock $direction]
     set start $miss
     set swaps {}
     set cells [own_cells $port $direction]
-    for {set step 0} {$step < 2 * [llength $cells] && $miss > 0.0} {incr step} {
+    set shared [shared_cells $port $clock $direction $cells]
+    for {set step 0} {$step < 2 * [llength $cells] + [llength $shared] && $miss > 0.0} {incr step} {
         set best ""
-        foreach inst $cells {
+        foreach inst [concat $cells $shared] {
             set name [$inst getName]
             set master [[$inst getMaster] getName]
-            foreach other [flavors_of $master] {
+            set others [flavors_of $master]
+            if {[lsearch -exact $shared $inst] >= 0} {
+                set others [faster_flavors $master]
+            }
+            foreach other $others {
                 replace_cell [get_cells $name] [lindex [get_lib_cells */$other] 0]
                 set trial [port_miss $port $bus $clock $direction]
                 replace_cell [get_cells $name] [lindex [get_lib_cells */$master] 0]
