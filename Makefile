@@ -102,8 +102,8 @@ $(eval $(call layout_stage,route,$(ROUTE_INPUTS),$(BUILD)/cts/done))
 $(eval $(call layout_stage,eco,$(ECO_INPUTS),$(BUILD)/route/done))
 
 # DROP-IN ECO
-# On the ECO stage's routed database, each port's own cells are changed
-# towards release 1.0's port arcs (constraints/release_1.0_arcs.txt, written
+# On the ECO stage's routed database, the ports' paths are changed towards
+# release 1.0's port arcs (constraints/release_1.0_arcs.txt, written
 # by scripts/flow/dropin_table.py --release-arcs from 1.0's views): buffers
 # in front of outputs that come too early and behind inputs that hold too
 # long, then Vt flavors on extracted wires (flow/dropin.tcl). The stage's

@@ -1647,12 +1647,15 @@ A port's arc holds the clock's insertion delay to its port register and its own 
 and 1.0's port paths carry the buffer chains that 1.0's repair chose, so a block laid out again
 misses the last rule on many buses. The drop-in ECO stage (``flow/dropin.tcl``) follows the ECO
 stage: it times each port as the views are written, at SS, TT and FF together, against each bus's
-worst arc in 1.0's views (``constraints/release_1.0_arcs.txt``), and changes only cells that
-serve one port. Outputs whose earliest arrival comes too early get BUFx2 buffers in front of
-their port buffer, inputs whose hold constraint is too large get them after theirs, each buffer
-of the Vt flavor that leaves the smallest miss; after routing, the flavors of each port's own
-buffers and inverters are swapped on extracted wires. Shortening an input's path into its
-register or clock gate would mean changing the logic between them, which the stage does not do.
+worst arc in 1.0's views (``constraints/release_1.0_arcs.txt``), and changes only the ports'
+paths. Outputs whose earliest arrival comes too early get BUFx2 buffers in front of their port
+buffer, and inputs whose hold constraint is too large get them after theirs, each buffer of the
+Vt flavor that leaves the smallest miss. After routing, on extracted wires, the flavors of each
+port's own buffers and inverters are swapped, and the other cells of an input's worst setup path
+may take a faster flavor. The raw resets, which have no port delay in the SDC, are timed against
+the clock of their arc in the views. An input whose path is already fast in every cell would need
+a change of the logic between the port and its register or clock gate, which the stage does not
+make.
 
 Figures and the runs that measure them
 ======================================

@@ -4,11 +4,12 @@ source [file join [file dirname [info script]] stages.tcl]
 # Release 1.1 drops in for release 1.0: each port's arc in the Liberty views
 # may lose at most 5 ps against the worst port of its bus in 1.0's views, at
 # SS, TT and FF (specification, section Release 1.1). This stage works on the
-# routed database of the ECO stage and changes only cells that serve one port:
-# it puts buffers in front of output ports whose earliest arrival comes too
-# early and behind input ports whose hold figure is too large, routes them,
-# and then, on extracted wires, swaps the Vt flavors of each port's own
-# buffers and inverters where a port is still outside its bounds.
+# routed database of the ECO stage and changes only the ports' paths: it puts
+# buffers in front of output ports whose earliest arrival comes too early and
+# behind input ports whose hold figure is too large, routes them, and then, on
+# extracted wires, swaps the Vt flavors of each port's own buffers and
+# inverters, and gives faster flavors to the other cells of an input's worst
+# setup path, where a port is still outside its bounds.
 #
 # The figures are timed as the views are written (scripts/checks/port_timing.tcl
 # reads them the same way, within a picosecond of the views): clock uncertainty

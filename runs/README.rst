@@ -470,11 +470,11 @@ says what.
      - 131,965
    * - `dropin1 <dropin1.rst>`_
      - 2026-12-25
-     - 882c00c
+     - 532477d
      - drop-in ECO
-     - +2.3
+     - +2.2
      - 0
-     - +8.2 (FF)
+     - +8.1 (FF)
      - not read
      - 0
      - not read
@@ -524,8 +524,8 @@ gate2's row is its committed run through the hand-off views at FLOW_THREADS=8 (d
 main's line); its tree-stage run at FLOW_THREADS=4 on the working tree is in its record. gate3's
 row is its last layout, pins2 (476c78f, 511ad90 on main's line), and its record compares gate3a
 and pins1 as well, each a committed run at FLOW_THREADS=8. dropin1's row is its last run, the drop-in
-ECO stage on pins2's ECO database (882c00c; main's 1c1242d builds the same layout); its record
-gives the earlier trials, run on the working tree of branch dropin1 from pins2's databases.
+ECO stage on pins2's ECO database (532477d); its record gives the earlier trials, run on the
+working trees of branches dropin1 and dropin2 from pins2's databases.
 
 route6 was started again from its own clock tree after the first try of 9f90d3a, which had let
 the router run past 47 minutes, was stopped (run record route6). route6-m4, the same flow with the

@@ -7,9 +7,9 @@ and FF may lose at most 5 ps against the same bus in 1.0's views (specification,
 1.1; ``make check-liberty-release``). pins2, the layout of gate3 (run record gate3), lost more
 than that on 39, 40 and 38 of the 100 bus arcs. This record gives the two attempts after the fixed
 pins of gate3: budgets for the flow's own repair (attempt 2), and a drop-in ECO stage on each
-port's own cells (attempt 3), which main now builds. All runs started from pins2's databases
-(511ad90's flow, FLOW_THREADS=8) on 2026-12-24 and 2026-12-25, on branch dropin1 of the
-working tree; the last one is commit 882c00c, and main's 1c1242d builds the same layout.
+port's path (attempt 3), which main now builds. All runs started from pins2's databases
+(511ad90's flow, FLOW_THREADS=8) on 2026-12-24 and 2026-12-25, on branches dropin1 and dropin2 of
+the working tree. The last run is commit 532477d, which main builds.
 
 .. image:: img/dropin1.png
    :width: 640
@@ -96,8 +96,8 @@ from 1.0's views). For each port outside its bounds less 1 ps:
    An input whose hold figure is over gets buffers after its port buffer the same way.
 2. The new buffers are placed with every other cell held, and their nets routed again.
 3. On extracted wires, the Vt flavors of each port's own buffers and inverters (those that
-   drive nothing else) are swapped while the miss falls. Flavors share footprint and pins, so
-   no wire moves.
+   drive nothing else) are swapped while the miss falls, and the other cells of an input's worst
+   setup path may take a faster flavor. Flavors share footprint and pins, so no wire moves.
 
 Two rounds run. Trials, in order:
 
@@ -125,25 +125,39 @@ Two rounds run. Trials, in order:
    * - eco6
      - chains of one flavor tried too
      - 16/13/13
+   * - eco7
+     - the raw resets timed too
+     - 15/12/11
+   * - eco8
+     - faster flavors on the other cells of an input's worst setup path
+     - 11/8/8
 
 eco2's first try put 1,986 buffers in and the final stage's placement check refused it (a name
 pattern held the new buffers in place with the rest); the shortest-first ranking then put in
 1,218. On estimated wires the buffers came out up to 53 ps slower at SS once routed
 (``lookup2_result``), which is why the flavors are swapped on extracted wires.
 
-eco6 (commit 882c00c) puts in 768 buffers and swaps 328 flavors. After the stage, on the flow's
-own timing: setup +2.3 ps at SS and +177.7 ps at FF, hold +28.0 and +8.2 ps, 132,733 cells, 65.5%
+eco6 is commit 882c00c, on which main's 3d6963d to d31215f built the same layout. The raw resets
+(eco7) have no port delay in the SDC, so the stage times them against the clock of their arc in
+the views; under the SDC's max delay their figure there is not the view's, but it falls with
+their path's delay, and the swaps make their six and four own buffers SLVT. eco8 lets the cells
+of an input's worst setup path that drive other paths too take a faster flavor; the flow's hold
+at FF moved from +8.2 to +8.1 ps.
+
+eco8 (commit 532477d) puts in 768 buffers and swaps 343 flavors. After the stage, on the flow's
+own timing: setup +2.2 ps at SS and +177.9 ps at FF, hold +28.0 and +8.1 ps, 132,733 cells, 65.5%
 utilization, router DRC 0, no unrouted net, clk skew 83.8 ps in the own clock check. The pin
 groups of its abstract equal 1.0's. The own checks passed on it: slvt, grid, power sources,
 utilization, floorplan, placed slack, clock tree, GDS layers, routed result, scan shift (16
-chains of 256 bits), reset four-state run, equivalence of the synthesized netlist (28 s), the LEF
+chains of 256 bits), reset four-state run, equivalence of the synthesized netlist (26 s), the LEF
 abstract and the Liberty views against the block's own timing (largest difference of a port
-7.2 ps at SS, within 10 ps).
+7.3 ps at SS, within 10 ps). eco6 passed the same checks.
 
 What is left
 ------------
 
-``make check-liberty-release`` against 1.0's views (build of 997d72f), loss over 5 ps by bus:
+``make check-liberty-release`` against 1.0's views (build of 997d72f) on eco8, loss over 5 ps by
+bus arc:
 
 .. list-table::
    :header-rows: 1
@@ -154,29 +168,19 @@ What is left
      - FF
      - cause read
    * - ``l1_fill_valid`` setup
-     - 69.3
-     - 57.0
-     - 49.0
-     - fill skid clock gate's enable, no own cell left to speed up
+     - 69.2
+     - 56.8
+     - 48.8
+     - fill skid clock gate's enable, every cell of the path already SLVT
    * - ``apb_penable`` setup
-     - 48.1
-     - 44.3
-     - 39.2
+     - 28.8
+     - 32.8
+     - 32.7
      - APB input logic; window wider than 1.0's
-   * - ``presetn`` setup
-     - 39.4
-     - 25.2
-     - 17.7
-     - six slew buffers to the reset synchronizer
-   * - ``lookup3_valid`` setup
-     - 37.0
-     - 23.3
-     - 17.6
-     - logic into the port's ready register; window wider than 1.0's
    * - ``lookup0_valid`` hold and setup
-     - 24.0 (hold)
-     - 13.7 (hold)
-     - 13.0 (setup)
+     - 17.9 (hold), 5.7
+     - 11.3 (hold), 9.5
+     - 13.8
      - window wider than 1.0's
    * - ``node_return_in_valid`` setup
      - 17.3
@@ -184,81 +188,55 @@ What is left
      - 6.5
      - first stage's clock gate enable
    * - ``lookup1_result_valid`` early and late
-     - 9.9
-     - 8.3
+     - 9.5
+     - 8.5
      - 15.2
      - SS wants more delay than FF allows
-   * - ``apb_psel`` setup
-     - 10.1
-     - 13.5
-     - 13.6
-     - APB input logic; window wider than 1.0's
+   * - ``lookup2_result_valid`` early and late
+     - 8.5
+     -
+     - 8.2
+     - as ``lookup1_result_valid``
    * - ``apb_pslverr`` early
-     - 12.5
-     - 9.0
+     - 12.4
+     - 8.9
      -
      - a chain of six RVT buffers; SS short when FF is full
-   * - ``lookup1_valid`` setup
-     - 10.5
-     -
-     -
-     - logic into the port's ready register
-   * - ``l1_request1_credit`` setup
-     - 8.7
-     - 9.3
-     - 7.6
-     - path to the credit register
-   * - ``lookup2_result_valid`` early and late
-     - 9.1
-     -
-     - 8.0
-     - as ``lookup1_result_valid``
    * - ``scan_in`` (pclk) hold
      - 7.8
      -
      -
      - chain 15's first flop
-   * - ``lookup2_ready`` late
-     - 7.2
-     -
-     -
-     - its chain, after routing
    * - ``l1_request0_valid`` early
      - 7.1
      -
      -
      - window of 0.5 ps at SS
-   * - ``l1_fill_data`` setup
+   * - ``apb_psel`` setup
      -
-     - 6.6
-     - 7.6
-     - two ports of 512
-   * - ``apb_pwrite`` setup
      -
-     - 6.1
+     - 7.0
+     - APB input logic
+   * - ``lookup2_ready`` late
+     - 6.5
      -
-     - its hold fix
+     -
+     - its chain, after routing
    * - ``l1_fill_ready`` early
      -
      -
-     - 6.0
+     - 6.2
      - after the flavor swap for its late bound
-   * - ``l1_request1_valid`` early
-     - 5.2
-     -
-     -
-     -
-   * - ``rst_n`` setup
-     -
+   * - ``apb_pwrite`` setup
      -
      - 5.4
-     - reset buffering
+     -
+     - its hold fix
 
-16, 13 and 13 of the 100 bus arcs fail at SS, TT and FF (largest loss 69.3 ps). The largest loss
+11, 8 and 8 of the 100 bus arcs fail at SS, TT and FF (largest loss 69.2 ps). The largest loss
 of a single port is +219.2 ps (``apb_pwdata[21]`` setup at SS), within a bus whose worst port
-is within the rule. The input setup misses need shorter paths than their own cells give; that
-means the logic between the port and its first register or clock gate, which neither attempt
-changed. The drop-in rule stays unmet, on the pending list with this figure.
+is within the rule. The input setup misses left need shorter paths than faster flavors give; that means the
+logic between the port and its first register or clock gate, which neither attempt changed. The drop-in rule stays unmet, on the pending list with this figure.
 
 Not done here: sign-off on this layout, the power check's figure for the 768 buffers, and any
 change to the port logic itself.

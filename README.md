@@ -47,13 +47,13 @@ those of the flow's own stage reports in that build.
 
 **Release 1.0** is commit 997d72f of 2026-12-24, whose design and layout are those of 7d97d7b. `make signoff` on a clean clone of 7d97d7b (run record release2) ended **SIGNOFF PASS** in both modes, with 29 checks passed and the project's own checks passed after it. `signoff run --release` on a clean clone of 997d72f (run record release3), with no other sign-off run beside it, ended **SIGNOFF PASS** as a release run: the release bars are met, with every figure equal to release2's and the layout files equal to release2's by their checksums. 997d72f empties sign-off's pending list: the locked limit of 160,000 cells is a ceiling at twice the requirements' planned 80,000, no check fails under it, and the project's goal of at most 120,000 logic cells is the tighter bar (106,034 as sign-off counts them, 106,253 synthesized; specification, Size). 1.0 builds and signs off from its commit: `git checkout 997d72f && make signoff`.
 
-**Release 1.1 is in progress on main.** It must draw at most 52.0 mW at TT on the workload at 1.0's clock, outline and pins. The RTL freeze is lifted for it, with release 1.0's power table (run record power1) as the reason, and will be declared again at 1.1. Main now builds the 1.1 candidate: layout pins2 of run record gate3 (runs gate1, gate2 and gate3) with the drop-in ECO of run record dropin1 after its ECO stage (commit 1c1242d):
+**Release 1.1 is in progress on main.** It must draw at most 52.0 mW at TT on the workload at 1.0's clock, outline and pins. The RTL freeze is lifted for it, with release 1.0's power table (run record power1) as the reason, and will be declared again at 1.1. Main now builds the 1.1 candidate: layout pins2 of run record gate3 (runs gate1, gate2 and gate3) with the drop-in ECO of run record dropin1 after its ECO stage (commit 532477d):
 
 - Synthesis turns register enables into clock gates (431 gates), and the RTL puts 17 gates of its own on the register groups that seldom load, so 14,868 of the 17,090 flops sit behind a gate (specification, Clock gating). The equivalence tool proves the synthesized netlist equal to the RTL of 997d72f (`make equiv-release RELEASE=997d72f`).
 - The clock tree takes BUFx8 and BUFx12 alone, the floorplan fixes every pin at 1.0's place (`flow/pin_places.txt`), so the pin groups equal 1.0's, and placement repairs the scan_out paths that the fixed pins lengthened.
 - Sign-off on layout pins1 (the same gates, clock tree and pins, without the last placement repair) ended **SIGNOFF PASS** with 28 checks (setup +37.5 ps, hold +3.1 ps, IR drop 1.91% and 2.05%, port registers within 29.0 ps), run in the worktree, not a release run. Its power check reads 47.0 mW (61.0 mW in 1.0, goal 52.0 mW). By the own estimate pins2 draws about 46.9 mW.
 - After the ECO stage pins2 has setup +2.3 ps at SS, hold +28.0 ps at SS and +8.2 ps at FF, no router violation, clk skew 83.8 ps against 87 ps, and every own check passes. A CI trial on a clean clone of 511ad90 with an empty HOME passed all 14 steps in 23 minutes with these figures.
-- The drop-in ECO stage (`flow/dropin.tcl`, run record dropin1) times each port as the Liberty views do at SS, TT and FF and changes only the port's own cells towards 1.0's port arcs: 768 buffers in front of outputs that came early and behind inputs that held long, and 328 Vt flavor swaps on extracted wires. The buses that lose more than 5 ps against 1.0 fall from 39, 40 and 38 to 16, 13 and 13 at SS, TT and FF. The stage keeps setup +2.3 ps, hold +28.0 and +8.2 ps, no router violation and clk skew 83.8 ps, and the own checks pass on it. Budgets for the flow's repair, tried before it, stay in the flow turned off (dropin1).
+- The drop-in ECO stage (`flow/dropin.tcl`, run record dropin1) times each port as the Liberty views do at SS, TT and FF and changes only the ports' paths towards 1.0's port arcs: 768 buffers in front of outputs that came early and behind inputs that held long, and 343 Vt flavor swaps on extracted wires, faster flavors only where a cell serves other paths too. The bus arcs that lose more than 5 ps against 1.0 fall from 39, 40 and 38 to 11, 8 and 8 at SS, TT and FF. After the stage setup is +2.2 ps at SS, hold +28.0 and +8.1 ps, there is no router violation, clk skew is 83.8 ps, and the own checks pass. Budgets for the flow's repair, tried before it, stay in the flow turned off (dropin1).
 
 Until 1.1 is released, `runs/signoff.csv` and the targets table above hold 1.0's figures, so `make signoff` on main fails its record check on the new figures. 1.0 builds and signs off from its commit (`git checkout 997d72f && make signoff`).
 
@@ -83,7 +83,7 @@ Closed:
 - CI runs the function checks with coverage, the self-tests, the flow at full size through detailed routing and the ECO stage, the early sign-off checks, the netlist checks and equivalence. A CI trial on a clean clone of 997d72f with an empty HOME passed all 14 steps in 27 minutes, with route12's figures, and one of 511ad90 (main's 1.1 candidate) all 14 in 23 minutes, with pins2's figures.
 
 Open:
-- Release 1.1 (see above): its release runs, `make signoff` and `signoff run --release` on a clean clone, have not been made. The Liberty views of the candidate miss the drop-in rule after three attempts (fixed pins, run record gate3; budgets for the repair and the drop-in ECO, run record dropin1): 16, 13 and 13 of 100 bus arcs at SS, TT and FF ask more of the top than 1.0's by over 5 ps (`make check-liberty-release`, worst `l1_fill_valid` setup +69.3 ps at SS). Most are inputs whose paths into a clock gate's enable, a reset synchronizer or the APB controls are longer than 1.0's, which only a change of the port logic would shorten; the row `liberty_release` of `signoff/pending` gives the figure. The integration notes are renewed from dropin1's layout (commit 3d6963d), but their sign-off figures are still route12's until 1.1's sign-off is recorded. Setup after the ECO stage has 2.3 ps in hand and the skew 3.2 ps.
+- Release 1.1 (see above): its release runs, `make signoff` and `signoff run --release` on a clean clone, have not been made. The Liberty views of the candidate miss the drop-in rule after three attempts (fixed pins, run record gate3; budgets for the repair and the drop-in ECO, run record dropin1): 11, 8 and 8 of 100 bus arcs at SS, TT and FF ask more of the top than 1.0's by over 5 ps (`make check-liberty-release`, worst `l1_fill_valid` setup +69.2 ps at SS). The inputs among them run into a clock gate's enable or the APB controls on paths that faster flavors do not bring to 1.0's, and six single-port outputs need a delay that no buffer chain fits at SS and FF at once; the row `liberty_release` of `signoff/pending` gives the figure. The integration notes are renewed from dropin1's layout (commit 532477d), but their sign-off figures are still route12's until 1.1's sign-off is recorded. Setup after the ECO stage has 2.3 ps in hand and the skew 3.2 ps.
 - The macros stand 83.9 ps ahead of the register mean after the ECO stage (aims 30 and 60 ps early), 3.1 ps inside the own clock check's 87 ps. Sign-off's slack and clocks checks pass.
 - Three surviving mutants with written reasons (see Verification). Survivor 2 is believed equivalent, which is not proved.
 - Sign-off's DRC deck checks 103 of the die's 512 windows in a draw. Three draws on the release layout (seeds 0, 1 and 2, run record release3) cover 222 windows and pass, with no judged marker; their stock markers (148,488 to 149,238 in 13 to 15 rules) are listed by rule and not read one by one, and 290 windows have not been checked.
