@@ -19,13 +19,15 @@ held at 0 (run record gate3), and the ports and the outline did not change. The 
 below is given for that die, from its south-west corner. Port behaviour is in the interface
 specification, and the floorplan and its derivations are in the specification, section Floorplan.
 
-The views and the figures in these notes come from the layout of run dropin1, commit 3d6963d,
+The views and the figures in these notes come from the layout of run dropin1, commit 532477d,
 the candidate for release 1.1, unless a figure names another run. That layout is pins2 of run
 record gate3 (clock gates from the RTL and from synthesis, a clock tree of BUFx8 and BUFx12
-alone, every signal pin fixed at 1.0's place) followed by the drop-in ECO stage of run record dropin1, which
-changes only cells that serve a single port, towards the port arcs of 1.0's views. After the
+alone, every signal pin fixed at 1.0's place) followed by the drop-in ECO stage of run record
+dropin1, which works towards the port arcs of 1.0's views. The stage puts in buffers and swaps
+the Vt flavors of cells that serve a single port, and it may give a faster flavor to a cell on an
+input's worst setup path that serves other paths too. It also times the raw resets. After the
 drop-in ECO stage dropin1 has no router violation and no unrouted net, and it meets setup by
-2.3 ps at SS and 177.7 ps at FF and hold by 28.0 ps at SS and 8.2 ps at FF. Figures of release
+2.2 ps at SS and 177.9 ps at FF and hold by 28.0 ps at SS and 8.1 ps at FF. Figures of release
 1.0 are kept where a comparison helps and are named as route12's, the layout of 1.0 (run records
 route12 and release2). The section Drop-in for release 1.0 lists the port arcs in which 1.1 asks more of the
 top than 1.0.
@@ -248,8 +250,8 @@ sinks, and the 18 macros, which have clock buffers of their own, are given apart
      - 301.4
      - 220.5
    * - TT
-     - 226.1
-     - 254.2
+     - 226.2
+     - 254.3
      - 319.1
      - 222.0
      - 165.9
@@ -265,7 +267,7 @@ their clock gates makes at least 60 ps late at SS on purpose. The macros are clo
 register mean on purpose (data banks and tag-store reads aimed 30 ps early, tag-store writes 60 ps
 early). In this measure the macro mean lies 45.5 ps ahead of the register mean at SS and 24.8 ps
 ahead at FF (38.0 ps and 20.7 ps in route12). Against route12 the ``clk`` register mean is 2.9 ps
-earlier at SS, 3.7 ps at TT and 4.8 ps at FF, and the ``pclk`` register mean 24.0 ps later at SS,
+earlier at SS, 3.6 ps at TT and 4.8 ps at FF, and the ``pclk`` register mean 24.0 ps later at SS,
 15.9 ps at TT and 11.7 ps at FF.
 
 Most registers now take their clock through a clock gate. The block has 480 gates, all of them
@@ -281,11 +283,11 @@ of any port (below).
 
 The chip's clock tree should treat each copy's ``clk`` pin as a sink with the mean insertion
 above, because the port budgets are taken from that mean. The Liberty views of dropin1 carry the
-insertion as clock tree path arcs on ``clk``, and their minimum period for ``clk`` is 867.7 ps at
+insertion as clock tree path arcs on ``clk``, and their minimum period for ``clk`` is 867.8 ps at
 SS, 674.1 ps at TT and 594.5 ps at FF, under the 870 ps period at every corner. At SS that leaves
-2.3 ps, where route12's views gave 832.1 ps. The project's Liberty view check (``make
+2.2 ps, where route12's views gave 832.1 ps. The project's Liberty view check (``make
 check-liberty-model``) passes on these views at all three corners. The worst arc of each port
-bus, and the arc of every single port, lies within 7.2 ps of the block's own port timing (setup of
+bus, and the arc of every single port, lies within 7.3 ps of the block's own port timing (setup of
 ``lookup0_valid`` at SS). The ``scan_out`` ports, which are constant while ``scan_en`` is held at
 0, have no arc. The registers behind each interface sit at their own mean, up to about 26 ps from
 the mean of the block (the L1 credit registers at SS), and the slacks below include that.
@@ -298,16 +300,16 @@ the mean of the block (the L1 credit registers at SS), and the slacks below incl
      - TT
      - FF
    * - leaf in
-     - 322.6
-     - 237.4
+     - 322.7
+     - 237.5
      - 189.1
    * - ``leaf_ready``
      - 326.7
-     - 240.9
+     - 241.0
      - 192.5
    * - lookup in
-     - 341.6
-     - 252.8
+     - 341.7
+     - 252.9
      - 202.2
    * - lookup out
      - 344.9
@@ -319,22 +321,22 @@ the mean of the block (the L1 credit registers at SS), and the slacks below incl
      - 186.2
    * - L1 requests out
      - 336.0
-     - 245.7
-     - 194.7
+     - 245.8
+     - 194.8
    * - L1 fill in
-     - 337.0
-     - 247.6
-     - 196.4
+     - 337.1
+     - 247.7
+     - 196.5
    * - ``l1_fill_ready``
      - 334.0
      - 241.9
-     - 189.0
+     - 189.1
    * - node-return in
      - 329.9
-     - 241.6
+     - 241.7
      - 192.2
    * - node-return out
-     - 331.3
+     - 331.4
      - 244.7
      - 195.0
    * - APB in (``pclk``)
@@ -347,17 +349,17 @@ the mean of the block (the L1 credit registers at SS), and the slacks below incl
      - 134.6
    * - scan in, ``clk`` chains
      - 334.1
-     - 245.2
-     - 194.9
+     - 245.3
+     - 195.0
    * - scan in, ``pclk`` chain
      - 220.4
-     - 166.6
+     - 166.7
      - 135.8
 
 Against route12, the APB registers are 11.0 to 25.4 ps later, with the whole ``pclk`` tree. The
-register of ``l1_fill_ready`` is 14.2 ps earlier at SS (16.7 ps at TT and 20.5 ps at FF), the L1
-credit registers 9.9 to 13.1 ps earlier, the lookup input registers 10.8 ps earlier at SS and the
-node-return output registers 6.7 to 8.9 ps earlier. Every other group lies within 8 ps of its
+register of ``l1_fill_ready`` is 14.2 ps earlier at SS (16.7 ps at TT and 20.4 ps at FF), the L1
+credit registers 9.9 to 13.1 ps earlier, the lookup input registers 10.7 ps earlier at SS and the
+node-return output registers 6.7 to 8.8 ps earlier. Every other group lies within 8 ps of its
 mean in route12.
 
 .. list-table:: Worst port slack of dropin1 against the budgets, on the flow's extraction (ps)
@@ -371,82 +373,82 @@ mean in route12.
    * - leaf in
      - 209.5
      - 51.9
-     - 26.8
+     - 26.9
      - 16.0
    * - ``leaf_ready``
      - 301.1
      - 153.4
-     - 99.7
+     - 99.6
      - 69.2
    * - lookup in
-     - 130.1
-     - 48.0
+     - 117.9
+     - 47.9
      - 21.6
-     - 10.6
+     - 10.5
    * - lookup out
-     - 61.9
+     - 60.9
      - 144.6
-     - 95.0
-     - 65.7
+     - 94.9
+     - 65.8
    * - L1 credits
-     - 154.1
-     - 81.8
-     - 56.0
-     - 40.7
+     - 154.0
+     - 81.7
+     - 55.5
+     - 40.3
    * - L1 requests out
      - 128.4
-     - 120.0
-     - 77.9
+     - 119.9
+     - 77.8
      - 53.8
    * - L1 fill in
-     - 3.8
-     - 34.4
-     - 17.4
-     - 8.4
+     - 3.9
+     - 34.1
+     - 17.3
+     - 8.3
    * - ``l1_fill_ready``
-     - 158.4
-     - 215.7
-     - 142.9
-     - 99.1
+     - 158.9
+     - 215.2
+     - 142.5
+     - 98.9
    * - node-return in
-     - 60.2
-     - 61.5
-     - 34.6
+     - 60.1
+     - 61.6
+     - 34.7
      - 20.2
    * - node-return out
      - 232.6
      - 107.8
-     - 71.2
+     - 71.1
      - 48.7
    * - APB in
-     - 5,529.5
+     - 5,525.0
      - 70.8
-     - 39.5
+     - 39.1
      - 24.0
    * - APB out
-     - 5,359.4
-     - 284.8
-     - 188.6
-     - 133.2
+     - 5,359.5
+     - 285.1
+     - 189.1
+     - 133.3
    * - scan in, ``clk`` chains
      - 106.8
      - 63.2
-     - 36.0
+     - 36.1
      - 20.4
    * - scan in, ``pclk`` chain
-     - 9,367.0
-     - 52.9
-     - 36.1
-     - 23.1
+     - 9,366.9
+     - 53.0
+     - 35.8
+     - 23.2
 
-Every port path meets setup at SS and hold at every corner. The L1 fill inputs have 3.8 ps of setup
+Every port path meets setup at SS and hold at every corner. The L1 fill inputs have 3.9 ps of setup
 in hand at SS, on the path from ``l1_fill_valid`` to the enable of the first fill skid gate, where
 route12 had 48.6 ps, so the top has no room beyond the 435 ps budget at that pin. The worst setup
 path of the block lies inside it, from ``u_stream_scheduler.outcome_stream[10]`` to
-``gen_lane[2].u_lane.current_room[2]`` (+2.3 ps at SS after the drop-in ECO stage). The same script
-in OpenROAD, with the LEFs read ahead of it, gives every figure of the SS tables within 0.1 ps. The
+``gen_lane[2].u_lane.current_room[2]`` (+2.2 ps at SS after the drop-in ECO stage). The same script
+in OpenROAD, with the LEFs read ahead of it, gives every figure of the SS tables within 0.3 ps. The
 layout tool's own timer gives the clock arrivals and output pin times within 0.4 ps, but reads every
-output slack 7 to 38 ps lower at SS, and route12's up to 37 ps lower, so the tables keep the sta
+output slack 7 to 39 ps lower at SS, and route12's up to 37 ps lower, so the tables keep the sta
 figures.
 
 Sign-off's slack check, on its own extraction of route12's layout, read route12's worst port paths
@@ -465,8 +467,8 @@ dropin1.
 
 - Inputs. Every input meets hold at FF with the minimum input delay of 0 and the 8 ps of hold
   uncertainty, so a copy needs no input held past the block's mean clock arrival. Any further
-  skew by which a neighbour's clock leads the block's mean arrival must stay below 8.4 ps at the
-  L1 fill inputs (``l1_fill_data[210]``), below 10.6 ps at the lookup inputs
+  skew by which a neighbour's clock leads the block's mean arrival must stay below 8.3 ps at the
+  L1 fill inputs (``l1_fill_data[210]``), below 10.5 ps at the lookup inputs
   (``lookup1_query[29]``) and below 16.0 ps at every other input (``leaf_record[31]``). Route12's
   limits were 10.3 ps at the L1 fill inputs and 14.0 ps at every other input, so a top built for
   1.0 must check its input hold again.
@@ -474,7 +476,7 @@ dropin1.
   (the node-return outputs), 43.6 ps after the block's mean arrival, and the output hold slack is
   at least 48.7 ps at FF. A neighbour's hold time plus the skew by which its clock lags the
   block's mean arrival must stay below 48.7 ps at the node-return outputs, below 53.8 ps at the
-  L1 request ports and below 65.7 ps at every other ``clk`` output (``lookup1_result[21]``).
+  L1 request ports and below 65.8 ps at every other ``clk`` output (``lookup1_result[21]``).
   These limits are wider than route12's.
 
 Drop-in for release 1.0
@@ -483,7 +485,7 @@ Drop-in for release 1.0
 Release 1.1 is placed where 1.0 stood. Its outline, pins, supply straps, feed points, port
 budgets and scan chain lengths are 1.0's, and its ports behave as 1.0's do. What changes for the
 top is the timing behind the ports: the clock insertion and hold limits of the previous section,
-the minimum period at SS (867.7 ps against route12's 832.1 ps) and the port arcs of the Liberty
+the minimum period at SS (867.8 ps against route12's 832.1 ps) and the port arcs of the Liberty
 views.
 
 The project's Liberty release check (``make check-liberty-release RELEASE_VIEWS=DIR``) compares the
@@ -492,7 +494,7 @@ worst port arc of each bus in dropin1's views with the worst port of the same bu
 a larger setup or hold constraint on an input, an earlier earliest clock-to-output delay (early)
 or a later latest one (late) on an output. An early loss takes from the top's hold margin, and a
 late or setup loss from its setup margin. The check allows 5 ps, and of the 100 bus arcs that it
-compares at each corner 16 lose more at SS, 13 at TT and 13 at FF. The drop-in rule of the
+compares at each corner 11 lose more at SS, 8 at TT and 8 at FF. The drop-in rule of the
 specification (section Release 1.1) is therefore not met, and a top closed with 1.0's views must
 re-time the paths to these buses with 1.1's views.
 
@@ -507,34 +509,24 @@ re-time the paths to these buses with 1.1's views.
      - loss at FF
    * - ``l1_fill_valid`` (``clk``)
      - setup
-     - 69.3
-     - 57.0
-     - 49.0
+     - 69.2
+     - 56.8
+     - 48.8
    * - ``apb_penable`` (``pclk``)
      - setup
-     - 48.1
-     - 44.3
-     - 39.2
-   * - ``presetn`` (``pclk``)
-     - setup
-     - 39.4
-     - 25.2
-     - 17.7
-   * - ``lookup3_valid`` (``clk``)
-     - setup
-     - 37.0
-     - 23.3
-     - 17.6
+     - 28.8
+     - 32.8
+     - 32.7
    * - ``lookup0_valid`` (``clk``)
      - hold
-     - 24.0
-     - 13.7
-     - 4.2
+     - 17.9
+     - 11.3
+     - 3.7
    * - ``lookup0_valid`` (``clk``)
      - setup
-     - -3.4
      - 5.7
-     - 13.0
+     - 9.5
+     - 13.8
    * - ``node_return_in_valid`` (``clk``)
      - setup
      - 17.3
@@ -542,97 +534,76 @@ re-time the paths to these buses with 1.1's views.
      - 6.5
    * - ``apb_pslverr`` (``pclk``)
      - early
-     - 12.5
-     - 9.0
-     - 4.6
-   * - ``lookup1_valid`` (``clk``)
-     - setup
-     - 10.5
-     - 3.9
-     - 3.2
-   * - ``apb_psel`` (``pclk``)
-     - setup
-     - 10.1
-     - 13.5
-     - 13.6
+     - 12.4
+     - 8.9
+     - 4.7
    * - ``lookup1_result_valid`` (``clk``)
      - early
-     - 9.9
+     - 9.5
+     - -6.2
+     - -12.9
+   * - ``lookup1_result_valid`` (``clk``)
+     - late
      - -6.0
-     - -12.7
-   * - ``lookup1_result_valid`` (``clk``)
-     - late
-     - -6.3
-     - 8.3
-     - 15.2
+     - 8.5
+     - 15.3
    * - ``lookup2_result_valid`` (``clk``)
      - early
-     - 9.1
-     - -1.7
-     - -5.9
+     - 8.5
+     - -2.1
+     - -6.2
    * - ``lookup2_result_valid`` (``clk``)
      - late
-     - -3.6
-     - 4.6
-     - 8.0
-   * - ``l1_request1_credit`` (``clk``)
-     - setup
-     - 8.7
-     - 9.3
-     - 7.6
+     - -3.1
+     - 4.9
+     - 8.2
    * - ``scan_in[15]`` (``pclk``)
      - hold
      - 7.8
      - 3.3
      - 3.9
-   * - ``lookup2_ready`` (``clk``)
-     - late
-     - 7.2
-     - -3.4
-     - -8.0
    * - ``l1_request0_valid`` (``clk``)
      - early
      - 7.1
-     - 4.6
+     - 4.5
      - 3.3
-   * - ``l1_request1_valid`` (``clk``)
-     - early
-     - 5.2
-     - 0.7
-     - -2.0
-   * - ``l1_fill_data`` (``clk``)
-     - setup
-     - 3.9
-     - 6.6
-     - 7.6
+   * - ``lookup2_ready`` (``clk``)
+     - late
+     - 6.5
+     - -4.2
+     - -8.9
    * - ``apb_pwrite`` (``pclk``)
      - setup
-     - 3.2
-     - 6.1
-     - 4.9
+     - 2.0
+     - 5.4
+     - 4.7
+   * - ``apb_psel`` (``pclk``)
+     - setup
+     - -8.9
+     - 2.0
+     - 7.0
    * - ``l1_fill_ready`` (``clk``)
      - early
-     - -17.6
-     - -3.9
-     - 6.0
-   * - ``rst_n`` (``clk``)
-     - setup
-     - 2.9
-     - 4.5
-     - 5.4
+     - -17.1
+     - -3.6
+     - 6.2
 
-A negative loss asks less of the top than 1.0 did. Most of the losses are on inputs whose paths
-run into a clock gate's enable (``l1_fill_valid``, ``node_return_in_valid``), a reset
-synchronizer (``presetn``, ``rst_n``) or the APB and lookup controls. The drop-in ECO stage changes
-only each port's own cells, and a shorter path would need a change of the logic between the port
-and its first register or gate (run record dropin1). ``presetn`` and ``rst_n`` have no port delay
-in the SDC. Their arcs are the recovery checks of the reset synchronizers, so the release of
-``presetn`` must come up to 39.4 ps earlier than 1.0 asked (at SS).
+A negative loss asks less of the top than 1.0 did. The largest losses are on inputs whose paths
+run into a clock gate's enable (``l1_fill_valid``, ``node_return_in_valid``) or into the APB and
+lookup controls (``apb_penable``, ``lookup0_valid``). The drop-in ECO stage changes the cells that
+serve a single port, and on an input's worst setup path it may also give a shared cell a faster Vt
+flavor. A shorter path for these inputs would need a change of the logic between the port and its
+first register or gate (run record dropin1).
+
+``presetn`` and ``rst_n`` have no port delay in the SDC. Their arcs are the recovery checks of the
+reset synchronizers, which the drop-in ECO stage now times as well. Both are within the rule at
+every corner, and at SS the release of ``presetn`` may come 45.7 ps later than 1.0 allowed and
+that of ``rst_n`` 40.6 ps later.
 
 The check judges each bus by its worst port. A single port can lose more
 inside a bus whose worst port is within the rule: ``apb_pwdata[21]`` asks 219.2 ps more setup at
-SS than in 1.0 (157.5 ps at TT and 120.1 ps at FF), while the worst port of ``apb_pwdata`` asks
-13.1 ps less at SS. A top that timed 1.0's ports one by one against their own arcs must therefore
+SS than in 1.0 (157.5 ps at TT and 120.0 ps at FF), while the worst port of ``apb_pwdata`` asks
+5.5 ps less at SS. A top that timed 1.0's ports one by one against their own arcs must therefore
 re-time every port with 1.1's views, and not only the buses of the table.
 
 Node-return bus
@@ -864,23 +835,23 @@ checks on dropin1:
 
 - Routing. No router violation and no unrouted net. The route stage already ends with none, and
   the ECO stage and the drop-in ECO stage keep it so.
-- Setup and hold. Setup +2.3 ps at SS, worst from ``u_stream_scheduler.outcome_stream[10]`` to
-  ``gen_lane[2].u_lane.current_room[2]``, and +177.7 ps at FF. Hold +28.0 ps at SS and +8.2 ps
+- Setup and hold. Setup +2.2 ps at SS, worst from ``u_stream_scheduler.outcome_stream[10]`` to
+  ``gen_lane[2].u_lane.current_room[2]``, and +177.9 ps at FF. Hold +28.0 ps at SS and +8.1 ps
   at FF. Route12 had setup +37.9 ps at SS.
 - Clock tree. With the planned lateness of the bank write registers taken off, the ``clk`` skew is
-  64.4 ps after the tree and 83.8 ps after routing, the ECO stage and the drop-in ECO stage, inside
-  the 87 ps of the project's check (``make check-clock-tree`` on each stage's clock report) by
-  3.2 ps. The macros stand at most 75.8 ps ahead of the register mean, and the ``pclk`` skew is
-  7.0 ps.
+  64.4 ps after the tree, 83.8 ps after routing and the ECO stage and 83.7 ps after the drop-in
+  ECO stage, inside the 87 ps of the project's check (``make check-clock-tree`` on each stage's
+  clock report) by at least 3.2 ps. The macros stand at most 75.8 ps ahead of the register mean,
+  and the ``pclk`` skew is 7.1 ps after the drop-in ECO stage.
 - Electrical. The flow's report after the drop-in ECO stage lists no pin over its limits. In the
   release run of 1.0 sign-off's worst slew was 0.2756 ns at SS against 0.32 ns.
 - Size. The locked cell count of 160,000 is a ceiling at twice the planned 80,000, and the
   project's goal of at most 120,000 logic cells is the tighter bar (specification, Size). The
   block has 101,315 synthesized cells, among them 480 clock gates, 122,625 placed with taps,
   131,965 after the ECO stage and 132,733 after the drop-in ECO stage, which puts in 768 buffers
-  and swaps the Vt flavor of 328 cells. Route12 had 106,253 synthesized cells (106,034 with
+  and swaps the Vt flavor of 343 cells. Route12 had 106,253 synthesized cells (106,034 with
   buffers and ties aside, as sign-off's size check counts them) and 137,015 after the ECO stage.
-- Drop-in. 16, 13 and 13 of the 100 bus arcs lose more than 5 ps against 1.0's views at SS, TT
+- Drop-in. 11, 8 and 8 of the 100 bus arcs lose more than 5 ps against 1.0's views at SS, TT
   and FF (section Drop-in for release 1.0).
 
 These figures were not measured at all:

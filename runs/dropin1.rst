@@ -146,7 +146,7 @@ at FF moved from +8.2 to +8.1 ps.
 
 eco8 (commit 532477d) puts in 768 buffers and swaps 343 flavors. After the stage, on the flow's
 own timing: setup +2.2 ps at SS and +177.9 ps at FF, hold +28.0 and +8.1 ps, 132,733 cells, 65.5%
-utilization, router DRC 0, no unrouted net, clk skew 83.8 ps in the own clock check. The pin
+utilization, router DRC 0, no unrouted net, clk skew 83.7 ps in the own clock check. The pin
 groups of its abstract equal 1.0's. The own checks passed on it: slvt, grid, power sources,
 utilization, floorplan, placed slack, clock tree, GDS layers, routed result, scan shift (16
 chains of 256 bits), reset four-state run, equivalence of the synthesized netlist (26 s), the LEF

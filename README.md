@@ -53,7 +53,7 @@ those of the flow's own stage reports in that build.
 - The clock tree takes BUFx8 and BUFx12 alone, the floorplan fixes every pin at 1.0's place (`flow/pin_places.txt`), so the pin groups equal 1.0's, and placement repairs the scan_out paths that the fixed pins lengthened.
 - Sign-off on layout pins1 (the same gates, clock tree and pins, without the last placement repair) ended **SIGNOFF PASS** with 28 checks (setup +37.5 ps, hold +3.1 ps, IR drop 1.91% and 2.05%, port registers within 29.0 ps), run in the worktree, not a release run. Its power check reads 47.0 mW (61.0 mW in 1.0, goal 52.0 mW). By the own estimate pins2 draws about 46.9 mW.
 - After the ECO stage pins2 has setup +2.3 ps at SS, hold +28.0 ps at SS and +8.2 ps at FF, no router violation, clk skew 83.8 ps against 87 ps, and every own check passes. A CI trial on a clean clone of 511ad90 with an empty HOME passed all 14 steps in 23 minutes with these figures.
-- The drop-in ECO stage (`flow/dropin.tcl`, run record dropin1) times each port as the Liberty views do at SS, TT and FF and changes only the ports' paths towards 1.0's port arcs: 768 buffers in front of outputs that came early and behind inputs that held long, and 343 Vt flavor swaps on extracted wires, faster flavors only where a cell serves other paths too. The bus arcs that lose more than 5 ps against 1.0 fall from 39, 40 and 38 to 11, 8 and 8 at SS, TT and FF. After the stage setup is +2.2 ps at SS, hold +28.0 and +8.1 ps, there is no router violation, clk skew is 83.8 ps, and the own checks pass. Budgets for the flow's repair, tried before it, stay in the flow turned off (dropin1).
+- The drop-in ECO stage (`flow/dropin.tcl`, run record dropin1) times each port as the Liberty views do at SS, TT and FF and changes only the ports' paths towards 1.0's port arcs: 768 buffers in front of outputs that came early and behind inputs that held long, and 343 Vt flavor swaps on extracted wires, faster flavors only where a cell serves other paths too. The bus arcs that lose more than 5 ps against 1.0 fall from 39, 40 and 38 to 11, 8 and 8 at SS, TT and FF. After the stage setup is +2.2 ps at SS, hold +28.0 and +8.1 ps, there is no router violation, clk skew is 83.7 ps, and the own checks pass. Budgets for the flow's repair, tried before it, stay in the flow turned off (dropin1).
 
 Until 1.1 is released, `runs/signoff.csv` and the targets table above hold 1.0's figures, so `make signoff` on main fails its record check on the new figures. 1.0 builds and signs off from its commit (`git checkout 997d72f && make signoff`).
 
