@@ -32,26 +32,25 @@ drop-in ECO stage dropin1 has no router violation and no unrouted net, and it me
 route12 and release2). The section Drop-in for release 1.0 lists the port arcs in which 1.1 asks more of the
 top than 1.0.
 
-Sign-off's figures for the layout of dropin1 are not yet recorded, so the sign-off figures in
-these notes are still route12's.
+A recorded sign-off run on a clean clone of 532477d (run record candidate1) ended SIGNOFF PASS
+with 28 checks in both modes. It is not a release run. Its figures:
 
-Sign-off's checks on route12's layout give these figures:
-
-- Static IR drop and power. 2.05% on VDD (14.3 mV) and 2.10% on VSS (14.7 mV) against the 3%
-  limit, at 61.0 mW at TT.
-- Slack. Setup +42.2 ps at SS and hold +7.8 ps at FF on sign-off's own extraction, in both modes
-  and at every corner. The worst setup path starts at the read data of the stream state macro.
+- Static IR drop and power. 1.87% on VDD (13.1 mV) and 1.92% on VSS (13.4 mV) against the 3%
+  limit, at 47.2 mW at TT (route12: 2.05% and 2.10% at 61.0 mW).
+- Slack. Setup +5.6 ps at SS and hold +5.6 ps at FF on sign-off's own extraction, in both modes
+  and at every corner (route12: +42.2 ps and +7.8 ps). The worst setup path runs from
+  ``l1_fill_valid`` to the enable of the first fill skid gate, and the worst hold path from
+  ``l1_fill_data[210]`` into the skid.
 - Size, placement and routing. Every item passes: the placement is legal with taps within
   12.42 um, and the routing has no open, no short, no rule violation and nothing above M7.
+- Electrical, clocks and the timing audit pass: worst slew 0.2657 ns at SS, port registers within
+  27.6 ps of their mean at SS, worst clock pin slew 36.2 ps at TT.
 
 The macros have typical timing views only, so every timing figure that involves a macro is an
 estimate.
 
 The release run of 1.0 (commit 7d97d7b, run record release2) rebuilt route12 from a clean clone
-and ran the whole sign-off in both modes on it. It ended SIGNOFF PASS with 29 checks passed,
-among them DRC, LVS, electrical (worst slew 0.2756 ns at SS), clocks (port registers within
-29.1 ps of their mean at SS, worst clock pin slew 30.5 ps at TT) and the rest of the timing
-audit.
+and ended SIGNOFF PASS with 29 checks passed. Release 1.1's release runs have not been made.
 
 The last section lists what is not signed off.
 
@@ -451,16 +450,17 @@ layout tool's own timer gives the clock arrivals and output pin times within 0.4
 output slack 7 to 39 ps lower at SS, and route12's up to 37 ps lower, so the tables keep the sta
 figures.
 
-Sign-off's slack check, on its own extraction of route12's layout, read route12's worst port paths
-within 13 ps of route12's tables:
+Sign-off's slack check, on its own extraction of dropin1's layout (run record candidate1), reads
+these worst port paths:
 
-- input hold at FF +11.8 ps (``l1_fill_data[164]``), against +10.3 ps in route12's table;
-- output setup at SS +97.2 ps (``lookup3_ready``), against +84.6 ps;
-- output hold at FF +40.6 ps (``node_return_out_data[230]``), against +41.5 ps.
+- input setup at SS +5.6 ps (``l1_fill_valid`` to the first fill skid gate's enable);
+- input hold at FF +5.6 ps (``l1_fill_data[210]``);
+- output setup at SS +66.2 ps (``lookup3_ready``);
+- output hold at FF +51.4 ps (``node_return_out_data[170]``).
 
 The scan outputs are held at 0 in the functional mode, and their paths were not measured here.
-Sign-off times them in the ``scan_shift`` mode, where its slack check on route12's layout gives
-every output at least 5.37 ns of setup slack at SS and 40.6 ps of hold slack at FF.
+Sign-off times them in the ``scan_shift`` mode, where its slack check on dropin1's layout gives
+every output at least 5.41 ns of setup slack at SS and 51.4 ps of hold slack at FF.
 
 The hold margin that the top must leave follows from the FF column, on the flow's extraction of
 dropin1.
@@ -471,7 +471,8 @@ dropin1.
   L1 fill inputs (``l1_fill_data[210]``), below 10.5 ps at the lookup inputs
   (``lookup1_query[29]``) and below 16.0 ps at every other input (``leaf_record[31]``). Route12's
   limits were 10.3 ps at the L1 fill inputs and 14.0 ps at every other input, so a top built for
-  1.0 must check its input hold again.
+  1.0 must check its input hold again. On sign-off's own extraction the L1 fill limit is 5.6 ps
+  (run record candidate1), and that figure governs.
 - Outputs. An output changes at the earliest 245.2 ps after the edge at the ``clk`` pin at FF
   (the node-return outputs), 43.6 ps after the block's mean arrival, and the output hold slack is
   at least 48.7 ps at FF. A neighbour's hold time plus the skew by which its clock lags the
@@ -718,26 +719,25 @@ Power feed
 ==========
 
 The block has no power ring and no supply pins at its edges. It is fed only by the chip's power
-bumps, which land on its M7 straps. The power and IR drop figures in the table below are route12's,
-from sign-off's power and static IR drop checks on its layout. Release 1.1 must draw at most
-52.0 mW at TT on the same workload (specification, section Release 1.1), and its straps and feed
-points are 1.0's.
+bumps, which land on its M7 straps. The power and IR drop figures in the table below come from
+sign-off's power and static IR drop checks on dropin1's layout (run record candidate1). Release 1.1
+must draw at most 52.0 mW at TT on the same workload (specification, section Release 1.1), and its
+straps and feed points are 1.0's.
 
-.. list-table:: Power and IR drop of route12, sign-off's figures
+.. list-table:: Power and IR drop of dropin1, sign-off's figures
    :header-rows: 1
 
    * - figure
      - value
    * - workload power at TT
-     - 61.0 mW, with the activity of the bench's workload run, of which 20.4 mW in the macros
-       and 8.6 mW in the clock network. 96 copies take about 5.9 W
+     - 47.2 mW, with the activity of the bench's workload run (route12: 61.0 mW). 96 copies take
+       about 4.5 W
    * - block's own static IR drop
-     - 2.05% on VDD (14.3 mV) and 2.10% on VSS (14.7 mV) of 0.7 V, from the bump landing points
-       on M7 to the cells. The worst VDD point is the rail of ``rebuffer16891`` and
-       ``rebuffer16892`` in channel 1, at (235.9, 69.4) um, and the worst VSS point the rail of
-       ``macro_clock_buffer_13`` below I0's tag store in the pair gap, at (189.8, 90.7) um
+     - 1.87% on VDD (13.1 mV) and 1.92% on VSS (13.4 mV) of 0.7 V, from the bump landing points
+       on M7 to the cells. The worst point of both rails is the rail of ``macro_clock_buffer_22``
+       in the pair gap, at (195.8, 91.0) um on VDD and (195.8, 90.7) um on VSS
    * - left to the chip's grid
-     - 0.95% on VDD (6.7 mV) and 0.90% on VSS (6.3 mV) of the 3% limit
+     - 1.13% on VDD (7.9 mV) and 1.08% on VSS (7.6 mV) of the 3% limit
    * - bump pitch and pattern
      - 40 um, VDD and VSS alternating as a checkerboard
    * - bump phase
@@ -821,17 +821,12 @@ macros' typical-only views still make every timing figure that involves a macro 
 What is not signed off
 ======================
 
-Sign-off's size, placement, routing, slack, power and IR drop checks pass every item on route12's
-layout. The slack check passes in both modes and at every corner: setup +42.2 ps at SS (from the
-read data of the stream state macro to ``u_stream_scheduler.load_descriptor_line[19]``, an
-estimate) and hold +7.8 ps at FF (from a fill skid register to the scan input of another) on
-sign-off's own extraction. The power is 61.0 mW at TT, and the static drop 2.05% on VDD and 2.10%
-on VSS against 3%. The release run of 1.0 (run record release2) ran every sign-off check on
-route12's layout and passed all of them.
-
-Sign-off's figures for dropin1's layout are not yet recorded, so none of the figures below is
-signed off. They come from the flow's reports after the drop-in ECO stage and the project's own
-checks on dropin1:
+Every sign-off check passes on dropin1's layout in a recorded run (run record candidate1, SIGNOFF
+PASS with 28 checks): setup +5.6 ps at SS and hold +5.6 ps at FF on sign-off's own extraction,
+47.2 mW at TT, and a static drop of 1.87% on VDD and 1.92% on VSS against 3%. That run is not
+a release run: release 1.1's ``make signoff`` and ``signoff run --release`` have not been made,
+and the drop-in rule below is not met. The figures below come from the flow's reports after the
+drop-in ECO stage and the project's own checks on dropin1:
 
 - Routing. No router violation and no unrouted net. The route stage already ends with none, and
   the ECO stage and the drop-in ECO stage keep it so.
@@ -843,14 +838,15 @@ checks on dropin1:
   ECO stage, inside the 87 ps of the project's check (``make check-clock-tree`` on each stage's
   clock report) by at least 3.2 ps. The macros stand at most 75.8 ps ahead of the register mean,
   and the ``pclk`` skew is 7.1 ps after the drop-in ECO stage.
-- Electrical. The flow's report after the drop-in ECO stage lists no pin over its limits. In the
-  release run of 1.0 sign-off's worst slew was 0.2756 ns at SS against 0.32 ns.
+- Electrical. The flow's report after the drop-in ECO stage lists no pin over its limits, and
+  sign-off's worst slew is 0.2657 ns at SS against 0.32 ns.
 - Size. The locked cell count of 160,000 is a ceiling at twice the planned 80,000, and the
   project's goal of at most 120,000 logic cells is the tighter bar (specification, Size). The
   block has 101,315 synthesized cells, among them 480 clock gates, 122,625 placed with taps,
   131,965 after the ECO stage and 132,733 after the drop-in ECO stage, which puts in 768 buffers
-  and swaps the Vt flavor of 343 cells. Route12 had 106,253 synthesized cells (106,034 with
-  buffers and ties aside, as sign-off's size check counts them) and 137,015 after the ECO stage.
+  and swaps the Vt flavor of 343 cells. Sign-off's size check counts 1.01e+05 cells with buffers
+  and ties aside. Route12 had 106,253 synthesized cells (106,034 as sign-off counts them) and
+  137,015 after the ECO stage.
 - Drop-in. 11, 8 and 8 of the 100 bus arcs lose more than 5 ps against 1.0's views at SS, TT
   and FF (section Drop-in for release 1.0).
 

@@ -510,7 +510,9 @@ working tree. The release runs release1 (d87303f, route11's flow rebuilt with th
 and release2 (7d97d7b, route12's layout, SIGNOFF PASS, release 1.0) have records of their own
 and no rows here, and so have release3 (997d72f, the same layout, ``signoff run --release`` with
 SIGNOFF PASS, the release bars of 1.0, with the audit record and two more DRC draws) and power1, the power table of release 1.0 by unit, kind and register
-group with the groups' load rates in the bench run workload. route11 ran the RTL and flow files
+group with the groups' load rates in the bench run workload. candidate1, the recorded sign-off
+run on the release 1.1 candidate (532477d, SIGNOFF PASS, 47.2 mW), has a record of its own and no
+row here. route11 ran the RTL and flow files
 of c6554d6, which the merge 4878d7e brought to main unchanged; the runs of its record's middle
 rows ran that branch's earlier commits. route7, place13, place14 and
 route8 ran the committed flow of 2d656c9 with the working-tree change that their records name;
@@ -532,13 +534,8 @@ the router run past 47 minutes, was stopped (run record route6). route6-m4, the 
 clock nets on M4 to M7, ran beside it to its route stage and has no row of its own.
 
 signoff.csv holds the main figures that sign-off's record check compares a run with, within 2%.
-``signoff run --record`` writes the figures of the checks that it ran. Each figure comes from a
-recorded run on route12's layout, the layout of release 1.0:
-
-- cell area, wire length, power, setup and hold slack, synthesized cells, core and die area and
-  period: a recorded run of the size, placement, routing, power and slack checks (run record
-  route12);
-- timed endpoints, exceptions, excepted endpoints and the largest max delay: a recorded run of the
-  sdc, constrained and exceptions checks on a clean clone of 7d97d7b (run record release3), which
-  wrote the values that the file held before, copied from release1's report;
-- the bench figures: route6's record, measured again unchanged by every release run since.
+``signoff run --record`` writes the figures of the checks that it ran. Every figure now comes from
+one recorded run of the whole sign-off on a clean clone of 532477d, the release 1.1 candidate
+(run record candidate1). Release 1.0's figures came from recorded runs on route12's layout (run
+records route12 and release3) and stay in 997d72f's copy of the file, against which 1.0 signs off
+from its own commit.

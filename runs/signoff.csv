@@ -4,16 +4,16 @@ fetlar_pfu,bench_cycles,11862
 fetlar_pfu,bench_hammered_bank_fill_lines_per_kcycle,158
 fetlar_pfu,bench_lookup_interval_hundredths_of_cycle,393
 fetlar_pfu,bench_max_hit_latency_cycles,7
-fetlar_pfu,cell_area_um2,17155.2
+fetlar_pfu,cell_area_um2,16927.8
 fetlar_pfu,core_area_um2,47046.9
 fetlar_pfu,die_area_um2,49053.3
 fetlar_pfu,excepted_endpoints,704
 fetlar_pfu,exceptions,22
-fetlar_pfu,hold_slack_ns,0.007843
+fetlar_pfu,hold_slack_ns,0.005585
 fetlar_pfu,max_delays_ns,0.87
 fetlar_pfu,period_ns,0.87
-fetlar_pfu,power_mw,60.9995
-fetlar_pfu,setup_slack_ns,0.042236
-fetlar_pfu,synth_cells,106253
-fetlar_pfu,timed_endpoints,76278
-fetlar_pfu,wire_length_um,1.45005e+06
+fetlar_pfu,power_mw,47.212
+fetlar_pfu,setup_slack_ns,0.005643
+fetlar_pfu,synth_cells,101315
+fetlar_pfu,timed_endpoints,77174
+fetlar_pfu,wire_length_um,1.40347e+06

@@ -18,30 +18,32 @@ below the band.
 
 ## Targets and results
 
-Figures come from the release run of 1.0, `make signoff` on a clean clone of commit 7d97d7b (run
-record release2), whose layout is route12's, unless a row names another run. Flow figures are
-those of the flow's own stage reports in that build.
+The release 1.0 column comes from the release run of 1.0, `make signoff` on a clean clone of commit
+7d97d7b (run record release2), whose layout is route12's, unless a row names another run. The 1.1
+candidate column comes from the recorded sign-off run on a clean clone of commit 532477d (run
+record candidate1) and the flow's stage reports of that build (run record dropin1); 1.1 is not yet
+released. Flow figures are those of the flow's own stage reports.
 
-| target | specification | measured | run |
-|---|---|---|---|
-| core clock, setup at SS | 870 ps | placement +8.5 ps, clock tree +10.6 ps, global-route repair +27.1 ps, routed +37.9 ps, after ECO +37.9 ps; sign-off's slack check +42.2 ps over both modes and every corner | release2 |
-| hold at SS and FF | met at both | after ECO +23.9 ps at SS and +8.4 ps at FF; sign-off's slack check +7.8 ps (+23.9 ps at SS) | release2 |
-| slew | at most 0.32 ns | sign-off's electrical check passes: worst slew 0.2756 ns at SS, capacitance within limits, a buffer at every port | release2 |
-| sustained candidate rate | at least 3,600 lines per 1,000 cycles | 4,000 (bench run `workload`) | release2 |
-| lookup hit latency | at most 7 cycles | 7, asserted on every result of every run | release2 |
-| lookup rate per port | one per 5 cycles guaranteed | one per 3.93 cycles on average | release2 |
-| size | measured size replaces the planned 80,000 cells (specification, section Size) | 106,253 synthesized, 129,483 placed with taps, 137,015 after ECO; LANES = 4 | release2 |
-| Vt mix | SLVT at most 35% of instances | 11.8% placed | release2 |
-| outline | 2:1 at 60% starting utilization | core 306.774 x 153.36 um, 58.9% at the floorplan, 64.4% placed, 66.0% after ECO, frozen at ed3f19f and locked | release2 |
-| power | from the workload | 61.0 mW at TT on the workload run, macros at the figures of the targets (sign-off power) | release2 |
-| power straps | at most 25% of M6 and of M7 tracks | M6 20.3%, M7 23.7% of the track length in the core (own grid check); M5 17.6%, with no limit | release2 |
-| routing layers | signals on M2 to M7, nothing above M7 | M2 to M7; the GDS has no shape above M7 (own GDS layer check) | release2 |
-| routing | no DRC violation | the router ends the route stage (capped at 6 iterations) and the ECO stage with none; sign-off's routing, DRC (258 rules on 103 of 512 windows) and LVS checks pass | release2 |
-| clock tree | bounded skew | clk 53.0 ps after the tree and 70.5 ps after the ECO stage (own check, limit 87 ps, bank write registers 60 ps late on purpose); sign-off's clocks check: port registers within 29.1 ps of their mean at SS (limit 43.5 ps), worst clock pin slew 30.5 ps at TT (limit 60 ps) | release2 |
-| static IR drop | at most 3% per rail | 2.05% on VDD and 2.10% on VSS (14.3 and 14.7 mV), with the bump sources of the frozen phase | release2 |
-| mutants | 26 of 30, 14 of 20 in control | 29 of 30 and 18 of 20, three survivors with written reasons (see Verification) | release2 |
-| coverage | 90% of lines and branches | 99.3% of lines and 98.5% of branches | release2 |
-| equivalence | netlist equal to the RTL | sign-off's equivalence and RTL checks pass; the equivalence tool proves the synthesized and placed netlists in CI | release2 |
+| target | specification | release 1.0 | run | 1.1 candidate (532477d) |
+|---|---|---|---|---|
+| core clock, setup at SS | 870 ps | placement +8.5 ps, clock tree +10.6 ps, global-route repair +27.1 ps, routed +37.9 ps, after ECO +37.9 ps; sign-off's slack check +42.2 ps over both modes and every corner | release2 | after the drop-in ECO +2.2 ps; sign-off's slack check +5.6 ps (`l1_fill_valid` into the fill skid's clock gate) |
+| hold at SS and FF | met at both | after ECO +23.9 ps at SS and +8.4 ps at FF; sign-off's slack check +7.8 ps (+23.9 ps at SS) | release2 | after the drop-in ECO +28.0 ps at SS and +8.1 ps at FF; sign-off's slack check +5.6 ps |
+| slew | at most 0.32 ns | sign-off's electrical check passes: worst slew 0.2756 ns at SS, capacitance within limits, a buffer at every port | release2 | sign-off's electrical check passes: worst slew 0.2657 ns at SS |
+| sustained candidate rate | at least 3,600 lines per 1,000 cycles | 4,000 (bench run `workload`) | release2 | 4,000 |
+| lookup hit latency | at most 7 cycles | 7, asserted on every result of every run | release2 | 7 |
+| lookup rate per port | one per 5 cycles guaranteed | one per 3.93 cycles on average | release2 | one per 3.93 cycles on average |
+| size | measured size replaces the planned 80,000 cells (specification, section Size) | 106,253 synthesized, 129,483 placed with taps, 137,015 after ECO; LANES = 4 | release2 | 101,315 synthesized, 132,733 after the drop-in ECO |
+| Vt mix | SLVT at most 35% of instances | 11.8% placed | release2 | 11.0% placed |
+| outline | 2:1 at 60% starting utilization | core 306.774 x 153.36 um, 58.9% at the floorplan, 64.4% placed, 66.0% after ECO, frozen at ed3f19f and locked | release2 | 1.0's outline, 65.5% after the drop-in ECO |
+| power | from the workload | 61.0 mW at TT on the workload run, macros at the figures of the targets (sign-off power) | release2 | 47.2 mW at TT on the workload run (goal at most 52.0 mW) |
+| power straps | at most 25% of M6 and of M7 tracks | M6 20.3%, M7 23.7% of the track length in the core (own grid check); M5 17.6%, with no limit | release2 | 1.0's grid; the own grid check passes |
+| routing layers | signals on M2 to M7, nothing above M7 | M2 to M7; the GDS has no shape above M7 (own GDS layer check) | release2 | M2 to M7; nothing above M7 (own GDS layer check) |
+| routing | no DRC violation | the router ends the route stage (capped at 6 iterations) and the ECO stage with none; sign-off's routing, DRC (258 rules on 103 of 512 windows) and LVS checks pass | release2 | no router violation after the drop-in ECO; sign-off's routing, DRC (103 of 512 windows) and LVS checks pass |
+| clock tree | bounded skew | clk 53.0 ps after the tree and 70.5 ps after the ECO stage (own check, limit 87 ps, bank write registers 60 ps late on purpose); sign-off's clocks check: port registers within 29.1 ps of their mean at SS (limit 43.5 ps), worst clock pin slew 30.5 ps at TT (limit 60 ps) | release2 | clk 64.4 ps after the tree and 83.7 ps after the drop-in ECO (own check, limit 87 ps); sign-off: port registers within 27.6 ps of their mean, worst clock pin slew 36.2 ps at TT |
+| static IR drop | at most 3% per rail | 2.05% on VDD and 2.10% on VSS (14.3 and 14.7 mV), with the bump sources of the frozen phase | release2 | 1.87% on VDD and 1.92% on VSS (13.1 and 13.4 mV) |
+| mutants | 26 of 30, 14 of 20 in control | 29 of 30 and 18 of 20, three survivors with written reasons (see Verification) | release2 | 29 of 30 and 18 of 20, the same three survivors |
+| coverage | 90% of lines and branches | 99.3% of lines and 98.5% of branches | release2 | 99.4% of lines and 98.3% of branches |
+| equivalence | netlist equal to the RTL | sign-off's equivalence and RTL checks pass; the equivalence tool proves the synthesized and placed netlists in CI | release2 | sign-off's equivalence and RTL checks pass; CI proves the synthesized and placed netlists |
 
 ## Status
 
@@ -55,7 +57,7 @@ those of the flow's own stage reports in that build.
 - After the ECO stage pins2 has setup +2.3 ps at SS, hold +28.0 ps at SS and +8.2 ps at FF, no router violation, clk skew 83.8 ps against 87 ps, and every own check passes. A CI trial on a clean clone of 511ad90 with an empty HOME passed all 14 steps in 23 minutes with these figures.
 - The drop-in ECO stage (`flow/dropin.tcl`, run record dropin1) times each port as the Liberty views do at SS, TT and FF and changes only the ports' paths towards 1.0's port arcs: 768 buffers in front of outputs that came early and behind inputs that held long, and 343 Vt flavor swaps on extracted wires, faster flavors only where a cell serves other paths too. The bus arcs that lose more than 5 ps against 1.0 fall from 39, 40 and 38 to 11, 8 and 8 at SS, TT and FF. After the stage setup is +2.2 ps at SS, hold +28.0 and +8.1 ps, there is no router violation, clk skew is 83.7 ps, and the own checks pass. Budgets for the flow's repair, tried before it, stay in the flow turned off (dropin1).
 
-Until 1.1 is released, `runs/signoff.csv` and the targets table above hold 1.0's figures, so `make signoff` on main fails its record check on the new figures. 1.0 builds and signs off from its commit (`git checkout 997d72f && make signoff`).
+- Recorded sign-off on a clean clone of 532477d (run record candidate1, 2026-12-25): **SIGNOFF PASS** with 28 checks in 1 h 47 min, not a release run. Power 47.2 mW at TT (goal at most 52.0 mW), setup +5.6 ps at SS, hold +5.6 ps at FF, IR drop 1.87% and 1.92%, port registers within 27.6 ps of their mean. `runs/signoff.csv` holds its figures, so `make signoff` on main compares against the candidate; 1.0 builds and signs off from its own commit (`git checkout 997d72f && make signoff`).
 
 The RTL was frozen again at 4878d7e (the second freeze), after the first freeze at ed3f19f. The
 demand table of run record route7 and the violation trace of run record route11 showed that the
@@ -73,7 +75,7 @@ and the figures file holds route12's figures. Release 1.0 moved to the commit th
 
 Closed:
 - The release bars of 1.0: `signoff run --release` on 997d72f (release3), SIGNOFF PASS.
-- Every figure of `runs/signoff.csv` written by a recorded run on the release layout, the four timing-audit figures by a recorded audit in release3 (runs README).
+- Every figure of 1.0's `runs/signoff.csv` (in 997d72f) written by a recorded run on its release layout, the four timing-audit figures by a recorded audit in release3; main's file holds the 1.1 candidate's, all written by candidate1 (runs README).
 - Every sign-off check in both modes on route12's layout (release2), among them routing, DRC, LVS, slack, electrical, clocks, SDC, constraints, exceptions, IR drop, power, gate-level simulation, coverage, mutants and the record of figures.
 - The detailed route: no router violation after the route stage (capped at 6 iterations) or the ECO stage. The crossbar words cut at the bank and the write buses by band half took the global-route overflow after the tree from 49,913 tracks (route10) to 772 (route11) and 1,412 (route12).
 - Setup and hold at SS and FF in both modes on a clean extraction, with the macro clocks aimed against the register mean and the bank write registers clocked late on purpose.
@@ -83,7 +85,7 @@ Closed:
 - CI runs the function checks with coverage, the self-tests, the flow at full size through detailed routing and the ECO stage, the early sign-off checks, the netlist checks and equivalence. A CI trial on a clean clone of 997d72f with an empty HOME passed all 14 steps in 27 minutes, with route12's figures, and one of 511ad90 (main's 1.1 candidate) all 14 in 23 minutes, with pins2's figures.
 
 Open:
-- Release 1.1 (see above): its release runs, `make signoff` and `signoff run --release` on a clean clone, have not been made. The Liberty views of the candidate miss the drop-in rule after three attempts (fixed pins, run record gate3; budgets for the repair and the drop-in ECO, run record dropin1): 11, 8 and 8 of 100 bus arcs at SS, TT and FF ask more of the top than 1.0's by over 5 ps (`make check-liberty-release`, worst `l1_fill_valid` setup +69.2 ps at SS). The inputs among them run into a clock gate's enable or the APB controls on paths that faster flavors do not bring to 1.0's, and six single-port outputs need a delay that no buffer chain fits at SS and FF at once; the row `liberty_release` of `signoff/pending` gives the figure. The integration notes are renewed from dropin1's layout (commit 532477d), but their sign-off figures are still route12's until 1.1's sign-off is recorded. Setup after the ECO stage has 2.3 ps in hand and the skew 3.2 ps.
+- Release 1.1 (see above): its release runs, `make signoff` and `signoff run --release` on a clean clone, have not been made; sign-off's help says a release run allows nothing open, and whether the own pending row counts was not tried. The Liberty views of the candidate miss the drop-in rule after three attempts (fixed pins, run record gate3; budgets for the repair and the drop-in ECO, run record dropin1): 11, 8 and 8 of 100 bus arcs at SS, TT and FF ask more of the top than 1.0's by over 5 ps (`make check-liberty-release`, worst `l1_fill_valid` setup +69.2 ps at SS). The inputs among them run into a clock gate's enable or the APB controls on paths that faster flavors do not bring to 1.0's, and six single-port outputs need a delay that no buffer chain fits at SS and FF at once; the row `liberty_release` of `signoff/pending` gives the figure. The integration notes are renewed from dropin1's layout (commit 532477d), with candidate1's sign-off figures. Setup has 5.6 ps in hand in sign-off (2.2 ps in the flow), hold 5.6 ps at FF, and the clk skew 3.3 ps under the own check's limit.
 - The macros stand 83.9 ps ahead of the register mean after the ECO stage (aims 30 and 60 ps early), 3.1 ps inside the own clock check's 87 ps. Sign-off's slack and clocks checks pass.
 - Three surviving mutants with written reasons (see Verification). Survivor 2 is believed equivalent, which is not proved.
 - Sign-off's DRC deck checks 103 of the die's 512 windows in a draw. Three draws on the release layout (seeds 0, 1 and 2, run record release3) cover 222 windows and pass, with no judged marker; their stock markers (148,488 to 149,238 in 13 to 15 rules) are listed by rule and not read one by one, and 290 windows have not been checked.
