@@ -100,5 +100,5 @@ Not run or not met here: the release bars (``--release``), the drop-in rule on t
 
 Two earlier recorded runs were stopped when a better layout replaced theirs: one on pins2's layout
 (clean clone of a67b522) after 39 minutes, and one on the first drop-in layout (3d6963d) after
-57 minutes. Each had passed every check that had reported (20 each, among them slack, power and
+57 minutes. Each had passed every check that had reported (18 and 20, among them slack, power and
 IR drop); neither wrote figures.
