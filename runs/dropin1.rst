@@ -238,5 +238,110 @@ of a single port is +219.2 ps (``apb_pwdata[21]`` setup at SS), within a bus who
 is within the rule. The input setup misses left need shorter paths than faster flavors give; that means the
 logic between the port and its first register or clock gate, which neither attempt changed. The drop-in rule stays unmet, on the pending list with this figure.
 
+What a delay change could mend
+------------------------------
+
+``scripts/flow/dropin_windows.py`` (2026-12-25, on eco8's views against those of 997d72f's build)
+gives, for each bus over the rule at some corner, the range of a delay d that, added alike to
+every port of the bus, would bring it within the rule at each corner: a setup or late figure
+grows with d, a hold figure shrinks with it, an early figure grows with it. A later clock at the
+bus's registers or cells on its path are such a d, and either moves every corner the same way::
+
+    python3 scripts/flow/dropin_windows.py build/fetlar_pfu/final RELEASE_1.0_BUILD/fetlar_pfu/final
+
+.. list-table:: Range of d (ps) that meets the rule, by corner; * where the bus is over now
+   :header-rows: 1
+
+   * - bus
+     - SS
+     - TT
+     - FF
+     - class
+   * - ``apb_pslverr``
+     - [+7.4, +2.5]*
+     - [+3.9, +5.9]*
+     - [-0.3, +5.4]
+     - window
+   * - ``l1_request0_valid``
+     - [+2.1, +0.4]*
+     - [-0.5, +1.6]
+     - [-1.7, +2.9]
+     - window
+   * - ``lookup0_valid``
+     - [+12.9, -0.7]*
+     - [+6.3, -4.5]*
+     - [-1.3, -8.8]*
+     - window
+   * - ``scan_in`` (pclk)
+     - [+2.8, +1.7]*
+     - [-1.7, +3.3]
+     - [-1.1, +5.4]
+     - window
+   * - ``lookup1_result_valid``
+     - [+4.5, +11.0]*
+     - [-11.2, -3.5]*
+     - [-17.9, -10.3]*
+     - corners
+   * - ``lookup2_result_valid``
+     - [+3.5, +8.1]*
+     - [-7.1, +0.1]
+     - [-11.2, -3.2]*
+     - corners
+   * - ``l1_fill_valid``
+     - [-73.9, -64.2]*
+     - [-62.7, -51.8]*
+     - [-58.2, -43.8]*
+     - shift
+   * - ``node_return_in_valid``
+     - [-40.6, -12.3]*
+     - [-26.2, -6.0]*
+     - [-19.7, -1.5]*
+     - shift
+   * - ``apb_penable``
+     - [-34.6, -23.8]*
+     - [-31.8, -27.8]*
+     - [-28.6, -27.7]*
+     - shift
+   * - ``apb_psel``
+     - [-0.2, +13.9]
+     - [-3.5, +3.0]
+     - [-4.6, -2.0]*
+     - shift
+   * - ``apb_pwrite``
+     - [-0.8, +3.0]
+     - [-6.8, -0.4]*
+     - [-7.1, +0.3]
+     - shift
+   * - ``l1_fill_ready``
+     - [-22.1, +5.5]
+     - [-8.6, +8.2]
+     - [+1.2, +13.0]*
+     - shift
+   * - ``lookup2_ready``
+     - [-16.4, -1.5]*
+     - [-10.4, +9.2]
+     - [-2.9, +13.9]
+     - shift
+
+13 buses are over at some corner (11, 8 and 8 bus arcs at SS, TT and FF). For the four of class
+window, the bus's own figures at one corner spread wider than 1.0's plus twice the margin, so no
+d meets both its bounds there; its paths would have to come closer to each other. For the two of
+class corners, SS wants the output later and FF (and TT) wants it earlier: 1.1's path from the
+clock pin to the port scales less from FF to SS than 1.0's did, and a delay on it or on its
+clock moves all three corners the same way. These six buses are beyond any change of delay on
+their paths or clocks. Of the seven of class shift, ``apb_penable`` needs about 28 ps off at FF
+and no more than 35 ps off at SS, where a cell or clock buffer of this block takes about 1.7
+times as long at SS as at FF (the clk insertion of the integration notes, 346.9 against 201.6 ps),
+so it is a shift only on paper; ``apb_psel`` needs d below -2.0 at FF and above -0.2 at SS,
+likewise. The other five (``l1_fill_valid``, ``node_return_in_valid``, ``apb_pwrite``,
+``l1_fill_ready``, ``lookup2_ready``) have a range of one sign at every corner.
+
+Read on the sta paths at SS of both final netlists: 1.0's path from ``l1_fill_valid`` to the
+fill skid gate's enable is the port buffer, AND3 and OR2 (115 ps from the port), 1.1's the port
+buffer, two INVx8 repeaters, AO21, INVx6 and INVx8 (145 ps), and 1.1's gate takes its clock
+14 ps earlier; both gates are ICGx2 in RVT, whose enable setup is 65 to 69 ps at SS.
+No change to that path (fewer repeaters, a faster gate flavor, a later gate clock) was tried in
+a layout.
+
 Not done here: sign-off on this layout (a recorded run followed, run record candidate1: SIGNOFF
 PASS, 47.2 mW) and any change to the port logic itself.
