@@ -48,10 +48,12 @@ ECO_INPUTS = flow/eco.tcl flow/stages.tcl $(COMMON) $(SDC_FILE) $(DROPIN_INPUTS)
     $(BUILD)/route/$(DESIGN).odb
 
 # Rewrites the hash file only when its content changes, so that make sees
-# a new date on it only then.
+# a new date on it only then. Paths inside the checkout are written relative
+# to it, so that another checkout of the same files reruns nothing.
 define hash_inputs
 	@mkdir -p $(@D)
-	@{ sha256sum $(1) || exit 1; echo "$(2)"; echo "FLOW_HOME=$(FLOW_HOME) SDC_FILE=$(SDC_FILE) FLOW_THREADS=$(FLOW_THREADS)"; } > $@.new
+	@{ sums=$$(sha256sum $(1)) || exit 1; printf '%s\n' "$$sums" | sed 's|  $(CURDIR)/|  |'; \
+	    echo "$(2)"; echo "FLOW_HOME=$(FLOW_HOME) SDC_FILE=$(SDC_FILE) FLOW_THREADS=$(FLOW_THREADS)"; } > $@.new
 	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; echo "inputs of $(@D) changed"; fi
 endef
 
