@@ -222,6 +222,19 @@ $(FINAL)/$(DESIGN)_%.lib: $(FINAL)/done $(VIEW_SDC) scripts/flow/timing_view.tcl
 	    $(PNR_RUN) -log $(FINAL)/views/$*.log scripts/flow/timing_view.tcl > /dev/null 2>&1 \
 	    || { tail -20 $(FINAL)/views/$*.log; exit 1; },view_$*)
 
+# What-if views: make view-swap SWAP_INSTS="..." SWAP_TO=MASTER SWAP_OUT=DIR writes
+# views of the final layout with those instances on another master, for the run
+# records (compare them with make check-liberty-release CHECK_FINAL=DIR).
+.PHONY: view-swap
+view-swap: $(FINAL)/done $(VIEW_SDC)
+	@[ -n "$(SWAP_INSTS)" ] && [ -n "$(SWAP_TO)" ] && [ -n "$(SWAP_OUT)" ] \
+	    || { echo "view-swap needs SWAP_INSTS, SWAP_TO and SWAP_OUT"; exit 2; }
+	@mkdir -p $(SWAP_OUT)
+	@for corner in $(VIEW_CORNERS); do \
+	    VIEW_CORNER=$$corner VIEW_SDC=$(VIEW_SDC) SCAN_EN_FREE=0 SWAP_INSTS="$(SWAP_INSTS)" SWAP_TO=$(SWAP_TO) \
+	    SWAP_OUT=$(SWAP_OUT) $(PNR_RUN) -log $(SWAP_OUT)/$$corner.log scripts/flow/view_swap.tcl > /dev/null 2>&1 \
+	    || { tail -20 $(SWAP_OUT)/$$corner.log; exit 1; }; grep '^swap ' $(SWAP_OUT)/$$corner.log; done
+
 $(FINAL)/$(DESIGN)_%.sdc: constraints/$(DESIGN)_%.sdc $(FINAL)/done
 	cp $< $@
 

@@ -340,8 +340,36 @@ Read on the sta paths at SS of both final netlists: 1.0's path from ``l1_fill_va
 fill skid gate's enable is the port buffer, AND3 and OR2 (115 ps from the port), 1.1's the port
 buffer, two INVx8 repeaters, AO21, INVx6 and INVx8 (145 ps), and 1.1's gate takes its clock
 14 ps earlier; both gates are ICGx2 in RVT, whose enable setup is 65 to 69 ps at SS.
-No change to that path (fewer repeaters, a faster gate flavor, a later gate clock) was tried in
-a layout.
+No change to that path was tried in a layout. One was timed as a what-if on the same wires:
+``make view-swap`` (scripts/flow/view_swap.tcl) writes the views again, one corner a session, with
+chosen instances on another master of the same footprint. With the two fill skid gates and the
+node-return stage-1 gate in SLVT (``SWAP_TO=ICGx2_ASAP7_75t_SL``, 2026-12-25, on 532477d's final
+layout in the working tree of branch dropin2, views in a scratch folder):
+
+.. list-table:: Loss against 1.0 (ps, SS/TT/FF), what-if with SLVT gates
+   :header-rows: 1
+
+   * - bus and arc
+     - 532477d
+     - gates in SLVT
+   * - ``l1_fill_valid`` setup
+     - 69.2/56.8/48.8
+     - 45.8/40.8/41.8
+   * - ``node_return_in_valid`` setup
+     - 17.3/11.0/6.5
+     - -15.7/-5.3/-3.3
+   * - ``l1_fill_data`` setup
+     - 3.8/1.5/3.0
+     - 17.3/9.9/5.9
+   * - ``node_return_in_data`` setup
+     - 4.0/4.0/4.0
+     - 12.9/9.0/7.1
+
+The SLVT gate checks its enable about 23 ps later at SS, but passes the clock to its registers
+about 13 ps sooner, so the data buses behind it lose what the enables gain: 12, 9 and 9 bus arcs
+over at SS, TT and FF against 11, 8 and 8. A layout change of this kind would have to put that
+delay back after the gate (a buffer at its output) and shorten the repeater chain ahead of the
+skid gates' enable.
 
 Not done here: sign-off on this layout (a recorded run followed, run record candidate1: SIGNOFF
 PASS, 47.2 mW) and any change to the port logic itself.
