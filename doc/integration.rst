@@ -19,8 +19,9 @@ held at 0 (run record gate3), and the ports and the outline did not change. The 
 below is given for that die, from its south-west corner. Port behaviour is in the interface
 specification, and the floorplan and its derivations are in the specification, section Floorplan.
 
-The views and the figures in these notes come from the layout of run dropin1, commit 532477d,
-the candidate for release 1.1, unless a figure names another run. That layout is pins2 of run
+The views and the figures in these notes come from the layout of release 1.1, commit ac5e758,
+whose release runs rebuilt the layout of run dropin1 (commit 532477d) byte for byte (run record
+release4), unless a figure names another run. That layout is pins2 of run
 record gate3 (clock gates from the RTL and from synthesis, a clock tree of BUFx8 and BUFx12
 alone, every signal pin fixed at 1.0's place) followed by the drop-in ECO stage of run record
 dropin1, which works towards the port arcs of 1.0's views. The stage puts in buffers and swaps
@@ -32,8 +33,10 @@ drop-in ECO stage dropin1 has no router violation and no unrouted net, and it me
 route12 and release2). The section Drop-in for release 1.0 lists the port arcs in which 1.1 asks more of the
 top than 1.0.
 
-A recorded sign-off run on a clean clone of 532477d (run record candidate1) ended SIGNOFF PASS
-with 28 checks in both modes. It is not a release run. Its figures:
+The release runs of 1.1 on a clean clone of ac5e758 (run record release4): ``make signoff``
+ended SIGNOFF PASS with 29 checks in both modes and the project's own checks passed after it, and
+``signoff run --release`` after it ended SIGNOFF PASS as a release run. The figures of sign-off, the same in release4 as in the recorded run candidate1 on
+532477d:
 
 - Static IR drop and power. 1.87% on VDD (13.1 mV) and 1.92% on VSS (13.4 mV) against the 3%
   limit, at 47.2 mW at TT (route12: 2.05% and 2.10% at 61.0 mW).
@@ -50,7 +53,7 @@ The macros have typical timing views only, so every timing figure that involves 
 estimate.
 
 The release run of 1.0 (commit 7d97d7b, run record release2) rebuilt route12 from a clean clone
-and ended SIGNOFF PASS with 29 checks passed. Release 1.1's release runs have not been made.
+and ended SIGNOFF PASS with 29 checks passed.
 
 The last section lists what is not signed off.
 
@@ -450,7 +453,7 @@ layout tool's own timer gives the clock arrivals and output pin times within 0.4
 output slack 7 to 39 ps lower at SS, and route12's up to 37 ps lower, so the tables keep the sta
 figures.
 
-Sign-off's slack check, on its own extraction of dropin1's layout (run record candidate1), reads
+Sign-off's slack check, on its own extraction of dropin1's layout (run records candidate1 and release4), reads
 these worst port paths:
 
 - input setup at SS +5.6 ps (``l1_fill_valid`` to the first fill skid gate's enable);
@@ -472,7 +475,7 @@ dropin1.
   (``lookup1_query[29]``) and below 16.0 ps at every other input (``leaf_record[31]``). Route12's
   limits were 10.3 ps at the L1 fill inputs and 14.0 ps at every other input, so a top built for
   1.0 must check its input hold again. On sign-off's own extraction the L1 fill limit is 5.6 ps
-  (run record candidate1), and that figure governs.
+  (run records candidate1 and release4), and that figure governs.
 - Outputs. An output changes at the earliest 245.2 ps after the edge at the ``clk`` pin at FF
   (the node-return outputs), 43.6 ps after the block's mean arrival, and the output hold slack is
   at least 48.7 ps at FF. A neighbour's hold time plus the skew by which its clock lags the
@@ -720,7 +723,7 @@ Power feed
 
 The block has no power ring and no supply pins at its edges. It is fed only by the chip's power
 bumps, which land on its M7 straps. The power and IR drop figures in the table below come from
-sign-off's power and static IR drop checks on dropin1's layout (run record candidate1). Release 1.1
+sign-off's power and static IR drop checks on dropin1's layout (run records candidate1 and release4). Release 1.1
 must draw at most 52.0 mW at TT on the same workload (specification, section Release 1.1), and its
 straps and feed points are 1.0's.
 
@@ -821,11 +824,10 @@ macros' typical-only views still make every timing figure that involves a macro 
 What is not signed off
 ======================
 
-Every sign-off check passes on dropin1's layout in a recorded run (run record candidate1, SIGNOFF
-PASS with 28 checks): setup +5.6 ps at SS and hold +5.6 ps at FF on sign-off's own extraction,
-47.2 mW at TT, and a static drop of 1.87% on VDD and 1.92% on VSS against 3%. That run is not
-a release run: release 1.1's ``make signoff`` and ``signoff run --release`` have not been made,
-and the drop-in rule below is not met. The figures below come from the flow's reports after the
+Every sign-off check passes on 1.1's layout in its release runs (run record release4, SIGNOFF
+PASS with 29 checks in ``make signoff``; SIGNOFF PASS as a release run in ``signoff run --release``): setup +5.6 ps at SS and hold +5.6 ps at
+FF on sign-off's own extraction, 47.2 mW at TT, and a static drop of 1.87% on VDD and 1.92% on
+VSS against 3%. The drop-in rule below is not met. The figures below come from the flow's reports after the
 drop-in ECO stage and the project's own checks on dropin1:
 
 - Routing. No router violation and no unrouted net. The route stage already ends with none, and

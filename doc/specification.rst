@@ -1657,84 +1657,77 @@ the clock of their arc in the views. An input whose path is already fast in ever
 a change of the logic between the port and its register or clock gate, which the stage does not
 make.
 
+Release 1.1 is commit ac5e758 (run record release4). It meets every rule of this section but the
+last one: after the drop-in ECO stage 11, 8 and 8 of the 100 bus arcs lose more than 5 ps at SS,
+TT and FF, and the integration notes (section Drop-in for release 1.0) list them. Of the 13 buses
+concerned, four spread wider at one corner than 1.0's plus twice the allowance, and two want a
+later output at SS and an earlier one at FF, so that no change of delay on their paths or clocks
+can meet the rule (``scripts/flow/dropin_windows.py``, run record dropin1).
+
 Figures and the runs that measure them
 ======================================
 
 Every figure not named as measured below is derived in this document from the kit's abstracts
-and the targets. The run records in runs/ carry the measured values. Runs route1 to route4 reached
-detailed routing and the ECO stage on earlier flows. Run route6 is the committed flow on the
-frozen netlist, and the first whole sign-off run was made on its layout. No detailed route closes
-yet.
+and the targets. The run records in runs/ carry the measured values. Runs route1 to route10 did
+not close the detailed route; route11 and route12, on the RTL of the second freeze, did, and
+release 1.0 is route12's layout (run records release2 and release3). Release 1.1 is the layout of
+run dropin1 (run records gate3 and dropin1), which its release runs rebuilt byte for byte from
+commit ac5e758 (run record release4). Each figure below is measured, in the run named.
 
 .. list-table::
    :header-rows: 1
-   :widths: 26 38 36
+   :widths: 22 39 39
 
    * - figure
-     - now
-     - measured by, or still to come from
+     - release 1.0 (route12, release2)
+     - release 1.1 (dropin1, release4)
    * - cell count
-     - 110,124 synthesized (17,098 flops), 135,048 placed with taps, 155,684 after the ECO stage
-       (measured), against 80,000 planned
-     - synthesis of ed3f19f and route6
-   * - standard-cell area
-     - 14,414.6 um2 synthesized, 65.8% placed utilization, 69.8% after the ECO stage (measured)
-     - route6
+     - 106,253 synthesized, 129,483 placed with taps, 137,015 after the ECO stage
+     - 101,315 synthesized, 132,733 after the drop-in ECO stage
+   * - utilization
+     - 58.9% at the floorplan, 64.4% placed, 66.0% after the ECO stage
+     - 58.2% at the floorplan, 65.5% after the drop-in ECO stage
    * - outline
-     - core 306.774 x 153.36 um, die 311.094 x 157.68 um, 59.9% at the floorplan, frozen at
-       ed3f19f
-     - the floorplan stage, then held by the frozen core size in the settings and the floorplan
-       check in CI
+     - core 306.774 x 153.36 um, die 311.094 x 157.68 um, frozen at ed3f19f
+     - 1.0's
    * - scan chains
-     - 1,130 or 1,131 flops on each ``clk`` chain, 128 on ``pclk`` (measured)
-     - route6
-   * - channel cells and wires
-     - 33% cap. The committed floorplan rested at 1,175 router violations at the channel mouths
-       in place12, and at 22,810 after route6's ECO stage, 17,342 of them at channel 1 (measured)
-     - place12 on d8b1c86's netlist and route6, then a closed route
-   * - strip crossing
-     - 584 wires a slot, 48% of the horizontal tracks (estimate). Global route after the clock
-       tree overflows by 52,419 tracks in route6 (measured)
-     - route6, then a closed route
+     - 15 chains of 1,130 or 1,131 flops on ``clk``, one of 128 on ``pclk``
+     - the same lengths
+   * - clock gates
+     - 32, ahead of 7,334 of the flops
+     - 480, ahead of 14,868 of the 17,090 flops
    * - power grid share
-     - 20.2% of the M6 and 23.7% of the M7 track length in the core on route6's final layout
-       (measured)
-     - the grid share check on route6
-   * - pins per edge
-     - as above, for the frozen die
-     - the floorplan check in CI
-   * - placed setup and hold
-     - setup +31.2 ps at SS, hold +28.5 ps, at placement with ideal clocks (measured)
-     - route6
-   * - clock tree
-     - setup +9.3 ps at SS, hold +4.4 ps at FF, ``clk`` skew 37.1 ps after the tree and 140.0 ps
-       after routing (measured)
-     - route6
-   * - routed setup and hold
-     - after the ECO stage setup -103.6 ps at SS and hold -15.1 ps at FF on the flow's extraction
-       with connection faults allowed. Sign-off's own extraction reads setup -94.1 ps at SS (181
-       endpoints) and hold -17.2 ps at FF (193 endpoints) in both modes (measured)
-     - route6, then sign-off at SS and FF on a closed route
-   * - router DRC
-     - 17,755 violations after 6 iterations of the router, 22,810 after the ECO stage (measured)
-     - a closed route, still to come
-   * - SRAM read budget
-     - 751 ps and 575 ps (estimate). The worst routed path at SS runs from a tag store's read
-       data to a lookup result register (measured)
-     - the sign-off run on a closed route
-   * - power
-     - 65.7 mW at TT with the workload activity on route6's layout, the macros at the
-       targets' figures (measured)
-     - the sign-off run's power with the workload activity
+     - 20.3% of the M6 and 23.7% of the M7 track length in the core
+     - 1.0's grid, the same shares
+   * - router violations
+     - none after the route stage (capped at 6 iterations) and the ECO stage
+     - none after the route, ECO and drop-in ECO stages
+   * - setup and hold in the flow
+     - after the ECO stage setup +37.9 ps at SS, hold +23.9 ps at SS and +8.4 ps at FF
+     - after the drop-in ECO stage setup +2.2 ps at SS, hold +28.0 ps at SS and +8.1 ps at FF
+   * - setup and hold in sign-off
+     - +42.2 ps at SS (a stream-state regfile read into the scheduler's load register), +7.8 ps
+       at FF, both modes
+     - +5.6 ps at SS (``l1_fill_valid`` into the fill skid gate's enable), +5.6 ps at FF
+       (``l1_fill_data[210]`` into the skid), both modes
+   * - ``clk`` skew, own check
+     - 53.0 ps after the tree, 70.5 ps after the ECO stage (limit 87 ps)
+     - 64.4 ps after the tree, 83.7 ps after the drop-in ECO stage
+   * - port registers from their mean, sign-off
+     - 29.1 ps at SS (limit 43.5 ps)
+     - 27.6 ps at SS
+   * - power at TT on the workload run
+     - 61.0 mW, the macros at the targets' figures
+     - 47.2 mW (goal at most 52.0 mW, section Release 1.1)
    * - static IR drop
-     - 2.56% on VDD and 2.77% on VSS (17.9 and 19.4 mV) on route6's layout, with the macros at
-       the targets' figures and the workload activity (measured)
-     - the sign-off IR run on the frozen layout with the macros at the targets' figures
-   * - sign-off checks
-     - the first whole run, on route6's layout, passes 18 checks, among them IR drop, power,
-       gate-level simulation, equivalence and coverage. LVS finds 952 shorts, slack and slew miss,
-       DRC finds spacing faults at channel 1, and the timing audit did not finish (measured)
-     - a whole sign-off run on a closed route
+     - 2.05% on VDD and 2.10% on VSS
+     - 1.87% on VDD and 1.92% on VSS
+   * - sign-off
+     - SIGNOFF PASS with 29 checks (release2) and as a release run (release3)
+     - SIGNOFF PASS with 29 checks (release4, ``make signoff``), SIGNOFF PASS as a release run (release4, ``signoff run --release``)
+   * - drop-in rule on the Liberty arcs
+     - (the reference)
+     - 11, 8 and 8 of 100 bus arcs lose more than 5 ps at SS, TT and FF: not met
    * - lookup latency, rates, candidate rate
      - measured by the bench, in the interface specification, section Rates
-     - the bench runs (workload, phases, fill_hammer)
+     - the same: hit latency 7, 4,000 candidate lines per 1,000 cycles, hammered fill rate 158

@@ -512,7 +512,8 @@ and no rows here, and so have release3 (997d72f, the same layout, ``signoff run 
 SIGNOFF PASS, the release bars of 1.0, with the audit record and two more DRC draws) and power1, the power table of release 1.0 by unit, kind and register
 group with the groups' load rates in the bench run workload. candidate1, the recorded sign-off
 run on the release 1.1 candidate (532477d, SIGNOFF PASS, 47.2 mW), has a record of its own and no
-row here. route11 ran the RTL and flow files
+row here, and so has release4, the release runs of 1.1 on a clean clone of ac5e758 (``make
+signoff`` and ``signoff run --release``, both SIGNOFF PASS, the same layout byte for byte). route11 ran the RTL and flow files
 of c6554d6, which the merge 4878d7e brought to main unchanged; the runs of its record's middle
 rows ran that branch's earlier commits. route7, place13, place14 and
 route8 ran the committed flow of 2d656c9 with the working-tree change that their records name;
@@ -536,6 +537,7 @@ clock nets on M4 to M7, ran beside it to its route stage and has no row of its o
 signoff.csv holds the main figures that sign-off's record check compares a run with, within 2%.
 ``signoff run --record`` writes the figures of the checks that it ran. Every figure now comes from
 one recorded run of the whole sign-off on a clean clone of 532477d, the release 1.1 candidate
-(run record candidate1). Release 1.0's figures came from recorded runs on route12's layout (run
+(run record candidate1), whose layout release 1.1 (ac5e758) rebuilt byte for byte; both release
+runs of 1.1 compared all 20 figures and passed them (run record release4). Release 1.0's figures came from recorded runs on route12's layout (run
 records route12 and release3) and stay in 997d72f's copy of the file, against which 1.0 signs off
 from its own commit.

@@ -8,7 +8,8 @@ drop-in ECO stage), on 2026-12-25 from 01:38 to 03:26 UTC, with no other sign-of
 machine. It took 1 h 47 min of wall time and at most 14.7 GB of memory. The build (``make views
 macro-views`` at FLOW_THREADS=8) gave a final DEF and netlist equal by checksum to those of the
 working tree's run dropin1. This is not a release run: 1.1's release runs (``make signoff`` and
-``signoff run --release`` on a clean clone of the release commit) are still to be made.
+``signoff run --release`` on a clean clone of the release commit) followed on ac5e758, with the
+same layout (run record release4).
 
 Verdict
 -------

@@ -9,22 +9,25 @@ node-return bus from the L1 to the traversal unit passes through the block in tw
 control sits behind an APB port on its own clock. The block is one flat level, `fetlar_pfu`, in
 ASAP7 on a stack cut at M7, at 870 ps (SS, 0.63 V, 100 C).
 
-![Routed layout](runs/img/route12.png)
+![Routed layout](runs/img/release4.png)
 
-The picture is the routed design of run route12 after the ECO stage, with the supply nets left
-out: the macro band in the middle (index banks I0 to I3 above the descriptor row D2, D3, D0, D1,
-the tag stores in the pair gap), the stream engine in the west region, and the strips above and
-below the band.
+The picture is the final layout of release 1.1 (commit ac5e758, run record release4, the layout of
+run dropin1), drawn by `make views` (scripts/flow/picture.tcl) and shrunk by
+scripts/flow/shrink_png.py: the macro band in the middle (index banks I0 to I3 above the
+descriptor row D2, D3, D0, D1, the tag stores in the pair gap), the stream engine in the west
+region, and the strips above and below the band. Release 1.0's routed layout is
+runs/img/route12.png.
 
 ## Targets and results
 
 The release 1.0 column comes from the release run of 1.0, `make signoff` on a clean clone of commit
-7d97d7b (run record release2), whose layout is route12's, unless a row names another run. The 1.1
-candidate column comes from the recorded sign-off run on a clean clone of commit 532477d (run
-record candidate1) and the flow's stage reports of that build (run record dropin1); 1.1 is not yet
-released. Flow figures are those of the flow's own stage reports.
+7d97d7b (run record release2), whose layout is route12's, unless a row names another run. The
+release 1.1 column comes from 1.1's release runs on a clean clone of commit ac5e758 (run record
+release4: `make signoff`, then `signoff run --release`) and from the flow's stage reports of that
+build, which equal those of run dropin1 (commit 532477d). Flow figures are those of the flow's own
+stage reports.
 
-| target | specification | release 1.0 | run | 1.1 candidate (532477d) |
+| target | specification | release 1.0 (997d72f) | run | release 1.1 (ac5e758), run release4 |
 |---|---|---|---|---|
 | core clock, setup at SS | 870 ps | placement +8.5 ps, clock tree +10.6 ps, global-route repair +27.1 ps, routed +37.9 ps, after ECO +37.9 ps; sign-off's slack check +42.2 ps over both modes and every corner | release2 | after the drop-in ECO +2.2 ps; sign-off's slack check +5.6 ps (`l1_fill_valid` into the fill skid's clock gate) |
 | hold at SS and FF | met at both | after ECO +23.9 ps at SS and +8.4 ps at FF; sign-off's slack check +7.8 ps (+23.9 ps at SS) | release2 | after the drop-in ECO +28.0 ps at SS and +8.1 ps at FF; sign-off's slack check +5.6 ps |
@@ -35,6 +38,7 @@ released. Flow figures are those of the flow's own stage reports.
 | size | measured size replaces the planned 80,000 cells (specification, section Size) | 106,253 synthesized, 129,483 placed with taps, 137,015 after ECO; LANES = 4 | release2 | 101,315 synthesized, 132,733 after the drop-in ECO |
 | Vt mix | SLVT at most 35% of instances | 11.8% placed | release2 | 11.0% placed |
 | outline | 2:1 at 60% starting utilization | core 306.774 x 153.36 um, 58.9% at the floorplan, 64.4% placed, 66.0% after ECO, frozen at ed3f19f and locked | release2 | 1.0's outline, 65.5% after the drop-in ECO |
+| drop-in for 1.0 | 1.0's outline, pins, straps, feed points and port budgets; each bus's Liberty arc at SS, TT and FF within 5 ps of 1.0's (specification, section Release 1.1) | — | | outline, straps, feed points and port budgets are 1.0's, and the pin groups equal 1.0's; **missed**: 11, 8 and 8 of 100 bus arcs lose more than 5 ps at SS, TT and FF (`make check-liberty-release`, pending row `liberty_release`, run record dropin1) |
 | power | from the workload | 61.0 mW at TT on the workload run, macros at the figures of the targets (sign-off power) | release2 | 47.2 mW at TT on the workload run (goal at most 52.0 mW) |
 | power straps | at most 25% of M6 and of M7 tracks | M6 20.3%, M7 23.7% of the track length in the core (own grid check); M5 17.6%, with no limit | release2 | 1.0's grid; the own grid check passes |
 | routing layers | signals on M2 to M7, nothing above M7 | M2 to M7; the GDS has no shape above M7 (own GDS layer check) | release2 | M2 to M7; nothing above M7 (own GDS layer check) |
@@ -49,15 +53,14 @@ released. Flow figures are those of the flow's own stage reports.
 
 **Release 1.0** is commit 997d72f of 2026-12-24, whose design and layout are those of 7d97d7b. `make signoff` on a clean clone of 7d97d7b (run record release2) ended **SIGNOFF PASS** in both modes, with 29 checks passed and the project's own checks passed after it. `signoff run --release` on a clean clone of 997d72f (run record release3), with no other sign-off run beside it, ended **SIGNOFF PASS** as a release run: the release bars are met, with every figure equal to release2's and the layout files equal to release2's by their checksums. 997d72f empties sign-off's pending list: the locked limit of 160,000 cells is a ceiling at twice the requirements' planned 80,000, no check fails under it, and the project's goal of at most 120,000 logic cells is the tighter bar (106,034 as sign-off counts them, 106,253 synthesized; specification, Size). 1.0 builds and signs off from its commit: `git checkout 997d72f && make signoff`.
 
-**Release 1.1 is in progress on main.** It must draw at most 52.0 mW at TT on the workload at 1.0's clock, outline and pins. The RTL freeze is lifted for it, with release 1.0's power table (run record power1) as the reason, and will be declared again at 1.1. Main now builds the 1.1 candidate: layout pins2 of run record gate3 (runs gate1, gate2 and gate3) with the drop-in ECO of run record dropin1 after its ECO stage (commit 532477d):
+**Release 1.1** is commit ac5e758 of 2026-12-25, whose design and layout are those of 532477d (run records gate1, gate2, gate3 and dropin1). `make signoff` on a clean clone of ac5e758 (run record release4) ended **SIGNOFF PASS** in both modes, with 29 checks passed, the record of all 20 figures of `runs/signoff.csv` among them, and the project's own checks passed after it. `signoff run --release` in the same clone after it ended **SIGNOFF PASS** as a release run: the release bars are met, with every figure equal to the first run's. 1.1 draws 47.2 mW at TT on the workload run (61.0 mW in 1.0, goal at most 52.0 mW) at 1.0's clock, outline, straps, feed points, port budgets and pins, and keeps every target of 1.0 in the table above. It misses one drop-in rule: 11, 8 and 8 of the 100 bus arcs of its Liberty views ask more of the top than 1.0's by over 5 ps at SS, TT and FF (Open, below). The RTL freeze, lifted for 1.1 with release 1.0's power table (run record power1) as its reason, is declared again: the RTL of ac5e758 is frozen for 1.1. 1.1 builds and signs off from its commit: `git checkout ac5e758 && make signoff`.
+
+What 1.1 changes against 1.0:
 
 - Synthesis turns register enables into clock gates (431 gates), and the RTL puts 17 gates of its own on the register groups that seldom load, so 14,868 of the 17,090 flops sit behind a gate (specification, Clock gating). The equivalence tool proves the synthesized netlist equal to the RTL of 997d72f (`make equiv-release RELEASE=997d72f`).
-- The clock tree takes BUFx8 and BUFx12 alone, the floorplan fixes every pin at 1.0's place (`flow/pin_places.txt`), so the pin groups equal 1.0's, and placement repairs the scan_out paths that the fixed pins lengthened.
-- Sign-off on layout pins1 (the same gates, clock tree and pins, without the last placement repair) ended **SIGNOFF PASS** with 28 checks (setup +37.5 ps, hold +3.1 ps, IR drop 1.91% and 2.05%, port registers within 29.0 ps), run in the worktree, not a release run. Its power check reads 47.0 mW (61.0 mW in 1.0, goal 52.0 mW). By the own estimate pins2 draws about 46.9 mW.
-- After the ECO stage pins2 has setup +2.3 ps at SS, hold +28.0 ps at SS and +8.2 ps at FF, no router violation, clk skew 83.8 ps against 87 ps, and every own check passes. A CI trial on a clean clone of 511ad90 with an empty HOME passed all 14 steps in 23 minutes with these figures.
+- The clock tree takes BUFx8 and BUFx12 alone, the floorplan fixes every pin at 1.0's place (`flow/pin_places.txt`), so the pin groups equal 1.0's, and placement repairs the scan_out paths that the fixed pins lengthened (run record gate3).
 - The drop-in ECO stage (`flow/dropin.tcl`, run record dropin1) times each port as the Liberty views do at SS, TT and FF and changes only the ports' paths towards 1.0's port arcs: 768 buffers in front of outputs that came early and behind inputs that held long, and 343 Vt flavor swaps on extracted wires, faster flavors only where a cell serves other paths too. The bus arcs that lose more than 5 ps against 1.0 fall from 39, 40 and 38 to 11, 8 and 8 at SS, TT and FF. After the stage setup is +2.2 ps at SS, hold +28.0 and +8.1 ps, there is no router violation, clk skew is 83.7 ps, and the own checks pass. Budgets for the flow's repair, tried before it, stay in the flow turned off (dropin1).
-
-- Recorded sign-off on a clean clone of 532477d (run record candidate1, 2026-12-25): **SIGNOFF PASS** with 28 checks in 1 h 47 min, not a release run. Power 47.2 mW at TT (goal at most 52.0 mW), setup +5.6 ps at SS, hold +5.6 ps at FF, IR drop 1.87% and 1.92%, port registers within 27.6 ps of their mean. `runs/signoff.csv` holds its figures, so `make signoff` on main compares against the candidate; 1.0 builds and signs off from its own commit (`git checkout 997d72f && make signoff`).
+- `runs/signoff.csv` holds the figures that the recorded sign-off run candidate1 wrote on the same layout (532477d); release4's record check compared all 20 and passed. 1.0 signs off against its own copy of the file in 997d72f.
 
 The RTL was frozen again at 4878d7e (the second freeze), after the first freeze at ed3f19f. The
 demand table of run record route7 and the violation trace of run record route11 showed that the
@@ -74,21 +77,23 @@ and the whole timing audit, and failed static IR drop (3.13% and 3.17%) and the 
 and the figures file holds route12's figures. Release 1.0 moved to the commit that carries both.
 
 Closed:
+- Release 1.1 (run record release4): `make signoff` on a clean clone of ac5e758, SIGNOFF PASS with the own checks passed; `signoff run --release` in the same clone after it, SIGNOFF PASS as a release run (1 h 33 min).
+- The power of 1.1: 47.2 mW at TT on the workload run by sign-off's power check, against 61.0 mW in 1.0 and a goal of at most 52.0 mW (run records power1, gate1 to gate3, candidate1, release4).
 - The release bars of 1.0: `signoff run --release` on 997d72f (release3), SIGNOFF PASS.
-- Every figure of 1.0's `runs/signoff.csv` (in 997d72f) written by a recorded run on its release layout, the four timing-audit figures by a recorded audit in release3; main's file holds the 1.1 candidate's, all written by candidate1 (runs README).
+- Every figure of 1.0's `runs/signoff.csv` (in 997d72f) written by a recorded run on its release layout, the four timing-audit figures by a recorded audit in release3; main's file holds 1.1's, all written by candidate1 on 1.1's layout and compared by release4 (runs README).
 - Every sign-off check in both modes on route12's layout (release2), among them routing, DRC, LVS, slack, electrical, clocks, SDC, constraints, exceptions, IR drop, power, gate-level simulation, coverage, mutants and the record of figures.
 - The detailed route: no router violation after the route stage (capped at 6 iterations) or the ECO stage. The crossbar words cut at the bank and the write buses by band half took the global-route overflow after the tree from 49,913 tracks (route10) to 772 (route11) and 1,412 (route12).
 - Setup and hold at SS and FF in both modes on a clean extraction, with the macro clocks aimed against the register mean and the bank write registers clocked late on purpose.
 - The clock tree: skew 53.0 ps after the tree and 70.5 ps after the ECO stage in the own check (limit 87 ps), port registers within 29.1 ps of their mean in sign-off.
 - Static IR drop with M5 straps every 2.7 um (run record route12), after the first release run failed at 3.13% and 3.17%.
-- The specification, interface specification, design review table and integration notes (`doc/`), the integration notes from route12.
-- CI runs the function checks with coverage, the self-tests, the flow at full size through detailed routing and the ECO stage, the early sign-off checks, the netlist checks and equivalence. A CI trial on a clean clone of 997d72f with an empty HOME passed all 14 steps in 27 minutes, with route12's figures, and one of 511ad90 (main's 1.1 candidate) all 14 in 23 minutes, with pins2's figures.
+- The specification, interface specification, design review table and integration notes (`doc/`), the integration notes from 1.1's layout (dropin1) with release4's sign-off figures.
+- CI runs the function checks with coverage, the self-tests, the flow at full size through detailed routing and the ECO stage, the early sign-off checks, the netlist checks and equivalence. A CI trial on a clean clone of 997d72f with an empty HOME passed all 14 steps in 27 minutes, with route12's figures, one of 511ad90 all 14 in 23 minutes, with pins2's figures, and one of ac5e758 (release 1.1) all 14 in 28 minutes, with dropin1's figures.
 
 Open:
-- Release 1.1 (see above): its release runs, `make signoff` and `signoff run --release` on a clean clone, have not been made; sign-off's help says a release run allows nothing open, and whether the own pending row counts was not tried. The Liberty views of the candidate miss the drop-in rule after three attempts (fixed pins, run record gate3; budgets for the repair and the drop-in ECO, run record dropin1): 11, 8 and 8 of 100 bus arcs at SS, TT and FF ask more of the top than 1.0's by over 5 ps (`make check-liberty-release`, worst `l1_fill_valid` setup +69.2 ps at SS). The inputs among them run into a clock gate's enable or the APB controls on paths that faster flavors do not bring to 1.0's, and six single-port outputs need a delay that no buffer chain fits at SS and FF at once; the row `liberty_release` of `signoff/pending` gives the figure. The integration notes are renewed from dropin1's layout (commit 532477d), with candidate1's sign-off figures. Setup has 5.6 ps in hand in sign-off (2.2 ps in the flow), hold 5.6 ps at FF, and the clk skew 3.3 ps under the own check's limit.
-- The macros stand 83.9 ps ahead of the register mean after the ECO stage (aims 30 and 60 ps early), 3.1 ps inside the own clock check's 87 ps. Sign-off's slack and clocks checks pass.
+- The drop-in rule on the Liberty arcs (specification, section Release 1.1) is not met by 1.1, after three attempts (fixed pins, run record gate3; budgets for the repair and the drop-in ECO, run record dropin1): 11, 8 and 8 of 100 bus arcs at SS, TT and FF ask more of the top than 1.0's by over 5 ps (`make check-liberty-release`, worst `l1_fill_valid` setup +69.2 ps at SS); the row `liberty_release` of `signoff/pending` gives the figure, and the integration notes list the buses that a top closed on 1.0's views must re-time. Of the 13 buses over at some corner, four spread wider than 1.0's plus twice the margin and two want a later output at SS and an earlier one at FF, so no change of delay on their paths or clocks meets the rule (`scripts/flow/dropin_windows.py`); the other seven would need shorter port logic, such as the repeaters ahead of the fill skid gates' enable. A what-if with those gates in SLVT (`make view-swap`) mends `node_return_in_valid` and cuts `l1_fill_valid`'s loss to 45.8 ps, but the data buses behind the gates then lose up to 17 ps. The row is the project's own (sign-off compares no view with an earlier release's), and the release run passed with it on the pending list.
+- Thin margins in 1.1: setup +5.6 ps at SS in sign-off (+2.2 ps in the flow) on `l1_fill_valid` into the fill skid gate's enable, hold +5.6 ps at FF (7.8 ps in 1.0), clk skew 83.7 ps against the own check's 87 ps after the drop-in ECO, where the macros stand 75.8 ps ahead of the register mean (aims 30 and 60 ps early; 83.9 ps in 1.0). Sign-off's slack and clocks checks pass.
 - Three surviving mutants with written reasons (see Verification). Survivor 2 is believed equivalent, which is not proved.
-- Sign-off's DRC deck checks 103 of the die's 512 windows in a draw. Three draws on the release layout (seeds 0, 1 and 2, run record release3) cover 222 windows and pass, with no judged marker; their stock markers (148,488 to 149,238 in 13 to 15 rules) are listed by rule and not read one by one, and 290 windows have not been checked.
+- Sign-off's DRC deck checks 103 of the die's 512 windows in a draw. Three draws on 1.0's release layout (seeds 0, 1 and 2, run record release3) cover 222 windows and pass, with no judged marker; their stock markers (148,488 to 149,238 in 13 to 15 rules) are listed by rule and not read one by one, and 290 windows have not been checked. On 1.1's layout only the default draw (seed 0) ran, in candidate1 and release4.
 - The macros have typical timing views only, so every path through them is an estimate.
 
 ## Verification
@@ -190,10 +195,10 @@ control logic. The survivors are 2, 91 and 100, and `levels` caught mutant 90 in
 | `tb/` | the self-checking testbench, its reference model and models of the instantiated cells for Verilator |
 | `model/` | Murphi models of the in-flight table's L1 protocol and fill pipeline (`make model`) |
 | `constraints/` | SDC for the modes `func` and `scan_shift` |
-| `flow/` | one Tcl script per stage (platform, floorplan, grid, scan, placement, clock tree, routing, ECO, final) and the settings |
+| `flow/` | one Tcl script per stage (platform, floorplan, grid, scan, placement, clock tree, routing, ECO, drop-in ECO, final), the settings and the pin places |
 | `tools/` | everything that names the synthesis, layout, simulation and equivalence tools; see `tools/README.rst` |
 | `scripts/checks/` | the project's own checks (SLVT share, grid share, utilization, floorplan and scan, placed slack, routed result, clock tree, GDS layers, scan shift, reset from X, feed points) |
-| `scripts/flow/` | pictures, maps of congestion and router violations, the GDS merge, timing views, the IR estimate and the feed-point copy |
+| `scripts/flow/` | pictures, maps of congestion and router violations, the GDS merge, timing views and what-if views, the IR estimate, the feed-point copy, the power table and the drop-in tables |
 | `signoff/` | the sign-off configuration, the locked limits and the pending list |
 | `doc/` | specification, interface specification, design review table, integration notes |
 | `runs/` | the table of runs and a record of each run that decided something |
@@ -213,6 +218,8 @@ needs the `signoff` command, which is its sign-off.
     make equiv-release RELEASE=997d72f   # the same netlist against an earlier commit's RTL
     make -f mk/verify.mk workload-activity   # workload activity of the tree stage, for the power estimate
     make check-liberty-release RELEASE_VIEWS=DIR   # Liberty views against a release's views (a final folder of its build)
+    python3 scripts/flow/dropin_windows.py build/fetlar_pfu/final DIR   # which drop-in misses a delay change could mend
+    make view-swap SWAP_INSTS="..." SWAP_TO=MASTER SWAP_OUT=DIR   # what-if views with instances on another master
     make -f mk/sim.mk sim   # the twelve bench runs in Verilator
     make model         # the Murphi models (outside CI; needs Debian's rumur)
     make checks        # the own checks on the last layout
