@@ -87,7 +87,7 @@ Closed:
 - The clock tree: skew 53.0 ps after the tree and 70.5 ps after the ECO stage in the own check (limit 87 ps), port registers within 29.1 ps of their mean in sign-off.
 - Static IR drop with M5 straps every 2.7 um (run record route12), after the first release run failed at 3.13% and 3.17%.
 - The specification, interface specification, design review table and integration notes (`doc/`), the integration notes from 1.1's layout (dropin1) with release4's sign-off figures.
-- CI runs the function checks with coverage, the self-tests, the flow at full size through detailed routing and the ECO stage, the early sign-off checks, the netlist checks and equivalence. A CI trial on a clean clone of 997d72f with an empty HOME passed all 14 steps in 27 minutes, with route12's figures, one of 511ad90 all 14 in 23 minutes, with pins2's figures, and one of ac5e758 (release 1.1) all 14 in 28 minutes, with dropin1's figures.
+- CI runs the function checks with coverage, the self-tests, the flow at full size through detailed routing and the ECO stage, the early sign-off checks, the netlist checks and equivalence. A CI trial on a clean clone of 997d72f with an empty HOME passed all 14 steps in 27 minutes, with route12's figures, one of 511ad90 all 14 in 23 minutes, with pins2's figures, one of ac5e758 (release 1.1) all 14 in 28 minutes, with dropin1's figures, and one of a96f418 (the release records, the stage hashes and the what-if views on top of it) all 14 in 23 minutes, with the same figures.
 
 Open:
 - The drop-in rule on the Liberty arcs (specification, section Release 1.1) is not met by 1.1, after three attempts (fixed pins, run record gate3; budgets for the repair and the drop-in ECO, run record dropin1): 11, 8 and 8 of 100 bus arcs at SS, TT and FF ask more of the top than 1.0's by over 5 ps (`make check-liberty-release`, worst `l1_fill_valid` setup +69.2 ps at SS); the row `liberty_release` of `signoff/pending` gives the figure, and the integration notes list the buses that a top closed on 1.0's views must re-time. Of the 13 buses over at some corner, four spread wider than 1.0's plus twice the margin and two want a later output at SS and an earlier one at FF, so no change of delay on their paths or clocks meets the rule (`scripts/flow/dropin_windows.py`); the other seven would need shorter port logic, such as the repeaters ahead of the fill skid gates' enable. A what-if with those gates in SLVT (`make view-swap`) mends `node_return_in_valid` and cuts `l1_fill_valid`'s loss to 45.8 ps, but the data buses behind the gates then lose up to 17 ps. The row is the project's own (sign-off compares no view with an earlier release's), and the release run passed with it on the pending list.
