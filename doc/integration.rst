@@ -614,8 +614,9 @@ Node-return bus
 ===============
 
 The node-return outputs equal the inputs delayed by exactly two ``clk`` cycles. A beat sampled at
-the input pins at edge k is at the output pins after edge k + 2, between 245.2 ps (FF, early) and
-546.3 ps (SS, late) after that edge at the ``clk`` pin. A chain of copies therefore adds two
+the input pins at edge k is at the output pins after edge k + 1, between 245.2 ps (FF, early)
+and 546.3 ps (SS, late) after that edge at the ``clk`` pin, and is sampled there at edge k + 2.
+A chain of copies therefore adds two
 cycles per copy. During the core reset, and in the two cycles after the core leaves it, the out
 valid is 0, and beats that enter during the reset are dropped. A beat followed by an idle cycle
 leaves exactly once.

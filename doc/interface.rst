@@ -214,8 +214,8 @@ and return it with the fill.
 - At most one request per port per cycle. Which line goes to which port, and the order of
   requests, are free. Every line that allocates an entry is requested exactly once, and
   REQUEST_COUNT counts the requests.
-- A credit pulse is registered before it counts, so a returned credit can carry a request from the
-  second cycle after the pulse.
+- A credit pulse is registered before it counts. A request that takes the returned credit is
+  picked in the second cycle after the pulse and is at the port in the fourth.
 - The L1 returns exactly one fill for each request, and may return fills in any order. The block
   relies on this. A fill repeated while the first copy is still in the fill skid is dropped, but
   a repeat that comes after the entry has been allocated 8 more times meets the same entry
@@ -316,7 +316,8 @@ Ready
 earlier lookups happens in cycle c or earlier, so a new lookup's reads, from cycle c + 1 on, never
 meet an earlier lookup's slot. After an acceptance at edge a, ready is high again at the latest in
 cycle a + 5 while there is no reset. Ready is low in cycle 1 of every lookup, so a port takes at
-most one query every two cycles. Ready is low in reset.
+most one query every two cycles. Once high, ready stays high until a query is accepted or the core
+reset. Ready is low in reset.
 
 Reads during a fill
 -------------------
