@@ -162,7 +162,8 @@ Ports
 Leaf port
 =========
 
-``leaf_ready`` is high whenever the core is out of reset, so the port takes one leaf a cycle.
+``leaf_ready`` is high from the cycle after the core leaves reset, so the port takes one leaf a
+cycle.
 
 .. list-table::
    :header-rows: 1
@@ -298,8 +299,8 @@ Timing
 The query register loads at acceptance (cycle 0). In cycle 1 the port hashes both lines and can
 read each needed bank from then on, but only in its own slot of that bank's five-cycle frame. The
 slot map is in the specification, section Bank frame and slot map. The frame phase is 0 in the
-first cycle in which the synchronized core reset is low, and the ready outputs rise at the end of
-that cycle.
+first cycle in which the synchronized core reset is low. ``leaf_ready``, every ``lookupN_ready``
+and ``l1_fill_ready`` rise together at the end of that cycle.
 
 - Each needed bank is read in the port's first slot of that bank at or after cycle 1, so in cycle
   1 to 5. The macro takes the address at the end of that cycle.
