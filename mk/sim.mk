@@ -12,7 +12,7 @@ FLOW_HOME ?= /opt/orfs/flow
 SIM_CELLS ?= $(FLOW_HOME)/platforms/asap7/verilog/stdcell/asap7sc7p5t_SEQ_RVT_TT_220101.v
 # The Verilator build takes models of the cells' Liberty functions (see the file's header).
 SIM_VERILATOR_CELLS ?= tb/cell_models.sv
-SIM_BENCH_INCLUDES = tb/fetlar_pfu_tests.svh tb/fetlar_pfu_review_tests.svh
+SIM_BENCH_INCLUDES = $(sort $(wildcard tb/*.svh))
 SIM_BINARY = $(SIM_DIR)/verilator/Vfetlar_pfu_tb
 
 # RUNS: test name and seed, the same list as the bench entry of design.json. A run may chain
