@@ -106,6 +106,7 @@ module pfu_fill_unit
     // at every edge selects the table lookup without a skid mux ahead of it.
     logic [7:0]           check_tag;
     logic [1:0]           checking;
+    logic [1:0]           unfilled;                                 // the entry's line is not yet FILLED in the table
     logic                 duplicate;
     logic                 taken;
     logic [LINE_BITS-1:0] checked_line;
@@ -117,9 +118,14 @@ module pfu_fill_unit
     assign checking[1] = state[1] == SKID_CHECK;
     assign fill_lookup_entry = check_tag[ENTRY_BITS-1:0];
 
-    // A second fill of an entry that the other skid entry is already writing is dropped.
-    assign duplicate = (state[0] inside {SKID_FIRST, SKID_SECOND} && tag[0][ENTRY_BITS-1:0] == check_tag[ENTRY_BITS-1:0])
-                     | (state[1] inside {SKID_FIRST, SKID_SECOND} && tag[1][ENTRY_BITS-1:0] == check_tag[ENTRY_BITS-1:0]);
+    // A second fill of an entry is dropped until the first has made the entry FILLED. The table
+    // takes FILLED from fill_done_valid, a cycle after the second write's grant has emptied the skid
+    // entry, so that cycle counts too. The empty entry still holds its tag then, because the edge
+    // that emptied it could not load it.
+    assign unfilled[0] = state[0] inside {SKID_FIRST, SKID_SECOND} || fill_done_valid[0];
+    assign unfilled[1] = state[1] inside {SKID_FIRST, SKID_SECOND} || fill_done_valid[1];
+    assign duplicate = (unfilled[0] && tag[0][ENTRY_BITS-1:0] == check_tag[ENTRY_BITS-1:0])
+                     | (unfilled[1] && tag[1][ENTRY_BITS-1:0] == check_tag[ENTRY_BITS-1:0]);
     assign taken = fill_lookup_state == ENTRY_REQUESTED
                  & fill_lookup_generation == check_tag[7:ENTRY_BITS]
                  & !duplicate;
