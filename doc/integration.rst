@@ -224,7 +224,8 @@ dropin1, and their counts are route12's.
   ``presetn`` rises.
 - The L1 must return exactly one fill for each request. The block starts with 8 credits on each
   request port after the core reset, so the L1 must take 8 requests on each port before it returns
-  a credit. The block drops a repeated fill only while the first copy is still in its fill skid.
+  a credit. The block drops a repeated fill only until its entry has been allocated 8 more times,
+  when the same entry generation comes round and the repeat is taken.
 
 Clock arrival and hold margin
 =============================

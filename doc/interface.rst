@@ -217,9 +217,9 @@ and return it with the fill.
 - A credit pulse is registered before it counts, so a returned credit can carry a request from the
   second cycle after the pulse.
 - The L1 returns exactly one fill for each request, and may return fills in any order. The block
-  relies on this. A fill repeated while the first copy is still in the fill skid is dropped, but
-  a repeat that comes after the entry has been allocated 8 more times meets the same entry
-  generation again and is taken.
+  relies on this. A repeated fill is dropped, whether or not its first copy has yet made the
+  entry FILLED, but a repeat that comes after the entry has been allocated 8 more times meets
+  the same entry generation again and is taken.
 - The L1 shares the core reset and discards in it every outstanding request, credit and late fill
   of the block. A credit returned after the reset for a request from before it would take the
   counter above 8.
@@ -510,8 +510,8 @@ Where requests meet
    * - two taken fills for one bank
      - their writes never interleave. The fill that arrived first writes both halves first, and
        if both name one set, the set ends with the later fill's line
-   * - a second fill for an entry while the skid still writes the first
-     - the second is dropped and counted in FILL_DROP_COUNT
+   * - a second fill for an entry until the first has made it FILLED
+     - the second is dropped and counted in FILL_DROP_COUNT. It writes nothing
    * - a fill with a tag of a FREE, PENDING or FILLED entry, or an old generation
      - dropped and counted in FILL_DROP_COUNT
    * - two lookup ports on one bank

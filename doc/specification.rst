@@ -294,8 +294,10 @@ A fill is taken into a free skid entry at the port. In the next cycle the skid r
 state, generation, kind, line and owner from the in-flight table and decides to keep or drop the
 fill. The lookup is addressed from a copy of the fill tag taken at every edge, not through the skid
 multiplexer. A fill is dropped when the entry is not REQUESTED with the tag's generation, and also
-when the other skid entry already holds a fill for the same entry (model finding F1 below). A kept
-fill then waits for write cycles at its bank, which follows from the hash of its line.
+while an earlier fill for the same entry has not yet made it FILLED (model finding F1 below). The
+table marks the entry FILLED at the end of the cycle of the second write, when the earlier fill's
+skid entry is already empty, so the check compares with that skid entry's tag in that cycle too. A
+kept fill then waits for write cycles at its bank, which follows from the hash of its line.
 
 - A bank tells the fill unit each cycle whether its next cycle is free for a write. That is slot 4
   of the frame, or a lookup slot whose owner port does not reserve the bank. A port reserves every
@@ -573,7 +575,9 @@ cases that the first specification allowed, and both models pass with the fixes 
    * - id
      - decision
    * - D1
-     - A fill whose entry matches the fill in the other skid entry is dropped at the check (F1).
+     - A fill whose entry an earlier fill has not yet made FILLED is dropped at the check (F1).
+       The message model clears the skid entry and marks the entry FILLED in one step, while in
+       the RTL the table marks it FILLED a cycle after the skid entry empties.
    * - D2
      - Within a bank the two writes of a fill are never interleaved with another fill's writes,
        and a pending second write goes first (F2). A fill to another bank is not held up.
