@@ -116,9 +116,9 @@ set request_data [get_cells {u_apb_interface.request_*}]
 set_max_delay 870 -ignore_clock_latency -from $request_data -to [get_clocks clk]
 set_false_path -hold -from $request_data -to [get_clocks clk]
 
-# The core loads the read data and error flag with the acknowledge and holds them until the request falls.
-# The APB side reads them only after the acknowledge synchronizer, so they share its bound and have no hold
-# check.
+# The core loads the read data and error flag with the acknowledge and changes them only with its next answer.
+# They have no reset, so they hold through a core reset that clears an acknowledge already on its way. The APB
+# side reads them only after the acknowledge synchronizer, so they share its bound and have no hold check.
 set response_data [get_cells {u_config_crossing.response_*}]
 set_max_delay 870 -ignore_clock_latency -from $response_data -to [get_clocks pclk]
 set_false_path -hold -from $response_data -to [get_clocks pclk]

@@ -166,12 +166,12 @@ module pfu_config_crossing
         .gated_clk  (access_clock)
     );
 
+    // The response registers have no reset and change only with an answer. The APB side may
+    // already have taken an acknowledge that the core reset clears, and it still reads them then.
     always_ff @(posedge access_clock) begin
         if (reset) begin
             state <= CORE_IDLE;
             acknowledge <= 1'b0;
-            response_error <= 1'b0;
-            response_read_data <= '0;
             enable <= 1'b0;
             distance_max <= 3'd7;
             index_pool_base <= '0;
@@ -244,8 +244,6 @@ module pfu_config_crossing
                     if (!request_seen) begin
                         state <= CORE_IDLE;
                         acknowledge <= 1'b0;
-                        response_error <= 1'b0;
-                        response_read_data <= '0;
                     end
                 end
             endcase
