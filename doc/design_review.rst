@@ -112,8 +112,8 @@ straps every 2.7 um) and reads 2.05% and 2.10% in sign-off's IR check.
      - An APB write during a long core reset never completed, and a reset controller waiting for
        it deadlocked.
      - high
-     - A synchronized core-in-reset flag ends every access at once with PSLVERR, one pending at
-       the reset included. The handshake has four phases.
+     - A synchronized core-in-reset flag ends every access whose answer has not reached the APB
+       side with PSLVERR, one pending at the reset included. The handshake has four phases.
      - reset_mid and reset_min (accesses across each reset and in the first ``pclk`` cycle
        after it, resets falling in each cycle of an APB write)
      - passes

@@ -659,9 +659,11 @@ in reset. The derivation of the lengths is in the interface specification, secti
      - Resets the core domain: configuration, status and counters, the in-flight entries (all
        free, 8 credits on each request port), the streams, the valid flags, the fill skid, the
        lookup pipelines and the node-return stages. The ready outputs and the result and request
-       valids are low. Every APB access, also one pending at the reset, ends at once with
-       PSLVERR and PRDATA 0 and writes nothing. The APB side is not reset. The L1 shares this
-       reset and must drop in it every request, credit and late fill that it holds for the block
+       valids are low. An APB access whose acknowledge has already reached the APB side ends as
+       the core answered it, and a write that ends OKAY was performed before the reset returned
+       the register to its reset value. Every other APB access, also one pending at the reset, ends
+       with PSLVERR and PRDATA 0. The APB side is not reset. The L1 shares this reset and must
+       drop in it every request, credit and late fill that it holds for the block
      - 16 ``clk`` cycles and 3 ``pclk`` cycles: 30 ns in ``func``, 160 ns in ``scan_shift``
    * - ``presetn``
      - Resets the APB side only, its handshake and read-data holding register. An access in

@@ -624,7 +624,7 @@ reset. No port accepts a transfer while the logic behind it is in reset.
      - emptied. Results and beats in flight are lost
      - unchanged
    * - core side of the APB handshake
-     - reset
+     - reset. The read data and error flag of the last answer are kept
      - unchanged. It closes an aborted handshake
    * - APB side handshake, read-data holding register
      - unchanged
@@ -643,13 +643,22 @@ reset. No port accepts a transfer while the logic behind it is in reset.
      - 0, and for two cycles after the release
      - unaffected
    * - ``apb_pready``, ``apb_pslverr``, ``apb_prdata``
-     - every access, also one pending at the reset, ends with PSLVERR and PRDATA 0 and writes
-       nothing
+     - an access whose acknowledge has already reached the APB side ends as the core answered it.
+       Every other access, also one pending at the reset, ends with PSLVERR and PRDATA 0
      - ``apb_pready`` 0 while low. An access in progress is aborted
    * - ``scan_out``
      - 0
      - 0
 
+- The core loads its read data and error flag in the cycle in which it raises the acknowledge.
+  The core reset clears the acknowledge but not these two registers. If the APB side has already
+  taken the acknowledge into its synchronizer, the access ends as the core answered it: a read
+  OKAY with the value read, or PSLVERR where the core gave an error. A write that ends OKAY was
+  performed, and the reset then returns the register to its reset value.
+- Every other access pending at the core reset ends with PSLVERR and PRDATA 0, and the core does
+  not perform it after the reset. A write that ends this way may have been performed in the last
+  core cycles before the reset, if the reset cleared the acknowledge before the APB side saw it,
+  but the reset leaves nothing of it.
 - An access in progress when ``presetn`` falls is aborted on the APB side. If it was a write, the
   core performs it once or not at all, and which one is free. After ``presetn`` rises, the next
   access waits with ``apb_pready`` low until the core has closed the previous handshake.
@@ -681,11 +690,12 @@ For ``rst_n`` the APB side is the longer need. The core-in-reset flag rises at o
 and reaches the APB side through two ``pclk`` flops, which can take up to 2 cycles after a first
 edge that may come almost a cycle late. At the third ``pclk`` edge the APB side ends any pending
 access with PSLVERR and drops its request. The request is then low before the core leaves reset,
-so the core cannot perform it afterwards. In the core, every flop resets at the first ``clk``
-edge, and a gated flop at the edge after its gate opens, because each gate's enable is ORed with
-the reset. The core logic therefore needs 2 edges. The 16 cycles add margin for the L1, which
-shares this reset and must drop its requests and fills for the block within it. In ``scan_shift``
-mode, where ``clk`` runs at 10 ns, the 16 ``clk`` cycles (160 ns) are the longer need.
+so the core cannot perform it afterwards. In the core, every flop with a reset takes it at the
+first ``clk`` edge, and a gated flop at the edge after its gate opens, because each gate's enable
+is ORed with the reset. The core logic therefore needs 2 edges. The 16 cycles add margin for the
+L1, which shares this reset and must drop its requests and fills for the block within it. In
+``scan_shift`` mode, where ``clk`` runs at 10 ns, the 16 ``clk`` cycles (160 ns) are the longer
+need.
 
 For ``presetn``, 3 ``pclk`` cycles let the APB side's own synchronizer capture the reset and every
 ``pclk`` flop see one edge in reset. The 3 ``clk`` cycles let the core see the request that the

@@ -502,9 +502,11 @@ just completed. The second case covers a master released by the same reset. Its 
 fall in the last ``pclk`` cycle of the APB reset, and without it the access would never end.
 
 With both sides idle an access takes about four to five ``pclk`` cycles from the setup phase. A
-synchronized core-in-reset flag lets the APB side end every access at once with PSLVERR while the
-core is in reset. Because the handshake has four phases, a reset of either side in the middle of
-it cannot perform an access twice.
+synchronized core-in-reset flag lets the APB side end every access that has no answer yet with
+PSLVERR while the core is in reset. The core reset clears the acknowledge but not the read data
+and error flag, so an answer whose acknowledge is already in the APB side's synchronizer arrives
+intact. Because the handshake has four phases, a reset of either side in the middle of it cannot
+perform an access twice.
 
 In-flight table
 ===============
