@@ -666,7 +666,7 @@ in reset. The derivation of the lengths is in the interface specification, secti
        the register to its reset value. Every other APB access, also one pending at the reset, ends
        with PSLVERR and PRDATA 0. The APB side is not reset. The L1 shares this reset and must
        drop in it every request, credit and late fill that it holds for the block
-     - 16 ``clk`` cycles and 3 ``pclk`` cycles: 30 ns in ``func``, 160 ns in ``scan_shift``
+     - 16 ``clk`` cycles and 4 ``pclk`` cycles: 40 ns in ``func``, 160 ns in ``scan_shift``
    * - ``presetn``
      - Resets the APB side only, its handshake and read-data holding register. An access in
        progress is aborted, and a write in it is performed once or not at all. ``apb_pready``

@@ -589,7 +589,9 @@ Resets
 and released through its own ``pfu_reset_synchronizer``, and the flops behind it use a synchronous
 reset from that synchronizer. The core is in reset while ``rst_n`` is low and until the
 synchronizer releases, at most 3 ``clk`` cycles after ``rst_n`` rises. The L1 shares the core
-reset. No port accepts a transfer while the logic behind it is in reset.
+reset. No port accepts a transfer while the logic behind it is in reset. ``leaf_ready``, every
+``lookupN_ready`` and ``l1_fill_ready`` rise together at the end of the first cycle in which the
+synchronized core reset is low.
 
 .. list-table:: What each reset does alone
    :header-rows: 1
@@ -673,7 +675,7 @@ reset. No port accepts a transfer while the logic behind it is in reset.
 Minimum lengths
 ---------------
 
-Both clocks must run during either reset.
+Both clocks must run during either reset. ``pclk`` may stop while no APB access is in progress.
 
 .. list-table::
    :header-rows: 1
@@ -682,20 +684,26 @@ Both clocks must run during either reset.
      - minimum low time
      - in ``func`` mode
    * - ``rst_n``
-     - 16 ``clk`` cycles and 3 ``pclk`` cycles
-     - 30 ns
+     - 16 ``clk`` cycles and 4 ``pclk`` cycles
+     - 40 ns
    * - ``presetn``
      - 3 ``pclk`` cycles and 3 ``clk`` cycles
      - 30 ns
 
-For ``rst_n`` the APB side is the longer need. The core-in-reset flag rises at once with ``rst_n``
-and reaches the APB side through two ``pclk`` flops, which can take up to 2 cycles after a first
-edge that may come almost a cycle late. At the third ``pclk`` edge the APB side ends any pending
-access with PSLVERR and drops its request. The request is then low before the core leaves reset,
-so the core cannot perform it afterwards. In the core, every flop with a reset takes it at the
-first ``clk`` edge, and a gated flop at the edge after its gate opens, because each gate's enable
-is ORed with the reset. The core logic therefore needs 2 edges. The 16 cycles add margin for the
-L1, which shares this reset and must drop its requests and fills for the block within it. In
+For ``rst_n`` the APB side is the longer need. The core-in-reset flag rises at once with ``rst_n``.
+The first of the two ``pclk`` flops that carry it to the APB side takes it at edge p0, which can
+come almost a full ``pclk`` cycle after ``rst_n`` falls, also when ``rst_n`` falls just ahead of an
+edge and the flop resolves late or to 0 there. The second flop takes it at p0 + 1 cycle, and at p0 +
+2 cycles the APB side ends any pending access with PSLVERR and drops its request, a clock-to-output
+later. The request therefore falls less than 3 ``pclk`` cycles plus the flop's resolution and a
+clock-to-output after ``rst_n`` falls, and 4 cycles make it fall before ``rst_n`` rises. The core's
+request synchronizer has no reset and samples the request through the reset. The core reset
+synchronizer holds the core for at least 2 ``clk`` edges after ``rst_n`` rises, which clear the
+request synchronizer, so the core's first cycle out of reset sees the request low and cannot perform
+an access that the APB side has already ended. In the core, every flop with a reset takes it at the
+first ``clk`` edge, and a gated flop at the edge after its gate opens, because each gate's enable is
+ORed with the reset. The core logic therefore needs 2 edges. The 16 cycles add margin for the L1,
+which shares this reset and must drop its requests and fills for the block within it. In
 ``scan_shift`` mode, where ``clk`` runs at 10 ns, the 16 ``clk`` cycles (160 ns) are the longer
 need.
 
