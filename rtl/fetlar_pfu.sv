@@ -306,6 +306,7 @@ module fetlar_pfu
         .scan_en                      (scan_en),
         .index_pool_base              (index_pool_base),
         .descriptor_pool_base         (descriptor_pool_base),
+        .enable                       (enable),
         .flush                        (flush),
         .candidate                    (candidate),
         .following                    (following),

@@ -9,6 +9,7 @@ module pfu_inflight_table
     // CONFIGURATION
     input  logic [ADDRESS_BITS-1:0]               index_pool_base,
     input  logic [ADDRESS_BITS-1:0]               descriptor_pool_base,
+    input  logic                                  enable,
     input  logic                                  flush,
 
     // LANES
@@ -185,12 +186,17 @@ module pfu_inflight_table
     logic [LANE_PAIRS-1:0] lane_equal;                                      // pair (m, l), m < l: equal candidates
     logic [LANES-1:0]   written_equal [LANES];                              // against each lane's candidate of the last cycle
 
+    logic               accepting;                                          // ENABLE set and no flush
     logic [LANES-1:0]   candidate_valid;
     logic [ENTRIES-1:0] entry_match [LANES];
     logic [LANES-1:0]   write_match;
     logic [LANES-1:0]   lane_match;
     logic [LANES-1:0]   duplicate;
     logic [LANES-1:0]   fresh;
+
+    // A lane keeps its candidate while ENABLE is clear, and the table takes none then. Enable and
+    // flush are both registers, so this term sits beside the entry compares and adds no level.
+    assign accepting = enable & !flush;
 
     always_comb begin
         for (int m = 0; m < LANES; m++) begin
@@ -199,7 +205,7 @@ module pfu_inflight_table
                 lane_written[m] = lane_written[m] | (write_valid[k] & write_lane[k][m]);
         end
         for (int l = 0; l < LANES; l++) begin
-            candidate_valid[l] = candidate[l].valid & !flush;
+            candidate_valid[l] = candidate[l].valid & accepting;
             entry_match[l] = match_enable & line_equal[l];
             write_match[l] = |(lane_written & written_equal[l]);
         end
@@ -508,6 +514,8 @@ module pfu_inflight_table
     logic [LANES-1:0]                 staying_written [LANES];          // a staying candidate against each write register
     (* keep *) logic [ENTRIES-1:0]    staying_entry [LANES];
 
+    // The lane's own valid bit is used here and not candidate_valid, so that a candidate held while
+    // ENABLE is clear keeps its compare bits for the cycle ENABLE returns.
     always_comb begin
         for (int l = 0; l < LANES; l++) begin
             leaving[l] = !candidate[l].valid || taken[l];
@@ -728,5 +736,8 @@ module pfu_inflight_table
             candidate_increment <= taken_count;
         end
     end
+
+    // CHECKS
+    assert property (@(posedge clk) disable iff (reset) !enable |-> taken == '0);
 
 endmodule
