@@ -463,9 +463,12 @@ Register map
 CONTROL and base writes
 -----------------------
 
-Clearing ENABLE stops new streams and new candidates. Requests of PENDING entries and fills go
-on. Setting ENABLE resumes the open streams. The distance in effect, and the one that
-STREAM_STATUS shows, is the smaller of the stream's stored distance and DISTANCE_MAX.
+Clearing ENABLE stops new streams and new candidates. From the core cycle after the write, the
+filter takes no candidate, so CANDIDATE_COUNT holds and no entry is allocated, even when fills
+return entries that a stalled candidate could take. Requests of PENDING entries and fills go
+on. Setting ENABLE resumes the open streams, and each lane's held candidate is taken first. The
+distance in effect, and the one that STREAM_STATUS shows, is the smaller of the stream's stored
+distance and DISTANCE_MAX.
 STREAM_STATUS shows a new DISTANCE_MAX at once, and candidates follow it from one cycle after the
 register changes.
 

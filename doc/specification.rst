@@ -257,6 +257,12 @@ register. A candidate that stays keeps its bits, updated in the same way for the
 at the edge. The taken bit only chooses between the two sets. The match is therefore the same as
 a compare with the table registered at the start of the cycle.
 
+While ENABLE is clear the table takes no candidate, also none that a lane presents in the first
+cycle after the CONTROL write. The lane holds its candidate, which counts as staying, so its
+compare bits stay right, and it is matched again in the first cycle with ENABLE set (cycle c
+below). ENABLE and the flush pulse are both registers and gate the valid bits together, beside the
+entry compares, so the gate adds no level to the match.
+
 .. list-table::
    :header-rows: 1
    :widths: 12 88
@@ -601,8 +607,8 @@ cases that the first specification allowed, and both models pass with the fixes 
        generation comes round. The L1 returns exactly one fill for each request, as the
        interface specification requires, and the block relies on that.
    * - D10
-     - With ENABLE clear the filter takes no candidate. A lane keeps its stalled candidate, and the
-       flush of a base write drops it with its stream.
+     - With ENABLE clear the filter takes no candidate, stalled or new. A lane keeps its candidate
+       until ENABLE is set again, and the flush of a base write drops it with its stream.
 
 The models leave out streams, lines ahead, the throttle, the used flags with their events, the
 slot schedule, the APB side and ``presetn``. They use one set per bank, one bank per kind and a
