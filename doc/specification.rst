@@ -633,7 +633,8 @@ Life cycle
   never the victim, because only two streams per lane and the few on their way to or from a lane
   are held, and an idle one always remains among the 64.
 - The scheduler loads the stream into a lane whenever it is ready. The lane emits its lines until
-  the stream's lines ahead reach its distance, then returns it to the scheduler.
+  the stream's lines ahead reach its distance, then returns it to the scheduler. A stream at
+  distance 0 emits nothing until a window end gives it a higher level (see Throttle).
 - A stream closes when the filter has taken its last line, or at once when it is replaced. A
   replaced stream's lane drops it and presents no line in that cycle, its issued requests complete
   and its lines stay in the banks.
@@ -670,7 +671,7 @@ the window counts U, the first uses credited to it, and R, the lines it allocate
 
    * - condition (first that holds)
      - level
-   * - R = 0
+   * - U = 0 and R = 0
      - keep the current distance
    * - 4U >= 3R
      - 7
@@ -686,11 +687,13 @@ the window counts U, the first uses credited to it, and R, the lines it allocate
      - 0
 
 - At each window end, a stream that was open for the whole window takes the level of its own U and
-  R. Every other stream keeps its distance. A sweep of the usefulness file applies the new levels
-  one stream a cycle, in stream order, alternating with queued updates, so its reads end within 128
-  cycles of the window end. A new level takes effect four cycles after its stream's read.
+  R. Every other stream keeps its distance. A stream at distance 0 allocates nothing, so its R
+  stays 0, and the first whole window in which one of its lines is used gives it 7. A sweep of
+  the usefulness file applies the new levels one stream a cycle, in stream order, alternating
+  with queued updates, so its reads end within 128 cycles of the window end. A new level takes
+  effect four cycles after its stream's read.
 - A new stream starts at the level of the sums of U and R over all streams in the last complete
-  window. It starts at 4 when that R is 0 or before the first window has ended. While either
+  window. It starts at 4 when both sums are 0 or before the first window has ended. While either
   request port has a credit (``credit_available`` from the in-flight table), the start is at
   least 1. The start level is formed one cycle after the window end from sums registered at the
   end, so a stream opened in that cycle still starts at the previous level.

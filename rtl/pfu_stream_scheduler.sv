@@ -611,7 +611,7 @@ module pfu_stream_scheduler
             // The start level follows a cycle after the window end, to keep the level out of
             // the cycle that adds the last counts.
             if (window_closed) begin
-                if (closed_allocated != '0)
+                if (closed_allocated != '0 || closed_used != '0)
                     start_level <= level(16'(closed_used), 16'(closed_allocated));
                 else
                     start_level <= 3'd4;
@@ -885,8 +885,7 @@ module pfu_stream_scheduler
         if (reset) begin
             level_valid <= 1'b0;
         end else begin
-            level_valid <= update_valid && update_sweep && eligible[update_stream]
-                           && allocated_last[update_stream] != '0;
+            level_valid <= update_valid && update_sweep && eligible[update_stream];
         end
     end
 
@@ -901,7 +900,9 @@ module pfu_stream_scheduler
     assign sweep_level = level(16'(level_used), 16'(level_allocated));
 
     // The level is registered once more before it is stored, to keep the level compares out of
-    // the lanes' distance check, which reads the distance of the next edge.
+    // the lanes' distance check, which reads the distance of the next edge. A stream with neither
+    // uses nor allocations in the window keeps its distance. A use with no allocation gives 7, so
+    // a stream at distance 0 starts again once one of its lines is used.
     logic                   new_level_valid;
     logic [STREAM_BITS-1:0] new_level_stream;
     logic [2:0]             new_level;
@@ -910,7 +911,7 @@ module pfu_stream_scheduler
         if (reset)
             new_level_valid <= 1'b0;
         else
-            new_level_valid <= level_valid;
+            new_level_valid <= level_valid && (level_used != '0 || level_allocated != '0);
     end
 
     always_ff @(posedge clk) begin
