@@ -195,9 +195,11 @@ lookups miss.
   to ``((d0 + n - 1) mod 2^30) >> 3``, each inclusive, ascending and wrapping. The line of a
   triangle under each format is given in the specification, section Address map and hash.
 - Every line of an open stream is offered to the filter once, unless the stream is replaced
-  first. Lines of one stream reach the filter alternately, index first, while both kinds remain.
-  The order across streams is free. When a stream offers its lines, and so when requests appear,
-  follows the stream and throttle rules of the specification, section Streams.
+  first or its distance stays 0. Lines of one stream reach the filter in the order of the first
+  triangle of the leaf that each line holds, index first on a tie, as the specification gives in
+  section Emission order. The order across streams is free. When a stream offers its lines, and
+  so when requests appear, follows the stream and throttle rules of the specification, section
+  Streams.
 
 L1 request ports
 ================

@@ -221,19 +221,24 @@ file. The free-slot search runs in the leaf's cycle, so a free slot is always ta
 The victim is chosen one cycle ahead into a register (see Streams), which keeps the least-recent
 search off the leaf's cycle. The opened slot is given to the scheduler as one bit per slot. The
 allocator is the only writer of the stream-state file, and the lane load is its only reader, as the
-design review's finding O3 requires. Per-stream pointers, lines ahead, distance and owner state are
-flops in the scheduler.
+design review's finding O3 requires. Per-stream pointers, offsets, lines ahead, distance and owner
+state are flops in the scheduler.
 
 The scheduler keeps a ready vector (open, lines ahead below distance, not held by a lane) and
 loads one stream a cycle into a free lane in round-robin order. The lane reads the stream-state
-file, then emits one candidate a cycle. It alternates index and descriptor lines while both
-remain, index first, and then emits the rest of whichever remains. A lane whose candidate is not
-taken keeps it and tries again in the next cycle.
+file, then emits one candidate a cycle in the order given under Streams, section Emission order.
+A lane whose candidate is not taken keeps it and tries again in the next cycle.
 
-Each stream keeps one 7-bit count of its emitted lines. The lane load derives both positions from
-it. With I index lines and D descriptor lines, the first n emitted lines hold ceil(n / 2) index
-lines while n <= 2 min(I, D), and after that the rest of n comes from the longer range. A lane
-registers its release before the stream's held bit clears and its count is written back, so a
+Each stream keeps a 7-bit count of its emitted index lines, a 6-bit count of its emitted
+descriptor lines and its offset difference o_I - o_D (5 bits, signed), which the allocator
+supplies when it opens the stream. The load forms the line pointers from the counts, and from all
+three the kind of the first line and the lead, which is the first triangle of the next descriptor
+line less that of the next index line, with line 0 of each kind taken to start at -o_I or -o_D.
+The lane keeps the lead as it walks, taking P from it for an index line and adding 8 for a
+descriptor line. It decides the kind of the next line and whether that line is a partner a step
+ahead, into its registers, so the line multiplexer in front of the filter still selects on a flop
+and the following-line path gains no logic. A lane registers its release before the stream's
+held bit clears and its counts are written back, so a
 released stream can be picked again one cycle after the release. A release in the cycle of the
 same slot's open event is dropped, because the open wins.
 
@@ -327,10 +332,13 @@ lookup.
 Each write register location once took both skid halves, 512 wires into every channel, and
 those wires made the largest group of router violations (164 of 351 in run route10). With one
 bus for each half of the band, 256 wires reach each location. Descriptor bank b stands under
-index bank b XOR 2, so a leaf whose index and descriptor lines share a bank number, as leaves
-with equal line offsets do, never waits for the bus. With the descriptor banks under their own
-index banks, such leaves halved the fill rate of a hammered bank and broke the stimulus of two
-bench runs (run record route11).
+index bank b XOR 2, so an index line and a descriptor line with the same bank number never wait
+for each other on the bus. With the descriptor banks under their own index banks, leaves with
+equal line offsets halved the fill rate of a hammered bank and broke the stimulus of two bench
+runs (run record route11). The emission order (see Streams) keeps index line k next to
+descriptor line k only in format 1 with o_I = o_D. In formats 0 and 2 one kind has two lines for
+each line of the other, so more consecutive fills share a bus, and the fill path slows where idle
+lookup ports leave it slot 4 alone.
 
 An idle lookup port keeps its slots reserved, so a bank whose four owners are idle takes fill
 writes only in slot 4, one line per 10 cycles. Fills get more slots when the ports are busy
@@ -617,6 +625,23 @@ There are 64 stream slots, each with a 4-bit generation that advances whenever t
 stream. A stream holds an index line range and a descriptor line range, both ascending and
 wrapping modulo the line space.
 
+Emission order
+--------------
+
+A stream emits its lines in the order of the first triangle of the leaf that each line holds.
+Triangles are counted from the leaf's first triangle t0. With P = 16, 8 or 4 triangles per index
+line for f = 0, 1 or 2, o_I = t0 mod P and o_D = d0 mod 8, index line k starts at triangle
+kP - o_I and descriptor line k at 8k - o_D for k >= 1, and index line 0 and descriptor line 0
+both start at triangle 0. Of two lines that start at the same triangle the index line goes first.
+When one kind has no lines left, the rest of the other follows.
+
+A descriptor line that starts at the triangle of the index line emitted just before it is that
+line's partner. Index line 0 and descriptor line 0 are always partners. A lookup needs both lines
+of its triangle, so a partner is emitted right after its index line whatever the lines ahead.
+
+For f = 0 and t0 = d0 = 0 the order is I0 D0 D1 I1 D2 D3 I2 D4, and so on, with D0, D2 and D4
+the partners of I0, I1 and I2. For f = 2 and the same offsets it is I0 D0 I1 I2 D1 I3.
+
 Life cycle
 ----------
 
@@ -633,8 +658,10 @@ Life cycle
   never the victim, because only two streams per lane and the few on their way to or from a lane
   are held, and an idle one always remains among the 64.
 - The scheduler loads the stream into a lane whenever it is ready. The lane emits its lines until
-  the stream's lines ahead reach its distance, then returns it to the scheduler. A stream at
-  distance 0 emits nothing until a window end gives it a higher level (see Throttle).
+  the stream's lines ahead reach its distance, then returns it to the scheduler. A stream whose
+  partner line is next can always go, so it is never returned with the partner pending, and a
+  load always starts without one. A stream at distance 0 emits nothing until a window end gives
+  it a higher level (see Throttle).
 - A stream closes when the filter has taken its last line, or at once when it is replaced. A
   replaced stream's lane drops it and presents no line in that cycle, its issued requests complete
   and its lines stay in the banks.
@@ -646,18 +673,29 @@ Lines ahead
 
 Lines ahead counts the lines that the stream allocated in the in-flight table (new entries, not
 duplicates) and that no lookup has used yet and that were not evicted unused. A stream emits a
-candidate only while its lines ahead are below its distance. The count falls on a first-use event or
-an eviction-unused event whose stream and generation match the open stream. The matched events are
+candidate only while its lines ahead are below its distance, except a partner, which follows its
+index line at any count. Lines ahead therefore reach at most the distance plus one, 8 at distance
+7, and the per-stream count has 4 bits. The count falls on a first-use event or an eviction-unused
+event whose stream and generation match the open stream. The matched events are
 registered before they are counted per stream, so the count falls three cycles after the event
 enters the scheduler. The delay errs toward fewer candidates, and a stream opened meanwhile has no
 lines ahead for the late decrement to reach. Each lane registers, for the streams it will hold at
 the next edge, whether lines ahead plus 0, 1 or 2 are below the capped distance, and adds its own
-allocation of the last cycle. When it decides whether to present the next line of its stream, a
-lane counts a candidate of that stream taken in the same cycle as allocated, because the outcome
-comes too late for the decision. A duplicate at the distance therefore holds the stream back for
-a cycle or returns it to the scheduler. Up to 8 first-use events and 2 eviction events can arrive in one
+allocation of the last cycle. The room bits of a stream whose next line is a partner are
+registered set. When it decides whether to present the next line of its stream, a lane counts a
+candidate of that stream taken in the same cycle as allocated, because the outcome comes too late
+for the decision. A duplicate at the distance therefore holds the stream back for a cycle or
+returns it to the scheduler. Up to 8 first-use events and 2 eviction events can arrive in one
 cycle, and none is lost for this count. Because unused lines that are evicted stop counting, a
 stream never waits forever (finding L6).
+
+The order and the partner rule also keep a stream from stopping short of a line that a lookup
+needs, at any distance of 1 or more, in every format and for any offsets. If every triangle
+below t has been looked up and has hit, every fetched line that holds a triangle below t has
+been used, so the unused lines of the stream start at t or later. Lines are emitted in the order
+of their first triangle, so while a line that t needs is not emitted yet, the only unused line
+can be the index line that starts at t, and that line's partner goes with it. Lines ahead are
+then 0.
 
 Throttle
 --------
@@ -785,7 +823,7 @@ short logic on them, because the gate's setup check at its clock pin comes earli
      - window end, a registered allocation outcome
    * - ``u_stream_scheduler.u_ahead_gate``
      - ``decrement``, ``lines_ahead``
-     - 384
+     - 512
      - flush, an allocation outcome, a credited use or eviction, a decrement not yet cleared, an
        open of a stream with lines ahead
    * - ``u_stream_scheduler.u_distance_gate``
@@ -824,7 +862,8 @@ short logic on them, because the gate's setup check at its clock pin comes earli
      - 147
      - a request seen, a state other than idle, ``flush``, a wait count not zero
 
-With these gates 14,868 of the 17,090 flops sit behind a clock gate.
+With these gates 15,731 of the 18,029 flops of the synthesized netlist sit behind one of its 587
+clock gates. The figures table below gives release 1.1's count.
 
 The clock tree is built of BUFx8 and BUFx12 alone. With BUFx4 in the list the builder put weak
 stages into the subtrees behind the RTL's gates, at 60 to 70 ps of slew, and routing made those

@@ -114,6 +114,7 @@ module fetlar_pfu
     logic [STREAMS-1:0]                            open_slots;
     logic [5:0]                                    open_descriptor_lines;
     logic [1:0]                                    open_format;
+    logic [4:0]                                    open_offset;
     logic                                          leaf_increment;
     logic                                          bad_leaf_increment;
 
@@ -138,6 +139,7 @@ module fetlar_pfu
         .open_slots           (open_slots),
         .open_descriptor_lines(open_descriptor_lines),
         .open_format          (open_format),
+        .open_offset          (open_offset),
         .leaf_increment       (leaf_increment),
         .bad_leaf_increment   (bad_leaf_increment)
     );
@@ -171,6 +173,8 @@ module fetlar_pfu
     logic [26:0]                              load_descriptor_line;
     logic [5:0]                               load_descriptor_done;
     logic [5:0]                               load_descriptor_left;
+    logic                                     load_descriptor_turn;
+    logic [5:0]                               load_lead;
     logic [LANES-1:0][STREAM_BITS-1:0]        lane_current_stream;
     logic [LANES-1:0][STREAM_BITS-1:0]        lane_next_stream;
     logic [LANES-1:0][2:0]                    lane_current_below;
@@ -205,6 +209,7 @@ module fetlar_pfu
         .open_slots                  (open_slots),
         .open_descriptor_lines       (open_descriptor_lines),
         .open_format                 (open_format),
+        .open_offset                 (open_offset),
         .stream_close                (stream_close),
         .stream_activity             (stream_activity),
         .stream_distance             (stream_distance),
@@ -223,6 +228,8 @@ module fetlar_pfu
         .load_descriptor_line        (load_descriptor_line),
         .load_descriptor_done        (load_descriptor_done),
         .load_descriptor_left        (load_descriptor_left),
+        .load_descriptor_turn        (load_descriptor_turn),
+        .load_lead                   (load_lead),
         .lane_current_stream         (lane_current_stream),
         .lane_next_stream            (lane_next_stream),
         .lane_current_below          (lane_current_below),
@@ -261,6 +268,8 @@ module fetlar_pfu
             .load_descriptor_line   (load_descriptor_line),
             .load_descriptor_done   (load_descriptor_done),
             .load_descriptor_left   (load_descriptor_left),
+            .load_descriptor_turn   (load_descriptor_turn),
+            .load_lead              (load_lead),
             .current_stream         (lane_current_stream[l]),
             .next_stream            (lane_next_stream[l]),
             .current_below          (lane_current_below[l]),

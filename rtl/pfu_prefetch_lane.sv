@@ -22,6 +22,8 @@ module pfu_prefetch_lane
     input  logic [26:0]                       load_descriptor_line,
     input  logic [5:0]                        load_descriptor_done,
     input  logic [5:0]                        load_descriptor_left,
+    input  logic                              load_descriptor_turn,    // the first line to emit is a descriptor line
+    input  logic [5:0]                        load_lead,               // see walk_t
 
     // DISTANCE CHECK
     output logic [STREAM_BITS-1:0]            current_stream,
@@ -59,46 +61,64 @@ module pfu_prefetch_lane
         logic [26:0]                       descriptor_line;
         logic [5:0]                        descriptor_done;
         logic [5:0]                        descriptor_left;
+        logic                              descriptor_turn;  // the next line is a descriptor line
+        logic [5:0]                        lead;             // signed, first triangle of the next descriptor line less that of the next index line
     } walk_t;
 
     typedef struct packed {
         walk_t      walk;                  // pointers after the line
         candidate_t line;
         logic       last;
+        logic       partner;               // the line after it is its descriptor partner
     } step_t;
 
     // NEXT LINE OF A STREAM
-    // Index and descriptor lines alternate, index first, while both remain. Index lines wrap
-    // in the line space of the format, descriptor lines in 27 bits.
+    // Lines go in the order of the first triangle of the leaf that each holds, index first on a
+    // tie, and the rest of one kind follows once the other has none left. The kind of the next
+    // line is decided a step ahead and registered with the walk, so the line multiplexer selects
+    // on a flop. The lead takes line 0 of each kind to start at -o_I or -o_D instead of 0. Only
+    // index line 0 would need the clamp, and it is always first and always has a partner, which
+    // the load and the index_done term give. Index lines wrap in the line space of the format,
+    // descriptor lines in 27 bits.
     function automatic step_t step(input walk_t walk);
         step_t result;
-        logic  descriptor_turn;
         logic [LINE_BITS-1:0] index_next;
-        descriptor_turn = walk.index_left == '0
-                          || (walk.descriptor_left != '0 && walk.index_done != 7'(walk.descriptor_done));
+        logic [5:0]           triangles_per_line;
         index_next = walk.index_line + 1'b1;
         case (walk.format)
-            FORMAT_8: index_next[29:28] = 2'b00;
-            FORMAT_16: index_next[29] = 1'b0;
-            default: ;
+            FORMAT_8: begin
+                index_next[29:28] = 2'b00;
+                triangles_per_line = 6'd16;
+            end
+            FORMAT_16: begin
+                index_next[29] = 1'b0;
+                triangles_per_line = 6'd8;
+            end
+            default: triangles_per_line = 6'd4;
         endcase
         result.walk = walk;
         result.line.valid = 1'b1;
-        result.line.kind = descriptor_turn ? KIND_DESCRIPTOR : KIND_INDEX;
-        result.line.line = descriptor_turn ? LINE_BITS'(walk.descriptor_line) : walk.index_line;
+        result.line.kind = walk.descriptor_turn ? KIND_DESCRIPTOR : KIND_INDEX;
+        result.line.line = walk.descriptor_turn ? LINE_BITS'(walk.descriptor_line) : walk.index_line;
         result.line.stream = walk.stream;
         result.line.generation = walk.generation;
-        if (descriptor_turn) begin
+        if (walk.descriptor_turn) begin
             result.walk.descriptor_line = walk.descriptor_line + 1'b1;
             result.walk.descriptor_done = walk.descriptor_done + 1'b1;
             result.walk.descriptor_left = walk.descriptor_left - 1'b1;
+            result.walk.lead = walk.lead + 6'd8;
             result.last = walk.descriptor_left == 6'd1 && walk.index_left == '0;
+            result.partner = 1'b0;
         end else begin
             result.walk.index_line = index_next;
             result.walk.index_done = walk.index_done + 1'b1;
             result.walk.index_left = walk.index_left - 1'b1;
+            result.walk.lead = walk.lead - triangles_per_line;
             result.last = walk.index_left == 7'd1 && walk.descriptor_left == '0;
+            result.partner = walk.descriptor_left != '0 && (walk.index_done == '0 || walk.lead == '0);
         end
+        result.walk.descriptor_turn = result.walk.index_left == '0
+                                      || (result.walk.descriptor_left != '0 && result.walk.lead[5]);
         step = result;
     endfunction
 
@@ -204,21 +224,41 @@ module pfu_prefetch_lane
 
     // DISTANCE CHECK OF THE NEXT EDGE
     // Both rooms are kept as wires, so that the taken bit chooses after the stream lookups and not
-    // inside them.
+    // inside them. A descriptor line that starts at the triangle of the index line just emitted
+    // goes whatever the lines ahead, so its room bits are registered set. A stream is loaded
+    // without a pending partner, since one with a partner can always go and is never released.
     logic [2:0]            room_loaded;
     (* keep *) logic [2:0] room_free;
     (* keep *) logic [2:0] room_held;
+    logic                  current_partner;        // the current stream's next line is a partner
+    logic                  partner_free;
+    logic                  partner_held;
 
     assign room_loaded = load_valid && load_to_current ? load_below : current_below;
     assign room_free = swap_free ? next_below : room_loaded;
     assign room_held = swap_held ? next_below : room_loaded;
 
+    always_comb begin
+        if (following.valid)
+            partner_free = current_valid && current_room_ok ? current_step.partner : next_step.partner;
+        else
+            partner_free = current_partner && !swap_free && !current_dead;
+        partner_held = current_partner && !swap_held && !current_dead;
+    end
+
     always_ff @(posedge clk) begin
-        current_room <= candidate_free ? room_free : room_held;
+        current_room <= candidate_free ? room_free | {3{partner_free}} : room_held | {3{partner_held}};
         if (load_valid && !load_to_current)
             next_room <= load_below[0];
         else
             next_room <= next_below[0];
+    end
+
+    always_ff @(posedge clk) begin
+        if (reset)
+            current_partner <= 1'b0;
+        else
+            current_partner <= candidate_free ? partner_free : partner_held;
     end
 
     always_ff @(posedge clk) begin
@@ -305,6 +345,8 @@ module pfu_prefetch_lane
         loaded.descriptor_line = load_descriptor_line;
         loaded.descriptor_done = load_descriptor_done;
         loaded.descriptor_left = load_descriptor_left;
+        loaded.descriptor_turn = load_descriptor_turn;
+        loaded.lead = load_lead;
     end
 
     walk_t stepped;
@@ -332,5 +374,9 @@ module pfu_prefetch_lane
         candidate = candidate_line;
         candidate.valid = candidate_valid;
     end
+
+    // CHECKS
+    // A stream goes back to the scheduler without a pending partner.
+    assert property (@(posedge clk) disable iff (reset) !(release_valid && current_partner));
 
 endmodule

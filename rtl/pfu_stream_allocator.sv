@@ -32,6 +32,7 @@ module pfu_stream_allocator
     output logic [STREAMS-1:0]                            open_slots,           // open_stream as one bit per slot
     output logic [5:0]                                    open_descriptor_lines,
     output logic [1:0]                                    open_format,
+    output logic [4:0]                                    open_offset,          // signed, offset of t0 in its index line less that of d0
 
     // COUNTER INCREMENTS
     output logic                                          leaf_increment,
@@ -221,6 +222,7 @@ module pfu_stream_allocator
             open_stream <= slot;
             open_descriptor_lines <= descriptor_lines;
             open_format <= format;
+            open_offset <= 5'(index_offset) - 5'(first_descriptor[2:0]);
         end
     end
 

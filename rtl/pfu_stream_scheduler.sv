@@ -20,6 +20,7 @@ module pfu_stream_scheduler
     input  logic [STREAMS-1:0]                              open_slots,           // open_stream as one bit per slot
     input  logic [5:0]                                      open_descriptor_lines,
     input  logic [1:0]                                      open_format,
+    input  logic [4:0]                                      open_offset,          // signed, offset of t0 in its index line less that of d0
     output logic [STREAMS-1:0]                              stream_close,
     output logic [STREAMS-1:0]                              stream_activity,
     output logic [STREAMS-1:0][2:0]                         stream_distance,      // capped by distance_max
@@ -42,6 +43,8 @@ module pfu_stream_scheduler
     output logic [26:0]                                     load_descriptor_line,
     output logic [5:0]                                      load_descriptor_done,
     output logic [5:0]                                      load_descriptor_left,
+    output logic                                            load_descriptor_turn,
+    output logic [5:0]                                      load_lead,
 
     // LANE DISTANCE CHECK
     input  logic [LANES-1:0][STREAM_BITS-1:0]               lane_current_stream,
@@ -121,10 +124,12 @@ module pfu_stream_scheduler
 
     // PER-STREAM STATE
     logic [STREAMS-1:0]                  held;              // in a lane or on its way to one
-    logic [STREAMS-1:0][6:0]             done;              // lines emitted, index and descriptor
+    logic [STREAMS-1:0][6:0]             index_emitted;
+    logic [STREAMS-1:0][5:0]             descriptor_emitted;
     logic [STREAMS-1:0][5:0]             descriptor_lines;
     logic [STREAMS-1:0][1:0]             format;
-    logic [STREAMS-1:0][2:0]             lines_ahead;
+    logic [STREAMS-1:0][4:0]             offset;            // signed, see open_offset
+    logic [STREAMS-1:0][3:0]             lines_ahead;       // up to 8, the distance and a partner line
     logic [STREAMS-1:0][2:0]             distance;
     logic [STREAMS-1:0]                  whole_window;      // open since the window began
     logic [STREAMS-1:0]                  eligible;          // open for the whole window that just ended
@@ -147,7 +152,7 @@ module pfu_stream_scheduler
     always_comb begin
         for (int s = 0; s < STREAMS; s++) begin
             stream_distance[s] = distance[s] < distance_max ? distance[s] : distance_max;
-            allowed[s] = 4'(lines_ahead[s]) + 4'(allocation[s]) < 4'(stream_distance[s]);
+            allowed[s] = 5'(lines_ahead[s]) + 5'(allocation[s]) < 5'(stream_distance[s]);
         end
     end
 
@@ -220,8 +225,10 @@ module pfu_stream_scheduler
     // stage early, away from the state file's data.
     logic [STREAM_GENERATION_BITS-1:0] data_generation;
     logic [1:0]                        data_format;
-    logic [6:0]                        data_done;
+    logic [6:0]                        data_index_done;
+    logic [5:0]                        data_descriptor_done;
     logic [5:0]                        data_descriptor_lines;
+    logic [4:0]                        data_offset;
 
     always_ff @(posedge clk) begin
         if (pick_valid) begin
@@ -233,8 +240,10 @@ module pfu_stream_scheduler
             data_lane <= read_lane;
             data_generation <= stream_generation[read_stream];
             data_format <= format[read_stream];
-            data_done <= done[read_stream];
+            data_index_done <= index_emitted[read_stream];
+            data_descriptor_done <= descriptor_emitted[read_stream];
             data_descriptor_lines <= descriptor_lines[read_stream];
+            data_offset <= offset[read_stream];
         end
     end
 
@@ -250,51 +259,36 @@ module pfu_stream_scheduler
     end
 
     // LOAD FIELDS
-    // A stream keeps one count of emitted lines. The lane alternates index and descriptor lines,
-    // index first, while both remain, so after n lines with I index and D descriptor lines it
-    // has emitted ceil(n/2) index lines while n <= 2 min(I, D), and the rest of n from the longer
-    // range after that. I comes late from the state file, so the parts that need only n and D
-    // are formed first.
+    // A stream keeps the counts i and d of its emitted index and descriptor lines. A new stream
+    // starts with index line 0. After that the lane takes the lead 8d - Pi + o_I - o_D in
+    // triangles, with P triangles an index line, and a negative lead puts the descriptor line
+    // first. Of the state file's data only the index line count reaches the kind.
     logic [LINE_BITS-1:0] first_index_line;
     logic [6:0]           index_lines;
     logic [26:0]          first_descriptor_line;
     logic [LINE_BITS-1:0] index_line;
-    logic [6:0]           index_done;
-    logic [5:0]           descriptor_done;
-    logic [6:0]           index_half;
-    logic [5:0]           descriptor_half;
-    logic                 alternating;          // n <= 2I
-    logic [6:0]           index_if_longer;      // with I > D
-    logic [5:0]           descriptor_if_longer;
+    logic [6:0]           index_left;
+    logic [5:0]           descriptor_left;
+    logic [10:0]          lead;
+    logic                 descriptor_turn;
 
     assign first_index_line = state_read_data[63:34];
     assign index_lines = state_read_data[33:27];
     assign first_descriptor_line = state_read_data[26:0];
 
     always_comb begin
-        logic [5:0] beyond_index;
-        index_half = (data_done + 7'd1) >> 1;
-        descriptor_half = 6'(data_done >> 1);
-        if (data_done <= {data_descriptor_lines, 1'b0}) begin
-            index_if_longer = index_half;
-            descriptor_if_longer = descriptor_half;
-        end else begin
-            index_if_longer = data_done - 7'(data_descriptor_lines);
-            descriptor_if_longer = data_descriptor_lines;
-        end
-        alternating = 8'(data_done) <= {index_lines, 1'b0};
-        beyond_index = 6'(data_done - index_lines);
-        if (index_lines > 7'(data_descriptor_lines)) begin
-            index_done = index_if_longer;
-            descriptor_done = descriptor_if_longer;
-        end else if (alternating) begin
-            index_done = index_half;
-            descriptor_done = descriptor_half;
-        end else begin
-            index_done = index_lines;
-            descriptor_done = beyond_index;
-        end
-        index_line = first_index_line + LINE_BITS'(index_done);
+        logic [10:0] index_triangles;
+        case (data_format)
+            FORMAT_8: index_triangles = {data_index_done, 4'b0};
+            FORMAT_16: index_triangles = {1'b0, data_index_done, 3'b0};
+            default: index_triangles = {2'b0, data_index_done, 2'b0};
+        endcase
+        lead = {2'b0, data_descriptor_done, 3'b0} - index_triangles + {{6{data_offset[4]}}, data_offset};
+        index_left = index_lines - data_index_done;
+        descriptor_left = data_descriptor_lines - data_descriptor_done;
+        descriptor_turn = data_index_done != '0
+                          && (index_left == '0 || (descriptor_left != '0 && lead[10]));
+        index_line = first_index_line + LINE_BITS'(data_index_done);
         case (data_format)
             FORMAT_8: index_line[29:28] = 2'b00;
             FORMAT_16: index_line[29] = 1'b0;
@@ -308,11 +302,13 @@ module pfu_stream_scheduler
             load_generation <= data_generation;
             load_format <= data_format;
             load_index_line <= index_line;
-            load_index_done <= index_done;
-            load_index_left <= index_lines - index_done;
-            load_descriptor_line <= first_descriptor_line + 27'(descriptor_done);
-            load_descriptor_done <= descriptor_done;
-            load_descriptor_left <= data_descriptor_lines - descriptor_done;
+            load_index_done <= data_index_done;
+            load_index_left <= index_left;
+            load_descriptor_line <= first_descriptor_line + 27'(data_descriptor_done);
+            load_descriptor_done <= data_descriptor_done;
+            load_descriptor_left <= descriptor_left;
+            load_descriptor_turn <= descriptor_turn;
+            load_lead <= lead[5:0];
         end
     end
 
@@ -364,7 +360,8 @@ module pfu_stream_scheduler
     // open wins.
     logic [LANES-1:0]                  returned;
     logic [LANES-1:0][STREAM_BITS-1:0] returned_stream;
-    logic [LANES-1:0][6:0]             returned_done;
+    logic [LANES-1:0][6:0]             returned_index_done;
+    logic [LANES-1:0][5:0]             returned_descriptor_done;
 
     always_ff @(posedge clk) begin
         if (reset || flush) begin
@@ -378,7 +375,8 @@ module pfu_stream_scheduler
     always_ff @(posedge clk) begin
         for (int l = 0; l < LANES; l++) begin
             returned_stream[l] <= lane_release_stream[l];
-            returned_done[l] <= lane_release_index_done[l] + 7'(lane_release_descriptor_done[l]);
+            returned_index_done[l] <= lane_release_index_done[l];
+            returned_descriptor_done[l] <= lane_release_descriptor_done[l];
         end
     end
 
@@ -409,13 +407,18 @@ module pfu_stream_scheduler
     always_ff @(posedge clk) begin
         for (int s = 0; s < STREAMS; s++) begin
             if (opened[s]) begin
-                done[s] <= '0;
+                index_emitted[s] <= '0;
+                descriptor_emitted[s] <= '0;
                 descriptor_lines[s] <= open_descriptor_lines;
                 format[s] <= open_format;
+                offset[s] <= open_offset;
             end else begin
-                for (int l = 0; l < LANES; l++)
-                    if (returned[l] && returned_stream[l] == STREAM_BITS'(s))
-                        done[s] <= returned_done[l];
+                for (int l = 0; l < LANES; l++) begin
+                    if (returned[l] && returned_stream[l] == STREAM_BITS'(s)) begin
+                        index_emitted[s] <= returned_index_done[l];
+                        descriptor_emitted[s] <= returned_descriptor_done[l];
+                    end
+                end
             end
         end
     end
@@ -442,7 +445,7 @@ module pfu_stream_scheduler
     // opened meanwhile has no lines ahead yet, so a late decrement cannot reach one of its lines.
     logic [EVENTS-1:0]                       event_match;
     logic [STREAMS-1:0][3:0]                 event_count;
-    logic [STREAMS-1:0][2:0]                 decrement;
+    logic [STREAMS-1:0][3:0]                 decrement;
     logic [FIRST_USES-1:0]                   credited;
     logic [FIRST_USES-1:0][STREAM_BITS-1:0]  credited_stream;
     logic [EVENTS-FIRST_USES-1:0]            evicted;
@@ -533,7 +536,7 @@ module pfu_stream_scheduler
             decrement <= '0;
         end else begin
             for (int s = 0; s < STREAMS; s++)
-                decrement[s] <= event_count[s] > 4'd7 ? 3'd7 : event_count[s][2:0];
+                decrement[s] <= event_count[s];
         end
     end
 
@@ -553,18 +556,18 @@ module pfu_stream_scheduler
     end
 
     // LINES AHEAD
-    logic [STREAMS-1:0][2:0] ahead_next;
+    logic [STREAMS-1:0][3:0] ahead_next;
 
     always_comb begin
         for (int s = 0; s < STREAMS; s++) begin
-            logic [3:0] total;
-            total = 4'(lines_ahead[s]) + 4'(allocation[s]);
-            if (total <= 4'(decrement[s]))
+            logic [4:0] total;
+            total = 5'(lines_ahead[s]) + 5'(allocation[s]);
+            if (total <= 5'(decrement[s]))
                 ahead_next[s] = '0;
-            else if (total - 4'(decrement[s]) > 4'd7)
-                ahead_next[s] = 3'd7;
+            else if (total - 5'(decrement[s]) > 5'd15)
+                ahead_next[s] = 4'd15;
             else
-                ahead_next[s] = 3'(total - 4'(decrement[s]));
+                ahead_next[s] = 4'(total - 5'(decrement[s]));
         end
     end
 
@@ -971,7 +974,7 @@ module pfu_stream_scheduler
             stored = new_level_valid && new_level_stream == STREAM_BITS'(s) && eligible[s] ? new_level : distance[s];
             cap = stored < distance_max ? stored : distance_max;
             for (int k = 0; k < 3; k++)
-                below_next[s][k] = 4'(ahead_next[s]) + 4'(k) < 4'(cap);
+                below_next[s][k] = 5'(ahead_next[s]) + 5'(k) < 5'(cap);
         end
         for (int l = 0; l < LANES; l++) begin
             lane_current_below[l] = below_next[lane_current_stream[l]];
