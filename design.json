@@ -64,15 +64,15 @@
       "+test=workload +seed=1",
       "+test=random +seed=3",
       "+test=phases,tag_bits +seed=1",
-      "+test=collisions,line_pairs +seed=2",
-      "+test=full +seed=1",
-      "+test=throttle,levels +seed=1",
+      "+test=collisions,line_pairs,stream_order +seed=2",
+      "+test=full,enable_stall +seed=1",
+      "+test=throttle,levels,distance_zero +seed=1",
       "+test=reset_mid +seed=4",
       "+test=reset_min +seed=5",
-      "+test=apb +seed=1",
+      "+test=apb,apb_core_reset +seed=1",
       "+test=node_return,review +seed=1",
       "+test=bad_leaf,level_steps +seed=6",
-      "+test=fill_hammer,claim_race,claim_write +seed=1"
+      "+test=fill_hammer,claim_race,claim_write,fill_repeat +seed=1"
     ]
   },
   "spec": "doc/specification.rst",
