@@ -193,7 +193,9 @@ lookups miss.
 - With CONTROL.ENABLE clear, a good leaf is taken and discarded without being counted.
 - With ENABLE set, a good leaf opens a stream and is counted in LEAF_COUNT. Its index lines run from
   the index line of t0 to that of (t0 + n - 1) mod 2^32, and its descriptor lines from ``d0 >> 3``
-  to ``((d0 + n - 1) mod 2^30) >> 3``, each inclusive, ascending and wrapping. The line of a
+  to ``((d0 + n - 1) mod 2^30) >> 3``, each inclusive and ascending. Index lines wrap from the
+  last line of the format (line 2^28 - 1, 2^29 - 1 or 2^30 - 1 for f = 0, 1 or 2) to line 0, and
+  descriptor lines from line 2^27 - 1 to line 0. The line of a
   triangle under each format is given in the specification, section Address map and hash.
 - Every line of an open stream is offered to the filter once, unless the stream is replaced
   first or its distance stays 0. Lines of one stream reach the filter in the order of the first
@@ -455,7 +457,7 @@ Register map
      - RO
      - 0x00000000
      - for j = 0 to 7, ``[4j+2:4j]`` distance and ``[4j+3]`` open of stream 8k + j, at offset
-       0x100 + 4k
+       0x100 + 4k. A closed stream shows open 0 and its last distance, capped by DISTANCE_MAX
 
 - BUSY is set while any in-flight entry is PENDING or REQUESTED or the fill skid holds a fill.
 - Counters are cleared only by the core reset and wrap at 2^32. A counter counts every event, also

@@ -84,7 +84,7 @@ by query.
      - job
    * - ``u_stream_allocator``
      - ``pfu_stream_allocator``
-     - takes a leaf, opens a stream in a free slot or replaces the registered victim, writes the
+     - takes a leaf, opens a stream in the lowest-numbered free slot or replaces the registered victim, writes the
        stream-state file
    * - ``u_stream_scheduler``
      - ``pfu_stream_scheduler``
@@ -634,8 +634,9 @@ Streams
 =======
 
 There are 64 stream slots, each with a 4-bit generation that advances whenever the slot opens a
-stream. A stream holds an index line range and a descriptor line range, both ascending and
-wrapping modulo the line space.
+stream. A stream holds an index line range and a descriptor line range, both ascending. Index
+lines wrap from the last line of the format (line 2^28 - 1, 2^29 - 1 or 2^30 - 1 for f = 0, 1 or
+2) to line 0, and descriptor lines from line 2^27 - 1 to line 0.
 
 Emission order
 --------------
@@ -657,18 +658,18 @@ the partners of I0, I1 and I2. For f = 2 and the same offsets it is I0 D0 I1 I2 
 Life cycle
 ----------
 
-- A good leaf with ENABLE set opens a stream in a free slot. With no free slot the allocator
-  replaces the least recently active open stream. Activity is opening, emitting a line or being
-  credited with a use. A pseudo-LRU is allowed, and the tie order is free. We use one recent bit
-  per stream, cleared for all once every open stream has it, and prefer streams that no lane
-  holds, because dropping a loaded stream wastes its lane. The victim is registered one cycle
-  ahead, so the recent and held bits it uses are one cycle old, and the victim just offered to a
-  leaf is left out of the next choice. A stream that the scheduler picks in the cycle before the
-  leaf's, or in the leaf's own cycle, can therefore still be replaced. Its load is then dropped in
-  the read or data stage, which the open event reaches, so a read of the stream-state file in the
-  cycle in which the allocator writes the same slot never reaches a lane. Otherwise a held stream is
-  never the victim, because only two streams per lane and the few on their way to or from a lane
-  are held, and an idle one always remains among the 64.
+- A good leaf with ENABLE set opens a stream in the lowest-numbered free slot. With no free slot the
+  allocator replaces the least recently active open stream. Activity is opening, emitting a line or
+  being credited with a use. A pseudo-LRU is allowed, and the tie order is free. We use one recent
+  bit per stream, cleared for all once every open stream has it, and prefer streams that no lane
+  holds, because dropping a loaded stream wastes its lane. The victim is registered one cycle ahead,
+  so the recent and held bits it uses are one cycle old, and the victim just offered to a leaf is
+  left out of the next choice. A stream that the scheduler picks in the cycle before the leaf's, or
+  in the leaf's own cycle, can therefore still be replaced. Its load is then dropped in the read or
+  data stage, which the open event reaches, so a read of the stream-state file in the cycle in which
+  the allocator writes the same slot never reaches a lane. Otherwise a held stream is never the
+  victim, because only two streams per lane and the few on their way to or from a lane are held, and
+  an idle one always remains among the 64.
 - The scheduler loads the stream into a lane whenever it is ready. The lane emits its lines until
   the stream's lines ahead reach its distance, then returns it to the scheduler. A stream whose
   partner line is next can always go, so it is never returned with the partner pending, and a
@@ -686,20 +687,21 @@ Lines ahead
 Lines ahead counts the lines that the stream allocated in the in-flight table (new entries, not
 duplicates) and that no lookup has used yet and that were not evicted unused. A stream emits a
 candidate only while its lines ahead are below its distance, except a partner, which follows its
-index line at any count. Lines ahead therefore reach at most the distance plus one, 8 at distance
-7, and the per-stream count has 4 bits. The count falls on a first-use event or an eviction-unused
-event whose stream and generation match the open stream. The matched events are
-registered before they are counted per stream, so the count falls three cycles after the event
-enters the scheduler. The delay errs toward fewer candidates, and a stream opened meanwhile has no
-lines ahead for the late decrement to reach. Each lane registers, for the streams it will hold at
-the next edge, whether lines ahead plus 0, 1 or 2 are below the capped distance, and adds its own
-allocation of the last cycle. The room bits of a stream whose next line is a partner are
-registered set. When it decides whether to present the next line of its stream, a lane counts a
-candidate of that stream taken in the same cycle as allocated, because the outcome comes too late
-for the decision. A duplicate at the distance therefore holds the stream back for a cycle or
-returns it to the scheduler. Up to 8 first-use events and 2 eviction events can arrive in one
-cycle, and none is lost for this count. Because unused lines that are evicted stop counting, a
-stream never waits forever (finding L6).
+index line at any count. Lines ahead therefore reach at most the distance plus one, 8 at distance 7,
+and the per-stream count has 4 bits. The count falls on a first-use event or an eviction-unused
+event whose stream and generation match the open stream. Events are matched on slot and generation,
+so an event for a line of the stream that opened the slot 16 opens earlier counts for the stream
+open there now, in lines ahead and in U. The matched events are registered before they are counted
+per stream, so the count falls three cycles after the event enters the scheduler. The delay errs
+toward fewer candidates, and a stream opened meanwhile has no lines ahead for the late decrement to
+reach. Each lane registers, for the streams it will hold at the next edge, whether lines ahead plus
+0, 1 or 2 are below the capped distance, and adds its own allocation of the last cycle. The room
+bits of a stream whose next line is a partner are registered set. When it decides whether to present
+the next line of its stream, a lane counts a candidate of that stream taken in the same cycle as
+allocated, because the outcome comes too late for the decision. A duplicate at the distance
+therefore holds the stream back for a cycle or returns it to the scheduler. Up to 8 first-use events
+and 2 eviction events can arrive in one cycle, and none is lost for this count. Because unused lines
+that are evicted stop counting, a stream never waits forever (finding L6).
 
 The order and the partner rule also keep a stream from stopping short of a line that a lookup
 needs, at any distance of 1 or more, in every format and for any offsets. If every triangle
@@ -751,9 +753,10 @@ the window counts U, the first uses credited to it, and R, the lines it allocate
   CONTROL.DISTANCE_MAX. The distance check is registered, so a new cap acts on candidates one
   cycle after the register changes. STREAM_STATUS shows it at once.
 
-Usefulness events reach the counters through a small queue in ``u_usefulness``, one update a
-cycle. An event lost when the queue overflows affects only U, never lines ahead, and is counted
-in EVENT_OVERFLOW_COUNT.
+Usefulness events reach the counters through a small queue in ``u_usefulness``, one update a cycle.
+A use counts in the window in which its queued update reaches the usefulness file, so a use in the
+last cycles of a window can count in the next one. An event lost when the queue overflows affects
+only U, never lines ahead, and is counted in EVENT_OVERFLOW_COUNT.
 
 Clocks, resets and test
 =======================
