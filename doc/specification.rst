@@ -84,8 +84,8 @@ by query.
      - job
    * - ``u_stream_allocator``
      - ``pfu_stream_allocator``
-     - takes a leaf, opens a stream in the lowest-numbered free slot or replaces the registered victim, writes the
-       stream-state file
+     - takes a leaf, opens a stream in the lowest-numbered free slot or replaces the registered
+       victim, writes the stream-state file
    * - ``u_stream_scheduler``
      - ``pfu_stream_scheduler``
      - ready vector, round-robin pick, lane load, lines ahead, distances, throttle window. It
