@@ -683,29 +683,29 @@ The block has 16 scan chains, and ``scan_in[i]`` and ``scan_out[i]`` belong to c
 ``scan_shift`` mode both clocks run at 10 ns with ``scan_en`` high, which also opens every clock
 gate. The reset synchronizers and the first stages of the synchronizers are not on the chains.
 
-.. list-table:: Scan chains of dropin1, as its place stage stitched them
+.. list-table:: Scan chains of faults1, as its place stage stitched them
    :header-rows: 1
 
    * - chains
      - clock
      - flops each
      - shift at 100 MHz
-   * - 0, 1, 3, 4, 6, 7, 9, 10, 12 and 13
+   * - 0
      - ``clk``
-     - 1,130
-     - 11.30 us
-   * - 2, 5, 8, 11 and 14
+     - 1,192
+     - 11.92 us
+   * - 1 to 14
      - ``clk``
-     - 1,131
-     - 11.31 us
+     - 1,193
+     - 11.93 us
    * - 15
      - ``pclk``
      - 128
      - 1.28 us
 
-A full load or unload takes 1,131 shift cycles, 11.31 us at 100 MHz, set by the longest chain.
-The lengths are those of the stitching report of dropin1's place stage, and they equal route12's
-chain by chain. The scan stage swaps 17,083 flops for scan flops, as in route12, and leaves the
+A full load or unload takes 1,193 shift cycles, 11.93 us at 100 MHz, set by the longest chain.
+The lengths are those of the stitching report of faults1's place stage. The scan stage swaps
+18,022 flops for scan flops and leaves the
 four reset synchronizer flops and the three synchronizer first stages off the chains. The
 project's scan shift check (``make check-scan-shift``) shifted 256 bits through each of the 16
 chains of dropin1's final netlist with the resets released, and every chain passed (run record

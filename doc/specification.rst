@@ -892,12 +892,12 @@ holds the ``pclk`` flops alone, and the ``clk`` flops share chains 0 to 14. The 
 and the first stage of every synchronizer stay off the chains. ``scan_en`` opens every clock gate
 through its test enable.
 
-The chain length follows from the flop count of the netlist frozen at ed3f19f. The scan stage of
-route6 swaps 17,091 flops for scan flops and keeps 7 plain: the four flops of the two reset
+The chain length follows from the flop count of the netlist. The scan stage of run faults1 swaps
+18,022 flops for scan flops and leaves off the chains the four flops of the two reset
 synchronizers, which have an asynchronous reset and no scan twin, and the three synchronizer first
 stages.
 
-.. list-table:: Scan flops and chain length of the frozen netlist
+.. list-table:: Scan flops and chain length of the netlist of run faults1
    :header-rows: 1
 
    * - item
@@ -905,9 +905,9 @@ stages.
      - ``pclk``
      - total
    * - flops
-     - 16,966
+     - 17,897
      - 132
-     - 17,098
+     - 18,029
    * - reset synchronizer flops, off the chains
      - 2
      - 2
@@ -917,25 +917,25 @@ stages.
      - 2
      - 3
    * - scan flops
-     - 16,963
+     - 17,894
      - 128
-     - 17,091
+     - 18,022
    * - chains
      - 15
      - 1
      - 16
    * - longest chain
-     - ceil(16,963 / 15) = 1,131
+     - ceil(17,894 / 15) = 1,193
      - 128
      -
    * - shift of the longest chain at 100 MHz
-     - 11.31 us
+     - 11.93 us
      - 1.28 us
      -
 
-The longest chain is therefore 1,131 flops, and a full load or unload takes 1,131 shift cycles, or
-11.31 us at 100 MHz. Thirteen ``clk`` chains hold 1,131 flops and two hold 1,130, as the stitching
-of route6 reports. An earlier estimate of about 600 flops a chain rested on about 10,000 flops,
+The longest chain is therefore 1,193 flops, and a full load or unload takes 1,193 shift cycles, or
+11.93 us at 100 MHz. Fourteen ``clk`` chains hold 1,193 flops and one holds 1,192, as the stitching
+of faults1 reports. An earlier estimate of about 600 flops a chain rested on about 10,000 flops,
 well under the frozen count. Chains that short would take 30 chains and 14 more pin pairs on the
 south edge, so the 16 scan ports stay, and the chain length is set by them.
 
@@ -1720,6 +1720,18 @@ TT and FF, and the integration notes (section Drop-in for release 1.0) list them
 concerned, four spread wider at one corner than 1.0's plus twice the allowance, and two want a
 later output at SS and an earlier one at FF, so that no change of delay on their paths or clocks
 can meet the rule (``scripts/flow/dropin_windows.py``, run record dropin1).
+
+Release 1.2
+===========
+
+Release 1.2 is release 1.1 with five faults at its ports mended: the throttle at distance 0
+(section Throttle), the order of a stream's lines and the partner rule (sections Emission order
+and Lines ahead), a repeated fill checked in the cycle of the first copy's second write (section
+Fill skid to bank writes), ENABLE and a stalled candidate (decision D10), and the response
+registers of the APB handshake under the core reset (section APB handshake). Its drop-in rules are
+1.1's. Its layout (run faults1) keeps 1.1's flow, pins, outline and grid, and misses the last rule
+on 12, 11 and 13 of the 100 bus arcs at SS, TT and FF. The table below gives 1.0 and 1.1; run
+record faults1 and the README give 1.2's figures.
 
 Figures and the runs that measure them
 ======================================

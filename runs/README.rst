@@ -479,6 +479,17 @@ says what.
      - 0
      - not read
      - 132,733
+   * - `faults1 <faults1.rst>`_
+     - 2026-12-25
+     - 57def93
+     - drop-in ECO
+     - +17.1
+     - 0
+     - +5.9 (FF)
+     - not read
+     - 0
+     - not read
+     - 138,582
 
 The overflow totals of place1, place2, place3 and place4-wide come from a second global route of
 the saved database with the same layers and adjustment, because those runs did not yet print the
@@ -528,7 +539,8 @@ main's line); its tree-stage run at FLOW_THREADS=4 on the working tree is in its
 row is its last layout, pins2 (476c78f, 511ad90 on main's line), and its record compares gate3a
 and pins1 as well, each a committed run at FLOW_THREADS=8. dropin1's row is its last run, the drop-in
 ECO stage on pins2's ECO database (532477d); its record gives the earlier trials, run on the
-working trees of branches dropin1 and dropin2 from pins2's databases.
+working trees of branches dropin1 and dropin2 from pins2's databases. faults1 is the layout of release 1.2's RTL, every
+stage from synthesis at FLOW_THREADS=8 in main's working tree at 57def93, with 1.1's flow files.
 
 route6 was started again from its own clock tree after the first try of 9f90d3a, which had let
 the router run past 47 minutes, was stopped (run record route6). route6-m4, the same flow with the

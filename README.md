@@ -98,9 +98,11 @@ Open:
 
 ## Verification
 
-The bench has twelve runs, which sign-off's bench check runs in Verilator. Five runs chain
-tests (`phases,tag_bits`, `collisions,line_pairs`, `throttle,levels`, `bad_leaf,level_steps` and
-`fill_hammer,claim_race,claim_write`), because the check takes twelve runs at most. Every test
+The bench has twelve runs, which sign-off's bench check runs in Verilator. Nine runs chain
+tests (`phases,tag_bits`, `collisions,line_pairs,stream_order`, `full,enable_stall`,
+`throttle,levels,distance_zero`, `apb,apb_core_reset`, `node_return,review`,
+`bad_leaf,level_steps` and `fill_hammer,claim_race,claim_write,fill_repeat`), because the check
+takes twelve runs at most. Every test
 checks the rules of the specification and the interface specification against the bench's own
 record of leaves, requests, fills and uses, and not against the RTL. The project's own
 Verilator build (`make -f mk/sim.mk sim`) runs the same twelve runs with models of the three cells
@@ -108,6 +110,35 @@ that the RTL instantiates, written from their Liberty functions (`tb/cell_models
 kit's Verilog models in their place, run `throttle,levels` allocated 61 lines in its checked
 window and failed, where sign-off's build allocates 66. The four-state simulator keeps the kit's
 models.
+
+The five tests of release 1.2 each failed on a build of 1.1's RTL (ac5e758) with the bench of
+57def93 and pass on 1.2's (run record faults1):
+
+- `distance_zero`: a stream that falls to distance 0 in a window without lookups, whose four
+  lines are all used in the next window, must show 7 after it and request the rest of its 50
+  lines, and every later lookup of the leaf must hit.
+- `stream_order`: a traversal that looks up each triangle once both of its lines are filled walks
+  leaves of formats 0, 1 and 2 with six offset pairs at DISTANCE_MAX 1, 2, 3, 4 and 7. Every line
+  must be requested and every lookup must hit. On 1.1 no leaf got past its first lines.
+- `fill_repeat`: a fill repeated with other data, accepted at each edge from w2 - 3 to w2 + 3
+  around the first copy's second write in every frame slot, must be dropped and counted in
+  FILL_DROP_COUNT, and lookups must return the first copy's data; then 3,000 cycles of traffic in
+  which every taken fill is repeated 1 to 12 cycles later.
+- `enable_stall`: with every entry REQUESTED and the lanes stalled, ENABLE is cleared. No
+  candidate may be taken and no request of a new entry may leave while the fills return, and the
+  held candidates must go first once ENABLE is set again. Clearing ENABLE at full candidate rate
+  must stop CANDIDATE_COUNT.
+- `apb_core_reset`: reads of ID and CONTROL and writes of CONTROL and ID with rst_n falling every 2
+  ns from the setup phase to 80 ns after it. Each access must end OKAY with the value the register
+  held, or PSLVERR with PRDATA 0, and a write of ID never OKAY.
+
+Six earlier tests were changed where they checked the old alternation of index and descriptor
+lines or relied on its timing: the review tests' order check takes the order from the reference
+model, `full` expects 128 requests at DISTANCE_MAX 1 (a line and its partner per stream),
+`credit_rounds` and `claim_write` follow the partner rule, `level_steps` uses format 1 leaves one
+triangle into their line, and `levels` reads a resident pair on port 2 in its checked window, since
+the fills of its idle-port stimulus came slower with the new order. The lookup feed that uses
+filled lines takes only lines that are still the last fill of their set.
 
 - `line_pairs`: leaves whose lines differ from another leaf's in one line bit (bits 14, 17, 22
   and 29) are timed so that a lane presents such a line just as the other line enters its entry.
