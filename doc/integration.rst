@@ -703,14 +703,13 @@ gate. The reset synchronizers and the first stages of the synchronizers are not 
      - 128
      - 1.28 us
 
-A full load or unload takes 1,193 shift cycles, 11.93 us at 100 MHz, set by the longest chain.
-The lengths are those of the stitching report of faults1's place stage. The scan stage swaps
-18,022 flops for scan flops and leaves the
-four reset synchronizer flops and the three synchronizer first stages off the chains. The
-project's scan shift check (``make check-scan-shift``) shifted 256 bits through each of the 16
-chains of dropin1's final netlist with the resets released, and every chain passed (run record
-dropin1). Every ``scan_out`` pin of dropin1 is driven by a port buffer behind its chain's scan-out
-gate.
+A full load or unload takes 1,193 shift cycles, 11.93 us at 100 MHz, set by the longest chain. The
+lengths are those of the stitching report of faults1's place stage. The scan stage swaps 18,022
+flops for scan flops and leaves the four reset synchronizer flops and the three synchronizer first
+stages off the chains. The project's scan shift check (``make check-scan-shift``) shifted 256 bits
+through each of the 16 chains of faults1's final netlist with the resets released, and every chain
+passed (run record faults1). Every ``scan_out`` pin of faults1 is driven by a port buffer behind its
+chain's scan-out gate.
 
 Descriptor index of a lookup
 ============================
