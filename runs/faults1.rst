@@ -97,3 +97,68 @@ inputs ``apb_pwrite``, ``apb_paddr`` and ``apb_penable`` (+145.3, +136.9 and +11
 
 The stages took 22 minutes in all, against 13 for the same flow on 1.1's RTL earlier that day,
 mostly because bench builds and a sign-off bench check ran beside them.
+
+Sign-off
+--------
+
+``make signoff SIGNOFF_CONFIG="signoff/fetlar_pfu.toml --record" SIGNOFF_JOBS=8`` started at 18:15
+UTC on the build above (commit 57def93). A first start at 17:57 was stopped after two minutes,
+when a separate build of the new tests showed that shorter ``stream_order`` leaves made its
+start-level check fail. When the session's work was committed, at about 20:10 UTC, these checks had
+passed in both modes::
+
+    PASS  lock         3 of 3 items passed, 0 s
+    PASS  size         2 of 2 items passed, 96 s
+    PASS  design       14 of 14 items passed, 108 s
+    PASS  placement    4 of 4 items passed, 152 s
+    PASS  structure    7 of 7 items passed, 168 s
+    PASS  grid         7 of 7 items passed, 237 s
+    PASS  crossings    7 of 7 items passed, 450 s
+    PASS  equiv        6 of 6 items passed, 835 s
+    PASS  lvs          7 of 7 items passed, 1009 s
+    PASS  electrical   13 of 13 items passed, 1678 s
+    PASS  parasitics   3 of 3 items passed, 1689 s
+    PASS  slack        42 of 42 items passed, 1693 s
+    PASS  corners      11 of 11 items passed, 1697 s
+    PASS  bench        16 of 16 items passed, 1760 s
+            note: the runs took 50 s in all; over 40 s makes gatesim and mutants slow
+    PASS  macros       15 of 15 items passed, 2542 s
+    PASS  coverage     3 of 3 items passed, 2569 s
+    PASS  rtl          7 of 7 items passed, 2854 s
+    PASS  power        4 of 4 items passed, 3042 s
+    PASS  gatesim      24 of 24 items passed, 3494 s
+    PASS  ir           2 of 2 items passed, 3865 s
+    PASS  drc          3 of 3 items passed, 3871 s
+    PASS  routing      6 of 6 items passed, 4458 s
+    PASS  mutants      2 of 2 items passed, 4644 s
+            note: survivor 2 (all): rtl/pfu_fill_unit.sv:357: u_fill_unit.index_write[310] stuck at 0 in 'busy | index_write[b].valid'
+            note: survivor 20 (all): rtl/pfu_buffer_bank.sv:130: bit 3 of a constant inverted in 'use_claim[p].set == SET_BITS'(s)', in the logic of u_bank_i3.claim_hit
+            note: survivor 27 (all): rtl/pfu_stream_scheduler.sv:504: 'credited_stream[e] == STREAM_BITS'(s)' inverted, in the logic of u_stream_scheduler.event_count
+            note: survivor 29 (all): rtl/pfu_stream_scheduler.sv:409: bit 5 of the value after 'if (opened[s]) begin' stuck at 0, in the logic of u_stream_scheduler.index_emitted
+            note: survivor 91 (control): rtl/pfu_apb_interface.sv:35: u_apb_interface.enable stuck at 1
+            note: survivor 100 (control): rtl/pfu_apb_interface.sv:188: u_apb_interface.start stuck at 1
+            note: survivor 101 (control): rtl/pfu_prefetch_lane.sv:251: gen_lane[1].u_lane.load_to_current stuck at 1 in '!load_to_current', in the logic of gen_lane[1].u_lane.next_room
+
+frozen, rebuilt and antenna were not applicable. The timing audit behind clocks, constrained,
+exceptions and sdc was still running (the func and scan_shift audits at SS for 68 and 84 minutes),
+so goals, record and the verdict were not reached, and ``runs/signoff.csv`` was not rewritten.
+The run ended with the session. Its reports give IR drops of 1.90% on VDD and 2.09% on VSS, and a
+worst hold of +3.6 ps at FF in both modes (``u_lookup0`` result register to
+``u_lookup1.descriptor_value_held[15]``). The slack, power and coverage figures were not read.
+
+The project's own checks ran on the same build and passed: SLVT share (9.7% synthesized, 10.0%
+of the final instances), grid share (M6 20.3%, M7 23.7%), power sources, utilization (59.3% at the
+floorplan), floorplan and scan, placed slack (+29.9 ps, hold +27.7 ps), clock tree (clk 72.6 ps,
+pclk 2.2 ps), GDS layers, routed result (setup +17.1 ps at SS, hold +5.9 ps at FF, no violation,
+no unrouted net), scan shift of 256 bits through each of the 16 chains, the reset four-state run,
+and the equivalence tool's proof of the synthesized netlist against the RTL (56 s).
+
+Four mutants are new survivors against 1.1's draw: 20, 27, 29 and 101. The check passes with 26
+of 30 and 17 of 20 caught, at its bars of 85% and 70%, and none of the four has a test yet.
+Mutant 29 acts only on a stream whose leaf has more than 32 index lines (format 2 with more than
+128 triangles) and is reloaded past them in the slot that it names. The others need a stimulus
+on one port and set (20), one first-use lane and stream (27) or lane 1's load into its second
+stream register (101).
+
+A CI trial of 57def93 (a clean clone, an empty HOME, ``.ci/run``) ran beside the sign-off at a
+lower priority and passed all 14 steps in 53 minutes.

@@ -9,47 +9,68 @@ node-return bus from the L1 to the traversal unit passes through the block in tw
 control sits behind an APB port on its own clock. The block is one flat level, `fetlar_pfu`, in
 ASAP7 on a stack cut at M7, at 870 ps (SS, 0.63 V, 100 C).
 
-![Routed layout](runs/img/release4.png)
+![Routed layout](runs/img/faults1.png)
 
-The picture is the final layout of release 1.1 (commit ac5e758, run record release4, the layout of
-run dropin1), drawn by `make views` (scripts/flow/picture.tcl) and shrunk by
-scripts/flow/shrink_png.py: the macro band in the middle (index banks I0 to I3 above the
-descriptor row D2, D3, D0, D1, the tag stores in the pair gap), the stream engine in the west
-region, and the strips above and below the band. Release 1.0's routed layout is
-runs/img/route12.png.
+The picture is the final layout of release 1.2 (run record faults1), drawn by `make views`
+(scripts/flow/picture.tcl) and shrunk by scripts/flow/shrink_png.py: the macro band in the middle
+(index banks I0 to I3 above the descriptor row D2, D3, D0, D1, the tag stores in the pair gap), the
+stream engine in the west region, and the strips above and below the band. Release 1.1's final
+layout is runs/img/release4.png and release 1.0's routed layout runs/img/route12.png.
 
 ## Targets and results
 
-The release 1.0 column comes from the release run of 1.0, `make signoff` on a clean clone of commit
-7d97d7b (run record release2), whose layout is route12's, unless a row names another run. The
-release 1.1 column comes from 1.1's release runs on a clean clone of commit ac5e758 (run record
-release4: `make signoff`, then `signoff run --release`) and from the flow's stage reports of that
-build, which equal those of run dropin1 (commit 532477d). Flow figures are those of the flow's own
-stage reports.
+The release 1.1 column comes from 1.1's release runs on a clean clone of commit ac5e758 (run
+record release4). The release 1.2 column comes from the recorded sign-off run faults1 on commit
+57def93, whose layout the flow built in main's working tree from synthesis, and from the flow's
+stage reports of that build. Release 1.0's figures are in 997d72f's README and run records release2
+and release3. Flow figures are those of the flow's own stage reports.
 
-| target | specification | release 1.0 (997d72f) | run | release 1.1 (ac5e758), run release4 |
-|---|---|---|---|---|
-| core clock, setup at SS | 870 ps | placement +8.5 ps, clock tree +10.6 ps, global-route repair +27.1 ps, routed +37.9 ps, after ECO +37.9 ps; sign-off's slack check +42.2 ps over both modes and every corner | release2 | after the drop-in ECO +2.2 ps; sign-off's slack check +5.6 ps (`l1_fill_valid` into the fill skid's clock gate) |
-| hold at SS and FF | met at both | after ECO +23.9 ps at SS and +8.4 ps at FF; sign-off's slack check +7.8 ps (+23.9 ps at SS) | release2 | after the drop-in ECO +28.0 ps at SS and +8.1 ps at FF; sign-off's slack check +5.6 ps |
-| slew | at most 0.32 ns | sign-off's electrical check passes: worst slew 0.2756 ns at SS, capacitance within limits, a buffer at every port | release2 | sign-off's electrical check passes: worst slew 0.2657 ns at SS |
-| sustained candidate rate | at least 3,600 lines per 1,000 cycles | 4,000 (bench run `workload`) | release2 | 4,000 |
-| lookup hit latency | at most 7 cycles | 7, asserted on every result of every run | release2 | 7 |
-| lookup rate per port | one per 5 cycles guaranteed | one per 3.93 cycles on average | release2 | one per 3.93 cycles on average |
-| size | measured size replaces the planned 80,000 cells (specification, section Size) | 106,253 synthesized, 129,483 placed with taps, 137,015 after ECO; LANES = 4 | release2 | 101,315 synthesized, 132,733 after the drop-in ECO |
-| Vt mix | SLVT at most 35% of instances | 11.8% placed | release2 | 11.0% placed |
-| outline | 2:1 at 60% starting utilization | core 306.774 x 153.36 um, 58.9% at the floorplan, 64.4% placed, 66.0% after ECO, frozen at ed3f19f and locked | release2 | 1.0's outline, 65.5% after the drop-in ECO |
-| drop-in for 1.0 | 1.0's outline, pins, straps, feed points and port budgets; each bus's Liberty arc at SS, TT and FF within 5 ps of 1.0's (specification, section Release 1.1) | — | | outline, straps, feed points and port budgets are 1.0's, and the pin groups equal 1.0's; **missed**: 11, 8 and 8 of 100 bus arcs lose more than 5 ps at SS, TT and FF (`make check-liberty-release`, pending row `liberty_release`, run record dropin1) |
-| power | from the workload | 61.0 mW at TT on the workload run, macros at the figures of the targets (sign-off power) | release2 | 47.2 mW at TT on the workload run (goal at most 52.0 mW) |
-| power straps | at most 25% of M6 and of M7 tracks | M6 20.3%, M7 23.7% of the track length in the core (own grid check); M5 17.6%, with no limit | release2 | 1.0's grid; the own grid check passes |
-| routing layers | signals on M2 to M7, nothing above M7 | M2 to M7; the GDS has no shape above M7 (own GDS layer check) | release2 | M2 to M7; nothing above M7 (own GDS layer check) |
-| routing | no DRC violation | the router ends the route stage (capped at 6 iterations) and the ECO stage with none; sign-off's routing, DRC (258 rules on 103 of 512 windows) and LVS checks pass | release2 | no router violation after the drop-in ECO; sign-off's routing, DRC (103 of 512 windows) and LVS checks pass |
-| clock tree | bounded skew | clk 53.0 ps after the tree and 70.5 ps after the ECO stage (own check, limit 87 ps, bank write registers 60 ps late on purpose); sign-off's clocks check: port registers within 29.1 ps of their mean at SS (limit 43.5 ps), worst clock pin slew 30.5 ps at TT (limit 60 ps) | release2 | clk 64.4 ps after the tree and 83.7 ps after the drop-in ECO (own check, limit 87 ps); sign-off: port registers within 27.6 ps of their mean, worst clock pin slew 36.2 ps at TT |
-| static IR drop | at most 3% per rail | 2.05% on VDD and 2.10% on VSS (14.3 and 14.7 mV), with the bump sources of the frozen phase | release2 | 1.87% on VDD and 1.92% on VSS (13.1 and 13.4 mV) |
-| mutants | 26 of 30, 14 of 20 in control | 29 of 30 and 18 of 20, three survivors with written reasons (see Verification) | release2 | 29 of 30 and 18 of 20, the same three survivors |
-| coverage | 90% of lines and branches | 99.3% of lines and 98.5% of branches | release2 | 99.4% of lines and 98.3% of branches |
-| equivalence | netlist equal to the RTL | sign-off's equivalence and RTL checks pass; the equivalence tool proves the synthesized and placed netlists in CI | release2 | sign-off's equivalence and RTL checks pass; CI proves the synthesized and placed netlists |
+| target | specification | release 1.1 (ac5e758), run release4 | release 1.2 (57def93), run faults1 |
+|---|---|---|---|
+| core clock, setup at SS | 870 ps | after the drop-in ECO +2.2 ps; sign-off's slack check +5.6 ps (`l1_fill_valid` into the fill skid's clock gate) | after the drop-in ECO +17.1 ps; sign-off's slack check passes in both modes at every corner (42 of 42 items); its figure was not read before this commit |
+| hold at SS and FF | met at both | after the drop-in ECO +28.0 ps at SS and +8.1 ps at FF; sign-off's slack check +5.6 ps | after the drop-in ECO +25.3 ps at SS and +5.9 ps at FF; sign-off's slack check passes; the worst hold in its timing reports is +3.6 ps at FF (`u_lookup0` result register to `u_lookup1.descriptor_value_held[15]`) |
+| slew | at most 0.32 ns | sign-off's electrical check passes: worst slew 0.2657 ns at SS | sign-off's electrical check passes (13 of 13 items); its worst slew was not read before this commit |
+| sustained candidate rate | at least 3,600 lines per 1,000 cycles | 4,000 | 4,000 (bench run `workload`) |
+| lookup hit latency | at most 7 cycles | 7 | 7, asserted on every result of every run |
+| lookup rate per port | one per 5 cycles guaranteed | one per 3.93 cycles on average | one per 3.93 cycles on average |
+| size | measured size replaces the planned 80,000 cells (specification, section Size) | 101,315 synthesized, 132,733 after the drop-in ECO | 104,861 synthesized, 138,582 after the drop-in ECO |
+| Vt mix | SLVT at most 35% of instances | 11.0% placed | 9.6% placed |
+| outline | 2:1 at 60% starting utilization | 1.0's outline, 65.5% after the drop-in ECO | 1.0's outline, 67.3% after the drop-in ECO |
+| drop-in for 1.0 | 1.0's outline, pins, straps, feed points and port budgets; each bus's Liberty arc at SS, TT and FF within 5 ps of 1.0's (specification, section Release 1.1) | outline, straps, feed points and port budgets are 1.0's, and the pin groups equal 1.0's; **missed**: 11, 8 and 8 of 100 bus arcs lose more than 5 ps at SS, TT and FF (`make check-liberty-release`, pending row `liberty_release`, run record dropin1) | outline, straps, feed points, port budgets and pins are 1.0's; **missed**: 12, 11 and 13 of 100 bus arcs lose more than 5 ps at SS, TT and FF against 1.0's views rebuilt from 997d72f (`make check-liberty-release`, pending row `liberty_release`) |
+| power | from the workload | 47.2 mW at TT on the workload run (goal at most 52.0 mW) | sign-off's power check passes (4 of 4 items); its total was not read before this commit, and the goals check, which holds it to 52.0 mW, had not run |
+| power straps | at most 25% of M6 and of M7 tracks | 1.0's grid; the own grid check passes | 1.0's grid; the own grid check passes (M6 20.3%, M7 23.7%) |
+| routing layers | signals on M2 to M7, nothing above M7 | M2 to M7; nothing above M7 (own GDS layer check) | M2 to M7; nothing above M7 (own GDS layer check) |
+| routing | no DRC violation | no router violation after the drop-in ECO; sign-off's routing, DRC (103 of 512 windows) and LVS checks pass | no router violation after the drop-in ECO; sign-off's routing, DRC (103 of 512 windows) and LVS checks pass |
+| clock tree | bounded skew | clk 64.4 ps after the tree and 83.7 ps after the drop-in ECO (own check, limit 87 ps); sign-off: port registers within 27.6 ps of their mean, worst clock pin slew 36.2 ps at TT | clk 72.6 ps after the drop-in ECO (own check, limit 87 ps); sign-off: the clocks check had not finished when this commit was made |
+| static IR drop | at most 3% per rail | 1.87% on VDD and 1.92% on VSS (13.1 and 13.4 mV) | 1.90% on VDD and 2.09% on VSS (sign-off's IR check passes) |
+| mutants | 26 of 30, 14 of 20 in control | 29 of 30 and 18 of 20, the same three survivors | 26 of 30 and 17 of 20 caught (sign-off's mutant check passes); survivors 2, 20, 27, 29, 91, 100 and 101 |
+| coverage | 90% of lines and branches | 99.4% of lines and 98.3% of branches | sign-off's coverage check passes (3 of 3 items) |
+| equivalence | netlist equal to the RTL | sign-off's equivalence and RTL checks pass; CI proves the synthesized and placed netlists | sign-off's equivalence and RTL checks pass; the equivalence tool proves the synthesized netlist in the own checks after sign-off |
 
 ## Status
+
+**Release 1.2** is commit 57def93 of 2026-12-25. It is release 1.1 with five faults at its
+ports mended, each with a bench test that fails on 1.1's RTL and passes on 1.2's (run record
+faults1):
+
+- A stream at distance 0 stayed there after its lines were used, since the level table kept the
+  distance whenever R was 0. The first row now needs U = 0 as well (specification, Throttle).
+- Streams stopped for good when lines ahead filled with lines whose partner of the other kind was
+  not fetched, and at distance 1 no lookup could hit. Lines now leave in the order of the first
+  triangle they hold, and a descriptor line that starts at the triangle of the index line before
+  it follows that line whatever the lines ahead (specification, Emission order and Lines ahead).
+- A repeated fill whose entry check fell in the cycle of the first copy's second write was taken.
+  It is now dropped until the first copy has made the entry FILLED.
+- With ENABLE clear a lane's stalled candidate was still taken. The table now takes none.
+- A read could end OKAY with PRDATA 0 when rst_n fell while the acknowledge crossed to pclk. The
+  response registers now hold through the core reset (interface specification, Resets).
+
+The RTL freeze of 1.1 was lifted for these faults, and the RTL of 57def93 is frozen for 1.2. The
+flow, its settings, the pins, the outline and the grid are 1.1's, unchanged, and no ECO script or
+metal patch of 1.1 became unneeded: 1.1's drop-in ECO is a stage of the flow and ran again. The
+layout was built from synthesis at FLOW_THREADS=8 in main's working tree, and `make signoff` with the record option on that build (run record faults1) started at 18:15 UTC. When this commit was made it had passed 24 checks in both modes (lock, size, design, placement, structure, grid, crossings, equiv, lvs, electrical, parasitics, slack, corners, bench, macros, coverage, rtl, power, gatesim, ir, drc, routing and mutants) and had frozen, rebuilt and antenna not applicable; the timing audit of the clocks, constrained, exceptions and sdc checks was still running, so goals, record and the verdict are missing and `runs/signoff.csv` still holds 1.1's figures. 1.2 is therefore not signed off. The project's own checks passed on the same build (SLVT share, grid share, power sources, utilization, floorplan and scan, placed slack, clock tree, GDS layers, routed result, scan shift of 16 chains, the reset four-state run, and the equivalence tool's proof of the synthesized netlist against the RTL).
+The rst_n minimum is now 16 clk and 4 pclk cycles (40 ns in func), since 3 pclk cycles let the
+APB side drop its request after rst_n rose.
 
 **Release 1.0** is commit 997d72f of 2026-12-24, whose design and layout are those of 7d97d7b. `make signoff` on a clean clone of 7d97d7b (run record release2) ended **SIGNOFF PASS** in both modes, with 29 checks passed and the project's own checks passed after it. `signoff run --release` on a clean clone of 997d72f (run record release3), with no other sign-off run beside it, ended **SIGNOFF PASS** as a release run: the release bars are met, with every figure equal to release2's and the layout files equal to release2's by their checksums. 997d72f empties sign-off's pending list: the locked limit of 160,000 cells is a ceiling at twice the requirements' planned 80,000, no check fails under it, and the project's goal of at most 120,000 logic cells is the tighter bar (106,034 as sign-off counts them, 106,253 synthesized; specification, Size). 1.0 builds and signs off from its commit: `git checkout 997d72f && make signoff`.
 
@@ -77,6 +98,7 @@ and the whole timing audit, and failed static IR drop (3.13% and 3.17%) and the 
 and the figures file holds route12's figures. Release 1.0 moved to the commit that carries both.
 
 Closed:
+- Release 1.2's five port faults (run record faults1): mended in the RTL, the reference model and the documents, each with a bench test that fails on 1.1's RTL and passes on 1.2's, laid out once with 1.1's flow, the own checks passed on its layout, and 24 sign-off checks passed in both modes before the end of the session
 - Release 1.1 (run record release4): `make signoff` on a clean clone of ac5e758, SIGNOFF PASS with the own checks passed; `signoff run --release` in the same clone after it, SIGNOFF PASS as a release run (1 h 33 min).
 - The power of 1.1: 47.2 mW at TT on the workload run by sign-off's power check, against 61.0 mW in 1.0 and a goal of at most 52.0 mW (run records power1, gate1 to gate3, candidate1, release4).
 - The release bars of 1.0: `signoff run --release` on 997d72f (release3), SIGNOFF PASS.
@@ -87,12 +109,20 @@ Closed:
 - The clock tree: skew 53.0 ps after the tree and 70.5 ps after the ECO stage in the own check (limit 87 ps), port registers within 29.1 ps of their mean in sign-off.
 - Static IR drop with M5 straps every 2.7 um (run record route12), after the first release run failed at 3.13% and 3.17%.
 - The specification, interface specification, design review table and integration notes (`doc/`), the integration notes from 1.1's layout (dropin1) with release4's sign-off figures.
-- CI runs the function checks with coverage, the self-tests, the flow at full size through detailed routing and the ECO stage, the early sign-off checks, the netlist checks and equivalence. A CI trial on a clean clone of 997d72f with an empty HOME passed all 14 steps in 27 minutes, with route12's figures, one of 511ad90 all 14 in 23 minutes, with pins2's figures, one of ac5e758 (release 1.1) all 14 in 28 minutes, with dropin1's figures, and one of a96f418 (the release records, the stage hashes and the what-if views on top of it) all 14 in 23 minutes, with the same figures.
+- CI runs the function checks with coverage, the self-tests, the flow at full size through detailed routing and the ECO stage, the early sign-off checks, the netlist checks and equivalence. A CI trial on a clean clone of 997d72f with an empty HOME passed all 14 steps in 27 minutes, with route12's figures, one of 511ad90 all 14 in 23 minutes, with pins2's figures, one of ac5e758 (release 1.1) all 14 in 28 minutes, with dropin1's figures, one of a96f418 (the release records, the stage hashes and the what-if views on top of it) all 14 in 23 minutes, with the same figures, and one of 57def93 (release 1.2's RTL and bench) all 14 in 53 minutes, beside a sign-off run, with faults1's stage figures.
 
 Open:
-- The drop-in rule on the Liberty arcs (specification, section Release 1.1) is not met by 1.1, after three attempts (fixed pins, run record gate3; budgets for the repair and the drop-in ECO, run record dropin1): 11, 8 and 8 of 100 bus arcs at SS, TT and FF ask more of the top than 1.0's by over 5 ps (`make check-liberty-release`, worst `l1_fill_valid` setup +69.2 ps at SS); the row `liberty_release` of `signoff/pending` gives the figure, and the integration notes list the buses that a top closed on 1.0's views must re-time. Of the 13 buses over at some corner, four spread wider than 1.0's plus twice the margin and two want a later output at SS and an earlier one at FF, so no change of delay on their paths or clocks meets the rule (`scripts/flow/dropin_windows.py`); the other seven would need shorter port logic, such as the repeaters ahead of the fill skid gates' enable. A what-if with those gates in SLVT (`make view-swap`) mends `node_return_in_valid` and cuts `l1_fill_valid`'s loss to 45.8 ps, but the data buses behind the gates then lose up to 17 ps. The row is the project's own (sign-off compares no view with an earlier release's), and the release run passed with it on the pending list.
-- Thin margins in 1.1: setup +5.6 ps at SS in sign-off (+2.2 ps in the flow) on `l1_fill_valid` into the fill skid gate's enable, hold +5.6 ps at FF (7.8 ps in 1.0), clk skew 83.7 ps against the own check's 87 ps after the drop-in ECO, where the macros stand 75.8 ps ahead of the register mean (aims 30 and 60 ps early; 83.9 ps in 1.0). Sign-off's slack and clocks checks pass.
-- Three surviving mutants with written reasons (see Verification). Survivor 2 is believed equivalent, which is not proved.
+- Release 1.2 is not signed off: its sign-off run faults1 had not finished the timing audit (clocks, constrained, exceptions, sdc), goals and record when this commit was made, and `runs/signoff.csv` still holds 1.1's figures, which the record check of a 1.2 run will not match until a recorded run rewrites them.
+- Release 1.2 has no release run yet: `make signoff` on a clean clone of its commit and `signoff run --release` have not run. Its sign-off run faults1 ran in main's working tree on the layout built there.
+- Four mutants of 1.2's RTL survive sign-off's mutant check without a test that catches them, and the check passes with them (run faults1): 20 (bank I3, bit 3 of the set constant in one port's claim compare), 27 (scheduler, one first-use lane's stream compare inverted for one stream), 29 (scheduler, bit 5 of one stream's index-line count stuck at 0, which matters only for a leaf of more than 32 index lines reloaded past them) and 101 (lane 1, the load-to-next room bit taken from the next stream). Each needs a better test.
+- A stream that opens at distance 0 (start level 0 with no credit on either request port) allocates nothing, so its U and R stay 0 and it keeps distance 0 until it is replaced. The interface specification states it (Leaf port), and no test covers it.
+- The reference model has no rule for ENABLE: the bench's own checks in `enable_stall` stand in for it.
+- The new emission order makes more consecutive fills share a write bus in formats 0 and 2, since the descriptor row under index bank b XOR 2 assumed alternating kinds: in `levels`' stimulus with every lookup port idle the mean time from request to fill rose from 11.5 to 22 cycles (specification, Fill skid to bank writes). In run `full`, 55 of 64 replacing streams requested their first line, against 63 of 64 on 1.1 (the check allows 16 missing).
+- The bench takes about 50 s in sign-off's bench check, over the 40 s that keeps gate-level simulation and mutants short.
+- The integration notes give the port slack and arrival tables, clock insertion and the drop-in tables of 1.1's layout (dropin1), not re-measured on faults1; their reset, fill, scan and functional sections follow 1.2.
+- The drop-in rule on the Liberty arcs (specification, section Release 1.1) is missed by 1.2's layout on 12, 11 and 13 of 100 bus arcs at SS, TT and FF (`scan_in[15]` and the APB inputs now worst, cause not looked for, run record faults1). It is not met by 1.1, after three attempts (fixed pins, run record gate3; budgets for the repair and the drop-in ECO, run record dropin1): 11, 8 and 8 of 100 bus arcs at SS, TT and FF ask more of the top than 1.0's by over 5 ps (`make check-liberty-release`, worst `l1_fill_valid` setup +69.2 ps at SS); the row `liberty_release` of `signoff/pending` gives the figure, and the integration notes list the buses that a top closed on 1.0's views must re-time. Of the 13 buses over at some corner, four spread wider than 1.0's plus twice the margin and two want a later output at SS and an earlier one at FF, so no change of delay on their paths or clocks meets the rule (`scripts/flow/dropin_windows.py`); the other seven would need shorter port logic, such as the repeaters ahead of the fill skid gates' enable. A what-if with those gates in SLVT (`make view-swap`) mends `node_return_in_valid` and cuts `l1_fill_valid`'s loss to 45.8 ps, but the data buses behind the gates then lose up to 17 ps. The row is the project's own (sign-off compares no view with an earlier release's), and the release run passed with it on the pending list.
+- Thin hold margin in 1.2: the worst hold in sign-off's timing reports of faults1 is +3.6 ps at FF (+5.6 ps in 1.1). 1.1's thin setup margin (+5.6 ps on `l1_fill_valid`) is gone in 1.2's flow figures (+17.1 ps after the drop-in ECO).
+- Survivors 2, 91 and 100 have written reasons (see Verification, a table of 1.1's draw). Survivor 2 is believed equivalent, which is not proved.
 - Sign-off's DRC deck checks 103 of the die's 512 windows in a draw. Three draws on 1.0's release layout (seeds 0, 1 and 2, run record release3) cover 222 windows and pass, with no judged marker; their stock markers (148,488 to 149,238 in 13 to 15 rules) are listed by rule and not read one by one, and 290 windows have not been checked. On 1.1's layout only the default draw (seed 0) ran, in candidate1 and release4.
 - The macros have typical timing views only, so every path through them is an estimate.
 
