@@ -261,6 +261,38 @@ if {$write_region_fill > 0} {
     }
 }
 
+# APB INPUT REGISTERS
+# The registers that the APB inputs reach stand in a region by the APB pins on
+# the east edge. Left alone, the placer drew them some 60 um west towards the
+# configuration crossing, the inputs' wires got repeaters, and the inputs'
+# setup figures in the views grew by 110 to 190 ps over release 1.0's (run
+# record faults1). The region spans the pins' heights and a margin, and holds
+# other cells too.
+set apb_ports [lmap bterm [$block getBTerms] {
+    expr {[string match apb_p* [$bterm getName]] && [$bterm getIoType] eq "INPUT" ? $bterm : [continue]}
+}]
+set apb_cells [pipe_cells $apb_ports forward]
+set apb_low {}
+set apb_high {}
+foreach bterm $apb_ports {
+    set box [$bterm getBBox]
+    lappend apb_low [$box yMin]
+    lappend apb_high [$box yMax]
+}
+set core [$block getCoreArea]
+set dbu [$block getDefUnits]
+set apb_margin [expr {round($apb_region_margin * $dbu)}]
+set apb_region [odb::dbRegion_create $block apb_inputs]
+odb::dbBox_create $apb_region [expr {[$core xMax] - round($apb_region_depth * $dbu)}] \
+    [expr {max([$core yMin], [tcl::mathfunc::min {*}$apb_low] - $apb_margin)}] [$core xMax] \
+    [expr {min([$core yMax], [tcl::mathfunc::max {*}$apb_high] + $apb_margin)}]
+set apb_group [odb::dbGroup_create $apb_region apb_inputs]
+foreach inst $apb_cells {
+    $apb_group addInst $inst
+}
+lappend write_fences $apb_region $apb_group
+puts $pipe_report [format "apb_inputs %4d cells from %d ports" [llength $apb_cells] [llength $apb_ports]]
+
 # GLOBAL PLACEMENT
 global_placement -timing_driven -density $place_density
 foreach inst $lined_up {

@@ -133,6 +133,8 @@ module pfu_stream_scheduler
     logic [STREAMS-1:0][2:0]             distance;
     logic [STREAMS-1:0]                  whole_window;      // open since the window began
     logic [STREAMS-1:0]                  eligible;          // open for the whole window that just ended
+    logic [STREAMS-1:0]                  ahead_clear;       // no first use in the window that just ended
+    logic                                stale_valid;       // the sweep's stream had no first use
     logic [STREAMS-1:0][COUNT_BITS-1:0]  allocated;         // R of the current window
     logic [STREAMS-1:0][COUNT_BITS-1:0]  allocated_last;    // R of the window that just ended
 
@@ -520,7 +522,7 @@ module pfu_stream_scheduler
         for (int s = 0; s < STREAMS; s++)
             ahead_set[s] = lines_ahead[s] != '0;
         ahead_change = flush || |outcome_allocated || |credited || |evicted || |decrement
-                       || |(opened & ahead_set);
+                       || |(opened & ahead_set) || stale_valid;
     end
 
     pfu_clock_gate u_ahead_gate (
@@ -556,13 +558,19 @@ module pfu_stream_scheduler
     end
 
     // LINES AHEAD
+    // A stream whose lines had no first use in a whole window starts counting again from its
+    // allocation of that cycle, since lines that no lookup can use any more (a line whose partner
+    // was evicted unused) would otherwise hold it for good. Decrements for the lines counted
+    // before stop at 0.
     logic [STREAMS-1:0][3:0] ahead_next;
 
     always_comb begin
         for (int s = 0; s < STREAMS; s++) begin
             logic [4:0] total;
             total = 5'(lines_ahead[s]) + 5'(allocation[s]);
-            if (total <= 5'(decrement[s]))
+            if (ahead_clear[s])
+                ahead_next[s] = 4'(allocation[s]);
+            else if (total <= 5'(decrement[s]))
                 ahead_next[s] = '0;
             else if (total - 5'(decrement[s]) > 5'd15)
                 ahead_next[s] = 4'd15;
@@ -911,10 +919,20 @@ module pfu_stream_scheduler
     logic [2:0]             new_level;
 
     always_ff @(posedge clk) begin
-        if (reset)
+        if (reset) begin
             new_level_valid <= 1'b0;
-        else
+            stale_valid <= 1'b0;
+        end else begin
             new_level_valid <= level_valid && (level_used != '0 || level_allocated != '0);
+            stale_valid <= level_valid && level_used == '0;
+        end
+    end
+
+    // A stream with no first use in the window clears its lines ahead in the cycle in which a
+    // new level would be stored.
+    always_comb begin
+        for (int s = 0; s < STREAMS; s++)
+            ahead_clear[s] = stale_valid && new_level_stream == STREAM_BITS'(s) && eligible[s];
     end
 
     always_ff @(posedge clk) begin
