@@ -721,6 +721,15 @@ traversal unit in the leaf record. A lookup that indexes the array by triangle i
 names lines that the leaf never requests, and it misses. The traversal and intersection units
 have not confirmed this rule, so it stays open, as the design review's finding R2-5 records.
 
+Lines lost to other leaves
+==========================
+
+A line that another leaf's fill evicts before a lookup uses it is not fetched again, and lookups
+of its triangles miss. The stream goes on with its next lines within two throttle windows (2,048
+``clk`` cycles), also when the lines it still holds can no longer be used (specification, section
+Lines ahead). Tops that expect many leaves to share a bank set should expect such misses and not
+a stalled stream.
+
 Power feed
 ==========
 

@@ -198,7 +198,9 @@ lookups miss.
   descriptor lines from line 2^27 - 1 to line 0. The line of a
   triangle under each format is given in the specification, section Address map and hash.
 - Every line of an open stream is offered to the filter once, unless the stream is replaced
-  first or its distance stays 0. Lines of one stream reach the filter in the order of the first
+  first or its distance stays 0. A line that was offered and then evicted unused is not offered
+  again. Lines that no lookup can use after such an eviction hold the stream back for less than
+  two throttle windows, after which it goes on with its next lines. Lines of one stream reach the filter in the order of the first
   triangle of the leaf that each line holds, index first on a tie, as the specification gives in
   section Emission order. The order across streams is free. When a stream offers its lines, and
   so when requests appear, follows the stream and throttle rules of the specification, section

@@ -700,8 +700,15 @@ bits of a stream whose next line is a partner are registered set. When it decide
 the next line of its stream, a lane counts a candidate of that stream taken in the same cycle as
 allocated, because the outcome comes too late for the decision. A duplicate at the distance
 therefore holds the stream back for a cycle or returns it to the scheduler. Up to 8 first-use events
-and 2 eviction events can arrive in one cycle, and none is lost for this count. Because unused lines
-that are evicted stop counting, a stream never waits forever (finding L6).
+and 2 eviction events can arrive in one cycle, and none is lost for this count.
+
+A stream that was open for a whole throttle window and had no first use in it (U = 0) starts its
+count again at the window end. The clear comes in the cycle in which the sweep would store the
+stream's new level, the count then holds only that cycle's allocation, and decrements for lines
+counted before stop at 0. This errs toward more candidates, by at most the distance plus one
+line once per window, and only for a stream whose lines went unused. Unused lines that are
+evicted stop counting, and lines that nothing uses stop counting at the next window end, so a
+stream never waits forever (finding L6).
 
 The order and the partner rule also keep a stream from stopping short of a line that a lookup
 needs, at any distance of 1 or more, in every format and for any offsets. If every triangle
@@ -710,6 +717,16 @@ been used, so the unused lines of the stream start at t or later. Lines are emit
 of their first triangle, so while a line that t needs is not emitted yet, the only unused line
 can be the index line that starts at t, and that line's partner goes with it. Lines ahead are
 then 0.
+
+The argument needs every fetched line below t to have been used. A line that was fetched and
+evicted unused is not fetched again, and the lines of the other kind that share its triangles
+(its partner, or for f = 0 both descriptor lines of a lost index line) can then never be used.
+They stay in lines ahead, and once they alone fill the distance the stream emits nothing more
+and sees no first use. The first whole window after the loss therefore ends with U = 0 and
+clears the count, and the stream emits up to its distance of new lines, whichever kind was lost,
+in every format and for any offsets. A stream held this way waits less than two windows, 2,048
+cycles. If the new lines are lost as well, the same happens again. Lookups of the lost lines'
+triangles miss.
 
 Throttle
 --------
@@ -739,7 +756,8 @@ the window counts U, the first uses credited to it, and R, the lines it allocate
      - 0
 
 - At each window end, a stream that was open for the whole window takes the level of its own U and
-  R. Every other stream keeps its distance. A stream at distance 0 allocates nothing, so its R
+  R. Every other stream keeps its distance. A stream open for the whole window with U = 0 also
+  starts its lines ahead again (section Lines ahead). A stream at distance 0 allocates nothing, so its R
   stays 0, and the first whole window in which one of its lines is used gives it 7. A sweep of
   the usefulness file applies the new levels one stream a cycle, in stream order, alternating
   with queued updates, so its reads end within 128 cycles of the window end. A new level takes
@@ -840,7 +858,7 @@ short logic on them, because the gate's setup check at its clock pin comes earli
      - ``decrement``, ``lines_ahead``
      - 512
      - flush, an allocation outcome, a credited use or eviction, a decrement not yet cleared, an
-       open of a stream with lines ahead
+       open of a stream with lines ahead, a clear at a window end
    * - ``u_stream_scheduler.u_distance_gate``
      - ``distance``
      - 192
@@ -1724,9 +1742,10 @@ can meet the rule (``scripts/flow/dropin_windows.py``, run record dropin1).
 Release 1.2
 ===========
 
-Release 1.2 is release 1.1 with five faults at its ports mended: the throttle at distance 0
+Release 1.2 is release 1.1 with six faults at its ports mended: the throttle at distance 0
 (section Throttle), the order of a stream's lines and the partner rule (sections Emission order
-and Lines ahead), a repeated fill checked in the cycle of the first copy's second write (section
+and Lines ahead), lines that no lookup can use after an unused eviction (section Lines ahead), a
+repeated fill checked in the cycle of the first copy's second write (section
 Fill skid to bank writes), ENABLE and a stalled candidate (decision D10), and the response
 registers of the APB handshake under the core reset (section APB handshake). Its drop-in rules are
 1.1's. Its layout (run faults1) keeps 1.1's flow, pins, outline and grid, and misses the last rule
