@@ -66,7 +66,7 @@
       "+test=phases,tag_bits +seed=1",
       "+test=collisions,line_pairs,stream_order +seed=2",
       "+test=full,enable_stall +seed=1",
-      "+test=throttle,levels,distance_zero +seed=1",
+      "+test=throttle,levels,distance_zero,stale_partner +seed=1",
       "+test=reset_mid +seed=4",
       "+test=reset_min +seed=5",
       "+test=apb,apb_core_reset +seed=1",

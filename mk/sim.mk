@@ -17,7 +17,7 @@ SIM_BINARY = $(SIM_DIR)/verilator/Vfetlar_pfu_tb
 
 # RUNS: test name and seed, the same list as the bench entry of design.json. A run may chain
 # tests with commas, because the sign-off bench takes twelve runs at most.
-SIM_RUNS = workload:1 random:3 phases,tag_bits:1 collisions,line_pairs,stream_order:2 full,enable_stall:1 throttle,levels,distance_zero:1 \
+SIM_RUNS = workload:1 random:3 phases,tag_bits:1 collisions,line_pairs,stream_order:2 full,enable_stall:1 throttle,levels,distance_zero,stale_partner:1 \
            reset_mid:4 reset_min:5 apb,apb_core_reset:1 node_return,review:1 bad_leaf,level_steps:6 fill_hammer,claim_race,claim_write,fill_repeat:1
 
 .PHONY: sim sim-build sim-run sim-four-state sim-four-state-selftest sim-four-state-run
