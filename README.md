@@ -130,7 +130,7 @@ Open:
 
 The bench has twelve runs, which sign-off's bench check runs in Verilator. Nine runs chain
 tests (`phases,tag_bits`, `collisions,line_pairs,stream_order`, `full,enable_stall`,
-`throttle,levels,distance_zero`, `apb,apb_core_reset`, `node_return,review`,
+`throttle,levels,distance_zero,stale_partner`, `apb,apb_core_reset`, `node_return,review`,
 `bad_leaf,level_steps` and `fill_hammer,claim_race,claim_write,fill_repeat`), because the check
 takes twelve runs at most. Every test
 checks the rules of the specification and the interface specification against the bench's own
@@ -161,6 +161,15 @@ The five tests of release 1.2 each failed on a build of 1.1's RTL (ac5e758) with
 - `apb_core_reset`: reads of ID and CONTROL and writes of CONTROL and ID with rst_n falling every 2
   ns from the setup phase to 80 ns after it. Each access must end OKAY with the value the register
   held, or PSLVERR with PRDATA 0, and a write of ID never OKAY.
+
+`stale_partner` covers the clear of lines ahead at a window end (d708ac6). Two streams of 200
+triangles open early in a window, after a window with no allocation and no lookup, and stop at the
+start distance 4 once leaves whose lines share a bank and set with theirs have evicted their
+first four index lines (one stream) or descriptor lines (the other) unused. Each must request lines
+4 and 5 of both kinds within 300 cycles of the end of the next window, which it was open for with no
+first use, and lookups of triangles 32 to 63 must hit. The test also checks that the evictions
+happened and that the streams did stop. With 57def93's scheduler the run fails 10 checks. The
+reference model clears a stream's count at such a window end as well.
 
 Six earlier tests were changed where they checked the old alternation of index and descriptor
 lines or relied on its timing: the review tests' order check takes the order from the reference
