@@ -261,17 +261,26 @@ if {$write_region_fill > 0} {
     }
 }
 
-# APB INPUT REGISTERS
-# The registers that the APB inputs reach stand in a region by the APB pins on
-# the east edge. Left alone, the placer drew them some 60 um west towards the
-# configuration crossing, the inputs' wires got repeaters, and the inputs'
-# setup figures in the views grew by 110 to 190 ps over release 1.0's (run
-# record faults1). The region spans the pins' heights and a margin, and holds
-# other cells too.
-set apb_ports [lmap bterm [$block getBTerms] {
-    expr {[string match apb_p* [$bterm getName]] && [$bterm getIoType] eq "INPUT" ? $bterm : [continue]}
-}]
-set apb_cells [pipe_cells $apb_ports forward]
+# APB PORT REGISTERS
+# The registers that the APB inputs reach and those that drive the APB outputs
+# stand in a region by the APB pins on the east edge. Left alone, the placer
+# drew them some 60 um west towards the configuration crossing, the inputs'
+# wires got repeaters, and the inputs' setup figures in the views grew by 110
+# to 190 ps over release 1.0's (run record faults1). The region spans the
+# pins' heights and a margin, and holds other cells too.
+set apb_inputs {}
+set apb_outputs {}
+foreach bterm [$block getBTerms] {
+    if {[string match apb_p* [$bterm getName]]} {
+        if {[$bterm getIoType] eq "INPUT"} {
+            lappend apb_inputs $bterm
+        } else {
+            lappend apb_outputs $bterm
+        }
+    }
+}
+set apb_ports [concat $apb_inputs $apb_outputs]
+set apb_cells [lsort -unique [concat [pipe_cells $apb_inputs forward] [pipe_cells $apb_outputs backward]]]
 set apb_low {}
 set apb_high {}
 foreach bterm $apb_ports {
@@ -282,16 +291,16 @@ foreach bterm $apb_ports {
 set core [$block getCoreArea]
 set dbu [$block getDefUnits]
 set apb_margin [expr {round($apb_region_margin * $dbu)}]
-set apb_region [odb::dbRegion_create $block apb_inputs]
+set apb_region [odb::dbRegion_create $block apb_ports]
 odb::dbBox_create $apb_region [expr {[$core xMax] - round($apb_region_depth * $dbu)}] \
     [expr {max([$core yMin], [tcl::mathfunc::min {*}$apb_low] - $apb_margin)}] [$core xMax] \
     [expr {min([$core yMax], [tcl::mathfunc::max {*}$apb_high] + $apb_margin)}]
-set apb_group [odb::dbGroup_create $apb_region apb_inputs]
+set apb_group [odb::dbGroup_create $apb_region apb_ports]
 foreach inst $apb_cells {
     $apb_group addInst $inst
 }
 lappend write_fences $apb_region $apb_group
-puts $pipe_report [format "apb_inputs %4d cells from %d ports" [llength $apb_cells] [llength $apb_ports]]
+puts $pipe_report [format "apb_ports  %4d cells from %d ports" [llength $apb_cells] [llength $apb_ports]]
 
 # GLOBAL PLACEMENT
 global_placement -timing_driven -density $place_density

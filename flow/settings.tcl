@@ -81,7 +81,7 @@ set place_density 0.70
 set write_pin_offset 25.7                    ;# middle of the write-data pins from the read end of the bank
 set write_window 14.0                        ;# half height of the uncapped channel rows around them
 set write_region_fill 0.5                    ;# cell area over the box that holds a bank's write registers, 0 for none
-set apb_region_depth 30.0                    ;# width of the APB input registers' region from the east core edge, um
+set apb_region_depth 30.0                    ;# width of the APB port registers' region from the east core edge, um
 set apb_region_margin 4.0                    ;# above and below the APB pins' span, um
 set port_buffer BUFx2_ASAP7_75t_R              ;# as the port buffers of the other outputs
 set routing_layers M2-M7
