@@ -19,24 +19,35 @@ held at 0 (run record gate3), and the ports and the outline did not change. The 
 below is given for that die, from its south-west corner. Port behaviour is in the interface
 specification, and the floorplan and its derivations are in the specification, section Floorplan.
 
-The views and the figures in these notes come from the layout of release 1.1, commit ac5e758,
-whose release runs rebuilt the layout of run dropin1 (commit 532477d) byte for byte (run record
-release4), unless a figure names another run. That layout is pins2 of run
-record gate3 (clock gates from the RTL and from synthesis, a clock tree of BUFx8 and BUFx12
-alone, every signal pin fixed at 1.0's place) followed by the drop-in ECO stage of run record
-dropin1, which works towards the port arcs of 1.0's views. The stage puts in buffers and swaps
-the Vt flavors of cells that serve a single port, and it may give a faster flavor to a cell on an
-input's worst setup path that serves other paths too. It also times the raw resets. After the
-drop-in ECO stage dropin1 has no router violation and no unrouted net, and it meets setup by
-2.2 ps at SS and 177.9 ps at FF and hold by 28.0 ps at SS and 8.1 ps at FF. Figures of release
-1.0 are kept where a comparison helps and are named as route12's, the layout of 1.0 (run records
-route12 and release2). The section Drop-in for release 1.0 lists the port arcs in which 1.1 asks more of the
-top than 1.0.
+The views and the figures in these notes come from the layout of run faults2, built from commit
+7ccb694, unless a figure names another run. Its RTL mends the six port faults of the
+specification, section Release 1.2. Its flow is that of release 1.1: pins2 of run record gate3
+(clock gates from the RTL and from synthesis, a clock tree of BUFx8 and BUFx12 alone, every
+signal pin fixed at 1.0's place) followed by the drop-in ECO stage of run record dropin1, which
+works towards the port arcs of 1.0's views. The stage puts in buffers and swaps the Vt flavors of
+cells that serve a single port, and it may give a faster flavor to a cell on an input's worst
+setup path that serves other paths too. It also times the raw resets. The one change to that flow
+is that placement holds the APB input registers in a region by the APB pins. After the drop-in
+ECO stage faults2 has no router violation and no unrouted net, and it meets setup by 21.5 ps at
+SS and 195.5 ps at FF and hold by 14.8 ps at SS and 3.9 ps at FF.
 
-The release runs of 1.1 on a clean clone of ac5e758 (run record release4): ``make signoff``
-ended SIGNOFF PASS with 29 checks in both modes and the project's own checks passed after it, and
-``signoff run --release`` after it ended SIGNOFF PASS as a release run. The figures of sign-off, the same in release4 as in the recorded run candidate1 on
-532477d:
+Figures of the earlier releases are kept where a comparison helps, and are named by their
+layouts. Dropin1 is the layout of release 1.1 (commit ac5e758, whose release runs rebuilt run
+dropin1's layout of commit 532477d byte for byte, run record release4), and route12 is the
+layout of release 1.0 (run records route12 and release2). The section Drop-in for release 1.0
+lists the port arcs in which faults2 asks more of the top than 1.0.
+
+Faults2 is not signed off. The recorded sign-off run on its build (``make signoff`` with the
+record option) had not ended when these notes were written. By then it had passed lock, size,
+design, structure, placement, grid, crossings, equiv, lvs, electrical, parasitics, slack, bench
+and corners in both modes. On sign-off's own extraction of faults2 the worst setup is +27.4 ps at
+SS, from ``l1_fill_valid`` to the enable of the first fill skid gate, and the worst hold +3.3 ps
+at FF, from ``apb_paddr[3]``, in both modes, and the worst slew is 0.2897 ns at SS against
+0.32 ns. Every other sign-off figure in these notes is still dropin1's, from the release runs of
+1.1 on a clean clone of ac5e758 (run record release4): ``make signoff`` ended SIGNOFF PASS with
+29 checks in both modes and the project's own checks passed after it, and ``signoff run
+--release`` after it ended SIGNOFF PASS as a release run. The figures of sign-off on dropin1, the
+same in release4 as in the recorded run candidate1 on 532477d:
 
 - Static IR drop and power. 1.87% on VDD (13.1 mV) and 1.92% on VSS (13.4 mV) against the 3%
   limit, at 47.2 mW at TT (route12: 2.05% and 2.10% at 61.0 mW).
@@ -60,13 +71,13 @@ The last section lists what is not signed off.
 Pins by edge and layer
 ======================
 
-The positions are the pin centres along the edge in the LEF view of dropin1, grouped by
+The positions are the pin centres along the edge in the LEF view of faults2, grouped by
 scripts/flow/pin_groups.py. From release 1.1 on the floorplan fixes every signal pin at the place
-that 1.0's floorplan gave it (specification, section Pins). Every pin of dropin1's LEF, the 2,952
-signal pins and the VDD and VSS straps, has the direction, layer and shapes that it has in
-route12's LEF, and both abstracts have the same size, so the groups below are route12's. The
-project's LEF abstract check (``make check-lef-abstract``) found every pin of dropin1's view at its
-floorplan place (run record dropin1). The windows are in the specification, section Pins.
+that 1.0's floorplan gave it (specification, section Pins). Faults2's LEF, with its 2,952 signal
+pins and the VDD and VSS straps, is byte for byte the LEF of 1.0's views as built from commit
+997d72f, so the groups below are route12's. The project's LEF abstract check (``make
+check-lef-abstract``) finds every pin of faults2's view at its floorplan place. The windows are in
+the specification, section Pins.
 
 .. list-table::
    :header-rows: 1
@@ -156,7 +167,7 @@ budgets are the port delays that the block is closed against, in both modes. The
 from the mean clock arrival at the block's registers: the SDC refers every port delay to the
 register nearest that mean. Every minimum delay is 0 ps. The budgets and the SDC are 1.0's. The
 port registers are those that the port clock script (below) finds at the ends of the port paths of
-dropin1, and their counts are route12's.
+faults2. Their counts are route12's.
 
 .. list-table::
    :header-rows: 1
@@ -230,14 +241,14 @@ dropin1, and their counts are route12's.
 Clock arrival and hold margin
 =============================
 
-We measured the clock tree of dropin1 in sta with scripts/flow/port_clocks.tcl, on the final
+We measured the clock tree of faults2 in sta with scripts/flow/port_clocks.tcl, on the final
 netlist and its SPEF with one corner's libraries loaded per session, under the functional SDC with
 propagated clocks. The three tables of this section come from those sessions at SS, TT and FF,
-with the same script and timer that gave route12's tables. An arrival is the mean of the early and
-late arrival under the 5% OCV, from the edge at the clock pin. Clock gates are not counted as
-sinks, and the 18 macros, which have clock buffers of their own, are given apart.
+with the same script and timer that gave dropin1's and route12's tables. An arrival is the mean of
+the early and late arrival under the 5% OCV, from the edge at the clock pin. Clock gates are not
+counted as sinks, and the 18 macros, which have clock buffers of their own, are given apart.
 
-.. list-table:: Clock insertion delay of dropin1 (ps)
+.. list-table:: Clock insertion delay of faults2 (ps)
    :header-rows: 1
 
    * - corner
@@ -247,55 +258,58 @@ sinks, and the 18 macros, which have clock buffers of their own, are given apart
      - ``clk`` macros, mean
      - ``pclk`` registers, mean
    * - SS
-     - 309.3
-     - 346.9
-     - 430.5
-     - 301.4
-     - 220.5
+     - 330.7
+     - 365.3
+     - 448.2
+     - 319.8
+     - 151.1
    * - TT
-     - 226.2
-     - 254.3
-     - 319.1
-     - 222.0
-     - 165.9
+     - 237.2
+     - 267.3
+     - 333.7
+     - 235.6
+     - 110.6
    * - FF
-     - 179.4
-     - 201.6
-     - 256.1
-     - 176.8
-     - 134.3
+     - 183.4
+     - 211.2
+     - 268.5
+     - 187.7
+     - 87.6
 
 The register figures include the bank write registers, whose clock a chain of buffers ahead of
 their clock gates makes at least 60 ps late at SS on purpose. The macros are clocked ahead of the
 register mean on purpose (data banks and tag-store reads aimed 30 ps early, tag-store writes 60 ps
-early). In this measure the macro mean lies 45.5 ps ahead of the register mean at SS and 24.8 ps
-ahead at FF (38.0 ps and 20.7 ps in route12). Against route12 the ``clk`` register mean is 2.9 ps
-earlier at SS, 3.6 ps at TT and 4.8 ps at FF, and the ``pclk`` register mean 24.0 ps later at SS,
-15.9 ps at TT and 11.7 ps at FF.
+early). In this measure the macro mean lies 45.5 ps ahead of the register mean at SS and 23.5 ps
+ahead at FF (route12: 38.0 ps and 20.7 ps). Against route12 the ``clk`` register mean is 15.5 ps
+later at SS, 9.4 ps at TT and 4.8 ps at FF, and the ``pclk`` register mean 45.4 ps earlier at SS,
+39.4 ps at TT and 35.0 ps at FF. Against dropin1 the ``clk`` register mean is 18.4 ps later at SS
+and the ``pclk`` register mean 69.4 ps earlier.
 
-Most registers now take their clock through a clock gate. The block has 480 gates, all of them
-``ICGx2_ASAP7_75t_R``: 49 written in the RTL (17 of them new in 1.1) and 431 that synthesis made
-from register enables of at least 4 bits. 14,868 of the 17,090 flops sit behind a gate, against
-7,334 behind 32 gates in route12 (specification, section Clock gating). The insertion delays above
-run through the gates. Every gate's test enable is ``scan_en``, so every gate is open in the
-``scan_shift`` mode. A gate checks its enable at its own clock pin, which the clock reaches
-earlier than the flops behind it, and three groups of inputs end at gate enables:
-``l1_fill_valid`` at the two fill skid gates, ``node_return_in_valid`` at the node-return stage-1
-gate and the leaf inputs at six gates. The path from ``l1_fill_valid`` has the least setup slack
-of any port (below).
+Most registers take their clock through a clock gate. The block has 587 gates, all of them
+``ICGx2_ASAP7_75t_R``: 49 written in the RTL (17 of them new in 1.1) and 538 that synthesis made
+from register enables of at least 4 bits. 15,731 of the 18,030 flops sit behind a gate, against
+14,868 of 17,090 behind 480 gates in dropin1 and 7,334 behind 32 gates in route12 (specification,
+section Clock gating). The insertion delays above run through the gates. Every gate's test enable
+is ``scan_en``, so every gate is open in the ``scan_shift`` mode. A gate checks its enable at its
+own clock pin, which the clock reaches earlier than the flops behind it, and three groups of
+inputs end at gate enables: ``l1_fill_valid`` at the two fill skid gates,
+``node_return_in_valid`` at the node-return stage-1 gate and the leaf inputs at six gates. The
+path from ``l1_fill_valid`` has the least setup slack of any port (below).
 
 The chip's clock tree should treat each copy's ``clk`` pin as a sink with the mean insertion
-above, because the port budgets are taken from that mean. The Liberty views of dropin1 carry the
-insertion as clock tree path arcs on ``clk``, and their minimum period for ``clk`` is 867.8 ps at
-SS, 674.1 ps at TT and 594.5 ps at FF, under the 870 ps period at every corner. At SS that leaves
-2.2 ps, where route12's views gave 832.1 ps. The project's Liberty view check (``make
-check-liberty-model``) passes on these views at all three corners. The worst arc of each port
-bus, and the arc of every single port, lies within 7.3 ps of the block's own port timing (setup of
-``lookup0_valid`` at SS). The ``scan_out`` ports, which are constant while ``scan_en`` is held at
-0, have no arc. The registers behind each interface sit at their own mean, up to about 26 ps from
-the mean of the block (the L1 credit registers at SS), and the slacks below include that.
+above, because the port budgets are taken from that mean. That mean is up to 15.5 ps later than
+route12's, so a chip tree balanced for 1.0 must be balanced again. The Liberty views of faults2
+carry the insertion as clock tree path arcs on ``clk``, and their minimum period for ``clk`` is
+848.6 ps at SS, 665.3 ps at TT and 586.0 ps at FF, under the 870 ps period at every corner. At SS
+that leaves 21.4 ps, where dropin1's views gave 867.8 ps and route12's 832.1 ps. The project's
+Liberty view check (``make check-liberty-model``) passes on these views at all three corners. The
+worst arc of each port bus lies within 0.2 ps of the block's own port timing, and the arc of every
+single port within 4.3 ps (setup of ``lookup3_valid`` at SS). The ``scan_out`` ports, which are
+constant while ``scan_en`` is held at 0, have no arc. The registers behind each interface sit at
+their own mean, up to about 25 ps from the mean of the block (the node-return inputs at SS), and
+the slacks below include that.
 
-.. list-table:: Mean clock arrival at the port registers of dropin1 (ps)
+.. list-table:: Mean clock arrival at the port registers of faults2 (ps)
    :header-rows: 1
 
    * - port registers
@@ -303,69 +317,69 @@ the mean of the block (the L1 credit registers at SS), and the slacks below incl
      - TT
      - FF
    * - leaf in
-     - 322.7
-     - 237.5
-     - 189.1
+     - 341.5
+     - 249.8
+     - 197.1
    * - ``leaf_ready``
-     - 326.7
-     - 241.0
-     - 192.5
+     - 343.0
+     - 251.8
+     - 199.4
    * - lookup in
-     - 341.7
-     - 252.9
-     - 202.2
+     - 351.7
+     - 257.1
+     - 203.1
    * - lookup out
-     - 344.9
-     - 254.7
-     - 202.9
+     - 367.6
+     - 271.9
+     - 217.1
    * - L1 credits
-     - 321.2
-     - 234.9
-     - 186.2
+     - 353.8
+     - 258.8
+     - 204.2
    * - L1 requests out
-     - 336.0
-     - 245.8
-     - 194.8
+     - 351.7
+     - 255.4
+     - 200.0
    * - L1 fill in
-     - 337.1
-     - 247.7
-     - 196.5
+     - 368.1
+     - 268.1
+     - 211.1
    * - ``l1_fill_ready``
-     - 334.0
-     - 241.9
-     - 189.1
+     - 359.5
+     - 260.7
+     - 203.9
    * - node-return in
-     - 329.9
-     - 241.7
-     - 192.2
+     - 340.8
+     - 250.7
+     - 199.3
    * - node-return out
-     - 331.4
-     - 244.7
-     - 195.0
+     - 365.9
+     - 272.3
+     - 219.1
    * - APB in (``pclk``)
-     - 221.0
-     - 165.8
-     - 134.0
+     - 149.0
+     - 109.3
+     - 86.9
    * - APB out (``pclk``)
-     - 220.7
-     - 166.3
-     - 134.6
+     - 152.1
+     - 111.2
+     - 88.0
    * - scan in, ``clk`` chains
-     - 334.1
-     - 245.3
-     - 195.0
+     - 357.6
+     - 260.4
+     - 204.6
    * - scan in, ``pclk`` chain
-     - 220.4
-     - 166.7
-     - 135.8
+     - 152.8
+     - 111.6
+     - 88.0
 
-Against route12, the APB registers are 11.0 to 25.4 ps later, with the whole ``pclk`` tree. The
-register of ``l1_fill_ready`` is 14.2 ps earlier at SS (16.7 ps at TT and 20.4 ps at FF), the L1
-credit registers 9.9 to 13.1 ps earlier, the lookup input registers 10.7 ps earlier at SS and the
-node-return output registers 6.7 to 8.8 ps earlier. Every other group lies within 8 ps of its
-mean in route12.
+Against route12, the APB registers are 34.6 to 48.6 ps earlier, with the whole ``pclk`` tree.
+Most ``clk`` groups are later, as the ``clk`` register mean is. The L1 fill input registers are
+12.8 to 29.5 ps later, the node-return output registers 17.4 to 25.7 ps, the L1 credit and
+request registers 7.5 to 20.0 ps and the first flops of the ``clk`` scan chains 5.3 to 21.4 ps.
+The lookup input registers lie within 1.8 ps of route12's, and every other group within 16.7 ps.
 
-.. list-table:: Worst port slack of dropin1 against the budgets, on the flow's extraction (ps)
+.. list-table:: Worst port slack of faults2 against the budgets, on the flow's extraction (ps)
    :header-rows: 1
 
    * - ports
@@ -374,136 +388,154 @@ mean in route12.
      - hold at TT
      - hold at FF
    * - leaf in
-     - 209.5
-     - 51.9
-     - 26.9
-     - 16.0
+     - 159.2
+     - 54.9
+     - 29.0
+     - 20.1
    * - ``leaf_ready``
-     - 301.1
-     - 153.4
-     - 99.6
-     - 69.2
+     - 317.5
+     - 142.1
+     - 93.2
+     - 63.3
    * - lookup in
-     - 117.9
-     - 47.9
-     - 21.6
-     - 10.5
+     - 101.2
+     - 42.0
+     - 20.5
+     - 13.3
    * - lookup out
-     - 60.9
-     - 144.6
-     - 94.9
-     - 65.8
+     - 79.6
+     - 132.2
+     - 88.7
+     - 62.1
    * - L1 credits
-     - 154.0
-     - 81.7
-     - 55.5
-     - 40.3
-   * - L1 requests out
-     - 128.4
-     - 119.9
-     - 77.8
-     - 53.8
-   * - L1 fill in
-     - 3.9
-     - 34.1
-     - 17.3
-     - 8.3
-   * - ``l1_fill_ready``
-     - 158.9
-     - 215.2
-     - 142.5
-     - 98.9
-   * - node-return in
+     - 145.6
+     - 87.9
      - 60.1
-     - 61.6
-     - 34.7
-     - 20.2
-   * - node-return out
-     - 232.6
-     - 107.8
-     - 71.1
-     - 48.7
-   * - APB in
-     - 5,525.0
-     - 70.8
-     - 39.1
-     - 24.0
-   * - APB out
-     - 5,359.5
-     - 285.1
-     - 189.1
-     - 133.3
-   * - scan in, ``clk`` chains
-     - 106.8
-     - 63.2
-     - 36.1
-     - 20.4
-   * - scan in, ``pclk`` chain
-     - 9,366.9
-     - 53.0
+     - 45.1
+   * - L1 requests out
+     - 132.7
+     - 111.2
+     - 73.7
+     - 48.8
+   * - L1 fill in
+     - 26.8
+     - 34.1
+     - 24.7
+     - 15.9
+   * - ``l1_fill_ready``
+     - 157.8
+     - 200.4
+     - 136.4
+     - 97.0
+   * - node-return in
+     - 46.8
+     - 65.0
      - 35.8
-     - 23.2
+     - 20.5
+   * - node-return out
+     - 234.7
+     - 93.3
+     - 67.6
+     - 50.7
+   * - APB in
+     - 5,810.4
+     - 14.8
+     - 6.1
+     - 3.7
+   * - APB out
+     - 5,318.5
+     - 381.2
+     - 251.7
+     - 177.0
+   * - scan in, ``clk`` chains
+     - 119.8
+     - 60.6
+     - 35.8
+     - 23.7
+   * - scan in, ``pclk`` chain
+     - 9,357.9
+     - 79.8
+     - 63.2
+     - 52.6
 
-Every port path meets setup at SS and hold at every corner. The L1 fill inputs have 3.9 ps of setup
-in hand at SS, on the path from ``l1_fill_valid`` to the enable of the first fill skid gate, where
-route12 had 48.6 ps, so the top has no room beyond the 435 ps budget at that pin. The worst setup
-path of the block lies inside it, from ``u_stream_scheduler.outcome_stream[10]`` to
-``gen_lane[2].u_lane.current_room[2]`` (+2.2 ps at SS after the drop-in ECO stage). The same script
-in OpenROAD, with the LEFs read ahead of it, gives every figure of the SS tables within 0.3 ps. The
-layout tool's own timer gives the clock arrivals and output pin times within 0.4 ps, but reads every
-output slack 7 to 39 ps lower at SS, and route12's up to 37 ps lower, so the tables keep the sta
-figures.
+Every port path meets setup at SS and hold at every corner. The L1 fill inputs have 26.8 ps of
+setup in hand at SS, on the path from ``l1_fill_valid`` to the enable of the first fill skid gate,
+where dropin1 had 3.9 ps and route12 48.6 ps. The APB inputs have the least hold slack, 3.7 ps at
+FF (``apb_paddr[3]``), where dropin1 had 24.0 ps and route12 15.8 ps. Their registers now stand in
+the region by the APB pins, and the worst path from a pin is a port buffer and one hold buffer.
+The worst setup path of the block lies inside it, from ``u_fill_unit.check_tag[0]`` to
+``u_fill_unit.l1_fill_ready`` (+21.5 ps at SS after the drop-in ECO stage).
+The same script in OpenROAD, with the LEFs read ahead of it, gives every clock arrival and output
+pin time of the SS tables unchanged and every slack within 1.4 ps. The layout tool's own timer
+gives the clock arrivals, the output pin times and the input slacks within 0.2 ps, but reads
+every output slack 10 to 39 ps lower at SS (dropin1's 7 to 39 ps lower), so the tables keep the
+sta figures.
 
-Sign-off's slack check, on its own extraction of dropin1's layout (run records candidate1 and release4), reads
-these worst port paths:
+Sign-off's slack check passed in the recorded sign-off run on faults2's build, which had not
+ended when these notes were written. On its own extraction it reads these worst port paths:
 
-- input setup at SS +5.6 ps (``l1_fill_valid`` to the first fill skid gate's enable);
-- input hold at FF +5.6 ps (``l1_fill_data[210]``);
-- output setup at SS +66.2 ps (``lookup3_ready``);
-- output hold at FF +51.4 ps (``node_return_out_data[170]``).
+- input setup at SS +27.4 ps (``l1_fill_valid`` to the first fill skid gate's enable);
+- input hold at FF +3.3 ps (``apb_paddr[3]``);
+- output setup at SS +86.5 ps (``lookup3_ready``);
+- output hold at FF +48.9 ps (``l1_request1_tag[0]``).
+
+On dropin1's layout it read +5.6 ps, +5.6 ps (``l1_fill_data[210]``), +66.2 ps and +51.4 ps
+(``node_return_out_data[170]``) for the same four (run records candidate1 and release4).
 
 The scan outputs are held at 0 in the functional mode, and their paths were not measured here.
-Sign-off times them in the ``scan_shift`` mode, where its slack check on dropin1's layout gives
-every output at least 5.41 ns of setup slack at SS and 51.4 ps of hold slack at FF.
+Sign-off times them in the ``scan_shift`` mode, where its slack check on faults2's layout gives
+every output at least 5.34 ns of setup slack at SS and 48.9 ps of hold slack at FF.
 
-The hold margin that the top must leave follows from the FF column, on the flow's extraction of
-dropin1.
+The hold margin that the top must leave follows from the FF column and sign-off's figures, the
+lower of the two at each interface.
 
 - Inputs. Every input meets hold at FF with the minimum input delay of 0 and the 8 ps of hold
   uncertainty, so a copy needs no input held past the block's mean clock arrival. Any further
-  skew by which a neighbour's clock leads the block's mean arrival must stay below 8.3 ps at the
-  L1 fill inputs (``l1_fill_data[210]``), below 10.5 ps at the lookup inputs
-  (``lookup1_query[29]``) and below 16.0 ps at every other input (``leaf_record[31]``). Route12's
-  limits were 10.3 ps at the L1 fill inputs and 14.0 ps at every other input, so a top built for
-  1.0 must check its input hold again. On sign-off's own extraction the L1 fill limit is 5.6 ps
-  (run records candidate1 and release4), and that figure governs.
-- Outputs. An output changes at the earliest 245.2 ps after the edge at the ``clk`` pin at FF
-  (the node-return outputs), 43.6 ps after the block's mean arrival, and the output hold slack is
-  at least 48.7 ps at FF. A neighbour's hold time plus the skew by which its clock lags the
-  block's mean arrival must stay below 48.7 ps at the node-return outputs, below 53.8 ps at the
-  L1 request ports and below 65.8 ps at every other ``clk`` output (``lookup1_result[21]``).
-  These limits are wider than route12's.
+  skew by which a neighbour's clock leads the block's mean arrival must stay below 3.3 ps at the
+  APB inputs (sign-off's ``apb_paddr[3]``, against the mean ``pclk`` arrival), below 11.4 ps at
+  the L1 fill inputs (sign-off's ``l1_fill_tag[3]``), below 13.3 ps at the lookup inputs
+  (``lookup1_query[25]``) and below 18.3 ps at every other input (sign-off's
+  ``leaf_record[17]``). Dropin1's limits were 5.6 ps at the L1 fill inputs (sign-off's), 10.5 ps
+  at the lookup inputs and 16.0 ps at every other input, and route12's 10.3 ps at the L1 fill
+  inputs and 14.0 ps at every other input (sign-off's ``apb_pwdata[3]``). The APB limit is
+  therefore far below what a top built for 1.0 or 1.1 allowed, and the APB master's clock must be
+  checked against it.
+- Outputs. An output changes at the earliest 254.7 ps after the edge at the ``clk`` pin at FF
+  (the L1 request outputs), 43.5 ps after the block's mean arrival, and the output hold slack is
+  at least 48.8 ps at FF. A neighbour's hold time plus the skew by which its clock lags the
+  block's mean arrival must stay below 48.8 ps at the L1 request ports (``l1_request1_tag[0]``),
+  below 50.7 ps at the node-return outputs and below 61.5 ps at every other ``clk`` output
+  (sign-off's ``lookup2_result[6]``). These limits are wider than route12's (40.6, 46.2 and
+  51.6 ps at the node-return outputs, the L1 request ports and the other outputs). Against
+  dropin1's they are 5.0 ps narrower at the L1 request ports and 4.3 ps narrower at the other
+  outputs, and 2.0 ps wider at the node-return outputs.
 
 Drop-in for release 1.0
 =======================
 
-Release 1.1 is placed where 1.0 stood. Its outline, pins, supply straps, feed points, port
-budgets and scan chain lengths are 1.0's, and its ports behave as 1.0's do. What changes for the
-top is the timing behind the ports: the clock insertion and hold limits of the previous section,
-the minimum period at SS (867.8 ps against route12's 832.1 ps) and the port arcs of the Liberty
-views.
+The block is placed where 1.0 stood. Faults2's outline, pins, supply straps, feed points and port
+budgets are 1.0's, and its ports behave as 1.0's do but for the six mended faults (specification,
+section Release 1.2). Its scan chains are longer than 1.0's, 1,193 flops on each ``clk`` chain
+against 1,130 or 1,131, as the stitching report of faults2's place stage gives them. What changes
+for the top beyond that is the timing behind the ports: the clock insertion and hold limits of the
+previous section, the minimum period at SS (848.6 ps against route12's 832.1 ps) and the port arcs
+of the Liberty views.
 
 The project's Liberty release check (``make check-liberty-release RELEASE_VIEWS=DIR``) compares the
-worst port arc of each bus in dropin1's views with the worst port of the same bus in 1.0's views
+worst port arc of each bus in faults2's views with the worst port of the same bus in 1.0's views
 (the build of commit 997d72f) at SS, TT and FF. A loss is what the arc asks of the top beyond 1.0's:
 a larger setup or hold constraint on an input, an earlier earliest clock-to-output delay (early)
 or a later latest one (late) on an output. An early loss takes from the top's hold margin, and a
 late or setup loss from its setup margin. The check allows 5 ps, and of the 100 bus arcs that it
-compares at each corner 11 lose more at SS, 8 at TT and 8 at FF. The drop-in rule of the
-specification (section Release 1.1) is therefore not met, and a top closed with 1.0's views must
-re-time the paths to these buses with 1.1's views.
+compares at each corner 10 lose more at SS, 9 at TT and 12 at FF (dropin1's views: 11, 8 and 8).
+The drop-in rule of the specification (section Release 1.1) is therefore not met. A top closed
+with 1.0's views must re-time with faults2's views the paths to the 13 buses of the table below:
+``scan_in[15]``, ``l1_fill_valid``, ``node_return_in_valid``, ``apb_pwrite``, ``apb_paddr``,
+``apb_pready``, ``apb_pslverr``, ``l1_request0_valid``, ``l1_request1_tag``,
+``lookup1_result_valid`` and ``node_return_out_data``, and the release of both raw resets,
+``presetn`` and ``rst_n``.
 
-.. list-table:: Bus arcs of dropin1 that lose more than 5 ps against 1.0's views at one corner or more (ps)
+.. list-table:: Bus arcs of faults2 that lose more than 5 ps against 1.0's views at one corner or more (ps)
    :header-rows: 1
    :widths: 34 10 12 12 12
 
@@ -512,111 +544,114 @@ re-time the paths to these buses with 1.1's views.
      - loss at SS
      - loss at TT
      - loss at FF
+   * - ``scan_in[15]`` (``pclk``)
+     - setup
+     - 119.3
+     - 94.1
+     - 82.8
    * - ``l1_fill_valid`` (``clk``)
      - setup
-     - 69.2
-     - 56.8
-     - 48.8
-   * - ``apb_penable`` (``pclk``)
+     - 25.9
+     - 19.0
+     - 17.7
+   * - ``presetn`` (``pclk``)
      - setup
-     - 28.8
-     - 32.8
-     - 32.7
-   * - ``lookup0_valid`` (``clk``)
-     - hold
-     - 17.9
-     - 11.3
-     - 3.7
-   * - ``lookup0_valid`` (``clk``)
-     - setup
-     - 5.7
-     - 9.5
-     - 13.8
-   * - ``node_return_in_valid`` (``clk``)
-     - setup
-     - 17.3
-     - 11.0
-     - 6.5
-   * - ``apb_pslverr`` (``pclk``)
-     - early
-     - 12.4
-     - 8.9
-     - 4.7
-   * - ``lookup1_result_valid`` (``clk``)
-     - early
-     - 9.5
-     - -6.2
-     - -12.9
-   * - ``lookup1_result_valid`` (``clk``)
-     - late
-     - -6.0
-     - 8.5
-     - 15.3
-   * - ``lookup2_result_valid`` (``clk``)
-     - early
-     - 8.5
-     - -2.1
-     - -6.2
-   * - ``lookup2_result_valid`` (``clk``)
-     - late
-     - -3.1
-     - 4.9
-     - 8.2
-   * - ``scan_in[15]`` (``pclk``)
-     - hold
-     - 7.8
-     - 3.3
-     - 3.9
-   * - ``l1_request0_valid`` (``clk``)
-     - early
-     - 7.1
-     - 4.5
-     - 3.3
-   * - ``lookup2_ready`` (``clk``)
-     - late
-     - 6.5
-     - -4.2
-     - -8.9
+     - 8.0
+     - 15.1
+     - 20.5
    * - ``apb_pwrite`` (``pclk``)
      - setup
-     - 2.0
-     - 5.4
-     - 4.7
-   * - ``apb_psel`` (``pclk``)
+     - 7.1
+     - 16.0
+     - 17.9
+   * - ``rst_n`` (``clk``)
      - setup
-     - -8.9
-     - 2.0
-     - 7.0
-   * - ``l1_fill_ready`` (``clk``)
+     - 8.9
+     - 13.5
+     - 17.6
+   * - ``apb_paddr`` (``pclk``)
+     - setup
+     - 2.5
+     - 13.0
+     - 16.6
+   * - ``node_return_in_valid`` (``clk``)
+     - setup
+     - 13.7
+     - 10.6
+     - 5.5
+   * - ``apb_pready`` (``pclk``)
+     - late
+     - 13.1
+     - 3.4
+     - -4.1
+   * - ``apb_pslverr`` (``pclk``)
      - early
-     - -17.1
-     - -3.6
+     - -2.0
+     - 8.9
+     - 10.2
+   * - ``l1_request1_tag`` (``clk``)
+     - late
+     - 8.7
+     - 8.3
+     - 6.1
+   * - ``apb_pslverr`` (``pclk``)
+     - late
+     - 8.2
+     - -5.7
+     - -10.4
+   * - ``l1_request0_valid`` (``clk``)
+     - early
+     - 1.5
+     - 3.6
+     - 7.4
+   * - ``lookup1_result_valid`` (``clk``)
+     - late
+     - -4.7
+     - 3.5
      - 6.2
+   * - ``node_return_out_data`` (``clk``)
+     - late
+     - -0.2
+     - 1.2
+     - 5.7
+   * - ``l1_request0_valid`` (``clk``)
+     - late
+     - 5.6
+     - -0.2
+     - -5.9
 
-A negative loss asks less of the top than 1.0 did. The largest losses are on inputs whose paths
-run into a clock gate's enable (``l1_fill_valid``, ``node_return_in_valid``) or into the APB and
-lookup controls (``apb_penable``, ``lookup0_valid``). The drop-in ECO stage changes the cells that
-serve a single port, and on an input's worst setup path it may also give a shared cell a faster Vt
-flavor. A shorter path for these inputs would need a change of the logic between the port and its
-first register or gate (run record dropin1).
+A negative loss asks less of the top than 1.0 did. Seven of the 15 arcs are on ``pclk``, whose
+tree now arrives 35 to 45 ps earlier than route12's (previous section). An input's setup arc grows
+by as much as its register's clock comes earlier, unless the path to the register shortens as much.
+The APB data inputs gained that back with their registers by the pins (the worst port of
+``apb_pwdata`` asks 204.7 ps less setup at SS), while ``apb_pwrite``, ``apb_paddr`` and
+``presetn`` did not. ``scan_in[15]`` loses the most. Its chain now starts at
+``u_apb_interface.apb_prdata[1]``, placed at (175.3, 130.4) um, about 80 um further from the pin
+at x 102.0 on the south edge than the first flop of 1.0's chain 15 at (138.1, 88.6) um. The
+losses on ``apb_pready`` and ``apb_pslverr`` were not traced to a cause. On ``clk``,
+``l1_fill_valid`` and ``node_return_in_valid`` still run into clock gate enables, and their
+losses at SS fell from dropin1's 69.2 and 17.3 ps to 25.9 and 13.7 ps. No ``clk`` output loses
+more than 8.7 ps (``l1_request1_tag``, late at SS). A shorter path for the gate enables would need
+a change of the logic between the port and its first gate (run record dropin1).
 
 ``presetn`` and ``rst_n`` have no port delay in the SDC. Their arcs are the recovery checks of the
-reset synchronizers, which the drop-in ECO stage now times as well. Both are within the rule at
-every corner, and at SS the release of ``presetn`` may come 45.7 ps later than 1.0 allowed and
-that of ``rst_n`` 40.6 ps later.
+reset synchronizers, which the drop-in ECO stage times as well. In dropin1 both were within the
+rule at every corner. In faults2 both lose more than 5 ps at every corner: the release of
+``presetn`` must come 8.0 ps earlier than 1.0 allowed at SS and 20.5 ps earlier at FF, and that of
+``rst_n`` 8.9 ps earlier at SS and 17.6 ps earlier at FF.
 
-The check judges each bus by its worst port. A single port can lose more
-inside a bus whose worst port is within the rule: ``apb_pwdata[21]`` asks 219.2 ps more setup at
-SS than in 1.0 (157.5 ps at TT and 120.0 ps at FF), while the worst port of ``apb_pwdata`` asks
-5.5 ps less at SS. A top that timed 1.0's ports one by one against their own arcs must therefore
-re-time every port with 1.1's views, and not only the buses of the table.
+The check judges each bus by its worst port. A single port can lose more inside a bus whose worst
+port is within the rule: ``apb_pwdata[22]`` asks 153.2 ps more hold at SS than in 1.0
+(``apb_pwdata[25]`` 112.3 ps at TT and 86.9 ps at FF), while the worst port of ``apb_pwdata`` asks
+73.4 ps less hold at SS. A top that timed 1.0's ports one by one against their own arcs must
+therefore re-time every port with faults2's views, and not only the buses of the table.
 
 Node-return bus
 ===============
 
 The node-return outputs equal the inputs delayed by exactly two ``clk`` cycles. A beat sampled at
-the input pins at edge k is at the output pins after edge k + 1, between 245.2 ps (FF, early)
-and 546.3 ps (SS, late) after that edge at the ``clk`` pin, and is sampled there at edge k + 2.
+the input pins at edge k is at the output pins after edge k + 1, between 256.5 ps (FF, early)
+and 563.0 ps (SS, late) after that edge at the ``clk`` pin, and is sampled there at edge k + 2.
 A chain of copies therefore adds two
 cycles per copy. During the core reset, and in the two cycles after the core leaves it, the out
 valid is 0, and beats that enter during the reset are dropped. A beat followed by an idle cycle
@@ -734,10 +769,11 @@ Power feed
 ==========
 
 The block has no power ring and no supply pins at its edges. It is fed only by the chip's power
-bumps, which land on its M7 straps. The power and IR drop figures in the table below come from
-sign-off's power and static IR drop checks on dropin1's layout (run records candidate1 and release4). Release 1.1
-must draw at most 52.0 mW at TT on the same workload (specification, section Release 1.1), and its
-straps and feed points are 1.0's.
+bumps, which land on its M7 straps. The power and IR drop figures in the table below are still
+dropin1's, from sign-off's power and static IR drop checks on that layout (run records candidate1
+and release4), because faults2's sign-off run had not ended when these notes were written. Release
+1.1 must draw at most 52.0 mW at TT on the same workload (specification, section Release 1.1), and
+its straps and feed points are 1.0's. Faults2's straps and feed points are 1.0's too.
 
 .. list-table:: Power and IR drop of dropin1, sign-off's figures
    :header-rows: 1
@@ -765,7 +801,7 @@ the block's M7 straps may drop no more than what is left.
 The bump lattice is centred on the die and has 8 columns and 4 rows of sites, 16 of each net. Site
 (i, j) lies at x = 15.547 + 40i and y = 18.84 + 40j um, for i = 0 to 7 and j = 0 to 3, and carries
 VDD where i + j is even and VSS where it is odd. Under every bump column the block has a VDD strap
-and a VSS strap side by side on M7, centred at x = 14.976 + 40i and 15.616 + 40i um in dropin1's LEF
+and a VSS strap side by side on M7, centred at x = 14.976 + 40i and 15.616 + 40i um in faults2's LEF
 as in route12's, so each bump lands on a strap of its own net. The feed points, which sign-off's IR
 analysis takes as sources, lie on the east edge of those straps at the bump rows.
 
@@ -828,7 +864,7 @@ Hand-off views
      - the block's constraints for the ``func`` and ``scan_shift`` modes
 
 ``make views`` builds these views from the routed database of the drop-in ECO stage, which follows
-the ECO stage, and dropin1's build made them. The route stage, the ECO stage and the drop-in ECO
+the ECO stage, and faults2's build made them. The route stage, the ECO stage and the drop-in ECO
 stage each end with no router violation, so the GDS, the LEF and the netlist are those of a layout
 without shorts, and the SPEF comes from an extraction that needed no connection faults allowed. The
 macros' typical-only views still make every timing figure that involves a macro an estimate.
@@ -836,32 +872,37 @@ macros' typical-only views still make every timing figure that involves a macro 
 What is not signed off
 ======================
 
-Every sign-off check passes on 1.1's layout in its release runs (run record release4, SIGNOFF
-PASS with 29 checks in ``make signoff``; SIGNOFF PASS as a release run in ``signoff run --release``): setup +5.6 ps at SS and hold +5.6 ps at
-FF on sign-off's own extraction, 47.2 mW at TT, and a static drop of 1.87% on VDD and 1.92% on
-VSS against 3%. The drop-in rule below is not met. The figures below come from the flow's reports after the
-drop-in ECO stage and the project's own checks on dropin1:
+Faults2 is not signed off, because its sign-off run had not ended when these notes were
+written (the opening of these notes gives the checks it had passed). Every
+sign-off check passed on 1.1's layout, dropin1, in its release runs (run record
+release4, SIGNOFF PASS with 29 checks in ``make signoff``; SIGNOFF PASS as a release run in
+``signoff run --release``): setup +5.6 ps at SS and hold +5.6 ps at FF on sign-off's own
+extraction, 47.2 mW at TT, and a static drop of 1.87% on VDD and 1.92% on VSS against 3%. The
+drop-in rule below is not met. The figures below come from the flow's reports after the drop-in
+ECO stage and the project's own checks on faults2:
 
 - Routing. No router violation and no unrouted net. The route stage already ends with none, and
   the ECO stage and the drop-in ECO stage keep it so.
-- Setup and hold. Setup +2.2 ps at SS, worst from ``u_stream_scheduler.outcome_stream[10]`` to
-  ``gen_lane[2].u_lane.current_room[2]``, and +177.9 ps at FF. Hold +28.0 ps at SS and +8.1 ps
-  at FF. Route12 had setup +37.9 ps at SS.
+- Setup and hold. Setup +21.5 ps at SS, worst from ``u_fill_unit.check_tag[0]`` to
+  ``u_fill_unit.l1_fill_ready``, and +195.5 ps at FF. Hold +14.8 ps at SS and +3.9 ps at FF, worst
+  from ``apb_paddr[3]``. Dropin1 had setup +2.2 ps at SS and hold +8.1 ps at FF, and route12
+  setup +37.9 ps at SS.
 - Clock tree. With the planned lateness of the bank write registers taken off, the ``clk`` skew is
-  64.4 ps after the tree, 83.8 ps after routing and the ECO stage and 83.7 ps after the drop-in
-  ECO stage, inside the 87 ps of the project's check (``make check-clock-tree`` on each stage's
-  clock report) by at least 3.2 ps. The macros stand at most 75.8 ps ahead of the register mean,
-  and the ``pclk`` skew is 7.1 ps after the drop-in ECO stage.
+  51.6 ps after the tree, 72.6 ps after routing and the ECO stage and 72.6 ps after the drop-in
+  ECO stage, inside the 87 ps of the project's check (the script of ``make check-clock-tree`` on
+  each stage's clock report) by at least 14.4 ps. The macros stand at most 84.7 ps ahead of the
+  register mean, and the ``pclk`` skew is 4.9 ps after the drop-in ECO stage.
 - Electrical. The flow's report after the drop-in ECO stage lists no pin over its limits, and
-  sign-off's worst slew is 0.2657 ns at SS against 0.32 ns.
+  sign-off's worst slew is 0.2897 ns at SS against 0.32 ns (dropin1: 0.2657 ns).
 - Size. The locked cell count of 160,000 is a ceiling at twice the planned 80,000, and the
   project's goal of at most 120,000 logic cells is the tighter bar (specification, Size). The
-  block has 101,315 synthesized cells, among them 480 clock gates, 122,625 placed with taps,
-  131,965 after the ECO stage and 132,733 after the drop-in ECO stage, which puts in 768 buffers
-  and swaps the Vt flavor of 343 cells. Sign-off's size check counts 1.01e+05 cells with buffers
-  and ties aside. Route12 had 106,253 synthesized cells (106,034 as sign-off counts them) and
-  137,015 after the ECO stage.
-- Drop-in. 11, 8 and 8 of the 100 bus arcs lose more than 5 ps against 1.0's views at SS, TT
+  block has 104,788 synthesized cells, among them 587 clock gates, 127,712 placed with taps,
+  137,849 after the ECO stage and 138,217 after the drop-in ECO stage, which puts in 368 buffers
+  and swaps the Vt flavor of 136 cells. Dropin1 had 101,315 synthesized cells and 132,733 after
+  the drop-in ECO stage, and sign-off's size check counted 1.01e+05 cells in it with buffers and
+  ties aside. Route12 had 106,253 synthesized cells (106,034 as sign-off counts them) and 137,015
+  after the ECO stage.
+- Drop-in. 10, 9 and 12 of the 100 bus arcs lose more than 5 ps against 1.0's views at SS, TT
   and FF (section Drop-in for release 1.0).
 
 These figures were not measured at all:
