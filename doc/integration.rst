@@ -39,26 +39,28 @@ lists the port arcs in which faults2 asks more of the top than 1.0.
 
 Faults2 is not signed off. The recorded sign-off run on its build (``make signoff`` with the
 record option) had not ended when these notes were written. By then it had passed lock, size,
-design, structure, placement, grid, crossings, equiv, lvs, electrical, parasitics, slack, bench
-and corners in both modes. On sign-off's own extraction of faults2 the worst setup is +27.4 ps at
-SS, from ``l1_fill_valid`` to the enable of the first fill skid gate, and the worst hold +3.3 ps
-at FF, from ``apb_paddr[3]``, in both modes, and the worst slew is 0.2897 ns at SS against
-0.32 ns. Every other sign-off figure in these notes is still dropin1's, from the release runs of
-1.1 on a clean clone of ac5e758 (run record release4): ``make signoff`` ended SIGNOFF PASS with
-29 checks in both modes and the project's own checks passed after it, and ``signoff run
---release`` after it ended SIGNOFF PASS as a release run. The figures of sign-off on dropin1, the
-same in release4 as in the recorded run candidate1 on 532477d:
+design, structure, placement, grid, crossings, equiv, lvs, electrical, parasitics, slack, bench,
+corners, macros, coverage, rtl, power, gatesim, drc and ir in both modes, and rebuilt, frozen and
+antenna did not apply. The routing check and the timing audit were still running. Its figures
+for faults2, beside those of 1.1's release runs on dropin1 (run record release4, the same as in
+the recorded run candidate1 on 532477d):
 
-- Static IR drop and power. 1.87% on VDD (13.1 mV) and 1.92% on VSS (13.4 mV) against the 3%
-  limit, at 47.2 mW at TT (route12: 2.05% and 2.10% at 61.0 mW).
-- Slack. Setup +5.6 ps at SS and hold +5.6 ps at FF on sign-off's own extraction, in both modes
-  and at every corner (route12: +42.2 ps and +7.8 ps). The worst setup path runs from
-  ``l1_fill_valid`` to the enable of the first fill skid gate, and the worst hold path from
-  ``l1_fill_data[210]`` into the skid.
-- Size, placement and routing. Every item passes: the placement is legal with taps within
-  12.42 um, and the routing has no open, no short, no rule violation and nothing above M7.
-- Electrical, clocks and the timing audit pass: worst slew 0.2657 ns at SS, port registers within
-  27.6 ps of their mean at SS, worst clock pin slew 36.2 ps at TT.
+- Static IR drop and power. 1.85% on VDD (13.0 mV) and 1.92% on VSS (13.4 mV) against the 3%
+  limit, at 49.2 mW at TT (dropin1: 1.87% and 1.92% at 47.2 mW; route12: 2.05% and 2.10% at
+  61.0 mW).
+- Slack. Setup +27.4 ps at SS and hold +3.3 ps at FF on sign-off's own extraction, in both modes
+  and at every corner (dropin1: +5.6 ps and +5.6 ps; route12: +42.2 ps and +7.8 ps). The worst
+  setup path runs from ``l1_fill_valid`` to the enable of the first fill skid gate, and the worst
+  hold path from ``apb_paddr[3]`` into its APB input register.
+- Electrical. Worst slew 0.2897 ns at SS against 0.32 ns (dropin1: 0.2657 ns).
+- Size and placement pass. The routing check and the timing audit have no figure for faults2
+  yet. On dropin1 the placement was legal with taps within 12.42 um, the routing had no open, no
+  short, no rule violation and nothing above M7, and the timing audit put the port registers
+  within 27.6 ps of their mean at SS and the worst clock pin slew at 36.2 ps at TT.
+
+In 1.1's release runs on a clean clone of ac5e758 (run record release4), ``make signoff`` ended
+SIGNOFF PASS with 29 checks in both modes and the project's own checks passed after it, and
+``signoff run --release`` after it ended SIGNOFF PASS as a release run.
 
 The macros have typical timing views only, so every timing figure that involves a macro is an
 estimate.
@@ -636,7 +638,7 @@ a change of the logic between the port and its first gate (run record dropin1).
 
 ``presetn`` and ``rst_n`` have no port delay in the SDC. Their arcs are the recovery checks of the
 reset synchronizers, which the drop-in ECO stage times as well. In dropin1 both were within the
-rule at every corner. In faults2 both lose more than 5 ps at every corner: the release of
+rule at every corner. In faults2 both lose more than 5 ps at every corner. The release of
 ``presetn`` must come 8.0 ps earlier than 1.0 allowed at SS and 20.5 ps earlier at FF, and that of
 ``rst_n`` 8.9 ps earlier at SS and 17.6 ps earlier at FF.
 
@@ -769,26 +771,27 @@ Power feed
 ==========
 
 The block has no power ring and no supply pins at its edges. It is fed only by the chip's power
-bumps, which land on its M7 straps. The power and IR drop figures in the table below are still
-dropin1's, from sign-off's power and static IR drop checks on that layout (run records candidate1
-and release4), because faults2's sign-off run had not ended when these notes were written. Release
-1.1 must draw at most 52.0 mW at TT on the same workload (specification, section Release 1.1), and
-its straps and feed points are 1.0's. Faults2's straps and feed points are 1.0's too.
+bumps, which land on its M7 straps. The power and IR drop figures in the table below come from
+the reports of sign-off's power and static IR drop checks in the recorded sign-off run on
+faults2's build, which passed both checks but had not ended when these notes were written.
+Release 1.1 must draw at most 52.0 mW at TT on the same workload (specification, section Release
+1.1), and its straps and feed points are 1.0's, as are faults2's.
 
-.. list-table:: Power and IR drop of dropin1, sign-off's figures
+.. list-table:: Power and IR drop of faults2, sign-off's figures
    :header-rows: 1
 
    * - figure
      - value
    * - workload power at TT
-     - 47.2 mW, with the activity of the bench's workload run (route12: 61.0 mW). 96 copies take
-       about 4.5 W
+     - 49.2 mW, with the activity of the bench's workload run, as the IR analysis takes it
+       (dropin1: 47.2 mW, route12: 61.0 mW). 96 copies take about 4.7 W
    * - block's own static IR drop
-     - 1.87% on VDD (13.1 mV) and 1.92% on VSS (13.4 mV) of 0.7 V, from the bump landing points
-       on M7 to the cells. The worst point of both rails is the rail of ``macro_clock_buffer_22``
-       in the pair gap, at (195.8, 91.0) um on VDD and (195.8, 90.7) um on VSS
+     - 1.85% on VDD (13.0 mV) and 1.92% on VSS (13.4 mV) of 0.7 V, from the bump landing points
+       on M7 to the cells (dropin1: 1.87% and 1.92%). The worst point of VDD is the rail of
+       ``macro_clock_buffer_23`` in the pair gap, at (195.3, 91.0) um, and that of VSS the rail of
+       ``clkbuf_leaf_196_clk`` at (198.0, 67.5) um
    * - left to the chip's grid
-     - 1.13% on VDD (7.9 mV) and 1.08% on VSS (7.6 mV) of the 3% limit
+     - 1.15% on VDD (8.0 mV) and 1.08% on VSS (7.6 mV) of the 3% limit
    * - bump pitch and pattern
      - 40 um, VDD and VSS alternating as a checkerboard
    * - bump phase
@@ -873,13 +876,12 @@ What is not signed off
 ======================
 
 Faults2 is not signed off, because its sign-off run had not ended when these notes were
-written (the opening of these notes gives the checks it had passed). Every
-sign-off check passed on 1.1's layout, dropin1, in its release runs (run record
-release4, SIGNOFF PASS with 29 checks in ``make signoff``; SIGNOFF PASS as a release run in
-``signoff run --release``): setup +5.6 ps at SS and hold +5.6 ps at FF on sign-off's own
-extraction, 47.2 mW at TT, and a static drop of 1.87% on VDD and 1.92% on VSS against 3%. The
-drop-in rule below is not met. The figures below come from the flow's reports after the drop-in
-ECO stage and the project's own checks on faults2:
+written. The opening of these notes lists the checks that it had passed by then, with setup
++27.4 ps at SS, hold +3.3 ps at FF, 49.2 mW at TT and a static drop of 1.85% on VDD and 1.92% on
+VSS against 3%. Its routing check and timing audit were still running. Every sign-off check
+passed on 1.1's layout, dropin1, in its release runs (run record release4). The drop-in rule
+below is not met. The figures below come from the flow's reports after the drop-in ECO stage and
+the project's own checks on faults2:
 
 - Routing. No router violation and no unrouted net. The route stage already ends with none, and
   the ECO stage and the drop-in ECO stage keep it so.
