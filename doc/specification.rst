@@ -910,12 +910,12 @@ holds the ``pclk`` flops alone, and the ``clk`` flops share chains 0 to 14. The 
 and the first stage of every synchronizer stay off the chains. ``scan_en`` opens every clock gate
 through its test enable.
 
-The chain length follows from the flop count of the netlist. The scan stage of run faults1 swaps
-18,022 flops for scan flops and leaves off the chains the four flops of the two reset
+The chain length follows from the flop count of the netlist. The scan stage of run faults2 swaps
+18,023 flops for scan flops and leaves off the chains the four flops of the two reset
 synchronizers, which have an asynchronous reset and no scan twin, and the three synchronizer first
 stages.
 
-.. list-table:: Scan flops and chain length of the netlist of run faults1
+.. list-table:: Scan flops and chain length of the netlist of run faults2
    :header-rows: 1
 
    * - item
@@ -923,9 +923,9 @@ stages.
      - ``pclk``
      - total
    * - flops
-     - 17,897
+     - 17,898
      - 132
-     - 18,029
+     - 18,030
    * - reset synchronizer flops, off the chains
      - 2
      - 2
@@ -935,15 +935,15 @@ stages.
      - 2
      - 3
    * - scan flops
-     - 17,894
+     - 17,895
      - 128
-     - 18,022
+     - 18,023
    * - chains
      - 15
      - 1
      - 16
    * - longest chain
-     - ceil(17,894 / 15) = 1,193
+     - 17,895 / 15 = 1,193
      - 128
      -
    * - shift of the longest chain at 100 MHz
@@ -952,8 +952,7 @@ stages.
      -
 
 The longest chain is therefore 1,193 flops, and a full load or unload takes 1,193 shift cycles, or
-11.93 us at 100 MHz. Fourteen ``clk`` chains hold 1,193 flops and one holds 1,192, as the stitching
-of faults1 reports. An earlier estimate of about 600 flops a chain rested on about 10,000 flops,
+11.93 us at 100 MHz. Every ``clk`` chain holds 1,193 flops, as the stitching of faults2 reports. An earlier estimate of about 600 flops a chain rested on about 10,000 flops,
 well under the frozen count. Chains that short would take 30 chains and 14 more pin pairs on the
 south edge, so the 16 scan ports stay, and the chain length is set by them.
 
@@ -1078,6 +1077,11 @@ banks already block M2 and M4, and both strips are open over the full width of t
      - x 284.9 to 308.9, full core height
      - APB interface, configuration crossing and registers, node-return stage 2 against the east
        edge
+
+The registers that the APB inputs reach stand in a region 30 um deep against the east core edge,
+over the APB pins' span and 4 um beyond it. Without it the placer drew them about 60 um west
+towards the configuration crossing, and their inputs' setup arcs in the Liberty views lost up to
+145 ps against release 1.0's (runs/faults2.rst).
 
 .. list-table:: Macro orientation
    :header-rows: 1
@@ -1748,9 +1752,10 @@ and Lines ahead), lines that no lookup can use after an unused eviction (section
 repeated fill checked in the cycle of the first copy's second write (section
 Fill skid to bank writes), ENABLE and a stalled candidate (decision D10), and the response
 registers of the APB handshake under the core reset (section APB handshake). Its drop-in rules are
-1.1's. Its layout (run faults1) keeps 1.1's flow, pins, outline and grid, and misses the last rule
-on 12, 11 and 13 of the 100 bus arcs at SS, TT and FF. The table below gives 1.0 and 1.1; run
-record faults1 and the README give 1.2's figures.
+1.1's. Its layout (run faults2) keeps 1.1's flow, pins, outline and grid, holds the registers
+behind the APB inputs in a region by their pins (section Floorplan), and misses the last rule on
+10, 9 and 12 of the 100 bus arcs at SS, TT and FF. The table below gives 1.0 and 1.1; run record
+faults2 and the README give 1.2's figures.
 
 Figures and the runs that measure them
 ======================================
