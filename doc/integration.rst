@@ -720,18 +720,14 @@ The block has 16 scan chains, and ``scan_in[i]`` and ``scan_out[i]`` belong to c
 ``scan_shift`` mode both clocks run at 10 ns with ``scan_en`` high, which also opens every clock
 gate. The reset synchronizers and the first stages of the synchronizers are not on the chains.
 
-.. list-table:: Scan chains of faults1, as its place stage stitched them
+.. list-table:: Scan chains of faults2, as its place stage stitched them
    :header-rows: 1
 
    * - chains
      - clock
      - flops each
      - shift at 100 MHz
-   * - 0
-     - ``clk``
-     - 1,192
-     - 11.92 us
-   * - 1 to 14
+   * - 0 to 14
      - ``clk``
      - 1,193
      - 11.93 us
@@ -740,13 +736,13 @@ gate. The reset synchronizers and the first stages of the synchronizers are not 
      - 128
      - 1.28 us
 
-A full load or unload takes 1,193 shift cycles, 11.93 us at 100 MHz, set by the longest chain. The
-lengths are those of the stitching report of faults1's place stage. The scan stage swaps 18,022
-flops for scan flops and leaves the four reset synchronizer flops and the three synchronizer first
-stages off the chains. The project's scan shift check (``make check-scan-shift``) shifted 256 bits
-through each of the 16 chains of faults1's final netlist with the resets released, and every chain
-passed (run record faults1). Every ``scan_out`` pin of faults1 is driven by a port buffer behind its
-chain's scan-out gate.
+A full load or unload takes 1,193 shift cycles, 11.93 us at 100 MHz. The lengths are those of the
+stitching report of faults2's place stage. The scan stage swaps 18,023 flops for scan flops and
+leaves the four reset synchronizer flops and the three synchronizer first stages off the chains.
+The project's scan shift check (``make check-scan-shift``) shifted 256 bits through each of the 16
+chains of faults2's final netlist with the resets released, and every chain passed (run record
+faults2). Every ``scan_out`` pin of faults2 is driven by a port buffer behind its chain's scan-out
+gate.
 
 Descriptor index of a lookup
 ============================
