@@ -490,6 +490,17 @@ says what.
      - 0
      - not read
      - 138,582
+   * - `faults2 <faults2.rst>`_
+     - 2026-12-25
+     - 7ccb694
+     - drop-in ECO
+     - +21.5
+     - 0
+     - +3.9 (FF)
+     - not read
+     - 0
+     - not read
+     - 138,217
 
 The overflow totals of place1, place2, place3 and place4-wide come from a second global route of
 the saved database with the same layers and adjustment, because those runs did not yet print the
@@ -540,7 +551,11 @@ row is its last layout, pins2 (476c78f, 511ad90 on main's line), and its record 
 and pins1 as well, each a committed run at FLOW_THREADS=8. dropin1's row is its last run, the drop-in
 ECO stage on pins2's ECO database (532477d); its record gives the earlier trials, run on the
 working trees of branches dropin1 and dropin2 from pins2's databases. faults1 is the layout of release 1.2's RTL, every
-stage from synthesis at FLOW_THREADS=8 in main's working tree at 57def93, with 1.1's flow files.
+stage from synthesis at FLOW_THREADS=8 in main's working tree at 57def93, with 1.1's flow files. faults2 is
+release 1.2's layout, every stage from synthesis at FLOW_THREADS=8 in main's working tree at 7ccb694,
+with the APB input registers' region; its record gives the trial faults3 (d089384, the APB output
+registers in the region as well), run in another working tree, and the recorded sign-off run that
+wrote main's ``runs/signoff.csv``.
 
 route6 was started again from its own clock tree after the first try of 9f90d3a, which had let
 the router run past 47 minutes, was stopped (run record route6). route6-m4, the same flow with the
@@ -548,8 +563,9 @@ clock nets on M4 to M7, ran beside it to its route stage and has no row of its o
 
 signoff.csv holds the main figures that sign-off's record check compares a run with, within 2%.
 ``signoff run --record`` writes the figures of the checks that it ran. Every figure now comes from
-one recorded run of the whole sign-off on a clean clone of 532477d, the release 1.1 candidate
-(run record candidate1), whose layout release 1.1 (ac5e758) rebuilt byte for byte; both release
-runs of 1.1 compared all 20 figures and passed them (run record release4). Release 1.0's figures came from recorded runs on route12's layout (run
+one recorded run of the whole sign-off on release 1.2's layout in main's working tree (run record
+faults2, commit 7ccb694), which wrote all 18. Release 1.1's figures came from the recorded run
+candidate1 on 532477d, whose layout ac5e758 rebuilt byte for byte (run record release4), and stay
+in ac5e758's copy of the file. Release 1.0's figures came from recorded runs on route12's layout (run
 records route12 and release3) and stay in 997d72f's copy of the file, against which 1.0 signs off
 from its own commit.
