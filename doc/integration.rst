@@ -37,26 +37,25 @@ dropin1's layout of commit 532477d byte for byte, run record release4), and rout
 layout of release 1.0 (run records route12 and release2). The section Drop-in for release 1.0
 lists the port arcs in which faults2 asks more of the top than 1.0.
 
-Faults2 is not signed off. The recorded sign-off run on its build (``make signoff`` with the
-record option) had not ended when these notes were written. By then it had passed lock, size,
-design, structure, placement, grid, crossings, equiv, lvs, electrical, parasitics, slack, bench,
-corners, macros, coverage, rtl, power, gatesim, drc and ir in both modes, and rebuilt, frozen and
-antenna did not apply. The routing check and the timing audit were still running. Its figures
-for faults2, beside those of 1.1's release runs on dropin1 (run record release4, the same as in
-the recorded run candidate1 on 532477d):
+Faults2 is signed off. The recorded sign-off run on its build (``make signoff`` with the record
+option, run record faults2) ended SIGNOFF PASS with 28 checks passed in both modes, and the
+project's own checks passed after it. Its figures, beside those of 1.1's release runs on dropin1
+(run record release4, the same as in the recorded run candidate1 on 532477d):
 
 - Static IR drop and power. 1.85% on VDD (13.0 mV) and 1.92% on VSS (13.4 mV) against the 3%
-  limit, at 49.2 mW at TT (dropin1: 1.87% and 1.92% at 47.2 mW; route12: 2.05% and 2.10% at
+  limit, at 49.18 mW at TT (dropin1: 1.87% and 1.92% at 47.2 mW; route12: 2.05% and 2.10% at
   61.0 mW).
 - Slack. Setup +27.4 ps at SS and hold +3.3 ps at FF on sign-off's own extraction, in both modes
   and at every corner (dropin1: +5.6 ps and +5.6 ps; route12: +42.2 ps and +7.8 ps). The worst
   setup path runs from ``l1_fill_valid`` to the enable of the first fill skid gate, and the worst
   hold path from ``apb_paddr[3]`` into its APB input register.
 - Electrical. Worst slew 0.2897 ns at SS against 0.32 ns (dropin1: 0.2657 ns).
-- Size and placement pass. The routing check and the timing audit have no figure for faults2
-  yet. On dropin1 the placement was legal with taps within 12.42 um, the routing had no open, no
-  short, no rule violation and nothing above M7, and the timing audit put the port registers
-  within 27.6 ps of their mean at SS and the worst clock pin slew at 36.2 ps at TT.
+- Clocks. The ``clk`` port registers stand within 30.2 ps of their mean at SS (limit 43.5 ps),
+  and the worst clock pin slew is 37.8 ps at TT (dropin1: 27.6 ps and 36.2 ps).
+- Routing, DRC (103 of the die's 512 windows) and LVS pass, as do the timing audit's clocks,
+  constraints, exceptions and SDC checks.
+
+No release run (``signoff run --release`` on a clean clone) has been made of faults2.
 
 In 1.1's release runs on a clean clone of ac5e758 (run record release4), ``make signoff`` ended
 SIGNOFF PASS with 29 checks in both modes and the project's own checks passed after it, and
@@ -779,7 +778,7 @@ Release 1.1 must draw at most 52.0 mW at TT on the same workload (specification,
    * - figure
      - value
    * - workload power at TT
-     - 49.2 mW, with the activity of the bench's workload run, as the IR analysis takes it
+     - 49.18 mW at TT on the bench's workload run (sign-off's power check)
        (dropin1: 47.2 mW, route12: 61.0 mW). 96 copies take about 4.7 W
    * - block's own static IR drop
      - 1.85% on VDD (13.0 mV) and 1.92% on VSS (13.4 mV) of 0.7 V, from the bump landing points
@@ -871,12 +870,8 @@ macros' typical-only views still make every timing figure that involves a macro 
 What is not signed off
 ======================
 
-Faults2 is not signed off, because its sign-off run had not ended when these notes were
-written. The opening of these notes lists the checks that it had passed by then, with setup
-+27.4 ps at SS, hold +3.3 ps at FF, 49.2 mW at TT and a static drop of 1.85% on VDD and 1.92% on
-VSS against 3%. Its routing check and timing audit were still running. Every sign-off check
-passed on 1.1's layout, dropin1, in its release runs (run record release4). The drop-in rule
-below is not met. The figures below come from the flow's reports after the drop-in ECO stage and
+Faults2 passed every sign-off check (run record faults2), but it has had no release run on a
+clean clone, and the drop-in rule below is not met. The figures below come from the flow's reports after the drop-in ECO stage and
 the project's own checks on faults2:
 
 - Routing. No router violation and no unrouted net. The route stage already ends with none, and
