@@ -85,6 +85,34 @@ proc by_y {a b} {
     return [expr {[center $a y] - [center $b y]}]
 }
 
+# From the register nearest the scan input, each next link goes to the nearest
+# register not yet on the chain.
+proc nearest_order {members bterm} {
+    set box [$bterm getBBox]
+    set x [expr {([$box xMin] + [$box xMax]) / 2}]
+    set y [expr {([$box yMin] + [$box yMax]) / 2}]
+    set left $members
+    set order {}
+    while {[llength $left] > 0} {
+        set best 0
+        set best_distance -1
+        for {set index 0} {$index < [llength $left]} {incr index} {
+            set inst [lindex $left $index]
+            set distance [expr {abs([center $inst x] - $x) + abs([center $inst y] - $y)}]
+            if {$best_distance < 0 || $distance < $best_distance} {
+                set best $index
+                set best_distance $distance
+            }
+        }
+        set inst [lindex $left $best]
+        lappend order $inst
+        set left [lreplace $left $best $best]
+        set x [center $inst x]
+        set y [center $inst y]
+    }
+    return $order
+}
+
 proc port_net {name} {
     set bterm [[ord::get_db_block] findBTerm $name]
     if {$bterm eq "NULL"} {
@@ -169,6 +197,11 @@ foreach clock [lsort [dict keys $flops_by_clock]] {
         set half [expr {[llength $strip] / 2}]
         set members [concat [lsort -command by_y [lrange $strip 0 [expr {$half - 1}]]] \
             [lsort -decreasing -command by_y [lrange $strip $half end]]]
+        # A clock with chains of its own keeps its registers away from the south edge, so
+        # its chain starts at the register nearest its scan input instead of the lowest one.
+        if {[dict exists $scan_clock_chains $clock]} {
+            set members [nearest_order $strip [$block findBTerm "scan_in\[$chain\]"]]
+        }
 
         set previous [port_net "scan_in\[$chain\]"]
         set previous_flop ""
