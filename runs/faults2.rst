@@ -128,10 +128,20 @@ late lost 25.6 ps at SS, and the clk outputs ``l1_request0_tag`` and ``l1_reques
 only when DROPIN_SDC is set, which it is not, so it changed nothing in faults3. Main keeps the
 region of the input registers alone, and the table as 1.1 left it.
 
+A third trial, faults4 (commit e584964, on a side branch merged without its changes, built after
+the sign-off run below), started the pclk chain at the register nearest ``scan_in[15]`` and linked
+each nearest register next, in place of the serpentine from the lowest register. The nearest pclk
+register stood at (160.1, 131.0) um, still 189 um from the pin, since the whole APB interface lay
+in the north strip. The drop-in ECO put a buffer behind the port for its hold arc, and
+``scan_in[15]`` setup lost 144.8 ps at SS. With the changed chain the layout moved elsewhere too,
+and 14, 12 and 18 arcs were over (``rst_n`` setup +48.9 ps, ``node_return_out_data`` late
++32.2 ps at SS), so main keeps the serpentine.
+
 The rule is not met. 10, 9 and 12 bus arcs lose more than 5 ps at SS, TT and FF, against 11, 8
 and 8 in 1.1, and ``scan_in[15]``, ``apb_pwrite`` and ``apb_paddr`` lose more than in 1.1. Meeting
-it for the pclk inputs needs their registers' clock about as late as 1.0's and the chain's first
-register near its pin, neither of which the flow sets today. The pending row ``liberty_release``
+it for the pclk inputs needs their registers' clock about as late as 1.0's and a pclk register
+within about 120 um of ``scan_in[15]``, as 1.0 had at a height of 88.6 um; the flow sets neither
+today, and three trials (faults2 to faults4) did not reach 1.1's figure. The pending row ``liberty_release``
 gives this figure.
 
 Sign-off

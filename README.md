@@ -131,7 +131,7 @@ Open:
 - The reference model has no rule for ENABLE: the bench's own checks in `enable_stall` stand in for it.
 - The new emission order makes more consecutive fills share a write bus in formats 0 and 2, since the descriptor row under index bank b XOR 2 assumed alternating kinds: in `levels`' stimulus with every lookup port idle the mean time from request to fill rose from 11.5 to 22 cycles (specification, Fill skid to bank writes). In run `full`, 55 of 64 replacing streams requested their first line, against 63 of 64 on 1.1 (the check allows 16 missing).
 - The integration notes follow faults2 for pins, port registers, clock insertion, arrivals, slacks, hold limits, the drop-in table, the scan chains and the sign-off figures; the sections that quote 1.0's or 1.1's figures say so.
-- The drop-in rule on the Liberty arcs (specification, section Release 1.1) is missed by 1.2's layout on 10, 9 and 12 of 100 bus arcs at SS, TT and FF (run record faults2), against 11, 8 and 8 in 1.1. faults1 had lost up to 194 ps on `scan_in[15]` and the APB inputs, because the placer drew the APB input registers 60 um west; their region by the pins brings `apb_penable` within the rule and `apb_pwrite` and `apb_paddr` to at most 17.9 ps, but their clock arrives 48 ps earlier than in 1.0, and `scan_in[15]` still loses 119.3 ps at SS, since its chain starts 203 um from its pin. `presetn` and `rst_n` setup lose 8 to 21 ps. Putting the APB output registers in the region too gave 14, 12 and 14 (run faults3). It is not met by 1.1, after three attempts (fixed pins, run record gate3; budgets for the repair and the drop-in ECO, run record dropin1): 11, 8 and 8 of 100 bus arcs at SS, TT and FF ask more of the top than 1.0's by over 5 ps (`make check-liberty-release`, worst `l1_fill_valid` setup +69.2 ps at SS); the row `liberty_release` of `signoff/pending` gives the figure, and the integration notes list the buses that a top closed on 1.0's views must re-time. Of the 13 buses over at some corner, four spread wider than 1.0's plus twice the margin and two want a later output at SS and an earlier one at FF, so no change of delay on their paths or clocks meets the rule (`scripts/flow/dropin_windows.py`); the other seven would need shorter port logic, such as the repeaters ahead of the fill skid gates' enable. A what-if with those gates in SLVT (`make view-swap`) mends `node_return_in_valid` and cuts `l1_fill_valid`'s loss to 45.8 ps, but the data buses behind the gates then lose up to 17 ps. The row is the project's own (sign-off compares no view with an earlier release's), and the release run passed with it on the pending list.
+- The drop-in rule on the Liberty arcs (specification, section Release 1.1) is missed by 1.2's layout on 10, 9 and 12 of 100 bus arcs at SS, TT and FF (run record faults2), against 11, 8 and 8 in 1.1. faults1 had lost up to 194 ps on `scan_in[15]` and the APB inputs, because the placer drew the APB input registers 60 um west; their region by the pins brings `apb_penable` within the rule and `apb_pwrite` and `apb_paddr` to at most 17.9 ps, but their clock arrives 48 ps earlier than in 1.0, and `scan_in[15]` still loses 119.3 ps at SS, since its chain starts 203 um from its pin. `presetn` and `rst_n` setup lose 8 to 21 ps. Putting the APB output registers in the region too gave 14, 12 and 14 (run faults3), and starting the pclk chain at the register nearest `scan_in[15]` gave 14, 12 and 18, since every pclk register lay 189 um or more from that pin (run faults4); both trials are in run record faults2. It is not met by 1.1, after three attempts (fixed pins, run record gate3; budgets for the repair and the drop-in ECO, run record dropin1): 11, 8 and 8 of 100 bus arcs at SS, TT and FF ask more of the top than 1.0's by over 5 ps (`make check-liberty-release`, worst `l1_fill_valid` setup +69.2 ps at SS); the row `liberty_release` of `signoff/pending` gives the figure, and the integration notes list the buses that a top closed on 1.0's views must re-time. Of the 13 buses over at some corner, four spread wider than 1.0's plus twice the margin and two want a later output at SS and an earlier one at FF, so no change of delay on their paths or clocks meets the rule (`scripts/flow/dropin_windows.py`); the other seven would need shorter port logic, such as the repeaters ahead of the fill skid gates' enable. A what-if with those gates in SLVT (`make view-swap`) mends `node_return_in_valid` and cuts `l1_fill_valid`'s loss to 45.8 ps, but the data buses behind the gates then lose up to 17 ps. The row is the project's own (sign-off compares no view with an earlier release's), and the release run passed with it on the pending list.
 - Thin hold margin in 1.2: sign-off's worst hold is +3.3 ps at FF, on `apb_paddr[3]` into its register by the pin (+5.6 ps in 1.1). Setup is +27.4 ps at SS.
 - Survivors 2, 91 and 100 have written reasons (see Verification, a table of 1.1's draw). Survivor 2 is believed equivalent, which is not proved.
 - Sign-off's DRC deck checks 103 of the die's 512 windows in a draw. Three draws on 1.0's release layout (seeds 0, 1 and 2, run record release3) cover 222 windows and pass, with no judged marker; their stock markers (148,488 to 149,238 in 13 to 15 rules) are listed by rule and not read one by one, and 290 windows have not been checked. On 1.1's layout only the default draw (seed 0) ran, in candidate1 and release4.
