@@ -553,8 +553,9 @@ ECO stage on pins2's ECO database (532477d); its record gives the earlier trials
 working trees of branches dropin1 and dropin2 from pins2's databases. faults1 is the layout of release 1.2's RTL, every
 stage from synthesis at FLOW_THREADS=8 in main's working tree at 57def93, with 1.1's flow files. faults2 is
 release 1.2's layout, every stage from synthesis at FLOW_THREADS=8 in main's working tree at 7ccb694,
-with the APB input registers' region; its record gives the trial faults3 (d089384, the APB output
-registers in the region as well), run in another working tree, and the recorded sign-off run that
+with the APB input registers' region; its record gives the trials faults3 (d089384, the APB output
+registers in the region as well) and faults4 (e584964, the pclk chain from the register nearest
+its scan input), each run in another working tree, and the recorded sign-off run that
 wrote main's ``runs/signoff.csv``.
 
 route6 was started again from its own clock tree after the first try of 9f90d3a, which had let
