@@ -759,8 +759,9 @@ Lines lost to other leaves
 A line that another leaf's fill evicts before a lookup uses it is not fetched again, and lookups
 of its triangles miss. The stream goes on with its next lines within two throttle windows (2,048
 ``clk`` cycles), also when the lines it still holds can no longer be used (specification, section
-Lines ahead). Tops that expect many leaves to share a bank set should expect such misses and not
-a stalled stream.
+Lines ahead). If the lines it fetches then are lost or cannot be used either, its distance falls
+to 0 and it fetches nothing more until it is replaced. Tops that expect many leaves to share a bank
+set should expect such misses.
 
 Power feed
 ==========

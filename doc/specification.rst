@@ -720,13 +720,15 @@ then 0.
 
 The argument needs every fetched line below t to have been used. A line that was fetched and
 evicted unused is not fetched again, and the lines of the other kind that share its triangles
-(its partner, or for f = 0 both descriptor lines of a lost index line) can then never be used.
+(one to three lines, by format and offsets) can then never be used.
 They stay in lines ahead, and once they alone fill the distance the stream emits nothing more
 and sees no first use. The first whole window after the loss therefore ends with U = 0 and
 clears the count, and the stream emits up to its distance of new lines, whichever kind was lost,
 in every format and for any offsets. A stream held this way waits less than two windows, 2,048
-cycles. If the new lines are lost as well, the same happens again. Lookups of the lost lines'
-triangles miss.
+cycles. If the new lines are lost as well, or all share a lost line's triangles (at distance 1
+the one new line can), the window that allocated them ends with U = 0 and R > 0, so the level is
+0 and the stream stays at distance 0 until it is replaced. Lookups of the lost lines' triangles
+miss.
 
 Throttle
 --------
