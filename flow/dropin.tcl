@@ -8,8 +8,9 @@ source [file join [file dirname [info script]] stages.tcl]
 # buffers in front of output ports whose earliest arrival comes too early and
 # behind input ports whose hold figure is too large, routes them, and then, on
 # extracted wires, swaps the Vt flavors of each port's own buffers and
-# inverters, and gives faster flavors to the other cells of an input's worst
-# setup path, where a port is still outside its bounds.
+# inverters (and of the clock buffers that serve only an input's register),
+# and gives faster flavors to the other cells of an input's worst setup path,
+# where a port is still outside its bounds.
 #
 # The figures are timed as the views are written (scripts/checks/port_timing.tcl
 # reads them the same way, within a picosecond of the views): clock uncertainty
@@ -423,11 +424,41 @@ proc faster_flavors {master} {
     return $found
 }
 
+# The buffers that clock only the register at the end of an input's worst
+# setup path: from its clock pin back, while each buffer drives that net
+# alone. They may take any flavor, as the port's own cells do; a clock chain
+# that serves one register is the head of chain 15's (flow/eco.tcl).
+proc own_clock_cells {port clock direction} {
+    if {$direction ne "input"} {
+        return {}
+    }
+    set ends [find_timing_paths -from $port -to [get_clocks $clock] -path_delay max -group_path_count 1]
+    if {![llength $ends]} {
+        return {}
+    }
+    set end_pin [get_property [lindex $ends 0] endpoint]
+    set inst [[ord::get_db_block] findInst [get_full_name [get_property $end_pin instance]]]
+    if {$inst eq "NULL" || [$inst findITerm CLK] eq "NULL"} {
+        return {}
+    }
+    set cells {}
+    set net [[$inst findITerm CLK] getNet]
+    while {$net ne "NULL" && [llength [$net getITerms]] == 2} {
+        set driver [$net getFirstOutput]
+        if {$driver eq "NULL" || ![single_cell [$driver getInst]]} {
+            break
+        }
+        lappend cells [$driver getInst]
+        set net [[lindex [signal_iterms [$driver getInst] in] 0] getNet]
+    }
+    return $cells
+}
+
 proc tune_port {port bus clock direction} {
     set miss [port_miss $port $bus $clock $direction]
     set start $miss
     set swaps {}
-    set cells [own_cells $port $direction]
+    set cells [concat [own_cells $port $direction] [own_clock_cells $port $clock $direction]]
     set shared [shared_cells $port $clock $direction $cells]
     for {set step 0} {$step < 2 * [llength $cells] + [llength $shared] && $miss > 0.0} {incr step} {
         set best ""

@@ -117,6 +117,14 @@ set detail_route_iterations 6                ;# CI's cap: route11 ends it at 7 v
 set detail_route_threads 6
 
 # ECO
+# The ECO stage first changes the routed layout at the APB interface (flow/eco.tcl, PCLK CLOCKS).
+set pclk_delay_buffer BUFx4_ASAP7_75t_SL     ;# SLVT: the least added at SS for what it adds at FF
+set pclk_delay_buffers 3                     ;# ahead of every pclk register but those behind the APB outputs and the inputs below
+set pclk_undelayed_inputs {apb_psel apb_penable}  ;# their registers stay on the tree: their setup figures were within 1.0's
+set reset_sync_buffer BUFx4_ASAP7_75t_SL
+set reset_sync_buffers 2                     ;# ahead of the core reset synchronizer's two registers
+set scan_head_register {u_apb_interface.request_write_data*\[18*}  ;# pclk register moved to scan_in[15] to start chain 15
+set scan_head_place {96.0 80.0}              ;# um, west of the banks between the bank rows, 87 um from scan_in[15]
 set eco_max_buffer_percent 1
 set eco_dropin_buffer_percent 4              ;# with drop-in budgets, which took 1,108 buffers at a cap of 1% and wanted more
 set eco_detail_route_iterations 10           ;# route11's ECO stage ends clean; 4 left 1,901 violations in route10

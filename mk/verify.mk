@@ -18,7 +18,8 @@ MACRO_MODELS = $(sort $(wildcard models/*.sv))
 # The final netlist without fillers once the flow writes one, else one written from the placed database.
 NETLIST ?= $(firstword $(wildcard $(BUILD)/final/fetlar_pfu_logic.v) $(VERIFY_DIR)/placed.v)
 SYNTH_NETLIST ?= $(BUILD)/synth/fetlar_pfu.v
-SCAN_CHAIN_REPORT ?= $(BUILD)/place/scan_chains.rpt
+# The ECO stage moves the head of chain 15, and its stitching report goes with the final netlist.
+SCAN_CHAIN_REPORT ?= $(if $(filter $(BUILD)/final/%,$(NETLIST)),$(BUILD)/eco/scan_chains.rpt,$(BUILD)/place/scan_chains.rpt)
 RESET_NETLIST ?= $(NETLIST)
 EQUIV_NETLIST ?= $(SYNTH_NETLIST)
 EQUIV_STAGES ?= $(BUILD)/synth/stages
