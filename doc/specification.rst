@@ -904,6 +904,18 @@ The clock tree is built of BUFx8 and BUFx12 alone. With BUFx4 in the list the bu
 stages into the subtrees behind the RTL's gates, at 60 to 70 ps of slew, and routing made those
 subtrees up to 40 ps later than the register mean (run record gate3).
 
+Two groups of registers are clocked late on purpose by chains of three BUFx4_ASAP7_75t_SL that the
+ECO stage puts ahead of their clock pins (run record faults5):
+
+- every ``pclk`` register but the 34 behind the APB outputs and the two behind ``apb_psel`` and
+  ``apb_penable``, about 235 ps after the ``pclk`` pin at SS and 124 ps at FF against 160 and
+  82 ps on the tree. The APB inputs' hold budgets count from the ``pclk`` registers' mean
+  arrival, so their setup arcs in the Liberty views can fall to release 1.0's only when that
+  mean is about as late as 1.0's (209 and 115 ps). The output registers stay on the tree, since
+  their late output arcs are at 1.0's already;
+- the two registers of ``u_core_reset_sync``, by two such buffers, about 50 ps later at SS and
+  27 ps at FF, so that ``rst_n``'s setup arc stays within 1.0's.
+
 Scan chains
 -----------
 
@@ -954,7 +966,10 @@ stages.
      -
 
 The longest chain is therefore 1,193 flops, and a full load or unload takes 1,193 shift cycles, or
-11.93 us at 100 MHz. Every ``clk`` chain holds 1,193 flops, as the stitching of faults2 reports. An earlier estimate of about 600 flops a chain rested on about 10,000 flops,
+11.93 us at 100 MHz. Every ``clk`` chain holds 1,193 flops, as the stitching of faults2 reports.
+Chain 15 starts at ``u_apb_interface.request_write_data[18]``, which the ECO stage moves by
+``scan_in[15]`` (section Floorplan), and goes on through the other ``pclk`` flops in the
+stitching's order. An earlier estimate of about 600 flops a chain rested on about 10,000 flops,
 well under the frozen count. Chains that short would take 30 chains and 14 more pin pairs on the
 south edge, so the 16 scan ports stay, and the chain length is set by them.
 
@@ -1083,7 +1098,14 @@ banks already block M2 and M4, and both strips are open over the full width of t
 The registers that the APB inputs reach stand in a region 30 um deep against the east core edge,
 over the APB pins' span and 4 um beyond it. Without it the placer drew them about 60 um west
 towards the configuration crossing, and their inputs' setup arcs in the Liberty views lost up to
-145 ps against release 1.0's (runs/faults2.rst).
+145 ps against release 1.0's (run record faults2).
+
+One ``pclk`` register, ``u_apb_interface.request_write_data[18]``, stands at (96, 80) um, west of
+bank D2 between the bank rows and 87 um from ``scan_in[15]`` on the south edge, where the ECO stage
+moves it as the head of chain 15. The rest of the ``pclk`` registers stand in the north strip and
+the east region, 189 um or more from that pin, which cost ``scan_in[15]``'s setup arc 119 ps
+against 1.0's (run record faults2). Its functional paths run on the 10 ns ``pclk`` or into the
+crossing's bound.
 
 .. list-table:: Macro orientation
    :header-rows: 1
@@ -1754,10 +1776,12 @@ and Lines ahead), lines that no lookup can use after an unused eviction (section
 repeated fill checked in the cycle of the first copy's second write (section
 Fill skid to bank writes), ENABLE and a stalled candidate (decision D10), and the response
 registers of the APB handshake under the core reset (section APB handshake). Its drop-in rules are
-1.1's. Its layout (run faults2) keeps 1.1's flow, pins, outline and grid, holds the registers
-behind the APB inputs in a region by their pins (section Floorplan), and misses the last rule on
-10, 9 and 12 of the 100 bus arcs at SS, TT and FF. The table below gives 1.0 and 1.1; run record
-faults2 and the README give 1.2's figures.
+1.1's. Its layout (run faults5) keeps 1.1's flow, pins, outline and grid, holds the registers
+behind the APB inputs in a region by their pins (section Floorplan), clocks the ``pclk``
+registers and the core reset synchronizer late on purpose (section Clock gating) and starts chain
+15 by its scan input. It misses the last rule on 6, 5 and 8 of the 100 bus arcs at SS, TT and FF,
+against 11, 8 and 8 in 1.1. The table below gives 1.0 and 1.1; run record faults5 and the README
+give 1.2's figures.
 
 Figures and the runs that measure them
 ======================================
