@@ -168,7 +168,7 @@ budgets are the port delays that the block is closed against, in both modes. The
 from the mean clock arrival at the block's registers: the SDC refers every port delay to the
 register nearest that mean. Every minimum delay is 0 ps. The budgets and the SDC are 1.0's. The
 port registers are those that the port clock script (below) finds at the ends of the port paths of
-faults2. Their counts are route12's.
+faults5. Their counts are route12's.
 
 .. list-table::
    :header-rows: 1
@@ -216,13 +216,16 @@ faults2. Their counts are route12's.
      - 4 ns
      - 4 ns
      - 5 fF
-     - 47 input and 34 output registers of ``u_apb_interface``, east region
+     - 47 input and 34 output registers of ``u_apb_interface``, east region. The input registers
+       but those of ``apb_psel`` and ``apb_penable`` are clocked later than the others on purpose
+       (section Clock arrival and hold margin)
    * - scan in and out
      - 435 ps
      - 435 ps
      - 10 fF
      - the first flop of each chain, and the last behind its scan-out gate and port buffer.
-       Chain 15 is on ``pclk``
+       Chain 15 is on ``pclk``, and its first flop stands by ``scan_in[15]`` on the south edge
+       (section Scan chains)
 
 - Every input is assumed to be driven by a cell at least as strong as ``BUFx4_ASAP7_75t_L``. The
   clock, reset and ``scan_en`` pins get the same driver and no delay.
@@ -242,14 +245,15 @@ faults2. Their counts are route12's.
 Clock arrival and hold margin
 =============================
 
-We measured the clock tree of faults2 in sta with scripts/flow/port_clocks.tcl, on the final
+We measured the clock tree of faults5 in sta with scripts/flow/port_clocks.tcl, on the final
 netlist and its SPEF with one corner's libraries loaded per session, under the functional SDC with
 propagated clocks. The three tables of this section come from those sessions at SS, TT and FF,
-with the same script and timer that gave dropin1's and route12's tables. An arrival is the mean of
-the early and late arrival under the 5% OCV, from the edge at the clock pin. Clock gates are not
-counted as sinks, and the 18 macros, which have clock buffers of their own, are given apart.
+with the same script and timer that gave the figures of faults2, dropin1 and route12 quoted here.
+An arrival is the mean of the early and late arrival under the 5% OCV, from the edge at the clock
+pin. Clock gates are not counted as sinks, and the 18 macros, which have clock buffers of their
+own, are given apart.
 
-.. list-table:: Clock insertion delay of faults2 (ps)
+.. list-table:: Clock insertion delay of faults5 (ps)
    :header-rows: 1
 
    * - corner
@@ -260,31 +264,45 @@ counted as sinks, and the 18 macros, which have clock buffers of their own, are 
      - ``pclk`` registers, mean
    * - SS
      - 330.7
-     - 365.3
+     - 365.6
      - 448.2
-     - 319.8
-     - 151.1
+     - 319.6
+     - 202.1
    * - TT
      - 237.2
-     - 267.3
-     - 333.7
-     - 235.6
-     - 110.6
+     - 267.5
+     - 333.4
+     - 235.5
+     - 149.4
    * - FF
      - 183.4
-     - 211.2
-     - 268.5
-     - 187.7
-     - 87.6
+     - 211.3
+     - 268.3
+     - 187.6
+     - 119.6
 
 The register figures include the bank write registers, whose clock a chain of buffers ahead of
 their clock gates makes at least 60 ps late at SS on purpose. The macros are clocked ahead of the
 register mean on purpose (data banks and tag-store reads aimed 30 ps early, tag-store writes 60 ps
-early). In this measure the macro mean lies 45.5 ps ahead of the register mean at SS and 23.5 ps
-ahead at FF (route12: 38.0 ps and 20.7 ps). Against route12 the ``clk`` register mean is 15.5 ps
-later at SS, 9.4 ps at TT and 4.8 ps at FF, and the ``pclk`` register mean 45.4 ps earlier at SS,
-39.4 ps at TT and 35.0 ps at FF. Against dropin1 the ``clk`` register mean is 18.4 ps later at SS
-and the ``pclk`` register mean 69.4 ps earlier.
+early). In this measure the macro mean lies 46.0 ps ahead of the register mean at SS and 23.7 ps
+ahead at FF (faults2: 45.5 ps and 23.5 ps; route12: 38.0 ps and 20.7 ps). The ``clk`` register
+mean lies within 0.3 ps of faults2's at every corner, and 15.8 ps later than route12's at SS,
+9.6 ps at TT and 4.9 ps at FF.
+
+The ``pclk`` registers stand in two groups on purpose. The APB inputs' hold budgets count from the
+``pclk`` registers' mean arrival, so their setup figures in the views can fall only as far as that
+mean is late. The ECO stage therefore puts a chain of three ``BUFx4_ASAP7_75t_SL`` ahead of the
+clock pin of every ``pclk`` register but the 34 behind the APB outputs, whose outputs a later
+clock would make later by as much, and the 2 behind ``apb_psel`` and ``apb_penable``. Those 36
+stay at the tree's arrival. In this measure the 95 delayed registers, the APB reset
+synchronizer's two among them, are clocked at 221.1 ps at SS, 163.9 ps at TT and 131.6 ps at FF
+(means), the 36 on the tree at 150.2, 109.9 and 87.0 ps, and the first flop of chain 15, which
+has a chain of three buffers of its own, at 266.8, 195.6 and 154.7 ps. The ``pclk`` mean of the
+table lies between the groups, 51.0 ps later than faults2's at SS, 38.8 ps at TT and 32.0 ps at
+FF, and within 5.6 ps of route12's. The register nearest it, to which the SDC refers the ``pclk``
+port delays, is the earliest of the delayed registers: ``u_apb_interface.address[8]`` at 216.9 ps
+at SS and 161.0 ps at TT, and ``u_apb_interface.u_acknowledge_sync.gen_bit[0].u_second`` at
+129.6 ps at FF (each session picks its own).
 
 Most registers take their clock through a clock gate. The block has 587 gates, all of them
 ``ICGx2_ASAP7_75t_R``: 49 written in the RTL (17 of them new in 1.1) and 538 that synthesis made
@@ -298,19 +316,21 @@ inputs end at gate enables: ``l1_fill_valid`` at the two fill skid gates,
 path from ``l1_fill_valid`` has the least setup slack of any port (below).
 
 The chip's clock tree should treat each copy's ``clk`` pin as a sink with the mean insertion
-above, because the port budgets are taken from that mean. That mean is up to 15.5 ps later than
-route12's, so a chip tree balanced for 1.0 must be balanced again. The Liberty views of faults2
+above, because the port budgets are taken from that mean. That mean is up to 15.8 ps later than
+route12's, so a chip tree balanced for 1.0 must be balanced again. The Liberty views of faults5
 carry the insertion as clock tree path arcs on ``clk``, and their minimum period for ``clk`` is
-848.6 ps at SS, 665.3 ps at TT and 586.0 ps at FF, under the 870 ps period at every corner. At SS
-that leaves 21.4 ps, where dropin1's views gave 867.8 ps and route12's 832.1 ps. The project's
-Liberty view check (``make check-liberty-model``) passes on these views at all three corners. The
-worst arc of each port bus lies within 0.2 ps of the block's own port timing, and the arc of every
-single port within 4.3 ps (setup of ``lookup3_valid`` at SS). The ``scan_out`` ports, which are
-constant while ``scan_en`` is held at 0, have no arc. The registers behind each interface sit at
-their own mean, up to about 25 ps from the mean of the block (the node-return inputs at SS), and
-the slacks below include that.
+848.6 ps at SS, 665.1 ps at TT and 586.3 ps at FF, under the 870 ps period at every corner. At SS
+that leaves 21.4 ps, where faults2's views gave 848.6 ps, dropin1's 867.8 ps and route12's
+832.1 ps. The project's Liberty view check (``make check-liberty-model``) passes on these views at
+all three corners. The worst arc of each bus of more than one port lies within 1.5 ps of the
+block's own port timing (``lookup0_result``, late at SS), and the arc of every single port within
+4.3 ps (setup of ``lookup3_valid`` at SS). The ``scan_out`` ports, which are constant while
+``scan_en`` is held at 0, have no arc. The ``clk`` registers behind each interface sit at their
+own mean, up to about 25 ps from the mean of the block (the node-return inputs at SS). The
+registers behind the APB outputs stand 51.5 ps ahead of the ``pclk`` mean at SS and 32.4 ps at
+FF, and the first flop of chain 15 64.7 ps and 35.1 ps after it. The slacks below include that.
 
-.. list-table:: Mean clock arrival at the port registers of faults2 (ps)
+.. list-table:: Mean clock arrival at the port registers of faults5 (ps)
    :header-rows: 1
 
    * - port registers
@@ -322,7 +342,7 @@ the slacks below include that.
      - 249.8
      - 197.1
    * - ``leaf_ready``
-     - 343.0
+     - 343.1
      - 251.8
      - 199.4
    * - lookup in
@@ -338,49 +358,51 @@ the slacks below include that.
      - 258.8
      - 204.2
    * - L1 requests out
-     - 351.7
-     - 255.4
+     - 351.8
+     - 255.5
      - 200.0
    * - L1 fill in
-     - 368.1
-     - 268.1
-     - 211.1
+     - 373.9
+     - 271.7
+     - 213.4
    * - ``l1_fill_ready``
      - 359.5
-     - 260.7
+     - 260.6
      - 203.9
    * - node-return in
      - 340.8
      - 250.7
      - 199.3
    * - node-return out
-     - 365.9
-     - 272.3
-     - 219.1
+     - 365.4
+     - 272.0
+     - 218.9
    * - APB in (``pclk``)
-     - 149.0
-     - 109.3
-     - 86.9
+     - 214.4
+     - 159.2
+     - 128.2
    * - APB out (``pclk``)
-     - 152.1
-     - 111.2
-     - 88.0
+     - 150.6
+     - 110.1
+     - 87.2
    * - scan in, ``clk`` chains
-     - 357.6
-     - 260.4
-     - 204.6
+     - 358.4
+     - 260.9
+     - 204.9
    * - scan in, ``pclk`` chain
-     - 152.8
-     - 111.6
-     - 88.0
+     - 266.8
+     - 195.6
+     - 154.7
 
-Against route12, the APB registers are 34.6 to 48.6 ps earlier, with the whole ``pclk`` tree.
-Most ``clk`` groups are later, as the ``clk`` register mean is. The L1 fill input registers are
-12.8 to 29.5 ps later, the node-return output registers 17.4 to 25.7 ps, the L1 credit and
-request registers 7.5 to 20.0 ps and the first flops of the ``clk`` scan chains 5.3 to 21.4 ps.
-The lookup input registers lie within 1.8 ps of route12's, and every other group within 16.7 ps.
+Against faults2 the ``clk`` groups lie within 0.8 ps at every corner but the L1 fill input
+registers, which are 5.8 ps later at SS, 3.6 ps at TT and 2.3 ps at FF. The APB input registers,
+whose row counts those of ``apb_psel`` and ``apb_penable`` with the delayed ones, are 65.4 ps
+later than faults2's at SS, 49.9 ps at TT and 41.3 ps at FF, the first flop of chain 15 is
+114.0, 84.0 and 66.7 ps later, and the APB output registers lie within 1.5 ps of faults2's.
+Against route12 the APB input registers are 16.8 ps later at SS, 8.7 ps at TT and 5.2 ps at FF,
+and the APB output registers 44.7, 39.7 and 35.7 ps earlier.
 
-.. list-table:: Worst port slack of faults2 against the budgets, on the flow's extraction (ps)
+.. list-table:: Worst port slack of faults5 against the budgets, on the flow's extraction (ps)
    :header-rows: 1
 
    * - ports
@@ -389,154 +411,150 @@ The lookup input registers lie within 1.8 ps of route12's, and every other group
      - hold at TT
      - hold at FF
    * - leaf in
-     - 159.2
-     - 54.9
-     - 29.0
-     - 20.1
+     - 158.1
+     - 54.4
+     - 30.4
+     - 20.2
    * - ``leaf_ready``
-     - 317.5
-     - 142.1
-     - 93.2
+     - 318.5
+     - 142.7
+     - 91.8
      - 63.3
    * - lookup in
-     - 101.2
-     - 42.0
-     - 20.5
-     - 13.3
+     - 99.5
+     - 41.4
+     - 21.9
+     - 13.4
    * - lookup out
-     - 79.6
-     - 132.2
-     - 88.7
-     - 62.1
-   * - L1 credits
-     - 145.6
-     - 87.9
-     - 60.1
-     - 45.1
-   * - L1 requests out
+     - 76.8
      - 132.7
-     - 111.2
-     - 73.7
-     - 48.8
+     - 87.3
+     - 62.0
+   * - L1 credits
+     - 153.4
+     - 87.6
+     - 61.5
+     - 45.0
+   * - L1 requests out
+     - 133.7
+     - 111.7
+     - 72.3
+     - 48.7
    * - L1 fill in
-     - 26.8
-     - 34.1
-     - 24.7
-     - 15.9
+     - 36.4
+     - 29.6
+     - 17.8
+     - 10.7
    * - ``l1_fill_ready``
-     - 157.8
-     - 200.4
-     - 136.4
-     - 97.0
+     - 175.7
+     - 194.8
+     - 133.5
+     - 98.2
    * - node-return in
-     - 46.8
-     - 65.0
-     - 35.8
-     - 20.5
+     - 45.7
+     - 62.6
+     - 36.4
+     - 20.6
    * - node-return out
-     - 234.7
-     - 93.3
-     - 67.6
-     - 50.7
+     - 236.2
+     - 93.4
+     - 65.9
+     - 50.4
    * - APB in
-     - 5,810.4
-     - 14.8
-     - 6.1
-     - 3.7
+     - 5,737.8
+     - 35.9
+     - 17.9
+     - 7.1
    * - APB out
-     - 5,318.5
-     - 381.2
-     - 251.7
-     - 177.0
+     - 5,394.9
+     - 316.9
+     - 202.0
+     - 135.2
    * - scan in, ``clk`` chains
-     - 119.8
-     - 60.6
-     - 35.8
-     - 23.7
+     - 119.1
+     - 60.0
+     - 37.2
+     - 23.8
    * - scan in, ``pclk`` chain
-     - 9,357.9
-     - 79.8
-     - 63.2
-     - 52.6
+     - 9,401.9
+     - 22.8
+     - 13.1
+     - 8.7
 
-Every port path meets setup at SS and hold at every corner. The L1 fill inputs have 26.8 ps of
+Every port path meets setup at SS and hold at every corner. The L1 fill inputs have 36.4 ps of
 setup in hand at SS, on the path from ``l1_fill_valid`` to the enable of the first fill skid gate,
-where dropin1 had 3.9 ps and route12 48.6 ps. The APB inputs have the least hold slack, 3.7 ps at
-FF (``apb_paddr[3]``), where dropin1 had 24.0 ps and route12 15.8 ps. Their registers now stand in
-the region by the APB pins, and the worst path from a pin is a port buffer and one hold buffer.
-The worst setup path of the block lies inside it, from ``u_fill_unit.check_tag[0]`` to
-``u_fill_unit.l1_fill_ready`` (+21.5 ps at SS after the drop-in ECO stage).
-The same script in OpenROAD, with the LEFs read ahead of it, gives every clock arrival and output
-pin time of the SS tables unchanged and every slack within 1.4 ps. The layout tool's own timer
-gives the clock arrivals, the output pin times and the input slacks within 0.2 ps, but reads
-every output slack 10 to 39 ps lower at SS (dropin1's 7 to 39 ps lower), so the tables keep the
-sta figures.
+where faults2 had 26.8 ps and route12 48.6 ps. The APB inputs have the least hold slack at FF,
+7.1 ps (``apb_pwdata[13]``), where faults2 had 3.7 ps and route12 15.8 ps. Their registers stand
+in the region by the APB pins. The first flop of chain 15 follows with 8.7 ps at FF and has the
+least at SS and TT, 22.8 and 13.1 ps, where faults2 had 52.6 ps at FF: its clock comes 25.1 ps
+after that of the ``pclk`` reference register at FF, and its path from the pin is the port
+buffer and two hold buffers by the flop. The APB outputs' hold slacks are 41.8 to
+64.3 ps smaller than faults2's, and the APB inputs' setup slack at SS 72.6 ps smaller, since the
+SDC's ``pclk`` reference register is now a delayed one. The worst setup path of the block lies
+inside it, from ``u_fill_unit.check_tag[0]`` to ``u_fill_unit.l1_fill_ready`` (+21.4 ps at SS
+after the drop-in ECO stage). The same script in OpenROAD, with the LEFs read ahead of it, gives
+every clock arrival and output pin time of the SS tables unchanged and every slack within 0.4 ps.
+The layout tool's own timer gives the clock arrivals, the output pin times and the input slacks
+within 0.2 ps, but reads every output slack 12 to 41 ps lower at SS (faults2's 10 to 39 ps
+lower), so the tables keep the sta figures.
 
-Sign-off's slack check passed in the recorded sign-off run on faults2's build, which had not
-ended when these notes were written. On its own extraction it reads these worst port paths:
+Sign-off's figures for faults5 are not in these notes yet. The worst port paths that its slack
+check reads on its own extraction are added when its run on faults5's build ends, as are its
+slacks of the scan outputs. These are held at 0 in the functional mode, and their paths were not
+measured here. Sign-off times them in the ``scan_shift`` mode.
 
-- input setup at SS +27.4 ps (``l1_fill_valid`` to the first fill skid gate's enable);
-- input hold at FF +3.3 ps (``apb_paddr[3]``);
-- output setup at SS +86.5 ps (``lookup3_ready``);
-- output hold at FF +48.9 ps (``l1_request1_tag[0]``).
-
-On dropin1's layout it read +5.6 ps, +5.6 ps (``l1_fill_data[210]``), +66.2 ps and +51.4 ps
-(``node_return_out_data[170]``) for the same four (run records candidate1 and release4).
-
-The scan outputs are held at 0 in the functional mode, and their paths were not measured here.
-Sign-off times them in the ``scan_shift`` mode, where its slack check on faults2's layout gives
-every output at least 5.34 ns of setup slack at SS and 48.9 ps of hold slack at FF.
-
-The hold margin that the top must leave follows from the FF column and sign-off's figures, the
-lower of the two at each interface.
+The hold margin that the top must leave follows from the FF column, the flow's extraction
+measured in sta. Where sign-off's figures for faults5 come out lower, they set the limits.
 
 - Inputs. Every input meets hold at FF with the minimum input delay of 0 and the 8 ps of hold
   uncertainty, so a copy needs no input held past the block's mean clock arrival. Any further
-  skew by which a neighbour's clock leads the block's mean arrival must stay below 3.3 ps at the
-  APB inputs (sign-off's ``apb_paddr[3]``, against the mean ``pclk`` arrival), below 11.4 ps at
-  the L1 fill inputs (sign-off's ``l1_fill_tag[3]``), below 13.3 ps at the lookup inputs
-  (``lookup1_query[25]``) and below 18.3 ps at every other input (sign-off's
-  ``leaf_record[17]``). Dropin1's limits were 5.6 ps at the L1 fill inputs (sign-off's), 10.5 ps
-  at the lookup inputs and 16.0 ps at every other input, and route12's 10.3 ps at the L1 fill
-  inputs and 14.0 ps at every other input (sign-off's ``apb_pwdata[3]``). The APB limit is
-  therefore far below what a top built for 1.0 or 1.1 allowed, and the APB master's clock must be
-  checked against it.
+  skew by which a neighbour's clock leads the block's mean arrival must stay below 7.1 ps at the
+  APB inputs (``apb_pwdata[13]``) and below 8.7 ps at ``scan_in[15]``, both against the ``pclk``
+  reference register above, below 10.7 ps at the L1 fill inputs (``l1_fill_data[286]``), below
+  13.4 ps at the lookup inputs (``lookup1_query[25]``) and below 20.2 ps at every other input
+  (``leaf_record[17]``). Faults2's FF column gave 3.7, 52.6, 15.9, 13.3 and 20.1 ps for the same
+  groups, and route12's limits were 10.3 ps at the L1 fill inputs and 14.0 ps at every other
+  input (sign-off's ``apb_pwdata[3]``). The limits at the APB inputs and at ``scan_in[15]`` are
+  therefore about half of what a top built for 1.0 allowed, and that at the lookup inputs 0.6 ps
+  below it. The clocks of the APB master and of the source of ``scan_in[15]`` must be checked
+  against them.
 - Outputs. An output changes at the earliest 254.7 ps after the edge at the ``clk`` pin at FF
-  (the L1 request outputs), 43.5 ps after the block's mean arrival, and the output hold slack is
-  at least 48.8 ps at FF. A neighbour's hold time plus the skew by which its clock lags the
-  block's mean arrival must stay below 48.8 ps at the L1 request ports (``l1_request1_tag[0]``),
-  below 50.7 ps at the node-return outputs and below 61.5 ps at every other ``clk`` output
-  (sign-off's ``lookup2_result[6]``). These limits are wider than route12's (40.6, 46.2 and
-  51.6 ps at the node-return outputs, the L1 request ports and the other outputs). Against
-  dropin1's they are 5.0 ps narrower at the L1 request ports and 4.3 ps narrower at the other
-  outputs, and 2.0 ps wider at the node-return outputs.
+  (the L1 request outputs), 43.4 ps after the block's mean arrival, and the output hold slack is
+  at least 48.7 ps at FF. A neighbour's hold time plus the skew by which its clock lags the
+  block's mean arrival must stay below 48.7 ps at the L1 request ports (``l1_request1_tag[0]``),
+  below 50.4 ps at the node-return outputs (``node_return_out_data[355]``) and below 62.0 ps at
+  every other ``clk`` output (``lookup2_result[6]``), and below 135.2 ps at the APB outputs
+  (``apb_pready``, against the ``pclk`` reference register). Faults2's FF column gave 48.8, 50.7,
+  62.1 and 177.0 ps. The ``clk`` limits are wider than route12's (46.2, 40.6 and 51.6 ps at the L1
+  request ports, the node-return outputs and the other outputs), and the APB limit is 5.2 ps
+  narrower than route12's FF column (140.4 ps).
 
 Drop-in for release 1.0
 =======================
 
-The block is placed where 1.0 stood. Faults2's outline, pins, supply straps, feed points and port
-budgets are 1.0's, and its ports behave as 1.0's do but for the six mended faults (specification,
-section Release 1.2). Its scan chains are longer than 1.0's, 1,193 flops on each ``clk`` chain
-against 1,130 or 1,131, as the stitching report of faults2's place stage gives them. What changes
-for the top beyond that is the timing behind the ports: the clock insertion and hold limits of the
-previous section, the minimum period at SS (848.6 ps against route12's 832.1 ps) and the port arcs
-of the Liberty views.
+The block is placed where 1.0 stood. Faults5's outline, pins, supply straps, feed points and port
+budgets are 1.0's (its LEF is byte for byte that of 1.0's views), and its ports behave as 1.0's do
+but for the six mended faults (specification, section Release 1.2). Its scan chains are longer than
+1.0's, 1,193 flops on each ``clk`` chain against 1,130 or 1,131, as the stitching report of
+faults5's ECO stage gives them, and chain 15 starts by ``scan_in[15]`` (section Scan chains). What
+changes for the top beyond that is the timing behind the ports: the clock insertion and hold limits
+of the previous section, the minimum period at SS (848.6 ps against route12's 832.1 ps) and the port
+arcs of the Liberty views.
 
 The project's Liberty release check (``make check-liberty-release RELEASE_VIEWS=DIR``) compares the
-worst port arc of each bus in faults2's views with the worst port of the same bus in 1.0's views
+worst port arc of each bus in faults5's views with the worst port of the same bus in 1.0's views
 (the build of commit 997d72f) at SS, TT and FF. A loss is what the arc asks of the top beyond 1.0's:
 a larger setup or hold constraint on an input, an earlier earliest clock-to-output delay (early)
 or a later latest one (late) on an output. An early loss takes from the top's hold margin, and a
 late or setup loss from its setup margin. The check allows 5 ps, and of the 100 bus arcs that it
-compares at each corner 10 lose more at SS, 9 at TT and 12 at FF (dropin1's views: 11, 8 and 8).
-The drop-in rule of the specification (section Release 1.1) is therefore not met. A top closed
-with 1.0's views must re-time with faults2's views the paths to the 13 buses of the table below:
-``scan_in[15]``, ``l1_fill_valid``, ``node_return_in_valid``, ``apb_pwrite``, ``apb_paddr``,
+compares at each corner 6 lose more at SS, 5 at TT and 8 at FF (faults2's views: 10, 9 and 12;
+dropin1's views: 11, 8 and 8). The drop-in rule of the specification (section Release 1.1) is
+therefore not met. A top closed with 1.0's views must re-time with faults5's views the paths to
+the 9 buses of the table below: ``l1_fill_valid``, ``node_return_in_valid``, ``scan_in[15]``,
 ``apb_pready``, ``apb_pslverr``, ``l1_request0_valid``, ``l1_request1_tag``,
-``lookup1_result_valid`` and ``node_return_out_data``, and the release of both raw resets,
-``presetn`` and ``rst_n``.
+``lookup1_result_valid`` and ``node_return_out_data``.
 
-.. list-table:: Bus arcs of faults2 that lose more than 5 ps against 1.0's views at one corner or more (ps)
+.. list-table:: Bus arcs of faults5 that lose more than 5 ps against 1.0's views at one corner or more (ps)
    :header-rows: 1
    :widths: 34 10 12 12 12
 
@@ -545,107 +563,93 @@ with 1.0's views must re-time with faults2's views the paths to the 13 buses of 
      - loss at SS
      - loss at TT
      - loss at FF
-   * - ``scan_in[15]`` (``pclk``)
-     - setup
-     - 119.3
-     - 94.1
-     - 82.8
    * - ``l1_fill_valid`` (``clk``)
      - setup
-     - 25.9
-     - 19.0
-     - 17.7
-   * - ``presetn`` (``pclk``)
-     - setup
-     - 8.0
-     - 15.1
-     - 20.5
-   * - ``apb_pwrite`` (``pclk``)
-     - setup
-     - 7.1
-     - 16.0
-     - 17.9
-   * - ``rst_n`` (``clk``)
-     - setup
-     - 8.9
-     - 13.5
-     - 17.6
-   * - ``apb_paddr`` (``pclk``)
-     - setup
-     - 2.5
-     - 13.0
-     - 16.6
+     - 15.2
+     - 12.1
+     - 13.3
    * - ``node_return_in_valid`` (``clk``)
      - setup
-     - 13.7
+     - 13.8
      - 10.6
      - 5.5
-   * - ``apb_pready`` (``pclk``)
+   * - ``apb_pslverr`` (``pclk``)
      - late
-     - 13.1
-     - 3.4
-     - -4.1
+     - 12.6
+     - -4.9
+     - -11.7
    * - ``apb_pslverr`` (``pclk``)
      - early
-     - -2.0
-     - 8.9
-     - 10.2
+     - -4.4
+     - 9.1
+     - 12.5
+   * - ``apb_pready`` (``pclk``)
+     - late
+     - 9.6
+     - -0.1
+     - -7.1
    * - ``l1_request1_tag`` (``clk``)
      - late
      - 8.7
      - 8.3
      - 6.1
-   * - ``apb_pslverr`` (``pclk``)
-     - late
-     - 8.2
-     - -5.7
-     - -10.4
-   * - ``l1_request0_valid`` (``clk``)
-     - early
-     - 1.5
-     - 3.6
-     - 7.4
-   * - ``lookup1_result_valid`` (``clk``)
-     - late
-     - -4.7
-     - 3.5
-     - 6.2
    * - ``node_return_out_data`` (``clk``)
      - late
-     - -0.2
-     - 1.2
-     - 5.7
+     - -0.7
+     - 1.6
+     - 7.8
+   * - ``apb_pready`` (``pclk``)
+     - early
+     - 4.0
+     - 5.4
+     - 7.5
    * - ``l1_request0_valid`` (``clk``)
+     - early
+     - -2.6
+     - 2.5
+     - 6.7
+   * - ``scan_in[15]`` (``pclk``)
+     - setup
+     - 6.4
+     - 3.6
+     - 2.8
+   * - ``lookup1_result_valid`` (``clk``)
      - late
-     - 5.6
-     - -0.2
-     - -5.9
+     - -4.4
+     - 3.7
+     - 6.3
 
-A negative loss asks less of the top than 1.0 did. Seven of the 15 arcs are on ``pclk``, whose
-tree now arrives 35 to 45 ps earlier than route12's (previous section). An input's setup arc grows
-by as much as its register's clock comes earlier, unless the path to the register shortens as much.
-The APB data inputs gained that back with their registers by the pins (the worst port of
-``apb_pwdata`` asks 204.7 ps less setup at SS), while ``apb_pwrite``, ``apb_paddr`` and
-``presetn`` did not. ``scan_in[15]`` loses the most. Its chain now starts at
-``u_apb_interface.apb_prdata[1]``, placed at (175.3, 130.4) um, about 80 um further from the pin
-at x 102.0 on the south edge than the first flop of 1.0's chain 15 at (138.1, 88.6) um. The
-losses on ``apb_pready`` and ``apb_pslverr`` were not traced to a cause. On ``clk``,
-``l1_fill_valid`` and ``node_return_in_valid`` still run into clock gate enables, and their
-losses at SS fell from dropin1's 69.2 and 17.3 ps to 25.9 and 13.7 ps. No ``clk`` output loses
-more than 8.7 ps (``l1_request1_tag``, late at SS). A shorter path for the gate enables would need
-a change of the logic between the port and its first gate (run record dropin1).
+A negative loss asks less of the top than 1.0 did. Five of the 11 arcs are on ``pclk``. An input's
+setup arc grows by as much as its register's clock comes earlier, unless the path to the register
+shortens as much. The delayed ``pclk`` registers, among them those behind ``apb_pwrite``,
+``apb_paddr`` and ``apb_pwdata`` and the APB reset synchronizer's, are clocked 23.5 ps later at SS
+and 8.6 ps later at FF than route12's APB input registers were (means, in the measure of the
+previous section), and these inputs are within the rule at every corner: ``apb_pwrite`` and
+``apb_paddr`` ask 9.5 and 10.4 ps less setup than 1.0 at SS and 1.9 and 2.0 ps less at FF, and the
+worst port of ``apb_pwdata`` 247.4 ps less at SS. ``scan_in[15]`` loses 6.4 ps at SS, 3.6 ps at TT
+and 2.8 ps at FF. Its chain now starts at ``u_apb_interface.request_write_data[18]``, placed at
+(95.9, 79.9) um, about 86 um from the pin at x 102.0 on the south edge, where the first flop of
+1.0's chain 15 at (138.1, 88.6) um was about 125 um from it. That flop has a clock chain of its own,
+one buffer of which the drop-in ECO stage gave the R flavor, and its path from the pin is the port
+buffer and two hold buffers. The output registers of ``apb_pready`` and ``apb_pslverr`` stay at the
+tree's arrival, and their losses were not traced to a cause. On ``clk``, ``l1_fill_valid`` and
+``node_return_in_valid`` still run into clock gate enables, and their losses at SS are 15.2 and
+13.8 ps (faults2: 25.9 and 13.7 ps; dropin1: 69.2 and 17.3 ps). No ``clk`` output loses more than
+8.7 ps (``l1_request1_tag``, late at SS). A shorter path for the gate enables would need a change of
+the logic between the port and its first gate (run record dropin1).
 
 ``presetn`` and ``rst_n`` have no port delay in the SDC. Their arcs are the recovery checks of the
-reset synchronizers, which the drop-in ECO stage times as well. In dropin1 both were within the
-rule at every corner. In faults2 both lose more than 5 ps at every corner. The release of
-``presetn`` must come 8.0 ps earlier than 1.0 allowed at SS and 20.5 ps earlier at FF, and that of
-``rst_n`` 8.9 ps earlier at SS and 17.6 ps earlier at FF.
+reset synchronizers, which the drop-in ECO stage times as well. In faults5 both are within the
+rule at every corner, since the APB reset synchronizer's registers are among the delayed ``pclk``
+registers and the core reset synchronizer's have a later clock too (section Clocks and resets).
+The release of ``presetn`` may come 66.0 ps later than 1.0 allowed at SS and 24.7 ps later at FF,
+and that of ``rst_n`` 27.9 ps later at SS and 6.7 ps later at FF.
 
 The check judges each bus by its worst port. A single port can lose more inside a bus whose worst
-port is within the rule: ``apb_pwdata[22]`` asks 153.2 ps more hold at SS than in 1.0
-(``apb_pwdata[25]`` 112.3 ps at TT and 86.9 ps at FF), while the worst port of ``apb_pwdata`` asks
-73.4 ps less hold at SS. A top that timed 1.0's ports one by one against their own arcs must
-therefore re-time every port with faults2's views, and not only the buses of the table.
+port is within the rule: ``apb_pwdata[22]`` asks 218.3 ps more hold at SS than in 1.0 (155.9 ps
+at TT, and ``apb_pwdata[25]`` 125.9 ps at FF), while the worst port of ``apb_pwdata`` asks 8.1 ps
+less hold at SS. A top that timed 1.0's ports one by one against their own arcs must therefore
+re-time every port with faults5's views, and not only the buses of the table.
 
 Node-return bus
 ===============
@@ -681,10 +685,18 @@ Clocks and resets
      - held at 1
      - static in each mode
 
-Both resets are active low, asserted asynchronously and released inside the block through its
-own reset synchronizers. The core leaves reset at most 3 ``clk`` cycles after ``rst_n`` rises.
-Both clocks must run during either reset. No port accepts a transfer while the logic behind it is
-in reset. The derivation of the lengths is in the interface specification, section Resets.
+The ``pclk`` registers of faults5 are clocked in two groups: those behind the APB outputs,
+``apb_psel`` and ``apb_penable`` at the tree's arrival, and the others through three more
+buffers, 70.9 ps later at SS and 44.6 ps later at FF, the first flop of chain 15 later still
+(section Clock arrival and hold margin).
+
+Both resets are active low, asserted asynchronously and released inside the block through its own
+reset synchronizers. In faults5 two ``BUFx4_ASAP7_75t_SL`` ahead of the clock pins of the core reset
+synchronizer's two registers clock them at 422.9 ps at SS, 311.7 ps at TT and 248.6 ps at FF, 57.3,
+44.2 and 37.3 ps after the ``clk`` register mean, and the APB reset synchronizer's registers are
+among the later ``pclk`` group. The core leaves reset at most 3 ``clk`` cycles after ``rst_n``
+rises. Both clocks must run during either reset. No port accepts a transfer while the logic behind
+it is in reset. The derivation of the lengths is in the interface specification, section Resets.
 
 .. list-table::
    :header-rows: 1
@@ -719,7 +731,7 @@ The block has 16 scan chains, and ``scan_in[i]`` and ``scan_out[i]`` belong to c
 ``scan_shift`` mode both clocks run at 10 ns with ``scan_en`` high, which also opens every clock
 gate. The reset synchronizers and the first stages of the synchronizers are not on the chains.
 
-.. list-table:: Scan chains of faults2, as its place stage stitched them
+.. list-table:: Scan chains of faults5, as its ECO stage reports them
    :header-rows: 1
 
    * - chains
@@ -736,12 +748,15 @@ gate. The reset synchronizers and the first stages of the synchronizers are not 
      - 1.28 us
 
 A full load or unload takes 1,193 shift cycles, 11.93 us at 100 MHz. The lengths are those of the
-stitching report of faults2's place stage. The scan stage swaps 18,023 flops for scan flops and
+stitching report of faults5's ECO stage, which is that of its place stage with a new first flop
+for chain 15. Chain 15 starts at ``u_apb_interface.request_write_data[18]``, which the ECO stage
+moves to (95.9, 79.9) um, by ``scan_in[15]`` on the south edge, and its former first flop,
+``u_apb_interface.apb_prdata[1]``, follows it. The scan stage swaps 18,023 flops for scan flops and
 leaves the four reset synchronizer flops and the three synchronizer first stages off the chains.
 The project's scan shift check (``make check-scan-shift``) shifted 256 bits through each of the 16
-chains of faults2's final netlist with the resets released, and every chain passed (run record
-faults2). Every ``scan_out`` pin of faults2 is driven by a port buffer behind its chain's scan-out
-gate.
+chains of faults5's final netlist, stitched as the ECO stage's report gives them, with the resets
+released, and every chain passed. Every ``scan_out`` pin of faults5 is driven by a port buffer
+behind its chain's scan-out gate.
 
 Descriptor index of a lookup
 ============================
