@@ -19,43 +19,50 @@ held at 0 (run record gate3), and the ports and the outline did not change. The 
 below is given for that die, from its south-west corner. Port behaviour is in the interface
 specification, and the floorplan and its derivations are in the specification, section Floorplan.
 
-The views and the figures in these notes come from the layout of run faults2, built from commit
-7ccb694, unless a figure names another run. Its RTL mends the six port faults of the
+The views and the figures in these notes come from the layout of run faults5, built from commit
+5a24f0d, unless a figure names another run. Its RTL mends the six port faults of the
 specification, section Release 1.2. Its flow is that of release 1.1: pins2 of run record gate3
 (clock gates from the RTL and from synthesis, a clock tree of BUFx8 and BUFx12 alone, every
 signal pin fixed at 1.0's place) followed by the drop-in ECO stage of run record dropin1, which
 works towards the port arcs of 1.0's views. The stage puts in buffers and swaps the Vt flavors of
 cells that serve a single port, and it may give a faster flavor to a cell on an input's worst
-setup path that serves other paths too. It also times the raw resets. The one change to that flow
-is that placement holds the APB input registers in a region by the APB pins. After the drop-in
-ECO stage faults2 has no router violation and no unrouted net, and it meets setup by 21.5 ps at
-SS and 195.5 ps at FF and hold by 14.8 ps at SS and 3.9 ps at FF.
+setup path that serves other paths too. It also times the raw resets. Two changes to that flow
+came with 1.2. Placement holds the APB input registers in a region by the APB pins (run record
+faults2). The ECO stage clocks most ``pclk`` registers and the core reset synchronizer later on
+purpose, and moves one ``pclk`` register by ``scan_in[15]`` as the head of chain 15, on the
+routed layout before its repair (run record faults5). After the drop-in ECO stage faults5 has no
+router violation and no unrouted net, and it meets setup by 21.4 ps at SS and 195.3 ps at FF and
+hold by 17.1 ps at SS and 4.3 ps at FF.
 
 Figures of the earlier releases are kept where a comparison helps, and are named by their
 layouts. Dropin1 is the layout of release 1.1 (commit ac5e758, whose release runs rebuilt run
 dropin1's layout of commit 532477d byte for byte, run record release4), and route12 is the
 layout of release 1.0 (run records route12 and release2). The section Drop-in for release 1.0
-lists the port arcs in which faults2 asks more of the top than 1.0.
+lists the port arcs in which faults5 asks more of the top than 1.0.
 
-Faults2 is signed off. The recorded sign-off run on its build (``make signoff`` with the record
-option, run record faults2) ended SIGNOFF PASS with 28 checks passed in both modes, and the
-project's own checks passed after it. Its figures, beside those of 1.1's release runs on dropin1
-(run record release4, the same as in the recorded run candidate1 on 532477d):
+Faults5 is signed off. The recorded sign-off run on its build (``make signoff`` with the record
+option, run record faults5) ended SIGNOFF PASS with 28 checks passed in both modes, and the
+project's own checks passed after it. Its figures, beside those of faults2 and of 1.1's release
+runs on dropin1 (run record release4, the same as in the recorded run candidate1 on 532477d):
 
 - Static IR drop and power. 1.85% on VDD (13.0 mV) and 1.92% on VSS (13.4 mV) against the 3%
-  limit, at 49.18 mW at TT (dropin1: 1.87% and 1.92% at 47.2 mW; route12: 2.05% and 2.10% at
-  61.0 mW).
-- Slack. Setup +27.4 ps at SS and hold +3.3 ps at FF on sign-off's own extraction, in both modes
-  and at every corner (dropin1: +5.6 ps and +5.6 ps; route12: +42.2 ps and +7.8 ps). The worst
-  setup path runs from ``l1_fill_valid`` to the enable of the first fill skid gate, and the worst
-  hold path from ``apb_paddr[3]`` into its APB input register.
-- Electrical. Worst slew 0.2897 ns at SS against 0.32 ns (dropin1: 0.2657 ns).
-- Clocks. The ``clk`` port registers stand within 30.2 ps of their mean at SS (limit 43.5 ps),
-  and the worst clock pin slew is 37.8 ps at TT (dropin1: 27.6 ps and 36.2 ps).
+  limit, at 49.19 mW at TT (faults2: 1.85% and 1.92% at 49.18 mW; dropin1: 1.87% and 1.92% at
+  47.2 mW; route12: 2.05% and 2.10% at 61.0 mW).
+- Slack. Setup +31.0 ps at SS and hold +2.8 ps at FF on sign-off's own extraction, in both modes
+  and at every corner (faults2: +27.4 ps and +3.3 ps; dropin1: +5.6 ps and +5.6 ps; route12:
+  +42.2 ps and +7.8 ps). The worst setup path runs from ``u_stream_scheduler.outcome_stream[13]``
+  to lane 3's room register, and the worst hold path is a scan input of the fill skid, from
+  ``gen_skid[1].entry_data[156]`` to ``gen_skid[0].entry_data[439]``.
+- Electrical. Worst slew 0.2898 ns at SS against 0.32 ns (faults2: 0.2897 ns; dropin1:
+  0.2657 ns).
+- Clocks. The ``clk`` port registers stand within 30.4 ps of their mean at SS (limit 43.5 ps),
+  the ``pclk`` port registers within 64.8 ps (limit 500 ps; the head of chain 15, counted with
+  them, is the latest), and the worst clock pin slew is 37.8 ps at TT (faults2: 30.2 ps and
+  37.8 ps).
 - Routing, DRC (103 of the die's 512 windows) and LVS pass, as do the timing audit's clocks,
   constraints, exceptions and SDC checks.
 
-No release run (``signoff run --release`` on a clean clone) has been made of faults2.
+No release run (``signoff run --release`` on a clean clone) has been made of faults5.
 
 In 1.1's release runs on a clean clone of ac5e758 (run record release4), ``make signoff`` ended
 SIGNOFF PASS with 29 checks in both modes and the project's own checks passed after it, and
@@ -72,12 +79,12 @@ The last section lists what is not signed off.
 Pins by edge and layer
 ======================
 
-The positions are the pin centres along the edge in the LEF view of faults2, grouped by
+The positions are the pin centres along the edge in the LEF view of faults5, grouped by
 scripts/flow/pin_groups.py. From release 1.1 on the floorplan fixes every signal pin at the place
-that 1.0's floorplan gave it (specification, section Pins). Faults2's LEF, with its 2,952 signal
+that 1.0's floorplan gave it (specification, section Pins). Faults5's LEF, with its 2,952 signal
 pins and the VDD and VSS straps, is byte for byte the LEF of 1.0's views as built from commit
 997d72f, so the groups below are route12's. The project's LEF abstract check (``make
-check-lef-abstract``) finds every pin of faults2's view at its floorplan place. The windows are in
+check-lef-abstract``) finds every pin of faults5's view at its floorplan place. The windows are in
 the specification, section Pins.
 
 .. list-table::
@@ -498,36 +505,48 @@ The layout tool's own timer gives the clock arrivals, the output pin times and t
 within 0.2 ps, but reads every output slack 12 to 41 ps lower at SS (faults2's 10 to 39 ps
 lower), so the tables keep the sta figures.
 
-Sign-off's figures for faults5 are not in these notes yet. The worst port paths that its slack
-check reads on its own extraction are added when its run on faults5's build ends, as are its
-slacks of the scan outputs. These are held at 0 in the functional mode, and their paths were not
-measured here. Sign-off times them in the ``scan_shift`` mode.
+Sign-off's slack check passed in the recorded sign-off run on faults5's build (run record
+faults5). On its own extraction it reads these worst port paths:
 
-The hold margin that the top must leave follows from the FF column, the flow's extraction
-measured in sta. Where sign-off's figures for faults5 come out lower, they set the limits.
+- input setup at SS +37.7 ps (``l1_fill_valid`` to the first fill skid gate's enable);
+- input hold at FF +6.4 ps (``apb_pwdata[13]``), and +7.4 ps at ``scan_in[15]``;
+- output setup at SS +83.0 ps (``lookup3_ready``);
+- output hold at FF +48.8 ps (``l1_request1_tag[0]``).
+
+On faults2's layout it read +27.4 ps, +3.3 ps (``apb_paddr[3]``), +86.5 ps and +48.9 ps for the
+same four, and on dropin1's +5.6 ps, +5.6 ps (``l1_fill_data[210]``), +66.2 ps and +51.4 ps
+(``node_return_out_data[170]``) (run records faults2, candidate1 and release4).
+
+The scan outputs are held at 0 in the functional mode, and their paths were not measured here.
+Sign-off times them in the ``scan_shift`` mode, where its slack check on faults5's layout gives
+every output at least 5.41 ns of setup slack at SS and 48.8 ps of hold slack at FF.
+
+The hold margin that the top must leave follows from the FF column and sign-off's figures, the
+lower of the two at each interface.
 
 - Inputs. Every input meets hold at FF with the minimum input delay of 0 and the 8 ps of hold
-  uncertainty, so a copy needs no input held past the block's mean clock arrival. Any further
-  skew by which a neighbour's clock leads the block's mean arrival must stay below 7.1 ps at the
-  APB inputs (``apb_pwdata[13]``) and below 8.7 ps at ``scan_in[15]``, both against the ``pclk``
-  reference register above, below 10.7 ps at the L1 fill inputs (``l1_fill_data[286]``), below
-  13.4 ps at the lookup inputs (``lookup1_query[25]``) and below 20.2 ps at every other input
-  (``leaf_record[17]``). Faults2's FF column gave 3.7, 52.6, 15.9, 13.3 and 20.1 ps for the same
-  groups, and route12's limits were 10.3 ps at the L1 fill inputs and 14.0 ps at every other
-  input (sign-off's ``apb_pwdata[3]``). The limits at the APB inputs and at ``scan_in[15]`` are
-  therefore about half of what a top built for 1.0 allowed, and that at the lookup inputs 0.6 ps
-  below it. The clocks of the APB master and of the source of ``scan_in[15]`` must be checked
-  against them.
-- Outputs. An output changes at the earliest 254.7 ps after the edge at the ``clk`` pin at FF
-  (the L1 request outputs), 43.4 ps after the block's mean arrival, and the output hold slack is
-  at least 48.7 ps at FF. A neighbour's hold time plus the skew by which its clock lags the
-  block's mean arrival must stay below 48.7 ps at the L1 request ports (``l1_request1_tag[0]``),
-  below 50.4 ps at the node-return outputs (``node_return_out_data[355]``) and below 62.0 ps at
-  every other ``clk`` output (``lookup2_result[6]``), and below 135.2 ps at the APB outputs
-  (``apb_pready``, against the ``pclk`` reference register). Faults2's FF column gave 48.8, 50.7,
-  62.1 and 177.0 ps. The ``clk`` limits are wider than route12's (46.2, 40.6 and 51.6 ps at the L1
-  request ports, the node-return outputs and the other outputs), and the APB limit is 5.2 ps
-  narrower than route12's FF column (140.4 ps).
+  uncertainty, so a copy needs no input held past the block's mean clock arrival. Any further skew
+  by which a neighbour's clock leads the block's mean arrival must stay below 6.4 ps at the APB
+  inputs (sign-off's ``apb_pwdata[13]``) and below 7.4 ps at ``scan_in[15]`` (sign-off's), both
+  against the ``pclk`` reference register above, below 10.7 ps at the L1 fill inputs
+  (``l1_fill_data[286]``), below 13.4 ps at the lookup inputs (``lookup1_query[25]``) and below
+  20.2 ps at every other input (``leaf_record[17]``). Faults2's limits were 3.3 ps at the APB
+  inputs (sign-off's), and its FF column gave 52.6, 15.9, 13.3 and 20.1 ps for the other groups,
+  and route12's limits were 10.3 ps at the L1 fill inputs and 14.0 ps at every other input
+  (sign-off's ``apb_pwdata[3]``). The limits at the APB inputs and at ``scan_in[15]`` are therefore
+  about half of what a top built for 1.0 allowed, and that at the lookup inputs 0.6 ps below it.
+  The clocks of the APB master and of the source of ``scan_in[15]`` must be checked against them.
+- Outputs. An output changes at the earliest 254.7 ps after the edge at the ``clk`` pin at FF (the
+  L1 request outputs), 43.4 ps after the block's mean arrival, and the output hold slack is at
+  least 48.7 ps at FF (sign-off: 48.8 ps). A neighbour's hold time plus the skew by which its clock
+  lags the block's mean arrival must stay below 48.7 ps at the L1 request ports
+  (``l1_request1_tag[0]``), below 50.4 ps at the node-return outputs
+  (``node_return_out_data[355]``) and below 62.0 ps at every other ``clk`` output
+  (``lookup2_result[6]``), and below 135.2 ps at the APB outputs (``apb_pready``, against the
+  ``pclk`` reference register). Faults2's FF column gave 48.8, 50.7, 62.1 and 177.0 ps. The ``clk``
+  limits are wider than route12's (46.2, 40.6 and 51.6 ps at the L1 request ports, the node-return
+  outputs and the other outputs), and the APB limit is 5.2 ps narrower than route12's FF column
+  (140.4 ps).
 
 Drop-in for release 1.0
 =======================
@@ -655,10 +674,9 @@ Node-return bus
 ===============
 
 The node-return outputs equal the inputs delayed by exactly two ``clk`` cycles. A beat sampled at
-the input pins at edge k is at the output pins after edge k + 1, between 256.5 ps (FF, early)
-and 563.0 ps (SS, late) after that edge at the ``clk`` pin, and is sampled there at edge k + 2.
-A chain of copies therefore adds two
-cycles per copy. During the core reset, and in the two cycles after the core leaves it, the out
+the input pins at edge k is at the output pins after edge k + 1, between 256.3 ps (FF, early)
+and 562.5 ps (SS, late) after that edge at the ``clk`` pin in faults5, and is sampled there at
+edge k + 2. A chain of copies therefore adds two cycles per copy. During the core reset, and in the two cycles after the core leaves it, the out
 valid is 0, and beats that enter during the reset are dropped. A beat followed by an idle cycle
 leaves exactly once.
 
@@ -784,23 +802,22 @@ Power feed
 The block has no power ring and no supply pins at its edges. It is fed only by the chip's power
 bumps, which land on its M7 straps. The power and IR drop figures in the table below come from
 the reports of sign-off's power and static IR drop checks in the recorded sign-off run on
-faults2's build, which passed both checks but had not ended when these notes were written.
-Release 1.1 must draw at most 52.0 mW at TT on the same workload (specification, section Release
-1.1), and its straps and feed points are 1.0's, as are faults2's.
+faults5's build. Release 1.1 must draw at most 52.0 mW at TT on the same workload (specification,
+section Release 1.1), and its straps and feed points are 1.0's, as are faults5's.
 
-.. list-table:: Power and IR drop of faults2, sign-off's figures
+.. list-table:: Power and IR drop of faults5, sign-off's figures
    :header-rows: 1
 
    * - figure
      - value
    * - workload power at TT
-     - 49.18 mW at TT on the bench's workload run (sign-off's power check)
-       (dropin1: 47.2 mW, route12: 61.0 mW). 96 copies take about 4.7 W
+     - 49.19 mW at TT on the bench's workload run (sign-off's power check)
+       (faults2: 49.18 mW, dropin1: 47.2 mW, route12: 61.0 mW). 96 copies take about 4.7 W
    * - block's own static IR drop
      - 1.85% on VDD (13.0 mV) and 1.92% on VSS (13.4 mV) of 0.7 V, from the bump landing points
-       on M7 to the cells (dropin1: 1.87% and 1.92%). The worst point of VDD is the rail of
-       ``macro_clock_buffer_23`` in the pair gap, at (195.3, 91.0) um, and that of VSS the rail of
-       ``clkbuf_leaf_196_clk`` at (198.0, 67.5) um
+       on M7 to the cells (faults2: 1.85% and 1.92%, dropin1: 1.87% and 1.92%). The worst point
+       of both nets is the rail of ``macro_clock_buffer_23`` in the pair gap, at (195.3, 91.0) um
+       on VDD and (195.3, 90.7) um on VSS
    * - left to the chip's grid
      - 1.15% on VDD (8.0 mV) and 1.08% on VSS (7.6 mV) of the 3% limit
    * - bump pitch and pattern
@@ -815,7 +832,7 @@ the block's M7 straps may drop no more than what is left.
 The bump lattice is centred on the die and has 8 columns and 4 rows of sites, 16 of each net. Site
 (i, j) lies at x = 15.547 + 40i and y = 18.84 + 40j um, for i = 0 to 7 and j = 0 to 3, and carries
 VDD where i + j is even and VSS where it is odd. Under every bump column the block has a VDD strap
-and a VSS strap side by side on M7, centred at x = 14.976 + 40i and 15.616 + 40i um in faults2's LEF
+and a VSS strap side by side on M7, centred at x = 14.976 + 40i and 15.616 + 40i um in faults5's LEF
 as in route12's, so each bump lands on a strap of its own net. The feed points, which sign-off's IR
 analysis takes as sources, lie on the east edge of those straps at the bump rows.
 
@@ -878,7 +895,7 @@ Hand-off views
      - the block's constraints for the ``func`` and ``scan_shift`` modes
 
 ``make views`` builds these views from the routed database of the drop-in ECO stage, which follows
-the ECO stage, and faults2's build made them. The route stage, the ECO stage and the drop-in ECO
+the ECO stage, and faults5's build made them. The route stage, the ECO stage and the drop-in ECO
 stage each end with no router violation, so the GDS, the LEF and the netlist are those of a layout
 without shorts, and the SPEF comes from an extraction that needed no connection faults allowed. The
 macros' typical-only views still make every timing figure that involves a macro an estimate.
@@ -886,33 +903,35 @@ macros' typical-only views still make every timing figure that involves a macro 
 What is not signed off
 ======================
 
-Faults2 passed every sign-off check (run record faults2), but it has had no release run on a
-clean clone, and the drop-in rule below is not met. The figures below come from the flow's reports after the drop-in ECO stage and
-the project's own checks on faults2:
+Faults5 passed every sign-off check (run record faults5), but it has had no release run on a
+clean clone, and the drop-in rule below is not met. The figures below come from the flow's reports
+after the drop-in ECO stage and the project's own checks on faults5:
 
 - Routing. No router violation and no unrouted net. The route stage already ends with none, and
   the ECO stage and the drop-in ECO stage keep it so.
-- Setup and hold. Setup +21.5 ps at SS, worst from ``u_fill_unit.check_tag[0]`` to
-  ``u_fill_unit.l1_fill_ready``, and +195.5 ps at FF. Hold +14.8 ps at SS and +3.9 ps at FF, worst
-  from ``apb_paddr[3]``. Dropin1 had setup +2.2 ps at SS and hold +8.1 ps at FF, and route12
-  setup +37.9 ps at SS.
-- Clock tree. With the planned lateness of the bank write registers taken off, the ``clk`` skew is
-  51.6 ps after the tree, 72.6 ps after routing and the ECO stage and 72.6 ps after the drop-in
-  ECO stage, inside the 87 ps of the project's check (the script of ``make check-clock-tree`` on
-  each stage's clock report) by at least 14.4 ps. The macros stand at most 84.7 ps ahead of the
-  register mean, and the ``pclk`` skew is 4.9 ps after the drop-in ECO stage.
+- Setup and hold. Setup +21.4 ps at SS and +195.3 ps at FF, hold +17.1 ps at SS and +4.3 ps at
+  FF. Faults2 had +21.5 ps and +3.9 ps, dropin1 setup +2.2 ps at SS and hold +8.1 ps at FF, and
+  route12 setup +37.9 ps at SS.
+- Clock tree. With the planned lateness of the bank write registers taken off, and from the ECO
+  stage on that of the core reset synchronizer, the ``clk`` skew is 51.6 ps after the tree,
+  72.4 ps after routing and the ECO stage and 72.5 ps after the drop-in ECO stage, inside the
+  87 ps of the project's check (the script of ``make check-clock-tree`` on each stage's clock
+  report) by at least 14.5 ps. The macros stand at most 84.9 ps ahead of the register mean. The
+  ``pclk`` skew is 129.0 ps after the drop-in ECO stage, against a limit of 1,000 ps, since most
+  ``pclk`` registers are clocked late on purpose (section Clock arrival and hold margin).
 - Electrical. The flow's report after the drop-in ECO stage lists no pin over its limits, and
-  sign-off's worst slew is 0.2897 ns at SS against 0.32 ns (dropin1: 0.2657 ns).
+  sign-off's worst slew is 0.2898 ns at SS against 0.32 ns (faults2: 0.2897 ns; dropin1:
+  0.2657 ns).
 - Size. The locked cell count of 160,000 is a ceiling at twice the planned 80,000, and the
   project's goal of at most 120,000 logic cells is the tighter bar (specification, Size). The
   block has 104,788 synthesized cells, among them 587 clock gates, 127,712 placed with taps,
-  137,849 after the ECO stage and 138,217 after the drop-in ECO stage, which puts in 368 buffers
-  and swaps the Vt flavor of 136 cells. Dropin1 had 101,315 synthesized cells and 132,733 after
-  the drop-in ECO stage, and sign-off's size check counted 1.01e+05 cells in it with buffers and
-  ties aside. Route12 had 106,253 synthesized cells (106,034 as sign-off counts them) and 137,015
-  after the ECO stage.
-- Drop-in. 10, 9 and 12 of the 100 bus arcs lose more than 5 ps against 1.0's views at SS, TT
-  and FF (section Drop-in for release 1.0).
+  137,887 after the ECO stage and 138,261 after the drop-in ECO stage, which puts in 374 buffers
+  and swaps the Vt flavor of 111 cells. Sign-off's size check counts 1.0455e+05 cells with
+  buffers and ties aside. Faults2 had 138,217 cells after the drop-in ECO stage, and dropin1
+  101,315 synthesized cells and 132,733 after the drop-in ECO stage. Route12 had 106,253
+  synthesized cells (106,034 as sign-off counts them) and 137,015 after the ECO stage.
+- Drop-in. 6, 5 and 8 of the 100 bus arcs lose more than 5 ps against 1.0's views at SS, TT and
+  FF, and six buses lose more than in 1.1 at some corner (section Drop-in for release 1.0).
 
 These figures were not measured at all:
 

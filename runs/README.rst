@@ -501,6 +501,17 @@ says what.
      - 0
      - not read
      - 138,217
+   * - `faults5 <faults5.rst>`_
+     - 2026-12-26
+     - 5a24f0d
+     - drop-in ECO
+     - +21.4
+     - 0
+     - +4.3 (FF)
+     - not read
+     - 0
+     - not read
+     - 138,261
 
 The overflow totals of place1, place2, place3 and place4-wide come from a second global route of
 the saved database with the same layers and adjustment, because those runs did not yet print the
@@ -556,7 +567,11 @@ release 1.2's layout, every stage from synthesis at FLOW_THREADS=8 in main's wor
 with the APB input registers' region; its record gives the trials faults3 (d089384, the APB output
 registers in the region as well) and faults4 (e584964, the pclk chain from the register nearest
 its scan input), each run in another working tree, and the recorded sign-off run that
-wrote main's ``runs/signoff.csv``.
+wrote 3234f22's ``runs/signoff.csv``. faults5 is release 1.2's layout with the ``pclk`` registers
+and the core reset synchronizer clocked late and chain 15 started by its scan input, every stage
+from synthesis at FLOW_THREADS=8 in main's working tree at 5a24f0d; its record gives five trials,
+two with the changes in placement and the clock tree stage, in main's working tree and another,
+and three in another working tree on faults2's routed database.
 
 route6 was started again from its own clock tree after the first try of 9f90d3a, which had let
 the router run past 47 minutes, was stopped (run record route6). route6-m4, the same flow with the
@@ -565,7 +580,8 @@ clock nets on M4 to M7, ran beside it to its route stage and has no row of its o
 signoff.csv holds the main figures that sign-off's record check compares a run with, within 2%.
 ``signoff run --record`` writes the figures of the checks that it ran. Every figure now comes from
 one recorded run of the whole sign-off on release 1.2's layout in main's working tree (run record
-faults2, commit 7ccb694), which wrote all 18. Release 1.1's figures came from the recorded run
+faults5, commit 5a24f0d), which wrote all 18. faults2's figures, from its recorded run on
+7ccb694, stay in 3234f22's copy of the file. Release 1.1's figures came from the recorded run
 candidate1 on 532477d, whose layout ac5e758 rebuilt byte for byte (run record release4), and stay
 in ac5e758's copy of the file. Release 1.0's figures came from recorded runs on route12's layout (run
 records route12 and release3) and stay in 997d72f's copy of the file, against which 1.0 signs off

@@ -291,8 +291,83 @@ a second head place for chain 15.
 Sign-off
 --------
 
-``make signoff SIGNOFF_CONFIG="signoff/fetlar_pfu.toml --record" SIGNOFF_JOBS=8`` started at
-06:14 UTC on the build above, with a CI trial of 5a24f0d beside it.
+``make signoff SIGNOFF_CONFIG="signoff/fetlar_pfu.toml --record" SIGNOFF_JOBS=8`` ran from 06:14
+to 08:30 UTC on the build above (commit 5a24f0d), with a CI trial beside it for most of that
+time. It ended SIGNOFF PASS in both modes and wrote 18 figures into ``runs/signoff.csv``::
+
+    PASS  slack        42 of 42 items passed, 1766 s
+    PASS  electrical   13 of 13 items passed, 1757 s
+    PASS  ir           2 of 2 items passed, 2995 s
+    PASS  drc          3 of 3 items passed, 3634 s
+    PASS  routing      6 of 6 items passed, 3920 s
+    PASS  mutants      2 of 2 items passed, 4167 s
+    PASS  clocks       16 of 16 items passed, 8178 s
+    PASS  sdc          21 of 21 items passed, 8182 s
+    PASS  goals        7 of 7 items passed, 0 s
+    SIGNOFF PASS fetlar_pfu: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - figure
+     - faults2
+     - faults5
+   * - setup slack at SS
+     - +27.4 ps (``l1_fill_valid`` to the fill skid's clock gate)
+     - +31.0 ps (``u_stream_scheduler.outcome_stream[13]`` to lane 3's room register)
+   * - hold slack at FF
+     - +3.3 ps (``apb_paddr[3]``)
+     - +2.8 ps (``gen_skid[1].entry_data[156]`` to the scan input of ``gen_skid[0].entry_data[439]``)
+   * - worst port hold at FF
+     - +3.3 ps (``apb_paddr[3]``)
+     - +6.4 ps (``apb_pwdata[13]``), +7.4 ps at ``scan_in[15]``
+   * - worst slew at SS
+     - 0.2897 ns
+     - 0.2898 ns
+   * - port registers from their mean at SS, clk and pclk
+     - 30.2 ps, 2.3 ps
+     - 30.4 ps, 64.8 ps (limit 500 ps; the head of chain 15)
+   * - clock pin slew at TT
+     - 37.8 ps
+     - 37.8 ps
+   * - power at TT on the workload run
+     - 49.18 mW
+     - 49.19 mW
+   * - IR drop on VDD and VSS
+     - 1.85%, 1.92%
+     - 1.85%, 1.92%
+   * - lines and branches covered
+     - 99.6%, 98.3%
+     - 99.6%, 98.3%
+   * - mutants caught, all and control
+     - 26 of 30 (one more equivalent), 18 of 20
+     - 26 of 30 (one more equivalent), 18 of 20
+
+The worst hold path at FF is a scan input inside the fill skid, not one that the ECO's clock
+changes touched; it had +3.3 ps or more in faults2, and the ECO stage's repair ran again on the
+same layout with the changed ``pclk`` side. Mutant survivors are 2, 20, 28, 30 (all) and 91, 100
+(control), as in faults2.
+
+The project's own checks passed after it: SLVT share, grid share, power sources, utilization,
+floorplan and scan (18,023 of 18,023 scan flops on a chain), placed slack, clock tree at the tree
+stage (51.6 ps), GDS layers, routed result (setup +21.4 ps at SS, hold +4.3 ps at FF, no
+violation, no unrouted net), scan shift of 256 bits through each of the 16 chains with the new
+head of chain 15, the reset four-state run and the equivalence tool's proof of the synthesized
+netlist against the RTL. Run by hand after it, the LEF abstract check and the Liberty view check
+pass, the clock tree check gives 72.4 ps after the ECO stage and 72.5 ps after the drop-in ECO,
+and ``make check-liberty-release`` fails on 6, 5 and 8 arcs as above.
+
+A CI trial of 5a24f0d (a clean clone, an empty HOME, ``.ci/run``) failed one of 14 steps, the
+clock tree check after the drop-in ECO (``ci-routed-result``)::
+
+    FAIL clock_tree clk: skew 94.7 ps, macros -84.9 ps from the register mean, insertion 169.9 to 449.6 ps (limit 87.0 ps)
+
+The latest ``clk`` sink was the core reset synchronizer, late on purpose by its new chain. The
+check now takes that lateness (50 ps at SS, 27 ps at FF) off those two sinks from the ECO stage
+on, as it does for the bank write registers (7376301), and a CI trial of 7376301 passed all 14
+steps in 44 minutes. No release run (``signoff run --release`` on a clean clone) was made on
+faults5.
 
 The final layout, with the supply nets left out (the flow's picture, scaled down by 2 with
 scripts/flow/shrink_png.py):
