@@ -9,9 +9,9 @@ node-return bus from the L1 to the traversal unit passes through the block in tw
 control sits behind an APB port on its own clock. The block is one flat level, `fetlar_pfu`, in
 ASAP7 on a stack cut at M7, at 870 ps (SS, 0.63 V, 100 C).
 
-![Routed layout](runs/img/faults2.png)
+![Routed layout](runs/img/faults5.png)
 
-The picture is the final layout of release 1.2 (run record faults2), drawn by `make views`
+The picture is the final layout of release 1.2 (run record faults5), drawn by `make views`
 (scripts/flow/picture.tcl) and shrunk by scripts/flow/shrink_png.py: the macro band in the middle
 (index banks I0 to I3 above the descriptor row D2, D3, D0, D1, the tag stores in the pair gap), the
 stream engine in the west region, and the strips above and below the band. Release 1.1's final
@@ -20,28 +20,28 @@ layout is runs/img/release4.png and release 1.0's routed layout runs/img/route12
 ## Targets and results
 
 The release 1.1 column comes from 1.1's release runs on a clean clone of commit ac5e758 (run
-record release4). The release 1.2 column comes from the recorded sign-off run faults2 on commit
-7ccb694, whose layout the flow built in main's working tree from synthesis, and from the flow's
+record release4). The release 1.2 column comes from the recorded sign-off run faults5 on commit
+5a24f0d, whose layout the flow built in main's working tree from synthesis, and from the flow's
 stage reports of that build. Release 1.0's figures are in 997d72f's README and run records release2
 and release3. Flow figures are those of the flow's own stage reports.
 
-| target | specification | release 1.1 (ac5e758), run release4 | release 1.2 (7ccb694), run faults2 |
+| target | specification | release 1.1 (ac5e758), run release4 | release 1.2 (5a24f0d), run faults5 |
 |---|---|---|---|
-| core clock, setup at SS | 870 ps | after the drop-in ECO +2.2 ps; sign-off's slack check +5.6 ps (`l1_fill_valid` into the fill skid's clock gate) | after the drop-in ECO +21.5 ps; sign-off's slack check +27.4 ps (`l1_fill_valid` into the fill skid's clock gate) |
-| hold at SS and FF | met at both | after the drop-in ECO +28.0 ps at SS and +8.1 ps at FF; sign-off's slack check +5.6 ps | after the drop-in ECO +14.8 ps at SS and +3.9 ps at FF; sign-off's slack check +3.3 ps at FF (`apb_paddr[3]` into its register) |
-| slew | at most 0.32 ns | sign-off's electrical check passes: worst slew 0.2657 ns at SS | sign-off's electrical check passes: worst slew 0.2897 ns at SS |
+| core clock, setup at SS | 870 ps | after the drop-in ECO +2.2 ps; sign-off's slack check +5.6 ps (`l1_fill_valid` into the fill skid's clock gate) | after the drop-in ECO +21.4 ps; sign-off's slack check +31.0 ps (`u_stream_scheduler.outcome_stream[13]` into lane 3's room register) |
+| hold at SS and FF | met at both | after the drop-in ECO +28.0 ps at SS and +8.1 ps at FF; sign-off's slack check +5.6 ps | after the drop-in ECO +17.1 ps at SS and +4.3 ps at FF; sign-off's slack check +2.8 ps at FF (a fill skid scan input, `entry_data[156]` to `entry_data[439]`) |
+| slew | at most 0.32 ns | sign-off's electrical check passes: worst slew 0.2657 ns at SS | sign-off's electrical check passes: worst slew 0.2898 ns at SS |
 | sustained candidate rate | at least 3,600 lines per 1,000 cycles | 4,000 | 4,000 (bench run `workload`) |
 | lookup hit latency | at most 7 cycles | 7 | 7, asserted on every result of every run |
 | lookup rate per port | one per 5 cycles guaranteed | one per 3.93 cycles on average | one per 3.93 cycles on average |
-| size | measured size replaces the planned 80,000 cells (specification, section Size) | 101,315 synthesized, 132,733 after the drop-in ECO | 104,788 synthesized, 138,217 after the drop-in ECO |
+| size | measured size replaces the planned 80,000 cells (specification, section Size) | 101,315 synthesized, 132,733 after the drop-in ECO | 104,788 synthesized, 138,261 after the drop-in ECO |
 | Vt mix | SLVT at most 35% of instances | 11.0% placed | 12.9% placed |
 | outline | 2:1 at 60% starting utilization | 1.0's outline, 65.5% after the drop-in ECO | 1.0's outline, 67.4% after the drop-in ECO |
-| drop-in for 1.0 | 1.0's outline, pins, straps, feed points and port budgets; each bus's Liberty arc at SS, TT and FF within 5 ps of 1.0's (specification, section Release 1.1) | outline, straps, feed points and port budgets are 1.0's, and the pin groups equal 1.0's; **missed**: 11, 8 and 8 of 100 bus arcs lose more than 5 ps at SS, TT and FF (`make check-liberty-release`, pending row `liberty_release`, run record dropin1) | outline, straps, feed points, port budgets and pins are 1.0's; **missed**: 10, 9 and 12 of 100 bus arcs lose more than 5 ps at SS, TT and FF against 1.0's views rebuilt from 997d72f (`make check-liberty-release`, pending row `liberty_release`, run record faults2) |
-| power | from the workload | 47.2 mW at TT on the workload run (goal at most 52.0 mW) | 49.18 mW at TT on the workload run (goal at most 52.0 mW, sign-off's goals check passes) |
+| drop-in for 1.0 | 1.0's outline, pins, straps, feed points and port budgets; each bus's Liberty arc at SS, TT and FF within 5 ps of 1.0's (specification, section Release 1.1) | outline, straps, feed points and port budgets are 1.0's, and the pin groups equal 1.0's; **missed**: 11, 8 and 8 of 100 bus arcs lose more than 5 ps at SS, TT and FF (`make check-liberty-release`, pending row `liberty_release`, run record dropin1) | outline, straps, feed points, port budgets and pins are 1.0's; **missed**: 6, 5 and 8 of 100 bus arcs lose more than 5 ps at SS, TT and FF against 1.0's views rebuilt from 997d72f (faults2: 10, 9 and 12), and six buses lose more than in 1.1 at some corner (`make check-liberty-release`, pending row `liberty_release`, run record faults5) |
+| power | from the workload | 47.2 mW at TT on the workload run (goal at most 52.0 mW) | 49.19 mW at TT on the workload run (goal at most 52.0 mW, sign-off's goals check passes) |
 | power straps | at most 25% of M6 and of M7 tracks | 1.0's grid; the own grid check passes | 1.0's grid; the own grid check passes (M6 20.3%, M7 23.7%) |
 | routing layers | signals on M2 to M7, nothing above M7 | M2 to M7; nothing above M7 (own GDS layer check) | M2 to M7; nothing above M7 (own GDS layer check) |
 | routing | no DRC violation | no router violation after the drop-in ECO; sign-off's routing, DRC (103 of 512 windows) and LVS checks pass | no router violation after the drop-in ECO; sign-off's routing, DRC (103 of 512 windows) and LVS checks pass |
-| clock tree | bounded skew | clk 64.4 ps after the tree and 83.7 ps after the drop-in ECO (own check, limit 87 ps); sign-off: port registers within 27.6 ps of their mean, worst clock pin slew 36.2 ps at TT | clk 51.6 ps after the tree and 72.6 ps after the drop-in ECO (own check, limit 87 ps); sign-off: port registers within 30.2 ps of their mean, worst clock pin slew 37.8 ps at TT |
+| clock tree | bounded skew | clk 64.4 ps after the tree and 83.7 ps after the drop-in ECO (own check, limit 87 ps); sign-off: port registers within 27.6 ps of their mean, worst clock pin slew 36.2 ps at TT | clk 51.6 ps after the tree and 72.5 ps after the drop-in ECO, with the planned lateness of the bank write registers and the core reset synchronizer taken off (own check, limit 87 ps); sign-off: port registers within 30.4 ps of their mean, worst clock pin slew 37.8 ps at TT |
 | static IR drop | at most 3% per rail | 1.87% on VDD and 1.92% on VSS (13.1 and 13.4 mV) | 1.85% on VDD and 1.92% on VSS (13.0 and 13.4 mV) |
 | mutants | 26 of 30, 14 of 20 in control | 29 of 30 and 18 of 20, the same three survivors | 26 of 30 (one more proved equivalent) and 18 of 20 caught; survivors 2, 20, 28, 30, 91 and 100 |
 | coverage | 90% of lines and branches | 99.4% of lines and 98.3% of branches | 99.6% of lines and 98.3% of branches |
@@ -49,8 +49,8 @@ and release3. Flow figures are those of the flow's own stage reports.
 
 ## Status
 
-**Release 1.2** is commit 3234f22 of 2026-12-26, whose design and layout are those of 7ccb694
-(run record faults2). It is release 1.1 with six faults at its ports mended, each with a bench
+**Release 1.2** is commit dae13f3 of 2026-12-26, whose design and layout are those of 5a24f0d
+(run record faults5). It is release 1.1 with six faults at its ports mended, each with a bench
 test that fails on the RTL before its mend and passes on 1.2's (run records faults1 and faults2):
 
 - A stream at distance 0 stayed there after its lines were used, since the level table kept the
@@ -70,17 +70,21 @@ test that fails on the RTL before its mend and passes on 1.2's (run records faul
   response registers now hold through the core reset (interface specification, Resets).
 
 The RTL freeze of 1.2, declared at 57def93, was lifted for the unused-eviction fault, and the RTL
-of 7ccb694 (the same as d708ac6's) is frozen for 1.2. The flow is 1.1's with one addition:
-placement holds the 47 registers behind the APB inputs in a region by their pins, because on
-1.2's RTL the placer had drawn them 60 um west and their setup arcs lost up to 145 ps against
-1.0's (run record faults2). The pins, the outline and the grid are 1.1's. No ECO script or metal
-patch became unneeded: 1.1's drop-in ECO is a stage of the flow and ran again. The layout was
-built from synthesis at FLOW_THREADS=8 in main's working tree, and `make signoff` with the record
-option on that build (run record faults2) ended **SIGNOFF PASS** in both modes, with 28 checks
-passed and 18 figures written into `runs/signoff.csv`, and the project's own checks passed after
-it. The goals check holds the power of 49.18 mW to the goal of 52.0 mW. 1.2 builds and signs off
-from its commit: `git checkout 3234f22 && make signoff`. It misses the drop-in rule on 10, 9
-and 12 of the 100 bus arcs at SS, TT and FF (Open, below).
+of 5a24f0d (the same as d708ac6's) is frozen for 1.2. The flow is 1.1's with two additions.
+Placement holds the 47 registers behind the APB inputs in a region by their pins, because on
+1.2's RTL the placer had drawn them 60 um west (run record faults2). The ECO stage, on the routed
+layout and before its repair, clocks the `pclk` registers but those behind the APB outputs,
+`apb_psel` and `apb_penable` about as late as 1.0's and the core reset synchronizer later, and
+starts chain 15 at a `pclk` register that it moves by `scan_in[15]` (run record faults5). The
+pins, the outline and the grid are 1.1's. No ECO script or metal patch became unneeded: 1.1's
+drop-in ECO is a stage of the flow and ran again. The layout was built from synthesis at
+FLOW_THREADS=8 in main's working tree at 5a24f0d, and `make signoff` with the record option on
+that build (run record faults5) ended **SIGNOFF PASS** in both modes, with 28 checks passed and 18
+figures written into `runs/signoff.csv`, and the project's own checks passed after it. The goals
+check holds the power of 49.19 mW to the goal of 52.0 mW. 1.2 builds and signs off from its
+commit: `git checkout dae13f3 && make signoff`. It misses the drop-in rule on 6, 5 and 8 of the
+100 bus arcs at SS, TT and FF, within 1.1's 11, 8 and 8, and six buses still lose more than in
+1.1 at some corner (Open, below).
 The rst_n minimum is now 16 clk and 4 pclk cycles (40 ns in func), since 3 pclk cycles let the
 APB side drop its request after rst_n rose.
 
@@ -110,29 +114,30 @@ and the whole timing audit, and failed static IR drop (3.13% and 3.17%) and the 
 and the figures file holds route12's figures. Release 1.0 moved to the commit that carries both.
 
 Closed:
-- Release 1.2's six port faults (run records faults1 and faults2): mended in the RTL, the reference model and the documents, each with a bench test that fails on the RTL before its mend and passes on 1.2's; laid out with 1.1's flow and the APB input registers' region (faults2); `make signoff` with the record option on that layout ended SIGNOFF PASS in both modes (28 checks), with the own checks passed after it, and `runs/signoff.csv` holds its figures.
+- Release 1.2's six port faults (run records faults1 and faults2): mended in the RTL, the reference model and the documents, each with a bench test that fails on the RTL before its mend and passes on 1.2's.
+- Release 1.2's layout (run record faults5): the drop-in losses of faults2 mended at their cause, with the `pclk` registers and the core reset synchronizer clocked late on purpose and chain 15 started by `scan_in[15]`. `apb_pwrite`, `apb_paddr`, `presetn` and `rst_n` are within the drop-in rule at every corner, `scan_in[15]` loses 6.4 ps at SS against faults2's 119.3, and the bus arcs over the rule fall from 10, 9 and 12 to 6, 5 and 8 at SS, TT and FF. `make signoff` with the record option on that layout ended SIGNOFF PASS in both modes (28 checks), with the own checks passed after it, and `runs/signoff.csv` holds its figures.
 - The bench runs in 35.9 s in sign-off's bench check (run faults2), under the 40 s that keeps gate-level simulation and mutants short.
 - Release 1.1 (run record release4): `make signoff` on a clean clone of ac5e758, SIGNOFF PASS with the own checks passed; `signoff run --release` in the same clone after it, SIGNOFF PASS as a release run (1 h 33 min).
 - The power of 1.1: 47.2 mW at TT on the workload run by sign-off's power check, against 61.0 mW in 1.0 and a goal of at most 52.0 mW (run records power1, gate1 to gate3, candidate1, release4).
 - The release bars of 1.0: `signoff run --release` on 997d72f (release3), SIGNOFF PASS.
-- Every figure of 1.0's `runs/signoff.csv` (in 997d72f) written by a recorded run on its release layout, the four timing-audit figures by a recorded audit in release3; 1.1's file (in ac5e758) holds the figures that candidate1 wrote on 1.1's layout and release4 compared; main's holds 1.2's, all written by the recorded run faults2 (runs README).
+- Every figure of 1.0's `runs/signoff.csv` (in 997d72f) written by a recorded run on its release layout, the four timing-audit figures by a recorded audit in release3; 1.1's file (in ac5e758) holds the figures that candidate1 wrote on 1.1's layout and release4 compared; main's holds 1.2's, all written by the recorded run faults5 (runs README).
 - Every sign-off check in both modes on route12's layout (release2), among them routing, DRC, LVS, slack, electrical, clocks, SDC, constraints, exceptions, IR drop, power, gate-level simulation, coverage, mutants and the record of figures.
 - The detailed route: no router violation after the route stage (capped at 6 iterations) or the ECO stage. The crossbar words cut at the bank and the write buses by band half took the global-route overflow after the tree from 49,913 tracks (route10) to 772 (route11) and 1,412 (route12).
 - Setup and hold at SS and FF in both modes on a clean extraction, with the macro clocks aimed against the register mean and the bank write registers clocked late on purpose.
 - The clock tree: skew 53.0 ps after the tree and 70.5 ps after the ECO stage in the own check (limit 87 ps), port registers within 29.1 ps of their mean in sign-off.
 - Static IR drop with M5 straps every 2.7 um (run record route12), after the first release run failed at 3.13% and 3.17%.
 - The specification, interface specification, design review table and integration notes (`doc/`), the integration notes from 1.1's layout (dropin1) with release4's sign-off figures.
-- CI runs the function checks with coverage, the self-tests, the flow at full size through detailed routing and the ECO stage, the early sign-off checks, the netlist checks and equivalence. A CI trial on a clean clone of 997d72f with an empty HOME passed all 14 steps in 27 minutes, with route12's figures, one of 511ad90 all 14 in 23 minutes, with pins2's figures, one of ac5e758 (release 1.1) all 14 in 28 minutes, with dropin1's figures, one of a96f418 (the release records, the stage hashes and the what-if views on top of it) all 14 in 23 minutes, with the same figures, and one of 57def93 (release 1.2's RTL and bench) all 14 in 53 minutes, beside a sign-off run, with faults1's stage figures, and one of 7ccb694 (faults2's RTL, flow and bench) all 14 in 52 minutes, beside the sign-off run faults2, with faults2's stage figures, and one of 8a932fd (7ccb694 with the records and documents) all 14 in 43 minutes, with the same figures.
+- CI runs the function checks with coverage, the self-tests, the flow at full size through detailed routing and the ECO stage, the early sign-off checks, the netlist checks and equivalence. A CI trial on a clean clone of 997d72f with an empty HOME passed all 14 steps in 27 minutes, with route12's figures, one of 511ad90 all 14 in 23 minutes, with pins2's figures, one of ac5e758 (release 1.1) all 14 in 28 minutes, with dropin1's figures, one of a96f418 (the release records, the stage hashes and the what-if views on top of it) all 14 in 23 minutes, with the same figures, and one of 57def93 (release 1.2's RTL and bench) all 14 in 53 minutes, beside a sign-off run, with faults1's stage figures, and one of 7ccb694 (faults2's RTL, flow and bench) all 14 in 52 minutes, beside the sign-off run faults2, with faults2's stage figures, and one of 8a932fd (7ccb694 with the records and documents) all 14 in 43 minutes, with the same figures. A trial of 5a24f0d (faults5's flow) failed one step of 14, the clock tree check after the drop-in ECO, which read the core reset synchronizer's planned lateness as skew (94.7 ps against 87 ps); with that lateness taken off, one of 7376301 passed all 14 in 44 minutes, beside the sign-off run faults5, with faults5's stage figures.
 
 Open:
-- Release 1.2 has no release run yet: `make signoff` on a clean clone of its commit and `signoff run --release` have not run. Its sign-off run faults2 ran in main's working tree on the layout built there.
-- Three mutants of 1.2's RTL survive sign-off's mutant check without a test that catches them, and the check passes with them (run faults2, whose draw numbers follow 1.2's RTL): 20 (bank I3, bit 3 of the set constant in one port's claim compare), 28 (scheduler, one first-use lane's stream compare inverted for one stream) and 30 (scheduler, bit 5 of one stream's index-line count stuck at 0, which matters only for a leaf of more than 32 index lines reloaded past them). Each needs a better test. The lane 1 mutant that survived faults1's draw (101) is caught in faults2's by run `full,enable_stall`, and sign-off took mutant 24 (the usefulness count's saturation) as equivalent.
+- Release 1.2 has no release run yet: `make signoff` on a clean clone of its commit and `signoff run --release` have not run. Its sign-off run faults5 ran in main's working tree on the layout built there.
+- Three mutants of 1.2's RTL survive sign-off's mutant check without a test that catches them, and the check passes with them (runs faults2 and faults5, whose draws number them alike): 20 (bank I3, bit 3 of the set constant in one port's claim compare), 28 (scheduler, one first-use lane's stream compare inverted for one stream) and 30 (scheduler, bit 5 of one stream's index-line count stuck at 0, which matters only for a leaf of more than 32 index lines reloaded past them). Each needs a better test. The lane 1 mutant that survived faults1's draw (101) is caught in faults2's by run `full,enable_stall`, and sign-off took mutant 24 (the usefulness count's saturation) as equivalent.
 - A stream that opens at distance 0 (start level 0 with no credit on either request port) allocates nothing, so its U and R stay 0 and it keeps distance 0 until it is replaced. The interface specification states it (Leaf port), and no test covers it.
 - The reference model has no rule for ENABLE: the bench's own checks in `enable_stall` stand in for it.
 - The new emission order makes more consecutive fills share a write bus in formats 0 and 2, since the descriptor row under index bank b XOR 2 assumed alternating kinds: in `levels`' stimulus with every lookup port idle the mean time from request to fill rose from 11.5 to 22 cycles (specification, Fill skid to bank writes). In run `full`, 55 of 64 replacing streams requested their first line, against 63 of 64 on 1.1 (the check allows 16 missing).
-- The integration notes follow faults2 for pins, port registers, clock insertion, arrivals, slacks, hold limits, the drop-in table, the scan chains and the sign-off figures; the sections that quote 1.0's or 1.1's figures say so.
-- The drop-in rule on the Liberty arcs (specification, section Release 1.1) is missed by 1.2's layout on 10, 9 and 12 of 100 bus arcs at SS, TT and FF (run record faults2), against 11, 8 and 8 in 1.1. faults1 had lost up to 194 ps on `scan_in[15]` and the APB inputs, because the placer drew the APB input registers 60 um west; their region by the pins brings `apb_penable` within the rule and `apb_pwrite` and `apb_paddr` to at most 17.9 ps, but their clock arrives 48 ps earlier than in 1.0, and `scan_in[15]` still loses 119.3 ps at SS, since its chain starts 203 um from its pin. `presetn` and `rst_n` setup lose 8 to 21 ps. Putting the APB output registers in the region too gave 14, 12 and 14 (run faults3), and starting the pclk chain at the register nearest `scan_in[15]` gave 14, 12 and 18, since every pclk register lay 189 um or more from that pin (run faults4); both trials are in run record faults2. It is not met by 1.1, after three attempts (fixed pins, run record gate3; budgets for the repair and the drop-in ECO, run record dropin1): 11, 8 and 8 of 100 bus arcs at SS, TT and FF ask more of the top than 1.0's by over 5 ps (`make check-liberty-release`, worst `l1_fill_valid` setup +69.2 ps at SS); the row `liberty_release` of `signoff/pending` gives the figure, and the integration notes list the buses that a top closed on 1.0's views must re-time. Of the 13 buses over at some corner, four spread wider than 1.0's plus twice the margin and two want a later output at SS and an earlier one at FF, so no change of delay on their paths or clocks meets the rule (`scripts/flow/dropin_windows.py`); the other seven would need shorter port logic, such as the repeaters ahead of the fill skid gates' enable. A what-if with those gates in SLVT (`make view-swap`) mends `node_return_in_valid` and cuts `l1_fill_valid`'s loss to 45.8 ps, but the data buses behind the gates then lose up to 17 ps. The row is the project's own (sign-off compares no view with an earlier release's), and the release run passed with it on the pending list.
-- Thin hold margin in 1.2: sign-off's worst hold is +3.3 ps at FF, on `apb_paddr[3]` into its register by the pin (+5.6 ps in 1.1). Setup is +27.4 ps at SS.
+- The integration notes follow faults5 for pins, port registers, clock insertion, arrivals, slacks, hold limits, the drop-in table, the scan chains and the sign-off figures; the sections that quote 1.0's, 1.1's or faults2's figures say so.
+- The drop-in rule on the Liberty arcs (specification, section Release 1.1) is missed by 1.2's layout on 6, 5 and 8 of 100 bus arcs at SS, TT and FF (run record faults5), against 11, 8 and 8 in 1.1 and 10, 9 and 12 in faults2. Six buses still lose more than in 1.1 at some corner: `apb_pready` (late at SS +9.6 ps, early at TT and FF), `apb_pslverr` (late at SS +12.6 ps, early at TT and FF +9.1 and +12.5 ps), `scan_in[15]` (setup +6.4 ps at SS against 1.1's +3.3), `l1_request0_valid` (early at FF +6.7 ps), `l1_request1_tag` (late +8.7, +8.3 and +6.1 ps, faults2's figures) and `node_return_out_data` (late at FF +7.8 ps). The figures of `apb_pready` spread wider than 1.0's plus twice the margin at SS, and `apb_pslverr` needs an earlier output at SS and a later one at FF, so no delay on their paths or clocks mends them; the other four need a few ps at one end of a window that the drop-in ECO's buffers and flavor swaps did not reach (`scripts/flow/dropin_windows.py`). Not tried: flavor swaps of the registers that drive those outputs, and another place for the head of chain 15. The same clock changes made in placement and the clock tree stage moved the `clk` tree, and `clk` ports that faults2 had within the rule lost up to 46 ps (trials 1 and 2 of run record faults5). 1.1 missed the rule after three attempts (fixed pins, run record gate3; budgets for the repair and the drop-in ECO, run record dropin1). The row `liberty_release` of `signoff/pending` gives the figure, and the integration notes list the buses that a top closed on 1.0's views must re-time. The row is the project's own (sign-off compares no view with an earlier release's), and 1.1's release run passed with it on the pending list.
+- Thin hold margin in 1.2: sign-off's worst hold is +2.8 ps at FF, on a scan input of the fill skid (`u_fill_unit.gen_skid[1].entry_data[156]` to `gen_skid[0].entry_data[439]`), where faults2 had +3.3 ps on `apb_paddr[3]` and 1.1 +5.6 ps. Setup is +31.0 ps at SS. At TT the worst hold is `scan_in[15]` into the new head of chain 15, +11.8 ps.
 - Survivors 2, 91 and 100 have written reasons (see Verification, a table of 1.1's draw). Survivor 2 is believed equivalent, which is not proved.
 - Sign-off's DRC deck checks 103 of the die's 512 windows in a draw. Three draws on 1.0's release layout (seeds 0, 1 and 2, run record release3) cover 222 windows and pass, with no judged marker; their stock markers (148,488 to 149,238 in 13 to 15 rules) are listed by rule and not read one by one, and 290 windows have not been checked. On 1.1's layout only the default draw (seed 0) ran, in candidate1 and release4.
 - The macros have typical timing views only, so every path through them is an estimate.
