@@ -127,7 +127,7 @@ Closed:
 - The clock tree: skew 53.0 ps after the tree and 70.5 ps after the ECO stage in the own check (limit 87 ps), port registers within 29.1 ps of their mean in sign-off.
 - Static IR drop with M5 straps every 2.7 um (run record route12), after the first release run failed at 3.13% and 3.17%.
 - The specification, interface specification, design review table and integration notes (`doc/`), the integration notes from 1.1's layout (dropin1) with release4's sign-off figures.
-- CI runs the function checks with coverage, the self-tests, the flow at full size through detailed routing and the ECO stage, the early sign-off checks, the netlist checks and equivalence. A CI trial on a clean clone of 997d72f with an empty HOME passed all 14 steps in 27 minutes, with route12's figures, one of 511ad90 all 14 in 23 minutes, with pins2's figures, one of ac5e758 (release 1.1) all 14 in 28 minutes, with dropin1's figures, one of a96f418 (the release records, the stage hashes and the what-if views on top of it) all 14 in 23 minutes, with the same figures, and one of 57def93 (release 1.2's RTL and bench) all 14 in 53 minutes, beside a sign-off run, with faults1's stage figures, and one of 7ccb694 (faults2's RTL, flow and bench) all 14 in 52 minutes, beside the sign-off run faults2, with faults2's stage figures, and one of 8a932fd (7ccb694 with the records and documents) all 14 in 43 minutes, with the same figures. A trial of 5a24f0d (faults5's flow) failed one step of 14, the clock tree check after the drop-in ECO, which read the core reset synchronizer's planned lateness as skew (94.7 ps against 87 ps); with that lateness taken off, one of 7376301 passed all 14 in 44 minutes, beside the sign-off run faults5, with faults5's stage figures.
+- CI runs the function checks with coverage, the self-tests, the flow at full size through detailed routing and the ECO stage, the early sign-off checks, the netlist checks and equivalence. A CI trial on a clean clone of 997d72f with an empty HOME passed all 14 steps in 27 minutes, with route12's figures, one of 511ad90 all 14 in 23 minutes, with pins2's figures, one of ac5e758 (release 1.1) all 14 in 28 minutes, with dropin1's figures, one of a96f418 (the release records, the stage hashes and the what-if views on top of it) all 14 in 23 minutes, with the same figures, and one of 57def93 (release 1.2's RTL and bench) all 14 in 53 minutes, beside a sign-off run, with faults1's stage figures, and one of 7ccb694 (faults2's RTL, flow and bench) all 14 in 52 minutes, beside the sign-off run faults2, with faults2's stage figures, and one of 8a932fd (7ccb694 with the records and documents) all 14 in 43 minutes, with the same figures. A trial of 5a24f0d (faults5's flow) failed one step of 14, the clock tree check after the drop-in ECO, which read the core reset synchronizer's planned lateness as skew (94.7 ps against 87 ps); with that lateness taken off, one of 7376301 passed all 14 in 44 minutes, beside the sign-off run faults5, with faults5's stage figures, and one of 6275513 (7376301 with the records and documents) all 14 in 48 minutes, with the same figures.
 
 Open:
 - Release 1.2 has no release run yet: `make signoff` on a clean clone of its commit and `signoff run --release` have not run. Its sign-off run faults5 ran in main's working tree on the layout built there.
